@@ -269,7 +269,7 @@ module link_ledger
     end
   end
 
-  assign alloc_ready = state == RUN && tag_free && !inc_pending
+  assign alloc_ready = state == RUN && tag_free && !inc_pending && !alloc_write_pending
                        && !(count_read_valid && count_read_inc) && !(count_data_valid && count_data_inc);
 
   // lookup and retire
@@ -422,5 +422,10 @@ module link_ledger
 
   // a flush asked for while clearing is covered by the clear
   assign flush_busy = state != RUN || flush_start;
+
+  // lookups come at most once per slot, so no retire overtakes an earlier one
+  assert property (@(posedge clk_core) disable iff (!rst_n) lookup_hit |-> !dec_pending && !retire_write_pending);
+  assert property (@(posedge clk_core) disable iff (!rst_n) alloc_valid |-> alloc_ready);
+  assert property (@(posedge clk_core) disable iff (!rst_n) count_data_valid |-> !count_write_valid || issue_count_write);
 
 endmodule

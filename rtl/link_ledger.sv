@@ -424,8 +424,12 @@ module link_ledger
   assign flush_busy = state != RUN || flush_start;
 
   // lookups come at most once per slot, so no retire overtakes an earlier one
-  assert property (@(posedge clk_core) disable iff (!rst_n) lookup_hit |-> !dec_pending && !retire_write_pending);
-  assert property (@(posedge clk_core) disable iff (!rst_n) alloc_valid |-> alloc_ready);
-  assert property (@(posedge clk_core) disable iff (!rst_n) count_data_valid |-> !count_write_valid || issue_count_write);
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!lookup_hit || (!dec_pending && !retire_write_pending));
+      assert (!alloc_valid || alloc_ready);
+      assert (!count_data_valid || !count_write_valid || issue_count_write);
+    end
+  end
 
 endmodule

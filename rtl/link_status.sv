@@ -47,10 +47,17 @@ module link_status (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       status_data <= 32'd0;
-    end else if (status_select == 3'd7) begin
-      status_data <= {29'd0, link_down, link_up, rx_lock};
     end else begin
-      status_data <= counter[status_select];
+      case (status_select)
+        3'd0: status_data <= counter[0];
+        3'd1: status_data <= counter[1];
+        3'd2: status_data <= counter[2];
+        3'd3: status_data <= counter[3];
+        3'd4: status_data <= counter[4];
+        3'd5: status_data <= counter[5];
+        3'd6: status_data <= counter[6];
+        default: status_data <= {29'd0, link_down, link_up, rx_lock};
+      endcase
     end
   end
 

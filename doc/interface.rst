@@ -134,8 +134,13 @@ cfg_replay_timeout[15:0]  in     cycles before the oldest unacknowledged frame i
 cfg_dest_limit[4:0]       in     outstanding loads allowed to each destination, 1 to 16
 cfg_down_limit[3:0]       in     replays without progress before the link is declared down
 status_select[2:0]        in     status counter shown on ``status_data``
-status_data[31:0]         out    selected status counter
+status_data[31:0]         out    selected status counter, registered, one cycle after
+                                 ``status_select``
 ========================= ====== ==========================================================
+
+No path runs from a partition input to a partition output without passing a
+register, because each side of the partition's north edge has half the period
+(:doc:`specification`, Port budgets of the partition).
 
 Receive bus handshake
 ~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +165,9 @@ are requests, load and error responses are responses. A request beat has
 tag. The top holds two credits for each port and class, all zero after the
 core reset; the port returns each credit by a one-cycle pulse on
 ``tx_credit_req`` or ``tx_credit_rsp``. It returns its first four credits only
-after the ledger is cleared.
+after the ledger is cleared: the first pulse of each signal comes no earlier
+than 136 and no later than 140 cycles after ``rst_n`` is released. A port
+whose link is not up still takes every beat and returns its credit.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -174,7 +181,9 @@ status_select   counter (32 bits, wraps, cleared by the core reset)
 3               nacks sent
 4               replays started
 5               frames dropped because the receive buffer was full
-6               stores and responses discarded by a link restart or while down
+6               stores and responses discarded: those from the top while the
+                link is not up or in quiesce, and responses from the link whose
+                link tag has no outstanding load
 7               link state: bit 0 lane lock, bit 1 link up, bit 2 link down
 =============== ============================================================
 
@@ -240,3 +249,122 @@ address  name             acc  reset        fields
 
 The configuration registers are reset by the core reset. The AXI reset clears
 only the channel state.
+
+Writes to a read-only or unmapped address are ignored. The low two address
+bits are ignored, so every access addresses a whole word. Bits of a register
+above its fields read as 0 and ignore writes. Every write and read is answered
+OKAY (``axi_bresp`` and ``axi_rresp`` 0b00). The slave never answers SLVERR or
+DECERR.
+
+AXI4-Lite port
+--------------
+
+The port follows the AXI4-Lite handshakes on ``axi_aclk``. The slave holds one
+write and one read at a time. ``axi_awready`` and ``axi_wready`` are each high
+while no write address, or no write data, is held, and ``axi_arready`` while
+no read address is held. Address and data of a write may come in either order
+or together.
+
+A write takes effect at the first rising edge of ``clk_axi`` at which its
+address and data are both held and no write response is waiting. ``axi_bvalid``
+rises at that edge. A read samples its register at the first rising edge at
+which its address is held and no read data are waiting, and ``axi_rvalid``
+rises at that edge with the sampled value.
+
+The configuration registers drive the ports from the ``clk_core`` edge on
+which they change. A change of ``POOL_SIZE`` applies to the next load that the
+pool judges. A change of ``DEST_LIMIT`` applies to a destination from the next
+change of its outstanding count, so one more load may leave under the old
+limit, and a destination held at the old limit waits for a response. A change
+of ``REPLAY_TIMEOUT`` or ``DOWN_LIMIT`` applies to the next comparison, and no
+running timer or count is restarted.
+
+``STATUS_PORT0`` to ``STATUS_PORT3`` return a counter as it stood at most two
+``clk_core`` cycles before the read samples it. A read that samples after the
+edge at which a write of ``STATUS_SELECT`` takes effect returns the newly
+selected counter.
+
+Reset values
+------------
+
+The values below hold while the reset is asserted, and after it until the
+event named. After a core reset, edge 1 is the first rising edge of
+``clk_core`` that samples ``rst_core_n`` high. After an AXI reset, edge 1 is
+the first rising edge of ``clk_axi`` that samples ``rst_axi_n`` high.
+
+============================================ ======================= ==========================================
+output                                       in reset                after the release
+============================================ ======================= ==========================================
+``lane_tx_data``, ``lane_tx_data_n``         idle words              idle words until the first init frame
+                                             (0x0707070707070707)
+``rx_valid``, ``rx_pending_req``,            0                       0 until a frame is received
+``rx_pending_rsp``
+``rx_header``, ``rx_data``                   0                       0 until the first beat
+``tx_credit_req``, ``tx_credit_rsp``         0                       0 until the ledger clear is complete
+``status_data``                              0                       the selected counter
+``scan_out``                                 0 in the RTL            scan chain outputs once scan is inserted
+``fab_out_req_valid``, ``fab_out_rsp_valid`` 0                       0 until a beat is ready
+``fab_out_*_header``, ``fab_out_*_data``     not specified           valid when the channel's valid is high
+``fab_in_req_ready``, ``fab_in_rsp_ready``   0                       1 from ``clk_core`` edge 3
+``axi_aclk``                                 low, after a whole      first rising edge at ``clk_core`` edge 5
+                                             high phase
+``axi_awready``, ``axi_wready``,             0 in AXI reset, held    1 from ``clk_axi`` edge 3
+``axi_arready``                              in core reset
+``axi_bvalid``, ``axi_rvalid``,              0 in AXI reset, held    0 until a write or read completes
+``axi_rdata``                                in core reset
+``axi_bresp``, ``axi_rresp``                 0                       0
+============================================ ======================= ==========================================
+
+The core reset and the AXI reset, their minimum lengths and the full release
+sequence are given in :doc:`specification` (Resets). An AXI reset clears any
+write or read that has not taken effect, and a write that has taken effect
+stays. Because the reset asserts asynchronously, one that falls within the
+setup time of the edge at which a write takes effect may leave that register
+partly written. Software that resets the port with a write outstanding writes
+that register again.
+
+Requests that meet
+------------------
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed below, or the order is stated to be free.
+
+====================== ============================================= ==============================================
+place                  requests                                      outcome
+====================== ============================================= ==============================================
+ledger, destination    a load allocated and a response retired for   both take effect, in the same cycle or in
+word                   one destination in consecutive cycles         consecutive ones; the count ends where it
+                                                                     began
+ledger, link tag       a tag retired and a new load                  the freed tag may be taken again from the
+                                                                     next cycle; which free tag a load takes is
+                                                                     free
+ledger, link tag       two responses with one link tag               the first retires the load and is delivered;
+                                                                     the second finds no outstanding load and is
+                                                                     discarded and counted (status counter 6)
+route table entry      an AXI write and a dispatch lookup of the     the lookup sees the old entry; lookups in
+                       same entry in one cycle                       later cycles see the new one
+shared credit pool     a load taking a credit and a response         both take effect and ``POOL_USED`` is
+                       returning one in one cycle                    unchanged; the take is judged against the
+                                                                     count before the return
+shared credit pool     ``POOL_SIZE`` written below ``POOL_USED``     no load is admitted until ``POOL_USED`` falls
+                                                                     below the new size; loads already admitted
+                                                                     are not affected
+receive bus            several ports and classes pending             one grant per cycle, never two; the top's
+                                                                     order among them is free, and no port and
+                                                                     class is granted in two consecutive cycles
+fabric output stages   beats of several ports                        one beat enters per cycle, in grant order;
+                                                                     beats of one port and class keep their link
+                                                                     order, and order across ports or classes is
+                                                                     free
+transmit bus           a response and a request for one port, or     one beat per cycle, and a response waiting
+                       for different ports, in one cycle             with a credit for its port goes first
+fabric input           a load with the pool full                     the load waits at the head of the request
+                                                                     input stage, and the requests behind it wait
+                                                                     too; responses are not held
+AXI4-Lite register     a write taking effect and a read sampling     the read returns the old value
+                       the same register at the same edge
+AXI4-Lite port         a write and a read of different registers     both take effect; their order is free
+transmitter            a replay, an init, a response, a request and  chosen in that order at a slot boundary
+                       a control frame waiting at once
+replay                 a nack while a replay is running              ignored
+====================== ============================================= ==============================================

@@ -26,10 +26,13 @@ expected number is discarded and makes the receiver send a nack. In both cases
 a control frame carries the answer when no data frame waits.
 
 The credit field is a running count, modulo 8, of request-buffer slots that
-have drained to the top. It is read from every frame with a good CRC, whether
-the frame is then delivered, dropped or discarded. The sender adds the
-difference to its link request credits, which start at the request buffer's
-depth (7) after each link start.
+have drained to the top. A slot counts as drained in the cycle its beat leaves
+on ``rx_valid``. The field is read from every frame with a good CRC received
+while up, whether the frame is then delivered, dropped or discarded. The
+sender adds the difference to its link request credits, which start at the
+request buffer's depth (7) after each link start. A header carries the ack,
+nack and credit values held in the cycle before its word enters the framer's
+output register.
 
 While the link is up and no data frame waits, the transmitter sends a control
 frame whenever the ack, nack or credit value it would send differs from the
@@ -39,7 +42,18 @@ frame and keeps the lane lock alive on an idle link.
 A replay starts after a nack that lies in the window, or when the oldest
 unacknowledged frame has waited ``cfg_replay_timeout`` cycles. It resends
 every frame from that number to the newest one, with fresh ack, nack and
-credit fields and a fresh CRC.
+credit fields and a fresh CRC. A nack that arrives while a replay is running
+is ignored, since the replay already resends from the oldest unacknowledged
+frame. The replay buffer holds words 1 to 5 of each frame at word addresses 1
+to 5 of its slot. The preamble and word 6 are made afresh.
+
+Acks, nacks and credits are read only while up. Init frames carry 0 in the
+sequence, ack, nack and credit fields and in every tag bit but the ack flag.
+
+The cycle counts of the receive and transmit pipelines, from the lane input to
+the receive bus and from a replay start to the lane output, are fixed in
+:doc:`specification` (Sizes and margins), and the request buffer's depth is
+derived there.
 
 Link start and recovery
 -----------------------
@@ -52,27 +66,50 @@ state      action
 quiesce    entered after the core reset, on losing lane lock, on an init
            frame received while up with its ack flag clear, and after
            ``cfg_down_limit`` consecutive replays without any ack progress.
-           Numbered frames from the link are discarded. Loads and stores from
-           the top are answered with error responses and dropped. The
-           ledger's outstanding loads are answered with error responses.
-           Stays until the receive buffers have drained to the top and every
-           load delivered to the fabric has been answered on the transmit bus
-           (those responses are discarded and counted).
-init       sends init frames with at least 16 idle words between them.
-           The init frame's ``tag[0]`` (the init ack flag) is 1 once an init
-           has been received since quiesce ended. Loads and stores from the
-           top are still answered with errors.
+           A slot in progress is finished, and then only idle words are sent.
+           Frames from the link are discarded, init frames included. Loads
+           from the top are answered with error responses, and stores and
+           responses from the top are dropped and counted. The ledger's
+           outstanding loads are answered with error responses. Quiesce lasts
+           at least 64 cycles, and until the receive buffers have drained to
+           the top, every load delivered to the fabric has been answered on
+           the transmit bus (those responses are discarded and counted), and,
+           after a core reset, the ledger clear is complete.
+init       sends init frames with at least 16 idle words between them and at
+           most 64 cycles between their starts. The init frame's ``tag[0]``
+           (the init ack flag) is 1 once an init has been received since
+           quiesce ended. Loads from the top are still answered with error
+           responses, and stores and responses from the top are dropped.
+           Numbered and control frames from the link are discarded while the
+           ack flag is clear.
 up         entered on receiving an init with the ack flag set after this end
-           has sent at least one init. Sequence numbers, window, link credits
-           and the running credit count were reset on leaving quiesce.
+           has sent at least one init, or on receiving a good control or
+           numbered frame while in init with the ack flag set. A frame that
+           makes the port go up is then taken as in the up state. Sequence
+           numbers, window, link credits and the running credit count were
+           reset on leaving quiesce.
 ========== =================================================================
 
 An init received in the init state with its ack flag clear sets this end's
 ack flag for the following init frames. An init received while up with the
-ack flag set is ignored. Lane lock is dropped after four consecutive CRC
-failures and after 256 cycles without a slot start. While the link is not up,
-the port keeps returning transmit credits to the top, so that a dead link
-never blocks the other ports.
+ack flag set is ignored.
+
+The second way into up closes a handshake that could otherwise stall. A far
+end can receive an init with the flag set before it has sent one with the
+flag set, go up, and never send an init again. Only a far end that is up sends
+control or numbered frames, and none of its frames can be older than its init
+that set this end's flag, because the lanes keep order.
+
+The 64 cycles of quiesce let the frames sent before it reach the far end, and
+the far end's frames sent before it saw them come back. At the largest lane
+skew each way takes 23 cycles, or 31 at a ``DESKEW_DEPTH`` of 16.
+
+Lane lock is dropped after four consecutive CRC failures and after 256 cycles
+without a slot start. While the link is not up, the port keeps returning
+transmit credits to the top, so that a dead link never blocks the other ports.
+The link down bit of the status (counter 7, bit 2) is set when the port leaves
+up for any reason and cleared when it is up again. It is 0 after a core reset
+until the link has been up once.
 
 Receive path
 ------------
@@ -159,4 +196,11 @@ to 7. A load leaves only when its destination count is below
 
 Frame choice in the transmitter, highest first: a replay in progress, an init
 frame (not up), a response, a request with a link credit and, for a load, a
-ledger tag, then a control frame.
+ledger tag, then a control frame. A choice is made only at a slot boundary,
+so a frame in progress is never cut.
+
+The ledger has one access per cycle. A load leaving needs at most three (the
+count read and write for its destination, and its entry write), and a
+response needs at most four (the lookup, the entry write that retires it, and
+the count read and write). One of each per frame period leaves one access
+spare. Which free link tag a load takes is not specified.

@@ -8,7 +8,7 @@ module link_status (
   input  logic        tx_nack_sent,
   input  logic        replay_started,
   input  logic        rx_drop_full,
-  input  logic [3:0]  discard,
+  input  logic [2:0]  discard,
 
   input  logic        rx_lock,
   input  logic        link_up,
@@ -21,7 +21,7 @@ module link_status (
   logic [31:0] counter [7];
   logic [2:0]  step [7];
 
-  // discards can come from four places in one cycle
+  // discards can come from three places in one cycle
   always_comb begin
     step[0] = {2'd0, rx_good};
     step[1] = {2'd0, tx_new_frame};
@@ -29,7 +29,7 @@ module link_status (
     step[3] = {2'd0, tx_nack_sent};
     step[4] = {2'd0, replay_started};
     step[5] = {2'd0, rx_drop_full};
-    step[6] = 3'(discard[0]) + 3'(discard[1]) + 3'(discard[2]) + 3'(discard[3]);
+    step[6] = 3'(discard[0]) + 3'(discard[1]) + 3'(discard[2]);
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin

@@ -4,6 +4,7 @@ module link_clock_divider (
   input  logic test_mode,
   output logic clk_axi,
   output logic axi_aclk,
+  output logic axi_phase,
   output logic config_rst_n
 );
 
@@ -35,8 +36,11 @@ module link_clock_divider (
 
   assign axi_aclk = clk_axi;
 
-  // The configuration registers on clk_axi enter reset with the stop and leave it one
-  // core cycle before the first clk_axi edge, so no AXI4-Lite transfer meets them in reset.
+  // high in the core cycle that ends with a falling edge of clk_axi
+  assign axi_phase = phase;
+
+  // The register file enters reset at the edge after the last clk_axi edge and leaves it
+  // one core cycle before the next, so no AXI4-Lite transfer meets it in reset.
   assign config_rst_n = test_mode ? rst_n : run;
 
 endmodule

@@ -1,0 +1,44 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = link_top
+export DESIGN_NICKNAME = link_top
+export PLATFORM = ihp-sg13g2
+
+# hardened partition
+export PORT_VIEWS ?= $(PROJECT_DIR)/build/link_port/views
+export ADDITIONAL_LEFS = $(PORT_VIEWS)/link_port.lef
+export ADDITIONAL_SLOW_LIBS = $(PORT_VIEWS)/link_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PORT_VIEWS)/link_port_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PORT_VIEWS)/link_port_typ.lib
+export ADDITIONAL_GDS = $(PORT_VIEWS)/link_port.gds
+export CORNERS = slow fast
+
+# synthesis
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/link_pkg.sv \
+  $(filter-out %/link_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/link_top.func.sdc
+export SYNTH_BLACKBOXES = link_port
+export SYNTH_PARAMETERS ?=
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# floorplan
+TOP_OUTLINE := $(shell tclsh $(TOP_SCRIPTS)/top_outline.tcl $(ADDITIONAL_LEFS) link_port)
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+export MAKE_TRACKS = $(TOP_SCRIPTS)/top_tracks.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_partitions.tcl
+export MACRO_PLACE_HALO = 0 3.78
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export TAPCELL_TCL = $(TOP_SCRIPTS)/top_rows.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_check.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 0
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

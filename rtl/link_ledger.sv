@@ -278,7 +278,8 @@ module link_ledger
 
   assign unused_word_bits = {sram_read_data[30:23], sram_read_data[7:5]};
 
-  assign lookup_hit = lookup_data_valid && state == RUN && sram_read_data[31];
+  // the bitmap refuses a second response for a tag whose retire write is still queued
+  assign lookup_hit = lookup_data_valid && state == RUN && sram_read_data[31] && tag_used[lookup_data_tag];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

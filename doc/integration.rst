@@ -1,0 +1,191 @@
+Integration
+===========
+
+Qena-LNK is delivered to chip integration as one hardened block, ``link_top``,
+which contains the four hardened port partitions. It sits between the PHY row
+on its south side and the fabric on its north side. This page gives what the
+chip must provide and respect. The ports, formats and registers are in
+:doc:`interface`, and the reasons behind the numbers in :doc:`specification`.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the repository and the installed tools.
+
+=================== ====================================================================
+view                contents
+=================== ====================================================================
+GDS                 the assembled block, partitions merged
+LEF                 abstract of the block: outline, pins, obstructions, supply straps
+Liberty             timing views at the slow (1.08 V, 125 C), typical and fast corners
+netlist             Verilog netlist of the block, partitions as instances
+SPEF                extracted parasitics for each corner
+SDC                 constraints for the func, shift and capture modes
+partition views     LEF, GDS, Liberty and netlist of ``link_port``, and its port budgets
+clock report        insertion and skew for each partition instance, the top and every
+                    SRAM clock pin
+=================== ====================================================================
+
+The SRAMs have timing views at all three corners, so no figure rests on a
+typical-only model.
+
+Pins
+----
+
+======== ======================================================= =========================================
+edge     pins                                                    placement
+======== ======================================================= =========================================
+south    ``lane_rx_data_0`` to ``_3``, ``lane_tx_data_0`` to     Metal4, each right below the partition
+         ``_3`` (512)                                            pin it is wired to, lane 0 westmost
+north    ``fab_in_req_*``, ``fab_in_rsp_*``, ``fab_out_req_*``,  Metal4 at a 0.96 um pitch, centred on the
+         ``fab_out_rsp_*`` (1,224)                               edge
+north    ``axi_aclk`` and the AXI4-Lite channels (107)           Metal4 at a 0.96 um pitch from 20 um off
+                                                                 the west end, ``axi_aclk`` first
+west     ``clk_core``                                            Metal3, 20 um north of the south-west
+                                                                 corner
+west     ``rst_core_n``, ``rst_axi_n``, ``test_mode``,           Metal3 at a 4.2 um pitch, from 40 um above
+         ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (20)   the partitions' north edge
+======== ======================================================= =========================================
+
+No pin lies on the east edge. The lane pins connect straight to the partition
+pins above them, with no buffer, so the PHY sees the partition's own lane
+registers.
+
+Clocks
+------
+
+``clk_core`` enters at the southern end of the west edge and should come from
+the chip's clock generator placed beside that corner. It is 133 MHz in
+function and 25 MHz from the tester in scan. The block's insertion delay from
+the pin is at most 5.1 ns, with at most 0.7 ns of skew over all its registers
+and SRAM clock pins. The clock report gives the mean arrival at the registers
+on the lane and fabric ports.
+
+The lane and fabric budgets below count from that mean arrival, not from the
+clock pin. The PHY's lane registers and the fabric's registers on these ports
+must therefore be clocked with the block's mean insertion delay, so that their
+clock edges line up with the block's. A PHY or fabric clocked at the root
+would see this block's outputs up to 5.1 ns late.
+
+``axi_aclk`` is ``clk_core`` divided by two, forwarded from inside the block.
+The AXI4-Lite master must run on it, and the AXI4-Lite budgets count from the
+``axi_aclk`` pin. It stops low for the length of every core reset, after a
+whole high phase, and restarts with a rising edge at the fifth ``clk_core``
+edge after the release (:doc:`interface`, Reset values). The master must
+accept a clock that stops and restarts this way.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers (from the
+``axi_aclk`` pin for the AXI4-Lite port). Each input is driven as by an
+sg13g2_buf_4.
+
+=========================== ============ ============= =========
+ports                       input delay  output delay  load
+=========================== ============ ============= =========
+``lane_*``                  0 to 3.0 ns  0 to 3.0 ns   10 fF
+``fab_*``                   0 to 3.75 ns 0 to 3.75 ns  20 fF
+``axi_*``, of 15 ns         0 to 6.75 ns 0 to 6.75 ns  10 fF
+resets, test and scan       0 to 3.75 ns 0 to 3.75 ns  10 fF
+every port in scan modes    0 to 16 ns   0 to 16 ns    10 fF
+=========================== ============ ============= =========
+
+Resets
+------
+
+=============== ================== ============================================
+reset           minimum low time   notes
+=============== ================== ============================================
+``rst_core_n``  30 ns              asynchronous assert, released inside after
+                                   two ``clk_core`` edges; stops ``axi_aclk``
+``rst_axi_n``   30 ns while        asynchronous assert, released inside after
+                ``axi_aclk`` runs  two ``axi_aclk`` edges
+=============== ================== ============================================
+
+At power-up, assert both resets together while ``clk_core`` runs and release
+them in either order. Either may be asserted alone at any time. A core reset
+alone clears all traffic, the configuration and the route table, and restarts
+every link. An AXI reset alone clears only the AXI4-Lite channel. In
+``test_mode`` the reset pins drive the resets directly.
+
+After ``rst_core_n`` is released, the fabric inputs are ready from the third
+``clk_core`` edge, but beats for the links wait until the ports have cleared
+their ledgers, about 140 cycles. The route table is empty after a core reset,
+so software writes it and any configuration before traffic starts. Loads sent
+before the route is written are answered with error responses, and stores
+are dropped and counted.
+
+Fabric duties
+-------------
+
+The block relies on the fabric for these rules.
+
+* Accept every response on ``fab_out_rsp``. Its ready must not wait on any
+  request channel, because the shared pool has already covered each response.
+* Answer every load received on ``fab_out_req`` with exactly one load or error
+  response on ``fab_in_rsp``, carrying the node and tag as received. A port
+  that restarts its link waits in quiesce until every load it delivered has
+  been answered, so an unanswered load keeps that link down.
+* Drop the responses to every load received on ``fab_out_req`` before this
+  block's core reset asserted. The reset clears the block's count of delivered
+  loads, and a late response could complete a newer load with the same link
+  tag.
+* Expect no response to a load sent on ``fab_in_req`` before a core reset of
+  this block. Treat such loads as failed.
+* Expect error responses, with zero data, to loads to an unrouted node or
+  through a link that is not up. Stores there are dropped and counted.
+
+Link partner and PHY
+--------------------
+
+The far end of each link is a port of the same design. The PHY hands the lanes
+over on ``clk_core`` through its elastic buffers. The latency from this block's
+lane output pins to the far block's lane input pins must be at most 4 cycles,
+and the skew between the four lanes of one link at most 6 words
+(``DESKEW_DEPTH`` less 2). The throughput of one frame per 8 cycles is derived
+for those limits.
+
+Scan
+----
+
+Scan is full scan with clock gating, in eight chains. Chain ``k`` runs from
+``scan_in[k]`` through the top's own segment and then through ports 0, 1, 2
+and 3 to ``scan_out[k]``. A lockup latch ends each partition's chain, so that
+the next segment may be clocked later.
+
+========= ============= =========== =========================================
+mode      ``test_mode`` ``scan_en`` use
+========= ============= =========== =========================================
+func      0             0           function
+shift     1             1           shift at 25 MHz on the ``clk_core`` pin
+capture   1             0           capture at 25 MHz, timed and repaired for
+                                    hold
+========= ============= =========== =========================================
+
+With ``test_mode`` high the clock divider and the reset synchronizers are
+bypassed, so every register runs on the test clock and the reset pins act
+directly. ``axi_aclk`` then forwards the test clock. The SRAMs are not on the
+chains, and their BIST inputs are tied off, since memory test belongs to the
+memory test flow of the chip.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS`` on TopMetal2 straps running east
+and west across the whole block, 10 um wide at a 60 um pitch. The chip's grid
+connects to them. The block's static IR drop is at most 3% of the supply on
+each rail, counted from these straps: 1.0% in the top and 2.0% inside each
+partition. The chip's own drop to the straps comes on top and belongs to the
+chip's budget.
+
+Chip straps beside the block's must keep the kit's TopMetal2 rule: lines wider
+than 5 um that run side by side for over 50 um stand at least 5 um apart.
+
+Routing
+-------
+
+The block routes signals on Metal2 to TopMetal1 and carries power on
+TopMetal2. Its abstract obstructs every layer up to TopMetal1 over the whole
+outline. The partitions inside route on Metal1 to Metal5 and take their supply
+on TopMetal1.

@@ -71,8 +71,9 @@ would see this block's outputs up to 5.1 ns late.
 The AXI4-Lite master must run on it, and the AXI4-Lite budgets count from the
 ``axi_aclk`` pin. It stops low for the length of every core reset, after a
 whole high phase, and restarts with a rising edge at the fifth ``clk_core``
-edge after the release (:doc:`interface`, Reset values). The master must
-accept a clock that stops and restarts this way.
+edge, counting as the first the edge that samples ``rst_core_n`` high
+(:doc:`interface`, Reset values). The master must accept a clock that stops
+and restarts this way.
 
 Port budgets
 ------------
@@ -110,8 +111,8 @@ every link. An AXI reset alone clears only the AXI4-Lite channel. In
 ``test_mode`` the reset pins drive the resets directly.
 
 After ``rst_core_n`` is released, the fabric inputs are ready from the third
-``clk_core`` edge, but beats for the links wait until the ports have cleared
-their ledgers, about 140 cycles. The route table is empty after a core reset,
+``clk_core`` edge, counted the same way, but beats for the links wait until
+the ports have cleared their ledgers, about 140 cycles. The route table is empty after a core reset,
 so software writes it and any configuration before traffic starts. Loads sent
 before the route is written are answered with error responses, and stores
 are dropped and counted.

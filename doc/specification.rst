@@ -402,7 +402,7 @@ Request buffer depth
 ~~~~~~~~~~~~~~~~~~~~
 
 Port A sends requests to port B at one per 8 cycles. Each request slot in B's
-buffer turns round a loop: it drains to the top, its credit rides out in one
+buffer passes through a loop: it drains to the top, its credit is sent in one
 of B's headers, A takes the credit and sends a request, and that request fills
 the slot again. The buffer must hold every slot of that loop. The count below
 takes the PHY latency at its limit of 4 cycles each way, the largest lane
@@ -436,16 +436,17 @@ cycle    event
 
 A header carries the count held in the cycle before it enters the register, so
 the header at cycle 56 carries the drained slot when 48 + g <= 55. Each slot
-then turns round in exactly seven header periods (56 cycles), and seven slots
-carry one request every 8 cycles with a grant wait of up to 7 cycles. A longer
-wait delays one request by one frame period and does not accumulate.
+then completes the loop in exactly seven header periods (56 cycles), and seven
+slots carry one request every 8 cycles with a grant wait of up to 7 cycles. A
+longer wait delays one request by one frame period and does not accumulate.
 
 Six slots would need the drain by cycle 47. Without skew the drain comes at
 36 + g, so six slots suffice for g <= 11, but with the largest skew in both
 directions they do not. The depth is therefore 7. Seven is also the most that
-a 3-bit running count can return: seven credits held, frames in flight,
-occupied slots and drained slots not yet reported always add up to the depth,
-so the count never moves by 8 between two headers that the far end reads.
+a 3-bit running count can return. Credits held, requests in flight, occupied
+slots and drained slots not yet reported always add up to the depth, so with
+7 the count moves by at most 7 between two headers that the far end reads.
+With 8 it could move by 8, which would read as no change.
 
 Each word of largest skew beyond 6 adds 2 cycles to the loop (one each way).
 With the depth fixed at 7, a ``DESKEW_DEPTH`` of 9, 10 or 11 leaves a grant
@@ -509,10 +510,10 @@ Output stage depth
 ~~~~~~~~~~~~~~~~~~
 
 The arbiter reserves an output-stage entry when it grants and releases it when
-the beat leaves on the pins. Granted at edge p + 1, the beat reaches the
-partition's output at p + 3, the pair register at p + 4 and the head at
-p + 5, and the entry is free to grant again at p + 6: each entry is held
-5 cycles. Four ports at one frame per 8 cycles, all of one class, need
+the beat leaves on the pins. A beat granted at edge 1 is on the partition's
+output at edge 3, in the pair register at edge 4 and in the head at edge 5,
+and leaves at edge 6, from which its entry can be granted again. Each entry
+is therefore held 5 cycles. Four ports at one frame per 8 cycles, all of one class, need
 0.5 beats per cycle. Two entries would pass 0.4, and the four planned pass
 0.8.
 

@@ -101,8 +101,9 @@ control or numbered frames, and none of its frames can be older than its init
 that set this end's flag, because the lanes keep order.
 
 The 64 cycles of quiesce let the frames sent before it reach the far end, and
-the far end's frames sent before it saw them come back. At the largest lane
-skew each way takes 23 cycles, or 31 at a ``DESKEW_DEPTH`` of 16.
+the far end's frames sent before it saw them come back. With the PHY latency
+and lane skew at their limits, each way takes at most 23 cycles from a slot's
+start to its frame being taken, or 31 at a ``DESKEW_DEPTH`` of 16.
 
 Lane lock is dropped after four consecutive CRC failures and after 256 cycles
 without a slot start. While the link is not up, the port keeps returning

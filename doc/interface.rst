@@ -295,7 +295,7 @@ the first rising edge of ``clk_axi`` that samples ``rst_axi_n`` high.
 ============================================ ======================= ==========================================
 output                                       in reset                after the release
 ============================================ ======================= ==========================================
-``lane_tx_data``, ``lane_tx_data_0`` to     idle words              idle words until the first init frame
+``lane_tx_data``, ``lane_tx_data_0`` to      idle words              idle words until the first init frame
 ``lane_tx_data_3``                           (0x0707070707070707)
 ``rx_valid``, ``rx_pending_req``,            0                       0 until a frame is received
 ``rx_pending_rsp``

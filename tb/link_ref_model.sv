@@ -8,6 +8,7 @@ package link_ref_model;
   localparam int REQUEST_SLOTS = 7;
   localparam int RESPONSE_SLOTS = 2;
   localparam int WINDOW_FRAMES = 32;
+  localparam int SLOT_WORDS = 8;
   localparam int INIT_GAP_WORDS = 16;
   localparam int CONTROL_PERIOD = 64;
   localparam int LOCK_FAIL_FRAMES = 4;
@@ -455,6 +456,15 @@ package link_ref_model;
     bit check_acks = 1;
     int dest_limit = 16;
     int near_dest_limit = 16;
+    bit ack_hold = 0;
+    logic [5:0] held_ack = 0;
+    bit deaf_numbered = 0;
+    int fake_markers = 0;
+
+    // replay watch
+    logic [11:0] watch_seq = 0;
+    int watch_from = -1;
+    int watch_cycle = -1;
 
     // far fabric settings
     bit gen_enable = 0;
@@ -624,6 +634,7 @@ package link_ref_model;
       slot_pos = 8;
       idle_run = 0;
       replaying = 0;
+      ack_hold = 0;
       state = STATE_QUIESCE;
       stat_restarts++;
       leave_quiesce();
@@ -703,8 +714,8 @@ package link_ref_model;
 
     // transmitter
     function void freshen(ref link_frame_t frame);
-      frame.header.ack = expected[5:0];
-      frame.header.nack = send_nack;
+      frame.header.ack = ack_hold ? held_ack : expected[5:0];
+      frame.header.nack = ack_hold ? 1'b0 : send_nack;
       frame.header.credit = drained;
       last_ack_out = expected[5:0];
       last_nack_out = send_nack;
@@ -733,6 +744,9 @@ package link_ref_model;
     endfunction
 
     function bit control_due();
+      if (ack_hold) begin
+        return since_frame >= control_period;
+      end
       if (expected[5:0] != last_ack_out || send_nack != last_nack_out || drained != last_credit_out) begin
         return 1;
       end
@@ -837,7 +851,14 @@ package link_ref_model;
         end
       end
       slot_pos = 0;
+      fake_pending = 0;
+      if (frame.header.opcode == OP_INIT && fake_markers > 0) begin
+        fake_markers--;
+        fake_pending = 1;
+      end
     endfunction
+
+    bit fake_pending = 0;
 
     function logic [63:0] transmit(output int serial, output int index);
       link_frame_t frame;
@@ -862,6 +883,11 @@ package link_ref_model;
         serial = -1;
         index = -1;
         idle_run++;
+        // lane 3 shows an idle-to-preamble marker one slot after the init frame
+        if (fake_pending && idle_run == 2) begin
+          word[63:48] = PREAMBLE_WORD[63:48];
+          fake_pending = 0;
+        end
       end
       return word;
     endfunction
@@ -994,6 +1020,12 @@ package link_ref_model;
 
     function void take_numbered(link_frame_t frame);
       int distance;
+      if (deaf_numbered) begin
+        return;
+      end
+      if (watch_from >= 0 && watch_cycle < 0 && frame.header.seq == watch_seq && rx_start_cycle > watch_from) begin
+        watch_cycle = rx_start_cycle;
+      end
       distance = int'(12'(frame.header.seq - expected));
       if (frame.header.opcode == OP_LOAD && frame.data != '0) begin
         link_report::error($sformatf("%s: load %0d carries data", name, frame.header.seq));

@@ -1,0 +1,798 @@
+module link_top_tb;
+  import link_ref_model::*;
+  import link_top_model::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_POOL_SIZE = 12'h004;
+  localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h008;
+  localparam logic [11:0] REG_DEST_LIMIT = 12'h00C;
+  localparam logic [11:0] REG_DOWN_LIMIT = 12'h010;
+  localparam logic [11:0] REG_POOL_USED = 12'h014;
+  localparam logic [11:0] REG_ROUTE_DROPS = 12'h018;
+  localparam logic [11:0] REG_STATUS_SELECT = 12'h01C;
+  localparam logic [11:0] REG_STATUS_PORT0 = 12'h020;
+  localparam logic [11:0] REG_ROUTE0 = 12'h400;
+  localparam logic [31:0] ID_VALUE = 32'h514C_4E4B;
+
+  localparam int STATUS_RX_GOOD = 0;
+  localparam int STATUS_TX_NEW = 1;
+  localparam int STATUS_RX_CRC = 2;
+  localparam int STATUS_NACKS = 3;
+  localparam int STATUS_REPLAYS = 4;
+  localparam int STATUS_DROPS = 5;
+  localparam int STATUS_DISCARDS = 6;
+  localparam int STATUS_LINK = 7;
+
+  // pins
+  real period_ns = 7.5;
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+  logic [63:0] lane_rx[PORTS];
+  wire [63:0] lane_tx[PORTS];
+  logic fab_in_req_valid = 1'b0;
+  logic [47:0] fab_in_req_header = '0;
+  logic [255:0] fab_in_req_data = '0;
+  wire fab_in_req_ready;
+  logic fab_in_rsp_valid = 1'b0;
+  logic [47:0] fab_in_rsp_header = '0;
+  logic [255:0] fab_in_rsp_data = '0;
+  wire fab_in_rsp_ready;
+  wire fab_out_req_valid;
+  wire [47:0] fab_out_req_header;
+  wire [255:0] fab_out_req_data;
+  logic fab_out_req_ready = 1'b0;
+  wire fab_out_rsp_valid;
+  wire [47:0] fab_out_rsp_header;
+  wire [255:0] fab_out_rsp_data;
+  logic fab_out_rsp_ready = 1'b0;
+  wire axi_aclk;
+  logic axi_awvalid = 1'b0;
+  logic [11:0] axi_awaddr = '0;
+  wire axi_awready;
+  logic axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_wready;
+  wire axi_bvalid;
+  wire [1:0] axi_bresp;
+  logic axi_bready = 1'b0;
+  logic axi_arvalid = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  wire axi_arready;
+  wire axi_rvalid;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  logic axi_rready = 1'b0;
+
+  link_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .rst_axi_n(rst_axi_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lane_rx_data_0(lane_rx[0]),
+    .lane_rx_data_1(lane_rx[1]),
+    .lane_rx_data_2(lane_rx[2]),
+    .lane_rx_data_3(lane_rx[3]),
+    .lane_tx_data_0(lane_tx[0]),
+    .lane_tx_data_1(lane_tx[1]),
+    .lane_tx_data_2(lane_tx[2]),
+    .lane_tx_data_3(lane_tx[3]),
+    .fab_in_req_valid(fab_in_req_valid),
+    .fab_in_req_header(fab_in_req_header),
+    .fab_in_req_data(fab_in_req_data),
+    .fab_in_req_ready(fab_in_req_ready),
+    .fab_in_rsp_valid(fab_in_rsp_valid),
+    .fab_in_rsp_header(fab_in_rsp_header),
+    .fab_in_rsp_data(fab_in_rsp_data),
+    .fab_in_rsp_ready(fab_in_rsp_ready),
+    .fab_out_req_valid(fab_out_req_valid),
+    .fab_out_req_header(fab_out_req_header),
+    .fab_out_req_data(fab_out_req_data),
+    .fab_out_req_ready(fab_out_req_ready),
+    .fab_out_rsp_valid(fab_out_rsp_valid),
+    .fab_out_rsp_header(fab_out_rsp_header),
+    .fab_out_rsp_data(fab_out_rsp_data),
+    .fab_out_rsp_ready(fab_out_rsp_ready),
+    .axi_aclk(axi_aclk),
+    .axi_awvalid(axi_awvalid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awready(axi_awready),
+    .axi_wvalid(axi_wvalid),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wready(axi_wready),
+    .axi_bvalid(axi_bvalid),
+    .axi_bresp(axi_bresp),
+    .axi_bready(axi_bready),
+    .axi_arvalid(axi_arvalid),
+    .axi_araddr(axi_araddr),
+    .axi_arready(axi_arready),
+    .axi_rvalid(axi_rvalid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rready(axi_rready)
+  );
+
+  // models
+  link_top_board board;
+  link_endpoint partners[PORTS];
+  link_lane_channel to_dut[PORTS];
+  link_lane_channel from_dut[PORTS];
+  local_requester requester;
+  local_responder responder;
+  fabric_sink request_sink;
+  fabric_sink response_sink;
+
+  string test_name = "workload";
+  int cycle = 0;
+  int watchdog_cycles = 60000;
+  bit models_running = 0;
+  bit judge = 0;
+  int core_reset_cycles = 0;
+  bit [3:0] live_ports = 4'hF;
+  string failure_reason = "";
+
+  // slot starts at the lane outputs and the nack probe
+  int tx_slot_start[PORTS][$];
+  bit tx_prev_idle[PORTS];
+  int probe_serial[PORTS];
+  int probe_lane_cycle[PORTS][4];
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    for (int port = 0; port < PORTS; port++) begin
+      lane_rx[port] = IDLE_WORD;
+      tx_prev_idle[port] = 1'b0;
+      probe_serial[port] = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        probe_lane_cycle[port][lane] = -1;
+      end
+    end
+  end
+
+  // every model, once per core cycle
+  always @(posedge clk_core) begin
+    cycle++;
+    if (models_running) begin
+      model_cycle();
+    end
+    if (cycle > watchdog_cycles) begin
+      failure_reason = $sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
+      finish_test();
+    end
+  end
+
+  function automatic void model_cycle();
+    logic [63:0] word;
+    logic [63:0] arrived;
+    int serial;
+    int index;
+    board.cycle = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      if (tx_prev_idle[port] && lane_tx[port] == PREAMBLE_WORD) begin
+        tx_slot_start[port].push_back(cycle - 1);
+        if (tx_slot_start[port].size() > 16) begin
+          void'(tx_slot_start[port].pop_front());
+        end
+      end
+      tx_prev_idle[port] = (lane_tx[port] == IDLE_WORD);
+      arrived = from_dut[port].step(lane_tx[port], -1, -1);
+      partners[port].cycle = cycle - 1;
+      word = partners[port].step(arrived, serial, index);
+      lane_rx[port] <= to_dut[port].step(word, serial, index);
+      if (probe_serial[port] >= 0) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (to_dut[port].out_serial[lane] == probe_serial[port] && to_dut[port].out_index[lane] == 6) begin
+            probe_lane_cycle[port][lane] = cycle;
+          end
+        end
+      end
+    end
+
+    // reset rules at the fabric ports
+    if (!rst_core_n && core_reset_cycles >= 2) begin
+      if (fab_in_req_ready === 1'b1 || fab_in_rsp_ready === 1'b1) begin
+        link_report::error("a fabric input is ready while the core is in reset");
+      end
+      if (fab_out_req_valid === 1'b1 || fab_out_rsp_valid === 1'b1) begin
+        link_report::error("a fabric output is valid while the core is in reset");
+      end
+    end
+    if (!rst_core_n) begin
+      core_reset_cycles++;
+    end else begin
+      core_reset_cycles = 0;
+    end
+
+    requester.step(fab_in_req_ready === 1'b1);
+    responder.step(fab_in_rsp_ready === 1'b1, cycle);
+    request_sink.judge = judge;
+    response_sink.judge = judge;
+    if (request_sink.step(fab_out_req_valid === 1'b1, fab_out_req_header, fab_out_req_data, cycle)) begin
+      if (board.fabric_request(fab_out_req_header, fab_out_req_data)) begin
+        responder.accept_load(fab_out_req_header);
+      end
+    end
+    if (response_sink.step(fab_out_rsp_valid === 1'b1, fab_out_rsp_header, fab_out_rsp_data, cycle)) begin
+      board.fabric_response(fab_out_rsp_header, fab_out_rsp_data);
+    end
+    fab_in_req_valid <= requester.valid;
+    fab_in_req_header <= requester.header;
+    fab_in_req_data <= requester.data;
+    fab_in_rsp_valid <= responder.valid;
+    fab_in_rsp_header <= responder.header;
+    fab_in_rsp_data <= responder.data;
+    fab_out_req_ready <= request_sink.ready;
+    fab_out_rsp_ready <= response_sink.ready;
+  endfunction
+
+  // clk_axi is stopped low in core reset and never carries a short phase
+  realtime axi_rise_time = 0;
+  realtime axi_fall_time = 0;
+  bit axi_clock_seen = 0;
+  always @(posedge axi_aclk) begin
+    if (axi_clock_seen && rst_core_n && ($realtime - axi_fall_time) < period_ns * 0.99) begin
+      link_report::error($sformatf("axi_aclk low phase of %0.2f ns", $realtime - axi_fall_time));
+    end
+    axi_rise_time = $realtime;
+  end
+  always @(negedge axi_aclk) begin
+    if (axi_clock_seen && ($realtime - axi_rise_time) < period_ns * 0.99) begin
+      link_report::error($sformatf("axi_aclk high phase of %0.2f ns", $realtime - axi_rise_time));
+    end
+    axi_fall_time = $realtime;
+    axi_clock_seen = 1;
+  end
+  always @(posedge clk_core) begin
+    if (!rst_core_n && core_reset_cycles >= 3 && axi_aclk === 1'b1) begin
+      link_report::error("axi_aclk high while the core is in reset");
+    end
+  end
+
+  // axi4-lite master
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+  } axi_op_t;
+
+  axi_op_t axi_ops[$];
+  int axi_issued = 0;
+  int axi_completed = 0;
+  logic [31:0] axi_result_data[int];
+  logic [1:0] axi_result_resp[int];
+  bit axi_result_aborted[int];
+  int axi_state = 0;
+  bit axi_aw_done = 0;
+  bit axi_w_done = 0;
+  int axi_ready_percent = 100;
+  bit axi_last_bvalid = 0;
+  bit axi_last_bready = 0;
+  bit axi_last_rvalid = 0;
+  bit axi_last_rready = 0;
+  logic [31:0] axi_last_rdata = '0;
+  bit axi_judge = 0;
+
+  function automatic void axi_complete(logic [31:0] data, logic [1:0] resp, bit aborted);
+    axi_completed++;
+    axi_result_data[axi_completed] = data;
+    axi_result_resp[axi_completed] = resp;
+    axi_result_aborted[axi_completed] = aborted;
+    void'(axi_ops.pop_front());
+    axi_state = 0;
+  endfunction
+
+  always @(posedge axi_aclk) begin
+    if (!rst_axi_n) begin
+      if (axi_state != 0) begin
+        axi_complete('0, 2'b11, 1);
+      end
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      axi_last_bvalid = 0;
+      axi_last_rvalid = 0;
+    end else begin
+      if (axi_judge && axi_last_bvalid && !axi_last_bready && axi_bvalid !== 1'b1) begin
+        link_report::error("axi_bvalid withdrawn before bready");
+      end
+      if (axi_judge && axi_last_rvalid && !axi_last_rready && (axi_rvalid !== 1'b1 || axi_rdata !== axi_last_rdata)) begin
+        link_report::error("axi read data changed or withdrawn before rready");
+      end
+      axi_last_bvalid = (axi_bvalid === 1'b1);
+      axi_last_bready = axi_bready;
+      axi_last_rvalid = (axi_rvalid === 1'b1);
+      axi_last_rready = axi_rready;
+      axi_last_rdata = axi_rdata;
+      if (axi_judge && axi_state == 0 && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)) begin
+        link_report::error("axi response with no transaction open");
+      end
+      case (axi_state)
+        1: begin
+          if (axi_awvalid && axi_awready === 1'b1) begin
+            axi_aw_done = 1;
+            axi_awvalid <= 1'b0;
+          end
+          if (axi_wvalid && axi_wready === 1'b1) begin
+            axi_w_done = 1;
+            axi_wvalid <= 1'b0;
+          end
+          if (axi_bready && axi_bvalid === 1'b1) begin
+            if (!(axi_aw_done && axi_w_done)) begin
+              link_report::error("axi write response before address and data were taken");
+            end
+            axi_bready <= 1'b0;
+            axi_complete('0, axi_bresp, 0);
+          end else begin
+            axi_bready <= ($urandom_range(99) < axi_ready_percent);
+          end
+        end
+        2: begin
+          if (axi_arvalid && axi_arready === 1'b1) begin
+            axi_arvalid <= 1'b0;
+            axi_state = 3;
+          end
+          axi_rready <= ($urandom_range(99) < axi_ready_percent);
+        end
+        3: begin
+          if (axi_rready && axi_rvalid === 1'b1) begin
+            axi_rready <= 1'b0;
+            axi_complete(axi_rdata, axi_rresp, 0);
+          end else begin
+            axi_rready <= ($urandom_range(99) < axi_ready_percent);
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (axi_state == 0 && axi_ops.size() > 0) begin
+        axi_start(axi_ops[0]);
+      end
+    end
+  end
+
+  function automatic void axi_start(axi_op_t op);
+    if (op.write) begin
+      axi_awvalid <= 1'b1;
+      axi_awaddr <= op.addr;
+      axi_wvalid <= 1'b1;
+      axi_wdata <= op.data;
+      axi_wstrb <= op.strb;
+      axi_aw_done = 0;
+      axi_w_done = 0;
+      axi_state = 1;
+    end else begin
+      axi_arvalid <= 1'b1;
+      axi_araddr <= op.addr;
+      axi_state = 2;
+    end
+  endfunction
+
+  task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                            output logic [31:0] result, output logic [1:0] resp, output bit done);
+    axi_op_t op;
+    int ticket;
+    int waited;
+    op.write = write;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    axi_ops.push_back(op);
+    axi_issued++;
+    ticket = axi_issued;
+    waited = 0;
+    done = 0;
+    while (axi_completed < ticket) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000) begin
+        link_report::error($sformatf("axi %s of %h not answered in %0d cycles", write ? "write" : "read", addr,
+                                     waited));
+        return;
+      end
+    end
+    result = axi_result_data[ticket];
+    resp = axi_result_resp[ticket];
+    done = !axi_result_aborted[ticket];
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    logic [31:0] result;
+    logic [1:0] resp;
+    bit done;
+    axi_access(1, addr, data, strb, result, resp, done);
+    if (done && resp != 2'b00) begin
+      link_report::error($sformatf("write of %h answered %0d", addr, resp));
+    end
+    if (!done) begin
+      return;
+    end
+    // the bench's copy of the configuration
+    if (addr == REG_POOL_SIZE && strb == 4'hF) begin
+      board.pool_size = int'(data[9:0]);
+    end
+    if (addr == REG_DEST_LIMIT && strb[0]) begin
+      for (int port = 0; port < PORTS; port++) begin
+        partners[port].near_dest_limit = int'(data[4:0]);
+      end
+    end
+    if (addr >= REG_ROUTE0 && addr < REG_ROUTE0 + 12'h400 && strb[0]) begin
+      board.route[(addr - REG_ROUTE0) >> 2] = data[5:0];
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axi_access(0, addr, '0, 4'h0, data, resp, done);
+    if (done && resp != 2'b00) begin
+      link_report::error($sformatf("read of %h answered %0d", addr, resp));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) begin
+      link_report::error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  int status_value[PORTS];
+  int status_select_now = -1;
+
+  task automatic read_status(int select);
+    logic [31:0] data;
+    if (status_select_now != select) begin
+      reg_write(REG_STATUS_SELECT, 32'(select));
+      status_select_now = select;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(REG_STATUS_PORT0 + 12'(4 * port), data);
+      status_value[port] = int'(data);
+    end
+  endtask
+
+  // helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic bit port_ready(int port);
+    return partners[port].state == STATE_UP && partners[port].peer_up_seen;
+  endfunction
+
+  task automatic wait_links(bit [3:0] ports, int limit, string step);
+    int waited;
+    bit all_up;
+    waited = 0;
+    forever begin
+      all_up = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (ports[port] && !port_ready(port)) begin
+          all_up = 0;
+        end
+      end
+      if (all_up) begin
+        return;
+      end
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (ports[port] && !port_ready(port)) begin
+            link_report::error($sformatf("%s: link %0d not up after %0d cycles: %s", step, port, limit,
+                                         partners[port].describe()));
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    requester.enable = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_enable = 0;
+    end
+  endtask
+
+  function automatic bit everything_idle(bit [3:0] ports);
+    if (requester.valid || responder.valid || responder.pending.size() != 0) begin
+      return 0;
+    end
+    if (!board.settled()) begin
+      return 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port] && !partners[port].idle()) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(int limit, string step);
+    int waited;
+    stop_traffic();
+    waited = 0;
+    while (!everything_idle(live_ports)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        link_report::error($sformatf("%s: traffic not drained after %0d cycles (%0d loads open, pool %0d)", step,
+                                     limit, board.loads.size(), board.pool_used));
+        for (int port = 0; port < PORTS; port++) begin
+          if (live_ports[port]) begin
+            link_report::note($sformatf("  %s, %0d requests expected there, %0d at fab_out_req",
+                                        partners[port].describe(), board.to_partner[port].required(),
+                                        board.to_fabric[port].required()));
+          end
+        end
+        break;
+      end
+    end
+    board.end_check(step);
+  endtask
+
+  // the node of each port and destination, spread so that node bits say nothing of the route
+  function automatic logic [7:0] node_for(int port, int dest);
+    return 8'(((port * 8 + dest) * 37) + 11);
+  endfunction
+
+  task automatic program_routes();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int dest = 0; dest < DESTS; dest++) begin
+        requester.node_of[port][dest] = node_for(port, dest);
+        reg_write(REG_ROUTE0 + 12'(4 * node_for(port, dest)), {26'd0, 1'b1, 2'(port), 3'(dest)});
+      end
+    end
+    requester.invalid_nodes.delete();
+    for (int k = 32; k < 40; k++) begin
+      requester.invalid_nodes.push_back(8'((k * 37) + 11));
+    end
+    // an entry with port and destination set but the valid bit clear
+    reg_write(REG_ROUTE0 + 12'(4 * requester.invalid_nodes[0]), 32'h0000_001F);
+  endtask
+
+  task automatic core_reset_pulse(int cycles, bit with_axi);
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    if (with_axi) begin
+      rst_axi_n <= 1'b0;
+    end
+    judge = 0;
+    board.core_reset();
+    responder.pending.delete();
+    status_select_now = -1;
+    repeat (cycles) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    if (with_axi) begin
+      rst_axi_n <= 1'b1;
+    end
+    judge = 1;
+  endtask
+
+  task automatic axi_reset_pulse(int cycles);
+    @(posedge clk_core);
+    rst_axi_n <= 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    rst_axi_n <= 1'b1;
+  endtask
+
+  // both resets at their minimum length from whatever state the design starts in
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    models_running = 1;
+    repeat (RESET_CORE_CYCLES) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    rst_axi_n <= 1'b1;
+    judge = 1;
+    axi_judge = 1;
+  endtask
+
+  task automatic configure(int replay_timeout = 1024, int dest_limit = 16, int down_limit = 8);
+    program_routes();
+    reg_write(REG_REPLAY_TIMEOUT, 32'(replay_timeout));
+    reg_write(REG_DEST_LIMIT, 32'(dest_limit));
+    reg_write(REG_DOWN_LIMIT, 32'(down_limit));
+  endtask
+
+  task automatic start(int replay_timeout = 1024, int dest_limit = 16);
+    power_on();
+    configure(replay_timeout, dest_limit);
+    wait_links(live_ports, 3000, "start");
+  endtask
+
+  task automatic traffic(int cycles, int local_load_percent, int far_load_percent);
+    requester.load_percent = local_load_percent;
+    requester.enable = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_load_percent = far_load_percent;
+      partners[port].gen_enable = live_ports[port];
+    end
+    wait_cycles(cycles);
+  endtask
+
+  // new frames per port in both directions over a window
+  task automatic measure_rates(bit [3:0] ports, int warmup, int length, bit check_tx, bit check_rx,
+                               output real worst, input string step);
+    real interval;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].measure(cycle + warmup, cycle + warmup + length);
+    end
+    wait_cycles(warmup + length + 16);
+    worst = 0.0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port]) begin
+        continue;
+      end
+      if (check_rx) begin
+        interval = partners[port].rx_interval();
+        link_report::note($sformatf("%s: port %0d sends a new frame every %0.2f cycles (%0d frames)", step, port,
+                                    interval, partners[port].meas_rx_count));
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+      if (check_tx) begin
+        interval = partners[port].tx_interval();
+        link_report::note($sformatf("%s: port %0d receives a new frame every %0.2f cycles (%0d frames)", step,
+                                    port, interval, partners[port].meas_tx_count));
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_rate(real worst, real limit, string what);
+    if (worst > limit) begin
+      link_report::error($sformatf("%s: %0.2f cycles per frame, above %0.2f", what, worst, limit));
+    end
+  endtask
+
+  // counters that a clean run fixes exactly
+  int rx_good_base[PORTS];
+  int partner_sent_base[PORTS];
+  int tx_new_base[PORTS];
+  int partner_new_base[PORTS];
+
+  function automatic int partner_delivered(int port);
+    return partners[port].stat_sent_init + partners[port].stat_sent_control + partners[port].stat_sent_new +
+           partners[port].stat_sent_replay - partners[port].stat_sent_corrupt - partners[port].stat_sent_dropped;
+  endfunction
+
+  task automatic hold_partners(bit hold);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].hold_tx = hold;
+    end
+  endtask
+
+  task automatic counter_base();
+    hold_partners(1);
+    wait_cycles(40);
+    read_status(STATUS_RX_GOOD);
+    for (int port = 0; port < PORTS; port++) begin
+      rx_good_base[port] = status_value[port];
+      partner_sent_base[port] = partner_delivered(port);
+    end
+    hold_partners(0);
+    read_status(STATUS_TX_NEW);
+    for (int port = 0; port < PORTS; port++) begin
+      tx_new_base[port] = status_value[port];
+      partner_new_base[port] = partners[port].stat_rx_new;
+    end
+  endtask
+
+  task automatic counter_check(bit [3:0] ports, string step, bit clean);
+    hold_partners(1);
+    wait_cycles(40);
+    read_status(STATUS_RX_GOOD);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port] && status_value[port] - rx_good_base[port] != partner_delivered(port) - partner_sent_base[port]) begin
+        link_report::error($sformatf("%s: port %0d counted %0d good frames, the far end delivered %0d intact", step,
+                                     port, status_value[port] - rx_good_base[port],
+                                     partner_delivered(port) - partner_sent_base[port]));
+      end
+    end
+    hold_partners(0);
+    read_status(STATUS_TX_NEW);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port] && status_value[port] - tx_new_base[port] != partners[port].stat_rx_new - partner_new_base[port]) begin
+        link_report::error($sformatf("%s: port %0d counted %0d new frames sent, the far end took %0d", step, port,
+                                     status_value[port] - tx_new_base[port],
+                                     partners[port].stat_rx_new - partner_new_base[port]));
+      end
+    end
+    read_status(STATUS_LINK);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port] && status_value[port][2:0] != 3'b011) begin
+        link_report::error($sformatf("%s: port %0d link state %b, expected lock and up", step, port,
+                                     status_value[port][2:0]));
+      end
+    end
+    if (clean) begin
+      for (int select = STATUS_RX_CRC; select <= STATUS_DISCARDS; select++) begin
+        if (select == STATUS_TX_NEW) begin
+          continue;
+        end
+        read_status(select);
+        for (int port = 0; port < PORTS; port++) begin
+          if (ports[port] && status_value[port] != 0) begin
+            link_report::error($sformatf("%s: port %0d status counter %0d is %0d on a clean link", step, port,
+                                         select, status_value[port]));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic check_pool_idle(string step);
+    reg_expect(REG_POOL_USED, 32'd0, $sformatf("%s: POOL_USED after drain", step));
+    reg_expect(REG_ROUTE_DROPS, 32'(board.route_drops), $sformatf("%s: ROUTE_DROPS", step));
+  endtask
+
+  // tests
+  `include "link_top_tests.svh"
+
+  task automatic finish_test();
+    if (failure_reason != "") begin
+      link_report::error(failure_reason);
+    end
+    $display("errors: %0d", link_report::errors);
+    if (link_report::errors > 0) begin
+      $display("reason: %s", link_report::first_error);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    if ($test$plusargs("verbose")) begin
+      link_report::verbose = 1;
+    end
+    board = new();
+    requester = new(board);
+    responder = new(board);
+    request_sink = new("fab_out_req");
+    response_sink = new("fab_out_rsp");
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port] = new(port, port, $sformatf("far end %0d", port), board);
+      to_dut[port] = new();
+      from_dut[port] = new();
+      partners[port].reset();
+    end
+    run_test(test_name);
+    finish_test();
+  end
+endmodule

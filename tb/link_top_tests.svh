@@ -1,0 +1,1034 @@
+  // lane conditions at the limits: largest PHY latency both ways, skews up to the largest accepted
+  task automatic lanes_at_limits();
+    int pattern[PORTS][4] = '{'{0, 6, 3, 1}, '{6, 0, 2, 4}, '{1, 1, 6, 0}, '{3, 5, 0, 6}};
+    for (int port = 0; port < PORTS; port++) begin
+      to_dut[port].latency = MAX_PHY_LATENCY;
+      from_dut[port].latency = MAX_PHY_LATENCY;
+      for (int lane = 0; lane < 4; lane++) begin
+        to_dut[port].skew[lane] = (pattern[port][lane] * MAX_SKEW_WORDS) / 6;
+      end
+    end
+  endtask
+
+  int route_loads[PORTS][DESTS];
+
+  task automatic count_route_loads();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int dest = 0; dest < DESTS; dest++) begin
+        route_loads[port][dest] = 0;
+      end
+    end
+  endtask
+
+  // sustained traffic, all four ports, both directions
+  task automatic test_workload();
+    real worst;
+    lanes_at_limits();
+    start();
+    counter_base();
+    requester.paired = 1;
+    traffic(0, 50, 50);
+    measure_rates(4'hF, 400, 2000, 1, 1, worst, "workload");
+    $display("FIGURE frame_interval_cycles %0.2f", worst);
+    expect_rate(worst, 8.0, "sustained workload");
+    drain(3000, "workload");
+    counter_check(4'hF, "workload", 1);
+    check_pool_idle("workload");
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].stat_requests_done == 0 || partners[port].stat_responses_done == 0) begin
+        link_report::error($sformatf("workload: port %0d carried no loads or no responses", port));
+      end
+    end
+    link_report::note($sformatf("workload: %0d local loads (%0d with data), %0d local stores, %0d requests to fab_out_req",
+                                board.local_loads, board.responses_data, board.local_stores,
+                                board.fabric_requests));
+  endtask
+
+  // loads to every destination of every port, and route table checks
+  task automatic loads_everywhere(string step);
+    requester.paired = 0;
+    requester.load_percent = 100;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int dest = 0; dest < DESTS; dest++) begin
+        requester.force_beat(OP_LOAD, node_for(port, dest), 7'(port * 8 + dest));
+        while (requester.valid) begin
+          @(posedge clk_core);
+        end
+      end
+    end
+    wait_cycles(300);
+    if (board.loads.size() != 0) begin
+      link_report::error($sformatf("%s: %0d of the loads to every destination unanswered", step,
+                                   board.loads.size()));
+    end
+  endtask
+
+  // one nack sample; returns the latency or -1 when the transmitter was not idle
+  task automatic nack_sample(int port, output int latency);
+    link_endpoint far;
+    int waited;
+    int nacked;
+    int first_slot;
+    int latest;
+    int replay_pin;
+    far = partners[port];
+    latency = -1;
+    far.hold_tx = 1;
+    far.plan_fault(1, FAULT_DROP, 1 << OP_STORE, 0, 0, 0);
+    requester.paired = 0;
+    requester.port_mask = 4'(1 << port);
+    requester.load_percent = 0;
+    requester.remaining = 2;
+    requester.enable = 1;
+    waited = 0;
+    while (!far.send_nack) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        link_report::error($sformatf("nack probe: port %0d sent no second store", port));
+        far.hold_tx = 0;
+        requester.enable = 0;
+        return;
+      end
+    end
+    requester.enable = 0;
+    nacked = int'(far.expected);
+
+    // let a keepalive frame pass so that the transmitter is idle for a while
+    first_slot = tx_slot_start[port].size() > 0 ? tx_slot_start[port][$] : -1;
+    waited = 0;
+    while ((tx_slot_start[port].size() == 0 || tx_slot_start[port][$] == first_slot) && waited < 80) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(9);
+    far.watch_seq = 12'(nacked);
+    far.watch_from = cycle;
+    far.watch_cycle = -1;
+    far.hold_tx = 0;
+    @(posedge clk_core);
+    if (far.slot_opcode != OP_CONTROL) begin
+      link_report::error($sformatf("nack probe: port %0d far end sent %s instead of the nack", port,
+                                   opcode_name(far.slot_opcode)));
+    end
+    probe_serial[port] = far.slot_serial;
+    for (int lane = 0; lane < 4; lane++) begin
+      probe_lane_cycle[port][lane] = -1;
+    end
+    waited = 0;
+    while (far.watch_cycle < 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) begin
+        link_report::error($sformatf("nack probe: port %0d did not replay frame %0d", port, nacked));
+        probe_serial[port] = -1;
+        far.watch_from = -1;
+        return;
+      end
+    end
+    probe_serial[port] = -1;
+    far.watch_from = -1;
+    latest = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (probe_lane_cycle[port][lane] > latest) begin
+        latest = probe_lane_cycle[port][lane];
+      end
+      if (probe_lane_cycle[port][lane] < 0) begin
+        link_report::error($sformatf("nack probe: lane %0d of port %0d never showed word 6", lane, port));
+        return;
+      end
+    end
+    replay_pin = far.watch_cycle - from_dut[port].latency - 1;
+    foreach (tx_slot_start[port][i]) begin
+      if (tx_slot_start[port][i] > latest) begin
+        if (tx_slot_start[port][i] != replay_pin) begin
+          link_report::note($sformatf("nack probe: port %0d sent another frame at %0d before the replay at %0d",
+                                      port, tx_slot_start[port][i], replay_pin));
+          return;
+        end
+        break;
+      end
+    end
+    latency = replay_pin - latest;
+    link_report::note($sformatf("nack probe: port %0d latency %0d, skews %0d %0d %0d %0d, phy latency %0d", port,
+                                latency, to_dut[port].skew[0], to_dut[port].skew[1], to_dut[port].skew[2],
+                                to_dut[port].skew[3], to_dut[port].latency));
+  endtask
+
+  // nack to replay latency, replay contents, ack loss
+  task automatic test_nack_latency();
+    int worst;
+    int latency;
+    int samples;
+    int waited;
+    int sent_before;
+    int skews[PORTS][4] = '{'{0, 0, 0, 0}, '{0, 1, 2, 3}, '{6, 0, 6, 0}, '{2, 6, 1, 4}};
+    for (int port = 0; port < PORTS; port++) begin
+      to_dut[port].latency = port + 1;
+      from_dut[port].latency = 4 - port;
+      for (int lane = 0; lane < 4; lane++) begin
+        to_dut[port].skew[lane] = (skews[port][lane] * MAX_SKEW_WORDS) / 6;
+      end
+      partners[port].replay_timeout = 4000;
+    end
+    start(65535);
+    worst = -1;
+    samples = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        nack_sample(port, latency);
+        wait_cycles(60);
+        if (latency >= 0) begin
+          samples++;
+          if (latency > worst) begin
+            worst = latency;
+          end
+        end
+      end
+    end
+    drain(2000, "nack probes");
+    if (samples < 4) begin
+      link_report::error($sformatf("nack probe: only %0d of 8 samples had the transmitter idle", samples));
+    end
+    $display("FIGURE nack_replay_cycles %0d", worst);
+    if (worst > 11) begin
+      link_report::error($sformatf("nack to replay latency %0d cycles, above 11", worst));
+    end
+
+    // a replay long after the first copy carries fresh ack and credit fields
+    reg_write(REG_REPLAY_TIMEOUT, 32'd480);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].held_ack = partners[port].expected[5:0];
+      partners[port].ack_hold = 1;
+    end
+    requester.port_mask = 4'hF;
+    requester.paired = 1;
+    requester.load_percent = 30;
+    requester.remaining = 12;
+    requester.enable = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_load_percent = 30;
+      partners[port].gen_remaining = 40;
+      partners[port].gen_enable = 1;
+    end
+    wait_cycles(600);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].ack_hold = 0;
+    end
+    requester.remaining = -1;
+    drain(3000, "late replay");
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].stat_rx_replays == 0) begin
+        link_report::error($sformatf("late replay: port %0d replayed nothing after the replay timeout", port));
+      end
+    end
+
+    // the ack of the last frame is lost and the far end replays it
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].replay_timeout = 24;
+      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_CONTROL, 0, 0, 0);
+      partners[port].gen_load_percent = 0;
+      partners[port].gen_remaining = 1;
+      partners[port].gen_enable = 1;
+    end
+    waited = 0;
+    while (waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+      if (partners[0].idle() && partners[1].idle() && partners[2].idle() && partners[3].idle() && waited > 40) begin
+        break;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].window_count() != 0) begin
+        link_report::error($sformatf("lost ack: port %0d never acknowledged the replayed frame", port));
+      end
+      partners[port].replay_timeout = 1024;
+    end
+    $display("FIGURE duplicate_ack_cycles %0d", waited);
+    drain(2000, "lost ack");
+    read_status(STATUS_REPLAYS);
+    for (int port = 0; port < PORTS; port++) begin
+      if (status_value[port] == 0) begin
+        link_report::error($sformatf("port %0d counted no replays after nacks", port));
+      end
+    end
+  endtask
+
+  // all stores, one-way stores, far fabric stalled past the replay timeout
+  task automatic test_stores();
+    real worst;
+    real one_way;
+    real direction;
+    int restarts_before[PORTS];
+    lanes_at_limits();
+    start();
+    traffic(0, 0, 0);
+    measure_rates(4'hF, 300, 1500, 1, 1, worst, "all stores");
+    $display("FIGURE store_interval_cycles %0.2f", worst);
+    expect_rate(worst, 8.0, "all-store workload");
+    drain(3000, "all stores");
+
+    requester.load_percent = 0;
+    requester.enable = 1;
+    measure_rates(4'hF, 300, 1200, 0, 1, one_way, "stores toward the far ends");
+    drain(3000, "one-way stores out");
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_load_percent = 0;
+      partners[port].gen_enable = 1;
+    end
+    measure_rates(4'hF, 300, 1200, 1, 0, direction, "stores from the far ends");
+    drain(3000, "one-way stores in");
+    if (direction > one_way) begin
+      one_way = direction;
+    end
+    $display("FIGURE one_way_store_interval_cycles %0.2f", one_way);
+    expect_rate(one_way, 8.0, "one-way stores");
+
+    // far fabric stalls longer than the replay timeout
+    reg_write(REG_REPLAY_TIMEOUT, 32'd64);
+    read_status(STATUS_REPLAYS);
+    for (int port = 0; port < PORTS; port++) begin
+      restarts_before[port] = board.restarts[port];
+      tx_new_base[port] = status_value[port];
+      partners[port].drain_hold_until = cycle + 400;
+    end
+    requester.load_percent = 0;
+    requester.enable = 1;
+    wait_cycles(500);
+    measure_rates(4'hF, 100, 800, 0, 1, worst, "stores after the far fabric stall");
+    expect_rate(worst, 8.0, "stores after the far fabric stall");
+    drain(3000, "far fabric stall");
+    request_sink.hold_until = cycle + 400;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_load_percent = 0;
+      partners[port].gen_enable = 1;
+    end
+    wait_cycles(500);
+    measure_rates(4'hF, 100, 800, 1, 0, worst, "stores after the local fabric stall");
+    expect_rate(worst, 8.0, "stores after the local fabric stall");
+    drain(3000, "local fabric stall");
+    for (int port = 0; port < PORTS; port++) begin
+      if (board.restarts[port] != restarts_before[port]) begin
+        link_report::error($sformatf("fabric stall: link %0d restarted", port));
+      end
+    end
+    read_status(STATUS_REPLAYS);
+    for (int port = 0; port < PORTS; port++) begin
+      if (status_value[port] != tx_new_base[port]) begin
+        link_report::error($sformatf("fabric stall: port %0d replayed %0d times although every frame was acknowledged",
+                                     port, status_value[port] - tx_new_base[port]));
+      end
+    end
+  endtask
+
+  // all responses; back-to-back loads and responses on one destination
+  task automatic test_responses();
+    real worst;
+    int answered_before;
+    lanes_at_limits();
+    start();
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].rsp_delay_min = 0;
+      partners[port].rsp_delay_max = 2;
+    end
+    requester.paired = 1;
+    traffic(0, 100, 0);
+    measure_rates(4'hF, 400, 1500, 1, 0, worst, "all responses");
+    $display("FIGURE response_interval_cycles %0.2f", worst);
+    expect_rate(worst, 8.0, "all-response workload");
+    drain(3000, "all responses");
+    check_pool_idle("all responses");
+
+    // destination word updated by an allocate and a retire in adjacent cycles
+    for (int limit = 1; limit <= 3; limit++) begin
+      reg_write(REG_DEST_LIMIT, 32'(limit));
+      for (int port = 0; port < PORTS; port++) begin
+        partners[port].rsp_delay_min = 0;
+        partners[port].rsp_delay_max = limit - 1;
+      end
+      answered_before = board.responses_data;
+      requester.paired = 1;
+      requester.dest_mask = 8'(1 << (limit + 2));
+      requester.load_percent = 100;
+      requester.enable = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        partners[port].gen_dest_mask = 8'(1 << (limit + 2));
+        partners[port].gen_load_percent = 50;
+        partners[port].gen_enable = 1;
+      end
+      wait_cycles(800);
+      drain(2000, $sformatf("one destination, limit %0d", limit));
+      if (board.responses_data - answered_before < 40) begin
+        link_report::error($sformatf("one destination, limit %0d: only %0d loads answered in 800 cycles", limit,
+                                     board.responses_data - answered_before));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        link_report::note($sformatf("limit %0d: port %0d had at most %0d loads open at one destination", limit,
+                                    port, partners[port].stat_max_near_outstanding));
+        partners[port].stat_max_near_outstanding = 0;
+      end
+    end
+    requester.dest_mask = 8'hFF;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_dest_mask = 8'hFF;
+    end
+    reg_write(REG_DEST_LIMIT, 32'd16);
+    check_pool_idle("one destination");
+  endtask
+
+  // lane errors on each frame kind, drops at full buffers, then the request rate
+  task automatic test_lane_errors();
+    real worst;
+    int corrupt_before[PORTS];
+    int crc_base[PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      to_dut[port].latency = 2;
+      from_dut[port].latency = 2;
+    end
+    start(256);
+    read_status(STATUS_RX_CRC);
+    for (int port = 0; port < PORTS; port++) begin
+      crc_base[port] = status_value[port];
+      corrupt_before[port] = partners[port].stat_sent_corrupt;
+    end
+
+    // control frames carrying credit, data frames, whole frames lost
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_CONTROL, 2, 1, port);
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_CONTROL, 5, 1, 3 - port);
+      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_CONTROL, 3, 0, 0);
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_STORE, 3, 2 + port, 1);
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_LOAD, 4, 6, 1);
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_LOAD_RSP, 2, 5, 0);
+      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_STORE, 6, 0, 0);
+      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_LOAD_RSP, 7, 0, 0);
+      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_CONTROL, 1, 0, 0);
+      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_CONTROL, 4, 0, 0);
+      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_STORE, 2, 0, 0);
+      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_LOAD_RSP, 3, 0, 0);
+    end
+    traffic(1500, 50, 50);
+
+    // responses dropped at a full response buffer
+    response_sink.ready_percent = 15;
+    wait_cycles(600);
+    response_sink.ready_percent = 100;
+
+    // requests beyond the link credits, dropped at a full request buffer
+    partners[1].ignore_credits = 1;
+    partners[1].gen_load_percent = 0;
+    request_sink.hold_until = cycle + 150;
+    wait_cycles(300);
+    partners[1].ignore_credits = 0;
+    drain(4000, "lane errors");
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].tx_faults.size() != 0 || partners[port].rx_faults.size() != 0) begin
+        link_report::error($sformatf("lane errors: port %0d left %0d planned faults unused", port,
+                                     partners[port].tx_faults.size() + partners[port].rx_faults.size()));
+      end
+    end
+    read_status(STATUS_RX_CRC);
+    for (int port = 0; port < PORTS; port++) begin
+      if (status_value[port] - crc_base[port] != partners[port].stat_sent_corrupt - corrupt_before[port]) begin
+        link_report::error($sformatf("lane errors: port %0d counted %0d CRC errors, %0d frames were corrupted", port,
+                                     status_value[port] - crc_base[port],
+                                     partners[port].stat_sent_corrupt - corrupt_before[port]));
+      end
+    end
+    read_status(STATUS_NACKS);
+    for (int port = 0; port < PORTS; port++) begin
+      if (status_value[port] == 0) begin
+        link_report::error($sformatf("lane errors: port %0d counted no nacks", port));
+      end
+    end
+    read_status(STATUS_DROPS);
+    if (status_value[1] == 0) begin
+      link_report::error("lane errors: port 1 counted no request frames dropped at a full buffer");
+    end
+    if (status_value[0] + status_value[2] + status_value[3] == 0) begin
+      link_report::error("lane errors: no response frame was dropped at a full response buffer");
+    end
+
+    // random bit errors
+    for (int port = 0; port < PORTS; port++) begin
+      to_dut[port].error_per_million = 3000;
+      from_dut[port].error_per_million = 3000;
+    end
+    traffic(1200, 50, 50);
+    for (int port = 0; port < PORTS; port++) begin
+      to_dut[port].error_per_million = 0;
+      from_dut[port].error_per_million = 0;
+    end
+    wait_links(4'hF, 3000, "after bit errors");
+    drain(5000, "bit errors");
+
+    // every credit came back: requests flow at full rate both ways
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].link_credits != REQUEST_SLOTS) begin
+        link_report::error($sformatf("lane errors: far end %0d holds %0d link credits at rest", port,
+                                     partners[port].link_credits));
+      end
+    end
+    traffic(0, 0, 0);
+    measure_rates(4'hF, 200, 1200, 1, 1, worst, "requests after lane errors");
+    $display("FIGURE recovered_request_interval_cycles %0.2f", worst);
+    expect_rate(worst, 8.0, "requests after lane errors");
+    drain(3000, "after lane errors");
+    check_pool_idle("lane errors");
+  endtask
+
+  // far-end resets, stale responses, restart with a full request buffer
+  task automatic test_restart();
+    int drops_before[PORTS];
+    int discards_before[PORTS];
+    int waited;
+    start();
+    traffic(600, 50, 50);
+
+    // far end reset alone in mid-traffic, then full traffic
+    partners[0].reset();
+    wait_cycles(200);
+    partners[1].reset();
+    partners[3].reset();
+    wait_links(4'hF, 3000, "after far-end resets");
+    wait_cycles(800);
+    drain(4000, "far-end resets");
+
+    read_status(STATUS_DISCARDS);
+    for (int port = 0; port < PORTS; port++) begin
+      discards_before[port] = status_value[port];
+    end
+
+    // loads of the far end held in the local fabric across its reset
+    responder.hold_until = cycle + 500;
+    partners[2].gen_load_percent = 100;
+    partners[2].gen_remaining = 4;
+    partners[2].gen_enable = 1;
+    wait_cycles(100);
+    if (responder.pending.size() != 4) begin
+      link_report::error($sformatf("stale responses: %0d loads reached the local fabric, expected 4",
+                                   responder.pending.size()));
+    end
+    partners[2].reset();
+    partners[2].gen_enable = 0;
+    partners[2].gen_remaining = -1;
+    wait_cycles(300);
+    if (port_ready(2)) begin
+      link_report::error("stale responses: link 2 came up before its delivered loads were answered");
+    end
+
+    // the new loads reuse the link tags of the stale ones
+    partners[2].gen_remaining = 4;
+    partners[2].gen_enable = 1;
+    wait_links(4'b0100, 2000, "after stale responses");
+    wait_cycles(300);
+    drain(2000, "stale responses");
+    read_status(STATUS_DISCARDS);
+    if (status_value[2] - discards_before[2] < 4) begin
+      link_report::error($sformatf("stale responses: port 2 counted %0d discarded responses, expected 4",
+                                   status_value[2] - discards_before[2]));
+    end
+
+    // local loads held by the far end across its reset
+    partners[3].rsp_hold_until = partners[3].cycle + 400;
+    requester.paired = 0;
+    requester.port_mask = 4'b1000;
+    requester.load_percent = 100;
+    requester.remaining = 6;
+    requester.enable = 1;
+    wait_cycles(100);
+    partners[3].reset();
+    wait_links(4'b1000, 2000, "after held loads");
+    requester.remaining = 6;
+    requester.enable = 1;
+    wait_cycles(300);
+    requester.port_mask = 4'hF;
+    requester.paired = 1;
+    requester.remaining = -1;
+    drain(2000, "held loads");
+
+    // restart while the receive request buffer is full
+    read_status(STATUS_DROPS);
+    for (int port = 0; port < PORTS; port++) begin
+      drops_before[port] = status_value[port];
+    end
+    request_sink.hold_until = cycle + 700;
+    partners[1].gen_load_percent = 0;
+    partners[1].gen_enable = 1;
+    wait_cycles(200);
+    partners[1].reset();
+    wait_cycles(300);
+    if (port_ready(1)) begin
+      link_report::error("full buffer: link 1 came up while its request buffer was full");
+    end
+    waited = 0;
+    wait_links(4'b0010, 3000, "after the full-buffer restart");
+    partners[1].gen_enable = 1;
+    request_sink.ready_percent = 30;
+    wait_cycles(600);
+    request_sink.ready_percent = 100;
+    drain(3000, "full-buffer restart");
+    read_status(STATUS_DROPS);
+    for (int port = 0; port < PORTS; port++) begin
+      if (status_value[port] != drops_before[port]) begin
+        link_report::error($sformatf("full buffer: port %0d dropped %0d request frames after the restart", port,
+                                     status_value[port] - drops_before[port]));
+      end
+    end
+    traffic(600, 50, 50);
+    drain(3000, "after restarts");
+    check_pool_idle("restart");
+  endtask
+
+  // a dead link leaves the others at full rate; link down after replays without progress
+  task automatic test_dead_link();
+    real worst;
+    int stores_to_dead;
+    int discards_before;
+    int restarts_before;
+    to_dut[2].silent = 4'hF;
+    from_dut[2].silent = 4'hF;
+    live_ports = 4'b1011;
+    start();
+    read_status(STATUS_DISCARDS);
+    discards_before = status_value[2];
+    stores_to_dead = board.stores_to_port[2];
+    requester.paired = 1;
+    traffic(0, 50, 50);
+    measure_rates(4'b1011, 300, 1500, 1, 1, worst, "three live ports");
+    $display("FIGURE live_port_interval_cycles %0.2f", worst);
+    expect_rate(worst, 8.0, "live ports beside a dead link");
+    drain(3000, "dead link");
+    read_status(STATUS_DISCARDS);
+    if (status_value[2] - discards_before != board.stores_to_port[2] - stores_to_dead) begin
+      link_report::error($sformatf("dead link: port 2 counted %0d discarded stores, %0d were sent to it",
+                                   status_value[2] - discards_before, board.stores_to_port[2] - stores_to_dead));
+    end
+    read_status(STATUS_LINK);
+    if (status_value[2][1] != 1'b0) begin
+      link_report::error("dead link: port 2 reports the link up");
+    end
+    if (requester.accepted_per_port[2] == 0) begin
+      link_report::error("dead link: no request was sent to the dead port");
+    end
+
+    // a link dies with loads outstanding
+    traffic(300, 70, 50);
+    board.link_restart(0, 1);
+    to_dut[1].silent = 4'hF;
+    from_dut[1].silent = 4'hF;
+    live_ports = 4'b1001;
+    partners[1].gen_enable = 0;
+    wait_cycles(800);
+    drain(3000, "link died");
+    to_dut[1].silent = 4'h0;
+    from_dut[1].silent = 4'h0;
+    live_ports = 4'b1011;
+    wait_links(4'b0010, 3000, "after the link came back");
+
+    // no progress on the far side: the near end gives up after DOWN_LIMIT replays
+    reg_write(REG_REPLAY_TIMEOUT, 32'd100);
+    reg_write(REG_DOWN_LIMIT, 32'd3);
+    restarts_before = partners[3].stat_restarts;
+    board.link_restart(0, 3);
+    partners[3].deaf_numbered = 1;
+    requester.paired = 0;
+    requester.port_mask = 4'b1000;
+    requester.load_percent = 0;
+    requester.remaining = 3;
+    requester.enable = 1;
+    wait_cycles(900);
+    partners[3].deaf_numbered = 0;
+    if (partners[3].stat_restarts == restarts_before) begin
+      link_report::error("link down: port 3 kept the link up through replays without progress");
+    end
+    requester.remaining = -1;
+    requester.port_mask = 4'hF;
+    wait_links(4'b1011, 3000, "after link down");
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+    reg_write(REG_DOWN_LIMIT, 32'd8);
+    traffic(600, 50, 50);
+    drain(3000, "after link down");
+    check_pool_idle("dead link");
+  endtask
+
+  // lane skew over the whole accepted range, slips and false markers
+  task automatic test_skew();
+    int vectors[11][4] = '{'{0, 2, 4, 6}, '{1, 3, 5, 0}, '{2, 4, 6, 1}, '{3, 5, 0, 2}, '{4, 6, 1, 3},
+                           '{5, 0, 2, 4}, '{6, 1, 3, 5}, '{0, 6, 0, 6}, '{6, 0, 6, 0}, '{0, 0, 0, 6},
+                           '{6, 6, 6, 0}};
+    int crc_before;
+    int restarts_before;
+    start();
+    for (int round = 0; round < 11; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          to_dut[port].skew[lane] = (vectors[(round + 3 * port) % 11][lane] * MAX_SKEW_WORDS) / 6;
+        end
+        to_dut[port].latency = (round + port) % (MAX_PHY_LATENCY + 1);
+        from_dut[port].latency = (round + 2 * port) % (MAX_PHY_LATENCY + 1);
+        partners[port].reset();
+      end
+      wait_links(4'hF, 3000, $sformatf("skew round %0d", round));
+      traffic(250, 50, 50);
+      stop_traffic();
+    end
+    drain(3000, "skew rounds");
+
+    // lane 3 slips by a whole slot under back-to-back traffic
+    read_status(STATUS_RX_CRC);
+    crc_before = status_value[0];
+    restarts_before = partners[0].stat_restarts;
+    traffic(200, 0, 0);
+    board.link_restart(0, 0);
+    to_dut[0].skew[3] += SLOT_WORDS;
+    wait_cycles(200);
+    if (partners[0].stat_restarts == restarts_before) begin
+      link_report::error("slot slip: port 0 kept its lock with lane 3 one slot late");
+    end
+    to_dut[0].skew[3] -= SLOT_WORDS;
+    wait_links(4'hF, 3000, "after the slot slip");
+    traffic(400, 50, 50);
+    drain(3000, "slot slip");
+    read_status(STATUS_RX_CRC);
+    if (status_value[0] - crc_before < LOCK_FAIL_FRAMES) begin
+      link_report::error($sformatf("slot slip: port 0 counted %0d CRC errors before dropping lock",
+                                   status_value[0] - crc_before));
+    end
+
+    // a false marker one slot after each init frame on lane 3
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].fake_markers = 6;
+      partners[port].reset();
+    end
+    wait_links(4'hF, 3000, "after false markers");
+    traffic(600, 50, 50);
+    drain(3000, "false markers");
+    $display("FIGURE max_skew_words %0d", MAX_SKEW_WORDS);
+  endtask
+
+  // core reset mid-traffic, in each phase of clk_axi and of a register transfer
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    int ticket;
+    start();
+    traffic(600, 50, 50);
+
+    // core reset alone, with fabric beats waiting from its first cycle on
+    stop_traffic();
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    judge = 0;
+    board.core_reset();
+    responder.pending.delete();
+    status_select_now = -1;
+    repeat (2) @(posedge clk_core);
+    requester.force_beat(OP_LOAD, node_for(1, 2), 7'h11);
+    responder.header = '0;
+    responder.header.opcode = OP_LOAD_RSP;
+    responder.header.node = far_node(1, 3);
+    responder.header.tag = 7'h05;
+    responder.data = random_data();
+    responder.valid = 1;
+    repeat (RESET_CORE_CYCLES - 2) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    judge = 1;
+    while (requester.valid) begin
+      @(posedge clk_core);
+    end
+    requester.force_beat(OP_STORE, node_for(2, 1), 7'h12);
+    while (requester.valid || responder.valid) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(50);
+    if (board.loads.size() != 0) begin
+      link_report::error("core reset: the load taken right after reset got no error response");
+    end
+    reg_expect(REG_ROUTE_DROPS, 32'd1, "core reset: store taken right after reset");
+    reg_expect(REG_ID, ID_VALUE, "core reset");
+    reg_expect(REG_POOL_SIZE, 32'h100, "core reset: POOL_SIZE");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h400, "core reset: REPLAY_TIMEOUT");
+    reg_expect(REG_DEST_LIMIT, 32'h10, "core reset: DEST_LIMIT");
+    reg_expect(REG_DOWN_LIMIT, 32'h8, "core reset: DOWN_LIMIT");
+    reg_expect(REG_POOL_USED, 32'h0, "core reset: POOL_USED");
+    reg_expect(REG_STATUS_SELECT, 32'h0, "core reset: STATUS_SELECT");
+    reg_expect(REG_ROUTE0 + 12'(4 * node_for(3, 3)), 32'h0, "core reset: route entry");
+    configure();
+    wait_links(4'hF, 3000, "after core reset");
+    traffic(800, 50, 50);
+    drain(3000, "core reset");
+
+    // core reset asserted in each phase of clk_axi
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge axi_aclk);
+      #(phase * period_ns / 2.0 + 0.3);
+      rst_core_n = 1'b0;
+      judge = 0;
+      board.core_reset();
+      responder.pending.delete();
+      status_select_now = -1;
+      repeat (RESET_CORE_CYCLES) @(posedge clk_core);
+      rst_core_n <= 1'b1;
+      judge = 1;
+      reg_expect(REG_ID, ID_VALUE, $sformatf("core reset in phase %0d of clk_axi", phase));
+    end
+
+    // core reset in each cycle of a register read and write
+    for (int offset = 0; offset < 10; offset++) begin
+      axi_ops.push_back('{write: 1'b0, addr: REG_STATUS_PORT0, data: '0, strb: 4'h0});
+      axi_issued++;
+      ticket = axi_issued;
+      repeat (offset) @(posedge clk_core);
+      core_reset_pulse(RESET_CORE_CYCLES, 0);
+      wait_cycles(200);
+      if (axi_completed < ticket) begin
+        link_report::error($sformatf("core reset %0d cycles into a register read left it unanswered", offset));
+        failure_reason = "register read hung across a core reset";
+        finish_test();
+      end
+      reg_expect(REG_ID, ID_VALUE, $sformatf("read after a core reset %0d cycles into a read", offset));
+
+      axi_ops.push_back('{write: 1'b1, addr: REG_POOL_SIZE, data: 32'h55, strb: 4'hF});
+      axi_issued++;
+      ticket = axi_issued;
+      repeat (offset) @(posedge clk_core);
+      core_reset_pulse(RESET_CORE_CYCLES, 0);
+      wait_cycles(200);
+      if (axi_completed < ticket) begin
+        link_report::error($sformatf("core reset %0d cycles into a register write left it unanswered", offset));
+        failure_reason = "register write hung across a core reset";
+        finish_test();
+      end
+      reg_read(REG_POOL_SIZE, data);
+      if (data != 32'h100 && data != 32'h55) begin
+        link_report::error($sformatf("POOL_SIZE reads %h after a core reset %0d cycles into its write", data,
+                                     offset));
+      end
+    end
+
+    // both resets together in mid-traffic, then full traffic
+    core_reset_pulse(RESET_CORE_CYCLES, 1);
+    configure();
+    wait_links(4'hF, 3000, "after both resets");
+    traffic(600, 50, 50);
+    core_reset_pulse(RESET_CORE_CYCLES, 1);
+    configure();
+    wait_links(4'hF, 3000, "after both resets in traffic");
+    stop_traffic();
+    traffic(800, 50, 50);
+    drain(3000, "after both resets");
+    check_pool_idle("core reset");
+  endtask
+
+  // axi reset alone: configuration and traffic untouched
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    int restarts_before[PORTS];
+    int ticket;
+    start();
+    reg_write(REG_POOL_SIZE, 32'd200);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0300);
+    reg_write(REG_DEST_LIMIT, 32'd12);
+    reg_write(REG_DOWN_LIMIT, 32'd6);
+    reg_write(REG_STATUS_SELECT, 32'd1);
+    status_select_now = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      restarts_before[port] = board.restarts[port];
+    end
+    traffic(400, 50, 50);
+    axi_reset_pulse(RESET_AXI_CYCLES);
+    wait_cycles(300);
+
+    // an access waiting from the first cycle after the reset ends
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      @(posedge axi_aclk);
+      rst_axi_n <= 1'b0;
+      axi_ops.push_back('{write: 1'b1, addr: REG_ROUTE0 + 12'(4 * 8'hFE), data: 32'h2A, strb: 4'hF});
+      axi_issued++;
+      ticket = axi_issued;
+      repeat (RESET_AXI_CYCLES) @(posedge clk_core);
+      if (alignment == 1) begin
+        @(negedge axi_aclk);
+      end else begin
+        @(posedge axi_aclk);
+      end
+      rst_axi_n <= 1'b1;
+      wait_cycles(100);
+      if (axi_completed < ticket) begin
+        link_report::error("axi reset: the write waiting at its end was not answered");
+      end else begin
+        board.route[8'hFE] = 6'h2A;
+      end
+      reg_expect(REG_ROUTE0 + 12'(4 * 8'hFE), 32'h2A, "axi reset: write in the first cycle after it");
+      reg_write(REG_ROUTE0 + 12'(4 * 8'hFE), 32'h0);
+    end
+
+    // axi reset in each cycle of a read and of a write
+    for (int offset = 0; offset < 8; offset++) begin
+      axi_ops.push_back('{write: 1'b0, addr: REG_STATUS_PORT0 + 12'h004, data: '0, strb: 4'h0});
+      axi_issued++;
+      repeat (offset) @(posedge clk_core);
+      axi_reset_pulse(RESET_AXI_CYCLES);
+      wait_cycles(40);
+      axi_ops.push_back('{write: 1'b1, addr: REG_DEST_LIMIT, data: 32'd12, strb: 4'hF});
+      axi_issued++;
+      repeat (offset) @(posedge clk_core);
+      axi_reset_pulse(RESET_AXI_CYCLES);
+      wait_cycles(40);
+    end
+    wait_cycles(200);
+    if (axi_completed != axi_issued) begin
+      link_report::error($sformatf("axi reset: %0d transactions never closed", axi_issued - axi_completed));
+    end
+
+    // configuration kept through every axi reset
+    reg_expect(REG_POOL_SIZE, 32'd200, "axi reset: POOL_SIZE");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0300, "axi reset: REPLAY_TIMEOUT");
+    reg_expect(REG_DEST_LIMIT, 32'd12, "axi reset: DEST_LIMIT");
+    reg_expect(REG_DOWN_LIMIT, 32'd6, "axi reset: DOWN_LIMIT");
+    reg_expect(REG_STATUS_SELECT, 32'd1, "axi reset: STATUS_SELECT");
+    for (int port = 0; port < PORTS; port++) begin
+      reg_expect(REG_ROUTE0 + 12'(4 * node_for(port, port + 1)), {26'd0, 1'b1, 2'(port), 3'(port + 1)},
+                 "axi reset: route entry");
+    end
+    drain(3000, "axi reset");
+    for (int port = 0; port < PORTS; port++) begin
+      if (board.restarts[port] != restarts_before[port]) begin
+        link_report::error($sformatf("axi reset: link %0d restarted", port));
+      end
+    end
+    check_pool_idle("axi reset");
+  endtask
+
+  // route table, pool limit, invalid routes, registers
+  task automatic test_routes();
+    logic [31:0] data;
+    int used;
+    int worst_used;
+    power_on();
+
+    // identity, reset values, field widths, byte strobes, unmapped space
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_POOL_SIZE, 32'h100, "POOL_SIZE reset value");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h400, "REPLAY_TIMEOUT reset value");
+    reg_expect(REG_DEST_LIMIT, 32'h10, "DEST_LIMIT reset value");
+    reg_expect(REG_DOWN_LIMIT, 32'h8, "DOWN_LIMIT reset value");
+    reg_expect(REG_POOL_USED, 32'h0, "POOL_USED reset value");
+    reg_expect(REG_ROUTE_DROPS, 32'h0, "ROUTE_DROPS reset value");
+    reg_expect(REG_STATUS_SELECT, 32'h0, "STATUS_SELECT reset value");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_FFFF, "REPLAY_TIMEOUT width");
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_1234, 4'b0010);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_12FF, "REPLAY_TIMEOUT byte strobe");
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
+    reg_write(REG_POOL_SIZE, 32'hFFFF_FFFF);
+    reg_expect(REG_POOL_SIZE, 32'h0000_03FF, "POOL_SIZE width");
+    reg_write(REG_STATUS_SELECT, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS_SELECT, 32'h7, "STATUS_SELECT width");
+    reg_write(REG_STATUS_SELECT, 32'h0);
+    reg_write(REG_ROUTE0 + 12'h3FC, 32'hFFFF_FFFF);
+    reg_expect(REG_ROUTE0 + 12'h3FC, 32'h3F, "route entry width");
+    reg_write(REG_ROUTE0 + 12'h3FC, 32'h0);
+    reg_expect(12'h030, 32'h0, "unmapped register");
+    reg_expect(12'h3FC, 32'h0, "unmapped register");
+    reg_write(12'h100, 32'hFFFF_FFFF);
+    reg_expect(12'h100, 32'h0, "unmapped register after a write");
+
+    // every route entry written, half read back
+    for (int node = 0; node < 256; node++) begin
+      logic [5:0] entry;
+      entry = {node % 9 != 4, 2'((node * 5) >> 3), 3'(node * 3)};
+      reg_write(REG_ROUTE0 + 12'(4 * node), {26'd0, entry});
+    end
+    for (int node = 1; node < 256; node += 2) begin
+      reg_expect(REG_ROUTE0 + 12'(4 * node), {26'd0, board.route[node]}, $sformatf("route entry %0d", node));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int dest = 0; dest < DESTS; dest++) begin
+        requester.node_of[port][dest] = 8'h00;
+      end
+    end
+    for (int node = 0; node < 256; node++) begin
+      if (board.route[node][5]) begin
+        requester.node_of[board.route[node][4:3]][board.route[node][2:0]] = 8'(node);
+      end
+    end
+    requester.invalid_nodes.delete();
+    for (int node = 4; node < 256; node += 9) begin
+      requester.invalid_nodes.push_back(8'(node));
+    end
+    wait_links(4'hF, 3000, "start");
+
+    // loads to every destination of every port
+    loads_everywhere("every destination");
+
+    // pool at its limit with loads and stores to invalid routes
+    reg_write(REG_POOL_SIZE, 32'd3);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].rsp_delay_min = 20;
+      partners[port].rsp_delay_max = 60;
+    end
+    requester.paired = 0;
+    requester.invalid_percent = 30;
+    requester.load_percent = 70;
+    requester.enable = 1;
+    worst_used = 0;
+    for (int sample = 0; sample < 30; sample++) begin
+      reg_read(REG_POOL_USED, data);
+      if (int'(data) > worst_used) begin
+        worst_used = int'(data);
+      end
+    end
+    if (worst_used > 3) begin
+      link_report::error($sformatf("POOL_USED read %0d with POOL_SIZE 3", worst_used));
+    end
+    if (board.max_pool_used != 3) begin
+      link_report::error($sformatf("pool limit: at most %0d loads were open at once with POOL_SIZE 3",
+                                   board.max_pool_used));
+    end
+    drain(3000, "pool limit");
+    check_pool_idle("pool limit");
+    if (board.route_drops == 0) begin
+      link_report::error("pool limit: no store went to an invalid route");
+    end
+
+    // error answers from both fabrics, all routes in use
+    reg_write(REG_POOL_SIZE, 32'd256);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].rsp_delay_min = 1;
+      partners[port].rsp_delay_max = 10;
+      partners[port].rsp_error_percent = 20;
+    end
+    responder.error_percent = 20;
+    requester.any_node = 1;
+    traffic(1500, 50, 50);
+    requester.any_node = 0;
+    drain(3000, "error answers");
+    check_pool_idle("error answers");
+    link_report::note($sformatf("routes: %0d loads with data, %0d error responses, %0d stores dropped for no route",
+                                board.responses_data, board.responses_error, board.route_drops));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "nack_latency": test_nack_latency();
+      "stores": test_stores();
+      "responses": test_responses();
+      "lane_errors": test_lane_errors();
+      "restart": test_restart();
+      "dead_link": test_dead_link();
+      "skew": test_skew();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "routes": test_routes();
+      default: begin
+        failure_reason = $sformatf("unknown test %s", name);
+      end
+    endcase
+  endtask

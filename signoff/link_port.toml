@@ -1,0 +1,72 @@
+include = "signoff/link_port.limits.toml"
+design = "designs/link_port.json"
+patience = 3
+
+[files]
+synth = "build/link_port/synth.v"
+def = "build/link_port/final.def"
+gds = "build/link_port/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/link_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/link_port.shift.sdc"]
+
+# scan capture: test_mode 1 with scan_en 0, analysed for hold at the test clock
+[[mode]]
+name = "capture"
+sdc = ["constraints/link_port.capture.sdc"]
+
+[[timing.clock]]
+name = "clk_scan*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+# partition budgets, one set for all four instances
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each scan chain ends in a lockup latch"

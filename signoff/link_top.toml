@@ -1,0 +1,61 @@
+include = "signoff/link_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/link_top/synth.v"
+def = "build/link_top/final.def"
+gds = "build/link_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/link_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/link_top.shift.sdc"]
+
+# scan capture: test_mode 1 with scan_en 0, analysed for hold at the test clock
+[[mode]]
+name = "capture"
+sdc = ["constraints/link_top.capture.sdc"]
+
+[[timing.clock]]
+name = "clk_scan*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# hardened partition and memories
+[[macro]]
+name = "link_port"
+lef = "build/link_port/views/link_port.lef"
+gds = "build/link_port/views/link_port.gds"
+lib = { slow = "build/link_port/views/link_port_slow.lib", typical = "build/link_port/views/link_port_typ.lib", fast = "build/link_port/views/link_port_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each scan chain ends in a lockup latch"

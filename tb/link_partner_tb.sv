@@ -59,6 +59,10 @@ module link_partner_tb;
       end
     end
     for (int side = 0; side < 2; side++) begin
+      if (ends[side].state == STATE_UP && ends[side].link_credits != REQUEST_SLOTS) begin
+        link_report::error($sformatf("%s: end %0d holds %0d link credits at rest", step, side,
+                                     ends[side].link_credits));
+      end
       if (board.streams[side].required() != 0) begin
         link_report::error($sformatf("%s: %0d requests never reached end %0d", step,
                                      board.streams[side].required(), side));
@@ -131,6 +135,7 @@ module link_partner_tb;
       channels[side] = new();
       channels[side].latency = 4;
     end
+    void'($value$plusargs("mutation=%d", ends[1].mutation));
     ends[0].reset();
     ends[1].reset();
     running = 1;
@@ -203,6 +208,17 @@ module link_partner_tb;
     wait_up(2000, "after far reset");
     traffic(1500, 50);
     drain(4000, "far reset");
+
+    // one end hears an init before it sends one, so its first init has the flag set
+    drain(2000, "before init race");
+    ends[0].reset();
+    ends[1].reset();
+    ends[1].hold_tx = 1;
+    wait_cycles(200);
+    ends[1].hold_tx = 0;
+    wait_up(1000, "init race");
+    traffic(300, 50);
+    drain(2000, "init race");
 
     // lost lock on one direction
     channels[0].silent = 4'b1111;

@@ -11,6 +11,7 @@ package link_ref_model;
   localparam int SLOT_WORDS = 8;
   localparam int INIT_GAP_WORDS = 16;
   localparam int CONTROL_PERIOD = 64;
+  localparam int QUIESCE_CYCLES = 64;
   localparam int LOCK_FAIL_FRAMES = 4;
   localparam int LOCK_IDLE_CYCLES = 256;
   localparam int LINK_TAGS = 128;
@@ -461,6 +462,9 @@ package link_ref_model;
     bit deaf_numbered = 0;
     int fake_markers = 0;
 
+    // deliberate faults of this model, to see its checks fail
+    int mutation = 0;
+
     // replay watch
     logic [11:0] watch_seq = 0;
     int watch_from = -1;
@@ -485,6 +489,8 @@ package link_ref_model;
     bit ack_flag = 0;
     bit sent_init = 0;
     bit peer_up_seen = 0;
+    int quiesce_start = 0;
+    int last_init_rx = -1000;
 
     // transmitter
     logic [11:0] next_seq = 0;
@@ -636,8 +642,8 @@ package link_ref_model;
       replaying = 0;
       ack_hold = 0;
       state = STATE_QUIESCE;
+      quiesce_start = cycle;
       stat_restarts++;
-      leave_quiesce();
     endfunction
 
     function int window_count();
@@ -650,6 +656,7 @@ package link_ref_model;
       end
       link_report::debug($sformatf("%s: quiesce (%s)", name, reason));
       state = STATE_QUIESCE;
+      quiesce_start = cycle;
       stat_restarts++;
       board.link_restart(side, port);
       stat_discarded += rsp_q.size();
@@ -771,7 +778,9 @@ package link_ref_model;
       end
       if (replaying) begin
         frame = window[replay_ptr[5:0]];
-        freshen(frame);
+        if (mutation != 1) begin
+          freshen(frame);
+        end
         replay_ptr = replay_ptr + 1;
         if (replay_ptr == next_seq) begin
           replaying = 0;
@@ -784,6 +793,9 @@ package link_ref_model;
           frame = rsp_q.pop_front();
           number(frame);
           freshen(frame);
+          if (mutation == 1) begin
+            window[frame.header.seq[5:0]] = frame;
+          end
           return 1;
         end
         if (req_q.size() > 0 && (link_credits > 0 || ignore_credits)) begin
@@ -791,6 +803,9 @@ package link_ref_model;
           link_credits--;
           number(frame);
           freshen(frame);
+          if (mutation == 1) begin
+            window[frame.header.seq[5:0]] = frame;
+          end
           board.request_sent(side, port, frame);
           return 1;
         end
@@ -873,18 +888,14 @@ package link_ref_model;
         serial = slot_serial;
         index = slot_pos;
         slot_pos++;
-        if (index == 7) begin
-          idle_run = 1;
-        end else begin
-          idle_run = 0;
-        end
+        idle_run = 0;
       end else begin
         word = IDLE_WORD;
         serial = -1;
         index = -1;
         idle_run++;
         // lane 3 shows an idle-to-preamble marker one slot after the init frame
-        if (fake_pending && idle_run == 2) begin
+        if (fake_pending && idle_run == 1) begin
           word[63:48] = PREAMBLE_WORD[63:48];
           fake_pending = 0;
         end
@@ -1061,9 +1072,15 @@ package link_ref_model;
       end else if (distance < 2048) begin
         send_nack = 1;
         stat_rx_ooo++;
+        if (mutation == 2) begin
+          drained = drained + 1;
+        end
       end else begin
         ack_request = 1;
         stat_rx_dup++;
+        if (mutation == 2) begin
+          drained = drained + 1;
+        end
       end
     endfunction
 
@@ -1085,6 +1102,20 @@ package link_ref_model;
       endcase
     endfunction
 
+    function void check_init(link_frame_t frame);
+      frame_header_t header;
+      header = frame.header;
+      if (header.seq != 0 || header.ack != 0 || header.nack != 0 || header.credit != 0 || header.tag[6:1] != 0) begin
+        link_report::error($sformatf("%s: init frame header %h carries more than its ack flag", name, header));
+      end
+      // word 7 of the slot is taken as one of the idle words between init frames
+      if (cycle - last_init_rx < SLOT_WORDS - 1 + INIT_GAP_WORDS) begin
+        link_report::error($sformatf("%s: init frames %0d cycles apart, fewer than %0d idle words between them",
+                                     name, cycle - last_init_rx, INIT_GAP_WORDS));
+      end
+      last_init_rx = cycle;
+    endfunction
+
     function void take_frame(link_frame_t frame);
       logic [3:0] opcode;
       opcode = frame.header.opcode;
@@ -1093,11 +1124,19 @@ package link_ref_model;
         return;
       end
       if (opcode == OP_INIT) begin
+        check_init(frame);
         locked = 1;
         take_init(frame.header.tag[0]);
         return;
       end
-      if (!locked || state != STATE_UP) begin
+      if (!locked) begin
+        return;
+      end
+      // a far end that is up sends control and numbered frames only after our init set its flag
+      if (state == STATE_INIT && ack_flag && mutation != 3) begin
+        go_up();
+      end
+      if (state != STATE_UP) begin
         return;
       end
       if (!peer_up_seen) begin
@@ -1251,7 +1290,8 @@ package link_ref_model;
           end
         end
       end
-      if (state == STATE_QUIESCE && req_buf.size() == 0 && far_pending.size() == 0) begin
+      if (state == STATE_QUIESCE && req_buf.size() == 0 && far_pending.size() == 0 &&
+          cycle - quiesce_start >= QUIESCE_CYCLES) begin
         leave_quiesce();
       end
       if (gen_wait > 0) begin

@@ -75,9 +75,11 @@ module link_replay
   logic [11:0] pointer_sent;
   logic [5:0]  pointer_distance;
 
+  // A new frame chosen just before a nack rewound the pointer is sent all the
+  // same, and the replay then covers it, so it must not move the pointer.
   always_comb begin
     pointer_sent = send_pointer;
-    if (new_frame_sent || replay_frame_start) begin
+    if ((new_frame_sent && !replaying) || replay_frame_start) begin
       pointer_sent = send_pointer + 12'd1;
     end
     pointer_distance = 6'(pointer_sent - oldest);

@@ -39,6 +39,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 0
 
 # placement
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.85
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

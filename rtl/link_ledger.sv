@@ -9,14 +9,14 @@ module link_ledger
 
   output logic        alloc_ready,
   output logic [7:0]  dest_open,
-  output logic [6:0]  alloc_tag,
+  output logic [LINK_TAG_BITS-1:0] alloc_tag,
   input  logic        alloc_valid,
-  input  logic [2:0]  alloc_dest,
+  input  logic [DEST_BITS-1:0] alloc_dest,
   input  logic [7:0]  alloc_node,
   input  logic [6:0]  alloc_fabric_tag,
 
   input  logic        rsp_lookup_valid,
-  input  logic [6:0]  rsp_lookup_tag,
+  input  logic [LINK_TAG_BITS-1:0] rsp_lookup_tag,
   output logic        lookup_done,
   output logic        lookup_ok,
   output logic [7:0]  lookup_node,

@@ -17,14 +17,14 @@ package link_pkg;
   localparam int ADDR_BITS = 28;
 
   typedef struct packed {
-    logic [27:0] addr;
-    logic [2:0] dest;
-    logic [6:0] tag;
+    logic [ADDR_BITS-1:0] addr;
+    logic [DEST_BITS-1:0] dest;
+    logic [LINK_TAG_BITS-1:0] tag;
     logic [3:0] opcode;
-    logic [2:0] credit;
+    logic [CREDIT_BITS-1:0] credit;
     logic nack;
-    logic [5:0] ack;
-    logic [11:0] seq;
+    logic [ACK_BITS-1:0] ack;
+    logic [SEQ_BITS-1:0] seq;
   } link_header_t;
 
   // frame kinds

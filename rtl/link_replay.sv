@@ -11,14 +11,14 @@ module link_replay
   input  logic        link_start,
 
   input  logic        rx_good,
-  input  logic [5:0]  rx_good_ack,
+  input  logic [ACK_BITS-1:0] rx_good_ack,
   input  logic        rx_good_nack,
   input  logic [3:0]  rx_good_opcode,
 
   input  logic        new_frame_sent,
   input  logic        replay_frame_start,
 
-  output logic [11:0] next_seq,
+  output logic [SEQ_BITS-1:0] next_seq,
   output logic        replay_pending,
   output logic        window_full,
   output logic        replay_started,
@@ -36,7 +36,7 @@ module link_replay
   assign span = 6'(next_seq - oldest);
   assign replaying = send_pointer != next_seq;
   assign replay_pending = replaying;
-  assign window_full = span[5];
+  assign window_full = span == 6'(WINDOW_FRAMES);
 
   // ack field, taken only within the window
   logic        take_fields;

@@ -4,7 +4,7 @@ module link_status (
 
   input  logic        rx_good,
   input  logic        tx_new_frame,
-  input  logic        rx_crc_error,
+  input  logic        rx_error,
   input  logic        tx_nack_sent,
   input  logic        replay_started,
   input  logic        rx_drop_full,
@@ -25,7 +25,7 @@ module link_status (
   always_comb begin
     step[0] = {2'd0, rx_good};
     step[1] = {2'd0, tx_new_frame};
-    step[2] = {2'd0, rx_crc_error};
+    step[2] = {2'd0, rx_error};
     step[3] = {2'd0, tx_nack_sent};
     step[4] = {2'd0, replay_started};
     step[5] = {2'd0, rx_drop_full};

@@ -36,7 +36,7 @@ module link_tx_framer
   input  logic [2:0]     rx_good_credit,
   input  logic [3:0]     rx_good_opcode,
 
-  input  logic [11:0]    next_seq,
+  input  logic [SEQ_BITS-1:0] next_seq,
   input  logic           replay_pending,
   input  logic           window_full,
   output logic           new_frame_sent,
@@ -47,7 +47,7 @@ module link_tx_framer
   output logic [63:0]    buffer_write_data,
   input  logic [63:0]    buffer_read_data,
 
-  output logic [63:0]    tx_word,
+  output logic [WORD_BITS-1:0] tx_word,
   output logic           tx_nack_sent
 );
 
@@ -64,10 +64,10 @@ module link_tx_framer
   logic        from_response;
 
   // link request credits
-  logic [2:0] link_credits;
-  logic [2:0] credit_seen;
-  logic       take_credit;
-  logic [2:0] credit_gain;
+  logic [CREDIT_BITS-1:0] link_credits;
+  logic [CREDIT_BITS-1:0] credit_seen;
+  logic                   take_credit;
+  logic [CREDIT_BITS-1:0] credit_gain;
 
   assign take_credit = rx_good && link_accept && rx_good_opcode != OP_INIT;
   assign credit_gain = take_credit ? rx_good_credit - credit_seen : 3'd0;
@@ -110,7 +110,7 @@ module link_tx_framer
   logic choose_control;
   logic slot_start;
 
-  assign at_boundary = !active || word_index == 3'd7;
+  assign at_boundary = !active || word_index == 3'(SLOT_WORDS - 1);
   assign response_ok = rsp_valid && !window_full;
   assign request_ok = req_valid && !window_full && link_credits != 3'd0
                       && (req_header.opcode != OP_LOAD || (alloc_ready && dest_open[req_header.node[2:0]]));
@@ -165,7 +165,7 @@ module link_tx_framer
         end
       end else if (active) begin
         word_index <= word_index + 3'd1;
-        active <= word_index != 3'd7;
+        active <= word_index != 3'(SLOT_WORDS - 1);
       end
       init_sent <= choose_init;
     end

@@ -77,16 +77,17 @@ module link_axi_regs (
   logic [31:0] read_value;
   logic [31:0] read_hold;
   logic register_write;
-  logic register_read;
 
   assign write = aw_held & w_held & ~bvalid;
   assign read = ar_held & ~rvalid;
 
-  // The register file runs on clk_core and acts at the core edge where clk_axi falls, one
-  // core cycle before the clk_axi edge that raises bvalid or rvalid. Nothing it holds then
-  // changes at a clk_axi edge, and a read meeting a write at that edge returns the old value.
-  assign register_write = write & axi_phase;
-  assign register_read = read & axi_phase;
+  // The register file runs on clk_core, so that clock edges reset it while clk_axi is
+  // stopped. A write acts at the core edge that is also the clk_axi edge raising bvalid.
+  // Reads go through read_hold, a core register loaded at every core edge of the read.
+  // The channel takes it at the clk_axi edge as sampled before that edge, which a write
+  // at the same edge has not changed, so a read meeting a write returns the old value.
+  assign register_write = write & ~axi_phase;
+
   assign aw_held_next = (axi_awvalid & awready) | (aw_held & ~write);
   assign w_held_next = (axi_wvalid & wready) | (w_held & ~write);
   assign ar_held_next = (axi_arvalid & arready) | (ar_held & ~read);
@@ -217,7 +218,7 @@ module link_axi_regs (
   end
 
   always_ff @(posedge clk_core) begin
-    if (register_read) begin
+    if (read) begin
       read_hold <= read_value;
     end
   end

@@ -36,7 +36,7 @@ module link_clock_divider (
 
   assign axi_aclk = clk_axi;
 
-  // high in the core cycle that ends with a falling edge of clk_axi
+  // low in the core cycle that ends with a rising edge of clk_axi, while it runs
   assign axi_phase = phase;
 
   // The register file enters reset at the edge after the last clk_axi edge and leaves it

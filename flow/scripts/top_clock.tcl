@@ -1,0 +1,109 @@
+# The trunk and spine are placed here rather than by the tree builder, whose own
+# buffering from the south-west corner would spend the insertion budget on wire to
+# port 3. The top's registers stay on the centre tap for the tree builder, which must
+# then be given that tap's net and clk_axi as its only nets.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set buffer [$db findMaster sg13g2_buf_16]
+set spacing [ord::microns_to_dbu 500]
+
+set clock_port [$block findBTerm clk_core]
+set root [$clock_port getNet]
+set partition_pins {}
+foreach iterm [$root getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins [list $iterm [[$iterm getBBox] xCenter]]
+  }
+}
+set partition_pins [lsort -integer -index 1 $partition_pins]
+if {[llength $partition_pins] != 4} {
+  utl::error FLW 804 "expected four partition clock pins on clk_core, found [llength $partition_pins]"
+}
+
+# one buffer, placed and kept, driving a new net
+proc top_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
+
+# buffers from one point to another along a straight line, at most 500 um apart
+proc top_clock_line {prefix from to input spacing} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set net [top_clock_buffer ${prefix}_$index $x $y $net]
+  }
+  return $net
+}
+
+# geometry: trunk in the middle of the west margin, spine 10 um above the partitions
+set strip_bottom 0
+set west_edge [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set core [$block getCoreArea]
+set trunk_x [expr {([$core xMin] + $west_edge) / 2}]
+set spine_y [expr {$strip_bottom + [ord::microns_to_dbu 10]}]
+set entry_y [[$clock_port getBBox] yCenter]
+set centre_x [expr {([lindex $partition_pins 1 1] + [lindex $partition_pins 2 1]) / 2}]
+
+# trunk and feeder to the centre
+set pins [lmap entry $partition_pins {lindex $entry 0}]
+foreach iterm $pins {
+  $iterm disconnect
+}
+set trunk [top_clock_buffer clock_entry $trunk_x $entry_y $root]
+set trunk [top_clock_line clock_trunk [list $trunk_x $entry_y] [list $trunk_x $spine_y] $trunk $spacing]
+set centre [top_clock_line clock_feeder [list $trunk_x $spine_y] [list $centre_x $spine_y] $trunk $spacing]
+
+# spine: the outer partitions at the ends, the inner ones padded to the same depth
+foreach side {west east} outer {0 3} inner {1 2} {
+  set outer_x [lindex $partition_pins $outer 1]
+  set inner_x [lindex $partition_pins $inner 1]
+  set near [top_clock_line clock_spine_$side [list $centre_x $spine_y] [list $inner_x $spine_y] $centre $spacing]
+  set far [top_clock_line clock_spine_${side}_outer [list $inner_x $spine_y] [list $outer_x $spine_y] $near $spacing]
+  set depth [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_spine_${side}_outer_*]]
+  set pad $near
+  for {set index 1} {$index <= $depth} {incr index} {
+    set pad [top_clock_buffer clock_pad_${side}_$index $inner_x $spine_y $pad]
+  }
+  set outer_tap [top_clock_buffer clock_tap_$outer $outer_x $spine_y $far]
+  set inner_tap [top_clock_buffer clock_tap_$inner $inner_x $spine_y $pad]
+  [lindex $pins $outer] connect $outer_tap
+  [lindex $pins $inner] connect $inner_tap
+}
+
+# the top's registers on the centre tap
+set registers [top_clock_buffer clock_tap_top $centre_x $spine_y $centre]
+foreach iterm [$root getITerms] {
+  if {[$iterm getInst] ne [$block findInst clock_entry]} {
+    $iterm disconnect
+    $iterm connect $registers
+  }
+}
+utl::report "clock trunk and spine: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]] buffers"
+
+# wide wires for the trunk and the spine
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+  if {[string match clock_* [$net getName]] && [$net getName] ne "clock_tap_top"} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}

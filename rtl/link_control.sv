@@ -57,8 +57,10 @@ module link_control
   logic restart;
   logic far_up;
 
-  assign restart = state != QUIESCE
-                   && (lock_lost || down_request || (state == UP && rx_init && !rx_init_ack));
+  // Lock loss restarts only a link that is up. Quiesce outlasts the far end's
+  // 256-cycle lock timeout, so an end in init that went back to quiesce on
+  // losing lock would alternate with the far end forever.
+  assign restart = state == UP && (lock_lost || down_request || (rx_init && !rx_init_ack));
   // a numbered or control frame in the init state means the far end is up
   // and its init with the flag set was lost
   assign far_up = rx_init ? rx_init_ack && sent_init : rx_good && rx_good_opcode != OP_INIT && init_flag;
@@ -82,7 +84,7 @@ module link_control
         state <= QUIESCE;
         settle <= 7'd0;
         flush_start <= 1'b1;
-        link_down <= link_down || state == UP;
+        link_down <= 1'b1;
       end else begin
         case (state)
           QUIESCE: begin

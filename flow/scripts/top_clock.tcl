@@ -4,7 +4,6 @@
 # then be given that tap's net and clk_axi as its only nets.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set buffer [$db findMaster sg13g2_buf_16]
 set spacing [ord::microns_to_dbu 500]
 
 set clock_port [$block findBTerm clk_core]

@@ -1,6 +1,7 @@
 module link_clock_divider (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic rst_pin_n,
   input  logic test_mode,
   output logic clk_axi,
   output logic axi_aclk,
@@ -41,6 +42,6 @@ module link_clock_divider (
 
   // The register file enters reset at the edge after the last clk_axi edge and leaves it
   // one core cycle before the next, so no AXI4-Lite transfer meets it in reset.
-  assign config_rst_n = test_mode ? rst_n : run;
+  assign config_rst_n = test_mode ? rst_pin_n : run;
 
 endmodule

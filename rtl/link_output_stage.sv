@@ -25,6 +25,7 @@ module link_output_stage #(
   logic bypass;
   logic store;
   logic [WIDTH-1:0] oldest;
+  logic [WIDTH-1:0] refill;
 
   assign head_free = ~head_valid | out_ready;
   assign from_entry = head_free & (count != 2'd0);
@@ -42,6 +43,10 @@ module link_output_stage #(
       default: oldest = entry[2];
     endcase
   end
+
+  // out_ready arrives late and fans out to every bit: it only chooses between the head
+  // and a refill that is ready without it
+  assign refill = (count != 2'd0) ? oldest : in_beat;
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,7 +74,7 @@ module link_output_stage #(
   // which keeps out_ready off the entries' enables; the pointer then stays put.
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head <= from_entry ? oldest : in_beat;
+      head <= refill;
     end
     for (int index = 0; index < ENTRIES; index++) begin
       if (in_valid && write_pointer == index[1:0]) begin

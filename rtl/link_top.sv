@@ -70,6 +70,7 @@ module link_top (
   link_clock_divider u_clock_divider (
     .clk_core(clk_core),
     .rst_n(core_rst_n),
+    .rst_pin_n(rst_core_n),
     .test_mode(test_mode),
     .clk_axi(clk_axi),
     .axi_aclk(axi_aclk),

@@ -37,13 +37,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports lane_tx_data*]
 # covers both with margin, and the same figures hold for all four instances.
 # The minimum is 0 because the top owns the wire and pads it for hold.
 set north_inputs [get_ports {rst_n test_mode scan_en scan_in* rx_grant_* tx_valid tx_header* tx_data* cfg_* status_select*}]
-set north_outputs [get_ports {rx_valid rx_header* rx_data* rx_pending_* tx_credit_* status_data*}]
+set north_outputs [get_ports {scan_out* rx_valid rx_header* rx_data* rx_pending_* tx_credit_* status_data*}]
 set_input_delay {*}$outside -max 3.75 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
 set_output_delay {*}$outside -max 3.75 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
 
-# The scan outputs feed only scan inputs, which ignore them while scan_en is
-# low, so they get the whole cycle here. Shift mode times them in earnest.
-set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# scan outputs
+# A lockup latch drives each scan output and opens on the falling edge. Its
+# only reader is the next chain's scan input, which the scan mux deselects
+# while scan_en is 0 here; flat timing of this mode finds no path from it.
+# Shift mode times it.
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,24 @@
+# A placed partition broken three ways for check_floorplan: the east replay
+# macro turned to face the die edge, a lane 2 pin moved to the north edge,
+# and signals let up to TopMetal1.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "*replay_hi*" [$inst getName]]} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocationOrient R90
+    $inst setLocation [$box xMin] [$box yMin]
+  }
+}
+
+set bpin [lindex [[$block findBTerm {lane_tx_data[40]}] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [$box getDX]
+set height [$box getDY]
+set x [$box xMin]
+odb::dbBox_destroy $box
+set top [[$block getDieArea] yMax]
+odb::dbBox_create $bpin $layer $x [expr {$top - $height}] [expr {$x + $width}] $top
+
+set ::env(MAX_ROUTING_LAYER) TopMetal1

@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 0.225 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # functional mode
+# test_mode low: the partition runs as in the field
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low: every register takes its functional data
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 0.225 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
 # scan shift
+# test_mode high: the tester drives the clock and resets
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high: every register shifts its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation

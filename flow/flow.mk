@@ -30,7 +30,7 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place place-check place-check-case check-floorplan check-floorplan-case equiv
+.PHONY: FORCE synth floorplan place place-check place-check-case check-floorplan check-floorplan-case equiv views
 FORCE:
 
 FLOW_SCRIPTS = $(wildcard $(FLOW_DIR)/scripts/*.tcl)
@@ -74,6 +74,24 @@ $(BUILD_DIR)/placed.odb: $(STAMPS)/place.hash
 	cd $(BUILD_DIR) && PLACED=$@ $(call pnr_script,$(FLOW_DIR)/scripts/write_views.tcl) > logs/views.log 2>&1
 
 $(BUILD_DIR)/placed.v $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb ;
+
+# views of the placed partition for the top, a session for each corner
+VIEWS = $(BUILD_DIR)/views
+CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+$(eval $(call stamp,views,$(BUILD_DIR)/placed.odb $(SDC_FILE) $(FLOW_DIR)/scripts/write_abstract.tcl,'$(PNR_EXE)'))
+
+views: $(VIEWS)/$(DESIGN_NAME).lef
+$(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.hash
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for corner in slow fast typ; do \
+	  PLACED=$(BUILD_DIR)/placed.odb VIEWS=$(VIEWS) CORNER=$$corner SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CORNER_LIBS="$$(case $$corner in slow) echo $(CORNER_LIBS_slow);; fast) echo $(CORNER_LIBS_fast);; *) echo $(CORNER_LIBS_typ);; esac)" \
+	    $(call pnr_script,$(FLOW_DIR)/scripts/write_abstract.tcl) > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	ls $(VIEWS)
 
 # checks on the placed design, by mode, at the slow corner
 $(eval $(call stamp,place_check,$(BUILD_DIR)/placed.odb $(MODE_SDCS) $(FLOW_DIR)/scripts/place_checks.tcl,'$(PNR_EXE)'))

@@ -1,0 +1,26 @@
+# Partition views for the top at one corner: Liberty of the placed design,
+# and its LEF once. The drivers of the SDC go, since the timing model would
+# count the clock port's driving cell into every arc.
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(PLACED)
+
+set channel [open $::env(SDC_FILE)]
+set lines [split [read $channel] \n]
+close $channel
+set views $::env(VIEWS)
+set sdc $views/[file rootname [file tail $::env(SDC_FILE)]]_no_drivers.sdc
+set channel [open $sdc w]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+close $channel
+read_sdc $sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(CORNER) $views/${design}_$::env(CORNER).lib
+if {![file exists $views/$design.lef]} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

@@ -51,7 +51,7 @@ package link_pkg;
   localparam int LEDGER_LATENCY = 3;
 
   // ieee 802.3 crc-32, reflected, one 64-bit word per call
-  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
+  function automatic logic [31:0] crc32_serial(input logic [31:0] crc, input logic [63:0] data);
     logic [31:0] next;
     next = crc;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
@@ -60,6 +60,37 @@ package link_pkg;
       end else begin
         next = next >> 1;
       end
+    end
+    return next;
+  endfunction
+
+  // The serial form unrolls into XOR chains about 20 gates deep. The update is
+  // linear, so each bit is taken instead as the parity of a constant mask over
+  // {data, crc}, which synthesis builds as a balanced tree.
+  typedef logic [31:0][95:0] crc_masks_t;
+
+  function automatic crc_masks_t crc32_masks();
+    crc_masks_t masks;
+    logic [31:0] image;
+    for (int column = 0; column < 96; column++) begin
+      if (column < 32) begin
+        image = crc32_serial(32'd1 << column, 64'd0);
+      end else begin
+        image = crc32_serial(32'd0, 64'd1 << (column - 32));
+      end
+      for (int row = 0; row < 32; row++) begin
+        masks[row][column] = image[row];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam crc_masks_t CRC32_MASKS = crc32_masks();
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
+    logic [31:0] next;
+    for (int row = 0; row < 32; row++) begin
+      next[row] = ^({data, crc} & CRC32_MASKS[row]);
     end
     return next;
   endfunction

@@ -28,32 +28,34 @@ module link_replay
   output logic [7:0]  replay_read_address
 );
 
-  logic [11:0] oldest;
-  logic [11:0] send_pointer;
-  logic [5:0]  span;
-  logic        replaying;
+  // The window is kept in 6 bits, modulo 64 like the ack field, so an ack
+  // needs no 12-bit arithmetic: the new oldest is the ack field itself.
+  logic [5:0] oldest;
+  logic [5:0] send;
+  logic [5:0] next_low;
+  logic [5:0] span;
+  logic [5:0] send_distance;
+  logic       replaying;
 
-  assign span = 6'(next_seq - oldest);
-  assign replaying = send_pointer != next_seq;
+  assign next_low = next_seq[5:0];
+  assign span = next_low - oldest;
+  assign send_distance = send - oldest;
+  assign replaying = send != next_low;
   assign replay_pending = replaying;
   assign window_full = span == 6'(WINDOW_FRAMES);
 
   // ack field, taken only within the window
-  logic        take_fields;
-  logic [5:0]  ack_distance;
-  logic        ack_in_window;
-  logic [11:0] acked;
-  logic        progress;
+  logic       take_fields;
+  logic [5:0] ack_distance;
+  logic       ack_in_window;
+  logic       progress;
+  logic [5:0] oldest_next;
 
   assign take_fields = rx_good && link_accept && rx_good_opcode != OP_INIT;
-  assign ack_distance = rx_good_ack - oldest[5:0];
+  assign ack_distance = rx_good_ack - oldest;
   assign ack_in_window = take_fields && ack_distance <= span;
-  assign acked = oldest + 12'(ack_distance);
-  assign progress = ack_in_window && ack_distance != 6'd0;
-
-  logic [11:0] oldest_next;
-
-  assign oldest_next = ack_in_window ? acked : oldest;
+  assign progress = ack_in_window && rx_good_ack != oldest;
+  assign oldest_next = ack_in_window ? rx_good_ack : oldest;
 
   // replay triggers
   // A nack is acted on only when no replay runs: the far end repeats its nack
@@ -66,56 +68,61 @@ module link_replay
   logic        trigger;
   logic        give_up;
 
-  assign nack_trigger = ack_in_window && rx_good_nack && acked != next_seq && !replaying;
-  assign timeout_trigger = link_up && span != 6'd0 && !replaying && timer >= cfg_replay_timeout;
-  assign trigger = nack_trigger || timeout_trigger;
-  assign give_up = trigger && fruitless >= cfg_down_limit && !progress;
-
-  // send pointer after this cycle's frame and acks
-  logic [11:0] pointer_sent;
-  logic [5:0]  pointer_distance;
-
-  // A new frame chosen just before a nack rewound the pointer is sent all the
-  // same, and the replay then covers it, so it must not move the pointer.
-  always_comb begin
-    pointer_sent = send_pointer;
-    if ((new_frame_sent && !replaying) || replay_frame_start) begin
-      pointer_sent = send_pointer + 12'd1;
-    end
-    pointer_distance = 6'(pointer_sent - oldest);
-  end
+  // the configuration pins are slow, so they are compared a cycle ahead
+  logic [3:0] down_limit;
+  logic       timed_out;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      next_seq <= 12'd0;
-      oldest <= 12'd0;
-      send_pointer <= 12'd0;
+      down_limit <= 4'd0;
+      timed_out <= 1'b0;
+    end else begin
+      down_limit <= cfg_down_limit;
+      timed_out <= timer >= cfg_replay_timeout && !trigger && !progress;
+    end
+  end
+
+  assign nack_trigger = ack_in_window && rx_good_nack && rx_good_ack != next_low && !replaying;
+  assign timeout_trigger = timed_out && link_up && span != 6'd0 && !replaying;
+  assign trigger = nack_trigger || timeout_trigger;
+  assign give_up = trigger && fruitless >= down_limit && !progress;
+
+  // A new frame chosen just before a nack rewound the window is sent all the
+  // same, and the replay then covers it, so it does not move the send pointer.
+  logic [5:0] send_sent;
+
+  assign send_sent = send + 6'((new_frame_sent && !replaying) || replay_frame_start);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      next_seq <= '0;
+      oldest <= 6'd0;
+      send <= 6'd0;
       timer <= 16'd0;
       fruitless <= 4'd0;
       replay_started <= 1'b0;
       down_request <= 1'b0;
     end else if (link_start) begin
-      next_seq <= 12'd0;
-      oldest <= 12'd0;
-      send_pointer <= 12'd0;
+      next_seq <= '0;
+      oldest <= 6'd0;
+      send <= 6'd0;
       timer <= 16'd0;
       fruitless <= 4'd0;
       replay_started <= 1'b0;
       down_request <= 1'b0;
     end else begin
       if (new_frame_sent) begin
-        next_seq <= next_seq + 12'd1;
+        next_seq <= next_seq + 1'b1;
       end
-
       oldest <= oldest_next;
 
       // frames acknowledged during a replay are not sent again
       if (trigger && !give_up) begin
-        send_pointer <= oldest_next;
-      end else if (ack_in_window && ack_distance > pointer_distance) begin
-        send_pointer <= acked;
+        send <= oldest_next;
+      end else if (ack_in_window && ack_distance > send_distance) begin
+        send <= rx_good_ack;
       end else begin
-        send_pointer <= pointer_sent;
+        send <= send_sent;
       end
 
       if (trigger || progress || replaying || span == 6'd0) begin
@@ -147,7 +154,7 @@ module link_replay
       read_word <= 3'd0;
     end else if (replay_frame_start) begin
       reading <= 1'b1;
-      read_slot <= send_pointer[4:0];
+      read_slot <= send[4:0];
       read_word <= 3'd2;
     end else if (reading) begin
       reading <= read_word != 3'd5;
@@ -156,13 +163,13 @@ module link_replay
   end
 
   assign replay_read = replay_frame_start || reading;
-  assign replay_read_address = replay_frame_start ? {send_pointer[4:0], 3'd1} : {read_slot, read_word};
+  assign replay_read_address = replay_frame_start ? {send[4:0], 3'd1} : {read_slot, read_word};
 
   // window bounds
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (rst_n) begin
-      assert (span <= 6'd32);
-      assert (6'(send_pointer - oldest) <= span);
+      assert (span <= 6'(WINDOW_FRAMES));
+      assert (send_distance <= span);
       assert (!(new_frame_sent && replay_frame_start));
     end
   end

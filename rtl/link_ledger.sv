@@ -56,17 +56,48 @@ module link_ledger
   endfunction
 
   // tag bitmap and free tag search
+  // The search takes two registered stages, lowest free tag in each group of
+  // 16 and then the lowest group; its result is two cycles old, which is
+  // covered because an allocation holds off the next one for longer.
   logic [127:0] tag_used;
+  logic [7:0]   group_free;
+  logic [3:0]   group_first [8];
   logic         tag_free;
   logic [6:0]   free_tag;
 
-  logic [6:0] lowest_free;
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic [15:0] used;
+    logic [3:0]  first;
+
+    assign used = tag_used[16*group +: 16];
+
+    always_comb begin
+      first = 4'd0;
+      for (int slot = 15; slot >= 0; slot--) begin
+        if (!used[slot]) begin
+          first = 4'(slot);
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        group_free[group] <= 1'b0;
+        group_first[group] <= 4'd0;
+      end else begin
+        group_free[group] <= ~&used;
+        group_first[group] <= first;
+      end
+    end
+  end
+
+  logic [2:0] first_group;
 
   always_comb begin
-    lowest_free = 7'd0;
-    for (int slot = 127; slot >= 0; slot--) begin
-      if (!tag_used[slot]) begin
-        lowest_free = 7'(slot);
+    first_group = 3'd0;
+    for (int group = 7; group >= 0; group--) begin
+      if (group_free[group]) begin
+        first_group = 3'(group);
       end
     end
   end
@@ -76,8 +107,8 @@ module link_ledger
       tag_free <= 1'b0;
       free_tag <= 7'd0;
     end else begin
-      tag_free <= ~&tag_used;
-      free_tag <= lowest_free;
+      tag_free <= |group_free;
+      free_tag <= {first_group, group_first[first_group]};
     end
   end
 

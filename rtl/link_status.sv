@@ -19,27 +19,51 @@ module link_status (
 );
 
   logic [31:0] counter [7];
-  logic [2:0]  step [7];
+  logic [1:0]  step [7];
 
-  // discards can come from three places in one cycle
-  always_comb begin
-    step[0] = {2'd0, rx_good};
-    step[1] = {2'd0, tx_new_frame};
-    step[2] = {2'd0, rx_error};
-    step[3] = {2'd0, tx_nack_sent};
-    step[4] = {2'd0, replay_started};
-    step[5] = {2'd0, rx_drop_full};
-    step[6] = 3'(discard[0]) + 3'(discard[1]) + 3'(discard[2]);
-  end
-
+  // the pulses come from deep logic in other units, so they are registered first
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 7; index++) begin
-        counter[index] <= 32'd0;
+        step[index] <= 2'd0;
       end
     end else begin
-      for (int index = 0; index < 7; index++) begin
-        counter[index] <= counter[index] + 32'(step[index]);
+      step[0] <= {1'b0, rx_good};
+      step[1] <= {1'b0, tx_new_frame};
+      step[2] <= {1'b0, rx_error};
+      step[3] <= {1'b0, tx_nack_sent};
+      step[4] <= {1'b0, replay_started};
+      step[5] <= {1'b0, rx_drop_full};
+      step[6] <= 2'(discard[0]) + 2'(discard[1]) + 2'(discard[2]);
+    end
+  end
+
+  // Each counter is four 8-bit segments. A segment above the lowest takes its
+  // value plus one from a register, so no carry runs through 32 bits. That
+  // register is a cycle late after the segment changes, which is harmless:
+  // the next carry into it comes at least 85 cycles later.
+  for (genvar index = 0; index < 7; index++) begin : g_counter
+    logic [8:0]  low_sum;
+    logic [23:0] plus_one;
+    logic [3:1]  carry;
+
+    assign low_sum = {1'b0, counter[index][7:0]} + 9'(step[index]);
+    assign carry[1] = low_sum[8];
+    assign carry[2] = carry[1] && &counter[index][15:8];
+    assign carry[3] = carry[2] && &counter[index][23:16];
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[index] <= 32'd0;
+        plus_one <= 24'h01_01_01;
+      end else begin
+        counter[index][7:0] <= low_sum[7:0];
+        for (int segment = 1; segment < 4; segment++) begin
+          if (carry[segment]) begin
+            counter[index][8*segment +: 8] <= plus_one[8*(segment-1) +: 8];
+          end
+          plus_one[8*(segment-1) +: 8] <= counter[index][8*segment +: 8] + 8'd1;
+        end
       end
     end
   end

@@ -236,6 +236,7 @@ module link_port
   link_tx_queue u_tx_queue (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .tx_valid(tx_valid),
     .tx_header(tx_header),
     .tx_data(tx_data),
@@ -345,6 +346,7 @@ module link_port
   link_tx_framer u_tx_framer (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .link_up(link_up),
     .link_accept(link_accept),
     .link_init(link_init),

@@ -3,6 +3,7 @@ module link_tx_framer
 (
   input  logic           clk_core,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           link_up,
   input  logic           link_accept,
@@ -216,36 +217,49 @@ module link_tx_framer
   assign alloc_node = req_header.node;
   assign alloc_fabric_tag = req_header.tag;
 
-  always_ff @(posedge clk_core) begin
-    if (first_word) begin
-      header <= '0;
-      case (kind)
-        KIND_INIT: begin
-          header.opcode <= OP_INIT;
-          header.tag <= {6'd0, init_flag};
-        end
-        KIND_CONTROL: begin
-          header.opcode <= OP_CONTROL;
-        end
-        default: begin
-          header.seq <= next_seq;
-          header.opcode <= source_header.opcode;
-          header.tag <= source_load ? alloc_tag : source_header.tag;
-          header.dest <= source_header.node[2:0];
-          header.addr <= source_header.addr;
-        end
-      endcase
-    end
+  logic header_clk;
+  logic payload_clk;
+
+  link_clock_gate u_header_gate (
+    .clk(clk_core),
+    .enable(first_word),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  link_clock_gate u_payload_gate (
+    .clk(clk_core),
+    .enable(first_word && kind == KIND_DATA),
+    .test_enable(scan_en),
+    .gated_clk(payload_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= '0;
+    case (kind)
+      KIND_INIT: begin
+        header.opcode <= OP_INIT;
+        header.tag <= {6'd0, init_flag};
+      end
+      KIND_CONTROL: begin
+        header.opcode <= OP_CONTROL;
+      end
+      default: begin
+        header.seq <= next_seq;
+        header.opcode <= source_header.opcode;
+        header.tag <= source_load ? alloc_tag : source_header.tag;
+        header.dest <= source_header.node[2:0];
+        header.addr <= source_header.addr;
+      end
+    endcase
   end
 
   // loads and error responses carry no data
-  always_ff @(posedge clk_core) begin
-    if (first_word && kind == KIND_DATA) begin
-      if (source_header.opcode == OP_STORE || source_header.opcode == OP_LOAD_RSP) begin
-        payload <= source_data;
-      end else begin
-        payload <= '0;
-      end
+  always_ff @(posedge payload_clk) begin
+    if (source_header.opcode == OP_STORE || source_header.opcode == OP_LOAD_RSP) begin
+      payload <= source_data;
+    end else begin
+      payload <= '0;
     end
   end
 

@@ -3,6 +3,7 @@ module link_tx_queue
 (
   input  logic           clk_core,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           tx_valid,
   input  logic [47:0]    tx_header,
@@ -48,8 +49,6 @@ module link_tx_queue
   // two entries per class, the head always in entry 0
   fabric_header_t head_header [2];
   logic [255:0]   head_data [2];
-  fabric_header_t tail_header [2];
-  logic [255:0]   tail_data [2];
   logic [1:0]     count [2];
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
@@ -61,19 +60,54 @@ module link_tx_queue
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (pop[class_index] && count[class_index] == 2'd2) begin
-        head_header[class_index] <= tail_header[class_index];
-        head_data[class_index] <= tail_data[class_index];
-      end else if (write[class_index] && (count[class_index] == 2'd0 || pop[class_index])) begin
-        head_header[class_index] <= incoming;
-        head_data[class_index] <= tx_data;
-      end
-      if (write[class_index] && count[class_index] == 2'd1 && !pop[class_index]) begin
-        tail_header[class_index] <= incoming;
-        tail_data[class_index] <= tx_data;
+    // The entries are gated, so the slow transmit bus pins drive only the
+    // data inputs and the gate enables, not a fan-out of 300 load enables.
+    logic head_load;
+    logic tail_load;
+    logic head_from_tail;
+    logic head_clk;
+    logic tail_clk;
+
+    assign head_from_tail = pop[class_index] && count[class_index] == 2'd2;
+    assign head_load = head_from_tail || (write[class_index] && (count[class_index] == 2'd0 || pop[class_index]));
+    assign tail_load = write[class_index] && count[class_index] == 2'd1 && !pop[class_index];
+
+    link_clock_gate u_head_gate (
+      .clk(clk_core),
+      .enable(head_load),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    link_clock_gate u_tail_gate (
+      .clk(clk_core),
+      .enable(tail_load),
+      .test_enable(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    fabric_header_t stored_head_header;
+    logic [255:0]   stored_head_data;
+    fabric_header_t stored_tail_header;
+    logic [255:0]   stored_tail_data;
+
+    always_ff @(posedge head_clk) begin
+      if (head_from_tail) begin
+        stored_head_header <= stored_tail_header;
+        stored_head_data <= stored_tail_data;
+      end else begin
+        stored_head_header <= incoming;
+        stored_head_data <= tx_data;
       end
     end
+
+    always_ff @(posedge tail_clk) begin
+      stored_tail_header <= incoming;
+      stored_tail_data <= tx_data;
+    end
+
+    assign head_header[class_index] = stored_head_header;
+    assign head_data[class_index] = stored_head_data;
   end
 
   // refusal and drops while the link is not up

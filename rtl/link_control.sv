@@ -61,8 +61,8 @@ module link_control
   // 256-cycle lock timeout, so an end in init that went back to quiesce on
   // losing lock would alternate with the far end forever.
   assign restart = state == UP && (lock_lost || down_request || (rx_init && !rx_init_ack));
-  // a numbered or control frame in the init state means the far end is up
-  // and its init with the flag set was lost
+  // With the flag set, a control or numbered frame shows that the far end is
+  // up. It may have gone up on our init and never send one with the flag set.
   assign far_up = rx_init ? rx_init_ack && sent_init : rx_good && rx_good_opcode != OP_INIT && init_flag;
 
   always_ff @(posedge clk_core or negedge rst_n) begin

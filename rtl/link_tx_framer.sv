@@ -97,7 +97,6 @@ module link_tx_framer
 
   assign fields_now = {rx_drained_count, rx_send_nack, rx_expected_seq[5:0]};
 
-
   // frame choice
   logic at_boundary;
   logic request_ok;
@@ -115,7 +114,8 @@ module link_tx_framer
   assign response_ok = rsp_valid && !window_full;
   assign request_ok = req_valid && !window_full && link_credits != 3'd0
                       && (req_header.opcode != OP_LOAD || (alloc_ready && dest_open[req_header.node[2:0]]));
-  // a control frame at least every 64 cycles keeps the far lane lock alive
+  // a control frame starts at most 64 cycles after the last slot start, which
+  // keeps the far lane lock alive
   assign control_due = fields_now != fields_sent || ack_requested || quiet_cycles >= 6'd62;
   assign init_due = link_init && idle_gap >= 5'd16;
 
@@ -204,10 +204,6 @@ module link_tx_framer
   assign source_data = from_response ? rsp_data : req_data;
   assign source_load = source_header.opcode == OP_LOAD;
 
-  logic [6:0] unused_bits;
-
-  assign unused_bits = {rx_expected_seq[11:6], source_header.reserved};
-
   assign req_take = first_word && kind == KIND_DATA && !from_response;
   assign rsp_take = first_word && kind == KIND_DATA && from_response;
   assign new_frame_sent = first_word && kind == KIND_DATA;
@@ -263,6 +259,10 @@ module link_tx_framer
     end
   end
 
+  logic [6:0] unused_bits;
+
+  assign unused_bits = {rx_expected_seq[11:6], source_header.reserved};
+
   // serialization
   link_header_t stored_header;
   link_header_t fresh_header;
@@ -279,10 +279,10 @@ module link_tx_framer
       fresh_header.credit = rx_drained_count;
     end
 
-    case (word_index[1:0])
-      2'd2: payload_word = payload[63:0];
-      2'd3: payload_word = payload[127:64];
-      2'd0: payload_word = payload[191:128];
+    case (word_index)
+      3'd2: payload_word = payload[63:0];
+      3'd3: payload_word = payload[127:64];
+      3'd4: payload_word = payload[191:128];
       default: payload_word = payload[255:192];
     endcase
     if (kind == KIND_REPLAY) begin

@@ -166,12 +166,8 @@ module link_replay
   assign replay_read_address = replay_frame_start ? {send[4:0], 3'd1} : {read_slot, read_word};
 
   // window bounds
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (rst_n) begin
-      assert (span <= 6'(WINDOW_FRAMES));
-      assert (send_distance <= span);
-      assert (!(new_frame_sent && replay_frame_start));
-    end
-  end
+  window_at_most_full: assert property (@(posedge clk_core) span <= 6'(WINDOW_FRAMES));
+  send_within_window: assert property (@(posedge clk_core) send_distance <= span);
+  one_frame_at_a_time: assert property (@(posedge clk_core) !(new_frame_sent && replay_frame_start));
 
 endmodule

@@ -344,11 +344,8 @@ module link_tx_framer
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!take_credit || 4'(link_credits) + 4'(credit_gain) <= 4'(REQ_BUFFER_FRAMES));
-      assert (!req_take || link_credits != 3'd0);
-    end
-  end
+  // credits held never exceed the far request buffer
+  credits_within_buffer: assert property (@(posedge clk_core) take_credit |-> 4'(link_credits) + 4'(credit_gain) <= 4'(REQ_BUFFER_FRAMES));
+  request_with_credit: assert property (@(posedge clk_core) req_take |-> link_credits != 3'd0);
 
 endmodule

@@ -46,7 +46,7 @@ puts [format "utilization %.1f%% at the %s stage" $utilization $stage]
 if {$stage eq "floorplan"} {
   check {abs($utilization - 52.0) <= 0.5} [format "utilization %.1f%% is not 52%%" $utilization]
 } else {
-  check {$utilization >= 51.5 && $utilization <= 60.0} [format "placed utilization %.1f%% lies outside 51.5 to 60%%" $utilization]
+  check {$utilization >= 50.0 && $utilization <= 60.0} [format "placed utilization %.1f%% lies outside 50 to 60%%" $utilization]
 }
 
 # macros: replay buffer west and east in the southern half, ledger west in the

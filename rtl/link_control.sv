@@ -63,7 +63,7 @@ module link_control
   assign restart = state == UP && (lock_lost || down_request || (rx_init && !rx_init_ack));
   // With the flag set, a control or numbered frame shows that the far end is
   // up. It may have gone up on our init and never send one with the flag set.
-  assign far_up = rx_init ? rx_init_ack && sent_init : rx_good && rx_good_opcode != OP_INIT && init_flag;
+  assign far_up = rx_init ? rx_init_ack && sent_init : rx_good && carries_fields(rx_good_opcode) && init_flag;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

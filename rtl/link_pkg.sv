@@ -103,4 +103,9 @@ package link_pkg;
     return (opcode == OP_LOAD_RSP) || (opcode == OP_ERROR_RSP);
   endfunction
 
+  // frames whose ack, nack and credit fields are read
+  function automatic logic carries_fields(input logic [3:0] opcode);
+    return opcode == OP_CONTROL || is_request(opcode) || is_response(opcode);
+  endfunction
+
 endpackage

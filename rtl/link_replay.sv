@@ -51,7 +51,7 @@ module link_replay
   logic       progress;
   logic [5:0] oldest_next;
 
-  assign take_fields = rx_good && link_accept && rx_good_opcode != OP_INIT;
+  assign take_fields = rx_good && link_accept && carries_fields(rx_good_opcode);
   assign ack_distance = rx_good_ack - oldest;
   assign ack_in_window = take_fields && ack_distance <= span;
   assign progress = ack_in_window && rx_good_ack != oldest;

@@ -70,7 +70,7 @@ module link_tx_framer
   logic                   take_credit;
   logic [CREDIT_BITS-1:0] credit_gain;
 
-  assign take_credit = rx_good && link_accept && rx_good_opcode != OP_INIT;
+  assign take_credit = rx_good && link_accept && carries_fields(rx_good_opcode);
   assign credit_gain = take_credit ? rx_good_credit - credit_seen : 3'd0;
 
   always_ff @(posedge clk_core or negedge rst_n) begin

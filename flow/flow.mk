@@ -40,7 +40,16 @@ LEVEL_SETTINGS = $(foreach name,$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p'
 # synthesis
 SYNTH_SETTINGS = '$(DESIGN_NAME)' '$(SYNTH_PARAMETERS)' '$(SYNTH_DONT_USE)' '$(SYNTH_BLACKBOXES)' \
   '$(SYNTH_LIBS)' '$(SYNTH_LEFS)' '$(TOOL_THREADS)'
-$(eval $(call stamp,synth,$(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,synth,$(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(SYNTH_LEFS) $(SYNTH_LIBS),$(SYNTH_SETTINGS)))
+
+# Blocks that a level takes as hardened views (HARDENED_BLOCKS in its settings)
+# are brought up to date first; their own stamps keep that quick.
+define block_views
+$(PROJECT_DIR)/build/$(1)/views/$(1).lef $(PROJECT_DIR)/build/$(1)/views/$(1)_slow.lib \
+$(PROJECT_DIR)/build/$(1)/views/$(1)_fast.lib $(PROJECT_DIR)/build/$(1)/views/$(1)_typ.lib &: FORCE
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/build/$(1) views
+endef
+$(foreach block,$(HARDENED_BLOCKS),$(eval $(call block_views,$(block))))
 
 synth: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.hash

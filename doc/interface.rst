@@ -87,8 +87,10 @@ channel        node and tag
 ============== ==================================================================
 fab_in_req     node: target node, looked up in the route table. tag: the local
                fabric's tag, returned in the response
-fab_out_rsp    node and tag of the load being answered, as the local fabric sent
-               them on ``fab_in_req``
+fab_out_rsp    tag: the local fabric's tag of the load being answered. node:
+               ``{3'b000, port[1:0], dest[2:0]}`` of the route entry that carried
+               the load; for an error response to a load whose route entry was
+               invalid, the node of the load as sent on ``fab_in_req``
 fab_out_req    node: ``{3'b000, port[1:0], dest[2:0]}``, where the frame arrived
                and its header's dest. tag: the link tag of the remote load
 fab_in_rsp     node and tag exactly as received on ``fab_out_req``. Bits
@@ -153,7 +155,8 @@ beat already granted.
 
 ``rx_header`` for a request has ``node = {5'b00000, dest}``; the top fills in
 ``node[4:3]`` with the port number. For a load or error response it carries the
-node and tag that the ledger recorded for the load.
+node and tag that the ledger recorded for the load, which are the node of the
+transmit beat (``{3'b000, port, dest}``) and the local fabric's tag.
 
 Transmit bus handshake
 ~~~~~~~~~~~~~~~~~~~~~~

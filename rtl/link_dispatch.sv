@@ -3,6 +3,7 @@ module link_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic fab_in_req_valid,
   input  logic [47:0] fab_in_req_header,
@@ -43,6 +44,7 @@ module link_dispatch
   ) u_input_req (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(fab_in_req_valid),
     .in_beat({fab_in_req_header, fab_in_req_data}),
     .in_ready(fab_in_req_ready),
@@ -84,17 +86,24 @@ module link_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_advance) begin
-      b_load <= a_load;
-      b_node <= a_header.node;
-      b_tag <= a_header.tag;
-      b_addr <= a_header.addr;
-      b_data <= a_beat[255:0];
-      b_route_valid <= lookup_entry[5];
-      b_route_port <= lookup_entry[4:3];
-      b_route_dest <= lookup_entry[2:0];
-    end
+  logic b_clk;
+
+  link_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(a_advance),
+    .test_enable(scan_en),
+    .gated_clk(b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_load <= a_load;
+    b_node <= a_header.node;
+    b_tag <= a_header.tag;
+    b_addr <= a_header.addr;
+    b_data <= a_beat[255:0];
+    b_route_valid <= lookup_entry[5];
+    b_route_port <= lookup_entry[4:3];
+    b_route_dest <= lookup_entry[2:0];
   end
 
   // invalid route
@@ -123,6 +132,7 @@ module link_dispatch
   ) u_input_rsp (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(fab_in_rsp_valid),
     .in_beat({fab_in_rsp_header, fab_in_rsp_data}),
     .in_ready(fab_in_rsp_ready),
@@ -188,11 +198,20 @@ module link_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic tx_clk;
+
+  link_clock_gate u_transmit_gate (
+    .clk(clk),
+    .enable(rsp_send | req_send),
+    .test_enable(scan_en),
+    .gated_clk(tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
     if (rsp_send) begin
       tx_header <= {1'b0, r_header.addr, r_header.tag, r_header.node, opcode_rsp};
       tx_data <= r_beat[255:0];
-    end else if (req_send) begin
+    end else begin
       tx_header <= {1'b0, b_addr, b_tag, 3'b000, b_route_port, b_route_dest, opcode_req};
       tx_data <= b_data;
     end

@@ -3,6 +3,7 @@ module link_input_stage #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_beat,
   output logic in_ready,
@@ -51,14 +52,32 @@ module link_input_stage #(
   end
 
   // beats
-  // The enables leave out in_valid, so the input pins reach only the flags.
-  always_ff @(posedge clk) begin
-    if (pop || !head_valid) begin
-      head <= skid_valid ? skid : in_beat;
-    end
-    if (pop || !skid_valid) begin
-      skid <= in_beat;
-    end
+  // A free register takes any offered beat, accepted or not; the flags decide whether
+  // it counts. The skid is never refilled in the cycle it empties, because ready was
+  // low while it was full.
+  logic head_clk;
+  logic skid_clk;
+
+  link_clock_gate u_head_gate (
+    .clk(clk),
+    .enable((pop | ~head_valid) & (skid_valid | in_valid)),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  link_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(~skid_valid & in_valid),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : in_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= in_beat;
   end
 
   assign in_ready = ready;

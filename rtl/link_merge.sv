@@ -3,6 +3,7 @@ module link_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [3:0] rx_pending_req,
   input  logic [3:0] rx_pending_rsp,
@@ -126,6 +127,7 @@ module link_merge
   ) u_pair_west (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .outer_valid(rx_valid[0]),
     .outer_header(rx_header[0]),
     .outer_data(rx_data[0]),
@@ -144,6 +146,7 @@ module link_merge
   ) u_pair_east (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .outer_valid(rx_valid[3]),
     .outer_header(rx_header[3]),
     .outer_data(rx_data[3]),
@@ -188,6 +191,7 @@ module link_merge
   ) u_stage_req (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(centre_valid & ~centre_response),
     .in_beat(centre_beat),
     .out_valid(fab_out_req_valid),
@@ -200,6 +204,7 @@ module link_merge
   ) u_stage_rsp (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(centre_valid & centre_response),
     .in_beat(centre_beat),
     .out_valid(fab_out_rsp_valid),

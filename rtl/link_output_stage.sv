@@ -3,6 +3,7 @@ module link_output_stage #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_beat,
   output logic out_valid,
@@ -16,7 +17,6 @@ module link_output_stage #(
 
   logic head_valid;
   logic [WIDTH-1:0] head;
-  logic [WIDTH-1:0] entry [ENTRIES];
   logic [1:0] read_pointer;
   logic [1:0] write_pointer;
   logic [1:0] count;
@@ -38,14 +38,12 @@ module link_output_stage #(
 
   always_comb begin
     case (read_pointer)
-      2'd0: oldest = entry[0];
-      2'd1: oldest = entry[1];
-      default: oldest = entry[2];
+      2'd0: oldest = g_entry[0].value;
+      2'd1: oldest = g_entry[1].value;
+      default: oldest = g_entry[2].value;
     endcase
   end
 
-  // out_ready arrives late and fans out to every bit: it only chooses between the head
-  // and a refill that is ready without it
   assign refill = (count != 2'd0) ? oldest : in_beat;
 
   // control
@@ -69,17 +67,37 @@ module link_output_stage #(
     end
   end
 
-  // beats
+  // head
+  // out_ready arrives late, so it reaches only the head's clock gate.
+  logic head_clk;
+
+  link_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_free & (from_entry | in_valid)),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= refill;
+  end
+
+  // entries
   // An arriving beat is written at the write pointer even when it bypasses to the head,
-  // which keeps out_ready off the entries' enables; the pointer then stays put.
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      head <= refill;
-    end
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (in_valid && write_pointer == index[1:0]) begin
-        entry[index] <= in_beat;
-      end
+  // which keeps out_ready off the entries' gates; the pointer then stays put.
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] value;
+
+    link_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(in_valid & (write_pointer == 2'(index))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= in_beat;
     end
   end
 

@@ -6,6 +6,7 @@ module link_pair_merge
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic outer_valid,
   input  logic [47:0] outer_header,
   input  logic [255:0] outer_data,
@@ -49,11 +50,18 @@ module link_pair_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (outer_valid || inner_valid) begin
-      pair_header <= filled;
-      pair_data <= outer_valid ? outer_data : inner_data;
-    end
+  logic beat_clk;
+
+  link_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(outer_valid | inner_valid),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    pair_header <= filled;
+    pair_data <= outer_valid ? outer_data : inner_data;
   end
 
 endmodule

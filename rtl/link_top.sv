@@ -234,6 +234,7 @@ module link_top (
   link_merge u_merge (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .rx_pending_req(rx_pending_req),
     .rx_pending_rsp(rx_pending_rsp),
     .rx_grant_req(rx_grant_req),
@@ -265,6 +266,7 @@ module link_top (
   link_dispatch u_dispatch (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fab_in_req_valid(fab_in_req_valid),
     .fab_in_req_header(fab_in_req_header),
     .fab_in_req_data(fab_in_req_data),

@@ -82,10 +82,8 @@ module link_axi_regs (
   assign read = ar_held & ~rvalid;
 
   // The register file runs on clk_core, so that clock edges reset it while clk_axi is
-  // stopped. A write acts at the core edge that is also the clk_axi edge raising bvalid.
-  // Reads go through read_hold, a core register loaded at every core edge of the read.
-  // The channel takes it at the clk_axi edge as sampled before that edge, which a write
-  // at the same edge has not changed, so a read meeting a write returns the old value.
+  // stopped, and is written at the clk_axi edge that raises bvalid. Reads pass read_hold,
+  // loaded before that edge, so a read meeting a write returns the old value.
   assign register_write = write & ~axi_phase;
 
   assign aw_held_next = (axi_awvalid & awready) | (aw_held & ~write);

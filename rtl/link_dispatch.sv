@@ -144,9 +144,7 @@ module link_dispatch
   assign r_header = r_beat[303:256];
   assign r_port = r_header.node[4:3];
 
-  // transmit credits
-  // Two per port and class, none after reset: each port returns its own once its ledger
-  // is cleared. The return pulses are registered at the top's edge.
+  // transmit credits, two per port and class
   logic [3:0] return_req;
   logic [3:0] return_rsp;
   logic [3:0][1:0] credit_req;

@@ -27,8 +27,7 @@ module link_merge
   output logic [255:0] fab_out_rsp_data
 );
 
-  // Requesters 2p and 2p+1 are port p's request and response class, and requester 8 is
-  // the dispatch's error response.
+  // requesters: 2p and 2p+1 for port p's classes, 8 for the dispatch's error response
   localparam int REQUESTERS = 9;
   localparam int ERROR = 8;
   localparam logic [2:0] STAGE_ENTRIES = 3'd4;

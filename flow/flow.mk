@@ -30,6 +30,7 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
 
+.DEFAULT_GOAL := place
 .PHONY: FORCE synth floorplan place place-check place-check-case check-floorplan check-floorplan-case equiv views
 FORCE:
 

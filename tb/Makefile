@@ -4,11 +4,12 @@ BUILD ?= $(ROOT)/build/tb
 SEEDS ?= 1 2 3 4 5 6 7 8
 MUTATIONS ?= 1 2 3
 PERIOD ?= 7.5
-RTL_FILES = $(shell cat $(ROOT)/rtl/files.f 2>/dev/null)
+RTL_FILES = $(ROOT)/rtl/link_pkg.sv $(filter-out $(ROOT)/rtl/link_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_CELLS = tb/kit_cells.sv
 VERILATOR_FLAGS = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
 
 .PHONY: partner bench
@@ -28,9 +29,9 @@ partner:
 	@echo "partner self test: $(words $(SEEDS)) seeds pass, $(words $(MUTATIONS)) model faults caught"
 
 bench:
-	mkdir -p $(BUILD)/bench
+	mkdir -p $(BUILD)/bench && rm -f $(BUILD)/bench/*.log
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module link_top_tb -Mdir $(BUILD)/bench/obj \
-	  $(RTL_FILES) $(SRAM_MODELS) -f tb/files.f > $(BUILD)/bench/build.log
+	  $(RTL_FILES) $(KIT_CELLS) $(SRAM_MODELS) -f tb/files.f > $(BUILD)/bench/build.log
 	cd $(ROOT) && while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',='); \
 	  ( time $(BUILD)/bench/obj/Vlink_top_tb $$plusargs +period_ns=$(PERIOD) ) > $(BUILD)/bench/$$name.log 2>&1; \

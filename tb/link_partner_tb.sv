@@ -19,7 +19,7 @@ module link_partner_tb;
       int index;
       cycle++;
       for (int side = 0; side < 2; side++) begin
-        sent[side] = ends[side].step(arriving[side], serial, index);
+        sent[side] = ends[side].step(arriving[side], cycle, serial, index);
         arriving[1 - side] <= channels[side].step(sent[side], serial, index);
       end
     end

@@ -17,9 +17,9 @@ package link_ref_model;
   localparam int LINK_TAGS = 128;
   localparam int DESTS = 8;
 
-  // reset lengths in core cycles
-  localparam int RESET_CORE_CYCLES = 8;
-  localparam int RESET_AXI_CYCLES = 8;
+  // shortest reset pulses
+  localparam real RESET_CORE_MIN_NS = 30.0;
+  localparam real RESET_AXI_MIN_NS = 30.0;
 
   localparam logic [63:0] IDLE_WORD = 64'h0707_0707_0707_0707;
   localparam logic [63:0] PREAMBLE_WORD = 64'hD555_5555_5555_5555;
@@ -428,6 +428,14 @@ package link_ref_model;
     endfunction
 
     // cycle at which the latest lane shows a given word of a frame
+    function int lane_serial(int lane);
+      return out_serial[lane];
+    endfunction
+
+    function int lane_index(int lane);
+      return out_index[lane];
+    endfunction
+
     function bit all_lanes_at(int serial, int index);
       for (int lane = 0; lane < 4; lane++) begin
         if (out_serial[lane] != serial || out_index[lane] != index) begin
@@ -472,6 +480,8 @@ package link_ref_model;
 
     // far fabric settings
     bit gen_enable = 0;
+    bit gen_alternate = 0;
+    bit gen_last_load = 0;
     int gen_load_percent = 50;
     int gen_gap = 0;
     int gen_remaining = -1;
@@ -585,6 +595,8 @@ package link_ref_model;
     int meas_rx_count = 0;
     int meas_rx_first = 0;
     int meas_rx_last = 0;
+    int meas_rx_control = 0;
+    int meas_rx_responses = 0;
 
     function new(int side, int port, string name, link_board board);
       this.side = side;
@@ -1038,6 +1050,10 @@ package link_ref_model;
         watch_cycle = rx_start_cycle;
       end
       distance = int'(12'(frame.header.seq - expected));
+      link_report::debug($sformatf("%s: got %s seq %0d (expected %0d) tag %0d dest %0d addr %h ack %0d nack %0d credit %0d",
+                                   name, opcode_name(frame.header.opcode), frame.header.seq, expected,
+                                   frame.header.tag, frame.header.dest, frame.header.addr, frame.header.ack,
+                                   frame.header.nack, frame.header.credit));
       if (frame.header.opcode == OP_LOAD && frame.data != '0) begin
         link_report::error($sformatf("%s: load %0d carries data", name, frame.header.seq));
       end
@@ -1142,6 +1158,14 @@ package link_ref_model;
       if (!peer_up_seen) begin
         peer_up_seen = 1;
         board.link_stable(side, port);
+      end
+      if (in_window()) begin
+        if (opcode == OP_CONTROL) begin
+          meas_rx_control++;
+        end
+        if (is_response_op(opcode)) begin
+          meas_rx_responses++;
+        end
       end
       take_credit(frame.header.credit, opcode);
       take_ack(frame.header.ack, frame.header.nack, opcode);
@@ -1311,7 +1335,7 @@ package link_ref_model;
       frame.header.dest = 3'(dest);
       addr_counter = addr_counter + 1;
       frame.header.addr = {2'(port), addr_counter};
-      if ($urandom_range(99) < gen_load_percent) begin
+      if (gen_alternate ? !gen_last_load : $urandom_range(99) < gen_load_percent) begin
         tag = free_tag();
         if (tag < 0 || dest_count[dest] >= dest_limit) begin
           return;
@@ -1323,7 +1347,9 @@ package link_ref_model;
         ledger_addr[tag] = frame.header.addr;
         dest_count[dest]++;
         tag_ptr = (tag + 1) % LINK_TAGS;
+        gen_last_load = 1;
       end else begin
+        gen_last_load = 0;
         frame.header.opcode = OP_STORE;
         frame.header.tag = 7'($urandom);
         frame.data = random_data();
@@ -1352,8 +1378,8 @@ package link_ref_model;
     endfunction
 
     // one core cycle: the word from the near end in, the word to it out
-    function logic [63:0] step(logic [63:0] rx_word, output int serial, output int index);
-      cycle++;
+    function logic [63:0] step(logic [63:0] rx_word, int now, output int serial, output int index);
+      cycle = now;
       receive(rx_word);
       far_fabric();
       transmit_timers();
@@ -1374,11 +1400,17 @@ package link_ref_model;
       return real'(meas_rx_last - meas_rx_first) / real'(meas_rx_count - 1);
     endfunction
 
+    function bit in_window();
+      return meas_from >= 0 && cycle >= meas_from && (meas_to < 0 || cycle < meas_to);
+    endfunction
+
     function void measure(int from, int to);
       meas_from = from;
       meas_to = to;
       meas_tx_count = 0;
       meas_rx_count = 0;
+      meas_rx_control = 0;
+      meas_rx_responses = 0;
     endfunction
 
     function void plan_fault(bit on_receive, fault_kind_e kind, int opcode_mask, int skip, int word, int lane);

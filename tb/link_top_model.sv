@@ -1,6 +1,13 @@
 package link_top_model;
   import link_ref_model::*;
 
+  // pin values that a fabric model drives for the next rising edge
+  typedef struct packed {
+    logic valid;
+    logic [47:0] header;
+    logic [255:0] data;
+  } fabric_beat_t;
+
   typedef struct {
     logic [7:0] node;
     logic [6:0] tag;
@@ -10,6 +17,7 @@ package link_top_model;
     bit routed;
     bit far_error;
     bit at_risk;
+    bit admitted;
     int issued;
   } local_load_t;
 
@@ -27,6 +35,8 @@ package link_top_model;
     bit error_choice[PORTS][LINK_TAGS];
     local_load_t loads[int];
     int load_key_by_addr[int];
+    int tag_use[LINK_TAGS];
+    int node_errors = 0;
 
     int local_loads = 0;
     int local_stores = 0;
@@ -35,6 +45,8 @@ package link_top_model;
     int responses_error = 0;
     int fabric_requests = 0;
     int max_pool_used = 0;
+    int admitted = 0;
+    int max_admitted = 0;
     int worst_load_cycles = 0;
     int cycle = 0;
 
@@ -51,6 +63,9 @@ package link_top_model;
       end
       for (int node = 0; node < 256; node++) begin
         route[node] = 6'b000000;
+      end
+      for (int tag = 0; tag < LINK_TAGS; tag++) begin
+        tag_use[tag] = 0;
       end
     endfunction
 
@@ -70,10 +85,6 @@ package link_top_model;
         if (pool_used > max_pool_used) begin
           max_pool_used = pool_used;
         end
-        if (pool_check && pool_used > pool_size) begin
-          link_report::error($sformatf("fab_in_req took load node %h tag %0d with %0d loads outstanding, POOL_SIZE %0d",
-                                       header.node, header.tag, pool_used - 1, pool_size));
-        end
         key = load_key(header.node, header.tag);
         if (loads.exists(key)) begin
           link_report::error($sformatf("bench: load node %h tag %0d issued twice", header.node, header.tag));
@@ -85,9 +96,11 @@ package link_top_model;
         load.port = int'(entry[4:3]);
         load.dest = entry[2:0];
         load.far_error = 0;
+        load.admitted = 0;
         load.at_risk = entry[5] && port_unstable[entry[4:3]];
         load.issued = cycle;
         loads[key] = load;
+        tag_use[header.tag]++;
         if (entry[5]) begin
           to_partner[load.port].push(OP_LOAD, load.dest, 7'h00, header.addr, '0, 0, load.at_risk);
           load_key_by_addr[int'(header.addr)] = key;
@@ -104,9 +117,30 @@ package link_top_model;
       end
     endfunction
 
+    // a load seen past the pool: at a far end, or answered with an error
+    function void admit(int key);
+      if (loads[key].admitted) begin
+        return;
+      end
+      loads[key].admitted = 1;
+      admitted++;
+      if (admitted > max_admitted) begin
+        max_admitted = admitted;
+      end
+      if (pool_check && admitted > pool_size) begin
+        link_report::error($sformatf("load node %h tag %0d passed the pool with %0d other loads past it, POOL_SIZE %0d",
+                                     loads[key].node, loads[key].tag, admitted - 1, pool_size));
+      end
+    endfunction
+
     virtual function void request_received(int side, int port, link_frame_t frame);
       to_partner[port].observe(frame.header.opcode, frame.header.dest, frame.header.tag, frame.header.addr,
                                frame.data);
+      if (frame.header.opcode == OP_LOAD && load_key_by_addr.exists(int'(frame.header.addr))) begin
+        if (loads.exists(load_key_by_addr[int'(frame.header.addr)])) begin
+          admit(load_key_by_addr[int'(frame.header.addr)]);
+        end
+      end
     endfunction
 
     virtual function void request_sent(int side, int port, link_frame_t frame);
@@ -172,10 +206,27 @@ package link_top_model;
       logic [255:0] expected_data;
       key = load_key(header.node, header.tag);
       if (!loads.exists(key)) begin
-        link_report::error($sformatf("fab_out_rsp %s node %h tag %0d answers no outstanding load",
-                                     opcode_name(header.opcode), header.node, header.tag));
-        return;
+        // a response that carries the route's {000, port, dest} instead of the node taken on fab_in_req
+        foreach (loads[other]) begin
+          if (loads[other].tag == header.tag && loads[other].routed &&
+              far_node(loads[other].port, loads[other].dest) == header.node) begin
+            key = other;
+            break;
+          end
+        end
+        if (!loads.exists(key)) begin
+          link_report::error($sformatf("fab_out_rsp %s node %h tag %0d answers no outstanding load",
+                                       opcode_name(header.opcode), header.node, header.tag));
+          return;
+        end
+        // reported once here and counted in full at the end, so that other faults stay visible
+        if (node_errors == 0) begin
+          link_report::error($sformatf("fab_out_rsp %s tag %0d carries node %h, the load was taken with node %h",
+                                       opcode_name(header.opcode), header.tag, header.node, loads[key].node));
+        end
+        node_errors++;
       end
+      admit(key);
       load = loads[key];
       if (header.addr != 0 || header.reserved != 1'b0) begin
         link_report::error($sformatf("fab_out_rsp header %h: address and reserved bit must be 0", header));
@@ -211,6 +262,8 @@ package link_top_model;
         worst_load_cycles = cycle - load.issued;
       end
       loads.delete(key);
+      admitted--;
+      tag_use[load.tag]--;
       if (load.routed) begin
         load_key_by_addr.delete(int'(load.addr));
       end
@@ -221,7 +274,11 @@ package link_top_model;
     function void core_reset();
       loads.delete();
       load_key_by_addr.delete();
+      for (int tag = 0; tag < LINK_TAGS; tag++) begin
+        tag_use[tag] = 0;
+      end
       pool_used = 0;
+      admitted = 0;
       route_drops = 0;
       pool_size = 256;
       for (int node = 0; node < 256; node++) begin
@@ -248,6 +305,10 @@ package link_top_model;
       return count;
     endfunction
 
+    function void set_cycle(int now);
+      cycle = now;
+    endfunction
+
     function bit settled();
       if (loads.size() != 0) begin
         return 0;
@@ -263,6 +324,11 @@ package link_top_model;
     function void end_check(string step);
       int shown;
       shown = 0;
+      if (node_errors > 1) begin
+        link_report::error($sformatf("%s: %0d more responses on fab_out_rsp carried the route's {000, port, dest} as node",
+                                     step, node_errors - 1));
+        node_errors = 1;
+      end
       foreach (loads[key]) begin
         if (shown < 4) begin
           link_report::error($sformatf("%s: load node %h tag %0d addr %h never answered", step, loads[key].node,
@@ -296,12 +362,15 @@ package link_top_model;
     bit [3:0] port_mask = 4'hF;
     logic [7:0] dest_mask = 8'hFF;
     bit paired = 1;
+    bit alternate = 0;
+    bit last_load[PORTS];
     bit any_node = 0;
     int pair_index = 0;
     logic [7:0] node_of[PORTS][DESTS];
     logic [7:0] invalid_nodes[$];
 
     bit valid = 0;
+    bit driven = 0;
     fabric_header_t header = '0;
     logic [255:0] data = '0;
     logic [27:0] addr_counter = 0;
@@ -315,6 +384,7 @@ package link_top_model;
       addr_counter = 28'($urandom);
       for (int port = 0; port < PORTS; port++) begin
         accepted_per_port[port] = 0;
+        last_load[port] = 0;
       end
     endfunction
 
@@ -347,6 +417,7 @@ package link_top_model;
     function void make_beat();
       int port;
       logic [7:0] node;
+      bit tag_found;
       port = -1;
       if (any_node) begin
         node = 8'($urandom_range(255));
@@ -363,17 +434,30 @@ package link_top_model;
       header.node = node;
       addr_counter = addr_counter + 1;
       header.addr = addr_counter;
-      if ($urandom_range(99) < load_percent) begin
+      if (alternate && port >= 0 ? !last_load[port] : $urandom_range(99) < load_percent) begin
+        if (port >= 0) begin
+          last_load[port] = 1;
+        end
         header.opcode = OP_LOAD;
+        tag_found = 0;
         for (int i = 0; i < LINK_TAGS; i++) begin
           tag_counter = tag_counter + 1;
-          if (!board.loads.exists(board.load_key(node, tag_counter))) begin
+          if (board.tag_use[tag_counter] == 0) begin
+            tag_found = 1;
             break;
           end
+        end
+        // every fabric tag is open: the load waits
+        if (!tag_found) begin
+          addr_counter = addr_counter - 1;
+          return;
         end
         header.tag = tag_counter;
         data = '0;
       end else begin
+        if (port >= 0) begin
+          last_load[port] = 0;
+        end
         header.opcode = OP_STORE;
         header.tag = 7'($urandom);
         data = random_data();
@@ -386,8 +470,10 @@ package link_top_model;
     endfunction
 
     // one cycle: ready as sampled with the valid that was driven
-    function void step(bit ready);
-      if (valid && ready) begin
+    function fabric_beat_t step(bit ready);
+      fabric_beat_t beat;
+      // only a beat that was on the pins at the edge can have been taken
+      if (driven && valid && ready) begin
         board.local_request(header, data);
         if (board.route[header.node][5]) begin
           accepted_per_port[board.route[header.node][4:3]]++;
@@ -401,6 +487,11 @@ package link_top_model;
       if (!valid && enable && remaining != 0 && wait_count == 0) begin
         make_beat();
       end
+      driven = valid;
+      beat.valid = valid;
+      beat.header = header;
+      beat.data = data;
+      return beat;
     endfunction
 
     // one beat placed on the channel at once, outside the generator
@@ -450,7 +541,8 @@ package link_top_model;
       pending.push_back(answer);
     endfunction
 
-    function void step(bit ready, int now);
+    function fabric_beat_t step(bit ready, int now);
+      fabric_beat_t beat;
       cycle = now;
       if (valid && ready) begin
         board.responder_answer(header);
@@ -468,6 +560,10 @@ package link_top_model;
           end
         end
       end
+      beat.valid = valid;
+      beat.header = header;
+      beat.data = data;
+      return beat;
     endfunction
   endclass
 
@@ -489,10 +585,11 @@ package link_top_model;
       this.name = name;
     endfunction
 
-    // returns 1 when a beat was taken in this cycle
-    function bit step(bit valid, fabric_header_t header, logic [255:0] data, int now);
+    // returns {beat taken, ready for the next edge}
+    function logic [1:0] step(bit valid, fabric_header_t header, logic [255:0] data, int now, bit judging);
       bit taken;
       cycle = now;
+      judge = judging;
       taken = valid && ready;
       if (judge && last_valid && !last_ready) begin
         if (!valid) begin
@@ -509,7 +606,7 @@ package link_top_model;
         beats++;
       end
       ready = (cycle >= hold_until) && ($urandom_range(99) < ready_percent);
-      return taken && judge;
+      return {taken && judge, ready};
     endfunction
   endclass
 

@@ -133,6 +133,8 @@ module link_top_tb;
   fabric_sink response_sink;
 
   string test_name = "workload";
+  int reset_core_cycles = 4;
+  int reset_axi_cycles = 4;
   int cycle = 0;
   int watchdog_cycles = 60000;
   bit models_running = 0;
@@ -167,39 +169,67 @@ module link_top_tb;
     end
   end
 
-  // every model, once per core cycle
+  // Every model runs at the falling edge of clk_core: it takes the outputs that the design
+  // held at the rising edge just passed and drives inputs for the next one. Sampling and
+  // driving at the rising edge would race with the design's derived clocks.
+  // a transfer needs the core out of reset at the edge itself
+  bit core_run_at_edge = 0;
+
   always @(posedge clk_core) begin
     cycle++;
-    if (models_running) begin
-      model_cycle();
-    end
+    core_run_at_edge = rst_core_n;
     if (cycle > watchdog_cycles) begin
       failure_reason = $sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
       finish_test();
     end
   end
 
+  always @(negedge clk_core) begin
+    if (models_running) begin
+      model_cycle();
+    end
+    axi_cycle();
+  end
+
+  // outputs as held before the last rising edge
+  bit seen_req_ready = 0;
+  bit seen_rsp_ready = 0;
+  bit seen_out_req_valid = 0;
+  fabric_header_t seen_out_req_header = '0;
+  logic [255:0] seen_out_req_data = '0;
+  bit seen_out_rsp_valid = 0;
+  fabric_header_t seen_out_rsp_header = '0;
+  logic [255:0] seen_out_rsp_data = '0;
+
+  // The simulator may move a read of a class member across a method call of the same object, so
+  // every value a model hands to the pins comes back as the return value of its call.
   function automatic void model_cycle();
     logic [63:0] word;
     logic [63:0] arrived;
     int serial;
     int index;
-    board.cycle = cycle;
+    fabric_beat_t request_beat;
+    fabric_beat_t response_beat;
+    logic [1:0] request_side;
+    logic [1:0] response_side;
+    board.set_cycle(cycle);
     for (int port = 0; port < PORTS; port++) begin
       if (tx_prev_idle[port] && lane_tx[port] == PREAMBLE_WORD) begin
-        tx_slot_start[port].push_back(cycle - 1);
+        tx_slot_start[port].push_back(cycle);
         if (tx_slot_start[port].size() > 16) begin
           void'(tx_slot_start[port].pop_front());
         end
       end
       tx_prev_idle[port] = (lane_tx[port] == IDLE_WORD);
+      if (!rst_core_n && core_reset_cycles >= 2 && lane_tx[port] !== IDLE_WORD) begin
+        link_report::error($sformatf("lane_tx_data_%0d is %h in core reset, not idle", port, lane_tx[port]));
+      end
       arrived = from_dut[port].step(lane_tx[port], -1, -1);
-      partners[port].cycle = cycle - 1;
-      word = partners[port].step(arrived, serial, index);
-      lane_rx[port] <= to_dut[port].step(word, serial, index);
+      word = partners[port].step(arrived, cycle, serial, index);
+      lane_rx[port] = to_dut[port].step(word, serial, index);
       if (probe_serial[port] >= 0) begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (to_dut[port].out_serial[lane] == probe_serial[port] && to_dut[port].out_index[lane] == 6) begin
+          if (to_dut[port].lane_serial(lane) == probe_serial[port] && to_dut[port].lane_index(lane) == 6) begin
             probe_lane_cycle[port][lane] = cycle;
           end
         end
@@ -221,26 +251,38 @@ module link_top_tb;
       core_reset_cycles = 0;
     end
 
-    requester.step(fab_in_req_ready === 1'b1);
-    responder.step(fab_in_rsp_ready === 1'b1, cycle);
-    request_sink.judge = judge;
-    response_sink.judge = judge;
-    if (request_sink.step(fab_out_req_valid === 1'b1, fab_out_req_header, fab_out_req_data, cycle)) begin
-      if (board.fabric_request(fab_out_req_header, fab_out_req_data)) begin
-        responder.accept_load(fab_out_req_header);
+    // handshakes of the rising edge just passed, and the inputs for the next one
+    request_beat = requester.step(seen_req_ready && core_run_at_edge);
+    response_beat = responder.step(seen_rsp_ready && core_run_at_edge, cycle);
+    request_side = request_sink.step(seen_out_req_valid && core_run_at_edge, seen_out_req_header,
+                                     seen_out_req_data, cycle, judge);
+    if (request_side[1]) begin
+      if (board.fabric_request(seen_out_req_header, seen_out_req_data)) begin
+        responder.accept_load(seen_out_req_header);
       end
     end
-    if (response_sink.step(fab_out_rsp_valid === 1'b1, fab_out_rsp_header, fab_out_rsp_data, cycle)) begin
-      board.fabric_response(fab_out_rsp_header, fab_out_rsp_data);
+    response_side = response_sink.step(seen_out_rsp_valid && core_run_at_edge, seen_out_rsp_header,
+                                       seen_out_rsp_data, cycle, judge);
+    if (response_side[1]) begin
+      board.fabric_response(seen_out_rsp_header, seen_out_rsp_data);
     end
-    fab_in_req_valid <= requester.valid;
-    fab_in_req_header <= requester.header;
-    fab_in_req_data <= requester.data;
-    fab_in_rsp_valid <= responder.valid;
-    fab_in_rsp_header <= responder.header;
-    fab_in_rsp_data <= responder.data;
-    fab_out_req_ready <= request_sink.ready;
-    fab_out_rsp_ready <= response_sink.ready;
+    fab_in_req_valid = request_beat.valid;
+    fab_in_req_header = request_beat.header;
+    fab_in_req_data = request_beat.data;
+    fab_in_rsp_valid = response_beat.valid;
+    fab_in_rsp_header = response_beat.header;
+    fab_in_rsp_data = response_beat.data;
+    fab_out_req_ready = request_side[0];
+    fab_out_rsp_ready = response_side[0];
+
+    seen_req_ready = (fab_in_req_ready === 1'b1);
+    seen_rsp_ready = (fab_in_rsp_ready === 1'b1);
+    seen_out_req_valid = (fab_out_req_valid === 1'b1);
+    seen_out_req_header = fab_out_req_header;
+    seen_out_req_data = fab_out_req_data;
+    seen_out_rsp_valid = (fab_out_rsp_valid === 1'b1);
+    seen_out_rsp_header = fab_out_rsp_header;
+    seen_out_rsp_data = fab_out_rsp_data;
   endfunction
 
   // clk_axi is stopped low in core reset and never carries a short phase
@@ -260,9 +302,21 @@ module link_top_tb;
     axi_fall_time = $realtime;
     axi_clock_seen = 1;
   end
+  // clk_axi is low by the fourth rising edge of clk_core after the reset pin falls
+  int edges_in_reset = 0;
+  always @(negedge rst_core_n) begin
+    edges_in_reset = 0;
+  end
   always @(posedge clk_core) begin
-    if (!rst_core_n && core_reset_cycles >= 3 && axi_aclk === 1'b1) begin
-      link_report::error("axi_aclk high while the core is in reset");
+    if (!rst_core_n) begin
+      edges_in_reset++;
+    end else begin
+      edges_in_reset = 0;
+    end
+  end
+  always @(negedge clk_core) begin
+    if (!rst_core_n && edges_in_reset >= 4 && axi_aclk === 1'b1) begin
+      link_report::error($sformatf("axi_aclk high %0d edges into a core reset", edges_in_reset));
     end
   end
 
@@ -300,90 +354,141 @@ module link_top_tb;
     axi_state = 0;
   endfunction
 
+  // axi_aclk edges; the master acts at the falling edge of clk_core after each one
+  int axi_edges = 0;
+  int axi_edges_seen = 0;
+  bit seen_awready = 0;
+  bit seen_wready = 0;
+  bit seen_bvalid = 0;
+  logic [1:0] seen_bresp = '0;
+  bit seen_arready = 0;
+  bit seen_rvalid = 0;
+  logic [31:0] seen_rdata = '0;
+  logic [1:0] seen_rresp = '0;
+
   always @(posedge axi_aclk) begin
+    axi_edges++;
+  end
+
+  function automatic void axi_sample();
+    seen_awready = (axi_awready === 1'b1);
+    seen_wready = (axi_wready === 1'b1);
+    seen_bvalid = (axi_bvalid === 1'b1);
+    seen_bresp = axi_bresp;
+    seen_arready = (axi_arready === 1'b1);
+    seen_rvalid = (axi_rvalid === 1'b1);
+    seen_rdata = axi_rdata;
+    seen_rresp = axi_rresp;
+  endfunction
+
+  function automatic void axi_cycle();
     if (!rst_axi_n) begin
       if (axi_state != 0) begin
         axi_complete('0, 2'b11, 1);
       end
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
-      axi_arvalid <= 1'b0;
-      axi_bready <= 1'b0;
-      axi_rready <= 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
       axi_last_bvalid = 0;
       axi_last_rvalid = 0;
-    end else begin
-      if (axi_judge && axi_last_bvalid && !axi_last_bready && axi_bvalid !== 1'b1) begin
-        link_report::error("axi_bvalid withdrawn before bready");
-      end
-      if (axi_judge && axi_last_rvalid && !axi_last_rready && (axi_rvalid !== 1'b1 || axi_rdata !== axi_last_rdata)) begin
-        link_report::error("axi read data changed or withdrawn before rready");
-      end
-      axi_last_bvalid = (axi_bvalid === 1'b1);
-      axi_last_bready = axi_bready;
-      axi_last_rvalid = (axi_rvalid === 1'b1);
-      axi_last_rready = axi_rready;
-      axi_last_rdata = axi_rdata;
-      if (axi_judge && axi_state == 0 && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)) begin
-        link_report::error("axi response with no transaction open");
-      end
-      case (axi_state)
-        1: begin
-          if (axi_awvalid && axi_awready === 1'b1) begin
-            axi_aw_done = 1;
-            axi_awvalid <= 1'b0;
-          end
-          if (axi_wvalid && axi_wready === 1'b1) begin
-            axi_w_done = 1;
-            axi_wvalid <= 1'b0;
-          end
-          if (axi_bready && axi_bvalid === 1'b1) begin
-            if (!(axi_aw_done && axi_w_done)) begin
-              link_report::error("axi write response before address and data were taken");
-            end
-            axi_bready <= 1'b0;
-            axi_complete('0, axi_bresp, 0);
-          end else begin
-            axi_bready <= ($urandom_range(99) < axi_ready_percent);
-          end
-        end
-        2: begin
-          if (axi_arvalid && axi_arready === 1'b1) begin
-            axi_arvalid <= 1'b0;
-            axi_state = 3;
-          end
-          axi_rready <= ($urandom_range(99) < axi_ready_percent);
-        end
-        3: begin
-          if (axi_rready && axi_rvalid === 1'b1) begin
-            axi_rready <= 1'b0;
-            axi_complete(axi_rdata, axi_rresp, 0);
-          end else begin
-            axi_rready <= ($urandom_range(99) < axi_ready_percent);
-          end
-        end
-        default: begin
-        end
-      endcase
-      if (axi_state == 0 && axi_ops.size() > 0) begin
-        axi_start(axi_ops[0]);
-      end
+      axi_edges_seen = axi_edges;
+      axi_sample();
+      return;
     end
-  end
+    if (axi_edges != axi_edges_seen) begin
+      axi_edges_seen = axi_edges;
+      axi_edge();
+    end
+    if (axi_state == 0 && axi_ops.size() > 0) begin
+      axi_start(axi_ops[0]);
+    end
+    axi_sample();
+  endfunction
+
+  // handshakes at the axi_aclk edge just passed
+  function automatic void axi_edge();
+    if (axi_judge && axi_last_bvalid && !axi_last_bready && !seen_bvalid) begin
+      link_report::error("axi_bvalid withdrawn before bready");
+    end
+    if (axi_judge && axi_last_rvalid && !axi_last_rready && (!seen_rvalid || seen_rdata !== axi_last_rdata)) begin
+      link_report::error("axi read data changed or withdrawn before rready");
+    end
+    axi_last_bvalid = seen_bvalid;
+    axi_last_bready = axi_bready;
+    axi_last_rvalid = seen_rvalid;
+    axi_last_rready = axi_rready;
+    axi_last_rdata = seen_rdata;
+    if (axi_judge && axi_state == 0 && (seen_bvalid || seen_rvalid)) begin
+      link_report::error("axi response with no transaction open");
+    end
+    case (axi_state)
+      1: begin
+        if (axi_awvalid && seen_awready) begin
+          axi_aw_done = 1;
+          axi_awvalid = 1'b0;
+        end
+        if (axi_wvalid && seen_wready) begin
+          axi_w_done = 1;
+          axi_wvalid = 1'b0;
+        end
+        if (axi_bready && seen_bvalid) begin
+          if (!(axi_aw_done && axi_w_done)) begin
+            link_report::error("axi write response before address and data were taken");
+          end
+          axi_bready = 1'b0;
+          axi_complete('0, seen_bresp, 0);
+        end else begin
+          axi_bready = ($urandom_range(99) < axi_ready_percent);
+          // address and data in either order
+          if (!axi_aw_done && !axi_awvalid) begin
+            axi_awvalid = 1'b1;
+          end
+          if (!axi_w_done && !axi_wvalid) begin
+            axi_wvalid = 1'b1;
+          end
+        end
+      end
+      2: begin
+        if (axi_arvalid && seen_arready) begin
+          axi_arvalid = 1'b0;
+          axi_state = 3;
+        end
+        axi_rready = ($urandom_range(99) < axi_ready_percent);
+      end
+      3: begin
+        if (axi_rready && seen_rvalid) begin
+          axi_rready = 1'b0;
+          axi_complete(seen_rdata, seen_rresp, 0);
+        end else begin
+          axi_rready = ($urandom_range(99) < axi_ready_percent);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  int axi_order = 0;
 
   function automatic void axi_start(axi_op_t op);
     if (op.write) begin
-      axi_awvalid <= 1'b1;
-      axi_awaddr <= op.addr;
-      axi_wvalid <= 1'b1;
-      axi_wdata <= op.data;
-      axi_wstrb <= op.strb;
+      // address first, data first, or both together
+      axi_awvalid = (axi_order != 1);
+      axi_awaddr = op.addr;
+      axi_wvalid = (axi_order != 2);
+      axi_wdata = op.data;
+      axi_wstrb = op.strb;
+      axi_order = (axi_order + 1) % 3;
       axi_aw_done = 0;
       axi_w_done = 0;
+      axi_bready = 1'b0;
       axi_state = 1;
     end else begin
-      axi_arvalid <= 1'b1;
-      axi_araddr <= op.addr;
+      axi_arvalid = 1'b1;
+      axi_araddr = op.addr;
+      axi_rready = 1'b0;
       axi_state = 2;
     end
   endfunction
@@ -576,28 +681,29 @@ module link_top_tb;
   endtask
 
   task automatic core_reset_pulse(int cycles, bit with_axi);
-    @(posedge clk_core);
-    rst_core_n <= 1'b0;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
     if (with_axi) begin
-      rst_axi_n <= 1'b0;
+      rst_axi_n = 1'b0;
     end
     judge = 0;
     board.core_reset();
     responder.pending.delete();
+    responder.valid = 0;
     status_select_now = -1;
-    repeat (cycles) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
     if (with_axi) begin
-      rst_axi_n <= 1'b1;
+      rst_axi_n = 1'b1;
     end
     judge = 1;
   endtask
 
   task automatic axi_reset_pulse(int cycles);
-    @(posedge clk_core);
-    rst_axi_n <= 1'b0;
-    repeat (cycles) @(posedge clk_core);
-    rst_axi_n <= 1'b1;
+    @(negedge clk_core);
+    rst_axi_n = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rst_axi_n = 1'b1;
   endtask
 
   // both resets at their minimum length from whatever state the design starts in
@@ -605,9 +711,9 @@ module link_top_tb;
     rst_core_n = 1'b0;
     rst_axi_n = 1'b0;
     models_running = 1;
-    repeat (RESET_CORE_CYCLES) @(posedge clk_core);
-    rst_core_n <= 1'b1;
-    rst_axi_n <= 1'b1;
+    repeat (reset_core_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
     judge = 1;
     axi_judge = 1;
   endtask
@@ -650,8 +756,9 @@ module link_top_tb;
       end
       if (check_rx) begin
         interval = partners[port].rx_interval();
-        link_report::note($sformatf("%s: port %0d sends a new frame every %0.2f cycles (%0d frames)", step, port,
-                                    interval, partners[port].meas_rx_count));
+        link_report::note($sformatf("%s: port %0d sends a new frame every %0.2f cycles (%0d frames, %0d responses, %0d control frames)",
+                                    step, port, interval, partners[port].meas_rx_count,
+                                    partners[port].meas_rx_responses, partners[port].meas_rx_control));
         if (interval > worst) begin
           worst = interval;
         end
@@ -777,6 +884,9 @@ module link_top_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    reset_core_cycles = int'($ceil(RESET_CORE_MIN_NS / period_ns));
+    reset_axi_cycles = int'($ceil(RESET_AXI_MIN_NS / period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     if ($test$plusargs("verbose")) begin
       link_report::verbose = 1;

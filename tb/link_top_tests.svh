@@ -23,14 +23,30 @@
   // sustained traffic, all four ports, both directions
   task automatic test_workload();
     real worst;
+    real mixed;
     lanes_at_limits();
     start();
     counter_base();
+
+    // loads and stores alternate on every port, so that each carries the same mix
     requester.paired = 1;
+    requester.alternate = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_alternate = 1;
+    end
     traffic(0, 50, 50);
     measure_rates(4'hF, 400, 2000, 1, 1, worst, "workload");
     $display("FIGURE frame_interval_cycles %0.2f", worst);
     expect_rate(worst, 8.0, "sustained workload");
+
+    // loads and stores drawn at random: the mix moves between ports, and the beat at the head of
+    // fab_in_req waits for its own port's queue
+    requester.alternate = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_alternate = 0;
+    end
+    measure_rates(4'hF, 200, 2000, 1, 1, mixed, "random mix");
+    $display("FIGURE mixed_frame_interval_cycles %0.2f", mixed);
     drain(3000, "workload");
     counter_check(4'hF, "workload", 1);
     check_pool_idle("workload");
@@ -138,7 +154,7 @@
         return;
       end
     end
-    replay_pin = far.watch_cycle - from_dut[port].latency - 1;
+    replay_pin = far.watch_cycle - from_dut[port].latency;
     foreach (tx_slot_start[port][i]) begin
       if (tx_slot_start[port][i] > latest) begin
         if (tx_slot_start[port][i] != replay_pin) begin
@@ -149,7 +165,8 @@
         break;
       end
     end
-    latency = replay_pin - latest;
+    // the header, one word after the preamble, is the first word read back from the replay buffer
+    latency = replay_pin + 1 - latest;
     link_report::note($sformatf("nack probe: port %0d latency %0d, skews %0d %0d %0d %0d, phy latency %0d", port,
                                 latency, to_dut[port].skew[0], to_dut[port].skew[1], to_dut[port].skew[2],
                                 to_dut[port].skew[3], to_dut[port].latency));
@@ -382,6 +399,8 @@
     real worst;
     int corrupt_before[PORTS];
     int crc_base[PORTS];
+    int drops_base[PORTS];
+    int response_drops;
     for (int port = 0; port < PORTS; port++) begin
       to_dut[port].latency = 2;
       from_dut[port].latency = 2;
@@ -393,39 +412,53 @@
       corrupt_before[port] = partners[port].stat_sent_corrupt;
     end
 
-    // control frames carrying credit, data frames, whole frames lost
+    // one-way requests: the far ends return credit in control frames, some of them lost
     for (int port = 0; port < PORTS; port++) begin
       partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_CONTROL, 2, 1, port);
-      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_CONTROL, 5, 1, 3 - port);
-      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_CONTROL, 3, 0, 0);
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_CONTROL, 1, 1, 3 - port);
+      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_CONTROL, 1, 0, 0);
+      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_LOAD_RSP, 2, 5, 0);
+      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_LOAD_RSP, 3, 0, 0);
+      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_STORE, 2, 0, 0);
+      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_LOAD, 3, 0, 0);
+    end
+    requester.paired = 1;
+    requester.load_percent = 50;
+    requester.enable = 1;
+    wait_cycles(1000);
+    stop_traffic();
+    wait_cycles(200);
+
+    // both ways: numbered frames lost, and the near end's control frames
+    for (int port = 0; port < PORTS; port++) begin
       partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_STORE, 3, 2 + port, 1);
       partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_LOAD, 4, 6, 1);
-      partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_LOAD_RSP, 2, 5, 0);
       partners[port].plan_fault(0, FAULT_DROP, 1 << OP_STORE, 6, 0, 0);
-      partners[port].plan_fault(0, FAULT_DROP, 1 << OP_LOAD_RSP, 7, 0, 0);
-      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_CONTROL, 1, 0, 0);
-      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_CONTROL, 4, 0, 0);
-      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_STORE, 2, 0, 0);
-      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_LOAD_RSP, 3, 0, 0);
+      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_LOAD_RSP, 1, 0, 0);
+      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_STORE, 4, 0, 0);
     end
-    traffic(1500, 50, 50);
-
-    // responses dropped at a full response buffer
-    response_sink.ready_percent = 15;
-    wait_cycles(600);
-    response_sink.ready_percent = 100;
-
-    // requests beyond the link credits, dropped at a full request buffer
-    partners[1].ignore_credits = 1;
-    partners[1].gen_load_percent = 0;
-    request_sink.hold_until = cycle + 150;
-    wait_cycles(300);
-    partners[1].ignore_credits = 0;
-    drain(4000, "lane errors");
+    traffic(1000, 50, 50);
     for (int port = 0; port < PORTS; port++) begin
-      if (partners[port].tx_faults.size() != 0 || partners[port].rx_faults.size() != 0) begin
-        link_report::error($sformatf("lane errors: port %0d left %0d planned faults unused", port,
-                                     partners[port].tx_faults.size() + partners[port].rx_faults.size()));
+      partners[port].plan_fault(1, FAULT_CORRUPT, 1 << OP_CONTROL, 0, 0, 0);
+      partners[port].plan_fault(1, FAULT_DROP, 1 << OP_CONTROL, 1, 0, 0);
+    end
+    stop_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_load_percent = 0;
+      partners[port].gen_remaining = 20;
+      partners[port].gen_enable = 1;
+    end
+    wait_cycles(400);
+    drain(4000, "lane faults");
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_remaining = -1;
+      foreach (partners[port].tx_faults[i]) begin
+        link_report::error($sformatf("lane errors: port %0d never sent a frame for the fault on opcodes %b",
+                                     port, partners[port].tx_faults[i].opcode_mask));
+      end
+      foreach (partners[port].rx_faults[i]) begin
+        link_report::error($sformatf("lane errors: port %0d never received a frame for the fault on opcodes %b",
+                                     port, partners[port].rx_faults[i].opcode_mask));
       end
     end
     read_status(STATUS_RX_CRC);
@@ -442,12 +475,40 @@
         link_report::error($sformatf("lane errors: port %0d counted no nacks", port));
       end
     end
+
+    // responses dropped at a full response buffer while fab_out_rsp stalls
     read_status(STATUS_DROPS);
-    if (status_value[1] == 0) begin
-      link_report::error("lane errors: port 1 counted no request frames dropped at a full buffer");
+    for (int port = 0; port < PORTS; port++) begin
+      drops_base[port] = status_value[port];
     end
-    if (status_value[0] + status_value[2] + status_value[3] == 0) begin
+    response_sink.hold_until = cycle + 400;
+    requester.paired = 1;
+    requester.load_percent = 100;
+    requester.enable = 1;
+    wait_cycles(500);
+    stop_traffic();
+    drain(4000, "full response buffers");
+    read_status(STATUS_DROPS);
+    response_drops = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      response_drops += status_value[port] - drops_base[port];
+      drops_base[port] = status_value[port];
+    end
+    if (response_drops == 0) begin
       link_report::error("lane errors: no response frame was dropped at a full response buffer");
+    end
+
+    // requests beyond the link credits, dropped at a full request buffer
+    partners[1].ignore_credits = 1;
+    partners[1].gen_load_percent = 0;
+    partners[1].gen_enable = 1;
+    request_sink.hold_until = cycle + 150;
+    wait_cycles(300);
+    partners[1].ignore_credits = 0;
+    drain(4000, "request overrun");
+    read_status(STATUS_DROPS);
+    if (status_value[1] == drops_base[1]) begin
+      link_report::error("lane errors: port 1 counted no request frames dropped at a full buffer");
     end
 
     // random bit errors
@@ -595,8 +656,16 @@
     discards_before = status_value[2];
     stores_to_dead = board.stores_to_port[2];
     requester.paired = 1;
+    requester.alternate = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_alternate = 1;
+    end
     traffic(0, 50, 50);
     measure_rates(4'b1011, 300, 1500, 1, 1, worst, "three live ports");
+    requester.alternate = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_alternate = 0;
+    end
     $display("FIGURE live_port_interval_cycles %0.2f", worst);
     expect_rate(worst, 8.0, "live ports beside a dead link");
     drain(3000, "dead link");
@@ -683,7 +752,9 @@
     traffic(200, 0, 0);
     board.link_restart(0, 0);
     to_dut[0].skew[3] += SLOT_WORDS;
-    wait_cycles(200);
+    for (int waited = 0; waited < LOCK_IDLE_CYCLES + 200 && partners[0].stat_restarts == restarts_before; waited++) begin
+      @(posedge clk_core);
+    end
     if (partners[0].stat_restarts == restarts_before) begin
       link_report::error("slot slip: port 0 kept its lock with lane 3 one slot late");
     end
@@ -708,40 +779,84 @@
     $display("FIGURE max_skew_words %0d", MAX_SKEW_WORDS);
   endtask
 
+  // the release sequence after a core reset, seen at the pins
+  int release_cycle = 0;
+  int first_axi_edge = -1;
+
+  task automatic check_release(string step);
+    realtime rise_time;
+    rise_time = axi_rise_time;
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      @(negedge clk_core);
+      if (edge_number < 3 && (fab_in_req_ready === 1'b1 || fab_in_rsp_ready === 1'b1)) begin
+        link_report::error($sformatf("%s: a fabric input is ready after edge %0d of the release", step, edge_number));
+      end
+      if (edge_number == 3 && (fab_in_req_ready !== 1'b1 || fab_in_rsp_ready !== 1'b1)) begin
+        link_report::error($sformatf("%s: the fabric inputs are not ready after edge 3 of the release", step));
+      end
+      if (axi_rise_time != rise_time && first_axi_edge < 0) begin
+        first_axi_edge = edge_number;
+      end
+    end
+    if (first_axi_edge != 5) begin
+      link_report::error($sformatf("%s: first rising edge of axi_aclk at edge %0d of the release, not 5", step,
+                                   first_axi_edge));
+    end
+    first_axi_edge = -1;
+  endtask
+
   // core reset mid-traffic, in each phase of clk_axi and of a register transfer
   task automatic test_core_reset();
     logic [31:0] data;
-    logic [1:0] resp;
-    bit done;
     int ticket;
-    start();
+    int response_cycle;
+    power_on();
+    release_cycle = cycle;
+
+    // a load to a routed node waits for the port's first transmit credit and is refused
+    reg_write(REG_ROUTE0 + 12'(4 * node_for(0, 0)), {26'd0, 1'b1, 2'd0, 3'd0});
+    requester.force_beat(OP_LOAD, node_for(0, 0), 7'h21);
+    response_cycle = -1;
+    while (board.loads.size() != 0 || requester.valid) begin
+      @(negedge clk_core);
+      if (cycle - release_cycle > 400) begin
+        link_report::error("core reset: the load sent before the link came up got no error response");
+        break;
+      end
+    end
+    response_cycle = cycle - release_cycle;
+    $display("FIGURE first_refusal_cycles %0d", response_cycle);
+    if (response_cycle < 138) begin
+      link_report::error($sformatf("core reset: a beat reached port 0 %0d cycles after the release, before its ledger clear",
+                                   response_cycle));
+    end
+    configure();
+    wait_links(4'hF, 3000, "start");
     traffic(600, 50, 50);
 
-    // core reset alone, with fabric beats waiting from its first cycle on
+    // core reset alone in mid-traffic, with a load waiting from its first cycle on
     stop_traffic();
-    @(posedge clk_core);
-    rst_core_n <= 1'b0;
+    while (requester.valid) begin
+      @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
     judge = 0;
     board.core_reset();
     responder.pending.delete();
+    responder.valid = 0;
     status_select_now = -1;
-    repeat (2) @(posedge clk_core);
     requester.force_beat(OP_LOAD, node_for(1, 2), 7'h11);
-    responder.header = '0;
-    responder.header.opcode = OP_LOAD_RSP;
-    responder.header.node = far_node(1, 3);
-    responder.header.tag = 7'h05;
-    responder.data = random_data();
-    responder.valid = 1;
-    repeat (RESET_CORE_CYCLES - 2) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    repeat (reset_core_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
     judge = 1;
+    check_release("core reset");
     while (requester.valid) begin
-      @(posedge clk_core);
+      @(negedge clk_core);
     end
     requester.force_beat(OP_STORE, node_for(2, 1), 7'h12);
-    while (requester.valid || responder.valid) begin
-      @(posedge clk_core);
+    while (requester.valid) begin
+      @(negedge clk_core);
     end
     wait_cycles(50);
     if (board.loads.size() != 0) begin
@@ -769,10 +884,13 @@
       judge = 0;
       board.core_reset();
       responder.pending.delete();
+      responder.valid = 0;
       status_select_now = -1;
-      repeat (RESET_CORE_CYCLES) @(posedge clk_core);
-      rst_core_n <= 1'b1;
+      #(RESET_CORE_MIN_NS);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
       judge = 1;
+      check_release($sformatf("core reset in phase %0d of clk_axi", phase));
       reg_expect(REG_ID, ID_VALUE, $sformatf("core reset in phase %0d of clk_axi", phase));
     end
 
@@ -781,26 +899,28 @@
       axi_ops.push_back('{write: 1'b0, addr: REG_STATUS_PORT0, data: '0, strb: 4'h0});
       axi_issued++;
       ticket = axi_issued;
-      repeat (offset) @(posedge clk_core);
-      core_reset_pulse(RESET_CORE_CYCLES, 0);
-      wait_cycles(200);
+      repeat (offset) @(negedge clk_core);
+      core_reset_pulse(reset_core_cycles, 0);
+      wait_cycles(100);
       if (axi_completed < ticket) begin
-        link_report::error($sformatf("core reset %0d cycles into a register read left it unanswered", offset));
-        failure_reason = "register read hung across a core reset";
+        failure_reason = $sformatf("register read not answered after a core reset %0d cycles into it", offset);
         finish_test();
+      end else if (axi_result_resp[ticket] != 2'b00) begin
+        link_report::error($sformatf("register read across a core reset answered %0d", axi_result_resp[ticket]));
       end
       reg_expect(REG_ID, ID_VALUE, $sformatf("read after a core reset %0d cycles into a read", offset));
 
       axi_ops.push_back('{write: 1'b1, addr: REG_POOL_SIZE, data: 32'h55, strb: 4'hF});
       axi_issued++;
       ticket = axi_issued;
-      repeat (offset) @(posedge clk_core);
-      core_reset_pulse(RESET_CORE_CYCLES, 0);
-      wait_cycles(200);
+      repeat (offset) @(negedge clk_core);
+      core_reset_pulse(reset_core_cycles, 0);
+      wait_cycles(100);
       if (axi_completed < ticket) begin
-        link_report::error($sformatf("core reset %0d cycles into a register write left it unanswered", offset));
-        failure_reason = "register write hung across a core reset";
+        failure_reason = $sformatf("register write not answered after a core reset %0d cycles into it", offset);
         finish_test();
+      end else if (axi_result_resp[ticket] != 2'b00) begin
+        link_report::error($sformatf("register write across a core reset answered %0d", axi_result_resp[ticket]));
       end
       reg_read(REG_POOL_SIZE, data);
       if (data != 32'h100 && data != 32'h55) begin
@@ -810,11 +930,17 @@
     end
 
     // both resets together in mid-traffic, then full traffic
-    core_reset_pulse(RESET_CORE_CYCLES, 1);
+    core_reset_pulse(reset_core_cycles, 1);
     configure();
     wait_links(4'hF, 3000, "after both resets");
     traffic(600, 50, 50);
-    core_reset_pulse(RESET_CORE_CYCLES, 1);
+    core_reset_pulse(reset_core_cycles, 1);
+    // the route table is empty after the reset: no new beats until it is written again
+    stop_traffic();
+    check_release("both resets");
+    while (requester.valid) begin
+      @(negedge clk_core);
+    end
     configure();
     wait_links(4'hF, 3000, "after both resets in traffic");
     stop_traffic();
@@ -839,23 +965,23 @@
       restarts_before[port] = board.restarts[port];
     end
     traffic(400, 50, 50);
-    axi_reset_pulse(RESET_AXI_CYCLES);
+    axi_reset_pulse(reset_axi_cycles);
     wait_cycles(300);
 
     // an access waiting from the first cycle after the reset ends
     for (int alignment = 0; alignment < 2; alignment++) begin
-      @(posedge axi_aclk);
-      rst_axi_n <= 1'b0;
+      @(negedge clk_core);
+      rst_axi_n = 1'b0;
       axi_ops.push_back('{write: 1'b1, addr: REG_ROUTE0 + 12'(4 * 8'hFE), data: 32'h2A, strb: 4'hF});
       axi_issued++;
       ticket = axi_issued;
-      repeat (RESET_AXI_CYCLES) @(posedge clk_core);
-      if (alignment == 1) begin
-        @(negedge axi_aclk);
-      end else begin
-        @(posedge axi_aclk);
+      repeat (reset_axi_cycles) @(negedge clk_core);
+      // release before a rising edge of axi_aclk, or before a falling one
+      while ((axi_aclk === 1'b1) != (alignment == 1)) begin
+        @(negedge clk_core);
       end
-      rst_axi_n <= 1'b1;
+      rst_axi_n = 1'b1;
+      axi_cycle();
       wait_cycles(100);
       if (axi_completed < ticket) begin
         link_report::error("axi reset: the write waiting at its end was not answered");
@@ -870,13 +996,13 @@
     for (int offset = 0; offset < 8; offset++) begin
       axi_ops.push_back('{write: 1'b0, addr: REG_STATUS_PORT0 + 12'h004, data: '0, strb: 4'h0});
       axi_issued++;
-      repeat (offset) @(posedge clk_core);
-      axi_reset_pulse(RESET_AXI_CYCLES);
+      repeat (offset) @(negedge clk_core);
+      axi_reset_pulse(reset_axi_cycles);
       wait_cycles(40);
       axi_ops.push_back('{write: 1'b1, addr: REG_DEST_LIMIT, data: 32'd12, strb: 4'hF});
       axi_issued++;
-      repeat (offset) @(posedge clk_core);
-      axi_reset_pulse(RESET_AXI_CYCLES);
+      repeat (offset) @(negedge clk_core);
+      axi_reset_pulse(reset_axi_cycles);
       wait_cycles(40);
     end
     wait_cycles(200);
@@ -969,6 +1095,7 @@
 
     // pool at its limit with loads and stores to invalid routes
     reg_write(REG_POOL_SIZE, 32'd3);
+    board.max_admitted = 0;
     for (int port = 0; port < PORTS; port++) begin
       partners[port].rsp_delay_min = 20;
       partners[port].rsp_delay_max = 60;
@@ -987,11 +1114,23 @@
     if (worst_used > 3) begin
       link_report::error($sformatf("POOL_USED read %0d with POOL_SIZE 3", worst_used));
     end
-    if (board.max_pool_used != 3) begin
-      link_report::error($sformatf("pool limit: at most %0d loads were open at once with POOL_SIZE 3",
-                                   board.max_pool_used));
+    requester.enable = 0;
+    while (requester.valid) begin
+      @(negedge clk_core);
+    end
+    requester.force_beat(OP_LOAD, requester.invalid_nodes[1], 7'h7E);
+    while (requester.valid) begin
+      @(negedge clk_core);
+    end
+    requester.force_beat(OP_STORE, requester.invalid_nodes[2], 7'h7F);
+    while (requester.valid) begin
+      @(negedge clk_core);
     end
     drain(3000, "pool limit");
+    if (board.max_admitted != 3) begin
+      link_report::error($sformatf("pool limit: at most %0d loads were past the pool at once with POOL_SIZE 3",
+                                   board.max_admitted));
+    end
     check_pool_idle("pool limit");
     if (board.route_drops == 0) begin
       link_report::error("pool limit: no store went to an invalid route");

@@ -63,13 +63,15 @@ if {![regexp {(\d+) states, (\d+) rules fired in (\d+)s} $log -> states rules]} 
 }
 # expect is "pass", or the text of the error that a variant must report
 set failure ""
-regexp {(Assertion failed|Invariant|Liveness|Deadlock|Error)[^\n]*} $log failure
+if {![regexp {error trace for the error:\s*\n\s*([^\n]+)} $log -> failure]} {
+  regexp {(liveness property|deadlock)[^\n]*} $log failure
+}
 
 if {$expect eq "pass"} {
   if {$code != 0 || ![regexp {No error found} $log]} {
     fail "expected no error, got: $failure (exit code $code, $states states)"
   }
-  if {[regexp {cover "([^"]+)" hit 0 times} $log -> cover]} {
+  if {[regexp {cover "([^"]+)" not hit} $log -> cover]} {
     fail "cover \"$cover\" never reached"
   }
   puts "model $name: PASS $states states, $rules rules, $seconds s"

@@ -525,6 +525,12 @@ package link_top_model;
       this.board = board;
     endfunction
 
+    // the fabric drops its answers to loads taken before a core reset of the block
+    function void drop_all();
+      pending.delete();
+      valid = 0;
+    endfunction
+
     function void accept_load(fabric_header_t load);
       pending_beat_t answer;
       answer.header = '0;

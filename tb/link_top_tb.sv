@@ -27,8 +27,8 @@ module link_top_tb;
   // pins
   real period_ns = 7.5;
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_axi_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_axi_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = 8'h00;
@@ -245,6 +245,12 @@ module link_top_tb;
         link_report::error("a fabric output is valid while the core is in reset");
       end
     end
+    // the design forgets every transfer at the first falling edge that sees its core reset
+    if (!rst_core_n && core_reset_cycles == 0) begin
+      board.core_reset();
+      responder.drop_all();
+      status_select_now = -1;
+    end
     if (!rst_core_n) begin
       core_reset_cycles++;
     end else begin
@@ -381,8 +387,12 @@ module link_top_tb;
     seen_rresp = axi_rresp;
   endfunction
 
+  // From a random start the channel registers clear only at the first clk_axi edge, so after
+  // power-on the master waits for that edge before it reads the channel.
+  bit axi_hold = 0;
+
   function automatic void axi_cycle();
-    if (!rst_axi_n) begin
+    if (!rst_axi_n || axi_hold) begin
       if (axi_state != 0) begin
         axi_complete('0, 2'b11, 1);
       end
@@ -680,18 +690,18 @@ module link_top_tb;
     reg_write(REG_ROUTE0 + 12'(4 * requester.invalid_nodes[0]), 32'h0000_001F);
   endtask
 
+  // Resets change just after a falling edge, so that the models have taken that edge's
+  // transfers before the design forgets them.
   task automatic core_reset_pulse(int cycles, bit with_axi);
     @(negedge clk_core);
+    #0.1;
     rst_core_n = 1'b0;
     if (with_axi) begin
       rst_axi_n = 1'b0;
     end
     judge = 0;
-    board.core_reset();
-    responder.pending.delete();
-    responder.valid = 0;
-    status_select_now = -1;
     repeat (cycles) @(negedge clk_core);
+    #0.1;
     rst_core_n = 1'b1;
     if (with_axi) begin
       rst_axi_n = 1'b1;
@@ -701,21 +711,35 @@ module link_top_tb;
 
   task automatic axi_reset_pulse(int cycles);
     @(negedge clk_core);
+    #0.1;
     rst_axi_n = 1'b0;
     repeat (cycles) @(negedge clk_core);
+    #0.1;
     rst_axi_n = 1'b1;
   endtask
 
   // both resets at their minimum length from whatever state the design starts in
+  // The resets fall just after time 0, so that their asynchronous clear acts before the first
+  // clock edge on whatever state the design starts in.
   task automatic power_on();
+    #0.5;
     rst_core_n = 1'b0;
     rst_axi_n = 1'b0;
     models_running = 1;
+    axi_hold = 1;
     repeat (reset_core_cycles) @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
     judge = 1;
-    axi_judge = 1;
+    fork
+      begin
+        @(posedge axi_aclk);
+        repeat (2) @(negedge clk_core);
+        #0.1;
+        axi_hold = 0;
+        axi_judge = 1;
+      end
+    join_none
   endtask
 
   task automatic configure(int replay_timeout = 1024, int dest_limit = 16, int down_limit = 8);

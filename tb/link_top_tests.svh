@@ -28,11 +28,16 @@
     start();
     counter_base();
 
-    // loads and stores alternate on every port, so that each carries the same mix
+    // loads and stores alternate on every port and both fabrics answer after fixed delays, so that
+    // every port carries the same mix at the same pace
     requester.paired = 1;
     requester.alternate = 1;
+    responder.delay_min = 4;
+    responder.delay_max = 4;
     for (int port = 0; port < PORTS; port++) begin
       partners[port].gen_alternate = 1;
+      partners[port].rsp_delay_min = 6;
+      partners[port].rsp_delay_max = 6;
     end
     traffic(0, 50, 50);
     measure_rates(4'hF, 400, 2000, 1, 1, worst, "workload");
@@ -42,8 +47,12 @@
     // loads and stores drawn at random: the mix moves between ports, and the beat at the head of
     // fab_in_req waits for its own port's queue
     requester.alternate = 0;
+    responder.delay_min = 1;
+    responder.delay_max = 8;
     for (int port = 0; port < PORTS; port++) begin
       partners[port].gen_alternate = 0;
+      partners[port].rsp_delay_min = 2;
+      partners[port].rsp_delay_max = 12;
     end
     measure_rates(4'hF, 200, 2000, 1, 1, mixed, "random mix");
     $display("FIGURE mixed_frame_interval_cycles %0.2f", mixed);
@@ -840,14 +849,14 @@
       @(negedge clk_core);
     end
     @(negedge clk_core);
+    #0.1;
     rst_core_n = 1'b0;
     judge = 0;
-    board.core_reset();
-    responder.pending.delete();
-    responder.valid = 0;
-    status_select_now = -1;
+    @(negedge clk_core);
+    #0.1;
     requester.force_beat(OP_LOAD, node_for(1, 2), 7'h11);
-    repeat (reset_core_cycles) @(negedge clk_core);
+    repeat (reset_core_cycles - 1) @(negedge clk_core);
+    #0.1;
     rst_core_n = 1'b1;
     judge = 1;
     check_release("core reset");
@@ -882,12 +891,9 @@
       #(phase * period_ns / 2.0 + 0.3);
       rst_core_n = 1'b0;
       judge = 0;
-      board.core_reset();
-      responder.pending.delete();
-      responder.valid = 0;
-      status_select_now = -1;
       #(RESET_CORE_MIN_NS);
       @(negedge clk_core);
+      #0.1;
       rst_core_n = 1'b1;
       judge = 1;
       check_release($sformatf("core reset in phase %0d of clk_axi", phase));
@@ -971,6 +977,7 @@
     // an access waiting from the first cycle after the reset ends
     for (int alignment = 0; alignment < 2; alignment++) begin
       @(negedge clk_core);
+      #0.1;
       rst_axi_n = 1'b0;
       axi_ops.push_back('{write: 1'b1, addr: REG_ROUTE0 + 12'(4 * 8'hFE), data: 32'h2A, strb: 4'hF});
       axi_issued++;
@@ -980,6 +987,7 @@
       while ((axi_aclk === 1'b1) != (alignment == 1)) begin
         @(negedge clk_core);
       end
+      #0.1;
       rst_axi_n = 1'b1;
       axi_cycle();
       wait_cycles(100);

@@ -469,6 +469,7 @@ package link_ref_model;
     logic [5:0] held_ack = 0;
     bit deaf_numbered = 0;
     int fake_markers = 0;
+    int duplicate_responses = 0;
 
     // deliberate faults of this model, to see its checks fail
     int mutation = 0;
@@ -1307,6 +1308,11 @@ package link_ref_model;
             near_outstanding[frame.header.dest]--;
             if (state == STATE_UP) begin
               rsp_q.push_back(frame);
+              // a faulty far end answering one link tag twice
+              if (duplicate_responses > 0) begin
+                duplicate_responses--;
+                rsp_q.push_back(frame);
+              end
             end else begin
               stat_discarded++;
             end

@@ -699,11 +699,24 @@
     live_ports = 4'b1001;
     partners[1].gen_enable = 0;
     wait_cycles(800);
+    read_status(STATUS_LINK);
+    if (status_value[1][2:1] != 2'b10) begin
+      link_report::error($sformatf("dead link: port 1 link state %b after its lanes went silent, expected down and not up",
+                                   status_value[1][2:0]));
+    end
+    if (status_value[2][2] != 1'b0) begin
+      link_report::error("dead link: port 2 reports link down although it was never up");
+    end
     drain(3000, "link died");
     to_dut[1].silent = 4'h0;
     from_dut[1].silent = 4'h0;
     live_ports = 4'b1011;
     wait_links(4'b0010, 3000, "after the link came back");
+    wait_cycles(100);
+    read_status(STATUS_LINK);
+    if (status_value[1][2:0] != 3'b011) begin
+      link_report::error($sformatf("dead link: port 1 link state %b after it came back", status_value[1][2:0]));
+    end
 
     // no progress on the far side: the near end gives up after DOWN_LIMIT replays
     reg_write(REG_REPLAY_TIMEOUT, 32'd100);
@@ -1068,6 +1081,7 @@
     reg_write(REG_ROUTE0 + 12'h3FC, 32'hFFFF_FFFF);
     reg_expect(REG_ROUTE0 + 12'h3FC, 32'h3F, "route entry width");
     reg_write(REG_ROUTE0 + 12'h3FC, 32'h0);
+    reg_expect(12'h003, ID_VALUE, "ID at an address with its low bits set");
     reg_expect(12'h030, 32'h0, "unmapped register");
     reg_expect(12'h3FC, 32'h0, "unmapped register");
     reg_write(12'h100, 32'hFFFF_FFFF);
@@ -1100,6 +1114,27 @@
 
     // loads to every destination of every port
     loads_everywhere("every destination");
+
+    // a far end that answers one link tag twice: the second answer is discarded and counted
+    read_status(STATUS_DISCARDS);
+    for (int port = 0; port < PORTS; port++) begin
+      tx_new_base[port] = status_value[port];
+      partners[port].duplicate_responses = 2;
+    end
+    requester.paired = 1;
+    requester.load_percent = 100;
+    requester.remaining = 16;
+    requester.enable = 1;
+    wait_cycles(400);
+    requester.remaining = -1;
+    drain(2000, "duplicate responses");
+    read_status(STATUS_DISCARDS);
+    for (int port = 0; port < PORTS; port++) begin
+      if (status_value[port] - tx_new_base[port] != 2) begin
+        link_report::error($sformatf("duplicate responses: port %0d counted %0d discarded responses, expected 2", port,
+                                     status_value[port] - tx_new_base[port]));
+      end
+    end
 
     // pool at its limit with loads and stores to invalid routes
     reg_write(REG_POOL_SIZE, 32'd3);

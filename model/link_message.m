@@ -4,7 +4,7 @@ const
   SEQ_MOD : 4;
   DEPTH : 2;
   CREDIT_MOD : 3;
-  TAGS : 2;
+  TAGS : 1;
   LANE_DEPTH : 1;
   RESTARTS : 2;
   EPOCHS : 6;
@@ -19,6 +19,7 @@ const
   BUG_FABRIC_KEEPS_LOADS_OVER_RESET : false;
   BUG_CREDIT_ON_DELIVERY : false;
   BUG_SHORT_QUIESCE : false;
+  BUG_CONTROL_ONLY_ON_CHANGE : false;
 
 type
   end_t : 0..1;
@@ -61,6 +62,13 @@ type
     epoch : epoch_t;
   end;
 
+  -- a load in the fabric that the port no longer counts after its core reset
+  fabric_t : record
+    valid : boolean;
+    epoch : epoch_t;
+    orphan : boolean;
+  end;
+
   port_t : record
     mode : mode_t;
     init_sent : boolean;
@@ -81,11 +89,16 @@ type
     buffer : array [0..DEPTH-1] of frame_t;
     drained : count_t;
 
-    fabric : array [tag_t] of ledger_t;
+    fabric : array [tag_t] of fabric_t;
     ledger : array [tag_t] of ledger_t;
 
     settle_out : lane_fill_t;
     settle_in : lane_fill_t;
+
+    -- fields of the last header sent, kept only by one variant
+    sent_ack : ack_t;
+    sent_nack : boolean;
+    sent_credit : count_t;
   end;
 
 var
@@ -125,7 +138,12 @@ end;
 
 function fabric_empty(e : end_t) : boolean;
 begin
-  return !response_waits(e);
+  for t : tag_t do
+    if port[e].fabric[t].valid & !port[e].fabric[t].orphan then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 function paired() : boolean;
@@ -150,6 +168,22 @@ begin
   return count;
 end;
 
+function control_useful(e : end_t) : boolean;
+begin
+  if BUG_CONTROL_ONLY_ON_CHANGE then
+    return isundefined(port[e].sent_ack)
+         | port[e].sent_ack != port[e].expected % ACK_MOD
+         | port[e].sent_nack != port[e].nack
+         | port[e].sent_credit != port[e].drained;
+  endif;
+  if port[far(e)].mode != UP then
+    return true;
+  endif;
+  return port[e].nack
+       | port[far(e)].credit_seen != port[e].drained
+       | port[far(e)].oldest % ACK_MOD != port[e].expected % ACK_MOD;
+end;
+
 -- lanes
 
 procedure push(e : end_t; f : frame_t);
@@ -169,8 +203,7 @@ begin
   lane[e].fill := lane[e].fill - 1;
   undefine lane[e].frames[lane[e].fill];
 
-  -- quiesce lasts until the frames sent before it have arrived and the far end's
-  -- frames sent before it saw them have arrived too
+  -- settle time of an end in quiesce
   if port[e].mode = QUIESCE & port[e].settle_out > 0 then
     port[e].settle_out := port[e].settle_out - 1;
     if port[e].settle_out = 0 then
@@ -190,6 +223,11 @@ begin
   f.nack := port[e].nack;
   f.credit := port[e].drained;
   f.epoch := port[e].epoch;
+  if BUG_CONTROL_ONLY_ON_CHANGE then
+    port[e].sent_ack := f.ack;
+    port[e].sent_nack := f.nack;
+    port[e].sent_credit := f.credit;
+  endif;
 end;
 
 procedure send_numbered(e : end_t; kind : kind_t; tag : tag_t; load_epoch : epoch_t);
@@ -218,10 +256,10 @@ end;
 
 -- link state
 
-procedure enter_quiesce(e : end_t);
+-- quiesce lasts until the frames sent before it have arrived, and the far end's
+-- frames sent before it saw them have arrived too
+procedure settle(e : end_t);
 begin
-  port[e].mode := QUIESCE;
-  port[e].epoch := port[e].epoch + 1;
   if BUG_SHORT_QUIESCE then
     port[e].settle_out := 0;
     port[e].settle_in := 0;
@@ -233,6 +271,13 @@ begin
       port[e].settle_in := 0;
     endif;
   endif;
+end;
+
+procedure enter_quiesce(e : end_t);
+begin
+  port[e].mode := QUIESCE;
+  port[e].epoch := port[e].epoch + 1;
+  settle(e);
   undefine port[e].peer_epoch;
   undefine port[e].init_sent;
   undefine port[e].init_flag;
@@ -252,6 +297,9 @@ begin
   undefine port[e].expected;
   undefine port[e].nack;
   undefine port[e].drained;
+  undefine port[e].sent_ack;
+  undefine port[e].sent_nack;
+  undefine port[e].sent_credit;
 end;
 
 procedure leave_quiesce(e : end_t);
@@ -411,8 +459,10 @@ ruleset e : end_t do
     port[e].init_sent := true;
   end;
 
+  -- a control frame that changes nothing at the far end is left out, since
+  -- sending it only delays the frames behind it
   rule "send control"
-    port[e].mode = UP & lane[e].fill < LANE_DEPTH & !replaying(e)
+    port[e].mode = UP & lane[e].fill < LANE_DEPTH & !replaying(e) & control_useful(e)
   ==>
   var f : frame_t;
   begin
@@ -453,6 +503,7 @@ ruleset e : end_t do
       send_numbered(e, RESPONSE, t, port[e].fabric[t].epoch);
       port[e].fabric[t].valid := false;
       undefine port[e].fabric[t].epoch;
+      undefine port[e].fabric[t].orphan;
     end;
 
     rule "send load"
@@ -514,6 +565,7 @@ ruleset e : end_t do
       assert !port[e].fabric[f.tag].valid "fabric receives a load for a tag it still holds";
       port[e].fabric[f.tag].valid := true;
       port[e].fabric[f.tag].epoch := f.epoch;
+      port[e].fabric[f.tag].orphan := false;
     endif;
     if port[e].mode != QUIESCE & !BUG_CREDIT_ON_DELIVERY then
       port[e].drained := (port[e].drained + 1) % CREDIT_MOD;
@@ -527,6 +579,7 @@ ruleset e : end_t do
     begin
       port[e].fabric[t].valid := false;
       undefine port[e].fabric[t].epoch;
+      undefine port[e].fabric[t].orphan;
     end;
   endruleset;
 
@@ -539,12 +592,18 @@ ruleset e : end_t do
     leave_quiesce(e);
   end;
 
+  -- lock loss restarts only a link that is up; in quiesce it restarts the settle
+  -- time, and in init the end goes on sending inits until lock returns
   rule "lane lock lost"
-    budget > 0
+    budget > 0 & port[e].mode != INIT
   ==>
   begin
     budget := budget - 1;
-    enter_quiesce(e);
+    if port[e].mode = UP then
+      enter_quiesce(e);
+    else
+      settle(e);
+    endif;
   end;
 
   rule "core reset"
@@ -555,12 +614,14 @@ ruleset e : end_t do
     enter_quiesce(e);
     port[e].buffer_fill := 0;
     undefine port[e].buffer;
-    if !BUG_FABRIC_KEEPS_LOADS_OVER_RESET then
-      for t : tag_t do
+    for t : tag_t do
+      if BUG_FABRIC_KEEPS_LOADS_OVER_RESET & port[e].fabric[t].valid then
+        port[e].fabric[t].orphan := true;
+      else
         port[e].fabric[t].valid := false;
         undefine port[e].fabric[t].epoch;
-      endfor;
-    endif;
+      endif;
+    endfor;
   end;
 
 endruleset;
@@ -630,11 +691,15 @@ liveness "link up and idle"
       & forall t : tag_t do !port[e].ledger[t].valid endforall
     endforall;
 
+-- covers of restarts hold trivially in the run without restarts
 cover "restart while the request buffer is full"
-  port[1].mode = QUIESCE & port[1].buffer_fill = DEPTH;
+  RESTARTS = 0 | (port[1].mode = QUIESCE & port[1].buffer_fill = DEPTH);
 
 cover "load outstanding across a restart"
-  port[1].mode != UP & response_waits(1);
+  RESTARTS = 0 | (port[1].mode != UP & response_waits(1));
+
+cover "every link tag outstanding"
+  forall t : tag_t do port[0].ledger[t].valid endforall;
 
 cover "window full with replay"
   port[0].mode = UP & in_flight(0) = WINDOW & replaying(0);

@@ -3,19 +3,27 @@
 lassign $argv name source build_dir threads limit expect
 set overrides [lrange $argv 6 end]
 
+proc report {line} {
+  puts $line
+  set handle [open $::base.result w]
+  puts $handle $line
+  close $handle
+}
+
 proc fail {message} {
-  puts stderr "model $::name: FAIL $message"
+  report "model $::name: FAIL $message"
   exit 1
 }
+
+file mkdir $build_dir
+set base [file join $build_dir $name]
+file delete $base.result
 
 foreach tool {rumur gcc timeout} {
   if {[auto_execok $tool] eq ""} {
     fail "tool $tool not found"
   }
 }
-
-file mkdir $build_dir
-set base [file join $build_dir $name]
 
 # variant source
 set handle [open $source r]
@@ -74,10 +82,10 @@ if {$expect eq "pass"} {
   if {[regexp {cover "([^"]+)" not hit} $log -> cover]} {
     fail "cover \"$cover\" never reached"
   }
-  puts "model $name: PASS $states states, $rules rules, $seconds s"
+  report "model $name: PASS $states states, $rules rules, $seconds s"
 } else {
   if {$code == 0 || [string first $expect $log] < 0} {
     fail "expected error \"$expect\", got: $failure (exit code $code)"
   }
-  puts "model $name: FAILS AS EXPECTED ($expect) after $states states, $seconds s"
+  report "model $name: FAILS AS EXPECTED ($expect) after $states states, $seconds s"
 }

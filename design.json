@@ -81,6 +81,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/link_ref_model.sv",
   "macros": [
+    "link_port",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

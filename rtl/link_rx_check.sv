@@ -75,8 +75,8 @@ module link_rx_check (
   assign rx_init_ack = header.tag[0];
 
   // sequence check
-  // A number up to 2047 ahead of the expected one is out of sequence, and one
-  // behind it is a duplicate.
+  // Numbers 1 to 2047 above the expected one are out of sequence, and the 2048
+  // below it are duplicates.
   assign numbered = link_pkg::is_request(header.opcode) || link_pkg::is_response(header.opcode);
   assign request = link_pkg::is_request(header.opcode);
   assign taken = good && numbered && link_up;

@@ -586,6 +586,8 @@ package link_ref_model;
     int stat_requests_done = 0;
     int stat_responses_done = 0;
     int stat_max_near_outstanding = 0;
+    int stat_flagged_first_init = 0;
+    bit init_heard = 0;
 
     // frame rate measurement
     int meas_from = -1;
@@ -632,6 +634,7 @@ package link_ref_model;
 
     // far end reset: every state cleared, init follows
     function void reset();
+      link_report::debug($sformatf("%s: reset", name));
       if (state != STATE_QUIESCE) begin
         board.link_restart(side, port);
       end
@@ -704,6 +707,7 @@ package link_ref_model;
       ack_request = 0;
       ack_flag = 0;
       sent_init = 0;
+      init_heard = 0;
       peer_up_seen = 0;
       tag_ptr = 0;
       copy.delete();
@@ -1104,6 +1108,11 @@ package link_ref_model;
     function void take_init(bit flag);
       case (state)
         STATE_INIT: begin
+          // the near end heard our init before it sent its first: the handshake needs the second way into up
+          if (!init_heard && flag) begin
+            stat_flagged_first_init++;
+          end
+          init_heard = 1;
           ack_flag = 1;
           if (flag && sent_init) begin
             go_up();

@@ -185,6 +185,9 @@
   task automatic test_nack_latency();
     int worst;
     int latency;
+    int replays_before[PORTS];
+    int replay_seen[PORTS];
+    int window_empty[PORTS];
     int samples;
     int waited;
     int sent_before;
@@ -249,29 +252,45 @@
       end
     end
 
-    // the ack of the last frame is lost and the far end replays it
+    // The ack of the last frame is lost and the far end replays it at once. The duplicate must
+    // bring the current ack in the next header, well before the 64-cycle control repeat.
     for (int port = 0; port < PORTS; port++) begin
-      partners[port].replay_timeout = 24;
+      replays_before[port] = partners[port].stat_replays;
+      replay_seen[port] = -1;
+      window_empty[port] = -1;
+      partners[port].replay_timeout = 6;
       partners[port].plan_fault(1, FAULT_DROP, 1 << OP_CONTROL, 0, 0, 0);
       partners[port].gen_load_percent = 0;
       partners[port].gen_remaining = 1;
       partners[port].gen_enable = 1;
     end
-    waited = 0;
-    while (waited < 200) begin
+    for (waited = 0; waited < 300; waited++) begin
       @(posedge clk_core);
-      waited++;
-      if (partners[0].idle() && partners[1].idle() && partners[2].idle() && partners[3].idle() && waited > 40) begin
-        break;
+      for (int port = 0; port < PORTS; port++) begin
+        if (replay_seen[port] < 0 && partners[port].stat_replays != replays_before[port]) begin
+          replay_seen[port] = cycle;
+        end
+        if (replay_seen[port] >= 0 && window_empty[port] < 0 && partners[port].window_count() == 0) begin
+          window_empty[port] = cycle;
+        end
       end
     end
+    worst = -1;
     for (int port = 0; port < PORTS; port++) begin
-      if (partners[port].window_count() != 0) begin
-        link_report::error($sformatf("lost ack: port %0d never acknowledged the replayed frame", port));
-      end
       partners[port].replay_timeout = 1024;
+      if (replay_seen[port] < 0) begin
+        link_report::error($sformatf("lost ack: far end %0d never replayed its frame", port));
+      end else if (window_empty[port] < 0) begin
+        link_report::error($sformatf("lost ack: port %0d never acknowledged the replayed frame", port));
+      end else if (window_empty[port] - replay_seen[port] > worst) begin
+        worst = window_empty[port] - replay_seen[port];
+      end
     end
-    $display("FIGURE duplicate_ack_cycles %0d", waited);
+    $display("FIGURE duplicate_ack_cycles %0d", worst);
+    if (worst > 48) begin
+      link_report::error($sformatf("lost ack: the ack came %0d cycles after the replay, as if only by the control repeat",
+                                   worst));
+    end
     drain(2000, "lost ack");
     read_status(STATUS_REPLAYS);
     for (int port = 0; port < PORTS; port++) begin
@@ -366,34 +385,43 @@
     drain(3000, "all responses");
     check_pool_idle("all responses");
 
-    // destination word updated by an allocate and a retire in adjacent cycles
-    for (int limit = 1; limit <= 3; limit++) begin
+    // Allocate and retire on one destination word in adjacent cycles. Loads leave and responses
+    // arrive on slot boundaries, so the lane delays are stepped to move one grid against the other.
+    for (int phase = 0; phase < 8; phase++) begin
+      int limit;
+      limit = 2 + phase % 2;
       reg_write(REG_DEST_LIMIT, 32'(limit));
       for (int port = 0; port < PORTS; port++) begin
+        to_dut[port].latency = phase % (MAX_PHY_LATENCY + 1);
+        from_dut[port].latency = (phase + port) % (MAX_PHY_LATENCY + 1);
+        for (int lane = 0; lane < 4; lane++) begin
+          to_dut[port].skew[lane] = (lane == 3) ? (phase / 2) % (MAX_SKEW_WORDS + 1) : 0;
+        end
         partners[port].rsp_delay_min = 0;
-        partners[port].rsp_delay_max = limit - 1;
+        partners[port].rsp_delay_max = 1;
+        partners[port].reset();
       end
+      wait_links(4'hF, 3000, $sformatf("one destination, phase %0d", phase));
       answered_before = board.responses_data;
       requester.paired = 1;
-      requester.dest_mask = 8'(1 << (limit + 2));
+      requester.dest_mask = 8'(1 << phase);
       requester.load_percent = 100;
       requester.enable = 1;
       for (int port = 0; port < PORTS; port++) begin
-        partners[port].gen_dest_mask = 8'(1 << (limit + 2));
+        partners[port].gen_dest_mask = 8'(1 << phase);
         partners[port].gen_load_percent = 50;
         partners[port].gen_enable = 1;
       end
-      wait_cycles(800);
-      drain(2000, $sformatf("one destination, limit %0d", limit));
-      if (board.responses_data - answered_before < 40) begin
-        link_report::error($sformatf("one destination, limit %0d: only %0d loads answered in 800 cycles", limit,
+      wait_cycles(300);
+      drain(2000, $sformatf("one destination, phase %0d", phase));
+      if (board.responses_data - answered_before < 12) begin
+        link_report::error($sformatf("one destination, phase %0d: only %0d loads answered in 300 cycles", phase,
                                      board.responses_data - answered_before));
       end
-      for (int port = 0; port < PORTS; port++) begin
-        link_report::note($sformatf("limit %0d: port %0d had at most %0d loads open at one destination", limit,
-                                    port, partners[port].stat_max_near_outstanding));
-        partners[port].stat_max_near_outstanding = 0;
-      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      link_report::note($sformatf("one destination: port %0d had at most %0d loads open at one destination", port,
+                                  partners[port].stat_max_near_outstanding));
     end
     requester.dest_mask = 8'hFF;
     for (int port = 0; port < PORTS; port++) begin
@@ -406,6 +434,7 @@
   // lane errors on each frame kind, drops at full buffers, then the request rate
   task automatic test_lane_errors();
     real worst;
+    int restarts_before[PORTS];
     int corrupt_before[PORTS];
     int crc_base[PORTS];
     int drops_base[PORTS];
@@ -437,6 +466,31 @@
     wait_cycles(1000);
     stop_traffic();
     wait_cycles(200);
+
+    // three CRC failures in a row keep the lock, a fourth drops it
+    for (int port = 0; port < PORTS; port++) begin
+      restarts_before[port] = partners[port].stat_restarts;
+    end
+    traffic(100, 50, 50);
+    for (int port = 0; port < PORTS; port++) begin
+      repeat (3) partners[port].plan_fault(0, FAULT_CORRUPT, 'h3E, 0, 3, port);
+    end
+    wait_cycles(200);
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].stat_restarts != restarts_before[port]) begin
+        link_report::error($sformatf("lane errors: port %0d restarted after three CRC failures in a row", port));
+      end
+    end
+    board.link_restart(0, 0);
+    repeat (4) partners[0].plan_fault(0, FAULT_CORRUPT, 'h3E, 0, 3, 0);
+    for (int waited = 0; waited < 400 && partners[0].stat_restarts == restarts_before[0]; waited++) begin
+      @(posedge clk_core);
+    end
+    if (partners[0].stat_restarts == restarts_before[0]) begin
+      link_report::error("lane errors: port 0 kept its lock after four CRC failures in a row");
+    end
+    wait_links(4'hF, 3000, "after four CRC failures");
+    drain(4000, "CRC failures in a row");
 
     // both ways: numbered frames lost, and the near end's control frames
     for (int port = 0; port < PORTS; port++) begin
@@ -718,6 +772,26 @@
       link_report::error($sformatf("dead link: port 1 link state %b after it came back", status_value[1][2:0]));
     end
 
+    // 230 cycles without a slot start keep the lock, 300 drop it
+    restarts_before = partners[0].stat_restarts;
+    partners[0].hold_tx = 1;
+    wait_cycles(230);
+    partners[0].hold_tx = 0;
+    wait_cycles(100);
+    if (partners[0].stat_restarts != restarts_before) begin
+      link_report::error("dead link: port 0 dropped its lock after 230 cycles without a slot start");
+    end
+    partners[0].hold_tx = 1;
+    wait_cycles(300);
+    partners[0].hold_tx = 0;
+    for (int waited = 0; waited < 300 && partners[0].stat_restarts == restarts_before; waited++) begin
+      @(posedge clk_core);
+    end
+    if (partners[0].stat_restarts == restarts_before) begin
+      link_report::error("dead link: port 0 kept its lock through 300 cycles without a slot start");
+    end
+    wait_links(4'b1011, 3000, "after the idle lanes");
+
     // no progress on the far side: the near end gives up after DOWN_LIMIT replays
     reg_write(REG_REPLAY_TIMEOUT, 32'd100);
     reg_write(REG_DOWN_LIMIT, 32'd3);
@@ -751,6 +825,7 @@
                            '{6, 6, 6, 0}};
     int crc_before;
     int restarts_before;
+    int flagged;
     start();
     for (int round = 0; round < 11; round++) begin
       for (int port = 0; port < PORTS; port++) begin
@@ -799,6 +874,11 @@
     traffic(600, 50, 50);
     drain(3000, "false markers");
     $display("FIGURE max_skew_words %0d", MAX_SKEW_WORDS);
+    flagged = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      flagged += partners[port].stat_flagged_first_init;
+    end
+    link_report::note($sformatf("skew: %0d restarts began with the near end's first init already flagged", flagged));
   endtask
 
   // the release sequence after a core reset, seen at the pins

@@ -73,18 +73,18 @@ them.
 Sizes
 ~~~~~
 
-========================== ============== ================ ==========
-parameter                  main run       two-tag run      design
-========================== ============== ================ ==========
-window (frames)            2              2                32
-ack modulus                4              4                64
-sequence modulus           4              4                4096
-request buffer (frames)    2              2                7
-running credit modulus     3              3                8
-link tags                  1              2                128
-frames in flight per lane  1              1                several
-restarts per run           2              0                unbounded
-========================== ============== ================ ==========
+========================== ========= ============ ============ ========
+parameter                  main run  two-tag run  window-3 run design
+========================== ========= ============ ============ ========
+window (frames)            2         2            3            32
+ack modulus                4         4            6            64
+sequence modulus           4         4            6            4096
+request buffer (frames)    2         2            3            7
+running credit modulus     3         3            4            8
+link tags                  1         2            1            128
+frames in flight per lane  1         1            1            several
+restarts per run           2         0            0            unbounded
+========================== ========= ============ ============ ========
 
 The ack modulus is twice the window, as in the design. The credit modulus is
 one more than the buffer depth, the same margin as 7 slots counted modulo 8.
@@ -92,7 +92,11 @@ The receiver tells a duplicate from a frame above the expected number by the
 sign of the difference, which is exact while at most a window of frames is in
 flight. The main run has one link tag, so that two restarts fit within the
 time limit. The two-tag run lets the fabric answer loads out of order, without
-restarts.
+restarts. The window-3 run needs a buffer of 3 to fill its window: the credit
+for a drained slot returns in the same header as the ack of the frame that
+filled it, so requests alone never hold more frames in the window than the
+buffer has slots. In the design, the window of 32 fills only with responses
+among the requests.
 
 Checks
 ~~~~~~
@@ -187,41 +191,47 @@ Results
 -------
 
 Figures are from ``make model`` on the model files as committed with this
-page, two threads, on the project's build machine.
+page, with Rumur 2025.02.02 and GCC 12.4, two threads, on the project's build
+machine.
 
 ======================================= ======================================== ===================== ========= ========
 run                                     settings                                 outcome               states    time (s)
 ======================================= ======================================== ===================== ========= ========
-``link_message``                        main run                                 pass                  4,914,015 153.8
-``link_message_two_tags``               2 tags, no restart                       pass                  3,084,632 112.4
-``link_short_quiesce``                  no settle time                           epoch mixed           16,828    0.2
-``link_up_only_on_init``                up only on an init                       liveness fails        4,914,015 163.1
-``link_fields_while_not_up``            fields taken in init                     credits above depth   5,690     0.0
-``link_replay_old_fields``              replays keep old fields                  credits above depth   23,313    0.3
-``link_quiesce_skips_drain``            quiesce skips the drain                  credits not conserved 58,767    0.7
-``link_quiesce_skips_fabric``           quiesce skips the fabric                 stale response        36,842    0.4
-``link_fabric_keeps_loads``             fabric answers after core reset          stale response        51,046    0.6
-``link_credit_on_delivery``             credit counted on delivery               credits not conserved 439       0.0
-``link_control_only_on_change``         no periodic control frame                deadlock              8,703     0.1
+``link_message``                        main run                                 pass                  4,914,015 188.8
+``link_message_two_tags``               2 tags, no restart                       pass                  3,084,632 117.0
+``link_message_window_3``               window 3, buffer 3, no restart           pass                  2,068,544 74.3
+``link_short_quiesce``                  no settle time                           epoch mixed           6,545     0.1
+``link_up_only_on_init``                up only on an init                       liveness fails        4,914,015 176.0
+``link_fields_while_not_up``            fields taken in init                     credits above depth   7,009     0.1
+``link_replay_old_fields``              replays keep old fields                  credits above depth   22,369    0.3
+``link_quiesce_skips_drain``            quiesce skips the drain                  credits not conserved 42,936    0.4
+``link_quiesce_skips_fabric``           quiesce skips the fabric                 stale response        46,014    0.6
+``link_fabric_keeps_loads``             fabric answers after core reset          stale response        36,569    0.5
+``link_credit_on_delivery``             credit counted on delivery               credits not conserved 302       0.0
+``link_control_only_on_change``         no periodic control frame                deadlock              8,462     0.1
 ``ledger_pipeline``                     responses 8 cycles apart                 pass                  3,799     0.1
 ``ledger_responses_6_apart``            responses 6 cycles apart                 pass                  4,098     0.1
-``ledger_responses_5_apart``            responses 5 cycles apart                 retire overtaken      2,421     0.0
-``ledger_no_forward``                   no forwarding                            counts not conserved  1,343     0.0
-``ledger_forward_waiting_only``         no forward of the write just issued      counts not conserved  1,537     0.0
-``ledger_6_apart_forward_written_only`` 6 apart, no forward of the waiting write counts not conserved  1,791     0.0
+``ledger_responses_5_apart``            responses 5 cycles apart                 retire overtaken      3,559     0.0
+``ledger_no_forward``                   no forwarding                            counts not conserved  1,888     0.0
+``ledger_forward_waiting_only``         no forward of the write just issued      counts not conserved  1,472     0.0
+``ledger_6_apart_forward_written_only`` 6 apart, no forward of the waiting write counts not conserved  835       0.0
 ``replay_pipeline``                     as designed                              pass                  888       0.2
 ``replay_sample_after_start``           slot sampled after the edge              unwritten word read   41        0.0
 ``replay_read_one_cycle_early``         data used a cycle early                  wrong word            34        0.0
 ``replay_stop_read_early``              read ends at word 4                      unwritten word read   62        0.0
 ======================================= ======================================== ===================== ========= ========
 
-For a failing variant, the states are those explored up to the error. The
-whole ``make model`` took about 7.5 minutes. An earlier form of the message
-model, with two frames in flight per lane, two link tags, two restarts, a
-sequence modulus of 8 and a running credit count modulo 8, explored more than
-80 million states in 30 minutes without finishing. It was cut down to the sizes
-above, which is why the main run has one link tag and the two-tag run has no
-restart.
+For a failing variant, the states are those explored up to the error, which
+vary from run to run with two threads. The whole ``make model`` took about 10
+minutes. The main run took 189 s here, with the machine shared, and 154 s in an
+earlier run over the same states before one invariant and one cover were added.
+Its margin to the five-minute limit is therefore about a third.
+
+An earlier form of the message model, with two frames in flight per lane, two
+link tags, two restarts, a sequence modulus of 8 and a running credit count
+modulo 8, explored more than 80 million states in 30 minutes without
+finishing. It was cut down to the sizes above, which is why the main run has
+one link tag and the two-tag and window-3 runs have no restart.
 
 Findings
 --------
@@ -396,7 +406,8 @@ case                                stimulus and expected outcome
                                     be replayed with their first-sent words
 ``replay_full_window``              32 frames unacknowledged, then a nack of the oldest; every
                                     replayed frame must match the frame first sent under its
-                                    number
+                                    number (the window fills only with responses, since
+                                    requests alone hold at most 7 frames in it)
 =================================== ==========================================================
 
 Left out

@@ -676,6 +676,14 @@ invariant "credits within free slots"
     port[e].credits <= DEPTH - port[far(e)].buffer_fill
   endforall;
 
+-- loads and stores from the top are refused while the link is not up
+invariant "nothing sent or outstanding while not up"
+  forall e : end_t do
+    port[e].mode != UP ->
+    (port[e].mode = QUIESCE | port[e].next_seq = 0)
+    & forall t : tag_t do !port[e].ledger[t].valid endforall
+  endforall;
+
 invariant "ledger holds only loads of this epoch"
   forall e : end_t do
     forall t : tag_t do
@@ -697,6 +705,9 @@ cover "restart while the request buffer is full"
 
 cover "load outstanding across a restart"
   RESTARTS = 0 | (port[1].mode != UP & response_waits(1));
+
+cover "sender out of credits with the request buffer full"
+  paired() & port[0].credits = 0 & port[1].buffer_fill = DEPTH;
 
 cover "every link tag outstanding"
   forall t : tag_t do port[0].ledger[t].valid endforall;

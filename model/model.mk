@@ -14,6 +14,11 @@ SOURCE_link_message_two_tags = $(LINK)
 EXPECT_link_message_two_tags = pass
 SET_link_message_two_tags = TAGS=2 RESTARTS=0
 
+MODEL_RUNS += link_message_window_3
+SOURCE_link_message_window_3 = $(LINK)
+EXPECT_link_message_window_3 = pass
+SET_link_message_window_3 = WINDOW=3 ACK_MOD=6 SEQ_MOD=6 DEPTH=3 CREDIT_MOD=4 RESTARTS=0
+
 MODEL_RUNS += link_short_quiesce
 SOURCE_link_short_quiesce = $(LINK)
 EXPECT_link_short_quiesce = frame of another link epoch delivered

@@ -30,6 +30,7 @@ step place_check_link_port make place-check
 step equiv_link_port make equiv
 step floorplan_link_port make check-floorplan
 step floorplan_bad_case make check-floorplan-case
+step place_bad_case make -f flow/flow.mk LEVEL=link_port place-check-case
 step early_link_port signoff run signoff/link_port.toml -j 8 --early build/link_port/placed.def --out build/signoff/link_port.early
 step synth_link_top make synth-link_top
 step early_link_top signoff run signoff/link_top.toml -j 8 --early build/link_top/synth.v --out build/signoff/link_top.early

@@ -18,6 +18,7 @@ package link_top_model;
     bit far_error;
     bit at_risk;
     bit admitted;
+    int size_limit;
     int issued;
   } local_load_t;
 
@@ -97,6 +98,7 @@ package link_top_model;
         load.dest = entry[2:0];
         load.far_error = 0;
         load.admitted = 0;
+        load.size_limit = pool_size;
         load.at_risk = entry[5] && port_unstable[entry[4:3]];
         load.issued = cycle;
         loads[key] = load;
@@ -117,6 +119,17 @@ package link_top_model;
       end
     endfunction
 
+    // A load is judged against the largest POOL_SIZE in force while it was inside the design,
+    // since the design's own judgement falls somewhere in that time.
+    function void set_pool_size(int size);
+      pool_size = size;
+      foreach (loads[key]) begin
+        if (!loads[key].admitted && size > loads[key].size_limit) begin
+          loads[key].size_limit = size;
+        end
+      end
+    endfunction
+
     // a load seen past the pool: at a far end, or answered with an error
     function void admit(int key);
       if (loads[key].admitted) begin
@@ -127,9 +140,9 @@ package link_top_model;
       if (admitted > max_admitted) begin
         max_admitted = admitted;
       end
-      if (pool_check && admitted > pool_size) begin
+      if (pool_check && admitted > loads[key].size_limit) begin
         link_report::error($sformatf("load node %h tag %0d passed the pool with %0d other loads past it, POOL_SIZE %0d",
-                                     loads[key].node, loads[key].tag, admitted - 1, pool_size));
+                                     loads[key].node, loads[key].tag, admitted - 1, loads[key].size_limit));
       end
     endfunction
 

@@ -544,7 +544,7 @@ module link_top_tb;
     end
     // the bench's copy of the configuration
     if (addr == REG_POOL_SIZE && strb == 4'hF) begin
-      board.pool_size = int'(data[9:0]);
+      board.set_pool_size(int'(data[9:0]));
     end
     if (addr == REG_DEST_LIMIT && strb[0]) begin
       for (int port = 0; port < PORTS; port++) begin

@@ -1259,6 +1259,27 @@
       link_report::error("pool limit: no store went to an invalid route");
     end
 
+    // POOL_SIZE written below the loads already past the pool: none more pass until it falls under
+    reg_write(REG_POOL_SIZE, 32'd256);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].rsp_delay_min = 60;
+      partners[port].rsp_delay_max = 90;
+    end
+    requester.paired = 1;
+    requester.invalid_percent = 0;
+    requester.load_percent = 100;
+    requester.enable = 1;
+    wait_cycles(200);
+    worst_used = board.admitted;
+    reg_write(REG_POOL_SIZE, 32'd2);
+    wait_cycles(400);
+    stop_traffic();
+    drain(3000, "pool size lowered");
+    if (worst_used < 8) begin
+      link_report::error($sformatf("pool size lowered: only %0d loads were past the pool when it was lowered",
+                                   worst_used));
+    end
+
     // error answers from both fabrics, all routes in use
     reg_write(REG_POOL_SIZE, 32'd256);
     for (int port = 0; port < PORTS; port++) begin

@@ -49,10 +49,17 @@ bits      field   meaning
 [18]      nack    the frame numbered ``ack`` was lost, replay from it
 [21:19]   credit  running count, modulo 8, of request-buffer slots drained
 [25:22]   opcode  frame kind (table below)
-[32:26]   tag     link tag (load, load response, error response)
+[32:26]   tag     link tag of a load and of its response; in a store, the
+                  tag of the sending fabric
 [35:33]   dest    destination behind the receiving top
-[63:36]   addr    28-bit address (load, store)
+[63:36]   addr    28-bit address of a load or store; in a response, the
+                  ``addr`` bits of its ``fab_in_rsp`` beat, ignored by the
+                  receiver
 ========= ======= =========================================================
+
+Init and control frames carry 0 in every field except the opcode, the
+``ack``, ``nack`` and ``credit`` fields of a control frame, and ``tag[0]`` of
+an init frame, which is the init ack flag.
 
 ====== =============== ==========================================
 opcode kind            sequenced and replayed
@@ -63,8 +70,12 @@ opcode kind            sequenced and replayed
 3      store           yes
 4      load response   yes
 5      error response  yes
-other  reserved        frame is counted as an error and dropped
+other  reserved        counted in status counters 0 and 2, and
+                       otherwise ignored
 ====== =============== ==========================================
+
+The ``ack``, ``nack`` and ``credit`` fields are read only from control and
+numbered frames. A frame with a reserved opcode changes no link state.
 
 Fabric header
 -------------
@@ -76,6 +87,7 @@ frame.
 bits      field   meaning
 ========= ======= ========================================================
 [3:0]     opcode  2 load, 3 store, 4 load response, 5 error response
+                  (input values below)
 [11:4]    node    fabric node (meaning by channel, below)
 [18:12]   tag     request tag
 [46:19]   addr    28-bit address (requests; 0 in responses)
@@ -92,10 +104,16 @@ fab_out_rsp    tag: the local fabric's tag of the load being answered. node:
                the load; for an error response to a load whose route entry was
                invalid, the node of the load as sent on ``fab_in_req``
 fab_out_req    node: ``{3'b000, port[1:0], dest[2:0]}``, where the frame arrived
-               and its header's dest. tag: the link tag of the remote load
+               and its header's dest. tag: the frame's link tag, which for a load
+               is the tag that the response must return and for a store is the
+               far fabric's own tag
 fab_in_rsp     node and tag exactly as received on ``fab_out_req``. Bits
                ``node[4:3]`` select the port that sends the response
 ============== ==================================================================
+
+On ``fab_in_req``, opcode 2 is a load and every other value is sent as a
+store (opcode 3). On ``fab_in_rsp``, opcode 4 is a load response and every
+other value is sent as an error response (opcode 5).
 
 Data of a load and of an error response is all zeros on the link and on the
 fabric.
@@ -117,7 +135,8 @@ rst_n                     in     core reset, asserted low, already synchronized 
 test_mode                 in     scan test mode
 scan_en                   in     scan shift enable
 scan_in[7:0]              in     scan chain inputs
-scan_out[7:0]             out    scan chain outputs (0 in the RTL, scan is inserted later)
+scan_out[7:0]             out    scan chain outputs, 0 while ``test_mode`` is low (0 in the
+                                 RTL, since scan is inserted during layout)
 lane_rx_data[63:0]        in     receive lanes 0 to 3, ``[16l+15:16l]``
 lane_tx_data[63:0]        out    transmit lanes 0 to 3, driven by a register
 rx_pending_req            out    at least one request frame waits that is not yet granted
@@ -153,24 +172,26 @@ drive ``rx_valid`` with that frame's beat in cycle ``t+2``. A beat can't be
 refused: the top grants a class only when its output stage has room for every
 beat already granted.
 
-``rx_header`` for a request has ``node = {5'b00000, dest}``; the top fills in
-``node[4:3]`` with the port number. For a load or error response it carries the
-node and tag that the ledger recorded for the load, which are the node of the
-transmit beat (``{3'b000, port, dest}``) and the local fabric's tag.
+``rx_header`` for a request has ``node = {5'b00000, dest}`` and the frame's
+link tag. The top fills in ``node[4:3]`` with the port number. For a load or
+error response it carries the node and tag that the ledger recorded for the
+load, which are the node of the transmit beat (``{3'b000, port, dest}``) and
+the local fabric's tag.
 
 Transmit bus handshake
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top drives ``tx_header`` and ``tx_data`` to all four ports and raises the
 ``tx_valid`` of one port. The class follows from the opcode: load and store
-are requests, load and error responses are responses. A request beat has
-``node = {3'b000, port, dest}`` from the route table and the local fabric's
-tag. The top holds two credits for each port and class, all zero after the
-core reset; the port returns each credit by a one-cycle pulse on
-``tx_credit_req`` or ``tx_credit_rsp``. It returns its first four credits only
-after the ledger is cleared: the first pulse of each signal comes no earlier
-than 136 and no later than 140 cycles after ``rst_n`` is released. A port
-whose link is not up still takes every beat and returns its credit.
+are requests, load and error responses are responses. The top sends only
+opcodes 2 to 5 on the bus. A request beat has ``node = {3'b000, port, dest}``
+from the route table and the local fabric's tag. The top holds two credits for
+each port and class, all zero after the core reset. The port returns each
+credit by a one-cycle pulse on ``tx_credit_req`` or ``tx_credit_rsp``, and the
+top can send on it 3 cycles after the pulse. A port returns its first four
+credits only after its ledger is cleared: each signal pulses 138 and 139 cycles
+after ``rst_n`` is released. A port whose link is not up still takes every beat
+and returns its credit.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -178,17 +199,28 @@ Status counters
 =============== ============================================================
 status_select   counter (32 bits, wraps, cleared by the core reset)
 =============== ============================================================
-0               frames received with a good CRC
-1               new frames sent (loads, stores, responses)
-2               frames received with a CRC error
-3               nacks sent
-4               replays started
-5               frames dropped because the receive buffer was full
+0               frames received with a good CRC, of every kind
+1               new frames sent (loads, stores, responses), replays not
+                included
+2               frames received with a CRC error, and frames with a good
+                CRC and a reserved opcode
+3               headers sent with the nack bit set, repeats and replayed
+                frames included
+4               replays started; the trigger that takes the link down
+                starts none and is not counted
+5               numbered frames received in order and dropped because their
+                receive buffer was full
 6               stores and responses discarded: those from the top while the
-                link is not up or in quiesce, and responses from the link whose
-                link tag has no outstanding load
+                link is not up, and responses from the link whose link tag
+                has no outstanding load
 7               link state: bit 0 lane lock, bit 1 link up, bit 2 link down
 =============== ============================================================
+
+``status_data`` follows an event 3 cycles after the cycle in which the
+partition flags it. For a received frame (counters 0, 2 and 5) it changes 7
+cycles after word 6 of the frame is on its latest lane input. A frame whose
+preamble or SFD word is corrupted is not seen as a slot and is counted
+nowhere.
 
 Top ports
 ---------
@@ -247,7 +279,8 @@ address  name             acc  reset        fields
 0x01C    STATUS_SELECT    RW   0            [2:0] ``status_select`` of every port
 0x020    STATUS_PORT0     RO   \-           ``status_data`` of port 0 (0x024, 0x028, 0x02C
                                             for ports 1 to 3)
-0x400    ROUTE[0]         RW   0            [5:0] route entry 0; entry ``n`` at 0x400 + 4n
+0x400    ROUTE[0]         RW   0            [5:0] route entry 0; entry ``n`` at 0x400 + 4n,
+                                            up to 0x7FC
 ======== ================ ==== ============ =================================================
 
 The configuration registers are reset by the core reset. The AXI reset clears
@@ -257,7 +290,8 @@ Writes to a read-only or unmapped address are ignored. The low two address
 bits are ignored, so every access addresses a whole word. Bits of a register
 above its fields read as 0 and ignore writes. Every write and read is answered
 OKAY (``axi_bresp`` and ``axi_rresp`` 0b00). The slave never answers SLVERR or
-DECERR.
+DECERR. The register file, the route table included, runs on ``clk_core``.
+Only the channel state runs on ``clk_axi``.
 
 AXI4-Lite port
 --------------
@@ -268,11 +302,16 @@ while no write address, or no write data, is held, and ``axi_arready`` while
 no read address is held. Address and data of a write may come in either order
 or together.
 
-A write takes effect at the first rising edge of ``clk_axi`` at which its
-address and data are both held and no write response is waiting. ``axi_bvalid``
-rises at that edge. A read samples its register at the first rising edge at
-which its address is held and no read data are waiting, and ``axi_rvalid``
-rises at that edge with the sampled value.
+A write takes effect at the first rising edge of ``clk_axi`` after the edges
+that accepted its address and its data, provided that ``axi_bvalid`` was low
+before that edge. The register changes at the ``clk_core`` edge that is this
+``clk_axi`` edge, and ``axi_bvalid`` rises at the same edge. A read completes
+at the first rising edge ``E`` of ``clk_axi`` after the edge that accepted its
+address, provided that ``axi_rvalid`` was low before ``E``. ``axi_rvalid``
+rises at ``E`` with the value that the register held in the ``clk_core`` cycle
+that ends one ``clk_core`` period before ``E``. A write that takes effect at
+``E`` is therefore not seen by that read, and one that took effect at the
+previous ``clk_axi`` edge is.
 
 The configuration registers drive the ports from the ``clk_core`` edge on
 which they change. A change of ``POOL_SIZE`` applies to the next load that the
@@ -282,10 +321,18 @@ limit, and a destination held at the old limit waits for a response. A change
 of ``REPLAY_TIMEOUT`` or ``DOWN_LIMIT`` applies to the next comparison, and no
 running timer or count is restarted.
 
-``STATUS_PORT0`` to ``STATUS_PORT3`` return a counter as it stood at most two
-``clk_core`` cycles before the read samples it. A read that samples after the
-edge at which a write of ``STATUS_SELECT`` takes effect returns the newly
-selected counter.
+``STATUS_PORT0`` to ``STATUS_PORT3`` return ``status_data`` of the port, so a
+read completing at ``E`` includes every event that the partition flagged at
+least 5 ``clk_core`` cycles before ``E`` and none flagged later. A read that
+completes at the second ``clk_axi`` edge after the edge at which a write of
+``STATUS_SELECT`` takes effect, or later, returns the newly selected counter.
+A read completing at that edge or at the next one returns the counter of the
+previous selection.
+
+In ``test_mode`` the register file still takes writes only in the ``clk_core``
+cycle that the divider marks as ending a ``clk_axi`` period, so writes land at
+every other edge of the test clock. The AXI4-Lite port is not supported for
+functional use in ``test_mode``.
 
 Reset values
 ------------
@@ -303,9 +350,11 @@ output                                       in reset                after the r
 ``rx_valid``, ``rx_pending_req``,            0                       0 until a frame is received
 ``rx_pending_rsp``
 ``rx_header``, ``rx_data``                   0                       0 until the first beat
-``tx_credit_req``, ``tx_credit_rsp``         0                       0 until the ledger clear is complete
+``tx_credit_req``, ``tx_credit_rsp``         0                       0 until ``clk_core`` edge 140, then two
+                                                                     pulses
 ``status_data``                              0                       the selected counter
-``scan_out``                                 0 in the RTL            scan chain outputs once scan is inserted
+``scan_out``                                 0 while ``test_mode``   scan chain outputs in ``test_mode``
+                                             is low
 ``fab_out_req_valid``, ``fab_out_rsp_valid`` 0                       0 until a beat is ready
 ``fab_out_*_header``, ``fab_out_*_data``     not specified           valid when the channel's valid is high
 ``fab_in_req_ready``, ``fab_in_rsp_ready``   0                       1 from ``clk_core`` edge 3
@@ -352,9 +401,11 @@ shared credit pool     a load taking a credit and a response         both take e
 shared credit pool     ``POOL_SIZE`` written below ``POOL_USED``     no load is admitted until ``POOL_USED`` falls
                                                                      below the new size; loads already admitted
                                                                      are not affected
-receive bus            several ports and classes pending             one grant per cycle, never two; the top's
-                                                                     order among them is free, and no port and
-                                                                     class is granted in two consecutive cycles
+receive bus            several ports and classes pending, and an     one grant per cycle, by round robin over
+                       error response of the dispatch                nine requesters (two classes of each port
+                                                                     and the dispatch's error response); no
+                                                                     port and class is granted in two
+                                                                     consecutive cycles
 fabric output stages   beats of several ports                        one beat enters per cycle, in grant order;
                                                                      beats of one port and class keep their link
                                                                      order, and order across ports or classes is
@@ -364,6 +415,9 @@ transmit bus           a response and a request for one port, or     one beat pe
 fabric input           a load with the pool full                     the load waits at the head of the request
                                                                      input stage, and the requests behind it wait
                                                                      too; responses are not held
+fabric input           a beat for a port that holds no transmit      the beat waits at the head of its input
+                       credit of its class                           stage, and every beat behind it waits too,
+                                                                     whatever its port
 AXI4-Lite register     a write taking effect and a read sampling     the read returns the old value
                        the same register at the same edge
 AXI4-Lite port         a write and a read of different registers     both take effect; their order is free

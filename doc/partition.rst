@@ -25,30 +25,50 @@ discarded and makes the receiver send its current ack soon. A frame above the
 expected number is discarded and makes the receiver send a nack. In both cases
 a control frame carries the answer when no data frame waits.
 
+The ack, nack and credit fields are read only from control and numbered
+frames with a good CRC, and only while ``link_accept`` is high, that is while
+up, or in init with the ack flag set (the frame that brings the port up).
+They are read whether the frame is then delivered, dropped or discarded.
+
 The credit field is a running count, modulo 8, of request-buffer slots that
 have drained to the top. A slot counts as drained in the cycle its beat leaves
-on ``rx_valid``. The field is read from every frame with a good CRC received
-while up, whether the frame is then delivered, dropped or discarded. The
-sender adds the difference to its link request credits, which start at the
-request buffer's depth (7) after each link start. A header carries the ack,
-nack and credit values held in the cycle before its word enters the framer's
-output register.
+on ``rx_valid``. The sender adds the difference to its link request credits,
+which start at the request buffer's depth (7) after each link start. A header
+carries the ack, nack and credit values held in the cycle in which the framer
+forms it, which is the cycle before the header is on the lane output. The lane
+output register is the framer's only output register.
 
 While the link is up and no data frame waits, the transmitter sends a control
 frame whenever the ack, nack or credit value it would send differs from the
 last one sent, and at least every 64 cycles. The repeat covers a lost control
 frame and keeps the lane lock alive on an idle link.
 
-A replay starts after a nack that lies in the window, or when the oldest
-unacknowledged frame has waited ``cfg_replay_timeout`` cycles. It resends
-every frame from that number to the newest one, with fresh ack, nack and
-credit fields and a fresh CRC. A nack that arrives while a replay is running
-is ignored, since the replay already resends from the oldest unacknowledged
-frame. The replay buffer holds words 1 to 5 of each frame at word addresses 1
-to 5 of its slot. The preamble and word 6 are made afresh.
+A replay starts after a nack that lies in the window, or on the replay
+timeout. It resends every frame from the oldest unacknowledged one to the
+newest one, with fresh ack, nack and credit fields and a fresh CRC. The replay
+buffer holds words 1 to 5 of each frame at word addresses 1 to 5 of its slot.
+The preamble and word 6 are made afresh. A replay starts only at a slot
+boundary, so a slot in progress is finished first. The window follows these
+rules while a replay runs:
 
-Acks, nacks and credits are read only while up. Init frames carry 0 in the
-sequence, ack, nack and credit fields and in every tag bit but the ack flag.
+* A nack starts a replay only when no replay is running. The far end repeats
+  its nack in every header until the lost frame arrives, and a replay started
+  again on each repeat would never finish.
+* An ack that releases frames during a replay moves the send pointer past
+  them, so a released frame is not sent again.
+* A new frame chosen in the cycle in which a nack rewinds the window is sent
+  all the same, and the replay then covers it. Its replay buffer writes end
+  before the replay starts, because the replay waits for the slot boundary.
+
+The replay timer counts the cycles in which frames are unacknowledged, no
+replay runs and no ack makes progress. It restarts from 0 on ack progress, on
+each replay trigger, while a replay runs and while the window is empty. The
+timeout triggers a replay in the cycle after the timer reaches
+``cfg_replay_timeout``, and a nack triggers one in the cycle in which its
+frame passes the CRC compare. The
+trigger that follows ``cfg_down_limit`` consecutive replays without ack
+progress starts no replay and takes the link down instead. With
+``cfg_down_limit`` at 0 the first trigger takes it down.
 
 The cycle counts of the receive and transmit pipelines, from the lane input to
 the receive bus and from a replay start to the lane output, are fixed in
@@ -63,25 +83,30 @@ The link control has three states.
 ========== =================================================================
 state      action
 ========== =================================================================
-quiesce    entered after the core reset, on losing lane lock, on an init
-           frame received while up with its ack flag clear, and after
-           ``cfg_down_limit`` consecutive replays without any ack progress.
+quiesce    entered after the core reset, and from up on losing lane lock, on
+           an init frame with its ack flag clear, and on the replay trigger
+           that follows ``cfg_down_limit`` replays without ack progress.
            A slot in progress is finished, and then only idle words are sent.
-           Frames from the link are discarded, init frames included. Loads
-           from the top are answered with error responses, and stores and
-           responses from the top are dropped and counted. The ledger's
+           Every frame from the link is ignored, init frames included, so the
+           init ack flag reflects only inits received after quiesce ended.
+           Loads from the top are answered with error responses, and stores
+           and responses from the top are dropped and counted. The ledger's
            outstanding loads are answered with error responses. Quiesce lasts
            at least 64 cycles, and until the receive buffers have drained to
            the top, every load delivered to the fabric has been answered on
-           the transmit bus (those responses are discarded and counted), and,
-           after a core reset, the ledger clear is complete.
-init       sends init frames with at least 16 idle words between them and at
-           most 64 cycles between their starts. The init frame's ``tag[0]``
-           (the init ack flag) is 1 once an init has been received since
-           quiesce ended. Loads from the top are still answered with error
-           responses, and stores and responses from the top are dropped.
-           Numbered and control frames from the link are discarded while the
-           ack flag is clear.
+           the transmit bus (those responses are discarded and counted), and
+           the ledger's clear or flush is complete. Losing lane lock in
+           quiesce starts the 64 cycles again.
+init       sends init frames with at least 16 idle words between word 7 of
+           one and the preamble of the next, so that their starts are at
+           least 24 cycles apart, and at most 64 cycles apart. The
+           transmitter starts them 25 cycles apart. The init frame's
+           ``tag[0]`` (the init ack flag) is 1 once an init has been received
+           since quiesce ended. Loads from the top are still answered with
+           error responses, and stores and responses from the top are
+           dropped. Numbered and control frames from the link are discarded
+           while the ack flag is clear. Losing lane lock in init changes
+           nothing.
 up         entered on receiving an init with the ack flag set after this end
            has sent at least one init, or on receiving a good control or
            numbered frame while in init with the ack flag set. A frame that
@@ -102,8 +127,14 @@ that set this end's flag, because the lanes keep order.
 
 The 64 cycles of quiesce let the frames sent before it reach the far end, and
 the far end's frames sent before it saw them come back. With the PHY latency
-and lane skew at their limits, each way takes at most 23 cycles from a slot's
-start to its frame being taken, or 31 at a ``DESKEW_DEPTH`` of 16.
+and lane skew at their limits, each way takes at most 22 cycles from the
+choice of a slot to its frame being taken, or 30 at a ``DESKEW_DEPTH`` of 16.
+
+Lane lock loss restarts the link only from up. An end in init that went back
+to quiesce on losing lock would never meet its far end: quiesce with the
+ledger flush lasts about 400 cycles, longer than the far end's 256-cycle lock
+timeout, so each end's quiesce would make the other lose lock during its init,
+and the two would alternate between quiesce and init for ever.
 
 Lane lock is dropped after four consecutive CRC failures and after 256 cycles
 without a slot start. While the link is not up, the port keeps returning
@@ -124,7 +155,8 @@ link_deskew     per-lane marker search and FIFO of ``DESKEW_DEPTH`` words,
 link_rx_framer  slot delimiting, preamble and SFD check, CRC-32 over words 1
                 to 5, compare with word 6
 link_rx_check   header decode, sequence check, ack, nack and credit
-                extraction, CRC failure count, init detection
+                extraction, CRC failure count, init detection, response
+                lookup in the ledger
 link_rx_buffer  request buffer (7 frames) and response buffer (2 frames),
                 drained to the top under grant
 =============== ==============================================================
@@ -138,7 +170,9 @@ signal                           meaning
 rx_lock                          lane lock held (level)
 rx_good                          pulse: a frame with a good CRC, any kind
 rx_good_ack[5:0], _nack,         its ack, nack, credit and opcode fields, valid with
-_credit[2:0], _opcode[3:0]       ``rx_good``
+_credit[2:0], _opcode[3:0]       ``rx_good``; the ack, nack and credit fields are
+                                 used only for control and numbered frames while
+                                 ``link_accept`` is high
 rx_init                          pulse: a good init frame; ``rx_init_ack`` its flag
 rx_expected_seq[11:0]            next sequence number expected (level)
 rx_send_nack                     a frame was lost; send nack until the expected
@@ -159,7 +193,8 @@ Signals into the receive path
 ================================ ====================================================
 signal                           meaning
 ================================ ====================================================
-link_up                          numbered frames are accepted only while high
+link_accept                      numbered frames are accepted only while high (up,
+                                 or init with the ack flag set)
 link_start                       pulse on leaving quiesce: expected sequence 0,
                                  nack cleared, running credit count 0
 lookup_done, _ok, _node[7:0],    the ledger's answer to ``rsp_lookup_valid``, exactly
@@ -192,11 +227,22 @@ link_status     status counters
 The ledger's words 0 to 127 hold one outstanding load each, by link tag:
 bit 31 valid, bits ``[22:15]`` node, ``[14:8]`` fabric tag, ``[2:0]``
 destination. Words 128 to 135 hold the loads outstanding to destinations 0
-to 7. A load leaves only when its destination count is below
-``cfg_dest_limit`` and a free link tag exists.
+to 7. A bitmap of the allocated tags beside the SRAM gives the free tag and
+makes a lookup ok only while its tag is still allocated, so a second response
+for one tag is refused even while the first one's retire write waits for the
+SRAM. A load leaves only when its destination count is below
+``cfg_dest_limit`` and a free link tag exists. The answer to a lookup comes
+exactly ``LEDGER_LATENCY`` (3) cycles after it is asked.
+
+After a core reset the ledger writes words 0 to 135, one per cycle, before
+the port returns its first transmit credit. On a restart from up it waits for
+its pipeline to empty, reads words 0 to 127 in turn, answers each valid entry
+with an error response to the fabric (through the response buffer, ahead of
+loads refused from the transmit queue) and clears it, and then clears words
+128 to 135.
 
 Frame choice in the transmitter, highest first: a replay in progress, an init
-frame (not up), a response, a request with a link credit and, for a load, a
+frame (in init, once the idle gap has passed), a response, a request with a link credit and, for a load, a
 ledger tag, then a control frame. A choice is made only at a slot boundary,
 so a frame in progress is never cut.
 
@@ -205,3 +251,18 @@ count read and write for its destination, and its entry write), and a
 response needs at most four (the lookup, the entry write that retires it, and
 the count read and write). One of each per frame period leaves one access
 spare. Which free link tag a load takes is not specified.
+
+Response lookups must come at least 6 cycles apart, or a lookup can hit while
+the previous retire still waits for the SRAM port. The receive path asks at
+most once per slot, 8 cycles apart. The ledger pipeline model shows the
+failure at 5 cycles (:doc:`protocol_model`).
+
+Clock gates
+-----------
+
+Wide registers that load rarely are clocked through ``link_clock_gate``, the
+wrapper of the kit's sg13g2_slgcp_1 with ``scan_en`` as its test enable. The
+partition has 17: one for each of the seven request and two response buffer
+entries and one for the beat register in ``link_rx_buffer``, one for the
+receive framer's word register, two for each class of the transmit queue, and
+one each for the transmit framer's header and payload registers.

@@ -14,8 +14,9 @@ and placed four times (``u_port0`` to ``u_port3``, port 0 westmost). The top
 ``link_top`` holds the shared logic and is signed off flat with the four
 partitions.
 
-Every port sustains one frame per 8 cycles in each direction, all four ports
-at once, and replays a nacked frame within 11 cycles.
+Every port sends and receives one frame per 8 cycles, all four ports at once,
+when the local fabric offers its beats to the ports in turn (Sustained rate).
+A nacked frame is replayed within 11 cycles.
 
 Structure
 ---------
@@ -34,7 +35,8 @@ level          contents
 
 The units of the partition and the signals between them are described in
 :doc:`partition`. Everything seen at the ports and registers, including the
-link, slot, header and fabric formats, is in :doc:`interface`.
+link, slot, header and fabric formats, is in :doc:`interface`. The floorplan,
+clock tree, power grid and scan are in :doc:`floorplan`.
 
 Link protocol
 -------------
@@ -45,9 +47,10 @@ responses and error responses are numbered with 12-bit sequence numbers and
 kept in a window of 32 frames until acknowledged. Init and control frames are
 not numbered and are never replayed. The ack, nack and credit fields are
 written afresh into every header that leaves, replays included, and the CRC is
-computed as the words leave. The receiver takes numbered frames only in order,
-and a nack or a replay timeout resends every frame from the oldest
-unacknowledged one. The rules are given in :doc:`partition` (Link protocol).
+computed as the words leave. They are read only from control and numbered
+frames. The receiver takes numbered frames only in order, and a nack or a
+replay timeout resends every frame from the oldest unacknowledged one. The
+rules are given in :doc:`partition` (Link protocol).
 
 Flow control
 ------------
@@ -77,22 +80,47 @@ response for an invalid route returns a credit that was really taken. A store
 to an invalid route is dropped and counted in ``ROUTE_DROPS``.
 
 The credit field is a running count modulo 8 of request slots drained, read
-from every frame that passes its CRC. A lost or repeated frame therefore
-neither loses nor adds a credit. The depth of the request buffer is derived
-under Sizes and margins.
+from every control and numbered frame that passes its CRC while the port
+accepts frames. A lost or repeated frame therefore neither loses nor adds a
+credit. The depth of the request buffer is derived under Sizes and margins.
+
+The top sends a beat to a port only when it holds a transmit credit for that
+port and class, two of each, returned by the port as its transmit queue
+drains. Responses go first on the shared transmit bus.
+
+Sustained rate
+--------------
+
+Each port sends a new frame every 8 cycles and delivers one every 8 cycles,
+all four ports at once, with the PHY latency and lane skew at their limits,
+when the local fabric offers its beats on ``fab_in_req`` to the ports in turn
+(two beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating)
+and takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered. The
+testbench measures this workload as ``frame_interval_cycles``, 8.00 in its
+``workload`` run at commit 293d80f.
+
+The rate does not hold for every order of beats. ``fab_in_req`` has one input
+stage for all four ports, and a beat for a port that holds no transmit credit
+waits at its head and holds up the beats behind it for the other ports. With
+loads and stores sent to ports drawn at random, the slowest port sends a new
+frame every 9.3 to 10.0 cycles over the testbench's runs
+(``mixed_frame_interval_cycles``, reported and not bounded, 9.53 in the
+``workload`` run at commit 293d80f). Each port still receives a new frame
+every 8 cycles. This is a known limit of the design.
 
 Link start and recovery
 -----------------------
 
 A port's link control has three states: quiesce, init and up. Quiesce follows
-the core reset, the loss of lane lock, an init frame with its ack flag clear
-received while up, and ``cfg_down_limit`` replays without ack progress. It
-drains the port, answers the ledger's outstanding loads with error responses
-and lasts until every load delivered to the fabric has been answered. Init
-exchanges init frames with the far end, and up carries traffic. The states,
-their transitions and the init handshake are given in :doc:`partition` (Link
-start and recovery). The cases that shaped them are listed under Cases settled
-in the plan.
+the core reset, and from up the loss of lane lock, an init frame with its ack
+flag clear, and ``cfg_down_limit`` replays without ack progress. It drains the
+port, answers the ledger's outstanding loads with error responses and lasts
+until every load delivered to the fabric has been answered. Init exchanges
+init frames with the far end, and up carries traffic. Lane lock loss restarts
+the link only from up. In quiesce it starts the settle time again, and in init
+it changes nothing. The states, their transitions and the init handshake are
+given in :doc:`partition` (Link start and recovery). The cases that shaped
+them are listed under Cases settled in the plan.
 
 While a port is not up, it answers loads from the top with error responses,
 drops stores and responses from the top, and keeps returning transmit credits,
@@ -120,6 +148,15 @@ timed as single-cycle paths of 7.5 ns, and no synchronizer carries data. The
 AXI4-Lite master runs on ``axi_aclk``, and the AXI4-Lite budgets count from
 that pin.
 
+Only the AXI4-Lite channel state (ready and valid flags, held addresses and
+data, read data) runs on ``clk_axi``. The register file and the route table
+run on ``clk_core``, so that clock edges reset them while ``clk_axi`` is
+stopped. A write lands at the ``clk_core`` edge that is also the ``clk_axi``
+edge raising ``axi_bvalid``, and reads pass a ``clk_core`` register loaded one
+``clk_core`` cycle before the ``clk_axi`` edge that returns them, so a read
+meeting a write at one edge returns the old value (:doc:`interface`, AXI4-Lite
+port).
+
 Modes
 -----
 
@@ -135,6 +172,8 @@ capture   1             0           scan capture at 25 MHz, analysed and repaire
 With ``test_mode`` high, the divider is bypassed and every register, those of
 the AXI4-Lite block included, runs on ``clk_scan`` from the ``clk_core`` pin.
 The reset pins then drive the resets directly, bypassing the synchronizers.
+The register file still takes a write only in every other cycle, so the
+AXI4-Lite port is not supported for functional use in ``test_mode``.
 
 Capture is a mode of its own because neither of the others covers it. In func,
 the AXI4-Lite registers are clocked through the divider, and in shift every
@@ -177,13 +216,14 @@ low by the fourth. A pulse of four periods holds the pin low until then, so
 the divider has parked before the release begins.
 
 ``rst_axi_n`` must be held low for at least 30 ns, two ``clk_axi`` periods,
-while ``clk_axi`` runs. The channel state clears as soon as the pin falls. The
-pulse must contain a rising edge of ``clk_axi`` that falls clear of the
-assertion, so that the register file has seen the write enable low at an edge
-before the release starts, and an AXI4-Lite master clocked by ``axi_aclk``
-sees the slave idle for at least one edge. If ``clk_axi`` is stopped by a core
-reset, ``rst_axi_n`` still clears the channel at once, and its release waits
-for the second ``clk_axi`` edge after the restart.
+and every pulse must contain a rising edge of ``clk_axi`` that falls clear of
+the assertion. The register file has then seen the write enable low at an
+edge before the release starts, and an AXI4-Lite master clocked by
+``axi_aclk`` sees the slave idle for at least one edge. While ``clk_axi`` is
+stopped by a core reset, ``rst_axi_n`` still clears the channel at once, but a
+pulse asserted then must stay low past ``clk_core`` edge 5 of the release
+sequence below, the first ``clk_axi`` edge. A pulse that begins and ends while
+``clk_axi`` is stopped is not supported.
 
 Both resets may be asserted together or in either order, each for at least
 its own minimum.
@@ -204,31 +244,34 @@ edge        event
 4           divider run flag set; configuration registers and route table
             released
 5           first rising edge of ``clk_axi`` and ``axi_aclk``
+139         each port leaves quiesce and enters init
 140, 141    each port pulses ``tx_credit_req`` and ``tx_credit_rsp``, returning
-            its first two credits of each class; the top may then send it beats
+            its first two credits of each class, 138 and 139 cycles after its
+            ``rst_n`` is released; the top may send it a beat from edge 143
+141         preamble of each port's first init frame on its lane output
 =========== ===================================================================
 
-The bench checks the last row against a bound: a port's first credit pulse
-comes no earlier than 136 and no later than 140 cycles after its ``rst_n`` is
-released (138 in the RTL). A port also leaves quiesce after a core reset only
-once its ledger clear is complete.
+A port leaves quiesce after a core reset only once its ledger clear is
+complete and its 64 settle cycles have passed.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset alone stops ``axi_aclk`` and freezes the AXI4-Lite channel for
 its duration without clearing it. A write whose address and data were both
-held when the configuration registers entered reset takes effect after the
-restart, on top of the reset values, and is answered OKAY. A write that took
-effect while the registers were held in reset is lost and is still answered
-OKAY. Reads of core-domain registers (``POOL_USED``, ``ROUTE_DROPS``,
-``STATUS_PORTn``) sampled after the reset asserts return their reset values.
-On the links, each port drives idle words and sends nothing until it has left
-quiesce and started the init exchange. Its far end loses lane lock after 256
-cycles without a slot start, or receives an init with the ack flag clear, and
-restarts too. Loads that the local fabric issued before the reset are never
-answered, and responses to loads that the block delivered to the fabric
-before the reset must be dropped by the fabric (:doc:`integration`).
+held when the configuration registers entered reset takes effect at the first
+``clk_axi`` edge after the restart, on top of the reset values, and is
+answered OKAY. A write that took effect at the last ``clk_axi`` edge before
+the stop is cleared by the reset and is still answered OKAY. Reads of
+core-domain registers (``POOL_USED``, ``ROUTE_DROPS``, ``STATUS_PORTn``)
+completing after the restart return values sampled after the reset asserted,
+so reset values or later. On the links, each port drives idle words and sends
+nothing until it has left quiesce and started the init exchange. Its far end
+loses lane lock after 256 cycles without a slot start, or receives an init
+with the ack flag clear, and restarts too. Loads that the local fabric issued
+before the reset are never answered, and responses to loads that the block
+delivered to the fabric before the reset must be dropped by the fabric
+(:doc:`integration`).
 
 An AXI reset alone clears the channel and leaves the configuration, the route
 table and all traffic unchanged. A write that has taken effect stays, and its
@@ -260,7 +303,8 @@ Three macros sit in each partition, twelve in the design. Each stands behind a
 wrapper (``link_sram_2p``, ``link_sram_1p``) that ties the BIST inputs off, the
 DLY inputs to 1 and the bit masks to all ones. Read data arrive 5.25 to 5.5 ns
 after the clock at the slow corner (the kit's slow Liberty) and go straight
-into a register beside the macro with no logic in between. The macros have no
+into a register beside the macro with no logic in between. A read is
+therefore used two cycles after its address is presented. The macros have no
 reset. A write cut short by a core reset may leave its word corrupt, which is
 harmless: the ledger is cleared after every core reset, and the replay buffer
 is read only at words written since.
@@ -269,134 +313,69 @@ The macros' data and control inputs ask for up to about 1.0 ns of hold at the
 slow corner, which the replay write path and the ledger's pipeline must meet
 with hold buffers that do not eat the read path's setup slack.
 
-Floorplan
+Latencies
 ---------
 
-The die is a 3:2 rectangle. The four partitions stand in a row along the south
-edge, facing the PHY row, port 0 westmost, with plain channels of 40 um
-between them. The top's logic fills the north strip toward the fabric, which
-is at least 400 um tall. The west margin is 30 um wide, for the clock trunk's
-buffers and the west pins beside port 0.
+The latencies below hold with every stage on the way empty, the link up and
+the credits in hand. Each counts ``clk_core`` edges from the edge at which the
+first event happens (a registered signal rises, a word is launched onto the
+pins, or a handshake's valid and ready are sampled high) to the edge after
+which the second is seen. Each is exact unless a bound is given.
 
-The partition is a tall column 800 um wide. The replay macros are turned on
-their side (R90 and R270) and stand against the west and east edges in the
-southern half, pins toward the centre, so that lanes 0 and 1 are served from
-the west and lanes 2 and 3 from the east. The ledger stands against the west
-edge just north of the middle. Logic fills the centre column, from the lane
-units at the south edge to the buffers and queues at the north edge. Over the
-macros only Metal5 is free for signals.
-
-========================= ============ ===============================================
-edge                      pins         contents
-========================= ============ ===============================================
-partition, south          128          ``lane_rx_data``, ``lane_tx_data``, lane 0
-                                       westmost, between the replay macros
-partition, north          696          receive and transmit buses, grants, credits,
-                                       configuration, status, clock at the centre,
-                                       reset, test and scan
-top, south                512          lanes of each port, right below the
-                                       partition's pins
-top, north                1,331        fabric channels (1,224) at the centre, AXI4-Lite
-                                       (107, ``axi_aclk`` first) at the west end
-top, west                 21           ``clk_core`` at the southern end; resets, test
-                                       and scan beside the north strip
-========================= ============ ===============================================
-
-Outline estimate
-~~~~~~~~~~~~~~~~
-
-The partition's height follows from its synthesized netlist (scan flip-flops
-included) at 52% utilization, standard cells and macros over the core. Until
-the first synthesis run, it is estimated from the planned sizes. The figures
-below are an estimate, to be replaced by the synthesis figures.
-
-=================================================== ===================
-item                                                 estimate
-=================================================== ===================
-flip-flops, scan type sg13g2_sdfrbpq_1 at 63.5 um2   6,000, 381,000 um2
-other cells at about 10 um2 each                     11,000, 110,000 um2
-two-port macros, 702.83 by 136.97 um                 2, 192,533 um2
-single-port macro, 416.64 by 118.78 um               1, 49,488 um2
-total placed                                         733,000 um2
-core at 52%                                          1.410 mm2
-core, 790.08 um wide                                 1,788 um tall (473 rows)
-partition outline, with its core margins             800 by 1,803 um
-top die                                              3,370 by 2,247 um
-north strip                                          432 um
-=================================================== ===================
-
-The die width is the west margin, four partitions at a pitch of 840 um less
-one channel, and a 20 um east margin: 30.24 + 3 x 840 + 800 + 19.68 =
-3,369.92 um. At 3:2 the die is 2,246.6 um tall, and the strip is what remains
-above the partitions and the south and core margins: 2,246.6 - 3.78 - 7.56 -
-1,803 = 432 um. The strip rule holds up to a partition 1,835 um tall, which is
-505,800 um2 of standard cells beside the macros. A larger netlist makes the
-top's outline script widen the die to keep the strip and the 3:2 ratio, or
-calls for a wider partition.
-
-The strip holds the top's estimated 15,000 cells (about 6,300 flip-flops, mostly
-the fabric stages and the route table) in about 1.45 mm2, near 34% full. The
-widest east-west cut through it carries about 612 bus wires, the transmit bus
-and one pair's receive bus, and about 100 control wires, against roughly 1,000
-horizontal tracks on each of Metal3 and Metal5.
-
-Clock tree
-----------
-
-``clk_core`` enters at the southern end of the west edge, beside the chip's
-clock generator. A trunk runs north along the west margin, and a spine runs
-east along the north strip. Both are placed by script, on wide upper-metal
-wires, with buffers about every 0.5 mm, because the tree builder's default
-spacing would spend the whole insertion budget on the wire to port 3. The
-spine feeds the top's registers and each partition's clock pin at the middle
-of its north edge. The 304-bit buses between a partition and the top therefore
-have both ends near the spine and share most of their clock path.
-
-Each partition's tree is built once, from its clock pin, and balances the
-clock pins of its three macros at the pin, like its flip-flops. The macros'
-own internal clock delay is part of their timing arcs and is not balanced
-against. The top balances the four partition pins against the latency that
-the partition's timing view gives, and places its own registers, the divider
-and the AXI4-Lite block's ``clk_axi`` tree at the same mean arrival.
-
-==================================================== ================
-budget, slow corner                                  limit
-==================================================== ================
-insertion, clock pin to every register and macro     5.1 ns
-top clock pin to port 3's clock pin, 4.8 mm          2.9 ns
-partition pin to its registers and macro pins        1.9 ns
-margin                                               0.3 ns
-skew over the four partitions, the top and every     0.7 ns
-macro clock pin
-skew inside a partition, macro pins included         0.3 ns
-spread of the four partition pins after balancing    0.1 ns
-top registers against the partitions' range          0.15 ns each side
-==================================================== ================
-
-The split of the insertion and the skew between the levels is a plan and not
-a measurement. The clock report gives insertion and skew for each instance and
-at every macro clock pin.
-
-Power grid
-----------
-
-The partition routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
-Metal5 straps and TopMetal1 straps, and the TopMetal1 straps are its supply
-pins. The turned macros' Metal4 supply pins run east and west, so each gets a
-Metal5 stripe laid along it, which the TopMetal1 straps cross.
-
-The top routes signals up to TopMetal1. It carries power on TopMetal2 straps,
-10 um wide at a 60 um pitch, which cross and join the partitions' TopMetal1
-pins. Every gap between them is 20 um, well over the 5 um that the kit's rule
-TM2.bR asks of lines wider than 5 um running side by side for over 50 um.
-
-The static IR drop is at most 3% of the supply on each rail. Because the
-drops of the two levels add, it is shared as 2.0% inside the partition, from
-its TopMetal1 pins, and 1.0% in the top, from its TopMetal2 straps to the
-partitions' pins.
+============================================= ========================================== ==============
+from                                          to                                         cycles
+============================================= ========================================== ==============
+word 6 of a frame on its latest lane input    CRC compare, ``rx_good``                   4
+word 6 of a request frame, latest lane        ``rx_pending_req``                         5
+word 6 of a response frame, latest lane       ``rx_pending_rsp``, after the ledger       9
+                                              lookup
+``rx_pending_req`` or ``rx_pending_rsp``      grant                                      at least 1
+grant (``rx_grant_req``, ``rx_grant_rsp``)    ``rx_valid``                               2
+``rx_valid``                                  beat on the fabric pins                    2 (bound 4)
+``fab_in_req`` handshake                      ``tx_valid``                               2
+``fab_in_rsp`` handshake                      ``tx_valid``                               1
+``fab_in_req`` handshake of a load to an      error response on the ``fab_out_rsp``      6
+invalid route                                 pins
+``tx_credit_req`` or ``tx_credit_rsp`` pulse  ``tx_valid`` of that port and class        3
+``tx_valid``, transmitter idle                preamble on the lane output                3
+``tx_valid``, transmitter idle                header on the lane output                  4
+``tx_valid``                                  the credit pulse that returns its entry    4
+word 6 of a nacking frame, latest lane,       preamble of the replayed frame on the      7
+transmitter idle                              lane output
+word 6 of a nacking frame, latest lane,       header of the replayed frame on the lane   8 (bound 11)
+transmitter idle                              output
+event flagged in the partition                ``status_data``                            3
+============================================= ========================================== ==============
 
 Sizes and margins
 -----------------
+
+Receive pipeline
+~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which word 6 of a frame is on its latest lane input.
+The latest lane passes its delay line in one stage, so the counts do not
+depend on the skew or on ``DESKEW_DEPTH``.
+
+======== ================== ====================================================
+cycle    unit               register contents
+======== ================== ====================================================
+1        ``link_lane_rx``   lane input register
+2        ``link_deskew``    first stage of the latest lane's delay line
+3        ``link_deskew``    aligned word
+4        ``link_rx_framer`` CRC compare (``frame_valid``, ``frame_crc_ok``);
+                            ``rx_good`` and the frame's fields are valid
+5        ``link_rx_check``  expected sequence number, ``rx_send_nack``; a
+                            request in its buffer entry, ``rx_pending_req``;
+                            link credits and the replay window updated
+8        ``link_ledger``    answer to a response's lookup
+9        ``link_rx_buffer`` ``rx_pending_rsp`` for a response
+======== ================== ====================================================
+
+A header formed by the framer in a cycle carries the ack, nack and credit
+values held in that cycle and is on the lane output in the next one. A nack
+caused by a frame whose word 6 is on the latest lane in cycle 0 is therefore
+first carried by a header formed in cycle 5 or later.
 
 Request buffer depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -406,52 +385,54 @@ buffer passes through a loop: it drains to the top, its credit is sent in one
 of B's headers, A takes the credit and sends a request, and that request fills
 the slot again. The buffer must hold every slot of that loop. The count below
 takes the PHY latency at its limit of 4 cycles each way, the largest lane
-skew (``DESKEW_DEPTH`` less 2, 6 words at the planned depth of 8) in both
-directions, and B's transmitter busy with back-to-back slots, so that B sends
-a header every 8 cycles. Cycle 0 is the cycle in which one of B's headers
-enters B's framer output register.
+skew (``DESKEW_DEPTH`` less 2, 6 words at the depth of 8) in both directions,
+B's transmitter busy with back-to-back slots, so that B forms a header every
+8 cycles, and A starting each request as soon as it holds the credit. Cycle 0
+is the cycle in which B's framer forms one of its headers.
 
 ======== =============================================================
 cycle    event
 ======== =============================================================
-0        B's header enters the framer output register
+0        B forms a header with the running count that it holds
 1        header on B's lane output
 6        word 6 (CRC) on B's lane output
 10       word 6 at A's lane input, earliest lane (PHY, 4 cycles)
 16       word 6 on A's latest lane (skew, 6 cycles)
 17 to 20 A: lane register, deskew, aligned word, CRC compare
-21       A takes the credit
-22       A starts a request slot
-24       preamble on A's lane output
-30       word 6 on A's lane output
-34       word 6 at B's lane input, earliest lane
-40       word 6 on B's latest lane
-41 to 44 B: lane register, deskew, aligned word, CRC compare
-45       B delivers the request and raises ``rx_pending_req``
-46 + g   the top grants it, after a grant wait of g cycles
-48 + g   the beat leaves on ``rx_valid``, the slot drains and the
+21       A holds the credit and chooses a request slot
+23       preamble on A's lane output
+29       word 6 on A's lane output
+33       word 6 at B's lane input, earliest lane
+39       word 6 on B's latest lane
+40 to 43 B: lane register, deskew, aligned word, CRC compare
+44       the request is in B's buffer and ``rx_pending_req`` is high
+45 + g   the top grants it, after a grant wait of g cycles
+47 + g   the beat leaves on ``rx_valid``, the slot drains and the
          running count rises
-56       B's seventh header after cycle 0 enters the register
+56       B forms its seventh header after cycle 0
 ======== =============================================================
 
-A header carries the count held in the cycle before it enters the register, so
-the header at cycle 56 carries the drained slot when 48 + g <= 55. Each slot
-then completes the loop in exactly seven header periods (56 cycles), and seven
-slots carry one request every 8 cycles with a grant wait of up to 7 cycles. A
-longer wait delays one request by one frame period and does not accumulate.
+The header formed at cycle 56 carries the drained slot when 47 + g <= 56.
+Each slot then completes the loop in exactly seven header periods (56
+cycles), and seven slots carry one request every 8 cycles with a grant wait
+of up to 9 cycles. The round robin over nine requesters lets at most the
+eight others go first while the output stage has room, so a wait of 9 covers
+it. A longer wait delays one request by one frame period and does not
+accumulate.
 
-Six slots would need the drain by cycle 47. Without skew the drain comes at
-36 + g, so six slots suffice for g <= 11, but with the largest skew in both
-directions they do not. The depth is therefore 7. Seven is also the most that
-a 3-bit running count can return. Credits held, requests in flight, occupied
-slots and drained slots not yet reported always add up to the depth, so with
-7 the count moves by at most 7 between two headers that the far end reads.
-With 8 it could move by 8, which would read as no change.
+Six slots would need the drain by cycle 48, a grant wait of at most 1 cycle.
+Without skew the drain comes at 35 + g, so six slots would suffice for
+g <= 13, but with the largest skew in both directions they do not. The depth
+is therefore 7. Seven is also the most that a 3-bit running count can return.
+Credits held, requests in flight, occupied slots and drained slots not yet
+reported always add up to the depth, so with 7 the count moves by at most 7
+between two headers that the far end reads. With 8 it could move by 8, which
+would read as no change.
 
 Each word of largest skew beyond 6 adds 2 cycles to the loop (one each way).
-With the depth fixed at 7, a ``DESKEW_DEPTH`` of 9, 10 or 11 leaves a grant
-wait of 5, 3 or 1 cycles, and a deskew depth of 12 or more cannot keep one
-request per 8 cycles at its largest skew.
+With the depth fixed at 7, a ``DESKEW_DEPTH`` of 9, 10, 11 or 12 leaves a
+grant wait of 7, 5, 3 or 1 cycles, and a deskew depth of 13 or more cannot
+keep one request per 8 cycles at its largest skew.
 
 Nack to replay
 ~~~~~~~~~~~~~~
@@ -460,32 +441,33 @@ The bound is 11 cycles, from word 6 of a frame carrying a nack at the latest
 lane's input to the first replayed word at the lane output, with the
 transmitter idle. The header is counted as the first replayed word, since it
 is the first word read back from the replay buffer. The preamble is a
-constant and leaves one cycle earlier.
+constant and leaves one cycle earlier. The framer has no output register of
+its own, since the lane output register serves as one.
 
-======== ================== ====================================================
-cycle    unit               register contents
-======== ================== ====================================================
-0        (input)            word 6 of the nacking frame on the latest lane
-1        ``link_lane_rx``   lane input register
-2        ``link_deskew``    first stage of the latest lane's delay line
-3        ``link_deskew``    aligned word
-4        ``link_rx_framer`` CRC compare (``frame_valid``, ``frame_crc_ok``)
-5        ``link_rx_check``  nack accepted: in the window, no replay running
-6        ``link_replay``    replay start; the replay buffer samples the address
-                            of the first frame's header
-7        ``link_tx_framer`` header in the read register beside the macro,
-                            preamble in the framer output register
-8        ``link_tx_framer`` header with fresh ack, nack and credit in the framer
-                            output register, preamble on the lane output
-9        ``link_lane_tx``   header on the lane output
-10, 11                      spare
-======== ================== ====================================================
+======== ======================= ===============================================
+cycle    unit                    register contents
+======== ======================= ===============================================
+0        (input)                 word 6 of the nacking frame on the latest lane
+1        ``link_lane_rx``        lane input register
+2        ``link_deskew``         first stage of the latest lane's delay line
+3        ``link_deskew``         aligned word
+4        ``link_rx_framer``      CRC compare; ``rx_good``, and the nack is taken
+                                 in the window with no replay running
+5        ``link_replay``         send pointer rewound, ``replay_started``; the
+                                 framer chooses the replay and presents the
+                                 header's replay buffer address
+6        ``link_tx_framer``      slot word 0, the preamble, formed; the replay
+                                 macros sample the header's address
+7        ``link_lane_tx``        preamble on the lane output; header in the read
+                                 register beside the macros, formed with fresh
+                                 ack, nack and credit
+8        ``link_lane_tx``        header on the lane output
+9 to 11                          spare
+======== ======================= ===============================================
 
-The count is 9 cycles, leaving 2 spare. The latest lane passes its delay line
-in one stage, so the count does not depend on ``DESKEW_DEPTH``. If a slot is in
-progress when the nack is accepted, the replay starts when it ends, up to 7
-cycles later. That case is outside the bound, which asks for the transmitter
-idle.
+The count is 8 cycles, leaving 3 spare. If a slot is in progress when the
+nack is taken, the replay starts when it ends, up to 7 cycles later. That
+case is outside the bound, which asks for the transmitter idle.
 
 Partition to fabric
 ~~~~~~~~~~~~~~~~~~~
@@ -502,9 +484,11 @@ cycle    unit                   register contents
 
 With the output stage empty the beat is on the pins 2 cycles after it leaves
 the partition, 2 cycles inside the bound. Every port takes the same path, so
-the arbiter counts one latency for all of them. A beat that finds earlier
-beats in the output stage waits behind them, which is queueing and not part of
-the bound.
+the arbiter counts one latency for all of them. An error response of the
+dispatch is granted like a port and enters the output stage three cycles
+after its grant, in the slot that a port's beat would have taken. A beat that
+finds earlier beats in the output stage waits behind them, which is queueing
+and not part of the bound.
 
 Output stage depth
 ~~~~~~~~~~~~~~~~~~
@@ -513,9 +497,45 @@ The arbiter reserves an output-stage entry when it grants and releases it when
 the beat leaves on the pins. A beat granted at edge 1 is on the partition's
 output at edge 3, in the pair register at edge 4 and in the head at edge 5,
 and leaves at edge 6, from which its entry can be granted again. Each entry
-is therefore held 5 cycles. Four ports at one frame per 8 cycles, all of one class, need
-0.5 beats per cycle. Two entries would pass 0.4, and the four planned pass
-0.8.
+is therefore held 5 cycles. Four ports at one frame per 8 cycles, all of one
+class, need 0.5 beats per cycle. Two entries would pass 0.4, and the four
+built (the head register and three entries behind it) pass 0.8.
+
+Deskew depth and lane lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DESKEW_DEPTH`` is 8 words per lane: a delay line of 7 words and the aligned
+word register. The largest lane skew accepted is ``DESKEW_DEPTH`` less 2, 6
+words. Trial synthesis of the partition on the RTL of commit 3465b94, with
+``DESKEW_DEPTH`` set to four values, gave these logic cell counts, without
+buffers and ties:
+
+============== ===========
+DESKEW_DEPTH   logic cells
+============== ===========
+4              15,915
+8              16,257
+12             16,909
+16             17,431
+============== ===========
+
+A depth of 13 would come nearest the planned 17,000 cells. The depth stays at
+8, which accepts 6 words of skew, leaves the request buffer a grant wait of 9
+cycles and keeps about 4% of the planned cells spare.
+
+A lane's marker is a preamble symbol that follows at least 16 idle symbols on
+that lane, so back-to-back slots never give one. Lock is taken at the latest lane's marker when every lane has
+seen its own within ``DESKEW_DEPTH`` less 2 words, and each lane's tap is the
+age of its marker. Init frames must be far enough apart that no lane's marker
+can be paired with another lane's marker of the next init frame. That needs
+more than 2 x ``DESKEW_DEPTH`` - 12 idle words between word 7 of one init
+frame and the preamble of the next, so the 16 idle words that the link start
+guarantees serve depths up to 13 only.
+
+A slot whose preamble or SFD word is corrupted is not recognized as a slot. It
+is lost without being counted as a CRC error, and does not count toward the
+four failures that drop lane lock. Go-back-N recovers a numbered frame lost
+this way, and 256 cycles without a slot start drop the lock.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,9 +554,10 @@ every north-edge port       3.75 ns  3.75 ns  half the period each way; the top'
                                               side is about 1.6 ns for ports 0 and 3
                                               (0.45 ns clock to output, 0.7 ns for
                                               1 mm of buffered wire, 0.15 ns setup,
-                                              0.3 ns clock offset), and the
-                                              partition's widest input, ``rst_n``
-                                              into every register, needs about 2.5 ns
+                                              0.3 ns for the top register's clock
+                                              off the mean), and the partition's
+                                              widest input, ``rst_n`` into every
+                                              register, needs about 2.5 ns
 every port, shift           40%      40%      the top's scan budget, 16 ns of 40
 every port, capture         16 ns    16 ns    as in shift
 =========================== ======== ======== ========================================
@@ -544,10 +565,10 @@ every port, capture         16 ns    16 ns    as in shift
 Every minimum is 0 ns, because the top owns the wires between the levels and
 pads them for hold. Since the north budgets leave nothing for a path that
 crosses the partition in one cycle, no path runs from a partition input to a
-partition output without a register. The ``cfg_*`` and ``status_select``
-inputs are launched, and ``status_data`` is captured, on ``clk_axi`` in the
-top. Their edges fall on ``clk_core`` edges, so the ``clk_core`` budgets give
-the same 7.5 ns relation.
+partition output without a register. ``scan_out`` comes from a lockup latch
+through an AND gate with ``test_mode``, so it is constant in func. The
+``cfg_*`` and ``status_select`` inputs are launched, and ``status_data`` is
+captured, on ``clk_core`` in the top.
 
 Integration requirements
 ------------------------
@@ -561,9 +582,10 @@ in :doc:`integration`.
 Cases settled in the plan
 -------------------------
 
-Working cases through the plan found the following faults. Each is settled
-here, and the fix is part of the contract. :doc:`design_review` keeps the
-table of all findings with the checks that cover them.
+Working cases through the plan, the protocol models and the RTL found the
+following faults. Each is settled here, and the fix is part of the contract.
+:doc:`design_review` keeps the table of all findings with the checks that
+cover them.
 
 S1, a stale load response
   A load with link tag 5 is delivered to the far fabric, and the link restarts
@@ -626,11 +648,79 @@ S7, an init handshake that never completes
   init that set the flag, because the lanes keep order. This case came from
   the message model.
 
-The message model also fixed two rules that the plan left open. Init frames
-carry no ack, nack or credit, and those fields are read only while up. Quiesce
-lasts at least 64 cycles, so that the frames sent before it reach the far end
-and the far end's frames sent before it saw them come back: 23 cycles each way
-at the largest skew of ``DESKEW_DEPTH`` 8 and 31 at a depth of 16.
+S8, a half-open link after a stale init
+  B sends two inits with the flag clear. A takes the first, replies with the
+  flag set, and B goes up. A then loses lane lock, passes through a short
+  quiesce, takes B's second init, sets its flag again and goes up on B's next
+  control frame, while B is still paired with A's previous epoch. Quiesce
+  therefore lasts at least 64 cycles, so that the frames sent before it reach
+  the far end and the far end's frames sent before it saw them come back: 22
+  cycles each way at the largest skew of ``DESKEW_DEPTH`` 8, and 30 at a depth
+  of 16. Every frame received in quiesce is ignored, inits included. This case
+  came from the message model.
+
+S9, init and quiesce alternating for ever
+  An end in init that fell back to quiesce on losing lane lock never met its
+  far end. Quiesce with the ledger flush lasts about 400 cycles, longer than
+  the far end's 256-cycle lock timeout, so each end's quiesce made the other
+  lose lock during its init. Lane lock loss therefore restarts the link only
+  from up. In quiesce it starts the settle time again, and in init it changes
+  nothing. This case came from the RTL of the link control.
+
+S10, credits taken from the old epoch
+  A loses lane lock while B drains a request slot. B's next control frame,
+  sent while B is still up, reaches A in init after A has reset its credits,
+  and A adds the old count to the fresh credits. The ack, nack and credit
+  fields are therefore read only while up, or from the frame that brings the
+  port up, and only from control and numbered frames. Init frames carry none.
+  This case came from the message model.
+
+S11, a replay that skips the lost frame
+  A new frame chosen in the cycle in which a nack rewound the window moved the
+  send pointer once more, so the replay began one frame past the lost one. The
+  new frame is now sent without moving the send pointer, and the replay covers
+  it. A nack arriving while a replay runs is ignored, and an ack that releases
+  frames during a replay moves the send pointer past them. This case came from
+  the RTL of the replay window, and the replay pipeline model checks the read
+  path that follows.
+
+S12, one link tag answered twice
+  A far end answers one load twice. The second response's lookup found the
+  entry still valid, because the first one's retire write waited for the
+  ledger's SRAM port. A lookup is now ok only while its tag is set in the
+  ledger's bitmap of allocated tags, which the first response clears at once.
+  The second response is discarded and counted in status counter 6. This case
+  came from the RTL of the ledger.
+
+S13, response lookups too close together
+  The ledger needs response lookups at least 6 cycles apart. At 5, a lookup
+  hits while the previous retire still waits for the SRAM port. The receive
+  path asks at most once per slot, 8 cycles apart, and an assertion in
+  ``link_ledger`` checks it. This case came from the ledger pipeline model.
+
+S14, the node of a response to a local load
+  The interface first gave a response on ``fab_out_rsp`` the node of its load
+  as sent on ``fab_in_req``. The transmit bus carries one node per beat, which
+  for a request is ``{3'b000, port, dest}`` of the route, so the ledger cannot
+  record the original node. A response now carries the route's node and the
+  fabric's own tag, by which the fabric matches it.
+
+Known limits
+------------
+
+The design as built has these limits, each stated where it applies.
+
+* The sustained rate holds for the workload stated under Sustained rate. With
+  loads and stores to random ports, the slowest port sends a new frame every
+  9.3 to 10.0 cycles.
+* A slot whose preamble or SFD word is corrupted is lost without being
+  counted (Deskew depth and lane lock).
+* The 16 idle words between init frames give a unique lane alignment only up
+  to a ``DESKEW_DEPTH`` of 13, and the request buffer keeps the rate at the
+  largest skew only up to a depth of 12.
+* The AXI4-Lite port is not supported for functional use in ``test_mode``.
+* An AXI reset pulse must contain a rising edge of ``clk_axi`` (Minimum
+  lengths).
 
 Verification
 ------------
@@ -640,21 +730,22 @@ model is part of the testbench. It models a far link end and the fabric, and
 predicts the fabric beats, link frames and register values from this
 specification.
 
-The protocol is model-checked in Murphi before the protocol units' RTL, as
-described in :doc:`protocol_model`. The message model covers two link ends
-with lossy and corrupting lanes, the running credit count, the init handshake
-and restarts of either end. Each design choice that a counterexample decided
-has a variant of the model that shows it. The ledger and replay pipeline model
-is not written yet.
+The protocol is model-checked in Murphi, as described in
+:doc:`protocol_model`. The message model covers two link ends with lossy and
+corrupting lanes, the running credit count, the init handshake and restarts of
+either end. The ledger and replay pipeline models follow ``link_ledger`` and
+``link_replay`` cycle by cycle. Each design choice that a counterexample
+decided has a variant of its model that shows it, and ``make model`` requires
+every variant to fail and every main run to pass.
 
 The self-checking top-level testbench is written from this specification and
-:doc:`interface` by an engineer who did not write the RTL. Its runs cover
-normal traffic to every destination of every port, the sustained workload,
-lane errors and replays, lane skew and PHY latency at their limits, link
-restarts, each reset alone and together in mid-traffic and at its minimum
-length, an access in the first cycle after each reset, and every case of
-:doc:`interface` (Requests that meet). The run names and what each covers are
-kept with the testbench. It prints two figures:
+:doc:`interface`, independently of the RTL. Its runs cover normal traffic to
+every destination of every port, the sustained workload, lane errors and
+replays, lane skew and PHY latency at their limits, link restarts, each reset
+alone and together in mid-traffic and at its minimum length, an access in the
+first cycle after each reset, and the cases of :doc:`interface` (Requests that
+meet). The run names and what each covers are kept with the testbench. It
+prints two figures:
 
 ``FIGURE frame_interval_cycles``
   the slowest port's cycles per new frame in the sustained workload, in both
@@ -676,9 +767,9 @@ state is a slot boundary of the transmitter, with no slot in progress and no
 replay buffer write pending. Between clean states the buffer holds part of a
 frame, and the invariant is not stated. The testbench checks it through the
 lanes on every replay, comparing each replayed frame with the frame first sent
-under its number, with the fresh fields and the CRC masked. Assertions in
-``link_replay`` check it at each clean state. The same paper (Section 6) limits
-its proof method to control that is not pipelined. The replay path is
+under its number, with the fresh fields and the CRC masked. The replay
+pipeline model checks it at each clean state. The same paper (Section 6)
+limits its proof method to control that is not pipelined. The replay path is
 pipelined, so the project takes only the choice of clean states from it and
 makes no symbolic proof.
 
@@ -691,6 +782,15 @@ extracted parasitics, and the targets that the sign-off does not measure.
 Status
 ------
 
-RTL freeze is not declared. The outline and the clock budgets above are the
-plan's estimates, to be replaced by synthesis, layout and clock report figures
-as the runs produce them.
+RTL freeze is not declared. The partition has been synthesized, floorplanned
+and placed, and its placed netlist has been proved equivalent to the RTL. The
+top has been synthesized, and placed only with a placeholder partition view.
+No level has a clock tree or routing yet, so the clock budgets and the IR
+drop split in :doc:`floorplan` are a plan.
+
+The testbench does not pass yet. In its run at commit 293d80f only the
+``stores`` run passes, and the ten others report no error but responses on
+``fab_out_rsp`` whose node is the route's ``{3'b000, port, dest}``, which the
+testbench still checks against the node of the load as taken on
+``fab_in_req`` (case S14). :doc:`design_review` gives the state of the check
+behind each finding.

@@ -27,7 +27,9 @@ clock report        insertion and skew for each partition instance, the top and 
 =================== ====================================================================
 
 The SRAMs have timing views at all three corners, so no figure rests on a
-typical-only model.
+typical-only model. So far the flow writes the LEF and Liberty views of the
+placed partition. The other views come with the clock tree and routing of
+both levels.
 
 Pins
 ----
@@ -73,7 +75,9 @@ The AXI4-Lite master must run on it, and the AXI4-Lite budgets count from the
 whole high phase, and restarts with a rising edge at the fifth ``clk_core``
 edge, counting as the first the edge that samples ``rst_core_n`` high
 (:doc:`interface`, Reset values). The master must accept a clock that stops
-and restarts this way.
+and restarts this way. The AXI4-Lite port serves function only. In
+``test_mode`` the register file takes writes at every other edge of the test
+clock, and software must not rely on it there.
 
 Port budgets
 ------------
@@ -100,22 +104,28 @@ reset           minimum low time   notes
 =============== ================== ============================================
 ``rst_core_n``  30 ns              asynchronous assert, released inside after
                                    two ``clk_core`` edges; stops ``axi_aclk``
-``rst_axi_n``   30 ns while        asynchronous assert, released inside after
-                ``axi_aclk`` runs  two ``axi_aclk`` edges
+``rst_axi_n``   30 ns, and one     asynchronous assert, released inside after
+                rising edge of     two ``axi_aclk`` edges
+                ``axi_aclk``
 =============== ================== ============================================
 
-At power-up, assert both resets together while ``clk_core`` runs and release
-them in either order. Either may be asserted alone at any time. A core reset
-alone clears all traffic, the configuration and the route table, and restarts
-every link. An AXI reset alone clears only the AXI4-Lite channel. In
-``test_mode`` the reset pins drive the resets directly.
+Every ``rst_axi_n`` pulse must contain a rising edge of ``axi_aclk``. While a
+core reset stops ``axi_aclk``, an AXI reset asserted then must stay low past
+the fifth ``clk_core`` edge after ``rst_core_n`` is released, where
+``axi_aclk`` rises for the first time. At power-up, therefore, assert both
+resets together while ``clk_core`` runs, release ``rst_core_n`` first, and
+release ``rst_axi_n`` after that edge. Either reset may be asserted alone at
+any time. A core reset alone clears all traffic, the configuration and the
+route table, and restarts every link. An AXI reset alone clears only the
+AXI4-Lite channel. In ``test_mode`` the reset pins drive the resets directly.
 
 After ``rst_core_n`` is released, the fabric inputs are ready from the third
 ``clk_core`` edge, counted the same way, but beats for the links wait until
-the ports have cleared their ledgers, about 140 cycles. The route table is empty after a core reset,
-so software writes it and any configuration before traffic starts. Loads sent
-before the route is written are answered with error responses, and stores
-are dropped and counted.
+the ports have cleared their ledgers and returned their first transmit
+credits at edge 140. Each link's first init frame leaves at edge 141. The
+route table is empty after a core reset, so software writes it and any
+configuration before traffic starts. Loads sent before the route is written
+are answered with error responses, and stores are dropped and counted.
 
 Fabric duties
 -------------
@@ -136,6 +146,18 @@ The block relies on the fabric for these rules.
   this block. Treat such loads as failed.
 * Expect error responses, with zero data, to loads to an unrouted node or
   through a link that is not up. Stores there are dropped and counted.
+* Match each response on ``fab_out_rsp`` to its load by the fabric's own tag.
+  Its node is ``{3'b000, port, dest}`` of the route that carried the load, not
+  the node of the load as sent, except for the error response to a load whose
+  route was invalid.
+* Send only load (2) and store (3) on ``fab_in_req``, and load response (4)
+  and error response (5) on ``fab_in_rsp``. Any other request opcode is sent
+  as a store, and any other response opcode as an error response.
+* For the full rate of one frame per 8 cycles on every port, offer the beats
+  on ``fab_in_req`` to the ports in turn. The channel has one input stage for
+  all ports, and a beat for a port that holds no transmit credit waits at its
+  head and holds up every beat behind it (:doc:`specification`, Sustained
+  rate).
 
 Link partner and PHY
 --------------------
@@ -145,15 +167,18 @@ over on ``clk_core`` through its elastic buffers. The latency from this block's
 lane output pins to the far block's lane input pins must be at most 4 cycles,
 and the skew between the four lanes of one link at most 6 words
 (``DESKEW_DEPTH`` less 2). The throughput of one frame per 8 cycles is derived
-for those limits.
+for those limits and the workload given in :doc:`specification` (Sustained
+rate).
 
 Scan
 ----
 
 Scan is full scan with clock gating, in eight chains. Chain ``k`` runs from
 ``scan_in[k]`` through the top's own segment and then through ports 0, 1, 2
-and 3 to ``scan_out[k]``. A lockup latch ends each partition's chain, so that
-the next segment may be clocked later.
+and 3 to ``scan_out[k]``. Each partition's segment of a chain holds 820 or 821
+flops and ends in a lockup latch, so that the next segment may be clocked
+later. ``scan_out`` is 0 while ``test_mode`` is low. The top's own segment is
+not stitched yet (:doc:`floorplan`, Scan and clock gating).
 
 ========= ============= =========== =========================================
 mode      ``test_mode`` ``scan_en`` use
@@ -173,8 +198,8 @@ memory test flow of the chip.
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on TopMetal2 straps running east
-and west across the whole block, 10 um wide at a 60 um pitch. The chip's grid
+The block's supplies are ``VDD`` and ``VSS`` on TopMetal2 straps across the
+whole block, 10 um wide at a 60 um pitch with 20 um gaps. The chip's grid
 connects to them. The block's static IR drop is at most 3% of the supply on
 each rail, counted from these straps: 1.0% in the top and 2.0% inside each
 partition. The chip's own drop to the straps comes on top and belongs to the
@@ -188,5 +213,5 @@ Routing
 
 The block routes signals on Metal2 to TopMetal1 and carries power on
 TopMetal2. Its abstract obstructs every layer up to TopMetal1 over the whole
-outline. The partitions inside route on Metal1 to Metal5 and take their supply
-on TopMetal1.
+outline. The partitions inside route signals on Metal2 to Metal5 and take their
+supply on TopMetal1.

@@ -5,14 +5,29 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Each fault below was
 shown by a failing case, and the plan was changed. Findings R1 to R9 and M1
 to M9 came from that review. S1 to S7 came from working cases through the plan
-while the specification and the message model were written, and are settled in
-:doc:`specification` (Cases settled in the plan).
+while the specification and the message model were written. S8 to S14 came
+from the protocol models and from the RTL, and L1 to L3 and P1 are limits and
+departures found while building the design. The cases that changed a rule are
+settled in :doc:`specification` (Cases settled in the plan).
 
-The last column names the check that covers each case: a bench run
-(``+test=NAME``), the message model (``make model``), or a sign-off or flow
-report. The bench runs named are written, but none has been run against the
-RTL yet, and no layout, clock report or synthesis run exists yet, so no row is
-closed. The ledger and replay pipeline model is not written yet.
+The last column names the check that covers each case: a testbench run
+(``+test=NAME``), a run of ``make model``, or a flow or sign-off report. The
+state of each check is given with it.
+
+The testbench figures and outcomes are those of the testbench run
+(``signoff run`` of ``link_top``, steps lock, design and bench) on commit
+293d80f, whose RTL is that of commit 3465b94. In that run the ``stores`` run
+passes. The ten other runs fail, and the only errors that they report are
+responses on ``fab_out_rsp`` whose node is the route's ``{3'b000, port,
+dest}``, which the testbench still checks against the node of the load as
+taken on ``fab_in_req``, the form that the interface gave before S14. A row
+whose check is one of those ten runs therefore has no passing test yet, and
+is marked "not passing". The ``make model`` outcomes are those recorded in
+:doc:`protocol_model` (Results), where every main run passes and every
+variant fails with the error that its choice prevents. The flow figures come
+from the partition's flow on the RTL of commit 3465b94 (:doc:`floorplan`,
+Outline). No clock tree, routing, IR drop or flat timing has been run, and no
+testbench run on a netlist.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +47,7 @@ closed. The ledger and replay pipeline model is not written yet.
        destination in the header. The far top maps arrival port and
        destination to a node.
      - ``+test=routes``: loads to every destination of every port, responses
-       checked
+       checked (not passing)
    * - R2
      - Four ports each deliver a store every 8 cycles, 0.5 beats per cycle.
        A two-entry output stage holds each entry about 5 cycles from grant to
@@ -40,8 +55,10 @@ closed. The ledger and replay pipeline model is not written yet.
      - serious
      - Four-entry output stages, with the arbiter counting granted beats in
        flight (0.8 beats per cycle).
-     - ``+test=workload``, ``+test=stores``, ``+test=responses``;
-       ``frame_interval_cycles`` at most 8
+     - ``+test=stores``: ``store_interval_cycles`` 8.00 (passes);
+       ``+test=workload``: ``frame_interval_cycles`` 8.00, and
+       ``+test=responses``: ``response_interval_cycles`` 8.00 (both not
+       passing)
    * - R3
      - The fabric sends two beats per port in turn (0, 0, 1, 1, 2, 2, 3, 3).
        With one queue entry per class the dispatch stalls on every second
@@ -49,16 +66,20 @@ closed. The ledger and replay pipeline model is not written yet.
      - serious
      - Two queue entries per class in the port, and two credits per port and
        class in the top.
-     - ``+test=workload`` with paired beats
+     - ``+test=workload`` with paired beats: ``frame_interval_cycles`` 8.00
+       (not passing)
    * - R4
      - A control frame returning 2 credits fails its CRC and is never
        replayed, so the far end loses them for good. A dropped response frame
        carrying credit is replayed and counted twice.
      - serious
-     - The credit field is a running count modulo 8, read from every frame
-       with a good CRC, dropped and duplicate frames included.
-     - ``+test=lane_errors``: errors on control and dropped frames, request
-       rate measured after; message model, credit conservation
+     - The credit field is a running count modulo 8, read from every control
+       and numbered frame with a good CRC, dropped and duplicate frames
+       included.
+     - ``+test=lane_errors``: errors on control and dropped frames,
+       ``recovered_request_interval_cycles`` 8.00 (not passing); message
+       model, credit conservation (passes), ``link_credit_on_delivery``
+       (fails as required)
    * - R5
      - A frame replayed 480 cycles after it was first sent carries its old
        ack (36), which maps into the current window as 164 and releases
@@ -67,8 +88,8 @@ closed. The ledger and replay pipeline model is not written yet.
      - Ack, nack and credit are written afresh into every header that
        leaves, replays included, and the CRC is computed as the words leave.
      - ``+test=nack_latency``: late replay with fresh fields, replays
-       compared with the fields masked; message model, variant with old
-       fields
+       compared with the fields masked (not passing); message model,
+       ``link_replay_old_fields`` (fails as required)
    * - R6
      - One end's core is reset in mid-traffic. Each end then nacks sequence
        numbers outside the other's window, both replay for ever, and ledger,
@@ -78,7 +99,8 @@ closed. The ledger and replay pipeline model is not written yet.
        its window and credits, answers outstanding loads with error
        responses and counts the stores it discards.
      - ``+test=restart``, ``+test=core_reset``: reset of one end in
-       mid-traffic, then full traffic; message model with restarts
+       mid-traffic, then full traffic (not passing); message model with two
+       restarts (passes)
    * - R7
      - Back-to-back slots repeat each lane's marker every 8 words. With lane 3
        six words late, lock is taken one slot off. Preamble and idles still
@@ -88,18 +110,20 @@ closed. The ledger and replay pipeline model is not written yet.
        with the smallest spread between lanes. It drops after four
        consecutive CRC failures. Skew is accepted up to ``DESKEW_DEPTH`` less
        2 words.
-     - ``+test=skew``: skew over the whole range, a slot slip on lane 3,
-       false markers
+     - ``+test=skew``: skew over the whole range (``max_skew_words`` 6), a
+       slot slip on lane 3, false markers (not passing)
    * - R8
      - The ledger SRAM holds random data after power-up or a core reset, so a
        destination count can read 0, and loads hang, or a phantom tag is
        retired.
      - serious
      - The ledger writes words 0 to 135 after every core reset before the
-       port returns its first transmit credit. The delay is stated.
-     - ``+test=core_reset``: fabric beats waiting from the first cycle after
-       the reset; gate-level runs from random start states in the sign-off
-       (not run yet)
+       port returns its first transmit credit, at edge 140 of the release.
+     - ``+test=core_reset``: a load waiting from the first cycle after the
+       reset, ``first_refusal_cycles`` 153, at least 138 (not passing).
+       Runs from random start states are held up by assertions in
+       ``link_rx_buffer`` and ``link_replay`` that have no reset condition and
+       fail before the reset acts. Gate-level runs not run.
    * - R9
      - Balancing SRAM clock pins against their internal delay would clock
        them about 0.9 ns early, over the 0.7 ns skew target at every SRAM,
@@ -109,21 +133,25 @@ closed. The ledger and replay pipeline model is not written yet.
        balances partition pins against the partition's timing view. Replay
        read slack is about 1.3 ns without an offset.
      - clock report: insertion and skew per instance and at every SRAM
-       clock pin (no layout yet)
+       clock pin (not run, no clock tree yet)
    * - M1
      - A 6-frame request buffer covers 48 cycles against a 37-cycle round
        trip, leaving 11 cycles for both PHY crossings and the grant wait.
      - minor
      - Depth derived with 4 cycles of PHY latency each way and the largest
-       skew: 7 frames, with a grant wait of up to 7 cycles.
-     - ``+test=workload`` with PHY latency and skew at their limits
+       skew: 7 frames, with a grant wait of up to 9 cycles.
+     - ``+test=workload`` with PHY latency 4 and skew up to 6 on every port
+       (not passing)
    * - M2
      - A ledger allocate and a retire one cycle apart on one destination word
        lose an update: 5 becomes 6 instead of 5.
      - minor
      - The read-modify-write pipeline forwards the writes in flight.
-     - ``+test=responses``: allocate and retire in adjacent cycles;
-       pipeline model not written yet
+     - ``+test=responses``: allocate and retire swept over the slot phase
+       (not passing); ledger pipeline model (passes), ``ledger_no_forward``
+       and ``ledger_6_apart_forward_written_only`` (fail as required). A copy
+       of the RTL without the forward from the waiting count write passed
+       every testbench run.
    * - M3
      - An error response to a store returns a pool credit that no load took,
        so the pool admits one load too many.
@@ -131,7 +159,8 @@ closed. The ledger and replay pipeline model is not written yet.
      - Loads take the pool credit before the route lookup. A store to an
        invalid route is dropped and counted.
      - ``+test=routes``: pool at its limit with loads and stores to invalid
-       routes
+       routes, ``POOL_SIZE`` lowered below the loads past the pool (not
+       passing)
    * - M4
      - An AXI reset alone resets the configuration that drives the ports and
        the pool under traffic.
@@ -139,14 +168,15 @@ closed. The ledger and replay pipeline model is not written yet.
      - The configuration registers are reset by the core reset. The AXI reset
        clears only the channel state.
      - ``+test=axi_reset``: AXI reset alone in mid-traffic, configuration
-       kept
+       kept (not passing)
    * - M5
      - A core reset asserted just after a rising edge of ``clk_axi`` cuts its
        high phase to about 0.5 ns.
      - minor
      - The divider stops synchronously after a whole high phase and stays low
        in reset.
-     - ``+test=core_reset``: core reset in each phase of ``clk_axi``
+     - ``+test=core_reset``: core reset in each phase of ``clk_axi`` (not
+       passing)
    * - M6
      - The ack of the last outstanding frame is lost. The receiver discards
        each replayed duplicate and, having nothing to send, never acks again.
@@ -154,30 +184,37 @@ closed. The ledger and replay pipeline model is not written yet.
      - A duplicate or out-of-sequence frame makes the receiver send its
        current ack, with nack where a frame was lost, in a control frame if
        no data frame waits.
-     - ``+test=nack_latency``: ack loss; message model
+     - ``+test=nack_latency``: ack loss, ``duplicate_ack_cycles`` 32, at
+       most 48 (not passing); message model (passes)
    * - M7
      - Merging each pair between its two ports puts about 1,020 wires over
        port 1.
      - minor
      - Each pair merges at its inner port (1 or 2), about 620 bus wires at
        most.
-     - placement congestion map of the top (not run yet)
+     - placement congestion map of the top (not run on the current partition
+       view; the top was placed only with a placeholder view)
    * - M8
      - The partition estimate of 760 by 1,700 um fits only if every cell
        other than a flip-flop were a NAND2, and a deskew depth of 16 would
        overrun the die.
      - minor
-     - Width fixed at 800 um from the rule that the north strip stays at
-       least 400 um tall. Height from synthesis at 52%.
-     - first synthesis cell and area count (not run yet); outline estimate in
-       the specification
+     - Width chosen from the rule that the north strip stays at least 400 um
+       tall, height from synthesis at 52%. The synthesized netlist needed
+       880 um, since 800 um left a strip of about 231 um.
+     - first synthesis: 16,997 cells, 6,564 registers; partition 880.00 by
+       1,787.94 um at 52.0%, 51.4% placed; floorplan check of the partition
+       (passes)
    * - M9
      - The header needs three edges after its replay address, so the three
        spare cycles stated were two.
      - minor
-     - The buffer samples the replay address on the replay-start edge. Header
-       at cycle 9, two cycles spare.
-     - ``+test=nack_latency``; ``nack_replay_cycles`` at most 11
+     - The buffer samples the replay address on the replay-start edge. With
+       the lane register as the framer's only output register, the header is
+       on the lane output at cycle 8, three cycles spare.
+     - ``+test=nack_latency``: ``nack_replay_cycles`` 8, at most 11 (not
+       passing); replay pipeline model (passes), three read-path variants
+       (fail as required)
    * - S1
      - A load with link tag 5 is in the far fabric when the link restarts.
        The near end answers tag 5 with an error, reuses it for a new load,
@@ -186,16 +223,21 @@ closed. The ledger and replay pipeline model is not written yet.
      - Quiesce waits until every load delivered to the fabric is answered and
        discards those answers. The fabric drops responses to loads that were
        outstanding when this block's core reset asserted.
-     - ``+test=restart``: far loads held across a reset, tags reused; message
-       model, stale response assertion and variants without the wait
+     - ``+test=restart``: far loads held across a reset, tags reused (not
+       passing); message model, ``link_quiesce_skips_fabric`` and
+       ``link_fabric_keeps_loads`` (fail as required). A copy of the RTL
+       without the wait passed every testbench run, so the testbench does not
+       yet show the wait to be needed.
    * - S2
      - Requests flow only one way. The receiver has no data frames to carry
        its credit count, and the sender runs dry after seven requests.
      - serious
      - A control frame on every change of ack, nack or credit, and at least
        every 64 cycles while up and idle.
-     - ``+test=stores``: one-way stores; ``+test=lane_errors``: lost control
-       frames
+     - ``+test=stores``: one-way stores, ``one_way_store_interval_cycles``
+       8.00 (passes); ``+test=lane_errors``: lost control frames (not
+       passing); message model, ``link_control_only_on_change`` (fails as
+       required)
    * - S3
      - One link is dead. Its port stops returning transmit credits, the beat
        for it waits at the head of the dispatch, and all four ports stop.
@@ -204,23 +246,25 @@ closed. The ledger and replay pipeline model is not written yet.
        link left after ``cfg_down_limit`` replays without progress. While not
        up the port answers loads with errors, drops stores and responses and
        keeps returning credits.
-     - ``+test=dead_link``: other ports at full rate, link down after replays
-       without progress
+     - ``+test=dead_link``: ``live_port_interval_cycles`` 8.00 beside a dead
+       link, link down after replays without progress (not passing)
    * - S4
      - A link restart gives the far transmitter 7 credits while the near
        request buffer still holds frames, so new requests meet a full buffer.
      - serious
      - Quiesce drains the receive buffers before any init. No numbered frame
        is taken until the init exchange completes.
-     - ``+test=restart``: restart with a full request buffer; message model,
-       full-buffer assertion and variant without the drain
+     - ``+test=restart``: restart with a full request buffer (not passing);
+       message model, ``link_quiesce_skips_drain`` (fails as required)
    * - S5
      - Lane and fabric budgets counted from an ideal clock ignore an
        insertion delay of up to 5.1 ns.
      - serious
      - Budgets count from the mean clock arrival at the registers. The PHY
        and the fabric are clocked with that latency (integration).
-     - sign-off port budgets and port skew in the func mode (not run yet)
+     - sign-off port budgets and port skew in the func mode (not run); the
+       early sign-off of the placed partition passes its sdc, constrained and
+       exceptions checks
    * - S6
      - In scan capture the AXI4-Lite registers run on the divider's bypass
        and the core registers on the tree, and no mode times hold between
@@ -228,11 +272,108 @@ closed. The ledger and replay pipeline model is not written yet.
      - serious
      - A capture mode (``test_mode`` 1, ``scan_en`` 0) at 25 MHz, analysed and
        repaired for hold.
-     - sign-off setup and hold in the capture mode (not run yet)
+     - sign-off setup and hold in the capture mode (not run; hold is repaired
+       with the clock tree)
    * - S7
      - A far end receives an init with the ack flag set before sending one,
        goes up and sends no more inits. The near end waits for one for ever.
      - serious
      - A port in init with its ack flag set also goes up on a good control or
        numbered frame, and takes it as if up.
-     - message model, variant that goes up only on an init; no bench run yet
+     - message model, ``link_up_only_on_init`` (fails as required);
+       ``+test=skew`` counts the restarts that take this path (not passing)
+   * - S8
+     - The far end sends two inits with the flag clear. This end answers the
+       first, loses lane lock, passes a short quiesce, takes the second and
+       goes up paired with a far end that is still in the previous epoch.
+     - serious
+     - Quiesce lasts at least 64 cycles, which covers the frames in flight
+       both ways, and ignores every frame, inits included.
+     - message model, ``link_short_quiesce`` (fails as required); no
+       testbench run
+   * - S9
+     - An end in init falls back to quiesce on losing lane lock. Quiesce with
+       the ledger flush lasts about 400 cycles, longer than the far end's
+       256-cycle lock timeout, so the two ends alternate between quiesce and
+       init for ever.
+     - serious
+     - Lane lock loss restarts the link only from up. In quiesce it starts the
+       settle time again, and in init it changes nothing.
+     - ``+test=restart``, ``+test=core_reset``: every link must come up after
+       each reset (not passing); the message model does not cover it, since
+       it has no lock timeout
+   * - S10
+     - This end loses lane lock while the far end drains a request slot. The
+       far end's next control frame reaches this end in init, and its old
+       count is added to the fresh credits.
+     - serious
+     - Ack, nack and credit are read only while up, or from the frame that
+       brings the port up, and only from control and numbered frames.
+     - message model, ``link_fields_while_not_up`` (fails as required); no
+       testbench run
+   * - S11
+     - A new frame chosen in the cycle in which a nack rewinds the window
+       moves the send pointer once more, and the replay skips the lost frame.
+     - serious
+     - The new frame is sent without moving the send pointer, and the replay
+       covers it.
+     - replay pipeline model (passes); ``+test=nack_latency`` (not passing);
+       no run aims a nack at that cycle
+   * - S12
+     - A far end answers one load twice. The second lookup finds the entry
+       still valid while the first retire write waits for the SRAM port.
+     - minor
+     - A lookup is ok only while its tag is set in the ledger's bitmap of
+       allocated tags. The second response is discarded and counted.
+     - ``+test=routes``: a far end answering one tag twice (not passing)
+   * - S13
+     - Response lookups 5 cycles apart let a lookup hit while the previous
+       retire waits for the SRAM port.
+     - minor
+     - Lookups at least 6 cycles apart. The receive path asks at most once
+       per slot.
+     - ledger pipeline model, ``ledger_responses_5_apart`` (fails as
+       required), ``ledger_responses_6_apart`` (passes); assertion
+       ``retire_not_overtaken`` in ``link_ledger``, which the testbench runs
+       do not enable
+   * - S14
+     - The interface gave a response on ``fab_out_rsp`` the node of its load
+       as sent, but the transmit bus carries only the route's node, so the
+       ledger cannot record the original one.
+     - serious
+     - A response carries the route's ``{3'b000, port, dest}`` and the
+       fabric's own tag, by which the fabric matches it.
+     - every testbench run that returns a load response (not passing: the
+       testbench still expects the earlier node)
+   * - L1
+     - Loads and stores to ports drawn at random: a beat for a port without
+       a transmit credit holds up the single ``fab_in_req`` input stage, and
+       the slowest port sends a new frame every 9.3 to 10.0 cycles.
+     - limit
+     - None. The rate is stated for beats offered to the ports in turn, and
+       the random mix is a known limit.
+     - ``+test=workload``: ``mixed_frame_interval_cycles`` 9.53, reported
+       and not bounded
+   * - L2
+     - Init frames 16 idle words apart give a unique lane alignment only up
+       to a ``DESKEW_DEPTH`` of 13, and the request buffer keeps the rate at
+       the largest skew only up to 12.
+     - limit
+     - ``DESKEW_DEPTH`` stays at 8.
+     - ``+test=skew`` at depth 8, with a false marker one slot after each
+       init frame (not passing); no run at other depths
+   * - L3
+     - A slot whose preamble or SFD word is corrupted is not seen, so it is
+       counted nowhere and does not count toward the four CRC failures.
+     - limit
+     - None. Go-back-N recovers a numbered frame lost this way, and the
+       256-cycle slot timeout drops the lock.
+     - no run corrupts only a preamble or SFD word
+   * - P1
+     - Metal5 straps over the whole partition core ran along the Metal1
+       rails and cut off their via stacks to TopMetal1.
+     - serious
+     - The core grid joins Metal1 to TopMetal1 directly, and Metal5 carries
+       straps only over the macros, along their Metal4 supply pins. This
+       departs from the plan's grid.
+     - floorplan check of the grid's layers (passes); IR drop not run

@@ -148,6 +148,7 @@ module link_deskew #(
     end
   end
 
-  depth_in_range: assert property (@(posedge clk_core) DESKEW_DEPTH >= 4 && DESKEW_DEPTH <= 16);
+  depth_in_range: assert property (@(posedge clk_core) disable iff (!rst_n)
+      DESKEW_DEPTH >= 4 && DESKEW_DEPTH <= 16);
 
 endmodule

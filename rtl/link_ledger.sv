@@ -456,8 +456,11 @@ module link_ledger
   assign flush_busy = state != RUN || flush_start;
 
   // lookups come at most once per slot, so no retire overtakes an earlier one
-  retire_not_overtaken: assert property (@(posedge clk_core) lookup_hit |-> !dec_pending && !retire_write_pending);
-  alloc_only_when_ready: assert property (@(posedge clk_core) alloc_valid |-> alloc_ready);
-  count_write_not_overtaken: assert property (@(posedge clk_core) count_data_valid && count_write_valid |-> issue_count_write);
+  retire_not_overtaken: assert property (@(posedge clk_core) disable iff (!rst_n)
+      lookup_hit |-> !dec_pending && !retire_write_pending);
+  alloc_only_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n)
+      alloc_valid |-> alloc_ready);
+  count_write_not_overtaken: assert property (@(posedge clk_core) disable iff (!rst_n)
+      count_data_valid && count_write_valid |-> issue_count_write);
 
 endmodule

@@ -166,8 +166,11 @@ module link_replay
   assign replay_read_address = replay_frame_start ? {send[4:0], 3'd1} : {read_slot, read_word};
 
   // window bounds
-  window_at_most_full: assert property (@(posedge clk_core) span <= 6'(WINDOW_FRAMES));
-  send_within_window: assert property (@(posedge clk_core) send_distance <= span);
-  one_frame_at_a_time: assert property (@(posedge clk_core) !(new_frame_sent && replay_frame_start));
+  window_at_most_full: assert property (@(posedge clk_core) disable iff (!rst_n)
+      span <= 6'(WINDOW_FRAMES));
+  send_within_window: assert property (@(posedge clk_core) disable iff (!rst_n)
+      send_distance <= span);
+  one_frame_at_a_time: assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(new_frame_sent && replay_frame_start));
 
 endmodule

@@ -304,11 +304,17 @@ module link_rx_buffer (
   assign rx_buffers_empty = (req_used == '0) && (rsp_used == '0) && !rx_valid;
 
   // receive bus and write port rules
-  grant_only_pending_req: assert property (@(posedge clk_core) rx_grant_req |-> rx_pending_req);
-  grant_only_pending_rsp: assert property (@(posedge clk_core) rx_grant_rsp |-> rx_pending_rsp);
-  one_grant_per_cycle: assert property (@(posedge clk_core) !(rx_grant_req && rx_grant_rsp));
-  req_write_with_room: assert property (@(posedge clk_core) req_write |-> !req_full);
-  rsp_reserve_with_room: assert property (@(posedge clk_core) rsp_reserve |-> !rsp_full && !rsp_reserved);
-  rsp_commit_when_reserved: assert property (@(posedge clk_core) (rsp_commit || rsp_cancel) |-> rsp_reserved);
+  grant_only_pending_req: assert property (@(posedge clk_core) disable iff (!rst_n)
+      rx_grant_req |-> rx_pending_req);
+  grant_only_pending_rsp: assert property (@(posedge clk_core) disable iff (!rst_n)
+      rx_grant_rsp |-> rx_pending_rsp);
+  one_grant_per_cycle: assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(rx_grant_req && rx_grant_rsp));
+  req_write_with_room: assert property (@(posedge clk_core) disable iff (!rst_n)
+      req_write |-> !req_full);
+  rsp_reserve_with_room: assert property (@(posedge clk_core) disable iff (!rst_n)
+      rsp_reserve |-> !rsp_full && !rsp_reserved);
+  rsp_commit_when_reserved: assert property (@(posedge clk_core) disable iff (!rst_n)
+      (rsp_commit || rsp_cancel) |-> rsp_reserved);
 
 endmodule

@@ -162,7 +162,9 @@ module link_rx_check (
   assign rx_rsp_discard = rsp_cancel;
 
   // ledger answers at its fixed latency
-  lookup_answered_in_time: assert property (@(posedge clk_core) $past(rsp_lookup_valid, link_pkg::LEDGER_LATENCY) && lookup_pending |-> lookup_done);
-  lookup_only_when_asked: assert property (@(posedge clk_core) lookup_done |-> lookup_pending && $past(rsp_lookup_valid, link_pkg::LEDGER_LATENCY));
+  lookup_answered_in_time: assert property (@(posedge clk_core) disable iff (!rst_n)
+      $past(rsp_lookup_valid, link_pkg::LEDGER_LATENCY) && lookup_pending |-> lookup_done);
+  lookup_only_when_asked: assert property (@(posedge clk_core) disable iff (!rst_n)
+      lookup_done |-> lookup_pending && $past(rsp_lookup_valid, link_pkg::LEDGER_LATENCY));
 
 endmodule

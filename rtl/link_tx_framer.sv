@@ -345,7 +345,9 @@ module link_tx_framer
   end
 
   // credits held never exceed the far request buffer
-  credits_within_buffer: assert property (@(posedge clk_core) take_credit |-> 4'(link_credits) + 4'(credit_gain) <= 4'(REQ_BUFFER_FRAMES));
-  request_with_credit: assert property (@(posedge clk_core) req_take |-> link_credits != 3'd0);
+  credits_within_buffer: assert property (@(posedge clk_core) disable iff (!rst_n)
+      take_credit |-> 4'(link_credits) + 4'(credit_gain) <= 4'(REQ_BUFFER_FRAMES));
+  request_with_credit: assert property (@(posedge clk_core) disable iff (!rst_n)
+      req_take |-> link_credits != 3'd0);
 
 endmodule

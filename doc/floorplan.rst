@@ -141,8 +141,8 @@ top registers against the partitions' range          0.15 ns each side
 
 The split of the insertion and the skew between the levels is a plan. The
 trunk script has been run only on the placed top with the placeholder
-partition views, where the four partition clock pins arrived within 38 ps of
-each other at the slow corner. It is not yet a stage of the flow, and neither
+partition views (at commit 60ce428), where the four partition clock pins
+arrived within 38 ps of each other at the slow corner. It is not yet a stage of the flow, and neither
 level has a clock tree yet, so no insertion or skew has been measured. The
 clock report will give insertion and skew for each instance and at every
 macro clock pin.
@@ -177,9 +177,9 @@ partitions' pins. No IR drop has been measured yet.
 Scan and clock gating
 ---------------------
 
-Scan is full scan. After global placement the partition's registers are
-swapped for scan flops and stitched by location into eight chains of 820 or
-821 flops each. Each chain ends in a sg13g2_dllrq_1 lockup latch, open while
+Scan is full scan. The partition's registers are swapped for scan flops after
+the floorplan, and after global placement they are stitched by location into
+eight chains of 820 or 821 flops each. Each chain ends in a sg13g2_dllrq_1 lockup latch, open while
 the last register's clock is low, so that the next segment may be clocked
 later. The latch reaches ``scan_out`` through an AND gate with ``test_mode``,
 so ``scan_out`` is 0 in the functional mode. ``scan_en`` reaches every

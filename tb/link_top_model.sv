@@ -10,6 +10,7 @@ package link_top_model;
 
   typedef struct {
     logic [7:0] node;
+    logic [7:0] response_node;
     logic [6:0] tag;
     logic [27:0] addr;
     int port;
@@ -37,7 +38,6 @@ package link_top_model;
     local_load_t loads[int];
     int load_key_by_addr[int];
     int tag_use[LINK_TAGS];
-    int node_errors = 0;
 
     int local_loads = 0;
     int local_stores = 0;
@@ -74,6 +74,12 @@ package link_top_model;
       return int'({node, tag});
     endfunction
 
+    // node of the response: the route entry's {000, port, dest}, or the node as sent where the
+    // entry was invalid
+    function logic [7:0] response_node(logic [7:0] node, logic [5:0] entry);
+      return entry[5] ? far_node(int'(entry[4:3]), entry[2:0]) : node;
+    endfunction
+
     // a beat taken on fab_in_req
     function void local_request(fabric_header_t header, logic [255:0] data);
       logic [5:0] entry;
@@ -86,11 +92,13 @@ package link_top_model;
         if (pool_used > max_pool_used) begin
           max_pool_used = pool_used;
         end
-        key = load_key(header.node, header.tag);
+        key = load_key(response_node(header.node, entry), header.tag);
         if (loads.exists(key)) begin
-          link_report::error($sformatf("bench: load node %h tag %0d issued twice", header.node, header.tag));
+          link_report::error($sformatf("bench: load node %h tag %0d issued while another load with its response node is open",
+                                       header.node, header.tag));
         end
         load.node = header.node;
+        load.response_node = response_node(header.node, entry);
         load.tag = header.tag;
         load.addr = header.addr;
         load.routed = entry[5];
@@ -219,25 +227,17 @@ package link_top_model;
       logic [255:0] expected_data;
       key = load_key(header.node, header.tag);
       if (!loads.exists(key)) begin
-        // a response that carries the route's {000, port, dest} instead of the node taken on fab_in_req
         foreach (loads[other]) begin
-          if (loads[other].tag == header.tag && loads[other].routed &&
-              far_node(loads[other].port, loads[other].dest) == header.node) begin
-            key = other;
-            break;
+          if (loads[other].tag == header.tag) begin
+            link_report::error($sformatf("fab_out_rsp %s tag %0d carries node %h, expected %h for the load taken with node %h",
+                                         opcode_name(header.opcode), header.tag, header.node,
+                                         loads[other].response_node, loads[other].node));
+            return;
           end
         end
-        if (!loads.exists(key)) begin
-          link_report::error($sformatf("fab_out_rsp %s node %h tag %0d answers no outstanding load",
-                                       opcode_name(header.opcode), header.node, header.tag));
-          return;
-        end
-        // reported once here and counted in full at the end, so that other faults stay visible
-        if (node_errors == 0) begin
-          link_report::error($sformatf("fab_out_rsp %s tag %0d carries node %h, the load was taken with node %h",
-                                       opcode_name(header.opcode), header.tag, header.node, loads[key].node));
-        end
-        node_errors++;
+        link_report::error($sformatf("fab_out_rsp %s node %h tag %0d answers no outstanding load",
+                                     opcode_name(header.opcode), header.node, header.tag));
+        return;
       end
       admit(key);
       load = loads[key];
@@ -337,11 +337,6 @@ package link_top_model;
     function void end_check(string step);
       int shown;
       shown = 0;
-      if (node_errors > 1) begin
-        link_report::error($sformatf("%s: %0d more responses on fab_out_rsp carried the route's {000, port, dest} as node",
-                                     step, node_errors - 1));
-        node_errors = 1;
-      end
       foreach (loads[key]) begin
         if (shown < 4) begin
           link_report::error($sformatf("%s: load node %h tag %0d addr %h never answered", step, loads[key].node,

@@ -318,33 +318,23 @@ Latencies
 
 The latencies below hold with every stage on the way empty, the link up and
 the credits in hand. Each counts ``clk_core`` edges from the edge at which the
-first event happens (a registered signal rises, a word is launched onto the
-pins, or a handshake's valid and ready are sampled high) to the edge after
-which the second is seen. Each is exact unless a bound is given.
+first event happens (a registered signal rises, or a handshake's valid and
+ready are sampled high) to the edge after which the second is seen, and each
+is exact unless a bound is given. The receive pipeline, the nack-to-replay
+path and the partition-to-fabric path are counted under Sizes and margins, and
+the receive bus, transmit credit and status timing in :doc:`interface`.
 
 ============================================= ========================================== ==============
 from                                          to                                         cycles
 ============================================= ========================================== ==============
-word 6 of a frame on its latest lane input    CRC compare, ``rx_good``                   4
-word 6 of a request frame, latest lane        ``rx_pending_req``                         5
-word 6 of a response frame, latest lane       ``rx_pending_rsp``, after the ledger       9
-                                              lookup
 ``rx_pending_req`` or ``rx_pending_rsp``      grant                                      at least 1
-grant (``rx_grant_req``, ``rx_grant_rsp``)    ``rx_valid``                               2
-``rx_valid``                                  beat on the fabric pins                    2 (bound 4)
 ``fab_in_req`` handshake                      ``tx_valid``                               2
 ``fab_in_rsp`` handshake                      ``tx_valid``                               1
 ``fab_in_req`` handshake of a load to an      error response on the ``fab_out_rsp``      6
 invalid route                                 pins
-``tx_credit_req`` or ``tx_credit_rsp`` pulse  ``tx_valid`` of that port and class        3
 ``tx_valid``, transmitter idle                preamble on the lane output                3
 ``tx_valid``, transmitter idle                header on the lane output                  4
-``tx_valid``                                  the credit pulse that returns its entry    4
-word 6 of a nacking frame, latest lane,       preamble of the replayed frame on the      7
-transmitter idle                              lane output
-word 6 of a nacking frame, latest lane,       header of the replayed frame on the lane   8 (bound 11)
-transmitter idle                              output
-event flagged in the partition                ``status_data``                            3
+``tx_valid``, transmitter idle                the credit pulse that returns its entry    4
 ============================================= ========================================== ==============
 
 Sizes and margins
@@ -654,10 +644,9 @@ S8, a half-open link after a stale init
   quiesce, takes B's second init, sets its flag again and goes up on B's next
   control frame, while B is still paired with A's previous epoch. Quiesce
   therefore lasts at least 64 cycles, so that the frames sent before it reach
-  the far end and the far end's frames sent before it saw them come back: 22
-  cycles each way at the largest skew of ``DESKEW_DEPTH`` 8, and 30 at a depth
-  of 16. Every frame received in quiesce is ignored, inits included. This case
-  came from the message model.
+  the far end and the far end's frames sent before it saw them come back
+  (:doc:`partition`, Link start and recovery). Every frame received in
+  quiesce is ignored, inits included. This case came from the message model.
 
 S9, init and quiesce alternating for ever
   An end in init that fell back to quiesce on losing lane lock never met its
@@ -710,14 +699,12 @@ Known limits
 
 The design as built has these limits, each stated where it applies.
 
-* The sustained rate holds for the workload stated under Sustained rate. With
-  loads and stores to random ports, the slowest port sends a new frame every
-  9.3 to 10.0 cycles.
+* The sustained rate holds for the workload stated under Sustained rate, and
+  not for loads and stores sent to ports at random.
 * A slot whose preamble or SFD word is corrupted is lost without being
   counted (Deskew depth and lane lock).
-* The 16 idle words between init frames give a unique lane alignment only up
-  to a ``DESKEW_DEPTH`` of 13, and the request buffer keeps the rate at the
-  largest skew only up to a depth of 12.
+* ``DESKEW_DEPTH`` can be raised only within the limits derived under Request
+  buffer depth and Deskew depth and lane lock.
 * The AXI4-Lite port is not supported for functional use in ``test_mode``.
 * An AXI reset pulse must contain a rising edge of ``clk_axi`` (Minimum
   lengths).

@@ -169,8 +169,8 @@ Receive bus handshake
 The top grants one class of one port per cycle at most, and never the same
 port and class in two consecutive cycles. A grant in cycle ``t`` makes the port
 drive ``rx_valid`` with that frame's beat in cycle ``t+2``. A beat can't be
-refused: the top grants a class only when its output stage has room for every
-beat already granted.
+refused, so the top grants a class only when its output stage has room for
+every beat already granted.
 
 ``rx_header`` for a request has ``node = {5'b00000, dest}`` and the frame's
 link tag. The top fills in ``node[4:3]`` with the port number. For a load or
@@ -189,8 +189,8 @@ from the route table and the local fabric's tag. The top holds two credits for
 each port and class, all zero after the core reset. The port returns each
 credit by a one-cycle pulse on ``tx_credit_req`` or ``tx_credit_rsp``, and the
 top can send on it 3 cycles after the pulse. A port returns its first four
-credits only after its ledger is cleared: each signal pulses 138 and 139 cycles
-after ``rst_n`` is released. A port whose link is not up still takes every beat
+credits only after its ledger is cleared, with pulses on each signal 138 and
+139 cycles after ``rst_n`` is released. A port whose link is not up still takes every beat
 and returns its credit.
 
 Status counters

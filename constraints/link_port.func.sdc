@@ -44,10 +44,3 @@ set_input_delay {*}$outside -max 3.75 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
 set_output_delay {*}$outside -max 3.75 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
-
-# scan outputs
-# A lockup latch drives each scan output and opens on the falling edge. Its
-# only reader is the next chain's scan input, which the scan mux deselects
-# while scan_en is 0 here; flat timing of this mode finds no path from it.
-# Shift mode times it.
-set_false_path -to [get_ports scan_out*]

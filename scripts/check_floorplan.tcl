@@ -183,7 +183,8 @@ check {"TopMetal2" ni $grid_layers} "the grid reaches TopMetal2"
 check {"TopMetal1" in $grid_layers && "Metal1" in $grid_layers} "the grid lacks Metal1 rails or TopMetal1 straps"
 
 # scan chains, traced from scan_in through each register's scan input to the
-# lockup latch at scan_out; scan_en reaches every register through fanout 8 at most
+# lockup latch and its test_mode gate at scan_out; scan_en reaches every
+# register through fanout 8 at most
 # loads of a net through buffers and inverter pairs; a load behind an odd
 # number of inverters comes back marked inverted
 proc sinks {net {inverted 0}} {
@@ -252,10 +253,19 @@ if {$stage eq "placed"} {
       lappend failures "scan chain $chain does not end in a $::env(SCAN_LOCKUP) lockup latch"
       continue
     }
+    # the latch reaches scan_out only through an AND with test_mode
     set out [[$latch findITerm Q] getNet]
+    set loads [lmap sink [sinks $out] {lindex $sink 0}]
+    set gate_inst [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    set gated [expr {$gate_inst ne "NULL" && [[$gate_inst getMaster] getName] eq $::env(SCAN_OUT_GATE)}]
+    if {$gated} {
+      set inputs [lmap iterm [$gate_inst getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+      set gated [expr {[[$block findBTerm test_mode] getNet] in $inputs}]
+    }
+    check {$gated} "scan chain $chain: the lockup latch does not reach scan_out\[$chain\] through a $::env(SCAN_OUT_GATE) with test_mode"
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    check {$scan_out ne "NULL" && [$scan_out getNet] eq $out} \
-      "scan chain $chain: the lockup latch does not drive scan_out\[$chain\]"
+    check {$gated && $scan_out ne "NULL" && [$scan_out getNet] eq [[$gate_inst getFirstOutput] getNet]} \
+      "scan chain $chain: the test_mode gate does not drive scan_out\[$chain\]"
     set gate [[$latch findITerm GATE_N] getNet]
     check {$gate ne "NULL" && [[$last findITerm CLK] getNet] in [list $gate {*}[lmap sink [sinks $gate] {[lindex $sink 0] getNet}]]} \
       "scan chain $chain: the lockup latch is not opened by its last register's clock"

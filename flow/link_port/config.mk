@@ -48,6 +48,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_OUT_GATE = sg13g2_and2_1
 export SCAN_BUFFER = sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/supplies.tcl

@@ -39,6 +39,13 @@ set registers [lsort -integer -index 1 $registers]
 set count [llength $registers]
 utl::report "Scan stitch: $count registers in $chains chains"
 
+set test_mode_port [$block findBTerm test_mode]
+set test_mode [$test_mode_port getNet]
+if {$test_mode eq "NULL"} {
+  set test_mode [odb::dbNet_create $block test_mode]
+  $test_mode_port connect $test_mode
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $registers [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set half [expr {[llength $band] / 2}]
@@ -82,7 +89,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
 
-  # scan_out from the latch, in place of the constant that synthesis left
+  # The latch reaches scan_out through an AND with test_mode, so that scan_out
+  # is constant in functional mode and needs no timing exception there.
+  set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_lockup_q_$chain"]
+  place_at $gate $x $y
+  [$latch findITerm Q] connect $gate_net
+  [$gate findITerm A] connect $gate_net
+  [$gate findITerm B] connect $test_mode
+
+  # scan_out from the gate, in place of the constant that synthesis left
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
@@ -94,7 +110,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  [$latch findITerm Q] connect $out_net
+  [$gate findITerm X] connect $out_net
 }
 
 # scan enable tree: clusters of at most eight loads, split in halves by place

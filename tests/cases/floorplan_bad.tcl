@@ -1,6 +1,7 @@
-# A placed partition broken three ways for check_floorplan: the east replay
+# A placed partition broken four ways for check_floorplan: the east replay
 # macro turned to face the die edge, a lane 2 pin moved to the north edge,
-# and signals let up to TopMetal1.
+# signals let up to TopMetal1, and chain 0's scan_out gate held open by a tie
+# in place of test_mode.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match "*replay_hi*" [$inst getName]]} {
@@ -22,3 +23,6 @@ set top [[$block getDieArea] yMax]
 odb::dbBox_create $bpin $layer $x [expr {$top - $height}] [expr {$x + $width}] $top
 
 set ::env(MAX_ROUTING_LAYER) TopMetal1
+
+set gate [$block findInst scan_out_gate_0]
+[$gate findITerm B] connect [$block findNet scan_lockup_tie_0]

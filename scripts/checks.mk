@@ -1,0 +1,242 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+ifndef TOOLS_DIR
+include $(CHECKS_ROOT)/tools/tools.mk
+endif
+
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 3600
+CHECK_SCRIPTS = $(CHECKS_ROOT)/scripts
+CHECK_CASES = $(CHECKS_ROOT)/tests/cases
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+PORT_INSTANCES = u_port0 u_port1 u_port2 u_port3
+
+# limits of the specification
+INSERTION_LIMIT_NS = 5.1
+SKEW_LIMIT_NS = 0.7
+HOLD_AREA_LIMIT_PCT = 8
+
+# libraries by corner
+CHECK_LIBS_slow = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(CHECK_SRAMS),$(KIT_SRAMS)/lib/$(macro)_slow_1p08V_125C.lib)
+CHECK_LIBS_fast = $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(CHECK_SRAMS),$(KIT_SRAMS)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Each level's latest database: the final one once routing has written it,
+# else the furthest stage before it. Give PORT_DATABASE or TOP_DATABASE to
+# check another.
+PORT_BUILD ?= $(CHECKS_ROOT)/build/link_port
+TOP_BUILD ?= $(CHECKS_ROOT)/build/link_top
+CHECK_STAGES = final routed grt cts placed
+latest_database = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb)) $(1)/placed.odb)
+PORT_DATABASE ?= $(call latest_database,$(PORT_BUILD))
+TOP_DATABASE ?= $(call latest_database,$(TOP_BUILD))
+PORT_STAGE = $(basename $(notdir $(PORT_DATABASE)))
+TOP_STAGE = $(basename $(notdir $(TOP_DATABASE)))
+
+# Reading the top's database needs a timing view of the partition.
+PORT_VIEW_LIB ?= $(PORT_BUILD)/views/link_port_slow.lib
+READ_LIBS_link_port = $(CHECK_LIBS_slow)
+READ_LIBS_link_top = $(firstword $(CHECK_LIBS_slow)) $(PORT_VIEW_LIB)
+
+# Parasitics are extracted here from the final database with the flow's rules,
+# or estimated from the placement before routing. PORT_SPEF_slow, PORT_SPEF_fast
+# and PORT_NETLIST (TOP_ likewise) take a level's files from elsewhere instead.
+level_name = $(if $(filter PORT,$(1)),link_port,link_top)
+level_spef = $(or $($(1)_SPEF_$(2)),$(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).spef)
+level_netlist = $(if $($(1)_SPEF_$(2)),$($(1)_NETLIST),$(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).v)
+level_kind = $(if $($(1)_SPEF_$(2)),read from $(notdir $($(1)_SPEF_$(2))),$$(cat $(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).spef.kind))
+
+.PHONY: checks-force own-checks flat-timing clock-report hold-buffers scan-shift xcheck \
+  flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case
+checks-force:
+
+# Snapshots of both databases, so that every check of a run reads the same
+# layout while the flow goes on writing its own.
+SNAPSHOTS = $(CHECKS_BUILD)/snapshot/link_port.odb $(CHECKS_BUILD)/snapshot/link_top.odb
+$(CHECKS_BUILD)/snapshot/link_port.odb: checks-force
+	@mkdir -p $(@D)
+	@cp $(PORT_DATABASE) $@.new && mv $@.new $@
+$(CHECKS_BUILD)/snapshot/link_top.odb: checks-force
+	@mkdir -p $(@D)
+	@cp $(TOP_DATABASE) $@.new && mv $@.new $@
+
+# parasitics and netlist of each level, from its snapshot
+define level_parasitics
+$(CHECKS_BUILD)/parasitics/$(1).spef: $(CHECKS_BUILD)/snapshot/$(1).odb
+	@mkdir -p $$(@D)
+	@LIBS="$(READ_LIBS_$(1))" DATABASE=$$< SPEF=$$@ NETLIST=$$(basename $$@).v PLATFORM_DIR=$(KIT_PLATFORM) \
+	  EXTRACT=$(if $(filter final,$(2)),1,0) \
+	  timeout $(CHECK_TIMEOUT) $$(call pnr_script,$(CHECK_SCRIPTS)/level_parasitics.tcl) > $$(basename $$@).log 2>&1 \
+	  || { tail -5 $$(basename $$@).log; echo "parasitics of $(1): FAIL"; exit 1; }
+endef
+$(eval $(call level_parasitics,link_port,$(PORT_STAGE)))
+$(eval $(call level_parasitics,link_top,$(TOP_STAGE)))
+PARASITICS = $(CHECKS_BUILD)/parasitics/link_port.spef $(CHECKS_BUILD)/parasitics/link_top.spef
+
+# Flat timing, one session for each corner and mode. Clocks are propagated once
+# both levels have their tree, and ideal before.
+FLAT = $(CHECKS_BUILD)/flat
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift capture
+FLAT_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(corner).$(mode).rpt))
+FLAT_CLOCKS = $(if $(filter placed,$(PORT_STAGE) $(TOP_STAGE)),ideal,propagated)
+
+# $(1) corner, $(2) mode, $(3) report without its suffix, $(4) case script
+define flat_run
+CORNER=$(1) MODE=$(2) LIBS="$(CHECK_LIBS_$(1))" INSTANCES="$(PORT_INSTANCES)" \
+PORT_NETLIST=$(call level_netlist,PORT,$(1)) TOP_NETLIST=$(call level_netlist,TOP,$(1)) \
+PORT_SPEF=$(call level_spef,PORT,$(1)) TOP_SPEF=$(call level_spef,TOP,$(1)) \
+PORT_STAGE=$(PORT_STAGE) TOP_STAGE=$(TOP_STAGE) \
+PORT_PARASITICS="$(call level_kind,PORT,$(1))" TOP_PARASITICS="$(call level_kind,TOP,$(1))" \
+CLOCKS=$(FLAT_CLOCKS) SDC=$(CHECKS_ROOT)/constraints/link_top.$(2).sdc REPORT=$(3).rpt \
+CLOCK_REPORT=$(if $(filter func,$(2)),$(3).clock.txt) CASE=$(4) \
+INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
+CONSTRAINT_FILES="$(wildcard $(CHECKS_ROOT)/constraints/*.sdc)" \
+timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/flat_timing.tcl) > $(3).log 2>&1
+endef
+
+# A session that fails leaves its verdict in its report; the summary judges.
+$(FLAT)/%.rpt: $(PARASITICS) checks-force
+	@mkdir -p $(@D)
+	@rm -f $@ $(FLAT)/$*.clock.txt
+	@$(call flat_run,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(FLAT)/$*,) || true
+
+flat-timing: $(FLAT_REPORTS)
+	@echo "flat timing: link_port $(PORT_STAGE), link_top $(TOP_STAGE), clocks $(FLAT_CLOCKS)"
+	@tclsh $(CHECK_SCRIPTS)/check_summary.tcl flat-timing $(FLAT_REPORTS) | tee $(CHECKS_BUILD)/flat_timing.txt; \
+	  tail -1 $(CHECKS_BUILD)/flat_timing.txt | grep -q ': PASS$$'
+
+# clock report from the functional sessions, a hand-off view
+CLOCK_TEXTS = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).func.clock.txt)
+clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).func.rpt)
+	@rm -f $(CHECKS_BUILD)/clock_report.txt
+	@{ echo "Qena-LNK clock report, written by scripts/clock_report.tcl in the flat timing session (make clock-report)"; \
+	  echo "link_port database $(PORT_STAGE), link_top database $(TOP_STAGE)"; \
+	  for text in $(CLOCK_TEXTS); do echo; cat $$text || echo "FAIL $$text was not written"; done; } \
+	  > $(CHECKS_BUILD)/clock_report.txt.new
+	@mv $(CHECKS_BUILD)/clock_report.txt.new $(CHECKS_BUILD)/clock_report.txt
+	@grep -h -e '^u_port' -e '^top ' -e '^core ' -e '^group' -e '^clock_' -e '^clock-path' $(CLOCK_TEXTS) 2>/dev/null; \
+	  tclsh $(CHECK_SCRIPTS)/check_summary.tcl clock-report $(CLOCK_TEXTS)
+
+# hold buffers of each level
+HOLD_PATTERN = hold[0-9]*
+HOLD = $(CHECKS_BUILD)/hold
+define hold_run
+DATABASE=$(1) STAGE=$(2) HOLD_AREA_LIMIT_PCT=$(HOLD_AREA_LIMIT_PCT) HOLD_PATTERN='$(HOLD_PATTERN)' REPORT=$(3).rpt CASE=$(4) \
+  timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/hold_buffers.tcl) > $(3).log 2>&1
+endef
+
+hold-buffers: $(SNAPSHOTS)
+	@mkdir -p $(HOLD)
+	@$(call hold_run,$(CHECKS_BUILD)/snapshot/link_port.odb,$(PORT_STAGE),$(HOLD)/link_port,) || true
+	@$(call hold_run,$(CHECKS_BUILD)/snapshot/link_top.odb,$(TOP_STAGE),$(HOLD)/link_top,) || true
+	@tclsh $(CHECK_SCRIPTS)/check_summary.tcl hold-buffers $(HOLD)/link_port.rpt $(HOLD)/link_top.rpt
+
+# Scan shift through the eight top chains of the assembled netlists, with the
+# kit's cell models. The chains are traced in each level's database first.
+SCAN = $(CHECKS_BUILD)/scan
+SCAN_PASS_CELLS = sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*
+SIM_MODELS = $(foreach macro,$(CHECK_SRAMS),$(KIT_SRAMS)/verilog/$(macro).v) \
+  $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_CELLS)/verilog/sg13g2_udp.v $(KIT_CELLS)/verilog/sg13g2_stdcell.v
+
+# $(1) snapshot, $(2) folder, $(3) case script
+define scan_trace
+DATABASE=$(1) CHAINS=$(2)/$(basename $(notdir $(1))).chains NETLIST=$(2)/$(basename $(notdir $(1))).v \
+  SCAN_CHAINS=8 SCAN_LOCKUP=sg13g2_dllrq_1 PASS_CELLS="$(SCAN_PASS_CELLS)" CASE=$(3) \
+  timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/scan_chains.tcl) > $(2)/$(basename $(notdir $(1))).log 2>&1
+endef
+
+# $(1) folder with both levels' chains and netlists
+define scan_run
+{ tclsh $(CHECK_SCRIPTS)/scan_shift.tcl $(1)/link_top.chains $(1)/link_port.chains $(1)/chains.args \
+  && printf '%s\n' $(SIM_MODELS) $(1)/link_port.v $(1)/link_top.v $(CHECK_SCRIPTS)/scan_shift_tb.sv > $(1)/files.f \
+  && cd $(1) && timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim -f files.f -f chains.args --top scan_shift_tb -nospecify --seed 1 > sim.log 2>&1; \
+  grep -h -e '^scan chain' -e '^scan shift' $(1)/sim.log; } > $(1)/scan_shift.rpt 2>&1; \
+  grep -q '^scan shift: PASS$$' $(1)/scan_shift.rpt || echo "scan shift: FAIL" >> $(1)/scan_shift.rpt
+endef
+
+scan-shift: $(SNAPSHOTS)
+	@rm -rf $(SCAN) && mkdir -p $(SCAN)
+	@$(call scan_trace,$(CHECKS_BUILD)/snapshot/link_port.odb,$(SCAN),) || true
+	@$(call scan_trace,$(CHECKS_BUILD)/snapshot/link_top.odb,$(SCAN),) || true
+	@grep -h -e 'chain' -e '^FAIL' $(SCAN)/link_port.chains $(SCAN)/link_top.chains | grep -v '^chain'; true
+	@$(call scan_run,$(SCAN)) || true
+	@echo "scan shift: link_port $(PORT_STAGE), link_top $(TOP_STAGE)"; cat $(SCAN)/scan_shift.rpt
+	@tail -1 $(SCAN)/scan_shift.rpt | grep -q ': PASS$$' && echo "scan-shift: PASS" || { echo "scan-shift: FAIL"; exit 1; }
+
+# Four states on the rtl: no control output unknown after reset.
+XCHECK = $(CHECKS_BUILD)/xcheck
+XCHECK_RTL = $(CHECKS_ROOT)/rtl/link_pkg.sv $(filter-out %/link_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
+
+# $(1) folder, $(2) rtl files
+define xcheck_run
+printf '%s\n' $(2) $(SIM_MODELS) $(CHECK_SCRIPTS)/xcheck_tb.sv > $(1)/files.f; \
+  cd $(1) && timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim -f files.f --top xcheck_tb -nospecify --seed 1 > sim.log 2>&1; \
+  grep -h -e '^xcheck' -e 'xcheck: .* is unknown' $(1)/sim.log | head -12 > $(1)/xcheck.rpt; \
+  grep -q '^xcheck: PASS$$' $(1)/xcheck.rpt || echo "xcheck: FAIL" >> $(1)/xcheck.rpt
+endef
+
+xcheck:
+	@rm -rf $(XCHECK) && mkdir -p $(XCHECK)
+	@$(call xcheck_run,$(XCHECK),$(XCHECK_RTL)) || true
+	@cat $(XCHECK)/xcheck.rpt
+	@tail -1 $(XCHECK)/xcheck.rpt | grep -q ': PASS$$' && echo "xcheck: PASS (rtl)" || { echo "xcheck: FAIL"; exit 1; }
+
+# Each check on its bad input from tests/cases, which must fail. The target
+# passes only where the check ran to that failure.
+CASES = $(CHECKS_BUILD)/cases
+
+# $(1) target, $(2) case, $(3) report, $(4) pattern of the expected failure
+define expect_failure
+if tail -1 $(3) | grep -q ': FAIL$$' && grep -q -e '$(4)' $(3); then \
+  grep -h -e '$(4)' $(3) | head -2; echo "$(1): PASS (the check failed on $(2), as it must)"; \
+else \
+  tail -3 $(3); echo "$(1): FAIL (the check did not fail as it must on $(2))"; exit 1; fi
+endef
+
+flat-timing-case: $(PARASITICS)
+	@mkdir -p $(CASES)
+	@$(call flat_run,slow,func,$(CASES)/flat_timing,$(CHECK_CASES)/bad_flat_timing.tcl) || true
+	@$(call expect_failure,flat-timing-case,bad_flat_timing.tcl,$(CASES)/flat_timing.rpt,^FAIL setup_wns_ns)
+
+clock-report-case: $(PARASITICS)
+	@mkdir -p $(CASES)
+	@$(call flat_run,slow,func,$(CASES)/clock_report,$(CHECK_CASES)/bad_clock_report.tcl) || true
+	@$(call expect_failure,clock-report-case,bad_clock_report.tcl,$(CASES)/clock_report.clock.txt,^FAIL skew .* latest at u_port3/)
+
+hold-buffers-case: $(SNAPSHOTS)
+	@mkdir -p $(CASES)
+	@$(call hold_run,$(CHECKS_BUILD)/snapshot/link_port.odb,$(PORT_STAGE),$(CASES)/hold_buffers,$(CHECK_CASES)/bad_hold_buffers.tcl) || true
+	@$(call expect_failure,hold-buffers-case,bad_hold_buffers.tcl,$(CASES)/hold_buffers.rpt,^FAIL hold buffers take)
+
+scan-shift-case: $(SNAPSHOTS)
+	@rm -rf $(CASES)/scan && mkdir -p $(CASES)/scan
+	@$(call scan_trace,$(CHECKS_BUILD)/snapshot/link_port.odb,$(CASES)/scan,$(CHECK_CASES)/bad_scan_shift.tcl) || true
+	@$(call scan_trace,$(CHECKS_BUILD)/snapshot/link_top.odb,$(CASES)/scan,) || true
+	@$(call scan_run,$(CASES)/scan) || true
+	@$(call expect_failure,scan-shift-case,bad_scan_shift.tcl,$(CASES)/scan/scan_shift.rpt,[1-9][0-9]* mismatches)
+
+xcheck-case:
+	@rm -rf $(CASES)/xcheck && mkdir -p $(CASES)/xcheck
+	@tclsh $(CHECK_CASES)/bad_xcheck.tcl $(CHECKS_ROOT)/rtl/link_input_stage.sv $(CASES)/xcheck/link_input_stage.sv
+	@$(call xcheck_run,$(CASES)/xcheck,$(filter-out %/link_input_stage.sv,$(XCHECK_RTL)) $(CASES)/xcheck/link_input_stage.sv) || true
+	@$(call expect_failure,xcheck-case,bad_xcheck.tcl,$(CASES)/xcheck/xcheck.rpt,fab_in_req_ready is unknown)
+
+# every check and every case, each run to its end
+OWN_CHECKS = flat-timing clock-report hold-buffers scan-shift xcheck \
+  flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case
+$(OWN_CHECKS) $(SNAPSHOTS) $(PARASITICS) $(FLAT_REPORTS): TOOL_THREADS = $(CHECK_THREADS)
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL ($$failed )"; exit 1; fi

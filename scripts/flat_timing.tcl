@@ -100,7 +100,7 @@ set status [catch {
     }
     note "clocks propagated through the tree"
   } else {
-    note "clocks ideal: the clock tree is not built in this netlist"
+    note "clocks ideal, since a level has no clock tree yet (link_top $::env(TOP_STAGE), link_port $::env(PORT_STAGE)): tree delays are not counted at either level"
   }
 
   if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {

@@ -15,14 +15,12 @@ The last column names the check that covers each case: a testbench run
 state of each check is given with it.
 
 The testbench figures and outcomes are those of the testbench run
-(``signoff run`` of ``link_top``, steps lock, design and bench) on commit
-293d80f, whose RTL is that of commit 3465b94. In that run the ``stores`` run
-passes. The ten other runs fail, and the only errors that they report are
-responses on ``fab_out_rsp`` whose node is the route's ``{3'b000, port,
-dest}``, which the testbench still checks against the node of the load as
-taken on ``fab_in_req``, the form that the interface gave before S14. A row
-whose check is one of those ten runs therefore has no passing test yet, and
-is marked "not passing". The ``make model`` outcomes are those recorded in
+(``signoff run``, steps design and bench, of ``link_top`` and of
+``link_port``) on commit 20622e2, in which all eleven runs pass at both
+levels. A run passing means that every check that it makes held. The
+testbench does not enable the RTL's assertions, and it has not yet been run
+for coverage, for mutants, on a netlist or from random start states. The
+``make model`` outcomes are those recorded in
 :doc:`protocol_model` (Results), where every main run passes and every
 variant fails with the error that its choice prevents. The flow figures come
 from the partition's flow on the RTL of commit 3465b94 (:doc:`floorplan`,
@@ -47,7 +45,7 @@ testbench run on a netlist.
        destination in the header. The far top maps arrival port and
        destination to a node.
      - ``+test=routes``: loads to every destination of every port, responses
-       checked (not passing)
+       checked (passes)
    * - R2
      - Four ports each deliver a store every 8 cycles, 0.5 beats per cycle.
        A two-entry output stage holds each entry about 5 cycles from grant to
@@ -55,10 +53,9 @@ testbench run on a netlist.
      - serious
      - Four-entry output stages, with the arbiter counting granted beats in
        flight (0.8 beats per cycle).
-     - ``+test=stores``: ``store_interval_cycles`` 8.00 (passes);
-       ``+test=workload``: ``frame_interval_cycles`` 8.00, and
-       ``+test=responses``: ``response_interval_cycles`` 8.00 (both not
-       passing)
+     - ``+test=stores``: ``store_interval_cycles`` 8.00;
+       ``+test=workload``: ``frame_interval_cycles`` 8.00;
+       ``+test=responses``: ``response_interval_cycles`` 8.00 (all pass)
    * - R3
      - The fabric sends two beats per port in turn (0, 0, 1, 1, 2, 2, 3, 3).
        With one queue entry per class the dispatch stalls on every second
@@ -67,7 +64,7 @@ testbench run on a netlist.
      - Two queue entries per class in the port, and two credits per port and
        class in the top.
      - ``+test=workload`` with paired beats: ``frame_interval_cycles`` 8.00
-       (not passing)
+       (passes)
    * - R4
      - A control frame returning 2 credits fails its CRC and is never
        replayed, so the far end loses them for good. A dropped response frame
@@ -77,7 +74,7 @@ testbench run on a netlist.
        and numbered frame with a good CRC, dropped and duplicate frames
        included.
      - ``+test=lane_errors``: errors on control and dropped frames,
-       ``recovered_request_interval_cycles`` 8.00 (not passing); message
+       ``recovered_request_interval_cycles`` 8.00 (passes); message
        model, credit conservation (passes), ``link_credit_on_delivery``
        (fails as required)
    * - R5
@@ -88,7 +85,7 @@ testbench run on a netlist.
      - Ack, nack and credit are written afresh into every header that
        leaves, replays included, and the CRC is computed as the words leave.
      - ``+test=nack_latency``: late replay with fresh fields, replays
-       compared with the fields masked (not passing); message model,
+       compared with the fields masked (passes); message model,
        ``link_replay_old_fields`` (fails as required)
    * - R6
      - One end's core is reset in mid-traffic. Each end then nacks sequence
@@ -99,7 +96,7 @@ testbench run on a netlist.
        its window and credits, answers outstanding loads with error
        responses and counts the stores it discards.
      - ``+test=restart``, ``+test=core_reset``: reset of one end in
-       mid-traffic, then full traffic (not passing); message model with two
+       mid-traffic, then full traffic (passes); message model with two
        restarts (passes)
    * - R7
      - Back-to-back slots repeat each lane's marker every 8 words. With lane 3
@@ -111,7 +108,7 @@ testbench run on a netlist.
        consecutive CRC failures. Skew is accepted up to ``DESKEW_DEPTH`` less
        2 words.
      - ``+test=skew``: skew over the whole range (``max_skew_words`` 6), a
-       slot slip on lane 3, false markers (not passing)
+       slot slip on lane 3, false markers (passes)
    * - R8
      - The ledger SRAM holds random data after power-up or a core reset, so a
        destination count can read 0, and loads hang, or a phantom tag is
@@ -120,10 +117,8 @@ testbench run on a netlist.
      - The ledger writes words 0 to 135 after every core reset before the
        port returns its first transmit credit, at edge 140 of the release.
      - ``+test=core_reset``: a load waiting from the first cycle after the
-       reset, ``first_refusal_cycles`` 153, at least 138 (not passing).
-       Runs from random start states are held up by assertions in
-       ``link_rx_buffer`` and ``link_replay`` that have no reset condition and
-       fail before the reset acts. Gate-level runs not run.
+       reset, ``first_refusal_cycles`` 153, at least 138 (passes). Runs from
+       random start states and on netlists not run.
    * - R9
      - Balancing SRAM clock pins against their internal delay would clock
        them about 0.9 ns early, over the 0.7 ns skew target at every SRAM,
@@ -141,14 +136,14 @@ testbench run on a netlist.
      - Depth derived with 4 cycles of PHY latency each way and the largest
        skew: 7 frames, with a grant wait of up to 9 cycles.
      - ``+test=workload`` with PHY latency 4 and skew up to 6 on every port
-       (not passing)
+       (passes)
    * - M2
      - A ledger allocate and a retire one cycle apart on one destination word
        lose an update: 5 becomes 6 instead of 5.
      - minor
      - The read-modify-write pipeline forwards the writes in flight.
      - ``+test=responses``: allocate and retire swept over the slot phase
-       (not passing); ledger pipeline model (passes), ``ledger_no_forward``
+       (passes); ledger pipeline model (passes), ``ledger_no_forward``
        and ``ledger_6_apart_forward_written_only`` (fail as required). A copy
        of the RTL without the forward from the waiting count write passed
        every testbench run.
@@ -159,8 +154,7 @@ testbench run on a netlist.
      - Loads take the pool credit before the route lookup. A store to an
        invalid route is dropped and counted.
      - ``+test=routes``: pool at its limit with loads and stores to invalid
-       routes, ``POOL_SIZE`` lowered below the loads past the pool (not
-       passing)
+       routes, ``POOL_SIZE`` lowered below the loads past the pool (passes)
    * - M4
      - An AXI reset alone resets the configuration that drives the ports and
        the pool under traffic.
@@ -168,15 +162,14 @@ testbench run on a netlist.
      - The configuration registers are reset by the core reset. The AXI reset
        clears only the channel state.
      - ``+test=axi_reset``: AXI reset alone in mid-traffic, configuration
-       kept (not passing)
+       kept (passes)
    * - M5
      - A core reset asserted just after a rising edge of ``clk_axi`` cuts its
        high phase to about 0.5 ns.
      - minor
      - The divider stops synchronously after a whole high phase and stays low
        in reset.
-     - ``+test=core_reset``: core reset in each phase of ``clk_axi`` (not
-       passing)
+     - ``+test=core_reset``: core reset in each phase of ``clk_axi`` (passes)
    * - M6
      - The ack of the last outstanding frame is lost. The receiver discards
        each replayed duplicate and, having nothing to send, never acks again.
@@ -185,7 +178,7 @@ testbench run on a netlist.
        current ack, with nack where a frame was lost, in a control frame if
        no data frame waits.
      - ``+test=nack_latency``: ack loss, ``duplicate_ack_cycles`` 32, at
-       most 48 (not passing); message model (passes)
+       most 48 (passes); message model (passes)
    * - M7
      - Merging each pair between its two ports puts about 1,020 wires over
        port 1.
@@ -212,8 +205,8 @@ testbench run on a netlist.
      - The buffer samples the replay address on the replay-start edge. With
        the lane register as the framer's only output register, the header is
        on the lane output at cycle 8, three cycles spare.
-     - ``+test=nack_latency``: ``nack_replay_cycles`` 8, at most 11 (not
-       passing); replay pipeline model (passes), three read-path variants
+     - ``+test=nack_latency``: ``nack_replay_cycles`` 8, at most 11
+       (passes); replay pipeline model (passes), three read-path variants
        (fail as required)
    * - S1
      - A load with link tag 5 is in the far fabric when the link restarts.
@@ -223,8 +216,8 @@ testbench run on a netlist.
      - Quiesce waits until every load delivered to the fabric is answered and
        discards those answers. The fabric drops responses to loads that were
        outstanding when this block's core reset asserted.
-     - ``+test=restart``: far loads held across a reset, tags reused (not
-       passing); message model, ``link_quiesce_skips_fabric`` and
+     - ``+test=restart``: far loads held across a reset, tags reused
+       (passes); message model, ``link_quiesce_skips_fabric`` and
        ``link_fabric_keeps_loads`` (fail as required). A copy of the RTL
        without the wait passed every testbench run, so the testbench does not
        yet show the wait to be needed.
@@ -235,8 +228,8 @@ testbench run on a netlist.
      - A control frame on every change of ack, nack or credit, and at least
        every 64 cycles while up and idle.
      - ``+test=stores``: one-way stores, ``one_way_store_interval_cycles``
-       8.00 (passes); ``+test=lane_errors``: lost control frames (not
-       passing); message model, ``link_control_only_on_change`` (fails as
+       8.00 (passes); ``+test=lane_errors``: lost control frames
+       (passes); message model, ``link_control_only_on_change`` (fails as
        required)
    * - S3
      - One link is dead. Its port stops returning transmit credits, the beat
@@ -247,14 +240,14 @@ testbench run on a netlist.
        up the port answers loads with errors, drops stores and responses and
        keeps returning credits.
      - ``+test=dead_link``: ``live_port_interval_cycles`` 8.00 beside a dead
-       link, link down after replays without progress (not passing)
+       link, link down after replays without progress (passes)
    * - S4
      - A link restart gives the far transmitter 7 credits while the near
        request buffer still holds frames, so new requests meet a full buffer.
      - serious
      - Quiesce drains the receive buffers before any init. No numbered frame
        is taken until the init exchange completes.
-     - ``+test=restart``: restart with a full request buffer (not passing);
+     - ``+test=restart``: restart with a full request buffer (passes);
        message model, ``link_quiesce_skips_drain`` (fails as required)
    * - S5
      - Lane and fabric budgets counted from an ideal clock ignore an
@@ -281,7 +274,7 @@ testbench run on a netlist.
      - A port in init with its ack flag set also goes up on a good control or
        numbered frame, and takes it as if up.
      - message model, ``link_up_only_on_init`` (fails as required);
-       ``+test=skew`` counts the restarts that take this path (not passing)
+       ``+test=skew`` counts the restarts that take this path (passes)
    * - S8
      - The far end sends two inits with the flag clear. This end answers the
        first, loses lane lock, passes a short quiesce, takes the second and
@@ -300,8 +293,10 @@ testbench run on a netlist.
      - Lane lock loss restarts the link only from up. In quiesce it starts the
        settle time again, and in init it changes nothing.
      - ``+test=restart``, ``+test=core_reset``: every link must come up after
-       each reset (not passing); the message model does not cover it, since
-       it has no lock timeout
+       each reset (passes). The testbench's far end quiesces for only 64
+       cycles, under the 256-cycle lock timeout, so no run recreates the
+       alternation, and the message model has no lock timeout. No check
+       covers it yet.
    * - S10
      - This end loses lane lock while the far end drains a request slot. The
        far end's next control frame reaches this end in init, and its old
@@ -317,7 +312,7 @@ testbench run on a netlist.
      - serious
      - The new frame is sent without moving the send pointer, and the replay
        covers it.
-     - replay pipeline model (passes); ``+test=nack_latency`` (not passing);
+     - replay pipeline model (passes); ``+test=nack_latency`` (passes);
        no run aims a nack at that cycle
    * - S12
      - A far end answers one load twice. The second lookup finds the entry
@@ -325,7 +320,7 @@ testbench run on a netlist.
      - minor
      - A lookup is ok only while its tag is set in the ledger's bitmap of
        allocated tags. The second response is discarded and counted.
-     - ``+test=routes``: a far end answering one tag twice (not passing)
+     - ``+test=routes``: a far end answering one tag twice (passes)
    * - S13
      - Response lookups 5 cycles apart let a lookup hit while the previous
        retire waits for the SRAM port.
@@ -343,8 +338,8 @@ testbench run on a netlist.
      - serious
      - A response carries the route's ``{3'b000, port, dest}`` and the
        fabric's own tag, by which the fabric matches it.
-     - every testbench run that returns a load response (not passing: the
-       testbench still expects the earlier node)
+     - every testbench run that returns a load response, checked against the
+       route's node and the fabric's tag (passes)
    * - L1
      - Loads and stores to ports drawn at random: a beat for a port without
        a transmit credit holds up the single ``fab_in_req`` input stage, and
@@ -361,7 +356,7 @@ testbench run on a netlist.
      - limit
      - ``DESKEW_DEPTH`` stays at 8.
      - ``+test=skew`` at depth 8, with a false marker one slot after each
-       init frame (not passing); no run at other depths
+       init frame (passes); no run at other depths
    * - L3
      - A slot whose preamble or SFD word is corrupted is not seen, so it is
        counted nowhere and does not count toward the four CRC failures.

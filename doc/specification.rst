@@ -97,7 +97,7 @@ when the local fabric offers its beats on ``fab_in_req`` to the ports in turn
 (two beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating)
 and takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered. The
 testbench measures this workload as ``frame_interval_cycles``, 8.00 in its
-``workload`` run at commit 293d80f.
+``workload`` run at commit 20622e2.
 
 The rate does not hold for every order of beats. ``fab_in_req`` has one input
 stage for all four ports, and a beat for a port that holds no transmit credit
@@ -105,7 +105,7 @@ waits at its head and holds up the beats behind it for the other ports. With
 loads and stores sent to ports drawn at random, the slowest port sends a new
 frame every 9.3 to 10.0 cycles over the testbench's runs
 (``mixed_frame_interval_cycles``, reported and not bounded, 9.53 in the
-``workload`` run at commit 293d80f). Each port still receives a new frame
+``workload`` run at commit 20622e2). Each port still receives a new frame
 every 8 cycles. This is a known limit of the design.
 
 Link start and recovery
@@ -775,9 +775,7 @@ top has been synthesized, and placed only with a placeholder partition view.
 No level has a clock tree or routing yet, so the clock budgets and the IR
 drop split in :doc:`floorplan` are a plan.
 
-The testbench does not pass yet. In its run at commit 293d80f only the
-``stores`` run passes, and the ten others report no error but responses on
-``fab_out_rsp`` whose node is the route's ``{3'b000, port, dest}``, which the
-testbench still checks against the node of the load as taken on
-``fab_in_req`` (case S14). :doc:`design_review` gives the state of the check
-behind each finding.
+All eleven testbench runs pass on the RTL at commit 20622e2, at both levels,
+with ``frame_interval_cycles`` 8.00 and ``nack_replay_cycles`` 8. Coverage,
+mutants, netlist runs and runs from random start states have not been run.
+:doc:`design_review` gives the state of the check behind each finding.

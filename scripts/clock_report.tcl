@@ -70,6 +70,9 @@ if {[llength $sram_pins] != 5 * [llength $::env(INSTANCES)]} {
   clock_fail "[llength $sram_pins] SRAM clock pins found, where each partition has five (two per replay SRAM, one at the ledger)"
 }
 
+set latches [llength [all_registers -level_sensitive -clock_pins]]
+clock_note "sinks are the flops and the SRAM clock pins, while the $latches scan lockup latches and the clock gates are left out"
+
 # latency of each sink
 set sinks {}
 foreach {kind pins} [list flop $flop_pins sram $sram_pins divided $divided_pins] {

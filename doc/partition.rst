@@ -23,7 +23,9 @@ expected number is delivered to the receive buffer, or dropped, counted and
 nacked when its buffer is full. A duplicate (below the expected number) is
 discarded and makes the receiver send its current ack soon. A frame above the
 expected number is discarded and makes the receiver send a nack. In both cases
-a control frame carries the answer when no data frame waits.
+a control frame carries the answer when no data frame waits. Counted modulo
+4,096, a number 1 to 2,047 above the expected one is out of sequence, and a
+number 1 to 2,048 below it is a duplicate.
 
 The ack, nack and credit fields are read only from control and numbered
 frames with a good CRC, and only while ``link_accept`` is high, that is while

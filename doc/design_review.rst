@@ -24,8 +24,9 @@ for coverage, for mutants, on a netlist or from random start states. The
 :doc:`protocol_model` (Results), where every main run passes and every
 variant fails with the error that its choice prevents. The flow figures come
 from the partition's flow on the RTL of commit 3465b94 (:doc:`floorplan`,
-Outline). No clock tree, routing, IR drop or flat timing has been run, and no
-testbench run on a netlist.
+Outline). The committed flow stops at placement, so no check that needs a
+clock tree or routing (clock report, flat timing, IR drop, sign-off timing)
+has passed, and the testbench has not been run on a netlist.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +128,9 @@ testbench run on a netlist.
      - SRAM clock pins are balanced at the pin inside the partition. The top
        balances partition pins against the partition's timing view. Replay
        read slack is about 1.3 ns without an offset.
-     - clock report: insertion and skew per instance and at every SRAM
-       clock pin (not run, no clock tree yet)
+     - clock report (``clock-report`` of ``scripts/checks.mk``): insertion
+       and skew per instance and at every SRAM clock pin (not passed; the
+       committed flow builds no clock tree yet)
    * - M1
      - A 6-frame request buffer covers 48 cycles against a 37-cycle round
        trip, leaving 11 cycles for both PHY crossings and the grant wait.
@@ -265,8 +267,10 @@ testbench run on a netlist.
      - serious
      - A capture mode (``test_mode`` 1, ``scan_en`` 0) at 25 MHz, analysed and
        repaired for hold.
-     - sign-off setup and hold in the capture mode (not run; hold is repaired
-       with the clock tree)
+     - sign-off setup and hold, and flat timing (``flat-timing`` of
+       ``scripts/checks.mk``), in the capture mode (not passed; hold is
+       repaired with the clock tree, which the committed flow does not build
+       yet)
    * - S7
      - A far end receives an init with the ack flag set before sending one,
        goes up and sends no more inits. The near end waits for one for ever.

@@ -761,10 +761,11 @@ pipelined, so the project takes only the choice of clean states from it and
 makes no symbolic proof.
 
 The sign-off runs the testbench on the RTL and on the netlists from random
-start states, with coverage and mutants. The project's own scripts add a scan
-shift simulation through every chain, a four-state simulation in which no
-control output is unknown after reset, flat timing across both levels with
-extracted parasitics, and the targets that the sign-off does not measure.
+start states, with coverage and mutants. The project's own checks
+(``scripts/checks.mk``) add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, flat
+timing across both levels with extracted parasitics, the clock report and the
+hold buffers' share of cell area, each with a case on which it must fail.
 
 Status
 ------

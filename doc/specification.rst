@@ -773,8 +773,8 @@ Status
 RTL freeze is not declared. The partition has been synthesized, floorplanned
 and placed, and its placed netlist has been proved equivalent to the RTL. The
 top has been synthesized, and placed only with a placeholder partition view.
-No level has a clock tree or routing yet, so the clock budgets and the IR
-drop split in :doc:`floorplan` are a plan.
+The committed flow stops at placement, so the clock budgets and the IR drop
+split in :doc:`floorplan` are a plan.
 
 All eleven testbench runs pass on the RTL at commit 20622e2, at both levels,
 with ``frame_interval_cycles`` 8.00 and ``nack_replay_cycles`` 8. Coverage,

@@ -92,6 +92,14 @@ set status [catch {
   # constraints of the mode
   set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
   read_sdc $::env(SDC)
+  set channel [open $::env(SDC)]
+  set defined [regexp -all -line {^\s*create_(generated_)?clock\s} [read $channel]]
+  close $channel
+  set clocks [llength [all_clocks]]
+  note "clocks $clocks of the $defined that the constraints create"
+  if {$clocks != $defined} {
+    fail "the constraints create $defined clocks, the session has $clocks"
+  }
   if {$::clock_tree_built} {
     foreach clock [all_clocks] {
       if {![get_property $clock is_virtual]} {

@@ -35,8 +35,10 @@ foreach clock [all_clocks] {
 clock_note "clock report, corner $corner, clock clk_core from port clk_core, mode $mode"
 clock_note "netlists [file tail $::env(TOP_NETLIST)] (link_top, $::env(TOP_STAGE)), [file tail $::env(PORT_NETLIST)] (link_port, $::env(PORT_STAGE))"
 clock_note "parasitics link_top $::env(TOP_PARASITICS), link_port $::env(PORT_PARASITICS)"
-if {$::env(CLOCKS) ne "propagated"} {
-  clock_note "no clock tree in these netlists: clk_core drives its sinks on unbuffered nets, so the figures are not those of a tree"
+foreach {level stage} [list link_top $::env(TOP_STAGE) link_port $::env(PORT_STAGE)] {
+  if {$stage eq "placed"} {
+    clock_note "$level has no clock tree yet ($stage): its clock nets are unbuffered, so its figures are not those of a tree"
+  }
 }
 clock_note "insertion is the late arrival of the rising edge at the clock pin, skew is taken on the mean of early and late arrival, and pin_ns is the late arrival at the partition's clk_core pin"
 

@@ -81,7 +81,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [centre $tail] x y
   set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP)] "scan_lockup_$chain"]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$chain"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
   place_at $latch $x $y
   place_at $tie $x $y
   [$latch findITerm D] connect $previous
@@ -147,9 +147,8 @@ while {[llength $loads] > 8} {
   foreach cluster [split_loads $loads 8] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
     place_at $buffer $x $y
     [$buffer findITerm X] connect $net
     foreach load $cluster {

@@ -25,4 +25,4 @@ odb::dbBox_create $bpin $layer $x [expr {$top - $height}] [expr {$x + $width}] $
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 
 set gate [$block findInst scan_out_gate_0]
-[$gate findITerm B] connect [$block findNet scan_lockup_tie_0]
+[$gate findITerm B] connect [$block findNet scan_lockup_high_0]

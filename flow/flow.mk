@@ -31,12 +31,21 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 endef
 
 .DEFAULT_GOAL := place
-.PHONY: FORCE synth floorplan place place-check place-check-case check-floorplan check-floorplan-case equiv views
+.PHONY: FORCE synth floorplan place place-check place-check-case check-floorplan check-floorplan-case equiv views \
+  cts grt route final route-check image
 FORCE:
 
-FLOW_SCRIPTS = $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+# Settings and scripts of the clock tree and later stages stand apart, so that
+# a change there leaves synthesis, floorplan and placement as they are. The
+# top's own scripts don't count for the partition.
+BACKEND_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,cts_repair.tcl fastroute.tcl route_checks.tcl write_abstract.tcl layout_image.tcl)
+TOP_SCRIPTS_PATTERN = $(if $(filter link_top,$(LEVEL)),,$(FLOW_DIR)/scripts/top_%.tcl)
+FLOW_SCRIPTS = $(filter-out $(BACKEND_SCRIPTS) $(TOP_SCRIPTS_PATTERN),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 LEVEL_CONFIG = $(FLOW_DIR)/$(LEVEL)/config.mk
-LEVEL_SETTINGS = $(foreach name,$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(LEVEL_CONFIG)),'$(name)=$($(name))')
+settings_of = $(foreach name,$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(1)),'$(name)=$($(name))')
+LEVEL_SETTINGS = $(call settings_of,$(LEVEL_CONFIG))
+BACKEND_CONFIG = $(wildcard $(FLOW_DIR)/$(LEVEL)/backend.mk)
+BACKEND_SETTINGS = $(if $(BACKEND_CONFIG),$(call settings_of,$(BACKEND_CONFIG)))
 
 # synthesis
 SYNTH_SETTINGS = '$(DESIGN_NAME)' '$(SYNTH_PARAMETERS)' '$(SYNTH_DONT_USE)' '$(SYNTH_BLACKBOXES)' \
@@ -85,22 +94,93 @@ $(BUILD_DIR)/placed.odb: $(STAMPS)/place.hash
 
 $(BUILD_DIR)/placed.v $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb ;
 
-# views of the placed partition for the top, a session for each corner
-VIEWS = $(BUILD_DIR)/views
+# clock tree with repair after it, hold included
+$(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb $(BACKEND_CONFIG) $(SDC_FILE) $(FLOW_DIR)/scripts/cts_repair.tcl,'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+
+cts: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-cts > $(BUILD_DIR)/logs/cts.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/cts.log; exit 1; }
+	cp $(RESULTS)/4_cts.odb $@
+
+# global route with repair and antenna diodes
+$(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb $(BACKEND_CONFIG) $(FLOW_DIR)/scripts/fastroute.tcl,'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+
+grt: $(BUILD_DIR)/grt.odb
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.hash
+	$(ORFS) do-grt > $(BUILD_DIR)/logs/grt.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/grt.log; exit 1; }
+	cp $(RESULTS)/5_1_grt.odb $@
+	grep -h -A12 'GRT-0096\|Final congestion report' $(BUILD_DIR)/logs/grt.log | head -20
+
+# detailed route, antenna repair and fill cells
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb $(BACKEND_CONFIG),'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+
+route: $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/routed.odb: $(STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/logs/route.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/route.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $@
+
+# final database, DEF, netlist, parasitics and the GDS with the SRAMs merged in
+$(eval $(call stamp,final,$(BUILD_DIR)/routed.odb $(BACKEND_CONFIG),'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+
+final: $(BUILD_DIR)/final.def
+$(BUILD_DIR)/final.def: $(STAMPS)/final.hash
+	$(ORFS) do-finish > $(BUILD_DIR)/logs/final.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/final.log; exit 1; }
+	$(ORFS) do-gds > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/gds.log; exit 1; }
+	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
+	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(RESULTS)/6_final.def $@
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def ;
+
+# routed timing by mode at the slow and the fast corner, on extracted parasitics
+ROUTE_CORNERS = slow fast
 CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
-$(eval $(call stamp,views,$(BUILD_DIR)/placed.odb $(SDC_FILE) $(FLOW_DIR)/scripts/write_abstract.tcl,'$(PNR_EXE)'))
+$(eval $(call stamp,route_check,$(BUILD_DIR)/final.odb $(MODE_SDCS) $(FLOW_DIR)/scripts/route_checks.tcl,'$(PNR_EXE)'))
+
+route-check: $(BUILD_DIR)/route_check.rpt
+$(BUILD_DIR)/route_check.rpt: $(STAMPS)/route_check.hash
+	@mkdir -p $(BUILD_DIR)/reports; rm -f $@.new; status=0; \
+	for sdc in $(MODE_SDCS); do for corner in $(ROUTE_CORNERS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  DATABASE=$(BUILD_DIR)/final.odb MODE_SDC=$$sdc CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(BUILD_DIR)/reports/route_$$mode.$$corner.rpt \
+	  CORNER_LIBS="$$(case $$corner in slow) echo $(CORNER_LIBS_slow);; *) echo $(CORNER_LIBS_fast);; esac)" \
+	    $(call pnr_script,$(FLOW_DIR)/scripts/route_checks.tcl) > $(BUILD_DIR)/logs/route_$$mode.$$corner.log 2>&1 || status=1; \
+	  cat $(BUILD_DIR)/reports/route_$$mode.$$corner.rpt >> $@.new || status=1; \
+	done; done; \
+	grep -h -e '^mode' -e '_ns ' -e '^clock pins' -e '^hold buffers' -e '^FAIL' -e '^route check' $@.new; test $$status -eq 0
+	mv $@.new $@
+
+# picture of the routed layout, in openroad from the final DEF
+IMAGE_RESOLUTION ?= 4
+image: $(BUILD_DIR)/$(DESIGN_NAME).png
+$(BUILD_DIR)/$(DESIGN_NAME).png: $(BUILD_DIR)/final.def $(FLOW_DIR)/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SYNTH_LEFS)" DEF=$< IMAGE=$@ \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -no_init -exit $(FLOW_DIR)/scripts/layout_image.tcl > $(BUILD_DIR)/logs/image.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/logs/image.log; exit 1; }
+
+# Views of the partition for the top, each corner's Liberty in a session of its
+# own: from the final database by default, or VIEWS_FROM=placed for an early set.
+VIEWS = $(BUILD_DIR)/views
+VIEWS_FROM ?= final
+VIEWS_SOURCE = $(BUILD_DIR)/$(if $(filter placed,$(VIEWS_FROM)),placed,final).odb
+$(eval $(call stamp,views,$(VIEWS_SOURCE) $(SDC_FILE) $(FLOW_DIR)/scripts/write_abstract.tcl,'$(PNR_EXE)' '$(VIEWS_FROM)'))
 
 views: $(VIEWS)/$(DESIGN_NAME).lef
 $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.hash
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow fast typ; do \
-	  PLACED=$(BUILD_DIR)/placed.odb VIEWS=$(VIEWS) CORNER=$$corner SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLACED=$(VIEWS_SOURCE) VIEWS=$(VIEWS) CORNER=$$corner SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS=$(if $(filter placed,$(VIEWS_FROM)),estimated,extracted) \
 	  CORNER_LIBS="$$(case $$corner in slow) echo $(CORNER_LIBS_slow);; fast) echo $(CORNER_LIBS_fast);; *) echo $(CORNER_LIBS_typ);; esac)" \
 	    $(call pnr_script,$(FLOW_DIR)/scripts/write_abstract.tcl) > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
+	if [ "$(VIEWS_FROM)" != placed ]; then \
+	  cp $(BUILD_DIR)/final.gds $(VIEWS)/$(DESIGN_NAME).gds && cp $(BUILD_DIR)/final.v $(VIEWS)/$(DESIGN_NAME).v; fi
 	ls $(VIEWS)
 
 # checks on the placed design, by mode, at the slow corner

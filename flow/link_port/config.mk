@@ -40,6 +40,7 @@ export SCAN_SWAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export REMOVE_ABC_BUFFERS = 0
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 
@@ -53,3 +54,6 @@ export SCAN_BUFFER = sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+
+# clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/link_port/backend.mk

@@ -2,7 +2,7 @@
 # then swap the registers for scan flops.
 source [file join [file dirname [info script]] outline.tcl]
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
-source $::env(PLATFORM_DIR)/make_tracks.tcl
+source [file join [file dirname [info script]] tracks.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
-# Partition views for the top at one corner: Liberty of the placed design,
-# and its LEF once. The drivers of the SDC go, since the timing model would
-# count the clock port's driving cell into every arc.
+# Partition views for the top at one corner: Liberty of the placed or routed
+# design, the routed one's parasitics, and its LEF once. The drivers of the SDC
+# go, since the timing model would count the clock port's driving cell into
+# every arc.
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
@@ -14,12 +15,20 @@ set sdc $views/[file rootname [file tail $::env(SDC_FILE)]]_no_drivers.sdc
 set channel [open $sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $channel
-read_sdc $sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 set design [[ord::get_db_block] getName]
+if {$::env(PARASITICS) eq "extracted"} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/${design}_$::env(CORNER).spef
+} else {
+  read_sdc $sdc
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(CORNER) $views/${design}_$::env(CORNER).lib
 if {![file exists $views/$design.lef]} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -70,3 +70,14 @@ reason = "scan chains and lockup latches are stitched after global placement"
 what = "latch"
 names = ["*lockup*"]
 reason = "each scan chain ends in a lockup latch"
+
+# header bit 47
+[[allow]]
+what = "constant_output"
+names = ["rx_header[47]"]
+reason = "header bit 47 is reserved and driven 0 (Interface, Fabric header)"
+
+[[allow]]
+what = "unread_input"
+names = ["tx_header[47]"]
+reason = "header bit 47 is reserved and ignored (Interface, Fabric header)"

@@ -40,7 +40,7 @@ foreach {level stage} [list link_top $::env(TOP_STAGE) link_port $::env(PORT_STA
     clock_note "$level has no clock tree yet ($stage): its clock nets are unbuffered, so its figures are not those of a tree"
   }
 }
-clock_note "insertion is the late arrival of the rising edge at the clock pin, skew is taken on the mean of early and late arrival, and pin_ns is the late arrival at the partition's clk_core pin"
+clock_note "insertion is the mean of the early and late arrival of the rising edge at the clock pin, as is skew; late_ns is the latest late arrival with its derate, and pin_ns the late arrival at the partition's clk_core pin"
 
 # sinks: rising-edge registers and the SRAMs' clock pins
 set core_pins [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins]
@@ -97,16 +97,16 @@ proc summary {label rows} {
   set slews [lmap row $rows {lindex $row 6}]
   set flops [llength [lsearch -all -index 0 $rows flop]]
   set srams [llength [lsearch -all -index 0 $rows sram]]
-  format "%-10s %6d %5d %8.3f %8.3f %8.3f %8.3f %8.3f" $label $flops $srams \
-    [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
-    [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] \
+  format "%-10s %6d %5d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $label $flops $srams \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [expr {[tcl::mathop::+ {*}$means] / [llength $means]}] \
     [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] \
-    [tcl::mathfunc::max {*}$slews]
+    [tcl::mathfunc::max {*}$lates] [tcl::mathfunc::max {*}$slews]
 }
 
 set core_rows [lsearch -all -inline -not -index 0 $sinks divided]
 clock_note ""
-clock_note [format "%-10s %6s %5s %8s %8s %8s %8s %8s %8s" group flops srams min_ns max_ns mean_ns skew_ns slew_ns pin_ns]
+clock_note [format "%-10s %6s %5s %8s %8s %8s %8s %8s %8s %8s" group flops srams min_ns max_ns mean_ns skew_ns late_ns slew_ns pin_ns]
 foreach group [concat $::env(INSTANCES) top] {
   set rows [lsearch -all -inline -index 1 $core_rows $group]
   if {![llength $rows]} {
@@ -127,16 +127,15 @@ if {[llength $core_rows]} {
   clock_note [summary "core" $core_rows]
   set means [lmap row $core_rows {lindex $row 5}]
   set skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-  set late [tcl::mathfunc::max {*}[lmap row $core_rows {lindex $row 4}]]
   set earliest [lindex [lsort -real -index 5 $core_rows] 0]
-  set latest [lindex [lsort -real -index 4 $core_rows] end]
-  clock_note [format "core domain: insertion %.3f ns at %s, skew %.3f ns (earliest %s)" $late [lindex $latest 2] $skew [lindex $earliest 2]]
-  clock_note [format "clock_insertion_ns %.3f" $late]
+  set latest [lindex [lsort -real -index 5 $core_rows] end]
+  clock_note [format "core domain: insertion %.3f ns at %s, skew %.3f ns (earliest %s)" \
+    [lindex $latest 5] [lindex $latest 2] $skew [lindex $earliest 2]]
+  clock_note [format "clock_insertion_ns %.3f" [lindex $latest 5]]
   clock_note [format "clock_skew_ns %.3f" $skew]
   if {$skew > $skew_limit} {
-    set latest_mean [lindex [lsort -real -index 5 $core_rows] end]
     clock_fail [format "skew %.3f ns across the core domain is over %.2f ns, latest at %s, earliest at %s" \
-      $skew $skew_limit [lindex $latest_mean 2] [lindex $earliest 2]]
+      $skew $skew_limit [lindex $latest 2] [lindex $earliest 2]]
   }
 }
 
@@ -151,22 +150,22 @@ foreach row [lsearch -all -inline -index 0 $sinks sram] {
 # divided clock, from the same port
 set divided_rows [lsearch -all -inline -index 0 $sinks divided]
 if {[llength $divided_rows]} {
-  set lates [lmap row $divided_rows {lindex $row 4}]
+  set means [lmap row $divided_rows {lindex $row 5}]
   clock_note ""
   clock_note [format "divided clock registers %d: insertion from clk_core %.3f to %.3f ns (checked for insertion, not in the core skew)" \
-    [llength $divided_rows] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+    [llength $divided_rows] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # insertion limit at every flop and SRAM clock pin
 set over {}
 foreach row $sinks {
-  if {[lindex $row 4] > $insertion_limit} {
+  if {[lindex $row 5] > $insertion_limit} {
     lappend over $row
   }
 }
 if {[llength $over]} {
-  set worst [lindex [lsort -real -index 4 $over] end]
-  clock_fail [format "insertion over %.2f ns at %d clock pins, worst %.3f ns at %s" $insertion_limit [llength $over] [lindex $worst 4] [lindex $worst 2]]
+  set worst [lindex [lsort -real -index 5 $over] end]
+  clock_fail [format "insertion over %.2f ns at %d clock pins, worst %.3f ns at %s" $insertion_limit [llength $over] [lindex $worst 5] [lindex $worst 2]]
 }
 
 # clock-path transition limit of the constraints, if any

@@ -120,7 +120,7 @@ clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).func.rpt)
 	  for text in $(CLOCK_TEXTS); do echo; cat $$text || echo "FAIL $$text was not written"; done; } \
 	  > $(CHECKS_BUILD)/clock_report.txt.new
 	@mv $(CHECKS_BUILD)/clock_report.txt.new $(CHECKS_BUILD)/clock_report.txt
-	@grep -h -e '^u_port' -e '^top ' -e '^core ' -e '^group' -e '^clock_' -e '^clock-path' $(CLOCK_TEXTS) 2>/dev/null; \
+	@grep -h -e '^clock report, corner' -e '^u_port' -e '^top ' -e '^core ' -e '^group' -e '^clock_' -e '^clock-path' $(CLOCK_TEXTS) 2>/dev/null; \
 	  tclsh $(CHECK_SCRIPTS)/check_summary.tcl clock-report $(CLOCK_TEXTS)
 
 # hold buffers of each level

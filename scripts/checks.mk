@@ -1,5 +1,6 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 ifndef TOOLS_DIR
 include $(CHECKS_ROOT)/tools/tools.mk
 endif
@@ -240,3 +241,6 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL ($$failed )"; exit 1; fi
+
+# the including makefile keeps its own default goal
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -37,7 +37,9 @@ link request credits, the receive sequence check with its nack, a request
 buffer drained by a fabric that may stall, the loads delivered to the fabric
 and not yet answered, and the ledger of outstanding loads by link tag. A load,
 store or response is one numbered frame. A issues loads and stores and B
-answers them, so numbered frames and piggybacked fields flow both ways.
+answers them, so numbered frames and piggybacked fields flow both ways. In
+the both-way run B also sends loads, so that both ends hold link credits and
+ledgers at once.
 
 Every header leaves with the ack, nack and credit values of that moment,
 replays included. A control frame may be sent whenever it would change what
@@ -73,18 +75,19 @@ them.
 Sizes
 ~~~~~
 
-========================== ========= ============ ============ ========
-parameter                  main run  two-tag run  window-3 run design
-========================== ========= ============ ============ ========
-window (frames)            2         2            3            32
-ack modulus                4         4            6            64
-sequence modulus           4         4            6            4096
-request buffer (frames)    2         2            3            7
-running credit modulus     3         3            4            8
-link tags                  1         2            1            128
-frames in flight per lane  1         1            1            several
-restarts per run           2         0            0            unbounded
-========================== ========= ============ ============ ========
+========================== ========= ======== ======== ========= ========
+parameter                  main run  two-tag  window-3 both-way  design
+========================== ========= ======== ======== ========= ========
+window (frames)            2         2        3        2         32
+ack modulus                4         4        6        4         64
+sequence modulus           4         4        6        4         4096
+request buffer (frames)    2         2        3        1         7
+running credit modulus     3         3        4        2         8
+link tags                  1         2        1        1 each    128
+requests from B            none      none     none     loads     both
+frames in flight per lane  1         1        1        1         several
+restarts per run           2         0        0        0         unbounded
+========================== ========= ======== ======== ========= ========
 
 The ack modulus is twice the window, as in the design. The credit modulus is
 one more than the buffer depth, the same margin as 7 slots counted modulo 8.
@@ -96,7 +99,9 @@ restarts. The window-3 run needs a buffer of 3 to fill its window: the credit
 for a drained slot returns in the same header as the ack of the frame that
 filled it, so requests alone never hold more frames in the window than the
 buffer has slots. In the design, the window of 32 fills only with responses
-among the requests.
+among the requests. The both-way run passed once with one restart as well
+(5,026,809 states, 190 s), which is too close to the time limit to keep in
+``make model``.
 
 Checks
 ~~~~~~
@@ -200,6 +205,7 @@ run                                     settings                                
 ``link_message``                        main run                                 pass                  4,914,015 188.8
 ``link_message_two_tags``               2 tags, no restart                       pass                  3,084,632 117.0
 ``link_message_window_3``               window 3, buffer 3, no restart           pass                  2,068,544 74.3
+``link_message_both_ways``              loads from B, buffer 1, no restart       pass                  848,578   29.4
 ``link_short_quiesce``                  no settle time                           epoch mixed           6,545     0.1
 ``link_up_only_on_init``                up only on an init                       liveness fails        4,914,015 176.0
 ``link_fields_while_not_up``            fields taken in init                     credits above depth   7,009     0.1
@@ -247,8 +253,10 @@ Half-open link after a stale init (``link_short_quiesce``)
   init, which sets its flag again, so A goes up on B's next control frame. A's
   next load is delivered by B, which paired with A's previous epoch. The rule:
   quiesce lasts until the frames sent before it, and the far end's frames sent
-  before it saw them, have all arrived. The specification gives this as 64
-  cycles.
+  before it saw them, have all arrived. With the one-way latency given in
+  :doc:`partition` (23 cycles from a slot's start to its frame being taken, 31
+  at a ``DESKEW_DEPTH`` of 16), that takes 46 cycles (62) from the last slot
+  start, which the 64 cycles of quiesce cover.
 
 Init handshake that never completes (``link_up_only_on_init``)
   A receives B's init with the flag clear and answers with the flag set. B,
@@ -416,9 +424,10 @@ Left out
 The models do not represent lane skew, deskew, lock acquisition or the CRC
 itself, the value of the replay timeout, the down limit, the response buffer
 (responses reach the ledger as they arrive), the transmit queues, the shared
-credit pool, or requests sent by B. The message model runs with one frame in
+credit pool, or stores sent by B. The message model runs with one frame in
 flight per lane, so a lane never holds two frames at once, and with one link
-tag when restarts are modelled. It bounds restarts to two per run. The ledger
+tag when restarts are modelled. Requests in both directions are checked only
+with a one-frame buffer and without restarts. It bounds restarts to two per run. The ledger
 model covers one destination limit (2) and treats the framer's other frames
 only as the 8-cycle slot that they occupy. The replay model covers one link
 epoch and no restart, and does not model the fresh ack, nack and credit fields

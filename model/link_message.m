@@ -521,8 +521,9 @@ ruleset e : end_t do
 
   endruleset;
 
+  -- stores come from A only; stores from B would add states but no new case
   rule "send store"
-    (e = 0 | REQUESTS_FROM_B)
+    e = 0
     & port[e].mode = UP & lane[e].fill < LANE_DEPTH & !replaying(e)
     & in_flight(e) < WINDOW & port[e].credits > 0 & !response_waits(e)
   ==>
@@ -554,7 +555,7 @@ ruleset e : end_t do
   var f : frame_t;
   begin
     f := port[e].buffer[0];
-    for i : 0..DEPTH-2 do
+    for i : 0..DEPTH-1 do
       if i + 1 < port[e].buffer_fill then
         port[e].buffer[i] := port[e].buffer[i + 1];
       endif;

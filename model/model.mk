@@ -19,6 +19,11 @@ SOURCE_link_message_window_3 = $(LINK)
 EXPECT_link_message_window_3 = pass
 SET_link_message_window_3 = WINDOW=3 ACK_MOD=6 SEQ_MOD=6 DEPTH=3 CREDIT_MOD=4 RESTARTS=0
 
+MODEL_RUNS += link_message_both_ways
+SOURCE_link_message_both_ways = $(LINK)
+EXPECT_link_message_both_ways = pass
+SET_link_message_both_ways = REQUESTS_FROM_B=true DEPTH=1 CREDIT_MOD=2 RESTARTS=0
+
 MODEL_RUNS += link_short_quiesce
 SOURCE_link_short_quiesce = $(LINK)
 EXPECT_link_short_quiesce = frame of another link epoch delivered

@@ -155,7 +155,7 @@ $(BUILD_DIR)/route_check.rpt: $(STAMPS)/route_check.hash
 	mv $@.new $@
 
 # picture of the routed layout, in openroad from the final DEF
-IMAGE_RESOLUTION ?= 4
+IMAGE_RESOLUTION ?= 3.5
 image: $(BUILD_DIR)/$(DESIGN_NAME).png
 $(BUILD_DIR)/$(DESIGN_NAME).png: $(BUILD_DIR)/final.def $(FLOW_DIR)/scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SYNTH_LEFS)" DEF=$< IMAGE=$@ \

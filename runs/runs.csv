@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+lp-place-1,3304550,link_port,place,0.937,0.000,-0.406,,,,"scan_out through an AND with test_mode, func false path on scan_out removed, tracks at 0.48 by 0.42; was +0.861 and -0.40 with the false path and the platform tracks; place-check, equiv and check-floorplan pass"
+lp-cts-1,e79387a,link_port,cts,0.06,0.000,0.100,,,,"working tree: CTS_ARGS -no_insertion_delay -max_skew 0.15 -distance_between_buffers 100, diameter 60; 3658 clock buffers in 35 levels, tree skew 1292 ps with gated branches left unbalanced, 1177 hold buffers; rejected"
+lp-cts-2,e79387a,link_port,cts,0.42,0.000,0.100,,,,"working tree: diameter 60, -max_skew 0.2; 3051 clock buffers in 8 levels, latency 1353 to 1559 ps, skew 206 ps, 222 hold buffers"
+lp-cts-3,3304550,link_port,cts,0.51,0.000,0.100,,,,"diameter 120, -max_skew 0.2; 1936 clock buffers in 8 levels, latency 1320 to 1563 ps, skew 243 ps, 189 hold buffers; kept"
+lp-grt-1,3304550,link_port,grt,0.759,0.000,0.100,0,,583558,"estimate on global routes, both corners in one session; one gcell edge over its adjusted capacity by one track with free tracks; 80 more hold buffers; 9 diodes"
+lp-route-1,3304550,link_port,route,,,,,0,583558,"router violations 326 to 0 in 5 passes and one antenna round (70 antenna nets repaired); check_antennas 0"
+lp-check-1,3304550,link_port,route-check,1.022,0.000,-0.375,,,,"func slow; no wires in the timing: extract_parasitics without -for_timing leaves timing unannotated (LPN-0014); check script fixed"
+lp-check-2,3304550,link_port,route-check,0.738,0.000,0.148,,0,583558,"func slow on extracted wires; fast +2.404 setup +0.068 hold; shift and capture slow +3.164/+0.148, fast +3.513/+0.068; clock pins 6577 at 1.115 to 1.455 ns slow, SRAM pins 1.115 to 1.155; 271 hold buffers, 0.43% of cell area"

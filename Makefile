@@ -48,6 +48,9 @@ early: place
 # protocol models, outside ci
 -include model/model.mk
 
+# the project's own checks: flat timing, clock report, hold buffers, scan shift, unknowns after reset
+include scripts/checks.mk
+
 # the continuous-integration steps, with a closing count
 ci:
 	bash scripts/ci_steps.sh

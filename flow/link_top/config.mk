@@ -5,7 +5,8 @@ export DESIGN_NAME = link_top
 export DESIGN_NICKNAME = link_top
 export PLATFORM = ihp-sg13g2
 
-# hardened partition
+# hardened partition, its views brought up to date before synthesis
+export HARDENED_BLOCKS = link_port
 export PORT_VIEWS ?= $(PROJECT_DIR)/build/link_port/views
 export ADDITIONAL_LEFS = $(PORT_VIEWS)/link_port.lef
 export ADDITIONAL_SLOW_LIBS = $(PORT_VIEWS)/link_port_slow.lib
@@ -36,9 +37,32 @@ export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_check.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_fastroute.tcl
 export REMOVE_ABC_BUFFERS = 0
+export SCAN_CHAINS = 8
+export SCAN_SWAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 
 # placement
-export PLACE_DENSITY = 0.85
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_BUFFER = sg13g2_buf_4
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
+export POST_RESIZE_TCL = $(TOP_SCRIPTS)/supplies.tcl
+
+# clock tree: own trunk and spine, then the tree of the top's registers
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+export TOP_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_lane_balance.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -69,8 +69,8 @@ foreach iterm $pins {
   $iterm disconnect
 }
 set trunk [top_clock_buffer clock_entry $trunk_x $entry_y $root]
-set trunk [top_clock_line clock_trunk [list $trunk_x $entry_y] [list $trunk_x $spine_y] $trunk $spacing]
-set centre [top_clock_line clock_feeder [list $trunk_x $spine_y] [list $centre_x $spine_y] $trunk $spacing]
+set trunk_top [top_clock_line clock_trunk [list $trunk_x $entry_y] [list $trunk_x $spine_y] $trunk $spacing]
+set centre [top_clock_line clock_feeder [list $trunk_x $spine_y] [list $centre_x $spine_y] $trunk_top $spacing]
 
 # spine: the outer partitions at the ends, the inner ones padded to the same depth
 foreach side {west east} outer {0 3} inner {1 2} {
@@ -97,12 +97,69 @@ foreach iterm [$root getITerms] {
     $iterm connect $registers
   }
 }
+
+# The divider takes a tap of its own from the top of the trunk, beside it, so that
+# clk_axi, which passes its register and the clock mux, ends with the core registers.
+set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
+if {$clock_mux eq "NULL"} {
+  utl::error FLW 805 "no clock mux in u_clock_divider"
+}
+set phase {}
+foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set phase [$iterm getInst]
+  }
+}
+lassign [$phase getLocation] divider_x divider_y
+set divider [top_clock_buffer clock_tap_divider $divider_x $divider_y $trunk_top]
+foreach iterm [list [$phase findITerm CLK] [$clock_mux findITerm A1]] {
+  $iterm disconnect
+  $iterm connect $divider
+}
+$clock_mux swapMaster [$db findMaster sg13g2_mux2_2]
+
+# The divider register is clocked about 1.5 ns ahead of the core registers, so its
+# data loads sit behind a buffer of their own, off the clock net, for hold repair.
+set phase_net [[$phase findITerm Q] getNet]
+set phase_data [odb::dbNet_create $block divider_phase_data]
+foreach iterm [$phase_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_mux} {
+    $iterm disconnect
+    $iterm connect $phase_data
+  }
+}
+set phase_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] divider_phase_data]
+[$phase_buffer findITerm A] connect $phase_net
+[$phase_buffer findITerm X] connect $phase_data
+$phase_buffer setLocation $divider_x $divider_y
+$phase_buffer setPlacementStatus PLACED
 utl::report "clock trunk and spine: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]] buffers"
 
 # wide wires for the trunk and the spine
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
-  if {[string match clock_* [$net getName]] && [$net getName] ne "clock_tap_top"} {
+  if {[string match clock_* [$net getName]] && [$net getName] ni {clock_tap_top clock_tap_divider}} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
+
+# The trees behind the clock gates and the divider are built first. The tree of the
+# centre tap then sees their delay at the gates and ends its other branches as late.
+set tree_nets [list $registers $divider]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master] || [$inst getName] eq "u_clock_divider.u_clock_mux.u_cell"} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && $output ni $tree_nets} {
+        lappend tree_nets $output
+      }
+    }
+  }
+}
+set tree_options {-sink_clustering_size 8 -distance_between_buffers 200}
+utl::report "clock trees behind gates and the divider: [expr {[llength $tree_nets] - 1}]"
+clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 1 end] {$net getName}] {*}$tree_options
+set ::env(CTS_ARGS) [list -clk_nets clock_tap_top {*}$tree_options -max_skew 0.25]

@@ -1,4 +1,4 @@
-cut_rows -halo_width_x 0 -halo_width_y 3.78
+cut_rows -halo_width_x 0.96 -halo_width_y 3.78
 
 # rows stay in the north strip and in the west margin, where the clock trunk runs
 set block [ord::get_db_block]

@@ -1,0 +1,75 @@
+# Delay of the partitions' clock pins, in steps of one buffer between the spine's tap
+# and the pin. Sourced by the hooks after the tree and after global routing.
+
+proc top_partition_add_delay {partition} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $partition] findITerm clk_core]
+  set index 1
+  while {[$block findInst clock_delay_${partition}_$index] ne "NULL"} {
+    incr index
+  }
+  set name clock_delay_${partition}_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm X] connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 4]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
+# takes out the buffer next to the pin; false when none is left
+proc top_partition_remove_delay {partition} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $partition] findITerm clk_core]
+  set net [$iterm getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $driver setDoNotTouch 0
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $iterm connect $input
+  return 1
+}
+
+# steps the pin's arrival to within 50 ps of the target
+proc top_partition_aim {partition target parasitics} {
+  set pin [get_pins $partition/clk_core]
+  for {set step 0} {$step < 12} {incr step} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $target - 0.05} {
+      top_partition_add_delay $partition
+    } elseif {$arrival > $target + 0.05} {
+      if {![top_partition_remove_delay $partition]} break
+    } else {
+      break
+    }
+    estimate_parasitics -$parasitics
+  }
+  utl::report [format "%s/clk_core at %.3f ns, aimed at %.3f ns" $partition [get_property $pin arrival_max_rise] $target]
+}
+
+# worst hold slack at a set of pins or ports
+proc top_hold_slack {objects} {
+  set worst 1e9
+  foreach object $objects {
+    set slack [get_property $object slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

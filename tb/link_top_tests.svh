@@ -624,8 +624,10 @@
       discards_before[port] = status_value[port];
     end
 
-    // loads of the far end held in the local fabric across its reset
-    responder.hold_until = cycle + 500;
+    // Loads of the far end held in the local fabric across its reset. The answers are held well
+    // past the lock timeout and the ledger flush, so that only the wait for them keeps the port
+    // in quiesce.
+    responder.hold_until = cycle + 1300;
     partners[2].gen_load_percent = 100;
     partners[2].gen_remaining = 4;
     partners[2].gen_enable = 1;
@@ -637,9 +639,13 @@
     partners[2].reset();
     partners[2].gen_enable = 0;
     partners[2].gen_remaining = -1;
-    wait_cycles(300);
-    if (port_ready(2)) begin
-      link_report::error("stale responses: link 2 came up before its delivered loads were answered");
+    for (waited = 0; waited < 1150; waited++) begin
+      @(posedge clk_core);
+      if (port_ready(2)) begin
+        link_report::error($sformatf("stale responses: link 2 came up %0d cycles after the far end's reset, before its delivered loads were answered",
+                                     waited));
+        break;
+      end
     end
 
     // the new loads reuse the link tags of the stale ones

@@ -202,25 +202,25 @@ machine.
 ======================================= ======================================== ===================== ========= ========
 run                                     settings                                 outcome               states    time (s)
 ======================================= ======================================== ===================== ========= ========
-``link_message``                        main run                                 pass                  4,914,015 188.8
-``link_message_two_tags``               2 tags, no restart                       pass                  3,084,632 117.0
-``link_message_window_3``               window 3, buffer 3, no restart           pass                  2,068,544 74.3
-``link_message_both_ways``              loads from B, buffer 1, no restart       pass                  848,578   29.4
-``link_short_quiesce``                  no settle time                           epoch mixed           6,545     0.1
-``link_up_only_on_init``                up only on an init                       liveness fails        4,914,015 176.0
-``link_fields_while_not_up``            fields taken in init                     credits above depth   7,009     0.1
-``link_replay_old_fields``              replays keep old fields                  credits above depth   22,369    0.3
-``link_quiesce_skips_drain``            quiesce skips the drain                  credits not conserved 42,936    0.4
-``link_quiesce_skips_fabric``           quiesce skips the fabric                 stale response        46,014    0.6
-``link_fabric_keeps_loads``             fabric answers after core reset          stale response        36,569    0.5
-``link_credit_on_delivery``             credit counted on delivery               credits not conserved 302       0.0
-``link_control_only_on_change``         no periodic control frame                deadlock              8,462     0.1
+``link_message``                        main run                                 pass                  4,914,015 175.3
+``link_message_two_tags``               2 tags, no restart                       pass                  3,084,632 113.7
+``link_message_window_3``               window 3, buffer 3, no restart           pass                  2,068,544 72.4
+``link_message_both_ways``              loads from B, buffer 1, no restart       pass                  848,578   25.4
+``link_short_quiesce``                  no settle time                           epoch mixed           3,454     0.0
+``link_up_only_on_init``                up only on an init                       liveness fails        4,914,015 161.6
+``link_fields_while_not_up``            fields taken in init                     credits above depth   3,828     0.1
+``link_replay_old_fields``              replays keep old fields                  credits above depth   36,874    0.5
+``link_quiesce_skips_drain``            quiesce skips the drain                  credits not conserved 60,402    0.9
+``link_quiesce_skips_fabric``           quiesce skips the fabric                 stale response        76,183    1.2
+``link_fabric_keeps_loads``             fabric answers after core reset          stale response        32,746    0.5
+``link_credit_on_delivery``             credit counted on delivery               credits not conserved 147       0.0
+``link_control_only_on_change``         no periodic control frame                deadlock              8,242     0.1
 ``ledger_pipeline``                     responses 8 cycles apart                 pass                  3,799     0.1
 ``ledger_responses_6_apart``            responses 6 cycles apart                 pass                  4,098     0.1
-``ledger_responses_5_apart``            responses 5 cycles apart                 retire overtaken      3,559     0.0
-``ledger_no_forward``                   no forwarding                            counts not conserved  1,888     0.0
-``ledger_forward_waiting_only``         no forward of the write just issued      counts not conserved  1,472     0.0
-``ledger_6_apart_forward_written_only`` 6 apart, no forward of the waiting write counts not conserved  835       0.0
+``ledger_responses_5_apart``            responses 5 cycles apart                 retire overtaken      3,630     0.0
+``ledger_no_forward``                   no forwarding                            counts not conserved  1,789     0.0
+``ledger_forward_waiting_only``         no forward of the write just issued      counts not conserved  1,456     0.0
+``ledger_6_apart_forward_written_only`` 6 apart, no forward of the waiting write counts not conserved  1,974     0.0
 ``replay_pipeline``                     as designed                              pass                  888       0.2
 ``replay_sample_after_start``           slot sampled after the edge              unwritten word read   41        0.0
 ``replay_read_one_cycle_early``         data used a cycle early                  wrong word            34        0.0
@@ -229,15 +229,15 @@ run                                     settings                                
 
 For a failing variant, the states are those explored up to the error, which
 vary from run to run with two threads. The whole ``make model`` took about 10
-minutes. The main run took 189 s here, with the machine shared, and 154 s in an
-earlier run over the same states before one invariant and one cover were added.
-Its margin to the five-minute limit is therefore about a third.
+minutes. The main run took 175 s here, with the machine shared, and between
+154 s and 189 s in earlier runs over the same states, so its margin to the
+five-minute limit is about a third.
 
 An earlier form of the message model, with two frames in flight per lane, two
 link tags, two restarts, a sequence modulus of 8 and a running credit count
 modulo 8, explored more than 80 million states in 30 minutes without
 finishing. It was cut down to the sizes above, which is why the main run has
-one link tag and the two-tag and window-3 runs have no restart.
+one link tag and the two-tag, window-3 and both-way runs have no restart.
 
 Findings
 --------

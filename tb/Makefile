@@ -12,7 +12,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 KIT_CELLS = tb/kit_cells.sv
 VERILATOR_FLAGS = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
 
-.PHONY: partner bench
+.PHONY: partner bench forwarding
 
 partner:
 	mkdir -p $(BUILD)/partner
@@ -37,3 +37,12 @@ bench:
 	  ( time $(BUILD)/bench/obj/Vlink_top_tb $$plusargs +period_ns=$(PERIOD) ) > $(BUILD)/bench/$$name.log 2>&1; \
 	  echo "$$name: $$(grep -E '^BENCH' $(BUILD)/bench/$$name.log | tail -1) $$(grep real $(BUILD)/bench/$$name.log)"; \
 	done < tb/runs.txt
+
+# the count_write forwarding of the ledger is unreachable with lookups 7 or more cycles apart, and reachable at 6
+forwarding:
+	mkdir -p $(BUILD)/forwarding
+	cd $(ROOT)/tb && sby -f -d $(BUILD)/forwarding/slot ledger_forwarding.sby slot > $(BUILD)/forwarding/slot.log 2>&1; \
+	  tail -1 $(BUILD)/forwarding/slot.log | grep -q "DONE (PASS"
+	cd $(ROOT)/tb && sby -f -d $(BUILD)/forwarding/close ledger_forwarding.sby close > $(BUILD)/forwarding/close.log 2>&1; \
+	  grep -q "DONE (FAIL" $(BUILD)/forwarding/close.log
+	@echo "forwarding: unreachable at 7 cycles, reached at 6"

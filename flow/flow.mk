@@ -133,12 +133,14 @@ $(BUILD_DIR)/final.def: $(STAMPS)/final.hash
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def ;
 
-# routed timing by mode at the slow and the fast corner, on extracted parasitics
+# routed timing by mode at the slow and the fast corner, on extracted
+# parasitics, and the floorplan and scan checks again on the final database
 ROUTE_CORNERS = slow fast
 CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
-$(eval $(call stamp,route_check,$(BUILD_DIR)/final.odb $(MODE_SDCS) $(FLOW_DIR)/scripts/route_checks.tcl,'$(PNR_EXE)'))
+$(eval $(call stamp,route_check,$(BUILD_DIR)/final.odb $(MODE_SDCS) $(FLOW_DIR)/scripts/route_checks.tcl \
+  $(PROJECT_DIR)/scripts/check_floorplan.tcl,'$(PNR_EXE)' $(LEVEL_SETTINGS)))
 
 route-check: $(BUILD_DIR)/route_check.rpt
 $(BUILD_DIR)/route_check.rpt: $(STAMPS)/route_check.hash
@@ -151,7 +153,11 @@ $(BUILD_DIR)/route_check.rpt: $(STAMPS)/route_check.hash
 	    $(call pnr_script,$(FLOW_DIR)/scripts/route_checks.tcl) > $(BUILD_DIR)/logs/route_$$mode.$$corner.log 2>&1 || status=1; \
 	  cat $(BUILD_DIR)/reports/route_$$mode.$$corner.rpt >> $@.new || status=1; \
 	done; done; \
-	grep -h -e '^mode' -e '_ns ' -e '^clock pins' -e '^hold buffers' -e '^FAIL' -e '^route check' $@.new; test $$status -eq 0
+	DATABASE=$(BUILD_DIR)/final.odb STAGE=routed \
+	  $(call pnr_script,$(PROJECT_DIR)/scripts/check_floorplan.tcl) > $(BUILD_DIR)/reports/route_floorplan.rpt 2>&1 || status=1; \
+	grep -v -e '^read ' -e '^generated-by' $(BUILD_DIR)/reports/route_floorplan.rpt >> $@.new; \
+	grep -h -e '^mode' -e '_ns ' -e '^clock pins' -e '^hold buffers' -e '^FAIL' -e '^route check' -e '^scan' -e '^check_floorplan' $@.new; \
+	test $$status -eq 0
 	mv $@.new $@
 
 # picture of the routed layout, in openroad from the final DEF

@@ -35,10 +35,13 @@ puts [format "outline %.2f x %.2f um, top die %.0f x %.0f um, north strip %.0f u
 check {abs($die_width - $::env(FLOORPLAN_WIDTH)) < 0.01} "die width [format %.2f $die_width] um is not $::env(FLOORPLAN_WIDTH) um"
 check {$strip >= 400} "north strip of the top [format %.0f $strip] um is under 400 um"
 
-# utilization: cells and macros over the core, 52% at the floorplan
+# utilization: cells and macros over the core, fill aside, 52% at the floorplan
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
@@ -46,7 +49,7 @@ puts [format "utilization %.1f%% at the %s stage" $utilization $stage]
 if {$stage eq "floorplan"} {
   check {abs($utilization - 52.0) <= 0.5} [format "utilization %.1f%% is not 52%%" $utilization]
 } else {
-  check {$utilization >= 50.0 && $utilization <= 60.0} [format "placed utilization %.1f%% lies outside 50 to 60%%" $utilization]
+  check {$utilization >= 50.0 && $utilization <= 60.0} [format "$stage utilization %.1f%% lies outside 50 to 60%%" $utilization]
 }
 
 # macros: replay buffer west and east in the southern half, ledger west in the
@@ -193,9 +196,14 @@ proc sinks {net {inverted 0}} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output eq "NULL"} {
+      # antenna diode
+      continue
+    }
     set cell [[[$iterm getInst] getMaster] getName]
-    set out [[[$iterm getInst] getFirstOutput] getNet]
-    if {[string match "sg13g2_buf_*" $cell] && $out ne "NULL"} {
+    set out [$output getNet]
+    if {[is_buffer $cell] && $out ne "NULL"} {
       lappend found {*}[sinks $out $inverted]
     } elseif {[string match "sg13g2_inv_*" $cell] && $out ne "NULL"} {
       lappend found {*}[sinks $out [expr {!$inverted}]]
@@ -206,7 +214,39 @@ proc sinks {net {inverted 0}} {
   return $found
 }
 
-if {$stage eq "placed"} {
+# buffers, with the delay cells that hold repair adds
+proc is_buffer {cell} {
+  expr {[string match "sg13g2_buf_*" $cell] || [string match "sg13g2_dlygate*" $cell]}
+}
+
+# the cell that drives a net, looking back through buffers
+proc source_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# the net that a buffer tree starts from, as the clock tree's root net
+proc root_through_buffers {net} {
+  while {[set buffer [lindex [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] && [is_buffer [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+    }] 0]] ne ""} {
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $net
+}
+
+if {$stage in {placed routed}} {
   set chains $::env(SCAN_CHAINS)
   set registers {}
   foreach inst [$block getInsts] {
@@ -264,10 +304,11 @@ if {$stage eq "placed"} {
     }
     check {$gated} "scan chain $chain: the lockup latch does not reach scan_out\[$chain\] through a $::env(SCAN_OUT_GATE) with test_mode"
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    check {$gated && $scan_out ne "NULL" && [$scan_out getNet] eq [[$gate_inst getFirstOutput] getNet]} \
+    set driver [expr {$scan_out eq "NULL" ? "NULL" : [source_through_buffers [$scan_out getNet]]}]
+    check {$gated && $driver eq $gate_inst} \
       "scan chain $chain: the test_mode gate does not drive scan_out\[$chain\]"
     set gate [[$latch findITerm GATE_N] getNet]
-    check {$gate ne "NULL" && [[$last findITerm CLK] getNet] in [list $gate {*}[lmap sink [sinks $gate] {[lindex $sink 0] getNet}]]} \
+    check {$gate ne "NULL" && [root_through_buffers $gate] eq [root_through_buffers [[$last findITerm CLK] getNet]]} \
       "scan chain $chain: the lockup latch is not opened by its last register's clock"
     set reset [[$latch findITerm RESET_B] getNet]
     set tied [expr {$reset ne "NULL" && [lsearch -glob [lmap iterm [$reset getITerms] {[[$iterm getInst] getMaster] getName}] *tiehi*] >= 0}]
@@ -300,7 +341,7 @@ if {$stage eq "placed"} {
       set cell [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL" && !$inverted} {
         incr reached
-      } elseif {[string match "sg13g2_buf_*" $cell]} {
+      } elseif {[is_buffer $cell]} {
         lappend nets [list [[$inst getFirstOutput] getNet] $inverted]
       } elseif {[string match "sg13g2_inv_*" $cell]} {
         lappend nets [list [[$inst getFirstOutput] getNet] [expr {!$inverted}]]

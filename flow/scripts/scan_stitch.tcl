@@ -98,7 +98,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$gate findITerm A] connect $gate_net
   [$gate findITerm B] connect $test_mode
 
-  # scan_out from the gate, in place of the constant that synthesis left
+  # a buffer at the port, as at the other outputs
+  set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_BUFFER)] "scan_out_buffer_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  place_at $port_buffer [$pin_box xMin] [expr {[$pin_box yMin] - 20 * [$block getDbUnitsPerMicron]}]
+  [$gate findITerm X] connect $gated_net
+  [$port_buffer findITerm A] connect $gated_net
+
+  # scan_out from the buffer, in place of the constant that synthesis left
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
@@ -110,7 +118,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  [$gate findITerm X] connect $out_net
+  [$port_buffer findITerm X] connect $out_net
+
+  # Keep the gate and the buffer: repair sees scan_out as a constant in the
+  # flow's functional constraints and would fold them away.
+  $gate setDoNotTouch 1
+  $port_buffer setDoNotTouch 1
 }
 
 # scan enable tree: clusters of at most eight loads, split in halves by place

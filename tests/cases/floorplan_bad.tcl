@@ -25,4 +25,5 @@ odb::dbBox_create $bpin $layer $x [expr {$top - $height}] [expr {$x + $width}] $
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 
 set gate [$block findInst scan_out_gate_0]
+$gate setDoNotTouch 0
 [$gate findITerm B] connect [$block findNet scan_lockup_high_0]

@@ -41,12 +41,16 @@ no insertion delay.
 limit of 8 (most leaves drive four to five sinks, against two to three at 60
 um), which removes a third of the tree's buffers for 37 ps more skew.
 
+The same options on the placement of commit 6e55c4b (``lp-cts-4``) gave 1,646
+clock buffers, 1.41 to 1.62 ns of latency, 204 ps of skew and 175 hold
+buffers.
+
 Routed tree
 -----------
 
-On the routed and extracted partition (run ``lp-check-2``), at the slow corner
-the clock pins see 1.115 to 1.455 ns of insertion, a spread of 0.340 ns, and
-at the fast corner 0.495 to 0.635 ns. The SRAM clock pins are at the early end
-of the spread (1.115 to 1.155 ns slow). The top plans about 1.9 ns inside the
-partition. 271 hold buffers stand in the final database, 2,526 um2 or 0.43%
-of the 583,558 um2 of cell area.
+On the routed and extracted partition of commit 6e55c4b (run ``lp-check-3``),
+at the slow corner the 6,577 clock pins see 1.250 to 1.495 ns of insertion, a
+spread of 0.245 ns, and at the fast corner 0.540 to 0.650 ns. The SRAM clock
+pins are at the early end (1.250 to 1.260 ns slow, 0.540 to 0.545 ns fast).
+The top plans about 1.9 ns inside the partition. 209 hold buffers stand in the
+final database, 2,453 um2 or 0.42% of the 583,344 um2 of cell area.

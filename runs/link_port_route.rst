@@ -21,40 +21,48 @@ up) was at 88% of what detailed routing can fill. Repair on the global routes
 found no setup miss (worst +0.759 ns at slow) and added 80 hold buffers for
 the SRAM data inputs. Nine antenna nets got diodes.
 
+On the placement of commit 6e55c4b (``lp-grt-2``) three gcell edges ended
+over their adjusted capacity by four tracks in all, again with free tracks,
+setup was +0.652 ns, and 33 hold buffers and seven diodes were added.
+
 Detailed route
 --------------
 
 Run ``lp-route-1``: 326 router violations after the first pass, 44 after the
 fifth, then 70 antenna nets repaired and routed again to 0 violations and 0
 antenna nets. The whole route took about 4 s of wall time at 6 threads.
+``lp-route-2`` went from 354 violations to 0, with 82 antenna nets repaired.
 
 Routed timing
 -------------
 
 ``make route-check`` reads each mode's constraints in a session of its own
 for each corner, with the tree marked as built, and extracts the routed wires
-with the platform's rules at their nominal values.
+with the platform's rules at their nominal values. It also runs the floorplan
+and scan checks again on the final database.
 
 The first reading (``lp-check-1``) showed hold at -0.375 ns into
 ``u_replay_hi.u_macro/A_DIN[23]``, a path with no wire delay at all. The
 extraction had not reached the timer (LPN-0014). With ``-for_timing`` on the
-extraction the same layout reads as below (``lp-check-2``).
+extraction the layout of commit 3304550 read as in ``lp-check-2``, and that of
+commit 6e55c4b as in ``lp-check-3``:
 
-======= ====== ============== ============== =============
-mode    corner setup WNS (ns) hold WNS (ns)  TNS (ns)
-======= ====== ============== ============== =============
-func    slow   +0.738         +0.148         0
-func    fast   +2.404         +0.068         0
-shift   slow   +3.164         +0.148         0
-shift   fast   +3.513         +0.068         0
-capture slow   +3.164         +0.148         0
-capture fast   +3.513         +0.068         0
-======= ====== ============== ============== =============
+======= ====== ========== ========== ========== ==========
+mode    corner setup (ns) hold (ns)  setup (ns) hold (ns)
+\       \      lp-check-2 lp-check-2 lp-check-3 lp-check-3
+======= ====== ========== ========== ========== ==========
+func    slow   +0.738     +0.148     +0.625     +0.187
+func    fast   +2.404     +0.068     +2.370     +0.077
+shift   slow   +3.164     +0.148     +2.982     +0.187
+shift   fast   +3.513     +0.068     +3.437     +0.077
+capture slow   +3.164     +0.148     +2.982     +0.187
+capture fast   +3.513     +0.068     +3.437     +0.077
+======= ====== ========== ========== ========== ==========
 
-The worst setup path at slow ends at ``u_replay.timed_out``, and the worst
-hold paths at both corners end at the replay SRAMs' data and address inputs,
-whose hold time is 1.0 ns at the slow corner. No slew, capacitance or fanout
-limit is broken.
+No total negative slack in either. The worst setup path at slow ends at
+``u_replay.timed_out``, and the worst hold paths at both corners end at the
+replay SRAMs' data and address inputs, whose hold time is 1.0 ns at the slow
+corner. No slew, capacitance or fanout limit is broken.
 
-The cell area is 583,558 um2 without fill, diodes and macros, 54% of the core
+The cell area is 583,344 um2 without fill, diodes and macros, 54% of the core
 with the macros.

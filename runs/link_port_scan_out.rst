@@ -23,21 +23,30 @@ had given the ``scan_en`` tree's buffers and nets, and the lockup latches'
 ties and nets, the same names. The nets now carry names of their own
 (``scan_en_LEVEL_INDEX``, ``scan_lockup_high_CHAIN``).
 
+The next sign-off run (``so-1``) failed ``electrical`` on ``port_buffers``:
+the eight gates drove their ports directly, since the stitch comes after the
+flow has buffered the ports. Each gate now drives ``scan_out`` through an
+``sg13g2_buf_4`` placed under the port. The gate and the buffer are marked
+dont_touch, because the flow's functional constraints make ``scan_out``
+constant and repair would otherwise fold them away.
+
 Results
 -------
 
-Placement run ``lp-place-1`` (commit 3304550, which also puts the routing
-tracks on the cells' grid):
+Placement runs ``lp-place-1`` (commit 3304550, gate only, with the routing
+tracks already on the cells' grid) and ``lp-place-2`` (commit 6e55c4b, gate
+and buffer):
 
-======= ============== =============
-mode    setup WNS (ns) hold WNS (ns)
-======= ============== =============
-func    +0.937         -0.406
-shift   +3.151         -0.406
-capture +3.151         -0.406
-======= ============== =============
+======= ================ ================ ===============
+mode    setup lp-place-1 setup lp-place-2 hold lp-place-2
+======= ================ ================ ===============
+func    +0.937           +0.867           -0.408
+shift   +3.151           +2.979           -0.408
+capture +3.151           +2.979           -0.408
+======= ================ ================ ===============
 
-The placed figures before the change were +0.861 ns setup and -0.40 ns hold in
-``func``. Hold is repaired after the clock tree. ``make equiv`` proves the
+Figures are the worst slack in ns at the slow corner, on estimated wires and
+ideal clocks (hold was -0.406 ns in ``lp-place-1``). The placed figures before
+the change were +0.861 ns setup and -0.40 ns hold in ``func``. Hold is repaired after the clock tree. ``make equiv`` proves the
 placed netlist equal to the RTL with ``scan_en`` at 0 and the scan outputs
 left out, as before.

@@ -7,3 +7,9 @@ lp-grt-1,3304550,link_port,grt,0.759,0.000,0.100,0,,583558,"estimate on global r
 lp-route-1,3304550,link_port,route,,,,,0,583558,"router violations 326 to 0 in 5 passes and one antenna round (70 antenna nets repaired); check_antennas 0"
 lp-check-1,3304550,link_port,route-check,1.022,0.000,-0.375,,,,"func slow; no wires in the timing: extract_parasitics without -for_timing leaves timing unannotated (LPN-0014); check script fixed"
 lp-check-2,3304550,link_port,route-check,0.738,0.000,0.148,,0,583558,"func slow on extracted wires; fast +2.404 setup +0.068 hold; shift and capture slow +3.164/+0.148, fast +3.513/+0.068; clock pins 6577 at 1.115 to 1.455 ns slow, SRAM pins 1.115 to 1.155; 271 hold buffers, 0.43% of cell area"
+so-1,7ba6a58,link_port,signoff,0.719,0.000,0.053,0,0,583607,"first whole sign-off: 27 checks pass, electrical fails on port_buffers (8 scan_out ports driven by the test_mode gate with no buffer), record fails for want of a recorded row; clock_latency 1.494 ns, clock_skew 0.169 ns, drc 0, router 0"
+lp-place-2,6e55c4b,link_port,place,0.867,0.000,-0.408,,,,"buffer at each scan_out port behind the test_mode gate, gate and buffer dont_touch"
+lp-cts-4,6e55c4b,link_port,cts,,,0.100,,,,"same tree options as lp-cts-3 on the new placement: 1646 clock buffers, latency 1413 to 1616 ps, skew 204 ps, 175 hold buffers"
+lp-grt-2,6e55c4b,link_port,grt,0.652,0.000,0.100,0,,,"three gcell edges over the adjusted capacity by 4 tracks in all, with free tracks; 33 hold buffers, 7 diodes"
+lp-route-2,6e55c4b,link_port,route,,,,,0,583344,"router violations 354 to 0, 82 antenna nets repaired, check_antennas 0"
+lp-check-3,6e55c4b,link_port,route-check,0.625,0.000,0.187,,0,583344,"func slow on extracted wires; fast +2.370 setup +0.077 hold; shift and capture slow +2.982/+0.187, fast +3.437/+0.077; clock pins 1.250 to 1.495 ns slow and 0.540 to 0.650 fast, SRAM pins 1.250 to 1.260 slow; 209 hold buffers, 0.42% of cell area; check_floorplan passes on the final database"

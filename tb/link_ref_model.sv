@@ -64,7 +64,8 @@ package link_ref_model;
 
   typedef enum int {
     FAULT_CORRUPT = 0,
-    FAULT_DROP = 1
+    FAULT_DROP = 1,
+    FAULT_RENUMBER = 2
   } fault_kind_e;
 
   // one planned fault on frames of the kinds in opcode_mask
@@ -353,6 +354,8 @@ package link_ref_model;
     endfunction
     virtual function void request_received(int side, int port, link_frame_t frame);
     endfunction
+    virtual function void request_after_stray_init(int side, int port, link_frame_t frame);
+    endfunction
     virtual function void far_answer(int side, int port, link_frame_t load, bit error);
     endfunction
     virtual function bit response_error_allowed(int side, int port, logic [6:0] tag);
@@ -570,6 +573,10 @@ package link_ref_model;
     int stat_sent_init = 0;
     int stat_sent_corrupt = 0;
     int stat_sent_dropped = 0;
+    int stat_sent_renumbered = 0;
+    int stat_sent_after_stray = 0;
+    bit stray_init = 0;
+    bit after_stray = 0;
     int stat_rx_good = 0;
     int stat_rx_crc = 0;
     int stat_rx_new = 0;
@@ -657,6 +664,8 @@ package link_ref_model;
       idle_run = 0;
       replaying = 0;
       ack_hold = 0;
+      stray_init = 0;
+      after_stray = 0;
       state = STATE_QUIESCE;
       quiesce_start = cycle;
       stat_restarts++;
@@ -671,6 +680,7 @@ package link_ref_model;
         return;
       end
       link_report::debug($sformatf("%s: quiesce (%s)", name, reason));
+      after_stray = 0;
       state = STATE_QUIESCE;
       quiesce_start = cycle;
       stat_restarts++;
@@ -793,6 +803,14 @@ package link_ref_model;
         stat_sent_init++;
         return 1;
       end
+      // an init with its flag clear while up, as from an end that restarted, and no restart here
+      if (state == STATE_UP && stray_init) begin
+        frame.header.opcode = OP_INIT;
+        stray_init = 0;
+        after_stray = 1;
+        stat_sent_init++;
+        return 1;
+      end
       if (replaying) begin
         frame = window[replay_ptr[5:0]];
         if (mutation != 1) begin
@@ -823,7 +841,12 @@ package link_ref_model;
           if (mutation == 1) begin
             window[frame.header.seq[5:0]] = frame;
           end
-          board.request_sent(side, port, frame);
+          if (after_stray) begin
+            stat_sent_after_stray++;
+            board.request_after_stray_init(side, port, frame);
+          end else begin
+            board.request_sent(side, port, frame);
+          end
           return 1;
         end
       end
@@ -877,6 +900,15 @@ package link_ref_model;
             slot[i] = IDLE_WORD;
           end
           stat_sent_dropped++;
+        end else if (fault.kind == FAULT_RENUMBER) begin
+          // a frame with a good CRC, other data and a number 2048 away from its own
+          frame.header.seq = frame.header.seq ^ 12'h800;
+          frame.data = ~frame.data;
+          crc = link_crc::of_frame(frame);
+          for (int i = 0; i < 8; i++) begin
+            slot[i] = slot_word(frame, crc, i);
+          end
+          stat_sent_renumbered++;
         end else begin
           slot[fault.word][16*fault.lane +: 16] ^= 16'h0100;
           stat_sent_corrupt++;

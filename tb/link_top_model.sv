@@ -49,6 +49,7 @@ package link_top_model;
     int admitted = 0;
     int max_admitted = 0;
     int worst_load_cycles = 0;
+    int answer_cycle[int];
     int cycle = 0;
 
     function new();
@@ -169,6 +170,13 @@ package link_top_model;
                            1, 0);
     endfunction
 
+    // requests that the near end must discard, in quiesce or in init
+    bit unwanted[int];
+
+    virtual function void request_after_stray_init(int side, int port, link_frame_t frame);
+      unwanted[int'({port[1:0], frame.header.addr})] = 1;
+    endfunction
+
     virtual function void far_answer(int side, int port, link_frame_t load, bit error);
       int key;
       if (load_key_by_addr.exists(int'(load.header.addr))) begin
@@ -214,6 +222,11 @@ package link_top_model;
       end
       if (!is_request_op(header.opcode)) begin
         link_report::error($sformatf("fab_out_req carries opcode %0d", header.opcode));
+        return 0;
+      end
+      if (unwanted.exists(int'({header.node[4:3], header.addr}))) begin
+        link_report::error($sformatf("fab_out_req %s addr %h: far end %0d sent it after an init with the flag clear, while the port was restarting",
+                                     opcode_name(header.opcode), header.addr, port));
         return 0;
       end
       to_fabric[port].observe(header.opcode, header.node[2:0], header.tag, header.addr, data);
@@ -271,6 +284,7 @@ package link_top_model;
       end else begin
         link_report::error($sformatf("fab_out_rsp carries opcode %0d", header.opcode));
       end
+      answer_cycle[key] = cycle;
       if (cycle - load.issued > worst_load_cycles) begin
         worst_load_cycles = cycle - load.issued;
       end

@@ -291,18 +291,22 @@ module link_top_tb;
     seen_out_rsp_data = fab_out_rsp_data;
   endfunction
 
-  // clk_axi is stopped low in core reset and never carries a short phase
+  // clk_axi is stopped low in core reset and never carries a short phase; in test_mode it is
+  // clk_core itself
+  // From a random start the divider's synchronizer may let one short phase through before the
+  // reset has reached it, so the phases are judged only from the first release on.
   realtime axi_rise_time = 0;
   realtime axi_fall_time = 0;
   bit axi_clock_seen = 0;
+  bit reset_acted = 0;
   always @(posedge axi_aclk) begin
-    if (axi_clock_seen && rst_core_n && ($realtime - axi_fall_time) < period_ns * 0.99) begin
+    if (axi_clock_seen && reset_acted && rst_core_n && !test_mode && ($realtime - axi_fall_time) < period_ns * 0.99) begin
       link_report::error($sformatf("axi_aclk low phase of %0.2f ns", $realtime - axi_fall_time));
     end
     axi_rise_time = $realtime;
   end
   always @(negedge axi_aclk) begin
-    if (axi_clock_seen && ($realtime - axi_rise_time) < period_ns * 0.99) begin
+    if (axi_clock_seen && reset_acted && !test_mode && ($realtime - axi_rise_time) < period_ns * 0.99) begin
       link_report::error($sformatf("axi_aclk high phase of %0.2f ns", $realtime - axi_rise_time));
     end
     axi_fall_time = $realtime;
@@ -731,6 +735,7 @@ module link_top_tb;
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
     judge = 1;
+    reset_acted = 1;
     fork
       begin
         @(posedge axi_aclk);

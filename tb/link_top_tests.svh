@@ -492,8 +492,10 @@
     wait_links(4'hF, 3000, "after four CRC failures");
     drain(4000, "CRC failures in a row");
 
-    // both ways: numbered frames lost, and the near end's control frames
+    // both ways: numbered frames lost, a store sent 2048 numbers away from its own, and the near
+    // end's control frames
     for (int port = 0; port < PORTS; port++) begin
+      partners[port].plan_fault(0, FAULT_RENUMBER, 1 << OP_STORE, 1, 0, 0);
       partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_STORE, 3, 2 + port, 1);
       partners[port].plan_fault(0, FAULT_CORRUPT, 1 << OP_LOAD, 4, 6, 1);
       partners[port].plan_fault(0, FAULT_DROP, 1 << OP_STORE, 6, 0, 0);
@@ -604,6 +606,7 @@
 
   // far-end resets, stale responses, restart with a full request buffer
   task automatic test_restart();
+    int restarts_before;
     int drops_before[PORTS];
     int discards_before[PORTS];
     int waited;
@@ -706,6 +709,23 @@
                                      status_value[port] - drops_before[port]));
       end
     end
+    // An init with the flag clear restarts port 0 while far end 0 stays up and goes on sending
+    // stores. The port must take none of them, in quiesce or in init.
+    board.link_restart(0, 0);
+    partners[0].gen_load_percent = 0;
+    partners[0].gen_enable = 1;
+    wait_cycles(50);
+    restarts_before = partners[0].stat_restarts;
+    partners[0].stray_init = 1;
+    for (waited = 0; waited < 2000 && partners[0].stat_restarts == restarts_before; waited++) begin
+      @(posedge clk_core);
+    end
+    wait_links(4'b0001, 3000, "after the stray init");
+    if (partners[0].stat_sent_after_stray == 0) begin
+      link_report::error("stray init: far end 0 sent no store while port 0 restarted");
+    end
+    drain(3000, "stray init");
+
     traffic(600, 50, 50);
     drain(3000, "after restarts");
     check_pool_idle("restart");
@@ -913,31 +933,73 @@
     first_axi_edge = -1;
   endtask
 
+  // A load to each port, taken in the first cycles after a core reset, waits for the port's first
+  // transmit credit and is refused. A core reset leaves the same state wherever it falls, so the
+  // refusals come at the same cycles after every release as after power-on.
+  int refusal_reference[PORTS];
+
+  task automatic first_refusals(string step, bit reference);
+    int key[PORTS];
+    int answer;
+    int earliest;
+    bit answered;
+    for (int port = 0; port < PORTS; port++) begin
+      reg_write(REG_ROUTE0 + 12'(4 * node_for(port, 0)), {26'd0, 1'b1, 2'(port), 3'd0});
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      key[port] = board.load_key(far_node(port, 3'd0), 7'(7'h20 + port));
+      board.answer_cycle.delete(key[port]);
+      requester.force_beat(OP_LOAD, node_for(port, 0), 7'(7'h20 + port));
+      while (requester.valid) begin
+        @(negedge clk_core);
+      end
+    end
+    while (cycle - release_cycle < 400) begin
+      answered = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (!board.answer_cycle.exists(key[port])) begin
+          answered = 0;
+        end
+      end
+      if (answered) begin
+        break;
+      end
+      @(negedge clk_core);
+    end
+    earliest = -1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!board.answer_cycle.exists(key[port])) begin
+        link_report::error($sformatf("%s: the load to port %0d sent before the link came up got no error response",
+                                     step, port));
+        continue;
+      end
+      answer = board.answer_cycle[key[port]] - release_cycle;
+      if (earliest < 0 || answer < earliest) begin
+        earliest = answer;
+      end
+      if (answer < 138) begin
+        link_report::error($sformatf("%s: a beat reached port %0d %0d cycles after the release, before its ledger clear",
+                                     step, port, answer));
+      end
+      if (reference) begin
+        refusal_reference[port] = answer;
+      end else if (answer != refusal_reference[port]) begin
+        link_report::error($sformatf("%s: port %0d refused its first load %0d cycles after the release, %0d after power-on",
+                                     step, port, answer, refusal_reference[port]));
+      end
+    end
+    if (reference) begin
+      $display("FIGURE first_refusal_cycles %0d", earliest);
+    end
+  endtask
+
   // core reset mid-traffic, in each phase of clk_axi and of a register transfer
   task automatic test_core_reset();
     logic [31:0] data;
     int ticket;
-    int response_cycle;
     power_on();
     release_cycle = cycle;
-
-    // a load to a routed node waits for the port's first transmit credit and is refused
-    reg_write(REG_ROUTE0 + 12'(4 * node_for(0, 0)), {26'd0, 1'b1, 2'd0, 3'd0});
-    requester.force_beat(OP_LOAD, node_for(0, 0), 7'h21);
-    response_cycle = -1;
-    while (board.loads.size() != 0 || requester.valid) begin
-      @(negedge clk_core);
-      if (cycle - release_cycle > 400) begin
-        link_report::error("core reset: the load sent before the link came up got no error response");
-        break;
-      end
-    end
-    response_cycle = cycle - release_cycle;
-    $display("FIGURE first_refusal_cycles %0d", response_cycle);
-    if (response_cycle < 138) begin
-      link_report::error($sformatf("core reset: a beat reached port 0 %0d cycles after the release, before its ledger clear",
-                                   response_cycle));
-    end
+    first_refusals("power-on", 1);
     configure();
     wait_links(4'hF, 3000, "start");
     traffic(600, 50, 50);
@@ -1051,6 +1113,62 @@
     stop_traffic();
     traffic(800, 50, 50);
     drain(3000, "after both resets");
+
+    // core resets with loads and responses at full rate, at several points of the slot grid
+    for (int shot = 0; shot < 4; shot++) begin
+      traffic(300 + 3 * shot, 100, 50);
+      stop_traffic();
+      while (requester.valid) begin
+        @(negedge clk_core);
+      end
+      core_reset_pulse(reset_core_cycles, 0);
+      release_cycle = cycle;
+      first_refusals($sformatf("core reset %0d in full traffic", shot), 0);
+      configure();
+      wait_links(4'hF, 3000, $sformatf("after core reset %0d in full traffic", shot));
+    end
+    drain(3000, "core resets in full traffic");
+
+    // In test_mode the pins drive the resets directly, so the AXI4-Lite channel and the fabric
+    // inputs are ready after the first edge that follows the release. test_mode changes while
+    // clk_core and clk_axi are both low.
+    while (axi_aclk !== 1'b0) begin
+      @(negedge clk_core);
+    end
+    #0.1;
+    test_mode = 1'b1;
+    axi_reset_pulse(reset_axi_cycles);
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+      link_report::error("test_mode: the AXI4-Lite channel is ready in AXI reset");
+    end
+    @(negedge clk_core);
+    if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
+      link_report::error("test_mode: the AXI4-Lite channel is not ready after the first edge of the AXI reset release");
+    end
+    core_reset_pulse(reset_core_cycles, 0);
+    @(negedge clk_core);
+    if (fab_in_req_ready !== 1'b1 || fab_in_rsp_ready !== 1'b1) begin
+      link_report::error("test_mode: the fabric inputs are not ready after the first edge of the core reset release");
+    end
+    wait_cycles(20);
+
+    // back to func inside a core reset, once the divider has stopped
+    @(negedge clk_core);
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    judge = 0;
+    repeat (reset_core_cycles) @(negedge clk_core);
+    #0.1;
+    test_mode = 1'b0;
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    judge = 1;
+    check_release("both resets after test_mode");
+    configure();
+    wait_links(4'hF, 3000, "after test_mode");
+    traffic(400, 50, 50);
+    drain(3000, "after test_mode");
     check_pool_idle("core reset");
   endtask
 
@@ -1200,6 +1318,21 @@
 
     // loads to every destination of every port
     loads_everywhere("every destination");
+
+    // 48 loads open on one port at once: the link tags in use are never taken again
+    partners[1].rsp_hold_until = partners[1].cycle + 700;
+    requester.paired = 0;
+    requester.port_mask = 4'b0010;
+    requester.load_percent = 100;
+    requester.remaining = 48;
+    requester.enable = 1;
+    wait_cycles(600);
+    if (board.loads_to_port(1) < 48) begin
+      link_report::error($sformatf("many open loads: only %0d loads open on port 1", board.loads_to_port(1)));
+    end
+    requester.remaining = -1;
+    requester.port_mask = 4'hF;
+    drain(2000, "many open loads");
 
     // a far end that answers one link tag twice: the second answer is discarded and counted
     read_status(STATUS_DISCARDS);

@@ -2,6 +2,10 @@ include = "signoff/link_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the hardened partition's views; a run may point at a copy (-D port_views=DIR)
+[vars]
+port_views = "build/link_port/views"
+
 [files]
 synth = "build/link_top/synth.v"
 def = "build/link_top/final.def"
@@ -38,9 +42,9 @@ load_ff = 10
 # hardened partition and memories
 [[macro]]
 name = "link_port"
-lef = "build/link_port/views/link_port.lef"
-gds = "build/link_port/views/link_port.gds"
-lib = { slow = "build/link_port/views/link_port_slow.lib", typical = "build/link_port/views/link_port_typ.lib", fast = "build/link_port/views/link_port_fast.lib" }
+lef = "$port_views/link_port.lef"
+gds = "$port_views/link_port.gds"
+lib = { slow = "$port_views/link_port_slow.lib", typical = "$port_views/link_port_typ.lib", fast = "$port_views/link_port_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -50,7 +50,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_BUFFER = sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
-export POST_RESIZE_TCL = $(TOP_SCRIPTS)/supplies.tcl
+export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_lane_buffers.tcl
 
 # clock tree: own trunk and spine, then the tree of the top's registers
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock.tcl
@@ -58,7 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.12
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl

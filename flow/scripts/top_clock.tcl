@@ -98,7 +98,7 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# The divider takes a tap of its own from the top of the trunk, beside it, so that
+# The divider takes a tap of its own from the centre, placed beside it, so that
 # clk_axi, which passes its register and the clock mux, ends with the core registers.
 set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
 if {$clock_mux eq "NULL"} {
@@ -111,7 +111,7 @@ foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
   }
 }
 lassign [$phase getLocation] divider_x divider_y
-set divider [top_clock_buffer clock_tap_divider $divider_x $divider_y $trunk_top]
+set divider [top_clock_buffer clock_tap_divider $divider_x $divider_y $centre]
 foreach iterm [list [$phase findITerm CLK] [$clock_mux findITerm A1]] {
   $iterm disconnect
   $iterm connect $divider
@@ -161,5 +161,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 }
 set tree_options {-sink_clustering_size 8 -distance_between_buffers 200}
 utl::report "clock trees behind gates and the divider: [expr {[llength $tree_nets] - 1}]"
-clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 1 end] {$net getName}] {*}$tree_options
+# These trees are built of buffers alone, since the flow's step that follows takes the
+# inverters of a standing tree apart again and leaves their nets over the fanout limit.
+clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 1 end] {$net getName}] {*}$tree_options -no_inverters
 set ::env(CTS_ARGS) [list -clk_nets clock_tap_top {*}$tree_options -max_skew 0.25]

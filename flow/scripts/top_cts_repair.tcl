@@ -27,18 +27,18 @@ proc top_partition_latency {lib} {
   expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}
 }
 
-proc top_register_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![string match sg13g2_sdf* [get_property [get_property $pin instance] ref_name]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  expr {$sum / $count}
+source [file join [file dirname [info script]] top_partition_clock.tcl]
+
+# The divider's tap is delayed until clk_axi's registers come 0.2 ns after the core
+# registers. In test mode the clock mux passes the core clock without the divider
+# register, which then puts those registers about 0.5 ns before the core registers.
+for {set step 0} {$step < 12} {incr step} {
+  if {[top_clock_mean clk_axi] >= [top_clock_mean clk_core] + 0.15} break
+  top_add_delay clock_tap_divider A clock_delay_divider
+  estimate_parasitics -placement
 }
+utl::report [format "clk_axi registers at %.3f ns, clk_core registers at %.3f ns" \
+    [top_clock_mean clk_axi] [top_clock_mean clk_core]]
 
 # Each partition pin is delayed by buffers until its registers, at the latency that
 # the view gives, come 0.25 ns before the mean of the top's registers. The lead splits
@@ -46,9 +46,8 @@ proc top_register_mean {} {
 # the die edge to the partition with no cell between, and whose registers lie at the
 # far end of the partition's tree.
 set partition_latency [top_partition_latency [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
-set target [expr {[top_register_mean] - $partition_latency - 0.25}]
+set target [expr {[top_clock_mean clk_core] - $partition_latency - 0.25}]
 utl::report [format "partition pins aimed at %.3f ns, %.3f ns before the top's registers" $target $partition_latency]
-source [file join [file dirname [info script]] top_partition_clock.tcl]
 foreach partition {u_port0 u_port1 u_port2 u_port3} {
   top_partition_aim $partition $target placement
 }

@@ -7,10 +7,11 @@ namespace eval top_outline {
   variable site_x 0.48
   variable site_y 3.78
 
-  # the trunk's buffers and the west pins need rows beside port 0
+  # The trunk's buffers and the west pins need rows beside port 0. Below the
+  # partitions one row holds the lane ports' buffers, a row's height from their edge.
   variable west 30.24
   variable east 19.68
-  variable south 7.56
+  variable south 11.34
   variable core_margin_x 4.8
   variable core_margin_y 3.78
 }

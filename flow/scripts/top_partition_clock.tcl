@@ -1,14 +1,17 @@
 # Delay of the partitions' clock pins, in steps of one buffer between the spine's tap
-# and the pin. Sourced by the hooks after the tree and after global routing.
+# and the pin, and of the divider's tap. Sourced by the hooks after the tree and after global routing.
 
-proc top_partition_add_delay {partition} {
+proc top_add_delay {inst pin prefix} {
   set block [ord::get_db_block]
-  set iterm [[$block findInst $partition] findITerm clk_core]
+  set owner [$block findInst $inst]
+  set kept [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
+  set iterm [$owner findITerm $pin]
   set index 1
-  while {[$block findInst clock_delay_${partition}_$index] ne "NULL"} {
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
     incr index
   }
-  set name clock_delay_${partition}_$index
+  set name ${prefix}_$index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -20,6 +23,11 @@ proc top_partition_add_delay {partition} {
   $buffer setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 4]}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
+  $owner setDoNotTouch $kept
+}
+
+proc top_partition_add_delay {partition} {
+  top_add_delay $partition clk_core clock_delay_$partition
 }
 
 # takes out the buffer next to the pin; false when none is left
@@ -59,6 +67,30 @@ proc top_partition_aim {partition target parasitics} {
     }
     estimate_parasitics -$parasitics
   }
+
+  # finer steps: the size of the buffer next to the pin
+  set driver ""
+  set net [[[[ord::get_db_block] findInst $partition] findITerm clk_core] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver ne "" && [string match clock_delay_* [$driver getName]]} {
+    $driver setDoNotTouch 0
+    set best {}
+    foreach size {1 2 4 8 16} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+      estimate_parasitics -$parasitics
+      set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $size $miss]
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 0]]
+    $driver setDoNotTouch 1
+    estimate_parasitics -$parasitics
+  }
   utl::report [format "%s/clk_core at %.3f ns, aimed at %.3f ns" $partition [get_property $pin arrival_max_rise] $target]
 }
 
@@ -72,4 +104,18 @@ proc top_hold_slack {objects} {
     }
   }
   return $worst
+}
+
+# mean clock arrival at the scan registers of a clock
+proc top_clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match sg13g2_sdf* [get_property [get_property $pin instance] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$sum / $count}
 }

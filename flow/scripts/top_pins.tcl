@@ -45,8 +45,6 @@ foreach inst [$block getInsts] {
       place_pin -pin_name [$bterm getName] -layer Metal4 -location [list $x 0] -force_to_die_boundary
       lappend lanes [$bterm getName]
     }
-    # a straight wire to the partition: no buffer, since no rows lie below the partitions
-    $net setDoNotTouch 1
   }
 }
 

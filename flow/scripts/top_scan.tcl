@@ -122,13 +122,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$latch findITerm Q] connect $into_port0
   $port0_in connect $into_port0
 
-  # scan_out from port 3 behind an AND with test_mode, beside the partition pin
+  # scan_out from port 3 behind an AND with test_mode beside the pin's buffer. The
+  # buffers that synthesis put on the way go, since functional mode holds the AND's
+  # output constant and repairs would leave that long net unbuffered for shift.
   set port3_out [top_scan_partition_pin u_port3 "scan_out\[$chain\]"]
   set out_net [top_scan_partition_net $port3_out]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {$out_net ne $port_net} {
+    set loads [$out_net getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    set next [[$buffer getFirstOutput] getNet]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[$buffer getMaster] getName]] || $next eq $port_net} break
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    set out_net $next
+  }
   set from_port3 [odb::dbNet_create $block "top_scan_port3_$chain"]
   $port3_out connect $from_port3
-  set pin [$port3_out getBBox]
-  set gate [top_scan_cell sg13g2_and2_1 "top_scan_out_gate_$chain" [$pin xCenter] [expr {[$pin yMax] + [ord::microns_to_dbu 4]}]]
+  set loads [$out_net getITerms]
+  set place [expr {[llength $loads] ? [[[lindex $loads 0] getInst] getBBox] : [[lindex [$out_net getBTerms] 0] getBBox]}]
+  set gate [top_scan_cell sg13g2_and2_1 "top_scan_out_gate_$chain" [$place xMin] [$place yMin]]
   [$gate findITerm A] connect $from_port3
   [$gate findITerm B] connect $test_mode
   [$gate findITerm X] connect $out_net

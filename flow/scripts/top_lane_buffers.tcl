@@ -1,0 +1,29 @@
+# The row below the partitions opens for the lane ports' buffers, each placed at
+# its port, where detailed placement legalizes it.
+set block [ord::get_db_block]
+set partition_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $partition_bottom} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+set row_y [expr {[[$block getCoreArea] yMin]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match lane_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    $inst setLocation [[$bterm getBBox] xMin] $row_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+utl::report "lane buffers in the row below the partitions: $moved"
+global_connect

@@ -13,3 +13,5 @@ lp-cts-4,6e55c4b,link_port,cts,,,0.100,,,,"same tree options as lp-cts-3 on the 
 lp-grt-2,6e55c4b,link_port,grt,0.652,0.000,0.100,0,,,"three gcell edges over the adjusted capacity by 4 tracks in all, with free tracks; 33 hold buffers, 7 diodes"
 lp-route-2,6e55c4b,link_port,route,,,,,0,583344,"router violations 354 to 0, 82 antenna nets repaired, check_antennas 0"
 lp-check-3,6e55c4b,link_port,route-check,0.625,0.000,0.187,,0,583344,"func slow on extracted wires; fast +2.370 setup +0.077 hold; shift and capture slow +2.982/+0.187, fast +3.437/+0.077; clock pins 1.250 to 1.495 ns slow and 0.540 to 0.650 fast, SRAM pins 1.250 to 1.260 slow; 209 hold buffers, 0.42% of cell area; check_floorplan passes on the final database"
+so-2,6e55c4b,link_port,signoff,0.461,0.000,0.046,0,0,583382,"whole sign-off with --record: every layout, timing and netlist check passes (electrical 28 of 28); bench, gatesim, coverage and mutants fail on the top testbench's core_reset test (axi_aclk high phase of 3.75 ns) at that time; clock_latency 1.537 ns, clock_skew 0.152 ns, port_skew 0.102 ns, ir drop 0.06%, 31.6 mW"
+so-3,e8d831e,link_port,signoff,,,,,,,"--only bench,gatesim,coverage,mutants on the so-2 layout, with the testbench's uncommitted working-tree edits: all four pass, core_reset included"

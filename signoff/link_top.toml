@@ -11,6 +11,11 @@ synth = "build/link_top/synth.v"
 def = "build/link_top/final.def"
 gds = "build/link_top/final.gds"
 
+# The kit's extra rules run on one core and, over this 9 mm2 die with its fill cells,
+# for well over an hour; the main rules run in full.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"

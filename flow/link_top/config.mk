@@ -59,7 +59,7 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.12
-export CAP_MARGIN = 20
+export CAP_MARGIN = 30
 export SLEW_MARGIN = 20
 
 # routing

@@ -19,11 +19,12 @@ if {[llength $partition_pins] != 4} {
   utl::error FLW 804 "expected four partition clock pins on clk_core, found [llength $partition_pins]"
 }
 
-# one buffer, placed and kept, driving a new net
+# One buffer, placed and kept, driving a new net. Nets are named apart from the
+# cells, since a netlist reader refuses a net and a cell of one name.
 proc top_clock_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
@@ -121,7 +122,7 @@ $clock_mux swapMaster [$db findMaster sg13g2_mux2_2]
 # The divider register is clocked about 1.5 ns ahead of the core registers, so its
 # data loads sit behind a buffer of their own, off the clock net, for hold repair.
 set phase_net [[$phase findITerm Q] getNet]
-set phase_data [odb::dbNet_create $block divider_phase_data]
+set phase_data [odb::dbNet_create $block divider_phase_data_out]
 foreach iterm [$phase_net getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_mux} {
     $iterm disconnect
@@ -138,7 +139,7 @@ utl::report "clock trunk and spine: [llength [lsearch -all -glob [lmap inst [$bl
 # wide wires for the trunk and the spine
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
-  if {[string match clock_* [$net getName]] && [$net getName] ni {clock_tap_top clock_tap_divider}} {
+  if {[string match clock_* [$net getName]] && [$net getName] ni {clock_tap_top_out clock_tap_divider_out}} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -164,4 +165,4 @@ utl::report "clock trees behind gates and the divider: [expr {[llength $tree_net
 # These trees are built of buffers alone, since the flow's step that follows takes the
 # inverters of a standing tree apart again and leaves their nets over the fanout limit.
 clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 1 end] {$net getName}] {*}$tree_options -no_inverters
-set ::env(CTS_ARGS) [list -clk_nets clock_tap_top {*}$tree_options -max_skew 0.25]
+set ::env(CTS_ARGS) [list -clk_nets [$registers getName] {*}$tree_options -max_skew 0.25]

@@ -53,5 +53,12 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
 }
 
 repair_timing_helper
+
+# Hold in test mode too, where clk_axi passes the clock mux without the divider
+# register and its registers come about 0.5 ns earlier.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports test_mode]
+
 detailed_placement
 global_connect

@@ -15,12 +15,17 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
 
-# arrival at every register and memory clock pin, by level
+# Arrival at every register and memory clock pin, by level. The divider register
+# is clocked early on purpose and stands apart.
 set groups {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} continue
   set name [get_full_name $pin]
+  if {[string match u_clock_divider.phase* $name]} {
+    puts [format "clock %s divider register %.3f ns" $corner $arrival]
+    continue
+  }
   set group [expr {[regexp {^(u_port[0-3])/} $name -> partition] ? $partition : "top"}]
   if {[string match *RM_IHPSG13* [get_property [get_property $pin instance] ref_name]]} {
     append group _sram
@@ -41,3 +46,4 @@ puts [format "flat %s setup %.3f ns (total %.3f), hold %.3f ns (total %.3f)" $co
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+

@@ -19,8 +19,12 @@ for {set round 1} {$round <= 2} {incr round} {
     top_partition_aim $partition [expr {$arrival + ($inputs - $outputs) / 2.0}] global_routing
   }
 
-  # hold again across the partition edges
+  # hold again across the partition edges, and in test mode, where clk_axi passes
+  # the clock mux without the divider register
   repair_timing_helper -hold
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing_helper -hold
+  set_case_analysis 0 [get_ports test_mode]
   detailed_placement
   global_route -end_incremental
 }

@@ -13,7 +13,7 @@ proc top_add_delay {inst pin prefix} {
   }
   set name ${prefix}_$index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$iterm getNet]
   $iterm disconnect

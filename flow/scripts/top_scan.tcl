@@ -113,7 +113,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [top_scan_centre $tail] x y
   set latch [top_scan_cell $::env(SCAN_LOCKUP) "top_scan_lockup_$chain" $x $y]
   set tie [top_scan_cell sg13g2_tiehi "top_scan_lockup_tie_$chain" $x $y]
-  set tie_net [odb::dbNet_create $block "top_scan_lockup_tie_$chain"]
+  set tie_net [odb::dbNet_create $block "top_scan_lockup_tie_${chain}_out"]
   [$latch findITerm D] connect $previous
   [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
   [$tie findITerm L_HI] connect $tie_net
@@ -122,9 +122,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$latch findITerm Q] connect $into_port0
   $port0_in connect $into_port0
 
-  # scan_out from port 3 behind an AND with test_mode beside the pin's buffer. The
-  # buffers that synthesis put on the way go, since functional mode holds the AND's
-  # output constant and repairs would leave that long net unbuffered for shift.
+  # scan_out from port 3 behind an AND with test_mode, both it and the port's buffer
+  # beside the pin. The buffers that synthesis put on the way go, since functional
+  # mode holds the AND's output constant and repairs leave such a net as it is.
   set port3_out [top_scan_partition_pin u_port3 "scan_out\[$chain\]"]
   set out_net [top_scan_partition_net $port3_out]
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -139,9 +139,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set from_port3 [odb::dbNet_create $block "top_scan_port3_$chain"]
   $port3_out connect $from_port3
-  set loads [$out_net getITerms]
-  set place [expr {[llength $loads] ? [[[lindex $loads 0] getInst] getBBox] : [[lindex [$out_net getBTerms] 0] getBBox]}]
-  set gate [top_scan_cell sg13g2_and2_1 "top_scan_out_gate_$chain" [$place xMin] [$place yMin]]
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2]}]
+  foreach iterm [$out_net getITerms] {
+    top_scan_place [$iterm getInst] $x [$pin yMin]
+  }
+  set gate [top_scan_cell sg13g2_and2_1 "top_scan_out_gate_$chain" $x [$pin yMin]]
   [$gate findITerm A] connect $from_port3
   [$gate findITerm B] connect $test_mode
   [$gate findITerm X] connect $out_net
@@ -189,7 +192,7 @@ while {[llength $loads] > 8} {
     set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
     set name "top_scan_en_${level}_$index"
     set buffer [top_scan_cell $::env(SCAN_BUFFER) $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     foreach load $cluster {
       [lindex $load 0] connect $net

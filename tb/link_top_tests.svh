@@ -936,17 +936,24 @@
   // A load to each port, taken in the first cycles after a core reset, waits for the port's first
   // transmit credit and is refused. A core reset leaves the same state wherever it falls, so the
   // refusals come at the same cycles after every release as after power-on.
-  int refusal_reference[PORTS];
+  // The first port in line shows its own credit, since the others wait behind it, so the first
+  // port is varied and each order is compared with its own first run.
+  int refusal_reference[PORTS][PORTS];
+  bit refusal_known[PORTS];
 
-  task automatic first_refusals(string step, bit reference);
+  task automatic first_refusals(string step, int head);
     int key[PORTS];
     int answer;
     int earliest;
     bit answered;
+    bit reference;
+    reference = !refusal_known[head];
     for (int port = 0; port < PORTS; port++) begin
       reg_write(REG_ROUTE0 + 12'(4 * node_for(port, 0)), {26'd0, 1'b1, 2'(port), 3'd0});
     end
-    for (int port = 0; port < PORTS; port++) begin
+    for (int place = 0; place < PORTS; place++) begin
+      int port;
+      port = (head + place) % PORTS;
       key[port] = board.load_key(far_node(port, 3'd0), 7'(7'h20 + port));
       board.answer_cycle.delete(key[port]);
       requester.force_beat(OP_LOAD, node_for(port, 0), 7'(7'h20 + port));
@@ -982,15 +989,13 @@
                                      step, port, answer));
       end
       if (reference) begin
-        refusal_reference[port] = answer;
-      end else if (answer != refusal_reference[port]) begin
-        link_report::error($sformatf("%s: port %0d refused its first load %0d cycles after the release, %0d after power-on",
-                                     step, port, answer, refusal_reference[port]));
+        refusal_reference[head][port] = answer;
+      end else if (answer != refusal_reference[head][port]) begin
+        link_report::error($sformatf("%s: port %0d refused its first load %0d cycles after the release, %0d after the first reset with port %0d first in line",
+                                     step, port, answer, refusal_reference[head][port], head));
       end
     end
-    if (reference) begin
-      $display("FIGURE first_refusal_cycles %0d", earliest);
-    end
+    refusal_known[head] = 1;
   endtask
 
   // core reset mid-traffic, in each phase of clk_axi and of a register transfer
@@ -999,7 +1004,8 @@
     int ticket;
     power_on();
     release_cycle = cycle;
-    first_refusals("power-on", 1);
+    first_refusals("power-on", 0);
+    $display("FIGURE first_refusal_cycles %0d", refusal_reference[0][0]);
     configure();
     wait_links(4'hF, 3000, "start");
     traffic(600, 50, 50);
@@ -1114,16 +1120,30 @@
     traffic(800, 50, 50);
     drain(3000, "after both resets");
 
-    // core resets with loads and responses at full rate, at several points of the slot grid
-    for (int shot = 0; shot < 4; shot++) begin
-      traffic(300 + 3 * shot, 100, 50);
-      stop_traffic();
-      while (requester.valid) begin
+    // Core resets with loads at full rate, in each of the eight cycles after a slot start on the
+    // port first in line afterwards, so that every point of its ledger's pipeline is met by some
+    // reset. A beat left on fab_in_req is withdrawn in the reset, when the design ignores it.
+    for (int shot = 0; shot < 8 * PORTS; shot++) begin
+      int last_slot;
+      int head;
+      head = shot / 8;
+      traffic(120, 100, 0);
+      last_slot = tx_slot_start[head][$];
+      while (tx_slot_start[head][$] == last_slot) begin
         @(negedge clk_core);
       end
-      core_reset_pulse(reset_core_cycles, 0);
+      repeat (shot % 8) @(negedge clk_core);
+      #0.1;
+      rst_core_n = 1'b0;
+      judge = 0;
+      stop_traffic();
+      requester.valid = 0;
+      repeat (reset_core_cycles) @(negedge clk_core);
+      #0.1;
+      rst_core_n = 1'b1;
+      judge = 1;
       release_cycle = cycle;
-      first_refusals($sformatf("core reset %0d in full traffic", shot), 0);
+      first_refusals($sformatf("core reset %0d in full traffic", shot), head);
       configure();
       wait_links(4'hF, 3000, $sformatf("after core reset %0d in full traffic", shot));
     end
@@ -1277,6 +1297,18 @@
     reg_write(REG_REPLAY_TIMEOUT, 32'h0000_1234, 4'b0010);
     reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_12FF, "REPLAY_TIMEOUT byte strobe");
     reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_FF00, 4'b0001);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0400, "REPLAY_TIMEOUT high byte without its strobe");
+    reg_write(REG_POOL_SIZE, 32'hFFFF_FF00, 4'b0001);
+    reg_expect(REG_POOL_SIZE, 32'h0000_0100, "POOL_SIZE high bits without their strobe");
+    reg_write(REG_POOL_SIZE, 32'h0000_01FF, 4'b1110);
+    reg_expect(REG_POOL_SIZE, 32'h0000_0100, "POOL_SIZE low byte without its strobe");
+    reg_write(REG_DEST_LIMIT, 32'h0000_0003, 4'b1110);
+    reg_expect(REG_DEST_LIMIT, 32'h10, "DEST_LIMIT without its strobe");
+    reg_write(REG_DOWN_LIMIT, 32'h0000_0003, 4'b1110);
+    reg_expect(REG_DOWN_LIMIT, 32'h8, "DOWN_LIMIT without its strobe");
+    reg_write(REG_STATUS_SELECT, 32'h0000_0003, 4'b1110);
+    reg_expect(REG_STATUS_SELECT, 32'h0, "STATUS_SELECT without its strobe");
     reg_write(REG_POOL_SIZE, 32'hFFFF_FFFF);
     reg_expect(REG_POOL_SIZE, 32'h0000_03FF, "POOL_SIZE width");
     reg_write(REG_STATUS_SELECT, 32'hFFFF_FFFF);

@@ -17,8 +17,11 @@ bench:
 	$(SIGNOFF) run signoff/link_top.toml --only lock,design,bench --out build/signoff/link_top.bench
 
 # per level, through global placement; the top reads the partition's views
-synth-%:
-	$(FLOW) LEVEL=$* synth
+synth-link_port:
+	$(FLOW) LEVEL=link_port synth
+
+synth-link_top:
+	$(FLOW) LEVEL=link_top synth
 
 place-link_port:
 	$(FLOW) LEVEL=link_port place

@@ -15,3 +15,13 @@ lp-route-2,6e55c4b,link_port,route,,,,,0,583344,"router violations 354 to 0, 82 
 lp-check-3,6e55c4b,link_port,route-check,0.625,0.000,0.187,,0,583344,"func slow on extracted wires; fast +2.370 setup +0.077 hold; shift and capture slow +2.982/+0.187, fast +3.437/+0.077; clock pins 1.250 to 1.495 ns slow and 0.540 to 0.650 fast, SRAM pins 1.250 to 1.260 slow; 209 hold buffers, 0.42% of cell area; check_floorplan passes on the final database"
 so-2,6e55c4b,link_port,signoff,0.461,0.000,0.046,0,0,583382,"whole sign-off with --record: every layout, timing and netlist check passes (electrical 28 of 28); bench, gatesim, coverage and mutants fail on the top testbench's core_reset test (axi_aclk high phase of 3.75 ns) at that time; clock_latency 1.537 ns, clock_skew 0.152 ns, port_skew 0.102 ns, ir drop 0.06%, 31.6 mW"
 so-3,e8d831e,link_port,signoff,,,,,,,"--only bench,gatesim,coverage,mutants on the so-2 layout, with the testbench's uncommitted working-tree edits: all four pass, core_reset included"
+lt-place-1,1aa326a,link_top,place,0.145,0.000,0.311,,,,"placement-based partition views, ideal clocks, func slow; scan_out behind the test_mode gate, so the former -0.731 ns on scan_out is gone; place-check fails only on the forwarded clock port axi_aclk as an unconstrained endpoint"
+lt-grt-1,1aa326a,link_top,grt,,,,3884,,,"working tree: density 0.85, adjustments 0.65 Metal2, 0.5 Metal3, 0.15 above; overflow in the 100 um above u_port1 and u_port2"
+lt-grt-2,1aa326a,link_top,grt,,,,3485,,,"working tree: density 0.60; congestion unchanged in place"
+lt-grt-3,1aa326a,link_top,grt,-0.122,-0.181,-0.126,38,,,"adjustments 0.25 on Metal2 and Metal3; slow, on global routes; hold misses on the lane inputs, which run straight into the partitions"
+lt-route-1,1aa326a,link_top,route,,,,,477,,"working tree: Metal1 shorts where the west margin's rails touch u_port0"
+lt-route-2,1aa326a,link_top,route,,,,,0,,"rows stop 0.96 um short of the partitions"
+lt-sta-1,1aa326a,link_top,signoff-timing,-0.406,-0.636,-0.002,,0,,"sign-off timing only: setup on a cfg_dest_limit path across the die; 70 clock nets over fanout 8; clk_axi registers 1.59 ns early in shift; 785 nets with partial parasitics"
+lt-sta-2,1aa326a,link_top,signoff-timing,,,-0.032,,0,,"working tree: setup met in every mode and corner; hold misses in shift at fast; lane output hold -0.022 ns fast; 512 lane ports without a buffer"
+lt-sta-3,1217ef8,link_top,signoff-timing,,,-0.063,43,0,,"setup met; lane buffers in a row below the partitions; shift hold -0.063 ns fast from clk_axi registers, early in test mode; scan_out port buffer 499 fF"
+lt-sta-4,e298587,link_top,signoff-timing,,,-0.054,274,0,675741,"working tree before the net renaming: setup met; func hold -0.054 ns slow from the divider register; 6 pins over capacitance, up to 315 fF; 2656 hold buffers, 4.3% of cell area"

@@ -2,14 +2,16 @@ include = "signoff/link_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the hardened partition's views; a run may point at a copy (-D port_views=DIR)
+# the build and the hardened partition's views; a run may point at copies
+# (-D top_build=DIR, -D port_views=DIR)
 [vars]
 port_views = "build/link_port/views"
+top_build = "build/link_top"
 
 [files]
-synth = "build/link_top/synth.v"
-def = "build/link_top/final.def"
-gds = "build/link_top/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 # The kit's extra rules run on one core and, over this 9 mm2 die with its fill cells,
 # for well over an hour; the main rules run in full.
@@ -60,11 +62,33 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port0/scan_in*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement"
+reason = "scan chains and lockup latches are stitched after global placement; the top's segment is rewired into the scan inputs of port 0"
 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "each scan chain ends in a lockup latch"
+
+# AXI4-Lite and fabric fields that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "the slave answers every access with OKAY, unmapped reads included"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+    "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register has a writable field above bit 15"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_in_req_header[47]", "fab_in_rsp_header[47]"]
+reason = "bit 47 of the fabric header is reserved and ignored"

@@ -120,7 +120,8 @@ foreach iterm [list [$phase findITerm CLK] [$clock_mux findITerm A1]] {
 $clock_mux swapMaster [$db findMaster sg13g2_mux2_2]
 
 # The divider register is clocked about 1.5 ns ahead of the core registers, so its
-# data loads sit behind a buffer of their own, off the clock net, for hold repair.
+# data loads sit behind a delay cell of their own, off the clock net, which hold
+# repair pads further.
 set phase_net [[$phase findITerm Q] getNet]
 set phase_data [odb::dbNet_create $block divider_phase_data_out]
 foreach iterm [$phase_net getITerms] {
@@ -129,7 +130,7 @@ foreach iterm [$phase_net getITerms] {
     $iterm connect $phase_data
   }
 }
-set phase_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] divider_phase_data]
+set phase_buffer [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] divider_phase_data]
 [$phase_buffer findITerm A] connect $phase_net
 [$phase_buffer findITerm X] connect $phase_data
 $phase_buffer setLocation $divider_x $divider_y

@@ -61,7 +61,7 @@ Flat clock arrival
 
 ``flow/scripts/top_flat_clock.tcl`` times the routed top with the partition's
 routed netlist in all four instances, the top's parasitics from the sign-off
-extraction of run ``lt-sta-4`` and the partition's own extraction, in
+extraction of run ``lt-so-1`` and the partition's own extraction, in
 functional mode.
 
 ========================= ============ ============ =============
@@ -74,10 +74,14 @@ all                       3.995-4.371  1.781-1.992  32,988
 divider register          3.095        1.457        1
 ========================= ============ ============ =============
 
+Sign-off's own ``clock_skew_ns`` of 1.180 ns counts the top's registers alone,
+the divider register included. Its ``clocks`` check passes, with a port skew
+of 0.252 ns.
+
 Insertion is at most 4.371 ns against the limit of 5.1 ns, and the spread over
 the four instances and the top is 0.376 ns at the slow corner against 0.7 ns.
 The divider register is early by design and is left out of the spread. Flat
 setup slack was -0.073 ns at the slow corner (``u_axi_regs.read_hold[12]``),
-flat hold slack +0.187 ns slow and 0.000 ns fast. These figures rest on the
-partition views and netlist of 02:42 of the partition's run, which were copied
-into the top's build folder for these runs.
+flat hold slack +0.187 ns slow and -0.000 ns fast, a miss below 1 ps. These
+figures rest on the partition's routed views and netlist as they stood at the
+time of these runs, copied into the top's build folder (``port_views``).

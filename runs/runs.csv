@@ -25,3 +25,7 @@ lt-sta-1,1aa326a,link_top,signoff-timing,-0.406,-0.636,-0.002,,0,,"sign-off timi
 lt-sta-2,1aa326a,link_top,signoff-timing,,,-0.032,,0,,"working tree: setup met in every mode and corner; hold misses in shift at fast; lane output hold -0.022 ns fast; 512 lane ports without a buffer"
 lt-sta-3,1217ef8,link_top,signoff-timing,,,-0.063,43,0,,"setup met; lane buffers in a row below the partitions; shift hold -0.063 ns fast from clk_axi registers, early in test mode; scan_out port buffer 499 fF"
 lt-sta-4,e298587,link_top,signoff-timing,,,-0.054,274,0,675741,"working tree before the net renaming: setup met; func hold -0.054 ns slow from the divider register; 6 pins over capacitance, up to 315 fF; 2656 hold buffers, 4.3% of cell area"
+so-4,6147dad,link_port,signoff,0.461,0.000,0.046,0,0,583382,"whole sign-off on the so-2 layout with the testbench's working-tree edits: 28 checks pass, record fails only because bench_first_refusal_cycles (152) was missing from the record of so-2, whose core_reset test had failed; rerun with --record as so-5"
+lt-so-1,e298587,link_top,signoff,-0.081,-0.081,-0.012,274,0,690949,"first whole sign-off, SIGNOFF FAIL, 21 pass; fail: slack (1 setup endpoint func slow, 1 hold func fast), electrical (6 pins over 300 fF), constrained and crossings (partition views without scan and rx_header[47] arcs), ir 1.80%, equiv and rtl (u_port0/scan_in rewired), structure (allows not yet listed), levels (partition run FAIL), record; drc 0, lvs pass; clock latency 4.150 ns, port skew 0.252 ns; flat insertion 3.995 to 4.371 ns slow, spread 0.376 ns; 166.5 mW"
+lt-log-1,a310b16,link_top,signoff-logic,,,,,,,"structure on the lt-so-1 layout with the [[allow]] entries: pass (4 constant outputs, 24 unread inputs, 8 latches listed); [[inserted]] refused u_port0/scan_in*"
+lt-sta-5,a310b16,link_top,signoff-timing,0.256,0.000,-0.005,275,0,,"working tree with the scan_out port buffers and gates moved back to their pins after the repairs; timing only, on build/t/exp2: setup met in every mode and corner, hold -0.005 ns func fast (scan_in[7] to u_axi_regs.rdata[9] SCD), 3 pins over capacitance (311 fF), clocks pass; constrained fails as in lt-so-1"

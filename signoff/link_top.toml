@@ -62,9 +62,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_port0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement; the top's segment is rewired into the scan inputs of port 0"
+reason = "scan chains and lockup latches are stitched after global placement"
 
 [[allow]]
 what = "latch"

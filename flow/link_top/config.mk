@@ -54,6 +54,7 @@ export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_lane_buffers.tcl
 
 # clock tree: own trunk and spine, then the tree of the top's registers
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock.tcl
+export TOP_CLOCK_TREE_TCL = $(PROJECT_DIR)/tools/top_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)

@@ -161,9 +161,6 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
   }
 }
-set tree_options {-sink_clustering_size 8 -distance_between_buffers 200}
 utl::report "clock trees behind gates and the divider: [expr {[llength $tree_nets] - 1}]"
-# These trees are built of buffers alone, since the flow's step that follows takes the
-# inverters of a standing tree apart again and leaves their nets over the fanout limit.
-clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 1 end] {$net getName}] {*}$tree_options -no_inverters
-set ::env(CTS_ARGS) [list -clk_nets [$registers getName] {*}$tree_options -max_skew 0.25]
+source $::env(TOP_CLOCK_TREE_TCL)
+top_clock_trees [lmap net [lrange $tree_nets 1 end] {$net getName}] [$registers getName]

@@ -26,4 +26,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::report "lane buffers in the row below the partitions: $moved"
+
+# The scan_out ports' buffers and test_mode gates go back beside their pins, since
+# the repairs move them while functional mode holds their nets constant.
+set x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2]}]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set y [[$bterm getBBox] yMin]
+  foreach driver [[$bterm getNet] getITerms] {
+    set buffer [$driver getInst]
+    $buffer setLocation $x $y
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setLocation $x $y
+      }
+    }
+  }
+}
 global_connect

@@ -1,0 +1,81 @@
+Top sign-off, first whole run
+=============================
+
+Run ``lt-so-1`` is the first whole sign-off of the top, on the layout of commit
+e298587 (synthesized netlist, final DEF and assembled GDS with the four
+partitions merged), with the partition's routed views as copied into the top's
+build folder (``-D port_views=build/link_top/port_views``), six jobs, and the
+kit's extra DRC rules left out on this 9 mm2 die. It took 21 minutes and ended
+SIGNOFF FAIL: 21 checks pass, 10 fail.
+
+Results
+-------
+
+=========== ======= ===========================================================
+check       verdict figure or first item
+=========== ======= ===========================================================
+slack       fail    setup -0.081 ns func slow (1 endpoint), hold -0.012 ns func
+                    fast (1 endpoint); shift and capture met
+clocks      pass    latency 4.150 ns, port skew 0.252 ns, clock slew 65 ps
+electrical  fail    6 pins over capacitance, worst 315.5 fF against 300 fF
+constrained fail    scan pins of the partitions without arcs in their views
+crossings   fail    28 (func) and 36 (capture) unlisted, from the same pins
+ir          fail    VDD 1.80% against 1.0% in the lane buffer row
+equiv       fail    u_port0/scan_in[7:0] differ, rewired by the scan segment
+rtl         fail    as equiv, and 4 registers undecided behind the latches
+structure   fail    AXI responses and unread bits not yet listed
+levels      fail    the partition's own whole run says FAIL
+record      error   no row in runs/signoff.csv
+drc, lvs    pass    no marker; the partition as a black box, passed in its run
+routing     pass    no router violation, open or short
+antenna     pass
+power       pass    166.5 mW, of it 126.5 mW in the four partitions
+others      pass    placement, grid, parasitics, macros, corners, sdc,
+                    exceptions, lock, design, size, bench, coverage, mutants,
+                    gatesim, goals
+=========== ======= ===========================================================
+
+Setup and hold slack by mode and corner (ns):
+
+======= ============ ============ ============ ============ ============ ============
+mode    setup slow   hold slow    setup typ    hold typ     setup fast   hold fast
+======= ============ ============ ============ ============ ============ ============
+func    -0.081       +0.237       +1.934       +0.121       +2.477       -0.012
+shift   +16.921      +0.237       +18.042      +0.165       +18.700      +0.068
+capture +16.921      +0.237       +18.042      +0.165       +18.700      +0.068
+======= ============ ============ ============ ============ ============ ============
+
+The layout has 34,295 placed cells (2,794 of them antenna diodes) with
+690,949 um2 of cell area, 77.5% utilization with the partitions, 4.66 m of
+wire and 303,116 vias. 2,656 hold buffers take 28,769 um2, 4.3% of the
+675,741 um2 of logic and clock cells.
+
+Diagnosis and what followed
+---------------------------
+
+The constrained and crossings items both come from the partition's timing
+views: they are written from its functional constraints, with ``scan_en``
+held at 0, so ``scan_out`` has no arc from ``clk_core`` and ``scan_in`` no
+setup check, and ``rx_header[47]``, which the partition drives 0, has no arc
+at all. The top cannot mend these.
+
+The structure items were listed under ``[[allow]]`` after this run: a rerun of
+``structure`` on the same layout (``lt-log-1``) passes, with 4 constant outputs
+and 24 unread inputs listed. Listing ``u_port0/scan_in*`` under
+``[[inserted]]`` was refused, since that table takes only ports.
+
+The setup and hold misses and the capacitance items lie where the extracted
+wires exceed the global-route estimate that the last repair used. A rebuild
+with the divider register's data behind a delay cell and the scan_out port
+buffers kept beside their pins (``lt-sta-5``, timing only, in
+``build/t/exp2``) met setup in every mode and corner and left one hold miss of
+-0.005 ns at the fast corner and 3 pins over capacitance (311 fF). It was not
+run whole.
+
+The IR drop sits in the row of lane buffers below the partitions, whose rails
+meet the grid only in the 40 um channels and the margins. Metal5 straps over
+that row were tried in the grid script and stopped the grid generator
+(PDN-0179, channels it could not repair); the row is not yet strapped.
+
+Not run: the stricter antenna deck, the kit's extra DRC rules and its density
+rules, a scan shift simulation, a run with ``--record``.

@@ -29,8 +29,11 @@ the routed design broke the capacitance limit in shift and capture mode
 (``rebuffer7167/X`` 663 fF against 600 fF, run ``lt-sta-1``; 499 fF against
 300 fF after a first move, run ``lt-sta-3``). The buffers on the way are now
 removed and the gate and the port buffer stand at the pin, so the long net is
-the one from ``u_port3``, which the repairs see and buffer. Run ``lt-sta-4``
-shows no electrical miss on these ports.
+the one from ``u_port3``, which the repairs see and buffer. In the whole run
+``lt-so-1`` no capacitance miss lies on these ports. One rebuild after it had
+the repairs move the buffer of ``scan_out[6]`` 1.2 mm from its pin (312 fF), so
+the hook that follows the placement repairs now puts the buffers and gates back
+beside their pins; run ``lt-sta-5`` has no miss on them.
 
 Not checked here: a shift simulation through the chains, which the top
 testbench does not run yet.

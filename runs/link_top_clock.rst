@@ -74,6 +74,9 @@ all                       3.995-4.371  1.781-1.992  32,988
 divider register          3.095        1.457        1
 ========================= ============ ============ =============
 
+At the four partition clock pins the routed top (``lt-so-1`` extraction) gives
+2.704 to 2.755 ns at the slow corner and 1.238 to 1.308 ns at the fast one.
+
 Sign-off's own ``clock_skew_ns`` of 1.180 ns counts the top's registers alone,
 the divider register included. Its ``clocks`` check passes, with a port skew
 of 0.252 ns.

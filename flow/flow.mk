@@ -32,7 +32,7 @@ endef
 
 .DEFAULT_GOAL := place
 .PHONY: FORCE synth floorplan place place-check place-check-case check-floorplan check-floorplan-case equiv views \
-  cts grt route final route-check image
+  cts grt route final route-check route-check-case image
 FORCE:
 
 # Settings and scripts of the clock tree and later stages stand apart, so that
@@ -159,6 +159,19 @@ $(BUILD_DIR)/route_check.rpt: $(STAMPS)/route_check.hash
 	grep -h -e '^mode' -e '_ns ' -e '^clock pins' -e '^hold buffers' -e '^FAIL' -e '^route check' -e '^scan' -e '^check_floorplan' $@.new; \
 	test $$status -eq 0
 	mv $@.new $@
+
+# the same checks on the routed design with a case script that breaks them,
+# which must fail
+ROUTE_CASE ?= $(PROJECT_DIR)/tests/cases/route_bad.tcl
+route-check-case: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	DATABASE=$(BUILD_DIR)/final.odb MODE_SDC=$(SDC_FILE) CORNER=slow CASE=$(ROUTE_CASE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(BUILD_DIR)/reports/route_case.rpt CORNER_LIBS="$(CORNER_LIBS_slow)" \
+	  $(call pnr_script,$(FLOW_DIR)/scripts/route_checks.tcl) > $(BUILD_DIR)/logs/route_case.log 2>&1; \
+	  status=$$?; grep -e '^FAIL' -e '^route check' $(BUILD_DIR)/reports/route_case.rpt | cut -c1-160; \
+	  if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(BUILD_DIR)/reports/route_case.rpt) -ge 3 ]; \
+	  then echo "the routed checks failed on $(notdir $(ROUTE_CASE)), as they must"; \
+	  else echo "the routed checks did not run to three failures on $(notdir $(ROUTE_CASE))"; exit 1; fi
 
 # picture of the routed layout, in openroad from the final DEF
 IMAGE_RESOLUTION ?= 3.5

@@ -11,6 +11,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # slack, on extracted wires with the tree propagated

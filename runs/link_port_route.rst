@@ -39,7 +39,14 @@ Routed timing
 ``make route-check`` reads each mode's constraints in a session of its own
 for each corner, with the tree marked as built, and extracts the routed wires
 with the platform's rules at their nominal values. It also runs the floorplan
-and scan checks again on the final database.
+and scan checks again on the final database. A route check fails on hold or
+setup slack under 0, on a broken slew, capacitance or fanout limit, and on
+hold buffers taking 8% of the cell area or more. ``make route-check-case``
+breaks all three with ``tests/cases/route_bad.tcl`` (0.5 ns of hold
+uncertainty, a fanout limit of 4, and 6,000 cells renamed as hold buffers) and
+passes only if the checks fail: on the final database of commit 6e55c4b they
+read -0.263 ns of hold, the fanout violations, and 10.02% of the area in hold
+buffers.
 
 The first reading (``lp-check-1``) showed hold at -0.375 ns into
 ``u_replay_hi.u_macro/A_DIN[23]``, a path with no wire delay at all. The

@@ -28,6 +28,13 @@ few minutes later, with the testbench as it then stood in the working tree
 (edits to its test file not yet committed). ``core_reset`` passed, and all
 four checks passed. No pending row is kept.
 
+``so-4`` ran the whole sign-off on the same layout and testbench. Every check
+passed but ``record``, since the figure ``bench_first_refusal_cycles`` (152),
+which the failing ``core_reset`` test had not reported in ``so-2``, was
+missing from the record. ``so-5`` ran it again with ``--record`` and ended
+``SIGNOFF PASS``, with 28 checks passed and the record written. The layout
+figures below are the same in ``so-2``, ``so-4`` and ``so-5``.
+
 Figures of ``so-2``
 -------------------
 

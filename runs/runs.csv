@@ -29,3 +29,4 @@ so-4,6147dad,link_port,signoff,0.461,0.000,0.046,0,0,583382,"whole sign-off on t
 lt-so-1,e298587,link_top,signoff,-0.081,-0.081,-0.012,274,0,690949,"first whole sign-off, SIGNOFF FAIL, 21 pass; fail: slack (1 setup endpoint func slow, 1 hold func fast), electrical (6 pins over 300 fF), constrained and crossings (partition views without scan and rx_header[47] arcs), ir 1.80%, equiv and rtl (u_port0/scan_in rewired), structure (allows not yet listed), levels (partition run FAIL), record; drc 0, lvs pass; clock latency 4.150 ns, port skew 0.252 ns; flat insertion 3.995 to 4.371 ns slow, spread 0.376 ns; 166.5 mW"
 lt-log-1,a310b16,link_top,signoff-logic,,,,,,,"structure on the lt-so-1 layout with the [[allow]] entries: pass (4 constant outputs, 24 unread inputs, 8 latches listed); [[inserted]] refused u_port0/scan_in*"
 lt-sta-5,a310b16,link_top,signoff-timing,0.256,0.000,-0.005,275,0,,"working tree with the scan_out port buffers and gates moved back to their pins after the repairs; timing only, on build/t/exp2: setup met in every mode and corner, hold -0.005 ns func fast (scan_in[7] to u_axi_regs.rdata[9] SCD), 3 pins over capacitance (311 fF), clocks pass; constrained fails as in lt-so-1"
+so-5,6147dad,link_port,signoff,0.461,0.000,0.046,0,0,583382,"whole sign-off with --record on the so-2 layout and the testbench's working-tree edits: SIGNOFF PASS, 28 checks passed, record N/A (figures written)"

@@ -1,5 +1,6 @@
 name,figure,value
 link_port,bench_duplicate_ack_cycles,32
+link_port,bench_first_refusal_cycles,152
 link_port,bench_frame_interval_cycles,8
 link_port,bench_live_port_interval_cycles,8
 link_port,bench_max_skew_words,6

@@ -29,3 +29,8 @@ PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 define pnr_script
 $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit $(1)
 endef
+
+# simulation of the file list $(1) with top $(2), more arguments $(3), without timing checks
+define sim_run
+$(SIM_EXE) sim -f $(1) $(3) --top $(2) -nospecify --seed 1
+endef

@@ -158,7 +158,7 @@ endef
 define scan_run
 { tclsh $(CHECK_SCRIPTS)/scan_shift.tcl $(1)/link_top.chains $(1)/link_port.chains $(1)/chains.args \
   && printf '%s\n' $(SIM_MODELS) $(1)/link_port.v $(1)/link_top.v $(CHECK_SCRIPTS)/scan_shift_tb.sv > $(1)/files.f \
-  && cd $(1) && timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim -f files.f -f chains.args --top scan_shift_tb -nospecify --seed 1 > sim.log 2>&1; \
+  && cd $(1) && timeout $(CHECK_TIMEOUT) $(call sim_run,files.f,scan_shift_tb,-f chains.args) > sim.log 2>&1; \
   grep -h -e '^scan chain' -e '^scan shift' $(1)/sim.log; } > $(1)/scan_shift.rpt 2>&1; \
   grep -q '^scan shift: PASS$$' $(1)/scan_shift.rpt || echo "scan shift: FAIL" >> $(1)/scan_shift.rpt
 endef
@@ -179,7 +179,7 @@ XCHECK_RTL = $(CHECKS_ROOT)/rtl/link_pkg.sv $(filter-out %/link_pkg.sv,$(sort $(
 # $(1) folder, $(2) rtl files
 define xcheck_run
 printf '%s\n' $(2) $(SIM_MODELS) $(CHECK_SCRIPTS)/xcheck_tb.sv > $(1)/files.f; \
-  cd $(1) && timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim -f files.f --top xcheck_tb -nospecify --seed 1 > sim.log 2>&1; \
+  cd $(1) && timeout $(CHECK_TIMEOUT) $(call sim_run,files.f,xcheck_tb) > sim.log 2>&1; \
   grep -h -e '^xcheck' -e 'xcheck: .* is unknown' $(1)/sim.log | head -12 > $(1)/xcheck.rpt; \
   grep -q '^xcheck: PASS$$' $(1)/xcheck.rpt || echo "xcheck: FAIL" >> $(1)/xcheck.rpt
 endef

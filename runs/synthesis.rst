@@ -7,12 +7,12 @@ the synthesized netlist of the RTL at commit 5db4956 (the last RTL change);
 logic cells are all cells less buffers and tie cells. The top counts its own
 cells only, with the partition as a hardened block.
 
-========== ======= ======= ===== ========= =========== ============ ========
-level      plan    cells   logic registers clock gates inverters    macros
-========== ======= ======= ===== ========= =========== ============ ========
-link_port  17,000  16,997  16,257 6,564    17          1,858        3
-link_top   15,000  21,121  19,619 6,675    16          4,073        4 ports
-========== ======= ======= ===== ========= =========== ============ ========
+========== ====== ====== ====== ========= =========== ========= =======
+level      plan   cells  logic  registers clock gates inverters macros
+========== ====== ====== ====== ========= =========== ========= =======
+link_port  17,000 16,997 16,257 6,564     17          1,858     3
+link_top   15,000 21,121 19,619 6,675     16          4,073     0
+========== ====== ====== ====== ========= =========== ========= =======
 
 The partition lands 4% under its plan with ``DESKEW_DEPTH`` at 8. A trial
 synthesis of the deskew at other depths gave these logic cells for the

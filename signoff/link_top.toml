@@ -2,11 +2,11 @@ include = "signoff/link_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the build and the hardened partition's views; a run may point at copies
-# (-D top_build=DIR, -D port_views=DIR)
+# the repaired layout (flow/link_top/eco.mk) and the hardened partition's views; a
+# run may point at copies (-D top_build=DIR, -D port_views=DIR)
 [vars]
 port_views = "build/link_port/views"
-top_build = "build/link_top"
+top_build = "build/link_top/eco"
 
 [files]
 synth = "$top_build/synth.v"

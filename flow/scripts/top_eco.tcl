@@ -1,0 +1,101 @@
+# Post-route repair on the routed top, with sign-off's extracted parasitics of the
+# same layout at the slow and the fast corner. Only new and resized cells move, and
+# only the nets at their pins are routed again.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(DATABASE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+set_dont_use $::env(DONT_USE)
+
+proc top_eco_report {stage} {
+  utl::report [format "%s: setup %.3f ns, hold %.3f ns" $stage [worst_slack -max] [worst_slack -min]]
+  report_check_types -max_capacitance -violators
+}
+top_eco_report "before repair"
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source [file join [file dirname [info script]] top_fastroute.tcl]
+global_route -start_incremental
+
+# Pins over their capacitance limit at the extracted loads, with a small margin
+# since the new wires are estimated.
+repair_design -cap_margin 5 -slew_margin 10
+repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+set_case_analysis 0 [get_ports test_mode]
+
+# legalise the new and resized cells alone
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend moved $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::report "[llength $moved] cells new or resized"
+
+# wires of every net at a new, resized or moved cell are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "[dict size $nets] nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(OUT_DIR)/eco_drc.rpt -bottom_routing_layer Metal2 \
+  -top_routing_layer TopMetal1 -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(OUT_DIR)/eco.odb
+write_def $::env(OUT_DIR)/eco.def
+write_verilog $::env(OUT_DIR)/eco.v

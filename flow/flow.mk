@@ -57,8 +57,13 @@ $(eval $(call stamp,synth,$(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(
 define block_views
 $(PROJECT_DIR)/build/$(1)/views/$(1).lef $(PROJECT_DIR)/build/$(1)/views/$(1)_slow.lib \
 $(PROJECT_DIR)/build/$(1)/views/$(1)_fast.lib $(PROJECT_DIR)/build/$(1)/views/$(1)_typ.lib &: FORCE
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/build/$(1) views
+	env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk LEVEL=$(1) \
+	  BUILD_DIR=$(PROJECT_DIR)/build/$(1) views
 endef
+
+# The level's own exported settings are taken out of the block's environment, or
+# the block's flow would run under this level's name, die and hooks.
+LEVEL_EXPORTS = $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(LEVEL_CONFIG))
 $(foreach block,$(HARDENED_BLOCKS),$(eval $(call block_views,$(block))))
 
 synth: $(BUILD_DIR)/synth.v

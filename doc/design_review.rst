@@ -10,23 +10,31 @@ from the protocol models and from the RTL, and L1 to L3 and P1 are limits and
 departures found while building the design. The cases that changed a rule are
 settled in :doc:`specification` (Cases settled in the plan).
 
-The last column names the check that covers each case: a testbench run
-(``+test=NAME``), a run of ``make model``, or a flow or sign-off report. The
-state of each check is given with it.
+The last column names the check that covers each case and gives its result:
+a testbench run (``+test=NAME``), a run of ``make model``, a property check of
+the testbench, or a flow or sign-off run named by its run record.
 
-The testbench figures and outcomes are those of the testbench run
-(``signoff run``, steps design and bench, of ``link_top`` and of
-``link_port``) on commit 20622e2, in which all eleven runs pass at both
-levels. A run passing means that every check that it makes held. The
-testbench does not enable the RTL's assertions, and it has not yet been run
-for coverage, for mutants, on a netlist or from random start states. The
-``make model`` outcomes are those recorded in
-:doc:`protocol_model` (Results), where every main run passes and every
-variant fails with the error that its choice prevents. The flow figures come
-from the partition's flow on the RTL of commit 3465b94 (:doc:`floorplan`,
-Outline). The committed flow stops at placement, so no check that needs a
-clock tree or routing (clock report, flat timing, IR drop, sign-off timing)
-has passed, and the testbench has not been run on a netlist.
+The testbench results are those of the sign-off's bench, coverage and mutant
+steps on the RTL of commit 39bcc9f, in which all eleven runs pass at both
+levels (Testbench, Figures). The same runs pass on the synthesized and the
+final netlists of both levels from three random start states and from all
+ones, and on the RTL from random start states. Coverage and the mutant runs
+pass at both levels, with every survivor explained (Testbench, Coverage and
+mutants). A run passing means that every check that it makes held. The
+testbench does not enable the RTL's assertions. The ``make model`` outcomes
+are those recorded in :doc:`protocol_model` (Results), where every main run
+passes and every variant fails with the error that its choice prevents.
+
+The partition is signed off: run ``so-5`` ended SIGNOFF PASS with 28 checks on
+the layout of commit 6e55c4b (Partition sign-off). The top is routed, and its
+sign-off has not passed. Its first whole run (``lt-so-1``) failed ten checks.
+Runs of single checks since then passed structure on the same layout, and
+the supply drop, grid, slack and electrical checks on the rebuilt and repaired
+layouts. No whole run of the top has followed. The open items are the unlisted
+crossings and unconstrained endpoints at the partitions' scan and
+``rx_header[47]`` pins, whose views carry no timing arcs there, and the
+equivalence and RTL checks at ``u_port0/scan_in``, which the top's scan segment
+drives (Top sign-off, first whole run, and Top closing).
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +126,9 @@ has passed, and the testbench has not been run on a netlist.
      - The ledger writes words 0 to 135 after every core reset before the
        port returns its first transmit credit, at edge 140 of the release.
      - ``+test=core_reset``: a load waiting from the first cycle after the
-       reset, ``first_refusal_cycles`` 153, at least 138 (passes). Runs from
-       random start states and on netlists not run.
+       reset, ``first_refusal_cycles`` 152, at least 138, and the same first
+       refusals after each of 32 core resets (passes); the same runs on both
+       levels' netlists from random start states (pass)
    * - R9
      - Balancing SRAM clock pins against their internal delay would clock
        them about 0.9 ns early, over the 0.7 ns skew target at every SRAM,
@@ -128,9 +137,18 @@ has passed, and the testbench has not been run on a netlist.
      - SRAM clock pins are balanced at the pin inside the partition. The top
        balances partition pins against the partition's timing view. Replay
        read slack is about 1.3 ns without an offset.
-     - clock report (``clock-report`` of ``scripts/checks.mk``): insertion
-       and skew per instance and at every SRAM clock pin (not passed; the
-       committed flow builds no clock tree yet)
+     - Partition route check ``lp-check-3``: 1.250 to 1.495 ns of insertion
+       at the slow corner, a spread of 0.245 ns within the partition's
+       0.3 ns, SRAM clock pins 1.250 to 1.260 ns. Flat clock arrival of the routed top
+       (layout of ``lt-so-1``, slow corner): 3.995 to 4.371 ns over the four
+       instances, the top and all 20 SRAM clock pins, within 5.1 ns, and a
+       spread of 0.376 ns within 0.7 ns, with the SRAM clock pins at 3.995
+       to 4.044 ns and the four partition clock pins at 2.704 to 2.755 ns. The divider register is left out of that spread, since it
+       is clocked about 1.1 ns early by design. It arrives at 3.095 ns, and
+       the sign-off's skew over the top's registers with it included is
+       1.180 ns. The record does not break the partition registers' range
+       down by instance. No run of the clock report of the project's checks
+       on the routed top is recorded.
    * - M1
      - A 6-frame request buffer covers 48 cycles against a 37-cycle round
        trip, leaving 11 cycles for both PHY crossings and the grant wait.
@@ -146,9 +164,13 @@ has passed, and the testbench has not been run on a netlist.
      - The read-modify-write pipeline forwards the writes in flight.
      - ``+test=responses``: allocate and retire swept over the slot phase
        (passes); ledger pipeline model (passes), ``ledger_no_forward``
-       and ``ledger_6_apart_forward_written_only`` (fail as required). A copy
-       of the RTL without the forward from the waiting count write passed
-       every testbench run.
+       and ``ledger_6_apart_forward_written_only`` (fail as required).
+       A copy of the RTL without the forward from the written count fails
+       ``+test=responses`` and ``+test=workload``. The forward from the
+       waiting count write cannot be reached at the pins: the testbench's
+       property check (``make -f tb/Makefile forwarding``) proves it
+       unreachable with response lookups 7 or more cycles apart and reaches
+       it at 6 (passes).
    * - M3
      - An error response to a store returns a pool credit that no load took,
        so the pool admits one load too many.
@@ -187,8 +209,15 @@ has passed, and the testbench has not been run on a netlist.
      - minor
      - Each pair merges at its inner port (1 or 2), about 620 bus wires at
        most.
-     - placement congestion map of the top (not run on the current partition
-       view; the top was placed only with a placeholder view)
+     - Top routing, global route: 3,884 tracks overflowed at first
+       (``lt-grt-1``), nearly all in the 100 um of the north strip above
+       ``u_port1`` and ``u_port2`` on Metal2 and Metal3, which the record
+       traces to the density of the partitions' north pins (about 700 on
+       each edge). With the adjustments on Metal2 and Metal3 lowered to 0.25,
+       38 tracks overflowed (``lt-grt-3``). The later layouts overflowed on
+       274 gcell edges (``lt-so-1``) and 65 (``lt-ir-1``), and detailed
+       routing ended with no violation in each. The pair buses' own share of the wiring over port 1
+       is not reported apart.
    * - M8
      - The partition estimate of 760 by 1,700 um fits only if every cell
        other than a flip-flop were a NAND2, and a deskew depth of 16 would
@@ -197,9 +226,10 @@ has passed, and the testbench has not been run on a netlist.
      - Width chosen from the rule that the north strip stays at least 400 um
        tall, height from synthesis at 52%. The synthesized netlist needed
        880 um, since 800 um left a strip of about 231 um.
-     - first synthesis: 16,997 cells, 6,564 registers; partition 880.00 by
-       1,787.94 um at 52.0%, 51.4% placed; floorplan check of the partition
-       (passes)
+     - synthesis of the RTL at commit 5db4956: 16,997 cells, 6,564
+       registers; partition 880.00 by 1,787.94 um at 52.0% at the
+       floorplan and 53.5% routed (``so-2``); floorplan check on the final
+       database (``lp-check-3``, passes)
    * - M9
      - The header needs three edges after its replay address, so the three
        spare cycles stated were two.
@@ -218,11 +248,12 @@ has passed, and the testbench has not been run on a netlist.
      - Quiesce waits until every load delivered to the fabric is answered and
        discards those answers. The fabric drops responses to loads that were
        outstanding when this block's core reset asserted.
-     - ``+test=restart``: far loads held across a reset, tags reused
-       (passes); message model, ``link_quiesce_skips_fabric`` and
-       ``link_fabric_keeps_loads`` (fail as required). A copy of the RTL
-       without the wait passed every testbench run, so the testbench does not
-       yet show the wait to be needed.
+     - ``+test=restart``: far loads held in the local fabric for 1,300
+       cycles across a reset, past the lock timeout and the ledger flush, then
+       the tags reused (passes). A copy of the RTL without the wait fails it,
+       with link 2 up 576 cycles after the far end's reset. Message model,
+       ``link_quiesce_skips_fabric`` and ``link_fabric_keeps_loads`` (fail as
+       required).
    * - S2
      - Requests flow only one way. The receiver has no data frames to carry
        its credit count, and the sender runs dry after seven requests.
@@ -257,9 +288,13 @@ has passed, and the testbench has not been run on a netlist.
      - serious
      - Budgets count from the mean clock arrival at the registers. The PHY
        and the fabric are clocked with that latency (integration).
-     - sign-off port budgets and port skew in the func mode (not run); the
-       early sign-off of the placed partition passes its sdc, constrained and
-       exceptions checks
+     - Partition sign-off ``so-5`` (SIGNOFF PASS): sdc, constrained,
+       exceptions and slack pass, with the budgets counted from the mean
+       clock arrival and a port skew of 0.102 ns. Top: the clocks check
+       passes with a port skew of 0.252 ns (``lt-so-1``), and slack passes
+       in every mode and corner on the repaired layout (``lt-sta-7``). The
+       top's constrained check stays open on the partitions' scan pins,
+       whose views have no arcs there.
    * - S6
      - In scan capture the AXI4-Lite registers run on the divider's bypass
        and the core registers on the tree, and no mode times hold between
@@ -267,10 +302,13 @@ has passed, and the testbench has not been run on a netlist.
      - serious
      - A capture mode (``test_mode`` 1, ``scan_en`` 0) at 25 MHz, analysed and
        repaired for hold.
-     - sign-off setup and hold, and flat timing (``flat-timing`` of
-       ``scripts/checks.mk``), in the capture mode (not passed; hold is
-       repaired with the clock tree, which the committed flow does not build
-       yet)
+     - Capture hold is repaired at both levels. Partition: route check
+       ``lp-check-3``, capture hold +0.187 ns slow and +0.077 ns fast, and
+       sign-off ``so-5``, slack passing in every mode (SIGNOFF PASS). Top:
+       capture hold +0.237 ns slow and +0.068 ns fast in ``lt-so-1``, and
+       slack passing in every mode and corner on the repaired layout
+       (``lt-sta-7``). No run of the flat timing of the project's checks in
+       capture mode is recorded.
    * - S7
      - A far end receives an init with the ack flag set before sending one,
        goes up and sends no more inits. The near end waits for one for ever.
@@ -375,4 +413,6 @@ has passed, and the testbench has not been run on a netlist.
      - The core grid joins Metal1 to TopMetal1 directly, and Metal5 carries
        straps only over the macros, along their Metal4 supply pins. This
        departs from the plan's grid.
-     - floorplan check of the grid's layers (passes); IR drop not run
+     - floorplan check of the grid's layers (passes); static drop 0.06%
+       inside the partition (``so-2``) against its share of 2.0%, and at the
+       top VDD 0.48% and VSS 0.25% (``lt-ir-1``) against 1.0% (pass)

@@ -537,9 +537,9 @@ all four instances. They count from the mean clock arrival at the registers.
 partition ports             in, max  out, max derivation
 =========================== ======== ======== ========================================
 ``lane_rx_data``,           3.0 ns   3.0 ns   the top's lane budget at the die pin;
-``lane_tx_data``                              the top adds only a straight wire of
-                                              about 8 um, with no buffer, to the
-                                              partition's pin
+``lane_tx_data``                              the top adds one buffer in the row
+                                              below the partition and a short
+                                              wire to the partition's pin
 every north-edge port       3.75 ns  3.75 ns  half the period each way; the top's
                                               side is about 1.6 ns for ports 0 and 3
                                               (0.45 ns clock to output, 0.7 ns for
@@ -770,13 +770,56 @@ hold buffers' share of cell area, each with a case on which it must fail.
 Status
 ------
 
-RTL freeze is not declared. The partition has been synthesized, floorplanned
-and placed, and its placed netlist has been proved equivalent to the RTL. The
-top has been synthesized, and placed only with a placeholder partition view.
-The committed flow stops at placement, so the clock budgets and the IR drop
-split in :doc:`floorplan` are a plan.
+RTL freeze is not declared. The RTL last changed at commit 5db4956, and both
+levels have been built from it to routed layouts.
 
-All eleven testbench runs pass on the RTL at commit 20622e2, at both levels,
-with ``frame_interval_cycles`` 8.00 and ``nack_replay_cycles`` 8. Coverage,
-mutants, netlist runs and runs from random start states have not been run.
-:doc:`design_review` gives the state of the check behind each finding.
+The partition is signed off. Sign-off run ``so-5``, on the layout of commit
+6e55c4b, ended SIGNOFF PASS with 28 checks passed and its figures recorded
+(Partition sign-off). The top has been placed around the four hardened
+partitions, given its clock tree and routed, and its GDS holds the partitions'
+layouts. Its first whole sign-off run (``lt-so-1``) ended SIGNOFF FAIL. The
+layout was then rebuilt and repaired, and runs of single checks passed where
+the layout could mend the misses (Top closing). Four items stay open.
+
+======================= ====================================================
+open item at the top    reason
+======================= ====================================================
+crossings               28 crossings in func and 36 in capture start at the
+                        partitions' ``scan_out`` and ``rx_header[47]`` pins,
+                        which the partition's views give no timing arc
+constrained             ``scan_in`` of ports 1 to 3 in func, and ``scan_out``
+                        and ``scan_in`` in shift and capture, are not
+                        constrained, since the views are written from the
+                        partition's functional constraints
+equivalence of macros   ``u_port0/scan_in[7:0]`` differ, as the top's scan
+                        segment drives them from its lockup latches, and the
+                        sign-off's list of inserted logic takes only ports
+RTL check               the same eight pins, and four registers of the
+                        AXI4-Lite block left undecided behind the latches
+======================= ====================================================
+
+No whole run of the top has followed the repairs, so its ``levels`` and
+``record`` checks have not been run again since the partition passed. The
+kit's extra DRC rules, its density rules and the stricter antenna deck were
+not run on the top, and the top has no metal fill. No scan shift simulation of
+the routed top is recorded.
+
+==================================== ================== =====================
+figure                               partition (so-5)   top
+==================================== ================== =====================
+setup slack, func, slow              +0.461 ns          +0.237 ns (lt-sta-7)
+hold slack, worst                    +0.046 ns          +0.099 ns (lt-sta-7)
+clock latency, slow                  1.537 ns           4.150 ns (lt-so-1)
+port skew                            0.102 ns           0.252 ns (lt-so-1)
+static drop, VDD                     0.06%              0.48% (lt-ir-1)
+power                                31.6 mW            166.5 mW (lt-so-1)
+==================================== ================== =====================
+
+The layouts and the clock budgets as built are described in :doc:`floorplan`.
+
+All eleven testbench runs pass on the RTL at commit 39bcc9f, at both levels,
+with ``frame_interval_cycles`` 8 and ``nack_replay_cycles`` 8. They also pass
+on the synthesized and the final netlists of both levels from random start
+states, and the coverage and mutant checks of the sign-off pass at both
+levels. :doc:`design_review` gives the check behind each finding and its
+result.

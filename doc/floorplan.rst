@@ -3,10 +3,11 @@ Floorplan
 
 The die is a 3:2 rectangle. The four port partitions stand in a row along the
 south edge, facing the PHY row, port 0 westmost, with plain channels of at
-most 40 um between them. The top's logic fills the north strip toward the
-fabric, which must stay at least 400 um tall. A west margin of 30.24 um holds
-the clock trunk's buffers and the west pins beside port 0, and the east margin
-is 19.68 um.
+most 40 um between them. One row of cells below the partitions holds a buffer
+for each lane port. The top's logic fills the north strip toward the fabric,
+which must stay at least 400 um tall. A west margin of 30.24 um holds the
+clock trunk's buffers and the west pins beside port 0, and the east margin is
+19.68 um.
 
 Partition
 ---------
@@ -61,7 +62,9 @@ The partition's height follows from its netlist, every register counted as
 its scan flop, at 52% utilization of the core by standard cells and macros.
 The figures below come from the partition's flow (``make place-link_port``) on
 the RTL of commit 3465b94: the synthesis log, the outline step of the
-floorplan and the floorplan check.
+floorplan and the floorplan check. Synthesis of the RTL at commit 5db4956, the
+last RTL change, gives the same cell and register counts (Synthesis cell
+counts).
 
 =================================================== ========================
 item                                                figure
@@ -83,69 +86,135 @@ The plan's estimate was 17,000 to 19,000 cells and about 6,000 registers,
 register count came out close, and the area of cells and macros 9% above
 the estimate.
 
-The top's synthesis (``make synth-link_top``, same RTL) gives 21,156 cells of
-its own and 6,675 registers, against a plan of 15,000 cells. The four-entry output stages
-and the input stages of the fabric channels, the pair, lookup and transmit bus
-registers (all 304 bits wide) and the route table (256 entries of 6 bits,
-1,536 flip-flops) hold almost all the registers. The count is within the top's
-ceiling of 30,000 cells in its sign-off limits.
+The top's synthesis of the RTL at commit 5db4956 gives 21,121 cells of its own
+and 6,675 registers, 41% over the plan of 15,000 cells (Synthesis cell
+counts). The four-entry output stages and the input stages of the fabric
+channels, the pair, lookup and transmit bus registers (all 304 bits wide) and
+the route table (256 entries of 6 bits, 1,536 flip-flops) hold almost all the
+registers. The count is within the sign-off ceiling of 45,000 cells, 1.5 times
+the 30,000 of the top's limits.
 
-The top's outline is made by its outline script from the partition's LEF. The
-script places the four partitions at a pitch of 919.68 um, so the channels are
-39.68 um wide, and sizes the die at 3:2. Run with ``tclsh`` on the LEF of
-880 by 1,787.94 um, it gives a die of 3,689.28 by 2,459.52 um and a north
-strip of 660 um. The floorplan check of the partition applies the plan's
-coarser rule above, which gives a die of about 3,680 by 2,453 um and a strip
-of 625 um. The top's floorplan in the build was last made from the earlier
-placeholder view of 800 by 1,800 um and has not been run on this outline.
+The top's outline is made by its outline script from the partition's LEF.
+The script places the four partitions at a pitch of 919.68 um, so the
+channels are 39.68 um wide, sets them one row (11.34 um) above the die's south
+edge to leave room for the lane buffer row, and sizes the die at 3:2. On the
+LEF of 880 by 1,787.94 um it gives the die and strip below, which every routed
+layout of the top carries (``lt-so-1`` and after).
+
+=================================================== ========================
+item                                                figure
+=================================================== ========================
+die                                                 3,689.28 by 2,459.52 um
+core                                                from (4.80, 3.78) to
+                                                    (3,684.48, 2,455.74) um
+partition origins, south-west corners               x = 30.24, 949.92,
+                                                    1,869.60 and
+                                                    2,789.28 um, y = 11.34 um
+channels                                            39.68 um
+north strip                                         656.46 um
+=================================================== ========================
 
 The strip holds the top's 21,000 cells. The widest east-west cut through it
 carries about 612 bus wires, the transmit bus and one pair's receive bus, and
 about 100 control wires, against roughly 1,000 horizontal tracks on each of
 Metal3 and Metal5.
 
+Routed layouts
+--------------
+
+The partition's figures are those of its signed-off layout, commit 6e55c4b,
+and the top's those of its first whole sign-off run and the repairs after it.
+
+===================================== ============================ ============================
+figure                                partition                    top
+===================================== ============================ ============================
+cell area                             583,382 um2 (``so-2``)       690,949 um2 (``lt-so-1``)
+utilization, partitions as macros     53.5% (``so-2``)             77.5% (``lt-so-1``)
+placed cells                                                       34,295, of them 2,794
+                                                                   antenna diodes (``lt-so-1``)
+wire                                  1.81 m (``so-5``)            4.66 m, 303,116 vias
+                                                                   (``lt-so-1``)
+hold buffers                          209, 0.42% of cell area      2,656, 4.3% of the
+                                      (``lp-check-3``)             675,741 um2 of logic and
+                                                                   clock cells (``lt-so-1``)
+global route                          3 gcell edges over their     65 gcell edges over
+                                      adjusted capacity by 4       (``lt-ir-1``)
+                                      tracks in all (``lp-grt-2``)
+router violations                     0 (``lp-route-2``)           0 (``lt-eco-1``)
+power                                 31.6 mW (``so-2``)           166.5 mW, 126.5 mW of it in
+                                                                   the partitions (``lt-so-1``)
+===================================== ============================ ============================
+
+The limit on hold buffers is 8% of the cell area at each level. The repair
+after the top's last route (``lt-eco-1``) added 108 hold buffers, 12 resized
+cells and 20 buffers for capacitance to the layout of ``lt-ir-1``, and the
+top's share was not counted again after it. No metal fill was added at
+either level, since the fill is filler cells only.
+
 Clock tree
 ----------
 
-``clk_core`` enters at the southern end of the west edge, beside the chip's
-clock generator. A trunk runs north along the west margin, and a spine runs
-east along the north strip to the centre of the partition row and then splits
-west and east. Both are placed by script, with sg13g2_buf_16 at most 500 um
-apart on wires of double width and spacing, because the tree builder's
-default spacing would spend the whole insertion budget on the wire to port 3.
-The inner partitions' branches are padded to the outer ones' depth. The spine
-feeds the top's registers and each partition's clock pin at the middle of its
-north edge. The 304-bit buses between a partition and the top therefore have
-both ends near the spine and share most of their clock path.
+``clk_core`` enters on the west edge, 20 um north of the south-west corner,
+beside the chip's clock generator. A trunk of sg13g2_buf_16 runs north up the
+west margin, and a feeder runs east along the bottom of the north strip to its
+centre, with a buffer about every 500 um on wires of twice the width and
+spacing on Metal5 and TopMetal1. From the centre a spine runs west and east to
+the clock pin of each partition at the middle of its north edge, the inner
+branches padded to the depth of the outer ones. All of it is placed by the
+flow's clock hook before the tree builder runs. Two taps split off at the
+centre, one for the top's registers and clock gates and one for the clock
+divider (Top clock tree).
 
-Each partition's tree is built once, from its clock pin, and balances the
-clock pins of its three macros at the pin, like its flip-flops. The macros'
-own internal clock delay is part of their timing arcs and is not balanced
-against. The top balances the four partition pins against the latency that
-the partition's timing view gives, and places its own registers, the divider
-and the AXI4-Lite block's ``clk_axi`` tree at the same mean arrival.
+The top's tree is built in two passes. The 16 gated nets and ``clk_axi``
+behind the divider's clock mux come first, of buffers only, so that no clock
+net exceeds the fanout limit of 8. The tree of the register tap follows and
+counts the delay behind the gates. The divider's tap is then delayed until the
+``clk_axi`` registers come 0.2 ns after the core registers. The divider
+register itself is about 1.1 ns early by design, and its data loads stand
+behind a cell of their own so that hold repair can pad them without touching
+the clock mux. Each partition pin is delayed until the partition's registers,
+at the latency of its slow view, meet the top's, and after global routing the
+pins are moved once more to split the hold margin of the lane ports evenly.
 
-==================================================== ================
-budget, slow corner                                  limit
-==================================================== ================
-insertion, clock pin to every register and macro     5.1 ns
-top clock pin to port 3's clock pin, 4.8 mm          2.9 ns
-partition pin to its registers and macro pins        1.9 ns
-margin                                               0.3 ns
-skew over the four partitions, the top and every     0.7 ns
-macro clock pin
-skew inside a partition, macro pins included         0.3 ns
-spread of the four partition pins after balancing    0.1 ns
-top registers against the partitions' range          0.15 ns each side
-==================================================== ================
+Each partition's tree is built once from its clock pin, in clusters of eight
+sinks within 120 um and with a skew limit of 200 ps, and has 1,646 clock
+buffers in 8 levels (``lp-cts-4``). Its sinks are the 6,564 scan flops, the
+eight lockup latches and the five clock pins of the three SRAMs, which are
+balanced at the pin like the flops. The macros' own internal clock delay is
+part of their timing arcs and is not balanced against.
 
-The split of the insertion and the skew between the levels is a plan. The
-trunk script has been run only on the placed top with the placeholder
-partition views (at commit 60ce428), where the four partition clock pins
-arrived within 38 ps of each other at the slow corner. It is not yet a stage of the flow, and neither
-level has a clock tree yet, so no insertion or skew has been measured. The
-clock report will give insertion and skew for each instance and at every
-macro clock pin.
+The routed figures below are at the slow corner. Inside the partition they
+come from the route check of commit 6e55c4b (``lp-check-3``). Across the die
+they come from the flat clock arrival on the layout of ``lt-so-1``, with the
+partition's routed netlist in all four instances and the extracted parasitics
+of both levels, in functional mode (Top clock tree, Flat clock arrival). The
+later layouts of the top were not measured this way.
+
+==================================================== ================ ======================================
+budget, slow corner                                  limit            as built
+==================================================== ================ ======================================
+insertion, clock pin to every register and macro     5.1 ns           3.995 to 4.371 ns
+top clock pin to the partitions' clock pins          2.9 ns           2.704 to 2.755 ns
+partition pin to its registers and macro pins        1.9 ns           1.250 to 1.495 ns, SRAM clock
+                                                                      pins 1.250 to 1.260 ns
+margin                                               0.3 ns           0.729 ns left at the latest pin
+skew over the four partitions, the top and every     0.7 ns           0.376 ns, the divider register
+macro clock pin                                                       left out
+skew inside a partition, macro pins included         0.3 ns           0.245 ns
+spread of the four partition pins after balancing    0.1 ns           0.051 ns
+top registers against the partitions' range          0.15 ns each     4.153 to 4.371 ns against
+                                                     side             4.124 to 4.293 ns
+==================================================== ================ ======================================
+
+The SRAM clock pins of the four instances arrive at 3.995 to 4.044 ns. At the
+fast corner the whole core arrives at 1.781 to 1.992 ns, and the partition's
+own pins at 0.540 to 0.650 ns. The divider register, clocked early on purpose,
+arrives at 3.095 ns slow and 1.457 ns fast and is left out of the skew. The
+sign-off's own skew figure counts the top's registers alone with the divider
+register included, 1.180 ns, and its ``clocks`` check passes with a clock
+latency of 4.150 ns and a port skew of 0.252 ns (``lt-so-1``). The partition's
+sign-off gives 1.537 ns of latency, 0.152 ns of skew and 0.102 ns of port skew
+(``so-2``).
 
 Power grid
 ----------
@@ -169,27 +238,61 @@ well over the 5 um that the kit's rule TM2.bR asks of lines wider than 5 um
 running side by side for over 50 um. A check after the grid step stops the
 top's flow where wide TopMetal2 lines break that rule.
 
+The lane buffer row below the partitions is fed by its Metal1 rails. Each
+partition obstructs Metal1 to TopMetal1 from 3.78 um above the row, so the
+rails first met the grid only in the channels and the margins, about 920 um
+apart. Metal1 straps now widen the row's VDD rail up to 0.34 um short of each
+partition, to 3.8 um in all, and its VSS rail down to 1 um from the die edge,
+to 3.2 um in all, so that the row is fed along its whole length. Metal1 is no
+routing layer at the top, and straps on Metal5 were rejected, since they took
+the horizontal tracks that the lane wires need to reach the partition pins
+(``lt-grt-4``, global routing failed).
+
 The static IR drop is at most 3% of the supply on each rail. Because the
 drops of the two levels add, it is shared as 2.0% inside the partition, from
 its TopMetal1 pins, and 1.0% in the top, from its TopMetal2 straps to the
-partitions' pins. No IR drop has been measured yet.
+partitions' pins.
+
+=========== ============ ============ =================== ==========
+level       rail         share        static drop         run
+=========== ============ ============ =================== ==========
+partition   worst        2.0%         0.06%               ``so-2``
+top         VDD          1.0%         1.80%, lane row     ``lt-so-1``
+                                      before the straps
+top         VDD          1.0%         0.48% (5.7 mV)      ``lt-ir-1``
+top         VSS          1.0%         0.25%               ``lt-ir-1``
+=========== ============ ============ =================== ==========
+
+The grid check passes on the strapped layout, and the TopMetal2 spacing check
+still finds no pair of wide lines closer than 5 um (``lt-ir-1``).
 
 Scan and clock gating
 ---------------------
 
 Scan is full scan. The partition's registers are swapped for scan flops after
 the floorplan, and after global placement they are stitched by location into
-eight chains of 820 or 821 flops each. Each chain ends in a sg13g2_dllrq_1 lockup latch, open while
-the last register's clock is low, so that the next segment may be clocked
-later. The latch reaches ``scan_out`` through an AND gate with ``test_mode``,
-so ``scan_out`` is 0 in the functional mode. ``scan_en`` reaches every
-register through a buffer tree (939 buffers in 4 levels in the placed
-partition). The SRAMs are not on the chains.
+eight chains of 820 or 821 flops each. Each chain ends in a sg13g2_dllrq_1
+lockup latch, open while the last register's clock is low, so that the next
+segment may be clocked later. The latch reaches ``scan_out`` through an AND
+gate with ``test_mode`` and an sg13g2_buf_4 placed under the port, so
+``scan_out`` is 0 in the functional mode and every switching port has a
+buffer. The gate and the buffer are kept from repair (Partition scan outputs
+in functional mode). ``scan_en`` reaches every register through a buffer tree
+(939 buffers in 4 levels in the placed partition). The SRAMs are not on the
+chains.
 
 Each top chain runs from ``scan_in`` through the top's own segment and then
-through ports 0, 1, 2 and 3 to ``scan_out``. The top's segment is stitched in
-the top's flow, which does not do it yet, so the top's chains now run through
-the four partitions only.
+through ports 0, 1, 2 and 3 to ``scan_out``. The top's 6,675 registers are
+swapped for scan flops at the floorplan and stitched by location after global
+placement into eight segments of about 834 flops ahead of port 0. Each segment
+takes a horizontal band of the north strip, runs east along its southern half
+and back west along its northern half, and ends in a lockup latch that drives
+``scan_in`` of ``u_port0``. ``scan_out`` of ``u_port3`` reaches each
+``scan_out`` port through an AND gate with ``test_mode`` and the port's
+buffer, both beside the pin on the west edge. ``scan_en`` drives the top's
+scan enables, its 16 clock gates and the four partitions through a tree of
+sg13g2_buf_4 in clusters of eight, 956 buffers in four levels (Top scan
+segment). No shift simulation of the routed top is recorded.
 
 Wide registers that load rarely are clocked through ``link_clock_gate``, the
 wrapper of the kit's sg13g2_slgcp_1 with ``scan_en`` as its test enable, so

@@ -11,25 +11,41 @@ Hand-off views
 --------------
 
 The Makefile builds every view from the repository and the installed tools.
+The partition's views are written from its final database by ``make views``
+into ``build/link_port/views``, each corner's Liberty in a session of its own
+and without the calling level's exported settings. The views that the top's
+closing runs read were identical to that build (Top closing).
 
-=================== ====================================================================
-view                contents
-=================== ====================================================================
-GDS                 the assembled block, partitions merged
-LEF                 abstract of the block: outline, pins, obstructions, supply straps
-Liberty             timing views at the slow (1.08 V, 125 C), typical and fast corners
-netlist             Verilog netlist of the block, partitions as instances
-SPEF                extracted parasitics for each corner
-SDC                 constraints for the func, shift and capture modes
-partition views     LEF, GDS, Liberty and netlist of ``link_port``, and its port budgets
-clock report        insertion and skew for each partition instance, the top and every
-                    SRAM clock pin
-=================== ====================================================================
+======================== ============================================================ ==========
+view                     contents                                                     state
+======================== ============================================================ ==========
+partition LEF            abstract of ``link_port``: outline, pins, obstructions,      written
+                         TopMetal1 supply pins
+partition GDS            the routed partition with its three SRAM layouts merged      written
+partition Liberty        timing models at the slow (1.08 V, 125 C), typical           written
+                         (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, from the
+                         functional constraints with the tree marked as built
+partition netlist        Verilog netlist of the final database                        written
+partition SPEF           extracted parasitics, one file for each corner's session,    written
+                         all from the same nominal extraction
+partition SDC            the functional constraints without their driving cells,      written
+                         as the timing models read them
+top GDS                  the assembled block, the four partitions merged              written
+top netlist and DEF      final netlist and DEF of the routed block, partitions as     written
+                         instances
+top SDC                  constraints for the func, shift and capture modes            written
+top LEF and Liberty      abstract and timing models of ``link_top``                   not yet
+clock report             insertion and skew for each partition instance, the top      see Clocks
+                         and every SRAM clock pin
+======================== ============================================================ ==========
 
 The SRAMs have timing views at all three corners, so no figure rests on a
-typical-only model. So far the flow writes the LEF and Liberty views of the
-placed partition. The other views come with the clock tree and routing of
-both levels.
+typical-only model. The views step has not been run on the top, so no LEF or
+Liberty of the whole block exists yet. The partition's Liberty views carry no
+arc at ``scan_out`` and no setup check at ``scan_in``, and none at
+``rx_header[47]``, which the partition drives 0, because they are written
+from its functional constraints. The top's sign-off therefore still lists
+those pins as unconstrained and their paths as unlisted crossings.
 
 Pins
 ----
@@ -49,9 +65,10 @@ west     ``rst_core_n``, ``rst_axi_n``, ``test_mode``,           Metal3 at a 4.2
          ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (20)   the partitions' north edge
 ======== ======================================================= =========================================
 
-No pin lies on the east edge. The lane pins connect straight to the partition
-pins above them, with no buffer, so the PHY sees the partition's own lane
-registers.
+No pin lies on the east edge. Each lane pin reaches the partition pin above
+it through one buffer in the row below the partitions, placed at its port
+(Top routing, Lane ports). The PHY therefore sees that buffer and a short wire
+on every lane pin, in front of the partition's own lane registers.
 
 Clocks
 ------
@@ -60,8 +77,33 @@ Clocks
 the chip's clock generator placed beside that corner. It is 133 MHz in
 function and 25 MHz from the tester in scan. The block's insertion delay from
 the pin is at most 5.1 ns, with at most 0.7 ns of skew over all its registers
-and SRAM clock pins. The clock report gives the mean arrival at the registers
-on the lane and fabric ports.
+and SRAM clock pins.
+
+The clock report gives the mean arrival at the registers on the lane and
+fabric ports. ``make clock-report`` writes it to
+``build/checks/clock_report.txt``, from the flat timing session of both
+levels, for the slow and fast corners. No run of it on the routed top is
+recorded. The flat clock arrival of the routed top (layout of ``lt-so-1``,
+functional mode) gives these figures (Top clock tree, Flat clock arrival):
+
+============================= ============== ==============
+pins                          slow (ns)      fast (ns)
+============================= ============== ==============
+top registers                 4.153 to 4.371 1.781 to 1.992
+partition registers           4.124 to 4.293 1.848 to 1.977
+partition SRAM clock pins     3.995 to 4.044 1.793 to 1.864
+divider register              3.095          1.457
+============================= ============== ==============
+
+The spread over all registers and SRAM clock pins is 0.376 ns at the slow
+corner. The divider register is left out of it, because it is clocked about
+1.1 ns early on purpose. Its tap is delayed so that the ``clk_axi``
+registers, which lie behind the divider and its clock mux, come 0.2 ns after
+the core registers. The divider register's data loads stand behind a cell of
+their own, and hold is met in every mode and corner on the repaired layout
+(``lt-sta-7``). The
+sign-off's skew over the top's registers with the divider register included is
+1.180 ns. The later, repaired layouts of the top were not measured this way.
 
 The lane and fabric budgets below count from that mean arrival, not from the
 clock pin. The PHY's lane registers and the fabric's registers on these ports
@@ -177,8 +219,11 @@ Scan is full scan with clock gating, in eight chains. Chain ``k`` runs from
 ``scan_in[k]`` through the top's own segment and then through ports 0, 1, 2
 and 3 to ``scan_out[k]``. Each partition's segment of a chain holds 820 or 821
 flops and ends in a lockup latch, so that the next segment may be clocked
-later. ``scan_out`` is 0 while ``test_mode`` is low. The top's own segment is
-not stitched yet (:doc:`floorplan`, Scan and clock gating).
+later. The top's own segment holds about 834 flops of each chain ahead of
+port 0 and also ends in a lockup latch, which drives ``scan_in`` of
+``u_port0``. ``scan_out`` is 0 while ``test_mode`` is low: each ``scan_out``
+pin is driven through an AND gate with ``test_mode`` and a buffer, both beside
+the pin on the west edge (:doc:`floorplan`, Scan and clock gating).
 
 ========= ============= =========== =========================================
 mode      ``test_mode`` ``scan_en`` use
@@ -203,7 +248,9 @@ whole block, 10 um wide at a 60 um pitch with 20 um gaps. The chip's grid
 connects to them. The block's static IR drop is at most 3% of the supply on
 each rail, counted from these straps: 1.0% in the top and 2.0% inside each
 partition. The chip's own drop to the straps comes on top and belongs to the
-chip's budget.
+chip's budget. In the routed block the drop is 0.06% inside the partition
+(``so-2``), and at the top 0.48% on VDD and 0.25% on VSS (``lt-ir-1``), where
+Metal1 straps widen the rails of the lane buffer row along the south edge.
 
 Chip straps beside the block's must keep the kit's TopMetal2 rule: lines wider
 than 5 um that run side by side for over 50 um stand at least 5 um apart.

@@ -127,8 +127,8 @@ drives (Top sign-off, first whole run, and Top closing).
        port returns its first transmit credit, at edge 140 of the release.
      - ``+test=core_reset``: a load waiting from the first cycle after the
        reset, ``first_refusal_cycles`` 152, at least 138, and the same first
-       refusals after each of 32 core resets (passes); the same runs on both
-       levels' netlists from random start states (pass)
+       refusals after each of 32 core resets (passes). The same run passes on
+       both levels' netlists from random start states.
    * - R9
      - Balancing SRAM clock pins against their internal delay would clock
        them about 0.9 ns early, over the 0.7 ns skew target at every SRAM,
@@ -226,10 +226,10 @@ drives (Top sign-off, first whole run, and Top closing).
      - Width chosen from the rule that the north strip stays at least 400 um
        tall, height from synthesis at 52%. The synthesized netlist needed
        880 um, since 800 um left a strip of about 231 um.
-     - synthesis of the RTL at commit 5db4956: 16,997 cells, 6,564
-       registers; partition 880.00 by 1,787.94 um at 52.0% at the
-       floorplan and 53.5% routed (``so-2``); floorplan check on the final
-       database (``lp-check-3``, passes)
+     - Synthesis of the RTL at commit 5db4956 gives 16,997 cells and 6,564
+       registers. The partition of 880.00 by 1,787.94 um is at 52.0% at the
+       floorplan and 53.5% routed (``so-2``). The floorplan check passes on
+       the final database (``lp-check-3``).
    * - M9
      - The header needs three edges after its replay address, so the three
        spare cycles stated were two.
@@ -413,6 +413,6 @@ drives (Top sign-off, first whole run, and Top closing).
      - The core grid joins Metal1 to TopMetal1 directly, and Metal5 carries
        straps only over the macros, along their Metal4 supply pins. This
        departs from the plan's grid.
-     - floorplan check of the grid's layers (passes); static drop 0.06%
-       inside the partition (``so-2``) against its share of 2.0%, and at the
-       top VDD 0.48% and VSS 0.25% (``lt-ir-1``) against 1.0% (pass)
+     - Floorplan check of the grid's layers (passes). The static drop is
+       0.06% inside the partition (``so-2``) against its share of 2.0%, and
+       0.48% on VDD and 0.25% on VSS at the top (``lt-ir-1``) against 1.0%.

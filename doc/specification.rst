@@ -731,8 +731,8 @@ every destination of every port, the sustained workload, lane errors and
 replays, lane skew and PHY latency at their limits, link restarts, each reset
 alone and together in mid-traffic and at its minimum length, an access in the
 first cycle after each reset, and the cases of :doc:`interface` (Requests that
-meet). The run names and what each covers are kept with the testbench. It
-prints two figures:
+meet). The run names and what each covers are kept with the testbench. Among
+the figures that it prints are these two:
 
 ``FIGURE frame_interval_cycles``
   the slowest port's cycles per new frame in the sustained workload, in both

@@ -139,16 +139,18 @@ drives (Top sign-off, first whole run, and Top closing).
        read slack is about 1.3 ns without an offset.
      - Partition route check ``lp-check-3``: 1.250 to 1.495 ns of insertion
        at the slow corner, a spread of 0.245 ns within the partition's
-       0.3 ns, SRAM clock pins 1.250 to 1.260 ns. Flat clock arrival of the routed top
-       (layout of ``lt-so-1``, slow corner): 3.995 to 4.371 ns over the four
-       instances, the top and all 20 SRAM clock pins, within 5.1 ns, and a
-       spread of 0.376 ns within 0.7 ns, with the SRAM clock pins at 3.995
-       to 4.044 ns and the four partition clock pins at 2.704 to 2.755 ns. The divider register is left out of that spread, since it
-       is clocked about 1.1 ns early by design. It arrives at 3.095 ns, and
-       the sign-off's skew over the top's registers with it included is
-       1.180 ns. The record does not break the partition registers' range
-       down by instance. No run of the clock report of the project's checks
-       on the routed top is recorded.
+       0.3 ns, SRAM clock pins 1.250 to 1.260 ns. Flat clock arrival of the
+       routed top (layout of ``lt-so-1``, slow corner): 3.995 to 4.371 ns
+       over the four instances, the top and all 20 SRAM clock pins, within
+       5.1 ns, and a spread of 0.376 ns within 0.7 ns. The SRAM clock pins
+       arrive at 3.995 to 4.044 ns, the partitions' registers of all four
+       instances at 4.124 to 4.293 ns, the top's registers at 4.153 to 4.371
+       ns, and the four partition clock pins at 2.704 to 2.755 ns. The
+       divider register is left out of that spread, since it is clocked
+       about 1.1 ns early by design. It arrives at 3.095 ns, and the
+       sign-off's skew over the top's registers with it included is
+       1.180 ns. No run of the clock report of the project's checks on the
+       routed top is recorded.
    * - M1
      - A 6-frame request buffer covers 48 cycles against a 37-cycle round
        trip, leaving 11 cycles for both PHY crossings and the grant wait.
@@ -165,7 +167,7 @@ drives (Top sign-off, first whole run, and Top closing).
      - ``+test=responses``: allocate and retire swept over the slot phase
        (passes); ledger pipeline model (passes), ``ledger_no_forward``
        and ``ledger_6_apart_forward_written_only`` (fail as required).
-       A copy of the RTL without the forward from the written count fails
+       A copy of the RTL with the ledger's count forwarding removed fails
        ``+test=responses`` and ``+test=workload``. The forward from the
        waiting count write cannot be reached at the pins: the testbench's
        property check (``make -f tb/Makefile forwarding``) proves it
@@ -216,8 +218,8 @@ drives (Top sign-off, first whole run, and Top closing).
        each edge). With the adjustments on Metal2 and Metal3 lowered to 0.25,
        38 tracks overflowed (``lt-grt-3``). The later layouts overflowed on
        274 gcell edges (``lt-so-1``) and 65 (``lt-ir-1``), and detailed
-       routing ended with no violation in each. The pair buses' own share of the wiring over port 1
-       is not reported apart.
+       routing ended with no violation in each. The pair buses' own share of
+       the wiring over port 1 is not reported apart.
    * - M8
      - The partition estimate of 760 by 1,700 um fits only if every cell
        other than a flip-flop were a NAND2, and a deskew depth of 16 would

@@ -48,6 +48,17 @@ early: place
 	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) --early build/link_port/placed.def --out build/signoff/link_port.early
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) --early build/link_top/placed.def --out build/signoff/link_top.early
 
+# every level from a clean checkout to GDS, the sign-off of each and the project's own checks
+signoff:
+	$(FLOW) LEVEL=link_port final route-check views image
+	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) --out build/signoff/link_port
+	$(FLOW) LEVEL=link_top final
+	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) -D top_build=build/link_top --only parasitics \
+	  --out build/signoff/link_top.unrepaired
+	$(MAKE) --no-print-directory -f flow/link_top/eco.mk SPEF_DIR=build/signoff/link_top.unrepaired/parasitics eco
+	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) --out build/signoff/link_top
+	$(MAKE) --no-print-directory own-checks
+
 # protocol models, outside ci
 -include model/model.mk
 

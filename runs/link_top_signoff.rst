@@ -79,3 +79,69 @@ that row were tried in the grid script and stopped the grid generator
 
 Not run: the stricter antenna deck, the kit's extra DRC rules and its density
 rules, a scan shift simulation, a run with ``--record``.
+
+Second whole run
+----------------
+
+Run ``lt-so-2`` is the whole sign-off with ``--record`` of the layout of
+commit c7b7cf9: the grid with the lane row straps of commit 55e8b0d, rebuilt
+from synthesis, then the post-route repair stage (``lt-eco-1``). The
+partition's views were the routed ones copied into the top's build
+(``-D port_views=build/link_top/port_views``), the same files as in the
+partition's build. Six jobs, the kit's extra DRC rules left out as before. It
+took 21 minutes and ended SIGNOFF OPEN: 26 checks pass, and equiv, rtl,
+crossings and constrained fail only on their pending rows.
+
+=========== ======= ===========================================================
+check       verdict figure or first item
+=========== ======= ===========================================================
+slack       pass    setup +0.237 ns func slow, hold +0.099 ns shift fast
+electrical  pass    28 of 28 items, no pin over its capacitance limit
+ir          pass    VDD 0.48% (5.7 mV) against 1.0%
+clocks      pass    latency 3.699 ns, port skew 0.269 ns, clock slew 55 ps
+levels      pass    the partition's own whole run says PASS on the same GDS
+record      n/a     23 figures of the top written to runs/signoff.csv
+constrained open    scan pins of the partitions without arcs in their views
+crossings   open    28 (func) and 36 (capture), from the same pins
+equiv       open    u_port0/scan_in[7:0] differ, rewired by the scan segment
+rtl         open    as equiv, and 5 registers undecided behind the latches
+drc, lvs    pass    no marker; the partition as a black box, passed in its run
+others      pass    lock, design, size, structure, bench, coverage, mutants,
+                    gatesim, antenna, placement, grid, power, macros,
+                    routing, parasitics, corners, exceptions, sdc, goals
+=========== ======= ===========================================================
+
+Slack by mode and corner (ns):
+
+======= ============ ============ ============ ============ ============ ============
+mode    setup slow   hold slow    setup typ    hold typ     setup fast   hold fast
+======= ============ ============ ============ ============ ============ ============
+func    +0.237       +0.314       +1.986       +0.182       +2.516       +0.099
+shift   +16.649      +0.314       +17.962      +0.182       +18.633      +0.099
+capture +16.649      +0.314       +17.962      +0.182       +18.633      +0.099
+======= ============ ============ ============ ============ ============ ============
+
+=================== ========== ==========
+figure              lt-so-1    lt-so-2
+=================== ========== ==========
+setup (ns)          -0.081     +0.237
+hold (ns)           -0.012     +0.099
+pins over 300 fF    6          0
+VDD drop            1.80%      0.48%
+failing checks      10         0 (4 open)
+cell area (um2)     690,949    690,073
+wire length (m)     4.66       4.64
+power (mW)          166.5      166.6
+=================== ========== ==========
+
+The layout has 34,361 placed cells and 304,432 vias. The open items all come
+from the partition's views or from the equivalence checks' handling of the
+scan segment ahead of u_port0, as the pending rows say; the layout cannot mend
+them. The partition's views were not regenerated with scan timing during this
+run, so the constrained and crossings rows stay.
+
+Not run: the stricter antenna deck, the kit's extra DRC rules and its density
+rules (the Metal1 straps add about 3% to the Metal1 density of a 200 um
+window along the south edge, against the kit's 35% to 60%), a
+scan shift simulation, and flat timing through the partitions' netlists, since
+sign-off times the top by the partition's Liberty views.

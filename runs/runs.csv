@@ -30,3 +30,9 @@ lt-so-1,e298587,link_top,signoff,-0.081,-0.081,-0.012,274,0,690949,"first whole 
 lt-log-1,a310b16,link_top,signoff-logic,,,,,,,"structure on the lt-so-1 layout with the [[allow]] entries: pass (4 constant outputs, 24 unread inputs, 8 latches listed); [[inserted]] refused u_port0/scan_in*"
 lt-sta-5,a310b16,link_top,signoff-timing,0.256,0.000,-0.005,275,0,,"working tree with the scan_out port buffers and gates moved back to their pins after the repairs; timing only, on build/t/exp2: setup met in every mode and corner, hold -0.005 ns func fast (scan_in[7] to u_axi_regs.rdata[9] SCD), 3 pins over capacitance (311 fF), clocks pass; constrained fails as in lt-so-1"
 so-5,6147dad,link_port,signoff,0.461,0.000,0.046,0,0,583382,"whole sign-off with --record on the so-2 layout and the testbench's working-tree edits: SIGNOFF PASS, 28 checks passed, record N/A (figures written)"
+lt-grt-4,a310b16,link_top,grt,,,,78019,,,"working tree: Metal5 straps over both lane row rails with a via stack every 20 um, drawn after the grid; the strip below the partitions lost its horizontal tracks (464 nets across the edge below u_port0 against 47 tracks), GRT-0116; rejected"
+lt-ir-1,55e8b0d,link_top,signoff-ir,,,,65,0,,"Metal1 straps widen the lane row's VDD rail up to 0.34 um below each partition and its VSS rail down to the die edge; sign-off ir and grid only: VDD 0.48% (5.7 mV, at FILLER_0_7292 (3505.4, 7.6)), VSS 0.25%, grid pass; was VDD 1.80% in lt-so-1"
+lt-sta-6,55e8b0d,link_top,signoff-timing,0.205,0.000,0.068,65,0,,"slack and electrical on the layout of lt-ir-1: setup and hold met in every mode and corner, 4 pins over 300 fF (u_port0/rx_data[103] 307.9 fF, u_port0/rx_data[105] 307.4 fF)"
+lt-eco-1,c7b7cf9,link_top,eco,0.206,0.000,0.076,,0,,"post-route repair on the lt-ir-1 layout with sign-off's parasitics: 12 resized and 20 buffers for capacitance, 108 hold buffers (padding, hold already met), 261 nets routed again, 20 antenna jumpers, 0 router violations; figures before repair"
+lt-sta-7,c7b7cf9,link_top,signoff-timing,0.237,0.000,0.099,,0,,"slack and electrical on the repaired layout: every item passes, no pin over 300 fF"
+lt-so-2,c7b7cf9,link_top,signoff,0.237,0.000,0.099,65,0,690073,"whole sign-off with --record of the repaired layout: SIGNOFF OPEN, 26 pass; open only on pending rows: equiv and rtl (u_port0/scan_in rewired, 5 registers undecided), crossings (28 func, 36 capture) and constrained (partition views without scan arcs); ir 0.48%, no pin over 300 fF, levels pass; clock latency 3.699 ns, port skew 0.269 ns; 166.6 mW; 23 figures written to runs/signoff.csv"

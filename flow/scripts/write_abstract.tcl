@@ -13,7 +13,11 @@ close $channel
 set views $::env(VIEWS)
 set sdc $views/[file rootname [file tail $::env(SDC_FILE)]]_no_drivers.sdc
 set channel [open $sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+# The case analysis of the scan pins goes too, so that the views carry the scan
+# arcs (scan_in setup, scan_out from the clock) that the top times in shift mode.
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*(scan_en|test_mode)}]
+puts $channel [join $lines \n]
 close $channel
 
 source $::env(PLATFORM_DIR)/setRC.tcl

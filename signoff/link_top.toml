@@ -92,3 +92,9 @@ reason = "no register has a writable field above bit 15"
 what = "unread_input"
 names = ["fab_in_req_header[47]", "fab_in_rsp_header[47]"]
 reason = "bit 47 of the fabric header is reserved and ignored"
+
+# partition pins without a timing arc
+[[crossing]]
+scheme = "static"
+from = ["u_port*.rx_header[47]"]
+reason = "header bit 47 is reserved and the partition drives it 0, so its view has no arc from the clock"

@@ -28,13 +28,13 @@ passes and every variant fails with the error that its choice prevents.
 The partition is signed off: run ``so-5`` ended SIGNOFF PASS with 28 checks on
 the layout of commit 6e55c4b (Partition sign-off). The top is routed, and its
 sign-off has not passed. Its first whole run (``lt-so-1``) failed ten checks.
-Runs of single checks since then passed structure on the same layout, and
-the supply drop, grid, slack and electrical checks on the rebuilt and repaired
-layouts. No whole run of the top has followed. The open items are the unlisted
-crossings and unconstrained endpoints at the partitions' scan and
-``rx_header[47]`` pins, whose views carry no timing arcs there, and the
-equivalence and RTL checks at ``u_port0/scan_in``, which the top's scan segment
-drives (Top sign-off, first whole run, and Top closing).
+Its second whole run (``lt-so-2``), on the layout rebuilt with straps in the
+lane buffer row and repaired after routing, ended SIGNOFF OPEN with 26 checks
+passing. Four checks stay open: the unlisted crossings and unconstrained
+endpoints at the partitions' scan and ``rx_header[47]`` pins, whose views
+carry no timing arcs there, and the equivalence and RTL checks at
+``u_port0/scan_in``, which the top's scan segment drives (Top sign-off, Second
+whole run).
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +217,9 @@ drives (Top sign-off, first whole run, and Top closing).
        traces to the density of the partitions' north pins (about 700 on
        each edge). With the adjustments on Metal2 and Metal3 lowered to 0.25,
        38 tracks overflowed (``lt-grt-3``). The later layouts overflowed on
-       274 gcell edges (``lt-so-1``) and 65 (``lt-ir-1``), and detailed
-       routing ended with no violation in each. The pair buses' own share of
+       274 gcell edges (``lt-so-1``) and 65 (``lt-ir-1``, the layout of
+       ``lt-so-2`` before repair), and detailed routing ended with no
+       violation in each. The pair buses' own share of
        the wiring over port 1 is not reported apart.
    * - M8
      - The partition estimate of 760 by 1,700 um fits only if every cell
@@ -292,11 +293,10 @@ drives (Top sign-off, first whole run, and Top closing).
        and the fabric are clocked with that latency (integration).
      - Partition sign-off ``so-5`` (SIGNOFF PASS): sdc, constrained,
        exceptions and slack pass, with the budgets counted from the mean
-       clock arrival and a port skew of 0.102 ns. Top: the clocks check
-       passes with a port skew of 0.252 ns (``lt-so-1``), and slack passes
-       in every mode and corner on the repaired layout (``lt-sta-7``). The
-       top's constrained check stays open on the partitions' scan pins,
-       whose views have no arcs there.
+       clock arrival and a port skew of 0.102 ns. Top sign-off ``lt-so-2``:
+       clocks passes with a port skew of 0.269 ns, and slack passes in every
+       mode and corner, setup +0.237 ns. The top's constrained check stays
+       open on the partitions' scan pins, whose views have no arcs there.
    * - S6
      - In scan capture the AXI4-Lite registers run on the divider's bypass
        and the core registers on the tree, and no mode times hold between
@@ -307,10 +307,9 @@ drives (Top sign-off, first whole run, and Top closing).
      - Capture hold is repaired at both levels. Partition: route check
        ``lp-check-3``, capture hold +0.187 ns slow and +0.077 ns fast, and
        sign-off ``so-5``, slack passing in every mode (SIGNOFF PASS). Top:
-       capture hold +0.237 ns slow and +0.068 ns fast in ``lt-so-1``, and
-       slack passing in every mode and corner on the repaired layout
-       (``lt-sta-7``). No run of the flat timing of the project's checks in
-       capture mode is recorded.
+       sign-off ``lt-so-2``, capture hold +0.314 ns slow and +0.099 ns fast,
+       slack passing in every mode and corner. No run of the flat timing of
+       the project's checks in capture mode is recorded.
    * - S7
      - A far end receives an init with the ack flag set before sending one,
        goes up and sends no more inits. The near end waits for one for ever.
@@ -418,3 +417,4 @@ drives (Top sign-off, first whole run, and Top closing).
      - Floorplan check of the grid's layers (passes). The static drop is
        0.06% inside the partition (``so-2``) against its share of 2.0%, and
        0.48% on VDD and 0.25% on VSS at the top (``lt-ir-1``) against 1.0%.
+       The top's ``ir`` check passes in sign-off ``lt-so-2``.

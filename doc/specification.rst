@@ -778,8 +778,11 @@ The partition is signed off. Sign-off run ``so-5``, on the layout of commit
 (Partition sign-off). The top has been placed around the four hardened
 partitions, given its clock tree and routed, and its GDS holds the partitions'
 layouts. Its first whole sign-off run (``lt-so-1``) ended SIGNOFF FAIL. The
-layout was then rebuilt and repaired, and runs of single checks passed where
-the layout could mend the misses (Top closing). Four items stay open.
+layout was then rebuilt with straps in the lane buffer row and repaired after
+routing on its own extracted parasitics (Top closing). The second whole run
+(``lt-so-2``, on the layout of commit c7b7cf9) ended SIGNOFF OPEN: 26 checks
+pass, its figures are recorded, and four checks fail only on the items below,
+which are held as pending (Top sign-off, Second whole run).
 
 ======================= ====================================================
 open item at the top    reason
@@ -794,25 +797,27 @@ constrained             ``scan_in`` of ports 1 to 3 in func, and ``scan_out``
 equivalence of macros   ``u_port0/scan_in[7:0]`` differ, as the top's scan
                         segment drives them from its lockup latches, and the
                         sign-off's list of inserted logic takes only ports
-RTL check               the same eight pins, and four registers of the
+RTL check               the same eight pins, and five registers of the
                         AXI4-Lite block left undecided behind the latches
 ======================= ====================================================
 
-No whole run of the top has followed the repairs, so its ``levels`` and
-``record`` checks have not been run again since the partition passed. The
-kit's extra DRC rules, its density rules and the stricter antenna deck were
-not run on the top, and the top has no metal fill. No scan shift simulation of
-the routed top is recorded.
+The top cannot mend these items in its layout. They need timing arcs at the
+partition's scan and ``rx_header[47]`` pins in its views, and a way for the
+equivalence checks to take a scan segment ahead of a hardened block's scan
+inputs. The kit's extra DRC rules, its density rules and the stricter antenna
+deck were not run on the top, and the top has no metal fill. No scan shift
+simulation of the routed top is recorded.
 
 ==================================== ================== =====================
-figure                               partition (so-5)   top
+figure                               partition (so-5)   top (lt-so-2)
 ==================================== ================== =====================
-setup slack, func, slow              +0.461 ns          +0.237 ns (lt-sta-7)
-hold slack, worst                    +0.046 ns          +0.099 ns (lt-sta-7)
-clock latency, slow                  1.537 ns           4.150 ns (lt-so-1)
-port skew                            0.102 ns           0.252 ns (lt-so-1)
-static drop, VDD                     0.06%              0.48% (lt-ir-1)
-power                                31.6 mW            166.5 mW (lt-so-1)
+setup slack, func, slow              +0.461 ns          +0.237 ns
+hold slack, worst                    +0.046 ns          +0.099 ns
+clock latency, slow                  1.537 ns           3.699 ns
+port skew                            0.102 ns           0.269 ns
+static drop, VDD                     0.06%              0.48%
+cell area                            583,382 um2        690,073 um2
+power                                31.6 mW            166.6 mW
 ==================================== ================== =====================
 
 The layouts and the clock budgets as built are described in :doc:`floorplan`.

@@ -149,7 +149,7 @@ whole run).
        divider register is left out of that spread, since it is clocked
        about 1.1 ns early by design. It arrives at 3.095 ns, and the
        sign-off's skew over the top's registers with it included is
-       1.180 ns. No run of the clock report of the project's checks on the
+       1.180 ns (``lt-so-1``). No run of the clock report of the project's checks on the
        routed top is recorded.
    * - M1
      - A 6-frame request buffer covers 48 cycles against a 37-cycle round

@@ -122,18 +122,20 @@ Metal3 and Metal5.
 Routed layouts
 --------------
 
-The partition's figures are those of its signed-off layout, commit 6e55c4b,
-and the top's those of its first whole sign-off run and the repairs after it.
+The partition's figures are those of its signed-off layout, commit 6e55c4b.
+The top's are those of its second whole sign-off run (``lt-so-2``), on the
+repaired layout of commit c7b7cf9, where that run gives them, and otherwise
+of the run named.
 
 ===================================== ============================ ============================
 figure                                partition                    top
 ===================================== ============================ ============================
-cell area                             583,382 um2 (``so-2``)       690,949 um2 (``lt-so-1``)
+cell area                             583,382 um2 (``so-2``)       690,073 um2 (``lt-so-2``)
 utilization, partitions as macros     53.5% (``so-2``)             77.5% (``lt-so-1``)
-placed cells                                                       34,295, of them 2,794
-                                                                   antenna diodes (``lt-so-1``)
-wire                                  1.81 m (``so-5``)            4.66 m, 303,116 vias
-                                                                   (``lt-so-1``)
+placed cells                                                       34,361 (``lt-so-2``)
+antenna diodes                                                     2,794 (``lt-so-1``)
+wire                                  1.81 m (``so-5``)            4.64 m, 304,432 vias
+                                                                   (``lt-so-2``)
 hold buffers                          209, 0.42% of cell area      2,656, 4.3% of the
                                       (``lp-check-3``)             675,741 um2 of logic and
                                                                    clock cells (``lt-so-1``)
@@ -141,14 +143,13 @@ global route                          3 gcell edges over their     65 gcell edge
                                       adjusted capacity by 4       (``lt-ir-1``)
                                       tracks in all (``lp-grt-2``)
 router violations                     0 (``lp-route-2``)           0 (``lt-eco-1``)
-power                                 31.6 mW (``so-2``)           166.5 mW, 126.5 mW of it in
-                                                                   the partitions (``lt-so-1``)
+power                                 31.6 mW (``so-2``)           166.6 mW (``lt-so-2``)
 ===================================== ============================ ============================
 
 The limit on hold buffers is 8% of the cell area at each level. The repair
 after the top's last route (``lt-eco-1``) added 108 hold buffers, 12 resized
-cells and 20 buffers for capacitance to the layout of ``lt-ir-1``, and the
-top's share was not counted again after it. No metal fill was added at
+cells and 20 buffers for capacitance to the layout of ``lt-ir-1``. The top's
+share of hold buffers was not counted on that layout. No metal fill was added at
 either level, since the fill is filler cells only.
 
 Clock tree
@@ -211,8 +212,10 @@ fast corner the whole core arrives at 1.781 to 1.992 ns, and the partition's
 own pins at 0.540 to 0.650 ns. The divider register, clocked early on purpose,
 arrives at 3.095 ns slow and 1.457 ns fast and is left out of the skew. The
 sign-off's own skew figure counts the top's registers alone with the divider
-register included, 1.180 ns, and its ``clocks`` check passes with a clock
-latency of 4.150 ns and a port skew of 0.252 ns (``lt-so-1``). The partition's
+register included, 1.180 ns (``lt-so-1``). Its ``clocks`` check passes on
+both whole runs of the top, with a clock latency of 4.150 ns and a port skew
+of 0.252 ns in ``lt-so-1`` and 3.699 ns and 0.269 ns on the repaired layout
+(``lt-so-2``). The partition's
 sign-off gives 1.537 ns of latency, 0.152 ns of skew and 0.102 ns of port skew
 (``so-2``).
 
@@ -259,7 +262,8 @@ level       rail         share        static drop         run
 partition   worst        2.0%         0.06%               ``so-2``
 top         VDD          1.0%         1.80%, lane row     ``lt-so-1``
                                       before the straps
-top         VDD          1.0%         0.48% (5.7 mV)      ``lt-ir-1``
+top         VDD          1.0%         0.48% (5.7 mV)      ``lt-ir-1``,
+                                                          ``lt-so-2``
 top         VSS          1.0%         0.25%               ``lt-ir-1``
 =========== ============ ============ =================== ==========
 

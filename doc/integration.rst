@@ -101,9 +101,11 @@ corner. The divider register is left out of it, because it is clocked about
 registers, which lie behind the divider and its clock mux, come 0.2 ns after
 the core registers. The divider register's data loads stand behind a cell of
 their own, and hold is met in every mode and corner on the repaired layout
-(``lt-sta-7``). The
+(``lt-so-2``). The
 sign-off's skew over the top's registers with the divider register included is
-1.180 ns. The later, repaired layouts of the top were not measured this way.
+1.180 ns. The later, repaired layout of the top was not measured this way.
+Its sign-off (``lt-so-2``) gives a clock latency of 3.699 ns and a port skew
+of 0.269 ns, and its ``clocks`` check passes.
 
 The lane and fabric budgets below count from that mean arrival, not from the
 clock pin. The PHY's lane registers and the fabric's registers on these ports
@@ -249,7 +251,8 @@ connects to them. The block's static IR drop is at most 3% of the supply on
 each rail, counted from these straps: 1.0% in the top and 2.0% inside each
 partition. The chip's own drop to the straps comes on top and belongs to the
 chip's budget. In the routed block the drop is 0.06% inside the partition
-(``so-2``), and at the top 0.48% on VDD and 0.25% on VSS (``lt-ir-1``), where
+(``so-2``), and at the top 0.48% on VDD (``lt-so-2``) and 0.25% on VSS
+(``lt-ir-1``), where
 Metal1 straps widen the rails of the lane buffer row along the south edge.
 
 Chip straps beside the block's must keep the kit's TopMetal2 rule: lines wider

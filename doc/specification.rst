@@ -801,7 +801,10 @@ RTL check               the same eight pins, and five registers of the
                         AXI4-Lite block left undecided behind the latches
 ======================= ====================================================
 
-The top cannot mend these items in its layout. They need timing arcs at the
+Since ``lt-so-2`` the top's sign-off settings list the partitions'
+``rx_header[47]`` pins, which are driven 0, as a static crossing. No run has
+checked the crossings since then. The top cannot mend these items in its
+layout. They need timing arcs at the
 partition's scan and ``rx_header[47]`` pins in its views, and a way for the
 equivalence checks to take a scan segment ahead of a hardened block's scan
 inputs. The kit's extra DRC rules, its density rules and the stricter antenna

@@ -145,3 +145,34 @@ rules (the Metal1 straps add about 3% to the Metal1 density of a 200 um
 window along the south edge, against the kit's 35% to 60%), a
 scan shift simulation, and flat timing through the partitions' netlists, since
 sign-off times the top by the partition's Liberty views.
+
+Third run, with the scan arcs in the partition views
+----------------------------------------------------
+
+Run ``lt-so-3`` repeats the whole sign-off on the ``lt-so-2`` layout, with the
+partition views written again from the same routed partition but without the
+case analysis on ``scan_en`` and ``test_mode``. The views then carry the
+falling-edge arc to ``scan_out`` and the setup check at ``scan_in``.
+
+=========== ========== ===================================================
+check       lt-so-2    lt-so-3
+=========== ========== ===================================================
+crossings   pending    pass (header bit 47 listed as a static crossing)
+constrained pending    pass
+slack       pass       fail: shift and capture output setup -0.569 ns
+record      pass       fail on that setup figure
+equiv, rtl  pending    pending, unchanged
+=========== ========== ===================================================
+
+The newly timed path runs from the lockup latch at the end of each chain in
+``u_port3``, launched on the falling edge of the 40 ns test clock, 3.3 mm west
+to the ``scan_out`` pins::
+
+  24.7797 ^ u_port3/scan_out[5] (link_port)        435 fF
+  26.1281 v rebuffer12107/Y (sg13g2_inv_2)
+  27.5315 ^ rebuffer12108/Y (sg13g2_inv_1)
+  28.1386 ^ scan_out[5] (out)                       slack -0.569
+
+No repair ever sized these two inverters in shift mode, because the earlier
+views had no arc there. The fix is a post-route repair of the top in shift
+mode, followed by another whole run; it was not run.

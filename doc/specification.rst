@@ -770,51 +770,54 @@ hold buffers' share of cell area, each with a case on which it must fail.
 Status
 ------
 
-RTL freeze is not declared. The RTL last changed at commit 5db4956, and both
-levels have been built from it to routed layouts.
+RTL freeze is declared at commit 5db4956, the last change to ``rtl/``. The
+testbench passes every run on that RTL, coverage reaches 99.8% of lines and
+98.5% of branches at the top (99.7% and 98.0% in the partition), and the
+mutant bars are met at both levels. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+The frozen outline is a partition of 880.00 by 1,787.94 um at 52.0%
+utilization at the floorplan (53.5% routed, cells, taps and macros over the
+core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
+40 um apart (39.68 um as drawn) and a north strip of 656.46 um.
 
 The partition is signed off. Sign-off run ``so-5``, on the layout of commit
 6e55c4b, ended SIGNOFF PASS with 28 checks passed and its figures recorded
-(Partition sign-off). The top has been placed around the four hardened
-partitions, given its clock tree and routed, and its GDS holds the partitions'
-layouts. Its first whole sign-off run (``lt-so-1``) ended SIGNOFF FAIL. The
-layout was then rebuilt with straps in the lane buffer row and repaired after
-routing on its own extracted parasitics (Top closing). The second whole run
-(``lt-so-2``, on the layout of commit c7b7cf9) ended SIGNOFF OPEN: 26 checks
-pass, its figures are recorded, and four checks fail only on the items below,
-which are held as pending (Top sign-off, Second whole run).
+(Partition sign-off). The top is placed around the four hardened partitions,
+given its clock trunk, spine and trees, routed and repaired after routing on
+its own extracted parasitics, and its GDS holds the partitions' layouts. Its
+second whole run (``lt-so-2``, layout of commit c7b7cf9) ended SIGNOFF OPEN.
+The partition views were then written again with the scan pins free of case
+analysis, so that they carry the scan arcs. The third run (``lt-so-3``, same
+layout) clears the crossing and constrained items but shows a setup miss on
+the newly timed ``scan_out`` paths. The top is not signed off.
 
 ======================= ====================================================
 open item at the top    reason
 ======================= ====================================================
-crossings               28 crossings in func and 36 in capture start at the
-                        partitions' ``scan_out`` and ``rx_header[47]`` pins,
-                        which the partition's views give no timing arc
-constrained             ``scan_in`` of ports 1 to 3 in func, and ``scan_out``
-                        and ``scan_in`` in shift and capture, are not
-                        constrained, since the views are written from the
-                        partition's functional constraints
+setup in shift and      -0.569 ns at the slow corner from the lockup latch
+capture                 at the end of each chain in ``u_port3`` to the
+                        ``scan_out`` pins 3.3 mm west, through two small
+                        inverters that no repair sized in shift mode
+record                  the worst setup figure moved with that miss
 equivalence of macros   ``u_port0/scan_in[7:0]`` differ, as the top's scan
                         segment drives them from its lockup latches, and the
                         sign-off's list of inserted logic takes only ports
 RTL check               the same eight pins, and five registers of the
                         AXI4-Lite block left undecided behind the latches
+clock report            skew 1.350 ns at the slow corner, set by the divider
+                        register alone (0.53 ns over every other flop and
+                        SRAM clock pin); insertion 3.614 ns
 ======================= ====================================================
 
-Since ``lt-so-2`` the top's sign-off settings list the partitions'
-``rx_header[47]`` pins, which are driven 0, as a static crossing. No run has
-checked the crossings since then. The top cannot mend these items in its
-layout. They need timing arcs at the
-partition's scan and ``rx_header[47]`` pins in its views, and a way for the
-equivalence checks to take a scan segment ahead of a hardened block's scan
-inputs. The kit's extra DRC rules, its density rules and the stricter antenna
-deck were not run on the top, and the top has no metal fill. No scan shift
-simulation of the routed top is recorded.
+The kit's extra DRC rules, its density rules and the stricter antenna deck
+were not run on the top, and the top has no metal fill.
 
 ==================================== ================== =====================
 figure                               partition (so-5)   top (lt-so-2)
 ==================================== ================== =====================
 setup slack, func, slow              +0.461 ns          +0.237 ns
+setup slack, shift, slow             +3.065 ns          -0.569 ns (lt-so-3)
 hold slack, worst                    +0.046 ns          +0.099 ns
 clock latency, slow                  1.537 ns           3.699 ns
 port skew                            0.102 ns           0.269 ns

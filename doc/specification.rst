@@ -805,9 +805,10 @@ equivalence of macros   ``u_port0/scan_in[7:0]`` differ, as the top's scan
                         sign-off's list of inserted logic takes only ports
 RTL check               the same eight pins, and five registers of the
                         AXI4-Lite block left undecided behind the latches
-clock report            skew 1.350 ns at the slow corner, set by the divider
-                        register alone (0.53 ns over every other flop and
-                        SRAM clock pin); insertion 3.614 ns
+clock report            skew 1.350 ns at the slow corner from the divider
+                        register, clocked ahead on purpose; without it the
+                        spread was 0.376 ns on the ``lt-so-1`` layout;
+                        insertion 3.614 ns
 ======================= ====================================================
 
 The kit's extra DRC rules, its density rules and the stricter antenna deck

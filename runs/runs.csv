@@ -37,4 +37,4 @@ lt-eco-1,c7b7cf9,link_top,eco,0.206,0.000,0.076,,0,,"post-route repair on the lt
 lt-sta-7,c7b7cf9,link_top,signoff-timing,0.237,0.000,0.099,,0,,"slack and electrical on the repaired layout: every item passes, no pin over 300 fF"
 lt-so-2,c7b7cf9,link_top,signoff,0.237,0.000,0.099,65,0,690073,"whole sign-off with --record of the repaired layout: SIGNOFF OPEN, 26 pass; open only on pending rows: equiv and rtl (u_port0/scan_in rewired, 5 registers undecided), crossings (28 func, 36 capture) and constrained (partition views without scan arcs); ir 0.48%, no pin over 300 fF, levels pass; clock latency 3.699 ns, port skew 0.269 ns; 166.6 mW; 23 figures written to runs/signoff.csv"
 lt-so-3,7a82f74,link_top,signoff,-0.569,-2.046,0.099,65,0,690073,"whole sign-off of the lt-so-2 layout with partition views that keep the scan arcs (write_abstract.tcl without the scan case analysis): crossings and constrained now pass; shift and capture output setup -0.569 ns at scan_out from u_port3's last lockup latch, record fails on that figure; equiv and rtl open as before; drc, lvs, ir, electrical, levels pass"
-oc-1,7a82f74,both,own-checks,-0.129,-0.405,0.077,,,,"make own-checks on the signed-off partition and the repaired top: flat timing func met (+0.643 slow, hold +0.077 fast), shift and capture -0.129 ns slow at scan_out; clock report insertion 3.614 ns slow, skew 1.350 ns from the divider register (0.53 ns without it); hold buffers 0.42% and 4.20%; scan shift through all eight chains of 4114 to 4119 registers passes; no control output unknown after reset; every bad case fails as it must"
+oc-1,7a82f74,both,own-checks,-0.129,-0.405,0.077,,,,"make own-checks on the signed-off partition and the repaired top: flat timing func met (+0.643 slow, hold +0.077 fast), shift and capture -0.129 ns slow at scan_out; clock report insertion 3.614 ns slow, skew 1.350 ns from the divider register (the spread without it not computed on this layout); hold buffers 0.42% and 4.20%; scan shift through all eight chains of 4114 to 4119 registers passes; no control output unknown after reset; every bad case fails as it must"

@@ -5,7 +5,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all bench early model ci signoff place place-check equiv check-floorplan check-floorplan-case clean \
+.PHONY: all bench early model ci signoff handoff top-outline top-outline-case place place-check equiv check-floorplan check-floorplan-case clean \
   $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 
 all: place
@@ -56,8 +56,38 @@ signoff:
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) -D top_build=build/link_top --only parasitics \
 	  --out build/signoff/link_top.unrepaired
 	$(MAKE) --no-print-directory -f flow/link_top/eco.mk SPEF_DIR=build/signoff/link_top.unrepaired/parasitics eco
+	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) -D top_build=build/link_top/eco --only parasitics \
+	  --out build/signoff/link_top.func_repaired
+	$(MAKE) --no-print-directory -f flow/link_top/eco.mk BUILD_DIR=$(CURDIR)/build/link_top/eco \
+	  SPEF_DIR=$(CURDIR)/build/signoff/link_top.func_repaired/parasitics SDC_FILE=$(CURDIR)/constraints/link_top.shift.sdc eco
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) --out build/signoff/link_top
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory top-outline top-outline-case
+
+# hand-off views: the hardened partition's, the assembled top's GDS and netlist, constraints, clock report
+HANDOFF = build/handoff
+handoff:
+	$(FLOW) LEVEL=link_port views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/link_port $(HANDOFF)/link_top $(HANDOFF)/constraints
+	cp build/link_port/views/link_port.lef build/link_port/views/link_port.gds build/link_port/views/link_port.v \
+	  build/link_port/views/link_port_*.lib build/link_port/views/link_port_*.spef $(HANDOFF)/link_port/
+	cp $(dir $(TOP_FINAL))final.gds $(dir $(TOP_FINAL))final.v $(dir $(TOP_FINAL))final.def $(HANDOFF)/link_top/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	$(MAKE) --no-print-directory clock-report && cp build/checks/clock_report.txt $(HANDOFF)/
+	ls -R $(HANDOFF)
+
+# the top's outline, channels and north strip on its final layout, and a case that must fail
+TOP_FINAL ?= build/link_top/eco/eco/final.odb
+top-outline:
+	@DATABASE=$(TOP_FINAL) $(call pnr_script,scripts/check_top_outline.tcl) > build/top_outline.log 2>&1; status=$$?; \
+	  grep -e '^die' -e '^u_port' -e '^channel' -e '^north' -e '^FAIL' -e '^check_top_outline' build/top_outline.log; \
+	  test $$status -eq 0 && grep -q '^check_top_outline: PASS' build/top_outline.log
+
+top-outline-case:
+	@DATABASE=$(TOP_FINAL) CASE=tests/cases/top_outline_bad.tcl $(call pnr_script,scripts/check_top_outline.tcl) > build/top_outline_case.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q '^check_top_outline: FAIL' build/top_outline_case.log; \
+	  then echo "top-outline-case: PASS (the check failed on top_outline_bad.tcl, as it must)"; \
+	  else echo "top-outline-case: FAIL (the check did not fail on its bad input)"; exit 1; fi
 
 # protocol models, outside ci
 -include model/model.mk

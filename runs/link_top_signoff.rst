@@ -176,3 +176,34 @@ to the ``scan_out`` pins::
 No repair ever sized these two inverters in shift mode, because the earlier
 views had no arc there. The fix is a post-route repair of the top in shift
 mode, followed by another whole run; it was not run.
+
+Fourth run, after the repair in shift mode
+------------------------------------------
+
+The repair stage of ``flow/link_top/eco.mk`` was run a second time on the
+repaired layout, with the shift-mode constraints and the parasitics that
+``lt-so-3`` extracted (run ``lt-eco-2``). It found the six ``scan_out``
+endpoints at -0.782 ns on its own reading, resized or added 36 cells and
+routed 52 nets again, ending with no router violation. The whole run on that
+layout (``lt-so-4``) passes slack in every mode and corner::
+
+  24.7527 ^ u_port3/scan_out[3] (link_port)
+  25.7133 v rebuffer12103/Y (sg13g2_inv_2)
+  26.6733 ^ rebuffer12104/Y (sg13g2_inv_2)
+  27.3028 ^ scan_out[3] (out)            setup met
+
+========================= =========== ===========
+figure                    lt-so-3     lt-so-4
+========================= =========== ===========
+setup, shift, slow        -0.569 ns   met
+setup, func, slow         +0.237 ns   +0.236 ns
+hold, worst               +0.099 ns   +0.095 ns
+checks passed             25          27
+========================= =========== ===========
+
+The run was made with the slack and record rows of ``lt-so-3`` still in the
+pending list, and failed only because nothing failed under them. With those
+rows removed, its items leave equiv and rtl open on their pending rows, so the
+verdict is SIGNOFF OPEN. The flat timing of the project's own checks on this
+layout (run ``oc-2``) meets setup and hold in every mode and corner; the clock
+report still fails its skew limit on the divider register.

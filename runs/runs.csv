@@ -38,3 +38,6 @@ lt-sta-7,c7b7cf9,link_top,signoff-timing,0.237,0.000,0.099,,0,,"slack and electr
 lt-so-2,c7b7cf9,link_top,signoff,0.237,0.000,0.099,65,0,690073,"whole sign-off with --record of the repaired layout: SIGNOFF OPEN, 26 pass; open only on pending rows: equiv and rtl (u_port0/scan_in rewired, 5 registers undecided), crossings (28 func, 36 capture) and constrained (partition views without scan arcs); ir 0.48%, no pin over 300 fF, levels pass; clock latency 3.699 ns, port skew 0.269 ns; 166.6 mW; 23 figures written to runs/signoff.csv"
 lt-so-3,7a82f74,link_top,signoff,-0.569,-2.046,0.099,65,0,690073,"whole sign-off of the lt-so-2 layout with partition views that keep the scan arcs (write_abstract.tcl without the scan case analysis): crossings and constrained now pass; shift and capture output setup -0.569 ns at scan_out from u_port3's last lockup latch, record fails on that figure; equiv and rtl open as before; drc, lvs, ir, electrical, levels pass"
 oc-1,7a82f74,both,own-checks,-0.129,-0.405,0.077,,,,"make own-checks on the signed-off partition and the repaired top: flat timing func met (+0.643 slow, hold +0.077 fast), shift and capture -0.129 ns slow at scan_out; clock report insertion 3.614 ns slow, skew 1.350 ns from the divider register (the spread without it not computed on this layout); hold buffers 0.42% and 4.20%; scan shift through all eight chains of 4114 to 4119 registers passes; no control output unknown after reset; every bad case fails as it must"
+lt-eco-2,2b22030,link_top,eco,0.236,0.000,0.095,,0,690303,"post-route repair of the lt-so-2 layout in shift mode (make -f flow/link_top/eco.mk BUILD_DIR=build/link_top/eco SDC_FILE=constraints/link_top.shift.sdc), on lt-so-3's extracted parasitics: shift setup -0.782 ns before repair, 36 cells new or resized, 52 nets routed again, router violations 40 to 0"
+lt-so-4,2b22030,link_top,signoff,0.236,0.000,0.095,,0,690303,"whole sign-off with --record of the lt-eco-2 layout and the partition views with scan arcs: 27 checks pass, shift and capture setup met; open only on equiv and rtl (u_port0/scan_in rewired by the top's scan segment, 5 AXI registers undecided); the slack and record rows of lt-so-3 were stale and are removed, so the verdict with the pending list as committed is SIGNOFF OPEN"
+oc-2,2b22030,both,own-checks,0.579,0.000,0.076,,,,"make own-checks on the signed-off partition and the lt-eco-2 top: flat timing met in every mode and corner (shift +0.579 ns slow, hold +0.076 ns fast); clock report insertion 3.615 ns slow, skew 1.350 ns from the divider register; hold buffers 0.42% and 4.23%; scan shift through all eight chains passes; four-state check passes; every bad case fails as it must"

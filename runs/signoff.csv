@@ -33,15 +33,15 @@ link_top,bench_one_way_store_interval_cycles,8
 link_top,bench_recovered_request_interval_cycles,8
 link_top,bench_response_interval_cycles,8
 link_top,bench_store_interval_cycles,8
-link_top,cell_area_um2,690073
+link_top,cell_area_um2,690303
 link_top,core_area_um2,9.01316e+06
 link_top,die_area_um2,9.07386e+06
 link_top,excepted_endpoints,0
 link_top,exceptions,6
-link_top,hold_slack_ns,0.099338
+link_top,hold_slack_ns,0.094765
 link_top,period_ns,7.5
-link_top,power_mw,166.553
-link_top,setup_slack_ns,0.237085
+link_top,power_mw,166.556
+link_top,setup_slack_ns,0.23643
 link_top,synth_cells,21121
-link_top,timed_endpoints,52851
-link_top,wire_length_um,4.63509e+06
+link_top,timed_endpoints,52939
+link_top,wire_length_um,4.63545e+06

@@ -6,7 +6,7 @@ patience = 4
 # run may point at copies (-D top_build=DIR, -D port_views=DIR)
 [vars]
 port_views = "build/link_port/views"
-top_build = "build/link_top/eco"
+top_build = "build/link_top/eco/eco"
 
 [files]
 synth = "$top_build/synth.v"

@@ -784,22 +784,17 @@ core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
 The partition is signed off. Sign-off run ``so-5``, on the layout of commit
 6e55c4b, ended SIGNOFF PASS with 28 checks passed and its figures recorded
 (Partition sign-off). The top is placed around the four hardened partitions,
-given its clock trunk, spine and trees, routed and repaired after routing on
-its own extracted parasitics, and its GDS holds the partitions' layouts. Its
-second whole run (``lt-so-2``, layout of commit c7b7cf9) ended SIGNOFF OPEN.
-The partition views were then written again with the scan pins free of case
-analysis, so that they carry the scan arcs. The third run (``lt-so-3``, same
-layout) clears the crossing and constrained items but shows a setup miss on
-the newly timed ``scan_out`` paths. The top is not signed off.
+given its clock trunk, spine and trees, routed, and repaired after routing on
+its own extracted parasitics, first in the functional mode and then in shift
+mode, and its GDS holds the partitions' layouts. The partition views carry
+the scan arcs. The last whole run (``lt-so-4``, on the layout of run
+``lt-eco-2``) passes 27 checks and leaves two open on their pending rows, so
+the top stands at SIGNOFF OPEN and is not signed off (Top sign-off, Fourth
+run).
 
 ======================= ====================================================
 open item at the top    reason
 ======================= ====================================================
-setup in shift and      -0.569 ns at the slow corner from the lockup latch
-capture                 at the end of each chain in ``u_port3`` to the
-                        ``scan_out`` pins 3.3 mm west, through two small
-                        inverters that no repair sized in shift mode
-record                  the worst setup figure moved with that miss
 equivalence of macros   ``u_port0/scan_in[7:0]`` differ, as the top's scan
                         segment drives them from its lockup latches, and the
                         sign-off's list of inserted logic takes only ports
@@ -808,22 +803,21 @@ RTL check               the same eight pins, and five registers of the
 clock report            skew 1.350 ns at the slow corner from the divider
                         register, clocked ahead on purpose; without it the
                         spread was 0.376 ns on the ``lt-so-1`` layout;
-                        insertion 3.614 ns
+                        insertion 3.615 ns
 ======================= ====================================================
 
 The kit's extra DRC rules, its density rules and the stricter antenna deck
 were not run on the top, and the top has no metal fill.
 
 ==================================== ================== =====================
-figure                               partition (so-5)   top (lt-so-2)
+figure                               partition (so-5)   top (lt-so-4)
 ==================================== ================== =====================
-setup slack, func, slow              +0.461 ns          +0.237 ns
-setup slack, shift, slow             +3.065 ns          -0.569 ns (lt-so-3)
-hold slack, worst                    +0.046 ns          +0.099 ns
-clock latency, slow                  1.537 ns           3.699 ns
+setup slack, worst, slow             +0.461 ns          +0.236 ns
+hold slack, worst                    +0.046 ns          +0.095 ns
+clock latency, slow                  1.537 ns           3.700 ns
 port skew                            0.102 ns           0.269 ns
 static drop, VDD                     0.06%              0.48%
-cell area                            583,382 um2        690,073 um2
+cell area                            583,382 um2        690,303 um2
 power                                31.6 mW            166.6 mW
 ==================================== ================== =====================
 

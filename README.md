@@ -13,10 +13,12 @@ table, the shared credit pool and the AXI4-Lite registers.
 ![The assembled top: four partitions along the south edge, the top's logic in the north strip](doc/images/link_top.png)
 
 The design is **not signed off**. The partition's whole sign-off run ends
-SIGNOFF PASS (`so-5`). The top's run ends SIGNOFF FAIL on a setup miss of its
-scan outputs in shift mode and on the items listed in `signoff/pending`, and
-the project's clock report fails its skew limit on the divider register. RTL
-freeze is declared at commit 5db4956.
+SIGNOFF PASS (`so-5`). The top's run (`lt-so-4`) passes 27 checks and leaves
+equivalence and the RTL check open on the pending rows in `signoff/pending`
+(a top-level scan segment ahead of a hardened block's scan inputs, which the
+sign-off's list of inserted logic cannot name), so the top stands at SIGNOFF
+OPEN. The project's clock report fails its skew limit on the divider
+register. RTL freeze is declared at commit 5db4956.
 
 ## Targets and results
 
@@ -26,24 +28,23 @@ run in `runs/runs.csv` (or the testbench run) that made it.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | clock, partition | 7.5 ns at the slow corner, all modes | setup +0.461 ns, hold +0.046 ns (fast) | 6e55c4b, so-5 (SIGNOFF PASS) |
-| clock, top, func | 7.5 ns | setup +0.237 ns, hold +0.099 ns | c7b7cf9, lt-so-2 |
-| clock, top, shift and capture | 40 ns | setup **-0.569 ns** at `scan_out` (6 endpoints); hold met | c7b7cf9 layout, lt-so-3 |
-| flat timing across both levels | setup and hold met | func met (+0.643 ns slow, hold +0.077 ns fast); shift **-0.129 ns** | c7b7cf9 layout, oc-1 |
-| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.614 ns (slow, flat) | c7b7cf9 layout, oc-1 |
-| clock skew | at most 0.7 ns over the four instances and the top | **1.350 ns**, from the divider register, the earliest register (clocked ahead on purpose); without it 0.376 ns on the lt-so-1 layout, not computed on this one | c7b7cf9 layout, oc-1 |
+| clock, top, all modes | 7.5 ns func, 40 ns shift and capture | setup +0.236 ns, hold +0.095 ns | lt-eco-2 layout, lt-so-4 |
+| flat timing across both levels | setup and hold met | met in every mode and corner (func setup +0.643 ns slow, hold +0.076 ns fast) | lt-eco-2 layout, oc-2 |
+| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.615 ns (slow, flat) | lt-eco-2 layout, oc-2 |
+| clock skew | at most 0.7 ns over the four instances and the top | **1.350 ns**, from the divider register, the earliest register (clocked ahead on purpose); without it 0.376 ns on the lt-so-1 layout, not computed on the final one | lt-eco-2 layout, oc-2 |
 | sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn; 9.53 with random ports | 39bcc9f, bench `workload` |
 | nack to replay | at most 11 cycles | 8 cycles | 39bcc9f, bench `nack_latency` |
 | partition output to fabric port | at most 4 cycles | 2 cycles (register count of the RTL; no run measures it) | 5db4956 |
 | utilization | 52% in each partition | 52.0% at the floorplan, 53.5% routed | 6e55c4b, so-5 |
-| channels between partitions | at most 40 um | 39.68 um | c7b7cf9 |
-| north strip | at least 400 um | 656 um | c7b7cf9 |
-| hold buffers | under 8% of cell area | partition 0.42%, top 4.20% | oc-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.06%, top 0.48% | so-5; lt-so-2 |
-| DRC, LVS, antennas | clean | clean at both levels (the kit's extra rules not run on the top) | so-5; lt-so-3 |
+| channels between partitions | at most 40 um | 39.68 um | lt-eco-2 layout, `make top-outline` |
+| north strip | at least 400 um | 660 um | lt-eco-2 layout, `make top-outline` |
+| hold buffers | under 8% of cell area | partition 0.42%, top 4.23% | oc-2 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.06%, top 0.48% | so-5; lt-so-4 |
+| DRC, LVS, antennas | clean | clean at both levels (the kit's extra rules not run on the top) | so-5; lt-so-4 |
 | size | partition 17,000 cells, top 15,000 | partition 16,997, top 21,121 | 5db4956, `runs/synthesis.rst` |
 | coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | 39bcc9f |
 | mutants | 26 of 30 and 14 of 20 | top 28 / 19, partition 30 / 19 | 39bcc9f |
-| scan shift | every chain | 8 chains of 4,114 to 4,119 registers, no mismatch | oc-1 |
+| scan shift | every chain | 8 chains of 4,114 to 4,119 registers, no mismatch | oc-2 |
 
 The frozen outline is a partition of 880 x 1787.94 um holding three SRAMs,
 placed four times on a die of 3689.28 x 2459.52 um. `doc/floorplan.rst`

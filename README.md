@@ -10,7 +10,7 @@ port 0 westmost) along the south edge of the top, `link_top`. The top merges
 the ports onto the fabric's request and response channels and holds the route
 table, the shared credit pool and the AXI4-Lite registers.
 
-![The assembled top: four partitions along the south edge, the top's logic in the north strip](doc/images/link_top.png)
+![The assembled top (layout of run lt-so-2): four partitions along the south edge, the top's logic in the north strip](doc/images/link_top.png)
 
 The design is **not signed off**. The partition's whole sign-off run ends
 SIGNOFF PASS (`so-5`). The top's run (`lt-so-4`) passes 27 checks and leaves

@@ -207,3 +207,7 @@ rows removed, its items leave equiv and rtl open on their pending rows, so the
 verdict is SIGNOFF OPEN. The flat timing of the project's own checks on this
 layout (run ``oc-2``) meets setup and hold in every mode and corner; the clock
 report still fails its skew limit on the divider register.
+
+A partial run with the committed pending list (``lt-so-5``: slack, record,
+crossings and constrained on the same layout) passes all four checks, slack
+with 72 of 72 items. No whole run has been made with that list.

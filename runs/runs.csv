@@ -41,3 +41,4 @@ oc-1,7a82f74,both,own-checks,-0.129,-0.405,0.077,,,,"make own-checks on the sign
 lt-eco-2,2b22030,link_top,eco,0.236,0.000,0.095,,0,690303,"post-route repair of the lt-so-2 layout in shift mode (make -f flow/link_top/eco.mk BUILD_DIR=build/link_top/eco SDC_FILE=constraints/link_top.shift.sdc), on lt-so-3's extracted parasitics: shift setup -0.782 ns before repair, 36 cells new or resized, 52 nets routed again, router violations 40 to 0"
 lt-so-4,2b22030,link_top,signoff,0.236,0.000,0.095,,0,690303,"whole sign-off with --record of the lt-eco-2 layout and the partition views with scan arcs: 27 checks pass, shift and capture setup met; open only on equiv and rtl (u_port0/scan_in rewired by the top's scan segment, 5 AXI registers undecided); the slack and record rows of lt-so-3 were stale and are removed, so the verdict with the pending list as committed is SIGNOFF OPEN"
 oc-2,2b22030,both,own-checks,0.579,0.000,0.076,,,,"make own-checks on the signed-off partition and the lt-eco-2 top: flat timing met in every mode and corner (shift +0.579 ns slow, hold +0.076 ns fast); clock report insertion 3.615 ns slow, skew 1.350 ns from the divider register; hold buffers 0.42% and 4.23%; scan shift through all eight chains passes; four-state check passes; every bad case fails as it must"
+lt-so-5,a365b9b,link_top,signoff-partial,,,,,,,"--only slack,record,crossings,constrained on the lt-eco-2 layout with the committed pending list: all four pass (slack 72 of 72, record 5 of 5); with lt-so-4's other checks this leaves equiv and rtl as the only failures, both on pending rows"

@@ -41,7 +41,7 @@ utl::report [format "clk_axi registers at %.3f ns, clk_core registers at %.3f ns
     [top_clock_mean clk_axi] [top_clock_mean clk_core]]
 
 # Each partition pin is delayed by buffers until its registers, at the latency that
-# the view gives, come 0.25 ns before the mean of the top's registers. The lead splits
+# the view gives, come 0.25 ns before the mean of the top's registers. That early arrival splits
 # the hold margin between the lane inputs and outputs, whose wires run straight from
 # the die edge to the partition with no cell between, and whose registers lie at the
 # far end of the partition's tree.

@@ -21,3 +21,8 @@ name = "clk_scan*"                  # scan clock and any forwarded copy
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# frozen outline: 880.00 x 1787.94 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1573400

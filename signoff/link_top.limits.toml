@@ -79,3 +79,8 @@ max = 8.0
 [[goal]]
 figure = "bench_nack_replay_cycles"
 max = 11
+
+# frozen outline: 3689.28 x 2459.52 um, a 3:2 die with the four partitions along the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 9073900

@@ -28,11 +28,18 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
 # partition budgets, one set for all four instances
+# the die pins' 3.0 ns plus the top's lane row, rounded up (Port budgets of the partition)
 [[timing.port]]
-name = "lane_*"
+name = "lane_rx_data*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "lane_tx_data*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -69,6 +69,42 @@
                                 board.fabric_requests));
   endtask
 
+  // the sustained workload with each request beat offered to a port drawn at random
+  task automatic test_random_order();
+    real worst;
+    real bound;
+    lanes_at_limits();
+    start();
+    counter_base();
+
+    requester.paired = 0;
+    requester.alternate = 1;
+    responder.delay_min = 4;
+    responder.delay_max = 4;
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_alternate = 1;
+      partners[port].rsp_delay_min = 6;
+      partners[port].rsp_delay_max = 6;
+    end
+    traffic(0, 50, 50);
+    measure_rates(4'hF, 400, 2000, 1, 1, worst, "random order");
+    $display("FIGURE random_order_frame_interval_cycles %0.2f", worst);
+
+    // the worst figure of seeds 1 to 1000 (11.58) rounded up to a quarter cycle, since gate-level runs reseed
+    bound = 11.75;
+    void'($value$plusargs("random_order_bound=%f", bound));
+    expect_rate(worst, bound, "random port order");
+
+    drain(3000, "random order");
+    counter_check(4'hF, "random order", 1);
+    check_pool_idle("random order");
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].stat_requests_done == 0 || partners[port].stat_responses_done == 0) begin
+        link_report::error($sformatf("random order: port %0d carried no loads or no responses", port));
+      end
+    end
+  endtask
+
   // loads to every destination of every port, and route table checks
   task automatic loads_everywhere(string step);
     requester.paired = 0;
@@ -1481,6 +1517,7 @@
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "routes": test_routes();
+      "random_order": test_random_order();
       default: begin
         failure_reason = $sformatf("unknown test %s", name);
       end

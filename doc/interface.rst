@@ -260,6 +260,22 @@ axi_rresp[1:0]
 axi_rready                          in
 =================================== ====== ===============================================
 
+Each port sends and delivers one frame every 8 cycles, all four at once, when
+the local fabric offers its beats on ``fab_in_req`` to the ports in turn (two
+beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating) and
+takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered
+(:doc:`specification`, Sustained rate).
+
+In random port order the slowest port sends a new frame every 10.84 cycles
+(``random_order_frame_interval_cycles`` of the testbench run
+``+test=random_order`` at commit c844d93, with loads and stores alternating on
+every port as in the sustained workload). ``fab_in_req`` has a single input
+stage for all four ports, and the top holds two transmit credits per port and
+class. A beat for a port whose two credits are taken waits at the head of the
+channel and holds up the beats behind it for the other ports, so their
+transmitters idle. Over seeds 1 to 1000 the figure lies between 9.58 and 11.58
+cycles. Each port still delivers a new frame from its link every 8 cycles.
+
 Registers
 ---------
 

@@ -75,7 +75,8 @@
       "+test=skew",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=routes"
+      "+test=routes",
+      "+test=random_order"
     ]
   },
   "spec": "doc/specification.rst",

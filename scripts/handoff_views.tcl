@@ -1,0 +1,34 @@
+# Views of the top as a block of the chip at one corner: the Liberty timing
+# model from the routed database with the sign-off's parasitics, and the LEF
+# abstract once.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+read_spef $::env(SPEF)
+
+# The driving cells go, or the model would count the clock port's driver into
+# every arc. The case analysis of the scan pins goes too, so that the model
+# carries the scan arcs (scan_in setup, scan_out from the clock) for the chip's
+# shift mode, as the partition's views do.
+set channel [open $::env(SDC_FILE)]
+set lines [split [read $channel] \n]
+close $channel
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*(scan_en|test_mode)}]
+set sdc $::env(MODEL_SDC)
+set channel [open $sdc w]
+puts $channel [join $lines \n]
+close $channel
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set design [[ord::get_db_block] getName]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$::env(CORNER) $::env(LIBERTY)
+puts "handoff_views: [file tail $::env(LIBERTY)] written from [file tail $::env(DATABASE)], [file tail $::env(SPEF)] and [file tail $sdc]"
+
+if {[info exists ::env(LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+  puts "handoff_views: [file tail $::env(LEF)] written from [file tail $::env(DATABASE)]"
+}

@@ -80,14 +80,22 @@ set lane_regions [list \
   [expr {($west_edge + $die_middle) / 2}] [expr {$die_middle - 1}] \
   [expr {$die_middle + 1}] [expr {($die_middle + $east_edge) / 2}] \
   [expr {($die_middle + $east_edge) / 2}] $east_edge]
+# Each lane's 32 pins are spread evenly over its quarter, receive and transmit bit by
+# bit, so that the top's lane row has room for one buffer right below every pin.
 for {set lane 0} {$lane < 4} {incr lane} {
   set pins {}
   for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
     lappend pins "lane_rx_data\[$bit\]" "lane_tx_data\[$bit\]"
   }
   lassign [lrange $lane_regions [expr {2 * $lane}] [expr {2 * $lane + 1}]] from to
-  set_io_pin_constraint -pin_names $pins -region bottom:$from-$to
+  set pitch [expr {($to - $from) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer Metal4 -location [list [expr {$from + ($index + 0.5) * $pitch}] 0] -force_to_die_boundary
+    incr index
+  }
 }
+utl::report [format "lane pins %.1f um apart" $pitch]
 
 # clock at the north centre, scan pins spread over the north edge by chain
 set die_top [expr {double([$die yMax]) / $dbu}]

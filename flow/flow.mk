@@ -46,6 +46,11 @@ settings_of = $(foreach name,$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(
 LEVEL_SETTINGS = $(call settings_of,$(LEVEL_CONFIG))
 BACKEND_CONFIG = $(wildcard $(FLOW_DIR)/$(LEVEL)/backend.mk)
 BACKEND_SETTINGS = $(if $(BACKEND_CONFIG),$(call settings_of,$(BACKEND_CONFIG)))
+# The top keeps its clock and route hooks and their settings with the rest of its
+# scripts, so those count for its later stages too: a changed hook redoes its stage
+# even where the placement comes out the same.
+LATER_INPUTS = $(if $(BACKEND_CONFIG),,$(LEVEL_CONFIG) $(FLOW_SCRIPTS))
+LATER_SETTINGS = $(if $(BACKEND_CONFIG),,$(LEVEL_SETTINGS))
 
 # synthesis
 SYNTH_SETTINGS = '$(DESIGN_NAME)' '$(SYNTH_PARAMETERS)' '$(SYNTH_DONT_USE)' '$(SYNTH_BLACKBOXES)' \
@@ -76,6 +81,12 @@ $(BUILD_DIR)/synth.v: $(STAMPS)/synth.hash
 	tclsh $(FLOW_DIR)/scripts/count_cells.tcl $@ > $(BUILD_DIR)/reports/synth_counts.txt
 	cat $(BUILD_DIR)/reports/synth_counts.txt
 
+# A stage's input in the stock flow's results, where the floorplan's clean start
+# removed it and the stage before was not redone: $(1) database, $(2) its stage name
+define stage_input
+@test -f $(RESULTS)/$(2).odb || { mkdir -p $(RESULTS) && cp $(BUILD_DIR)/$(1) $(RESULTS)/$(2).odb && cp $(SDC_FILE) $(RESULTS)/$(2).sdc; }
+endef
+
 # floorplan: outline, scan swap, macros, keep-outs, pins, rows and power grid
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v $(SDC_FILE) $(LEVEL_CONFIG) $(FLOW_SCRIPTS),'$(PNR_EXE)' $(LEVEL_SETTINGS)))
 
@@ -100,35 +111,39 @@ $(BUILD_DIR)/placed.odb: $(STAMPS)/place.hash
 $(BUILD_DIR)/placed.v $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb ;
 
 # clock tree with repair after it, hold included
-$(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb $(BACKEND_CONFIG) $(SDC_FILE) $(FLOW_DIR)/scripts/cts_repair.tcl,'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb $(BACKEND_CONFIG) $(SDC_FILE) $(FLOW_DIR)/scripts/cts_repair.tcl $(LATER_INPUTS),'$(PNR_EXE)' $(BACKEND_SETTINGS) $(LATER_SETTINGS)))
 
 cts: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
+	$(call stage_input,placed.odb,3_place)
 	$(ORFS) do-cts > $(BUILD_DIR)/logs/cts.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/cts.log; exit 1; }
 	cp $(RESULTS)/4_cts.odb $@
 
 # global route with repair and antenna diodes
-$(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb $(BACKEND_CONFIG) $(FLOW_DIR)/scripts/fastroute.tcl,'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+$(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb $(BACKEND_CONFIG) $(FLOW_DIR)/scripts/fastroute.tcl $(LATER_INPUTS),'$(PNR_EXE)' $(BACKEND_SETTINGS) $(LATER_SETTINGS)))
 
 grt: $(BUILD_DIR)/grt.odb
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.hash
+	$(call stage_input,cts.odb,4_cts)
 	$(ORFS) do-grt > $(BUILD_DIR)/logs/grt.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/grt.log; exit 1; }
 	cp $(RESULTS)/5_1_grt.odb $@
 	grep -h -A12 'GRT-0096\|Final congestion report' $(BUILD_DIR)/logs/grt.log | head -20
 
 # detailed route, antenna repair and fill cells
-$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb $(BACKEND_CONFIG),'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb $(BACKEND_CONFIG) $(LATER_INPUTS),'$(PNR_EXE)' $(BACKEND_SETTINGS) $(LATER_SETTINGS)))
 
 route: $(BUILD_DIR)/routed.odb
 $(BUILD_DIR)/routed.odb: $(STAMPS)/route.hash
+	$(call stage_input,grt.odb,5_1_grt)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/logs/route.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/route.log; exit 1; }
 	cp $(RESULTS)/5_route.odb $@
 
 # final database, DEF, netlist, parasitics and the GDS with the SRAMs merged in
-$(eval $(call stamp,final,$(BUILD_DIR)/routed.odb $(BACKEND_CONFIG),'$(PNR_EXE)' $(BACKEND_SETTINGS)))
+$(eval $(call stamp,final,$(BUILD_DIR)/routed.odb $(BACKEND_CONFIG) $(LATER_INPUTS),'$(PNR_EXE)' $(BACKEND_SETTINGS) $(LATER_SETTINGS)))
 
 final: $(BUILD_DIR)/final.def
 $(BUILD_DIR)/final.def: $(STAMPS)/final.hash
+	$(call stage_input,routed.odb,5_route)
 	$(ORFS) do-finish > $(BUILD_DIR)/logs/final.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/final.log; exit 1; }
 	$(ORFS) do-gds > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/gds.log; exit 1; }
 	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb

@@ -107,8 +107,8 @@ module link_top (
   logic [3:0] down_limit;
   logic [2:0] status_select;
 
-  // Each chain runs through the top's own segment, inserted later between scan_in and
-  // port 0, and then through ports 0 to 3.
+  // Each chain runs through ports 0 to 3 and then through the top's own segment,
+  // inserted later between port 3 and scan_out.
   logic [4:0][7:0] scan_chain;
 
   assign scan_chain[0] = scan_in;

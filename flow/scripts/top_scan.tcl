@@ -1,6 +1,7 @@
-# Top scan after global placement: each chain runs from scan_in through a band of the
-# top's registers and a lockup latch into port 0, and leaves port 3 through an AND with
-# test_mode, so that scan_out is constant in functional mode.
+# Top scan after global placement: each chain runs from scan_in through ports 0 to 3,
+# as the RTL connects them, then through a band of the top's registers and a lockup
+# latch, and leaves through an AND with test_mode, so that scan_out is constant in
+# functional mode. Only the scan_out ports are rewired.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -69,6 +70,25 @@ foreach name [lmap inst [$block getInsts] {$inst getName}] {
     lappend registers [list $inst {*}[top_scan_centre $inst]]
   }
 }
+# Nets of the divided clock: the clock mux's output and every gated net below it.
+# Its registers end each band, so that each chain crosses from clk_core to clk_axi once.
+set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
+if {$clock_mux eq "NULL"} {
+  utl::error FLW 824 "no clock mux in u_clock_divider"
+}
+set divided_nets [list [[$clock_mux findITerm X] getNet]]
+for {set index 0} {$index < [llength $divided_nets]} {incr index} {
+  foreach iterm [[lindex $divided_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && $output ni $divided_nets} {
+        lappend divided_nets $output
+      }
+    }
+  }
+}
+
 set registers [lsort -integer -index 2 $registers]
 set count [llength $registers]
 if {$count < $chains} {
@@ -77,14 +97,22 @@ if {$count < $chains} {
 utl::report "Top scan: $count registers in $chains chains"
 
 set test_mode [[$block findBTerm test_mode] getNet]
+set divided_count 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  # a band of the strip, east along its southern half and back west along its northern half
+  # a band of the strip, from port 3 in the east to the scan pins in the west
   set band [lrange $registers [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set order [concat \
-      [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  set order [lmap entry $order {lindex $entry 0}]
+  set band [lmap entry [lsort -integer -decreasing -index 1 $band] {lindex $entry 0}]
+  set core {}
+  set divided {}
+  foreach inst $band {
+    if {[[$inst findITerm CLK] getNet] in $divided_nets} {
+      lappend divided $inst
+    } else {
+      lappend core $inst
+    }
+  }
+  incr divided_count [llength $divided]
+  set order [concat $core $divided]
 
   # The segment must not end on a synchronizer stage: the last other register goes last.
   set last [expr {[llength $order] - 1}]
@@ -96,9 +124,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # scan_in, then each register's output into the next one's scan input
-  set port0_in [top_scan_partition_pin u_port0 "scan_in\[$chain\]"]
-  set previous [top_scan_partition_net $port0_in]
+  # scan_out of port 3 into the first register, then each register's output into the
+  # next one's scan input. The scan_out port's net, with the buffers that synthesis put
+  # on it, is kept for the AND below.
+  set port3_out [top_scan_partition_pin u_port3 "scan_out\[$chain\]"]
+  set out_net [top_scan_partition_net $port3_out]
+  set previous [odb::dbNet_create $block "top_scan_port3_$chain"]
+  $port3_out connect $previous
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -108,7 +140,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # lockup latch into port 0, open while the last register's clock is low
+  # lockup latch after the last register, open while its clock is low
   set tail [lindex $order end]
   lassign [top_scan_centre $tail] x y
   set latch [top_scan_cell $::env(SCAN_LOCKUP) "top_scan_lockup_$chain" $x $y]
@@ -118,15 +150,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
-  set into_port0 [odb::dbNet_create $block "top_scan_segment_$chain"]
-  [$latch findITerm Q] connect $into_port0
-  $port0_in connect $into_port0
+  set from_latch [odb::dbNet_create $block "top_scan_segment_$chain"]
+  [$latch findITerm Q] connect $from_latch
 
-  # scan_out from port 3 behind an AND with test_mode, both it and the port's buffer
-  # beside the pin. The buffers that synthesis put on the way go, since functional
-  # mode holds the AND's output constant and repairs leave such a net as it is.
-  set port3_out [top_scan_partition_pin u_port3 "scan_out\[$chain\]"]
-  set out_net [top_scan_partition_net $port3_out]
+  # scan_out behind an AND with test_mode, both it and the port's buffer beside the
+  # pin. The buffers that synthesis put on the way go, since functional mode holds the
+  # AND's output constant and repairs leave such a net as it is.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while {$out_net ne $port_net} {
     set loads [$out_net getITerms]
@@ -137,18 +166,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $out_net
     set out_net $next
   }
-  set from_port3 [odb::dbNet_create $block "top_scan_port3_$chain"]
-  $port3_out connect $from_port3
   set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
   set x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2]}]
   foreach iterm [$out_net getITerms] {
     top_scan_place [$iterm getInst] $x [$pin yMin]
   }
   set gate [top_scan_cell sg13g2_and2_1 "top_scan_out_gate_$chain" $x [$pin yMin]]
-  [$gate findITerm A] connect $from_port3
+  [$gate findITerm A] connect $from_latch
   [$gate findITerm B] connect $test_mode
   [$gate findITerm X] connect $out_net
 }
+utl::report "Top scan: $divided_count clk_axi registers at the ends of the bands"
 
 # scan enable tree: clusters of at most eight loads, split in halves by place
 proc top_scan_split {loads limit} {

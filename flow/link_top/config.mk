@@ -66,6 +66,7 @@ export SLEW_MARGIN = 20
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_lane_balance.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -99,8 +99,9 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# The divider takes a tap of its own from the centre, placed beside it, so that
-# clk_axi, which passes its register and the clock mux, ends with the core registers.
+# The divider takes a tap of its own from the centre, placed beside it. The tap is
+# delayed after the tree until the divider register lies at the early side of the core
+# window (top clock repair hook), and clk_axi follows it.
 set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
 if {$clock_mux eq "NULL"} {
   utl::error FLW 805 "no clock mux in u_clock_divider"
@@ -119,9 +120,8 @@ foreach iterm [list [$phase findITerm CLK] [$clock_mux findITerm A1]] {
 }
 $clock_mux swapMaster [$db findMaster sg13g2_mux2_2]
 
-# The divider register is clocked about 1.5 ns ahead of the core registers, so its
-# data loads sit behind a delay cell of their own, off the clock net, which hold
-# repair pads further.
+# The divider register's data loads sit behind a buffer of their own, so that the net
+# from its output to the clock mux carries the clock alone.
 set phase_net [[$phase findITerm Q] getNet]
 set phase_data [odb::dbNet_create $block divider_phase_data_out]
 foreach iterm [$phase_net getITerms] {
@@ -130,11 +130,67 @@ foreach iterm [$phase_net getITerms] {
     $iterm connect $phase_data
   }
 }
-set phase_buffer [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] divider_phase_data]
+set phase_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] divider_phase_data]
 [$phase_buffer findITerm A] connect $phase_net
 [$phase_buffer findITerm X] connect $phase_data
 $phase_buffer setLocation $divider_x $divider_y
 $phase_buffer setPlacementStatus PLACED
+
+# clk_axi: clusters of at most eight sinks by place, each behind a buffer, and the
+# buffers clustered again up to the clock mux. The tree builder gave this net six
+# levels, about 0.7 ns, balanced against the gated nets; built here, it has two.
+proc top_clock_split {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set half [expr {($half + 1) / 2 * $limit}]
+  concat [top_clock_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+      [top_clock_split [lrange $sorted $half end] $limit]
+}
+
+set axi_root [[$clock_mux findITerm X] getNet]
+set loads {}
+foreach iterm [$axi_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set box [[$iterm getInst] getBBox]
+  lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $iterm disconnect
+}
+set level 0
+set axi_buffers {}
+while {[llength $loads] > 8} {
+  set next {}
+  set index 0
+  foreach cluster [top_clock_split $loads 8] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
+    set net [top_clock_buffer axi_clock_${level}_$index $x $y $axi_root]
+    set buffer [$block findInst axi_clock_${level}_$index]
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    foreach load $cluster {
+      [lindex $load 0] connect $net
+    }
+    lappend next [list [$buffer findITerm A] $x $y]
+    lappend axi_buffers $buffer
+    incr index
+  }
+  set loads $next
+  incr level
+}
+foreach load $loads {
+  [lindex $load 0] connect $axi_root
+}
+foreach buffer $axi_buffers {
+  $buffer setDoNotTouch 1
+}
+utl::report "clk_axi tree: [llength $axi_buffers] buffers in $level levels"
+
 utl::report "clock trunk and spine: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]] buffers"
 
 # wide wires for the trunk and the spine
@@ -145,9 +201,11 @@ foreach net [$block getNets] {
   }
 }
 
-# The trees behind the clock gates and the divider are built first. The tree of the
-# centre tap then sees their delay at the gates and ends its other branches as late.
-set tree_nets [list $registers $divider]
+# The trees behind the clock gates are built first. The tree of the centre tap then
+# sees their delay at the gates and ends its other branches as late. clk_axi's own
+# nets are traced for gates below them, and left out of the tree builder's list.
+set axi_nets [concat [list $axi_root] [lmap buffer $axi_buffers {[$buffer findITerm X] getNet}]]
+set tree_nets [concat [list $registers $divider] $axi_nets]
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   foreach iterm [[lindex $tree_nets $index] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -161,6 +219,12 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
   }
 }
-utl::report "clock trees behind gates and the divider: [expr {[llength $tree_nets] - 1}]"
+set gated_nets {}
+foreach net [lrange $tree_nets 2 end] {
+  if {$net ni $axi_nets} {
+    lappend gated_nets $net
+  }
+}
+utl::report "clock trees behind gates: [llength $gated_nets]"
 source $::env(TOP_CLOCK_TREE_TCL)
-top_clock_trees [lmap net [lrange $tree_nets 1 end] {$net getName}] [$registers getName]
+top_clock_trees [lmap net $gated_nets {$net getName}] [$registers getName]

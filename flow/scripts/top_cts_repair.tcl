@@ -29,16 +29,78 @@ proc top_partition_latency {lib} {
 
 source [file join [file dirname [info script]] top_partition_clock.tcl]
 
-# The divider's tap is delayed until clk_axi's registers come 0.2 ns after the core
-# registers. In test mode the clock mux passes the core clock without the divider
-# register, which then puts those registers about 0.5 ns before the core registers.
-for {set step 0} {$step < 12} {incr step} {
-  if {[top_clock_mean clk_axi] >= [top_clock_mean clk_core] + 0.15} break
+# The divider register is a core sink: it is clocked 0.35 ns before the mean of the
+# top's core registers, the early side of the 0.7 ns window, so that the crossings
+# from clk_axi into clk_core, which lose clk_axi's offset from their 7.5 ns, keep as
+# much as the window allows. Its tap moves from the centre onto the register tree's
+# net that arrives closest below that and lies nearest, so that it shares the tree,
+# and buffers then make up the rest.
+set block [ord::get_db_block]
+set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
+set divider_pin {}
+foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set divider_pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == CLK"]
+  }
+}
+if {![llength $divider_pin]} {
+  utl::error FLW 807 "no divider register at the clock mux"
+}
+set target [expr {[top_clock_mean clk_core] - 0.35}]
+set tap [$block findInst clock_tap_divider]
+set tap_input [$tap findITerm A]
+set tap_delay [expr {[get_property $divider_pin arrival_max_rise] - [get_property [get_pins clock_tap_divider/A] arrival_max_rise]}]
+lassign [$tap getLocation] tap_x tap_y
+proc top_tree_inverted {inst} {
+  set inverted 0
+  while {[$inst getName] ne "clock_tap_top"} {
+    if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set driver {}
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set inst $driver
+  }
+  return $inverted
+}
+set source {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clock_tap_top_out [$inst getName]] || [top_tree_inverted $inst]} continue
+  set output [$inst getFirstOutput]
+  set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+  if {$arrival eq "" || $arrival + $tap_delay > $target - 0.05} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set entry [list [$output getNet] $arrival $distance]
+  if {$source eq "" || $arrival > [lindex $source 1] + 0.2 || ($arrival > [lindex $source 1] - 0.2 && $distance < [lindex $source 2])} {
+    set source $entry
+  }
+}
+if {$source ne ""} {
+  $tap setDoNotTouch 0
+  $tap_input disconnect
+  $tap_input connect [lindex $source 0]
+  $tap setDoNotTouch 1
+  estimate_parasitics -placement
+}
+for {set step 0} {$step < 16} {incr step} {
+  if {[get_property $divider_pin arrival_max_rise] >= $target} break
   top_add_delay clock_tap_divider A clock_delay_divider
   estimate_parasitics -placement
 }
-utl::report [format "clk_axi registers at %.3f ns, clk_core registers at %.3f ns" \
-    [top_clock_mean clk_axi] [top_clock_mean clk_core]]
+utl::report [format "divider register at %.3f ns from %s, aimed at %.3f ns; clk_core registers at %.3f ns, clk_axi registers at %.3f ns" \
+    [get_property $divider_pin arrival_max_rise] [expr {$source eq "" ? "the centre" : [[lindex $source 0] getName]}] \
+    $target [top_clock_mean clk_core] [top_clock_mean clk_axi]]
 
 # Each partition pin is delayed by buffers until its registers, at the latency that
 # the view gives, come 0.25 ns before the mean of the top's registers. That early arrival splits
@@ -55,7 +117,7 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
 repair_timing_helper
 
 # Hold in test mode too, where clk_axi passes the clock mux without the divider
-# register and its registers come about 0.5 ns earlier.
+# register and its registers come about 0.3 ns earlier than in functional mode.
 set_case_analysis 1 [get_ports test_mode]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports test_mode]

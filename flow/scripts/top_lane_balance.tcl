@@ -2,6 +2,9 @@
 # margins follow the partitions' clock alone: a later pin takes margin from the lane
 # inputs and gives it to the lane outputs. Each pin is moved to split it evenly, with
 # the parasitics of the global routes, in two rounds since the new routes move it too.
+# The flow's own repair after global routing is off (SKIP_INCREMENTAL_REPAIR), since it
+# would pad the lane inputs for a margin that the split then gives back: the repairs
+# run here, after each split.
 source [file join [file dirname [info script]] top_partition_clock.tcl]
 
 proc top_lane_slacks {partition} {
@@ -12,16 +15,37 @@ proc top_lane_slacks {partition} {
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   estimate_parasitics -global_routing
+
+  # slew, capacitance and fanout first, since their buffers and sizes move the margins
+  if {$round == 1} {
+    repair_design_helper
+    estimate_parasitics -global_routing
+  }
+  # The margins are those of the fast corner, where a buffer moves the pin by half
+  # what it does at the slow one: steps of one buffer until they are within a step.
   foreach partition {u_port0 u_port1 u_port2 u_port3} {
-    lassign [top_lane_slacks $partition] inputs outputs
-    set arrival [get_property [get_pins $partition/clk_core] arrival_max_rise]
-    utl::report [format "%s lanes: hold slack %.3f ns in, %.3f ns out" $partition $inputs $outputs]
-    top_partition_aim $partition [expr {$arrival + ($inputs - $outputs) / 2.0}] global_routing
+    for {set step 0} {$step < 8} {incr step} {
+      lassign [top_lane_slacks $partition] inputs outputs
+      if {$inputs < $outputs - 0.06} {
+        if {![top_partition_remove_delay $partition]} break
+      } elseif {$outputs < $inputs - 0.06} {
+        top_partition_add_delay $partition
+      } else {
+        break
+      }
+      estimate_parasitics -global_routing
+    }
+    utl::report [format "%s lanes: hold slack %.3f ns in, %.3f ns out, clock pin at %.3f ns" $partition \
+        {*}[top_lane_slacks $partition] [get_property [get_pins $partition/clk_core] arrival_max_rise]]
   }
 
-  # hold again across the partition edges, and in test mode, where clk_axi passes
-  # the clock mux without the divider register
-  repair_timing_helper -hold
+  # setup and hold, and hold again in test mode, where clk_axi passes the clock mux
+  # without the divider register
+  if {$round == 1} {
+    repair_timing_helper
+  } else {
+    repair_timing_helper -hold
+  }
   set_case_analysis 1 [get_ports test_mode]
   repair_timing_helper -hold
   set_case_analysis 0 [get_ports test_mode]

@@ -48,10 +48,27 @@ early: place
 	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) --early build/link_port/placed.def --out build/signoff/link_port.early
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) --early build/link_top/placed.def --out build/signoff/link_top.early
 
-# every level from a clean checkout to GDS, the sign-off of each and the project's own checks
+# every level from a clean checkout to GDS, the sign-off of each and the project's own
+# checks; the partition's sign-off runs beside the top's layout, and the own checks
+# beside the top's sign-off. SIGNOFF_RECORD=--record writes the figures of a release run.
+SIGNOFF_RECORD ?=
+TOP_STEPS = build/signoff/link_top.steps
 signoff:
-	$(FLOW) LEVEL=link_port final route-check views image
-	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) --out build/signoff/link_port
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory -k -j 3 signoff-link_top own-checks-final images
+	@echo "make signoff: link_port $$(tail -1 build/signoff/link_port.log)"
+	@echo "make signoff: link_top $$(tail -1 build/signoff/link_top.log)"
+
+.PHONY: port-final top-final signoff-link_port signoff-link_top own-checks-final images
+port-final:
+	$(FLOW) LEVEL=link_port final route-check views
+
+signoff-link_port: port-final
+	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/link_port \
+	  > build/signoff/link_port.log 2>&1; status=$$?; tail -1 build/signoff/link_port.log; exit $$status
+
+# the top's layout and its two post-route repairs, each on the sign-off's parasitics of the layout before it
+top-final: port-final
 	$(FLOW) LEVEL=link_top final
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) -D top_build=build/link_top --only parasitics \
 	  --out build/signoff/link_top.unrepaired
@@ -60,9 +77,21 @@ signoff:
 	  --out build/signoff/link_top.func_repaired
 	$(MAKE) --no-print-directory -f flow/link_top/eco.mk BUILD_DIR=$(CURDIR)/build/link_top/eco \
 	  SPEF_DIR=$(CURDIR)/build/signoff/link_top.func_repaired/parasitics SDC_FILE=$(CURDIR)/constraints/link_top.shift.sdc eco
-	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) --out build/signoff/link_top
-	$(MAKE) --no-print-directory own-checks
+
+signoff-link_top: signoff-link_port top-final
+	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/link_top \
+	  > build/signoff/link_top.log 2>&1; status=$$?; tail -1 build/signoff/link_top.log; exit $$status
+
+own-checks-final: top-final
+	$(MAKE) --no-print-directory own-checks TOP_DATABASE=$(CURDIR)/$(TOP_FINAL)
 	$(MAKE) --no-print-directory top-outline top-outline-case
+
+# layout pictures of both levels from their final layouts, copied to doc/images by hand
+images: top-final
+	$(FLOW) LEVEL=link_port IMAGE_RESOLUTION=1.75 image
+	@mkdir -p $(dir $(TOP_FINAL))logs
+	$(FLOW) LEVEL=link_top BUILD_DIR=$(CURDIR)/$(patsubst %/,%,$(dir $(TOP_FINAL))) IMAGE_RESOLUTION=2 \
+	  -o $(CURDIR)/$(dir $(TOP_FINAL))final.def image
 
 # hand-off views of both levels
 include flow/handoff.mk

@@ -166,16 +166,37 @@ flow's clock hook before the tree builder runs. Two taps split off at the
 centre, one for the top's registers and clock gates and one for the clock
 divider (Top clock tree).
 
-The top's tree is built in two passes. The 16 gated nets and ``clk_axi``
-behind the divider's clock mux come first, of buffers only, so that no clock
-net exceeds the fanout limit of 8. The tree of the register tap follows and
-counts the delay behind the gates. The divider's tap is then delayed until the
-``clk_axi`` registers come 0.2 ns after the core registers. The divider
-register itself is about 1.1 ns early by design, and its data loads stand
-behind a cell of their own so that hold repair can pad them without touching
-the clock mux. Each partition pin is delayed until the partition's registers,
-at the latency of its slow view, meet the top's, and after global routing the
-pins are moved once more to split the hold margin of the lane ports evenly.
+The top's tree is built in two passes. The 16 gated nets come first, of
+buffers only, so that no clock net exceeds the fanout limit of 8, and the tree
+of the register tap follows and counts the delay behind the gates. ``clk_axi``
+leaves the divider's clock mux into a tree built by the clock hook itself,
+clusters of at most eight sinks by place, each behind an sg13g2_buf_16, and
+those buffers clustered again up to the mux: 13 buffers in two levels for its
+80 registers and the ``axi_aclk`` port buffer. The tree builder had given that
+net six levels, about 0.7 ns at the slow corner.
+
+The divider register ``u_clock_divider.phase`` is a core-domain sink and lies
+inside the 0.7 ns window like every other. After the tree is built, its tap is
+moved from the centre onto the net of the register tree that arrives closest
+below 0.35 ns before the mean of the top's core registers and lies nearest,
+and buffers make up the rest. It therefore sits at the early side of the
+window. ``clk_axi``'s registers follow it by the register's clock to output,
+the mux and their tree, and are reported as a group of their own with that
+offset. The early side keeps most of the 7.5 ns for the paths from
+``clk_axi`` into ``clk_core`` (the held read address into ``read_hold``),
+which lose the offset, while the paths from ``clk_core`` into ``clk_axi``
+(``read_hold`` into ``rdata``) gain it and are padded for hold. In test mode
+the mux passes the divider's tap without the register, and the ``clk_axi``
+registers come about 0.3 ns earlier than in functional mode. The register's
+data loads stand behind a buffer of their own, so that the net from its output
+to the mux carries the clock alone.
+
+Each partition pin is delayed until the partition's registers, at the latency
+of its slow view, come 0.25 ns before the top's. After global routing the pins
+are moved again, one buffer at a time on the fast corner's margins, until the
+hold margins of the lane inputs and outputs are within 0.06 ns of each other,
+and only then are setup and hold repaired, so that the lane inputs are not
+padded for a margin that the split gives back.
 
 Each partition's tree is built once from its clock pin, in clusters of eight
 sinks within 120 um and with a skew limit of 200 ps, and has 1,646 clock
@@ -285,18 +306,22 @@ in functional mode). ``scan_en`` reaches every register through a buffer tree
 (939 buffers in 4 levels in the placed partition). The SRAMs are not on the
 chains.
 
-Each top chain runs from ``scan_in`` through the top's own segment and then
-through ports 0, 1, 2 and 3 to ``scan_out``. The top's 6,675 registers are
-swapped for scan flops at the floorplan and stitched by location after global
-placement into eight segments of about 834 flops ahead of port 0. Each segment
-takes a horizontal band of the north strip, runs east along its southern half
-and back west along its northern half, and ends in a lockup latch that drives
-``scan_in`` of ``u_port0``. ``scan_out`` of ``u_port3`` reaches each
-``scan_out`` port through an AND gate with ``test_mode`` and the port's
-buffer, both beside the pin on the west edge. ``scan_en`` drives the top's
-scan enables, its 16 clock gates and the four partitions through a tree of
+Each top chain runs from ``scan_in`` through ports 0, 1, 2 and 3, as the RTL
+connects them, and then through the top's own segment to ``scan_out``, so
+that every partition pin keeps its RTL connection and only the ``scan_out``
+ports are rewired. The top's 6,674 registers are swapped for scan flops at the
+floorplan and stitched by location after global placement into eight segments
+of about 834 flops after port 3. Each segment takes a horizontal band of the
+north strip and runs from east to west, from the scan output of ``u_port3``,
+whose lockup latch ends the partition's chain, toward the scan pins on the west
+edge. A band's ``clk_axi`` registers (80 in all), which come later than the
+core registers, are stitched after its ``clk_core`` registers, so that a chain
+crosses from ``clk_core`` to ``clk_axi`` once. A lockup latch after the last
+register reaches the ``scan_out`` port through an AND gate with ``test_mode``
+and the port's buffer, both beside the pin. ``scan_en`` drives the top's scan
+enables, its 16 clock gates and the four partitions through a tree of
 sg13g2_buf_4 in clusters of eight, 956 buffers in four levels (Top scan
-segment). No shift simulation of the routed top is recorded.
+segment).
 
 Wide registers that load rarely are clocked through ``link_clock_gate``, the
 wrapper of the kit's sg13g2_slgcp_1 with ``scan_en`` as its test enable, so

@@ -35,6 +35,211 @@ proc slack_figure {name value} {
   }
 }
 
+proc number {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+# latest arrival of either edge over the pins, empty where none is timed
+proc latest_arrival {pins edge} {
+  set latest ""
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_$edge]
+    if {[number $value] && ($latest eq "" || $value > $latest)} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+proc inner_loads {pin} {
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {![llength $net]} {
+    return {}
+  }
+  lmap load [get_pins -of_objects $net] {expr {[get_property $load direction] eq "input" ? $load : [continue]}}
+}
+
+# The delay of a lane-row path is taken edge by edge, which holds since the
+# row has buffers and delay cells only. An inverting cell on the worst path
+# is reported, not corrected.
+proc row_delay {from_pins to_pins} {
+  set delay ""
+  foreach edge {rise fall} {
+    set start [latest_arrival $from_pins $edge]
+    set end [latest_arrival $to_pins $edge]
+    if {$start ne "" && $end ne "" && ($delay eq "" || $end - $start > $delay)} {
+      set delay [expr {$end - $start}]
+    }
+  }
+  return $delay
+}
+
+# inverting cells of the top on the worst path, ports and partition cells aside
+proc inverting_cells {from to} {
+  set ends [find_timing_paths -from $from -through $to -path_delay max]
+  if {![llength $ends]} {
+    return 0
+  }
+  set count 0
+  foreach pin [[[lindex $ends 0] path] pins] {
+    if {![regexp {^[^/]+/[^/]+$} [get_full_name $pin]] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {[regexp {_(inv|nand|nor|xnor|a[0-9]+oi|o[0-9]+ai)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc worst_bit {rows} {
+  set measured [lmap row $rows {expr {[lindex $row 1] ne "" ? $row : [continue]}}]
+  if {![llength $measured]} {
+    return {}
+  }
+  lindex [lsort -real -index 1 $measured] end
+}
+
+proc port_shares {} {
+  global corner
+  set period [get_property [get_clocks clk_core] period]
+  set uncertainty ""
+  set channel [open $::env(SDC)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $line -> value]} {
+      set uncertainty $value
+    }
+  }
+  close $channel
+  if {$uncertainty eq ""} {
+    error "no setup uncertainty found in [file tail $::env(SDC)]"
+  }
+
+  # lane row
+  note ""
+  note "lane row, corner $corner: latest delay from the die port to the partition pin (rx) and from the partition pin to the die port (tx), edge by edge with derates, worst bit and mean over the bits"
+  note "the rx figure starts at the die port's input delay, so it holds the board driver's delay into the row; the partition pin is read at its loads inside the partition (rx) or its driver (tx)"
+  note [format "%-8s %-3s %5s %8s %8s %-22s %s" instance dir bits worst_ns mean_ns "worst bit" "inverting cells"]
+  foreach instance $::env(INSTANCES) {
+    set index [string index $instance end]
+    foreach direction {rx tx} {
+      set rows {}
+      foreach pin [get_pins -quiet $instance/lane_${direction}_data*] {
+        regexp {\[([0-9]+)\]$} [get_full_name $pin] -> bit
+        set port [get_ports -quiet lane_${direction}_data_${index}\[$bit\]]
+        if {![llength $port]} {
+          lappend rows [list [get_full_name $pin] "" {}]
+          continue
+        }
+        if {$direction eq "rx"} {
+          lappend rows [list [get_full_name $port] [row_delay $port [inner_loads $pin]] $port $pin]
+        } else {
+          lappend rows [list [get_full_name $port] [row_delay $pin $port] $pin $port]
+        }
+      }
+      set worst [worst_bit $rows]
+      set measured [lmap row $rows {expr {[lindex $row 1] ne "" ? [lindex $row 1] : [continue]}}]
+      set unmeasured [expr {[llength $rows] - [llength $measured]}]
+      if {![llength $worst]} {
+        note [format "%-8s %-3s %5d %8s %8s %-22s %s" $instance $direction [llength $rows] none none "no timed path" ""]
+        continue
+      }
+      set inverting [inverting_cells [lindex $worst 2] [lindex $worst 3]]
+      set text [format "%-8s %-3s %5d %8.3f %8.3f %-22s %d" $instance $direction [llength $rows] [lindex $worst 1] \
+        [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}] [lindex $worst 0] $inverting]
+      if {$unmeasured} {
+        append text ", $unmeasured bits without a timed path"
+      }
+      note $text
+    }
+  }
+
+  # north-edge buses
+  set outputs {rx_data rx_header rx_valid rx_pending_ tx_credit_ status_data}
+  set inputs {tx_data tx_header tx_valid rx_grant_ cfg_ status_select rst_n}
+  set budget 3.75
+  note ""
+  note "north-edge buses, corner $corner: the top's share of the period against the $budget ns that the partition's budget leaves it, worst bit of each group"
+  note "input p: arrival at p less the instance's mean clock arrival; output p: [format %.3f [expr {$period - $uncertainty}]] ns (period less setup uncertainty) less (arrival at p less the mean) less the flat slack of the worst path through p"
+  note [format "%-8s %-15s %-3s %5s %8s %8s %8s %-30s %s" instance group dir bits share_ns margin_ns slack_ns "worst bit" unmeasured]
+  foreach instance $::env(INSTANCES) {
+    set mean [instance_mean $instance]
+    if {$mean eq ""} {
+      note "$instance: no mean clock arrival, shares not measured"
+      continue
+    }
+    foreach group [concat $outputs $inputs] {
+      set direction [expr {$group in $outputs ? "out" : "in"}]
+      set label [expr {[string match *_ $group] ? "$group*" : $group}]
+      set rows {}
+      foreach pin [get_pins -quiet $instance/$group*] {
+        if {[get_property $pin direction] ne [expr {$direction eq "out" ? "output" : "input"}]} {
+          continue
+        }
+        set name [get_full_name $pin]
+        if {$direction eq "in"} {
+          set arrival [latest_of [inner_loads $pin]]
+          lappend rows [list $name [expr {$arrival eq "" ? "" : $arrival - $mean}] ""]
+          continue
+        }
+        set arrival [latest_of [list $pin]]
+        set ends [find_timing_paths -through $pin -path_delay max]
+        set slack ""
+        if {[llength $ends]} {
+          set value [[lindex $ends 0] slack]
+          if {[number [expr {$value * 1e9}]]} {
+            set slack [expr {$value * 1e9}]
+          }
+        }
+        if {$arrival eq "" || $slack eq ""} {
+          lappend rows [list $name "" ""]
+        } else {
+          lappend rows [list $name [expr {$period - $uncertainty - ($arrival - $mean) - $slack}] $slack]
+        }
+      }
+      if {![llength $rows]} {
+        note [format "%-8s %-15s %-3s %5d %8s %8s %8s %-30s %s" $instance $label $direction 0 none none - "no such pin" ""]
+        continue
+      }
+      set worst [worst_bit $rows]
+      set unmeasured [llength [lsearch -all -exact -index 1 $rows ""]]
+      if {![llength $worst]} {
+        note [format "%-8s %-15s %-3s %5d %8s %8s %8s %-30s %d" $instance $label $direction [llength $rows] none none - "no timed path" $unmeasured]
+        continue
+      }
+      set slack -
+      if {$direction eq "out"} {
+        set slack [format %.3f [lindex $worst 2]]
+      }
+      note [format "%-8s %-15s %-3s %5d %8.3f %8.3f %8s %-30s %d" $instance $label $direction [llength $rows] \
+        [lindex $worst 1] [expr {$budget - [lindex $worst 1]}] $slack \
+        [string range [lindex $worst 0] [string length $instance/] end] $unmeasured]
+    }
+  }
+}
+
+proc latest_of {pins} {
+  set rise [latest_arrival $pins rise]
+  set fall [latest_arrival $pins fall]
+  if {$rise eq ""} {
+    return $fall
+  }
+  if {$fall eq "" || $rise > $fall} {
+    return $rise
+  }
+  return $fall
+}
+
+# mean of the mean clock arrivals at the instance's flops and SRAM clock pins,
+# as the clock report gives it
+proc instance_mean {instance} {
+  set rows [lsearch -all -inline -index 1 [lsearch -all -inline -not -index 0 $::sinks axi] $instance]
+  if {![llength $rows]} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 5}]] / [llength $rows]}
+}
+
 set status [catch {
   note "design link_top, partition link_port as [join $::env(INSTANCES) {, }]"
   note "corner $corner, mode $mode, constraints [file tail $::env(SDC)]"
@@ -129,6 +334,14 @@ set status [catch {
 
   if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
     source [file join $script_dir clock_report.tcl]
+  }
+
+  # The port shares are figures for the budgets and leave the verdict alone,
+  # so a share that cannot be measured is printed as such.
+  if {$mode eq "func"} {
+    if {[catch port_shares message]} {
+      note "port shares not measured, the step stopped: $message"
+    }
   }
 } message]
 

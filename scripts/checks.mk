@@ -95,7 +95,7 @@ PORT_SPEF=$(call level_spef,PORT,$(1)) TOP_SPEF=$(call level_spef,TOP,$(1)) \
 PORT_STAGE=$(PORT_STAGE) TOP_STAGE=$(TOP_STAGE) \
 PORT_PARASITICS="$(call level_kind,PORT,$(1))" TOP_PARASITICS="$(call level_kind,TOP,$(1))" \
 CLOCKS=$(FLAT_CLOCKS) SDC=$(CHECKS_ROOT)/constraints/link_top.$(2).sdc REPORT=$(3).rpt \
-CLOCK_REPORT=$(if $(filter func,$(2)),$(3).clock.txt) CASE=$(4) \
+CLOCK_REPORT=$(3).clock.txt CASE=$(4) \
 INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
 CONSTRAINT_FILES="$(wildcard $(CHECKS_ROOT)/constraints/*.sdc)" \
 timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/flat_timing.tcl) > $(3).log 2>&1
@@ -112,16 +112,16 @@ flat-timing: $(FLAT_REPORTS)
 	@tclsh $(CHECK_SCRIPTS)/check_summary.tcl flat-timing $(FLAT_REPORTS) | tee $(CHECKS_BUILD)/flat_timing.txt; \
 	  tail -1 $(CHECKS_BUILD)/flat_timing.txt | grep -q ': PASS$$'
 
-# clock report from the functional sessions, a hand-off view
-CLOCK_TEXTS = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).func.clock.txt)
-clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).func.rpt)
+# clock report from every session, a hand-off view
+CLOCK_TEXTS = $(FLAT_REPORTS:.rpt=.clock.txt)
+clock-report: $(FLAT_REPORTS)
 	@rm -f $(CHECKS_BUILD)/clock_report.txt
-	@{ echo "Qena-LNK clock report, written by scripts/clock_report.tcl in the flat timing session (make clock-report)"; \
+	@{ echo "Qena-LNK clock report, written by scripts/clock_report.tcl in the flat timing sessions (make clock-report)"; \
 	  echo "link_port database $(PORT_STAGE), link_top database $(TOP_STAGE)"; \
 	  for text in $(CLOCK_TEXTS); do echo; cat $$text || echo "FAIL $$text was not written"; done; } \
 	  > $(CHECKS_BUILD)/clock_report.txt.new
 	@mv $(CHECKS_BUILD)/clock_report.txt.new $(CHECKS_BUILD)/clock_report.txt
-	@grep -h -e '^clock report, corner' -e '^u_port' -e '^top ' -e '^core ' -e '^group' -e '^clock_' -e '^clock-path' $(CLOCK_TEXTS) 2>/dev/null; \
+	@grep -h -e '^clock report, corner' -e '^core ' -e '^clk_axi ' -e '^core domain' -e '^clk_axi group' $(CLOCK_TEXTS) 2>/dev/null; \
 	  tclsh $(CHECK_SCRIPTS)/check_summary.tcl clock-report $(CLOCK_TEXTS)
 
 # hold buffers of each level
@@ -207,10 +207,17 @@ flat-timing-case: $(PARASITICS)
 	@$(call flat_run,slow,func,$(CASES)/flat_timing,$(CHECK_CASES)/bad_flat_timing.tcl) || true
 	@$(call expect_failure,flat-timing-case,bad_flat_timing.tcl,$(CASES)/flat_timing.rpt,^FAIL setup_wns_ns)
 
+# Three bad inputs, one for each way the clock report fails: the skew and the
+# insertion of a late partition, the insertion of the clk_axi registers alone,
+# and a session in which no register is clocked.
+CLOCK_CASES = bad_clock_report bad_clock_axi bad_clock_sinks
 clock-report-case: $(PARASITICS)
 	@mkdir -p $(CASES)
-	@$(call flat_run,slow,func,$(CASES)/clock_report,$(CHECK_CASES)/bad_clock_report.tcl) || true
-	@$(call expect_failure,clock-report-case,bad_clock_report.tcl,$(CASES)/clock_report.clock.txt,^FAIL skew .* latest at u_port3/)
+	@$(foreach case,$(CLOCK_CASES),$(call flat_run,slow,func,$(CASES)/$(case),$(CHECK_CASES)/$(case).tcl) || true;)
+	@$(call expect_failure,clock-report-case,bad_clock_report.tcl,$(CASES)/bad_clock_report.clock.txt,^FAIL skew .* latest at u_port3/)
+	@$(call expect_failure,clock-report-case,bad_clock_report.tcl,$(CASES)/bad_clock_report.clock.txt,^FAIL insertion over .* at u_port3/)
+	@$(call expect_failure,clock-report-case,bad_clock_axi.tcl,$(CASES)/bad_clock_axi.clock.txt,^FAIL insertion over .* at u_axi)
+	@$(call expect_failure,clock-report-case,bad_clock_sinks.tcl,$(CASES)/bad_clock_sinks.clock.txt,^FAIL no flop found on clk_core)
 
 hold-buffers-case: $(SNAPSHOTS)
 	@mkdir -p $(CASES)

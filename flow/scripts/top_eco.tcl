@@ -36,7 +36,7 @@ global_route -start_incremental
 # Pins over their capacitance limit at the extracted loads, with a small margin
 # since the new wires are estimated.
 repair_design -cap_margin 5 -slew_margin 10
-repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0

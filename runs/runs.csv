@@ -42,3 +42,12 @@ lt-eco-2,2b22030,link_top,eco,0.236,0.000,0.095,,0,690303,"post-route repair of 
 lt-so-4,2b22030,link_top,signoff,0.236,0.000,0.095,,0,690303,"whole sign-off with --record of the lt-eco-2 layout and the partition views with scan arcs: 27 checks pass, shift and capture setup met; open only on equiv and rtl (u_port0/scan_in rewired by the top's scan segment, 5 AXI registers undecided); the slack and record rows of lt-so-3 were stale and are removed, so the verdict with the pending list as committed is SIGNOFF OPEN"
 oc-2,2b22030,both,own-checks,0.579,0.000,0.076,,,,"make own-checks on the signed-off partition and the lt-eco-2 top: flat timing met in every mode and corner (shift +0.579 ns slow, hold +0.076 ns fast); clock report insertion 3.615 ns slow, skew 1.350 ns from the divider register; hold buffers 0.42% and 4.23%; scan shift through all eight chains passes; four-state check passes; every bad case fails as it must"
 lt-so-5,a365b9b,link_top,signoff-partial,,,,,,,"--only slack,record,crossings,constrained on the lt-eco-2 layout with the committed pending list: all four pass (slack 72 of 72, record 5 of 5); with lt-so-4's other checks this leaves equiv and rtl as the only failures, both on pending rows"
+lp-route-3,d391611,link_port,route-check,0.851,0.000,0.080,,0,,"lane budgets 4.25 ns in and 4.0 ns out (the die pins' 3.0 ns plus the top's lane row); func slow +0.851, fast hold +0.080; shift and capture slow +2.940, fast hold +0.080; the pin placer moved 777 of 826 pins against so-5's layout"
+lp-route-4,ec2f968,link_port,route-check,0.616,0.000,0.070,,0,,"lane pins spread evenly, 4.3 um apart, by the floorplan script; func slow +0.616, fast hold +0.070; shift and capture slow +2.985, fast +0.070"
+lt-grt-5,3261b4c,link_top,grt,,,,2489,,,"working tree: scan segment after port 3, divider tap on the register tree, on the views of lp-route-3: GRT-0116, 92 lane nets across 76 tracks below u_port2; the partition's lane pins in clusters of 31 to 130 um"
+lt-grt-6,3261b4c,link_top,grt,,,,1144,,,"working tree: views of lp-route-4 (lane pins spread): 75 gcells over after the first route, 1144 after the flow's repair (424 hold buffers on the lane inputs) in the single row below the partitions, GRT-0232; divider register at 3.938 ns, clk_axi registers at 5.275 ns (placement estimate), over 5.1 ns"
+lt-grt-7,3261b4c,link_top,grt,,,,1818,,,"working tree: repairs moved after the lane hold split, clk_axi tree of two levels by script: the split took slow-corner steps against fast-corner margins and left lane inputs at 0.012 ns, 620 hold buffers, GRT-0232"
+lt-grt-8,3659029,link_top,grt,,,,49,,,"split in one-buffer steps on the fast corner's margins: lane hold 0.165 to 0.190 ns in and 0.231 to 0.234 ns out, 845 hold buffers in all; divider register at 3.628 ns from clknet_12_3_0_clock_tap_top_out aimed at 3.621 ns, clk_axi registers at 4.912 ns (placement estimate); detailed route 0 violations"
+lt-eco-3,3659029,link_top,eco,-0.282,,0.061,,0,,"post-route repair of the lt-grt-8 layout on its own extracted parasitics: func setup -0.282 ns before repair, 509 cells new or resized, 855 nets routed again, router violations 425 to 0; then shift: setup +1.898 before, 107 cells, 204 nets, 0 violations"
+lt-sta-8,0dd8b01,link_top,signoff-partial,0.055,0.000,0.110,,,,"--only parasitics,slack,electrical,clocks,crossings,constrained,sdc,exceptions,structure,equiv,rtl on the lt-eco-3 layout: all pass but rtl, which fails only on its stale pending row; equiv 6 of 6 and rtl with no undecided register; worst setup +0.055 ns func slow, u_axi_regs.replay_timeout[10] to u_port3/cfg_replay_timeout[10] across the die; hold +0.110 ns"
+ho-1,ef91024,both,handoff,,,,,,,"make handoff on the so-5 partition and the lt-eco-2 top: each of the 18 hand-off SDCs read alone gives sign-off's worst setup and hold within 1.3 ps with no unconstrained endpoint but axi_aclk; the top's LEF matches its layout pin for pin; its timing model misses flat timing by 80 to 240 ps"

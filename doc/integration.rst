@@ -1,51 +1,66 @@
 Integration
 ===========
 
-Qena-LNK is delivered to chip integration as one hardened block, ``link_top``,
-which contains the four hardened port partitions. It sits between the PHY row
-on its south side and the fabric on its north side. This page gives what the
-chip must provide and respect. The ports, formats and registers are in
-:doc:`interface`, and the reasons behind the numbers in :doc:`specification`.
+Qena-LNK is delivered to chip integration as one hardened block,
+``link_top``, which contains the port partition ``link_port`` placed four
+times (``u_port0`` to ``u_port3``, port 0 westmost). The block sits between
+the PHY row on its south side and the fabric on its north side. Its ports,
+formats and registers are given in :doc:`interface`, and its clocks, modes,
+resets and budgets in :doc:`specification`. This page gives what the chip must
+supply and respect, with the figures measured on the present layouts: the
+partition of ``lp-route-4`` and the top of ``lt-eco-3``, timed by sign-off in
+``lt-sta-8`` and by the project's flat timing in ``hc-1``. The release run of
+``make signoff`` replaces every figure of these runs.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository and the installed tools.
-The partition's views are written from its final database by ``make views``
-into ``build/link_port/views``, each corner's Liberty in a session of its own
-and without the calling level's exported settings. The views that the top's
-closing runs read were identical to that build (Top closing).
+``make handoff`` (the hand-off target of the Makefile) writes every view of
+both levels from the final databases and the sign-off runs of ``make signoff``
+into ``build/handoff``, with a ``README.txt`` that lists each file and its
+size. It stops where a layout, view or constraint file differs from the one
+that the sign-off run read.
 
-======================== ============================================================ ==========
-view                     contents                                                     state
-======================== ============================================================ ==========
-partition LEF            abstract of ``link_port``: outline, pins, obstructions,      written
-                         TopMetal1 supply pins
-partition GDS            the routed partition with its three SRAM layouts merged      written
-partition Liberty        timing models at the slow (1.08 V, 125 C), typical           written
-                         (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, from the
-                         functional constraints with the tree marked as built
-partition netlist        Verilog netlist of the final database                        written
-partition SPEF           extracted parasitics, one file for each corner's session,    written
-                         all from the same nominal extraction
-partition SDC            the functional constraints without their driving cells,      written
-                         as the timing models read them
-top GDS                  the assembled block, the four partitions merged              written
-top netlist and DEF      final netlist and DEF of the routed block, partitions as     written
-                         instances
-top SDC                  constraints for the func, shift and capture modes            written
-top LEF and Liberty      abstract and timing models of ``link_top``                   not yet
-clock report             insertion and skew for each partition instance, the top      see Clocks
-                         and every SRAM clock pin
-======================== ============================================================ ==========
+=========================== ============================================================================
+file                        contents
+=========================== ============================================================================
+``LEVEL.gds``               layout; ``link_top.gds`` has the partitions and SRAMs merged in
+``LEVEL.lef``               abstract: outline, pins, obstructions
+``LEVEL.v``                 netlist of the final database
+``link_top.def``            DEF of the final database, partitions as instances
+``LEVEL.CORNER.lib``        timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                            (1.32 V, -40 C) corner, with the scan arcs
+``LEVEL.CORNER.spef``       parasitics that sign-off extracted at that corner
+``LEVEL.MODE.CORNER.sdc``   constraints of each mode (func, shift, capture) and corner, every budget a
+                            plain delay against the mean clock arrival of that corner; each file stands
+                            alone
+``clock_report.txt``        insertion and skew per instance, top and SRAM clock pin, from the flat timing
+``logs/``                   the sessions that wrote the constraints and the top's views
+=========================== ============================================================================
 
-The SRAMs have timing views at all three corners, so no figure rests on a
-typical-only model. The views step has not been run on the top, so no LEF or
-Liberty of the whole block exists yet. The partition's Liberty views carry no
-arc at ``scan_out`` and no setup check at ``scan_in``, and none at
-``rx_header[47]``, which the partition drives 0, because they are written
-from its functional constraints. The top's sign-off therefore still lists
-those pins as unconstrained and their paths as unlisted crossings.
+``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts
+(``ho-1`` for the top, the views of ``lp-route-4`` for the partition):
+
+========= ======================= ================================ ============ ==============
+level     outline (um)            signal pins                      layers       supply pins
+========= ======================= ================================ ============ ==============
+link_top  3689.28 x 2459.52       1,331 north, 512 south, 21 west  Metal4 north VDD, VSS on
+                                                                   and south,   TopMetal2
+                                                                   Metal3 west
+link_port 880 x 1787.94           696 north, 128 south             Metal2 and   VDD, VSS on
+                                                                   Metal4 north TopMetal1
+                                                                   Metal4 south
+========= ======================= ================================ ============ ==============
+
+The top's abstract matched its layout pin for pin, with no offset (``ho-1``).
+Two faults of the views are open. The top's abstract obstructs Metal1 to
+TopMetal2 over its whole outline, its supply pins included, so a chip router
+that does not accept a pin inside an obstruction of the same layer cannot
+reach the supply straps. The top's timing model differs from flat timing by 80
+to 240 ps, optimistic for the chip by up to 0.21 ns on setup requirements and
+the shortest clock-to-output (``ho-1``). A timing model cannot carry a divided
+clock, so the chip creates ``clk_axi_out`` on ``axi_aclk`` as
+``link_top.func.CORNER.sdc`` does.
 
 Pins
 ----
@@ -65,203 +80,305 @@ west     ``rst_core_n``, ``rst_axi_n``, ``test_mode``,           Metal3 at a 4.2
          ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (20)   the partitions' north edge
 ======== ======================================================= =========================================
 
-No pin lies on the east edge. Each lane pin reaches the partition pin above
-it through one buffer in the row below the partitions, placed at its port
-(Top routing, Lane ports). The PHY therefore sees that buffer and a short wire
-on every lane pin, in front of the partition's own lane registers.
+No pin lies on the east edge. Each lane pin reaches the partition pin above it
+through one buffer in a row below the partitions and the hold padding that the
+top's repair adds there, so the PHY sees that buffer on every lane pin.
 
-Clocks
-------
+Clock latency
+-------------
 
-``clk_core`` enters at the southern end of the west edge and should come from
-the chip's clock generator placed beside that corner. It is 133 MHz in
-function and 25 MHz from the tester in scan. The block's insertion delay from
-the pin is at most 5.1 ns, with at most 0.7 ns of skew over all its registers
-and SRAM clock pins.
+The lane, fabric, reset and scan budgets count from the mean clock arrival at
+the block's registers, not from the ``clk_core`` pin. The PHY's lane
+registers, the fabric's registers on the fabric ports and the tester must
+therefore be clocked with that latency: their clock edge must reach them that
+long after the same edge reaches ``clk_core`` at this block's pin. A PHY or
+fabric clocked at the root would see this block's outputs up to the whole
+insertion delay late.
 
-The clock report gives the mean arrival at the registers on the lane and
-fabric ports. ``make clock-report`` writes it to
-``build/checks/clock_report.txt``, from the flat timing session of both
-levels, for the slow and fast corners. No run of it on the routed top is
-recorded. The flat clock arrival of the routed top (layout of ``lt-so-1``,
-functional mode) gives these figures (Top clock tree, Flat clock arrival):
+Each hand-off SDC states the latency of its corner in its comments and in its
+delays. The hand-off SDCs of ``ho-1`` (top of ``lt-eco-2``) and sign-off's
+mean arrival on the present top (``lt-sta-8``) give:
 
-============================= ============== ==============
-pins                          slow (ns)      fast (ns)
-============================= ============== ==============
-top registers                 4.153 to 4.371 1.781 to 1.992
-partition registers           4.124 to 4.293 1.848 to 1.977
-partition SRAM clock pins     3.995 to 4.044 1.793 to 1.864
-divider register              3.095          1.457
-============================= ============== ==============
+======== ====================== ====================== ====================== ======================
+corner   func, hand-off SDC     shift and capture,     func, ``lt-sta-8``     shift and capture,
+         ``ho-1`` (ns)          hand-off SDC ``ho-1``  (ns)                   ``lt-sta-8`` (ns)
+                                (ns)
+======== ====================== ====================== ====================== ======================
+slow     3.618                  3.615                  3.719                  3.724
+typ      2.290                  2.288                  2.380                  2.383
+fast     1.561                  1.561                  1.638                  1.640
+======== ====================== ====================== ====================== ======================
 
-The spread over all registers and SRAM clock pins is 0.376 ns at the slow
-corner. The divider register is left out of it, because it is clocked about
-1.1 ns early on purpose. Its tap is delayed so that the ``clk_axi``
-registers, which lie behind the divider and its clock mux, come 0.2 ns after
-the core registers. The divider register's data loads stand behind a cell of
-their own, and hold is met in every mode and corner on the repaired layout
-(``lt-so-2``). The
-sign-off's skew over the top's registers with the divider register included is
-1.180 ns. The later, repaired layout of the top was not measured this way.
-Its sign-off (``lt-so-2``) gives a clock latency of 3.699 ns and a port skew
-of 0.269 ns, and its ``clocks`` check passes.
+The delays in each SDC take the reference register's early arrival for
+minimum and its late arrival for maximum delays (3.437 and 3.799 ns at the
+slow corner in ``ho-1``). The tester clocks ``clk_core`` at 25 MHz in shift and
+capture and must apply the same latency to its scan data. The release run's
+hand-off SDCs replace all of these figures.
 
-The lane and fabric budgets below count from that mean arrival, not from the
-clock pin. The PHY's lane registers and the fabric's registers on these ports
-must therefore be clocked with the block's mean insertion delay, so that their
-clock edges line up with the block's. A PHY or fabric clocked at the root
-would see this block's outputs up to 5.1 ns late.
+The flat clock report of ``hc-1`` (both levels' routed netlists and
+extracted parasitics) gives the insertion over every register and SRAM clock
+pin:
 
-``axi_aclk`` is ``clk_core`` divided by two, forwarded from inside the block.
-The AXI4-Lite master must run on it, and the AXI4-Lite budgets count from the
-``axi_aclk`` pin. It stops low for the length of every core reset, after a
-whole high phase, and restarts with a rising edge at the fifth ``clk_core``
-edge, counting as the first the edge that samples ``rst_core_n`` high
-(:doc:`interface`, Reset values). The master must accept a clock that stops
-and restarts this way. The AXI4-Lite port serves function only. In
-``test_mode`` the register file takes writes at every other edge of the test
-clock, and software must not rely on it there.
+============================== ============ ============
+figure                         slow (ns)    fast (ns)
+============================== ============ ============
+mean over the core domain      3.322        1.458
+latest sink                    3.708        1.584
+skew over the core domain      0.693        0.246
+``clk_axi`` registers, offset  +0.963       +0.374
+from the core mean, func
+mean per instance, ``u_port0`` 3.232 to     1.428 to
+to ``u_port3``                 3.325        1.465
+============================== ============ ============
 
-Port budgets
+The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
+skew of ``hc-1`` lies 7 ps under its limit at the slow corner. The flat mean
+lies 0.4 ns below the arrival that sign-off and the hand-off SDCs take, which
+was not traced. The latency to supply is the one that the hand-off SDC of the
+corner states.
+
+``axi_aclk``
 ------------
 
-Every budget counts from the mean clock arrival at the registers (from the
-``axi_aclk`` pin for the AXI4-Lite port). Each input is driven as by an
-sg13g2_buf_4.
+``axi_aclk`` is ``clk_axi``, ``clk_core`` divided by two inside the block, and
+the AXI4-Lite master runs on it. Its budgets count from the ``axi_aclk`` pin.
+Across resets it behaves as follows (:doc:`specification`, Resets, and
+:doc:`interface`, Reset values):
 
-=========================== ============ ============= =========
-ports                       input delay  output delay  load
-=========================== ============ ============= =========
-``lane_*``                  0 to 3.0 ns  0 to 3.0 ns   10 fF
-``fab_*``                   0 to 3.75 ns 0 to 3.75 ns  20 fF
-``axi_*``, of 15 ns         0 to 6.75 ns 0 to 6.75 ns  10 fF
-resets, test and scan       0 to 3.75 ns 0 to 3.75 ns  10 fF
-every port in scan modes    0 to 16 ns   0 to 16 ns    10 fF
-=========================== ============ ============= =========
+=================================== ===============================================================
+event                               ``axi_aclk``
+=================================== ===============================================================
+``rst_core_n`` falls                ends a high phase already begun, then stays low for the length
+                                    of the reset
+``rst_core_n`` released             first rising edge at ``clk_core`` edge 5, counting as edge 1
+                                    the first edge that samples ``rst_core_n`` high
+``rst_axi_n`` alone                 runs on
+``test_mode`` high                  forwards the test clock on ``clk_core``, undivided
+=================================== ===============================================================
+
+The master must accept a clock that stops low and restarts in this way, and
+it sees no short pulse. The AXI4-Lite port serves function only, since in
+``test_mode`` the register file takes a write only every other cycle.
 
 Resets
 ------
 
-=============== ================== ============================================
-reset           minimum low time   notes
-=============== ================== ============================================
-``rst_core_n``  30 ns              asynchronous assert, released inside after
-                                   two ``clk_core`` edges; stops ``axi_aclk``
-``rst_axi_n``   30 ns, and one     asynchronous assert, released inside after
-                rising edge of     two ``axi_aclk`` edges
-                ``axi_aclk``
-=============== ================== ============================================
+The rules are given in :doc:`specification` (Resets, Minimum lengths, Release
+sequence, Reset of one domain alone). The chip drives both reset pins so that:
 
-Every ``rst_axi_n`` pulse must contain a rising edge of ``axi_aclk``. While a
-core reset stops ``axi_aclk``, an AXI reset asserted then must stay low past
-the fifth ``clk_core`` edge after ``rst_core_n`` is released, where
-``axi_aclk`` rises for the first time. At power-up, therefore, assert both
-resets together while ``clk_core`` runs, release ``rst_core_n`` first, and
-release ``rst_axi_n`` after that edge. Either reset may be asserted alone at
-any time. A core reset alone clears all traffic, the configuration and the
-route table, and restarts every link. An AXI reset alone clears only the
-AXI4-Lite channel. In ``test_mode`` the reset pins drive the resets directly.
+=============== ================ ======================================================================
+reset           minimum low time chip's duty
+=============== ================ ======================================================================
+``rst_core_n``  30 ns            held low with ``clk_core`` running, so that the divider parks
+``rst_axi_n``   30 ns            contains a rising edge of ``axi_aclk``; while a core reset stops
+                                 ``axi_aclk``, stays low past ``clk_core`` edge 5 after the core
+                                 release
+=============== ================ ======================================================================
 
-After ``rst_core_n`` is released, the fabric inputs are ready from the third
-``clk_core`` edge, counted the same way, but beats for the links wait until
-the ports have cleared their ledgers and returned their first transmit
-credits at edge 140. Each link's first init frame leaves at edge 141. The
-route table is empty after a core reset, so software writes it and any
-configuration before traffic starts. Loads sent before the route is written
-are answered with error responses, and stores are dropped and counted.
+At power-up, assert both resets together while ``clk_core`` runs, release
+``rst_core_n`` first and release ``rst_axi_n`` after the first rising edge of
+``axi_aclk``. Either reset may be asserted alone at any time afterwards. The
+fabric inputs are ready from ``clk_core`` edge 3, the links take beats from
+edge 143 once each port has returned its first credits at edges 140 and 141,
+and the route table is empty after every core reset, so software writes it
+before traffic starts. In ``test_mode`` the reset pins drive the resets
+directly.
 
 Fabric duties
 -------------
 
 The block relies on the fabric for these rules.
 
+* Offer the beats on ``fab_in_req`` to the ports in turn for the full rate of
+  one frame every 8 cycles on every port (:doc:`interface`, Top ports). In
+  random port order the slowest port sends a new frame every 10.84 cycles, as
+  measured by the testbench run ``+test=random_order`` at commit c844d93,
+  which bounds the figure at 11.75 cycles. Every port still delivers one frame
+  every 8 cycles.
 * Accept every response on ``fab_out_rsp``. Its ready must not wait on any
   request channel, because the shared pool has already covered each response.
 * Answer every load received on ``fab_out_req`` with exactly one load or error
   response on ``fab_in_rsp``, carrying the node and tag as received. A port
-  that restarts its link waits in quiesce until every load it delivered has
-  been answered, so an unanswered load keeps that link down.
-* Drop the responses to every load received on ``fab_out_req`` before this
-  block's core reset asserted. The reset clears the block's count of delivered
-  loads, and a late response could complete a newer load with the same link
-  tag.
-* Expect no response to a load sent on ``fab_in_req`` before a core reset of
-  this block. Treat such loads as failed.
-* Expect error responses, with zero data, to loads to an unrouted node or
-  through a link that is not up. Stores there are dropped and counted.
+  that restarts its link waits until every load it delivered has been
+  answered, so an unanswered load keeps that link down.
+* Drop the responses to every load received on ``fab_out_req`` before a core
+  reset of this block, and expect no response to a load sent on
+  ``fab_in_req`` before it.
 * Match each response on ``fab_out_rsp`` to its load by the fabric's own tag.
-  Its node is ``{3'b000, port, dest}`` of the route that carried the load, not
-  the node of the load as sent, except for the error response to a load whose
-  route was invalid.
+  Its node is ``{3'b000, port, dest}`` of the route that carried the load,
+  except for the error response to a load whose route was invalid.
 * Send only load (2) and store (3) on ``fab_in_req``, and load response (4)
   and error response (5) on ``fab_in_rsp``. Any other request opcode is sent
   as a store, and any other response opcode as an error response.
-* For the full rate of one frame per 8 cycles on every port, offer the beats
-  on ``fab_in_req`` to the ports in turn. The channel has one input stage for
-  all ports, and a beat for a port that holds no transmit credit waits at its
-  head and holds up every beat behind it (:doc:`specification`, Sustained
-  rate).
 
 Link partner and PHY
 --------------------
 
 The far end of each link is a port of the same design. The PHY hands the lanes
-over on ``clk_core`` through its elastic buffers. The latency from this block's
-lane output pins to the far block's lane input pins must be at most 4 cycles,
-and the skew between the four lanes of one link at most 6 words
-(``DESKEW_DEPTH`` less 2). The throughput of one frame per 8 cycles is derived
-for those limits and the workload given in :doc:`specification` (Sustained
-rate).
+over on ``clk_core`` through its elastic buffers, clocked with the latency
+above. The latency from this block's lane output pins to the far block's lane
+input pins must be at most 4 cycles, and the skew between the four lanes of
+one link at most 6 words (``DESKEW_DEPTH`` less 2), the limits for which the
+sustained rate is derived (:doc:`specification`, Sustained rate).
 
 Scan
 ----
 
-Scan is full scan with clock gating, in eight chains. Chain ``k`` runs from
-``scan_in[k]`` through the top's own segment and then through ports 0, 1, 2
-and 3 to ``scan_out[k]``. Each partition's segment of a chain holds 820 or 821
-flops and ends in a lockup latch, so that the next segment may be clocked
-later. The top's own segment holds about 834 flops of each chain ahead of
-port 0 and also ends in a lockup latch, which drives ``scan_in`` of
-``u_port0``. ``scan_out`` is 0 while ``test_mode`` is low: each ``scan_out``
-pin is driven through an AND gate with ``test_mode`` and a buffer, both beside
-the pin on the west edge (:doc:`floorplan`, Scan and clock gating).
+Scan is full scan with clock gating, in eight chains that shift at 25 MHz on
+the ``clk_core`` pin. Every chain runs in this order:
 
-========= ============= =========== =========================================
-mode      ``test_mode`` ``scan_en`` use
-========= ============= =========== =========================================
-func      0             0           function
-shift     1             1           shift at 25 MHz on the ``clk_core`` pin
-capture   1             0           capture at 25 MHz, timed and repaired for
-                                    hold
-========= ============= =========== =========================================
+#. ``scan_in[k]``
+#. ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, 820 or 821 flops
+   each, every segment ending in a lockup latch
+#. the top's own segment, 833 or 834 flops, east to west along a band of the
+   north strip, its ``clk_axi`` registers last
+#. a lockup latch, then an AND gate with ``test_mode`` and a buffer beside the
+   pin
+#. ``scan_out[k]``
 
-With ``test_mode`` high the clock divider and the reset synchronizers are
-bypassed, so every register runs on the test clock and the reset pins act
-directly. ``axi_aclk`` then forwards the test clock. The SRAMs are not on the
-chains, and their BIST inputs are tied off, since memory test belongs to the
-memory test flow of the chip.
+================== ================== =============== ================
+chains             flops              lockup latches  run
+================== ================== =============== ================
+0                  4,113              5               ``hc-1``
+2, 4, 6            4,114              5               ``hc-1``
+1, 3, 5, 7         4,118              5               ``hc-1``
+================== ================== =============== ================
+
+The scan shift simulation of ``hc-1`` shifted a pattern through all eight
+chains of the routed netlists of ``lp-route-4`` and ``lt-eco-3`` with no
+mismatch. ``scan_out`` is 0 while ``test_mode`` is low. The modes are given in
+:doc:`specification` (Modes). The SRAMs are not on the chains, and their BIST
+inputs are tied off, since memory test belongs to the chip's memory test flow.
+
+Power grid
+----------
+
+The block takes ``VDD`` and ``VSS`` on its TopMetal2 straps, 10 um wide at a
+60 um pitch with 20 um gaps, which cover the whole block and are its supply
+pins. The chip's grid must connect to every strap on TopMetal2.
+The static IR drop limit of 3% per rail is shared between the levels, since
+their drops add:
+
+=========== ========= ================== =========================== ==============
+level       share     from               measured                    run
+=========== ========= ================== =========================== ==============
+partition   2.0%      its TopMetal1 pins 0.06%                       ``so-2``
+top         1.0%      its TopMetal2      VDD 0.48% (5.7 mV),         ``lt-ir-1``,
+                      straps             VSS 0.25%                   ``lt-so-2``
+=========== ========= ================== =========================== ==============
+
+The chip's own drop up to the straps is not part of these shares and belongs
+to the chip's budget. The present layouts (``lp-route-4``, ``lt-eco-3``) have
+no IR figure yet.
+
+Chip straps on TopMetal2 next to the block's must keep the kit's rule
+TM2.bR: two TopMetal2 lines wider than 5 um that run side by side for over
+50 um stand at least 5 um apart. The block's own straps keep 20 um between
+them.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on TopMetal2 straps across the
-whole block, 10 um wide at a 60 um pitch with 20 um gaps. The chip's grid
-connects to them. The block's static IR drop is at most 3% of the supply on
-each rail, counted from these straps: 1.0% in the top and 2.0% inside each
-partition. The chip's own drop to the straps comes on top and belongs to the
-chip's budget. In the routed block the drop is 0.06% inside the partition
-(``so-2``), and at the top 0.48% on VDD (``lt-so-2``) and 0.25% on VSS
-(``lt-ir-1``), where
-Metal1 straps widen the rails of the lane buffer row along the south edge.
+Sign-off computes power at the typical corner with the activity of the
+testbench's sustained workload, in function:
 
-Chip straps beside the block's must keep the kit's TopMetal2 rule: lines wider
-than 5 um that run side by side for over 50 um stand at least 5 um apart.
+=========== ============ ============
+level       power (mW)   run
+=========== ============ ============
+link_top    166.6        ``lt-so-2``
+link_port   31.6         ``so-2``
+=========== ============ ============
+
+The top's figure contains the four partitions, 126.5 mW of the 166.5 mW of
+``lt-so-1``. Shift and capture power were not computed.
+
+Partition budgets
+-----------------
+
+One set of budgets holds for all four instances (:doc:`specification`, Port
+budgets of the partition). The budgets count from the partition's mean clock
+arrival and every minimum is 0 ns:
+
+======================== ============= ============== ======================
+partition ports          input, max    output, max    shift and capture
+======================== ============= ============== ======================
+``lane_rx_data``         4.25 ns                      40% of the period
+``lane_tx_data``                       4.0 ns         40% of the period
+every north-edge port    3.75 ns       3.75 ns        40% of the period
+======================== ============= ============== ======================
+
+The flat timing of ``hc-1`` measures the top's side of each budget in func.
+For the lanes it gives the delay of the lane row between the die pin and the
+partition pin, worst bit, against the 1.25 ns in and 1.0 ns out that the
+partition's budgets leave above the die pins' 3.0 ns:
+
+======== ================ ================ ================ ================
+instance rx, slow (ns)    rx, fast (ns)    tx, slow (ns)    tx, fast (ns)
+======== ================ ================ ================ ================
+u_port0  0.427            0.176            0.866            0.360
+u_port1  0.317            0.132            1.014            0.421
+u_port2  0.349            0.145            1.029            0.427
+u_port3  0.444            0.182            0.976            0.405
+======== ================ ================ ================ ================
+
+The transmit lanes of ``u_port1`` and ``u_port2`` exceed the 1.0 ns at the
+slow corner, because of the hold padding on the lane outputs, so there the
+partition's output budget does not cover the top's. Flat timing passes on the
+whole layout (worst setup +0.626 ns in func at the slow corner).
+
+For the north edge it gives, for each group of output pins, the flat setup
+slack of the worst path through the pin, in func:
+
+======== ================ =========== =========== =========== =========== =========== ===========
+instance group            func, slow  func, fast  shift, slow shift, fast capture,    capture,
+                          (ns)        (ns)                                slow        fast
+======== ================ =========== =========== =========== =========== =========== ===========
+u_port0  ``rx_data``      1.202       4.852       release     release     release     release
+u_port0  ``rx_header``    2.790       5.462       release     release     release     release
+u_port0  ``rx_valid``     0.626       4.584       release     release     release     release
+u_port0  ``rx_pending_*`` 1.797       4.941       release     release     release     release
+u_port0  ``tx_credit_*``  4.368       6.059       release     release     release     release
+u_port0  ``status_data``  2.482       5.332       release     release     release     release
+u_port1  ``rx_data``      3.035       5.617       release     release     release     release
+u_port1  ``rx_header``    3.992       5.938       release     release     release     release
+u_port1  ``rx_valid``     3.457       5.704       release     release     release     release
+u_port1  ``rx_pending_*`` 1.473       4.868       release     release     release     release
+u_port1  ``tx_credit_*``  5.679       6.607       release     release     release     release
+u_port1  ``status_data``  3.442       5.697       release     release     release     release
+u_port2  ``rx_data``      5.165       6.437       release     release     release     release
+u_port2  ``rx_header``    4.503       6.153       release     release     release     release
+u_port2  ``rx_valid``     4.378       6.073       release     release     release     release
+u_port2  ``rx_pending_*`` 2.165       5.141       release     release     release     release
+u_port2  ``tx_credit_*``  5.061       6.371       release     release     release     release
+u_port2  ``status_data``  1.666       5.004       release     release     release     release
+u_port3  ``rx_data``      3.918       5.908       release     release     release     release
+u_port3  ``rx_header``    3.225       5.629       release     release     release     release
+u_port3  ``rx_valid``     1.136       4.762       release     release     release     release
+u_port3  ``rx_pending_*`` 1.824       4.964       release     release     release     release
+u_port3  ``tx_credit_*``  3.567       5.732       release     release     release     release
+u_port3  ``status_data``  1.182       4.767       release     release     release     release
+======== ================ =========== =========== =========== =========== =========== ===========
+
+For the input groups the flat timing gives the top's share of the period,
+the arrival at the partition pin less the instance's mean clock arrival,
+against the 3.75 ns that the partition's input budget leaves the top. At the
+slow corner the share exceeds it on ``tx_data`` (up to 5.051 ns, ``u_port3``),
+``tx_header`` (up to 4.565 ns, ``u_port0``) and ``cfg_*`` (up to 5.701 ns,
+``u_port3``). Reckoned the same way, the outputs ``rx_data``, ``rx_valid``,
+``rx_pending_*`` and ``status_data`` of some instances exceed it too (up to
+5.392 ns, ``rx_valid`` of ``u_port0``). There too the partition's own budget
+does not cover the top's, and flat timing alone shows the paths met.
+
+Figures that the release run gives: every cell marked release above, that is
+the flat slack at each instance's ports in shift and capture, which the flat
+timing does not yet print per port, and the input ports' slack in every mode,
+which it gives only as the top's share. The figures of ``hc-1`` are refreshed
+by the release run's flat timing on the same rows.
 
 Routing
 -------
 
 The block routes signals on Metal2 to TopMetal1 and carries power on
-TopMetal2. Its abstract obstructs every layer up to TopMetal1 over the whole
-outline. The partitions inside route signals on Metal2 to Metal5 and take their
-supply on TopMetal1.
+TopMetal2. The partitions inside route signals on Metal2 to Metal5 and take
+their supply on TopMetal1. Chip routing over the block is not provided for:
+its abstract obstructs every layer over the whole outline.

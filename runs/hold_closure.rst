@@ -203,19 +203,19 @@ parasitics. After repair is sign-off's slack check of ``lt-sta-8`` on
 ``lt-eco-3``, and the script's own session on the same layout and parasitics
 beside it.
 
-======== ====== ============= ============== ===================
-mode     corner before repair after, lt-sta-8 after, own session
-======== ====== ============= ============== ===================
-func     slow   0.235         0.318          0.317
-func     typ    not timed     0.193          not timed
-func     fast   0.056         0.110          0.110
-shift    slow   0.200         0.318          0.318
-shift    typ    not timed     0.193          not timed
-shift    fast   0.061         0.110          0.110
-capture  slow   0.200         0.318          0.317
-capture  typ    not timed     0.193          not timed
-capture  fast   0.061         0.110          0.110
-======== ====== ============= ============== ===================
+======== ====== ============= ================ ===================
+mode     corner before repair after, lt-sta-8  after, own session
+======== ====== ============= ================ ===================
+func     slow   0.235         0.318            0.317
+func     typ    not timed     0.193            not timed
+func     fast   0.056         0.110            0.110
+shift    slow   0.200         0.318            0.318
+shift    typ    not timed     0.193            not timed
+shift    fast   0.061         0.110            0.110
+capture  slow   0.200         0.318            0.317
+capture  typ    not timed     0.193            not timed
+capture  fast   0.061         0.110            0.110
+======== ====== ============= ================ ===================
 
 Hold was met in every mode and corner before the post-route repair. The
 repair was needed for setup (func slow -0.282 ns before, +0.055 ns after,

@@ -25,10 +25,10 @@ set outside [at_mean_arrival clk_core]
 
 # lanes, beside the phy
 # The die pins' 3.0 ns plus the top's lane row, whose buffer, wire and hold padding
-# took up to 1.07 ns in and 0.79 ns out at the slow corner, rounded up to 0.25 ns.
+# took up to 1.07 ns in and 1.03 ns out at the slow corner, rounded up to 0.25 ns.
 set_input_delay {*}$outside -max 4.25 [get_ports lane_rx_data*]
 set_input_delay {*}$outside -min 0.0 [get_ports lane_rx_data*]
-set_output_delay {*}$outside -max 4.0 [get_ports lane_tx_data*]
+set_output_delay {*}$outside -max 4.25 [get_ports lane_tx_data*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_tx_data*]
 
 # north edge: receive and transmit buses, configuration, status, reset and scan

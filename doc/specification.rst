@@ -539,8 +539,8 @@ partition ports             in, max  out, max derivation
 ``lane_rx_data``            4.25 ns           the die pins' 3.0 ns plus the top's
                                               lane row, up to 1.07 ns at the slow
                                               corner, rounded up
-``lane_tx_data``                     4.0 ns   the die pins' 3.0 ns plus the top's
-                                              lane row, up to 0.79 ns, rounded up
+``lane_tx_data``                     4.25 ns  the die pins' 3.0 ns plus the top's
+                                              lane row, up to 1.03 ns, rounded up
 every north-edge port       3.75 ns  3.75 ns  half the period each way; the top's
                                               side is about 1.6 ns for ports 0 and 3
                                               (0.45 ns clock to output, 0.7 ns for
@@ -557,10 +557,11 @@ A partition that meets its own budgets must meet the top's, so a lane budget
 at the partition pin is the die pin's 3.0 ns plus the delay of the top's lane
 row between the die pin and the partition pin: a buffer, its wire and the
 hold padding that the top's repair puts there. That delay was measured at the
-slow corner on the layout of ``lt-eco-2``, with sign-off's extracted
-parasitics, as the worst bit of each instance (u_port3 1.068 ns in, u_port1
-0.784 ns out), and is rounded up to the next 0.25 ns, since the hold padding
-moves with each route of the top. Flat timing prints the same delays on every
+slow corner with sign-off's extracted parasitics, as the worst bit of each
+instance: up to 1.068 ns in (u_port3) on the layout of ``lt-eco-2``, and up to
+1.029 ns out (u_port2) on that of ``lt-eco-3``, where the hold split had moved
+the padding to the outputs. Each is rounded up to the next 0.25 ns, since the
+hold padding moves with each route of the top. Flat timing prints the same delays on every
 layout (Verification).
 
 Every minimum is 0 ns, because the top owns the wires between the levels and

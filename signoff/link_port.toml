@@ -39,7 +39,7 @@ load_ff = 10
 [[timing.port]]
 name = "lane_tx_data*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

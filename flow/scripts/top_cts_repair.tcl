@@ -9,24 +9,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# the partition's own clock latency, midway between the early and late tree paths of
-# its slow view at a sharp edge
-proc top_partition_latency {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set pin [string first {pin("clk_core")} $text]
-  set latency {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $pin]
-    if {$at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)} $text -> value]} {
-      utl::error FLW 806 "no $kind at clk_core in $lib"
-    }
-    lappend latency $value
-  }
-  expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}
-}
-
 source [file join [file dirname [info script]] top_partition_clock.tcl]
 
 # The divider register is a core sink: it is clocked 0.35 ns before the mean of the
@@ -103,12 +85,12 @@ utl::report [format "divider register at %.3f ns from %s, aimed at %.3f ns; clk_
     $target [top_clock_mean clk_core] [top_clock_mean clk_axi]]
 
 # Each partition pin is delayed by buffers until its registers, at the latency that
-# the view gives, come 0.25 ns before the mean of the top's registers. That early arrival splits
-# the hold margin between the lane inputs and outputs, whose wires run straight from
-# the die edge to the partition with no cell between, and whose registers lie at the
-# far end of the partition's tree.
+# the view gives, come 0.15 ns before the mean of the top's registers, the earliest
+# that the core skew allows them. After global routing the pins are moved again to
+# split the hold margin of the lane ports, whose registers lie at the far end of the
+# partition's tree.
 set partition_latency [top_partition_latency [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
-set target [expr {[top_clock_mean clk_core] - $partition_latency - 0.25}]
+set target [expr {[top_clock_mean clk_core] - $partition_latency - 0.15}]
 utl::report [format "partition pins aimed at %.3f ns, %.3f ns before the top's registers" $target $partition_latency]
 foreach partition {u_port0 u_port1 u_port2 u_port3} {
   top_partition_aim $partition $target placement

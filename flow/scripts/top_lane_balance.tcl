@@ -12,6 +12,7 @@ proc top_lane_slacks {partition} {
   list [top_hold_slack [get_pins $partition/lane_rx_data*]] [top_hold_slack [get_ports lane_tx_data_$index*]]
 }
 
+set partition_latency [top_partition_latency [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   estimate_parasitics -global_routing
@@ -23,10 +24,14 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   # The margins are those of the fast corner, where a buffer moves the pin by half
   # what it does at the slow one: steps of one buffer until they are within a step.
+  # A partition's registers come no earlier than 0.15 ns before the top's at the slow
+  # corner, since each step earlier widens the core skew, which has 0.7 ns in all.
+  set earliest [expr {[top_clock_mean clk_core] - $partition_latency - 0.15}]
   foreach partition {u_port0 u_port1 u_port2 u_port3} {
     for {set step 0} {$step < 8} {incr step} {
       lassign [top_lane_slacks $partition] inputs outputs
       if {$inputs < $outputs - 0.06} {
+        if {[get_property [get_pins $partition/clk_core] arrival_max_rise] - 0.09 < $earliest} break
         if {![top_partition_remove_delay $partition]} break
       } elseif {$outputs < $inputs - 0.06} {
         top_partition_add_delay $partition

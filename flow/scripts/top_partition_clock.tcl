@@ -119,3 +119,21 @@ proc top_clock_mean {clock} {
   }
   expr {$sum / $count}
 }
+
+# the partition's own clock latency, midway between the early and late tree paths of
+# its slow view at a sharp edge
+proc top_partition_latency {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set pin [string first {pin("clk_core")} $text]
+  set latency {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $pin]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)} $text -> value]} {
+      utl::error FLW 806 "no $kind at clk_core in $lib"
+    }
+    lappend latency $value
+  }
+  expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}
+}

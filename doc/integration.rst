@@ -262,14 +262,14 @@ their drops add:
 =========== ========= ================== =========================== ==============
 level       share     from               measured                    run
 =========== ========= ================== =========================== ==============
-partition   2.0%      its TopMetal1 pins 0.06%                       ``so-2``
+partition   2.0%      its TopMetal1 pins 0.058% (0.69 mV)            ``so-6``
 top         1.0%      its TopMetal2      VDD 0.48% (5.7 mV),         ``lt-ir-1``,
                       straps             VSS 0.25%                   ``lt-so-2``
 =========== ========= ================== =========================== ==============
 
 The chip's own drop up to the straps is not part of these shares and belongs
-to the chip's budget. The present layouts (``lp-route-4``, ``lt-eco-3``) have
-no IR figure yet.
+to the chip's budget. The present top (``lt-eco-3``) has no IR figure yet,
+and the top's figures are those of an earlier layout.
 
 Chip straps on TopMetal2 next to the block's must keep the kit's rule
 TM2.bR: two TopMetal2 lines wider than 5 um that run side by side for over
@@ -286,11 +286,13 @@ testbench's sustained workload, in function:
 level       power (mW)   run
 =========== ============ ============
 link_top    166.6        ``lt-so-2``
-link_port   31.6         ``so-2``
+link_port   31.4         ``so-6``
 =========== ============ ============
 
 The top's figure contains the four partitions, 126.5 mW of the 166.5 mW of
-``lt-so-1``. Shift and capture power were not computed.
+``lt-so-1``, and comes from an earlier layout than the present one. Sign-off
+leaves glitch power out, since the activity comes from a simulation without
+cell delays. Shift and capture power were not computed.
 
 Partition budgets
 -----------------

@@ -225,7 +225,8 @@ script's hold figures match sign-off's within 1 ps. Its setup figures in
 shift and capture do not (1.898 ns against sign-off's 2.130 ns at the slow
 corner), which was not traced, so every setup figure of sign-off's is taken
 from sign-off. The partition's hold in the same session is 0.202 ns at the
-slow corner and 0.061 ns at the fast one in every mode.
+slow corner and 0.061 ns at the fast one in every mode, and sign-off's slack
+check of ``so-6`` gives 0.201 and 0.060 ns (0.129 ns at the typical corner).
 
 Hold buffer area against the limit
 ----------------------------------
@@ -304,7 +305,5 @@ Not measured
 * The partition has no table before its repairs: its hold buffers are
   inserted at the clock tree and after global routing, before any extracted
   parasitics exist. Its flow log figures are given instead.
-* The partition was read before ``so-6`` had finished, so its sign-off slack
-  is not quoted here.
 * The lane row's output delay over the partition's budget, found above, is
   not mended.

@@ -74,11 +74,12 @@ other                           1     7.3      0.00     0.152        0.625
 total                           225   2696.2   0.46
 =============================== ===== ======== ======== ============ =============
 
-The cell area is 583,467.5 um2. 135 of the partition's 225 buffers sit on the
-SRAM inputs. The write port's address and data (``A_ADDR``, ``A_DIN``) of both
-replay SRAMs and of the ledger take 119, and the read address of the replay
-SRAMs (``B_ADDR``) 16, because hold into the SRAMs is repaired with a 0.1 ns
-margin. The lane buffers lie on the lane input registers
+The cell area is 583,467.5 um2. 134 of the partition's 225 buffers sit on SRAM
+inputs: 119 on the write port's address and data (``A_ADDR``, ``A_DIN``) of
+both replay SRAMs and of the ledger, and 15 on the read address (``B_ADDR``) of
+the replay SRAMs. The 16th buffer of the replay read path feeds the read slot
+register (``u_replay.read_slot``). The partition's repair keeps a hold margin
+of 0.1 ns. The lane buffers lie on the lane input registers
 (``u_lane_rx.lane_word``). The replay read data, which goes from the SRAM
 straight into a register beside it, has none.
 
@@ -131,12 +132,12 @@ other                           0.156         0.156         1.772         1.772
 Fabric ports take the most (932 on the heads and skid registers of the two
 input stages, 256 on the ``fab_out_*`` outputs). Their budgets count from the
 mean clock arrival with a minimum of 0 ns, and the input stages stand beside
-the pins, so every bit needs padding. The scan buffers lie on the scan inputs
-of the wide banks next to each other in a chain (the output stage entries, the
-input stage heads, the dispatch registers). The crossings are the 57 read
-data registers of ``u_axi_regs``, loaded from core-domain registers on
-``clk_axi``, which comes about 0.96 ns after the core domain's mean at the slow
-corner.
+the pins, so every bit needs padding. The scan buffers pad the scan inputs of
+the wide banks, whose neighbouring flops follow each other in a chain (the
+output stage entries, the input stage heads, the dispatch registers). The 57
+crossing buffers all feed the read data registers of ``u_axi_regs``, which
+take core-domain values on ``clk_axi``, about 0.96 ns after the core domain's
+mean at the slow corner.
 
 Where hold fought setup
 -----------------------
@@ -170,28 +171,27 @@ the budget no longer holds on its own. This is open.
 Partition-to-top buses. The early partition clock launches the 304-bit
 receive buses early into the pair registers of the merge
 (``u_merge.u_pair_east``, ``u_merge.u_pair_west``), which lie at the inner
-ports. Global routing left 78 buffers there. The functional post-route repair
-(``flow/scripts/top_eco.tcl``, hold margin 0.03 ns, with the repair's own
-padding of narrow margins for up to 0.6% of the area) added 211, 183 of them
-on ``pair_data``. It raised the worst hold through them from 0.183 to
+ports. Global routing left 78 buffers there. The two post-route repairs
+(``flow/scripts/top_eco.tcl`` in func and then in shift mode, hold margin
+0.03 ns, with the repair's own padding of narrow margins for up to 0.6% of the
+area) added 211, 183 of them on ``pair_data``. They raised the worst hold through them from 0.183 to
 0.217 ns at the fast corner and lowered the worst setup through them from
 1.640 to 0.932 ns at the slow corner. The repair runs setup first, and its
-hold step may spend setup slack down to 0 ns. The bus paths kept 0.932 ns, and
-the level's worst setup, +0.055 ns in ``lt-sta-8``, is a configuration path
-across the die (``u_axi_regs.replay_timeout[10]`` to
-``u_port3/cfg_replay_timeout[10]``) with no hold buffer on it.
+hold step may spend setup slack down to 0 ns. The bus paths kept 0.932 ns. The
+level's worst setup, +0.055 ns in ``lt-sta-8``, is a configuration path across
+the die (``u_axi_regs.replay_timeout[10]`` to
+``u_port3/cfg_replay_timeout[10]``).
 
 Fabric ports. The post-route repairs added 316 buffers at the fabric inputs
-(616 to 932, the outputs staying at 256), which raised their worst hold from 0.067 to 0.138 ns and took the worst setup
-through them from 1.363 to 1.214 ns. Within the 3.75 ns budget that leaves
-room.
+(616 to 932, the outputs staying at 256), which raised their worst hold from
+0.067 to 0.138 ns and took the worst setup through them from 1.363 to
+1.214 ns. Within the 3.75 ns budget that leaves room.
 
 Crossings and test mode. In test mode the divider is bypassed and the
 ``clk_axi`` registers come earlier than in function (0.617 ns after the core
 domain's mean at the slow corner in shift, against 0.963 ns in func, in the
-clock report of ``hc-1``). Both the tree
-repair and the post-route repair therefore repair hold once more with
-``test_mode`` set. The 57 crossing buffers date from the tree repair, and
+clock report of ``hc-1``). Both the tree repair and the post-route repair
+therefore repair hold once more with ``test_mode`` set. The 57 crossing buffers date from the tree repair, and
 their setup slack, +5.663 ns, is not at risk.
 
 Hold slack by mode and corner

@@ -35,12 +35,14 @@ proc enabled_by_test_mode {inst pin} {
   return 0
 }
 
-# whether a net is driven from the port through buffers alone
+# whether a net is driven from the port through buffers and an even number of
+# inverters, since repair may drive test_mode through an inverter pair
 proc from_port {net port} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -49,7 +51,13 @@ proc from_port {net port} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_inv_*" $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "sg13g2_buf_*" $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

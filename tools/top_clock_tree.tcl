@@ -1,5 +1,5 @@
 # Tree builder calls of the top's clock hook, with the place and route tool's own
-# options: the nets behind the gates and the divider now, built of buffers alone
+# options: the nets behind the gates now, built of buffers alone
 # since the flow's next step takes a standing tree's inverter pairs apart, and the
 # register tap's tree in the flow's own call.
 proc top_clock_trees {first_nets tap_net} {

@@ -418,3 +418,116 @@ whole run).
        0.06% inside the partition (``so-2``) against its share of 2.0%, and
        0.48% on VDD and 0.25% on VSS at the top (``lt-ir-1``) against 1.0%.
        The top's ``ir`` check passes in sign-off ``lt-so-2``.
+
+Findings on the routed design
+-----------------------------
+
+The routed partition and top were read against the specification once more,
+without running a flow. The cases below came from that reading (D1 to D4),
+from the review of the changed clock plan that D2 asked for (C1 to C3), and
+from building the fixes (B1 to B3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The top's scan segment stood between the ``scan_in`` pins and
+       ``u_port0``, which rewired eight inputs of a hardened block that the
+       RTL connects to ``scan_in``, so equivalence compared different macro
+       inputs.
+     - serious
+     - The top's segment follows port 3 and ends in its own lockup latch
+       ahead of the ``scan_out`` pins, the only ports listed as inserted.
+     - top sign-off's ``equiv`` and ``rtl`` checks (pass in ``lt-sta-8``,
+       with no register left undecided); scan shift simulation
+   * - D2
+     - The divider register, a core-domain sink, was clocked 1.35 ns before
+       the latest flop, so the core skew was 1.350 ns against 0.7 ns.
+     - serious
+     - The register lies inside the window, at its early side, and the
+       ``clk_axi`` registers follow as a group of their own, reported with
+       their offset (:doc:`floorplan`, Clock tree).
+     - clock report at the slow and fast corners in every mode
+   * - D3
+     - The partition's lane budgets equalled the die pins' 3.0 ns, although
+       the top puts a buffer, its wire and hold padding between the die pin
+       and the partition pin (up to 1.07 ns in and 1.03 ns out), so a
+       partition meeting its budgets could miss the top's.
+     - minor
+     - Lane budgets at the partition pin are the die's 3.0 ns plus the top's
+       lane row at the slow corner, rounded up to 4.25 ns each way
+       (:doc:`specification`, Port budgets of the partition).
+     - partition sign-off with the derived budgets; flat timing prints the
+       lane row's delay on every layout
+   * - D4
+     - With request beats offered in random port order, the single
+       ``fab_in_req`` channel blocks at its head and the slowest port falls
+       below one frame per 8 cycles.
+     - minor
+     - None in the design. :doc:`interface` states the fabric order for the
+       full rate, and the random-order figure is a listed limit.
+     - ``+test=random_order``: 10.84 cycles per frame, bounded at 11.75
+   * - C1
+     - Moving the divider register by about 1.2 ns moves the launch of
+       every ``clk_axi`` path into ``clk_core`` by as much: the held read
+       address into ``read_hold`` had 0.989 ns of setup slack and would end
+       about 0.23 ns short.
+     - serious
+     - The register sits at the early side of the window (0.35 ns before
+       the top's core mean), and ``clk_axi`` gets a tree of two buffer
+       levels built by place in place of the tree builder's six, which takes
+       about 0.3 ns off the offset.
+     - top sign-off's ``slack`` check in every mode and corner; flat timing
+   * - C2
+     - ``rst_axi_n`` is timed against the core clock's mean and captured on
+       ``clk_axi``: its removal slack of 0.283 ns at the fast corner would
+       fall to about -0.29 ns with the later ``clk_axi``.
+     - serious
+     - The earlier divider register of C1 brings it back, and the repairs
+       after the tree and after routing pad what remains.
+     - top sign-off's ``slack`` check, removal included
+   * - C3
+     - The changed plan understated the ``clk_axi`` offset (1.1 to 1.25 ns,
+       not 0.8 to 1.0), counted 148 ``clk_axi`` registers where there are 80,
+       and named a crossing that does not exist.
+     - minor
+     - Figures restated from the layout (:doc:`floorplan`, Clock tree).
+     - clock report, ``clk_axi`` group
+   * - B1
+     - The pin placer clustered each lane's 32 partition pins in 31 to 130
+       um and moved them with every placement. With one buffer for each lane
+       port in the single row below the partitions, plus hold padding, the
+       row overflowed into horizontal detours (up to 1,818 gcells over
+       capacity at global route).
+     - serious
+     - The floorplan script spreads each lane's pins evenly over its quarter
+       of the south edge, 4.3 um apart.
+     - global route of the top (44 to 49 gcells over capacity, routed with
+       no violation)
+   * - B2
+     - The flow's own repair after global routing padded the lane inputs
+       before the hold split moved the partitions' clock pins, and the split
+       stepped by the slow corner's arrival against the fast corner's
+       margins, so it left the lane inputs at 0.012 ns.
+     - minor
+     - The split runs first, one buffer at a time on the fast corner's
+       margins, and the repairs follow it in the same hook; the partitions'
+       registers stay within 0.15 ns before the top's, for the core skew.
+     - global route of the top; clock report
+   * - B3
+     - On the north edge the top takes more than the 3.75 ns that the
+       partition's budget leaves it on several groups (up to about 5.4 ns on
+       ``cfg_*`` into ``u_port2``), while the partition's side of the same
+       groups is short, so the budgets alone do not bound the top there.
+     - limit
+     - None in this release. Every such path is timed flat across both
+       levels, which the specification's budgets rule requires, and the
+       top's share of each group is printed by flat timing and stated in
+       :doc:`specification` (Port budgets of the partition).
+     - flat timing, north-edge table

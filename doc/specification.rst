@@ -541,14 +541,11 @@ partition ports             in, max  out, max derivation
                                               corner, rounded up
 ``lane_tx_data``                     4.25 ns  the die pins' 3.0 ns plus the top's
                                               lane row, up to 1.03 ns, rounded up
-every north-edge port       3.75 ns  3.75 ns  half the period each way; the top's
-                                              side is about 1.6 ns for ports 0 and 3
-                                              (0.45 ns clock to output, 0.7 ns for
-                                              1 mm of buffered wire, 0.15 ns setup,
-                                              0.3 ns for the top register's clock
-                                              off the mean), and the partition's
-                                              widest input, ``rst_n`` into every
-                                              register, needs about 2.5 ns
+every north-edge port       3.75 ns  3.75 ns  half the period each way; every bus
+                                              there is registered in the partition,
+                                              and the partition's widest input,
+                                              ``rst_n`` into every register, needs
+                                              about 2.5 ns
 every port, shift           40%      40%      the top's scan budget, 16 ns of 40
 every port, capture         16 ns    16 ns    as in shift
 =========================== ======== ======== ========================================
@@ -563,6 +560,35 @@ instance: up to 1.068 ns in (u_port3) on the layout of ``lt-eco-2``, and up to
 the padding to the outputs. Each is rounded up to the next 0.25 ns, since the
 hold padding moves with each route of the top. Flat timing prints the same delays on every
 layout (Verification).
+
+On the north edge the top's side of a path is its register, its logic and
+the wire to the partition's pin, and on several groups it takes more than the
+3.75 ns that the partition's budget leaves it. The table gives the top's
+share of the period at the worst bit of each group, measured by flat timing at
+the slow corner in func (run ``oc-3``): for a partition input, the arrival at
+the pin after the instance's mean clock arrival, and for an output, the period
+less the setup uncertainty, the partition's side and the flat slack. Where the
+share is over 3.75 ns, the partition's side of those bits is short enough that
+every path still meets timing flat, but the budget alone does not bound the
+top there (:doc:`design_review`, B3).
+
+=================== ===== ======= ======= ======= =======
+group               dir   u_port0 u_port1 u_port2 u_port3
+=================== ===== ======= ======= ======= =======
+``rx_data``         out   4.68    3.44    1.47    2.76
+``rx_header``       out   4.63    3.14    3.08    3.56
+``rx_valid``        out   5.37    3.10    1.80    4.92
+``rx_pending_*``    out   4.49    4.23    4.53    4.56
+``tx_credit_*``     out   1.77    0.57    1.38    2.92
+``status_data``     out   4.12    3.31    4.89    5.26
+``tx_data``         in    5.34    4.02    5.15    5.24
+``tx_header``       in    4.18    4.11    3.96    4.04
+``tx_valid``        in    2.55    1.92    1.66    2.21
+``rx_grant_*``      in    2.15    1.45    2.20    4.30
+``cfg_*``           in    3.04    3.65    5.52    5.63
+``status_select``   in    1.67    2.05    3.24    3.32
+``rst_n``           in    2.82    2.14    3.47    3.52
+=================== ===== ======= ======= ======= =======
 
 Every minimum is 0 ns, because the top owns the wires between the levels and
 pads them for hold. Since the north budgets leave nothing for a path that

@@ -232,3 +232,26 @@ Not checked
   run, not from a build with the scripts now being changed for the top's scan
   and clock.
 - Timing in shift and capture mode was not compared.
+
+Sign-off on the full flow
+-------------------------
+
+The runs above stop at the routed layout. In the full flow the top is routed
+again by its two post-route repairs, which reroute some 900 nets. A layout
+with the new script (``lt-grt-9``, 4 diodes at the partition edges and 72
+antenna violations repaired by the router) then failed sign-off's antenna
+check after those repairs (``lt-lay-1``)::
+
+  FAIL  antenna      0 of 1 items passed, 58 s
+          fail nets: 28 nets break an antenna rule: _00355_ on Metal4 at
+          u_port3/scan_in[0] (ratio 308.75, at most 200.00), _00704_ on Metal4
+          at u_port2/scan_in[0] (ratio 352.19, at most 200.00), net11686 on
+          Metal4 at u_port3/tx_data[11] (ratio 237.60, at most 200.00) and 25 more
+
+The same layout with the blanket diodes (``lt-grt-10``, 2,773 diodes at the
+partition edges) passes that check after both repairs (``lt-sta-10``). The
+post-route repair routes its nets again without an antenna repair, and the
+blanket diodes protect exactly the nets that cross the partition edge. The
+release therefore keeps the blanket script; the diode count, about 2,790, and
+its 15,200 um2 and 3.0 pF stay as found above. Removing the diodes needs an
+antenna repair after each post-route repair, which was not tried.

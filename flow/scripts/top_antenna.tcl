@@ -1,9 +1,9 @@
-# The router's antenna check reads the gate area behind each partition input and
-# the diffusion ahead of each output from the partition's abstract. A pin whose
-# abstract states neither is unseen by the check, so its net gets a diode: beside
-# the partition pin for an input, and beside every top cell that an output drives.
+# The partition's abstract states no gate area, so the antenna check cannot see the
+# nets that cross its edge. Each such net gets a diode: beside the partition pin for its
+# inputs, and beside every top cell that one of its outputs drives.
 set db [ord::get_db]
 set block [ord::get_db_block]
+set diode_master [$db findMaster sg13g2_antennanp]
 set row_height [ord::microns_to_dbu 3.78]
 
 proc top_antenna_diode {net x y} {
@@ -15,29 +15,14 @@ proc top_antenna_diode {net x y} {
   [$diode findITerm A] connect $net
 }
 
-proc top_antenna_stated {mterm} {
-  set model [$mterm getDefaultAntennaModel]
-  if {$model ne "NULL" && [llength [$model getGateArea]]} {
-    return 1
-  }
-  expr {[llength [$mterm getDiffArea]] > 0}
-}
-
 set ::top_antenna_count 0
-set ::top_antenna_master [$db findMaster sg13g2_antennanp]
-set stated 0
-set silent {}
+set ::top_antenna_master $diode_master
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[top_antenna_stated [$iterm getMTerm]]} {
-      incr stated
-      continue
-    }
-    lappend silent [$inst getName]/[[$iterm getMTerm] getName]
     set pin [$iterm getBBox]
 
     # The lane pins face the die edge, where no rows lie: their wires are a few microns long.
@@ -56,11 +41,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::report "partition pins with antenna areas in the abstract: $stated, without: [llength $silent] [lrange $silent 0 7]"
 utl::report "antenna diodes at the partition edges: $::top_antenna_count"
 
-if {$::top_antenna_count > 0} {
-  global_connect
-  detailed_placement
-  check_placement
-}
+global_connect
+detailed_placement
+check_placement

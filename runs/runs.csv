@@ -51,3 +51,16 @@ lt-grt-8,3659029,link_top,grt,,,,49,,,"split in one-buffer steps on the fast cor
 lt-eco-3,3659029,link_top,eco,-0.282,,0.061,,0,,"post-route repair of the lt-grt-8 layout on its own extracted parasitics: func setup -0.282 ns before repair, 509 cells new or resized, 855 nets routed again, router violations 425 to 0; then shift: setup +1.898 before, 107 cells, 204 nets, 0 violations"
 lt-sta-8,0dd8b01,link_top,signoff-partial,0.055,0.000,0.110,,,,"--only parasitics,slack,electrical,clocks,crossings,constrained,sdc,exceptions,structure,equiv,rtl on the lt-eco-3 layout: all pass but rtl, which fails only on its stale pending row; equiv 6 of 6 and rtl with no undecided register; worst setup +0.055 ns func slow, u_axi_regs.replay_timeout[10] to u_port3/cfg_replay_timeout[10] across the die; hold +0.110 ns"
 ho-1,ef91024,both,handoff,,,,,,,"make handoff on the so-5 partition and the lt-eco-2 top: each of the 18 hand-off SDCs read alone gives sign-off's worst setup and hold within 1.3 ps with no unconstrained endpoint but axi_aclk; the top's LEF matches its layout pin for pin; its timing model misses flat timing by 80 to 240 ps"
+so-6,45f245f,link_port,signoff,0.632,0.000,,0,0,,"whole sign-off of the lp-route-4 layout (lane budgets 4.25 in, 4.0 out): every check passes but record, which lacks bench_random_order_frame_interval_cycles and holds so-5's slack; not recorded"
+hc-1,d9d1e7e,both,hold-classes,,,0.110,,,,"hold buffers by class of path on lp-route-4 and lt-eco-3 (scripts/hold_classes.tcl): partition 225 cells, 0.46% of cell area; top 2,957, 4.26%, fabric ports 1,188 and scan 823 the largest classes (runs/hold_closure.rst)"
+lt-ant-3,9eadb6c,link_top,grt,,,,,,,"antenna study: global route as the flow ran it behind lt-eco-2, 2,756 blanket diodes, 89 antenna violations at global route, 2,792 diodes after detailed route"
+lt-ant-7,9eadb6c,link_top,route,,,,,0,,"antenna study: a diode only where the partition's abstract states no area (4 pins), 225 diodes after detailed route, router's antenna check 0; strict antenna deck 0 violations (lt-ant-8); no post-route repair, sign-off's antenna check not run"
+lp-route-5,cadabb7,link_port,route-check,1.058,0.000,0.070,,0,,"lane budgets 4.25 ns each way: func slow +1.058, fast hold +0.070; shift and capture slow +2.962"
+lt-grt-9,83b96a8,link_top,grt,,,,44,,,"working tree with the antenna study's script (4 diodes at the partition edges): on lp-route-5's views, partitions aimed 0.15 ns before the top and held there by the lane split; routed with no violation"
+lt-eco-4,83b96a8,link_top,eco,-0.337,,0.071,,0,,"post-route repair of lt-grt-9 with setup margin 0.1 ns: func setup -0.337 before, 722 cells; shift +1.696 before, 189 cells"
+lt-sta-9,83b96a8,link_top,signoff-partial,0.081,0.000,0.107,,,,"slack, electrical, clocks, crossings, constrained, sdc, exceptions, structure, equiv and rtl on lt-eco-4: all pass; worst setup +0.081 ns func slow, u_port0/rx_valid into the west pair register"
+oc-3,45f245f,both,own-checks,0.588,0.000,0.070,,,,"own checks on lp-route-5 and lt-eco-4: flat timing met in every mode and corner (func +0.588 slow, hold +0.070 fast), clock report passes (core skew 0.425 ns, insertion 3.674 ns slow, clk_axi offset 0.855 ns), hold buffers, scan shift (after the chain trace took inverter pairs on test_mode) and four-state checks pass"
+lt-lay-1,83b96a8,link_top,signoff-partial,,,,,,,"antenna, routing, placement, grid, ir, lvs, macros, power on lt-eco-4: antenna fails on 28 nets at partition inputs after the post-route repairs (ratio up to 352.19 against 200); lvs fails only because the partition views of the working folder had no sign-off"
+lt-grt-10,6dffc36,link_top,route,,,,59,0,,"clean clone with the blanket antenna script, on lp-route-5's views: 2,773 diodes at the partition edges, routed with no violation"
+lt-sta-10,6dffc36,link_top,signoff-partial,,,,,,,"lt-grt-10 after both post-route repairs (func 488 cells from -0.235 ns, shift 114): size, structure, equiv, rtl, crossings, placement, antenna, grid, parasitics, electrical, slack, macros, corners, power, routing, ir, clocks, exceptions, constrained, sdc all pass"
+oc-4,6dffc36,both,own-checks,0.670,0.000,0.070,,,,"own checks on lp-route-5 and lt-sta-10's layout: all pass; flat func +0.670 slow, hold +0.070 fast; core skew 0.401 ns and insertion 3.668 ns slow, clk_axi offset 0.834 ns"

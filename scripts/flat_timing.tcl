@@ -218,6 +218,42 @@ proc port_shares {} {
   }
 }
 
+# worst setup and hold slack of the flat paths through each instance's ports, by group
+proc port_slacks {} {
+  global corner mode
+  set groups {lane_rx_data in lane_tx_data out rx_data out rx_header out rx_valid out rx_pending_ out
+    tx_credit_ out status_data out scan_out out tx_data in tx_header in tx_valid in rx_grant_ in
+    cfg_ in status_select in rst_n in scan_in in scan_en in test_mode in}
+  note ""
+  note "port slack, corner $corner, mode $mode: worst setup and hold slack of the flat paths through each instance's ports, by group"
+  note [format "%-8s %-15s %-3s %5s %9s %9s" instance group dir bits setup_ns hold_ns]
+  foreach instance $::env(INSTANCES) {
+    foreach {group direction} $groups {
+      set label [expr {[string match *_ $group] ? "$group*" : $group}]
+      set setup ""
+      set hold ""
+      set bits 0
+      foreach pin [get_pins -quiet $instance/$group*] {
+        if {[get_property $pin direction] ne [expr {$direction eq "out" ? "output" : "input"}]} continue
+        incr bits
+        set value [get_property $pin slack_max]
+        if {[number $value] && ($setup eq "" || $value < $setup)} {
+          set setup $value
+        }
+        set value [get_property $pin slack_min]
+        if {[number $value] && ($hold eq "" || $value < $hold)} {
+          set hold $value
+        }
+      }
+      set figures {}
+      foreach value [list $setup $hold] {
+        lappend figures [expr {$value eq "" ? "none" : [format %.3f $value]}]
+      }
+      note [format "%-8s %-15s %-3s %5d %9s %9s" $instance $label $direction $bits {*}$figures]
+    }
+  }
+}
+
 proc latest_of {pins} {
   set rise [latest_arrival $pins rise]
   set fall [latest_arrival $pins fall]
@@ -336,8 +372,11 @@ set status [catch {
     source [file join $script_dir clock_report.tcl]
   }
 
-  # The port shares are figures for the budgets and leave the verdict alone,
-  # so a share that cannot be measured is printed as such.
+  # The port slacks and shares are figures for the budgets and leave the verdict
+  # alone, so one that cannot be measured is printed as such.
+  if {[catch port_slacks message]} {
+    note "port slacks not measured, the step stopped: $message"
+  }
   if {$mode eq "func"} {
     if {[catch port_shares message]} {
       note "port shares not measured, the step stopped: $message"

@@ -190,6 +190,29 @@ xcheck:
 	@cat $(XCHECK)/xcheck.rpt
 	@tail -1 $(XCHECK)/xcheck.rpt | grep -q ': PASS$$' && echo "xcheck: PASS (rtl)" || { echo "xcheck: FAIL"; exit 1; }
 
+# The kit's TM2.bR on the top's TopMetal2, with the flow's own check of the grid
+# hook run again on the final database.
+TM2 = $(CHECKS_BUILD)/tm2
+TM2_CHECK = $(CHECKS_ROOT)/flow/scripts/top_pdn_check.tcl
+define tm2_run
+DATABASE=$(1) CHECK_SCRIPT=$(TM2_CHECK) CASE=$(2) \
+  timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/tm2_spacing.tcl) > $(3) 2>&1
+endef
+
+.PHONY: tm2-spacing tm2-spacing-case
+tm2-spacing: $(CHECKS_BUILD)/snapshot/link_top.odb
+	@mkdir -p $(TM2)
+	@$(call tm2_run,$<,,$(TM2)/tm2.log) || true
+	@grep -h -e '^TM2.bR' -e '^tm2-spacing' $(TM2)/tm2.log | head -5
+	@tail -1 $(TM2)/tm2.log | grep -q '^tm2-spacing: PASS$$' || { echo "tm2-spacing: FAIL"; exit 1; }
+
+tm2-spacing-case: $(CHECKS_BUILD)/snapshot/link_top.odb
+	@mkdir -p $(TM2)
+	@$(call tm2_run,$<,$(CHECK_CASES)/tm2_bad.tcl,$(TM2)/tm2_case.log) || true
+	@if tail -1 $(TM2)/tm2_case.log | grep -q '^tm2-spacing: FAIL' && grep -q 'break TM2.bR' $(TM2)/tm2_case.log; then \
+	  grep -h 'break TM2.bR' $(TM2)/tm2_case.log | head -1; echo "tm2-spacing-case: PASS (the check failed on tm2_bad.tcl, as it must)"; \
+	  else echo "tm2-spacing-case: FAIL (the check did not fail as it must on tm2_bad.tcl)"; exit 1; fi
+
 # Each check on its bad input from tests/cases, which must fail. The target
 # passes only where the check ran to that failure.
 CASES = $(CHECKS_BUILD)/cases
@@ -238,8 +261,8 @@ xcheck-case:
 	@$(call expect_failure,xcheck-case,bad_xcheck.tcl,$(CASES)/xcheck/xcheck.rpt,fab_in_req_ready is unknown)
 
 # every check and every case, each run to its end
-OWN_CHECKS = flat-timing clock-report hold-buffers scan-shift xcheck \
-  flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case
+OWN_CHECKS = flat-timing clock-report hold-buffers scan-shift xcheck tm2-spacing \
+  flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case tm2-spacing-case
 $(OWN_CHECKS) $(SNAPSHOTS) $(PARASITICS) $(FLAT_REPORTS): TOOL_THREADS = $(CHECK_THREADS)
 own-checks:
 	@failed=""; \

@@ -10,7 +10,7 @@ STAMPS = $(BUILD_DIR)/stamps
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 ORFS_WORK = $(BUILD_DIR)/orfs
 RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(LEVEL)/config.mk WORK_HOME=$(ORFS_WORK) $(PNR_FLOW_VARS)
 
 # kit views for synthesis and reports

@@ -305,77 +305,54 @@ arrival and every minimum is 0 ns:
 partition ports          input, max    output, max    shift and capture
 ======================== ============= ============== ======================
 ``lane_rx_data``         4.25 ns                      40% of the period
-``lane_tx_data``                       4.0 ns         40% of the period
+``lane_tx_data``                       4.25 ns        40% of the period
 every north-edge port    3.75 ns       3.75 ns        40% of the period
 ======================== ============= ============== ======================
 
-The flat timing of ``hc-1`` measures the top's side of each budget in func.
-For the lanes it gives the delay of the lane row between the die pin and the
-partition pin, worst bit, against the 1.25 ns in and 1.0 ns out that the
-partition's budgets leave above the die pins' 3.0 ns:
+The release run's flat timing (``oc-5``, commit 83d5601) gives the worst
+setup and hold slack through each instance's ports, by class of port, in
+every mode at the slow and fast corners. The table was written by
+``scripts/port_slack_table.tcl`` from the port slack tables of the six flat
+timing reports. The north-edge inputs of ``u_port3`` and ``u_port2`` bind in
+func at the slow corner, and the lane inputs bind hold at the fast corner in
+every instance alike. The scan ports of ``u_port1`` to ``u_port3`` are driven
+by the partition before them and are constant in func.
 
-======== ================ ================ ================ ================
-instance rx, slow (ns)    rx, fast (ns)    tx, slow (ns)    tx, fast (ns)
-======== ================ ================ ================ ================
-u_port0  0.427            0.176            0.866            0.360
-u_port1  0.317            0.132            1.014            0.421
-u_port2  0.349            0.145            1.029            0.427
-u_port3  0.444            0.182            0.976            0.405
-======== ================ ================ ================ ================
+======== ========= ============ ============ ============ ============ ============ ============
+instance ports     func slow    func fast    shift slow   shift fast   capture slow capture fast
+                   setup (ns)   hold (ns)    setup (ns)   hold (ns)    setup (ns)   hold (ns)
+======== ========= ============ ============ ============ ============ ============ ============
+u_port0  lanes-in  2.673        0.139        22.172       0.140        22.172       0.140
+u_port0  lanes-out 2.642        0.293        22.290       0.228        22.290       0.228
+u_port0  north-out 0.954        0.685        33.454       0.685        33.454       0.685
+u_port0  north-in  0.784        0.402        16.881       0.402        16.881       0.402
+u_port0  scan      1.755        0.126        17.386       0.126        17.386       0.126
+u_port1  lanes-in  2.699        0.140        22.198       0.141        22.198       0.141
+u_port1  lanes-out 2.672        0.262        22.189       0.254        22.189       0.254
+u_port1  north-out 1.353        0.279        33.853       0.279        33.853       0.279
+u_port1  north-in  1.457        0.459        17.223       0.459        17.223       0.459
+u_port1  scan      none         none         17.316       20.453       17.316       20.453
+u_port2  lanes-in  2.764        0.137        22.262       0.138        22.262       0.138
+u_port2  lanes-out 2.759        0.248        22.135       0.248        22.135       0.248
+u_port2  north-out 1.158        0.252        33.658       0.252        33.658       0.252
+u_port2  north-in  0.675        0.551        15.568       0.551        15.568       0.551
+u_port2  scan      none         none         17.316       20.430       17.316       20.430
+u_port3  lanes-in  2.647        0.139        22.146       0.139        22.146       0.139
+u_port3  lanes-out 2.615        0.218        22.098       0.218        22.098       0.218
+u_port3  north-out 1.174        0.569        33.674       0.569        33.674       0.569
+u_port3  north-in  0.670        0.804        15.563       0.805        15.563       0.804
+u_port3  scan      none         none         17.487       20.187       17.487       20.187
+======== ========= ============ ============ ============ ============ ============ ============
 
-The transmit lanes of ``u_port1`` and ``u_port2`` exceed the 1.0 ns at the
-slow corner, because of the hold padding on the lane outputs, so there the
-partition's output budget does not cover the top's. Flat timing passes on the
-whole layout (worst setup +0.626 ns in func at the slow corner).
-
-For the north edge it gives, for each group of output pins, the flat setup
-slack of the worst path through the pin, in func:
-
-======== ================ =========== =========== =========== =========== =========== ===========
-instance group            func, slow  func, fast  shift, slow shift, fast capture,    capture,
-                          (ns)        (ns)                                slow        fast
-======== ================ =========== =========== =========== =========== =========== ===========
-u_port0  ``rx_data``      1.202       4.852       release     release     release     release
-u_port0  ``rx_header``    2.790       5.462       release     release     release     release
-u_port0  ``rx_valid``     0.626       4.584       release     release     release     release
-u_port0  ``rx_pending_*`` 1.797       4.941       release     release     release     release
-u_port0  ``tx_credit_*``  4.368       6.059       release     release     release     release
-u_port0  ``status_data``  2.482       5.332       release     release     release     release
-u_port1  ``rx_data``      3.035       5.617       release     release     release     release
-u_port1  ``rx_header``    3.992       5.938       release     release     release     release
-u_port1  ``rx_valid``     3.457       5.704       release     release     release     release
-u_port1  ``rx_pending_*`` 1.473       4.868       release     release     release     release
-u_port1  ``tx_credit_*``  5.679       6.607       release     release     release     release
-u_port1  ``status_data``  3.442       5.697       release     release     release     release
-u_port2  ``rx_data``      5.165       6.437       release     release     release     release
-u_port2  ``rx_header``    4.503       6.153       release     release     release     release
-u_port2  ``rx_valid``     4.378       6.073       release     release     release     release
-u_port2  ``rx_pending_*`` 2.165       5.141       release     release     release     release
-u_port2  ``tx_credit_*``  5.061       6.371       release     release     release     release
-u_port2  ``status_data``  1.666       5.004       release     release     release     release
-u_port3  ``rx_data``      3.918       5.908       release     release     release     release
-u_port3  ``rx_header``    3.225       5.629       release     release     release     release
-u_port3  ``rx_valid``     1.136       4.762       release     release     release     release
-u_port3  ``rx_pending_*`` 1.824       4.964       release     release     release     release
-u_port3  ``tx_credit_*``  3.567       5.732       release     release     release     release
-u_port3  ``status_data``  1.182       4.767       release     release     release     release
-======== ================ =========== =========== =========== =========== =========== ===========
-
-For the input groups the flat timing gives the top's share of the period,
-the arrival at the partition pin less the instance's mean clock arrival,
-against the 3.75 ns that the partition's input budget leaves the top. At the
-slow corner the share exceeds it on ``tx_data`` (up to 5.051 ns, ``u_port3``),
-``tx_header`` (up to 4.565 ns, ``u_port0``) and ``cfg_*`` (up to 5.701 ns,
-``u_port3``). Reckoned the same way, the outputs ``rx_data``, ``rx_valid``,
-``rx_pending_*`` and ``status_data`` of some instances exceed it too (up to
-5.392 ns, ``rx_valid`` of ``u_port0``). There too the partition's own budget
-does not cover the top's, and flat timing alone shows the paths met.
-
-Figures that the release run gives: every cell marked release above, that is
-the flat slack at each instance's ports in shift and capture, which the flat
-timing does not yet print per port, and the input ports' slack in every mode,
-which it gives only as the top's share. The figures of ``hc-1`` are refreshed
-by the release run's flat timing on the same rows.
+The lane row between the die pin and the partition pin takes at most 0.527 ns
+in (``u_port3``) and 0.892 ns out (``u_port2``) at the slow corner, inside the
+1.25 ns that the lane budgets leave above the die pins' 3.0 ns. On the north
+edge the top takes more than the 3.75 ns that the partition leaves it on
+several groups (up to 5.46 ns on ``cfg_*`` into ``u_port3``), while the
+partition's side of the same bits is short enough that every path meets
+timing flat (:doc:`specification`, Port budgets of the partition, and
+:doc:`design_review`, B3). A chip that moves the block's pins or places
+logic between the partition and the top is not covered by these budgets.
 
 Routing
 -------

@@ -15,26 +15,21 @@ a testbench run (``+test=NAME``), a run of ``make model``, a property check of
 the testbench, or a flow or sign-off run named by its run record.
 
 The testbench results are those of the sign-off's bench, coverage and mutant
-steps on the RTL of commit 39bcc9f, in which all eleven runs pass at both
-levels (Testbench, Figures). The same runs pass on the synthesized and the
-final netlists of both levels from three random start states and from all
-ones, and on the RTL from random start states. Coverage and the mutant runs
-pass at both levels, with every survivor explained (Testbench, Coverage and
-mutants). A run passing means that every check that it makes held. The
-testbench does not enable the RTL's assertions. The ``make model`` outcomes
-are those recorded in :doc:`protocol_model` (Results), where every main run
-passes and every variant fails with the error that its choice prevents.
+steps of the release run ``rel-1`` on the RTL of commit 83d5601, in which all
+twelve runs pass at both levels (Testbench, Figures). The same runs pass on
+the synthesized and the final netlists of both levels in sign-off's
+gate-level runs. Coverage and the mutant runs pass at both levels, with every
+survivor explained (Testbench, Coverage and mutants). A run passing means
+that every check that it makes held. The testbench does not enable the RTL's
+assertions. The ``make model`` outcomes are those recorded in
+:doc:`protocol_model` (Results), where every main run passes and every variant
+fails with the error that its choice prevents.
 
-The partition is signed off: run ``so-5`` ended SIGNOFF PASS with 28 checks on
-the layout of commit 6e55c4b (Partition sign-off). The top is routed, and its
-sign-off has not passed. Its first whole run (``lt-so-1``) failed ten checks.
-Its second whole run (``lt-so-2``), on the layout rebuilt with straps in the
-lane buffer row and repaired after routing, ended SIGNOFF OPEN with 26 checks
-passing. Four checks stay open: the unlisted crossings and unconstrained
-endpoints at the partitions' scan and ``rx_header[47]`` pins, whose views
-carry no timing arcs there, and the equivalence and RTL checks at
-``u_port0/scan_in``, which the top's scan segment drives (Top sign-off, Second
-whole run).
+Both levels are signed off. The release run ``rel-1``, one ``make signoff``
+from an empty build folder at commit 83d5601, ended SIGNOFF PASS on the
+partition (``so-7``) and on the top (``lt-so-6``), and the project's own
+checks passed on the same build (``oc-5``). Earlier runs named in the table
+are those in which a case was first seen covered.
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +439,9 @@ from building the fixes (B1 to B3).
      - serious
      - The top's segment follows port 3 and ends in its own lockup latch
        ahead of the ``scan_out`` pins, the only ports listed as inserted.
-     - top sign-off's ``equiv`` and ``rtl`` checks (pass in ``lt-sta-8``,
-       with no register left undecided); scan shift simulation
+     - top sign-off's ``equiv`` and ``rtl`` checks (pass in ``lt-sta-8``
+       and ``lt-so-6``, with no register left undecided); scan shift
+       simulation through all eight chains (``oc-5``)
    * - D2
      - The divider register, a core-domain sink, was clocked 1.35 ns before
        the latest flop, so the core skew was 1.350 ns against 0.7 ns.
@@ -453,7 +449,9 @@ from building the fixes (B1 to B3).
      - The register lies inside the window, at its early side, and the
        ``clk_axi`` registers follow as a group of their own, reported with
        their offset (:doc:`floorplan`, Clock tree).
-     - clock report at the slow and fast corners in every mode
+     - clock report at the slow and fast corners in every mode: core skew
+       0.401 ns and 0.170 ns, ``clk_axi`` offset 0.834 ns in func at the
+       slow corner (``oc-5``, passes)
    * - D3
      - The partition's lane budgets equalled the die pins' 3.0 ns, although
        the top puts a buffer, its wire and hold padding between the die pin
@@ -463,8 +461,9 @@ from building the fixes (B1 to B3).
      - Lane budgets at the partition pin are the die's 3.0 ns plus the top's
        lane row at the slow corner, rounded up to 4.25 ns each way
        (:doc:`specification`, Port budgets of the partition).
-     - partition sign-off with the derived budgets; flat timing prints the
-       lane row's delay on every layout
+     - partition sign-off with the derived budgets (``so-7``, passes); flat
+       timing prints the lane row's delay on every layout (at most 0.527 ns
+       in and 0.892 ns out in ``oc-5``)
    * - D4
      - With request beats offered in random port order, the single
        ``fab_in_req`` channel blocks at its head and the slowest port falls
@@ -483,7 +482,8 @@ from building the fixes (B1 to B3).
        the top's core mean), and ``clk_axi`` gets a tree of two buffer
        levels built by place in place of the tree builder's six, which takes
        about 0.3 ns off the offset.
-     - top sign-off's ``slack`` check in every mode and corner; flat timing
+     - top sign-off's ``slack`` check in every mode and corner (``lt-so-6``,
+       passes, worst setup +0.125 ns); flat timing (``oc-5``, passes)
    * - C2
      - ``rst_axi_n`` is timed against the core clock's mean and captured on
        ``clk_axi``: its removal slack of 0.283 ns at the fast corner would
@@ -491,7 +491,8 @@ from building the fixes (B1 to B3).
      - serious
      - The earlier divider register of C1 brings it back, and the repairs
        after the tree and after routing pad what remains.
-     - top sign-off's ``slack`` check, removal included
+     - top sign-off's ``slack`` check, removal included (``lt-sta-9``:
+       ``rst_axi_n`` removal +0.900 ns slow; ``lt-so-6`` passes)
    * - C3
      - The changed plan understated the ``clk_axi`` offset (1.1 to 1.25 ns,
        not 0.8 to 1.0), counted 148 ``clk_axi`` registers where there are 80,

@@ -122,35 +122,31 @@ Metal3 and Metal5.
 Routed layouts
 --------------
 
-The partition's figures are those of its signed-off layout, commit 6e55c4b.
-The top's are those of its second whole sign-off run (``lt-so-2``), on the
-repaired layout of commit c7b7cf9, where that run gives them, and otherwise
-of the run named.
+The figures are those of the release run ``rel-1`` at commit 83d5601, from
+the sign-off runs of both levels (``so-7``, ``lt-so-6``) and the project's own
+checks (``oc-5``).
 
 ===================================== ============================ ============================
 figure                                partition                    top
 ===================================== ============================ ============================
-cell area                             583,382 um2 (``so-2``)       690,073 um2 (``lt-so-2``)
-utilization, partitions as macros     53.5% (``so-2``)             77.5% (``lt-so-1``)
-placed cells                                                       34,361 (``lt-so-2``)
-antenna diodes                                                     2,794 (``lt-so-1``)
-wire                                  1.81 m (``so-5``)            4.64 m, 304,432 vias
-                                                                   (``lt-so-2``)
-hold buffers                          209, 0.42% of cell area      2,656, 4.3% of the
-                                      (``lp-check-3``)             675,741 um2 of logic and
-                                                                   clock cells (``lt-so-1``)
-global route                          3 gcell edges over their     65 gcell edges over
-                                      adjusted capacity by 4       (``lt-ir-1``)
-                                      tracks in all (``lp-grt-2``)
-router violations                     0 (``lp-route-2``)           0 (``lt-eco-1``)
-power                                 31.6 mW (``so-2``)           166.6 mW (``lt-so-2``)
+cell area                             585,108 um2                  693,284 um2
+utilization, partitions as macros     53.6%                        77.5%
+placed cells                          23,970                       35,028
+antenna diodes                        not counted                  2,787: 2,773 at the
+                                                                   partition edges, 14 from
+                                                                   the router's repair
+wire                                  1.81 m, 204,931 vias         4.73 m, 324,418 vias
+hold buffers                          234, 0.45% of cell area      3,076, 4.38% of cell area
+global route                          4 gcell edges over their     59 gcells over capacity
+                                      adjusted capacity, with free
+                                      tracks
+router violations                     0                            0
+power, workload                       31.2 mW                      165.5 mW
 ===================================== ============================ ============================
 
-The limit on hold buffers is 8% of the cell area at each level. The repair
-after the top's last route (``lt-eco-1``) added 108 hold buffers, 12 resized
-cells and 20 buffers for capacitance to the layout of ``lt-ir-1``. The top's
-share of hold buffers was not counted on that layout. No metal fill was added at
-either level, since the fill is filler cells only.
+The limit on hold buffers is 8% of the cell area at each level. Their classes
+and how hold was closed are recorded in ``runs/hold_closure.rst``. No metal
+fill was added at either level, since the fill is filler cells only.
 
 Clock tree
 ----------
@@ -205,40 +201,40 @@ eight lockup latches and the five clock pins of the three SRAMs, which are
 balanced at the pin like the flops. The macros' own internal clock delay is
 part of their timing arcs and is not balanced against.
 
-The routed figures below are at the slow corner. Inside the partition they
-come from the route check of commit 6e55c4b (``lp-check-3``). Across the die
-they come from the flat clock arrival on the layout of ``lt-so-1``, with the
-partition's routed netlist in all four instances and the extracted parasitics
-of both levels, in functional mode (Top clock tree, Flat clock arrival). The
-later layouts of the top were not measured this way.
+The routed figures below are at the slow corner, from the flat clock report
+of the release run (``oc-5``, commit 83d5601): both levels' routed netlists
+with the partition in all four instances and the extracted parasitics of both
+levels, in functional mode. A sink's insertion is the mean of its early and
+late arrival.
 
 ==================================================== ================ ======================================
 budget, slow corner                                  limit            as built
 ==================================================== ================ ======================================
-insertion, clock pin to every register and macro     5.1 ns           3.995 to 4.371 ns
-top clock pin to the partitions' clock pins          2.9 ns           2.704 to 2.755 ns
-partition pin to its registers and macro pins        1.9 ns           1.250 to 1.495 ns, SRAM clock
-                                                                      pins 1.250 to 1.260 ns
-margin                                               0.3 ns           0.729 ns left at the latest pin
-skew over the four partitions, the top and every     0.7 ns           0.376 ns, the divider register
-macro clock pin                                                       left out
-skew inside a partition, macro pins included         0.3 ns           0.245 ns
-spread of the four partition pins after balancing    0.1 ns           0.051 ns
-top registers against the partitions' range          0.15 ns each     4.153 to 4.371 ns against
-                                                     side             4.124 to 4.293 ns
+insertion, clock pin to every register and macro     5.1 ns           3.267 to 3.668 ns over the core
+                                                                      domain; ``clk_axi`` registers 4.309
+                                                                      to 4.397 ns
+top clock pin to the partitions' clock pins          2.9 ns           2.206 to 2.286 ns (late arrival)
+skew over the four partitions, the top and every     0.7 ns           0.401 ns, the divider register
+macro clock pin                                                       included
+skew inside a partition, macro pins included         0.3 ns           0.288 ns
+spread of the four partition pins after balancing    0.1 ns           0.080 ns
+top registers against the partitions' range          none             3.274 to 3.668 ns against 3.267 to
+                                                                      3.631 ns
+margin to the insertion limit                        0.3 ns           0.703 ns at the latest ``clk_axi``
+                                                                      register
 ==================================================== ================ ======================================
 
-The SRAM clock pins of the four instances arrive at 3.995 to 4.044 ns. At the
-fast corner the whole core arrives at 1.781 to 1.992 ns, and the partition's
-own pins at 0.540 to 0.650 ns. The divider register, clocked early on purpose,
-arrives at 3.095 ns slow and 1.457 ns fast and is left out of the skew. The
-sign-off's own skew figure counts the top's registers alone with the divider
-register included, 1.180 ns (``lt-so-1``). Its ``clocks`` check passes on
-both whole runs of the top, with a clock latency of 4.150 ns and a port skew
-of 0.252 ns in ``lt-so-1`` and 3.699 ns and 0.269 ns on the repaired layout
-(``lt-so-2``). The partition's
-sign-off gives 1.537 ns of latency, 0.152 ns of skew and 0.102 ns of port skew
-(``so-2``).
+The 20 SRAM clock pins arrive at 3.267 to 3.367 ns, and the earliest core sink
+is an SRAM clock pin of ``u_port1``. The divider register arrives with the
+top's registers, and the ``clk_axi`` registers come 0.834 ns after the core
+mean in func and 0.491 ns in shift and capture, where the mux bypasses the
+register. At the fast corner the core domain arrives at up to 1.587 ns with a
+skew of 0.170 ns, and the ``clk_axi`` offset is 0.337 ns. The largest clock
+slew is 0.288 ns, at the input of the first ``clk_axi`` tree buffer. The
+sign-off's ``clocks`` check passes on the release layout (``lt-so-6``), with a
+latency of 4.549 ns that is taken at the ``clk_axi`` registers and a port
+skew of 0.555 ns. The partition's sign-off gives 1.493 ns of latency, 0.146
+ns of skew and 0.079 ns of port skew (``so-7``).
 
 Power grid
 ----------

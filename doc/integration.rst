@@ -7,10 +7,10 @@ times (``u_port0`` to ``u_port3``, port 0 westmost). The block sits between
 the PHY row on its south side and the fabric on its north side. Its ports,
 formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
-supply and respect, with the figures measured on the present layouts: the
-partition of ``lp-route-4`` and the top of ``lt-eco-3``, timed by sign-off in
-``lt-sta-8`` and by the project's flat timing in ``hc-1``. The release run of
-``make signoff`` replaces every figure of these runs.
+supply and respect, with the figures of release 1.0: the release run ``rel-1``, one
+``make signoff`` from an empty build folder at commit 83d5601, in which both
+levels end SIGNOFF PASS (``so-7``, ``lt-so-6``) and the project's own checks
+pass (``oc-5``), and the hand-off views written from that build (``ho-2``).
 
 Hand-off views
 --------------
@@ -39,7 +39,7 @@ file                        contents
 =========================== ============================================================================
 
 ``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts
-(``ho-1`` for the top, the views of ``lp-route-4`` for the partition):
+(``ho-2``):
 
 ========= ======================= ================================ ============ ==============
 level     outline (um)            signal pins                      layers       supply pins
@@ -52,8 +52,9 @@ link_port 880 x 1787.94           696 north, 128 south             Metal2 and   
                                                                    Metal4 south
 ========= ======================= ================================ ============ ==============
 
-The top's abstract matched its layout pin for pin, with no offset (``ho-1``).
-Two faults of the views are open. The top's abstract obstructs Metal1 to
+The top's abstract matched its layout pin for pin, with no offset, when it
+was compared once with the layout of ``lt-eco-2`` (``ho-1``, with the same
+script). Two faults of the views found there are open. The top's abstract obstructs Metal1 to
 TopMetal2 over its whole outline, its supply pins included, so a chip router
 that does not accept a pin inside an obstruction of the same layer cannot
 reach the supply straps. The top's timing model differs from flat timing by 80
@@ -96,46 +97,40 @@ fabric clocked at the root would see this block's outputs up to the whole
 insertion delay late.
 
 Each hand-off SDC states the latency of its corner in its comments and in its
-delays. The hand-off SDCs of ``ho-1`` (top of ``lt-eco-2``) and sign-off's
-mean arrival on the present top (``lt-sta-8``) give:
+delays. The hand-off SDCs of the release (``ho-2``) give:
 
-======== ====================== ====================== ====================== ======================
-corner   func, hand-off SDC     shift and capture,     func, ``lt-sta-8``     shift and capture,
-         ``ho-1`` (ns)          hand-off SDC ``ho-1``  (ns)                   ``lt-sta-8`` (ns)
-                                (ns)
-======== ====================== ====================== ====================== ======================
-slow     3.618                  3.615                  3.719                  3.724
-typ      2.290                  2.288                  2.380                  2.383
-fast     1.561                  1.561                  1.638                  1.640
-======== ====================== ====================== ====================== ======================
+======== ================ ================ ================
+corner   top, func (ns)   top, shift and   partition, func
+                          capture (ns)     (ns)
+======== ================ ================ ================
+slow     3.753            3.759            1.493
+typ      2.413            2.416            0.936
+fast     1.671            1.673            0.619
+======== ================ ================ ================
 
 The delays in each SDC take the reference register's early arrival for
-minimum and its late arrival for maximum delays (3.437 and 3.799 ns at the
-slow corner in ``ho-1``). The tester clocks ``clk_core`` at 25 MHz in shift and
-capture and must apply the same latency to its scan data. The release run's
-hand-off SDCs replace all of these figures.
+minimum and its late arrival for maximum delays. The tester clocks
+``clk_core`` at 25 MHz in shift and capture and must apply the same latency
+to its scan data.
 
-The flat clock report of ``hc-1`` (both levels' routed netlists and
-extracted parasitics) gives the insertion over every register and SRAM clock
-pin:
+The flat clock report of the release (``oc-5``, both levels' routed netlists
+and extracted parasitics) gives the insertion over every register and SRAM
+clock pin:
 
 ============================== ============ ============
 figure                         slow (ns)    fast (ns)
 ============================== ============ ============
-mean over the core domain      3.322        1.458
-latest sink                    3.708        1.584
-skew over the core domain      0.693        0.246
-``clk_axi`` registers, offset  +0.963       +0.374
+mean over the core domain      3.537        1.541
+latest sink                    3.668        1.587
+skew over the core domain      0.401        0.170
+``clk_axi`` registers, offset  +0.834       +0.337
 from the core mean, func
-mean per instance, ``u_port0`` 3.232 to     1.428 to
-to ``u_port3``                 3.325        1.465
 ============================== ============ ============
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
-skew of ``hc-1`` lies 7 ps under its limit at the slow corner. The flat mean
-lies 0.4 ns below the arrival that sign-off and the hand-off SDCs take, which
-was not traced. The latency to supply is the one that the hand-off SDC of the
-corner states.
+flat mean lies 0.2 ns below the arrival that the hand-off SDC takes, since
+the SDC takes the late arrival of its reference register. The latency to
+supply is the one that the hand-off SDC of the corner states.
 
 ``axi_aclk``
 ------------
@@ -193,8 +188,7 @@ The block relies on the fabric for these rules.
   one frame every 8 cycles on every port (:doc:`interface`, Top ports). In
   random port order the slowest port sends a new frame every 10.84 cycles, as
   measured by the testbench run ``+test=random_order`` at commit c844d93,
-  which bounds the figure at 11.75 cycles. Every port still delivers one frame
-  every 8 cycles.
+  which bounds the figure at 11.75 cycles.
 * Accept every response on ``fab_out_rsp``. Its ready must not wait on any
   request channel, because the shared pool has already covered each response.
 * Answer every load received on ``fab_out_req`` with exactly one load or error
@@ -239,14 +233,15 @@ the ``clk_core`` pin. Every chain runs in this order:
 ================== ================== =============== ================
 chains             flops              lockup latches  run
 ================== ================== =============== ================
-0                  4,113              5               ``hc-1``
-2, 4, 6            4,114              5               ``hc-1``
-1, 3, 5, 7         4,118              5               ``hc-1``
+0, 2               4,113              5               ``oc-5``
+4, 6               4,114              5               ``oc-5``
+5                  4,117              5               ``oc-5``
+1, 3, 7            4,118              5               ``oc-5``
 ================== ================== =============== ================
 
-The scan shift simulation of ``hc-1`` shifted a pattern through all eight
-chains of the routed netlists of ``lp-route-4`` and ``lt-eco-3`` with no
-mismatch. ``scan_out`` is 0 while ``test_mode`` is low. The modes are given in
+The scan shift simulation of ``oc-5`` shifted a pattern through all eight
+chains of the release's routed netlists with no mismatch. ``scan_out`` is 0
+while ``test_mode`` is low. The modes are given in
 :doc:`specification` (Modes). The SRAMs are not on the chains, and their BIST
 inputs are tied off, since memory test belongs to the chip's memory test flow.
 
@@ -262,14 +257,13 @@ their drops add:
 =========== ========= ================== =========================== ==============
 level       share     from               measured                    run
 =========== ========= ================== =========================== ==============
-partition   2.0%      its TopMetal1 pins 0.058% (0.69 mV)            ``so-6``
-top         1.0%      its TopMetal2      VDD 0.48% (5.7 mV),         ``lt-ir-1``,
-                      straps             VSS 0.25%                   ``lt-so-2``
+partition   2.0%      its TopMetal1 pins VDD 0.040%, VSS 0.060%       ``so-7``
+top         1.0%      its TopMetal2      VDD 0.46% (5.5 mV),          ``lt-so-6``
+                      straps             VSS 0.25%
 =========== ========= ================== =========================== ==============
 
 The chip's own drop up to the straps is not part of these shares and belongs
-to the chip's budget. The present top (``lt-eco-3``) has no IR figure yet,
-and the top's figures are those of an earlier layout.
+to the chip's budget.
 
 Chip straps on TopMetal2 next to the block's must keep the kit's rule
 TM2.bR: two TopMetal2 lines wider than 5 um that run side by side for over
@@ -285,14 +279,13 @@ testbench's sustained workload, in function:
 =========== ============ ============
 level       power (mW)   run
 =========== ============ ============
-link_top    166.6        ``lt-so-2``
-link_port   31.4         ``so-6``
+link_top    165.5        ``lt-so-6``
+link_port   31.2         ``so-7``
 =========== ============ ============
 
-The top's figure contains the four partitions, 126.5 mW of the 166.5 mW of
-``lt-so-1``, and comes from an earlier layout than the present one. Sign-off
-leaves glitch power out, since the activity comes from a simulation without
-cell delays. Shift and capture power were not computed.
+The top's figure contains the four partitions. Sign-off leaves glitch power
+out, since the activity comes from a simulation without cell delays. Shift
+and capture power were not computed.
 
 Partition budgets
 -----------------

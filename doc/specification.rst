@@ -558,14 +558,15 @@ slow corner with sign-off's extracted parasitics, as the worst bit of each
 instance: up to 1.068 ns in (u_port3) on the layout of ``lt-eco-2``, and up to
 1.029 ns out (u_port2) on that of ``lt-eco-3``, where the hold split had moved
 the padding to the outputs. Each is rounded up to the next 0.25 ns, since the
-hold padding moves with each route of the top. Flat timing prints the same delays on every
-layout (Verification).
+hold padding moves with each route of the top. Flat timing prints the same
+delays on every layout: on the release layout (``oc-5``) the row takes at most
+0.527 ns in and 0.892 ns out.
 
 On the north edge the top's side of a path is its register, its logic and
 the wire to the partition's pin, and on several groups it takes more than the
 3.75 ns that the partition's budget leaves it. The table gives the top's
 share of the period at the worst bit of each group, measured by flat timing at
-the slow corner in func (run ``oc-3``): for a partition input, the arrival at
+the slow corner in func (run ``oc-5``, the release): for a partition input, the arrival at
 the pin after the instance's mean clock arrival, and for an output, the period
 less the setup uncertainty, the partition's side and the flat slack. Where the
 share is over 3.75 ns, the partition's side of those bits is short enough that
@@ -575,19 +576,19 @@ top there (:doc:`design_review`, B3).
 =================== ===== ======= ======= ======= =======
 group               dir   u_port0 u_port1 u_port2 u_port3
 =================== ===== ======= ======= ======= =======
-``rx_data``         out   4.68    3.44    1.47    2.76
-``rx_header``       out   4.63    3.14    3.08    3.56
-``rx_valid``        out   5.37    3.10    1.80    4.92
-``rx_pending_*``    out   4.49    4.23    4.53    4.56
-``tx_credit_*``     out   1.77    0.57    1.38    2.92
-``status_data``     out   4.12    3.31    4.89    5.26
-``tx_data``         in    5.34    4.02    5.15    5.24
-``tx_header``       in    4.18    4.11    3.96    4.04
-``tx_valid``        in    2.55    1.92    1.66    2.21
-``rx_grant_*``      in    2.15    1.45    2.20    4.30
-``cfg_*``           in    3.04    3.65    5.52    5.63
-``status_select``   in    1.67    2.05    3.24    3.32
-``rst_n``           in    2.82    2.14    3.47    3.52
+``rx_data``         out   4.86    3.16    1.40    2.62
+``rx_header``       out   4.85    3.18    2.20    2.93
+``rx_valid``        out   4.75    3.13    1.79    4.09
+``rx_pending_*``    out   4.86    4.28    4.84    4.60
+``tx_credit_*``     out   1.80    0.54    1.47    2.74
+``status_data``     out   3.65    2.63    4.34    4.46
+``tx_data``         in    5.17    4.19    5.08    5.16
+``tx_header``       in    4.65    4.76    3.84    3.79
+``tx_valid``        in    2.50    1.86    1.64    2.16
+``rx_grant_*``      in    2.34    1.56    2.18    3.51
+``cfg_*``           in    2.65    3.21    5.34    5.46
+``status_select``   in    1.65    2.12    3.40    3.45
+``rst_n``           in    2.67    2.54    4.19    4.18
 =================== ===== ======= ======= ======= =======
 
 Every minimum is 0 ns, because the top owns the wires between the levels and
@@ -819,51 +820,38 @@ utilization at the floorplan (53.5% routed, cells, taps and macros over the
 core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
 40 um apart (39.68 um as drawn) and a north strip of 656.46 um.
 
-The partition is signed off. Sign-off run ``so-5``, on the layout of commit
-6e55c4b, ended SIGNOFF PASS with 28 checks passed and its figures recorded
-(Partition sign-off). The top is placed around the four hardened partitions,
-given its clock trunk, spine and trees, routed, and repaired after routing on
-its own extracted parasitics, first in the functional mode and then in shift
-mode, and its GDS holds the partitions' layouts. The partition views carry
-the scan arcs. The last whole run (``lt-so-4``, on the layout of run
-``lt-eco-2``) passes 27 checks and leaves two open on their pending rows, so
-the top stands at SIGNOFF OPEN and is not signed off (Top sign-off, Fourth
-run).
-
-======================= ====================================================
-open item at the top    reason
-======================= ====================================================
-equivalence of macros   ``u_port0/scan_in[7:0]`` differ, as the top's scan
-                        segment drives them from its lockup latches, and the
-                        sign-off's list of inserted logic takes only ports
-RTL check               the same eight pins, and five registers of the
-                        AXI4-Lite block left undecided behind the latches
-clock report            skew 1.350 ns at the slow corner from the divider
-                        register, clocked ahead on purpose; without it the
-                        spread was 0.376 ns on the ``lt-so-1`` layout;
-                        insertion 3.615 ns
-======================= ====================================================
-
-The kit's extra DRC rules, its density rules and the stricter antenna deck
-were not run on the top, and the top has no metal fill.
+Release 1.0 is signed off. One ``make signoff`` from an empty build folder
+at commit 83d5601 (run ``rel-1``) rebuilt both levels from the RTL to GDS,
+the top's two post-route repairs included, and ended SIGNOFF PASS on the
+partition (``so-7``, 29 checks) and on the top (``lt-so-6``, 30 checks) with
+the locked limits and their die-area goals, and the project's own checks
+passed on the same build (``oc-5``). Nothing is pending. The kit's extra DRC
+rules were left out at the top, as its sign-off configuration states, and
+neither level has metal fill or a density check.
 
 ==================================== ================== =====================
-figure                               partition (so-5)   top (lt-so-4)
+figure                               partition (so-7)   top (lt-so-6)
 ==================================== ================== =====================
-setup slack, worst, slow             +0.461 ns          +0.236 ns
-hold slack, worst                    +0.046 ns          +0.095 ns
-clock latency, slow                  1.537 ns           3.700 ns
-port skew                            0.102 ns           0.269 ns
-static drop, VDD                     0.06%              0.48%
-cell area                            583,382 um2        690,303 um2
-power                                31.6 mW            166.6 mW
+setup slack, worst, slow             +0.978 ns          +0.125 ns
+hold slack, worst, fast              +0.053 ns          +0.102 ns
+clock latency, slow                  1.493 ns           4.549 ns
+port skew                            0.079 ns           0.555 ns
+static drop, VDD                     0.06%              0.46%
+cell area                            585,108 um2        693,284 um2
+power, workload                      31.2 mW            165.5 mW
 ==================================== ================== =====================
+
+The top's clock latency and port skew of sign-off take the ``clk_axi``
+registers, which follow the divider, with the core. Over the core domain the
+flat clock report gives an insertion of 3.668 ns and a skew of 0.401 ns at
+the slow corner (``oc-5``).
 
 The layouts and the clock budgets as built are described in :doc:`floorplan`.
 
-All eleven testbench runs pass on the RTL at commit 39bcc9f, at both levels,
-with ``frame_interval_cycles`` 8 and ``nack_replay_cycles`` 8. They also pass
-on the synthesized and the final netlists of both levels from random start
-states, and the coverage and mutant checks of the sign-off pass at both
-levels. :doc:`design_review` gives the check behind each finding and its
-result.
+All twelve testbench runs pass on the RTL at commit 83d5601, at both levels,
+with ``frame_interval_cycles`` 8, ``nack_replay_cycles`` 8 and
+``random_order_frame_interval_cycles`` 10.84. They also pass on the
+synthesized and the final netlists of both levels in sign-off's gate-level
+runs, and the coverage and mutant checks pass at both levels (``so-7``,
+``lt-so-6``). :doc:`design_review` gives the check behind each finding and
+its result.

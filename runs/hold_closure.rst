@@ -295,6 +295,70 @@ the routed top it printed ``hold buffers link_top: over the limit`` and the
 make call failed, and with ``HOLD_PATTERN='repair[0-9]*'`` it stopped with
 ``no instance named repair[0-9]* in ...``.
 
+Release layouts
+---------------
+
+The generator was run again, with the loop above and the names of the table
+of layouts, on the build of the release run ``rel-1`` (commit 83d5601, both
+levels SIGNOFF PASS). These figures replace those of ``hc-1`` above for the
+release.
+
+Hold buffers of the partition, classified with ``link_port.func.sdc``:
+
+=============================== ====== ========== ======== ============ =============
+class                           count  area um2   % cells  worst hold   worst setup
+                                                           (slow, ns)   (slow, ns)
+=============================== ====== ========== ======== ============ =============
+lane ports                      64     894.5      0.15     0.337        2.026
+partition-to-top buses          17     123.4      0.02     0.368        2.757
+replay read path                20     166.9      0.03     0.301        3.085
+scan shift paths                21     217.7      0.04     0.317        2.376
+other SRAM pins                 111    1,215.6    0.21     0.247        4.059
+other                           1      7.3        0.00     0.427        2.746
+total                           234    2,625.4    0.45
+=============================== ====== ========== ======== ============ =============
+
+Hold buffers of the top before and after the two post-route repairs:
+
+=============================== ================= ================= ==================
+class                           before repair     after repair      % cells after
+                                (count, um2)      (count, um2)
+=============================== ================= ================= ==================
+lane ports                      625, 5,700.8      625, 5,700.8      0.84
+partition-to-top buses          23, 194.1         265, 2,014.0      0.30
+clk_core to clk_axi crossings   44, 713.1         44, 713.1         0.11
+fabric ports                    746, 10,383.8     944, 11,820.8     1.74
+scan shift paths                1,036, 8,246.4    1,111, 8,790.8    1.30
+other                           59, 455.4         87, 658.6         0.10
+total                           2,533, 25,693.7   3,076, 29,698.1   4.38
+=============================== ================= ================= ==================
+
+Before the repairs hold was met everywhere and setup was not (-0.235 ns in
+func at the slow corner). The functional repair's setup fixes sped up paths
+into the east pair register and the fabric input stage, and its hold pass then
+padded them again: 242 of the 543 new hold buffers serve
+``u_merge.u_pair_east.pair_data`` and 198 the fabric ports. Setup ended at
++0.124 ns and hold at +0.101 ns. The worst slack of each level, from the same
+sessions:
+
+========== ======== ================ ================ ================ ================
+level      mode     setup, slow (ns) hold, slow (ns)  setup, fast (ns) hold, fast (ns)
+========== ======== ================ ================ ================ ================
+link_port  func     0.977            0.236            2.536            0.053
+link_port  shift    2.958            0.236            3.421            0.053
+link_port  capture  2.958            0.236            3.421            0.053
+top before func     -0.235           0.292            2.378            0.077
+top before shift    1.810            0.292            3.020            0.067
+top before capture  1.810            0.292            3.020            0.067
+top after  func     0.124            0.313            2.378            0.101
+top after  shift    1.810            0.313            3.020            0.101
+top after  capture  1.810            0.313            3.020            0.101
+========== ======== ================ ================ ================ ================
+
+Sign-off's own figures on the same layouts (``so-7``, ``lt-so-6``) are
++0.978 ns setup and +0.053 ns hold for the partition and +0.125 ns and +0.102
+ns for the top.
+
 Not measured
 ------------
 
@@ -305,5 +369,6 @@ Not measured
 * The partition has no table before its repairs: its hold buffers are
   inserted at the clock tree and after global routing, before any extracted
   parasitics exist. Its flow log figures are given instead.
-* The lane row's output delay over the partition's budget, found above, is
-  not mended.
+* The lane row's output delay over the partition's budget, found above on
+  ``lt-eco-3``, was mended by the budget of 4.25 ns (0.892 ns of lane row in
+  the release run against 1.25 ns).

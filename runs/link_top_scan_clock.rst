@@ -48,14 +48,14 @@ moved each pin half as far as it meant to. The split now runs first, one
 buffer at a time on the fast corner's margins, and the repairs follow in the
 same hook (``lt-grt-8``: 49 gcells over capacity, routed with no violation).
 
-======================= ========== ============ ========== ===========
-run                     overflow   lane hold in lane hold  hold buffers
-                        (gcells)   (fast, ns)   out        after route
-======================= ========== ============ ========== ===========
-``lt-grt-6``            1,144      0.012        0.252      424, failed
-``lt-grt-7``            1,818      0.012        0.252      620, failed
-``lt-grt-8``            49         0.165-0.190  0.231-0.234 845
-======================= ========== ============ ========== ===========
+======================= ========== ============ ============ ============
+run                     overflow   lane hold in lane hold    hold buffers
+                        (gcells)   (fast, ns)   out (ns)     after route
+======================= ========== ============ ============ ============
+``lt-grt-6``            1,144      0.012        0.252        424, failed
+``lt-grt-7``            1,818      0.012        0.252        620, failed
+``lt-grt-8``            49         0.165-0.190  0.231-0.234  845
+======================= ========== ============ ============ ============
 
 Divider register and clk_axi
 ----------------------------
@@ -106,5 +106,5 @@ two post-route repairs, such as ``u_port3/scan_in[0]`` on Metal4 at a ratio of
 Not run here
 ------------
 
-The kit's DRC deck and the whole sign-off ran only in the release run
-(``runs/release.rst``).
+The kit's DRC deck and the whole sign-off of these layouts ran only in the
+release run (``runs/release.rst``).

@@ -64,3 +64,8 @@ lt-lay-1,83b96a8,link_top,signoff-partial,,,,,,,"antenna, routing, placement, gr
 lt-grt-10,6dffc36,link_top,route,,,,59,0,,"clean clone with the blanket antenna script, on lp-route-5's views: 2,773 diodes at the partition edges, routed with no violation"
 lt-sta-10,6dffc36,link_top,signoff-partial,,,,,,,"lt-grt-10 after both post-route repairs (func 488 cells from -0.235 ns, shift 114): size, structure, equiv, rtl, crossings, placement, antenna, grid, parasitics, electrical, slack, macros, corners, power, routing, ir, clocks, exceptions, constrained, sdc all pass"
 oc-4,6dffc36,both,own-checks,0.670,0.000,0.070,,,,"own checks on lp-route-5 and lt-sta-10's layout: all pass; flat func +0.670 slow, hold +0.070 fast; core skew 0.401 ns and insertion 3.668 ns slow, clk_axi offset 0.834 ns"
+rel-1,83d5601,both,make-signoff,,,,,,,"make signoff SIGNOFF_RECORD=--record in a clean clone with an empty build folder: both levels from RTL to GDS with the top's two post-route repairs in 37 minutes; SIGNOFF PASS on link_port (so-7) and link_top (lt-so-6), own checks pass (oc-5), pictures drawn; figures recorded in runs/signoff.csv"
+so-7,83d5601,link_port,signoff,0.978,0.000,0.053,0,0,585108,"run rel-1: SIGNOFF PASS, 29 checks, lock compared, die-area goal met; clock latency 1.493 ns, skew 0.146 ns, port skew 0.079 ns, IR 0.06%, 31.2 mW, 17,135 cells at synthesis"
+lt-so-6,83d5601,link_top,signoff,0.125,0.000,0.102,59,0,693284,"run rel-1: SIGNOFF PASS, 30 checks, equiv and rtl with no pending row, levels and die-area goal pass, drc without the kit's extra rules; shift setup +1.967 ns, IR 0.46%, 165.5 mW, 21,102 cells at synthesis"
+oc-5,83d5601,both,own-checks,0.670,0.000,0.070,,,,"run rel-1: flat timing met in every mode and corner, clock report passes (core skew 0.401 ns slow and 0.170 ns fast, insertion 3.668 ns, clk_axi registers at 4.397 ns, offset 0.834 ns in func), hold buffers 0.45% and 4.38%, scan shift through 8 chains of 4,113 to 4,118 registers, four-state check, TM2.bR (82 wide lines), outline and every bad case as required"
+ho-2,61bb020,both,handoff,,,,,,,"make handoff on the build of rel-1: every view of both levels written, exit 0; mean clock arrival in the hand-off SDCs 3.753/2.413/1.671 ns (top, func, slow/typ/fast) and 1.493/0.936/0.619 ns (partition)"

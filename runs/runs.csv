@@ -69,3 +69,6 @@ so-7,83d5601,link_port,signoff,0.978,0.000,0.053,0,0,585108,"run rel-1: SIGNOFF 
 lt-so-6,83d5601,link_top,signoff,0.125,0.000,0.102,59,0,693284,"run rel-1: SIGNOFF PASS, 30 checks, equiv and rtl with no pending row, levels and die-area goal pass, drc without the kit's extra rules; shift setup +1.967 ns, IR 0.46%, 165.5 mW, 21,102 cells at synthesis"
 oc-5,83d5601,both,own-checks,0.670,0.000,0.070,,,,"run rel-1: flat timing met in every mode and corner, clock report passes (core skew 0.401 ns slow and 0.170 ns fast, insertion 3.668 ns, clk_axi registers at 4.397 ns, offset 0.834 ns in func), hold buffers 0.45% and 4.38%, scan shift through 8 chains of 4,113 to 4,118 registers, four-state check, TM2.bR (82 wide lines), outline and every bad case as required"
 ho-2,61bb020,both,handoff,,,,,,,"make handoff on the build of rel-1: every view of both levels written, exit 0; mean clock arrival in the hand-off SDCs 3.753/2.413/1.671 ns (top, func, slow/typ/fast) and 1.493/0.936/0.619 ns (partition)"
+so-8,61bb020,link_port,signoff-release,0.978,0.000,0.053,0,0,585108,"signoff run --release on the build of rel-1: SIGNOFF PASS, 30 checks, record 26 of 26 items compared with the figures of so-7"
+lt-so-7,61bb020,link_top,signoff-release,0.125,0.000,0.102,59,0,693284,"signoff run --release on the build of rel-1: SIGNOFF PASS, 31 checks, record 26 of 26 items compared with the figures of lt-so-6"
+ci-2,06b07e9,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 12 steps passed, 0 failed, about 16 minutes"

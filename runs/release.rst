@@ -1,0 +1,83 @@
+Release 1.0
+===========
+
+Release 1.0 was built and signed off by one ``make signoff`` at commit
+83d5601, in a clean clone with an empty build folder (run ``rel-1``), as
+``make signoff SIGNOFF_RECORD=--record``. It took 37 minutes: both levels
+from the RTL to GDS, the partition's sign-off beside the top's layout and its
+two post-route repairs, the top's sign-off beside the project's own checks,
+and the pictures.
+
+::
+
+  SIGNOFF PASS link_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  own-checks: PASS
+  check_top_outline: PASS
+
+The record check is not applicable in this run, since the run wrote its
+figures to ``runs/signoff.csv`` (24 for each level), which were committed
+with the pending list emptied (0e73664).
+
+Results
+-------
+
+========================== ===================== =====================
+figure                     link_port (so-7)      link_top (lt-so-6)
+========================== ===================== =====================
+setup slack, func, slow    +0.978 ns             +0.125 ns
+setup slack, shift, slow   +3.060 ns             +1.967 ns
+hold slack, fast           +0.053 ns             +0.102 ns
+static drop, VDD and VSS   0.040% and 0.060%     0.46% and 0.25%
+power, workload            31.2 mW               165.5 mW
+cells at synthesis         17,135                21,102
+cell area                  585,108 um2           693,284 um2
+DRC, LVS, antennas         clean                 clean
+========================== ===================== =====================
+
+The own checks of the same build (``oc-5``): flat timing met in func, shift
+and capture at the slow and fast corners (func setup +0.670 ns slow, hold
++0.070 ns fast); clock report insertion 3.668 ns and skew 0.401 ns over the
+core domain at the slow corner (1.587 ns and 0.170 ns fast), ``clk_axi``
+registers at up to 4.397 ns, 0.834 ns after the core mean; hold buffers
+0.45% and 4.38% of cell area; scan shift through the eight chains of 4,113
+to 4,118 registers; the four-state check; TM2.bR over 82 wide TopMetal2
+lines; the top's outline (channels 39.68 um, north strip 660.24 um); and
+every bad case failing as it must.
+
+The flow reproduced the working-folder runs that preceded it exactly: the
+partition's route check gave +1.058 ns as in ``lp-route-5``, the top's global
+route 59 gcells over capacity and 2,773 diodes at the partition edges as in
+``lt-grt-10``, and its repairs the same cell counts as ``lt-sta-10``.
+
+Two make faults were found and mended on the way to it. A first attempt at
+80f679d stopped at the partition's detailed route, because the stock flow's
+stages ran side by side under the job server of ``make -j 3``; the stages now
+run one after another (83d5601). The earlier runs of the closure had been made
+stage by stage in working folders, some with views copied by hand; this run
+is the first whole one from an empty folder.
+
+Release bars and hand-off
+-------------------------
+
+``make handoff`` on the same build wrote every view of both levels and exited
+0 (``ho-2``). ``signoff run --release`` ran on the same build at commit
+61bb020, which differs from 83d5601 only in the recorded figures, the emptied
+pending list, the pictures and documents:
+
+::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the figures recorded, the record check compares them and passes on both
+levels (26 of 26 items each), and nothing is open (runs ``so-8`` and
+``lt-so-7``). A CI trial in a clean clone of 06b07e9 with an empty home
+folder passed its twelve steps in about 16 minutes.
+
+Not run
+-------
+
+The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in its
+sign-off configuration), a density check and metal fill at either level, and
+power in shift and capture.

@@ -10,51 +10,71 @@ port 0 westmost) along the south edge of the top, `link_top`. The top merges
 the ports onto the fabric's request and response channels and holds the route
 table, the shared credit pool and the AXI4-Lite registers.
 
-![The assembled top (layout of run lt-so-2): four partitions along the south edge, the top's logic in the north strip](doc/images/link_top.png)
+![The assembled top of release 1.0 (run rel-1): the four partitions (green) along the south edge with the lane buffer row below them (cyan), the top's logic in the north strip (grey), its clock tree (magenta) and the clock trunk and spine (yellow)](doc/images/link_top.png)
 
-The design is **not signed off**. The partition's whole sign-off run ends
-SIGNOFF PASS (`so-5`). The top's run (`lt-so-4`) passes 27 checks and leaves
-equivalence and the RTL check open on the pending rows in `signoff/pending`
-(a top-level scan segment ahead of a hardened block's scan inputs, which the
-sign-off's list of inserted logic cannot name), so the top stands at SIGNOFF
-OPEN. The project's clock report fails its skew limit on the divider
-register. RTL freeze is declared at commit 5db4956.
+Release 1.0 is **signed off**. One `make signoff` from an empty build folder
+at commit 83d5601 (run `rel-1`) rebuilt both levels from the RTL to GDS,
+with the top's two post-route repairs, and ended SIGNOFF PASS on `link_port`
+(29 checks, `so-7`) and on `link_top` (30 checks, `lt-so-6`), with the
+locked limits and their die-area goals. The project's own checks passed in the
+same run (`oc-5`), and `signoff/pending` is empty. On the same build the
+release bars (`signoff run --release`) pass on both levels with the recorded
+figures (`so-8`, `lt-so-7`), and `make handoff` writes every hand-off view
+(`ho-2`); `runs/release.rst` records all of it. RTL freeze is declared at
+commit 5db4956.
 
 ## Targets and results
 
-Each figure names the commit of the layout or RTL it was measured on and the
-run in `runs/runs.csv` (or the testbench run) that made it.
+Every figure comes from run `rel-1` at commit 83d5601 unless the row names
+another. The runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, partition | 7.5 ns at the slow corner, all modes | setup +0.461 ns, hold +0.046 ns (fast) | 6e55c4b, so-5 (SIGNOFF PASS) |
-| clock, top, all modes | 7.5 ns func, 40 ns shift and capture | setup +0.236 ns, hold +0.095 ns | lt-eco-2 layout, lt-so-4 |
-| flat timing across both levels | setup and hold met | met in every mode and corner (func setup +0.643 ns slow, hold +0.076 ns fast) | lt-eco-2 layout, oc-2 |
-| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.615 ns (slow, flat) | lt-eco-2 layout, oc-2 |
-| clock skew | at most 0.7 ns over the four instances and the top | **1.350 ns**, from the divider register, the earliest register (clocked ahead on purpose); without it 0.376 ns on the lt-so-1 layout, not computed on the final one | lt-eco-2 layout, oc-2 |
-| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn; 9.53 with random ports | 39bcc9f, bench `workload` |
-| nack to replay | at most 11 cycles | 8 cycles | 39bcc9f, bench `nack_latency` |
+| clock, partition | 7.5 ns at the slow corner, all modes | setup +0.978 ns (func, slow), hold +0.053 ns (fast) | 83d5601, so-7 |
+| clock, top, all modes | 7.5 ns func, 40 ns shift and capture | setup +0.125 ns (func, slow), +1.967 ns (shift, slow), hold +0.102 ns (fast) | 83d5601, lt-so-6 |
+| flat timing across both levels | setup and hold met, both modes, slow and fast | met in func, shift and capture: setup +0.670 ns (func, slow), hold +0.070 ns (fast) | 83d5601, oc-5 |
+| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.668 ns to the core domain, 4.397 ns to the `clk_axi` registers (slow, flat) | 83d5601, oc-5 |
+| clock skew | at most 0.7 ns over the four instances and the top | 0.401 ns (slow), 0.170 ns (fast), the divider register and the 20 SRAM clock pins included | 83d5601, oc-5 |
+| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn | 83d5601, bench `workload` |
+| nack to replay | at most 11 cycles | 8 cycles | 83d5601, bench `nack_latency` |
 | partition output to fabric port | at most 4 cycles | 2 cycles (register count of the RTL; no run measures it) | 5db4956 |
-| utilization | 52% in each partition | 52.0% at the floorplan, 53.5% routed | 6e55c4b, so-5 |
-| channels between partitions | at most 40 um | 39.68 um | lt-eco-2 layout, `make top-outline` |
-| north strip | at least 400 um | 660 um | lt-eco-2 layout, `make top-outline` |
-| hold buffers | under 8% of cell area | partition 0.42%, top 4.23% | oc-2 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.06%, top 0.48% | so-5; lt-so-4 |
-| DRC, LVS, antennas | clean | clean at both levels (the kit's extra rules not run on the top) | so-5; lt-so-4 |
-| size | partition 17,000 cells, top 15,000 | partition 16,997, top 21,121 | 5db4956, `runs/synthesis.rst` |
-| coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | 39bcc9f |
-| mutants | 26 of 30 and 14 of 20 | top 28 / 19, partition 30 / 19 | 39bcc9f |
-| scan shift | every chain | 8 chains of 4,114 to 4,119 registers, no mismatch | oc-2 |
+| utilization | 52% in each partition | 52.0% at the floorplan, 53.6% routed | 83d5601, so-7 |
+| channels between partitions | at most 40 um | 39.68 um | 83d5601, `make top-outline` |
+| north strip | at least 400 um | 660.24 um | 83d5601, `make top-outline` |
+| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 83d5601, so-7, lt-so-6 |
+| hold buffers | under 8% of cell area | partition 0.45%, top 4.38% | 83d5601, oc-5 |
+| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.06%, top 0.46% | 83d5601, so-7, lt-so-6 |
+| DRC, LVS, antennas | clean | clean at both levels (the kit's extra DRC rules left out at the top) | 83d5601, so-7, lt-so-6 |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | 83d5601, oc-5 |
+| size | partition 17,000 cells, top 15,000 | partition 17,135, top 21,102 | 83d5601, synthesis |
+| coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | 83d5601, so-7, lt-so-6 |
+| mutants | 26 of 30 and 14 of 20 | top 28 / 19, partition 30 / 19 | 83d5601, so-7, lt-so-6 |
+| scan shift | every chain | 8 chains of 4,113 to 4,118 registers, no mismatch | 83d5601, oc-5 |
 
-The frozen outline is a partition of 880 x 1787.94 um holding three SRAMs,
-placed four times on a die of 3689.28 x 2459.52 um. `doc/floorplan.rst`
-derives these sizes, and `runs/` keeps the record of every run named above.
+Known limits, none of them a target of the specification:
+
+- With request beats offered in random port order, the single `fab_in_req`
+  channel blocks at its head (two credits per port and class) and the slowest
+  port sends a frame every 10.84 cycles (bench `random_order`, bounded at
+  11.75). `doc/interface.rst` states the fabric order for the full rate.
+- On the north edge the top takes more than the 3.75 ns that the partition's
+  budget leaves it on several groups (up to 5.46 ns on `cfg_*` into
+  `u_port3`). Every such path meets timing flat, but the budgets alone do not
+  bound the top there (`doc/specification.rst`, Port budgets of the
+  partition).
+- The top's timing model misses flat timing by 80 to 240 ps and its abstract
+  obstructs TopMetal2 over its supply pins (`runs/handoff_views.rst`).
+- The top is 21,102 cells against the plan's 15,000, inside its ceiling of
+  45,000. It carries about 2,790 antenna diodes at the partition edges
+  (`runs/link_top_antenna.rst`). Metal fill and the kit's density rules were
+  not run.
 
 ## Building
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, KLayout, Verilator, Rumur for the protocol models, and the
-sign-off command `signoff`, which is the project's sign-off. The team's
+sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF
+PASS signs a level off. The team's
 synthesis, layout, simulation and equivalence tools, and which step each runs,
 are listed in `tools/README.rst`.
 
@@ -66,8 +86,9 @@ Make `build` a link to a folder outside the checkout, then:
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi protocol models (outside CI, about 10 minutes) |
 | `make place` | both levels through global placement |
-| `make signoff` | both levels from a clean checkout to GDS, the top's post-route repair, the sign-off of each level and the project's own checks |
-| `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check |
+| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures (about 40 minutes on 15 cores); `SIGNOFF_RECORD=--record` writes the figures of a release run |
+| `make handoff` | the hand-off views of both levels from the build of `make signoff`, in `build/handoff` |
+| `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check, TM2.bR, each with its bad case |
 | `make -f flow/flow.mk LEVEL=link_port` targets | one level's stages (see `flow/flow.mk`) |
 
 `.ci/run` installs what the steps use and runs `make ci`.
@@ -85,4 +106,5 @@ Make `build` a link to a folder outside the checkout, then:
 | `doc/protocol_model.rst` | the protocol models, what they check and found |
 | `tb/README.rst` | the testbench, its runs, figures and known misses |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `signoff/pending` | every sign-off item not met yet, with its figure |
+| `signoff/pending` | every sign-off item not met yet, with its figure (empty at release 1.0) |
+| `runs/release.rst` | the release run and the release bars |

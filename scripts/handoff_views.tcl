@@ -30,5 +30,38 @@ puts "handoff_views: [file tail $::env(LIBERTY)] written from [file tail $::env(
 
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
+
+  # The top layer carries the supply straps alone, which are pins of the
+  # abstract: its obstruction over the whole outline would hide them from the
+  # chip's router, so it goes where no signal wire lies on that layer.
+  set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+  set signal_wires 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] ne "END_DECODE"} {
+      if {[$decoder getLayer] eq $top_layer} {
+        incr signal_wires
+        break
+      }
+    }
+  }
+  if {$signal_wires == 0} {
+    set channel [open $::env(LEF)]
+    set text [read $channel]
+    close $channel
+    set pattern {\n    LAYER TopMetal2 ;\n     RECT  [0-9. ]+;}
+    if {[regsub -all $pattern $text {} text] != 1} {
+      puts "handoff_views: no single TopMetal2 obstruction found in [file tail $::env(LEF)]"
+      exit 1
+    }
+    set channel [open $::env(LEF) w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "handoff_views: TopMetal2 obstruction left out, since only the supply straps use that layer"
+  } else {
+    puts "handoff_views: TopMetal2 obstruction kept, $signal_wires signal nets use that layer"
+  }
   puts "handoff_views: [file tail $::env(LEF)] written from [file tail $::env(DATABASE)]"
 }

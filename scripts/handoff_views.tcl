@@ -33,20 +33,23 @@ if {[info exists ::env(LEF)]} {
 
   # The top layer carries the supply straps alone, which are pins of the
   # abstract: its obstruction over the whole outline would hide them from the
-  # chip's router, so it goes where no signal wire lies on that layer.
-  set top_layer [[ord::get_db_tech] findLayer TopMetal2]
-  set signal_wires 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    while {[set opcode [$decoder next]] ne "END_DECODE"} {
-      if {[$decoder getLayer] eq $top_layer} {
-        incr signal_wires
-        break
-      }
-    }
+  # chip's router, so it goes where no signal wire lies on that layer, as read
+  # from the NETS section of the DEF beside the database.
+  set def [file rootname $::env(DATABASE)].def
+  if {![file exists $def]} {
+    puts "handoff_views: no $def to read the signal wiring from"
+    exit 1
   }
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < $start} {
+    puts "handoff_views: no NETS section in [file tail $def]"
+    exit 1
+  }
+  set signal_wires [regexp -all {TopMetal2} [string range $text $start $end]]
   if {$signal_wires == 0} {
     set channel [open $::env(LEF)]
     set text [read $channel]
@@ -61,7 +64,7 @@ if {[info exists ::env(LEF)]} {
     close $channel
     puts "handoff_views: TopMetal2 obstruction left out, since only the supply straps use that layer"
   } else {
-    puts "handoff_views: TopMetal2 obstruction kept, $signal_wires signal nets use that layer"
+    puts "handoff_views: TopMetal2 obstruction kept, signal wiring uses that layer ($signal_wires shapes)"
   }
   puts "handoff_views: [file tail $::env(LEF)] written from [file tail $::env(DATABASE)]"
 }

@@ -54,10 +54,10 @@ link_port 880 x 1787.94           696 north, 128 south             Metal2 and   
 
 The top's abstract matched its layout pin for pin, with no offset, when it
 was compared once with the layout of ``lt-eco-2`` (``ho-1``, with the same
-script). Two faults of the views found there are open. The top's abstract obstructs Metal1 to
-TopMetal2 over its whole outline, its supply pins included, so a chip router
-that does not accept a pin inside an obstruction of the same layer cannot
-reach the supply straps. The top's timing model differs from flat timing by 80
+script). The top's abstract obstructs Metal1 to TopMetal1 over its whole
+outline and leaves TopMetal2 free but for its supply straps, which are its
+pins, since no signal wire uses that layer (``ho-2``). One fault of the views
+found in ``ho-1`` is open: the top's timing model differs from flat timing by 80
 to 240 ps, optimistic for the chip by up to 0.21 ns on setup requirements and
 the shortest clock-to-output (``ho-1``). A timing model cannot carry a divided
 clock, so the chip creates ``clk_axi_out`` on ``axi_aclk`` as
@@ -352,5 +352,7 @@ Routing
 
 The block routes signals on Metal2 to TopMetal1 and carries power on
 TopMetal2. The partitions inside route signals on Metal2 to Metal5 and take
-their supply on TopMetal1. Chip routing over the block is not provided for:
-its abstract obstructs every layer over the whole outline.
+their supply on TopMetal1. Chip routing over the block is not provided for
+below TopMetal2: its abstract obstructs Metal1 to TopMetal1 over the whole
+outline. On TopMetal2 the chip may route between the block's straps, keeping
+the kit's spacing to them.

@@ -42,7 +42,11 @@ give. No pin differs in layer or side. The obstructions cover Metal1 to
 TopMetal2 over the whole outline, so TopMetal2 is obstructed where the supply
 pins lie too. The integration notes say TopMetal1, and a chip router that does
 not accept a pin inside an obstruction of its own layer cannot reach the
-supply straps. This is listed, not mended.
+supply straps. This was mended after the release run: the hand-off script
+now leaves the TopMetal2 obstruction out where the final DEF's nets hold no
+wire on that layer, and on the release build (``ho-2``, commit f1a2d4f) the
+top's abstract obstructs Metal1 to TopMetal1 only, with the supply straps on
+TopMetal2 as its pins.
 
 Timing model against flat timing
 --------------------------------

@@ -72,3 +72,4 @@ ho-2,61bb020,both,handoff,,,,,,,"make handoff on the build of rel-1: every view 
 so-8,61bb020,link_port,signoff-release,0.978,0.000,0.053,0,0,585108,"signoff run --release on the build of rel-1: SIGNOFF PASS, 30 checks, record 26 of 26 items compared with the figures of so-7"
 lt-so-7,61bb020,link_top,signoff-release,0.125,0.000,0.102,59,0,693284,"signoff run --release on the build of rel-1: SIGNOFF PASS, 31 checks, record 26 of 26 items compared with the figures of lt-so-6"
 ci-2,06b07e9,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 12 steps passed, 0 failed, about 16 minutes"
+ho-3,f1a2d4f,both,handoff,,,,,,,"make handoff on the build of rel-1 after the hand-off script change: the top's abstract without the TopMetal2 obstruction, since no signal wire uses that layer; every view written, exit 0"

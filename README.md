@@ -62,8 +62,8 @@ Known limits, none of them a target of the specification:
   `u_port3`). Every such path meets timing flat, but the budgets alone do not
   bound the top there (`doc/specification.rst`, Port budgets of the
   partition).
-- The top's timing model misses flat timing by 80 to 240 ps and its abstract
-  obstructs TopMetal2 over its supply pins (`runs/handoff_views.rst`).
+- The top's timing model misses flat timing by 80 to 240 ps, optimistic for
+  the chip by up to 0.21 ns (`runs/handoff_views.rst`).
 - The top is 21,102 cells against the plan's 15,000, inside its ceiling of
   45,000. It carries about 2,790 antenna diodes at the partition edges
   (`runs/link_top_antenna.rst`). Metal fill and the kit's density rules were

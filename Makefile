@@ -60,8 +60,13 @@ signoff:
 	@echo "make signoff: link_top $$(tail -1 build/signoff/link_top.log)"
 
 .PHONY: port-final top-final signoff-link_port signoff-link_top own-checks-final images
+# The partition's views carry the sign-off's parasitics at each corner, so that
+# the top is built and repaired against the partition as sign-off times it.
+PORT_VIEW_SPEF = VIEW_SPEF_DIR=$(CURDIR)/build/signoff/link_port.views/parasitics
 port-final:
-	$(FLOW) LEVEL=link_port final route-check views
+	$(FLOW) LEVEL=link_port final route-check
+	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/link_port.views
+	$(FLOW) LEVEL=link_port views $(PORT_VIEW_SPEF)
 
 signoff-link_port: port-final
 	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/link_port \
@@ -69,7 +74,7 @@ signoff-link_port: port-final
 
 # the top's layout and its two post-route repairs, each on the sign-off's parasitics of the layout before it
 top-final: port-final
-	$(FLOW) LEVEL=link_top final
+	$(FLOW) LEVEL=link_top final $(PORT_VIEW_SPEF)
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) -D top_build=build/link_top --only parasitics \
 	  --out build/signoff/link_top.unrepaired
 	$(MAKE) --no-print-directory -f flow/link_top/eco.mk SPEF_DIR=build/signoff/link_top.unrepaired/parasitics eco
@@ -82,8 +87,15 @@ signoff-link_top: signoff-link_port top-final
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/link_top \
 	  > build/signoff/link_top.log 2>&1; status=$$?; tail -1 build/signoff/link_top.log; exit $$status
 
-own-checks-final: top-final
-	$(MAKE) --no-print-directory own-checks TOP_DATABASE=$(CURDIR)/$(TOP_FINAL)
+# Flat timing and the clock report read the sign-off's parasitics of each level at
+# each corner, with their maximum and minimum RC, rather than a nominal extraction.
+FINAL_SPEF = $(CURDIR)/build/signoff/$(1)$(2)/parasitics/$(3).spef
+own-checks-final: signoff-link_port top-final
+	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/link_top.final
+	$(MAKE) --no-print-directory own-checks TOP_DATABASE=$(CURDIR)/$(TOP_FINAL) \
+	  PORT_NETLIST=$(CURDIR)/build/link_port/final.v TOP_NETLIST=$(CURDIR)/$(dir $(TOP_FINAL))final.v \
+	  PORT_SPEF_slow=$(call FINAL_SPEF,link_port,,slow_1p08V_125C) PORT_SPEF_fast=$(call FINAL_SPEF,link_port,,fast_1p32V_m40C) \
+	  TOP_SPEF_slow=$(call FINAL_SPEF,link_top,.final,slow_1p08V_125C) TOP_SPEF_fast=$(call FINAL_SPEF,link_top,.final,fast_1p32V_m40C)
 	$(MAKE) --no-print-directory top-outline top-outline-case
 
 # layout pictures of both levels from their final layouts, copied to doc/images by hand

@@ -203,10 +203,18 @@ $(BUILD_DIR)/$(DESIGN_NAME).png: $(BUILD_DIR)/final.def $(FLOW_DIR)/scripts/layo
 
 # Views of the partition for the top, each corner's Liberty in a session of its
 # own: from the final database by default, or VIEWS_FROM=placed for an early set.
+# VIEW_SPEF_DIR names the sign-off's parasitics of the final database, one SPEF
+# a corner at its maximum and minimum RC, which the views then carry in place of
+# the flow's nominal extraction.
 VIEWS = $(BUILD_DIR)/views
 VIEWS_FROM ?= final
 VIEWS_SOURCE = $(BUILD_DIR)/$(if $(filter placed,$(VIEWS_FROM)),placed,final).odb
-$(eval $(call stamp,views,$(VIEWS_SOURCE) $(SDC_FILE) $(FLOW_DIR)/scripts/write_abstract.tcl,'$(PNR_EXE)' '$(VIEWS_FROM)'))
+VIEW_SPEF_DIR ?=
+VIEW_SPEF_slow = 1p08V_125C
+VIEW_SPEF_fast = 1p32V_m40C
+VIEW_SPEF_typ = 1p20V_25C
+VIEW_SPEFS = $(if $(VIEW_SPEF_DIR),$(foreach corner,slow fast typ,$(VIEW_SPEF_DIR)/$(corner)_$(VIEW_SPEF_$(corner)).spef))
+$(eval $(call stamp,views,$(VIEWS_SOURCE) $(SDC_FILE) $(FLOW_DIR)/scripts/write_abstract.tcl $(VIEW_SPEFS),'$(PNR_EXE)' '$(VIEWS_FROM)'))
 
 views: $(VIEWS)/$(DESIGN_NAME).lef
 $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.hash
@@ -214,6 +222,7 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.hash
 	for corner in slow fast typ; do \
 	  PLACED=$(VIEWS_SOURCE) VIEWS=$(VIEWS) CORNER=$$corner SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARASITICS=$(if $(filter placed,$(VIEWS_FROM)),estimated,extracted) \
+	  VIEW_SPEF_DIR="$(VIEW_SPEF_DIR)" \
 	  CORNER_LIBS="$$(case $$corner in slow) echo $(CORNER_LIBS_slow);; fast) echo $(CORNER_LIBS_fast);; *) echo $(CORNER_LIBS_typ);; esac)" \
 	    $(call pnr_script,$(FLOW_DIR)/scripts/write_abstract.tcl) > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \

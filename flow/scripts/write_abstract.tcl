@@ -22,7 +22,18 @@ close $channel
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set design [[ord::get_db_block] getName]
-if {$::env(PARASITICS) eq "extracted"} {
+if {$::env(PARASITICS) eq "extracted" && [info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
+  # the sign-off's extraction of this corner, with its maximum or minimum RC
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set spef [glob -nocomplain $::env(VIEW_SPEF_DIR)/$::env(CORNER)_*.spef]
+  if {[llength $spef] != 1} {
+    utl::error FLW 808 "expected one $::env(CORNER) parasitics file in $::env(VIEW_SPEF_DIR), found [llength $spef]"
+  }
+  read_spef [lindex $spef 0]
+  file copy -force [lindex $spef 0] $views/${design}_$::env(CORNER).spef
+} elseif {$::env(PARASITICS) eq "extracted"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]

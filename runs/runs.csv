@@ -73,3 +73,5 @@ so-8,61bb020,link_port,signoff-release,0.978,0.000,0.053,0,0,585108,"signoff run
 lt-so-7,61bb020,link_top,signoff-release,0.125,0.000,0.102,59,0,693284,"signoff run --release on the build of rel-1: SIGNOFF PASS, 31 checks, record 26 of 26 items compared with the figures of lt-so-6"
 ci-2,06b07e9,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 12 steps passed, 0 failed, about 16 minutes"
 ho-3,f1a2d4f,both,handoff,,,,,,,"make handoff on the build of rel-1 after the hand-off script change: the top's abstract without the TopMetal2 obstruction, since no signal wire uses that layer; every view written, exit 0"
+ho-4,8720d79,both,handoff,,,,,,,"hand-off views of the rel-1 build with the top's timing model written from both levels' netlists and sign-off SPEFs: within 10 ps of flat timing on the same parasitics at a lane, fabric and AXI4-Lite input and output at slow and fast (was 83 to 92 ps off at the lane ports)"
+oc-6,8720d79,both,own-checks,-0.075,-0.140,0.053,,,,"own checks on the rel-1 build with flat timing and the clock report on the sign-off's parasitics of both levels (maximum RC at slow, minimum at fast): flat setup -0.075 ns func slow into u_port3/u_tx_queue.g_class[0].stored_head_data[23] (2 endpoints), +1.737 ns shift; hold +0.053 ns fast; every other own check passes"

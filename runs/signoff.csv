@@ -35,15 +35,15 @@ link_top,bench_random_order_frame_interval_cycles,10.84
 link_top,bench_recovered_request_interval_cycles,8
 link_top,bench_response_interval_cycles,8
 link_top,bench_store_interval_cycles,8
-link_top,cell_area_um2,693284
+link_top,cell_area_um2,697067
 link_top,core_area_um2,9.01316e+06
 link_top,die_area_um2,9.07386e+06
 link_top,excepted_endpoints,0
 link_top,exceptions,6
-link_top,hold_slack_ns,0.101544
+link_top,hold_slack_ns,0.10184
 link_top,period_ns,7.5
-link_top,power_mw,165.547
-link_top,setup_slack_ns,0.125103
-link_top,synth_cells,21102
-link_top,timed_endpoints,52927
-link_top,wire_length_um,4.73024e+06
+link_top,power_mw,165.783
+link_top,setup_slack_ns,0.197076
+link_top,synth_cells,21135
+link_top,timed_endpoints,52939
+link_top,wire_length_um,4.69969e+06

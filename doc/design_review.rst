@@ -15,21 +15,21 @@ a testbench run (``+test=NAME``), a run of ``make model``, a property check of
 the testbench, or a flow or sign-off run named by its run record.
 
 The testbench results are those of the sign-off's bench, coverage and mutant
-steps of the release run ``rel-1`` on the RTL of commit 83d5601, in which all
-twelve runs pass at both levels (Testbench, Figures). The same runs pass on
-the synthesized and the final netlists of both levels in sign-off's
-gate-level runs. Coverage and the mutant runs pass at both levels, with every
-survivor explained (Testbench, Coverage and mutants). A run passing means
-that every check that it makes held. The testbench does not enable the RTL's
-assertions. The ``make model`` outcomes are those recorded in
-:doc:`protocol_model` (Results), where every main run passes and every variant
-fails with the error that its choice prevents.
+steps of the run ``rel-2`` on the RTL of commit bd2801e, in which all twelve
+runs pass at both levels (Testbench, Figures). The same runs pass on the
+synthesized and the final netlists of both levels in sign-off's gate-level
+runs. Coverage and the mutant runs pass at both levels, with every survivor
+explained (Testbench, Coverage and mutants). A run passing means that every
+check that it makes held. The testbench does not enable the RTL's assertions.
+The ``make model`` outcomes are those recorded in :doc:`protocol_model`
+(Results), where every main run passes and every variant fails with the error
+that its choice prevents.
 
-Both levels are signed off. The release run ``rel-1``, one ``make signoff``
-from an empty build folder at commit 83d5601, ended SIGNOFF PASS on the
-partition (``so-7``) and on the top (``lt-so-6``), and the project's own
-checks passed on the same build (``oc-5``). Earlier runs named in the table
-are those in which a case was first seen covered.
+Both levels are signed off. The run ``rel-2``, one ``make signoff`` from an
+empty build folder at commit bd2801e, ended SIGNOFF PASS on the partition
+(``so-9``) and on the top (``lt-so-8``), and the project's own checks passed
+on the same build (``oc-7``). Earlier runs named in the table are those in
+which a case was first seen covered.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,7 @@ Findings on the routed design
 The routed partition and top were read against the specification once more,
 without running a flow. The cases below came from that reading (D1 to D4),
 from the review of the changed clock plan that D2 asked for (C1 to C3), and
-from building the fixes (B1 to B3).
+from building the fixes and from the release (B1 to B4).
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +440,8 @@ from building the fixes (B1 to B3).
      - The top's segment follows port 3 and ends in its own lockup latch
        ahead of the ``scan_out`` pins, the only ports listed as inserted.
      - top sign-off's ``equiv`` and ``rtl`` checks (pass in ``lt-sta-8``
-       and ``lt-so-6``, with no register left undecided); scan shift
-       simulation through all eight chains (``oc-5``)
+       and ``lt-so-8``, with no register left undecided); scan shift
+       simulation through all eight chains (``oc-7``)
    * - D2
      - The divider register, a core-domain sink, was clocked 1.35 ns before
        the latest flop, so the core skew was 1.350 ns against 0.7 ns.
@@ -450,8 +450,8 @@ from building the fixes (B1 to B3).
        ``clk_axi`` registers follow as a group of their own, reported with
        their offset (:doc:`floorplan`, Clock tree).
      - clock report at the slow and fast corners in every mode: core skew
-       0.401 ns and 0.170 ns, ``clk_axi`` offset 0.834 ns in func at the
-       slow corner (``oc-5``, passes)
+       0.436 ns and 0.202 ns, ``clk_axi`` offset 0.881 ns in func at the
+       slow corner (``oc-7``, passes)
    * - D3
      - The partition's lane budgets equalled the die pins' 3.0 ns, although
        the top puts a buffer, its wire and hold padding between the die pin
@@ -461,9 +461,9 @@ from building the fixes (B1 to B3).
      - Lane budgets at the partition pin are the die's 3.0 ns plus the top's
        lane row at the slow corner, rounded up to 4.25 ns each way
        (:doc:`specification`, Port budgets of the partition).
-     - partition sign-off with the derived budgets (``so-7``, passes); flat
-       timing prints the lane row's delay on every layout (at most 0.527 ns
-       in and 0.892 ns out in ``oc-5``)
+     - partition sign-off with the derived budgets (``so-9``, passes); flat
+       timing prints the lane row's delay on every layout (at most 1.055 ns
+       in and 1.019 ns out in ``oc-7``)
    * - D4
      - With request beats offered in random port order, the single
        ``fab_in_req`` channel blocks at its head and the slowest port falls
@@ -482,8 +482,8 @@ from building the fixes (B1 to B3).
        the top's core mean), and ``clk_axi`` gets a tree of two buffer
        levels built by place in place of the tree builder's six, which takes
        about 0.3 ns off the offset.
-     - top sign-off's ``slack`` check in every mode and corner (``lt-so-6``,
-       passes, worst setup +0.125 ns); flat timing (``oc-5``, passes)
+     - top sign-off's ``slack`` check in every mode and corner (``lt-so-8``,
+       passes, worst setup +0.197 ns); flat timing (``oc-7``, passes)
    * - C2
      - ``rst_axi_n`` is timed against the core clock's mean and captured on
        ``clk_axi``: its removal slack of 0.283 ns at the fast corner would
@@ -492,7 +492,7 @@ from building the fixes (B1 to B3).
      - The earlier divider register of C1 brings it back, and the repairs
        after the tree and after routing pad what remains.
      - top sign-off's ``slack`` check, removal included (``lt-sta-9``:
-       ``rst_axi_n`` removal +0.900 ns slow; ``lt-so-6`` passes)
+       ``rst_axi_n`` removal +0.900 ns slow; ``lt-so-8`` passes)
    * - C3
      - The changed plan understated the ``clk_axi`` offset (1.1 to 1.25 ns,
        not 0.8 to 1.0), counted 148 ``clk_axi`` registers where there are 80,
@@ -523,8 +523,8 @@ from building the fixes (B1 to B3).
      - global route of the top; clock report
    * - B3
      - On the north edge the top takes more than the 3.75 ns that the
-       partition's budget leaves it on several groups (up to about 5.4 ns on
-       ``cfg_*`` into ``u_port2``), while the partition's side of the same
+       partition's budget leaves it on several groups (up to 5.77 ns on
+       ``tx_data`` into ``u_port3``), while the partition's side of the same
        groups is short, so the budgets alone do not bound the top there.
      - limit
      - None in this release. Every such path is timed flat across both
@@ -532,3 +532,17 @@ from building the fixes (B1 to B3).
        top's share of each group is printed by flat timing and stated in
        :doc:`specification` (Port budgets of the partition).
      - flat timing, north-edge table
+   * - B4
+     - The partition's timing views and the project's flat timing read the
+       flow's nominal extraction at both corners, where sign-off takes the
+       capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+       On the layout of release 1.0 (``rel-1``) flat timing on the
+       sign-off's parasitics missed setup by 75 ps into ``u_port3``'s
+       transmit queue, while the top's sign-off, timing the partition by its
+       views, passed.
+     - serious
+     - ``make signoff`` extracts the partition's parasitics with the sign-off
+       first and writes the views from them, and the flat check reads the
+       sign-off's parasitics of both levels.
+     - flat timing on the sign-off's parasitics: -0.075 ns on ``rel-1``
+       (``oc-6``), +0.201 ns on ``rel-2`` (``oc-7``)

@@ -122,26 +122,26 @@ Metal3 and Metal5.
 Routed layouts
 --------------
 
-The figures are those of the release run ``rel-1`` at commit 83d5601, from
-the sign-off runs of both levels (``so-7``, ``lt-so-6``) and the project's own
-checks (``oc-5``).
+The figures are those of the run ``rel-2`` at commit bd2801e, from the
+sign-off runs of both levels (``so-9``, ``lt-so-8``) and the project's own
+checks (``oc-7``).
 
 ===================================== ============================ ============================
 figure                                partition                    top
 ===================================== ============================ ============================
-cell area                             585,108 um2                  693,284 um2
-utilization, partitions as macros     53.6%                        77.5%
-placed cells                          23,970                       35,028
-antenna diodes                        not counted                  2,787: 2,773 at the
-                                                                   partition edges, 14 from
+cell area                             585,108 um2                  697,067 um2
+utilization, partitions as macros     53.6%                        77.6%
+placed cells                          23,970                       35,380
+antenna diodes                        not counted                  2,777: 2,770 at the
+                                                                   partition edges, 7 from
                                                                    the router's repair
-wire                                  1.81 m, 204,931 vias         4.73 m, 324,418 vias
-hold buffers                          234, 0.45% of cell area      3,076, 4.38% of cell area
-global route                          4 gcell edges over their     59 gcells over capacity
+wire                                  1.81 m, 204,931 vias         4.70 m, 318,976 vias
+hold buffers                          234, 0.45% of cell area      3,563, 5.05% of cell area
+global route                          4 gcell edges over their     31 gcells over capacity
                                       adjusted capacity, with free
                                       tracks
 router violations                     0                            0
-power, workload                       31.2 mW                      165.5 mW
+power, workload                       31.2 mW                      165.8 mW
 ===================================== ============================ ============================
 
 The limit on hold buffers is 8% of the cell area at each level. Their classes
@@ -202,39 +202,41 @@ balanced at the pin like the flops. The macros' own internal clock delay is
 part of their timing arcs and is not balanced against.
 
 The routed figures below are at the slow corner, from the flat clock report
-of the release run (``oc-5``, commit 83d5601): both levels' routed netlists
-with the partition in all four instances and the extracted parasitics of both
-levels, in functional mode. A sink's insertion is the mean of its early and
-late arrival.
+of the run ``rel-2`` (``oc-7``, commit bd2801e): both levels' routed netlists
+with the partition in all four instances and the sign-off's parasitics of
+both levels, in functional mode. A sink's insertion is the mean of its early
+and late arrival.
 
 ==================================================== ================ ======================================
 budget, slow corner                                  limit            as built
 ==================================================== ================ ======================================
-insertion, clock pin to every register and macro     5.1 ns           3.267 to 3.668 ns over the core
-                                                                      domain; ``clk_axi`` registers 4.309
-                                                                      to 4.397 ns
-top clock pin to the partitions' clock pins          2.9 ns           2.206 to 2.286 ns (late arrival)
-skew over the four partitions, the top and every     0.7 ns           0.401 ns, the divider register
+insertion, clock pin to every register and macro     5.1 ns           3.379 to 3.815 ns over the core
+                                                                      domain; ``clk_axi`` registers 4.479
+                                                                      to 4.571 ns
+top clock pin to the partitions' clock pins          2.9 ns           2.233 to 2.348 ns (late arrival)
+skew over the four partitions, the top and every     0.7 ns           0.436 ns, the divider register
 macro clock pin                                                       included
-skew inside a partition, macro pins included         0.3 ns           0.288 ns
-spread of the four partition pins after balancing    0.1 ns           0.080 ns
-top registers against the partitions' range          none             3.274 to 3.668 ns against 3.267 to
-                                                                      3.631 ns
-margin to the insertion limit                        0.3 ns           0.703 ns at the latest ``clk_axi``
+skew inside a partition, macro pins included         0.3 ns           0.284 ns
+spread of the four partition pins after balancing    0.1 ns           0.115 ns, over the plan's figure,
+                                                                      since the lane hold split moves
+                                                                      each pin on its own margins
+top registers against the partitions' range          none             3.421 to 3.815 ns against 3.379 to
+                                                                      3.814 ns
+margin to the insertion limit                        0.3 ns           0.529 ns at the latest ``clk_axi``
                                                                       register
 ==================================================== ================ ======================================
 
-The 20 SRAM clock pins arrive at 3.267 to 3.367 ns, and the earliest core sink
-is an SRAM clock pin of ``u_port1``. The divider register arrives with the
-top's registers, and the ``clk_axi`` registers come 0.834 ns after the core
-mean in func and 0.491 ns in shift and capture, where the mux bypasses the
-register. At the fast corner the core domain arrives at up to 1.587 ns with a
-skew of 0.170 ns, and the ``clk_axi`` offset is 0.337 ns. The largest clock
-slew is 0.288 ns, at the input of the first ``clk_axi`` tree buffer. The
-sign-off's ``clocks`` check passes on the release layout (``lt-so-6``), with a
-latency of 4.549 ns that is taken at the ``clk_axi`` registers and a port
-skew of 0.555 ns. The partition's sign-off gives 1.493 ns of latency, 0.146
-ns of skew and 0.079 ns of port skew (``so-7``).
+The 20 SRAM clock pins arrive at 3.379 to 3.563 ns, and the earliest core sink
+is an SRAM clock pin of ``u_port2``. The divider register arrives with the
+top's registers, and the ``clk_axi`` registers come 0.881 ns after the core
+mean in func and 0.539 ns in shift and capture, where the mux bypasses the
+register. At the fast corner the core domain arrives at up to 1.675 ns with a
+skew of 0.202 ns, and the ``clk_axi`` offset is 0.323 ns. The largest clock
+slew is 0.307 ns, at the input of the first ``clk_axi`` tree buffer. The
+sign-off's ``clocks`` check passes on this layout (``lt-so-8``), with a
+latency of 4.545 ns that is taken at the ``clk_axi`` registers and a port
+skew of 0.605 ns. The partition's sign-off gives 1.493 ns of latency, 0.146
+ns of skew and 0.079 ns of port skew (``so-9``).
 
 Power grid
 ----------

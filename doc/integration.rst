@@ -7,10 +7,10 @@ times (``u_port0`` to ``u_port3``, port 0 westmost). The block sits between
 the PHY row on its south side and the fabric on its north side. Its ports,
 formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
-supply and respect, with the figures of release 1.0: the release run ``rel-1``, one
-``make signoff`` from an empty build folder at commit 83d5601, in which both
-levels end SIGNOFF PASS (``so-7``, ``lt-so-6``) and the project's own checks
-pass (``oc-5``), and the hand-off views written from that build (``ho-2``).
+supply and respect, with the figures of the run ``rel-2``, one ``make signoff`` from an empty
+build folder at commit bd2801e, in which both levels end SIGNOFF PASS
+(``so-9``, ``lt-so-8``) and the project's own checks pass (``oc-7``), and the
+hand-off views written from that build (``ho-5``).
 
 Hand-off views
 --------------
@@ -39,7 +39,7 @@ file                        contents
 =========================== ============================================================================
 
 ``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts
-(``ho-2``):
+(``ho-5``):
 
 ========= ======================= ================================ ============ ==============
 level     outline (um)            signal pins                      layers       supply pins
@@ -54,14 +54,14 @@ link_port 880 x 1787.94           696 north, 128 south             Metal2 and   
 
 The top's abstract matched its layout pin for pin, with no offset, when it
 was compared once with the layout of ``lt-eco-2`` (``ho-1``, with the same
-script). The top's abstract obstructs Metal1 to TopMetal1 over its whole
-outline and leaves TopMetal2 free but for its supply straps, which are its
-pins, since no signal wire uses that layer (``ho-2``). One fault of the views
-found in ``ho-1`` is open: the top's timing model differs from flat timing by 80
-to 240 ps, optimistic for the chip by up to 0.21 ns on setup requirements and
-the shortest clock-to-output (``ho-1``). A timing model cannot carry a divided
-clock, so the chip creates ``clk_axi_out`` on ``axi_aclk`` as
-``link_top.func.CORNER.sdc`` does.
+script). It obstructs Metal1 to TopMetal1 over its whole outline and leaves
+TopMetal2 free but for its supply straps, which are its pins, since no signal
+wire uses that layer. The top's timing model is written from both levels'
+netlists with the sign-off's parasitics of the corner, and lies within 10 ps
+of flat timing on the same parasitics at a lane, fabric and AXI4-Lite input
+and output (``ho-4``). A timing model cannot carry a divided clock, so the
+chip creates ``clk_axi_out`` on ``axi_aclk`` as ``link_top.func.CORNER.sdc``
+does.
 
 Pins
 ----
@@ -97,15 +97,15 @@ fabric clocked at the root would see this block's outputs up to the whole
 insertion delay late.
 
 Each hand-off SDC states the latency of its corner in its comments and in its
-delays. The hand-off SDCs of the release (``ho-2``) give:
+delays. The hand-off SDCs of ``ho-5`` give:
 
 ======== ================ ================ ================
 corner   top, func (ns)   top, shift and   partition, func
                           capture (ns)     (ns)
 ======== ================ ================ ================
-slow     3.753            3.759            1.493
-typ      2.413            2.416            0.936
-fast     1.671            1.673            0.619
+slow     3.704            3.710            1.493
+typ      2.359            2.363            0.936
+fast     1.614            1.617            0.619
 ======== ================ ================ ================
 
 The delays in each SDC take the reference register's early arrival for
@@ -113,22 +113,22 @@ minimum and its late arrival for maximum delays. The tester clocks
 ``clk_core`` at 25 MHz in shift and capture and must apply the same latency
 to its scan data.
 
-The flat clock report of the release (``oc-5``, both levels' routed netlists
-and extracted parasitics) gives the insertion over every register and SRAM
-clock pin:
+The flat clock report of ``oc-7`` (both levels' routed netlists and the
+sign-off's parasitics) gives the insertion over every register and SRAM clock
+pin:
 
 ============================== ============ ============
 figure                         slow (ns)    fast (ns)
 ============================== ============ ============
-mean over the core domain      3.537        1.541
-latest sink                    3.668        1.587
-skew over the core domain      0.401        0.170
-``clk_axi`` registers, offset  +0.834       +0.337
+mean over the core domain      3.661        1.609
+latest sink                    3.815        1.675
+skew over the core domain      0.436        0.202
+``clk_axi`` registers, offset  +0.881       +0.323
 from the core mean, func
 ============================== ============ ============
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
-flat mean lies 0.2 ns below the arrival that the hand-off SDC takes, since
+flat mean lies a little below the arrival that the hand-off SDC takes, since
 the SDC takes the late arrival of its reference register. The latency to
 supply is the one that the hand-off SDC of the corner states.
 
@@ -233,15 +233,14 @@ the ``clk_core`` pin. Every chain runs in this order:
 ================== ================== =============== ================
 chains             flops              lockup latches  run
 ================== ================== =============== ================
-0, 2               4,113              5               ``oc-5``
-4, 6               4,114              5               ``oc-5``
-5                  4,117              5               ``oc-5``
-1, 3, 7            4,118              5               ``oc-5``
+0, 2, 4, 6         4,114              5               ``oc-7``
+1, 3, 5            4,118              5               ``oc-7``
+7                  4,119              5               ``oc-7``
 ================== ================== =============== ================
 
-The scan shift simulation of ``oc-5`` shifted a pattern through all eight
-chains of the release's routed netlists with no mismatch. ``scan_out`` is 0
-while ``test_mode`` is low. The modes are given in
+The scan shift simulation of ``oc-7`` shifted a pattern through all eight
+chains of the routed netlists with no mismatch. ``scan_out`` is 0 while
+``test_mode`` is low. The modes are given in
 :doc:`specification` (Modes). The SRAMs are not on the chains, and their BIST
 inputs are tied off, since memory test belongs to the chip's memory test flow.
 
@@ -257,9 +256,9 @@ their drops add:
 =========== ========= ================== =========================== ==============
 level       share     from               measured                    run
 =========== ========= ================== =========================== ==============
-partition   2.0%      its TopMetal1 pins VDD 0.040%, VSS 0.060%       ``so-7``
-top         1.0%      its TopMetal2      VDD 0.46% (5.5 mV),          ``lt-so-6``
-                      straps             VSS 0.25%
+partition   2.0%      its TopMetal1 pins VDD 0.040%, VSS 0.060%       ``so-9``
+top         1.0%      its TopMetal2      VDD 0.53% (6.3 mV),          ``lt-so-8``
+                      straps             VSS 0.31%
 =========== ========= ================== =========================== ==============
 
 The chip's own drop up to the straps is not part of these shares and belongs
@@ -279,8 +278,8 @@ testbench's sustained workload, in function:
 =========== ============ ============
 level       power (mW)   run
 =========== ============ ============
-link_top    165.5        ``lt-so-6``
-link_port   31.2         ``so-7``
+link_top    165.8        ``lt-so-8``
+link_port   31.2         ``so-9``
 =========== ============ ============
 
 The top's figure contains the four partitions. Sign-off leaves glitch power
@@ -302,46 +301,47 @@ partition ports          input, max    output, max    shift and capture
 every north-edge port    3.75 ns       3.75 ns        40% of the period
 ======================== ============= ============== ======================
 
-The release run's flat timing (``oc-5``, commit 83d5601) gives the worst
-setup and hold slack through each instance's ports, by class of port, in
-every mode at the slow and fast corners. The table was written by
-``scripts/port_slack_table.tcl`` from the port slack tables of the six flat
-timing reports. The north-edge inputs of ``u_port3`` and ``u_port2`` bind in
-func at the slow corner, and the lane inputs bind hold at the fast corner in
-every instance alike. The scan ports of ``u_port1`` to ``u_port3`` are driven
-by the partition before them and are constant in func.
+The flat timing of ``oc-7`` (commit bd2801e, on the sign-off's parasitics of
+both levels) gives the worst setup and hold slack through each instance's
+ports, by class of port, in every mode at the slow and fast corners. The
+table was written by ``scripts/port_slack_table.tcl`` from the port slack
+tables of the six flat timing reports. The north-edge inputs of ``u_port2``
+and ``u_port3`` and the north-edge outputs of ``u_port0`` bind setup in func
+at the slow corner (about 0.20 ns), and the lane inputs of ``u_port3`` bind
+hold at the fast corner (0.110 ns). The scan ports of ``u_port1`` to ``u_port3``
+are driven by the partition before them and are constant in func.
 
 ======== ========= ============ ============ ============ ============ ============ ============
 instance ports     func slow    func fast    shift slow   shift fast   capture slow capture fast
                    setup (ns)   hold (ns)    setup (ns)   hold (ns)    setup (ns)   hold (ns)
 ======== ========= ============ ============ ============ ============ ============ ============
-u_port0  lanes-in  2.673        0.139        22.172       0.140        22.172       0.140
-u_port0  lanes-out 2.642        0.293        22.290       0.228        22.290       0.228
-u_port0  north-out 0.954        0.685        33.454       0.685        33.454       0.685
-u_port0  north-in  0.784        0.402        16.881       0.402        16.881       0.402
-u_port0  scan      1.755        0.126        17.386       0.126        17.386       0.126
-u_port1  lanes-in  2.699        0.140        22.198       0.141        22.198       0.141
-u_port1  lanes-out 2.672        0.262        22.189       0.254        22.189       0.254
-u_port1  north-out 1.353        0.279        33.853       0.279        33.853       0.279
-u_port1  north-in  1.457        0.459        17.223       0.459        17.223       0.459
-u_port1  scan      none         none         17.316       20.453       17.316       20.453
-u_port2  lanes-in  2.764        0.137        22.262       0.138        22.262       0.138
-u_port2  lanes-out 2.759        0.248        22.135       0.248        22.135       0.248
-u_port2  north-out 1.158        0.252        33.658       0.252        33.658       0.252
-u_port2  north-in  0.675        0.551        15.568       0.551        15.568       0.551
-u_port2  scan      none         none         17.316       20.430       17.316       20.430
-u_port3  lanes-in  2.647        0.139        22.146       0.139        22.146       0.139
-u_port3  lanes-out 2.615        0.218        22.098       0.218        22.098       0.218
-u_port3  north-out 1.174        0.569        33.674       0.569        33.674       0.569
-u_port3  north-in  0.670        0.804        15.563       0.805        15.563       0.804
-u_port3  scan      none         none         17.487       20.187       17.487       20.187
+u_port0  lanes-in  1.930        0.170        21.429       0.171        21.429       0.171
+u_port0  lanes-out 2.460        0.241        21.962       0.241        21.961       0.241
+u_port0  north-out 0.209        0.582        32.709       0.582        32.709       0.582
+u_port0  north-in  0.607        0.466        18.478       0.466        18.478       0.466
+u_port0  scan      1.645        0.161        17.229       0.161        17.229       0.161
+u_port1  lanes-in  2.346        0.168        21.845       0.169        21.845       0.169
+u_port1  lanes-out 2.475        0.230        21.977       0.229        21.977       0.229
+u_port1  north-out 1.657        0.225        34.157       0.225        34.157       0.225
+u_port1  north-in  0.859        0.470        18.210       0.471        18.210       0.470
+u_port1  scan      none         none         17.229       20.507       17.229       20.507
+u_port2  lanes-in  2.262        0.165        21.760       0.165        21.760       0.165
+u_port2  lanes-out 2.441        0.237        21.942       0.237        21.942       0.237
+u_port2  north-out 1.639        0.231        34.139       0.231        34.139       0.231
+u_port2  north-in  0.201        0.447        17.660       0.447        17.660       0.447
+u_port2  scan      none         none         17.241       20.443       17.241       20.443
+u_port3  lanes-in  2.295        0.110        21.793       0.110        21.793       0.110
+u_port3  lanes-out 2.550        0.249        22.052       0.249        22.052       0.249
+u_port3  north-out 0.877        0.526        33.377       0.526        33.377       0.526
+u_port3  north-in  0.202        0.671        17.860       0.671        17.860       0.671
+u_port3  scan      none         none         17.444       20.210       17.444       20.210
 ======== ========= ============ ============ ============ ============ ============ ============
 
-The lane row between the die pin and the partition pin takes at most 0.527 ns
-in (``u_port3``) and 0.892 ns out (``u_port2``) at the slow corner, inside the
-1.25 ns that the lane budgets leave above the die pins' 3.0 ns. On the north
-edge the top takes more than the 3.75 ns that the partition leaves it on
-several groups (up to 5.46 ns on ``cfg_*`` into ``u_port3``), while the
+The lane row between the die pin and the partition pin takes at most 1.055 ns
+in (``u_port0``) and 1.019 ns out (``u_port2``) at the slow corner, inside
+the 1.25 ns that the lane budgets leave above the die pins' 3.0 ns. On the
+north edge the top takes more than the 3.75 ns that the partition leaves it on
+several groups (up to 5.77 ns on ``tx_data`` into ``u_port3``), while the
 partition's side of the same bits is short enough that every path meets
 timing flat (:doc:`specification`, Port budgets of the partition, and
 :doc:`design_review`, B3). A chip that moves the block's pins or places

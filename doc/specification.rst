@@ -559,14 +559,14 @@ instance: up to 1.068 ns in (u_port3) on the layout of ``lt-eco-2``, and up to
 1.029 ns out (u_port2) on that of ``lt-eco-3``, where the hold split had moved
 the padding to the outputs. Each is rounded up to the next 0.25 ns, since the
 hold padding moves with each route of the top. Flat timing prints the same
-delays on every layout: on the release layout (``oc-5``) the row takes at most
-0.527 ns in and 0.892 ns out.
+delays on every layout: on the layout of ``rel-2``, with the sign-off's
+parasitics (``oc-7``), the row takes at most 1.055 ns in and 1.019 ns out.
 
 On the north edge the top's side of a path is its register, its logic and
 the wire to the partition's pin, and on several groups it takes more than the
 3.75 ns that the partition's budget leaves it. The table gives the top's
 share of the period at the worst bit of each group, measured by flat timing at
-the slow corner in func (run ``oc-5``, the release): for a partition input, the arrival at
+the slow corner in func on the sign-off's parasitics (run ``oc-7``): for a partition input, the arrival at
 the pin after the instance's mean clock arrival, and for an output, the period
 less the setup uncertainty, the partition's side and the flat slack. Where the
 share is over 3.75 ns, the partition's side of those bits is short enough that
@@ -576,19 +576,19 @@ top there (:doc:`design_review`, B3).
 =================== ===== ======= ======= ======= =======
 group               dir   u_port0 u_port1 u_port2 u_port3
 =================== ===== ======= ======= ======= =======
-``rx_data``         out   4.86    3.16    1.40    2.62
-``rx_header``       out   4.85    3.18    2.20    2.93
-``rx_valid``        out   4.75    3.13    1.79    4.09
-``rx_pending_*``    out   4.86    4.28    4.84    4.60
-``tx_credit_*``     out   1.80    0.54    1.47    2.74
-``status_data``     out   3.65    2.63    4.34    4.46
-``tx_data``         in    5.17    4.19    5.08    5.16
-``tx_header``       in    4.65    4.76    3.84    3.79
-``tx_valid``        in    2.50    1.86    1.64    2.16
-``rx_grant_*``      in    2.34    1.56    2.18    3.51
-``cfg_*``           in    2.65    3.21    5.34    5.46
-``status_select``   in    1.65    2.12    3.40    3.45
-``rst_n``           in    2.67    2.54    4.19    4.18
+``rx_data``         out   5.11    3.49    1.39    2.87
+``rx_header``       out   4.65    3.07    2.27    3.77
+``rx_valid``        out   5.65    3.37    1.93    4.67
+``rx_pending_*``    out   4.50    4.19    4.22    5.10
+``tx_credit_*``     out   2.39    1.17    1.59    2.10
+``status_data``     out   3.81    2.66    4.38    4.68
+``tx_data``         in    5.17    5.11    5.41    5.77
+``tx_header``       in    5.64    4.46    4.64    4.73
+``tx_valid``        in    2.51    1.39    2.23    3.74
+``rx_grant_*``      in    3.07    1.65    1.92    2.17
+``cfg_*``           in    3.27    3.62    5.49    5.50
+``status_select``   in    2.46    2.23    4.15    4.12
+``rst_n``           in    2.17    2.60    3.11    2.70
 =================== ===== ======= ======= ======= =======
 
 Every minimum is 0 ns, because the top owns the wires between the levels and
@@ -820,38 +820,42 @@ utilization at the floorplan (53.5% routed, cells, taps and macros over the
 core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
 40 um apart (39.68 um as drawn) and a north strip of 656.46 um.
 
-Release 1.0 is signed off. One ``make signoff`` from an empty build folder
-at commit 83d5601 (run ``rel-1``) rebuilt both levels from the RTL to GDS,
-the top's two post-route repairs included, and ended SIGNOFF PASS on the
-partition (``so-7``, 29 checks) and on the top (``lt-so-6``, 30 checks) with
+The design is signed off. One ``make signoff`` from an empty build folder at
+commit bd2801e (run ``rel-2``) rebuilt both levels from the RTL to GDS, the
+top's two post-route repairs included, and ended SIGNOFF PASS on the
+partition (``so-9``, 29 checks) and on the top (``lt-so-8``, 30 checks) with
 the locked limits and their die-area goals, and the project's own checks
-passed on the same build (``oc-5``). Nothing is pending. The kit's extra DRC
-rules were left out at the top, as its sign-off configuration states, and
-neither level has metal fill or a density check.
+passed on the same build (``oc-7``), flat timing on the sign-off's parasitics
+of both levels among them. Nothing is pending. Release 1.0, commit 8acd430,
+was signed off by the run ``rel-1`` at 83d5601, whose layout missed flat setup
+by 75 ps on the sign-off's parasitics, which the project's flat check did not
+then read (``runs/release.rst``). The kit's extra DRC rules were left out at
+the top, as its sign-off configuration states, and neither level has metal
+fill or a density check.
 
 ==================================== ================== =====================
-figure                               partition (so-7)   top (lt-so-6)
+figure                               partition (so-9)   top (lt-so-8)
 ==================================== ================== =====================
-setup slack, worst, slow             +0.978 ns          +0.125 ns
+setup slack, worst, slow             +0.978 ns          +0.197 ns
 hold slack, worst, fast              +0.053 ns          +0.102 ns
-clock latency, slow                  1.493 ns           4.549 ns
-port skew                            0.079 ns           0.555 ns
-static drop, VDD                     0.06%              0.46%
-cell area                            585,108 um2        693,284 um2
-power, workload                      31.2 mW            165.5 mW
+clock latency, slow                  1.493 ns           4.545 ns
+port skew                            0.079 ns           0.605 ns
+static drop, VDD                     0.04%              0.53%
+cell area                            585,108 um2        697,067 um2
+power, workload                      31.2 mW            165.8 mW
 ==================================== ================== =====================
 
 The top's clock latency and port skew of sign-off take the ``clk_axi``
 registers, which follow the divider, with the core. Over the core domain the
-flat clock report gives an insertion of 3.668 ns and a skew of 0.401 ns at
-the slow corner (``oc-5``).
+flat clock report gives an insertion of 3.815 ns and a skew of 0.436 ns at
+the slow corner (``oc-7``).
 
 The layouts and the clock budgets as built are described in :doc:`floorplan`.
 
-All twelve testbench runs pass on the RTL at commit 83d5601, at both levels,
+All twelve testbench runs pass on the RTL at commit bd2801e, at both levels,
 with ``frame_interval_cycles`` 8, ``nack_replay_cycles`` 8 and
 ``random_order_frame_interval_cycles`` 10.84. They also pass on the
 synthesized and the final netlists of both levels in sign-off's gate-level
-runs, and the coverage and mutant checks pass at both levels (``so-7``,
-``lt-so-6``). :doc:`design_review` gives the check behind each finding and
+runs, and the coverage and mutant checks pass at both levels (``so-9``,
+``lt-so-8``). :doc:`design_review` gives the check behind each finding and
 its result.

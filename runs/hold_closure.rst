@@ -299,9 +299,9 @@ Release layouts
 ---------------
 
 The generator was run again, with the loop above and the names of the table
-of layouts, on the build of the release run ``rel-1`` (commit 83d5601, both
-levels SIGNOFF PASS). These figures replace those of ``hc-1`` above for the
-release.
+of layouts, on the build of the run ``rel-2`` (commit bd2801e, both levels
+SIGNOFF PASS, flat timing on the sign-off's parasitics). These figures
+replace those of ``hc-1`` above.
 
 Hold buffers of the partition, classified with ``link_port.func.sdc``:
 
@@ -324,22 +324,24 @@ Hold buffers of the top before and after the two post-route repairs:
 class                           before repair     after repair      % cells after
                                 (count, um2)      (count, um2)
 =============================== ================= ================= ==================
-lane ports                      625, 5,700.8      625, 5,700.8      0.84
-partition-to-top buses          23, 194.1         265, 2,014.0      0.30
-clk_core to clk_axi crossings   44, 713.1         44, 713.1         0.11
-fabric ports                    746, 10,383.8     944, 11,820.8     1.74
-scan shift paths                1,036, 8,246.4    1,111, 8,790.8    1.30
-other                           59, 455.4         87, 658.6         0.10
-total                           2,533, 25,693.7   3,076, 29,698.1   4.38
+lane ports                      942, 8,375.3      942, 8,375.3      1.23
+partition-to-top buses          4, 30.8           38, 304.8         0.04
+clk_core to clk_axi crossings   31, 477.2         32, 484.4         0.07
+fabric ports                    819, 11,361.8     996, 12,646.4     1.85
+scan shift paths                1,262, 10,445.5   1,338, 10,997.1   1.61
+other                           131, 978.0        217, 1,613.0      0.24
+total                           3,189, 31,668.5   3,563, 34,421.0   5.05
 =============================== ================= ================= ==================
 
-Before the repairs hold was met everywhere and setup was not (-0.235 ns in
-func at the slow corner). The functional repair's setup fixes sped up paths
-into the east pair register and the fabric input stage, and its hold pass then
-padded them again: 242 of the 543 new hold buffers serve
-``u_merge.u_pair_east.pair_data`` and 198 the fabric ports. Setup ended at
-+0.124 ns and hold at +0.101 ns. The worst slack of each level, from the same
-sessions:
+The lane ports take 942 buffers, most of them on the lane outputs
+(``lane_tx_data_*``), since the partitions' registers are kept within 0.15
+ns before the top's for the core skew and the lane hold split then pads the
+outputs. Before the repairs hold was met everywhere and setup was not (-0.201
+ns in func at the slow corner). The functional repair's setup fixes sped up
+paths into the fabric input stages and the scan paths through them, and its
+hold pass padded them again: 177 of the 374 new hold buffers serve the fabric
+ports and 76 scan paths. Setup ended at +0.197 ns and hold at +0.102 ns. The
+worst slack of each level, from the same sessions:
 
 ========== ======== ================ ================ ================ ================
 level      mode     setup, slow (ns) hold, slow (ns)  setup, fast (ns) hold, fast (ns)
@@ -347,17 +349,18 @@ level      mode     setup, slow (ns) hold, slow (ns)  setup, fast (ns) hold, fas
 link_port  func     0.977            0.236            2.536            0.053
 link_port  shift    2.958            0.236            3.421            0.053
 link_port  capture  2.958            0.236            3.421            0.053
-top before func     -0.235           0.292            2.378            0.077
-top before shift    1.810            0.292            3.020            0.067
-top before capture  1.810            0.292            3.020            0.067
-top after  func     0.124            0.313            2.378            0.101
-top after  shift    1.810            0.313            3.020            0.101
-top after  capture  1.810            0.313            3.020            0.101
+top before func     -0.201           0.237            2.398            0.068
+top before shift    1.760            0.237            3.020            0.068
+top before capture  1.760            0.237            3.020            0.068
+top after  func     0.197            0.311            2.399            0.102
+top after  shift    1.760            0.311            3.020            0.102
+top after  capture  1.760            0.311            3.020            0.102
 ========== ======== ================ ================ ================ ================
 
-Sign-off's own figures on the same layouts (``so-7``, ``lt-so-6``) are
-+0.978 ns setup and +0.053 ns hold for the partition and +0.125 ns and +0.102
-ns for the top.
+Sign-off's own figures on the same layouts (``so-9``, ``lt-so-8``) are
++0.978 ns setup and +0.053 ns hold for the partition and +0.197 ns and +0.102
+ns for the top. The same tables on the layout of release 1.0 (``rel-1``)
+gave 234 and 3,076 hold buffers (0.45% and 4.38%).
 
 Not measured
 ------------
@@ -370,5 +373,5 @@ Not measured
   inserted at the clock tree and after global routing, before any extracted
   parasitics exist. Its flow log figures are given instead.
 * The lane row's output delay over the partition's budget, found above on
-  ``lt-eco-3``, was mended by the budget of 4.25 ns (0.892 ns of lane row in
-  the release run against 1.25 ns).
+  ``lt-eco-3``, was mended by the budget of 4.25 ns (1.019 ns of lane row in
+  ``rel-2``, on the sign-off's parasitics, against 1.25 ns).

@@ -81,3 +81,48 @@ Not run
 The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in its
 sign-off configuration), a density check and metal fill at either level, and
 power in shift and capture.
+
+After the release: sign-off's parasitics
+----------------------------------------
+
+The project's flat timing had read both levels with the flow's nominal
+extraction at the slow and the fast corner alike, and the partition's timing
+views for the top were written from the same extraction. Sign-off extracts
+with the kit's rules and takes the capacitance times 1.12 at the slow corner
+and 0.88 at the fast one. Run again on the build of ``rel-1`` with the
+sign-off's parasitics of both levels (``oc-6``), flat timing missed setup at
+the slow corner::
+
+  flat timing slow func  setup_wns_ns -0.075, setup_tns_ns -0.140, hold_wns_ns 0.236  FAIL
+  u_port3/u_tx_queue.g_class[0].stored_head_data[23]$_DFF_P_/D  10.72  10.80  -0.07 (VIOLATED)
+
+The path runs from the top's dispatch into ``u_port3``'s transmit queue, where
+the top takes 5.16 ns of the period. The top's sign-off had passed it, since
+it times the partition by views that carried the nominal parasitics. The
+partition's views are now written from the sign-off's parasitics of each
+corner (``make signoff`` extracts them first), the flat check reads the
+sign-off's parasitics of both levels, and the top is built and repaired
+against those views.
+
+The whole flow ran again from an empty build folder at commit bd2801e
+(``rel-2``) in 50 minutes::
+
+  SIGNOFF PASS link_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  flat timing slow func  setup_wns_ns 0.201, setup_tns_ns 0.000, hold_wns_ns 0.236  PASS
+  own-checks: PASS
+
+============================== ===================== =====================
+figure                         rel-1 (83d5601)       rel-2 (bd2801e)
+============================== ===================== =====================
+flat setup, func, slow         -0.075 ns (``oc-6``)  +0.201 ns (``oc-7``)
+flat hold, fast                +0.053 ns (``oc-6``)  +0.053 ns (``oc-7``)
+top setup, func, slow          +0.125 ns             +0.197 ns
+top hold, fast                 +0.102 ns             +0.102 ns
+core skew, slow                0.401 ns (nominal)    0.436 ns
+hold buffers, top              4.38%                 5.05%
+top cells at synthesis         21,102                21,135
+============================== ===================== =====================
+
+The partition's layout is the same in both runs. The top's differs, since its
+synthesis and repairs read the new views.

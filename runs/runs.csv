@@ -75,3 +75,8 @@ ci-2,06b07e9,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty hom
 ho-3,f1a2d4f,both,handoff,,,,,,,"make handoff on the build of rel-1 after the hand-off script change: the top's abstract without the TopMetal2 obstruction, since no signal wire uses that layer; every view written, exit 0"
 ho-4,8720d79,both,handoff,,,,,,,"hand-off views of the rel-1 build with the top's timing model written from both levels' netlists and sign-off SPEFs: within 10 ps of flat timing on the same parasitics at a lane, fabric and AXI4-Lite input and output at slow and fast (was 83 to 92 ps off at the lane ports)"
 oc-6,8720d79,both,own-checks,-0.075,-0.140,0.053,,,,"own checks on the rel-1 build with flat timing and the clock report on the sign-off's parasitics of both levels (maximum RC at slow, minimum at fast): flat setup -0.075 ns func slow into u_port3/u_tx_queue.g_class[0].stored_head_data[23] (2 endpoints), +1.737 ns shift; hold +0.053 ns fast; every other own check passes"
+rel-2,bd2801e,both,make-signoff,,,,,,,"make signoff SIGNOFF_RECORD=--record in a clean clone with an empty build folder, the partition's views from the sign-off's parasitics and the own checks' flat timing on them: SIGNOFF PASS on link_port (so-9) and link_top (lt-so-8), own checks pass (oc-7), in 50 minutes; figures recorded"
+so-9,bd2801e,link_port,signoff,0.978,0.000,0.053,0,0,585108,"run rel-2: SIGNOFF PASS, 29 checks; the partition's layout is that of so-7"
+lt-so-8,bd2801e,link_top,signoff,0.197,0.000,0.102,31,0,697067,"run rel-2: SIGNOFF PASS, 30 checks; built against partition views at the sign-off's maximum and minimum RC; shift setup +1.940 ns, IR 0.53%, 165.8 mW, 21,135 cells at synthesis"
+oc-7,bd2801e,both,own-checks,0.201,0.000,0.053,,,,"run rel-2, flat timing and clock report on the sign-off's parasitics of both levels: flat met in every mode and corner (func +0.201 ns slow, hold +0.053 ns fast); core skew 0.436 ns slow and 0.202 ns fast, insertion 3.815 ns, clk_axi registers at up to 4.571 ns (offset 0.881 ns); hold buffers 0.45% and 5.05%; scan shift through chains of 4,114 to 4,119; four-state, TM2.bR, outline and every bad case as required"
+ho-5,f636906,both,handoff,,,,,,,"make handoff on the build of rel-2: every view of both levels written, exit 0; mean clock arrival in the hand-off SDCs 3.704/2.359/1.614 ns (top, func, slow/typ/fast) and 1.493/0.936/0.619 ns (partition); the top's model from both netlists with the sign-off SPEFs, TopMetal2 left to the supply pins"

@@ -126,3 +126,13 @@ top cells at synthesis         21,102                21,135
 
 The partition's layout is the same in both runs. The top's differs, since its
 synthesis and repairs read the new views.
+
+On the build of ``rel-2``, ``make handoff`` wrote every view of both levels
+(``ho-5``), and ``signoff run --release`` at commit f636906, which differs from
+bd2801e only in the recorded figures and the pictures, passed on both levels
+with the record compared (``so-10``, ``lt-so-9``)::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+A CI trial in a clean clone of 7ea7c30 passed its twelve steps (``ci-3``).

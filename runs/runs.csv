@@ -80,3 +80,6 @@ so-9,bd2801e,link_port,signoff,0.978,0.000,0.053,0,0,585108,"run rel-2: SIGNOFF 
 lt-so-8,bd2801e,link_top,signoff,0.197,0.000,0.102,31,0,697067,"run rel-2: SIGNOFF PASS, 30 checks; built against partition views at the sign-off's maximum and minimum RC; shift setup +1.940 ns, IR 0.53%, 165.8 mW, 21,135 cells at synthesis"
 oc-7,bd2801e,both,own-checks,0.201,0.000,0.053,,,,"run rel-2, flat timing and clock report on the sign-off's parasitics of both levels: flat met in every mode and corner (func +0.201 ns slow, hold +0.053 ns fast); core skew 0.436 ns slow and 0.202 ns fast, insertion 3.815 ns, clk_axi registers at up to 4.571 ns (offset 0.881 ns); hold buffers 0.45% and 5.05%; scan shift through chains of 4,114 to 4,119; four-state, TM2.bR, outline and every bad case as required"
 ho-5,f636906,both,handoff,,,,,,,"make handoff on the build of rel-2: every view of both levels written, exit 0; mean clock arrival in the hand-off SDCs 3.704/2.359/1.614 ns (top, func, slow/typ/fast) and 1.493/0.936/0.619 ns (partition); the top's model from both netlists with the sign-off SPEFs, TopMetal2 left to the supply pins"
+so-10,f636906,link_port,signoff-release,0.978,0.000,0.053,0,0,585108,"signoff run --release on the build of rel-2: SIGNOFF PASS, 30 checks, record 26 of 26 items compared with so-9's figures"
+lt-so-9,f636906,link_top,signoff-release,0.197,0.000,0.102,31,0,697067,"signoff run --release on the build of rel-2: SIGNOFF PASS, 31 checks, record 26 of 26 items compared with lt-so-8's figures"
+ci-3,7ea7c30,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 12 steps passed, 0 failed, about 23 minutes beside the release bars"

@@ -18,8 +18,10 @@ top's two post-route repairs, and ended SIGNOFF PASS on `link_port` (29
 checks, `so-9`) and on `link_top` (30 checks, `lt-so-8`), with the locked
 limits and their die-area goals. The project's own checks passed in the same
 run (`oc-7`), flat timing among them on the sign-off's parasitics of both
-levels, and `signoff/pending` is empty. `runs/release.rst` records the run,
-the release bars and the hand-off views of that build.
+levels, and `signoff/pending` is empty. On the same build the release bars
+(`signoff run --release`) pass on both levels with the recorded figures
+(`so-10`, `lt-so-9`) and `make handoff` writes every hand-off view (`ho-5`);
+`runs/release.rst` records all of it.
 
 Release 1.0 is commit 8acd430, signed off the same way by run `rel-1` at
 83d5601. After the release, flat timing on the sign-off's own parasitics

@@ -546,3 +546,123 @@ from building the fixes and from the release (B1 to B4).
        sign-off's parasitics of both levels.
      - flat timing on the sign-off's parasitics: -0.075 ns on ``rel-1``
        (``oc-6``), +0.201 ns on ``rel-2`` (``oc-7``)
+
+Review of the north-edge plan
+-----------------------------
+
+The changed plan for the north edge of the partitions copies the transmit
+register once for each port, adds a configuration and status-select copy for
+each port, and places per-port and per-pair logic above the partitions. The
+rows N1 to N5 came from a review of that plan before its RTL was written. The
+plan was read against :doc:`interface`, :doc:`specification`, the RTL and the
+testbench at commit 2aa1972. To settle the cases, a copy of that RTL with the
+transmit copies and the configuration copies applied was built outside the
+repository and ran all twelve testbench runs, which passed with the same
+figures as the RTL at that commit (``frame_interval_cycles`` 8,
+``nack_replay_cycles`` 8, ``first_refusal_cycles`` 152). A short directed case
+on the RTL at that commit and on the changed copy wrote ``STATUS_SELECT`` and
+read ``STATUS_PORT0`` at each ``clk_axi`` edge after the write. Nothing of the plan has been synthesized,
+placed or timed, so every row is still to be covered.
+
+The plan holds on these points. Each port reads ``tx_header`` and
+``tx_data`` only where its ``tx_valid`` is high, and no assertion, monitor or
+model reads the bus. The configuration copies share the register file's reset
+and reset values, including the pin reset in ``test_mode``. No unit needs the
+configuration in the cycle in which it is written, since ``POOL_SIZE`` and the
+route table are not copied. The credit loop, the sustained rate, the nack
+replay bound and the partition-to-fabric path gain no cycle. The receive
+groups need no registers of their own. The ``rx_pending_*`` group into an
+arbiter at the centre keeps about its rel-2 share (5.10 ns at ``u_port3``),
+and a top budget of 5.5 ns leaves the partition 1.775 ns, more than its side
+of that group (at most 1.30 ns in ``oc-7``). The copies add 1,027 registers
+and clock gates to the top's 21,135 synthesized cells, well inside the
+ceiling of 45,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - ``status_data`` of ``u_port3`` into the register file placed at the
+       west end. In ``oc-7`` that group took 4.68 ns at ``u_port3`` with the
+       register file in the cluster over ``u_port1`` and ``u_port2``, so at
+       the west end, about twice as far, it cannot meet the plan's budget of
+       about 4.5 ns, and the flat slack on ``u_port3``'s north outputs was
+       only 0.877 ns. A register on ``status_data`` is no remedy, because
+       the ``status_select`` copy has used the one cycle that the status read
+       rule leaves.
+     - serious
+     - Keep ``read_hold``, the read multiplexer and the configuration
+       registers in a region at the centre of the north strip, where rel-2
+       had them, and derive the ``status_data`` and ``status_select`` budgets
+       from that place. Add no register to ``status_data``.
+     - flat timing share verdict on the new layout, ``status_data`` group at
+       all four instances (to be run)
+   * - N2
+     - A request beat in the lookup stage is sent to port 3. Its data now
+       passes the request and response multiplexer, whose select
+       (``rsp_send``) comes from the credit counters and fans out to 304
+       bits, and then the tree across the strip to copy 3, in one cycle. That
+       tree took most of the 5.77 ns share of ``tx_data`` at ``u_port3``.
+       The long wire is moved inside the top and not removed, and the plan
+       budgets only the north-edge groups, so this path has no figure.
+     - minor
+     - Count the path from the lookup stage and the response input stage to
+       each copy in the plan, with the enables of the copies' clock gates,
+       and keep both stages at the centre so that no copy is more than half
+       the strip away.
+     - top sign-off's ``slack`` check and flat timing at the slow corner,
+       paths into the transmit copies (to be run)
+   * - N3
+     - The plan keeps the four equal configuration copies by the synthesis
+       register policy that pairs registers with the RTL. That policy removes
+       equal registers, so under it alone one register per bit would again
+       drive all four partitions. The copies stay only through the synthesis
+       script's separate setting that keeps registers equal to others (Tools,
+       Files).
+     - minor
+     - State that setting as the reason in the plan, and let the placement
+       region script fail when it finds fewer than four copies of a
+       configuration register or of the transmit register.
+     - synthesis of the changed top, region script on the floorplan of the
+       top (to be run)
+   * - N4
+     - A read of ``STATUS_PORT0`` completes at the first ``clk_axi`` edge
+       after the edge W at which a write of ``STATUS_SELECT`` takes effect
+       (W+2). In the timed design it returns the previous counter. On the RTL
+       at commit 2aa1972 the directed case returned the new one, since in
+       simulation the ``clk_axi`` edge takes ``read_hold`` after the same
+       ``clk_core`` edge has loaded it again. Simulation therefore reads one
+       cycle later than the interface states, and a status read includes
+       events flagged 4 cycles before it. With the plan's copy the rule at
+       W+4 has no margin in the timed design and one cycle in simulation, so
+       no testbench run can show a fault there.
+     - minor
+     - Load ``read_hold`` only in the ``clk_core`` cycle that ends one period
+       before the ``clk_axi`` edge (``read`` with ``axi_phase`` high), as the
+       register write is qualified, so that simulation and the timed netlist
+       read the same cycle. Add reads of ``STATUS_PORTn`` completing at W,
+       W+2 and W+4 after a ``STATUS_SELECT`` write to the testbench.
+     - testbench run with those reads, on the RTL and both netlists (to be
+       run)
+   * - N5
+     - ``DEST_LIMIT`` is written at W and a load allocated in the next cycle
+       changes its destination's count at W+1. The port compares that count
+       with the old limit, although :doc:`interface` says that a new limit
+       applies from the next change of the count. :doc:`interface` and
+       :doc:`specification` also still describe one shared transmit bus
+       driven to all four ports (``tx_valid``, ``tx_data``, Transmit bus
+       handshake, Flow control, S3), and the plan rewrites only the row of
+       ``tx_header``.
+     - minor
+     - Restate the ``DEST_LIMIT``, ``REPLAY_TIMEOUT`` and ``DOWN_LIMIT``
+       rules from edge W+1, and rewrite every description of the transmit
+       bus as one register for each port, valid with its ``tx_valid``.
+     - a reading of the changed documents against the new RTL (to be run).
+       No testbench run changes these limits under a running count, which
+       the testbench lists as not covered.

@@ -24,6 +24,7 @@
     "rtl/link_output_stage.sv",
     "rtl/link_input_stage.sv",
     "rtl/link_dispatch.sv",
+    "rtl/link_port_stage.sv",
     "rtl/link_route_table.sv",
     "rtl/link_credit_pool.sv",
     "rtl/link_axi_regs.sv",

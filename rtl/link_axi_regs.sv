@@ -83,7 +83,8 @@ module link_axi_regs (
 
   // The register file runs on clk_core, so that clock edges reset it while clk_axi is
   // stopped, and is written at the clk_axi edge that raises bvalid. Reads pass read_hold,
-  // loaded before that edge, so a read meeting a write returns the old value.
+  // loaded one clk_core cycle before that edge, so a read meeting a write returns the old
+  // value.
   assign register_write = write & ~axi_phase;
 
   assign aw_held_next = (axi_awvalid & awready) | (aw_held & ~write);
@@ -215,8 +216,10 @@ module link_axi_regs (
     endcase
   end
 
+  // read_hold is not loaded at the clk_core edge that is also a clk_axi edge, where
+  // rdata takes it, so that simulation reads the same cycle as the timed netlist.
   always_ff @(posedge clk_core) begin
-    if (read) begin
+    if (read && axi_phase) begin
       read_hold <= read_value;
     end
   end

@@ -23,11 +23,11 @@ module link_dispatch
   output logic [47:0] error_header,
   input  logic error_taken,
 
-  output logic [3:0] tx_valid,
-  output logic [47:0] tx_header,
-  output logic [255:0] tx_data,
-  input  logic [3:0] tx_credit_req,
-  input  logic [3:0] tx_credit_rsp,
+  output logic [3:0] tx_send,
+  output logic [47:0] tx_beat_header,
+  output logic [255:0] tx_beat_data,
+  input  logic [3:0] return_req,
+  input  logic [3:0] return_rsp,
 
   output logic [31:0] route_drops
 );
@@ -145,8 +145,7 @@ module link_dispatch
   assign r_port = r_header.node[4:3];
 
   // transmit credits, two per port and class
-  logic [3:0] return_req;
-  logic [3:0] return_rsp;
+  // The credit pulses arrive through a register in each port's stage.
   logic [3:0][1:0] credit_req;
   logic [3:0][1:0] credit_rsp;
   logic [3:0] send_req;
@@ -165,13 +164,9 @@ module link_dispatch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_req <= '0;
-      return_rsp <= '0;
       credit_req <= '0;
       credit_rsp <= '0;
     end else begin
-      return_req <= tx_credit_req;
-      return_rsp <= tx_credit_rsp;
       for (int port = 0; port < 4; port++) begin
         credit_req[port] <= credit_req[port] + {1'b0, return_req[port]} - {1'b0, send_req[port]};
         credit_rsp[port] <= credit_rsp[port] + {1'b0, return_rsp[port]} - {1'b0, send_rsp[port]};
@@ -179,41 +174,29 @@ module link_dispatch
     end
   end
 
-  // transmit bus
-  // The opcode is rebuilt from the channel, so that a port always files a beat under the
-  // class whose credit the top spent.
+  // transmit beat
+  // Each port's stage holds its own transmit register and loads this beat when
+  // its send strobe is high. The opcode is rebuilt from the channel, so that a
+  // port always files a beat under the class whose credit the top spent.
   logic [3:0] opcode_req;
   logic [3:0] opcode_rsp;
 
   assign opcode_req = b_load ? OP_LOAD : OP_STORE;
   assign opcode_rsp = (r_header.opcode == OP_LOAD_RSP) ? OP_LOAD_RSP : OP_ERROR_RSP;
+  assign tx_send = send_req | send_rsp;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_valid <= '0;
-    end else begin
-      tx_valid <= send_req | send_rsp;
-    end
-  end
-
-  logic tx_clk;
-
-  link_clock_gate u_transmit_gate (
-    .clk(clk),
-    .enable(rsp_send | req_send),
-    .test_enable(scan_en),
-    .gated_clk(tx_clk)
-  );
-
-  always_ff @(posedge tx_clk) begin
+  always_comb begin
     if (rsp_send) begin
-      tx_header <= {1'b0, r_header.addr, r_header.tag, r_header.node, opcode_rsp};
-      tx_data <= r_beat[255:0];
+      tx_beat_header = {1'b0, r_header.addr, r_header.tag, r_header.node, opcode_rsp};
+      tx_beat_data = r_beat[255:0];
     end else begin
-      tx_header <= {1'b0, b_addr, b_tag, 3'b000, b_route_port, b_route_dest, opcode_req};
-      tx_data <= b_data;
+      tx_beat_header = {1'b0, b_addr, b_tag, 3'b000, b_route_port, b_route_dest, opcode_req};
+      tx_beat_data = b_data;
     end
   end
+
+  send_onehot: assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(tx_send));
 
   // a port returns no more credits than it was given
   for (genvar port = 0; port < 4; port++) begin : g_credit_bound

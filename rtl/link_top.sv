@@ -94,8 +94,8 @@ module link_top (
   logic [3:0] rx_grant_req;
   logic [3:0] rx_grant_rsp;
   logic [3:0] tx_valid;
-  logic [47:0] tx_header;
-  logic [255:0] tx_data;
+  logic [3:0][47:0] tx_header;
+  logic [3:0][255:0] tx_data;
   logic [3:0] tx_credit_req;
   logic [3:0] tx_credit_rsp;
   logic [3:0][31:0] status_data;
@@ -106,6 +106,17 @@ module link_top (
   logic [4:0] dest_limit;
   logic [3:0] down_limit;
   logic [2:0] status_select;
+  logic [3:0][15:0] port_replay_timeout;
+  logic [3:0][4:0] port_dest_limit;
+  logic [3:0][3:0] port_down_limit;
+  logic [3:0][2:0] port_status_select;
+
+  // transmit beat and credit returns between the dispatch and the port stages
+  logic [3:0] tx_send;
+  logic [47:0] tx_beat_header;
+  logic [255:0] tx_beat_data;
+  logic [3:0] return_req;
+  logic [3:0] return_rsp;
 
   // Each chain runs through ports 0 to 3 and then through the top's own segment,
   // inserted later between port 3 and scan_out.
@@ -131,14 +142,14 @@ module link_top (
     .rx_grant_req(rx_grant_req[0]),
     .rx_grant_rsp(rx_grant_rsp[0]),
     .tx_valid(tx_valid[0]),
-    .tx_header(tx_header),
-    .tx_data(tx_data),
+    .tx_header(tx_header[0]),
+    .tx_data(tx_data[0]),
     .tx_credit_req(tx_credit_req[0]),
     .tx_credit_rsp(tx_credit_rsp[0]),
-    .cfg_replay_timeout(replay_timeout),
-    .cfg_dest_limit(dest_limit),
-    .cfg_down_limit(down_limit),
-    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[0]),
+    .cfg_dest_limit(port_dest_limit[0]),
+    .cfg_down_limit(port_down_limit[0]),
+    .status_select(port_status_select[0]),
     .status_data(status_data[0])
   );
 
@@ -159,14 +170,14 @@ module link_top (
     .rx_grant_req(rx_grant_req[1]),
     .rx_grant_rsp(rx_grant_rsp[1]),
     .tx_valid(tx_valid[1]),
-    .tx_header(tx_header),
-    .tx_data(tx_data),
+    .tx_header(tx_header[1]),
+    .tx_data(tx_data[1]),
     .tx_credit_req(tx_credit_req[1]),
     .tx_credit_rsp(tx_credit_rsp[1]),
-    .cfg_replay_timeout(replay_timeout),
-    .cfg_dest_limit(dest_limit),
-    .cfg_down_limit(down_limit),
-    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[1]),
+    .cfg_dest_limit(port_dest_limit[1]),
+    .cfg_down_limit(port_down_limit[1]),
+    .status_select(port_status_select[1]),
     .status_data(status_data[1])
   );
 
@@ -187,14 +198,14 @@ module link_top (
     .rx_grant_req(rx_grant_req[2]),
     .rx_grant_rsp(rx_grant_rsp[2]),
     .tx_valid(tx_valid[2]),
-    .tx_header(tx_header),
-    .tx_data(tx_data),
+    .tx_header(tx_header[2]),
+    .tx_data(tx_data[2]),
     .tx_credit_req(tx_credit_req[2]),
     .tx_credit_rsp(tx_credit_rsp[2]),
-    .cfg_replay_timeout(replay_timeout),
-    .cfg_dest_limit(dest_limit),
-    .cfg_down_limit(down_limit),
-    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[2]),
+    .cfg_dest_limit(port_dest_limit[2]),
+    .cfg_down_limit(port_down_limit[2]),
+    .status_select(port_status_select[2]),
     .status_data(status_data[2])
   );
 
@@ -215,14 +226,14 @@ module link_top (
     .rx_grant_req(rx_grant_req[3]),
     .rx_grant_rsp(rx_grant_rsp[3]),
     .tx_valid(tx_valid[3]),
-    .tx_header(tx_header),
-    .tx_data(tx_data),
+    .tx_header(tx_header[3]),
+    .tx_data(tx_data[3]),
     .tx_credit_req(tx_credit_req[3]),
     .tx_credit_rsp(tx_credit_rsp[3]),
-    .cfg_replay_timeout(replay_timeout),
-    .cfg_dest_limit(dest_limit),
-    .cfg_down_limit(down_limit),
-    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[3]),
+    .cfg_dest_limit(port_dest_limit[3]),
+    .cfg_down_limit(port_down_limit[3]),
+    .status_select(port_status_select[3]),
     .status_data(status_data[3])
   );
 
@@ -282,12 +293,116 @@ module link_top (
     .error_valid(error_valid),
     .error_header(error_header),
     .error_taken(error_taken),
-    .tx_valid(tx_valid),
-    .tx_header(tx_header),
-    .tx_data(tx_data),
-    .tx_credit_req(tx_credit_req),
-    .tx_credit_rsp(tx_credit_rsp),
+    .tx_send(tx_send),
+    .tx_beat_header(tx_beat_header),
+    .tx_beat_data(tx_beat_data),
+    .return_req(return_req),
+    .return_rsp(return_rsp),
     .route_drops(route_drops)
+  );
+
+  // port stages, each placed over its partition
+  // Each holds the port's transmit register, the first register of its credit
+  // returns and its copy of the configuration, so that every north-edge input
+  // of a partition comes from a register close to it.
+  link_port_stage u_stage0 (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .config_rst_n(config_rst_n),
+    .scan_en(scan_en),
+    .send(tx_send[0]),
+    .beat_header(tx_beat_header),
+    .beat_data(tx_beat_data),
+    .tx_valid(tx_valid[0]),
+    .tx_header(tx_header[0]),
+    .tx_data(tx_data[0]),
+    .tx_credit_req(tx_credit_req[0]),
+    .tx_credit_rsp(tx_credit_rsp[0]),
+    .return_req(return_req[0]),
+    .return_rsp(return_rsp[0]),
+    .replay_timeout(replay_timeout),
+    .dest_limit(dest_limit),
+    .down_limit(down_limit),
+    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[0]),
+    .cfg_dest_limit(port_dest_limit[0]),
+    .cfg_down_limit(port_down_limit[0]),
+    .cfg_status_select(port_status_select[0])
+  );
+
+  link_port_stage u_stage1 (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .config_rst_n(config_rst_n),
+    .scan_en(scan_en),
+    .send(tx_send[1]),
+    .beat_header(tx_beat_header),
+    .beat_data(tx_beat_data),
+    .tx_valid(tx_valid[1]),
+    .tx_header(tx_header[1]),
+    .tx_data(tx_data[1]),
+    .tx_credit_req(tx_credit_req[1]),
+    .tx_credit_rsp(tx_credit_rsp[1]),
+    .return_req(return_req[1]),
+    .return_rsp(return_rsp[1]),
+    .replay_timeout(replay_timeout),
+    .dest_limit(dest_limit),
+    .down_limit(down_limit),
+    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[1]),
+    .cfg_dest_limit(port_dest_limit[1]),
+    .cfg_down_limit(port_down_limit[1]),
+    .cfg_status_select(port_status_select[1])
+  );
+
+  link_port_stage u_stage2 (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .config_rst_n(config_rst_n),
+    .scan_en(scan_en),
+    .send(tx_send[2]),
+    .beat_header(tx_beat_header),
+    .beat_data(tx_beat_data),
+    .tx_valid(tx_valid[2]),
+    .tx_header(tx_header[2]),
+    .tx_data(tx_data[2]),
+    .tx_credit_req(tx_credit_req[2]),
+    .tx_credit_rsp(tx_credit_rsp[2]),
+    .return_req(return_req[2]),
+    .return_rsp(return_rsp[2]),
+    .replay_timeout(replay_timeout),
+    .dest_limit(dest_limit),
+    .down_limit(down_limit),
+    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[2]),
+    .cfg_dest_limit(port_dest_limit[2]),
+    .cfg_down_limit(port_down_limit[2]),
+    .cfg_status_select(port_status_select[2])
+  );
+
+  link_port_stage u_stage3 (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .config_rst_n(config_rst_n),
+    .scan_en(scan_en),
+    .send(tx_send[3]),
+    .beat_header(tx_beat_header),
+    .beat_data(tx_beat_data),
+    .tx_valid(tx_valid[3]),
+    .tx_header(tx_header[3]),
+    .tx_data(tx_data[3]),
+    .tx_credit_req(tx_credit_req[3]),
+    .tx_credit_rsp(tx_credit_rsp[3]),
+    .return_req(return_req[3]),
+    .return_rsp(return_rsp[3]),
+    .replay_timeout(replay_timeout),
+    .dest_limit(dest_limit),
+    .down_limit(down_limit),
+    .status_select(status_select),
+    .cfg_replay_timeout(port_replay_timeout[3]),
+    .cfg_dest_limit(port_dest_limit[3]),
+    .cfg_down_limit(port_down_limit[3]),
+    .cfg_status_select(port_status_select[3])
   );
 
   // Every response on fab_out_rsp answers a load of the local fabric, so each one that

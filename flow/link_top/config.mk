@@ -49,7 +49,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_BUFFER = sg13g2_buf_4
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_lane_buffers.tcl
 
 # clock tree: own trunk and spine, then the tree of the top's registers

@@ -94,3 +94,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pins per edge: $counts"
+
+# placement regions of the per-port and per-pair logic
+source [file join [file dirname [info script]] top_regions.tcl]

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] top_scan.tcl]
+source [file join [file dirname [info script]] top_partition_reset.tcl]
+global_connect

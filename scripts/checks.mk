@@ -95,6 +95,7 @@ PORT_SPEF=$(call level_spef,PORT,$(1)) TOP_SPEF=$(call level_spef,TOP,$(1)) \
 PORT_STAGE=$(PORT_STAGE) TOP_STAGE=$(TOP_STAGE) \
 PORT_PARASITICS="$(call level_kind,PORT,$(1))" TOP_PARASITICS="$(call level_kind,TOP,$(1))" \
 CLOCKS=$(FLAT_CLOCKS) SDC=$(CHECKS_ROOT)/constraints/link_top.$(2).sdc REPORT=$(3).rpt \
+PORT_CONFIG=$(CHECKS_ROOT)/signoff/link_port.toml \
 CLOCK_REPORT=$(3).clock.txt CASE=$(4) \
 INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
 CONSTRAINT_FILES="$(wildcard $(CHECKS_ROOT)/constraints/*.sdc)" \
@@ -229,6 +230,8 @@ flat-timing-case: $(PARASITICS)
 	@mkdir -p $(CASES)
 	@$(call flat_run,slow,func,$(CASES)/flat_timing,$(CHECK_CASES)/bad_flat_timing.tcl) || true
 	@$(call expect_failure,flat-timing-case,bad_flat_timing.tcl,$(CASES)/flat_timing.rpt,^FAIL setup_wns_ns)
+	@$(call flat_run,slow,func,$(CASES)/north_share,$(CHECK_CASES)/bad_north_share.tcl) || true
+	@$(call expect_failure,flat-timing-case,bad_north_share.tcl,$(CASES)/north_share.rpt,^FAIL north-edge share u_port3 tx_valid)
 
 # Three bad inputs, one for each way the clock report fails: the skew and the
 # insertion of a late partition, the insertion of the clk_axi registers alone,

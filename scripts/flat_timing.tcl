@@ -155,31 +155,42 @@ proc port_shares {} {
   }
 
   # north-edge buses
+  # The verdict holds at the slow corner, where the shares are longest.
   set outputs {rx_data rx_header rx_valid rx_pending_ tx_credit_ status_data}
   set inputs {tx_data tx_header tx_valid rx_grant_ cfg_ status_select rst_n}
-  set budget 3.75
+  set judged [string match slow* $corner]
+  set budgets [port_budgets $::env(PORT_CONFIG)]
   note ""
-  note "north-edge buses, corner $corner: the top's share of the period against the $budget ns that the partition's budget leaves it, worst bit of each group"
+  note "north-edge buses, corner $corner: the top's share of the period against the partition's budget for the group (its outside share in [file tail $::env(PORT_CONFIG)]), worst bit of each group[expr {$judged ? ", judged" : ", not judged at this corner"}]"
   note "input p: arrival at p less the instance's mean clock arrival; output p: [format %.3f [expr {$period - $uncertainty}]] ns (period less setup uncertainty) less (arrival at p less the mean) less the flat slack of the worst path through p"
-  note [format "%-8s %-15s %-3s %5s %8s %8s %8s %-30s %s" instance group dir bits share_ns margin_ns slack_ns "worst bit" unmeasured]
+  note [format "%-8s %-15s %-3s %5s %8s %8s %8s %8s %-30s %s %s" instance group dir bits share_ns budget_ns margin_ns slack_ns "worst bit" unmeasured "tied or unread"]
   foreach instance $::env(INSTANCES) {
     set mean [instance_mean $instance]
     if {$mean eq ""} {
       note "$instance: no mean clock arrival, shares not measured"
+      if {$judged} {
+        fail "$instance: no mean clock arrival, north-edge shares not measured"
+      }
       continue
     }
     foreach group [concat $outputs $inputs] {
       set direction [expr {$group in $outputs ? "out" : "in"}]
       set label [expr {[string match *_ $group] ? "$group*" : $group}]
       set rows {}
+      set unbudgeted {}
       foreach pin [get_pins -quiet $instance/$group*] {
         if {[get_property $pin direction] ne [expr {$direction eq "out" ? "output" : "input"}]} {
           continue
         }
         set name [get_full_name $pin]
+        set budget [budget_of $budgets [string range $name [string length $instance/] end] $direction]
+        if {$budget eq ""} {
+          lappend unbudgeted $name
+          continue
+        }
         if {$direction eq "in"} {
           set arrival [latest_of [inner_loads $pin]]
-          lappend rows [list $name [expr {$arrival eq "" ? "" : $arrival - $mean}] ""]
+          lappend rows [list $name [expr {$arrival eq "" ? "" : $arrival - $mean}] "" $budget]
           continue
         }
         set arrival [latest_of [list $pin]]
@@ -192,30 +203,125 @@ proc port_shares {} {
           }
         }
         if {$arrival eq "" || $slack eq ""} {
-          lappend rows [list $name "" ""]
+          lappend rows [list $name "" "" $budget]
         } else {
-          lappend rows [list $name [expr {$period - $uncertainty - ($arrival - $mean) - $slack}] $slack]
+          lappend rows [list $name [expr {$period - $uncertainty - ($arrival - $mean) - $slack}] $slack $budget]
         }
       }
+      if {[llength $unbudgeted]} {
+        fail "$instance $label: no budget in [file tail $::env(PORT_CONFIG)] for [llength $unbudgeted] pins, such as [lindex $unbudgeted 0]"
+      }
       if {![llength $rows]} {
-        note [format "%-8s %-15s %-3s %5d %8s %8s %8s %-30s %s" $instance $label $direction 0 none none - "no such pin" ""]
+        note [format "%-8s %-15s %-3s %5d %8s %8s %8s %8s %-30s %s" $instance $label $direction 0 none none none - "no such pin" ""]
+        if {$judged} {
+          fail "$instance $label: no pin with a budget"
+        }
         continue
       }
-      set worst [worst_bit $rows]
-      set unmeasured [llength [lsearch -all -exact -index 1 $rows ""]]
-      if {![llength $worst]} {
-        note [format "%-8s %-15s %-3s %5d %8s %8s %8s %-30s %d" $instance $label $direction [llength $rows] none none - "no timed path" $unmeasured]
+      # A bit that is tied or unread has no share to judge, and is counted apart.
+      set idle 0
+      set unmeasured 0
+      foreach row $rows {
+        if {[lindex $row 1] ne ""} {
+          continue
+        }
+        if {[idle_pin [lindex $row 0] $direction]} {
+          incr idle
+        } else {
+          incr unmeasured
+        }
+      }
+      set measured [lmap row $rows {expr {[lindex $row 1] ne "" ? [linsert $row end [expr {[lindex $row 3] - [lindex $row 1]}]] : [continue]}}]
+      if {![llength $measured]} {
+        note [format "%-8s %-15s %-3s %5d %8s %8s %8s %8s %-30s %d" $instance $label $direction [llength $rows] none none none - "no timed path" $unmeasured]
+        if {$judged} {
+          fail "$instance $label: no timed path, share not measured"
+        }
         continue
       }
-      set slack -
-      if {$direction eq "out"} {
-        set slack [format %.3f [lindex $worst 2]]
+      set worst [lindex [lsort -real -index 4 $measured] 0]
+      lassign $worst name share slack budget margin
+      set slack [expr {$direction eq "out" ? [format %.3f $slack] : "-"}]
+      note [format "%-8s %-15s %-3s %5d %8.3f %8.2f %8.3f %8s %-30s %d %d" $instance $label $direction [llength $rows] \
+        $share $budget $margin $slack [string range $name [string length $instance/] end] $unmeasured $idle]
+      if {$judged && $margin < 0} {
+        fail [format "north-edge share %s %s (%s) %.3f ns over the partition's budget of %.2f ns at %s" $instance $label $direction $share $budget $name]
       }
-      note [format "%-8s %-15s %-3s %5d %8.3f %8.3f %8s %-30s %d" $instance $label $direction [llength $rows] \
-        [lindex $worst 1] [expr {$budget - [lindex $worst 1]}] $slack \
-        [string range [lindex $worst 0] [string length $instance/] end] $unmeasured]
+      if {$judged && $unmeasured} {
+        fail "$instance $label: $unmeasured bits without a timed path"
+      }
     }
   }
+}
+
+# whether a bit has no share to judge: a tie cell drives it (in the top for a
+# partition input, in the partition for an output), or nothing reads it (in the
+# partition for an input, in the top for an output)
+proc idle_pin {name direction} {
+  set pin [get_pins $name]
+  set outer [get_nets -quiet -of_objects $pin]
+  set inner [get_nets -quiet $name]
+  set source [expr {$direction eq "in" ? $outer : $inner}]
+  set sink [expr {$direction eq "in" ? $inner : $outer}]
+  if {![llength $sink]} {
+    return 1
+  }
+  set read 0
+  foreach load [get_pins -quiet -of_objects $sink] {
+    if {[get_property $load direction] eq "input" && [get_full_name $load] ne $name} {
+      set read 1
+    }
+  }
+  if {!$read && ($direction eq "in" || ![llength [get_ports -quiet -of_objects $sink]])} {
+    return 1
+  }
+  foreach driver [get_pins -quiet -of_objects $source] {
+    if {[get_property $driver direction] eq "output" && [get_full_name $driver] ne $name
+        && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The outside share of each port group in func, from the partition's sign-off
+# configuration: the first [[timing.port]] entry that names the group's pins
+# and func binds, as in the sign-off. Returns a list of {pattern direction ns}.
+proc port_budgets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set entries {}
+  foreach block [lrange [split [string map {"[[timing.port]]" \x01} $text] \x01] 1 end] {
+    set block [lindex [split [string map {"\n\[" \x02} $block] \x02] 0]
+    if {![regexp -line {^name = "([^"]+)"} $block -> pattern]} {
+      error "a \[\[timing.port\]\] entry of [file tail $file] has no name"
+    }
+    if {[regexp -line {^modes = \[([^\]]*)\]} $block -> modes] && ![string match {*"func"*} $modes]} {
+      continue
+    }
+    foreach direction {input output} {
+      if {[regexp -line "^${direction}_ns = \\\[\\s*(\[0-9.\]+)\\s*,\\s*(\[0-9.\]+)\\s*\\\]" $block -> low high]} {
+        lappend entries [list $pattern [expr {$direction eq "input" ? "in" : "out"}] $high]
+      } elseif {[regexp -line "^${direction}_" $block]} {
+        error "unparsed ${direction} budget of $pattern in [file tail $file]"
+      }
+    }
+  }
+  if {![llength $entries]} {
+    error "no port budget found in [file tail $file]"
+  }
+  return $entries
+}
+
+proc budget_of {budgets pin direction} {
+  foreach entry $budgets {
+    lassign $entry pattern entry_direction ns
+    if {$entry_direction eq $direction && [string match $pattern $pin]} {
+      return $ns
+    }
+  }
+  return ""
 }
 
 # worst setup and hold slack of the flat paths through each instance's ports, by group
@@ -372,14 +478,17 @@ set status [catch {
     source [file join $script_dir clock_report.tcl]
   }
 
-  # The port slacks and shares are figures for the budgets and leave the verdict
-  # alone, so one that cannot be measured is printed as such.
+  # The port slacks are figures for the budgets and leave the verdict alone, so
+  # one that cannot be measured is printed as such. The shares are judged.
   if {[catch port_slacks message]} {
     note "port slacks not measured, the step stopped: $message"
   }
   if {$mode eq "func"} {
     if {[catch port_shares message]} {
       note "port shares not measured, the step stopped: $message"
+      if {[string match slow* $corner]} {
+        fail "north-edge shares not judged: $message"
+      }
     }
   }
 } message]

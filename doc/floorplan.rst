@@ -88,11 +88,14 @@ the estimate.
 
 The top's synthesis of the RTL at commit 5db4956 gives 21,121 cells of its own
 and 6,675 registers, 41% over the plan of 15,000 cells (Synthesis cell
-counts). The four-entry output stages and the input stages of the fabric
-channels, the pair, lookup and transmit bus registers (all 304 bits wide) and
-the route table (256 entries of 6 bits, 1,536 flip-flops) hold almost all the
-registers. The count is within the sign-off ceiling of 45,000 cells, 1.5 times
-the 30,000 of the top's limits.
+counts). Almost all the registers are held by the four-entry output stages
+and the input stages of the fabric channels, the pair and lookup registers,
+the one transmit register that drove all four ports in that RTL (all 304 bits
+wide), and the route table (256 entries of 6 bits, 1,536 flip-flops). The
+count is within the sign-off ceiling of 45,000 cells, 1.5 times the 30,000 of
+the top's limits. The RTL of commit 3cbd796 has a transmit register in each
+port's stage instead (Top placement regions), and no synthesis of it is
+recorded here yet.
 
 The top's outline is made by its outline script from the partition's LEF.
 The script places the four partitions at a pitch of 919.68 um, so the
@@ -115,9 +118,49 @@ north strip                                         656.46 um
 =================================================== ========================
 
 The strip holds the top's 21,000 cells. The widest east-west cut through it
-carries about 612 bus wires, the transmit bus and one pair's receive bus, and
-about 100 control wires, against roughly 1,000 horizontal tracks on each of
-Metal3 and Metal5.
+carries about 612 bus wires, the dispatch's transmit beat on its way to the
+port stages and one pair's receive bus, and about 100 control wires, against
+roughly 1,000 horizontal tracks on each of Metal3 and Metal5.
+
+Top placement regions
+---------------------
+
+The top's logic that serves one port or one pair is placed in regions over the
+partitions it serves, so that its wires to their north-edge pins stay short.
+The regions are made after the pins are placed, and their instances are found
+by hierarchical name.
+
+=================== =================================== ==========================================
+region              instances                           area
+=================== =================================== ==========================================
+``stage0`` to       ``u_stage0`` to ``u_stage3``:       a band over its partition, as wide as the
+``stage3``          transmit register, credit return    partition and 150 um tall from the
+                    register, configuration and         partitions' north edge
+                    ``status_select`` copy
+``pair_west``,      ``u_merge.u_pair_west``,            200 um tall, above the stage bands, over
+``pair_east``       ``u_merge.u_pair_east``             the inner halves of the pair's two
+                                                        partitions (ports 0 and 1, ports 3 and 2)
+=================== =================================== ==========================================
+
+Everything else in the top has no region and is placed freely, pulled by the
+placer toward the pins it connects to: the fabric pins at the centre of the
+north edge and the AXI4-Lite pins at its west end. The region script stops the
+flow where a region finds no instance, where the bands do not fit in the north
+strip, and where the four stages differ in instance count. The synthesis
+script keeps registers that are equal to others, and four unequal stages would
+mean that it had merged the copies (:doc:`design_review`, Review of the
+north-edge plan, N3).
+
+Partition reset net
+-------------------
+
+The partitions' ``rst_n`` pins are taken off the reset tree of the top's
+registers after global placement and given a net of their own. An
+sg13g2_buf_8 placed at the driver of the synchronized core reset drives that
+net, and the repair after placement buffers it along its length. The top's
+side of ``rst_n`` is then the synchronizer, its wire and those buffers. The
+step stops the flow where a pin is unconnected or the four pins do not trace
+back through buffers to one reset net.
 
 Routed layouts
 --------------
@@ -162,7 +205,7 @@ flow's clock hook before the tree builder runs. Two taps split off at the
 centre, one for the top's registers and clock gates and one for the clock
 divider (Top clock tree).
 
-The top's tree is built in two passes. The 16 gated nets come first, of
+The top's tree is built in two passes. The gated nets come first, of
 buffers only, so that no clock net exceeds the fanout limit of 8, and the tree
 of the register tap follows and counts the delay behind the gates. ``clk_axi``
 leaves the divider's clock mux into a tree built by the clock hook itself,
@@ -317,7 +360,7 @@ core registers, are stitched after its ``clk_core`` registers, so that a chain
 crosses from ``clk_core`` to ``clk_axi`` once. A lockup latch after the last
 register reaches the ``scan_out`` port through an AND gate with ``test_mode``
 and the port's buffer, both beside the pin. ``scan_en`` drives the top's scan
-enables, its 16 clock gates and the four partitions through a tree of
+enables, its clock gates and the four partitions through a tree of
 sg13g2_buf_4 in clusters of eight, 956 buffers in four levels (Top scan
 segment).
 
@@ -326,6 +369,7 @@ wrapper of the kit's sg13g2_slgcp_1 with ``scan_en`` as its test enable, so
 that every gated register shifts in scan. The partition has 17 gates, on its
 receive buffers, the receive framer's word register, the transmit queue
 entries and the transmit framer's frame registers (:doc:`partition`, Clock
-gates). The top has 16, on its 304-bit banks: the heads and skid registers of
+gates). The top has 19, on its 304-bit banks: the heads and skid registers of
 the two input stages, the heads and entries of the two output stages, the two
-pair registers, the lookup stage and the transmit bus register.
+pair registers, the lookup stage and the transmit register of each port
+stage.

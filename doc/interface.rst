@@ -3,9 +3,10 @@ Interface
 
 Qena-LNK is seen at three boundaries: the four lane pairs toward the PHY, the
 fabric channels, and the AXI4-Lite register port. Inside the die, each port
-partition (``link_port``) talks to the top (``link_top``) over one receive bus
-and one shared transmit bus. Everything on this page is synchronous to
-``clk_core`` except the AXI4-Lite port, which is synchronous to ``clk_axi``
+partition (``link_port``) talks to the top (``link_top``) over a receive bus
+and a transmit bus of its own, and the top drives each transmit bus from a
+register that serves that port alone. Everything on this page is synchronous
+to ``clk_core`` except the AXI4-Lite port, which is synchronous to ``clk_axi``
 (``clk_core`` divided by two).
 
 Byte and bit order
@@ -146,9 +147,9 @@ rx_grant_rsp              in     take the oldest waiting response frame
 rx_valid                  out    beat on ``rx_header`` and ``rx_data``, 2 cycles after a grant
 rx_header[47:0]           out    fabric header of the beat
 rx_data[255:0]            out    data of the beat
-tx_valid                  in     a beat for this port is on the shared transmit bus
-tx_header[47:0]           in     shared transmit header
-tx_data[255:0]            in     shared transmit data
+tx_valid                  in     a beat for this port is on ``tx_header`` and ``tx_data``
+tx_header[47:0]           in     fabric header of the beat, valid while ``tx_valid`` is high
+tx_data[255:0]            in     data of the beat, valid while ``tx_valid`` is high
 tx_credit_req             out    one request queue entry freed (one-cycle pulse)
 tx_credit_rsp             out    one response queue entry freed (one-cycle pulse)
 cfg_replay_timeout[15:0]  in     cycles before the oldest unacknowledged frame is replayed
@@ -181,17 +182,21 @@ the local fabric's tag.
 Transmit bus handshake
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top drives ``tx_header`` and ``tx_data`` to all four ports and raises the
-``tx_valid`` of one port. The class follows from the opcode: load and store
-are requests, load and error responses are responses. The top sends only
-opcodes 2 to 5 on the bus. A request beat has ``node = {3'b000, port, dest}``
-from the route table and the local fabric's tag. The top holds two credits for
-each port and class, all zero after the core reset. The port returns each
-credit by a one-cycle pulse on ``tx_credit_req`` or ``tx_credit_rsp``, and the
-top can send on it 3 cycles after the pulse. A port returns its first four
-credits only after its ledger is cleared, with pulses on each signal 138 and
-139 cycles after ``rst_n`` is released. A port whose link is not up still takes every beat
-and returns its credit.
+The top holds one transmit register for each port, which drives that port's
+``tx_valid``, ``tx_header`` and ``tx_data`` and no other port's. In each cycle
+it loads a beat into the register of one port at most, and that port's
+``tx_valid`` is then high for one cycle with the beat. ``tx_header`` and
+``tx_data`` are valid only while ``tx_valid`` is high. The class follows from
+the opcode: load and store are requests, load and error responses are
+responses. The top sends only opcodes 2 to 5 on the bus. A request beat has
+``node = {3'b000, port, dest}`` from the route table and the local fabric's
+tag. The top holds two credits for each port and class, all zero after the
+core reset. The port returns each credit by a one-cycle pulse on
+``tx_credit_req`` or ``tx_credit_rsp``, and the top can send on it 3 cycles
+after the pulse. A port returns its first four credits only after its ledger
+is cleared, with pulses on each signal 138 and 139 cycles after ``rst_n`` is
+released. A port whose link is not up still takes every beat and returns its
+credit.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -329,21 +334,29 @@ that ends one ``clk_core`` period before ``E``. A write that takes effect at
 ``E`` is therefore not seen by that read, and one that took effect at the
 previous ``clk_axi`` edge is.
 
-The configuration registers drive the ports from the ``clk_core`` edge on
-which they change. A change of ``POOL_SIZE`` applies to the next load that the
-pool judges. A change of ``DEST_LIMIT`` applies to a destination from the next
-change of its outstanding count, so one more load may leave under the old
-limit, and a destination held at the old limit waits for a response. A change
-of ``REPLAY_TIMEOUT`` or ``DOWN_LIMIT`` applies to the next comparison, and no
-running timer or count is restarted.
+The top holds a copy of ``REPLAY_TIMEOUT``, ``DEST_LIMIT``, ``DOWN_LIMIT``
+and ``STATUS_SELECT`` for each port, and the ports are driven from these
+copies. A register that changes at the ``clk_core`` edge ``W`` therefore
+drives the ports from edge ``W+1``. The copies are reset by the core reset
+together with the register file, to the same values. ``POOL_SIZE`` and the
+route table are not copied, and a change of ``POOL_SIZE`` applies to the next
+load that the pool judges. A change of ``DEST_LIMIT`` applies to a destination
+from the first change of its outstanding count after edge ``W+1``, and a count
+that changes at ``W+1`` is still compared with the old limit. One more load
+may therefore leave under the old limit, and a destination held at the old
+limit waits for a response. A change of ``REPLAY_TIMEOUT`` or ``DOWN_LIMIT``
+applies to the port's first comparison after edge ``W+1``, and no running
+timer or count is restarted.
 
 ``STATUS_PORT0`` to ``STATUS_PORT3`` return ``status_data`` of the port, so a
 read completing at ``E`` includes every event that the partition flagged at
-least 5 ``clk_core`` cycles before ``E`` and none flagged later. A read that
-completes at the second ``clk_axi`` edge after the edge at which a write of
-``STATUS_SELECT`` takes effect, or later, returns the newly selected counter.
-A read completing at that edge or at the next one returns the counter of the
-previous selection.
+least 5 ``clk_core`` cycles before ``E`` and none flagged later. A write of
+``STATUS_SELECT`` that takes effect at edge ``W`` reaches the ports' copies at
+``W+1``, and ``status_data`` shows the newly selected counter from ``W+2``.
+A read completing at ``E`` samples it at the ``clk_core`` edge ``E-1``, so it
+returns the new counter when ``E`` is ``W+4`` or later, the second ``clk_axi``
+edge after ``W``. A read completing at ``W`` or at ``W+2`` returns the counter
+of the previous selection. The rule at ``W+4`` has no cycle to spare.
 
 In ``test_mode`` the register file still takes writes only in the ``clk_core``
 cycle that the divider marks as ending a ``clk_axi`` period, so writes land at
@@ -426,8 +439,9 @@ fabric output stages   beats of several ports                        one beat en
                                                                      beats of one port and class keep their link
                                                                      order, and order across ports or classes is
                                                                      free
-transmit bus           a response and a request for one port, or     one beat per cycle, and a response waiting
-                       for different ports, in one cycle             with a credit for its port goes first
+transmit registers     a response and a request for one port, or     one beat per cycle, loaded into the transmit
+                       for different ports, in one cycle             register of its port; a response waiting
+                                                                     with a credit for its port goes first
 fabric input           a load with the pool full                     the load waits at the head of the request
                                                                      input stage, and the requests behind it wait
                                                                      too; responses are not held

@@ -28,10 +28,28 @@ level          contents
                and response buffers, transmit queue, credit ledger, transmit
                framer, replay buffer and window, link control, status counters
 ``link_top``   receive merge with the grant arbiter and the fabric output stages
-               (``link_merge``), fabric input stages, pool check, route lookup
-               and transmit bus (``link_dispatch``), route table, shared credit
-               pool, AXI4-Lite registers, clock divider and reset synchronizers
+               (``link_merge``), fabric input stages, pool check, route lookup,
+               transmit credits and send decision (``link_dispatch``), a stage
+               for each port with its transmit register, credit return register
+               and configuration copy (``link_port_stage``), route table, shared
+               credit pool, AXI4-Lite registers, clock divider and reset
+               synchronizers
 ============== ===================================================================
+
+Each port has a stage of its own in the top (``u_stage0`` to ``u_stage3``),
+placed over its partition. The stage holds the port's transmit register
+(``tx_valid``, ``tx_header``, ``tx_data``), which takes the dispatch's beat
+when the dispatch's send strobe for that port is high, the first register of
+the port's credit returns, and the port's copy of the configuration
+(``cfg_replay_timeout``, ``cfg_dest_limit``, ``cfg_down_limit``) and of
+``status_select``. Every north-edge input of a partition therefore comes from
+a register near it. The dispatch keeps the transmit credit counters, the send
+decision and the multiplexer that forms the beat. A beat passes one register
+between the send decision and the partition, and a credit pulse one register
+between the partition and the credit counters, so the stages add no cycle to
+the transmit latency, the credit loop or the sustained rate. The configuration
+copies are reset with the register file, to the same values, and follow it one
+``clk_core`` cycle later (:doc:`interface`, AXI4-Lite port).
 
 The units of the partition and the signals between them are described in
 :doc:`partition`. Everything seen at the ports and registers, including the
@@ -86,7 +104,8 @@ credit. The depth of the request buffer is derived under Sizes and margins.
 
 The top sends a beat to a port only when it holds a transmit credit for that
 port and class, two of each, returned by the port as its transmit queue
-drains. Responses go first on the shared transmit bus.
+drains. The dispatch sends at most one beat per cycle, into the transmit
+register of its port, and a response goes before a request.
 
 Sustained rate
 --------------
@@ -192,16 +211,19 @@ a two-stage synchronizer (``link_reset_sync``).
 reset          action
 ============== ======================================================================
 ``rst_core_n`` Resets every core register of the four partitions and of the top at
-               once. The divider samples the synchronized reset through two more
-               stages, ends a high phase of ``clk_axi`` already begun and then holds
-               ``clk_axi`` and ``axi_aclk`` low. The configuration registers and the
-               route table are held in reset while the divider is stopped. After the
-               release, each port clears its ledger before it returns its first
-               transmit credit.
+               once. The synchronized reset reaches the partitions' ``rst_n`` pins
+               on a buffered net of its own, apart from the top's registers
+               (:doc:`floorplan`, Partition reset net). The divider samples the
+               synchronized reset through two more stages, ends a high phase of
+               ``clk_axi`` already begun and then holds ``clk_axi`` and ``axi_aclk``
+               low. The configuration registers, their copies in the port stages
+               and the route table are held in reset while the divider is stopped.
+               After the release, each port clears its ledger before it returns its
+               first transmit credit.
 ``rst_axi_n``  Resets the AXI4-Lite channel state only: the ready and valid flags,
                and any write or read that has been accepted but has not yet taken
-               effect. The configuration registers, the route table and all traffic
-               are left alone.
+               effect. The configuration registers and their copies, the route
+               table and all traffic are left alone.
 ============== ======================================================================
 
 Minimum lengths
@@ -241,8 +263,8 @@ edge        event
 3           fabric input stages raise ``fab_in_req_ready`` and
             ``fab_in_rsp_ready``; each ledger writes word 0 of its clear
 3 to 138    ledger clear, words 0 to 135, one word per cycle
-4           divider run flag set; configuration registers and route table
-            released
+4           divider run flag set; configuration registers, their copies in the
+            port stages and route table released
 5           first rising edge of ``clk_axi`` and ``axi_aclk``
 139         each port leaves quiesce and enters init
 140, 141    each port pulses ``tx_credit_req`` and ``tx_credit_rsp``, returning
@@ -637,11 +659,12 @@ S2, credits never returned on a one-way link
   alive on an idle link.
 
 S3, one dead link blocking all four ports
-  The top has one transmit bus. A port whose link is dead stops returning
-  transmit credits, its beat waits at the head of the dispatch, and the three
-  other ports starve behind it. A dead link is therefore detected: lane lock
-  is lost after 256 cycles without a slot start or after four consecutive CRC
-  failures, and the port leaves up after ``cfg_down_limit`` replays without
+  The top serves all four ports from one dispatch, with one input stage for
+  the requests of the local fabric. A port whose link is dead stops returning
+  transmit credits, a beat for it waits at the head of that stage, and the
+  three other ports starve behind it. A dead link is therefore detected: lane
+  lock is lost after 256 cycles without a slot start or after four consecutive
+  CRC failures, and the port leaves up after ``cfg_down_limit`` replays without
   ack progress. While not up, the port answers loads with error responses,
   drops stores and responses (counted in status counter 6), and keeps
   returning transmit credits.
@@ -728,8 +751,8 @@ S13, response lookups too close together
 
 S14, the node of a response to a local load
   The interface first gave a response on ``fab_out_rsp`` the node of its load
-  as sent on ``fab_in_req``. The transmit bus carries one node per beat, which
-  for a request is ``{3'b000, port, dest}`` of the route, so the ledger cannot
+  as sent on ``fab_in_req``. A transmit beat carries one node, which for a
+  request is ``{3'b000, port, dest}`` of the route, so the ledger cannot
   record the original node. A response now carries the route's node and the
   fabric's own tag, by which the fabric matches it.
 
@@ -809,20 +832,29 @@ hold buffers' share of cell area, each with a case on which it must fail.
 Status
 ------
 
-RTL freeze is declared at commit 5db4956, the last change to ``rtl/``. The
-testbench passes every run on that RTL, coverage reaches 99.8% of lines and
-98.5% of branches at the top (99.7% and 98.0% in the partition), and the
-mutant bars are met at both levels. From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+RTL freeze is declared at commit 5db4956. The testbench passes every run on
+that RTL, coverage reaches 99.8% of lines and 98.5% of branches at the top
+(99.7% and 98.0% in the partition), and the mutant bars are met at both
+levels. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The top's RTL has changed once since, at commit 3cbd796, for the findings N1
+to N5 (:doc:`design_review`, Review of the north-edge plan). That change adds
+the port stages and loads ``read_hold`` only in the ``clk_core`` cycle before
+the ``clk_axi`` edge that takes it. The partition's RTL is unchanged. All
+twelve testbench runs pass on the RTL of commit 3cbd796, with
+``frame_interval_cycles`` 8.00 and ``nack_replay_cycles`` 8. The changed top
+has not been through sign-off, and the sign-off figures below are those of the
+release design.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um at 52.0%
 utilization at the floorplan (53.5% routed, cells, taps and macros over the
 core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
 40 um apart (39.68 um as drawn) and a north strip of 656.46 um.
 
-The design is signed off. One ``make signoff`` from an empty build folder at
-commit bd2801e (run ``rel-2``) rebuilt both levels from the RTL to GDS, the
-top's two post-route repairs included, and ended SIGNOFF PASS on the
+The release design is signed off. One ``make signoff`` from an empty build
+folder at commit bd2801e (run ``rel-2``) rebuilt both levels from the RTL to
+GDS, the top's two post-route repairs included, and ended SIGNOFF PASS on the
 partition (``so-9``, 29 checks) and on the top (``lt-so-8``, 30 checks) with
 the locked limits and their die-area goals, and the project's own checks
 passed on the same build (``oc-7``), flat timing on the sign-off's parasitics

@@ -185,11 +185,198 @@ module link_top_tb;
   end
 
   always @(negedge clk_core) begin
+    if (fabric_latency_on) begin
+      fabric_latency_cycle();
+    end
     if (models_running) begin
       model_cycle();
     end
     axi_cycle();
   end
+
+  // partition to fabric latency
+  // The bench reaches inside the design here alone, at the receive bus pins of u_port0 to
+  // u_port3, which keep these names at RTL and in the synthesized and routed netlists.
+  wire partition_valid[PORTS];
+  wire [47:0] partition_header[PORTS];
+  wire [255:0] partition_data[PORTS];
+  assign partition_valid[0] = dut.u_port0.rx_valid;
+  assign partition_header[0] = dut.u_port0.rx_header;
+  assign partition_data[0] = dut.u_port0.rx_data;
+  assign partition_valid[1] = dut.u_port1.rx_valid;
+  assign partition_header[1] = dut.u_port1.rx_header;
+  assign partition_data[1] = dut.u_port1.rx_data;
+  assign partition_valid[2] = dut.u_port2.rx_valid;
+  assign partition_header[2] = dut.u_port2.rx_header;
+  assign partition_data[2] = dut.u_port2.rx_data;
+  assign partition_valid[3] = dut.u_port3.rx_valid;
+  assign partition_header[3] = dut.u_port3.rx_header;
+  assign partition_data[3] = dut.u_port3.rx_data;
+
+  localparam int CLASS_REQUEST = 0;
+  localparam int CLASS_RESPONSE = 1;
+
+  typedef struct {
+    int port;
+    fabric_header_t header;
+    logic [255:0] data;
+    int cycle;
+  } partition_beat_t;
+
+  bit fabric_latency_on = 0;
+  int fabric_latency_bound = 4;
+  partition_beat_t partition_beats[2][$];
+  bit fabric_last_valid[2];
+  int fabric_latency_count[PORTS][2];
+  int fabric_latency_histogram[int];
+  int fabric_latency_sum = 0;
+  int fabric_latency_worst = 0;
+  int fabric_error_responses = 0;
+
+  function automatic void fabric_latency_start(int bound);
+    fabric_latency_bound = bound;
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      partition_beats[class_index].delete();
+      fabric_last_valid[class_index] = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        fabric_latency_count[port][class_index] = 0;
+      end
+    end
+    fabric_latency_histogram.delete();
+    fabric_latency_sum = 0;
+    fabric_latency_worst = 0;
+    fabric_error_responses = 0;
+    fabric_latency_on = 1;
+  endfunction
+
+  // Runs before model_cycle, while the fabric ready inputs still hold their value at the edge
+  // just passed. A beat is offered in the first cycle that it is valid and not held from the
+  // cycle before, so that the time it waits for ready is left out.
+  function automatic void fabric_latency_cycle();
+    partition_beat_t beat;
+    bit valid[2];
+    bit held[2];
+    fabric_header_t header[2];
+    logic [255:0] data[2];
+    int latency;
+    int found;
+
+    // beats leaving the partitions
+    for (int port = 0; port < PORTS; port++) begin
+      if (partition_valid[port] === 1'b1) begin
+        beat.port = port;
+        beat.header = partition_header[port];
+        beat.data = partition_data[port];
+        beat.cycle = cycle;
+        if (beat.header.opcode == OP_LOAD || beat.header.opcode == OP_STORE) begin
+          beat.header.node[4:3] = 2'(port);
+          partition_beats[CLASS_REQUEST].push_back(beat);
+        end else begin
+          partition_beats[CLASS_RESPONSE].push_back(beat);
+        end
+      end
+    end
+
+    // beats offered at the fabric outputs
+    valid[CLASS_REQUEST] = (fab_out_req_valid === 1'b1);
+    header[CLASS_REQUEST] = fab_out_req_header;
+    data[CLASS_REQUEST] = fab_out_req_data;
+    held[CLASS_REQUEST] = fabric_last_valid[CLASS_REQUEST] && !fab_out_req_ready;
+    valid[CLASS_RESPONSE] = (fab_out_rsp_valid === 1'b1);
+    header[CLASS_RESPONSE] = fab_out_rsp_header;
+    data[CLASS_RESPONSE] = fab_out_rsp_data;
+    held[CLASS_RESPONSE] = fabric_last_valid[CLASS_RESPONSE] && !fab_out_rsp_ready;
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      fabric_last_valid[class_index] = valid[class_index];
+      if (!valid[class_index] || held[class_index]) begin
+        continue;
+      end
+      found = -1;
+      foreach (partition_beats[class_index][index]) begin
+        if (partition_beats[class_index][index].header == header[class_index] &&
+            partition_beats[class_index][index].data == data[class_index]) begin
+          found = index;
+          break;
+        end
+      end
+      if (found < 0) begin
+        // the dispatch's own error responses come from no partition
+        if (class_index == CLASS_RESPONSE && header[class_index].opcode == OP_ERROR_RSP && data[class_index] == '0) begin
+          fabric_error_responses++;
+        end else begin
+          link_report::error($sformatf("partition to fabric: %s beat %h left no partition",
+                                       class_index == CLASS_REQUEST ? "fab_out_req" : "fab_out_rsp",
+                                       header[class_index]));
+        end
+        continue;
+      end
+      beat = partition_beats[class_index][found];
+      partition_beats[class_index].delete(found);
+      latency = cycle - beat.cycle;
+      fabric_latency_count[beat.port][class_index]++;
+      fabric_latency_sum += latency;
+      if (fabric_latency_histogram.exists(latency)) begin
+        fabric_latency_histogram[latency]++;
+      end else begin
+        fabric_latency_histogram[latency] = 1;
+      end
+      if (latency > fabric_latency_worst) begin
+        fabric_latency_worst = latency;
+      end
+      if (latency > fabric_latency_bound) begin
+        link_report::error($sformatf("partition to fabric: port %0d beat %h offered %0d cycles after it left the partition, above %0d",
+                                     beat.port, beat.header, latency, fabric_latency_bound));
+      end
+    end
+
+    // beats still waiting past the bound
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      while (partition_beats[class_index].size() > 0 &&
+             cycle - partition_beats[class_index][0].cycle > fabric_latency_bound) begin
+        beat = partition_beats[class_index].pop_front();
+        link_report::error($sformatf("partition to fabric: port %0d beat %h not offered within %0d cycles",
+                                     beat.port, beat.header, fabric_latency_bound));
+      end
+    end
+  endfunction
+
+  function automatic void fabric_latency_finish(string step);
+    int count;
+    string kind;
+    string spread;
+    fabric_latency_on = 0;
+    count = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int class_index = 0; class_index < 2; class_index++) begin
+        count += fabric_latency_count[port][class_index];
+        if (fabric_latency_count[port][class_index] == 0) begin
+          kind = "response";
+          if (class_index == CLASS_REQUEST) begin
+            kind = "request";
+          end
+          link_report::error($sformatf("%s: no %s beat of port %0d measured from partition to fabric", step, kind,
+                                       port));
+        end
+      end
+    end
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      if (partition_beats[class_index].size() > 0) begin
+        link_report::error($sformatf("%s: %0d partition beats never reached the fabric", step,
+                                     partition_beats[class_index].size()));
+      end
+    end
+    if (count == 0) begin
+      return;
+    end
+    spread = "";
+    foreach (fabric_latency_histogram[latency]) begin
+      spread = {spread, $sformatf(" %0d beats at %0d,", fabric_latency_histogram[latency], latency)};
+    end
+    link_report::note($sformatf("%s: partition to fabric over %0d beats,%s mean %0.2f cycles; %0d error responses of the dispatch left out",
+                                step, count, spread, real'(fabric_latency_sum) / real'(count),
+                                fabric_error_responses));
+    $display("FIGURE partition_to_fabric_cycles %0d", fabric_latency_worst);
+  endfunction
 
   // outputs as held before the last rising edge
   bit seen_req_ready = 0;

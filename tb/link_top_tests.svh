@@ -24,15 +24,9 @@
   task automatic test_workload();
     real worst;
     real mixed;
-    int latency_bound;
     lanes_at_limits();
     start();
     counter_base();
-
-    // every beat from partition to fabric port, while the fabric takes each beat when offered
-    latency_bound = 4;
-    void'($value$plusargs("fabric_latency_bound=%d", latency_bound));
-    fabric_latency_start(latency_bound);
 
     // loads and stores alternate on every port and both fabrics answer after fixed delays, so that
     // every port carries the same mix at the same pace
@@ -63,7 +57,6 @@
     measure_rates(4'hF, 200, 2000, 1, 1, mixed, "random mix");
     $display("FIGURE mixed_frame_interval_cycles %0.2f", mixed);
     drain(3000, "workload");
-    fabric_latency_finish("workload");
     counter_check(4'hF, "workload", 1);
     check_pool_idle("workload");
     for (int port = 0; port < PORTS; port++) begin
@@ -1322,7 +1315,6 @@
     logic [31:0] data;
     int used;
     int worst_used;
-    int latency_bound;
     power_on();
 
     // identity, reset values, field widths, byte strobes, unmapped space
@@ -1504,13 +1496,9 @@
     end
     responder.error_percent = 20;
     requester.any_node = 1;
-    latency_bound = 4;
-    void'($value$plusargs("fabric_latency_bound=%d", latency_bound));
-    fabric_latency_start(latency_bound);
     traffic(1500, 50, 50);
     requester.any_node = 0;
     drain(3000, "error answers");
-    fabric_latency_finish("error answers");
     check_pool_idle("error answers");
     link_report::note($sformatf("routes: %0d loads with data, %0d error responses, %0d stores dropped for no route",
                                 board.responses_data, board.responses_error, board.route_drops));

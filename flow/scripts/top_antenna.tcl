@@ -1,10 +1,20 @@
-# The partition's abstract states no gate area, so the antenna check cannot see the
-# nets that cross its edge. Each such net gets a diode: beside the partition pin for its
-# inputs, and beside every top cell that one of its outputs drives.
+# Diodes on the nets that cross a partition's north edge, placed before global
+# routing: beside the partition pin for an input, and beside every top cell that
+# an output drives. TOP_ANTENNA_DIODES=blanket (the default) gives every such net
+# a diode. TOP_ANTENNA_DIODES=pins gives one only where the partition's abstract
+# states neither a gate nor a diffusion area for the pin, since the router's
+# antenna check reads those areas and repairs the rest.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set diode_master [$db findMaster sg13g2_antennanp]
 set row_height [ord::microns_to_dbu 3.78]
+
+set diodes blanket
+if {[info exists ::env(TOP_ANTENNA_DIODES)] && $::env(TOP_ANTENNA_DIODES) ne ""} {
+  set diodes $::env(TOP_ANTENNA_DIODES)
+}
+if {$diodes ni {blanket pins}} {
+  error "TOP_ANTENNA_DIODES is '$diodes', not blanket or pins"
+}
 
 proc top_antenna_diode {net x y} {
   set block [ord::get_db_block]
@@ -15,14 +25,30 @@ proc top_antenna_diode {net x y} {
   [$diode findITerm A] connect $net
 }
 
+proc top_antenna_stated {mterm} {
+  set model [$mterm getDefaultAntennaModel]
+  if {$model ne "NULL" && [llength [$model getGateArea]]} {
+    return 1
+  }
+  expr {[llength [$mterm getDiffArea]] > 0}
+}
+
 set ::top_antenna_count 0
-set ::top_antenna_master $diode_master
+set ::top_antenna_master [$db findMaster sg13g2_antennanp]
+set stated 0
+set silent {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[top_antenna_stated [$iterm getMTerm]]} {
+      incr stated
+      if {$diodes eq "pins"} continue
+    } else {
+      lappend silent [$inst getName]/[[$iterm getMTerm] getName]
+    }
     set pin [$iterm getBBox]
 
     # The lane pins face the die edge, where no rows lie: their wires are a few microns long.
@@ -41,8 +67,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::report "antenna diodes at the partition edges: $::top_antenna_count"
+utl::report "partition pins with antenna areas in the abstract: $stated, without: [llength $silent] [lrange $silent 0 7]"
+utl::report "antenna diodes at the partition edges ($diodes): $::top_antenna_count"
 
-global_connect
-detailed_placement
-check_placement
+if {$::top_antenna_count > 0} {
+  global_connect
+  detailed_placement
+  check_placement
+}

@@ -85,13 +85,24 @@ dict for {name net} $nets {
 utl::report "[dict size $nets] nets to route again"
 global_route -end_incremental
 
+proc top_eco_diodes {} {
+  llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]
+}
+set diodes [top_eco_diodes]
 set route_args [list -output_drc $::env(OUT_DIR)/eco_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer TopMetal1 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+
+# Rerouted long nets can break the antenna rules again, so repair and route
+# again, up to three rounds, until the router's check is clean.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  incr rounds
+  repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas
+utl::report "antenna repair rounds: $rounds, diodes $diodes before and [top_eco_diodes] after"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -75,7 +75,7 @@
       "+test=dead_link",
       "+test=skew",
       "+test=core_reset",
-      "+test=axi_reset",
+      "+test=axi_reset +fabric_latency",
       "+test=routes",
       "+test=random_order"
     ]

@@ -185,11 +185,228 @@ module link_top_tb;
   end
 
   always @(negedge clk_core) begin
+    if (lane_probe_on) begin
+      lane_probe_fabric();
+    end
     if (models_running) begin
       model_cycle();
     end
     axi_cycle();
   end
+
+  // lane to fabric latency
+  // A frame is timed from the cycle in which its word 6, the CRC and its last word, is on the
+  // latest of its four lane inputs to the first cycle in which fab_out_req or fab_out_rsp offers
+  // its beat. Frames come from the far ends' own words, and beats are matched by port and class.
+  localparam int CLASS_REQUEST = 0;
+  localparam int CLASS_RESPONSE = 1;
+
+  typedef struct {
+    int port;
+    int serial;
+    link_frame_t frame;
+    bit [3:0] lanes;
+    int last_word;
+  } timed_frame_t;
+
+  typedef struct {
+    int port;
+    int class_index;
+    int last_word;
+    int latency;
+  } frame_latency_t;
+
+  bit lane_probe_on = 0;
+  timed_frame_t probe_building[PORTS];
+  timed_frame_t probe_on_lanes[PORTS][$];
+  timed_frame_t probe_arrived[2][$];
+  frame_latency_t probe_results[$];
+  bit probe_last_valid[2];
+
+  function automatic void lane_probe_start();
+    for (int port = 0; port < PORTS; port++) begin
+      probe_building[port].serial = -1;
+      probe_on_lanes[port].delete();
+    end
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      probe_arrived[class_index].delete();
+      probe_last_valid[class_index] = 0;
+    end
+    probe_results.delete();
+    lane_probe_on = 1;
+  endfunction
+
+  // called with each word a far end sends, once it is on the lane inputs
+  function automatic void lane_probe_word(int port, logic [63:0] word, int serial, int index);
+    timed_frame_t timed;
+    if (serial >= 0 && index == 1) begin
+      probe_building[port].port = port;
+      probe_building[port].serial = serial;
+      probe_building[port].frame = '0;
+      probe_building[port].frame.header = word;
+      probe_building[port].lanes = 4'b0000;
+      probe_building[port].last_word = -1;
+    end
+    if (serial >= 0 && serial == probe_building[port].serial && index >= 2 && index <= 5) begin
+      probe_building[port].frame.data[64*(index - 2) +: 64] = word;
+      if (index == 5 && probe_building[port].frame.header.opcode >= OP_LOAD &&
+          probe_building[port].frame.header.opcode <= OP_ERROR_RSP) begin
+        probe_on_lanes[port].push_back(probe_building[port]);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (probe_on_lanes[port][i]) begin
+        if (to_dut[port].lane_serial(lane) == probe_on_lanes[port][i].serial && to_dut[port].lane_index(lane) == 6) begin
+          probe_on_lanes[port][i].lanes[lane] = 1'b1;
+          probe_on_lanes[port][i].last_word = cycle;
+        end
+      end
+    end
+    while (probe_on_lanes[port].size() > 0 && probe_on_lanes[port][0].lanes == 4'hF) begin
+      timed = probe_on_lanes[port].pop_front();
+      probe_arrived[is_response_op(timed.frame.header.opcode) ? CLASS_RESPONSE : CLASS_REQUEST].push_back(timed);
+    end
+  endfunction
+
+  // Runs before model_cycle, while the ready inputs still hold their value at the edge just
+  // passed, so that a beat held for ready is not offered twice.
+  function automatic void lane_probe_fabric();
+    bit valid[2];
+    bit held[2];
+    fabric_header_t header[2];
+    logic [255:0] data[2];
+    timed_frame_t timed;
+    frame_latency_t result;
+    bit same;
+    int found;
+    valid[CLASS_REQUEST] = (fab_out_req_valid === 1'b1);
+    header[CLASS_REQUEST] = fab_out_req_header;
+    data[CLASS_REQUEST] = fab_out_req_data;
+    held[CLASS_REQUEST] = probe_last_valid[CLASS_REQUEST] && !fab_out_req_ready;
+    valid[CLASS_RESPONSE] = (fab_out_rsp_valid === 1'b1);
+    header[CLASS_RESPONSE] = fab_out_rsp_header;
+    data[CLASS_RESPONSE] = fab_out_rsp_data;
+    held[CLASS_RESPONSE] = probe_last_valid[CLASS_RESPONSE] && !fab_out_rsp_ready;
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      probe_last_valid[class_index] = valid[class_index];
+      if (!valid[class_index] || held[class_index]) begin
+        continue;
+      end
+      found = -1;
+      foreach (probe_arrived[class_index][i]) begin
+        if (probe_arrived[class_index][i].port == int'(header[class_index].node[4:3])) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        link_report::error($sformatf("lane to fabric: %s beat %h matches no frame that reached the lanes of port %0d",
+                                     class_index == CLASS_REQUEST ? "fab_out_req" : "fab_out_rsp", header[class_index],
+                                     header[class_index].node[4:3]));
+        continue;
+      end
+      timed = probe_arrived[class_index][found];
+      probe_arrived[class_index].delete(found);
+      same = (header[class_index].opcode == timed.frame.header.opcode) && (data[class_index] == timed.frame.data);
+      if (class_index == CLASS_REQUEST) begin
+        same = same && header[class_index].node[2:0] == timed.frame.header.dest &&
+               header[class_index].tag == timed.frame.header.tag && header[class_index].addr == timed.frame.header.addr;
+      end
+      if (!same) begin
+        link_report::error($sformatf("lane to fabric: beat %h of port %0d is not the frame %h next on its lanes",
+                                     header[class_index], timed.port, timed.frame.header));
+      end
+      result.port = timed.port;
+      result.class_index = class_index;
+      result.last_word = timed.last_word;
+      result.latency = cycle - timed.last_word;
+      probe_results.push_back(result);
+    end
+  endfunction
+
+  function automatic int lane_probe_waiting();
+    int count;
+    count = probe_arrived[CLASS_REQUEST].size() + probe_arrived[CLASS_RESPONSE].size();
+    for (int port = 0; port < PORTS; port++) begin
+      count += probe_on_lanes[port].size();
+    end
+    return count;
+  endfunction
+
+  // A frame counts as alone when no other frame ended on the lanes within one slot of it, so
+  // that no other beat can have held it up in the top. Responses wait in the partition for the
+  // ledger's lookup and requests do not, so each class has its own figure besides the worst.
+  function automatic void lane_probe_finish(string step);
+    int count[PORTS][2];
+    int spread[2][int];
+    int worst[2];
+    int contended;
+    int contended_worst;
+    bit alone;
+    string text;
+    lane_probe_on = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      count[port][CLASS_REQUEST] = 0;
+      count[port][CLASS_RESPONSE] = 0;
+    end
+    worst[CLASS_REQUEST] = -1;
+    worst[CLASS_RESPONSE] = -1;
+    contended = 0;
+    contended_worst = -1;
+    foreach (probe_results[i]) begin
+      alone = 1;
+      foreach (probe_results[j]) begin
+        if (j != i && probe_results[j].last_word > probe_results[i].last_word - SLOT_WORDS &&
+            probe_results[j].last_word < probe_results[i].last_word + SLOT_WORDS) begin
+          alone = 0;
+        end
+      end
+      if (!alone) begin
+        contended++;
+        if (probe_results[i].latency > contended_worst) begin
+          contended_worst = probe_results[i].latency;
+        end
+        continue;
+      end
+      count[probe_results[i].port][probe_results[i].class_index]++;
+      if (spread[probe_results[i].class_index].exists(probe_results[i].latency)) begin
+        spread[probe_results[i].class_index][probe_results[i].latency]++;
+      end else begin
+        spread[probe_results[i].class_index][probe_results[i].latency] = 1;
+      end
+      if (probe_results[i].latency > worst[probe_results[i].class_index]) begin
+        worst[probe_results[i].class_index] = probe_results[i].latency;
+      end
+    end
+    if (lane_probe_waiting() > 0) begin
+      link_report::error($sformatf("%s: %0d frames on the lanes never reached the fabric outputs", step,
+                                   lane_probe_waiting()));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (count[port][CLASS_REQUEST] == 0) begin
+        link_report::error($sformatf("%s: no request frame of port %0d timed alone", step, port));
+      end
+      if (count[port][CLASS_RESPONSE] == 0) begin
+        link_report::error($sformatf("%s: no response frame of port %0d timed alone", step, port));
+      end
+    end
+    if (worst[CLASS_REQUEST] < 0 || worst[CLASS_RESPONSE] < 0) begin
+      return;
+    end
+    text = "";
+    foreach (spread[CLASS_REQUEST][latency]) begin
+      text = {text, $sformatf(" %0d requests at %0d,", spread[CLASS_REQUEST][latency], latency)};
+    end
+    foreach (spread[CLASS_RESPONSE][latency]) begin
+      text = {text, $sformatf(" %0d responses at %0d,", spread[CLASS_RESPONSE][latency], latency)};
+    end
+    link_report::note($sformatf("%s: frames alone:%s %0d frames within a slot of another, worst %0d",
+                                step, text, contended, contended_worst));
+    $display("FIGURE lane_to_fabric_cycles %0d",
+             worst[CLASS_REQUEST] > worst[CLASS_RESPONSE] ? worst[CLASS_REQUEST] : worst[CLASS_RESPONSE]);
+    $display("FIGURE lane_to_fabric_request_cycles %0d", worst[CLASS_REQUEST]);
+    $display("FIGURE lane_to_fabric_response_cycles %0d", worst[CLASS_RESPONSE]);
+  endfunction
 
   // outputs as held before the last rising edge
   bit seen_req_ready = 0;
@@ -227,6 +444,9 @@ module link_top_tb;
       arrived = from_dut[port].step(lane_tx[port], -1, -1);
       word = partners[port].step(arrived, cycle, serial, index);
       lane_rx[port] = to_dut[port].step(word, serial, index);
+      if (lane_probe_on) begin
+        lane_probe_word(port, word, serial, index);
+      end
       if (probe_serial[port] >= 0) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (to_dut[port].lane_serial(lane) == probe_serial[port] && to_dut[port].lane_index(lane) == 6) begin

@@ -105,6 +105,81 @@
     end
   endtask
 
+  // isolated frames timed from the lane inputs to the fabric outputs
+  task automatic wait_timed(int expected, string step);
+    int waited;
+    waited = 0;
+    while (probe_results.size() < expected || lane_probe_waiting() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        link_report::error($sformatf("%s: %0d of %0d frames timed after %0d cycles", step, probe_results.size(),
+                                     expected, waited));
+        return;
+      end
+    end
+    wait_cycles(2 * SLOT_WORDS);
+  endtask
+
+  task automatic timed_far_requests(bit [3:0] ports, int load_percent);
+    int expected;
+    expected = probe_results.size();
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        partners[port].gen_load_percent = load_percent;
+        partners[port].gen_remaining = 1;
+        partners[port].gen_enable = 1;
+        expected++;
+      end
+    end
+    wait_timed(expected, load_percent == 0 ? "timed stores" : "timed loads");
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].gen_enable = 0;
+    end
+  endtask
+
+  task automatic timed_responses(bit [3:0] ports, int round);
+    int expected;
+    expected = probe_results.size();
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        requester.force_beat(OP_LOAD, node_for(port, (port + 3 * round) % DESTS), 7'(96 + 4 * (round % 8) + port));
+        while (requester.valid) begin
+          @(posedge clk_core);
+        end
+        expected++;
+      end
+    end
+    wait_timed(expected, "timed responses");
+  endtask
+
+  // Each far end sends one frame at a time: first one port at a time, then all four at once,
+  // where frames that end on the lanes within a slot of each other are reported apart.
+  task automatic lane_to_fabric_frames(int rounds);
+    lane_probe_start();
+    requester.enable = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        timed_far_requests(4'(1 << port), 0);
+        timed_far_requests(4'(1 << port), 100);
+        timed_responses(4'(1 << port), round);
+      end
+    end
+    for (int round = 0; round < rounds; round++) begin
+      timed_far_requests(4'hF, 0);
+      timed_far_requests(4'hF, 100);
+      timed_responses(4'hF, round);
+    end
+    lane_probe_finish("lane to fabric");
+    drain(2000, "lane to fabric");
+  endtask
+
+  task automatic test_fabric_latency();
+    start();
+    lane_to_fabric_frames(3);
+    check_pool_idle("lane to fabric");
+  endtask
+
   // loads to every destination of every port, and route table checks
   task automatic loads_everywhere(string step);
     requester.paired = 0;
@@ -1234,6 +1309,10 @@
     int restarts_before[PORTS];
     int ticket;
     start();
+    // the lane to fabric frames ride on this run, since the sign-off takes twelve runs at most
+    if ($test$plusargs("fabric_latency")) begin
+      lane_to_fabric_frames(3);
+    end
     reg_write(REG_POOL_SIZE, 32'd200);
     reg_write(REG_REPLAY_TIMEOUT, 32'h0300);
     reg_write(REG_DEST_LIMIT, 32'd12);
@@ -1518,6 +1597,7 @@
       "axi_reset": test_axi_reset();
       "routes": test_routes();
       "random_order": test_random_order();
+      "fabric_latency": test_fabric_latency();
       default: begin
         failure_reason = $sformatf("unknown test %s", name);
       end

@@ -1,14 +1,14 @@
 # Diodes on the nets that cross a partition's north edge, placed before global
 # routing: beside the partition pin for an input, and beside every top cell that
-# an output drives. TOP_ANTENNA_DIODES=blanket (the default) gives every such net
-# a diode. TOP_ANTENNA_DIODES=pins gives one only where the partition's abstract
-# states neither a gate nor a diffusion area for the pin, since the router's
-# antenna check reads those areas and repairs the rest.
+# an output drives. TOP_ANTENNA_DIODES=pins (the default) gives a net one only
+# where the partition's abstract states neither a gate nor a diffusion area for
+# the pin, and leaves the rest to the router's antenna repair.
+# TOP_ANTENNA_DIODES=blanket gives every such net a diode.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set row_height [ord::microns_to_dbu 3.78]
 
-set diodes blanket
+set diodes pins
 if {[info exists ::env(TOP_ANTENNA_DIODES)] && $::env(TOP_ANTENNA_DIODES) ne ""} {
   set diodes $::env(TOP_ANTENNA_DIODES)
 }
@@ -32,6 +32,29 @@ proc top_antenna_stated {mterm} {
   }
   expr {[llength [$mterm getDiffArea]] > 0}
 }
+
+# The abstract states most gate areas on the layer where the partition's own wire
+# reaches the gate (Metal5 on many pins). The router's check then counts the gate
+# from that layer only, while sign-off's counts it from the pin, so a long top
+# wire below that layer was left unrepaired. In pins mode each such area is
+# stated again without a layer, which the router's check counts on every layer.
+set restated 0
+if {$diodes eq "pins"} {
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock]} continue
+      foreach mterm [$master getMTerms] {
+        set model [$mterm getDefaultAntennaModel]
+        if {$model eq "NULL"} continue
+        set areas [$model getGateArea]
+        if {![llength $areas] || [lsearch -index 1 $areas NULL] >= 0} continue
+        $model addGateAreaEntry [tcl::mathfunc::max {*}[lmap area $areas {lindex $area 0}]]
+        incr restated
+      }
+    }
+  }
+}
+utl::report "partition gate areas stated again without a layer: $restated"
 
 set ::top_antenna_count 0
 set ::top_antenna_master [$db findMaster sg13g2_antennanp]

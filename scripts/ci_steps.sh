@@ -25,6 +25,7 @@ step() {
 step lock signoff lock
 step bench_link_port signoff run signoff/link_port.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/link_port.ci
 step bench_link_top signoff run signoff/link_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/link_top.ci
+step fabric_latency make -C tb fabric-latency BUILD=$PWD/build/ci/tb
 step place_link_port make place-link_port
 step place_check_link_port make place-check
 step equiv_link_port make equiv

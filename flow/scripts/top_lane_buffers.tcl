@@ -13,15 +13,22 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Each buffer goes on the site nearest its port and is held there. Once the row
+# filled with hold padding, detailed placement moved lane buffers into the west
+# margin, several hundred microns from their ports.
 set row_y [expr {[[$block getCoreArea] yMin]}]
+set row_x [[$block getCoreArea] xMin]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved 0
 foreach bterm [$block getBTerms] {
   if {![string match lane_* [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
-    $inst setLocation [[$bterm getBBox] xMin] $row_y
-    $inst setPlacementStatus PLACED
+    set x [expr {[[$bterm getBBox] xCenter] - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
     incr moved
   }
 }

@@ -1,18 +1,28 @@
 Top antenna diodes
 ==================
 
-The top's routed layout of ``lt-eco-2`` carries 2,792 antenna diodes
-(sg13g2_antennanp), 2,756 of them placed by the top's antenna script before
-global routing and 36 by the router's antenna repair. The script put a diode
-beside each partition input on the north edge and beside each top cell that a
-partition output drives, on the grounds that the partition's abstract states no
-gate or diffusion area. The abstract does state them, and the router's check
-reads them, so the blanket diodes are not needed. The script now places a
-diode only on a partition pin whose abstract states neither area. With the
-current abstract that is ``tx_header[47]`` of each partition (4 diodes), and
-the router's repair adds the rest: 225 diodes in all on the rebuilt layout
-(``lt-ant-7``). The kit's antenna deck in its strict form finds no violation
-on either layout, and the router's check stays at 0.
+The top's antenna script, sourced ahead of global routing, places a diode only
+on a partition pin whose abstract states neither a gate nor a diffusion area
+(``tx_header[47]`` of each partition, 4 diodes), states each partition input's
+gate area again for every layer, and leaves the rest to the router's antenna
+repair. On the floorplan that places each port's stage in a band over its
+partition, the top then carries 116 diodes after both post-route repairs and
+passes sign-off's antenna check (``lt-ant-13``, ``lt-ant-14``), where the
+blanket of 2,769 diodes fails it on one net (``lt-ant-10``). The blanket is
+still placed with TOP_ANTENNA_DIODES=blanket. The sections from "Runs" to
+"Sign-off on the full flow" record the first study, on the layout of
+``lt-eco-2`` before that floorplan, and the section after them the present one.
+
+The first study found 2,792 antenna diodes (sg13g2_antennanp) on the routed
+layout of ``lt-eco-2``, 2,756 of them from the antenna script and 36 from the
+router's antenna repair. The script then put a diode beside each partition
+input on the north edge and beside each top cell that a partition output
+drives, on the grounds that the partition's abstract states no gate or
+diffusion area. The abstract does state them, and the router's check reads
+them, though only from the layer that each area names (see the last section).
+A script that placed a diode only where the abstract states neither area
+left 225 diodes in all on the rebuilt layout (``lt-ant-7``), with the kit's
+strict antenna deck and the router's check at 0.
 
 Runs
 ----
@@ -254,4 +264,150 @@ post-route repair routes its nets again without an antenna repair, and the
 blanket diodes protect exactly the nets that cross the partition edge. The
 release therefore keeps the blanket script; the diode count, about 2,790, and
 its 15,200 um2 and 3.0 pF stay as found above. Removing the diodes needs an
-antenna repair after each post-route repair, which was not tried.
+antenna repair after each post-route repair, which was not tried. A later check
+(``lt-ant-9`` below) found the same 28 nets on ``lt-grt-9`` before the
+post-route repairs, so the repairs did not cause them.
+
+Sign-off's check on the banded floorplan
+----------------------------------------
+
+The floorplan of e5783b5 places each port's stage in a band over its
+partition and each pair merge over its two partitions, so the nets across the
+partition edges are short. The runs ``lt-ant-11`` to ``lt-ant-14`` start
+from one clock-tree database of the top's flow on that floorplan, the run that
+``lt-ant-10`` judges (the shared build on the scripts of 56fd445, blanket
+script). Each copies the database with the clock-tree stage's SDC, and runs
+global and detailed routing, the final stage and both post-route repairs (functional mode on the sign-off's
+parasitics of the routed layout, then shift mode on those of the repaired
+one). Sign-off's ``antenna`` check then judges the layout with ``--only
+antenna`` and ``-D top_build`` set to the run's folder. The partition's views
+were rewritten during this work, so the runs read a copy that matches the
+partition in the clock-tree database pin for pin, in shapes and antenna areas.
+A first try that started global routing with the mode's SDC in place of the
+clock-tree stage's, as the flow does when it finds no database of the stage
+before, timed ideal clocks, padded hold with 3,872 buffers and overflowed
+global routing. It is not counted below.
+
+========= ===================================================================
+run       what was run
+========= ===================================================================
+lt-ant-9  sign-off's antenna check on the layout of ``lt-grt-9``, before the
+          post-route repairs
+lt-ant-10 sign-off's antenna check on the top's flow run with the blanket
+          script, after both repairs
+lt-ant-11 TOP_ANTENNA_DIODES=pins at 8c33fe3, post-route repairs as before
+          it (one antenna repair, a route only if it adds a diode)
+lt-ant-12 layout of ``lt-ant-11``, both repairs again with the antenna repair
+          and routing repeated up to three rounds (8c33fe3)
+lt-ant-13 TOP_ANTENNA_DIODES=pins with the partition's gate areas stated again
+          for every layer (the script of 77d0c12), repairs as ``lt-ant-12``
+lt-ant-14 as ``lt-ant-13`` with the variable unset, scripts of 77d0c12
+========= ===================================================================
+
+Cause
+~~~~~
+
+Sign-off's check counts the gate area behind a partition input from the pin,
+on every layer. The abstract states that area on the one layer through which
+the partition's own wiring reaches the gate (Metal5 for ``scan_in[0]`` and
+``scan_in[7]``, Metal2 to Metal5 across the other inputs), and the router's
+check counts the gate from that layer only. Top wire below that layer, ahead
+of such an input, is therefore never checked by the router, and no repair of
+the router's touches it. The failing nets are long drops on Metal4 from the
+stage band to a pin on Metal2, whose driver joins them only through Metal5.
+On ``net13207`` (``u_port3/scan_in[7]``) of ``lt-ant-11``:
+
+=================== ======= ================ =========== ================
+check               layer   cumulative ratio limit       verdict
+=================== ======= ================ =========== ================
+router's            Metal5  611.19           56,916.00   pass
+router's            Metal4  not counted
+sign-off's          Metal4  322.18           200.00      violated
+sign-off's          Metal5  854.77           56,916.00   pass
+=================== ======= ================ =========== ================
+
+The 28 nets of ``lt-lay-1`` are of the same kind. Sign-off's check on the
+layout of ``lt-grt-9`` before both repairs (``lt-ant-9``) fails the same 28
+nets at the same ratios, ``_00355_`` on Metal4 at ``u_port3/scan_in[0]``
+(308.75) among them. The blanket diodes passed there only where the route
+joins the diode below Metal5. On the banded floorplan one blanket diode is not
+joined so: legalisation moved ``top_antenna_344`` 90 um east of
+``u_port0/scan_in[7]``, and the route reaches it through Metal5, so
+``net7079`` fails at 374.71 on Metal4 (``lt-ant-10``).
+
+In ``lt-ant-13`` the antenna script adds to each of the partition's 410 inputs
+with a gate area the same area without a layer, which the router's check
+counts on every layer. The router's own repair then protects those nets at
+detailed routing, and sign-off's check passes on the routed layout and after
+each repair. The router's check now also adds the partition's internal wire
+areas from the abstract, which sign-off's leaves out, so it reads
+``u_port2/tx_data[165]`` and ``u_port3/tx_data[165]`` at 227.67 and 210.47
+against 200 and cannot repair them, since both nets lead into the partition.
+Sign-off passes both. Each post-route repair therefore runs all three antenna
+rounds on them, and they add nothing.
+
+Results
+~~~~~~~
+
+Diodes are counted on each layout's database by origin (the script's
+``top_antenna_*``, the router's ``ANTENNA_*``). Jumpers are those that the
+router reports inserted, summed over its passes, some of which replace
+earlier ones. Setup and hold are the worst slack in ns that the post-route
+repair reports before it repairs: functional mode on the routed layout and
+shift mode on the functionally repaired one, on the sign-off's parasitics at
+the slow and fast corner. They are not sign-off figures. Nets failing are
+those of sign-off's antenna check on the routed layout, after the functional
+repair and on the final database.
+
+================================ ========= ========= ========= =========
+figure                           lt-ant-10 lt-ant-11 lt-ant-12 lt-ant-13
+================================ ========= ========= ========= =========
+diodes from the script           2,769     4         4         4
+diodes from the router, routed   43        109       109       112
+jumpers, routing                 702       1,732     1,732     1,758
+diodes, functional repair        0         0         0         0
+jumpers, functional repair       25        15        15        14
+antenna rounds, functional       none      none      0         3
+diodes, shift repair             0         0         0         0
+jumpers, shift repair            11        2         2         2
+antenna rounds, shift            none      none      0         3
+diodes on the final database     2,812     113       113       116
+nets failing, routed             not run   4         4         0
+nets failing, functional repair  not run   4         4         0
+nets failing, final              1         4         4         0
+functional setup, routed         -0.073    -0.063    -0.063    -0.063
+functional hold, routed          +0.060    +0.052    +0.052    +0.052
+shift setup, repaired            +1.550    +1.594    +1.594    +1.594
+shift hold, repaired             +0.103    +0.105    +0.105    +0.105
+================================ ========= ========= ========= =========
+
+The four nets of ``lt-ant-11`` and ``lt-ant-12`` are ``scan_in[7]`` of each
+partition, at 233.46 to 322.18 on Metal4, the same at every stage. After the
+route of the post-route repair the router's check was clean in both repairs
+of ``lt-ant-12``, so the repeated repair ran no round. In the final database
+of ``lt-ant-13`` the diodes take 631 um2 (5.44 um2 each) against 15,300 um2 for
+the blanket. ``lt-ant-14``, with the default of 77d0c12, reproduces
+``lt-ant-13``: the same global route database, the same routed DEF, the same
+counts and slacks in both repairs, and sign-off's antenna check passes on the
+routed layout, after the functional repair and on the final database::
+
+  PASS  antenna      1 of 1 items passed, 52 s
+  SIGNOFF PARTIAL link_top (not signed off): 1 passed; not run: ...
+
+TOP_ANTENNA_DIODES is read from the environment and is not among the settings
+that the flow hashes for its stages, so a build folder that has already
+routed must have its global route stage redone after the variable changes.
+A value other than ``pins`` or ``blanket`` stops the stage, as seen with
+``bogus``.
+
+Not checked on the banded floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's other checks (timing, electrical, routing, DRC, LVS) were not run
+  on ``lt-ant-13`` or ``lt-ant-14``, and the kit's strict antenna deck was not
+  run on any of these layouts.
+- Every run starts from one clock-tree database. The layout was not rebuilt
+  from the partition views written during this work.
+- Only ``lt-ant-10`` stands for the blanket on this floorplan, and the blanket
+  was not tried with the gate areas stated again.
+- Net loads and capture-mode timing were not compared.

@@ -27,22 +27,37 @@ set outside [at_mean_arrival clk_core]
 # The die pins' 3.0 ns plus the top's lane row, whose buffer, wire and hold padding
 # took up to 1.07 ns in and 1.03 ns out at the slow corner, rounded up to 0.25 ns.
 set_input_delay {*}$outside -max 4.25 [get_ports lane_rx_data*]
-set_input_delay {*}$outside -min 0.0 [get_ports lane_rx_data*]
+# The lane inputs hold 0.3 ns more than the die pins ask, padded inside the
+# partition, since the top's lane row has room for a buffer a lane and little else.
+set_input_delay {*}$outside -min -0.3 [get_ports lane_rx_data*]
 set_output_delay {*}$outside -max 4.25 [get_ports lane_tx_data*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_tx_data*]
 
-# north edge: receive and transmit buses, configuration, status, reset and scan
-# Every bus here is registered at both ends, so the outside share is the top's
-# register and wire. Ports 0 and 3 are worst, with a hop of about 1 mm to the
-# pair-merge register or from the transmit dispatch: 0.45 ns clock to output,
-# about 0.7 ns of buffered wire, 0.15 ns setup and 0.3 ns for the top register's
-# clock off the mean, about 1.6 ns in all. The partition's side of its widest
-# input, rst_n into every register, needs about 2.5 ns. Half the period each way
-# covers both with margin, and the same figures hold for all four instances.
-# The minimum is 0 because the top owns the wire and pads it for hold.
+# north edge: receive and transmit buses, configuration, status and reset
+# Each group leaves the top the share that flat timing measured at the worst of the
+# four instances at the slow corner, on the sign-off's parasitics, plus 0.75 ns and
+# rounded up to 0.25 ns, so that one set holds for all four instances. The share
+# moved by up to 0.75 ns between two routes of the top. The minimum
+# is 0 because the top owns the wire and pads it for hold.
+set_output_delay {*}$outside -max 4.50 [get_ports {rx_data*}]
+set_output_delay {*}$outside -max 4.25 [get_ports {rx_header*}]
+set_output_delay {*}$outside -max 5.50 [get_ports {rx_valid}]
+set_output_delay {*}$outside -max 5.50 [get_ports {rx_pending_*}]
+set_output_delay {*}$outside -max 1.75 [get_ports {tx_credit_*}]
+set_output_delay {*}$outside -max 6.00 [get_ports {status_data*}]
+set_input_delay {*}$outside -max 3.00 [get_ports {tx_data*}]
+set_input_delay {*}$outside -max 3.25 [get_ports {tx_header*}]
+set_input_delay {*}$outside -max 3.00 [get_ports {tx_valid}]
+set_input_delay {*}$outside -max 5.00 [get_ports {rx_grant_*}]
+set_input_delay {*}$outside -max 3.50 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 2.25 [get_ports {status_select*}]
+set_input_delay {*}$outside -max 3.50 [get_ports {rst_n}]
+
+# scan and test pins, constant in this mode, keep half the period each way
+set_input_delay {*}$outside -max 3.75 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max 3.75 [get_ports {scan_out*}]
+
 set north_inputs [get_ports {rst_n test_mode scan_en scan_in* rx_grant_* tx_valid tx_header* tx_data* cfg_* status_select*}]
 set north_outputs [get_ports {scan_out* rx_valid rx_header* rx_data* rx_pending_* tx_credit_* status_data*}]
-set_input_delay {*}$outside -max 3.75 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
-set_output_delay {*}$outside -max 3.75 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs

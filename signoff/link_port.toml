@@ -43,6 +43,100 @@ output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# north edge, the top's share of each group at the worst instance plus 0.75 ns,
+# rounded up (Port budgets of the partition)
+[[timing.port]]
+name = "rx_data*"
+modes = ["func"]
+output_ns = [0.0, 4.50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_header*"
+modes = ["func"]
+output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_valid"
+modes = ["func"]
+output_ns = [0.0, 5.50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_pending_*"
+modes = ["func"]
+output_ns = [0.0, 5.50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tx_credit_*"
+modes = ["func"]
+output_ns = [0.0, 1.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "status_data*"
+modes = ["func"]
+output_ns = [0.0, 6.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["func"]
+input_ns = [0.0, 3.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tx_header*"
+modes = ["func"]
+input_ns = [0.0, 3.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tx_valid"
+modes = ["func"]
+input_ns = [0.0, 3.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_grant_*"
+modes = ["func"]
+input_ns = [0.0, 5.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 3.50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "status_select*"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan and test pins, constant in func
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -553,24 +553,39 @@ Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's budgets are derived from the top's, so that one set holds for
-all four instances. They count from the mean clock arrival at the registers.
+all four instances. Each counts from the mean clock arrival at the registers
+and gives the share of the period that the top takes outside the partition:
+the input delay of a partition input, or the output delay of a partition
+output. The partition has the rest, the 7.5 ns period less the budget and the
+setup uncertainty of 0.225 ns. The partition's constraints and its sign-off
+configuration carry the same figures, and the partition is signed off against
+them.
 
-=========================== ======== ======== ========================================
-partition ports             in, max  out, max derivation
-=========================== ======== ======== ========================================
-``lane_rx_data``            4.25 ns           the die pins' 3.0 ns plus the top's
-                                              lane row, up to 1.07 ns at the slow
-                                              corner, rounded up
-``lane_tx_data``                     4.25 ns  the die pins' 3.0 ns plus the top's
-                                              lane row, up to 1.03 ns, rounded up
-every north-edge port       3.75 ns  3.75 ns  half the period each way; every bus
-                                              there is registered in the partition,
-                                              and the partition's widest input,
-                                              ``rst_n`` into every register, needs
-                                              about 2.5 ns
-every port, shift           40%      40%      the top's scan budget, 16 ns of 40
-every port, capture         16 ns    16 ns    as in shift
-=========================== ======== ======== ========================================
+=================== ===== ======= ========================================
+partition ports     dir   budget  derivation
+=================== ===== ======= ========================================
+``lane_rx_data``    in    4.25 ns the die pins' 3.0 ns plus the top's lane
+                                  row, up to 1.07 ns at the slow corner,
+                                  rounded up
+``lane_tx_data``    out   4.25 ns the die pins' 3.0 ns plus the top's lane
+                                  row, up to 1.03 ns, rounded up
+``rx_data``         out   4.50 ns north edge: the top's share at the worst
+``rx_header``       out   4.25 ns of the four instances, in either of two
+``rx_valid``        out   5.50 ns routes of the top, plus 0.75 ns, rounded
+``rx_pending_*``    out   5.50 ns up to 0.25 ns
+``tx_credit_*``     out   1.75 ns
+``status_data``     out   6.00 ns
+``tx_data``         in    3.00 ns
+``tx_header``       in    3.25 ns
+``tx_valid``        in    3.00 ns
+``rx_grant_*``      in    5.00 ns
+``cfg_*``           in    3.50 ns
+``status_select``   in    2.25 ns
+``rst_n``           in    3.50 ns
+scan and test pins  both  3.75 ns half the period, constant in func
+every port, shift   both  40%     the top's scan budget, 16 ns of 40
+every port, capture both  16 ns   as in shift
+=================== ===== ======= ========================================
 
 A partition that meets its own budgets must meet the top's, so a lane budget
 at the partition pin is the die pin's 3.0 ns plus the delay of the top's lane
@@ -578,48 +593,65 @@ row between the die pin and the partition pin: a buffer, its wire and the
 hold padding that the top's repair puts there. That delay was measured at the
 slow corner with sign-off's extracted parasitics, as the worst bit of each
 instance: up to 1.068 ns in (u_port3) on the layout of ``lt-eco-2``, and up to
-1.029 ns out (u_port2) on that of ``lt-eco-3``, where the hold split had moved
-the padding to the outputs. Each is rounded up to the next 0.25 ns, since the
-hold padding moves with each route of the top. Flat timing prints the same
-delays on every layout: on the layout of ``rel-2``, with the sign-off's
-parasitics (``oc-7``), the row takes at most 1.055 ns in and 1.019 ns out.
+1.029 ns out (u_port2) on that of ``lt-eco-3``. Each is rounded up to the next
+0.25 ns, since the hold padding moves with each route of the top. The lane
+inputs also hold 0.3 ns beyond the die pins' minimum of 0 ns, padded inside
+the partition, because the top's lane row has room for little more than one
+buffer a lane.
 
-On the north edge the top's side of a path is its register, its logic and
-the wire to the partition's pin, and on several groups it takes more than the
-3.75 ns that the partition's budget leaves it. The table gives the top's
-share of the period at the worst bit of each group, measured by flat timing at
-the slow corner in func on the sign-off's parasitics (run ``oc-7``): for a partition input, the arrival at
-the pin after the instance's mean clock arrival, and for an output, the period
-less the setup uncertainty, the partition's side and the flat slack. Where the
-share is over 3.75 ns, the partition's side of those bits is short enough that
-every path still meets timing flat, but the budget alone does not bound the
-top there (:doc:`design_review`, B3).
+On the north edge the top's side of a path is a register of the top, its wire
+and its buffers, and for the receive groups the pair merge's multiplexer or
+the arbiter. Each port's transmit register, the first register of its credit
+returns and its copy of the configuration and status select sit in a band
+over the partition, and the pair merges over the inner halves of their two
+partitions (:doc:`floorplan`, Top placement regions). The partitions' reset
+pins have a buffered net of their own from the reset synchronizer.
 
-=================== ===== ======= ======= ======= =======
-group               dir   u_port0 u_port1 u_port2 u_port3
-=================== ===== ======= ======= ======= =======
-``rx_data``         out   5.11    3.49    1.39    2.87
-``rx_header``       out   4.65    3.07    2.27    3.77
-``rx_valid``        out   5.65    3.37    1.93    4.67
-``rx_pending_*``    out   4.50    4.19    4.22    5.10
-``tx_credit_*``     out   2.39    1.17    1.59    2.10
-``status_data``     out   3.81    2.66    4.38    4.68
-``tx_data``         in    5.17    5.11    5.41    5.77
-``tx_header``       in    5.64    4.46    4.64    4.73
-``tx_valid``        in    2.51    1.39    2.23    3.74
-``rx_grant_*``      in    3.07    1.65    1.92    2.17
-``cfg_*``           in    3.27    3.62    5.49    5.50
-``status_select``   in    2.46    2.23    4.15    4.12
-``rst_n``           in    2.17    2.60    3.11    2.70
-=================== ===== ======= ======= ======= =======
+The top's share of a group is measured by flat timing at the slow corner in
+func on the sign-off's parasitics of both levels, at the worst bit of each
+group and instance: for a partition input, the arrival at the pin after the
+instance's mean clock arrival, and for an output, the period less the setup
+uncertainty, the partition's side and the flat slack. The budgets were set
+from the worst share over the four instances in two routes of the top with
+this floorplan (``oc-8`` and ``oc-9``), where a group's worst share moved by up
+to 0.75 ns between the two, plus that 0.75 ns. Flat timing judges every share
+against its group's budget and fails where one is over it (:doc:`design_review`,
+B3). The table gives the shares on the signed-off layout of run ``rel-3``
+(``oc-10``), in ns.
 
-Every minimum is 0 ns, because the top owns the wires between the levels and
-pads them for hold. Since the north budgets leave nothing for a path that
-crosses the partition in one cycle, no path runs from a partition input to a
-partition output without a register. ``scan_out`` comes from a lockup latch
-through an AND gate with ``test_mode``, so it is constant in func. The
-``cfg_*`` and ``status_select`` inputs are launched, and ``status_data`` is
-captured, on ``clk_core`` in the top.
+=================== ===== ======= ======= ======= ======= ======= ======
+group               dir   budget  u_port0 u_port1 u_port2 u_port3 margin
+=================== ===== ======= ======= ======= ======= ======= ======
+``rx_data``         out   4.50    3.35    2.60    2.80    3.26    1.15
+``rx_header``       out   4.25    4.14    3.35    2.29    3.13    0.11
+``rx_valid``        out   5.50    4.79    1.70    2.02    4.27    0.71
+``rx_pending_*``    out   5.50    4.73    4.24    4.10    4.32    0.77
+``tx_credit_*``     out   1.75    0.81    0.87    1.29    0.82    0.46
+``status_data``     out   6.00    3.04    3.24    4.05    4.30    1.70
+``tx_data``         in    3.00    1.09    0.70    0.72    1.11    1.89
+``tx_header``       in    3.25    1.66    1.12    1.10    1.64    1.59
+``tx_valid``        in    3.00    1.06    1.35    1.18    1.13    1.65
+``rx_grant_*``      in    5.00    2.46    2.14    1.15    2.30    2.54
+``cfg_*``           in    3.50    1.30    1.75    1.33    1.83    1.67
+``status_select``   in    2.25    0.71    0.88    0.82    0.79    1.37
+``rst_n``           in    3.50    1.14    1.72    2.24    2.32    1.18
+=================== ===== ======= ======= ======= ======= ======= ======
+
+On the release 1.0 layout the top took up to 5.77 ns on ``tx_data``, 5.64 ns
+on ``tx_header`` and 5.50 ns on ``cfg_*``, from one register for all four
+partitions in the middle of the north strip. The closest group on the
+signed-off layout is ``rx_header`` at ``u_port0``, 0.11 ns inside its budget:
+its share rose from 3.47 ns to 4.14 ns between routes, so a later route of the
+top can miss it, and the verdict of flat timing then fails.
+
+Every minimum is 0 ns but that of the lane inputs, because the top owns the
+wires between the levels and pads them for hold. Since the north budgets leave
+the partition's side little for a path that crosses the partition in one
+cycle, no path runs from a partition input to a partition output without a
+register. ``scan_out`` comes from a lockup latch through an AND gate with
+``test_mode``, so it is constant in func. The ``cfg_*`` and ``status_select``
+inputs are launched, and ``status_data`` is captured, on ``clk_core`` in the
+top.
 
 Integration requirements
 ------------------------

@@ -83,3 +83,7 @@ ho-5,f636906,both,handoff,,,,,,,"make handoff on the build of rel-2: every view 
 so-10,f636906,link_port,signoff-release,0.978,0.000,0.053,0,0,585108,"signoff run --release on the build of rel-2: SIGNOFF PASS, 30 checks, record 26 of 26 items compared with so-9's figures"
 lt-so-9,f636906,link_top,signoff-release,0.197,0.000,0.102,31,0,697067,"signoff run --release on the build of rel-2: SIGNOFF PASS, 31 checks, record 26 of 26 items compared with lt-so-8's figures"
 ci-3,7ea7c30,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 12 steps passed, 0 failed, about 23 minutes beside the release bars"
+oc-8,e5783b5,both,flat-timing,0.120,0.000,,,,,"first route of the top with the port stages and placement regions (RTL 3cbd796), partition as in rel-2 (budgets 3.75 ns each way); slow func on the sign-off's parasitics of both levels; worst top share per north-edge group: rx_data 2.80, rx_header 3.47, rx_valid 4.74, rx_pending 4.59, tx_credit 0.73, status_data 5.14, tx_data 2.24, tx_header 2.30, tx_valid 1.99, rx_grant 4.17, cfg 2.11, status_select 1.48, rst_n 2.55 ns; worst setup path lookup stage into u_stage3.tx_data"
+oc-9,9565055,both,flat-timing,0.507,0.000,0.008,,,,"working tree: the first per-group budgets (0.5 ns margin over oc-8), the partition's lane inputs holding 0.3 ns more and the top's lane buffers held at their ports; partition and top rebuilt; flat met in every mode and corner (func hold +0.024 fast, shift and capture +0.008 fast); share verdict FAIL on rx_data at u_port0, 3.550 ns over 3.50; worst shares: rx_data 3.55, rx_header 3.35, rx_valid 4.72, rx_pending 4.70, tx_credit 0.91, status_data 5.00, tx_data 1.28, tx_header 1.96, tx_valid 2.03, rx_grant 2.36, cfg 2.59, status_select 1.22, rst_n 2.67 ns; budgets then set at 0.75 ns over the worse of oc-8 and oc-9 (049fd0e)"
+lt-ant-10,56fd445,link_top,antenna,,,,,,,"sign-off's antenna check of the top routed with the blanket of 2,769 script diodes and 43 from the router on the banded floorplan: FAIL on one net (u_port0/scan_in[7], ratio 374.71 on Metal4); runs/link_top_antenna.rst"
+lt-ant-13,77d0c12,link_top,antenna,,,,,,,"router-only diodes with the partition's gate areas restated for every layer, both post-route repairs: 4 script and 112 router diodes, sign-off's antenna check passes on the routed, the func-repaired and the final database; lt-ant-11 (without the restated areas) failed on scan_in[7] of every port; runs/link_top_antenna.rst"

@@ -7,10 +7,11 @@ times (``u_port0`` to ``u_port3``, port 0 westmost). The block sits between
 the PHY row on its south side and the fabric on its north side. Its ports,
 formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
-supply and respect, with the figures of the run ``rel-2``, one ``make signoff`` from an empty
-build folder at commit bd2801e, in which both levels end SIGNOFF PASS
-(``so-9``, ``lt-so-8``) and the project's own checks pass (``oc-7``), and the
-hand-off views written from that build (``ho-5``).
+supply and respect, with the figures of the run ``rel-3``, one ``make
+signoff`` from an empty build folder at commit 049fd0e, in which both levels
+end SIGNOFF PASS (``so-11``, ``lt-so-10``) and the project's own checks pass
+(``oc-10``). The hand-off views of that build are still to be written, so the
+figures below are taken from the sign-off runs and the layouts of ``rel-3``.
 
 Hand-off views
 --------------
@@ -38,8 +39,10 @@ file                        contents
 ``logs/``                   the sessions that wrote the constraints and the top's views
 =========================== ============================================================================
 
-``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts
-(``ho-5``):
+``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts,
+as written from the build of ``rel-2`` (``ho-5``), which the layouts of
+``rel-3`` keep (1,864 signal pins on the top's final layout and 824 in the
+partition's abstract):
 
 ========= ======================= ================================ ============ ==============
 level     outline (um)            signal pins                      layers       supply pins
@@ -97,15 +100,16 @@ fabric clocked at the root would see this block's outputs up to the whole
 insertion delay late.
 
 Each hand-off SDC states the latency of its corner in its comments and in its
-delays. The hand-off SDCs of ``ho-5`` give:
+delays, the mean clock arrival that sign-off reports for the level. On the
+layouts of ``rel-3`` sign-off gives (``lt-so-10``, ``so-11``):
 
 ======== ================ ================ ================
 corner   top, func (ns)   top, shift and   partition, func
                           capture (ns)     (ns)
 ======== ================ ================ ================
-slow     3.704            3.710            1.493
-typ      2.359            2.363            0.936
-fast     1.614            1.617            0.619
+slow     3.829            3.833            1.418
+typ      2.456            2.458            0.918
+fast     1.696            1.698            0.631
 ======== ================ ================ ================
 
 The delays in each SDC take the reference register's early arrival for
@@ -113,17 +117,17 @@ minimum and its late arrival for maximum delays. The tester clocks
 ``clk_core`` at 25 MHz in shift and capture and must apply the same latency
 to its scan data.
 
-The flat clock report of ``oc-7`` (both levels' routed netlists and the
+The flat clock report of ``oc-10`` (both levels' routed netlists and the
 sign-off's parasitics) gives the insertion over every register and SRAM clock
 pin:
 
 ============================== ============ ============
 figure                         slow (ns)    fast (ns)
 ============================== ============ ============
-mean over the core domain      3.661        1.609
-latest sink                    3.815        1.675
-skew over the core domain      0.436        0.202
-``clk_axi`` registers, offset  +0.881       +0.323
+mean over the core domain      3.949        1.783
+latest sink                    4.058        1.861
+skew over the core domain      0.623        0.323
+``clk_axi`` registers, offset  +0.499       +0.179
 from the core mean, func
 ============================== ============ ============
 
@@ -187,8 +191,9 @@ The block relies on the fabric for these rules.
 * Offer the beats on ``fab_in_req`` to the ports in turn for the full rate of
   one frame every 8 cycles on every port (:doc:`interface`, Top ports). In
   random port order the slowest port sends a new frame every 10.84 cycles, as
-  measured by the testbench run ``+test=random_order`` at commit c844d93,
-  which bounds the figure at 11.75 cycles.
+  measured by the testbench run ``+test=random_order`` in sign-off's bench
+  step of ``rel-3`` (``so-11``, ``lt-so-10``), which bounds the figure at 11.75
+  cycles.
 * Accept every response on ``fab_out_rsp``. Its ready must not wait on any
   request channel, because the shared pool has already covered each response.
 * Answer every load received on ``fab_out_req`` with exactly one load or error
@@ -224,7 +229,7 @@ the ``clk_core`` pin. Every chain runs in this order:
 #. ``scan_in[k]``
 #. ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, 820 or 821 flops
    each, every segment ending in a lockup latch
-#. the top's own segment, 833 or 834 flops, east to west along a band of the
+#. the top's own segment, 962 or 963 flops, east to west along a band of the
    north strip, its ``clk_axi`` registers last
 #. a lockup latch, then an AND gate with ``test_mode`` and a buffer beside the
    pin
@@ -233,12 +238,13 @@ the ``clk_core`` pin. Every chain runs in this order:
 ================== ================== =============== ================
 chains             flops              lockup latches  run
 ================== ================== =============== ================
-0, 2, 4, 6         4,114              5               ``oc-7``
-1, 3, 5            4,118              5               ``oc-7``
-7                  4,119              5               ``oc-7``
+0, 4, 6            4,242              5               ``oc-10``
+2                  4,243              5               ``oc-10``
+1, 3               4,246              5               ``oc-10``
+5, 7               4,247              5               ``oc-10``
 ================== ================== =============== ================
 
-The scan shift simulation of ``oc-7`` shifted a pattern through all eight
+The scan shift simulation of ``oc-10`` shifted a pattern through all eight
 chains of the routed netlists with no mismatch. ``scan_out`` is 0 while
 ``test_mode`` is low. The modes are given in
 :doc:`specification` (Modes). The SRAMs are not on the chains, and their BIST
@@ -256,9 +262,9 @@ their drops add:
 =========== ========= ================== =========================== ==============
 level       share     from               measured                    run
 =========== ========= ================== =========================== ==============
-partition   2.0%      its TopMetal1 pins VDD 0.040%, VSS 0.060%       ``so-9``
-top         1.0%      its TopMetal2      VDD 0.53% (6.3 mV),          ``lt-so-8``
-                      straps             VSS 0.31%
+partition   2.0%      its TopMetal1 pins VDD 0.028%, VSS 0.025%       ``so-11``
+top         1.0%      its TopMetal2      VDD 0.25% (3.1 mV),          ``lt-so-10``
+                      straps             VSS 0.15%
 =========== ========= ================== =========================== ==============
 
 The chip's own drop up to the straps is not part of these shares and belongs
@@ -278,8 +284,8 @@ testbench's sustained workload, in function:
 =========== ============ ============
 level       power (mW)   run
 =========== ============ ============
-link_top    165.8        ``lt-so-8``
-link_port   31.2         ``so-9``
+link_top    160.3        ``lt-so-10``
+link_port   29.6         ``so-11``
 =========== ============ ============
 
 The top's figure contains the four partitions. Sign-off leaves glitch power
@@ -291,61 +297,70 @@ Partition budgets
 
 One set of budgets holds for all four instances (:doc:`specification`, Port
 budgets of the partition). The budgets count from the partition's mean clock
-arrival and every minimum is 0 ns:
+arrival, one for each north-edge group:
 
 ======================== ============= ============== ======================
 partition ports          input, max    output, max    shift and capture
 ======================== ============= ============== ======================
 ``lane_rx_data``         4.25 ns                      40% of the period
 ``lane_tx_data``                       4.25 ns        40% of the period
-every north-edge port    3.75 ns       3.75 ns        40% of the period
+north-edge groups        2.25 to 5.00  1.75 to 6.00   40% of the period
+                         ns            ns
+scan and test pins       3.75 ns       3.75 ns        40% of the period
 ======================== ============= ============== ======================
 
-The flat timing of ``oc-7`` (commit bd2801e, on the sign-off's parasitics of
+The budget of each north-edge group and its derivation are given in
+:doc:`specification` (Port budgets of the partition). Every minimum is 0 ns
+but that of the lane inputs. The partition's constraints hold the lane inputs
+0.3 ns beyond the die pins' minimum and pad them inside the partition, while
+its sign-off configuration judges them at 0 ns.
+
+The flat timing of ``oc-10`` (commit 049fd0e, on the sign-off's parasitics of
 both levels) gives the worst setup and hold slack through each instance's
 ports, by class of port, in every mode at the slow and fast corners. The
 table was written by ``scripts/port_slack_table.tcl`` from the port slack
-tables of the six flat timing reports. The north-edge inputs of ``u_port2``
-and ``u_port3`` and the north-edge outputs of ``u_port0`` bind setup in func
-at the slow corner (about 0.20 ns), and the lane inputs of ``u_port3`` bind
-hold at the fast corner (0.110 ns). The scan ports of ``u_port1`` to ``u_port3``
+tables of the six flat timing reports. The north-edge outputs of ``u_port0``
+bind setup in func at the slow corner (1.015 ns, ``rx_valid``), and the lane
+outputs bind hold at the fast corner (0.108 ns at ``u_port1`` in shift and
+capture, 0.124 ns in func). The lane inputs keep 0.335 to 0.371 ns of hold,
+the padding inside the partition. The scan ports of ``u_port1`` to ``u_port3``
 are driven by the partition before them and are constant in func.
 
 ======== ========= ============ ============ ============ ============ ============ ============
 instance ports     func slow    func fast    shift slow   shift fast   capture slow capture fast
                    setup (ns)   hold (ns)    setup (ns)   hold (ns)    setup (ns)   hold (ns)
 ======== ========= ============ ============ ============ ============ ============ ============
-u_port0  lanes-in  1.930        0.170        21.429       0.171        21.429       0.171
-u_port0  lanes-out 2.460        0.241        21.962       0.241        21.961       0.241
-u_port0  north-out 0.209        0.582        32.709       0.582        32.709       0.582
-u_port0  north-in  0.607        0.466        18.478       0.466        18.478       0.466
-u_port0  scan      1.645        0.161        17.229       0.161        17.229       0.161
-u_port1  lanes-in  2.346        0.168        21.845       0.169        21.845       0.169
-u_port1  lanes-out 2.475        0.230        21.977       0.229        21.977       0.229
-u_port1  north-out 1.657        0.225        34.157       0.225        34.157       0.225
-u_port1  north-in  0.859        0.470        18.210       0.471        18.210       0.470
-u_port1  scan      none         none         17.229       20.507       17.229       20.507
-u_port2  lanes-in  2.262        0.165        21.760       0.165        21.760       0.165
-u_port2  lanes-out 2.441        0.237        21.942       0.237        21.942       0.237
-u_port2  north-out 1.639        0.231        34.139       0.231        34.139       0.231
-u_port2  north-in  0.201        0.447        17.660       0.447        17.660       0.447
-u_port2  scan      none         none         17.241       20.443       17.241       20.443
-u_port3  lanes-in  2.295        0.110        21.793       0.110        21.793       0.110
-u_port3  lanes-out 2.550        0.249        22.052       0.249        22.052       0.249
-u_port3  north-out 0.877        0.526        33.377       0.526        33.377       0.526
-u_port3  north-in  0.202        0.671        17.860       0.671        17.860       0.671
-u_port3  scan      none         none         17.444       20.210       17.444       20.210
+u_port0  lanes-in  1.773        0.348        21.273       0.348        21.273       0.348
+u_port0  lanes-out 3.018        0.133        22.379       0.123        22.379       0.123
+u_port0  north-out 1.015        0.388        33.515       0.388        33.515       0.388
+u_port0  north-in  2.915        0.131        18.362       0.131        18.362       0.131
+u_port0  scan      1.352        0.215        17.427       0.215        17.427       0.215
+u_port1  lanes-in  1.770        0.371        21.270       0.371        21.270       0.371
+u_port1  lanes-out 2.133        0.178        21.815       0.108        21.815       0.108
+u_port1  north-out 1.384        0.364        33.883       0.364        33.884       0.364
+u_port1  north-in  2.455        0.169        17.810       0.169        17.810       0.169
+u_port1  scan      none         none         17.427       20.387       17.427       20.387
+u_port2  lanes-in  1.775        0.362        21.275       0.362        21.275       0.362
+u_port2  lanes-out 2.571        0.124        22.071       0.194        22.071       0.194
+u_port2  north-out 1.808        0.390        34.308       0.390        34.308       0.390
+u_port2  north-in  1.977        0.146        17.333       0.146        17.333       0.146
+u_port2  scan      none         none         17.409       20.387       17.409       20.387
+u_port3  lanes-in  1.788        0.335        21.288       0.335        21.288       0.335
+u_port3  lanes-out 2.340        0.124        21.840       0.133        21.840       0.133
+u_port3  north-out 1.613        0.407        34.113       0.407        34.113       0.407
+u_port3  north-in  1.855        0.135        17.211       0.135        17.211       0.135
+u_port3  scan      none         none         17.409       20.363       17.409       20.363
 ======== ========= ============ ============ ============ ============ ============ ============
 
-The lane row between the die pin and the partition pin takes at most 1.055 ns
-in (``u_port0``) and 1.019 ns out (``u_port2``) at the slow corner, inside
-the 1.25 ns that the lane budgets leave above the die pins' 3.0 ns. On the
-north edge the top takes more than the 3.75 ns that the partition leaves it on
-several groups (up to 5.77 ns on ``tx_data`` into ``u_port3``), while the
-partition's side of the same bits is short enough that every path meets
-timing flat (:doc:`specification`, Port budgets of the partition, and
-:doc:`design_review`, B3). A chip that moves the block's pins or places
-logic between the partition and the top is not covered by these budgets.
+The lane row between the die pin and the partition pin takes at most 0.279 ns
+in and 0.890 ns out (``u_port1``) at the slow corner, inside the 1.25 ns that
+the lane budgets leave above the die pins' 3.0 ns. On the north edge flat
+timing measures the top's share of each group at every instance and judges it
+against the group's budget. On the layout of ``rel-3`` every share is within
+its budget, the closest ``rx_header`` at ``u_port0`` with 0.114 ns to spare
+(:doc:`specification`, Port budgets of the partition, and :doc:`design_review`,
+B3 and B8). A chip that moves the block's pins or places logic between the
+partition and the top is not covered by these budgets.
 
 Routing
 -------

@@ -15,7 +15,7 @@ a testbench run (``+test=NAME``), a run of ``make model``, a property check of
 the testbench, or a flow or sign-off run named by its run record.
 
 The testbench results are those of the sign-off's bench, coverage and mutant
-steps of the run ``rel-2`` on the RTL of commit bd2801e, in which all twelve
+steps of the run ``rel-3`` on the RTL of commit 049fd0e, in which all twelve
 runs pass at both levels (Testbench, Figures). The same runs pass on the
 synthesized and the final netlists of both levels in sign-off's gate-level
 runs. Coverage and the mutant runs pass at both levels, with every survivor
@@ -25,10 +25,10 @@ The ``make model`` outcomes are those recorded in :doc:`protocol_model`
 (Results), where every main run passes and every variant fails with the error
 that its choice prevents.
 
-Both levels are signed off. The run ``rel-2``, one ``make signoff`` from an
-empty build folder at commit bd2801e, ended SIGNOFF PASS on the partition
-(``so-9``) and on the top (``lt-so-8``), and the project's own checks passed
-on the same build (``oc-7``). Earlier runs named in the table are those in
+Both levels are signed off. The run ``rel-3``, one ``make signoff`` from an
+empty build folder at commit 049fd0e, ended SIGNOFF PASS on the partition
+(``so-11``) and on the top (``lt-so-10``), and the project's own checks passed
+on the same build (``oc-10``). Earlier runs named in the table are those in
 which a case was first seen covered.
 
 .. list-table::
@@ -132,20 +132,20 @@ which a case was first seen covered.
      - SRAM clock pins are balanced at the pin inside the partition. The top
        balances partition pins against the partition's timing view. Replay
        read slack is about 1.3 ns without an offset.
-     - Partition route check ``lp-check-3``: 1.250 to 1.495 ns of insertion
-       at the slow corner, a spread of 0.245 ns within the partition's
-       0.3 ns, SRAM clock pins 1.250 to 1.260 ns. Flat clock arrival of the
-       routed top (layout of ``lt-so-1``, slow corner): 3.995 to 4.371 ns
-       over the four instances, the top and all 20 SRAM clock pins, within
-       5.1 ns, and a spread of 0.376 ns within 0.7 ns. The SRAM clock pins
-       arrive at 3.995 to 4.044 ns, the partitions' registers of all four
-       instances at 4.124 to 4.293 ns, the top's registers at 4.153 to 4.371
-       ns, and the four partition clock pins at 2.704 to 2.755 ns. The
-       divider register is left out of that spread, since it is clocked
-       about 1.1 ns early by design. It arrives at 3.095 ns, and the
-       sign-off's skew over the top's registers with it included is
-       1.180 ns (``lt-so-1``). No run of the clock report of the project's checks on the
-       routed top is recorded.
+     - Flat clock report of ``oc-10`` (both levels' routed netlists with the
+       sign-off's parasitics, slow corner, func): 3.435 to 4.058 ns of
+       insertion over the four instances, the top and all 20 SRAM clock
+       pins, within 5.1 ns, and a core skew of 0.623 ns within 0.7 ns, the
+       divider register included as the earliest sink. The SRAM clock pins
+       arrive at 3.718 to 3.774 ns, the sinks of the four instances at 3.718
+       to 4.058 ns, the top's registers at 3.435 to 4.049 ns, and the four
+       partition clock pins at 2.701 to 2.726 ns (late arrival). The skew
+       inside each instance, SRAM clock pins included, is 0.321 ns, over the
+       0.3 ns that :doc:`floorplan` (Clock tree) gives the partition's tree.
+       The ``clk_axi`` registers follow the divider as a group of their own,
+       0.499 ns after the core mean. At the fast corner the core skew is
+       0.323 ns. Partition sign-off ``so-11``: clock skew 0.200 ns, port
+       skew 0.129 ns (passes).
    * - M1
      - A 6-frame request buffer covers 48 cycles against a 37-cycle round
        trip, leaving 11 cycles for both PHY crossings and the grant wait.
@@ -420,7 +420,7 @@ Findings on the routed design
 The routed partition and top were read against the specification once more,
 without running a flow. The cases below came from that reading (D1 to D4),
 from the review of the changed clock plan that D2 asked for (C1 to C3), and
-from building the fixes and from the release (B1 to B4).
+from building the fixes and from releases 1.0 and 1.1 (B1 to B8).
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +450,9 @@ from building the fixes and from the release (B1 to B4).
        ``clk_axi`` registers follow as a group of their own, reported with
        their offset (:doc:`floorplan`, Clock tree).
      - clock report at the slow and fast corners in every mode: core skew
-       0.436 ns and 0.202 ns, ``clk_axi`` offset 0.881 ns in func at the
-       slow corner (``oc-7``, passes)
+       0.623 ns and 0.323 ns with the divider register as the earliest sink,
+       ``clk_axi`` offset 0.499 ns in func at the slow corner (``oc-10``,
+       passes)
    * - D3
      - The partition's lane budgets equalled the die pins' 3.0 ns, although
        the top puts a buffer, its wire and hold padding between the die pin
@@ -482,8 +483,12 @@ from building the fixes and from the release (B1 to B4).
        the top's core mean), and ``clk_axi`` gets a tree of two buffer
        levels built by place in place of the tree builder's six, which takes
        about 0.3 ns off the offset.
-     - top sign-off's ``slack`` check in every mode and corner (``lt-so-8``,
-       passes, worst setup +0.197 ns); flat timing (``oc-7``, passes)
+     - top sign-off's ``slack`` check in every mode and corner
+       (``lt-so-10``, passes, worst setup +0.303 ns in
+       shift and capture and +0.314 ns in func at the slow corner); flat timing in every mode and corner
+       (``oc-10``, passes, worst setup +0.314 ns at the slow corner in func,
+       +0.166 ns in shift and capture). The divider register arrives 0.395
+       ns before the top's core mean at the slow corner (``oc-10``).
    * - C2
      - ``rst_axi_n`` is timed against the core clock's mean and captured on
        ``clk_axi``: its removal slack of 0.283 ns at the fast corner would
@@ -492,14 +497,16 @@ from building the fixes and from the release (B1 to B4).
      - The earlier divider register of C1 brings it back, and the repairs
        after the tree and after routing pad what remains.
      - top sign-off's ``slack`` check, removal included (``lt-sta-9``:
-       ``rst_axi_n`` removal +0.900 ns slow; ``lt-so-8`` passes)
+       ``rst_axi_n`` removal +0.900 ns slow; ``lt-so-10``, passes)
    * - C3
      - The changed plan understated the ``clk_axi`` offset (1.1 to 1.25 ns,
        not 0.8 to 1.0), counted 148 ``clk_axi`` registers where there are 80,
        and named a crossing that does not exist.
      - minor
      - Figures restated from the layout (:doc:`floorplan`, Clock tree).
-     - clock report, ``clk_axi`` group
+     - clock report, ``clk_axi`` group (``oc-10``: 80 registers, 0.499 ns
+       after the core mean in func and 0.173 ns in shift and capture at the
+       slow corner, passes)
    * - B1
      - The pin placer clustered each lane's 32 partition pins in 31 to 130
        um and moved them with every placement. With one buffer for each lane
@@ -527,11 +534,19 @@ from building the fixes and from the release (B1 to B4).
        ``tx_data`` into ``u_port3``), while the partition's side of the same
        groups is short, so the budgets alone do not bound the top there.
      - limit
-     - None in this release. Every such path is timed flat across both
-       levels, which the specification's budgets rule requires, and the
-       top's share of each group is printed by flat timing and stated in
-       :doc:`specification` (Port budgets of the partition).
-     - flat timing, north-edge table
+     - Closed in release 1.1. Each north-edge group has its own budget, the
+       top's share at the worst of the four instances in two routes of the
+       top on the banded floorplan plus 0.75 ns, and flat timing judges
+       every share against its group's budget and fails where one is over it
+       (:doc:`specification`, Port budgets of the partition).
+     - flat timing's share verdict (``oc-10``, passes): every share within
+       its budget at all four instances, the closest ``rx_header`` at
+       ``u_port0`` (4.136 of 4.25 ns) and the largest ``rx_valid`` at
+       ``u_port0`` (4.791 of 5.50 ns); partition sign-off at those budgets
+       (``so-11``, passes). The bad case ``tests/cases/bad_north_share.tcl``,
+       four delay cells on ``u_port3``'s ``tx_valid``, fails the verdict as
+       it must (``make flat-timing-case`` in ``oc-10``: ``u_port3 tx_valid
+       (in) 3.956 ns over the partition's budget of 3.00 ns``).
    * - B4
      - The partition's timing views and the project's flat timing read the
        flow's nominal extraction at both corners, where sign-off takes the
@@ -546,6 +561,62 @@ from building the fixes and from the release (B1 to B4).
        sign-off's parasitics of both levels.
      - flat timing on the sign-off's parasitics: -0.075 ns on ``rel-1``
        (``oc-6``), +0.201 ns on ``rel-2`` (``oc-7``)
+   * - B5
+     - After the partition was rebuilt, its lane inputs asked the top for
+       more hold, and the top's repair filled the single row below the
+       partitions with hold padding. Detailed placement then moved 494 of the
+       512 lane buffers into the west margin, several hundred microns from
+       their ports, and global routing overflowed below ``u_port0`` and
+       ``u_port3``.
+     - serious
+     - Each lane buffer is placed on the site nearest its port and held
+       there (commit 094f2c2), and the partition's lane inputs hold 0.3 ns
+       beyond the die pins' minimum, padded inside the partition (commit
+       049fd0e).
+     - top's global route in ``rel-3``: 21 gcell edges over their adjusted
+       capacity with free tracks, routed with no violation (``lt-so-10``);
+       lane row at most 0.279 ns in and 0.890 ns out at the slow corner
+       (``oc-10``); 128 hold buffers on the lane inputs inside the partition
+       and 214 on the lane outputs in the top (Hold closure record)
+   * - B6
+     - The router's antenna check counts a partition input's gate area only
+       from the one layer that the partition's abstract names for it
+       (Metal5 on ``scan_in``), so it never checks a long drop on a lower
+       layer to such a pin. On the banded floorplan the blanket of diodes
+       failed sign-off's antenna check on one net (``u_port0/scan_in[7]``,
+       ratio 374.71 against 200 on Metal4, ``lt-ant-10``).
+     - serious
+     - The antenna script states each partition input's gate area again for
+       every layer, places a diode only on a partition pin whose abstract
+       states no area, and leaves the rest to the router's repair (commit
+       77d0c12; ``runs/link_top_antenna.rst``).
+     - sign-off's antenna check on the routed layout and after both
+       post-route repairs (``lt-ant-13``, ``lt-ant-14``, 116 diodes);
+       top sign-off ``lt-so-10`` (passes, no net over a rule, 68 diodes on the final
+       layout: 4 from the script, 64 from the router's repair)
+   * - B7
+     - Detailed placement keeps every cell that is not a member out of the
+       INCLUSIVE placement regions. Cells that global placement put inside
+       the stage and pair bands, mostly repair buffers and the ``scan_en``
+       tree, are moved out of them at legalisation.
+     - minor
+     - None in this release. The regions are kept, and the shares that
+       result are measured and judged by flat timing on every layout.
+     - detailed placement of the top in ``rel-3``: 660 cells that are not
+       members lay in the bands after global placement and none after
+       detailed placement, moved by up to 338 um (read from the databases
+       before and after that step); flat timing's share verdict (``oc-10``,
+       passes)
+   * - B8
+     - ``rx_header`` at ``u_port0`` takes 4.136 ns of its 4.25 ns budget on
+       the signed-off layout, 0.114 ns inside. Its share moved by about
+       0.7 ns between routes of the top (3.47 ns in ``oc-8``, 4.14 ns in
+       ``oc-10``), so a later route of the top can take it over its budget.
+     - limit
+     - None in this release. Flat timing judges the share on every layout
+       and fails where it is over the budget.
+     - flat timing's share verdict, ``rx_header`` at ``u_port0`` (``oc-10``:
+       4.136 of 4.25 ns, passes)
 
 Review of the north-edge plan
 -----------------------------
@@ -561,8 +632,9 @@ repository and ran all twelve testbench runs, which passed with the same
 figures as the RTL at that commit (``frame_interval_cycles`` 8,
 ``nack_replay_cycles`` 8, ``first_refusal_cycles`` 152). A short directed case
 on the RTL at that commit and on the changed copy wrote ``STATUS_SELECT`` and
-read ``STATUS_PORT0`` at each ``clk_axi`` edge after the write. Nothing of the plan has been synthesized,
-placed or timed, so every row is still to be covered.
+read ``STATUS_PORT0`` at each ``clk_axi`` edge after the write. The plan
+was then built (commits 3cbd796, e5783b5, 56fd445 and 049fd0e) and signed off
+in the run ``rel-3``, which the last column cites.
 
 The plan holds on these points. Each port reads ``tx_header`` and
 ``tx_data`` only where its ``tx_valid`` is high, and no assertion, monitor or
@@ -601,8 +673,14 @@ ceiling of 45,000.
        registers in a region at the centre of the north strip, where rel-2
        had them, and derive the ``status_data`` and ``status_select`` budgets
        from that place. Add no register to ``status_data``.
-     - flat timing share verdict on the new layout, ``status_data`` group at
-       all four instances (to be run)
+     - ``status_data`` is not in a centre region. No region holds
+       ``read_hold``, the read multiplexer or the configuration registers,
+       and the placer put ``read_hold`` at the west end of the north strip
+       beside the AXI4-Lite pins (x 202 to 675 um in ``rel-3``). The
+       ``status_data`` budget was set instead from its measured share at
+       that place, 6.00 ns, and no register was added. Flat timing's share
+       verdict (``oc-10``, passes): 4.305 ns at ``u_port3``, the worst of
+       the four instances, 1.695 ns inside the budget.
    * - N2
      - A request beat in the lookup stage is sent to port 3. Its data now
        passes the request and response multiplexer, whose select
@@ -616,8 +694,13 @@ ceiling of 45,000.
        each copy in the plan, with the enables of the copies' clock gates,
        and keep both stages at the centre so that no copy is more than half
        the strip away.
-     - top sign-off's ``slack`` check and flat timing at the slow corner,
-       paths into the transmit copies (to be run)
+     - flat setup at the slow corner in func (``oc-10``, passes): the three
+       worst endpoints of the design are transmit copies,
+       ``u_stage2.tx_data[65]`` at +0.31 ns, ``u_stage3.tx_data[65]`` at
+       +0.38 ns and ``u_stage0.tx_data[65]`` at +0.48 ns; top sign-off's
+       ``slack`` check (``lt-so-10``, passes, worst setup in func
+       +0.314 ns at the slow corner). The path is the worst of
+       the top, so its margin is the level's.
    * - N3
      - The plan keeps the four equal configuration copies by the synthesis
        register policy that pairs registers with the RTL. That policy removes
@@ -629,8 +712,10 @@ ceiling of 45,000.
      - State that setting as the reason in the plan, and let the placement
        region script fail when it finds fewer than four copies of a
        configuration register or of the transmit register.
-     - synthesis of the changed top, region script on the floorplan of the
-       top (to be run)
+     - synthesis of the changed top in ``rel-3`` keeps the copies, and the
+       region script on the top's floorplan found 642 instances in each of
+       the four stages and 611 in each pair merge, so it passed. The stop
+       for unequal stages has not been seen to fail on a bad input.
    * - N4
      - A read of ``STATUS_PORT0`` completes at the first ``clk_axi`` edge
        after the edge W at which a write of ``STATUS_SELECT`` takes effect
@@ -648,8 +733,11 @@ ceiling of 45,000.
        register write is qualified, so that simulation and the timed netlist
        read the same cycle. Add reads of ``STATUS_PORTn`` completing at W,
        W+2 and W+4 after a ``STATUS_SELECT`` write to the testbench.
-     - testbench run with those reads, on the RTL and both netlists (to be
-       run)
+     - all twelve testbench runs pass on the RTL of commit 049fd0e and on
+       both levels' netlists in sign-off's gate-level runs (``so-11``,
+       ``lt-so-10``). The reads completing at W, W+2 and W+4 after a
+       ``STATUS_SELECT`` write were not added to the testbench, so no run
+       checks the status read cycle.
    * - N5
      - ``DEST_LIMIT`` is written at W and a load allocated in the next cycle
        changes its destination's count at W+1. The port compares that count
@@ -663,6 +751,8 @@ ceiling of 45,000.
      - Restate the ``DEST_LIMIT``, ``REPLAY_TIMEOUT`` and ``DOWN_LIMIT``
        rules from edge W+1, and rewrite every description of the transmit
        bus as one register for each port, valid with its ``tx_valid``.
-     - a reading of the changed documents against the new RTL (to be run).
-       No testbench run changes these limits under a running count, which
-       the testbench lists as not covered.
+     - :doc:`interface`, :doc:`specification` and :doc:`floorplan` were
+       changed in commit ead3bea: the three rules from edge W+1 and each
+       port's transmit bus as its own register. No testbench run changes
+       these limits under a running count, which the testbench lists as not
+       covered.

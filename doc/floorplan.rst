@@ -165,26 +165,26 @@ back through buffers to one reset net.
 Routed layouts
 --------------
 
-The figures are those of the run ``rel-2`` at commit bd2801e, from the
-sign-off runs of both levels (``so-9``, ``lt-so-8``) and the project's own
-checks (``oc-7``).
+The figures are those of the run ``rel-3`` at commit 049fd0e, from the
+sign-off runs of both levels (``so-11``, ``lt-so-10``), the project's own
+checks (``oc-10``) and, for global routing, the flow's logs of the same run.
 
 ===================================== ============================ ============================
 figure                                partition                    top
 ===================================== ============================ ============================
-cell area                             585,108 um2                  697,067 um2
-utilization, partitions as macros     53.6%                        77.6%
-placed cells                          23,970                       35,380
-antenna diodes                        not counted                  2,777: 2,770 at the
-                                                                   partition edges, 7 from
-                                                                   the router's repair
-wire                                  1.81 m, 204,931 vias         4.70 m, 318,976 vias
-hold buffers                          234, 0.45% of cell area      3,563, 5.05% of cell area
-global route                          4 gcell edges over their     31 gcells over capacity
-                                      adjusted capacity, with free
-                                      tracks
+cell area                             582,649 um2                  754,014 um2
+utilization, partitions as macros     53.5%                        78.2%
+placed cells                          23,308                       32,838
+antenna diodes                        not counted                  68: 4 from the antenna
+                                                                   script, 64 from the
+                                                                   router's repair
+wire                                  1.79 m, 200,751 vias         5.01 m, 311,042 vias
+hold buffers                          302, 0.67% of cell area      2,825, 4.04% of cell area
+global route                          8 gcell edges over their     21 gcell edges over their
+                                      adjusted capacity, with free adjusted capacity, with free
+                                      tracks                       tracks
 router violations                     0                            0
-power, workload                       31.2 mW                      165.8 mW
+power, workload                       29.6 mW                      160.3 mW
 ===================================== ============================ ============================
 
 The limit on hold buffers is 8% of the cell area at each level. Their classes
@@ -238,14 +238,14 @@ and only then are setup and hold repaired, so that the lane inputs are not
 padded for a margin that the split gives back.
 
 Each partition's tree is built once from its clock pin, in clusters of eight
-sinks within 120 um and with a skew limit of 200 ps, and has 1,646 clock
-buffers in 8 levels (``lp-cts-4``). Its sinks are the 6,564 scan flops, the
+sinks within 120 um and with a skew limit of 200 ps, and has 1,488 clock
+buffers in 8 levels (the partition's flow in ``rel-3``). Its sinks are the 6,564 scan flops, the
 eight lockup latches and the five clock pins of the three SRAMs, which are
 balanced at the pin like the flops. The macros' own internal clock delay is
 part of their timing arcs and is not balanced against.
 
 The routed figures below are at the slow corner, from the flat clock report
-of the run ``rel-2`` (``oc-7``, commit bd2801e): both levels' routed netlists
+of the run ``rel-3`` (``oc-10``, commit 049fd0e): both levels' routed netlists
 with the partition in all four instances and the sign-off's parasitics of
 both levels, in functional mode. A sink's insertion is the mean of its early
 and late arrival.
@@ -253,33 +253,35 @@ and late arrival.
 ==================================================== ================ ======================================
 budget, slow corner                                  limit            as built
 ==================================================== ================ ======================================
-insertion, clock pin to every register and macro     5.1 ns           3.379 to 3.815 ns over the core
-                                                                      domain; ``clk_axi`` registers 4.479
-                                                                      to 4.571 ns
-top clock pin to the partitions' clock pins          2.9 ns           2.233 to 2.348 ns (late arrival)
-skew over the four partitions, the top and every     0.7 ns           0.436 ns, the divider register
+insertion, clock pin to every register and macro     5.1 ns           3.435 to 4.058 ns over the core
+                                                                      domain; ``clk_axi`` registers 4.399
+                                                                      to 4.469 ns
+top clock pin to the partitions' clock pins          2.9 ns           2.701 to 2.726 ns (late arrival)
+skew over the four partitions, the top and every     0.7 ns           0.623 ns, the divider register
 macro clock pin                                                       included
-skew inside a partition, macro pins included         0.3 ns           0.284 ns
-spread of the four partition pins after balancing    0.1 ns           0.115 ns, over the plan's figure,
-                                                                      since the lane hold split moves
-                                                                      each pin on its own margins
-top registers against the partitions' range          none             3.421 to 3.815 ns against 3.379 to
-                                                                      3.814 ns
-margin to the insertion limit                        0.3 ns           0.529 ns at the latest ``clk_axi``
+skew inside a partition, macro pins included         0.3 ns           0.321 ns, over the plan's figure
+spread of the four partition pins after balancing    0.1 ns           0.025 ns
+top registers against the partitions' range          none             3.435 to 4.049 ns against 3.718 to
+                                                                      4.058 ns
+margin to the insertion limit                        0.3 ns           0.631 ns at the latest ``clk_axi``
                                                                       register
 ==================================================== ================ ======================================
 
-The 20 SRAM clock pins arrive at 3.379 to 3.563 ns, and the earliest core sink
-is an SRAM clock pin of ``u_port2``. The divider register arrives with the
-top's registers, and the ``clk_axi`` registers come 0.881 ns after the core
-mean in func and 0.539 ns in shift and capture, where the mux bypasses the
-register. At the fast corner the core domain arrives at up to 1.675 ns with a
-skew of 0.202 ns, and the ``clk_axi`` offset is 0.323 ns. The largest clock
-slew is 0.307 ns, at the input of the first ``clk_axi`` tree buffer. The
-sign-off's ``clocks`` check passes on this layout (``lt-so-8``), with a
-latency of 4.545 ns that is taken at the ``clk_axi`` registers and a port
-skew of 0.605 ns. The partition's sign-off gives 1.493 ns of latency, 0.146
-ns of skew and 0.079 ns of port skew (``so-9``).
+The 20 SRAM clock pins arrive at 3.718 to 3.774 ns, and the earliest core
+sink is the divider register, at 3.435 ns, 0.395 ns before the mean of the
+top's registers. The ``clk_axi`` registers come 0.499 ns after the core mean
+in func and 0.173 ns in shift and capture, where the mux bypasses the
+register. The skew inside each instance is 0.321 ns in the flat report, over
+the 0.3 ns planned for the partition's tree, while the core skew over all
+sinks stays within 0.7 ns. The partition's own tree report gives 231 ps of
+skew at the clock tree stage (``rel-3``), and the cause of the remainder was
+not traced. At the fast corner the core domain arrives at up to 1.861 ns with
+a skew of 0.323 ns, and the ``clk_axi`` offset is 0.179 ns. The largest clock
+slew is 0.290 ns, at the input of the tree buffer ``clkbuf_0__01414_``.
+The sign-off's ``clocks`` check passes on this layout (``lt-so-10``),
+with a latency of 4.450 ns that is taken at the ``clk_axi`` registers and a
+port skew of 0.471 ns. The partition's sign-off gives 1.418 ns of latency, 0.200 ns
+of skew and 0.129 ns of port skew (``so-11``).
 
 Power grid
 ----------

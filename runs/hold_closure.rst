@@ -299,9 +299,11 @@ Release layouts
 ---------------
 
 The generator was run again, with the loop above and the names of the table
-of layouts, on the build of the run ``rel-2`` (commit bd2801e, both levels
-SIGNOFF PASS, flat timing on the sign-off's parasitics). These figures
-replace those of ``hc-1`` above.
+of layouts, on the build of the run ``rel-3`` (commit 049fd0e, the top with
+its port stages and placement regions and the partition at its per-group
+budgets), reading that build's layouts and the parasitics of its sign-off
+runs. The own checks of the same build are ``oc-10``. These figures replace
+those of ``hc-1`` above and those of ``rel-2``.
 
 Hold buffers of the partition, classified with ``link_port.func.sdc``:
 
@@ -309,14 +311,19 @@ Hold buffers of the partition, classified with ``link_port.func.sdc``:
 class                           count  area um2   % cells  worst hold   worst setup
                                                            (slow, ns)   (slow, ns)
 =============================== ====== ========== ======== ============ =============
-lane ports                      64     894.5      0.15     0.337        2.026
-partition-to-top buses          17     123.4      0.02     0.368        2.757
-replay read path                20     166.9      0.03     0.301        3.085
-scan shift paths                21     217.7      0.04     0.317        2.376
-other SRAM pins                 111    1,215.6    0.21     0.247        4.059
-other                           1      7.3        0.00     0.427        2.746
-total                           234    2,625.4    0.45
+lane ports                      132    2,101.1    0.36     0.404        1.007
+partition-to-top buses          18     130.6      0.02     0.406        1.999
+replay read path                19     203.2      0.03     0.373        2.376
+scan shift paths                21     219.5      0.04     0.308        2.390
+other SRAM pins                 93     1,092.3    0.19     0.216        3.414
+other                           19     137.9      0.02     0.344        0.551
+total                           302    3,884.6    0.67
 =============================== ====== ========== ======== ============ =============
+
+128 of the 132 lane buffers sit on the lane input registers
+(``u_lane_rx.lane_word``). The partition's constraints hold the lane inputs
+0.3 ns beyond the die pins' minimum, so the partition now pads them itself,
+where ``rel-2`` had 64 lane buffers in all.
 
 Hold buffers of the top before and after the two post-route repairs:
 
@@ -324,43 +331,45 @@ Hold buffers of the top before and after the two post-route repairs:
 class                           before repair     after repair      % cells after
                                 (count, um2)      (count, um2)
 =============================== ================= ================= ==================
-lane ports                      942, 8,375.3      942, 8,375.3      1.23
-partition-to-top buses          4, 30.8           38, 304.8         0.04
-clk_core to clk_axi crossings   31, 477.2         32, 484.4         0.07
-fabric ports                    819, 11,361.8     996, 12,646.4     1.85
-scan shift paths                1,262, 10,445.5   1,338, 10,997.1   1.61
-other                           131, 978.0        217, 1,613.0      0.24
-total                           3,189, 31,668.5   3,563, 34,421.0   5.05
+lane ports                      76, 569.7         214, 1,614.8      0.21
+partition-to-top buses          17, 123.4         17, 123.4         0.02
+clk_core to clk_axi crossings   31, 475.4         32, 482.6         0.06
+fabric ports                    680, 10,318.5     906, 11,958.7     1.59
+scan shift paths                1,443, 14,687.6   1,449, 14,731.1   1.95
+other                           120, 899.9        207, 1,553.1      0.21
+total                           2,367, 27,074.5   2,825, 30,463.8   4.04
 =============================== ================= ================= ==================
 
-The lane ports take 942 buffers, most of them on the lane outputs
-(``lane_tx_data_*``), since the partitions' registers are kept within 0.15
-ns before the top's for the core skew and the lane hold split then pads the
-outputs. Before the repairs hold was met everywhere and setup was not (-0.201
-ns in func at the slow corner). The functional repair's setup fixes sped up
-paths into the fabric input stages and the scan paths through them, and its
-hold pass padded them again: 177 of the 374 new hold buffers serve the fabric
-ports and 76 scan paths. Setup ended at +0.197 ns and hold at +0.102 ns. The
-worst slack of each level, from the same sessions:
+The lane ports take 214 buffers after the repairs, all on the lane outputs
+(``lane_tx_data_*``), against 942 in ``rel-2``. The lane buffers are held at
+their ports and the partition pads its own lane inputs, so the row below the
+partitions keeps room. Before the repairs hold was met everywhere, and setup
+was not (-0.014 ns in func and -0.514 ns in shift at the slow corner, in the
+script's own session). The repairs added 458 hold buffers, 226 of them on the
+fabric ports and 138 on the lane outputs. The worst slack of each level, from
+the same sessions:
 
 ========== ======== ================ ================ ================ ================
 level      mode     setup, slow (ns) hold, slow (ns)  setup, fast (ns) hold, fast (ns)
 ========== ======== ================ ================ ================ ================
-link_port  func     0.977            0.236            2.536            0.053
-link_port  shift    2.958            0.236            3.421            0.053
-link_port  capture  2.958            0.236            3.421            0.053
-top before func     -0.201           0.237            2.398            0.068
-top before shift    1.760            0.237            3.020            0.068
-top before capture  1.760            0.237            3.020            0.068
-top after  func     0.197            0.311            2.399            0.102
-top after  shift    1.760            0.311            3.020            0.102
-top after  capture  1.760            0.311            3.020            0.102
+link_port  func     0.539            0.216            0.982            0.079
+link_port  shift    2.957            0.216            3.445            0.079
+link_port  capture  2.957            0.216            3.445            0.079
+top before func     -0.014           0.288            2.428            0.081
+top before shift    -0.514           0.250            1.668            0.067
+top before capture  -0.514           0.250            1.668            0.067
+top after  func     0.314            0.342            2.394            0.098
+top after  shift    0.079            0.343            1.885            0.098
+top after  capture  0.079            0.342            1.885            0.098
 ========== ======== ================ ================ ================ ================
 
-Sign-off's own figures on the same layouts (``so-9``, ``lt-so-8``) are
-+0.978 ns setup and +0.053 ns hold for the partition and +0.197 ns and +0.102
-ns for the top. The same tables on the layout of release 1.0 (``rel-1``)
-gave 234 and 3,076 hold buffers (0.45% and 4.38%).
+Sign-off's own figures on the same layouts (``so-11``, ``lt-so-10``) are
++0.540 ns setup and +0.080 ns hold for the partition and +0.303 ns and +0.093
+ns for the top, whose worst setup there is in shift and capture (+0.314 ns in
+func). The script's setup in shift and capture on the repaired top, +0.079
+ns, again lies below sign-off's, which was not traced. The same tables on the layouts of release 1.0 (``rel-1``)
+and of ``rel-2`` gave 234 and 3,076 hold buffers (0.45% and 4.38%) and 234
+and 3,563 (0.45% and 5.05%).
 
 Not measured
 ------------
@@ -373,5 +382,5 @@ Not measured
   inserted at the clock tree and after global routing, before any extracted
   parasitics exist. Its flow log figures are given instead.
 * The lane row's output delay over the partition's budget, found above on
-  ``lt-eco-3``, was mended by the budget of 4.25 ns (1.019 ns of lane row in
-  ``rel-2``, on the sign-off's parasitics, against 1.25 ns).
+  ``lt-eco-3``, was mended by the budget of 4.25 ns (0.890 ns of lane row in
+  ``rel-3``, on the sign-off's parasitics, against 1.25 ns, ``oc-10``).

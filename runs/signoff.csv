@@ -2,6 +2,9 @@ name,figure,value
 link_port,bench_duplicate_ack_cycles,32
 link_port,bench_first_refusal_cycles,152
 link_port,bench_frame_interval_cycles,8
+link_port,bench_lane_to_fabric_cycles,14
+link_port,bench_lane_to_fabric_request_cycles,10
+link_port,bench_lane_to_fabric_response_cycles,14
 link_port,bench_live_port_interval_cycles,8
 link_port,bench_max_skew_words,6
 link_port,bench_mixed_frame_interval_cycles,9.53
@@ -11,21 +14,24 @@ link_port,bench_random_order_frame_interval_cycles,10.84
 link_port,bench_recovered_request_interval_cycles,8
 link_port,bench_response_interval_cycles,8
 link_port,bench_store_interval_cycles,8
-link_port,cell_area_um2,585108
+link_port,cell_area_um2,582649
 link_port,core_area_um2,1.54278e+06
 link_port,die_area_um2,1.57339e+06
 link_port,excepted_endpoints,0
 link_port,exceptions,6
-link_port,hold_slack_ns,0.052619
+link_port,hold_slack_ns,0.079856
 link_port,period_ns,7.5
-link_port,power_mw,31.2054
-link_port,setup_slack_ns,0.977862
-link_port,synth_cells,17132
+link_port,power_mw,29.5989
+link_port,setup_slack_ns,0.539525
+link_port,synth_cells,17013
 link_port,timed_endpoints,45619
-link_port,wire_length_um,1.81211e+06
+link_port,wire_length_um,1.78652e+06
 link_top,bench_duplicate_ack_cycles,32
 link_top,bench_first_refusal_cycles,152
 link_top,bench_frame_interval_cycles,8
+link_top,bench_lane_to_fabric_cycles,14
+link_top,bench_lane_to_fabric_request_cycles,10
+link_top,bench_lane_to_fabric_response_cycles,14
 link_top,bench_live_port_interval_cycles,8
 link_top,bench_max_skew_words,6
 link_top,bench_mixed_frame_interval_cycles,9.53
@@ -35,15 +41,15 @@ link_top,bench_random_order_frame_interval_cycles,10.84
 link_top,bench_recovered_request_interval_cycles,8
 link_top,bench_response_interval_cycles,8
 link_top,bench_store_interval_cycles,8
-link_top,cell_area_um2,697067
+link_top,cell_area_um2,754014
 link_top,core_area_um2,9.01316e+06
 link_top,die_area_um2,9.07386e+06
 link_top,excepted_endpoints,0
 link_top,exceptions,6
-link_top,hold_slack_ns,0.10184
+link_top,hold_slack_ns,0.092987
 link_top,period_ns,7.5
-link_top,power_mw,165.783
-link_top,setup_slack_ns,0.197076
-link_top,synth_cells,21135
-link_top,timed_endpoints,52939
-link_top,wire_length_um,4.69969e+06
+link_top,power_mw,160.34
+link_top,setup_slack_ns,0.303237
+link_top,synth_cells,22116
+link_top,timed_endpoints,59416
+link_top,wire_length_um,5.00758e+06

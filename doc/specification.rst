@@ -558,8 +558,8 @@ and gives the share of the period that the top takes outside the partition:
 the input delay of a partition input, or the output delay of a partition
 output. The partition has the rest, the 7.5 ns period less the budget and the
 setup uncertainty of 0.225 ns. The partition's constraints and its sign-off
-configuration carry the same figures, and the partition is signed off against
-them.
+configuration carry the same maximum for every group, and the partition is
+signed off against them.
 
 =================== ===== ======= ========================================
 partition ports     dir   budget  derivation
@@ -873,53 +873,51 @@ review or a failing test, named in its commit.
 The top's RTL has changed once since, at commit 3cbd796, for the findings N1
 to N5 (:doc:`design_review`, Review of the north-edge plan). That change adds
 the port stages and loads ``read_hold`` only in the ``clk_core`` cycle before
-the ``clk_axi`` edge that takes it. The partition's RTL is unchanged. All
-twelve testbench runs pass on the RTL of commit 3cbd796, with
-``frame_interval_cycles`` 8.00 and ``nack_replay_cycles`` 8. The changed top
-has not been through sign-off, and the sign-off figures below are those of the
-release design.
+the ``clk_axi`` edge that takes it. The partition's RTL is unchanged.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um at 52.0%
 utilization at the floorplan (53.5% routed, cells, taps and macros over the
 core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
 40 um apart (39.68 um as drawn) and a north strip of 656.46 um.
 
-The release design is signed off. One ``make signoff`` from an empty build
-folder at commit bd2801e (run ``rel-2``) rebuilt both levels from the RTL to
-GDS, the top's two post-route repairs included, and ended SIGNOFF PASS on the
-partition (``so-9``, 29 checks) and on the top (``lt-so-8``, 30 checks) with
-the locked limits and their die-area goals, and the project's own checks
-passed on the same build (``oc-7``), flat timing on the sign-off's parasitics
-of both levels among them. Nothing is pending. Release 1.0, commit 8acd430,
-was signed off by the run ``rel-1`` at 83d5601, whose layout missed flat setup
-by 75 ps on the sign-off's parasitics, which the project's flat check did not
-then read (``runs/release.rst``). The kit's extra DRC rules were left out at
-the top, as its sign-off configuration states, and neither level has metal
-fill or a density check.
+The design is signed off at release 1.1. One ``make signoff`` from an empty
+build folder at commit 049fd0e (run ``rel-3``) rebuilt both levels from the
+RTL to GDS, the top's two post-route repairs included, and ended SIGNOFF PASS
+on the partition (``so-11``, 29 checks) and on the top (``lt-so-10``, 30
+checks) with the locked limits and their die-area goals, and the project's own
+checks passed on the same build (``oc-10``), flat timing on the sign-off's
+parasitics of both levels and its verdict on the north-edge shares among them.
+Nothing is pending. Release 1.0, commit 8acd430, was signed off by the run
+``rel-1`` at 83d5601, whose layout missed flat setup by 75 ps on the
+sign-off's parasitics, which the project's flat check did not then read
+(``runs/release.rst``). The kit's extra DRC rules are left out of the top's
+sign-off, as its configuration states, and were run once apart on the same
+layout (``runs/release.rst``). Neither level has metal fill or a density
+check.
 
 ==================================== ================== =====================
-figure                               partition (so-9)   top (lt-so-8)
+figure                               partition (so-11)  top (lt-so-10)
 ==================================== ================== =====================
-setup slack, worst, slow             +0.978 ns          +0.197 ns
-hold slack, worst, fast              +0.053 ns          +0.102 ns
-clock latency, slow                  1.493 ns           4.545 ns
-port skew                            0.079 ns           0.605 ns
-static drop, VDD                     0.04%              0.53%
-cell area                            585,108 um2        697,067 um2
-power, workload                      31.2 mW            165.8 mW
+setup slack, worst, slow             +0.540 ns          +0.303 ns
+hold slack, worst, fast              +0.080 ns          +0.093 ns
+clock latency, slow                  1.418 ns           4.450 ns
+port skew                            0.129 ns           0.471 ns
+static drop, VDD                     0.028%             0.25%
+cell area                            582,649 um2        754,014 um2
+power, workload                      29.6 mW            160.3 mW
 ==================================== ================== =====================
 
 The top's clock latency and port skew of sign-off take the ``clk_axi``
 registers, which follow the divider, with the core. Over the core domain the
-flat clock report gives an insertion of 3.815 ns and a skew of 0.436 ns at
-the slow corner (``oc-7``).
+flat clock report gives an insertion of 4.058 ns and a skew of 0.623 ns at
+the slow corner (``oc-10``).
 
 The layouts and the clock budgets as built are described in :doc:`floorplan`.
 
-All twelve testbench runs pass on the RTL at commit bd2801e, at both levels,
-with ``frame_interval_cycles`` 8, ``nack_replay_cycles`` 8 and
-``random_order_frame_interval_cycles`` 10.84. They also pass on the
-synthesized and the final netlists of both levels in sign-off's gate-level
-runs, and the coverage and mutant checks pass at both levels (``so-9``,
-``lt-so-8``). :doc:`design_review` gives the check behind each finding and
+All twelve testbench runs pass on the RTL at commit 049fd0e, at both levels,
+with ``frame_interval_cycles`` 8, ``nack_replay_cycles`` 8,
+``random_order_frame_interval_cycles`` 10.84 and ``lane_to_fabric_cycles`` 14.
+They also pass on the synthesized and the final netlists of both levels in
+sign-off's gate-level runs, and the coverage and mutant checks pass at both
+levels (``so-11``, ``lt-so-10``). :doc:`design_review` gives the check behind each finding and
 its result.

@@ -10,71 +10,81 @@ port 0 westmost) along the south edge of the top, `link_top`. The top merges
 the ports onto the fabric's request and response channels and holds the route
 table, the shared credit pool and the AXI4-Lite registers.
 
-![The assembled top (run rel-2): the four partitions (green) along the south edge with the lane buffer row below them (cyan), the top's logic in the north strip (grey), its clock tree (magenta) and the clock trunk and spine (yellow)](doc/images/link_top.png)
+![The assembled top (run rel-3): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow)](doc/images/link_top.png)
 
-The design is **signed off**. One `make signoff` from an empty build folder at
-commit bd2801e (run `rel-2`) rebuilt both levels from the RTL to GDS, with the
-top's two post-route repairs, and ended SIGNOFF PASS on `link_port` (29
-checks, `so-9`) and on `link_top` (30 checks, `lt-so-8`), with the locked
-limits and their die-area goals. The project's own checks passed in the same
-run (`oc-7`), flat timing among them on the sign-off's parasitics of both
-levels, and `signoff/pending` is empty. On the same build the release bars
-(`signoff run --release`) pass on both levels with the recorded figures
-(`so-10`, `lt-so-9`) and `make handoff` writes every hand-off view (`ho-5`);
-`runs/release.rst` records all of it.
+The design is **signed off** at release 1.1. One `make signoff` from an empty
+build folder at commit 049fd0e (run `rel-3`) rebuilt both levels from the RTL
+to GDS, with the top's two post-route repairs, and ended SIGNOFF PASS on
+`link_port` (29 checks, `so-11`) and on `link_top` (30 checks, `lt-so-10`),
+with the locked limits and their die-area goals. The project's own checks
+passed in the same run (`oc-10`), flat timing among them on the sign-off's
+parasitics of both levels with its verdict on the top's share of every
+north-edge group, and `signoff/pending` is empty. `runs/release.rst` records
+the run, the release bars and the hand-off views of that build.
 
-Release 1.0 is commit 8acd430, signed off the same way by run `rel-1` at
-83d5601. After the release, flat timing on the sign-off's own parasitics
-(maximum RC at the slow corner) found that layout 75 ps short of setup into
-`u_port3` (`oc-6`): the partition's timing views and the flat check had read
-the flow's nominal extraction, so the top was built against an optimistic
-partition. The views and the check now read the sign-off's parasitics, and
-`rel-2` is the layout that this README reports. RTL freeze is declared at
-commit 5db4956; the RTL is the same in both runs.
+Release 1.1 gives the partition one set of north-edge budgets that holds at
+all four instances. Each port has a stage in the top, placed over its
+partition, that holds the port's transmit register, the first register of its
+credit returns and its copy of the configuration and status select, so that
+every north-edge input of a partition comes from a register close to it; the
+pair merges sit over their pairs. The budgets are set per group from the
+top's measured share plus 0.75 ns, and flat timing fails where a share is
+over its budget (`doc/specification.rst`, Port budgets of the partition).
+The transmit registers are the old shared register, replicated, so the credit
+loop, the sustained rate and the partition-to-fabric path gain no cycle; the
+configuration reaches the ports one cycle later (`doc/interface.rst`).
+
+Release 1.0 is commit 8acd430 (run `rel-1` at 83d5601) and its successor
+layout `rel-2` is commit bd2801e; both stay buildable from their commits.
+Release 1.0's own layout misses flat setup by 75 ps on the sign-off's
+parasitics (`oc-6`, design review B4).
 
 ## Targets and results
 
-Every figure comes from run `rel-2` at commit bd2801e unless the row names
+Every figure comes from run `rel-3` at commit 049fd0e unless the row names
 another. The runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, partition | 7.5 ns at the slow corner, all modes | setup +0.978 ns (func, slow), hold +0.053 ns (fast) | bd2801e, so-9 |
-| clock, top, all modes | 7.5 ns func, 40 ns shift and capture | setup +0.197 ns (func, slow), +1.940 ns (shift, slow), hold +0.102 ns (fast) | bd2801e, lt-so-8 |
-| flat timing across both levels | setup and hold met, both modes, slow and fast | met in func, shift and capture on the sign-off's parasitics: setup +0.201 ns (func, slow), hold +0.053 ns (fast) | bd2801e, oc-7 |
-| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.815 ns to the core domain, 4.571 ns to the `clk_axi` registers (slow, flat) | bd2801e, oc-7 |
-| clock skew | at most 0.7 ns over the four instances and the top | 0.436 ns (slow), 0.202 ns (fast), the divider register and the 20 SRAM clock pins included | bd2801e, oc-7 |
-| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn | bd2801e, bench `workload` |
-| nack to replay | at most 11 cycles | 8 cycles | bd2801e, bench `nack_latency` |
-| partition output to fabric port | at most 4 cycles | 2 cycles (register count of the RTL; no run measures it) | 5db4956 |
-| utilization | 52% in each partition | 52.0% at the floorplan, 53.6% routed | bd2801e, so-9 |
-| channels between partitions | at most 40 um | 39.68 um | bd2801e, `make top-outline` |
-| north strip | at least 400 um | 660.24 um | bd2801e, `make top-outline` |
-| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | bd2801e, so-9, lt-so-8 |
-| hold buffers | under 8% of cell area | partition 0.45%, top 5.05% | bd2801e, oc-7 |
-| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.06%, top 0.53% | bd2801e, so-9, lt-so-8 |
-| DRC, LVS, antennas | clean | clean at both levels (the kit's extra DRC rules left out at the top) | bd2801e, so-9, lt-so-8 |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | bd2801e, oc-7 |
-| size | partition 17,000 cells, top 15,000 | partition 17,135, top 21,135 | bd2801e, synthesis |
-| coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | bd2801e, so-9, lt-so-8 |
-| mutants | 26 of 30 and 14 of 20 | top 28 / 19, partition 30 / 19 | bd2801e, so-9, lt-so-8 |
-| scan shift | every chain | 8 chains of 4,114 to 4,119 registers, no mismatch | bd2801e, oc-7 |
+| clock, partition | 7.5 ns at the slow corner, all modes | setup +0.540 ns (func, slow), +3.075 ns (shift, slow), hold +0.080 ns (fast) | 049fd0e, so-11 |
+| clock, top, all modes | 7.5 ns func, 40 ns shift and capture | setup +0.314 ns (func, slow), +0.303 ns (shift and capture, slow), hold +0.093 ns (fast) | 049fd0e, lt-so-10 |
+| flat timing across both levels | setup and hold met, all modes, slow and fast | met in func, shift and capture on the sign-off's parasitics: setup +0.314 ns (func, slow), +0.166 ns (shift, slow), hold +0.042 ns (func, fast), +0.026 ns (shift and capture, fast) | 049fd0e, oc-10 |
+| partition budgets | one set for all four instances | every north-edge share within its group's budget at every instance (closest `rx_header` at `u_port0`, 4.136 of 4.25 ns); the verdict fails on its bad case | 049fd0e, oc-10 |
+| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 4.058 ns to the core domain, 4.469 ns to the `clk_axi` registers (slow, flat) | 049fd0e, oc-10 |
+| clock skew | at most 0.7 ns over the four instances and the top | 0.623 ns (slow), 0.323 ns (fast), the divider register and the 20 SRAM clock pins included | 049fd0e, oc-10 |
+| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn | 049fd0e, so-11 and lt-so-10 bench `workload` |
+| nack to replay | at most 11 cycles | 8 cycles | 049fd0e, bench `nack_latency` |
+| partition output to fabric port | at most 4 cycles | 2 cycles for requests and responses, from the top's lane-to-fabric latency (10 and 14 cycles, in both levels' sign-off runs) less the partition's lane-to-`rx_valid` latency (8 and 12) | 049fd0e, fl-1 |
+| utilization | 52% in each partition | 52.0% at the floorplan, 53.5% routed | 049fd0e, so-11 |
+| channels between partitions | at most 40 um | 39.68 um | 049fd0e, `make top-outline` in rel-3 |
+| north strip | at least 400 um | 660.24 um | 049fd0e, `make top-outline` in rel-3 |
+| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 049fd0e, so-11, lt-so-10 |
+| hold buffers | under 8% of cell area | partition 0.67%, top 4.04% | 049fd0e, oc-10 |
+| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.028%, top 0.25% | 049fd0e, so-11, lt-so-10 |
+| DRC, LVS, antennas | clean | clean at both levels (the kit's extra DRC rules left out at the top, run once apart: `runs/release.rst`) | 049fd0e, so-11, lt-so-10 |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | 049fd0e, oc-10 |
+| size | partition 17,000 cells, top 15,000 | partition 17,013, top 22,116 | 049fd0e, so-11, lt-so-10 (synthesis) |
+| coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | 049fd0e, so-11, lt-so-10 |
+| mutants | 26 of 30 and 14 of 20 | top 28 / 19, partition 30 / 19 | 049fd0e, so-11, lt-so-10 |
+| scan shift | every chain | 8 chains of 4,242 to 4,247 registers, no mismatch | 049fd0e, oc-10 |
 
-Known limits, none of them a target of the specification:
+Known limits and weaknesses, none of them a missed target:
 
 - With request beats offered in random port order, the single `fab_in_req`
   channel blocks at its head (two credits per port and class) and the slowest
-  port sends a frame every 10.84 cycles (bench `random_order`, bounded at
-  11.75). `doc/interface.rst` states the fabric order for the full rate.
-- On the north edge the top takes more than the 3.75 ns that the partition's
-  budget leaves it on several groups (up to 5.77 ns on `tx_data` into
-  `u_port3`). Every such path meets timing flat, but the budgets alone do not
-  bound the top there (`doc/specification.rst`, Port budgets of the
-  partition).
-- The top is 21,135 cells against the plan's 15,000, inside its ceiling of
-  45,000. It carries about 2,790 antenna diodes at the partition edges
-  (`runs/link_top_antenna.rst`). Metal fill and the kit's density rules were
-  not run.
+  port sends a frame every 10.84 cycles (bench `random_order` in so-11 and
+  lt-so-10, bounded at 11.75). `doc/interface.rst` states the fabric order
+  for the full rate.
+- The `rx_header` share at `u_port0` is 0.11 ns inside its budget; it moved by
+  0.7 ns between routes of the top, so a later route can miss it, which the
+  flat verdict then reports. `status_data` is captured in the register file
+  at the west end of the strip and has the largest budget (6.00 ns).
+- The core skew of 0.623 ns uses most of its 0.7 ns, and the partition's own
+  tree spreads 0.321 ns against the floorplan's 0.3 ns.
+- The partition-to-fabric figure is taken on the RTL with aligned lanes; no
+  gate-level run checks it.
+- The top is 22,116 cells against the plan's 15,000, inside its ceiling of
+  45,000. Metal fill and the kit's density rules were not run.
 
 ## Building
 
@@ -89,11 +99,11 @@ Make `build` a link to a folder outside the checkout, then:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement with its checks and equivalence, the floorplan checks and their failing cases, early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition-to-fabric latency, the partition through global placement with its checks and equivalence, the floorplan checks and their failing cases, early sign-off of both levels |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi protocol models (outside CI, about 10 minutes) |
 | `make place` | both levels through global placement |
-| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures (about 40 minutes on 15 cores); `SIGNOFF_RECORD=--record` writes the figures of a release run |
+| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures (45 minutes on 15 cores in run rel-3); `SIGNOFF_RECORD=--record` writes the figures of a release run |
 | `make handoff` | the hand-off views of both levels from the build of `make signoff`, in `build/handoff` |
 | `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check, TM2.bR, each with its bad case |
 | `make -f flow/flow.mk LEVEL=link_port` targets | one level's stages (see `flow/flow.mk`) |
@@ -113,5 +123,5 @@ Make `build` a link to a folder outside the checkout, then:
 | `doc/protocol_model.rst` | the protocol models, what they check and found |
 | `tb/README.rst` | the testbench, its runs, figures and known misses |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `signoff/pending` | every sign-off item not met yet, with its figure (empty at release 1.0) |
-| `runs/release.rst` | the release run and the release bars |
+| `signoff/pending` | every sign-off item not met yet, with its figure (empty at release 1.1) |
+| `runs/release.rst` | the release runs, the release bars and the kit's extra DRC rules at the top |

@@ -587,6 +587,7 @@ module link_top_tb;
   // axi_aclk edges; the master acts at the falling edge of clk_core after each one
   int axi_edges = 0;
   int axi_edges_seen = 0;
+  int axi_edge_cycle = 0;
   bit seen_awready = 0;
   bit seen_wready = 0;
   bit seen_bvalid = 0;
@@ -615,11 +616,82 @@ module link_top_tb;
   // power-on the master waits for that edge before it reads the channel.
   bit axi_hold = 0;
 
+  // read raced against a write
+  // When armed, the next write starts together with its address and data, and a read of
+  // axi_race_addr raises its address 0, 1 or 2 axi_aclk edges after the write starts. The
+  // edges at which axi_bvalid and axi_rvalid rise are kept in clk_core edges.
+  bit axi_race_armed = 0;
+  logic [11:0] axi_race_addr = '0;
+  int axi_race_delay = 0;
+  int axi_race_state = 0;
+  int axi_race_edges = 0;
+  int axi_race_write_edge = -1;
+  int axi_race_read_edge = -1;
+  logic [31:0] axi_race_data = '0;
+
+  function automatic void axi_race_start();
+    axi_race_armed = 0;
+    axi_race_edges = 0;
+    axi_race_write_edge = -1;
+    axi_race_read_edge = -1;
+    axi_race_data = 'x;
+    axi_race_state = 1;
+    if (axi_race_delay == 0) begin
+      axi_race_raise();
+    end
+  endfunction
+
+  function automatic void axi_race_raise();
+    axi_arvalid = 1'b1;
+    axi_araddr = axi_race_addr;
+    axi_rready = 1'b1;
+    axi_race_state = 2;
+  endfunction
+
+  function automatic void axi_race_edge();
+    case (axi_race_state)
+      1: begin
+        axi_race_edges++;
+        if (axi_race_edges >= axi_race_delay) begin
+          axi_race_raise();
+        end
+      end
+      2: begin
+        if (axi_arvalid && seen_arready) begin
+          axi_arvalid = 1'b0;
+          axi_race_state = 3;
+        end
+      end
+      3: begin
+        if (axi_rready && seen_rvalid) begin
+          axi_rready = 1'b0;
+          axi_race_state = 0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void axi_race_watch();
+    if (axi_race_state == 0) begin
+      return;
+    end
+    if (axi_race_write_edge < 0 && seen_bvalid) begin
+      axi_race_write_edge = axi_edge_cycle;
+    end
+    if (axi_race_state == 3 && axi_race_read_edge < 0 && seen_rvalid) begin
+      axi_race_read_edge = axi_edge_cycle;
+      axi_race_data = seen_rdata;
+    end
+  endfunction
+
   function automatic void axi_cycle();
     if (!rst_axi_n || axi_hold) begin
       if (axi_state != 0) begin
         axi_complete('0, 2'b11, 1);
       end
+      axi_race_state = 0;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_arvalid = 1'b0;
@@ -633,12 +705,15 @@ module link_top_tb;
     end
     if (axi_edges != axi_edges_seen) begin
       axi_edges_seen = axi_edges;
+      axi_edge_cycle = cycle;
       axi_edge();
+      axi_race_edge();
     end
-    if (axi_state == 0 && axi_ops.size() > 0) begin
+    if (axi_state == 0 && axi_race_state == 0 && axi_ops.size() > 0) begin
       axi_start(axi_ops[0]);
     end
     axi_sample();
+    axi_race_watch();
   endfunction
 
   // handshakes at the axi_aclk edge just passed
@@ -654,7 +729,7 @@ module link_top_tb;
     axi_last_rvalid = seen_rvalid;
     axi_last_rready = axi_rready;
     axi_last_rdata = seen_rdata;
-    if (axi_judge && axi_state == 0 && (seen_bvalid || seen_rvalid)) begin
+    if (axi_judge && axi_state == 0 && (seen_bvalid || (seen_rvalid && axi_race_state == 0))) begin
       link_report::error("axi response with no transaction open");
     end
     case (axi_state)
@@ -719,6 +794,11 @@ module link_top_tb;
       axi_w_done = 0;
       axi_bready = 1'b0;
       axi_state = 1;
+      if (axi_race_armed) begin
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        axi_race_start();
+      end
     end else begin
       axi_arvalid = 1'b1;
       axi_araddr = op.addr;
@@ -810,6 +890,29 @@ module link_top_tb;
       reg_read(REG_STATUS_PORT0 + 12'(4 * port), data);
       status_value[port] = int'(data);
     end
+  endtask
+
+  // a write of STATUS_SELECT with a read of STATUS_PORTn raised 0, 1 or 2 axi_aclk edges after it
+  task automatic status_select_race(int select, int port, int delay, output logic [31:0] data, output int write_edge,
+                                    output int read_edge);
+    int waited;
+    axi_race_addr = REG_STATUS_PORT0 + 12'(4 * port);
+    axi_race_delay = delay;
+    axi_race_armed = 1;
+    reg_write(REG_STATUS_SELECT, 32'(select));
+    status_select_now = select;
+    waited = 0;
+    while (axi_race_state != 0 && waited <= 100) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (axi_race_armed || axi_race_state != 0) begin
+      link_report::error($sformatf("status read after a STATUS_SELECT write: read of port %0d not answered", port));
+    end
+    axi_race_armed = 0;
+    data = axi_race_data;
+    write_edge = axi_race_write_edge;
+    read_edge = axi_race_read_edge;
   endtask
 
   // helpers

@@ -1387,6 +1387,59 @@
       end
     end
     check_pool_idle("axi reset");
+    status_read_cycle();
+  endtask
+
+  // STATUS_PORTn read completing at W, W+2 and W+4 after a STATUS_SELECT write that takes
+  // effect at W: the first two return the previous selection's counter, the third the new one
+  task automatic status_read_cycle();
+    int counter[2][PORTS];
+    int selects[2] = '{STATUS_TX_NEW, STATUS_LINK};
+    int from;
+    int expected;
+    int write_edge;
+    int read_edge;
+    logic [31:0] data;
+    for (int side = 0; side < 2; side++) begin
+      read_status(selects[side]);
+      counter[side] = status_value;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (counter[0][port] == counter[1][port]) begin
+        link_report::error($sformatf("status read cycle: port %0d shows %0d under both selections", port,
+                                     counter[0][port]));
+      end
+    end
+
+    from = 1;
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        status_select_race(selects[1 - from], port, delay, data, write_edge, read_edge);
+        expected = (delay == 2) ? counter[1 - from][port] : counter[from][port];
+        link_report::note($sformatf("status read cycle: select %0d to %0d at W = edge %0d, port %0d read at W+%0d: %0d (old %0d, new %0d)",
+                                    selects[from], selects[1 - from], write_edge, port, read_edge - write_edge, data,
+                                    counter[from][port], counter[1 - from][port]));
+        if (write_edge < 0 || read_edge - write_edge != 2 * delay) begin
+          link_report::error($sformatf("status read cycle: port %0d read completed at edge %0d, the write at %0d, not %0d apart",
+                                       port, read_edge, write_edge, 2 * delay));
+        end else if (data !== 32'(expected)) begin
+          link_report::error($sformatf("status read cycle: port %0d read at W+%0d returns %0d, expected %0d", port,
+                                       2 * delay, data, expected));
+        end
+        from = 1 - from;
+      end
+    end
+
+    // counters unchanged over the case
+    for (int side = 0; side < 2; side++) begin
+      read_status(selects[side]);
+      for (int port = 0; port < PORTS; port++) begin
+        if (status_value[port] != counter[side][port]) begin
+          link_report::error($sformatf("status read cycle: port %0d counter %0d moved from %0d to %0d", port,
+                                       selects[side], counter[side][port], status_value[port]));
+        end
+      end
+    end
   endtask
 
   // route table, pool limit, invalid routes, registers

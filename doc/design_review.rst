@@ -735,9 +735,15 @@ ceiling of 45,000.
        W+2 and W+4 after a ``STATUS_SELECT`` write to the testbench.
      - all twelve testbench runs pass on the RTL of commit 049fd0e and on
        both levels' netlists in sign-off's gate-level runs (``so-11``,
-       ``lt-so-10``). The reads completing at W, W+2 and W+4 after a
-       ``STATUS_SELECT`` write were not added to the testbench, so no run
-       checks the status read cycle.
+       ``lt-so-10``). After that run, commit 305d146 added the status read
+       case to ``+test=axi_reset``: twelve ``STATUS_SELECT`` writes with
+       reads of ``STATUS_PORT0`` to ``STATUS_PORT3`` completing at W, W+2 and
+       W+4 return the old, old and new counter (passes at both levels, bench
+       only). It fails on an RTL copy with a second register in the
+       status-select copy. An RTL copy that loads ``read_hold`` on every
+       ``clk_core`` edge passes it, since a new selection reaches
+       ``status_data`` only on an even edge after W; that miss is listed in
+       the testbench's notes.
    * - N5
      - ``DEST_LIMIT`` is written at W and a load allocated in the next cycle
        changes its destination's count at W+1. The port compares that count

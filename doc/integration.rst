@@ -10,8 +10,7 @@ resets and budgets in :doc:`specification`. This page gives what the chip must
 supply and respect, with the figures of the run ``rel-3``, one ``make
 signoff`` from an empty build folder at commit 049fd0e, in which both levels
 end SIGNOFF PASS (``so-11``, ``lt-so-10``) and the project's own checks pass
-(``oc-10``). The hand-off views of that build are still to be written, so the
-figures below are taken from the sign-off runs and the layouts of ``rel-3``.
+(``oc-10``). The hand-off views were written from that build (``ho-6``).
 
 Hand-off views
 --------------
@@ -40,9 +39,8 @@ file                        contents
 =========================== ============================================================================
 
 ``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts,
-as written from the build of ``rel-2`` (``ho-5``), which the layouts of
-``rel-3`` keep (1,864 signal pins on the top's final layout and 824 in the
-partition's abstract):
+as written from the build of ``rel-3`` (``ho-6``: 1,864 signal pins on the
+top's abstract and 824 on the partition's, and one pin for each supply):
 
 ========= ======================= ================================ ============ ==============
 level     outline (um)            signal pins                      layers       supply pins

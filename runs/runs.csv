@@ -92,3 +92,7 @@ so-11,049fd0e,link_port,signoff,0.540,0.000,0.080,,0,582649,"run rel-3: SIGNOFF 
 lt-so-10,049fd0e,link_top,signoff,0.314,0.000,0.093,,0,754014,"run rel-3: SIGNOFF PASS, 30 checks; shift and capture setup +0.303 ns slow; IR 0.25%, 160.3 mW, 22,116 cells at synthesis; 116 antenna diodes, router-only with the partition's gate areas restated"
 oc-10,049fd0e,both,own-checks,0.314,0.000,0.026,,,,"run rel-3, flat timing on the sign-off's parasitics of both levels: met in every mode and corner (func +0.314 slow and hold +0.042 fast, shift and capture setup +0.166 slow and hold +0.026 fast); every north-edge share within its budget (closest rx_header at u_port0, 4.136 of 4.25 ns), bad_north_share fails as it must; core skew 0.623 ns slow and 0.323 ns fast, insertion 4.058 ns, clk_axi registers +0.499 ns from the core mean; hold buffers 0.67% and 4.04%; scan shift through chains of 4,242 to 4,247; four-state, TM2.bR, outline and every bad case as required"
 fl-1,049fd0e,both,bench,,,,,,,"make -C tb fabric-latency in the clone of rel-3: lane to fabric 10 (requests) and 14 (responses) cycles at the top's pins, last lane word to rx_valid 8 and 12 at the partition's pins, partition to fabric 2 cycles for both classes"
+so-12,049fd0e,link_port,signoff-release,0.540,0.000,0.080,,0,582649,"signoff run --release on the build of rel-3: SIGNOFF PASS, 30 checks, record 29 of 29 items compared with so-11's figures"
+lt-so-11,049fd0e,link_top,signoff-release,0.314,0.000,0.093,,0,754014,"signoff run --release on the build of rel-3: SIGNOFF PASS, 31 checks, record 29 of 29 items compared with lt-so-10's figures"
+ho-6,049fd0e,both,handoff,,,,,,,"make handoff on the build of rel-3 (the clone carrying rel-3's recorded figures): every view of both levels written, exit 0, 1.5 minutes; mean clock arrival in the func hand-off SDCs, early and late: partition 1.347/1.489 ns slow, 0.600/0.663 ns fast; top 3.638/4.021 ns slow, 1.612/1.781 ns fast"
+ci-4,6f33711,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 13 steps passed (the partition-to-fabric latency among them), 0 failed, 17 minutes"

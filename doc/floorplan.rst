@@ -151,6 +151,12 @@ script keeps registers that are equal to others, and four unequal stages would
 mean that it had merged the copies (:doc:`design_review`, Review of the
 north-edge plan, N3).
 
+The regions are of the inclusive kind, which lets other cells share them, and
+global placement does so. Detailed placement does not: in ``rel-3`` it moved
+660 cells that belong to no region out of the bands, by up to 338 um
+(:doc:`design_review`, B7). The bands therefore hold the stages' own cells and
+little else.
+
 Partition reset net
 -------------------
 

@@ -161,8 +161,9 @@ status_data[31:0]         out    selected status counter, registered, one cycle 
 ========================= ====== ==========================================================
 
 No path runs from a partition input to a partition output without passing a
-register, because each side of the partition's north edge has half the period
-(:doc:`specification`, Port budgets of the partition).
+register, because the top's budgets on the north edge leave too little of the
+period for a path through the partition (:doc:`specification`, Port budgets of
+the partition).
 
 Receive bus handshake
 ~~~~~~~~~~~~~~~~~~~~~

@@ -89,7 +89,7 @@ lt-ant-10,56fd445,link_top,antenna,,,,,,,"sign-off's antenna check of the top ro
 lt-ant-13,77d0c12,link_top,antenna,,,,,,,"router-only diodes with the partition's gate areas restated for every layer, both post-route repairs: 4 script and 112 router diodes, sign-off's antenna check passes on the routed, the func-repaired and the final database; lt-ant-11 (without the restated areas) failed on scan_in[7] of every port; runs/link_top_antenna.rst"
 rel-3,049fd0e,both,make-signoff,,,,,,,"make signoff SIGNOFF_RECORD=--record in a clean clone with an empty build folder, the port stages, placement regions and per-group north-edge budgets: SIGNOFF PASS on link_port (so-11) and link_top (lt-so-10), own checks pass with the north-edge share verdict (oc-10), in 45 minutes on 15 cores; a first attempt of the same command stopped after 35 minutes when the disk filled (no check failed); figures recorded"
 so-11,049fd0e,link_port,signoff,0.540,0.000,0.080,,0,582649,"run rel-3: SIGNOFF PASS, 29 checks; north-edge budgets per group, lane inputs held 0.3 ns beyond the minimum; IR 0.028%, 29.6 mW, 17,013 cells at synthesis, 53.5% utilization"
-lt-so-10,049fd0e,link_top,signoff,0.314,0.000,0.093,,0,754014,"run rel-3: SIGNOFF PASS, 30 checks; shift and capture setup +0.303 ns slow; IR 0.25%, 160.3 mW, 22,116 cells at synthesis; 116 antenna diodes, router-only with the partition's gate areas restated"
+lt-so-10,049fd0e,link_top,signoff,0.314,0.000,0.093,,0,754014,"run rel-3: SIGNOFF PASS, 30 checks; shift and capture setup +0.303 ns slow; IR 0.25%, 160.3 mW, 22,116 cells at synthesis; 68 antenna diodes (4 by script, 64 by the router), router-only with the partition's gate areas restated"
 oc-10,049fd0e,both,own-checks,0.314,0.000,0.026,,,,"run rel-3, flat timing on the sign-off's parasitics of both levels: met in every mode and corner (func +0.314 slow and hold +0.042 fast, shift and capture setup +0.166 slow and hold +0.026 fast); every north-edge share within its budget (closest rx_header at u_port0, 4.136 of 4.25 ns), bad_north_share fails as it must; core skew 0.623 ns slow and 0.323 ns fast, insertion 4.058 ns, clk_axi registers +0.499 ns from the core mean; hold buffers 0.67% and 4.04%; scan shift through chains of 4,242 to 4,247; four-state, TM2.bR, outline and every bad case as required"
 fl-1,049fd0e,both,bench,,,,,,,"make -C tb fabric-latency in the clone of rel-3: lane to fabric 10 (requests) and 14 (responses) cycles at the top's pins, last lane word to rx_valid 8 and 12 at the partition's pins, partition to fabric 2 cycles for both classes"
 so-12,049fd0e,link_port,signoff-release,0.540,0.000,0.080,,0,582649,"signoff run --release on the build of rel-3: SIGNOFF PASS, 30 checks, record 29 of 29 items compared with so-11's figures"

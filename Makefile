@@ -5,7 +5,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all bench early model ci signoff handoff top-outline top-outline-case place place-check equiv check-floorplan check-floorplan-case clean \
+.PHONY: all bench early model ci signoff handoff top-outline top-outline-case top-regions-case place place-check equiv check-floorplan check-floorplan-case clean \
   $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 
 all: place
@@ -96,7 +96,7 @@ own-checks-final: signoff-link_port top-final
 	  PORT_NETLIST=$(CURDIR)/build/link_port/final.v TOP_NETLIST=$(CURDIR)/$(dir $(TOP_FINAL))final.v \
 	  PORT_SPEF_slow=$(call FINAL_SPEF,link_port,,slow_1p08V_125C) PORT_SPEF_fast=$(call FINAL_SPEF,link_port,,fast_1p32V_m40C) \
 	  TOP_SPEF_slow=$(call FINAL_SPEF,link_top,.final,slow_1p08V_125C) TOP_SPEF_fast=$(call FINAL_SPEF,link_top,.final,fast_1p32V_m40C)
-	$(MAKE) --no-print-directory top-outline top-outline-case
+	$(MAKE) --no-print-directory top-outline top-outline-case top-regions-case
 
 # layout pictures of both levels from their final layouts, copied to doc/images by hand
 images: top-final
@@ -120,6 +120,14 @@ top-outline-case:
 	  if [ $$? -eq 1 ] && grep -q '^check_top_outline: FAIL' build/top_outline_case.log; \
 	  then echo "top-outline-case: PASS (the check failed on top_outline_bad.tcl, as it must)"; \
 	  else echo "top-outline-case: FAIL (the check did not fail on its bad input)"; exit 1; fi
+
+# the region script on the top's floorplan with one stage register taken out, which must stop it
+TOP_MACRO_FLOORPLAN ?= build/link_top/orfs/results/ihp-sg13g2/link_top/base/2_2_floorplan_macro.odb
+top-regions-case:
+	@DATABASE=$(TOP_MACRO_FLOORPLAN) PROJECT_ROOT=$(CURDIR) $(call pnr_script,tests/cases/regions_bad.tcl) > build/top_regions_case.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q 'FLW-0814.*differ in size' build/top_regions_case.log; \
+	  then echo "top-regions-case: PASS (the region script stopped on regions_bad.tcl, as it must)"; \
+	  else tail -3 build/top_regions_case.log; echo "top-regions-case: FAIL (the region script did not stop on its bad input)"; exit 1; fi
 
 # protocol models, outside ci
 -include model/model.mk

@@ -714,8 +714,10 @@ ceiling of 45,000.
        configuration register or of the transmit register.
      - synthesis of the changed top in ``rel-3`` keeps the copies, and the
        region script on the top's floorplan found 642 instances in each of
-       the four stages and 611 in each pair merge, so it passed. The stop
-       for unequal stages has not been seen to fail on a bad input.
+       the four stages and 611 in each pair merge, so it passed. After that
+       run, ``make top-regions-case`` takes one register out of ``u_stage3``
+       on the top's floorplan, and the script stops with "the port stages
+       differ in size: 642 642 642 641 instances", as it must.
    * - N4
      - A read of ``STATUS_PORT0`` completes at the first ``clk_axi`` edge
        after the edge W at which a write of ``STATUS_SELECT`` takes effect

@@ -61,7 +61,7 @@ another. The runs are listed in `runs/runs.csv`.
 | outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 049fd0e, so-11, lt-so-10 |
 | hold buffers | under 8% of cell area | partition 0.67%, top 4.04% | 049fd0e, oc-10 |
 | static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.028%, top 0.25% | 049fd0e, so-11, lt-so-10 |
-| DRC, LVS, antennas | clean | clean at both levels (the kit's extra DRC rules left out at the top, run once apart: `runs/release.rst`) | 049fd0e, so-11, lt-so-10 |
+| DRC, LVS, antennas | clean | clean at both levels, 68 antenna diodes at the top (the kit's extra DRC rules left out of the top's sign-off and run once apart: `runs/release.rst`) | 049fd0e, so-11, lt-so-10 |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | 049fd0e, oc-10 |
 | size | partition 17,000 cells, top 15,000 | partition 17,013, top 22,116 | 049fd0e, so-11, lt-so-10 (synthesis) |
 | coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | 049fd0e, so-11, lt-so-10 |

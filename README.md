@@ -12,15 +12,18 @@ table, the shared credit pool and the AXI4-Lite registers.
 
 ![The assembled top (run rel-3): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow)](doc/images/link_top.png)
 
-The design is **signed off** at release 1.1. One `make signoff` from an empty
-build folder at commit 049fd0e (run `rel-3`) rebuilt both levels from the RTL
+The design is **signed off** at release 1.1, commit 049fd0e. One
+`make signoff` from an empty build folder at that commit (run `rel-3`) rebuilt both levels from the RTL
 to GDS, with the top's two post-route repairs, and ended SIGNOFF PASS on
 `link_port` (29 checks, `so-11`) and on `link_top` (30 checks, `lt-so-10`),
 with the locked limits and their die-area goals. The project's own checks
 passed in the same run (`oc-10`), flat timing among them on the sign-off's
 parasitics of both levels with its verdict on the top's share of every
 north-edge group, and `signoff/pending` is empty. `runs/release.rst` records
-the run, the release bars and the hand-off views of that build.
+the run, the release bars and the hand-off views of that build. The commits
+after 049fd0e add the run's recorded figures, the pictures and documents, the
+testbench's status read case (design review N4) and a bad case for the region
+script; none of them changes the RTL, the constraints or the flow.
 
 Release 1.1 gives the partition one set of north-edge budgets that holds at
 all four instances. Each port has a stage in the top, placed over its

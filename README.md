@@ -23,7 +23,7 @@ north-edge group, and `signoff/pending` is empty. `runs/release.rst` records
 the run, the release bars and the hand-off views of that build. The commits
 after 049fd0e add the run's recorded figures, the pictures and documents, the
 testbench's status read case (design review N4) and a bad case for the region
-script; none of them changes the RTL, the constraints or the flow.
+script, run by `make signoff` after the outline cases; none of them changes the RTL, the constraints or the layout scripts.
 
 Release 1.1 gives the partition one set of north-edge budgets that holds at
 all four instances. Each port has a stage in the top, placed over its

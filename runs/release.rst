@@ -1,5 +1,122 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 gives the partition one set of north-edge budgets that holds at
+all four instances (specification, Port budgets of the partition). It
+was built and signed off by one ``make signoff SIGNOFF_RECORD=--record`` at
+commit 049fd0e, in a clean clone with an empty build folder (run ``rel-3``).
+It took 45 minutes on 15 cores::
+
+  SIGNOFF PASS link_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  flat timing slow func            setup_wns_ns 0.314, setup_tns_ns 0.000, hold_wns_ns 0.216, hold_tns_ns 0.000  PASS
+  flat-timing-case: PASS (the check failed on bad_north_share.tcl, as it must)
+  own-checks: PASS
+
+A first attempt of the same command at the same commit stopped after 35
+minutes, when the machine's disk filled during the top's sign-off; the
+partition's sign-off had passed in it. Old build folders were removed and the
+whole run was made again from an empty folder.
+
+The run reproduced the layouts of the working folder that preceded it: the
+routed DEF of both levels (comment lines aside) and the netlists are the same
+files, and the flat timing reports give the same shares.
+
+==================================== ================== ==================
+figure                               link_port (so-11)  link_top (lt-so-10)
+==================================== ================== ==================
+setup slack, func, slow              +0.540 ns          +0.314 ns
+setup slack, shift, slow             +3.075 ns          +0.303 ns
+hold slack, fast                     +0.080 ns          +0.093 ns
+static drop, VDD                     0.028%             0.25%
+power, workload                      29.6 mW            160.3 mW
+cells at synthesis                   17,013             22,116
+cell area                            582,649 um2        754,014 um2
+antenna diodes at the top            \-                 68 (4 by script)
+DRC, LVS, antennas                   clean              clean
+==================================== ================== ==================
+
+The own checks of the same build (``oc-10``): flat timing met in func, shift
+and capture at the slow and fast corners (func setup +0.314 ns slow, hold
++0.042 ns fast; shift and capture setup +0.166 ns slow, hold +0.026 ns fast);
+every north-edge share within its group's budget, ``rx_header`` at
+``u_port0`` the closest at 4.136 of 4.25 ns; clock report insertion 4.058 ns
+and skew 0.623 ns over the core domain at the slow corner (0.323 ns fast),
+``clk_axi`` registers 0.499 ns after the core mean; hold buffers 0.67% and
+4.04% of cell area; scan shift through the eight chains of 4,242 to 4,247
+registers; the four-state check; TM2.bR over 82 wide TopMetal2 lines; the
+top's outline (channels 39.68 um, north strip 660.24 um); and every bad case
+failing as it must. The partition-to-fabric latency was measured at the pins
+in the same clone (``fl-1``, ``make -C tb fabric-latency``): 2 cycles for
+requests and responses.
+
+Release bars and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on the same build at commit 049fd0e with the
+figures that the run recorded (``so-12``, ``lt-so-11``)::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compares 29 figures on each level and passes, and nothing is
+open. The commits after 049fd0e change the documents, the recorded figures,
+the pictures and, at 305d146, the testbench (the status read case of design
+review N4 in the ``axi_reset`` run); with that case the lock, design and bench
+checks pass on both levels, but the release bars were not run again.
+
+``make handoff`` on the same build wrote every view of both levels and exited
+0 in 1.5 minutes (``ho-6``).
+
+The kit's extra DRC rules at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off configuration leaves the kit's extra rules out
+(``[decks] extra_rules = false``), as the release bar does at this size. They
+were run once on the layout of release 1.1, apart from the release run.
+
+First, the sign-off itself ran with a copy of the top's configuration in which
+only ``extra_rules`` was set to true, ``--only drc``, on the top's final
+database of the working folder whose routed DEF equals that of ``rel-3``
+(comment lines aside), with the partition's views copied beside it
+(``lt-xdrc-1``, two jobs). Since the copied partition GDS was not the file
+that the partition's own sign-off had passed, the partitions and their SRAMs
+were checked inside, not as black boxes. The main rules' front-end and well
+decks found nothing. The back-end deck reported 2,048 ``metal1_pin_Offgrid``
+markers (3.1: every feature on a 5 nm grid), 512 in each instance, all inside
+the ledger SRAM (RM_IHPSG13_1P_256x32_c2_bm_bist). The kit's GDS of that SRAM
+has 385 Metal1 pin shapes off the 5 nm grid by itself, and that of the
+two-port SRAM 314 (read with KLayout from the kit's files), so the markers are
+the kit's macro as shipped, which the sign-off otherwise checks only at its
+pins; the project cannot change it, and the placements (origins on the 5 nm
+grid, turned by 90 degrees) keep the grid. The run of the extra rules
+themselves, flat on one thread, was killed when the machine ran out of memory
+(at 22 GB of its own, beside the release run) and wrote no result, so the
+sign-off reported an error for that item.
+
+The kit's full deck (sg13g2_maximal.drc, main and extra rules, recommended
+rules on) was then run with KLayout in its hierarchical mode, which the
+sign-off's flat run could not fit, on two inputs: the top's GDS as the release
+run's sign-off checked it, with the partitions as black boxes (``lt-so-10``;
+the partition's own sign-off ``so-11`` ran the extra rules inside it and
+passed), and the assembled GDS of the first run, partitions and SRAMs included
+(``lt-xdrc-2``, ``lt-xdrc-3``).
+
+The KLayout runs of the full deck had not ended when this record was written,
+after 1 hour 48 minutes on the black-boxed GDS and 1 hour 25 minutes on the
+assembled one (single-threaded for most of that, at 5.5 and 5.8 GB), and were
+stopped with the session; they gave no result. The kit's extra rules at the
+top therefore remain unjudged on release 1.1: the only extra-rule result at
+the top is the back-end deck's ``metal1_pin_Offgrid`` markers inside the
+kit's SRAMs above, and nothing was fixed, since nothing of the project's own
+layout was found. The partition's own sign-off (``so-11``) runs the extra
+rules inside it and passes.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 was built and signed off by one ``make signoff`` at commit
 83d5601, in a clean clone with an empty build folder (run ``rel-1``), as
@@ -20,7 +137,7 @@ figures to ``runs/signoff.csv`` (24 for each level), which were committed
 with the pending list emptied (0e73664).
 
 Results
--------
+~~~~~~~
 
 ========================== ===================== =====================
 figure                     link_port (so-7)      link_top (lt-so-6)
@@ -58,7 +175,7 @@ stage by stage in working folders, some with views copied by hand; this run
 is the first whole one from an empty folder.
 
 Release bars and hand-off
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the same build wrote every view of both levels and exited
 0 (``ho-2``). ``signoff run --release`` ran on the same build at commit
@@ -76,14 +193,14 @@ levels (26 of 26 items each), and nothing is open (runs ``so-8`` and
 folder passed its twelve steps in about 16 minutes.
 
 Not run
--------
+~~~~~~~
 
 The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in its
 sign-off configuration), a density check and metal fill at either level, and
 power in shift and capture.
 
 After the release: sign-off's parasitics
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's flat timing had read both levels with the flow's nominal
 extraction at the slow and the fast corner alike, and the partition's timing

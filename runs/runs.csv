@@ -96,3 +96,6 @@ so-12,049fd0e,link_port,signoff-release,0.540,0.000,0.080,,0,582649,"signoff run
 lt-so-11,049fd0e,link_top,signoff-release,0.314,0.000,0.093,,0,754014,"signoff run --release on the build of rel-3: SIGNOFF PASS, 31 checks, record 29 of 29 items compared with lt-so-10's figures"
 ho-6,049fd0e,both,handoff,,,,,,,"make handoff on the build of rel-3 (the clone carrying rel-3's recorded figures): every view of both levels written, exit 0, 1.5 minutes; mean clock arrival in the func hand-off SDCs, early and late: partition 1.347/1.489 ns slow, 0.600/0.663 ns fast; top 3.638/4.021 ns slow, 1.612/1.781 ns fast"
 ci-4,6f33711,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home folder, 13 steps passed (the partition-to-fabric latency among them), 0 failed, 17 minutes"
+lt-xdrc-1,049fd0e,link_top,drc-extra,,,,,,,"sign-off --only drc with a copy of the top's configuration setting extra_rules = true, on the working folder's final top whose DEF equals rel-3's, partitions checked inside: front-end and well decks clean; back-end deck 2,048 metal1_pin_Offgrid markers, all inside the four ledger SRAMs (the kit's GDS has 385 such shapes in the one-port and 314 in the two-port SRAM by itself); the extra rules' flat run killed out of memory at 22 GB, no result"
+lt-xdrc-2,049fd0e,link_top,drc-extra,,,,,,,"the kit's sg13g2_maximal.drc in KLayout's hierarchical mode on lt-so-10's checked GDS (partitions as black boxes): not ended after 1 h 48 min, stopped with the session, no result"
+lt-xdrc-3,049fd0e,link_top,drc-extra,,,,,,,"as lt-xdrc-2 on the assembled GDS of lt-xdrc-1 (partitions and SRAMs inside): not ended after 1 h 25 min, stopped with the session, no result"

@@ -891,9 +891,10 @@ Nothing is pending. Release 1.0, commit 8acd430, was signed off by the run
 ``rel-1`` at 83d5601, whose layout missed flat setup by 75 ps on the
 sign-off's parasitics, which the project's flat check did not then read
 (``runs/release.rst``). The kit's extra DRC rules are left out of the top's
-sign-off, as its configuration states, and were run once apart on the same
-layout (``runs/release.rst``). Neither level has metal fill or a density
-check.
+sign-off, as its configuration states. Run apart on the same layout, they
+found only off-grid Metal1 pin shapes inside the kit's SRAMs, and their extra
+deck gave no result within the session (``runs/release.rst``). Neither level
+has metal fill or a density check.
 
 ==================================== ================== =====================
 figure                               partition (so-11)  top (lt-so-10)

@@ -64,7 +64,7 @@ another. The runs are listed in `runs/runs.csv`.
 | outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 049fd0e, so-11, lt-so-10 |
 | hold buffers | under 8% of cell area | partition 0.67%, top 4.04% | 049fd0e, oc-10 |
 | static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.028%, top 0.25% | 049fd0e, so-11, lt-so-10 |
-| DRC, LVS, antennas | clean | clean at both levels, 68 antenna diodes at the top (the kit's extra DRC rules left out of the top's sign-off and run once apart: `runs/release.rst`) | 049fd0e, so-11, lt-so-10 |
+| DRC, LVS, antennas | clean | clean at both levels, 68 antenna diodes at the top (the kit's extra DRC rules are left out of the top's sign-off; run apart, they found only off-grid Metal1 pin shapes inside the kit's SRAMs, and their extra deck gave no result: `runs/release.rst`) | 049fd0e, so-11, lt-so-10 |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | 049fd0e, oc-10 |
 | size | partition 17,000 cells, top 15,000 | partition 17,013, top 22,116 | 049fd0e, so-11, lt-so-10 (synthesis) |
 | coverage | 90% of lines and branches | top 99.8% / 98.5%, partition 99.7% / 98.0% | 049fd0e, so-11, lt-so-10 |
@@ -86,6 +86,10 @@ Known limits and weaknesses, none of them a missed target:
   tree spreads 0.321 ns against the floorplan's 0.3 ns.
 - The partition-to-fabric figure is taken on the RTL with aligned lanes; no
   gate-level run checks it.
+- The kit's extra DRC rules have no verdict at the top: the sign-off's flat
+  run of them ran out of memory, and the kit's deck in hierarchical mode did
+  not end within the session (`runs/release.rst`, lt-xdrc-1 to 3). The
+  partition's sign-off runs them and passes.
 - The top is 22,116 cells against the plan's 15,000, inside its ceiling of
   45,000. Metal fill and the kit's density rules were not run.
 

@@ -275,5 +275,41 @@ own-checks:
 	done; \
 	if [ -z "$$failed" ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL ($$failed )"; exit 1; fi
 
+# Power by unit and class from a level's sign-off output (SIGNOFF_OUT). The
+# top's partition rows take the partition's own table where PARTITION_BREAKDOWN
+# names it. power-breakdowns runs both levels of one sign-off folder in turn.
+BREAKDOWN_BUILD ?= $(CHECKS_ROOT)/build/breakdown
+BREAKDOWN_EXE ?= openroad
+BREAKDOWN_THREADS ?= 2
+SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff/link_port
+SIGNOFF_ROOT ?= $(CHECKS_ROOT)/build/signoff
+PARTITION_BREAKDOWN ?=
+
+# $(1) sign-off output, $(2) report without its suffix, $(3) partition's table
+define breakdown_run
+SIGNOFF_OUT=$(1) REPORT=$(2).txt TABLE=$(2).tsv PARTITION_BREAKDOWN=$(3) \
+  timeout $(CHECK_TIMEOUT) $(BREAKDOWN_EXE) -no_init -no_splash -threads $(BREAKDOWN_THREADS) \
+  -exit $(CHECK_SCRIPTS)/power_breakdown.tcl > $(2).log 2>&1
+endef
+
+.PHONY: power-breakdown power-breakdowns power-breakdown-case
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_BUILD)
+	@$(call breakdown_run,$(abspath $(SIGNOFF_OUT)),$(BREAKDOWN_BUILD)/$(notdir $(abspath $(SIGNOFF_OUT))),$(PARTITION_BREAKDOWN)) \
+	  || { tail -3 $(BREAKDOWN_BUILD)/$(notdir $(abspath $(SIGNOFF_OUT))).log; exit 1; }
+	@cat $(BREAKDOWN_BUILD)/$(notdir $(abspath $(SIGNOFF_OUT))).txt
+
+power-breakdowns:
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_ROOT)/link_port
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_ROOT)/link_top \
+	  PARTITION_BREAKDOWN=$(BREAKDOWN_BUILD)/link_port.tsv
+
+power-breakdown-case:
+	@mkdir -p $(CASES)
+	@tclsh $(CHECK_CASES)/bad_power_breakdown.tcl $(abspath $(SIGNOFF_OUT)) $(CASES)/power_input
+	@$(call breakdown_run,$(CASES)/power_input,$(CASES)/power_breakdown,) || true
+	@$(call expect_failure,power-breakdown-case,bad_power_breakdown.tcl,$(CASES)/power_breakdown.txt,^FAIL power/instances.tsv line [0-9]* is not parsed)
+OWN_CHECKS += power-breakdown-case
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -99,3 +99,4 @@ ci-4,6f33711,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty hom
 lt-xdrc-1,049fd0e,link_top,drc-extra,,,,,,,"sign-off --only drc with a copy of the top's configuration setting extra_rules = true, on the working folder's final top whose DEF equals rel-3's, partitions checked inside: front-end and well decks clean; back-end deck 2,048 metal1_pin_Offgrid markers, all inside the four ledger SRAMs (the kit's GDS has 385 such shapes in the one-port and 314 in the two-port SRAM by itself); the extra rules' flat run killed out of memory at 22 GB, no result"
 lt-xdrc-2,049fd0e,link_top,drc-extra,,,,,,,"the kit's sg13g2_maximal.drc in KLayout's hierarchical mode on lt-so-10's checked GDS (partitions as black boxes): not ended after 1 h 48 min, stopped with the session, no result"
 lt-xdrc-3,049fd0e,link_top,drc-extra,,,,,,,"as lt-xdrc-2 on the assembled GDS of lt-xdrc-1 (partitions and SRAMs inside): not ended after 1 h 25 min, stopped with the session, no result"
+pw-1,049fd0e,both,power-breakdown,,,,,,,"make -f scripts/checks.mk power-breakdowns (scripts/power_breakdown.tcl) on the sign-off output of rel-3: partition 29.599 mW, equal to sign-off's power_mw (registers that load 6.33, that hold 5.87, gated 6.04, clock tree 5.33, clock gates 0.05, combinational 3.12, SRAM 2.87), 4,732 of 6,572 registers gated (72.0%), registers hold at 82.4% of their clock edges; top's own cells 41.945 mW, equal to power_mw 160.340 less macro_power_mw 118.396 (load 0.38, hold 10.49 of which the route table 8.79, gated 11.85, clock tree 11.68, clock gates 0.07, combinational 7.48), 5,775 of 7,707 gated (74.9%), 87.0% of edges held; power-breakdown-case stops on a power table cut mid-line as it must"

@@ -311,5 +311,107 @@ power-breakdown-case:
 	@$(call expect_failure,power-breakdown-case,bad_power_breakdown.tcl,$(CASES)/power_breakdown.txt,^FAIL power/instances.tsv line [0-9]* is not parsed)
 OWN_CHECKS += power-breakdown-case
 
+# Idle and scan shift power of both levels, from the final netlists and
+# parasitics of one build's sign-off (MODE_POWER_BUILD) and the scan chains that
+# its own checks traced there.
+MODE_POWER_BUILD ?= $(CHECKS_ROOT)/build
+MODE_POWER_DIR ?= $(CHECKS_BUILD)/mode_power
+MODE_POWER_THREADS ?= 4
+STA_EXE ?= sta
+MODE_POWER_SIGNOFF = $(MODE_POWER_BUILD)/signoff
+MODE_POWER_CHAINS = $(MODE_POWER_BUILD)/checks/scan/chains.args
+MODE_POWER_CORNER = typ_1p20V_25C
+MODE_POWER_LIBS = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(MODE_POWER_CORNER).lib \
+  $(foreach macro,$(CHECK_SRAMS),$(KIT_SRAMS)/lib/$(macro)_$(MODE_POWER_CORNER).lib)
+MIN_ANNOTATED_PCT = 95
+MODE_POWER_TOLERANCE_PCT = 2
+
+# The links are up by cycle 3000, and the idle record starts at cycle 4000.
+IDLE_START = 4000
+IDLE_CYCLES = 4000
+
+# The record's first tick is given in the simulator's precision (10 ps); the
+# power script fails where the recorded window differs from the bench's.
+SIM_TICK_PS = 10
+# Registers start from a random state, as at power-up. A register that no
+# reset reaches would otherwise stay unknown and record no toggles.
+SIM_ACTIVITY_ARGS = --threads $(MODE_POWER_THREADS) --build-threads $(MODE_POWER_THREADS) -initreg random:1
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
+# $(1) folder, $(2) bench, $(3) bench arguments, $(4) first tick recorded
+define mode_power_sim
+printf '%s\n' $(SIM_MODELS) $(MODE_POWER_SIGNOFF)/link_port/layout/final.v $(MODE_POWER_SIGNOFF)/link_top/layout/final.v \
+  $(CHECKS_ROOT)/tb/link_ref_model.sv $(CHECK_SCRIPTS)/$(2).sv > $(1)/files.f; \
+  cd $(1) && timeout $(CHECK_TIMEOUT) \
+  $(call sim_run,files.f,$(2),$(3) $(SIM_ACTIVITY_ARGS) $(call sim_activity,activity.saif,$(2).dut,$(4))) > sim.log 2>&1; \
+  grep -h -e '^idle power' -e '^shift power' $(1)/sim.log; grep -q 'power bench: PASS$$' $(1)/sim.log
+endef
+
+# $(1) level, $(2) mode of the constraints, $(3) activity settings, $(4) report without its suffix
+define mode_power_run
+LEVEL=$(1) MODE=$(2) LIBS="$(MODE_POWER_LIBS)" MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
+  NETLISTS="$(if $(filter link_top,$(1)),$(MODE_POWER_SIGNOFF)/link_port/layout/final.v) $(MODE_POWER_SIGNOFF)/$(1)/layout/final.v" \
+  $(if $(filter link_top,$(1)),PARTITIONS="$(PORT_INSTANCES)" PARTITION_SPEF=$(MODE_POWER_SIGNOFF)/link_port/parasitics/$(MODE_POWER_CORNER).spef) \
+  SPEF=$(MODE_POWER_SIGNOFF)/$(1)/parasitics/$(MODE_POWER_CORNER).spef \
+  SDC=$(CHECKS_ROOT)/constraints/$(1).$(2).sdc REPORT=$(4).rpt $(3) \
+  timeout $(CHECK_TIMEOUT) $(STA_EXE) -no_splash -threads $(MODE_POWER_THREADS) -exit $(CHECK_SCRIPTS)/mode_power.tcl > $(4).log 2>&1
+endef
+
+MODE_POWER_REPORTS = link_port.idle link_port.shift link_top.idle link_top.shift
+
+.PHONY: mode-power mode-power-idle mode-power-shift mode-power-check mode-power-case
+mode-power: mode-power-idle mode-power-shift
+	@failed=""; for report in $(MODE_POWER_REPORTS); do \
+	  echo "== $$report"; grep -h -v -e '^  not annotated' $(MODE_POWER_DIR)/$$report.rpt 2>/dev/null \
+	    || echo "FAIL $(MODE_POWER_DIR)/$$report.rpt was not written"; \
+	  tail -1 $(MODE_POWER_DIR)/$$report.rpt 2>/dev/null | grep -q ': PASS$$' || failed="$$failed $$report"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "mode-power: PASS"; else echo "mode-power: FAIL ($$failed )"; exit 1; fi
+
+# idle: reset, training against the far ends, then a window without requests
+mode-power-idle:
+	@rm -rf $(MODE_POWER_DIR)/idle && mkdir -p $(MODE_POWER_DIR)/idle
+	@rm -f $(MODE_POWER_DIR)/link_port.idle.rpt $(MODE_POWER_DIR)/link_top.idle.rpt
+	@$(call mode_power_sim,$(MODE_POWER_DIR)/idle,idle_power_tb,+window_start=$(IDLE_START) +window_cycles=$(IDLE_CYCLES),$$(($(IDLE_START) * 7500 / $(SIM_TICK_PS)))) \
+	  || { echo "mode-power-idle: FAIL (simulation, see $(MODE_POWER_DIR)/idle/sim.log)"; exit 1; }
+	@$(call mode_power_run,link_port,func,SAIF=$(MODE_POWER_DIR)/idle/activity.saif SCOPE=idle_power_tb/dut/u_port0 WINDOW_NS=$$(($(IDLE_CYCLES) * 75 / 10)),$(MODE_POWER_DIR)/link_port.idle) || true
+	@$(call mode_power_run,link_top,func,SAIF=$(MODE_POWER_DIR)/idle/activity.saif SCOPE=idle_power_tb/dut WINDOW_NS=$$(($(IDLE_CYCLES) * 75 / 10)),$(MODE_POWER_DIR)/link_top.idle) || true
+
+# Shift: the chains are flushed once and then shifted for two lengths of the
+# longest chain and 16 cycles more.
+mode-power-shift:
+	@rm -rf $(MODE_POWER_DIR)/shift && mkdir -p $(MODE_POWER_DIR)/shift
+	@rm -f $(MODE_POWER_DIR)/link_port.shift.rpt $(MODE_POWER_DIR)/link_top.shift.rpt
+	@test -s $(MODE_POWER_CHAINS) || { echo "mode-power-shift: FAIL (no chain lengths in $(MODE_POWER_CHAINS))"; exit 1; }
+	@longest=$$(sed -n 's/^+length[0-9]*=//p' $(MODE_POWER_CHAINS) | sort -n | tail -1); \
+	  flush=$$((longest + 8)); window=$$((2 * longest + 16)); \
+	  echo "$$window" > $(MODE_POWER_DIR)/shift/window_cycles; \
+	  $(call mode_power_sim,$(MODE_POWER_DIR)/shift,shift_power_tb,-f $(MODE_POWER_CHAINS) +flush_cycles=$$flush +window_cycles=$$window,$$(((flush + 1) * 40000 / $(SIM_TICK_PS)))) \
+	  || { echo "mode-power-shift: FAIL (simulation, see $(MODE_POWER_DIR)/shift/sim.log)"; exit 1; }
+	@window=$$(cat $(MODE_POWER_DIR)/shift/window_cycles); \
+	  $(call mode_power_run,link_port,shift,SAIF=$(MODE_POWER_DIR)/shift/activity.saif SCOPE=shift_power_tb/dut/u_port0 WINDOW_NS=$$((window * 40)),$(MODE_POWER_DIR)/link_port.shift) || true
+	@window=$$(cat $(MODE_POWER_DIR)/shift/window_cycles); \
+	  $(call mode_power_run,link_top,shift,SAIF=$(MODE_POWER_DIR)/shift/activity.saif SCOPE=shift_power_tb/dut WINDOW_NS=$$((window * 40)),$(MODE_POWER_DIR)/link_top.shift) || true
+
+# the method against sign-off's own workload power of the partition
+mode-power-check:
+	@mkdir -p $(MODE_POWER_DIR)
+	@$(call mode_power_run,link_port,func,ACTIVITY_TCL=$(MODE_POWER_SIGNOFF)/link_port/activity/activity.tcl \
+	  REFERENCE_JSON=$(MODE_POWER_SIGNOFF)/link_port/report.json TOLERANCE_PCT=$(MODE_POWER_TOLERANCE_PCT),$(MODE_POWER_DIR)/link_port.workload) || true
+	@grep -h -v -e '^  not annotated' $(MODE_POWER_DIR)/link_port.workload.rpt
+	@tail -1 $(MODE_POWER_DIR)/link_port.workload.rpt | grep -q ': PASS$$' && echo "mode-power-check: PASS" \
+	  || { echo "mode-power-check: FAIL"; exit 1; }
+
+# a record cut off in a net's line, a record of three nets, and a parasitics
+# file that is missing
+mode-power-case:
+	@mkdir -p $(CASES)
+	@$(call mode_power_run,link_port,func,SAIF=$(CHECK_CASES)/sparse_mode_power.saif SCOPE=idle_power_tb/dut/u_port0,$(CASES)/mode_power_sparse) || true
+	@$(call expect_failure,mode-power-case,sparse_mode_power.saif,$(CASES)/mode_power_sparse.rpt,^FAIL only .* of pins annotated)
+	@$(call mode_power_run,link_port,func,SAIF=$(CHECK_CASES)/bad_mode_power.saif SCOPE=idle_power_tb/dut/u_port0,$(CASES)/mode_power_record) || true
+	@$(call expect_failure,mode-power-case,bad_mode_power.saif,$(CASES)/mode_power_record.rpt,^FAIL unparsed line)
+	@$(call mode_power_run,link_port,func,SAIF=$(CHECK_CASES)/bad_mode_power.saif SCOPE=idle_power_tb/dut/u_port0 SPEF=$(CASES)/missing.spef,$(CASES)/mode_power_missing) || true
+	@$(call expect_failure,mode-power-case,a missing parasitics file,$(CASES)/mode_power_missing.rpt,^FAIL input missing)
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -764,3 +764,78 @@ ceiling of 45,000.
        port's transmit bus as its own register. No testbench run changes
        these limits under a running count, which the testbench lists as not
        covered.
+
+Review of the clock-gating plan
+-------------------------------
+
+The rows G1 to G3 come from a review of the changed plan for clock gating in
+``link_port`` and ``link_top`` before its RTL was written, worked against
+:doc:`specification`, :doc:`interface`, :doc:`partition`, the RTL and the
+testbench at commit 66145aa and against the sign-off outputs of ``rel-3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The ledger's bitmap gets one gate per group of 16 tags, opened by
+       ``free_tag[6:4]`` or ``lookup_data_tag[6:4]`` equal to the group. The
+       free tag search takes the lowest free tag, and in the workload run of
+       ``rel-3`` (the partition's activity) only tags 0 to 4 of a port
+       changed, so groups 1 to 7 change only at reset and in the flush
+       sweep. A mutant that closes the gate of group 5, or inverts a bit of
+       its group compare, loses the allocation of tag 80, which is then
+       issued a second time while open. No run that was measured allocates
+       tag 80, so the mutant survives in the locked testbench. The other
+       runs' tag use was not measured.
+     - minor
+     - Put the 128 bitmap flops behind one gate, opened by ``alloc_valid``,
+       ``lookup_data_valid`` or the sweep's clear at index 135. This removes
+       the group decode from the deepest enable in the partition and clocks
+       the bitmap twice per allocated load, about 0.1 mW more. If the groups
+       are kept, a test outside the testbench must hold at least 65 loads
+       open on one port, so that every group is written and cleared.
+     - sign-off mutant check on the changed RTL, with every mutant drawn in
+       ``link_ledger`` listed (to be run)
+   * - G2
+     - ``write_index`` and ``read_row`` are 3 bits wide and count modulo 7,
+       which fits only a ``DESKEW_DEPTH`` of 8. The RTL accepts depths of 4
+       to 16, and :doc:`specification` (Request buffer depth) gives the
+       limits for depths up to 12. At a depth of 12 the register file has
+       11 rows, rows 8 to 10 cannot be addressed, and a lane skewed by 7 to
+       10 words reads a row written in another cycle, so its aligned word
+       is wrong after lock.
+     - minor
+     - Size ``write_index`` and ``read_row`` by ``$clog2(DESKEW_DEPTH - 1)``,
+       wrap both at ``DESKEW_DEPTH - 2``, and build the rows and their gates
+       in a generate loop over ``DESKEW_DEPTH - 1`` rows.
+     - own check: the partition elaborated and synthesized at depths 4, 12
+       and 16 with lock at the largest skew; ``+test=skew`` at depth 8 (to
+       be run)
+   * - G3
+     - The plans add 51 gates in the partition and 39 in the top, with
+       groups from 8 flops (``u_pick_gate``, ``u_count_read_gate``,
+       ``u_loads_gate``) to 295 flops (a request entry). A gate of 8 flops
+       drives them directly, about 0.2 ns behind its clock pin at the slow
+       corner, while a 295-flop bank sits behind the gate and two buffer
+       levels, about 0.45 ns. ``rel-3`` put gate clock pins among the leaf
+       buffers (``u_merge.u_stage_rsp.u_head_gate`` at 2.73 ns in
+       ``lt-so-10``), so two such classes differ by about 0.25 ns. The
+       partition's skew is already 0.321 ns against its planned 0.3 ns, and
+       the core skew of 0.623 ns leaves 77 ps to the 0.7 ns limit of
+       :doc:`specification` (``oc-10``), so a new class 0.25 ns early
+       cannot be absorbed.
+     - serious
+     - Drop the six gates of 8 to 15 flops (62 flops, about 0.35 mW at
+       rel-3's 5.6 uW per flop), use one gate per status counter with
+       ``step != 0 || stepped`` as enable, and give every kept gate at least
+       one buffer level behind it. Each plan states the subtree of each
+       gate class and the insertion that the tree builds it to.
+     - flat timing's clock report at the slow and fast corners in every
+       mode (core skew at most 0.7 ns, insertion at most 5.1 ns) and the
+       partition sign-off's clock check (to be run)

@@ -39,23 +39,18 @@ foreach netlist $::env(NETLISTS) {
   if {[catch { read_verilog $netlist } message]} { fail "netlist $netlist not read: $message" }
 }
 if {[catch { link_design $::env(LEVEL) } message]} { fail "link of $::env(LEVEL): $message" }
+set_cmd_units -time ns
 
 # parasitics, the partitions' own under each instance
-proc spef_divider {file} {
+proc load_spef {file args} {
   set channel [open $file]
   set divider ""
   while {[gets $channel line] >= 0 && [string index $line 0] eq "*"} {
     if {[regexp {^\*DIVIDER\s+(\S+)} $line -> divider]} break
   }
   close $channel
-  if {$divider eq ""} { fail "no DIVIDER in $file" }
-  return $divider
-}
-proc load_spef {file args} {
-  sta::set_path_divider [spef_divider $file]
-  set failed [catch { read_spef {*}$args $file } message]
-  sta::set_path_divider /
-  if {$failed} { fail "parasitics $file not read: $message" }
+  if {$divider ne "/"} { fail "parasitics $file give the divider '$divider', not '/'" }
+  if {[catch { read_spef {*}$args $file } message]} { fail "parasitics $file not read: $message" }
 }
 load_spef $::env(SPEF)
 foreach instance $partitions {
@@ -130,17 +125,20 @@ if {$activity_kind eq "saif"} {
   if {[info exists ::env(WINDOW_NS)] && abs($window_ns - $::env(WINDOW_NS)) > 0.01} {
     fail "activity window $window_ns ns, the bench's window is $::env(WINDOW_NS) ns"
   }
+  set net_pins [dict create]
   foreach instance [sta::network_leaf_instances] {
     foreach pin [get_pins -quiet -of_objects $instance] {
       if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-      set name [string map {\\ {}} [get_full_name [$pin net]]]
-      if {![dict exists $nets $name]} continue
-      lassign [dict get $nets $name] t0 t1 tx tc
-      # time spent unknown is left out of the duty
-      set duty [expr {$t0 + $t1 > 0 ? double($t1) / ($t0 + $t1) : 0.0}]
-      if {2 * $tx > $t0 + $t1 + $tx} { incr unknown_pins }
-      sta::set_power_pin_activity $pin [expr {$tc / $window}] $duty
+      dict lappend net_pins [string map {\\ {}} [get_full_name [$pin net]]] $pin
     }
+  }
+  dict for {name pins} $net_pins {
+    if {![dict exists $nets $name]} continue
+    lassign [dict get $nets $name] t0 t1 tx tc
+    # time spent unknown is left out of the duty
+    set duty [expr {$t0 + $t1 > 0 ? double($t1) / ($t0 + $t1) : 0.0}]
+    if {2 * $tx > $t0 + $t1 + $tx} { incr unknown_pins [llength $pins] }
+    set_power_activity -pins $pins -density [expr {$tc / $window_ns}] -duty $duty
   }
 } else {
   say "activity [file tail $activity_file], per pin"

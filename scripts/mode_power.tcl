@@ -152,6 +152,7 @@ if {$activity_kind eq "saif"} {
 set pins 0
 set annotated 0
 set unannotated {}
+set listed [expr {[info exists ::env(LIST_UNANNOTATED)] ? $::env(LIST_UNANNOTATED) : 10}]
 foreach instance [sta::network_leaf_instances] {
   if {[$instance liberty_cell] eq "NULL"} { fail "no liberty cell for [get_full_name $instance]" }
   foreach pin [get_pins -quiet -of_objects $instance] {
@@ -159,14 +160,14 @@ foreach instance [sta::network_leaf_instances] {
     incr pins
     if {[lindex [get_property $pin activity] 2] in {user saif vcd}} {
       incr annotated
-    } elseif {[llength $unannotated] < 10} {
+    } elseif {[llength $unannotated] < $listed} {
       lappend unannotated [get_full_name $pin]
     }
   }
 }
 if {$pins == 0} { fail "no cell pins found" }
 set share [expr {100.0 * $annotated / $pins}]
-say [format "annotated %.2f %% of %d cell pins (at least %s)" $share $pins $::env(MIN_ANNOTATED_PCT)]
+say [format "annotated %.2f %% of %d cell pins (at least %s), %d not" $share $pins $::env(MIN_ANNOTATED_PCT) [expr {$pins - $annotated}]]
 foreach pin $unannotated { say "  not annotated: $pin" }
 say "pins unknown in the simulation for over half the window: $unknown_pins"
 

@@ -1,0 +1,218 @@
+Idle and scan shift power
+=========================
+
+Sign-off computes the power of each level on the sustained workload only. Two
+more figures are given for each level and release: idle power, with the four
+links trained and no fabric or AXI4-Lite request, and scan shift power at the
+25 MHz scan clock. Both are computed by ``make mode-power`` on the final
+netlists and typical-corner parasitics that sign-off wrote for a build, from
+simulations of their own.
+
+Method
+------
+
+Both simulations run in the simulator, as the scan shift check does, on
+link_top's final netlist with the final netlist of link_port under each of
+the four instances, the kit's cell models and the kit's SRAM models. Timing
+checks are off and cell delays are zero, so glitch power is left out, as in
+sign-off's workload figure. Registers start from a random state, as at
+power-up, because a register that no reset reaches would otherwise stay
+unknown in four states and record no toggles.
+
+``scripts/idle_power_tb.sv`` asserts both resets for their minimum length and
+lets each port train against a far end of the testbench's reference model on
+its lanes. The fabric inputs stay low, the fabric outputs are ready, and the
+AXI4-Lite channels stay idle, so the configuration registers keep their
+reset values. All
+four links must be up before cycle 4,000. The simulator records activity from
+cycle 4,000 for 4,000 core cycles (30.0 us at 7.5 ns). The bench fails if a
+fabric output is valid or a far end leaves its up state in that window.
+
+``scripts/shift_power_tb.sv`` holds ``test_mode`` and ``scan_en`` high, the
+resets inactive and every functional input low, and clocks ``clk_core`` at
+40 ns. A random bit enters each chain at every falling edge. The chains are
+first flushed for the longest chain plus 8 cycles, and the record then covers
+twice the longest chain plus 16 cycles. The chain lengths are those that the
+own checks traced in the same build (``checks/scan/chains.args``). In the
+window the bench compares every bit at ``scan_out`` with the bit that entered
+that many cycles before, so the recorded data is shown to pass through every
+chain.
+
+``scripts/mode_power.tcl`` runs in OpenROAD's timer. It reads the typical
+Liberty of the cells and SRAMs, the level's final netlist, the level's
+typical SPEF and the mode's constraints (``func`` for idle, ``shift`` for
+shift). At the top, each partition instance is a flat copy of link_port's
+final netlist with link_port's SPEF read under its path (``read_spef
+-path``), so the partitions are counted from their own simulation inside the
+top and not from the partition's timing view.
+
+The simulator's record (SAIF) holds the nets of each module and no cell pins,
+and ``read_saif`` annotated only the 824 ports of link_port from it. The
+script therefore reads the record itself and sets each net's toggle rate and
+duty on every cell pin of that net. The clocks are deleted after the
+constraints are read. The timer would otherwise give every pin of a clock
+network the clock's full activity, also behind a closed clock gate, which
+would hide what gating saves in release 1.2. The recorded activity is used on
+the clock network instead, as sign-off does. Loads, drivers and case values
+of the constraints stay.
+
+The script prints the total, internal, switching and leakage power, and at the
+top the share of each partition instance and the top's own remainder. It
+fails when fewer than 95% of the cell pins are annotated, when an input is
+missing or empty, when a line of the record is not parsed, when the record
+holds no net of the scope, or when the recorded window differs from the
+bench's.
+
+Commands
+--------
+
+Each target takes the build folder as ``MODE_POWER_BUILD``, whose
+``signoff/link_port``, ``signoff/link_top`` and ``checks/scan`` are read, and
+writes to ``MODE_POWER_DIR``.
+
+========================= =====================================================
+target                    runs
+========================= =====================================================
+``mode-power``            both simulations, then the four power runs
+                          (``link_port.idle``, ``link_port.shift``,
+                          ``link_top.idle``, ``link_top.shift``)
+``mode-power-check``      the power script on sign-off's own workload activity
+                          of link_port, against its ``power_mw`` within 2%
+``mode-power-case``       the power script on three bad inputs, each of which
+                          must make it fail
+========================= =====================================================
+
+Release 1.1 was run at commit 8250eeb as run mp-3, from a clean export of that
+commit, with 4 threads::
+
+  make -f scripts/checks.mk mode-power mode-power-check mode-power-case \
+    MODE_POWER_BUILD=/var/cache/qena/rel3/build MODE_POWER_DIR=build/modepower/mp-3 \
+    CHECKS_BUILD=build/modepower/mp-3/checks
+
+The build is rel-3's, made from commit 049fd0e.
+
+Check against sign-off
+----------------------
+
+On sign-off's workload activity of link_port, which sets every pin, the
+script gave 29.598 mW against sign-off's 29.599 mW (run mp-3)::
+
+  annotated 99.72 % of 88808 cell pins (at least 95), 245 not
+  total_mw 29.598
+  reference power_mw 29.599, difference -0.003 % (at most 2)
+  mode-power link_port func: PASS
+
+The same script was also run by hand in the place and route tool, with two
+small procedures standing in for the timer's per-pin calls that sign-off's
+activity file uses and that tool lacks. It gave 22.55 mW on that activity,
+23.8% below sign-off, and 10.16 mW on the idle record against 15.38 mW. The
+switching power agreed in both, and the difference lies in the registers'
+internal power. The power step therefore runs in OpenROAD's timer. Those two
+procedures are not kept.
+
+The three bad inputs under ``tests/cases`` stopped the script as follows
+(run mp-3)::
+
+  FAIL only 0.01 % of pins annotated
+  FAIL unparsed line in .../tests/cases/bad_mode_power.saif: (u_control\.init_flag (T0 3000000) (T1 0) (TX
+  FAIL input missing or empty: '.../checks/cases/missing.spef'
+
+The first is a well-formed record of three nets, the second a record cut off
+in a net's line, the third a parasitics file that does not exist.
+
+Release 1.1
+-----------
+
+Run mp-3, typical corner (1.20 V, 25 C). The partition's figures are those of
+``u_port0`` in the top's simulation, read with link_port's own constraints.
+The workload figures are sign-off's, from rel-3.
+
+========================= ========== ========== ========== ========== ===========
+figure                    total (mW) internal   switching  leakage    pins
+                                     (mW)       (mW)       (mW)       annotated
+========================= ========== ========== ========== ========== ===========
+link_port idle            15.382     12.844     2.530      0.0077     99.72%
+link_port shift           20.703     16.239     4.456      0.0078     99.72%
+link_port workload        29.599     23.617     5.975      0.0077     100%
+link_top idle             79.613     66.139     13.433     0.0409     99.79%
+link_top shift            113.134    85.121     27.971     0.0416     99.79%
+link_top workload         160.340    not split
+========================= ========== ========== ========== ========== ===========
+
+========================= ============== ============== ============== ==============
+top share (mW)            u_port0        u_port1        u_port2        u_port3
+========================= ============== ============== ============== ==============
+idle                      15.381         15.381         15.381         15.381
+shift                     21.026         20.967         20.876         20.923
+========================= ============== ============== ============== ==============
+
+The top's own share is 18.089 mW in idle and 29.342 mW in shift, against
+41.9 mW on the workload. Sign-off's workload figure of the top counts each
+partition at its own 29.6 mW run, so its split into internal and switching
+power covers the top's own cells only.
+
+Idle takes 52% of the partition's workload power and 50% of the top's,
+because in release 1.1 most registers are clocked in every cycle whether or
+not they load (see the power breakdown record). In shift nearly
+every net toggles in about half the cycles, at 25 MHz against the core
+clock's 133 MHz, which gives 70% of the workload power at both levels. In the
+top's shift run the partitions take 0.17 to 0.32 mW more than link_port alone,
+because their pins are driven by the top's own cells and wires rather than by
+the constraints' drivers and loads.
+
+Neither shift figure exceeds the workload's (29.6 mW in the partition,
+160.3 mW at the top), so no static IR drop was computed at shift power.
+Sign-off's static drop at the workload is 0.028% in the partition (limit
+2.0%) and 0.255% at the top (limit 1.0%).
+
+Run times of mp-3, one target at a time at 4 threads:
+
+========================= ==========
+step                      seconds
+========================= ==========
+idle simulation           9
+link_port idle power      13
+link_top idle power       57
+shift simulation          33
+link_port shift power     13
+link_top shift power      57
+``mode-power`` in all     183
+``mode-power-check``      9
+``mode-power-case``       16
+========================= ==========
+
+The largest process took 1.7 GB.
+
+Open points
+-----------
+
+- The timer reports 245 pins of link_port (0.28%, and 980 at the top) as
+  unknown whatever activity is set on them. They are the SRAMs' read data
+  outputs (both ports of the replay buffer, port A of the ledger) and the data
+  inputs of the read data registers behind them. Their power is counted at
+  no activity. The same pins show in the check against sign-off, whose total
+  the script reproduces.
+- In idle, 723 pins of link_port are unknown in the simulation for more than
+  half the window, mostly the replay buffer's and the ledger's read data
+  registers and the logic behind them, because those SRAM words are never
+  read in idle. In shift, 64 pins are. An unknown net records no toggles,
+  which is what a register that holds would show.
+- Glitch power is not counted, since cell delays are zero.
+- The idle bench leaves the route table unprogrammed and the configuration
+  registers at their reset values, since idle needs no AXI4-Lite access. What
+  the links exchange without requests was not itemized.
+- The shift bench takes the chain lengths from the own checks' trace of the
+  same build, so ``make own-checks`` must have run there first. The trace
+  reads the flow's database, and the simulation reads sign-off's netlist. They
+  agree on rel-3, since all 8 chains passed the bit compare.
+- The simulator's record starts at a time given in its precision (10 ps). The
+  script fails if the recorded window differs from the bench's, so a change of
+  precision stops the run and does not give a wrong figure.
+- The partition's idle and shift figures come from ``u_port0`` inside the top.
+  No bench drives link_port alone.
+- Only the typical corner was computed.
+
+Release 1.2
+-----------
+
+Written from the release run of 1.2.

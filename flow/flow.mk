@@ -49,7 +49,7 @@ BACKEND_SETTINGS = $(if $(BACKEND_CONFIG),$(call settings_of,$(BACKEND_CONFIG)))
 # The top keeps its clock and route hooks and their settings with the rest of its
 # scripts, so those count for its later stages too: a changed hook redoes its stage
 # even where the placement comes out the same.
-LATER_INPUTS = $(if $(BACKEND_CONFIG),,$(LEVEL_CONFIG) $(FLOW_SCRIPTS) $(TOP_CLOCK_TREE_TCL))
+LATER_INPUTS = $(if $(BACKEND_CONFIG),,$(LEVEL_CONFIG) $(FLOW_SCRIPTS) $(TOP_CLOCK_TREE_TCL) $(PORT_CONFIG) $(PORT_CLOCK))
 LATER_SETTINGS = $(if $(BACKEND_CONFIG),,$(LEVEL_SETTINGS))
 
 # synthesis

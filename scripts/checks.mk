@@ -19,6 +19,8 @@ PORT_INSTANCES = u_port0 u_port1 u_port2 u_port3
 # limits of the specification
 INSERTION_LIMIT_NS = 5.1
 SKEW_LIMIT_NS = 0.7
+# each north-edge group's worst share stays this far inside its budget
+SHARE_MARGIN_NS = 0.5
 HOLD_AREA_LIMIT_PCT = 8
 
 # libraries by corner
@@ -97,7 +99,7 @@ PORT_PARASITICS="$(call level_kind,PORT,$(1))" TOP_PARASITICS="$(call level_kind
 CLOCKS=$(FLAT_CLOCKS) SDC=$(CHECKS_ROOT)/constraints/link_top.$(2).sdc REPORT=$(3).rpt \
 PORT_CONFIG=$(CHECKS_ROOT)/signoff/link_port.toml \
 CLOCK_REPORT=$(3).clock.txt CASE=$(4) \
-INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
+INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) SHARE_MARGIN_NS=$(SHARE_MARGIN_NS) \
 CONSTRAINT_FILES="$(wildcard $(CHECKS_ROOT)/constraints/*.sdc)" \
 timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/flat_timing.tcl) > $(3).log 2>&1
 endef

@@ -1,4 +1,5 @@
 set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir .. flow scripts top_port_budgets.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set label "flat timing $corner $mode"
@@ -161,7 +162,7 @@ proc port_shares {} {
   set judged [string match slow* $corner]
   set budgets [port_budgets $::env(PORT_CONFIG)]
   note ""
-  note "north-edge buses, corner $corner: the top's share of the period against the partition's budget for the group (its outside share in [file tail $::env(PORT_CONFIG)]), worst bit of each group[expr {$judged ? ", judged" : ", not judged at this corner"}]"
+  note "north-edge buses, corner $corner: the top's share of the period against the partition's budget for the group (its outside share in [file tail $::env(PORT_CONFIG)]), worst bit of each group[expr {$judged ? ", judged against a margin of $::env(SHARE_MARGIN_NS) ns" : ", not judged at this corner"}]"
   note "input p: arrival at p less the instance's mean clock arrival; output p: [format %.3f [expr {$period - $uncertainty}]] ns (period less setup uncertainty) less (arrival at p less the mean) less the flat slack of the worst path through p"
   note [format "%-8s %-15s %-3s %5s %8s %8s %8s %8s %-30s %s %s" instance group dir bits share_ns budget_ns margin_ns slack_ns "worst bit" unmeasured "tied or unread"]
   foreach instance $::env(INSTANCES) {
@@ -244,8 +245,9 @@ proc port_shares {} {
       set slack [expr {$direction eq "out" ? [format %.3f $slack] : "-"}]
       note [format "%-8s %-15s %-3s %5d %8.3f %8.2f %8.3f %8s %-30s %d %d" $instance $label $direction [llength $rows] \
         $share $budget $margin $slack [string range $name [string length $instance/] end] $unmeasured $idle]
-      if {$judged && $margin < 0} {
-        fail [format "north-edge share %s %s (%s) %.3f ns over the partition's budget of %.2f ns at %s" $instance $label $direction $share $budget $name]
+      if {$judged && $margin < $::env(SHARE_MARGIN_NS)} {
+        fail [format "north-edge share %s %s (%s) %.3f ns leaves %.3f ns of the partition's budget of %.2f ns at %s, under the margin of %.2f ns" \
+          $instance $label $direction $share $margin $budget $name $::env(SHARE_MARGIN_NS)]
       }
       if {$judged && $unmeasured} {
         fail "$instance $label: $unmeasured bits without a timed path"
@@ -282,46 +284,6 @@ proc idle_pin {name direction} {
     }
   }
   return 0
-}
-
-# The outside share of each port group in func, from the partition's sign-off
-# configuration: the first [[timing.port]] entry that names the group's pins
-# and func binds, as in the sign-off. Returns a list of {pattern direction ns}.
-proc port_budgets {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set entries {}
-  foreach block [lrange [split [string map {"[[timing.port]]" \x01} $text] \x01] 1 end] {
-    set block [lindex [split [string map {"\n\[" \x02} $block] \x02] 0]
-    if {![regexp -line {^name = "([^"]+)"} $block -> pattern]} {
-      error "a \[\[timing.port\]\] entry of [file tail $file] has no name"
-    }
-    if {[regexp -line {^modes = \[([^\]]*)\]} $block -> modes] && ![string match {*"func"*} $modes]} {
-      continue
-    }
-    foreach direction {input output} {
-      if {[regexp -line "^${direction}_ns = \\\[\\s*(\[0-9.\]+)\\s*,\\s*(\[0-9.\]+)\\s*\\\]" $block -> low high]} {
-        lappend entries [list $pattern [expr {$direction eq "input" ? "in" : "out"}] $high]
-      } elseif {[regexp -line "^${direction}_" $block]} {
-        error "unparsed ${direction} budget of $pattern in [file tail $file]"
-      }
-    }
-  }
-  if {![llength $entries]} {
-    error "no port budget found in [file tail $file]"
-  }
-  return $entries
-}
-
-proc budget_of {budgets pin direction} {
-  foreach entry $budgets {
-    lassign $entry pattern entry_direction ns
-    if {$entry_direction eq $direction && [string match $pattern $pin]} {
-      return $ns
-    }
-  }
-  return ""
 }
 
 # worst setup and hold slack of the flat paths through each instance's ports, by group

@@ -59,6 +59,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
+# north-edge budgets held in repair (flow/scripts/top_budgets.tcl): the judged 0.5 ns
+# and 0.3 ns by which the flow's estimate of a share fell short of flat timing
+export PORT_CONFIG = $(PROJECT_DIR)/signoff/link_port.toml
+export PORT_CLOCK = $(PORT_VIEWS)/link_port_slow.clock
+export NORTH_BUDGET_MARGIN = 0.8
+export SETUP_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' $(SDC_FILE))
 export HOLD_SLACK_MARGIN = 0.12
 export CAP_MARGIN = 30
 export SLEW_MARGIN = 20

@@ -18,7 +18,7 @@ ECO_DONT_USE = $(SYNTH_DONT_USE) sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg1
 eco: $(OUT)/final.gds
 
 $(OUT)/final.def: $(BUILD_DIR)/final.odb $(SPEF_DIR)/slow_1p08V_125C.spef $(SPEF_DIR)/fast_1p32V_m40C.spef \
-    $(TOP_SCRIPTS)/top_eco.tcl
+    $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_budgets.tcl $(TOP_SCRIPTS)/top_port_budgets.tcl $(PORT_CONFIG) $(PORT_CLOCK)
 	mkdir -p $(OUT)
 	DATABASE=$< OUT_DIR=$(OUT) MODE_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \

@@ -96,6 +96,7 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
   top_partition_aim $partition $target placement
 }
 
+source [file join [file dirname [info script]] top_budgets.tcl]
 repair_timing_helper
 
 # Hold in test mode too, where clk_axi passes the clock mux without the divider

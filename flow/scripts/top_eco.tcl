@@ -15,6 +15,10 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
+# the partition's budgets are functional-mode figures
+if {[string match *.func.sdc $::env(MODE_SDC)]} {
+  source [file join [file dirname [info script]] top_budgets.tcl]
+}
 set_dont_use $::env(DONT_USE)
 
 proc top_eco_report {stage} {

@@ -44,6 +44,13 @@ if {$::env(PARASITICS) eq "extracted" && [info exists ::env(VIEW_SPEF_DIR)] && $
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+
+# mean clock arrival at the registers and SRAMs from the clock pin, which the top's
+# flow needs to time the north edge against the budgets
+set arrivals [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+set channel [open $views/${design}_$::env(CORNER).clock w]
+puts $channel [format "mean_clock_arrival_ns %.4f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $channel
 write_timing_model -library_name ${design}_$::env(CORNER) $views/${design}_$::env(CORNER).lib
 if {![file exists $views/$design.lef]} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -7,6 +7,11 @@ synth = "build/link_port/synth.v"
 def = "build/link_port/final.def"
 gds = "build/link_port/final.gds"
 
+# power goal of release 1.2: the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
 # modes
 [[mode]]
 name = "func"

@@ -18,6 +18,11 @@ gds = "$top_build/final.gds"
 [decks]
 extra_rules = false
 
+# power goal of release 1.2: the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
 # modes
 [[mode]]
 name = "func"

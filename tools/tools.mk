@@ -34,3 +34,11 @@ endef
 define sim_run
 $(SIM_EXE) sim -f $(1) $(3) --top $(2) -nospecify --seed 1
 endef
+
+# simulation as sim_run that records switching activity: file list $(1), top $(2),
+# more arguments $(3), activity file $(4) of the scope $(5) from the tick $(6),
+# threads $(7); registers start from a random state, as at power-up
+define sim_activity_run
+$(call sim_run,$(1),$(2),$(3) --threads $(7) --build-threads $(7) -initreg random:1 \
+  --activity $(4) --activity-scope $(5) --activity-from $(6))
+endef

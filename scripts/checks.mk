@@ -335,17 +335,16 @@ IDLE_CYCLES = 4000
 # The record's first tick is given in the simulator's precision (10 ps); the
 # power script fails where the recorded window differs from the bench's.
 SIM_TICK_PS = 10
-# Registers start from a random state, as at power-up. A register that no
-# reset reaches would otherwise stay unknown and record no toggles.
-SIM_ACTIVITY_ARGS = --threads $(MODE_POWER_THREADS) --build-threads $(MODE_POWER_THREADS) -initreg random:1
-sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+# Registers start from a random state, as at power-up (tools/tools.mk). A
+# register that no reset reaches would otherwise stay unknown and record no
+# toggles.
 
 # $(1) folder, $(2) bench, $(3) bench arguments, $(4) first tick recorded
 define mode_power_sim
 printf '%s\n' $(SIM_MODELS) $(MODE_POWER_SIGNOFF)/link_port/layout/final.v $(MODE_POWER_SIGNOFF)/link_top/layout/final.v \
   $(CHECKS_ROOT)/tb/link_ref_model.sv $(CHECK_SCRIPTS)/$(2).sv > $(1)/files.f; \
   cd $(1) && timeout $(CHECK_TIMEOUT) \
-  $(call sim_run,files.f,$(2),$(3) $(SIM_ACTIVITY_ARGS) $(call sim_activity,activity.saif,$(2).dut,$(4))) > sim.log 2>&1; \
+  $(call sim_activity_run,files.f,$(2),$(3),activity.saif,$(2).dut,$(4),$(MODE_POWER_THREADS)) > sim.log 2>&1; \
   grep -h -e '^idle power' -e '^shift power' $(1)/sim.log; grep -q 'power bench: PASS$$' $(1)/sim.log
 endef
 

@@ -56,10 +56,17 @@ TOP_STEPS = build/signoff/link_top.steps
 signoff:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory -k -j 3 signoff-link_top own-checks-final images
+	$(MAKE) --no-print-directory power-reports
 	@echo "make signoff: link_port $$(tail -1 build/signoff/link_port.log)"
 	@echo "make signoff: link_top $$(tail -1 build/signoff/link_top.log)"
 
-.PHONY: port-final top-final signoff-link_port signoff-link_top own-checks-final images
+# power by unit and class of both levels from their sign-off, and the idle and scan
+# shift power of the final netlists, each from simulations of its own
+power-reports:
+	$(MAKE) --no-print-directory power-breakdowns SIGNOFF_ROOT=$(CURDIR)/build/signoff
+	$(MAKE) --no-print-directory mode-power mode-power-check mode-power-case MODE_POWER_BUILD=$(CURDIR)/build
+
+.PHONY: port-final top-final signoff-link_port signoff-link_top own-checks-final images power-reports
 # The partition's views carry the sign-off's parasitics at each corner, so that
 # the top is built and repaired against the partition as sign-off times it.
 PORT_VIEW_SPEF = VIEW_SPEF_DIR=$(CURDIR)/build/signoff/link_port.views/parasitics

@@ -100,3 +100,4 @@ lt-xdrc-1,049fd0e,link_top,drc-extra,,,,,,,"sign-off --only drc with a copy of t
 lt-xdrc-2,049fd0e,link_top,drc-extra,,,,,,,"the kit's sg13g2_maximal.drc in KLayout's hierarchical mode on lt-so-10's checked GDS (partitions as black boxes): not ended after 1 h 48 min, stopped with the session, no result"
 lt-xdrc-3,049fd0e,link_top,drc-extra,,,,,,,"as lt-xdrc-2 on the assembled GDS of lt-xdrc-1 (partitions and SRAMs inside): not ended after 1 h 25 min, stopped with the session, no result"
 pw-1,049fd0e,both,power-breakdown,,,,,,,"make -f scripts/checks.mk power-breakdowns (scripts/power_breakdown.tcl) on the sign-off output of rel-3: partition 29.599 mW, equal to sign-off's power_mw (registers that load 6.33, that hold 5.87, gated 6.04, clock tree 5.33, clock gates 0.05, combinational 3.12, SRAM 2.87), 4,732 of 6,572 registers gated (72.0%), registers hold at 82.4% of their clock edges; top's own cells 41.945 mW, equal to power_mw 160.340 less macro_power_mw 118.396 (load 0.38, hold 10.49 of which the route table 8.79, gated 11.85, clock tree 11.68, clock gates 0.07, combinational 7.48), 5,775 of 7,707 gated (74.9%), 87.0% of edges held; power-breakdown-case stops on a power table cut mid-line as it must"
+mp-3,049fd0e,both,mode-power,,,,,,,"make mode-power MODE_POWER_BUILD=rel-3 build at 8250eeb (scripts/mode_power.tcl in sta on the final netlists and typical SPEF, gate-level simulations of its own): link_port idle 15.382 mW and shift at 25 MHz 20.703 mW, link_top idle 79.613 mW and shift 113.134 mW (partitions flat from their own simulation), 99.72% and 99.79% of cell pins annotated; mode-power-check gives 29.598 mW against sign-off's 29.599 mW on the workload; shift below the workload at both levels, so no IR drop at shift power"

@@ -4,6 +4,7 @@ module link_axi_regs (
   input  logic clk_core,
   input  logic config_rst_n,
   input  logic axi_phase,
+  input  logic test_enable,
 
   input  logic axi_awvalid,
   input  logic [11:0] axi_awaddr,
@@ -28,6 +29,7 @@ module link_axi_regs (
   output logic [4:0] dest_limit,
   output logic [3:0] down_limit,
   output logic [2:0] status_select,
+  output logic config_write,
   input  logic [9:0] pool_used,
   input  logic [31:0] route_drops,
   input  logic [3:0][31:0] status_data,
@@ -77,6 +79,8 @@ module link_axi_regs (
   logic [31:0] read_value;
   logic [31:0] read_hold;
   logic register_write;
+  logic config_clk;
+  logic read_clk;
 
   assign write = aw_held & w_held & ~bvalid;
   assign read = ar_held & ~rvalid;
@@ -140,7 +144,19 @@ module link_axi_regs (
   assign axi_rresp = 2'b00;
 
   // configuration
-  always_ff @(posedge clk_core or negedge config_rst_n) begin
+  // The gate opens for word addresses 0 to 7, which hold every writable configuration
+  // word, and in reset, so that simulation loads the reset values without an edge of
+  // config_rst_n. The port stages load their copies in the cycle after config_write.
+  assign config_write = register_write & (write_address[9:3] == 7'd0);
+
+  link_clock_gate u_config_gate (
+    .clk(clk_core),
+    .enable(config_write | ~config_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       pool_size <= 10'h100;
       replay_timeout <= 16'h0400;
@@ -216,9 +232,17 @@ module link_axi_regs (
     endcase
   end
 
+  // read hold
+  link_clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(read & axi_phase),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
   // read_hold is not loaded at the clk_core edge that is also a clk_axi edge, where
   // rdata takes it, so that simulation reads the same cycle as the timed netlist.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge read_clk) begin
     if (read && axi_phase) begin
       read_hold <= read_value;
     end

@@ -4,6 +4,7 @@ module link_dispatch
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic test_enable,
 
   input  logic fab_in_req_valid,
   input  logic [47:0] fab_in_req_header,
@@ -112,7 +113,16 @@ module link_dispatch
   assign error_header = {1'b0, 28'd0, b_tag, b_node, OP_ERROR_RSP};
   assign b_leave = req_send | b_drop | error_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drops_clk;
+
+  link_clock_gate u_drops_gate (
+    .clk(clk),
+    .enable(b_drop | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       route_drops <= '0;
     end else if (b_drop) begin

@@ -54,7 +54,8 @@ module link_input_stage #(
   // beats
   // A free register takes any offered beat, accepted or not; the flags decide whether
   // it counts. The skid is never refilled in the cycle it empties, because ready was
-  // low while it was full.
+  // low while it was full. It loads only behind a valid head, since a beat accepted
+  // into an empty head leaves the skid empty and unread.
   logic head_clk;
   logic skid_clk;
 
@@ -67,7 +68,7 @@ module link_input_stage #(
 
   link_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(~skid_valid & in_valid),
+    .enable(~skid_valid & in_valid & head_valid),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );

@@ -83,15 +83,16 @@ module link_output_stage #(
   end
 
   // entries
-  // An arriving beat is written at the write pointer even when it bypasses to the head,
-  // which keeps out_ready off the entries' gates; the pointer then stays put.
+  // Only a stored beat opens an entry's gate. A beat that bypasses to the head would
+  // leave the pointer in place and go unread, so out_ready reaches these gates too,
+  // through the same two cells as the head's.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic entry_clk;
     logic [WIDTH-1:0] value;
 
     link_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(in_valid & (write_pointer == 2'(index))),
+      .enable(store & (write_pointer == 2'(index))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

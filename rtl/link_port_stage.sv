@@ -3,6 +3,7 @@ module link_port_stage (
   input  logic rst_n,
   input  logic config_rst_n,
   input  logic scan_en,
+  input  logic test_enable,
 
   input  logic send,
   input  logic [47:0] beat_header,
@@ -20,6 +21,7 @@ module link_port_stage (
   input  logic [4:0] dest_limit,
   input  logic [3:0] down_limit,
   input  logic [2:0] status_select,
+  input  logic config_write,
   output logic [15:0] cfg_replay_timeout,
   output logic [4:0] cfg_dest_limit,
   output logic [3:0] cfg_down_limit,
@@ -63,7 +65,28 @@ module link_port_stage (
   // configuration copy
   // It resets with the register file and to the same values, so the port sees
   // the reset values until the first write, one cycle after the register file.
+  // The register file changes only at an edge where config_write was high, so the
+  // copy is clocked only at the edge after it, where it loads the new value, and in
+  // reset, where simulation needs a clock edge to load the reset values.
+  logic config_load;
+  logic config_clk;
+
   always_ff @(posedge clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
+      config_load <= 1'b0;
+    end else begin
+      config_load <= config_write;
+    end
+  end
+
+  link_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load | ~config_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       cfg_replay_timeout <= 16'h0400;
       cfg_dest_limit <= 5'h10;

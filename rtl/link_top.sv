@@ -85,6 +85,12 @@ module link_top (
     .rst_out_n(axi_rst_n)
   );
 
+  // The gates added for power stand open through shift and capture, so that the
+  // registers behind them load as they did without a gate in both test modes.
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en | test_mode;
+
   // partition buses
   logic [3:0] rx_valid;
   logic [3:0][47:0] rx_header;
@@ -110,6 +116,7 @@ module link_top (
   logic [3:0][4:0] port_dest_limit;
   logic [3:0][3:0] port_down_limit;
   logic [3:0][2:0] port_status_select;
+  logic config_write;
 
   // transmit beat and credit returns between the dispatch and the port stages
   logic [3:0] tx_send;
@@ -278,6 +285,7 @@ module link_top (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_enable(gate_test_enable),
     .fab_in_req_valid(fab_in_req_valid),
     .fab_in_req_header(fab_in_req_header),
     .fab_in_req_data(fab_in_req_data),
@@ -310,6 +318,7 @@ module link_top (
     .rst_n(core_rst_n),
     .config_rst_n(config_rst_n),
     .scan_en(scan_en),
+    .test_enable(gate_test_enable),
     .send(tx_send[0]),
     .beat_header(tx_beat_header),
     .beat_data(tx_beat_data),
@@ -324,6 +333,7 @@ module link_top (
     .dest_limit(dest_limit),
     .down_limit(down_limit),
     .status_select(status_select),
+    .config_write(config_write),
     .cfg_replay_timeout(port_replay_timeout[0]),
     .cfg_dest_limit(port_dest_limit[0]),
     .cfg_down_limit(port_down_limit[0]),
@@ -335,6 +345,7 @@ module link_top (
     .rst_n(core_rst_n),
     .config_rst_n(config_rst_n),
     .scan_en(scan_en),
+    .test_enable(gate_test_enable),
     .send(tx_send[1]),
     .beat_header(tx_beat_header),
     .beat_data(tx_beat_data),
@@ -349,6 +360,7 @@ module link_top (
     .dest_limit(dest_limit),
     .down_limit(down_limit),
     .status_select(status_select),
+    .config_write(config_write),
     .cfg_replay_timeout(port_replay_timeout[1]),
     .cfg_dest_limit(port_dest_limit[1]),
     .cfg_down_limit(port_down_limit[1]),
@@ -360,6 +372,7 @@ module link_top (
     .rst_n(core_rst_n),
     .config_rst_n(config_rst_n),
     .scan_en(scan_en),
+    .test_enable(gate_test_enable),
     .send(tx_send[2]),
     .beat_header(tx_beat_header),
     .beat_data(tx_beat_data),
@@ -374,6 +387,7 @@ module link_top (
     .dest_limit(dest_limit),
     .down_limit(down_limit),
     .status_select(status_select),
+    .config_write(config_write),
     .cfg_replay_timeout(port_replay_timeout[2]),
     .cfg_dest_limit(port_dest_limit[2]),
     .cfg_down_limit(port_down_limit[2]),
@@ -385,6 +399,7 @@ module link_top (
     .rst_n(core_rst_n),
     .config_rst_n(config_rst_n),
     .scan_en(scan_en),
+    .test_enable(gate_test_enable),
     .send(tx_send[3]),
     .beat_header(tx_beat_header),
     .beat_data(tx_beat_data),
@@ -399,6 +414,7 @@ module link_top (
     .dest_limit(dest_limit),
     .down_limit(down_limit),
     .status_select(status_select),
+    .config_write(config_write),
     .cfg_replay_timeout(port_replay_timeout[3]),
     .cfg_dest_limit(port_dest_limit[3]),
     .cfg_down_limit(port_down_limit[3]),
@@ -427,6 +443,7 @@ module link_top (
   link_route_table u_route_table (
     .clk(clk_core),
     .rst_n(config_rst_n),
+    .test_enable(gate_test_enable),
     .write_enable(route_write),
     .write_index(route_write_index),
     .write_entry(route_write_entry),
@@ -442,6 +459,7 @@ module link_top (
     .clk_core(clk_core),
     .config_rst_n(config_rst_n),
     .axi_phase(axi_phase),
+    .test_enable(gate_test_enable),
     .axi_awvalid(axi_awvalid),
     .axi_awaddr(axi_awaddr),
     .axi_awready(axi_awready),
@@ -464,6 +482,7 @@ module link_top (
     .dest_limit(dest_limit),
     .down_limit(down_limit),
     .status_select(status_select),
+    .config_write(config_write),
     .pool_used(pool_used),
     .route_drops(route_drops),
     .status_data(status_data),

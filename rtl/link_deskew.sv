@@ -3,6 +3,7 @@ module link_deskew #(
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [63:0] lane_word,
   input  logic        slot_start,
   input  logic        relock,
@@ -22,6 +23,53 @@ module link_deskew #(
   localparam int IDLE_RUN = 16;
   localparam int RUN_BITS = $clog2(IDLE_RUN + 1);
 
+  // word rows, written in turn
+  localparam int ROWS = MAX_SKEW + 1;
+  localparam int ROW_BITS = $clog2(ROWS);
+  localparam logic [ROW_BITS-1:0] LAST_ROW = ROW_BITS'(ROWS - 1);
+
+  function automatic logic [ROW_BITS-1:0] row_after(input logic [ROW_BITS-1:0] row);
+    return (row == LAST_ROW) ? '0 : row + 1'b1;
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] row_back(input logic [ROW_BITS-1:0] row, input logic [AGE_BITS-1:0] count);
+    logic [ROW_BITS:0] difference;
+    difference = {1'b0, row} - (ROW_BITS+1)'(count);
+    if (difference[ROW_BITS]) begin
+      difference = difference + (ROW_BITS+1)'(ROWS);
+    end
+    return difference[ROW_BITS-1:0];
+  endfunction
+
+  logic [ROW_BITS-1:0] write_row;
+  logic [63:0]         row_word [ROWS];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      write_row <= '0;
+    end else begin
+      write_row <= row_after(write_row);
+    end
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic        row_clk;
+    logic [63:0] word;
+
+    link_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(write_row == ROW_BITS'(row)),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      word <= lane_word;
+    end
+
+    assign row_word[row] = word;
+  end
+
   logic [LANES-1:0] marker;
   logic [LANES-1:0] marker_recent;
   logic             take_lock;
@@ -34,8 +82,7 @@ module link_deskew #(
     logic                seen;
     logic                seen_next;
     logic [AGE_BITS-1:0] age;
-    logic [AGE_BITS-1:0] tap;
-    logic [15:0]         delay_line [MAX_SKEW+1];
+    logic [ROW_BITS-1:0] read_row;
     logic [15:0]         tapped;
 
     assign symbol = lane_word[16*lane +: 16];
@@ -79,27 +126,24 @@ module link_deskew #(
       end
     end
 
-    // delay line
-    always_ff @(posedge clk_core) begin
-      delay_line[0] <= symbol;
-      for (int stage = 1; stage <= MAX_SKEW; stage++) begin
-        delay_line[stage] <= delay_line[stage-1];
-      end
-    end
-
+    // The row written in the previous cycle holds tap 0, so a lane reads
+    // write_row less one less its tap. At the largest skew that is the row
+    // being written, which keeps its old word until the edge.
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
-        tap <= '0;
+        read_row <= LAST_ROW;
       end else if (take_lock) begin
-        tap <= age_next[lane];
+        read_row <= row_back(write_row, age_next[lane]);
+      end else begin
+        read_row <= row_after(read_row);
       end
     end
 
     always_comb begin
-      tapped = delay_line[0];
-      for (int stage = 1; stage <= MAX_SKEW; stage++) begin
-        if (tap == AGE_BITS'(stage)) begin
-          tapped = delay_line[stage];
+      tapped = row_word[0][16*lane +: 16];
+      for (int row = 1; row < ROWS; row++) begin
+        if (read_row == ROW_BITS'(row)) begin
+          tapped = row_word[row][16*lane +: 16];
         end
       end
     end

@@ -3,6 +3,18 @@ module link_ledger
 (
   input  logic        clk_core,
   input  logic        rst_n,
+
+  // The gates of these clocks sit in link_port, so that the ledger elaborates
+  // alone in its forwarding proof.
+  input  logic        used_clk,
+  input  logic        search_clk,
+  input  logic        alloc_clk,
+  input  logic        lookup_clk,
+  input  logic        count_clk,
+  output logic        used_enable,
+  output logic        search_enable,
+  output logic        lookup_enable,
+  output logic        count_enable,
   input  logic [4:0]  cfg_dest_limit,
 
   output logic        cleared,
@@ -60,10 +72,16 @@ module link_ledger
   // 16 and then the lowest group; its result is two cycles old, which is
   // covered because an allocation holds off the next one for longer.
   logic [127:0] tag_used;
+  logic         bitmap_written;
   logic [7:0]   group_free;
   logic [3:0]   group_first [8];
   logic         tag_free;
   logic [6:0]   free_tag;
+
+  // The search stage follows the bitmap one cycle later, so it loads only in
+  // the cycle after a bitmap write. bitmap_written is 1 after reset for the
+  // first search.
+  assign search_enable = bitmap_written;
 
   for (genvar group = 0; group < 8; group++) begin : g_group
     logic [15:0] used;
@@ -80,7 +98,7 @@ module link_ledger
       end
     end
 
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    always_ff @(posedge search_clk or negedge rst_n) begin
       if (!rst_n) begin
         group_free[group] <= 1'b0;
         group_first[group] <= 4'd0;
@@ -241,11 +259,7 @@ module link_ledger
       count_data_inc <= 1'b0;
       count_data_dest <= 3'd0;
       count_write_valid <= 1'b0;
-      count_write_dest <= 3'd0;
-      count_write_value <= 5'd0;
       count_written_valid <= 1'b0;
-      count_written_dest <= 3'd0;
-      count_written_value <= 5'd0;
       dest_open <= 8'hFF;
     end else begin
       count_read_valid <= issue_count_read;
@@ -254,15 +268,10 @@ module link_ledger
       count_data_valid <= count_read_valid;
       count_data_inc <= count_read_inc;
       count_data_dest <= count_read_dest;
-
       count_written_valid <= issue_count_write;
-      count_written_dest <= count_write_dest;
-      count_written_value <= count_write_value;
 
       if (count_data_valid) begin
         count_write_valid <= 1'b1;
-        count_write_dest <= count_data_dest;
-        count_write_value <= count_next;
         dest_open[count_data_dest] <= count_next < cfg_dest_limit;
       end else if (issue_count_write) begin
         count_write_valid <= 1'b0;
@@ -274,21 +283,48 @@ module link_ledger
     end
   end
 
-  // allocation
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // A count write waits at least a cycle in count_write, so count_written
+  // changes only while count_write_valid is high.
+  assign count_enable = count_data_valid || count_write_valid;
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      inc_pending <= 1'b0;
+      count_write_dest <= 3'd0;
+      count_write_value <= 5'd0;
+      count_written_dest <= 3'd0;
+      count_written_value <= 5'd0;
+    end else begin
+      count_written_dest <= count_write_dest;
+      count_written_value <= count_write_value;
+
+      if (count_data_valid) begin
+        count_write_dest <= count_data_dest;
+        count_write_value <= count_next;
+      end
+    end
+  end
+
+  // allocation, on the gate of alloc_valid
+  always_ff @(posedge alloc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       inc_dest <= 3'd0;
-      alloc_write_pending <= 1'b0;
       alloc_write_tag <= 7'd0;
       alloc_write_word <= 32'd0;
     end else begin
+      inc_dest <= alloc_dest;
+      alloc_write_tag <= free_tag;
+      alloc_write_word <= entry_word(alloc_node, alloc_fabric_tag, alloc_dest);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_pending <= 1'b0;
+      alloc_write_pending <= 1'b0;
+    end else begin
       if (alloc_valid) begin
         inc_pending <= 1'b1;
-        inc_dest <= alloc_dest;
         alloc_write_pending <= 1'b1;
-        alloc_write_tag <= free_tag;
-        alloc_write_word <= entry_word(alloc_node, alloc_fabric_tag, alloc_dest);
       end else begin
         if (issue_count_read && count_read_choice_inc) begin
           inc_pending <= 1'b0;
@@ -312,35 +348,48 @@ module link_ledger
   // the bitmap refuses a second response for a tag whose retire write is still queued
   assign lookup_hit = lookup_data_valid && state == RUN && sram_read_data[31] && tag_used[lookup_data_tag];
 
+  // The lookup stages load only while a lookup is in flight. Their tags still
+  // equal an ungated stage's, and lookup_node and lookup_tag are read only
+  // with lookup_done.
+  assign lookup_enable = rsp_lookup_valid || lookup_read_valid || lookup_data_valid;
+
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_read_tag <= 7'd0;
+      lookup_data_tag <= 7'd0;
+      lookup_node <= 8'd0;
+      lookup_tag <= 7'd0;
+      dec_dest <= 3'd0;
+      retire_write_tag <= 7'd0;
+    end else begin
+      lookup_read_tag <= rsp_lookup_tag;
+      lookup_data_tag <= lookup_read_tag;
+      lookup_node <= sram_read_data[22:15];
+      lookup_tag <= sram_read_data[14:8];
+      if (lookup_hit) begin
+        dec_dest <= sram_read_data[2:0];
+        retire_write_tag <= lookup_data_tag;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       lookup_read_valid <= 1'b0;
-      lookup_read_tag <= 7'd0;
       lookup_data_valid <= 1'b0;
-      lookup_data_tag <= 7'd0;
       lookup_done <= 1'b0;
       lookup_ok <= 1'b0;
-      lookup_node <= 8'd0;
-      lookup_tag <= 7'd0;
       dec_pending <= 1'b0;
-      dec_dest <= 3'd0;
       retire_write_pending <= 1'b0;
-      retire_write_tag <= 7'd0;
     end else begin
       lookup_read_valid <= rsp_lookup_valid;
-      lookup_read_tag <= rsp_lookup_tag;
       lookup_data_valid <= lookup_read_valid;
-      lookup_data_tag <= lookup_read_tag;
       lookup_done <= lookup_data_valid;
       lookup_ok <= lookup_hit;
-      lookup_node <= sram_read_data[22:15];
-      lookup_tag <= sram_read_data[14:8];
 
       if (lookup_hit) begin
         dec_pending <= 1'b1;
-        dec_dest <= sram_read_data[2:0];
         retire_write_pending <= 1'b1;
-        retire_write_tag <= lookup_data_tag;
       end else begin
         if (issue_count_read && !count_read_choice_inc) begin
           dec_pending <= 1'b0;
@@ -353,7 +402,19 @@ module link_ledger
   end
 
   // bitmap updates
+  // The gate opens on lookup_data_valid rather than lookup_hit, which waits
+  // for the SRAM read data and would come too late for the gate.
+  assign used_enable = alloc_valid || lookup_data_valid || (state == SWEEP_ZERO && index == 8'd135);
+
   always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      bitmap_written <= 1'b1;
+    end else begin
+      bitmap_written <= used_enable;
+    end
+  end
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_used <= '0;
     end else begin

@@ -29,10 +29,16 @@ module link_port
 );
 
   // scan chains are stitched after synthesis
-  logic [8:0] unused_scan;
+  logic [7:0] unused_scan;
 
-  assign unused_scan = {test_mode, scan_in};
+  assign unused_scan = scan_in;
   assign scan_out = 8'd0;
+
+  // The clock gates added for power stand open in shift and in capture, so that
+  // every register they serve loads in test as it did ungated.
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
 
   // link state
   logic link_up;
@@ -112,6 +118,7 @@ module link_port
   link_deskew u_deskew (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .lane_word(lane_word),
     .slot_start(slot_start),
     .relock(relock),
@@ -122,7 +129,7 @@ module link_port
   link_rx_framer u_rx_framer (
     .clk_core(clk_core),
     .rst_n(rst_n),
-    .scan_en(scan_en),
+    .test_enable(test_enable),
     .rx_lock(rx_lock),
     .aligned_word(aligned_word),
     .slot_start(slot_start),
@@ -135,6 +142,7 @@ module link_port
   link_rx_check u_rx_check (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .rx_lock(rx_lock),
     .frame_valid(frame_valid),
     .frame_crc_ok(frame_crc_ok),
@@ -182,6 +190,7 @@ module link_port
     .clk_core(clk_core),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_enable(test_enable),
     .link_start(link_start),
     .frame_payload(frame_payload),
     .req_write(req_write),
@@ -280,9 +289,63 @@ module link_port
   logic [31:0] ledger_write_data;
   logic [31:0] ledger_read_data;
 
+  logic ledger_used_clk;
+  logic ledger_search_clk;
+  logic ledger_alloc_clk;
+  logic ledger_lookup_clk;
+  logic ledger_count_clk;
+  logic ledger_used_enable;
+  logic ledger_search_enable;
+  logic ledger_lookup_enable;
+  logic ledger_count_enable;
+
+  link_clock_gate u_ledger_used_gate (
+    .clk(clk_core),
+    .enable(ledger_used_enable),
+    .test_enable(test_enable),
+    .gated_clk(ledger_used_clk)
+  );
+
+  link_clock_gate u_ledger_search_gate (
+    .clk(clk_core),
+    .enable(ledger_search_enable),
+    .test_enable(test_enable),
+    .gated_clk(ledger_search_clk)
+  );
+
+  link_clock_gate u_ledger_alloc_gate (
+    .clk(clk_core),
+    .enable(alloc_valid),
+    .test_enable(test_enable),
+    .gated_clk(ledger_alloc_clk)
+  );
+
+  link_clock_gate u_ledger_lookup_gate (
+    .clk(clk_core),
+    .enable(ledger_lookup_enable),
+    .test_enable(test_enable),
+    .gated_clk(ledger_lookup_clk)
+  );
+
+  link_clock_gate u_ledger_count_gate (
+    .clk(clk_core),
+    .enable(ledger_count_enable),
+    .test_enable(test_enable),
+    .gated_clk(ledger_count_clk)
+  );
+
   link_ledger u_credit_ledger (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .used_clk(ledger_used_clk),
+    .search_clk(ledger_search_clk),
+    .alloc_clk(ledger_alloc_clk),
+    .lookup_clk(ledger_lookup_clk),
+    .count_clk(ledger_count_clk),
+    .used_enable(ledger_used_enable),
+    .search_enable(ledger_search_enable),
+    .lookup_enable(ledger_lookup_enable),
+    .count_enable(ledger_count_enable),
     .cfg_dest_limit(cfg_dest_limit),
     .cleared(ledger_cleared),
     .alloc_ready(alloc_ready),
@@ -347,6 +410,7 @@ module link_port
     .clk_core(clk_core),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_enable(test_enable),
     .link_up(link_up),
     .link_accept(link_accept),
     .link_init(link_init),
@@ -465,6 +529,7 @@ module link_port
   link_status u_status (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .rx_good(rx_good),
     .tx_new_frame(new_frame_sent),
     .rx_error(rx_crc_error || rx_opcode_error),

@@ -2,6 +2,7 @@ module link_rx_buffer (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_enable,
   input  logic         link_start,
 
   input  logic [255:0] frame_payload,
@@ -148,6 +149,16 @@ module link_rx_buffer (
   assign local_rsp_ready = (rsp_used != RSP_COUNT_BITS'(RSP_FRAMES)) && !rsp_reserved && !rsp_write_hold;
   assign local_write = local_rsp_valid && local_rsp_ready;
 
+  // node and tag of both entries, loaded by a local response or a commit
+  logic route_clk;
+
+  link_clock_gate u_route_gate (
+    .clk(clk_core),
+    .enable(local_write || rsp_commit),
+    .test_enable(test_enable),
+    .gated_clk(route_clk)
+  );
+
   for (genvar entry = 0; entry < RSP_FRAMES; entry++) begin : g_rsp_entry
     logic            entry_clk;
     logic            fill;
@@ -176,7 +187,7 @@ module link_rx_buffer (
       end
     end
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge route_clk) begin
       if (fill && local_write) begin
         node <= local_rsp_node;
         tag <= local_rsp_tag;

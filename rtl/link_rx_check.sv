@@ -1,6 +1,7 @@
 module link_rx_check (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        rx_lock,
   input  logic        frame_valid,
@@ -89,7 +90,18 @@ module link_rx_check (
   assign rx_drop_full = taken && in_order && !room;
   assign rx_ack_request = taken && !(in_order && room);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Every change of the sequence state and of the lookup tag comes with
+  // frame_valid or link_start.
+  logic sequence_clk;
+
+  link_clock_gate u_sequence_gate (
+    .clk(clk_core),
+    .enable(frame_valid || link_start),
+    .test_enable(test_enable),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_expected_seq <= '0;
       rx_send_nack <= 1'b0;
@@ -120,18 +132,22 @@ module link_rx_check (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       rsp_lookup_valid <= 1'b0;
-      rsp_lookup_tag <= '0;
       lookup_pending <= 1'b0;
     end else begin
       rsp_lookup_valid <= rsp_reserve;
-      if (rsp_reserve) begin
-        rsp_lookup_tag <= header.tag;
-      end
       if (rsp_reserve) begin
         lookup_pending <= 1'b1;
       end else if (lookup_done) begin
         lookup_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_lookup_tag <= '0;
+    end else if (rsp_reserve) begin
+      rsp_lookup_tag <= header.tag;
     end
   end
 

@@ -1,7 +1,7 @@
 module link_rx_framer (
   input  logic         clk_core,
   input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic         test_enable,
   input  logic         rx_lock,
   input  logic [63:0]  aligned_word,
   output logic         slot_start,
@@ -42,35 +42,47 @@ module link_rx_framer (
   assign capture = (slot_word != HUNT) && (slot_word != CRC_WORD);
 
   // header and payload, words 1 to 5
-  // The words hold still from word 6 until the next slot's header, which
-  // leaves the receive check and the buffers two cycles to take them.
-  logic        frame_clk;
+  // Word k of the slot goes straight to frame_words[5-k], where a shift would
+  // have left it, so each register is clocked once per slot. The words hold
+  // from their capture until the same word of the next slot.
   logic [63:0] frame_words [5];
 
-  link_clock_gate u_frame_gate (
-    .clk(clk_core),
-    .enable(capture),
-    .test_enable(scan_en),
-    .gated_clk(frame_clk)
-  );
+  for (genvar word = 0; word < 5; word++) begin : g_word
+    logic        word_clk;
+    logic [63:0] stored;
 
-  always_ff @(posedge frame_clk) begin
-    frame_words[0] <= aligned_word;
-    for (int word = 1; word < 5; word++) begin
-      frame_words[word] <= frame_words[word-1];
+    link_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(slot_word == 3'(5 - word)),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored <= aligned_word;
     end
+
+    assign frame_words[word] = stored;
   end
 
   assign frame_header = frame_words[4];
   assign frame_payload = {frame_words[0], frame_words[1], frame_words[2], frame_words[3]};
 
   // crc over words 1 to 5
+  logic        crc_clk;
   logic [31:0] crc;
 
-  always_ff @(posedge clk_core) begin
+  link_clock_gate u_crc_gate (
+    .clk(clk_core),
+    .enable(slot_start || capture),
+    .test_enable(test_enable),
+    .gated_clk(crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
     if (slot_start) begin
       crc <= 32'hFFFF_FFFF;
-    end else if (capture) begin
+    end else begin
       crc <= link_pkg::crc32_word(crc, aligned_word);
     end
   end

@@ -1,6 +1,7 @@
 module link_status (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        rx_good,
   input  logic        tx_new_frame,
@@ -20,6 +21,7 @@ module link_status (
 
   logic [31:0] counter [7];
   logic [1:0]  step [7];
+  logic [6:0]  stepped;
 
   // the pulses come from deep logic in other units, so they are registered first
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -38,34 +40,58 @@ module link_status (
     end
   end
 
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      stepped <= 7'd0;
+    end else begin
+      for (int index = 0; index < 7; index++) begin
+        stepped[index] <= step[index] != 2'd0;
+      end
+    end
+  end
+
   // Each counter is four 8-bit segments. A segment above the lowest takes its
   // value plus one from a register, so no carry runs through 32 bits. That
   // register is a cycle late after the segment changes, which is harmless:
-  // the next carry into it comes at least 85 cycles later.
+  // the next carry into it comes at least 85 cycles later. A counter changes
+  // only on a step and plus_one in the cycle after, so the counter's gate
+  // opens for both. plus_one is first read when the lowest segment wraps, long
+  // after a step has loaded it, so it resets to 0 like the counter.
   for (genvar index = 0; index < 7; index++) begin : g_counter
+    logic [31:0] value;
     logic [8:0]  low_sum;
     logic [23:0] plus_one;
     logic [3:1]  carry;
+    logic        count_clk;
 
-    assign low_sum = {1'b0, counter[index][7:0]} + 9'(step[index]);
+    link_clock_gate u_count_gate (
+      .clk(clk_core),
+      .enable(step[index] != 2'd0 || stepped[index]),
+      .test_enable(test_enable),
+      .gated_clk(count_clk)
+    );
+
+    assign low_sum = {1'b0, value[7:0]} + 9'(step[index]);
     assign carry[1] = low_sum[8];
-    assign carry[2] = carry[1] && &counter[index][15:8];
-    assign carry[3] = carry[2] && &counter[index][23:16];
+    assign carry[2] = carry[1] && &value[15:8];
+    assign carry[3] = carry[2] && &value[23:16];
 
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter[index] <= 32'd0;
-        plus_one <= 24'h01_01_01;
+        value <= 32'd0;
+        plus_one <= 24'd0;
       end else begin
-        counter[index][7:0] <= low_sum[7:0];
+        value[7:0] <= low_sum[7:0];
         for (int segment = 1; segment < 4; segment++) begin
           if (carry[segment]) begin
-            counter[index][8*segment +: 8] <= plus_one[8*(segment-1) +: 8];
+            value[8*segment +: 8] <= plus_one[8*(segment-1) +: 8];
           end
-          plus_one[8*(segment-1) +: 8] <= counter[index][8*segment +: 8] + 8'd1;
+          plus_one[8*(segment-1) +: 8] <= value[8*segment +: 8] + 8'd1;
         end
       end
     end
+
+    assign counter[index] = value;
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin

@@ -4,6 +4,7 @@ module link_tx_framer
   input  logic           clk_core,
   input  logic           rst_n,
   input  logic           scan_en,
+  input  logic           test_enable,
 
   input  logic           link_up,
   input  logic           link_accept,
@@ -306,10 +307,19 @@ module link_tx_framer
 
   assign tx_word = out_word;
 
-  always_ff @(posedge clk_core) begin
+  logic crc_clk;
+
+  link_clock_gate u_crc_gate (
+    .clk(clk_core),
+    .enable(active && word_index <= 3'd5),
+    .test_enable(test_enable),
+    .gated_clk(crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
     if (first_word) begin
       crc <= 32'hFFFF_FFFF;
-    end else if (active && word_index <= 3'd5) begin
+    end else begin
       crc <= crc32_word(crc, out_word);
     end
   end

@@ -201,6 +201,360 @@ core and the AXI4-Lite block are clocked from the bypass, with a different
 insertion delay at each end, so their hold is checked and repaired there.
 Setup in capture has the whole 40 ns period and is not critical.
 
+Clock gating
+------------
+
+Registers that hold in most cycles are clocked through a clock gate. Every
+gate is an instance of ``link_clock_gate``, the wrapper of the kit's
+sg13g2_slgcp_1, and every gate sits on ``clk_core``. The gates of release 1.1
+were placed on the wide buffers and frame registers. Release 1.2 adds gates
+on the deskew, the receive framer, the receive check, the ledger, both CRC
+registers and the status counters in the partition, and on the route table,
+the configuration registers and their copies, ``read_hold`` and
+``route_drops`` in the top. It also narrows the enables of eight gates of the
+top.
+
+The gates keep these rules:
+
+* A gate added in release 1.2 takes ``scan_en | test_mode`` as its test
+  enable (``test_enable`` in ``link_port``, ``gate_test_enable`` in
+  ``link_top``, each made once), so it stands open in shift and in capture. A
+  gate of release 1.1 takes ``scan_en`` alone, stands open in shift and
+  follows its enable in capture.
+* A register behind a gate added in release 1.2 keeps its own load
+  condition, and the gate's enable is that condition or a superset of it, so
+  the gate removes only edges at which the register would have held. The
+  exceptions are the deskew rows and the receive framer's words, which are
+  written by position behind their gates, and the update of both CRC
+  registers and the ledger's allocation registers, whose load condition was
+  moved into the gate's enable. These registers load at every edge while
+  their gate stands open, which in capture is every edge. The gates of
+  release 1.1 are the write select of their registers.
+* No value at a port changes, and no pipeline stage or cycle count changes.
+  Inside the partition, a few registers now hold where release 1.1 loaded a
+  value that nothing reads: the receive framer's words during a slot (they
+  agree with release 1.1 from word 5 of a slot to word 1 of the next),
+  ``lookup_node`` and ``lookup_tag`` between lookups (read only with
+  ``lookup_done``), and ``plus_one`` between reset and its counter's first
+  step. At the top, the narrowed gates no longer load a beat that bypasses to
+  the head of an output stage into the entry at the write pointer, nor a beat
+  accepted into an empty input stage's head into its skid register. Nothing
+  reads those values.
+* A gate serves at least 16 flops in the partition and 28 at the top. A
+  gate of fewer flops would drive them directly and form a clock class about
+  0.25 ns earlier than the banks behind two buffer levels, against 77 ps of
+  core skew margin (:doc:`design_review`, G3).
+
+In simulation, a register with an asynchronous reset takes its reset value
+only at an edge of its gated clock or of its reset net, and the synchronized
+resets start low without an edge in the testbench. At the top, every added
+gate in front of reset registers therefore also opens while that reset is
+asserted (``| ~rst_n`` or ``| ~config_rst_n``). Without the term the first
+RTL run read 0 from ``POOL_SIZE``, ``REPLAY_TIMEOUT``, ``DEST_LIMIT`` and
+``DOWN_LIMIT`` after reset, and the workload ran at 16 cycles per frame. The
+term adds clock edges only in reset, where the ungated registers get them
+too. The partition's gates take no reset term. Every register behind an added
+gate of the partition resets to 0, the value at which simulation starts it,
+or has a reset value that is never read. ``plus_one`` of the status counters
+resets to 0 (1 in each segment in release 1.1) and is first read when the
+lowest segment wraps, long after a step has loaded it. ``dest_open`` of the
+ledger resets to ``8'hFF`` and stays on the ungated clock. The first bench
+run with it behind the count gate failed every load.
+
+Gates of the partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+Instance names are relative to ``link_port``. The five ledger gates are
+instances of ``link_port``: ``link_ledger`` gives their enables as outputs
+and takes the gated clocks as inputs, so that it still elaborates alone for
+its forwarding proof. Flop counts are those of the RTL. The synthesis of
+commit aec18e5 keeps 303 and 298 flops in the two transmit queue classes'
+entries and the RTL's count in every other group, 5,945 flops behind the 44
+gates of its 6,575 registers (release 1.1: 4,726 of 6,564 behind 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 8 27 26 12
+
+   * - gate
+     - release
+     - enable
+     - registers
+     - flops
+   * - ``u_deskew.g_row[N].u_gate``, N from 0 to ``DESKEW_DEPTH`` - 2
+     - 1.2
+     - row N is written in this cycle (``write_row == N``)
+     - row N, one 64-bit word of all four lanes
+     - 64 each, 448 at depth 8
+   * - ``u_rx_framer.g_word[N].u_gate``, N from 0 to 4
+     - 1.2
+     - word 5 - N of the slot is on the aligned word
+       (``slot_word == 5 - N``)
+     - word N of ``frame_words`` (word 4 is the header, words 3 to 0 the
+       payload)
+     - 64 each, 320
+   * - ``u_rx_framer.u_crc_gate``
+     - 1.2
+     - slot start or a word from 1 to 5 (``slot_start || capture``)
+     - ``crc``
+     - 32
+   * - ``u_rx_check.u_sequence_gate``
+     - 1.2
+     - a frame reaches its CRC compare, or the link starts
+       (``frame_valid || link_start``)
+     - ``rx_expected_seq``, ``rx_send_nack``, ``rsp_lookup_tag``
+     - 20
+   * - ``u_rx_buffer.g_req_entry[N].u_gate``, N from 0 to 6
+     - 1.1
+     - a request is written into entry N
+       (``req_write && req_write_index == N``)
+     - request entry N: store, destination, tag, address, data
+     - 295 each, 2,065
+   * - ``u_rx_buffer.g_rsp_entry[N].u_gate``, N 0 and 1
+     - 1.1
+     - a response from the link reserves entry N or a local response fills
+       it (``fill``, that is ``(rsp_reserve || local_write) &&
+       rsp_write_index == N``)
+     - data, ``zero`` and ``error`` of entry N
+     - 258 each, 516
+   * - ``u_rx_buffer.u_route_gate``
+     - 1.2
+     - a local response is written or a lookup commits
+       (``local_write || rsp_commit``)
+     - node and tag of both response entries
+     - 30
+   * - ``u_rx_buffer.u_beat_gate``
+     - 1.1
+     - a beat leaves for the top (``req_beat || rsp_beat``)
+     - ``rx_header[46:0]``, ``rx_data``
+     - 303
+   * - ``u_tx_queue.g_class[C].u_head_gate``, C 0 (requests) and 1
+       (responses)
+     - 1.1
+     - the head entry loads from the bus or from the tail (``head_load``)
+     - head entry, header and data
+     - 304 each
+   * - ``u_tx_queue.g_class[C].u_tail_gate``, C 0 and 1
+     - 1.1
+     - a second beat is written behind the head (``tail_load``)
+     - tail entry, header and data
+     - 304 each
+   * - ``u_ledger_used_gate``
+     - 1.2
+     - an allocation, a lookup's data stage or the sweep's clear at word 135
+       (``alloc_valid || lookup_data_valid || (state == SWEEP_ZERO &&
+       index == 135)``)
+     - ``tag_used``
+     - 128
+   * - ``u_ledger_search_gate``
+     - 1.2
+     - the cycle after the bitmap's gate opened, and the first cycle after
+       reset (``bitmap_written``)
+     - ``group_free``, ``group_first``
+     - 40
+   * - ``u_ledger_alloc_gate``
+     - 1.2
+     - a load takes a link tag (``alloc_valid``)
+     - ``inc_dest``, ``alloc_write_tag``, ``alloc_write_word``
+     - 42
+   * - ``u_ledger_lookup_gate``
+     - 1.2
+     - a lookup in any of its three stages (``rsp_lookup_valid ||
+       lookup_read_valid || lookup_data_valid``)
+     - ``lookup_read_tag``, ``lookup_data_tag``, ``lookup_node``,
+       ``lookup_tag``, ``dec_dest``, ``retire_write_tag``
+     - 39
+   * - ``u_ledger_count_gate``
+     - 1.2
+     - a destination count in its data or write stage
+       (``count_data_valid || count_write_valid``)
+     - ``count_write_dest``, ``count_write_value``, ``count_written_dest``,
+       ``count_written_value``
+     - 16
+   * - ``u_tx_framer.u_header_gate``
+     - 1.1
+     - word 0 of every slot (``first_word``)
+     - ``header``
+     - 64
+   * - ``u_tx_framer.u_payload_gate``
+     - 1.1
+     - word 0 of a data slot (``first_word && kind == KIND_DATA``)
+     - ``payload``
+     - 256
+   * - ``u_tx_framer.u_crc_gate``
+     - 1.2
+     - words 0 to 5 of a slot (``active && word_index <= 5``)
+     - ``crc``
+     - 32
+   * - ``u_status.g_counter[N].u_count_gate``, N from 0 to 6
+     - 1.2
+     - counter N steps, or stepped in the cycle before
+       (``step[N] != 0 || stepped[N]``)
+     - ``value`` (32) and ``plus_one`` (24) of counter N
+     - 56 each, 392
+
+The 28 gates of release 1.2 serve 1,539 flops. Release 1.1's single gate of
+the receive framer's words (``u_frame_gate``, enable ``capture``) is
+replaced by the five word gates, since the framer now writes each word by
+its position in the slot instead of shifting the words along.
+
+Gates of the top
+~~~~~~~~~~~~~~~~
+
+Instance names are relative to ``link_top``. The route table's ``rst_n`` is
+the configuration reset. Flop counts are those of the RTL. The top has not
+been synthesized at release 1.2. Counted against the synthesis of release 1.1
+(run ``rel-3``: 7,699 registers, 5,774 behind 19 gates, the input stages'
+heads and skid registers at 303 flops), 7,524 of its 7,703 registers are
+behind the 58 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 8 27 26 12
+
+   * - gate
+     - release
+     - enable
+     - registers
+     - flops
+   * - ``u_route_table.g_group[N].u_write_gate``, N from 0 to 31
+     - 1.2
+     - a route write into entries 8N to 8N + 7, or reset
+       (``group_write | ~rst_n``, with ``group_write = write_enable &
+       write_index[7:3] == N``)
+     - the group's eight route entries
+     - 48 each, 1,536
+   * - ``u_axi_regs.u_config_gate``
+     - 1.2
+     - a register write to word addresses 0 to 7, or reset
+       (``config_write | ~config_rst_n``, with ``config_write =
+       register_write & write_address[9:3] == 0``)
+     - ``pool_size``, ``replay_timeout``, ``dest_limit``, ``down_limit``,
+       ``status_select``
+     - 38
+   * - ``u_axi_regs.u_read_gate``
+     - 1.2
+     - a read is held in the ``clk_core`` cycle before its ``clk_axi`` edge
+       (``read & axi_phase``)
+     - ``read_hold``
+     - 32
+   * - ``u_stageN.u_config_gate``, N from 0 to 3
+     - 1.2
+     - the cycle after a configuration write, or reset
+       (``config_load | ~config_rst_n``, with ``config_load`` the
+       registered ``config_write``)
+     - ``cfg_replay_timeout``, ``cfg_dest_limit``, ``cfg_down_limit``,
+       ``cfg_status_select``
+     - 28 each, 112
+   * - ``u_dispatch.u_drops_gate``
+     - 1.2
+     - a store to an invalid route is dropped, or reset
+       (``b_drop | ~rst_n``)
+     - ``route_drops``
+     - 32
+   * - ``u_dispatch.u_input_req.u_skid_gate``,
+       ``u_dispatch.u_input_rsp.u_skid_gate``
+     - 1.1, narrowed
+     - a beat is offered while the head is full and the skid empty
+       (``~skid_valid & in_valid & head_valid``, in release 1.1
+       ``~skid_valid & in_valid``)
+     - skid register
+     - 304 each
+   * - ``u_merge.u_stage_req.g_entry[N].u_entry_gate``,
+       ``u_merge.u_stage_rsp.g_entry[N].u_entry_gate``, N from 0 to 2
+     - 1.1, narrowed
+     - a beat is stored behind the head at write pointer N
+       (``store & write_pointer == N``, with ``store = in_valid & ~bypass``,
+       in release 1.1 ``in_valid & write_pointer == N``)
+     - entry N
+     - 304 each, 1,824
+   * - ``u_dispatch.u_input_req.u_head_gate``,
+       ``u_dispatch.u_input_rsp.u_head_gate``
+     - 1.1
+     - the head is free or taken and a beat is waiting
+       (``(pop | ~head_valid) & (skid_valid | in_valid)``)
+     - head register
+     - 304 each
+   * - ``u_dispatch.u_lookup_gate``
+     - 1.1
+     - a beat advances into the lookup stage (``a_advance``)
+     - the lookup stage's beat and route entry
+     - 306
+   * - ``u_merge.u_stage_req.u_head_gate``,
+       ``u_merge.u_stage_rsp.u_head_gate``
+     - 1.1
+     - the head is free or leaving and a beat is available
+       (``head_free & (from_entry | in_valid)``)
+     - head register, which drives the ``fab_out_*`` pins
+     - 304 each
+   * - ``u_merge.u_pair_west.u_beat_gate``,
+       ``u_merge.u_pair_east.u_beat_gate``
+     - 1.1
+     - either port of the pair has a beat (``outer_valid | inner_valid``)
+     - ``pair_header``, ``pair_data``
+     - 304 each
+   * - ``u_stageN.u_beat_gate``, N from 0 to 3
+     - 1.1
+     - the dispatch sends to port N (``send``)
+     - ``tx_header``, ``tx_data``
+     - 304 each
+
+``config_load`` is a new register in each port stage, reset to 0 by the
+configuration reset. The register file changes only at an edge at which
+``config_write`` is high, so the copies load at the next edge, as in
+release 1.1, and hold at every other. The 39 gates of release 1.2 serve 1,750
+flops. The narrowed gates' enables take ``out_ready`` (through ``bypass``) and
+``head_valid``, and keep ``scan_en`` as their test enable.
+
+Registers left ungated
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================== =================================================
+registers                          reason
+================================== =================================================
+lane input and output registers    new data in nearly every cycle and no enable
+(128 in each partition)
+deskew aligned word, idle runs,    change in every cycle while the lanes are
+ages, ``write_row``, ``read_row``, searched or locked
+slot timeout, lock
+the SRAM wrappers' read data       load in every cycle, and a gate on the read
+registers (85 in each partition)   enable is not part of this release
+groups under 16 flops              a gate of fewer flops forms an early clock class
+                                   (G3): ``next_seq`` (12) and the read address of
+                                   ``link_replay``, ``loads_open`` (8) of
+                                   ``link_control``, ``fields_sent`` (10) of the
+                                   transmit framer, and every state, index, count
+                                   and flag register of the partition's units
+``dest_open`` (8) of the ledger    reset value ``8'hFF`` (the reset hazard above)
+``status_data`` (32)               its enable would compare the ``status_select``
+                                   pins, whose budget is 2.25 ns
+``clk_axi`` registers (80)         the ``clk_axi`` branch is built by the clock
+                                   hook and reported as a group of its own
+                                   (:doc:`design_review`, D2), and a gate there
+                                   would save at most 0.15 mW
+divider register, the divider's    clock generation and resets are never gated
+stages and both reset
+synchronizers
+transmit credit counters (16) and  their enables come from the send decision and
+the credit pool (10)               ``fab_out_rsp_ready`` too late for a gate, and
+                                   are true in most cycles
+the arbiter, the output and input  change at most edges or must clear each cycle
+stages' pointers, counts and
+flags, the port stages'
+``tx_valid``, credit return
+pulses and ``config_load``
+================================== =================================================
+
+In all, 630 of the partition's 6,575 registers (synthesis of commit aec18e5)
+and 179 of the top's 7,703 (80 of them on ``clk_axi``) are not gated.
+
+The gating was checked by the testbench and by sign-off's design, bench,
+coverage and mutant checks on the RTL of commits 3dc255c and aec18e5
+(:doc:`design_review`, Review of the clock-gating plan). The top's synthesis,
+the layouts, the clock tree with the new gates, timing, equivalence, the
+gate-level runs, the scan shift and four-state simulations and sign-off power
+have not been run on release 1.2's RTL.
+
 Resets
 ------
 
@@ -366,14 +720,15 @@ Receive pipeline
 ~~~~~~~~~~~~~~~~
 
 Cycle 0 is the cycle in which word 6 of a frame is on its latest lane input.
-The latest lane passes its delay line in one stage, so the counts do not
-depend on the skew or on ``DESKEW_DEPTH``.
+The latest lane reads the deskew row written in the cycle before, so the
+counts do not depend on the skew or on ``DESKEW_DEPTH``.
 
 ======== ================== ====================================================
 cycle    unit               register contents
 ======== ================== ====================================================
 1        ``link_lane_rx``   lane input register
-2        ``link_deskew``    first stage of the latest lane's delay line
+2        ``link_deskew``    the register file's row at ``write_row``, which
+                            the latest lane reads at its ``read_row``
 3        ``link_deskew``    aligned word
 4        ``link_rx_framer`` CRC compare (``frame_valid``, ``frame_crc_ok``);
                             ``rx_good`` and the frame's fields are valid
@@ -461,7 +816,9 @@ cycle    unit                    register contents
 ======== ======================= ===============================================
 0        (input)                 word 6 of the nacking frame on the latest lane
 1        ``link_lane_rx``        lane input register
-2        ``link_deskew``         first stage of the latest lane's delay line
+2        ``link_deskew``         the register file's row at ``write_row``,
+                                 which the latest lane reads at its
+                                 ``read_row``
 3        ``link_deskew``         aligned word
 4        ``link_rx_framer``      CRC compare; ``rx_good``, and the nack is taken
                                  in the window with no replay running
@@ -516,9 +873,17 @@ built (the head register and three entries behind it) pass 0.8.
 Deskew depth and lane lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``DESKEW_DEPTH`` is 8 words per lane: a delay line of 7 words and the aligned
-word register. The largest lane skew accepted is ``DESKEW_DEPTH`` less 2, 6
-words. Trial synthesis of the partition on the RTL of commit 3465b94, with
+``DESKEW_DEPTH`` is 8 words per lane: a register file of ``DESKEW_DEPTH``
+less 1 rows (7) and the aligned word register. Each row holds one 64-bit word
+of all four lanes and has its own clock gate. ``write_row`` counts modulo
+``DESKEW_DEPTH`` less 1 and selects the row that takes the lane input
+registers' word at the end of each cycle, so every row is written once in
+``DESKEW_DEPTH`` less 1 cycles. Each lane reads its 16 bits from the row at
+its own ``read_row`` into the aligned word register. Both indices are
+``$clog2(DESKEW_DEPTH - 1)`` bits wide and wrap after row ``DESKEW_DEPTH``
+less 2. The largest lane skew accepted is ``DESKEW_DEPTH`` less 2, 6 words.
+Trial synthesis of the partition on the RTL of commit 3465b94, which had a
+shifting delay line of 7 words per lane in place of the register file, with
 ``DESKEW_DEPTH`` set to four values, gave these logic cell counts, without
 buffers and ties:
 
@@ -536,9 +901,19 @@ A depth of 13 would come nearest the planned 17,000 cells. The depth stays at
 cycles and keeps about 4% of the planned cells spare.
 
 A lane's marker is a preamble symbol that follows at least 16 idle symbols on
-that lane, so back-to-back slots never give one. Lock is taken at the latest lane's marker when every lane has
-seen its own within ``DESKEW_DEPTH`` less 2 words, and each lane's tap is the
-age of its marker. Init frames must be far enough apart that no lane's marker
+that lane, so back-to-back slots never give one. Lock is taken at the latest
+lane's marker when every lane has seen its own within ``DESKEW_DEPTH`` less 2
+words. The row written in the cycle before holds a lane's word of age 0, so a
+lane whose marker is k words old reads ``write_row`` less 1 less k. At lock
+each ``read_row`` is loaded with ``write_row`` less the age of its lane's
+marker, the row for that age in the next cycle, and from then on it advances
+by one row with ``write_row``. After reset ``read_row`` is the last row. At
+the largest skew a lane reads the row that is written at the end of the same
+cycle, which still holds the old word. Losing lock and taking it again
+reloads every ``read_row``. The aligned words are meant to equal those of
+release 1.1's delay line, whose tap was the age of the marker. A cycle by
+cycle comparison at depths 4, 8, 12 and 16 was run outside the repository and
+is not kept in it (:doc:`design_review`, G2). Init frames must be far enough apart that no lane's marker
 can be paired with another lane's marker of the next init frame. That needs
 more than 2 x ``DESKEW_DEPTH`` - 12 idle words between word 7 of one init
 frame and the preamble of the next, so the 16 idle words that the link start

@@ -262,9 +262,27 @@ failure at 5 cycles (:doc:`protocol_model`).
 Clock gates
 -----------
 
-Wide registers that load rarely are clocked through ``link_clock_gate``, the
-wrapper of the kit's sg13g2_slgcp_1 with ``scan_en`` as its test enable. The
-partition has 17: one for each of the seven request and two response buffer
-entries and one for the beat register in ``link_rx_buffer``, one for the
-receive framer's word register, two for each class of the transmit queue, and
-one each for the transmit framer's header and payload registers.
+Registers that hold in most cycles are clocked through ``link_clock_gate``,
+the wrapper of the kit's sg13g2_slgcp_1. The partition has 44 gates. The 16
+of release 1.1 serve the seven request and two response buffer entries, the
+beat register in ``link_rx_buffer``, the head and tail of each transmit queue
+class, and the transmit framer's header and payload registers, and take
+``scan_en`` as their test enable. The 28 of release 1.2 serve the deskew's
+rows, the receive framer's five words and its CRC, the receive check's
+sequence state, the response entries' node and tag, the ledger's bitmap,
+free tag search, allocation, lookup and count stages, the transmit framer's
+CRC and the seven status counters. They take ``test_enable``
+(``scan_en | test_mode``, made once in ``link_port``).
+
+Two units changed their structure for the gates. The deskew writes one row
+of its register file per cycle instead of shifting every lane's delay line,
+and the receive framer writes each word of a slot straight to its place in
+``frame_words`` instead of shifting the words along, so that
+``frame_payload`` changes once per word and slot at the receive buffer's
+data inputs. The five ledger gates are instances of ``link_port``, fed by
+enables that the ledger gives as outputs, so that ``link_ledger`` still
+elaborates alone for its forwarding proof.
+
+Each gate's enable, the registers it serves and their flop counts, the
+registers left ungated and the rules that the gates keep are given in
+:doc:`specification` (Clock gating).

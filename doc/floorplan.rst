@@ -63,8 +63,8 @@ its scan flop, at 52% utilization of the core by standard cells and macros.
 The figures below come from the partition's flow (``make place-link_port``) on
 the RTL of commit 3465b94: the synthesis log, the outline step of the
 floorplan and the floorplan check. Synthesis of the RTL at commit 5db4956, the
-last RTL change, gives the same cell and register counts (Synthesis cell
-counts).
+last partition RTL change of release 1.1, gives the same cell and register
+counts (Synthesis cell counts).
 
 =================================================== ========================
 item                                                figure
@@ -80,6 +80,11 @@ partition outline                                   880.00 by 1,787.94 um
 utilization at the floorplan                        52.0%
 utilization after placement                         51.4%
 =================================================== ========================
+
+The clock gating of release 1.2 (commit aec18e5) adds 11 registers and 27
+clock gates. Its synthesis gives 16,868 cells, 16,144 logic cells, 6,575
+registers and 44 clock gates. The outline has not been made again from that
+netlist, and the figures in the table remain those of the frozen outline.
 
 The plan's estimate was 17,000 to 19,000 cells and about 6,000 registers,
 733,000 um2 of cells and macros, in an outline of 800 by 1,803 um. The
@@ -345,7 +350,7 @@ Scan and clock gating
 
 Scan is full scan. The partition's registers are swapped for scan flops after
 the floorplan, and after global placement they are stitched by location into
-eight chains of 820 or 821 flops each. Each chain ends in a sg13g2_dllrq_1
+eight chains of equal length (820 or 821 flops in ``rel-3``). Each chain ends in a sg13g2_dllrq_1
 lockup latch, open while the last register's clock is low, so that the next
 segment may be clocked later. The latch reaches ``scan_out`` through an AND
 gate with ``test_mode`` and an sg13g2_buf_4 placed under the port, so
@@ -358,9 +363,9 @@ chains.
 Each top chain runs from ``scan_in`` through ports 0, 1, 2 and 3, as the RTL
 connects them, and then through the top's own segment to ``scan_out``, so
 that every partition pin keeps its RTL connection and only the ``scan_out``
-ports are rewired. The top's 6,674 registers are swapped for scan flops at the
-floorplan and stitched by location after global placement into eight segments
-of about 834 flops after port 3. Each segment takes a horizontal band of the
+ports are rewired. The top's registers (7,699 in ``rel-3``) are swapped for
+scan flops at the floorplan and stitched by location after global placement
+into eight segments after port 3 (962 or 963 flops in ``rel-3``). Each segment takes a horizontal band of the
 north strip and runs from east to west, from the scan output of ``u_port3``,
 whose lockup latch ends the partition's chain, toward the scan pins on the west
 edge. A band's ``clk_axi`` registers (80 in all), which come later than the
@@ -372,12 +377,24 @@ enables, its clock gates and the four partitions through a tree of
 sg13g2_buf_4 in clusters of eight, 956 buffers in four levels (Top scan
 segment).
 
-Wide registers that load rarely are clocked through ``link_clock_gate``, the
-wrapper of the kit's sg13g2_slgcp_1 with ``scan_en`` as its test enable, so
-that every gated register shifts in scan. The partition has 17 gates, on its
-receive buffers, the receive framer's word register, the transmit queue
-entries and the transmit framer's frame registers (:doc:`partition`, Clock
-gates). The top has 19, on its 304-bit banks: the heads and skid registers of
-the two input stages, the heads and entries of the two output stages, the two
-pair registers, the lookup stage and the transmit register of each port
-stage.
+Registers that hold in most cycles are clocked through ``link_clock_gate``,
+the wrapper of the kit's sg13g2_slgcp_1. The partition has 44 gates and the
+top 58. The 16 gates of release 1.1 in the partition and the 19 in the top
+take ``scan_en`` as their test enable, and the 28 and 39 gates added in
+release 1.2 take ``scan_en | test_mode``, so every gated register shifts in
+scan. The gates, their enables and registers are listed in
+:doc:`specification` (Clock gating).
+
+In capture, with ``scan_en`` low and ``test_mode`` high, the gates of
+release 1.2 stand open and every register behind them loads at each capture
+edge. Among them, the deskew rows, the receive framer's words, both CRC
+registers and the ledger's allocation registers load where release 1.1
+shifted them or loaded them only under their own conditions. The gates of
+release 1.1 follow their enables. Eight of them were narrowed in release 1.2,
+so in capture the output stages' entries load only a beat that is stored
+behind the head, and the input stages' skid registers only a beat offered
+behind a valid head. No pattern set exists in the project, so no check
+depends on these values.
+
+The clock tree has not been built with the gates of release 1.2. The figures
+under Clock tree are those of release 1.1.

@@ -226,9 +226,9 @@ the ``clk_core`` pin. Every chain runs in this order:
 
 #. ``scan_in[k]``
 #. ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, 820 or 821 flops
-   each, every segment ending in a lockup latch
-#. the top's own segment, 962 or 963 flops, east to west along a band of the
-   north strip, its ``clk_axi`` registers last
+   each in ``oc-10``, every segment ending in a lockup latch
+#. the top's own segment, 962 or 963 flops in ``oc-10``, east to west along a
+   band of the north strip, its ``clk_axi`` registers last
 #. a lockup latch, then an AND gate with ``test_mode`` and a buffer beside the
    pin
 #. ``scan_out[k]``
@@ -247,6 +247,15 @@ chains of the routed netlists with no mismatch. ``scan_out`` is 0 while
 ``test_mode`` is low. The modes are given in
 :doc:`specification` (Modes). The SRAMs are not on the chains, and their BIST
 inputs are tied off, since memory test belongs to the chip's memory test flow.
+
+Every clock gate opens while ``scan_en`` is high, so every gated register
+shifts. In capture the gates added in release 1.2 stand open on
+``test_mode``, and every register behind them loads at each capture edge.
+The gates of release 1.1 take ``scan_en`` alone and follow their functional
+enables in capture. The gates, their test enables and the registers that they
+serve are listed in :doc:`specification` (Clock gating). The chain lengths
+above are those of release 1.1. Release 1.2 adds 11 registers to each
+partition and 4 to the top, and its chains have not been stitched yet.
 
 Power grid
 ----------

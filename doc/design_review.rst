@@ -800,8 +800,15 @@ testbench at commit 66145aa and against the sign-off outputs of ``rel-3``.
        the bitmap twice per allocated load, about 0.1 mW more. If the groups
        are kept, a test outside the testbench must hold at least 65 loads
        open on one port, so that every group is written and cleared.
-     - sign-off mutant check on the changed RTL, with every mutant drawn in
-       ``link_ledger`` listed (to be run)
+     - sign-off's design, bench, coverage and mutant checks on the RTL of
+       commit aec18e5: pass, mutants 29 of 30 and 19 of 20 caught. Of the 11
+       mutants drawn in ``link_ledger`` and at the bitmap gate's enable pin,
+       10 were caught and one (``lookup_tag`` never reset) proved
+       equivalent. The two survivors are in ``link_status`` (mutant 8,
+       counter 4 bit 15 stuck at 0, and mutant 90, counter 2's carry), which
+       no run fills. The top's checks on commit 3dc255c, with the partition
+       of 3471001: pass, 28 of 30 and 19 of 20, its survivors the
+       partition's
    * - G2
      - ``write_index`` and ``read_row`` are 3 bits wide and count modulo 7,
        which fits only a ``DESKEW_DEPTH`` of 8. The RTL accepts depths of 4
@@ -814,9 +821,11 @@ testbench at commit 66145aa and against the sign-off outputs of ``rel-3``.
      - Size ``write_index`` and ``read_row`` by ``$clog2(DESKEW_DEPTH - 1)``,
        wrap both at ``DESKEW_DEPTH - 2``, and build the rows and their gates
        in a generate loop over ``DESKEW_DEPTH - 1`` rows.
-     - own check: the partition elaborated and synthesized at depths 4, 12
-       and 16 with lock at the largest skew; ``+test=skew`` at depth 8 (to
-       be run)
+     - sign-off's bench on the RTL of commit aec18e5 at depth 8, the skew
+       run included: pass. The deskew compared cycle by cycle with release
+       1.1's at depths 4, 8, 12 and 16: run outside the repository, not in
+       the repository. The partition elaborated and synthesized at depths
+       4, 12 and 16 with lock at the largest skew (to be run)
    * - G3
      - The plans add 51 gates in the partition and 39 in the top, with
        groups from 8 flops (``u_pick_gate``, ``u_count_read_gate``,
@@ -836,6 +845,7 @@ testbench at commit 66145aa and against the sign-off outputs of ``rel-3``.
        ``step != 0 || stepped`` as enable, and give every kept gate at least
        one buffer level behind it. Each plan states the subtree of each
        gate class and the insertion that the tree builds it to.
-     - flat timing's clock report at the slow and fast corners in every
-       mode (core skew at most 0.7 ns, insertion at most 5.1 ns) and the
-       partition sign-off's clock check (to be run)
+     - synthesis of commit aec18e5: 44 gates in the partition, the
+       smallest serving 16 flops. Flat timing's clock report at the slow and
+       fast corners in every mode (core skew at most 0.7 ns, insertion at
+       most 5.1 ns) and the partition sign-off's clock check (to be run)

@@ -152,7 +152,8 @@ Receive path
 unit            job
 =============== ==============================================================
 link_lane_rx    lane input registers
-link_deskew     per-lane marker search and FIFO of ``DESKEW_DEPTH`` words,
+link_deskew     per-lane marker search, a register file of ``DESKEW_DEPTH``-1
+                rows written one row a cycle and read at each lane's row,
                 aligned word, lane lock
 link_rx_framer  slot delimiting, preamble and SFD check, CRC-32 over words 1
                 to 5, compare with word 6

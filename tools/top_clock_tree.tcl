@@ -3,7 +3,10 @@
 # since the flow's next step takes a standing tree's inverter pairs apart, and the
 # register tap's tree in the flow's own call.
 proc top_clock_trees {first_nets tap_net} {
-  set options {-sink_clustering_size 8 -distance_between_buffers 200}
+  # Buffers of drive 4 and up: with the route table and the configuration copies
+  # behind gates the register tap's tree had few leaves, and the tree builder's
+  # chains of the smallest buffer ran slow once routed (760 ps of skew against 400).
+  set options {-sink_clustering_size 8 -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
   clock_tree_synthesis -clk_nets $first_nets {*}$options -no_inverters
   set ::env(CTS_ARGS) [list -clk_nets $tap_net {*}$options -max_skew 0.25]
 }

@@ -64,6 +64,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export PORT_CONFIG = $(PROJECT_DIR)/signoff/link_port.toml
 export PORT_CLOCK = $(PORT_VIEWS)/link_port_slow.clock
 export NORTH_BUDGET_MARGIN = 0.8
+export NORTH_BUDGET_MARGIN_ROUTED = 0.55
 export SETUP_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' $(SDC_FILE))
 export HOLD_SLACK_MARGIN = 0.12
 export CAP_MARGIN = 30

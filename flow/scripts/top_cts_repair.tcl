@@ -55,9 +55,13 @@ proc top_tree_inverted {inst} {
   }
   return $inverted
 }
+# A leaf buffer is too weak for the tap's wire: on a layout with clock gates among
+# its loads one drove it with a slew of 1.8 ns and made clk_axi 2 ns late.
 set source {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clock_tap_top_out [$inst getName]] || [top_tree_inverted $inst]} continue
+  if {![string match clkbuf_*_clock_tap_top_out [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+  if {[string match *_1 [[$inst getMaster] getName]] || [string match *_2 [[$inst getMaster] getName]]} continue
+  if {[top_tree_inverted $inst]} continue
   set output [$inst getFirstOutput]
   set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
   if {$arrival eq "" || $arrival + $tap_delay > $target - 0.05} continue
@@ -83,13 +87,16 @@ for {set step 0} {$step < 16} {incr step} {
 utl::report [format "divider register at %.3f ns from %s, aimed at %.3f ns; clk_core registers at %.3f ns, clk_axi registers at %.3f ns" \
     [get_property $divider_pin arrival_max_rise] [expr {$source eq "" ? "the centre" : [[lindex $source 0] getName]}] \
     $target [top_clock_mean clk_core] [top_clock_mean clk_axi]]
+if {[get_property $divider_pin arrival_max_rise] > $target + 0.15} {
+  utl::error FLW 815 "the divider register comes more than 0.15 ns after its aim"
+}
 
 # Each partition pin is delayed by buffers until its registers, at the latency that
 # the view gives, come 0.15 ns before the mean of the top's registers, the earliest
 # that the core skew allows them. After global routing the pins are moved again to
 # split the hold margin of the lane ports, whose registers lie at the far end of the
 # partition's tree.
-set partition_latency [top_partition_latency [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
+set partition_latency [top_partition_latency $::env(PORT_CLOCK)]
 set target [expr {[top_clock_mean clk_core] - $partition_latency - 0.15}]
 utl::report [format "partition pins aimed at %.3f ns, %.3f ns before the top's registers" $target $partition_latency]
 foreach partition {u_port0 u_port1 u_port2 u_port3} {

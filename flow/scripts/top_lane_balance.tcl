@@ -12,7 +12,7 @@ proc top_lane_slacks {partition} {
   list [top_hold_slack [get_pins $partition/lane_rx_data*]] [top_hold_slack [get_ports lane_tx_data_$index*]]
 }
 
-set partition_latency [top_partition_latency [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
+set partition_latency [top_partition_latency $::env(PORT_CLOCK)]
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   estimate_parasitics -global_routing

@@ -120,20 +120,16 @@ proc top_clock_mean {clock} {
   expr {$sum / $count}
 }
 
-# the partition's own clock latency, midway between the early and late tree paths of
-# its slow view at a sharp edge
-proc top_partition_latency {lib} {
-  set channel [open $lib]
+# the partition's own clock latency: the mean arrival at its registers and SRAMs
+# from its clock pin, as its slow view was written. The midpoint of the view's
+# early and late tree paths lay 0.18 ns below the mean once the partition had
+# clock gates, which left the partitions late against the top's registers.
+proc top_partition_latency {file} {
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  set pin [string first {pin("clk_core")} $text]
-  set latency {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $pin]
-    if {$at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)} $text -> value]} {
-      utl::error FLW 806 "no $kind at clk_core in $lib"
-    }
-    lappend latency $value
+  if {![regexp {mean_clock_arrival_ns\s+([0-9.]+)} $text -> latency]} {
+    utl::error FLW 806 "no mean clock arrival in $file"
   }
-  expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}
+  return $latency
 }

@@ -140,11 +140,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # lockup latch after the last register, open while its clock is low
+  # Lockup latch after the last register, open while its clock is low, beside the
+  # scan_out pin: the wire from the register then has the half period that the
+  # latch adds, and the latch's own output path to the pin stays short.
   set tail [lindex $order end]
-  lassign [top_scan_centre $tail] x y
-  set latch [top_scan_cell $::env(SCAN_LOCKUP) "top_scan_lockup_$chain" $x $y]
-  set tie [top_scan_cell sg13g2_tiehi "top_scan_lockup_tie_$chain" $x $y]
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2]}]
+  set latch [top_scan_cell $::env(SCAN_LOCKUP) "top_scan_lockup_$chain" $x [$pin yMin]]
+  set tie [top_scan_cell sg13g2_tiehi "top_scan_lockup_tie_$chain" $x [$pin yMin]]
   set tie_net [odb::dbNet_create $block "top_scan_lockup_tie_${chain}_out"]
   [$latch findITerm D] connect $previous
   [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]

@@ -29,6 +29,8 @@ export EQUIV_REMOVED_PORTS = scan_out
 # floorplan
 export FLOORPLAN_WIDTH = 880
 export FLOORPLAN_UTILIZATION = 0.52
+# frozen outline: 469 rows, 880.00 x 1787.94 um
+export FLOORPLAN_ROWS = 469
 export FLOORPLAN_MARGIN = 4.8
 export MACRO_HALO = 10
 export MACRO_PIN_HALO = 20

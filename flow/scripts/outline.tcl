@@ -37,9 +37,16 @@ set margin_x [expr {ceil($::env(FLOORPLAN_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(FLOORPLAN_MARGIN) / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 set rows [expr {int(ceil($area / $::env(FLOORPLAN_UTILIZATION) / $core_width / $row_height))}]
+
+# The outline is frozen: its rows stay as sized at the freeze, whatever the
+# netlist now needs at the set utilization.
+if {[info exists ::env(FLOORPLAN_ROWS)] && $::env(FLOORPLAN_ROWS) ne ""} {
+  utl::report "Outline: $rows rows at [format %.1f [expr {100 * $::env(FLOORPLAN_UTILIZATION)}]]% utilization, frozen at $::env(FLOORPLAN_ROWS)"
+  set rows $::env(FLOORPLAN_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-utl::report "Outline: cells and macros [format %.0f $area] um2 after the scan swap, core [format %.2f $core_width] x [format %.2f $core_height] um in $rows rows, die [format %.2f $die_width] x [format %.2f $die_height] um"
+utl::report "Outline: cells and macros [format %.0f $area] um2 after the scan swap, core [format %.2f $core_width] x [format %.2f $core_height] um in $rows rows ([format %.1f [expr {100 * $area / $core_width / $core_height}]]% utilization), die [format %.2f $die_width] x [format %.2f $die_height] um"

@@ -40,9 +40,11 @@ source [file join [file dirname [info script]] top_fastroute.tcl]
 global_route -start_incremental
 
 # Pins over their capacitance limit at the extracted loads, with a small margin
-# since the new wires are estimated.
+# since the new wires are estimated. Setup is repaired to 0.3 ns, since flat timing,
+# which takes the mean clock arrival over both levels, read port paths up to 0.17 ns
+# worse than this session does.
 repair_design -cap_margin 5 -slew_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0

@@ -8,7 +8,8 @@ export PARTITION_SDC = $(PROJECT_DIR)/constraints/link_port.func.sdc
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# SRAM data inputs read about 0.05 ns less hold in flat timing than alone
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl

@@ -44,7 +44,7 @@ global_route -start_incremental
 # which takes the mean clock arrival over both levels, read port paths up to 0.17 ns
 # worse than this session does.
 repair_design -cap_margin 5 -slew_margin 10
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0

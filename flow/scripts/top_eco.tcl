@@ -40,11 +40,17 @@ source [file join [file dirname [info script]] top_fastroute.tcl]
 global_route -start_incremental
 
 # Pins over their capacitance limit at the extracted loads, with a small margin
-# since the new wires are estimated. Setup is repaired to 0.3 ns, since flat timing,
-# which takes the mean clock arrival over both levels, read port paths up to 0.17 ns
-# worse than this session does.
+# since the new wires are estimated. In func, setup is repaired to 0.3 ns at every
+# endpoint, since flat timing, which takes the mean clock arrival over both levels,
+# read port paths up to 0.17 ns worse than this session does. In shift the same
+# margin made repair string inverters from scan_out pins across the die, so it
+# stays at 0.1 ns there.
 repair_design -cap_margin 5 -slew_margin 10
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
+if {[string match *.func.sdc $::env(MODE_SDC)]} {
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
+} else {
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+}
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0

@@ -228,7 +228,7 @@ net six levels, about 0.7 ns at the slow corner.
 The divider register ``u_clock_divider.phase`` is a core-domain sink and lies
 inside the 0.7 ns window like every other. After the tree is built, its tap is
 moved from the centre onto the net of the register tree that arrives closest
-below 0.45 ns before the mean of the top's core registers and lies nearest,
+below 0.35 ns before the mean of the top's core registers and lies nearest,
 and buffers make up the rest. It therefore sits at the early side of the
 window. ``clk_axi``'s registers follow it by the register's clock to output,
 the mux and their tree, and are reported as a group of their own with that

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_partition_clock.tcl]
 
-# The divider register is a core sink: it is clocked 0.45 ns before the mean of the
+# The divider register is a core sink: it is clocked 0.35 ns before the mean of the
 # top's core registers, the early side of the 0.7 ns window, so that the crossings
 # from clk_axi into clk_core, which lose clk_axi's offset from their 7.5 ns, keep as
 # much as the window allows. Its tap moves from the centre onto the register tree's
@@ -28,7 +28,7 @@ foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
 if {![llength $divider_pin]} {
   utl::error FLW 807 "no divider register at the clock mux"
 }
-set target [expr {[top_clock_mean clk_core] - 0.45}]
+set target [expr {[top_clock_mean clk_core] - 0.35}]
 set tap [$block findInst clock_tap_divider]
 set tap_input [$tap findITerm A]
 set tap_delay [expr {[get_property $divider_pin arrival_max_rise] - [get_property [get_pins clock_tap_divider/A] arrival_max_rise]}]

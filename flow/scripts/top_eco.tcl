@@ -39,6 +39,48 @@ remove_fillers
 source [file join [file dirname [info script]] top_fastroute.tcl]
 global_route -start_incremental
 
+# In shift, the inverters that earlier repairs strung between each scan_out AND gate
+# and its pin go: placed across the die, they took 2.5 ns on a wire of 10 um. An
+# odd chain keeps its last inverter for the polarity.
+if {[string match *.shift.sdc $::env(MODE_SDC)]} {
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match top_scan_out_gate_* [$gate getName]]} continue
+    set net [[$gate findITerm X] getNet]
+    set chain {}
+    while {![llength [$net getBTerms]]} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set inst [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+      lappend chain $inst
+      set net [[$inst getFirstOutput] getNet]
+    }
+    if {![llength [$net getBTerms]] || [llength $chain] < 2} continue
+    set target $net
+    if {[llength $chain] % 2} {
+      set chain [lrange $chain 0 end-1]
+      set target [[[lindex $chain end] getFirstOutput] getNet]
+    }
+    set output [$gate findITerm X]
+    set first [$output getNet]
+    $output disconnect
+    foreach inst $chain {
+      set inner [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      if {$inner ne $target && [llength [$inner getITerms]] == 0} {
+        odb::dbNet_destroy $inner
+      }
+    }
+    if {[llength [$first getITerms]] == 0} {
+      odb::dbNet_destroy $first
+    }
+    $output connect $target
+    dict unset before [$gate getName]
+    incr removed [llength $chain]
+  }
+  utl::report "scan_out: $removed repair inverters removed"
+}
+
 # Pins over their capacitance limit at the extracted loads, with a small margin
 # since the new wires are estimated. In func, setup is repaired to 0.3 ns at every
 # endpoint, since flat timing, which takes the mean clock arrival over both levels,

@@ -74,7 +74,18 @@ if {[string match *.shift.sdc $::env(MODE_SDC)]} {
     if {[llength [$first getITerms]] == 0} {
       odb::dbNet_destroy $first
     }
-    $output connect $target
+    # the pin keeps a buffer of its own, beside it
+    if {[llength [$target getBTerms]]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$gate getName]_port_buffer"]
+      set inner [odb::dbNet_create $block "[$gate getName]_port"]
+      $output connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $target
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+    } else {
+      $output connect $target
+    }
     dict unset before [$gate getName]
     incr removed [llength $chain]
   }

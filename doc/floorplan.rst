@@ -83,8 +83,10 @@ utilization after placement                         51.4%
 
 The clock gating of release 1.2 (commit aec18e5) adds 11 registers and 27
 clock gates. Its synthesis gives 16,868 cells, 16,144 logic cells, 6,575
-registers and 44 clock gates. The outline has not been made again from that
-netlist, and the figures in the table remain those of the frozen outline.
+registers and 44 clock gates. The outline stays frozen at 469 rows
+(``FLOORPLAN_ROWS``), where that netlist takes 52.0% at the floorplan; sized
+afresh at 52% it would have taken one row more and broken the locked die
+area.
 
 The plan's estimate was 17,000 to 19,000 cells and about 6,000 registers,
 733,000 um2 of cells and macros, in an outline of 800 by 1,803 um. The
@@ -396,5 +398,11 @@ behind the head, and the input stages' skid registers only a beat offered
 behind a valid head. No pattern set exists in the project, so no check
 depends on these values.
 
-The clock tree has not been built with the gates of release 1.2. The figures
-under Clock tree are those of release 1.1.
+The clock trees of release 1.2 are built over the gates at both levels. The
+top's tree builder calls take buffers of drive 4 to 16 only, since with most
+of the top's registers behind gates the tap tree's balancing chains of the
+smallest buffer ran slow once routed. The flat clock report of ``oc-11``
+gives the core domain an insertion of up to 4.352 ns and a skew of 0.529 ns
+at the slow corner (0.274 ns fast), and the ``clk_axi`` registers up to
+5.038 ns. Figures under Clock tree that name ``rel-3`` are those of release
+1.1.

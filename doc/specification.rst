@@ -402,11 +402,9 @@ Gates of the top
 ~~~~~~~~~~~~~~~~
 
 Instance names are relative to ``link_top``. The route table's ``rst_n`` is
-the configuration reset. Flop counts are those of the RTL. The top has not
-been synthesized at release 1.2. Counted against the synthesis of release 1.1
-(run ``rel-3``: 7,699 registers, 5,774 behind 19 gates, the input stages'
-heads and skid registers at 303 flops), 7,524 of its 7,703 registers are
-behind the 58 gates.
+the configuration reset. Flop counts are those of the RTL. In the sign-off
+of release 1.2 (``lt-so-12``, power breakdown ``pw-2``) 7,527 of the top's
+7,711 registers, latches included, are behind the 58 gates.
 
 .. list-table::
    :header-rows: 1
@@ -550,10 +548,11 @@ and 179 of the top's 7,703 (80 of them on ``clk_axi``) are not gated.
 
 The gating was checked by the testbench and by sign-off's design, bench,
 coverage and mutant checks on the RTL of commits 3dc255c and aec18e5
-(:doc:`design_review`, Review of the clock-gating plan). The top's synthesis,
-the layouts, the clock tree with the new gates, timing, equivalence, the
-gate-level runs, the scan shift and four-state simulations and sign-off power
-have not been run on release 1.2's RTL.
+(:doc:`design_review`, Review of the clock-gating plan), and at release 1.2
+by the full sign-off of both levels (``so-13``, ``lt-so-12``: equivalence,
+gate-level runs, clock and clock-gating checks in every mode and corner,
+power) and the own checks (``oc-11``: flat timing and the clock report with
+every gated sink, scan shift through all eight chains, four-state check).
 
 Resets
 ------
@@ -989,35 +988,50 @@ instance's mean clock arrival, and for an output, the period less the setup
 uncertainty, the partition's side and the flat slack. The budgets were set
 from the worst share over the four instances in two routes of the top with
 this floorplan (``oc-8`` and ``oc-9``), where a group's worst share moved by up
-to 0.75 ns between the two, plus that 0.75 ns. Flat timing judges every share
-against its group's budget and fails where one is over it (:doc:`design_review`,
-B3). The table gives the shares on the signed-off layout of run ``rel-3``
-(``oc-10``), in ns.
+to 0.75 ns between the two, plus that 0.75 ns. Flat timing fails where a
+share comes closer than 0.5 ns to its group's budget (:doc:`design_review`,
+B3 and F2).
 
-=================== ===== ======= ======= ======= ======= ======= ======
-group               dir   budget  u_port0 u_port1 u_port2 u_port3 margin
-=================== ===== ======= ======= ======= ======= ======= ======
-``rx_data``         out   4.50    3.35    2.60    2.80    3.26    1.15
-``rx_header``       out   4.25    4.14    3.35    2.29    3.13    0.11
-``rx_valid``        out   5.50    4.79    1.70    2.02    4.27    0.71
-``rx_pending_*``    out   5.50    4.73    4.24    4.10    4.32    0.77
-``tx_credit_*``     out   1.75    0.81    0.87    1.29    0.82    0.46
-``status_data``     out   6.00    3.04    3.24    4.05    4.30    1.70
-``tx_data``         in    3.00    1.09    0.70    0.72    1.11    1.89
-``tx_header``       in    3.25    1.66    1.12    1.10    1.64    1.59
-``tx_valid``        in    3.00    1.06    1.35    1.18    1.13    1.65
-``rx_grant_*``      in    5.00    2.46    2.14    1.15    2.30    2.54
-``cfg_*``           in    3.50    1.30    1.75    1.33    1.83    1.67
-``status_select``   in    2.25    0.71    0.88    0.82    0.79    1.37
-``rst_n``           in    3.50    1.14    1.72    2.24    2.32    1.18
-=================== ===== ======= ======= ======= ======= ======= ======
+On the release 1.1 layout ``rx_header`` at ``u_port0`` took 4.14 ns of its
+4.25 ns. Its worst path ran from the partition's output buffer (drive 1) over
+530 um to the pair merge's header select, on into the opcode decode of the
+node fill (a three-input NOR with six loads, 350 um further north) and to the
+``pair_header`` register above ``u_port1``. Every cell on it was of the
+smallest drive, with slews of 1.1 to 1.2 ns, because the path met setup by
+1.5 ns: the partition's output arrives well inside its budget, and the top's
+repair stopped at zero slack, so nothing in the top's flow saw the budget. The
+share therefore drifted with each route. The top's repair now holds every
+north-edge pin of every instance to its group's budget less a margin
+(``flow/scripts/top_budgets.tcl``): each partition output gets a maximum
+delay through it to the top's registers, and each input a maximum delay to
+it, both computed from the partition's mean clock arrival, which the
+partition's views write for each corner. The margin is 0.8 ns after the clock
+tree, where the top's share is estimated, and 0.55 ns in the post-route
+repair on extracted parasitics. The budgets themselves are unchanged, so the
+partition is signed off against the same figures.
 
-On the release 1.0 layout the top took up to 5.77 ns on ``tx_data``, 5.64 ns
-on ``tx_header`` and 5.50 ns on ``cfg_*``, from one register for all four
-partitions in the middle of the north strip. The closest group on the
-signed-off layout is ``rx_header`` at ``u_port0``, 0.11 ns inside its budget:
-its share rose from 3.47 ns to 4.14 ns between routes, so a later route of the
-top can miss it, and the verdict of flat timing then fails.
+The table gives the shares on the signed-off layout of release 1.2 (run
+``rel-5``, own checks ``oc-11``), in ns, with each group's margin and the worst
+share of release 1.1 (``oc-10``) for comparison. Every group keeps at least
+0.5 ns; the closest is ``tx_credit_*`` at ``u_port2``.
+
+=================== ===== ======= ======= ======= ======= ======= ====== =======
+group               dir   budget  u_port0 u_port1 u_port2 u_port3 margin 1.1 max
+=================== ===== ======= ======= ======= ======= ======= ====== =======
+``rx_data``         out   4.50    2.74    3.46    1.98    2.56    1.04   3.35
+``rx_header``       out   4.25    2.87    3.05    2.53    2.93    1.20   4.14
+``rx_valid``        out   5.50    4.23    1.82    2.03    4.16    1.27   4.79
+``rx_pending_*``    out   5.50    4.44    4.11    3.77    4.33    1.06   4.73
+``tx_credit_*``     out   1.75    0.78    0.66    0.94    0.67    0.81   1.29
+``status_data``     out   6.00    3.14    2.88    4.05    4.73    1.27   4.30
+``tx_data``         in    3.00    1.11    0.86    0.77    1.27    1.73   1.11
+``tx_header``       in    3.25    1.88    1.36    1.07    1.36    1.37   1.66
+``tx_valid``        in    3.00    1.30    1.23    1.15    1.39    1.61   1.35
+``rx_grant_*``      in    5.00    2.54    1.26    1.10    2.47    2.46   2.46
+``cfg_*``           in    3.50    1.62    1.61    1.52    1.67    1.83   1.83
+``status_select``   in    2.25    0.80    0.66    0.73    0.93    1.32   0.88
+``rst_n``           in    3.50    1.21    1.72    1.39    1.74    1.76   2.32
+=================== ===== ======= ======= ======= ======= ======= ====== =======
 
 Every minimum is 0 ns but that of the lane inputs, because the top owns the
 wires between the levels and pads them for hold. Since the north budgets leave
@@ -1245,55 +1259,55 @@ that RTL, coverage reaches 99.8% of lines and 98.5% of branches at the top
 levels. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-The top's RTL has changed once since, at commit 3cbd796, for the findings N1
-to N5 (:doc:`design_review`, Review of the north-edge plan). That change adds
-the port stages and loads ``read_hold`` only in the ``clk_core`` cycle before
-the ``clk_axi`` edge that takes it. The partition's RTL is unchanged.
+The top's RTL changed at commit 3cbd796 for the findings N1 to N5
+(:doc:`design_review`, Review of the north-edge plan): the port stages, and
+``read_hold`` loaded only in the ``clk_core`` cycle before the ``clk_axi`` edge
+that takes it. Both levels' RTL changed for release 1.2, at commits aec18e5
+(partition) and 3dc255c (top), for finding F1: the clock gates of the section
+Clock gating, after the review G1 to G3. No port and no cycle at a port
+changed.
 
-The frozen outline is a partition of 880.00 by 1,787.94 um at 52.0%
-utilization at the floorplan (53.5% routed, cells, taps and macros over the
+The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
+utilization at the floorplan, 55.3% routed, cells, taps and macros over the
 core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row
-40 um apart (39.68 um as drawn) and a north strip of 656.46 um.
+40 um apart (39.68 um as drawn) and a north strip of 660.24 um.
 
-The design is signed off at release 1.1. One ``make signoff`` from an empty
-build folder at commit 049fd0e (run ``rel-3``) rebuilt both levels from the
-RTL to GDS, the top's two post-route repairs included, and ended SIGNOFF PASS
-on the partition (``so-11``, 29 checks) and on the top (``lt-so-10``, 30
-checks) with the locked limits and their die-area goals, and the project's own
-checks passed on the same build (``oc-10``), flat timing on the sign-off's
-parasitics of both levels and its verdict on the north-edge shares among them.
-Nothing is pending. Release 1.0, commit 8acd430, was signed off by the run
-``rel-1`` at 83d5601, whose layout missed flat setup by 75 ps on the
-sign-off's parasitics, which the project's flat check did not then read
+The design is signed off at release 1.2. One ``make signoff`` from an empty
+build folder at commit bd4c4dc (run ``rel-5``, 45 minutes) rebuilt both levels
+from the RTL to GDS, the top's two post-route repairs included, and ended
+SIGNOFF PASS on the partition (``so-13``, 29 checks) and on the top
+(``lt-so-12``, 30 checks) with the locked limits, their die-area goals and the
+project's power goals, and the project's own checks passed on the same build
+(``oc-11``), flat timing with its share verdict and 0.5 ns margin among them.
+Nothing is pending. Release 1.1 (commit 049fd0e, run ``rel-3``) and release
+1.0 (commit 8acd430, run ``rel-1``) stay buildable from their commits
 (``runs/release.rst``). The kit's extra DRC rules are left out of the top's
-sign-off, as its configuration states. Run apart on the same layout, they
-found only off-grid Metal1 pin shapes inside the kit's SRAMs, and their extra
-deck gave no result within the session (``runs/release.rst``). Neither level
-has metal fill or a density check.
+sign-off, as its configuration states; their run apart is recorded in
+``runs/release.rst``. Neither level has metal fill or a density check.
 
 ==================================== ================== =====================
-figure                               partition (so-11)  top (lt-so-10)
+figure                               partition (so-13)  top (lt-so-12)
 ==================================== ================== =====================
-setup slack, worst, slow             +0.540 ns          +0.303 ns
-hold slack, worst, fast              +0.080 ns          +0.093 ns
-clock latency, slow                  1.418 ns           4.450 ns
-port skew                            0.129 ns           0.471 ns
-static drop, VDD                     0.028%             0.25%
-cell area                            582,649 um2        754,014 um2
-power, workload                      29.6 mW            160.3 mW
+setup slack, worst, slow             +0.480 ns          +0.367 ns
+hold slack, worst, fast              +0.054 ns          +0.101 ns
+clock latency, slow                  1.578 ns           4.989 ns
+static drop, VDD                     0.023%             0.35%
+cell area                            611,090 um2        775,141 um2
+power, workload                      19.18 mW           103.68 mW
+power, workload, release 1.1         29.60 mW           160.34 mW
 ==================================== ================== =====================
 
-The top's clock latency and port skew of sign-off take the ``clk_axi``
-registers, which follow the divider, with the core. Over the core domain the
-flat clock report gives an insertion of 4.058 ns and a skew of 0.623 ns at
-the slow corner (``oc-10``).
+The top's clock latency of sign-off takes the ``clk_axi`` registers, which
+follow the divider, with the core. Over the core domain the flat clock report
+gives an insertion of 4.352 ns and a skew of 0.529 ns at the slow corner, and
+the ``clk_axi`` registers up to 5.038 ns (``oc-11``).
 
 The layouts and the clock budgets as built are described in :doc:`floorplan`.
 
-All twelve testbench runs pass on the RTL at commit 049fd0e, at both levels,
+All twelve testbench runs pass on the RTL at commit bd4c4dc, at both levels,
 with ``frame_interval_cycles`` 8, ``nack_replay_cycles`` 8,
 ``random_order_frame_interval_cycles`` 10.84 and ``lane_to_fabric_cycles`` 14.
 They also pass on the synthesized and the final netlists of both levels in
 sign-off's gate-level runs, and the coverage and mutant checks pass at both
-levels (``so-11``, ``lt-so-10``). :doc:`design_review` gives the check behind each finding and
+levels (``so-13``, ``lt-so-12``). :doc:`design_review` gives the check behind each finding and
 its result.

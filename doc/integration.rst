@@ -285,19 +285,33 @@ them.
 Power
 -----
 
-Sign-off computes power at the typical corner with the activity of the
-testbench's sustained workload, in function:
+Power is given at the typical corner (1.20 V, 25 C) for three uses of the
+block. The workload is sign-off's, with the activity of the testbench's
+sustained run in function. Idle has the four links trained and no fabric or
+AXI4-Lite request. Shift is scan shift at 25 MHz with random data in every
+chain. Idle and shift are computed by ``make mode-power`` from simulations of
+the final netlists of their own, with sign-off's typical parasitics
+(``runs/mode_power.rst``). The top's figures contain the four partitions.
 
-=========== ============ ============
-level       power (mW)   run
-=========== ============ ============
-link_top    160.3        ``lt-so-10``
-link_port   29.6         ``so-11``
-=========== ============ ============
+=========== ========= ============= ========== ============ =================
+level       release   workload (mW) idle (mW)  shift (mW)   runs
+=========== ========= ============= ========== ============ =================
+link_port   1.1       29.60         15.38      20.70        so-11, mp-3
+link_port   1.2       19.18         7.46       21.33        so-13, mp-4
+link_top    1.1       160.34        79.61      113.13       lt-so-10, mp-3
+link_top    1.2       103.68        34.51      117.04       lt-so-12, mp-4
+=========== ========= ============= ========== ============ =================
 
-The top's figure contains the four partitions. Sign-off leaves glitch power
-out, since the activity comes from a simulation without cell delays. Shift
-and capture power were not computed.
+In release 1.2 shift takes more than the workload at both levels, since the
+clock gates stand open in test mode and every register shifts. The static
+drop at shift power was not computed with the shift activity. Scaled from
+sign-off's drop at the workload by the power, it is about 0.025% in the
+partition (0.023% at 19.18 mW) and 0.40% at the top (0.35% at 103.68 mW),
+inside the 2.0% and 1.0% shares; the scaling assumes that the current spreads
+over the grid as in the workload, which shift does not guarantee. Sign-off
+leaves glitch power out, since the activity comes from simulations without
+cell delays, and so do the idle and shift figures. Capture power was not
+computed.
 
 Partition budgets
 -----------------

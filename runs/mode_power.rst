@@ -86,7 +86,7 @@ Release 1.1 was run at commit 8250eeb as run mp-3, from a clean export of that
 commit, with 4 threads::
 
   make -f scripts/checks.mk mode-power mode-power-check mode-power-case \
-    MODE_POWER_BUILD=/var/cache/qena/rel3/build MODE_POWER_DIR=build/modepower/mp-3 \
+    MODE_POWER_BUILD=<the build folder of rel-3> MODE_POWER_DIR=build/modepower/mp-3 \
     CHECKS_BUILD=build/modepower/mp-3/checks
 
 The build is rel-3's, made from commit 049fd0e.
@@ -215,4 +215,28 @@ Open points
 Release 1.2
 -----------
 
-Written from the release run of 1.2.
+Run ``mp-4``: ``make mode-power mode-power-check mode-power-case``, part of
+``make signoff`` in run ``rel-5`` (commit bd4c4dc), on that run's final
+netlists and typical parasitics. All four links were up at cycle 241; the
+idle window held no fabric beat and no link-down sample. The shift window
+passed its bit-by-bit compare on all eight chains. ``mode-power-check``
+reproduced sign-off's 19.176 mW workload power of link_port within 0.004%,
+and ``mode-power-case`` failed on its three bad inputs, as it must.
+
+========== ====== ========== ============= ============== ============ ==========
+level      mode   total (mW) internal (mW) switching (mW) leakage (mW) annotated
+========== ====== ========== ============= ============== ============ ==========
+link_port  idle   7.463      5.815         1.640          0.0081       99.74%
+link_port  shift  21.334     16.623        4.703          0.0082       99.74%
+link_top   idle   34.507     26.529        7.935          0.0433       99.81%
+link_top   shift  117.037    87.675        29.318         0.0438       99.81%
+========== ====== ========== ============= ============== ============ ==========
+
+At the top the partitions take 7.462 mW each in idle and 21.46 to 21.59 mW
+in shift, and the top's own cells 4.658 mW and 30.928 mW. Idle power fell
+from 15.38 to 7.46 mW in the partition and from 79.61 to 34.51 mW at the top.
+Shift power rose slightly (20.70 to 21.33 mW in the partition) and now
+exceeds the workload's at both levels, because the gates stand open in test
+mode and every register shifts. The static drop at shift power was not
+computed with the shift activity; integration notes give an estimate scaled
+from sign-off's drop by the power.

@@ -183,4 +183,115 @@ without cell delays, so glitch power is not in it.
 Release 1.2
 -----------
 
-It is written from the release run of 1.2 with the same script.
+Run ``pw-2``: ``make power-reports``, the last step of ``make signoff`` in
+run ``rel-5`` (commit bd4c4dc), read that run's sign-off output of both levels
+with the script of this record. Both totals equal sign-off's ``power_mw``.
+
+link_port, 19.176 mW (release 1.1: 29.599 mW)::
+
+  power by unit and class, mW
+  unit                     load       hold      gated clock tree clock gates combinational       SRAM fill tap antenna partitions      total
+  (unnamed logic)         0.011          -      0.004      3.400          -      3.460          -      0.000          -      6.875
+  u_control               0.005      0.127          -          -          -          -          -          -          -      0.132
+  u_credit_ledger         0.104      0.271      0.116          -          -      0.000          -          -          -      0.490
+  u_deskew                0.825      0.218      1.224          -      0.026      0.000          -          -          -      2.292
+  u_lane_rx               0.540          -          -          -          -          -          -          -          -      0.540
+  u_lane_tx               0.487          -          -          -          -          -          -          -          -      0.487
+  u_ledger                0.011      0.109          -          -          -      0.000      0.271          -          -      0.391
+  u_ledger_alloc_gate          -          -          -          -      0.002          -          -          -          -      0.002
+  u_ledger_count_gate          -          -          -          -      0.003          -          -          -          -      0.003
+  u_ledger_lookup_gate          -          -          -          -      0.003          -          -          -          -      0.003
+  u_ledger_search_gate          -          -          -          -      0.003          -          -          -          -      0.003
+  u_ledger_used_gate          -          -          -          -      0.003          -          -          -          -      0.003
+  u_replay                0.058      0.276          -          -          -          -          -          -          -      0.334
+  u_replay_hi                 -      0.187          -          -          -      0.000      1.289          -          -      1.476
+  u_replay_lo                 -      0.188          -          -          -      0.000      1.306          -          -      1.494
+  u_rx_buffer             0.076      0.092      1.291          -      0.025      0.000          -          -          -      1.485
+  u_rx_check              0.012      0.012      0.015          -      0.004          -          -          -          -      0.042
+  u_rx_framer             0.048          -      1.022          -      0.024      0.000          -          -          -      1.094
+  u_status                0.039      0.262      0.135          -      0.018      0.000          -          -          -      0.453
+  u_tx_framer             0.093      0.121      0.593          -      0.012      0.000          -          -          -      0.818
+  u_tx_queue              0.048      0.041      0.660          -      0.010      0.000          -          -          -      0.759
+  total                   2.357      1.902      5.059      3.400      0.132      3.460      2.866      0.000      0.000     19.176
+  
+  registers by unit and class
+  unit                     load       hold      gated      total
+  (unnamed logic)             2          0          6          8
+  u_control                   1         22          0         23
+  u_credit_ledger            17         48        265        330
+  u_deskew                   88         36        448        572
+  u_lane_rx                  64          0          0         64
+  u_lane_tx                  64          0          0         64
+  u_ledger                    2         19          0         21
+  u_replay                    9         51          0         60
+  u_replay_hi                 0         32          0         32
+  u_replay_lo                 0         32          0         32
+  u_rx_buffer                13         18       2914       2945
+  u_rx_check                  2          2         20         24
+  u_rx_framer                 6          0        352        358
+  u_status                    6         47        392        445
+  u_tx_framer                13         23        352        388
+  u_tx_queue                  8          7       1202       1217
+  total                     295        337       5951       6583
+  registers include 8 latches
+  
+  registers behind a clock gate: 5951 of 6583 (90.4%)
+  register clock edges at which the register holds: 77.7% (9.986e+10 of 1.285e+11 rising edges per second)
+  
+  sum of power/instances.tsv: 19.176 mW
+  sign-off power_mw 19.176 (macro_power_mw 2.866, this level's SRAMs)
+
+link_top, 103.675 mW with its partitions, 26.970 mW of its own (release 1.1:
+160.340 and 41.945 mW)::
+
+  power by unit and class, mW
+  unit                     load       hold      gated clock tree clock gates combinational       SRAM fill tap antenna partitions      total
+  (unnamed logic)             -      0.013      0.001      7.297          -      7.813          -      0.000          -     15.124
+  u_axi_regs                  -      0.225      0.006          -      0.004      0.000          -          -          -      0.234
+  u_clock_divider         0.011      0.012          -      0.011          -      0.000          -          -          -      0.033
+  u_credit_pool           0.017      0.040          -          -          -          -          -          -          -      0.057
+  u_dispatch              0.090      0.038      2.859          -      0.024      0.000          -          -          -      3.011
+  u_merge                 0.185      0.110      5.553          -      0.030      0.000          -          -          -      5.878
+  u_port0                     -          -          -          -          -          -          -          -     19.176     19.176
+  u_port1                     -          -          -          -          -          -          -          -     19.176     19.176
+  u_port2                     -          -          -          -          -          -          -          -     19.176     19.176
+  u_port3                     -          -          -          -          -          -          -          -     19.176     19.176
+  u_reset_axi                 -      0.006          -          -          -      0.000          -          -          -      0.006
+  u_reset_core                -      0.012          -          -          -          -          -          -          -      0.012
+  u_route_table               -          -      0.019          -      0.065          -          -          -          -      0.083
+  u_stage0                0.021      0.006      0.599          -      0.006      0.000          -          -          -      0.631
+  u_stage1                0.022      0.006      0.585          -      0.005      0.000          -          -          -      0.618
+  u_stage2                0.020      0.006      0.590          -      0.006      0.000          -          -          -      0.622
+  u_stage3                0.020      0.006      0.628          -      0.006      0.000          -          -          -      0.660
+  total                   0.385      0.479     10.840      7.308      0.145      7.813      0.000      0.000     76.705    103.675
+  
+  registers by unit and class
+  unit                     load       hold      gated      total
+  (unnamed logic)             0          5          3          8
+  u_axi_regs                  0         78         70        148
+  u_clock_divider             1          2          0          3
+  u_credit_pool               3          7          0         10
+  u_dispatch                 16          7       1550       1573
+  u_merge                    26         19       3040       3085
+  u_reset_axi                 0          2          0          2
+  u_reset_core                0          2          0          2
+  u_route_table               0          0       1536       1536
+  u_stage0                    3          1        332        336
+  u_stage1                    3          1        332        336
+  u_stage2                    3          1        332        336
+  u_stage3                    3          1        332        336
+  total                      58        126       7527       7711
+  registers include 8 latches
+  
+  registers behind a clock gate: 7527 of 7711 (97.6%)
+  register clock edges at which the register holds: 64.6% (7.107e+10 of 1.1e+11 rising edges per second)
+  
+  sum of power/instances.tsv: 26.970 mW
+  sign-off power_mw 103.675, less macro_power_mw 76.705 (4 partitions, each by its own run): 26.970 mW
+
+The registers that stay ungated in the partition are mainly the lane
+registers, the deskew's aligned word and counters and the SRAM wrappers'
+read registers; at the top, the ``clk_axi`` registers, the divider, the
+synchronizers and small control groups. The share of held clock edges falls
+at the top (87.0% to 64.6%) because the gates take the holding edges away:
+the edges that remain are mostly loads.

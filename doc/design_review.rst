@@ -825,7 +825,7 @@ testbench at commit 66145aa and against the sign-off outputs of ``rel-3``.
        run included: pass. The deskew compared cycle by cycle with release
        1.1's at depths 4, 8, 12 and 16: run outside the repository, not in
        the repository. The partition elaborated and synthesized at depths
-       4, 12 and 16 with lock at the largest skew (to be run)
+       4, 12 and 16 with lock at the largest skew: not run
    * - G3
      - The plans add 51 gates in the partition and 39 in the top, with
        groups from 8 flops (``u_pick_gate``, ``u_count_read_gate``,
@@ -847,5 +847,77 @@ testbench at commit 66145aa and against the sign-off outputs of ``rel-3``.
        gate class and the insertion that the tree builds it to.
      - synthesis of commit aec18e5: 44 gates in the partition, the
        smallest serving 16 flops. Flat timing's clock report at the slow and
-       fast corners in every mode (core skew at most 0.7 ns, insertion at
-       most 5.1 ns) and the partition sign-off's clock check (to be run)
+       fast corners in every mode: core skew 0.529 ns slow and 0.274 ns
+       fast, insertion 4.352 ns, ``clk_axi`` 5.038 ns (``oc-11``); the
+       partition sign-off's clock check passes (``so-13``, skew 0.185 ns)
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 (commit 049fd0e, run ``rel-3``) was read as an integrator reads a
+hand-off, and its ``make signoff`` was repeated from a clean clone. The rows
+F1 to F5 are its findings and what release 1.2 (run ``rel-5``) did with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The workload clocks most registers while they hold. The partition
+       draws 29.6 mW, 18.2 mW of it in 6,564 flip-flops; the deskew's 569
+       flops move data in every cycle, and the status counters, receive
+       framer and credit ledger are clocked while they hold. At the top the
+       route table's 1,536 flops take 8.8 mW though only AXI4-Lite writes
+       them.
+     - serious
+     - Gates by the enables that the logic has (:doc:`specification`,
+       Clock gating), reviewed before the RTL (G1 to G3): the deskew written
+       one row a cycle, the framer's words by position, counters by their
+       step, the ledger by its stages, the route table and configuration by
+       their write, the stages by their load. The clock trees are built over
+       the gates at both levels.
+     - sign-off power: link_port 19.18 mW (goal 22.0, ``so-13``),
+       link_top 103.68 mW (goal 120.0, ``lt-so-12``); the breakdown
+       by unit and class of both releases (``pw-1``, ``pw-2``)
+   * - F2
+     - ``rx_header`` at ``u_port0`` took 4.136 of its 4.25 ns budget on
+       ``rel-3``, though the budget was the worst share of two routes plus
+       0.75 ns; ``tx_credit_*`` kept 0.46 ns at ``u_port2``.
+     - serious
+     - The cause was the top's repair, which stopped at zero slack and left
+       the smallest cells on 530 um and 350 um wires on a path that met setup
+       by 1.5 ns (:doc:`specification`, Port budgets of the partition). The
+       top's repair now holds every north-edge pin to its group's budget less
+       0.8 ns after the clock tree and 0.55 ns after routing, and flat timing
+       fails a share closer than 0.5 ns to its budget. The budgets are
+       unchanged.
+     - flat timing's share verdict with its 0.5 ns margin: the closest group
+       ``tx_credit_*`` at ``u_port2``, 0.94 of 1.75 ns (0.81 ns inside); ``rx_header`` at ``u_port0`` 2.87 ns (``oc-11``); the bad case fails as it must
+   * - F3
+     - The kit's extra DRC rules at the top had no verdict: the one run used
+       a copy in which the partitions' GDS was not the signed-off one, and it
+       ran out of memory beside the release run.
+     - minor
+     - Run with a copy of the top's configuration setting ``extra_rules``,
+       ``--only drc`` and its own folder, in the release build, where the
+       partition's passing sign-off on the same GDS makes it a black box.
+     - @@XDRC@@
+   * - F4
+     - ``make signoff`` took 98 minutes on a clean clone, where the README
+       said 45.
+     - minor
+     - The README gives the measured times of each release run and the
+       range.
+     - ``rel-3`` 45 minutes, ``rel-5`` 45 minutes
+   * - F5
+     - The testbench's status read case passes an RTL copy that loads
+       ``read_hold`` at every core edge.
+     - minor
+     - None in release 1.2: the testbench is locked for it. The case stays
+       listed.
+     - not covered

@@ -373,8 +373,11 @@ whose lockup latch ends the partition's chain, toward the scan pins on the west
 edge. A band's ``clk_axi`` registers (80 in all), which come later than the
 core registers, are stitched after its ``clk_core`` registers, so that a chain
 crosses from ``clk_core`` to ``clk_axi`` once. A lockup latch after the last
-register reaches the ``scan_out`` port through an AND gate with ``test_mode``
-and the port's buffer, both beside the pin. ``scan_en`` drives the top's scan
+register, placed beside the ``scan_out`` pin, reaches the port through an AND
+gate with ``test_mode`` and the port's buffer, both beside it too, so that the
+long wire from the band has the latch's half period. The post-route repair in
+shift removes any inverters that earlier repairs strung between the AND gate
+and the pin and keeps one buffer there. ``scan_en`` drives the top's scan
 enables, its clock gates and the four partitions through a tree of
 sg13g2_buf_4 in clusters of eight, 956 buffers in four levels (Top scan
 segment).

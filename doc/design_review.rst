@@ -906,7 +906,10 @@ F1 to F5 are its findings and what release 1.2 (run ``rel-5``) did with them.
      - Run with a copy of the top's configuration setting ``extra_rules``,
        ``--only drc`` and its own folder, in the release build, where the
        partition's passing sign-off on the same GDS makes it a black box.
-     - @@XDRC@@
+     - run on the release build of ``rel-5`` (``lt-xdrc-6``), on ``rel-4``
+       (``lt-xdrc-5``) and on ``rel-3`` (``lt-xdrc-4``): every deck that ended
+       has 0 markers, but the kit's extra deck did not end within the
+       session on any of them; open (``runs/release.rst``)
    * - F4
      - ``make signoff`` took 98 minutes on a clean clone, where the README
        said 45.

@@ -1,6 +1,96 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 gates the registers of both levels by the enables that their logic
+already has, over clock trees rebuilt with the gates, and holds the north-edge
+budgets in the top's repair (specification, Clock gating, and Port budgets of
+the partition). It was built and signed off by one ``make signoff
+SIGNOFF_RECORD=--record`` at commit bd4c4dc, in a clean clone with an empty
+build folder (run ``rel-5``). It took 45 minutes on 15 cores, the power
+reports included::
+
+  SIGNOFF PASS link_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  flat timing slow func            setup_wns_ns 0.343, setup_tns_ns 0.000, hold_wns_ns 0.299, hold_tns_ns 0.000  PASS
+  flat timing fast shift           setup_wns_ns 3.183, setup_tns_ns 0.000, hold_wns_ns 0.043, hold_tns_ns 0.000  PASS
+  flat-timing-case: PASS (the check failed on bad_north_share.tcl, as it must)
+  own-checks: PASS
+  mode-power: PASS
+
+An earlier attempt at commit 0be7fd2 (run ``rel-4``) ended SIGNOFF PASS on the
+partition and SIGNOFF FAIL on the top, on one item: the post-route repair in
+shift had removed the inverters between each ``scan_out`` AND gate and its pin
+and left the gate on the pin, which the electrical check's port buffer item
+fails. Commit bd4c4dc puts a buffer beside each pin; nothing else changed.
+
+==================================== ================== ==================
+figure                               link_port (so-13)  link_top (lt-so-12)
+==================================== ================== ==================
+power, workload                      19.18 mW           103.68 mW
+power, workload, release 1.1         29.60 mW           160.34 mW
+setup slack, func, slow              +0.480 ns          +0.367 ns
+setup slack, shift, slow             +3.063 ns          +2.474 ns
+hold slack, fast                     +0.054 ns          +0.101 ns
+static drop, VDD                     0.023%             0.35%
+cells at synthesis                   16,865             22,228
+cell area                            611,090 um2        775,141 um2
+antenna diodes at the top            \-                 151
+DRC, LVS, antennas                   clean              clean
+==================================== ================== ==================
+
+The own checks of the same build (``oc-11``): flat timing met in func, shift
+and capture at the slow and fast corners (func setup +0.343 ns slow, hold
++0.054 ns fast; shift and capture setup +2.280 ns slow, hold +0.043 ns fast);
+every north-edge share at least 0.5 ns inside its group's budget, the closest
+``tx_credit_*`` at ``u_port2`` (0.94 of 1.75 ns) and ``rx_header`` at
+``u_port0`` 2.87 ns (4.14 on release 1.1); clock report insertion 4.352 ns and
+skew 0.529 ns over the core domain at the slow corner (0.274 ns fast), the
+``clk_axi`` registers up to 5.038 ns, 0.792 ns after the core mean; hold
+buffers 4.71% and 4.78% of cell area; scan shift through the eight chains of
+4,246 to 4,251 registers; the four-state check; TM2.bR over 82 wide TopMetal2
+lines; the top's outline; and every bad case failing as it must, the power
+breakdown's and the mode power script's among them. The power reports of the
+same run are ``pw-2`` (``runs/power.rst``) and ``mp-4``
+(``runs/mode_power.rst``).
+
+Sign-off's equivalence check of the partition notes that 64 of its 20,894
+compare points (the receive framer's CRC register) rest on 20,000 random
+cycles rather than a full proof; the check passes with that note.
+
+Release bars and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on the same build at commit bd4c4dc with the
+figures that the run recorded (``so-14``, ``lt-so-13``)::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compares 29 figures on each level. ``make handoff`` on the same build wrote every view of both levels and exited 0 (``ho-7``).
+
+The kit's extra DRC rules at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the top's configuration setting ``extra_rules = true`` ran with
+``--only drc`` and its own output folder in the release build of ``rel-5``,
+where the partition's passing sign-off on the same GDS makes each partition a
+black box (``lt-xdrc-6``). It started at 01:41 beside the release bars, not on
+an idle machine. Its front-end and well decks ended with 0 markers; its back-end deck and the kit's extra deck had not ended at 02:10, when this record was written, about 25 minutes into the extra deck. No verdict is recorded, and the item stays open.
+
+The same run on the build of ``rel-4``, whose top differs from ``rel-5`` only
+by the eight ``scan_out`` pin buffers, started at 00:34 (``lt-xdrc-5``). Its
+front-end, back-end and well decks ended clean (0 markers each); the kit's
+extra deck had not ended after 1 hour 30 minutes, at 02:10. No verdict either.
+
+On release 1.1's build (``rel-3``) the same configuration ran from 21:18 for
+2 hours 48 minutes (``lt-xdrc-4``): the front-end, back-end and well decks and
+four of the six parts of the extra deck ended with 0 markers, and two parts
+of the extra deck had not ended when they were stopped to free the machine
+for the release run. No verdict was reached there either.
+
 Release 1.1
 -----------
 

@@ -101,3 +101,16 @@ lt-xdrc-2,049fd0e,link_top,drc-extra,,,,,,,"the kit's sg13g2_maximal.drc in KLay
 lt-xdrc-3,049fd0e,link_top,drc-extra,,,,,,,"as lt-xdrc-2 on the assembled GDS of lt-xdrc-1 (partitions and SRAMs inside): not ended after 1 h 25 min, stopped with the session, no result"
 pw-1,049fd0e,both,power-breakdown,,,,,,,"make -f scripts/checks.mk power-breakdowns (scripts/power_breakdown.tcl) on the sign-off output of rel-3: partition 29.599 mW, equal to sign-off's power_mw (registers that load 6.33, that hold 5.87, gated 6.04, clock tree 5.33, clock gates 0.05, combinational 3.12, SRAM 2.87), 4,732 of 6,572 registers gated (72.0%), registers hold at 82.4% of their clock edges; top's own cells 41.945 mW, equal to power_mw 160.340 less macro_power_mw 118.396 (load 0.38, hold 10.49 of which the route table 8.79, gated 11.85, clock tree 11.68, clock gates 0.07, combinational 7.48), 5,775 of 7,707 gated (74.9%), 87.0% of edges held; power-breakdown-case stops on a power table cut mid-line as it must"
 mp-3,049fd0e,both,mode-power,,,,,,,"make mode-power MODE_POWER_BUILD=rel-3 build at 8250eeb (scripts/mode_power.tcl in sta on the final netlists and typical SPEF, gate-level simulations of its own): link_port idle 15.382 mW and shift at 25 MHz 20.703 mW, link_top idle 79.613 mW and shift 113.134 mW (partitions flat from their own simulation), 99.72% and 99.79% of cell pins annotated; mode-power-check gives 29.598 mW against sign-off's 29.599 mW on the workload; shift below the workload at both levels, so no IR drop at shift power"
+rel-4,0be7fd2,both,release,0.367,0.000,0.101,,,,"make signoff SIGNOFF_RECORD=--record from an empty build folder: link_port SIGNOFF PASS (29), link_top SIGNOFF FAIL on electrical/port_buffers only (the shift post-route repair left each scan_out AND gate on its pin); fixed by a buffer beside each pin at bd4c4dc"
+rel-5,bd4c4dc,both,release,0.343,0.000,0.054,,0,,"release 1.2: make signoff SIGNOFF_RECORD=--record from an empty build folder, 45 minutes on 15 cores; SIGNOFF PASS link_port (so-13, 29 checks) and link_top (lt-so-12, 30 checks) with the locked limits and the power goals; own checks oc-11 pass; power reports pw-2 and mp-4"
+so-13,bd4c4dc,link_port,signoff,0.480,,0.054,,0,611090,"release 1.2 in rel-5: SIGNOFF PASS, 29 checks; power 19.18 mW (goal 22.0), sequential 9.32, clock 3.53, SRAM 2.87 mW; skew 0.185 ns; mutants 29/30 and 19/20; coverage 99.8/98.1%"
+lt-so-12,bd4c4dc,link_top,signoff,0.367,,0.101,,0,775141,"release 1.2 in rel-5: SIGNOFF PASS, 30 checks; power 103.68 mW (goal 120.0), of it 76.71 mW the four partitions at 19.18 mW each and 26.97 mW the top's own cells; IR 0.35%; 151 antenna diodes; mutants 28/30 and 17/20; coverage 99.8/98.6%"
+oc-11,bd4c4dc,both,own-checks,0.343,0.000,0.043,,,,"own checks of rel-5: flat timing in every mode and corner (func +0.343 slow, shift/capture +2.280 slow, hold +0.054 func fast, +0.043 shift fast); every north-edge share 0.5 ns inside its budget (closest tx_credit_* u_port2 0.94 of 1.75, rx_header u_port0 2.87 of 4.25); core skew 0.529 slow / 0.274 fast, insertion 4.352, clk_axi 5.038 ns; hold buffers 4.71% / 4.78%; scan chains 4,246-4,251; bad cases fail as they must"
+pw-2,bd4c4dc,both,power-breakdown,,,,,,,"make power-reports in rel-5: partition 19.176 mW (load 2.36, hold 1.90, gated 5.06, clock tree 3.40, gates 0.13, combinational 3.46, SRAM 2.87), 5,951 of 6,583 registers gated (90.4%), 77.7% of edges held; top's own 26.970 mW (gated 10.84, clock tree 7.31, combinational 7.81, route table 0.08), 7,527 of 7,711 gated (97.6%), 64.6% of edges held"
+mp-4,bd4c4dc,both,mode-power,,,,,,,"make mode-power in rel-5: link_port idle 7.463 mW, shift 21.334 mW; link_top idle 34.507 mW, shift 117.037 mW; 99.74% and 99.81% of pins annotated; mode-power-check 19.176 mW against sign-off's 19.176; shift exceeds the workload at both levels, static drop at shift power not computed (scaled estimate in the integration notes)"
+lt-xdrc-4,049fd0e,link_top,drc-extra,,,,,,,"the top's configuration with extra_rules = true, --only drc, in rel-3's build (partitions black boxes by their passing sign-off): front, back and well decks and four of six extra parts 0 markers; two extra parts not ended after 2 h 48 min, stopped for the release run; no verdict"
+so-14,bd4c4dc,link_port,release,,,,,,,"signoff run --release on rel-5's build: SIGNOFF PASS, 30 checks, record 29/29"
+lt-so-13,bd4c4dc,link_top,release,,,,,,,"signoff run --release on rel-5's build: SIGNOFF PASS, 31 checks, record 29/29"
+ho-7,bd4c4dc,both,handoff,,,,,,,"make handoff on rel-5's build: every view of both levels written, exit 0"
+lt-xdrc-5,0be7fd2,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, in rel-4's build (partitions black boxes): front, back and well decks 0 markers; the extra deck not ended after 1 h 30 min at 02:10; no verdict"
+lt-xdrc-6,bd4c4dc,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, in the release build of rel-5 (partitions black boxes), started beside the release bars: front and well decks 0 markers; back-end and extra decks not ended at 02:10; no verdict"

@@ -7,10 +7,15 @@ times (``u_port0`` to ``u_port3``, port 0 westmost). The block sits between
 the PHY row on its south side and the fabric on its north side. Its ports,
 formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
-supply and respect, with the figures of the run ``rel-3``, one ``make
-signoff`` from an empty build folder at commit 049fd0e, in which both levels
-end SIGNOFF PASS (``so-11``, ``lt-so-10``) and the project's own checks pass
-(``oc-10``). The hand-off views were written from that build (``ho-6``).
+supply and respect. The block is delivered at release 1.2: the run
+``rel-5``, one ``make signoff`` from an empty build folder at commit bd4c4dc,
+in which both levels end SIGNOFF PASS (``so-13``, ``lt-so-12``) and the
+project's own checks pass (``oc-11``); the hand-off views were written from
+that build (``ho-7``). The power section gives both releases. Figures that name
+``rel-3``, ``so-11``, ``lt-so-10``, ``oc-10`` or ``ho-6`` are release 1.1's and
+were not brought up to release 1.2 on this page; release 1.2's timing, clock,
+drop and share figures are in ``runs/release.rst`` (Release 1.2) and in the
+README.
 
 Hand-off views
 --------------
@@ -269,9 +274,9 @@ their drops add:
 =========== ========= ================== =========================== ==============
 level       share     from               measured                    run
 =========== ========= ================== =========================== ==============
-partition   2.0%      its TopMetal1 pins VDD 0.028%, VSS 0.025%       ``so-11``
-top         1.0%      its TopMetal2      VDD 0.25% (3.1 mV),          ``lt-so-10``
-                      straps             VSS 0.15%
+partition   2.0%      its TopMetal1 pins VDD 0.023%                   ``so-13``
+top         1.0%      its TopMetal2      VDD 0.35%                    ``lt-so-12``
+                      straps
 =========== ========= ================== =========================== ==============
 
 The chip's own drop up to the straps is not part of these shares and belongs

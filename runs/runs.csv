@@ -114,3 +114,4 @@ lt-so-13,bd4c4dc,link_top,release,,,,,,,"signoff run --release on rel-5's build:
 ho-7,bd4c4dc,both,handoff,,,,,,,"make handoff on rel-5's build: every view of both levels written, exit 0"
 lt-xdrc-5,0be7fd2,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, in rel-4's build (partitions black boxes): front, back and well decks 0 markers; the extra deck not ended after 1 h 30 min at 02:10; no verdict"
 lt-xdrc-6,bd4c4dc,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, in the release build of rel-5 (partitions black boxes), started beside the release bars: front and well decks 0 markers; back-end and extra decks not ended at 02:10; no verdict"
+ci-5,4a2ba97,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home: 13 steps pass (lock, design, bench, coverage and mutants of both levels, partition-to-fabric latency, partition placement with its checks and equivalence, floorplan checks and cases, early sign-off of both levels)"

@@ -45,6 +45,7 @@
       "rtl/link_route_table.sv",
       "rtl/link_credit_pool.sv",
       "rtl/link_axi_regs.sv",
+      "rtl/link_metal_bit.sv",
       "rtl/link_clock_divider.sv",
       "rtl/link_clock_mux.sv",
       "rtl/link_reset_sync.sv",

@@ -55,7 +55,20 @@ module link_axi_regs (
   localparam logic [9:0] STATUS_PORT2 = 10'h00A;
   localparam logic [9:0] STATUS_PORT3 = 10'h00B;
   localparam logic [1:0] ROUTE_PAGE = 2'b01;
+  localparam logic [9:0] REVISION = 10'h00C;
   localparam logic [31:0] ID_VALUE = 32'h514C_4E4B;
+
+  // Revision: the base layers' revision is fixed here; the metal revision comes
+  // from one metal-programmable tie cell pair a bit, so that a change in metal
+  // alone can set it.
+  localparam logic [7:0] BASE_REVISION = 8'h13;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_metal_revision
+    link_metal_bit #(.VALUE(METAL_REVISION[bit_index])) u_bit (.value(metal_revision[bit_index]));
+  end
 
   // channel state
   logic awready;
@@ -224,6 +237,7 @@ module link_axi_regs (
       STATUS_PORT1: read_value = status_data[1];
       STATUS_PORT2: read_value = status_data[2];
       STATUS_PORT3: read_value = status_data[3];
+      REVISION: read_value[15:0] = {BASE_REVISION, 4'd0, metal_revision};
       default: begin
         if (read_address[9:8] == ROUTE_PAGE) begin
           read_value[5:0] = route_read_entry;

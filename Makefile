@@ -104,6 +104,8 @@ own-checks-final: signoff-link_port top-final
 	  PORT_SPEF_slow=$(call FINAL_SPEF,link_port,,slow_1p08V_125C) PORT_SPEF_fast=$(call FINAL_SPEF,link_port,,fast_1p32V_m40C) \
 	  TOP_SPEF_slow=$(call FINAL_SPEF,link_top,.final,slow_1p08V_125C) TOP_SPEF_fast=$(call FINAL_SPEF,link_top,.final,fast_1p32V_m40C)
 	$(MAKE) --no-print-directory top-outline top-outline-case top-regions-case
+	$(FLOW) LEVEL=link_port spares-check spares-check-case
+	$(FLOW) LEVEL=link_top SPARES_DATABASE=$(CURDIR)/$(TOP_FINAL) spares-check spares-check-case
 
 # layout pictures of both levels from their final layouts, copied to doc/images by hand
 images: top-final

@@ -290,3 +290,22 @@ check-floorplan-case: $(BUILD_DIR)/placed.odb
 	  if [ $$status -eq 1 ] && grep -q '^check_floorplan placed: FAIL' $(BUILD_DIR)/check_floorplan_case.rpt; \
 	  then echo "check_floorplan failed on $(notdir $(CHECK_CASE)), as it must"; \
 	  else echo "check_floorplan did not run to a failure on $(notdir $(CHECK_CASE))"; exit 1; fi
+
+# spare cell clusters of the final layout: mix, ties, open outputs and reach, and
+# the same check on a layout that a case script breaks, which must fail
+SPARES_DATABASE ?= $(BUILD_DIR)/final.odb
+SPARES_CASE ?= $(PROJECT_DIR)/tests/cases/spares_bad.tcl
+.PHONY: spares-check spares-check-case
+spares-check:
+	@mkdir -p $(BUILD_DIR)/reports
+	@DATABASE=$(SPARES_DATABASE) $(call pnr_script,$(PROJECT_DIR)/scripts/check_spares.tcl) > $(BUILD_DIR)/reports/spares.rpt 2>&1; \
+	  status=$$?; grep -e '^spare' -e '^FAIL' -e '^check_spares' $(BUILD_DIR)/reports/spares.rpt; \
+	  test $$status -eq 0 && grep -q '^check_spares: PASS' $(BUILD_DIR)/reports/spares.rpt
+
+spares-check-case:
+	@mkdir -p $(BUILD_DIR)/reports
+	@DATABASE=$(SPARES_DATABASE) CASE=$(SPARES_CASE) $(call pnr_script,$(PROJECT_DIR)/scripts/check_spares.tcl) \
+	  > $(BUILD_DIR)/reports/spares_case.rpt 2>&1; status=$$?; grep -e '^FAIL' $(BUILD_DIR)/reports/spares_case.rpt | head -3; \
+	  if [ $$status -eq 1 ] && grep -q '^check_spares: FAIL' $(BUILD_DIR)/reports/spares_case.rpt; \
+	  then echo "the spare check failed on $(notdir $(SPARES_CASE)), as it must"; \
+	  else echo "the spare check did not fail on $(notdir $(SPARES_CASE))"; exit 1; fi

@@ -250,7 +250,7 @@ if {$stage in {placed routed}} {
   set chains $::env(SCAN_CHAINS)
   set registers {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match "spare_*" [$inst getName]]} {
       dict set registers [$inst getName] 0
     }
   }

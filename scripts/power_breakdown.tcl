@@ -26,7 +26,7 @@ set logic_cells {sg13g2_a21o_* sg13g2_a21oi_* sg13g2_a221oi_* sg13g2_a22oi_* sg1
   sg13g2_nand2_* sg13g2_nand2b_* sg13g2_nand3_* sg13g2_nand3b_* sg13g2_nand4_* sg13g2_nor2_* sg13g2_nor2b_*
   sg13g2_nor3_* sg13g2_nor4_* sg13g2_o21ai_* sg13g2_or2_* sg13g2_or3_* sg13g2_or4_* sg13g2_xnor2_* sg13g2_xor2_*
   sg13g2_tiehi sg13g2_tielo sg13g2_sighold}
-set classes {load hold gated tree gates logic sram physical partition}
+set classes {load hold gated tree gates logic sram spare physical partition}
 set headings {load hold gated "clock tree" "clock gates" combinational SRAM "fill tap antenna" partitions}
 
 proc value_or {values key default} {
@@ -230,6 +230,8 @@ set status [catch {
       set class tree
     } elseif {[matches $::gate_cells $master]} {
       set class gates
+    } elseif {[string match "spare_*" $name]} {
+      set class spare
     } elseif {[matches $::register_cells $master]} {
       if {![dict exists $clock_pin $name]} {
         error "register $name ($master) is not reached from a clock root"

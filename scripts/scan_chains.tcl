@@ -177,10 +177,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "$design chain $chain: segments $segments, inverted $inverted, ends at $end"
 }
 
-# every register with a scan input on a chain
+# every register with a scan input on a chain, the spare flip-flops aside
 set scan_registers 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match "spare_*" [$inst getName]]} {
     incr scan_registers
   }
 }

@@ -53,7 +53,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_OUT_GATE = sg13g2_and2_1
 export SCAN_BUFFER = sg13g2_buf_4
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place.tcl
+
+# spare cell clusters, a 5 by 9 grid over the core, about 2% of the cell area
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export SPARE_TIES = sg13g2_tielo sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
+export SPARE_GRID = {4.8 7.56 875.04 1780.38 5 9}
+export SPARE_REACH = {4.8 7.56 875.04 1780.38 150}
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 

@@ -62,9 +62,11 @@ signoff:
 
 # power by unit and class of both levels from their sign-off, and the idle and scan
 # shift power of the final netlists, each from simulations of its own
+# and the static drop of both final layouts at shift power
 power-reports:
 	$(MAKE) --no-print-directory power-breakdowns SIGNOFF_ROOT=$(CURDIR)/build/signoff
 	$(MAKE) --no-print-directory mode-power mode-power-check mode-power-case MODE_POWER_BUILD=$(CURDIR)/build
+	$(MAKE) --no-print-directory shift-ir shift-ir-check shift-ir-case MODE_POWER_BUILD=$(CURDIR)/build
 
 .PHONY: port-final top-final signoff-link_port signoff-link_top own-checks-final images power-reports
 # The partition's views carry the sign-off's parasitics at each corner, so that

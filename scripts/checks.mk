@@ -414,5 +414,71 @@ mode-power-case:
 	@$(call mode_power_run,link_port,func,SAIF=$(CHECK_CASES)/bad_mode_power.saif SCOPE=idle_power_tb/dut/u_port0 SPEF=$(CASES)/missing.spef,$(CASES)/mode_power_missing) || true
 	@$(call expect_failure,mode-power-case,a missing parasitics file,$(CASES)/mode_power_missing.rpt,^FAIL input missing)
 
+# Static drop at scan shift power on each level's final layout. Each cell takes
+# its power from the shift record that mode-power-shift left in
+# SHIFT_IR_RECORD, and at the top each partition instance takes the sum of its
+# own cells, at the pins of its macro.
+SHIFT_IR_DIR ?= $(CHECKS_BUILD)/shift_ir
+SHIFT_IR_RECORD ?= $(MODE_POWER_DIR)/shift
+SHIFT_IR_THREADS ?= 2
+SHIFT_IR_EXE ?= openroad
+KIT_TECH_LEF ?= $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+SUPPLY_V = 1.2
+MAX_UNANNOTATED_PCT = 5
+
+# shares of the 3% static drop per rail
+IR_SHARE_PCT_link_port = 2.0
+IR_SHARE_PCT_link_top = 1.0
+
+# $(1) level, $(2) instance power, $(3) power report, $(4) share, $(5) report without its suffix
+define shift_ir_run
+LEVEL=$(1) DATABASE=$(MODE_POWER_SIGNOFF)/$(1)/layout/final.odb INSTANCE_POWER=$(2) POWER_REPORT=$(3) \
+  TECH_LEF=$(KIT_TECH_LEF) SUPPLY_V=$(SUPPLY_V) SHARE_PCT=$(4) MAX_UNANNOTATED_PCT=$(MAX_UNANNOTATED_PCT) \
+  REPORT=$(5).rpt \
+  timeout $(CHECK_TIMEOUT) $(SHIFT_IR_EXE) -no_init -no_splash -threads $(SHIFT_IR_THREADS) -exit $(CHECK_SCRIPTS)/shift_ir.tcl > $(5).log 2>&1
+endef
+
+# one level at a time: its shift power by instance, then its drop
+.PHONY: shift-ir shift-ir-check shift-ir-case
+shift-ir shift-ir-case: MODE_POWER_THREADS = $(SHIFT_IR_THREADS)
+shift-ir:
+	@mkdir -p $(SHIFT_IR_DIR)
+	@rm -f $(SHIFT_IR_DIR)/*.rpt $(SHIFT_IR_DIR)/*.tsv $(SHIFT_IR_DIR)/*.csv
+	@test -s $(SHIFT_IR_RECORD)/window_cycles || { echo "shift-ir: FAIL (no shift record in $(SHIFT_IR_RECORD))"; exit 1; }
+	@window=$$(cat $(SHIFT_IR_RECORD)/window_cycles); \
+	  $(call mode_power_run,link_port,shift,SAIF=$(SHIFT_IR_RECORD)/activity.saif SCOPE=shift_power_tb/dut/u_port0 WINDOW_NS=$$((window * 40)) \
+	  INSTANCE_POWER=$(SHIFT_IR_DIR)/link_port.power.tsv,$(SHIFT_IR_DIR)/link_port.power) || true
+	@$(call shift_ir_run,link_port,$(SHIFT_IR_DIR)/link_port.power.tsv,$(SHIFT_IR_DIR)/link_port.power.rpt,$(IR_SHARE_PCT_link_port),$(SHIFT_IR_DIR)/link_port.ir) || true
+	@window=$$(cat $(SHIFT_IR_RECORD)/window_cycles); \
+	  $(call mode_power_run,link_top,shift,SAIF=$(SHIFT_IR_RECORD)/activity.saif SCOPE=shift_power_tb/dut WINDOW_NS=$$((window * 40)) \
+	  INSTANCE_POWER=$(SHIFT_IR_DIR)/link_top.power.tsv,$(SHIFT_IR_DIR)/link_top.power) || true
+	@$(call shift_ir_run,link_top,$(SHIFT_IR_DIR)/link_top.power.tsv,$(SHIFT_IR_DIR)/link_top.power.rpt,$(IR_SHARE_PCT_link_top),$(SHIFT_IR_DIR)/link_top.ir) || true
+	@failed=""; for level in link_port link_top; do \
+	  echo "== $$level"; grep -h -e '^total_mw' -e '^partition' -e '^top_own_mw' -e '^mode-power' $(SHIFT_IR_DIR)/$$level.power.rpt 2>/dev/null; \
+	  cat $(SHIFT_IR_DIR)/$$level.ir.rpt 2>/dev/null || echo "FAIL $(SHIFT_IR_DIR)/$$level.ir.rpt was not written"; \
+	  tail -1 $(SHIFT_IR_DIR)/$$level.ir.rpt 2>/dev/null | grep -q ': PASS$$' || failed="$$failed $$level"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "shift-ir: PASS"; else echo "shift-ir: FAIL ($$failed )"; exit 1; fi
+
+# the method against sign-off's own drop of the partition, on its workload power
+SHIFT_IR_TOLERANCE_PCT = 2
+shift-ir-check: MODE_POWER_THREADS = $(SHIFT_IR_THREADS)
+shift-ir-check:
+	@mkdir -p $(SHIFT_IR_DIR)
+	@REFERENCE_JSON=$(MODE_POWER_SIGNOFF)/link_port/report.json TOLERANCE_PCT=$(SHIFT_IR_TOLERANCE_PCT) \
+	  $(call shift_ir_run,link_port,$(MODE_POWER_SIGNOFF)/link_port/power/instances.tsv,,$(IR_SHARE_PCT_link_port),$(SHIFT_IR_DIR)/link_port.workload) || true
+	@cat $(SHIFT_IR_DIR)/link_port.workload.rpt 2>/dev/null || echo "FAIL $(SHIFT_IR_DIR)/link_port.workload.rpt was not written"
+	@tail -1 $(SHIFT_IR_DIR)/link_port.workload.rpt 2>/dev/null | grep -q ': PASS$$' && echo "shift-ir-check: PASS" \
+	  || { echo "shift-ir-check: FAIL"; exit 1; }
+
+# a table of instance power cut off in a row, and the partition's own table
+# held to a share of 0.001%
+shift-ir-case:
+	@mkdir -p $(CASES)
+	@$(call shift_ir_run,link_port,$(CHECK_CASES)/bad_shift_ir.tsv,$(SHIFT_IR_DIR)/link_port.power.rpt,$(IR_SHARE_PCT_link_port),$(CASES)/shift_ir_table) || true
+	@$(call expect_failure,shift-ir-case,bad_shift_ir.tsv,$(CASES)/shift_ir_table.rpt,^FAIL unparsed line)
+	@$(call shift_ir_run,link_port,$(SHIFT_IR_DIR)/link_port.power.tsv,$(SHIFT_IR_DIR)/link_port.power.rpt,0.001,$(CASES)/shift_ir_share) || true
+	@$(call expect_failure,shift-ir-case,a share of 0.001%,$(CASES)/shift_ir_share.rpt,^FAIL V[DS][DS] drop .* above its share)
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -180,20 +180,45 @@ say [format "internal_mw %.3f" [expr {$internal * 1e3}]]
 say [format "switching_mw %.3f" [expr {$switching * 1e3}]]
 say [format "leakage_mw %.4f" [expr {$leakage * 1e3}]]
 # share of each partition instance, the rest is the top's own
-if {$partitions ne ""} {
+set instance_table [expr {[info exists ::env(INSTANCE_POWER)] ? $::env(INSTANCE_POWER) : ""}]
+if {$partitions ne "" || $instance_table ne ""} {
   set own $total
-  foreach instance $partitions { set partition_total($instance) 0.0 }
+  foreach instance $partitions {
+    foreach kind {internal switching leakage total} { set partition_power($instance,$kind) 0.0 }
+  }
+  set rows {}
   foreach cell [sta::network_leaf_instances] {
-    set instance [lindex [split [get_full_name $cell] /] 0]
-    if {[info exists partition_total($instance)]} {
-      set partition_total($instance) [expr {$partition_total($instance) + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+    set name [get_full_name $cell]
+    set instance [lindex [split $name /] 0]
+    if {[info exists partition_power($instance,total)]} {
+      foreach kind {internal switching leakage total} value [lrange [sta::instance_power $cell [sta::cmd_scene]] 0 3] {
+        set partition_power($instance,$kind) [expr {$partition_power($instance,$kind) + $value}]
+      }
+    } elseif {$instance_table ne ""} {
+      lappend rows [join [concat [list [string map {\\ {}} $name] [get_property $cell ref_name]] \
+        [lrange [sta::instance_power $cell [sta::cmd_scene]] 0 3]] \t]
     }
   }
   foreach instance $partitions {
-    say [format "partition %s total_mw %.3f" $instance [expr {$partition_total($instance) * 1e3}]]
-    set own [expr {$own - $partition_total($instance)}]
+    say [format "partition %s total_mw %.3f" $instance [expr {$partition_power($instance,total) * 1e3}]]
+    set own [expr {$own - $partition_power($instance,total)}]
   }
-  say [format "top_own_mw %.3f" [expr {$own * 1e3}]]
+  if {$partitions ne ""} { say [format "top_own_mw %.3f" [expr {$own * 1e3}]] }
+
+  # Each partition is one row, the sum of its cells, so that the top's grid
+  # takes the partition's current at the pins of its macro.
+  if {$instance_table ne ""} {
+    foreach instance $partitions {
+      set cell [get_cells $instance]
+      lappend rows [join [list $instance [get_property $cell ref_name] $partition_power($instance,internal) \
+        $partition_power($instance,switching) $partition_power($instance,leakage) $partition_power($instance,total)] \t]
+    }
+    set file [open $instance_table w]
+    puts $file [join {instance cell internal_w switching_w leakage_w total_w} \t]
+    puts $file [join $rows \n]
+    close $file
+    say "instance power of [llength $rows] instances written to [file tail $instance_table]"
+  }
 }
 if {$share < $::env(MIN_ANNOTATED_PCT)} { fail [format "only %.2f %% of pins annotated" $share] }
 

@@ -240,3 +240,167 @@ exceeds the workload's at both levels, because the gates stand open in test
 mode and every register shifts. The static drop at shift power was not
 computed with the shift activity; integration notes give an estimate scaled
 from sign-off's drop by the power.
+
+Static drop at shift power
+--------------------------
+
+``make shift-ir`` computes the static IR drop of each level at scan shift
+power on the level's final layout, from the same shift record and typical
+parasitics as the shift power figure. It runs one level at a time. The power
+script is run again on the shift record with ``INSTANCE_POWER`` set, so that
+it also writes the total power of each instance (internal, switching and
+leakage) to a table. At the top each partition instance is one row, the sum of
+its own cells in the top's simulation.
+
+``scripts/shift_ir.tcl`` then runs in OpenROAD on the level's final database
+from sign-off (``signoff/LEVEL/layout/final.odb``). It sets the layer
+resistances of the kit's technology LEF, 1.2 V on ``VDD`` and 0 V on
+``VSS``, and each instance's power from the table. The sources are placed as
+sign-off places them when its configuration names none: the block pins of the
+net on their highest layer, which is TopMetal1 in the partition (51 shapes on
+``VDD``, 54 on ``VSS``) and TopMetal2 at the top (41 on each). Pins on lower
+layers are kept as plain wires. The worst drop of each net is read from the
+solver's voltage at every pin of the net, and is printed in mV and in percent
+of 1.2 V against the level's share of the 3% per rail (2.0% in the partition,
+1.0% at the top).
+
+At the top the partitions are macros that carry their shift power, which the
+solver draws at their TopMetal1 supply pins. The top's database holds
+link_port as its abstract view, without the partition's grid or cells, so a
+flat analysis is not possible there. The drop inside the partition is the
+partition's own share and is computed on link_port's layout, which matches
+the split of the limit between the levels.
+
+The drop runs in OpenROAD because the place and route tool does not read the
+database that sign-off writes (its schema is older than the one that the
+tool reads).
+
+The script fails on a missing or empty input, a power run that did not pass,
+a table whose sum differs from the run's total by more than 0.1%, a line of
+the table or of the voltage file that is not parsed, a table instance that the
+database lacks, more than 5% of the database's cells (fill cells aside) left
+without power, a net that is not solved, and a drop above the share.
+
+========================= =====================================================
+target                    runs
+========================= =====================================================
+``shift-ir``              the power script with the instance table, then the
+                          drop, for link_port and then link_top
+``shift-ir-check``        the drop of link_port on sign-off's own workload
+                          power (``power/instances.tsv``), against its
+                          ``ir_drop_mv`` within 2% or 0.005 mV
+``shift-ir-case``         the drop on two bad inputs, each of which must make
+                          it fail
+========================= =====================================================
+
+The targets take the build folder as ``MODE_POWER_BUILD`` and the shift
+record as ``SHIFT_IR_RECORD`` (``MODE_POWER_DIR/shift`` by default, where
+``mode-power`` left it), and write to ``SHIFT_IR_DIR``. They run at 2 threads
+(``SHIFT_IR_THREADS``). ``make power-reports`` runs all three after
+``mode-power``, so that the release run of ``make signoff`` writes them.
+``shift-ir-case`` reads the partition's table from ``shift-ir``.
+
+Trial on release 1.2's layouts
+------------------------------
+
+Run ``mp-5``, on the build of ``rel-5`` (commit bd4c4dc) and the shift record
+that ``mp-4`` left in it, with the scripts of this commit, one level at a
+time at 2 threads::
+
+  make -f scripts/checks.mk shift-ir shift-ir-check shift-ir-case \
+    MODE_POWER_BUILD=<the build folder of rel-5> \
+    SHIFT_IR_RECORD=<the build folder of rel-5>/checks/mode_power/shift \
+    SHIFT_IR_DIR=build/shiftir/mp-5.final CHECKS_BUILD=build/shiftir/mp-5.final/checks
+
+The power runs gave mp-4's figures again (21.334 and 117.037 mW, with 99.74%
+and 99.81% of cell pins annotated), and every cell of the database took a
+power from the table. Typical corner, 1.20 V:
+
+=========== ====== =========== ================ ================ =======
+level       net    power (mW)  drop at shift    drop at the      share
+                               power            workload
+=========== ====== =========== ================ ================ =======
+link_port   VDD    21.334      0.293 mV, 0.024% 0.254 mV, 0.021% 2.0%
+link_port   VSS    21.334      0.367 mV, 0.031% 0.270 mV, 0.023% 2.0%
+link_top    VDD    117.037     0.838 mV, 0.070% 4.215 mV, 0.351% 1.0%
+link_top    VSS    117.037     0.790 mV, 0.066% 2.965 mV, 0.247% 1.0%
+=========== ====== =========== ================ ================ =======
+
+The workload column is the script's drop on sign-off's own instance power of
+``rel-5`` (19.18 and 103.68 mW, below), which agrees with sign-off's logs of
+that run (0.254, 0.270, 4.22 and 2.96 mV). The top's figures hold each partition at 21.46 to 21.59 mW in
+shift, against 19.18 mW on the workload. Both levels added give at most 0.10%
+of the 3% per rail.
+
+In the partition the drop rises with the power, a little more on ``VSS``
+(36%) than on ``VDD`` (15%), and the worst pins lie under the north edge
+(618.7, 1772.8 um on ``VDD``, 684.9, 1776.8 um on ``VSS``). At the top the
+drop at shift power is a fifth of the workload's. The workload's worst pin
+lies in the lane buffer row under the partitions (1290.0, 7.6 um), whose lane
+wires switch at the core clock there. In shift every functional input is
+held low, and the top's own cells within 20 um of the south edge take 0.11 mW
+against 0.64 mW on the workload (a count by hand from both instance tables).
+The worst ``VDD`` pin is still in that row (1255.4, 7.6 um), and the worst
+``VSS`` pin lies in the north strip (1563.1, 1954.3 um). The drop at shift
+power therefore is not the workload's scaled by the power, which would give
+0.40% at the top.
+
+``shift-ir-check`` on sign-off's workload power of link_port (run mp-5)::
+
+  VDD worst drop 0.254 mV, 0.0212 % of 1.20 V (share 2.0 %), over 208446 pins, ...
+  VSS worst drop 0.270 mV, 0.0225 % of 1.20 V (share 2.0 %), over 208443 pins, ...
+  reference ir_drop_mv 0.270, worst here 0.270, difference +0.000 mV (at most 2 % or 0.005 mV)
+  shift-ir-check: PASS
+
+The same comparison at the top was run by hand only, on sign-off's instance
+table of link_top with each partition row set to 19.176 mW (sign-off's
+default for a hardened block, its own run's power). It gave 4.215 mV on
+``VDD`` and 2.965 mV on ``VSS`` against sign-off's 4.215 mV (run mp-5).
+
+The two bad inputs of ``shift-ir-case`` stopped the script as follows (run
+mp-5)::
+
+  FAIL unparsed line 4 in bad_shift_ir.tsv: u_control.state[0]$_DFFE_PN0P_	sg13g2_sdfrbpq_1	5.1e-06
+  FAIL VDD drop 0.0244 % above its share of 0.001 %
+  FAIL VSS drop 0.0306 % above its share of 0.001 %
+
+The first is a table cut off in a row, the second the partition's own table
+held to a share of 0.001%. By hand the script also failed on a table that does
+not exist and, with the limit set to 0%, on a table without the 19 antenna
+cells (``FAIL 0.07 % of instances without power``).
+
+Run times of mp-5, one target at a time at 2 threads:
+
+========================= ==========
+step                      seconds
+========================= ==========
+link_port shift power     16
+link_port drop            40
+link_top shift power      73
+link_top drop             73
+``shift-ir`` in all       202
+``shift-ir-check``        45
+``shift-ir-case``         42
+========================= ==========
+
+Open points of the drop at shift power:
+
+- The drop is static, from the mean current over the shift window. At each
+  shift edge every register of the chains switches at once, and the peak
+  current of that edge, which a dynamic analysis would take, is not counted.
+- Only the typical corner was computed, as in sign-off's drop.
+- The partition's figure is that of ``u_port0``'s activity under link_port's
+  own constraints (21.334 mW). Inside the top the four instances take 21.46 to
+  21.59 mW, and their own drop at that power was not computed.
+- At the top the partition's current enters at its supply pins as the solver
+  spreads a macro's power. How it is spread inside the partition shows only
+  in the partition's own figure.
+- The comparison with sign-off at the top is not a target.
+- The power runs of ``mode-power-shift`` are repeated in ``shift-ir`` with
+  the instance table written, which adds about 90 seconds at 2 threads.
+- Current density is not judged.
+
+Release 1.3.1
+-------------
+
+Written from the release run of 1.3.1.

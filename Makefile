@@ -1,7 +1,8 @@
 # Qena-LNK: both levels, from RTL to the placed databases, and their checks
 
 LEVELS = link_port link_top
-FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
+include flow/metal/metal.mk
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk $(if $(BASE_COMMIT),FINAL_GIVEN=1)
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
@@ -72,8 +73,17 @@ power-reports:
 # The partition's views carry the sign-off's parasitics at each corner, so that
 # the top is built and repaired against the partition as sign-off times it.
 PORT_VIEW_SPEF = VIEW_SPEF_DIR=$(CURDIR)/build/signoff/link_port.views/parasitics
+ifeq ($(BASE_COMMIT),)
 port-final:
 	$(FLOW) LEVEL=link_port final route-check
+else
+# a metal release: the base layers rebuilt and held to their record, then the
+# partition's metal change
+port-final:
+	$(MAKE) --no-print-directory base
+	$(MAKE) --no-print-directory metal-link_port
+	$(FLOW) LEVEL=link_port route-check
+endif
 	$(SIGNOFF) run signoff/link_port.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/link_port.views
 	$(FLOW) LEVEL=link_port views $(PORT_VIEW_SPEF)
 
@@ -82,6 +92,7 @@ signoff-link_port: port-final
 	  > build/signoff/link_port.log 2>&1; status=$$?; tail -1 build/signoff/link_port.log; exit $$status
 
 # the top's layout and its two post-route repairs, each on the sign-off's parasitics of the layout before it
+ifeq ($(BASE_COMMIT),)
 top-final: port-final
 	$(FLOW) LEVEL=link_top final $(PORT_VIEW_SPEF)
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) -D top_build=build/link_top --only parasitics \
@@ -91,6 +102,12 @@ top-final: port-final
 	  --out build/signoff/link_top.func_repaired
 	$(MAKE) --no-print-directory -f flow/link_top/eco.mk BUILD_DIR=$(CURDIR)/build/link_top/eco \
 	  SPEF_DIR=$(CURDIR)/build/signoff/link_top.func_repaired/parasitics SDC_FILE=$(CURDIR)/constraints/link_top.shift.sdc eco
+else
+# a metal release: the top's metal change on its rebuilt base, with the changed
+# partition's GDS and views
+top-final: port-final
+	$(MAKE) --no-print-directory metal-link_top $(PORT_VIEW_SPEF)
+endif
 
 signoff-link_top: signoff-link_port top-final
 	$(SIGNOFF) run signoff/link_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/link_top \

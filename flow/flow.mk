@@ -141,6 +141,9 @@ $(BUILD_DIR)/routed.odb: $(STAMPS)/route.hash
 # final database, DEF, netlist, parasitics and the GDS with the SRAMs merged in
 $(eval $(call stamp,final,$(BUILD_DIR)/routed.odb $(BACKEND_CONFIG) $(LATER_INPUTS),'$(PNR_EXE)' $(BACKEND_SETTINGS) $(LATER_SETTINGS)))
 
+# A metal release gives the final layout (FINAL_GIVEN=1): the flow then has no
+# rule for it.
+ifeq ($(FINAL_GIVEN),)
 final: $(BUILD_DIR)/final.def
 $(BUILD_DIR)/final.def: $(STAMPS)/final.hash
 	$(call stage_input,routed.odb,5_route)
@@ -150,6 +153,7 @@ $(BUILD_DIR)/final.def: $(STAMPS)/final.hash
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
 	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	cp $(RESULTS)/6_final.def $@
+endif
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def ;
 

@@ -172,6 +172,32 @@ foreach field $::env(SPARE_GRID) {
     }
   }
 }
+# Each metal-programmable bit has a low and a high tie cell. The one that the
+# logic reads is placed; its open partner goes beside it, so that a metal
+# change moves the wire by a few microns.
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.u_tie_low$} [$inst getName] -> prefix]} {
+    continue
+  }
+  set high [$block findInst "$prefix.u_tie_high"]
+  if {$high eq "NULL"} {
+    error "metal tie cell [$inst getName] has no high partner"
+  }
+  set used $inst
+  set open $high
+  set net [[$inst findITerm L_LO] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    set used $high
+    set open $inst
+  }
+  lassign [$used getLocation] x y
+  $open setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  $open setPlacementStatus PLACED
+  incr pairs
+}
+
 global_connect
+puts "metal tie pairs: $pairs"
 puts [format "spare cells: %d clusters of %d cells, %d cells, %.1f um2" \
   $clusters [expr {$cells / max(1, $clusters)}] $cells $area]

@@ -1,0 +1,240 @@
+# Metal-only change on a routed level: spare cells and tie cells of the base
+# layers are connected by the level's patch, and only the nets that it touches
+# are routed again. No instance is added, removed, moved or resized.
+# Environment: DATABASE, PATCH, NETS (the patch's signals, resolved), OUT_DIR,
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, the level's FASTROUTE_TCL.
+read_db $::env(DATABASE)
+source $::env(NETS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# free spare cells by master, with their clusters
+set ::eco_free {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+    dict lappend ::eco_free [[$inst getMaster] getName] $inst
+  }
+}
+set ::eco_touched {}
+set ::eco_used {}
+set ::eco_gates {}
+
+proc eco_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the point near which the next gates are taken
+proc eco_anchor {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set ::eco_point [eco_centre $inst]
+}
+
+# A signal is a gate of the patch, a net, or a signal of NETS, whose candidate
+# nets all compute it: the one driven nearest the anchor is taken, a port's own
+# net never, since a port drives its buffer alone.
+proc eco_driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [eco_centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+proc eco_net {signal} {
+  set block [ord::get_db_block]
+  if {[string match "*_p_odb__dbNet" $signal]} {
+    return $signal
+  }
+  if {[dict exists $::eco_gates $signal]} {
+    return [dict get $::eco_gates $signal]
+  }
+  if {[info exists ::eco_candidates($signal)]} {
+    lassign $::eco_point x y
+    set best "NULL"
+    set best_distance 0
+    foreach name $::eco_candidates($signal) {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [set point [eco_driver_point $net]] eq ""} {
+        continue
+      }
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set net $best
+  } else {
+    set net [$block findNet $signal]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net for $signal"
+  }
+  return $net
+}
+
+proc eco_pin_net {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "eco: no pin $inst_name/$pin"
+  }
+  [$inst findITerm $pin] getNet
+}
+
+proc eco_release {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# a spare gate of the master, the nearest free one to the anchor, its inputs
+# taken off the tie cells and put on the given signals, its output on a new net
+proc eco_gate {name master pins} {
+  set best ""
+  set best_distance 0
+  lassign $::eco_point x y
+  foreach inst [expr {[dict exists $::eco_free $master] ? [dict get $::eco_free $master] : {}}] {
+    lassign [eco_centre $inst] ix iy
+    set distance [expr {hypot($ix - $x, $iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare $master for $name"
+  }
+  dict set ::eco_free $master [lsearch -all -inline -not -exact [dict get $::eco_free $master] $best]
+  eco_release $best
+  set output ""
+  foreach iterm [$best getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    } elseif {![dict exists $pins [$mterm getName]]} {
+      error "eco: $name leaves pin [$mterm getName] of $master tied"
+    }
+  }
+  dict for {pin signal} $pins {
+    set iterm [$best findITerm $pin]
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+    set net [eco_net $signal]
+    $iterm connect $net
+    eco_touch $net
+  }
+  set net [odb::dbNet_create [ord::get_db_block] eco_$name]
+  $output connect $net
+  eco_touch $net
+  dict set ::eco_gates $name $net
+  lappend ::eco_used [list $name [$best getName] [format %.1f [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]]
+  return $net
+}
+
+# a pin taken off its net and put on a signal
+proc eco_load {inst_name pin signal} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "eco: no pin $inst_name/$pin"
+  }
+  eco_release $inst
+  set iterm [$inst findITerm $pin]
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  set net [eco_net $signal]
+  $iterm connect $net
+  eco_touch $net
+}
+
+# every load of a net moved to another net, as a metal revision's tie cells
+proc eco_move_loads {from to} {
+  set from_net [eco_net $from]
+  set to_net [eco_net $to]
+  set moved 0
+  foreach iterm [$from_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco_release [$iterm getInst]
+      $iterm disconnect
+      $iterm connect $to_net
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    error "eco: $from has no load to move"
+  }
+  eco_touch $from_net
+  eco_touch $to_net
+}
+
+# edits between the incremental global routes
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+source $::env(PATCH)
+dict for {name net} $::eco_touched {
+  $net setDoNotTouch 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -verbose 1
+
+# spares and ties that stay unused keep their hold
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [lsearch -exact -index 1 $::eco_used [$inst getName]] < 0} {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# the base layers stay: every instance as it was
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changed
+    utl::warn FLW 830 "instance $name changed or is new"
+  }
+}
+if {$changed || [dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 831 "the change touched $changed instances of the base layers"
+}
+
+foreach gate $::eco_used {
+  utl::report [format "gate %-16s spare %-28s %6s um from its anchor" {*}$gate]
+}
+utl::report "spare gates used: [llength $::eco_used], nets routed again: [dict size $::eco_touched], antenna violations: [check_antennas]"
+
+write_db $::env(OUT_DIR)/eco.odb
+write_def $::env(OUT_DIR)/eco.def
+write_verilog $::env(OUT_DIR)/eco.v

@@ -688,6 +688,68 @@ The macros' data and control inputs ask for up to about 1.0 ns of hold at the
 slow corner, which the replay write path and the ledger's pipeline must meet
 with hold buffers that do not eat the read path's setup slack.
 
+Spare cells and metal revision
+------------------------------
+
+Both levels carry spare cells and a metal-programmable revision in their base
+layers from release 1.3, so that a change of function found after the masks
+exist costs metal masks only. The spare cells stand in clusters of one fixed
+mix on a regular grid (:doc:`floorplan`, Spare cells).
+
+=================== ===== ===============================================
+cell                count role
+=================== ===== ===============================================
+``sg13g2_inv_2``    2     inversion, inverter pairs for hold or drive
+``sg13g2_nand2_1``  1     logic
+``sg13g2_nor2_1``   1     logic
+``sg13g2_a21oi_1``  1     logic, an AND into an OR
+``sg13g2_o21ai_1``  1     logic, an OR into an AND
+``sg13g2_mux2_1``   1     selection
+``sg13g2_xor2_1``   1     comparison, parity
+``sg13g2_buf_4``    2     repeaters for timing repair in metal
+``sg13g2_sdfrbpq_1`` 2    the design's scan flip-flop with reset
+``sg13g2_tielo``    4     ties every spare input low, 8 loads at most
+``sg13g2_tiehi``    1     open, a constant 1 for a metal change
+=================== ===== ===============================================
+
+The spare cells are not in the RTL or in the synthesized netlist. The layout
+flow creates them after global placement, ties their inputs and leaves their
+outputs open, so that the RTL keeps only the function and the equivalence
+checks see cells that drive nothing. The gates, the tie cells and their nets
+are marked do-not-touch, so that no repair resizes, removes or buffers them.
+The kit's fanout limit of 8 holds on the tie cells too, hence four low tie
+cells to a cluster. Legalization moves the clusters by a few microns, and a
+cluster that falls in a placement region joins it.
+
+The spare flip-flops have their clock, data, scan input, scan enable and
+reset tied low. They are held in reset with no clock, so they add no load to
+the clock tree, no skew and no insertion (the ``clk_axi`` registers keep
+their margin), and draw leakage only. They stand outside the scan chains and
+the scan checks. A metal change that uses one connects its clock to the
+nearest leaf net of the tree and its reset to the domain's reset net. The
+flip-flops are not marked do-not-touch, since the tree builder stops on a
+flip-flop that it may not touch.
+
+``REVISION`` (:doc:`interface`, Registers) tells the silicon apart. Its
+base-layer revision is a constant of the RTL (``BASE_REVISION`` in
+``link_axi_regs``). Each bit of its metal revision comes from a
+``link_metal_bit``, which holds a low and a high tie cell marked do-not-touch
+and reads the one that its parameter names, so that synthesis folds neither
+constant into the read logic and keeps the open cell. The flow places the
+open cell beside the one in use. A metal revision moves the wire from one to
+the other.
+
+A metal release keeps the base layers of an earlier release and changes its
+function in metal alone. Its ``make signoff`` rebuilds the base release from
+that release's commit, holds the rebuilt layouts to the checksums recorded at
+the base release, and applies each level's patch to the routed databases:
+spare and tie cells are connected, the touched nets' wires are removed
+between incremental global routes, and the router routes them again. The
+signals that a patch reads are found by function in the base netlist, never
+by name alone. No instance is added, removed, moved or resized, which the
+patch stage checks and sign-off's frozen check proves against the rebuilt
+base (base layers, placement, pins and outline).
+
 Latencies
 ---------
 

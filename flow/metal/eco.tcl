@@ -35,13 +35,25 @@ proc eco_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the point near which the next gates are taken
-proc eco_anchor {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
+# an instance by its name, or by a pattern whose only wildcard is * that matches
+# it alone
+proc eco_find {pattern} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $pattern]
+  if {$inst ne "NULL"} {
+    return $inst
   }
-  set ::eco_point [eco_centre $inst]
+  set glob [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern]
+  set found [lmap inst [$block getInsts] {expr {[string match $glob [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# the point near which the next gates are taken
+proc eco_anchor {pattern} {
+  set ::eco_point [eco_centre [eco_find $pattern]]
 }
 
 # A signal is a gate of the patch, a net, or a signal of NETS, whose candidate
@@ -93,12 +105,17 @@ proc eco_net {signal} {
   return $net
 }
 
-proc eco_pin_net {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    error "eco: no pin $inst_name/$pin"
+proc eco_pin_net {pattern pin} {
+  set inst [eco_find $pattern]
+  if {[$inst findITerm $pin] eq "NULL"} {
+    error "eco: no pin [$inst getName]/$pin"
   }
-  [$inst findITerm $pin] getNet
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "eco_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$pin"]
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
 }
 
 proc eco_release {inst} {
@@ -128,6 +145,22 @@ proc eco_gate {name master pins} {
   if {$best eq ""} {
     error "eco: no free spare $master for $name"
   }
+
+  # the cluster of the patch's last gate is taken where it lies within 50 um
+  # of the nearest, so that a patch keeps its wires short
+  if {[info exists ::eco_cluster]} {
+    foreach inst [dict get $::eco_free $master] {
+      if {[string match "${::eco_cluster}_*" [$inst getName]]} {
+        lassign [eco_centre $inst] ix iy
+        set distance [expr {hypot($ix - $x, $iy - $y)}]
+        if {$distance < $best_distance + 50 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  regexp {^(spare_[0-9]+)_} [$best getName] -> ::eco_cluster
   dict set ::eco_free $master [lsearch -all -inline -not -exact [dict get $::eco_free $master] $best]
   eco_release $best
   set output ""
@@ -159,10 +192,10 @@ proc eco_gate {name master pins} {
 }
 
 # a pin taken off its net and put on a signal
-proc eco_load {inst_name pin signal} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    error "eco: no pin $inst_name/$pin"
+proc eco_load {pattern pin signal} {
+  set inst [eco_find $pattern]
+  if {[$inst findITerm $pin] eq "NULL"} {
+    error "eco: no pin [$inst getName]/$pin"
   }
   eco_release $inst
   set iterm [$inst findITerm $pin]

@@ -47,7 +47,7 @@ foreach cluster [lsort -dictionary [array names members]] {
     # inputs tied, outputs open
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set net [$iterm getNet]

@@ -122,7 +122,7 @@ proc eco_release {inst} {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
       $net setDoNotTouch 0
     }
   }
@@ -166,7 +166,7 @@ proc eco_gate {name master pins} {
   set output ""
   foreach iterm [$best getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     if {[$mterm getIoType] eq "OUTPUT"} {

@@ -67,7 +67,7 @@ foreach name $::env(SPARE_CELLS) {
 set pins 0
 foreach master $masters {
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       incr pins
     }
   }
@@ -136,7 +136,7 @@ foreach field $::env(SPARE_GRID) {
       foreach inst [lrange $insts 0 end-[expr {$low_count + 1}]] {
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
             $iterm connect [lindex $nets [expr {$taken / $fanout}]]
             incr taken
           }

@@ -31,6 +31,7 @@ def gds_sum(path):
 def main(paths):
     if not paths:
         raise SystemExit('layout_sums: no file given')
+    print('# layout checksums written by scripts/layout_sums.py, GDS dates zeroed')
     for path in paths:
         if path.endswith('.gds'):
             digest = gds_sum(path)

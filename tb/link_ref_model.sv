@@ -75,6 +75,7 @@ package link_ref_model;
     int skip;
     int word;
     int lane;
+    logic [15:0] flip;
   } fault_t;
 
   typedef struct packed {
@@ -910,7 +911,7 @@ package link_ref_model;
           end
           stat_sent_renumbered++;
         end else begin
-          slot[fault.word][16*fault.lane +: 16] ^= 16'h0100;
+          slot[fault.word][16*fault.lane +: 16] ^= fault.flip;
           stat_sent_corrupt++;
         end
       end
@@ -1460,9 +1461,11 @@ package link_ref_model;
       meas_rx_responses = 0;
     endfunction
 
-    function void plan_fault(bit on_receive, fault_kind_e kind, int opcode_mask, int skip, int word, int lane);
+    function void plan_fault(bit on_receive, fault_kind_e kind, int opcode_mask, int skip, int word, int lane,
+                             logic [15:0] flip = 16'h0100);
       fault_t fault;
       fault.kind = kind;
+      fault.flip = flip;
       fault.opcode_mask = opcode_mask;
       fault.skip = skip;
       fault.word = word;

@@ -12,8 +12,11 @@ module link_top_tb;
   localparam logic [11:0] REG_ROUTE_DROPS = 12'h018;
   localparam logic [11:0] REG_STATUS_SELECT = 12'h01C;
   localparam logic [11:0] REG_STATUS_PORT0 = 12'h020;
+  localparam logic [11:0] REG_REVISION = 12'h030;
   localparam logic [11:0] REG_ROUTE0 = 12'h400;
   localparam logic [31:0] ID_VALUE = 32'h514C_4E4B;
+  localparam logic [7:0] REVISION_BASE = 8'h13;
+  localparam logic [3:0] REVISION_METAL = 4'h0;
 
   localparam int STATUS_RX_GOOD = 0;
   localparam int STATUS_TX_NEW = 1;
@@ -143,6 +146,19 @@ module link_top_tb;
   bit [3:0] live_ports = 4'hF;
   string failure_reason = "";
 
+  // lane inputs driven by the bench instead of the far end: 1 from a script of words by cycle
+  // (idle elsewhere, the far end still runs), 2 a repeated slot (the far end stopped)
+  int lane_override[PORTS];
+  logic [63:0] lane_script[PORTS][int];
+  logic [63:0] lane_pattern[PORTS][8];
+  int lane_pattern_start[PORTS];
+  int lane_pattern_frames[PORTS];
+
+  // cycle in which word 6 of each far-end frame is on its latest lane input
+  int word6_last[PORTS];
+  int word6_count[PORTS];
+  bit [3:0] word6_lanes[PORTS][int];
+
   // slot starts at the lane outputs and the nack probe
   int tx_slot_start[PORTS][$];
   bit tx_prev_idle[PORTS];
@@ -161,6 +177,9 @@ module link_top_tb;
   initial begin
     for (int port = 0; port < PORTS; port++) begin
       lane_rx[port] = IDLE_WORD;
+      lane_override[port] = 0;
+      word6_last[port] = -1;
+      word6_count[port] = 0;
       tx_prev_idle[port] = 1'b0;
       probe_serial[port] = -1;
       for (int lane = 0; lane < 4; lane++) begin
@@ -441,9 +460,31 @@ module link_top_tb;
       if (!rst_core_n && core_reset_cycles >= 2 && lane_tx[port] !== IDLE_WORD) begin
         link_report::error($sformatf("lane_tx_data_%0d is %h in core reset, not idle", port, lane_tx[port]));
       end
+      if (lane_override[port] == 2) begin
+        lane_rx[port] = (cycle < lane_pattern_start[port]) ? IDLE_WORD :
+                        lane_pattern[port][(cycle - lane_pattern_start[port]) % 8];
+        if (cycle >= lane_pattern_start[port] && (cycle - lane_pattern_start[port]) % 8 == 6) begin
+          lane_pattern_frames[port]++;
+        end
+        continue;
+      end
       arrived = from_dut[port].step(lane_tx[port], -1, -1);
       word = partners[port].step(arrived, cycle, serial, index);
       lane_rx[port] = to_dut[port].step(word, serial, index);
+      if (lane_override[port] == 1) begin
+        lane_rx[port] = lane_script[port].exists(cycle) ? lane_script[port][cycle] : IDLE_WORD;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (to_dut[port].lane_index(lane) == 6) begin
+          serial = to_dut[port].lane_serial(lane);
+          word6_lanes[port][serial] |= 4'(1 << lane);
+          if (word6_lanes[port][serial] == 4'hF) begin
+            word6_lanes[port].delete(serial);
+            word6_last[port] = cycle;
+            word6_count[port]++;
+          end
+        end
+      end
       if (lane_probe_on) begin
         lane_probe_word(port, word, serial, index);
       end
@@ -562,6 +603,8 @@ module link_top_tb;
   int axi_issued = 0;
   int axi_completed = 0;
   logic [31:0] axi_result_data[int];
+  int axi_result_edge[int];
+  bit axi_rise_noted = 0;
   logic [1:0] axi_result_resp[int];
   bit axi_result_aborted[int];
   int axi_state = 0;
@@ -714,6 +757,11 @@ module link_top_tb;
     end
     axi_sample();
     axi_race_watch();
+    // the clk_core edge at which axi_rvalid rose for the read in progress
+    if (axi_state == 3 && seen_rvalid && !axi_rise_noted) begin
+      axi_result_edge[axi_completed + 1] = axi_edge_cycle;
+      axi_rise_noted = 1;
+    end
   endfunction
 
   // handshakes at the axi_aclk edge just passed
@@ -804,8 +852,11 @@ module link_top_tb;
       axi_araddr = op.addr;
       axi_rready = 1'b0;
       axi_state = 2;
+      axi_rise_noted = 0;
     end
   endfunction
+
+  int axi_last_ticket = 0;
 
   task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
                             output logic [31:0] result, output logic [1:0] resp, output bit done);
@@ -830,6 +881,7 @@ module link_top_tb;
         return;
       end
     end
+    axi_last_ticket = ticket;
     result = axi_result_data[ticket];
     resp = axi_result_resp[ticket];
     done = !axi_result_aborted[ticket];
@@ -875,6 +927,12 @@ module link_top_tb;
     if (data !== expected) begin
       link_report::error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
     end
+  endtask
+
+  // a read and the clk_core edge E at which axi_rvalid rose (-1 if not seen)
+  task automatic reg_read_timed(logic [11:0] addr, output logic [31:0] data, output int edge_cycle);
+    reg_read(addr, data);
+    edge_cycle = axi_result_edge.exists(axi_last_ticket) ? axi_result_edge[axi_last_ticket] : -1;
   endtask
 
   int status_value[PORTS];

@@ -602,6 +602,7 @@
     end
     wait_links(4'hF, 3000, "after four CRC failures");
     drain(4000, "CRC failures in a row");
+    credit_from_bad_frame();
 
     // both ways: numbered frames lost, a store sent 2048 numbers away from its own, and the near
     // end's control frames
@@ -713,6 +714,165 @@
     expect_rate(worst, 8.0, "requests after lane errors");
     drain(3000, "after lane errors");
     check_pool_idle("lane errors");
+    status_counter_carries();
+  endtask
+
+  // Status counters carried into their upper segments: ports 1 to 3 receive back-to-back frames
+  // with a good CRC and a reserved opcode until counters 0 and 2 pass 65,535, while port 0 sends
+  // stores with REPLAY_TIMEOUT at 1, so that each store is replayed until its ack arrives, until
+  // counter 4 passes 32,767. Counter 4 must lie between the replayed copies that far end 0
+  // received and that number plus the new frames, since an ack can cancel a replay before its
+  // first frame leaves. The run ends here, with ports 1 to 3 left to lose their lock.
+  task automatic status_counter_carries();
+    link_frame_t frame;
+    logic [31:0] crc;
+    int counter_base[3][PORTS];
+    int selects[3] = '{STATUS_RX_GOOD, STATUS_RX_CRC, STATUS_REPLAYS};
+    int duplicates_base;
+    int new_base;
+    int duplicates;
+    int new_frames;
+    int replays;
+    int waited;
+    int far_frames[PORTS];
+    int expected;
+    int carry_frames = 65536 + 8;
+    int carry_replays = 32768 + 8;
+    void'($value$plusargs("carry_frames=%d", carry_frames));
+    void'($value$plusargs("carry_replays=%d", carry_replays));
+    hold_partners(1);
+    wait_cycles(30);
+    for (int side = 0; side < 3; side++) begin
+      read_status(selects[side]);
+      counter_base[side] = status_value;
+    end
+    duplicates_base = partners[0].stat_rx_dup;
+    new_base = partners[0].stat_rx_new;
+
+    // a control frame from each far end just before, so that the lock holds without the far ends
+    for (int port = 0; port < PORTS; port++) begin
+      far_frames[port] = word6_count[port];
+    end
+    hold_partners(0);
+    waited = 0;
+    while ((word6_count[1] == far_frames[1] || word6_count[2] == far_frames[2] || word6_count[3] == far_frames[3]) &&
+           waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    hold_partners(1);
+    wait_cycles(12);
+    frame = '0;
+    frame.header.opcode = 4'hF;
+    crc = link_crc::of_frame(frame);
+    @(negedge clk_core);
+    for (int port = 1; port < PORTS; port++) begin
+      for (int index = 0; index < SLOT_WORDS; index++) begin
+        lane_pattern[port][index] = slot_word(frame, crc, index);
+      end
+      lane_pattern_start[port] = cycle + 2;
+      lane_pattern_frames[port] = 0;
+      lane_override[port] = 2;
+    end
+    partners[0].hold_tx = 0;
+    reg_write(REG_DOWN_LIMIT, 32'd15);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1);
+    requester.paired = 0;
+    requester.port_mask = 4'b0001;
+    requester.load_percent = 0;
+    requester.enable = 1;
+    watchdog_cycles = cycle + 8 * carry_frames + 20000;
+    while (lane_pattern_frames[1] < carry_frames - counter_base[1][1] ||
+           partners[0].stat_rx_dup - duplicates_base < carry_replays - counter_base[2][0]) begin
+      wait_cycles(1000);
+    end
+
+    // settle port 0, then stop the frames at a slot boundary
+    stop_traffic();
+    waited = 0;
+    while (!everything_idle(4'b0001) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+    while ((cycle - lane_pattern_start[1]) % SLOT_WORDS != SLOT_WORDS - 1) begin
+      @(negedge clk_core);
+    end
+    for (int port = 1; port < PORTS; port++) begin
+      lane_script[port].delete();
+      lane_override[port] = 1;
+    end
+    wait_cycles(20);
+
+    for (int side = 0; side < 2; side++) begin
+      read_status(selects[side]);
+      for (int port = 1; port < PORTS; port++) begin
+        expected = counter_base[side][port] + lane_pattern_frames[port];
+        if (side == 0) begin
+          expected += word6_count[port] - far_frames[port];
+        end
+        if (status_value[port] != expected) begin
+          link_report::error($sformatf("counter carries: port %0d counter %0d reads %h, expected %h", port,
+                                       selects[side], status_value[port], expected));
+        end
+      end
+    end
+    read_status(STATUS_REPLAYS);
+    duplicates = partners[0].stat_rx_dup - duplicates_base;
+    new_frames = partners[0].stat_rx_new - new_base;
+    replays = status_value[0] - counter_base[2][0];
+    link_report::note($sformatf("counter carries: %0d reserved frames on ports 1 to 3, port 0 counted %0d replays, far end 0 received %0d copies of %0d stores",
+                                lane_pattern_frames[1], replays, duplicates, new_frames));
+    if (replays < duplicates || replays > duplicates + new_frames) begin
+      link_report::error($sformatf("counter carries: port 0 counter 4 reads %h, from %0d replayed copies of %0d frames",
+                                   status_value[0], duplicates, new_frames));
+    end
+  endtask
+
+  // A frame that fails its CRC returns no link credit. Each far end in turn holds its request
+  // buffer full, with stores waiting at its port, and sends a control frame whose credit field
+  // is changed after its CRC was computed. A credit taken from it would send a store into the
+  // full buffer, which the far end reports.
+  task automatic credit_from_bad_frame();
+    link_endpoint far;
+    int waited;
+    int accepted_before;
+    for (int port = 0; port < PORTS; port++) begin
+      far = partners[port];
+      accepted_before = requester.accepted_per_port[port];
+      far.drain_hold_until = far.cycle + 100000;
+      requester.paired = 0;
+      requester.port_mask = 4'(1 << port);
+      requester.load_percent = 0;
+      requester.enable = 1;
+      waited = 0;
+      while (far.req_buf.size() < REQUEST_SLOTS && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (far.req_buf.size() < REQUEST_SLOTS) begin
+        link_report::error($sformatf("credit from a bad frame: far end %0d holds only %0d requests", port,
+                                     far.req_buf.size()));
+      end
+      wait_cycles(40);
+      far.plan_fault(0, FAULT_CORRUPT, 1 << OP_CONTROL, 0, 1, 1, 16'h0008);
+      waited = 0;
+      while (far.tx_faults.size() > 0 && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (far.tx_faults.size() > 0) begin
+        link_report::error($sformatf("credit from a bad frame: far end %0d sent no control frame", port));
+      end
+      wait_cycles(60);
+      if (requester.accepted_per_port[port] - accepted_before <= REQUEST_SLOTS) begin
+        link_report::error($sformatf("credit from a bad frame: no store waited at port %0d", port));
+      end
+      far.drain_hold_until = 0;
+      stop_traffic();
+      drain(4000, "credit from a bad frame");
+    end
+    requester.port_mask = 4'hF;
   endtask
 
   // far-end resets, stale responses, restart with a full request buffer
@@ -1109,6 +1269,67 @@
     refusal_known[head] = 1;
   endtask
 
+  // The lane inputs are ignored in reset, and the partitions leave reset after edge 2 of the
+  // release, so a marker needs 16 idle symbols sampled from edge 3 on. Every lane input is idle
+  // through a core reset and after it, but for two init frames with their preambles sampled at
+  // edges 18 and 80. The first follows only 15 idle symbols sampled out of reset and takes no
+  // lock, so reads of counter 0 (the selection after reset) return 0 until the second is counted.
+  task automatic lanes_in_reset();
+    link_frame_t frame;
+    logic [31:0] crc;
+    logic [31:0] data;
+    int release_at;
+    frame = '0;
+    frame.header.opcode = OP_INIT;
+    crc = link_crc::of_frame(frame);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_script[port].delete();
+      lane_override[port] = 1;
+    end
+    wait_cycles(8);
+    @(negedge clk_core);
+    #0.1;
+    rst_core_n = 1'b0;
+    judge = 0;
+    repeat (reset_core_cycles) @(negedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    judge = 1;
+    // the word scripted at cycle c is sampled at edge c + 1 - release_at of the release
+    release_at = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < SLOT_WORDS; index++) begin
+        lane_script[port][release_at + 17 + index] = slot_word(frame, crc, index);
+        lane_script[port][release_at + 79 + index] = slot_word(frame, crc, index);
+      end
+    end
+    while (cycle < release_at + 34) begin
+      @(posedge clk_core);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(REG_STATUS_PORT0 + 12'(4 * port), data);
+      if (cycle > release_at + 90) begin
+        link_report::error($sformatf("lanes in reset: read of port %0d came after edge 90", port));
+      end else if (data !== 32'd0) begin
+        link_report::error($sformatf("lanes in reset: port %0d counted %0d frames before edge %0d, the init at edge 18 follows 15 idle words out of reset",
+                                     port, data, cycle - release_at));
+      end
+    end
+    while (cycle < release_at + 100) begin
+      @(posedge clk_core);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      reg_expect(REG_STATUS_PORT0 + 12'(4 * port), 32'd1, $sformatf("lanes in reset: port %0d, init at edge 80", port));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      lane_override[port] = 0;
+    end
+    configure();
+    wait_links(4'hF, 3000, "after lanes in reset");
+    traffic(300, 50, 50);
+    drain(3000, "lanes in reset");
+  endtask
+
   // core reset mid-traffic, in each phase of clk_axi and of a register transfer
   task automatic test_core_reset();
     logic [31:0] data;
@@ -1162,6 +1383,7 @@
     wait_links(4'hF, 3000, "after core reset");
     traffic(800, 50, 50);
     drain(3000, "core reset");
+    lanes_in_reset();
 
     // core reset asserted in each phase of clk_axi
     for (int phase = 0; phase < 4; phase++) begin
@@ -1388,6 +1610,74 @@
     end
     check_pool_idle("axi reset");
     status_read_cycle();
+    status_sample_cycle();
+  endtask
+
+  // A read of STATUS_PORTn completing at E returns status_data as held in cycle E-2. A frame whose
+  // word 6 is on its latest lane in cycle L reaches counter 0 in status_data at L+7, so a read
+  // completing at L+8 returns the count before it and one at L+9 the count with it. Each far end
+  // is held until its control frame is due, then all are let go at once, and port n's read is
+  // raised 2 to 5 cycles after word 6, from releases at both parities of the clk_core count.
+  task automatic status_sample_cycle();
+    logic [31:0] data;
+    int base[PORTS];
+    int frames[PORTS];
+    int edge_cycle;
+    int port;
+    int last;
+    int expected;
+    int waited;
+    int old_reads;
+    int new_reads;
+    reg_write(REG_STATUS_SELECT, 32'(STATUS_RX_GOOD));
+    status_select_now = STATUS_RX_GOOD;
+    hold_partners(1);
+    old_reads = 0;
+    new_reads = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      port = attempt % PORTS;
+      wait_cycles(60);
+      for (int other = 0; other < PORTS; other++) begin
+        reg_read(REG_STATUS_PORT0 + 12'(4 * other), data);
+        base[other] = int'(data);
+        frames[other] = word6_count[other];
+      end
+      wait_cycles(1 + attempt % 2);
+      hold_partners(0);
+      waited = 0;
+      while (word6_count[port] == frames[port] && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      hold_partners(1);
+      if (word6_count[port] == frames[port]) begin
+        link_report::error($sformatf("status sample cycle: far end %0d sent no frame", port));
+        continue;
+      end
+      last = word6_last[port];
+      wait_cycles(2 + (attempt / 2) % 4);
+      reg_read_timed(REG_STATUS_PORT0 + 12'(4 * port), data, edge_cycle);
+      expected = base[port] + ((last + 7 <= edge_cycle - 2) ? 1 : 0);
+      link_report::note($sformatf("status sample cycle: port %0d word 6 at %0d, read at %0d (L+%0d): %0d, expected %0d",
+                                  port, last, edge_cycle, edge_cycle - last, data, expected));
+      if (edge_cycle < 0 || word6_count[port] != frames[port] + 1) begin
+        link_report::error($sformatf("status sample cycle: port %0d read not timed against a single frame", port));
+      end else if (data !== 32'(expected)) begin
+        link_report::error($sformatf("status sample cycle: port %0d read at L+%0d returns %0d, expected %0d", port,
+                                     edge_cycle - last, data, expected));
+      end
+      if (edge_cycle - last == 8) begin
+        old_reads++;
+      end
+      if (edge_cycle - last == 9) begin
+        new_reads++;
+      end
+    end
+    hold_partners(0);
+    if (old_reads == 0 || new_reads == 0) begin
+      link_report::error($sformatf("status sample cycle: %0d reads at L+8 and %0d at L+9, both needed", old_reads,
+                                   new_reads));
+    end
   endtask
 
   // STATUS_PORTn read completing at W, W+2 and W+4 after a STATUS_SELECT write that takes
@@ -1486,10 +1776,23 @@
     reg_expect(REG_ROUTE0 + 12'h3FC, 32'h3F, "route entry width");
     reg_write(REG_ROUTE0 + 12'h3FC, 32'h0);
     reg_expect(12'h003, ID_VALUE, "ID at an address with its low bits set");
-    reg_expect(12'h030, 32'h0, "unmapped register");
+    reg_expect(12'h034, 32'h0, "unmapped register");
     reg_expect(12'h3FC, 32'h0, "unmapped register");
     reg_write(12'h100, 32'hFFFF_FFFF);
     reg_expect(12'h100, 32'h0, "unmapped register after a write");
+
+    // revision of the base layers and of the metal, read-only
+    reg_read(REG_REVISION, data);
+    if (data[15:8] !== REVISION_BASE || data[3:0] !== REVISION_METAL) begin
+      link_report::error($sformatf("REVISION reads %h: BASE %h and METAL %h, expected %h and %h", data, data[15:8],
+                                   data[3:0], REVISION_BASE, REVISION_METAL));
+    end
+    if (data[31:16] !== 16'h0 || data[7:4] !== 4'h0) begin
+      link_report::error($sformatf("REVISION reads %h: bits 31:16 and 7:4 must read 0", data));
+    end
+    reg_write(REG_REVISION, 32'hFFFF_FFFF);
+    reg_write(REG_REVISION + 12'h003, 32'h0000_0000);
+    reg_expect(REG_REVISION, {16'h0, REVISION_BASE, 4'h0, REVISION_METAL}, "REVISION after writes");
 
     // every route entry written, half read back
     for (int node = 0; node < 256; node++) begin

@@ -175,6 +175,42 @@ side of ``rst_n`` is then the synchronizer, its wire and those buffers. The
 step stops the flow where a pin is unconnected or the four pins do not trace
 back through buffers to one reset net.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells from release 1.3 (the mix and their
+ties are given in :doc:`specification`, Spare cells and metal revision). Each
+cluster is 17 cells and 272 um2. The flow places one at the centre of each
+field of a regular grid after global placement, moved east or west clear of
+a macro or partition where the centre falls on one, and legalization then
+moves its cells by a few microns. The check ``make spares-check`` (in the own
+checks of ``make signoff``) holds every cluster to the mix, its inputs to the
+low tie cells and its outputs open, and measures the distance from the centre
+of every standard cell in the given areas to the centre of the nearest
+cluster.
+
+========= ================================================ ======== ======= =============
+level     grid                                             clusters cells   reach limit
+========= ================================================ ======== ======= =============
+partition 5 columns by 9 rows over the core, fields of     45       765     150 um
+          174 by 197 um
+top       16 columns by 3 rows over the north strip,       48       816     250 um
+          fields of 230 by 218 um
+top       lane row: one cluster at each end of each        8        136     330 um
+          partition's lane pin band
+========= ================================================ ======== ======= =============
+
+The lane row is one row of sites below the partitions. Under each
+partition's 554 um pin band it holds a lane buffer at each port, one every
+4.3 um, with gaps under 3 um, so no cluster fits in the band. The lane row's
+clusters stand in the free stretches at the band's ends, and a buffer at the
+middle of a band lies about 317 um from the nearest one, more than the
+250 um asked for the top. A cluster placed in the band on release 1.2's
+layout was split by legalization into cells up to 1,950 um apart.
+
+Each bit of the top's metal revision has its open tie cell placed beside the
+one in use.
+
 Routed layouts
 --------------
 

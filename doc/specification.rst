@@ -696,21 +696,21 @@ layers from release 1.3, so that a change of function found after the masks
 exist costs metal masks only. The spare cells stand in clusters of one fixed
 mix on a regular grid (:doc:`floorplan`, Spare cells).
 
-=================== ===== ===============================================
-cell                count role
-=================== ===== ===============================================
-``sg13g2_inv_2``    2     inversion, inverter pairs for hold or drive
-``sg13g2_nand2_1``  1     logic
-``sg13g2_nor2_1``   1     logic
-``sg13g2_a21oi_1``  1     logic, an AND into an OR
-``sg13g2_o21ai_1``  1     logic, an OR into an AND
-``sg13g2_mux2_1``   1     selection
-``sg13g2_xor2_1``   1     comparison, parity
-``sg13g2_buf_4``    2     repeaters for timing repair in metal
-``sg13g2_sdfrbpq_1`` 2    the design's scan flip-flop with reset
-``sg13g2_tielo``    4     ties every spare input low, 8 loads at most
-``sg13g2_tiehi``    1     open, a constant 1 for a metal change
-=================== ===== ===============================================
+==================== ===== ===============================================
+cell                 count role
+==================== ===== ===============================================
+``sg13g2_inv_2``     2     inversion, inverter pairs for hold or drive
+``sg13g2_nand2_1``   1     logic
+``sg13g2_nor2_1``    1     logic
+``sg13g2_a21oi_1``   1     logic, an AND into an OR
+``sg13g2_o21ai_1``   1     logic, an OR into an AND
+``sg13g2_mux2_1``    1     selection
+``sg13g2_xor2_1``    1     comparison, parity
+``sg13g2_buf_4``     2     repeaters for timing repair in metal
+``sg13g2_sdfrbpq_1`` 2     the design's scan flip-flop with reset
+``sg13g2_tielo``     4     ties every spare input low, 8 loads at most
+``sg13g2_tiehi``     1     open, a constant 1 for a metal change
+==================== ===== ===============================================
 
 The spare cells are not in the RTL or in the synthesized netlist. The layout
 flow creates them after global placement, ties their inputs and leaves their

@@ -115,3 +115,9 @@ ho-7,bd4c4dc,both,handoff,,,,,,,"make handoff on rel-5's build: every view of bo
 lt-xdrc-5,0be7fd2,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, in rel-4's build (partitions black boxes): front, back and well decks 0 markers; the extra deck not ended after 1 h 30 min at 02:10; no verdict"
 lt-xdrc-6,bd4c4dc,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, in the release build of rel-5 (partitions black boxes), started beside the release bars: front and well decks 0 markers; back-end and extra decks not ended at 02:10; no verdict"
 ci-5,4a2ba97,both,ci,,,,,,,"CI trial: .ci/run in a clean clone with an empty home: 13 steps pass (lock, design, bench, coverage and mutants of both levels, partition-to-fabric latency, partition placement with its checks and equivalence, floorplan checks and cases, early sign-off of both levels)"
+mp-5,bd4c4dc,both,power,,,,,,,"static drop at scan shift power on rel-5's final layouts (make shift-ir, trial): link_port VDD 0.293 mV (0.024%), VSS 0.367 mV (0.031%) at 21.334 mW; link_top VDD 0.838 mV (0.070%), VSS 0.790 mV (0.066%) at 117.037 mW, partitions as macros; shift-ir-check reproduces sign-off's workload drop of link_port; runs/mode_power.rst"
+lp-spare-1,32802f4,link_port,final,0.380,0.000,0.082,,,624703,"partition flow with 45 spare clusters (765 cells, 12,247 um2, 2.01% of cell area), flow's routed timing func slow / fast; spares-check: farthest cell 141.1 um from a cluster (limit 150); structure check passes (an earlier build at 05357a6 left the spare flip-flops' clock pins open, which structure and the spare check then failed)"
+lp-so-t1,32802f4,link_port,signoff-partial,0.445,,0.058,,,,"signoff --only slack,electrical,clocks on lp-spare-1's layout: all pass; equiv, rtl, crossings and size pass on the same layout (--only, lp13.logic)"
+lp-meco-1,00701ec,link_port,metal-eco,0.456,,0.100,,0,,"trial of the 1.3.1 partition patch on lp-spare-1's predecessor layout (05357a6): 4 spare gates of one cluster, 11 nets routed again, 0 router and antenna violations, every instance unmoved; eqcheck proves the patched netlist equal to the 1.3.1 RTL, and the unpatched one is not; flow's routed timing unchanged"
+tb-13-1,44500e0,both,bench,,,,,,,"bench of release 1.3 on the 1.3 RTL: 12 runs pass in 10.3 s; new cases for the survivors of rel-5 each fail on their hand-made mutant copy (partition 8, 90; top 21, 90, 91) and the status sample case on the read_hold copy; top 3 and 97 argued equivalent (tb/README.rst)"
+tb-131-1,069133e,both,bench,,,,,,,"bench of release 1.3.1: 12 runs pass on the 1.3.1 RTL in 11.3 s; the replay-in-progress, FULL and METAL cases fail on the 1.3 RTL"

@@ -121,3 +121,4 @@ lp-so-t1,32802f4,link_port,signoff-partial,0.445,,0.058,,,,"signoff --only slack
 lp-meco-1,00701ec,link_port,metal-eco,0.456,,0.100,,0,,"trial of the 1.3.1 partition patch on lp-spare-1's predecessor layout (05357a6): 4 spare gates of one cluster, 11 nets routed again, 0 router and antenna violations, every instance unmoved; eqcheck proves the patched netlist equal to the 1.3.1 RTL, and the unpatched one is not; flow's routed timing unchanged"
 tb-13-1,44500e0,both,bench,,,,,,,"bench of release 1.3 on the 1.3 RTL: 12 runs pass in 10.3 s; new cases for the survivors of rel-5 each fail on their hand-made mutant copy (partition 8, 90; top 21, 90, 91) and the status sample case on the read_hold copy; top 3 and 97 argued equivalent (tb/README.rst)"
 tb-131-1,069133e,both,bench,,,,,,,"bench of release 1.3.1: 12 runs pass on the 1.3.1 RTL in 11.3 s; the replay-in-progress, FULL and METAL cases fail on the 1.3 RTL"
+lt-meco-0,800c4ce,link_top,metal-eco-logic,,,,,,,"the 1.3.1 top patch applied by hand to the synthesized 1.3 netlist (AOI21 and inverter before read_hold[16], bit 0 of the metal revision moved to its high tie cell): eqcheck EQUIVALENT to the 1.3.1 RTL (control_rule off, registers unset by a reset chosen after it, both needed for the top's several clocks), the unpatched netlist NOT-EQUIVALENT; no layout yet"

@@ -40,6 +40,45 @@ cause of `rx_header`'s narrow share on release 1.1.
 Release 1.1 is commit 049fd0e (run `rel-3`) and release 1.0 is commit
 8acd430 (run `rel-1` at 83d5601); both stay buildable from their commits.
 
+## Work toward releases 1.3 and 1.3.1
+
+Release 1.3 puts spare cells and a metal-programmable revision into the base
+layers of both levels, with function and figures as at release 1.2. Release
+1.3.1 then changes the function in metal alone on release 1.3's routed
+databases. Neither is released yet: the commits after 5638598 hold their
+design, flow and testbench, checked in parts as listed below, and no
+`make signoff` has run on them.
+
+- Spare cells: clusters of two inverters, NAND2, NOR2, AOI21, OAI21, MUX2,
+  XOR2, two buffers and two of the design's scan flip-flops, every input tied
+  low through a tie cell, outputs open, placed on a grid by the layout flow
+  after global placement (`doc/specification.rst`, Spare cells and metal
+  revision; `doc/floorplan.rst`, Spare cells). The partition holds 45
+  clusters, 2.01% of its cell area, and its farthest cell lies 141.1 um from
+  a cluster against 150 um (`lp-spare-1`); its sign-off's structure, logic,
+  timing, electrical and clock checks pass with them (`lp-so-t1`: setup
+  +0.445 ns, hold +0.058 ns). The top's grid (48 clusters over the north
+  strip, 8 in the lane row) has been placed only in a trial on release 1.2's
+  placement: 149 um in the strip, and 317 um in the lane row against the
+  250 um asked, since the lane row's pin bands leave no room for a cluster.
+- `REVISION` at 0x030: base-layer revision 0x13, metal revision from one kept
+  tie-cell pair a bit, reading 0 at release 1.3 (`doc/interface.rst`).
+- The metal release flow (`flow/metal`): the base release rebuilt from its
+  commit and held to recorded checksums, then each level's patch on the base
+  database with spare and tie cells only. The partition's 1.3.1 patch was
+  applied to a local 1.3 layout: 4 spare gates of one cluster, sign-off's
+  frozen check passes with base layers, placement, pins and outline kept
+  (0 cells added, removed, resized or moved, 13 nets rerouted), and the
+  patched netlist is proved equal to the 1.3.1 RTL (`lp-meco-1`). The top's
+  patch has been proved only on its synthesized netlist (`lt-meco-0`).
+- The testbench: a `REVISION` case, cases that catch five of release 1.2's
+  seven surviving mutants and the status read copy (two survivors argued
+  equivalent in `tb/README.rst`), and on the 1.3.1 branch a case for each
+  1.3.1 change, each failing on release 1.3's RTL (`tb-13-1`, `tb-131-1`).
+- The static drop at scan shift power, computed with the shift activity on
+  release 1.2's layouts: partition 0.031%, top 0.070% (`mp-5`,
+  `runs/mode_power.rst`), run by `make power-reports`.
+
 ## Targets and results
 
 Every figure comes from run `rel-5` at commit bd4c4dc unless the row names

@@ -480,5 +480,38 @@ shift-ir-case:
 	@$(call shift_ir_run,link_port,$(SHIFT_IR_DIR)/link_port.power.tsv,$(SHIFT_IR_DIR)/link_port.power.rpt,0.001,$(CASES)/shift_ir_share) || true
 	@$(call expect_failure,shift-ir-case,a share of 0.001%,$(CASES)/shift_ir_share.rpt,^FAIL V[DS][DS] drop .* above its share)
 
+# Tables of the integration notes from one release build, written into
+# doc/integration. INTEGRATION_RUNS names the build's runs as key=run for
+# release, checks, link_port, link_top, handoff, mode_power, shift_ir and
+# breakdown, for example release=rel-5 checks=oc-11 link_port=so-13.
+INTEGRATION_BUILD ?= $(CHECKS_ROOT)/build
+INTEGRATION_RUNS ?=
+INTEGRATION_MODE_POWER ?= $(INTEGRATION_BUILD)/checks/mode_power
+INTEGRATION_SHIFT_IR ?= $(INTEGRATION_BUILD)/checks/shift_ir
+INTEGRATION_DOC ?= $(CHECKS_ROOT)/doc/integration
+INTEGRATION_PYTHON ?= python3
+
+# $(1) build folder, $(2) folder of the tables
+define integration_run
+$(INTEGRATION_PYTHON) $(CHECK_SCRIPTS)/integration_tables.py --build $(1) --runs "$(INTEGRATION_RUNS)" \
+  --mode-power $(INTEGRATION_MODE_POWER) --shift-ir $(INTEGRATION_SHIFT_IR) --out $(2)
+endef
+
+.PHONY: integration-tables integration-tables-case
+integration-tables:
+	@$(call integration_run,$(abspath $(INTEGRATION_BUILD)),$(INTEGRATION_DOC))
+
+# the same build with a flat timing report cut off in a line, and with the
+# top's abstract missing
+INTEGRATION_CASES = $(CASES)/integration
+integration-tables-case:
+	@rm -rf $(INTEGRATION_CASES) && mkdir -p $(INTEGRATION_CASES)
+	@tclsh $(CHECK_CASES)/bad_integration_build.tcl $(abspath $(INTEGRATION_BUILD)) $(INTEGRATION_CASES)/cut cut
+	@$(call integration_run,$(INTEGRATION_CASES)/cut,$(INTEGRATION_CASES)/cut.tables) > $(INTEGRATION_CASES)/cut.txt 2>&1 || true
+	@$(call expect_failure,integration-tables-case,a flat timing report cut off in a line,$(INTEGRATION_CASES)/cut.txt,^FAIL .*/slow.func.rpt: line [0-9]* is not parsed)
+	@tclsh $(CHECK_CASES)/bad_integration_build.tcl $(abspath $(INTEGRATION_BUILD)) $(INTEGRATION_CASES)/missing missing
+	@$(call integration_run,$(INTEGRATION_CASES)/missing,$(INTEGRATION_CASES)/missing.tables) > $(INTEGRATION_CASES)/missing.txt 2>&1 || true
+	@$(call expect_failure,integration-tables-case,a missing abstract,$(INTEGRATION_CASES)/missing.txt,^FAIL .*/link_top.lef: missing)
+
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

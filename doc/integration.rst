@@ -7,15 +7,21 @@ times (``u_port0`` to ``u_port3``, port 0 westmost). The block sits between
 the PHY row on its south side and the fabric on its north side. Its ports,
 formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
-supply and respect. The block is delivered at release 1.2: the run
-``rel-5``, one ``make signoff`` from an empty build folder at commit bd4c4dc,
-in which both levels end SIGNOFF PASS (``so-13``, ``lt-so-12``) and the
-project's own checks pass (``oc-11``); the hand-off views were written from
-that build (``ho-7``). The power section gives both releases. Figures that name
-``rel-3``, ``so-11``, ``lt-so-10``, ``oc-10`` or ``ho-6`` are release 1.1's and
-were not brought up to release 1.2 on this page; release 1.2's timing, clock,
-drop and share figures are in ``runs/release.rst`` (Release 1.2) and in the
-README.
+supply and respect.
+
+These notes describe release 1.2, the build of run ``rel-5`` at commit
+bd4c4dc. Every measured figure stands in a table generated from that build's
+reports by ``make -f scripts/checks.mk integration-tables``, which names the
+build folder (``INTEGRATION_BUILD``) and its runs (``INTEGRATION_RUNS``) and
+fails on a missing report or figure or a line it cannot parse. The static
+drop at shift power (``mp-5``) was computed later on the same build and is
+read from its own folder (``INTEGRATION_SHIFT_IR``). The release run of
+release 1.3.1 regenerates every table with the same target on its own build.
+The hand-off README of ``rel-5`` records the commit as bd4c4dc-dirty, since
+sign-off's release run had written its figures into the run list of that
+clone.
+
+.. include:: integration/runs.rst
 
 Hand-off views
 --------------
@@ -43,29 +49,18 @@ file                        contents
 ``logs/``                   the sessions that wrote the constraints and the top's views
 =========================== ============================================================================
 
-``LEVEL`` is ``link_port`` or ``link_top``. The pins of the two abstracts,
-as written from the build of ``rel-3`` (``ho-6``: 1,864 signal pins on the
-top's abstract and 824 on the partition's, and one pin for each supply):
+``LEVEL`` is ``link_port`` or ``link_top``. The two abstracts, as read from
+the hand-off views:
 
-========= ======================= ================================ ============ ==============
-level     outline (um)            signal pins                      layers       supply pins
-========= ======================= ================================ ============ ==============
-link_top  3689.28 x 2459.52       1,331 north, 512 south, 21 west  Metal4 north VDD, VSS on
-                                                                   and south,   TopMetal2
-                                                                   Metal3 west
-link_port 880 x 1787.94           696 north, 128 south             Metal2 and   VDD, VSS on
-                                                                   Metal4 north TopMetal1
-                                                                   Metal4 south
-========= ======================= ================================ ============ ==============
+.. include:: integration/abstracts.rst
 
-The top's abstract matched its layout pin for pin, with no offset, when it
-was compared once with the layout of ``lt-eco-2`` (``ho-1``, with the same
-script). It obstructs Metal1 to TopMetal1 over its whole outline and leaves
+The top's abstract obstructs its whole outline on the layers given and leaves
 TopMetal2 free but for its supply straps, which are its pins, since no signal
 wire uses that layer. The top's timing model is written from both levels'
-netlists with the sign-off's parasitics of the corner, and lies within 10 ps
-of flat timing on the same parasitics at a lane, fabric and AXI4-Lite input
-and output (``ho-4``). A timing model cannot carry a divided clock, so the
+netlists with the sign-off's parasitics of the corner. Neither the abstract's
+pins against the layout nor the timing model against flat timing were
+compared on this build. Both comparisons were made on earlier layouts only
+and are not repeated by the hand-off run. A timing model cannot carry a divided clock, so the
 chip creates ``clk_axi_out`` on ``axi_aclk`` as ``link_top.func.CORNER.sdc``
 does.
 
@@ -103,41 +98,26 @@ fabric clocked at the root would see this block's outputs up to the whole
 insertion delay late.
 
 Each hand-off SDC states the latency of its corner in its comments and in its
-delays, the mean clock arrival that sign-off reports for the level. On the
-layouts of ``rel-3`` sign-off gives (``lt-so-10``, ``so-11``):
+delays. It is the mean clock arrival at the level's own registers, taken on
+the sign-off's parasitics of the corner:
 
-======== ================ ================ ================
-corner   top, func (ns)   top, shift and   partition, func
-                          capture (ns)     (ns)
-======== ================ ================ ================
-slow     3.829            3.833            1.418
-typ      2.456            2.458            0.918
-fast     1.696            1.698            0.631
-======== ================ ================ ================
+.. include:: integration/clock_latency.rst
 
 The delays in each SDC take the reference register's early arrival for
 minimum and its late arrival for maximum delays. The tester clocks
 ``clk_core`` at 25 MHz in shift and capture and must apply the same latency
 to its scan data.
 
-The flat clock report of ``oc-10`` (both levels' routed netlists and the
-sign-off's parasitics) gives the insertion over every register and SRAM clock
-pin:
+The flat clock report (both levels' routed netlists and the sign-off's
+parasitics) gives the insertion over every register and SRAM clock pin in
+func:
 
-============================== ============ ============
-figure                         slow (ns)    fast (ns)
-============================== ============ ============
-mean over the core domain      3.949        1.783
-latest sink                    4.058        1.861
-skew over the core domain      0.623        0.323
-``clk_axi`` registers, offset  +0.499       +0.179
-from the core mean, func
-============================== ============ ============
+.. include:: integration/clock_flat.rst
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
-flat mean lies a little below the arrival that the hand-off SDC takes, since
-the SDC takes the late arrival of its reference register. The latency to
-supply is the one that the hand-off SDC of the corner states.
+top's hand-off SDC takes the mean over the top's own registers, which the
+table gives beside the mean over the whole core domain. The latency to supply
+is the one that the hand-off SDC of the corner states.
 
 ``axi_aclk``
 ------------
@@ -193,10 +173,9 @@ The block relies on the fabric for these rules.
 
 * Offer the beats on ``fab_in_req`` to the ports in turn for the full rate of
   one frame every 8 cycles on every port (:doc:`interface`, Top ports). In
-  random port order the slowest port sends a new frame every 10.84 cycles, as
-  measured by the testbench run ``+test=random_order`` in sign-off's bench
-  step of ``rel-3`` (``so-11``, ``lt-so-10``), which bounds the figure at 11.75
-  cycles.
+  random port order the slowest port sends new frames at a lower rate, which
+  the testbench run ``+test=random_order`` measures in sign-off's bench step
+  and bounds at 11.75 cycles per frame (table below).
 * Accept every response on ``fab_out_rsp``. Its ready must not wait on any
   request channel, because the shared pool has already covered each response.
 * Answer every load received on ``fab_out_req`` with exactly one load or error
@@ -212,6 +191,8 @@ The block relies on the fabric for these rules.
 * Send only load (2) and store (3) on ``fab_in_req``, and load response (4)
   and error response (5) on ``fab_in_rsp``. Any other request opcode is sent
   as a store, and any other response opcode as an error response.
+
+.. include:: integration/bench.rst
 
 Link partner and PHY
 --------------------
@@ -230,26 +211,21 @@ Scan is full scan with clock gating, in eight chains that shift at 25 MHz on
 the ``clk_core`` pin. Every chain runs in this order:
 
 #. ``scan_in[k]``
-#. ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, 820 or 821 flops
-   each in ``oc-10``, every segment ending in a lockup latch
-#. the top's own segment, 962 or 963 flops in ``oc-10``, east to west along a
-   band of the north strip, its ``clk_axi`` registers last
+#. ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, every segment
+   ending in a lockup latch
+#. the top's own segment, east to west along a band of the north strip, its
+   ``clk_axi`` registers last
 #. a lockup latch, then an AND gate with ``test_mode`` and a buffer beside the
    pin
 #. ``scan_out[k]``
 
-================== ================== =============== ================
-chains             flops              lockup latches  run
-================== ================== =============== ================
-0, 4, 6            4,242              5               ``oc-10``
-2                  4,243              5               ``oc-10``
-1, 3               4,246              5               ``oc-10``
-5, 7               4,247              5               ``oc-10``
-================== ================== =============== ================
+Each chain thus holds five lockup latches. The own checks trace the chains
+in both levels' final databases and shift a pattern through all eight in a
+simulation of the routed netlists, comparing every bit at ``scan_out``:
 
-The scan shift simulation of ``oc-10`` shifted a pattern through all eight
-chains of the routed netlists with no mismatch. ``scan_out`` is 0 while
-``test_mode`` is low. The modes are given in
+.. include:: integration/scan_chains.rst
+
+``scan_out`` is 0 while ``test_mode`` is low. The modes are given in
 :doc:`specification` (Modes). The SRAMs are not on the chains, and their BIST
 inputs are tied off, since memory test belongs to the chip's memory test flow.
 
@@ -258,9 +234,7 @@ shifts. In capture the gates added in release 1.2 stand open on
 ``test_mode``, and every register behind them loads at each capture edge.
 The gates of release 1.1 take ``scan_en`` alone and follow their functional
 enables in capture. The gates, their test enables and the registers that they
-serve are listed in :doc:`specification` (Clock gating). The chain lengths
-above are those of release 1.1. Release 1.2 adds 11 registers to each
-partition and 4 to the top, and its chains have not been stitched yet.
+serve are listed in :doc:`specification` (Clock gating).
 
 Power grid
 ----------
@@ -269,15 +243,11 @@ The block takes ``VDD`` and ``VSS`` on its TopMetal2 straps, 10 um wide at a
 60 um pitch with 20 um gaps, which cover the whole block and are its supply
 pins. The chip's grid must connect to every strap on TopMetal2.
 The static IR drop limit of 3% per rail is shared between the levels, since
-their drops add:
+their drops add. Sign-off computes each level's drop at its workload power,
+and ``make shift-ir`` computes it at scan shift power with the shift activity
+on the same final layouts, at the typical corner:
 
-=========== ========= ================== =========================== ==============
-level       share     from               measured                    run
-=========== ========= ================== =========================== ==============
-partition   2.0%      its TopMetal1 pins VDD 0.023%                   ``so-13``
-top         1.0%      its TopMetal2      VDD 0.35%                    ``lt-so-12``
-                      straps
-=========== ========= ================== =========================== ==============
+.. include:: integration/ir_drop.rst
 
 The chip's own drop up to the straps is not part of these shares and belongs
 to the chip's budget.
@@ -296,24 +266,17 @@ sustained run in function. Idle has the four links trained and no fabric or
 AXI4-Lite request. Shift is scan shift at 25 MHz with random data in every
 chain. Idle and shift are computed by ``make mode-power`` from simulations of
 the final netlists of their own, with sign-off's typical parasitics
-(``runs/mode_power.rst``). The top's figures contain the four partitions.
+(run record Idle and scan shift power). The top's figures contain the four
+partitions. The share of registers behind a clock gate comes from the
+breakdown of sign-off's workload power by unit and class.
 
-=========== ========= ============= ========== ============ =================
-level       release   workload (mW) idle (mW)  shift (mW)   runs
-=========== ========= ============= ========== ============ =================
-link_port   1.1       29.60         15.38      20.70        so-11, mp-3
-link_port   1.2       19.18         7.46       21.33        so-13, mp-4
-link_top    1.1       160.34        79.61      113.13       lt-so-10, mp-3
-link_top    1.2       103.68        34.51      117.04       lt-so-12, mp-4
-=========== ========= ============= ========== ============ =================
+.. include:: integration/power.rst
 
-In release 1.2 shift takes more than the workload at both levels, since the
-clock gates stand open in test mode and every register shifts. The static
-drop at shift power was not computed with the shift activity. Scaled from
-sign-off's drop at the workload by the power, it is about 0.025% in the
-partition (0.023% at 19.18 mW) and 0.40% at the top (0.35% at 103.68 mW),
-inside the 2.0% and 1.0% shares; the scaling assumes that the current spreads
-over the grid as in the workload, which shift does not guarantee. Sign-off
+Shift can take more than the workload, since the clock gates stand open in
+test mode and every register shifts. Its static drop is therefore computed
+with the shift activity itself (Power grid). It is the drop of the mean
+current over the shift window, and the peak current of a shift edge, at which
+every register of the chains switches at once, is not counted. Sign-off
 leaves glitch power out, since the activity comes from simulations without
 cell delays, and so do the idle and shift figures. Capture power was not
 computed.
@@ -341,51 +304,37 @@ but that of the lane inputs. The partition's constraints hold the lane inputs
 0.3 ns beyond the die pins' minimum and pad them inside the partition, while
 its sign-off configuration judges them at 0 ns.
 
-The flat timing of ``oc-10`` (commit 049fd0e, on the sign-off's parasitics of
-both levels) gives the worst setup and hold slack through each instance's
-ports, by class of port, in every mode at the slow and fast corners. The
-table was written by ``scripts/port_slack_table.tcl`` from the port slack
-tables of the six flat timing reports. The north-edge outputs of ``u_port0``
-bind setup in func at the slow corner (1.015 ns, ``rx_valid``), and the lane
-outputs bind hold at the fast corner (0.108 ns at ``u_port1`` in shift and
-capture, 0.124 ns in func). The lane inputs keep 0.335 to 0.371 ns of hold,
-the padding inside the partition. The scan ports of ``u_port1`` to ``u_port3``
-are driven by the partition before them and are constant in func.
+Flat timing on the sign-off's parasitics of both levels gives the worst setup
+and hold slack through each instance's ports, by class of port, in every mode
+at the slow and fast corners:
 
-======== ========= ============ ============ ============ ============ ============ ============
-instance ports     func slow    func fast    shift slow   shift fast   capture slow capture fast
-                   setup (ns)   hold (ns)    setup (ns)   hold (ns)    setup (ns)   hold (ns)
-======== ========= ============ ============ ============ ============ ============ ============
-u_port0  lanes-in  1.773        0.348        21.273       0.348        21.273       0.348
-u_port0  lanes-out 3.018        0.133        22.379       0.123        22.379       0.123
-u_port0  north-out 1.015        0.388        33.515       0.388        33.515       0.388
-u_port0  north-in  2.915        0.131        18.362       0.131        18.362       0.131
-u_port0  scan      1.352        0.215        17.427       0.215        17.427       0.215
-u_port1  lanes-in  1.770        0.371        21.270       0.371        21.270       0.371
-u_port1  lanes-out 2.133        0.178        21.815       0.108        21.815       0.108
-u_port1  north-out 1.384        0.364        33.883       0.364        33.884       0.364
-u_port1  north-in  2.455        0.169        17.810       0.169        17.810       0.169
-u_port1  scan      none         none         17.427       20.387       17.427       20.387
-u_port2  lanes-in  1.775        0.362        21.275       0.362        21.275       0.362
-u_port2  lanes-out 2.571        0.124        22.071       0.194        22.071       0.194
-u_port2  north-out 1.808        0.390        34.308       0.390        34.308       0.390
-u_port2  north-in  1.977        0.146        17.333       0.146        17.333       0.146
-u_port2  scan      none         none         17.409       20.387       17.409       20.387
-u_port3  lanes-in  1.788        0.335        21.288       0.335        21.288       0.335
-u_port3  lanes-out 2.340        0.124        21.840       0.133        21.840       0.133
-u_port3  north-out 1.613        0.407        34.113       0.407        34.113       0.407
-u_port3  north-in  1.855        0.135        17.211       0.135        17.211       0.135
-u_port3  scan      none         none         17.409       20.363       17.409       20.363
-======== ========= ============ ============ ============ ============ ============ ============
+.. include:: integration/port_slack.rst
 
-The lane row between the die pin and the partition pin takes at most 0.279 ns
-in and 0.890 ns out (``u_port1``) at the slow corner, inside the 1.25 ns that
-the lane budgets leave above the die pins' 3.0 ns. On the north edge flat
-timing measures the top's share of each group at every instance and judges it
-against the group's budget. On the layout of ``rel-3`` every share is within
-its budget, the closest ``rx_header`` at ``u_port0`` with 0.114 ns to spare
-(:doc:`specification`, Port budgets of the partition, and :doc:`design_review`,
-B3 and B8). A chip that moves the block's pins or places logic between the
+The port group that binds each column:
+
+.. include:: integration/port_slack_worst.rst
+
+The lane inputs keep the hold padding inside the partition. The scan ports of
+``u_port1`` to ``u_port3`` are driven by the partition before them and are
+constant in func.
+
+The lane row between the die pin and the partition pin is measured at the
+slow corner against the 1.25 ns that the lane budgets leave above the die
+pins' 3.0 ns. Where the row takes more, the die pin's budget is met only
+because the partition leaves slack of its own, which the port slack table
+shows at the lane outputs.
+
+.. include:: integration/lane_row.rst
+
+On the north edge flat timing measures the top's share of each group at every
+instance and judges it against the group's budget, with a margin of 0.5 ns
+kept (:doc:`specification`, Port budgets of the partition, and
+:doc:`design_review`, B3 and B8). The instance closest to its budget in each
+group:
+
+.. include:: integration/north_share.rst
+
+A chip that moves the block's pins or places logic between the
 partition and the top is not covered by these budgets.
 
 Routing

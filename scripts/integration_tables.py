@@ -550,7 +550,7 @@ def generate(arguments):
                                            f"{powers[(level, 'shift')][1]} mW")
         _, inside, registers, share = gated[level]
         rows.append((level, fixed(workload, 2), fixed(powers[(level, "idle")][1], 2), fixed(powers[(level, "shift")][1], 2),
-                     f"{inside:,} of {registers:,} ({share}%)"))
+                     f"{inside:,} of {registers:,} ({share}%)" + (", its own" if level == "link_top" else "")))
     fragments["power"] = ([runs["link_port"], runs["link_top"], runs["mode_power"], runs["breakdown"]],
                           table([("level", "workload (mW)", "idle (mW)", "shift (mW)", "registers behind a clock gate")], rows))
 

@@ -274,9 +274,10 @@ takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered
 
 In random port order the slowest port sends a new frame every 10.84 cycles
 (``random_order_frame_interval_cycles`` of the testbench run
-``+test=random_order`` in the sign-off of both levels at commit 049fd0e, runs
-``so-11`` and ``lt-so-10``, with loads and stores alternating on every port as
-in the sustained workload; the same figure as at commit c844d93). ``fab_in_req`` has a single input
+``+test=random_order`` in the sign-off of both levels at commit bd4c4dc, runs
+``so-13`` and ``lt-so-12``, with loads and stores alternating on every port as
+in the sustained workload; the same figure as at commits c844d93 and
+049fd0e). ``fab_in_req`` has a single input
 stage for all four ports, and the top holds two transmit credits per port and
 class. A beat for a port whose two credits are taken waits at the head of the
 channel and holds up the beats behind it for the other ports, so their

@@ -237,9 +237,8 @@ in shift, and the top's own cells 4.658 mW and 30.928 mW. Idle power fell
 from 15.38 to 7.46 mW in the partition and from 79.61 to 34.51 mW at the top.
 Shift power rose slightly (20.70 to 21.33 mW in the partition) and now
 exceeds the workload's at both levels, because the gates stand open in test
-mode and every register shifts. The static drop at shift power was not
-computed with the shift activity; integration notes give an estimate scaled
-from sign-off's drop by the power.
+mode and every register shifts. The static drop at shift power was computed
+later with the shift activity on the same layouts (run ``mp-5``, below).
 
 Static drop at shift power
 --------------------------

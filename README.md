@@ -121,6 +121,13 @@ Known limits and weaknesses, none of them a missed target:
   power.
 - The `clk_axi` registers reach 5.038 ns of insertion against the limit of
   5.1 ns.
+- The lane budgets of the partition (4.25 ns each way) assume that the top's
+  lane row takes at most 1.25 ns. On release 1.2's layout the lane outputs
+  of `u_port1` take 1.343 ns through the row (`doc/integration.rst`, Lane
+  row, from `oc-11`), so a partition that used its whole output budget there
+  would miss the die pins' budget. Flat timing meets it with 1.973 ns to
+  spare, since the partition's outputs leave well inside their budget. No
+  check judges the lane row's share yet.
 - With request beats offered in random port order, the single `fab_in_req`
   channel blocks at its head and the slowest port sends a frame every 10.84
   cycles (bench `random_order`, bounded at 11.75). `doc/interface.rst` states

@@ -126,8 +126,9 @@ Known limits and weaknesses, none of them a missed target:
   of `u_port1` take 1.343 ns through the row (`doc/integration.rst`, Lane
   row, from `oc-11`), so a partition that used its whole output budget there
   would miss the die pins' budget. Flat timing meets it with 1.973 ns to
-  spare, since the partition's outputs leave well inside their budget. No
-  check judges the lane row's share yet.
+  spare, since the partition's outputs leave well inside their budget. The
+  top's hold repair put a delay cell on 57 of `u_port1`'s 64 lane outputs and
+  none on the other instances'. No check judges the lane row's share yet.
 - With request beats offered in random port order, the single `fab_in_req`
   channel blocks at its head and the slowest port sends a frame every 10.84
   cycles (bench `random_order`, bounded at 11.75). `doc/interface.rst` states

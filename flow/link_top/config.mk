@@ -29,6 +29,7 @@ TOP_OUTLINE := $(shell tclsh $(TOP_SCRIPTS)/top_outline.tcl $(ADDITIONAL_LEFS) l
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 export MAKE_TRACKS = $(TOP_SCRIPTS)/top_tracks.tcl
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/metal_ties.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_partitions.tcl
 export MACRO_PLACE_HALO = 0 3.78
 export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pins.tcl

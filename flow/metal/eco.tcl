@@ -44,7 +44,9 @@ proc eco_find {pattern} {
     return $inst
   }
   set glob [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern]
-  set found [lmap inst [$block getInsts] {expr {[string match $glob [$inst getName]] ? $inst : [continue]}}]
+  set found [lmap inst [$block getInsts] {
+    expr {[string match $glob [string map {\\ ""} [$inst getName]]] ? $inst : [continue]}
+  }]
   if {[llength $found] != 1} {
     error "eco: [llength $found] instances match $pattern"
   }
@@ -107,6 +109,7 @@ proc eco_net {signal} {
 
 proc eco_pin_net {pattern pin} {
   set inst [eco_find $pattern]
+  eco_release $inst
   if {[$inst findITerm $pin] eq "NULL"} {
     error "eco: no pin [$inst getName]/$pin"
   }
@@ -210,6 +213,8 @@ proc eco_load {pattern pin signal} {
 proc eco_move_loads {from to} {
   set from_net [eco_net $from]
   set to_net [eco_net $to]
+  $from_net setDoNotTouch 0
+  $to_net setDoNotTouch 0
   set moved 0
   foreach iterm [$from_net getITerms] {
     if {[$iterm isInputSignal]} {

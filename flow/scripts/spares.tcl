@@ -173,27 +173,38 @@ foreach field $::env(SPARE_GRID) {
   }
 }
 # Each metal-programmable bit has a low and a high tie cell. The one that the
-# logic reads is placed; its open partner goes beside it, so that a metal
+# logic reads is placed; its open partner, which the flow's netlist reading
+# drops since nothing reads it, is made again beside it, so that a metal
 # change moves the wire by a few microns.
-set pairs 0
+set prefixes {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(.*)\.u_tie_low$} [$inst getName] -> prefix]} {
-    continue
+  if {[regexp {^(.*)\.u_tie_(low|high)$} [$inst getName] -> prefix]} {
+    dict set prefixes $prefix 1
   }
-  set high [$block findInst "$prefix.u_tie_high"]
-  if {$high eq "NULL"} {
-    error "metal tie cell [$inst getName] has no high partner"
+}
+set pairs 0
+foreach prefix [dict keys $prefixes] {
+  set pair_cells {}
+  foreach {kind master pin} [list low $low_master L_LO high $high_master L_HI] {
+    set inst [$block findInst "$prefix.u_tie_$kind"]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
+    set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+    dict set pair_cells $kind [list $inst $master $loads]
   }
-  set used $inst
-  set open $high
-  set net [[$inst findITerm L_LO] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
-    set used $high
-    set open $inst
+  set used [expr {[lindex [dict get $pair_cells low] 2] > 0 ? "low" : "high"}]
+  set open [expr {$used eq "low" ? "high" : "low"}]
+  lassign [dict get $pair_cells $used] used_inst
+  lassign [dict get $pair_cells $open] open_inst open_master
+  if {$used_inst eq "NULL" || [lindex [dict get $pair_cells $used] 2] == 0} {
+    error "metal tie pair $prefix has no cell in use"
   }
-  lassign [$used getLocation] x y
-  $open setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
-  $open setPlacementStatus PLACED
+  if {$open_inst eq "NULL"} {
+    set open_inst [odb::dbInst_create $block $open_master "$prefix.u_tie_$open"]
+  }
+  lassign [$used_inst getLocation] x y
+  $open_inst setLocation [expr {$x + [[$used_inst getMaster] getWidth]}] $y
+  $open_inst setPlacementStatus PLACED
+  $open_inst setDoNotTouch 1
   incr pairs
 }
 

@@ -33,10 +33,14 @@ foreach query $::unmatched {
   lappend failures "constraint matches nothing: $query"
 }
 
-# endpoints without a check, registers without a clock
+# endpoints without a check, registers without a clock; the spare flip-flops
+# have their clock pins tied by design and are left out
 sta::with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock}
-if {[string trim $setup_text] ne ""} {
-  lappend failures "unconstrained:\n[string trim $setup_text]"
+set listed [lmap line [split [string trim $setup_text] \n] {
+  expr {[regexp {^\s+spare_[0-9]+_} $line] ? [continue] : $line}
+}]
+if {[llength [lsearch -all -regexp $listed {^\s+\S}]] || [llength [lsearch -all -regexp $listed {^\S}]] > [llength [lsearch -all -regexp $listed {unclocked register/latch pins}]]} {
+  lappend failures "unconstrained:\n[join $listed \n]"
 }
 
 # slack at the slow corner, ideal clocks, wires estimated from the placement

@@ -219,11 +219,27 @@ status_select   counter (32 bits, wraps, cleared by the core reset)
 6               stores and responses discarded: those from the top while the
                 link is not up, and responses from the link whose link tag
                 has no outstanding load
-7               link state: bit 0 lane lock, bit 1 link up, bit 2 link down
+7               link state: bit 0 lane lock, bit 1 link up, bit 2 link down,
+                bit 3 replay in progress
 =============== ============================================================
 
 ``status_data`` follows an event 3 cycles after the cycle in which the
-partition flags it. For a received frame (counters 0, 2 and 5) it changes 7
+partition flags it, and the link state bits follow their state 1 cycle later.
+
+The replay in progress bit (counter 7, bit 3) is the replay unit's own
+state. Let ``T`` be the cycle in which a nack or a time-out starts a replay,
+so that counter 4's event is flagged in ``T+1``. The bit is 1 from ``T+1``
+for as long as the replay's send pointer lies behind the sequence number of
+the next new frame. Let ``S`` be the cycle in which the framer chooses the
+slot of the last replayed frame. The send pointer reaches the next sequence
+number at the end of ``S``, and the replay unit then reads words 2 to 5 of
+that frame from the replay buffer in ``S+1`` to ``S+4``, so the bit is 1 up to
+``S+4`` and 0 from ``S+5``. Where acknowledgements cover every frame of the
+replay before it is resent, the send pointer jumps to the next sequence
+number and the bit is 0 from the cycle after that acknowledgement is taken.
+A new replay can start in ``S+1`` to ``S+4``, and the bit then stays 1. A
+link restart clears it. ``status_data`` bit 3 shows it 1 cycle later, at
+``T+2`` and up to ``S+5``. For a received frame (counters 0, 2 and 5) it changes 7
 cycles after word 6 of the frame is on its latest lane input. A frame whose
 preamble or SFD word is corrupted is not seen as a slot and is counted
 nowhere.
@@ -298,13 +314,14 @@ address  name             acc  reset        fields
 0x008    REPLAY_TIMEOUT   RW   0x0400       [15:0] ``cfg_replay_timeout`` of every port
 0x00C    DEST_LIMIT       RW   0x10         [4:0] ``cfg_dest_limit`` of every port
 0x010    DOWN_LIMIT       RW   0x8          [3:0] ``cfg_down_limit`` of every port
-0x014    POOL_USED        RO   0            [9:0] pool credits taken
+0x014    POOL_USED        RO   0            [9:0] pool credits taken; [16] ``FULL``,
+                                            credits taken at or above ``POOL_SIZE``
 0x018    ROUTE_DROPS      RO   0            [31:0] stores dropped for an invalid route
 0x01C    STATUS_SELECT    RW   0            [2:0] ``status_select`` of every port
 0x020    STATUS_PORT0     RO   \-           ``status_data`` of port 0 (0x024, 0x028, 0x02C
                                             for ports 1 to 3)
-0x030    REVISION         RO   0x00001300   [15:8] ``BASE``, revision of the base layers,
-                                            0x13; [3:0] ``METAL``, metal revision, 0
+0x030    REVISION         RO   0x00001301   [15:8] ``BASE``, revision of the base layers,
+                                            0x13; [3:0] ``METAL``, metal revision, 1
 0x400    ROUTE[0]         RW   0            [5:0] route entry 0; entry ``n`` at 0x400 + 4n,
                                             up to 0x7FC
 ======== ================ ==== ============ =================================================
@@ -317,6 +334,11 @@ from a tie cell that stands beside a tie cell of the other value, so that a
 metal change sets it (specification, Spare cells and metal revision). Bits
 [7:4] and [31:16] read 0. A read returns the value like any other register;
 it never changes while the chip runs.
+
+``FULL`` is 1 while the shared pool admits no further load, that is while the
+credits taken are at or above ``POOL_SIZE``, also after a write of
+``POOL_SIZE`` below ``POOL_USED``. A read returns it from the same
+``clk_core`` cycle as the count in bits [9:0].
 
 The configuration registers are reset by the core reset. The AXI reset clears
 only the channel state.

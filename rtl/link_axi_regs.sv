@@ -31,6 +31,7 @@ module link_axi_regs (
   output logic [2:0] status_select,
   output logic config_write,
   input  logic [9:0] pool_used,
+  input  logic pool_full,
   input  logic [31:0] route_drops,
   input  logic [3:0][31:0] status_data,
 
@@ -62,7 +63,7 @@ module link_axi_regs (
   // from one metal-programmable tie cell pair a bit, so that a change in metal
   // alone can set it.
   localparam logic [7:0] BASE_REVISION = 8'h13;
-  localparam logic [3:0] METAL_REVISION = 4'd0;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
 
   logic [3:0] metal_revision;
 
@@ -230,7 +231,7 @@ module link_axi_regs (
       REPLAY_TIMEOUT: read_value[15:0] = replay_timeout;
       DEST_LIMIT: read_value[4:0] = dest_limit;
       DOWN_LIMIT: read_value[3:0] = down_limit;
-      POOL_USED: read_value[9:0] = pool_used;
+      POOL_USED: read_value[16:0] = {pool_full, 6'd0, pool_used};
       ROUTE_DROPS: read_value = route_drops;
       STATUS_SELECT: read_value[2:0] = status_select;
       STATUS_PORT0: read_value = status_data[0];

@@ -394,6 +394,7 @@ module link_port
   // transmit framer, window and replay buffer
   logic [11:0] next_seq;
   logic        replay_pending;
+  logic        replay_active;
   logic        window_full;
   logic        replay_started;
   logic        new_frame_sent;
@@ -468,6 +469,7 @@ module link_port
     .replay_frame_start(replay_frame_start),
     .next_seq(next_seq),
     .replay_pending(replay_pending),
+    .replay_active(replay_active),
     .window_full(window_full),
     .replay_started(replay_started),
     .down_request(down_request),
@@ -535,6 +537,7 @@ module link_port
     .rx_error(rx_crc_error || rx_opcode_error),
     .tx_nack_sent(tx_nack_sent),
     .replay_started(replay_started),
+    .replay_active(replay_active),
     .rx_drop_full(rx_drop_full),
     .discard({rx_rsp_discard, discard_rsp, discard_store}),
     .rx_lock(rx_lock),

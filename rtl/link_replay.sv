@@ -20,6 +20,7 @@ module link_replay
 
   output logic [SEQ_BITS-1:0] next_seq,
   output logic        replay_pending,
+  output logic        replay_active,
   output logic        window_full,
   output logic        replay_started,
   output logic        down_request,
@@ -163,6 +164,9 @@ module link_replay
   end
 
   assign replay_read = replay_frame_start || reading;
+
+  // from the replay's start until the last replayed frame has left the buffer
+  assign replay_active = replaying || reading;
   assign replay_read_address = replay_frame_start ? {send[4:0], 3'd1} : {read_slot, read_word};
 
   // window bounds

@@ -8,6 +8,7 @@ module link_status (
   input  logic        rx_error,
   input  logic        tx_nack_sent,
   input  logic        replay_started,
+  input  logic        replay_active,
   input  logic        rx_drop_full,
   input  logic [2:0]  discard,
 
@@ -106,7 +107,7 @@ module link_status (
         3'd4: status_data <= counter[4];
         3'd5: status_data <= counter[5];
         3'd6: status_data <= counter[6];
-        default: status_data <= {29'd0, link_down, link_up, rx_lock};
+        default: status_data <= {28'd0, replay_active, link_down, link_up, rx_lock};
       endcase
     end
   end

@@ -484,6 +484,7 @@ module link_top (
     .status_select(status_select),
     .config_write(config_write),
     .pool_used(pool_used),
+    .pool_full(~pool_available),
     .route_drops(route_drops),
     .status_data(status_data),
     .route_write(route_write),

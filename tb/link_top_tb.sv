@@ -16,7 +16,7 @@ module link_top_tb;
   localparam logic [11:0] REG_ROUTE0 = 12'h400;
   localparam logic [31:0] ID_VALUE = 32'h514C_4E4B;
   localparam logic [7:0] REVISION_BASE = 8'h13;
-  localparam logic [3:0] REVISION_METAL = 4'h0;
+  localparam logic [3:0] REVISION_METAL = 4'h1;
 
   localparam int STATUS_RX_GOOD = 0;
   localparam int STATUS_TX_NEW = 1;
@@ -159,7 +159,11 @@ module link_top_tb;
   int word6_count[PORTS];
   bit [3:0] word6_lanes[PORTS][int];
 
-  // slot starts at the lane outputs and the nack probe
+  // slot starts at the lane outputs and the nack probe, with the release of the nacking frame
+  int nack_release = -1;
+  int nack_word6 = -1;
+  int nack_replay_pin = -1;
+  int nack_frames = 0;
   int tx_slot_start[PORTS][$];
   bit tx_prev_idle[PORTS];
   int probe_serial[PORTS];

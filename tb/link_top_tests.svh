@@ -200,7 +200,7 @@
   endtask
 
   // one nack sample; returns the latency or -1 when the transmitter was not idle
-  task automatic nack_sample(int port, output int latency);
+  task automatic nack_sample(int port, output int latency, input int extra_wait = 0);
     link_endpoint far;
     int waited;
     int nacked;
@@ -237,10 +237,14 @@
       @(posedge clk_core);
       waited++;
     end
-    wait_cycles(9);
+    wait_cycles(9 + extra_wait);
     far.watch_seq = 12'(nacked);
     far.watch_from = cycle;
     far.watch_cycle = -1;
+    nack_word6 = -1;
+    nack_replay_pin = -1;
+    nack_frames = word6_count[port];
+    nack_release = cycle;
     far.hold_tx = 0;
     @(posedge clk_core);
     if (far.slot_opcode != OP_CONTROL) begin
@@ -287,9 +291,120 @@
     end
     // the header, one word after the preamble, is the first word read back from the replay buffer
     latency = replay_pin + 1 - latest;
+    nack_word6 = latest;
+    nack_replay_pin = replay_pin;
     link_report::note($sformatf("nack probe: port %0d latency %0d, skews %0d %0d %0d %0d, phy latency %0d", port,
                                 latency, to_dut[port].skew[0], to_dut[port].skew[1], to_dut[port].skew[2],
                                 to_dut[port].skew[3], to_dut[port].latency));
+  endtask
+
+  // Counter 7 bit 3, replay in progress, around the replay of a nack with the transmitter idle.
+  // With word 6 of the nacking frame on the latest lane in cycle L, the nack starts the replay in
+  // T = L+4 (Nack to replay), and the framer chooses the slot of the last replayed frame in S,
+  // 2 cycles before its preamble is on the lane output. status_data shows the bit from T+2 up to
+  // S+5, and a read completing at E returns status_data as held in cycle E-2. For each nack, four
+  // reads of the port follow back to back, raised 0 to 5 cycles after L, and together they must
+  // have sampled T+1, T+2, S+5 and S+6.
+  int replay_read_edge[$];
+  logic [31:0] replay_read_data[$];
+  bit replay_reads_done = 0;
+
+  task automatic replay_state_reads(int port, int delay);
+    logic [31:0] data;
+    int edge_cycle;
+    while (nack_release < 0 || word6_count[port] == nack_frames) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(delay);
+    for (int read = 0; read < 4; read++) begin
+      reg_read_timed(REG_STATUS_PORT0 + 12'(4 * port), data, edge_cycle);
+      replay_read_edge.push_back(edge_cycle);
+      replay_read_data.push_back(data);
+    end
+    replay_reads_done = 1;
+  endtask
+
+  task automatic replay_state_samples();
+    int latency;
+    int port;
+    int replayed;
+    int start_seq;
+    int last_pin;
+    int first;
+    int last;
+    int sampled;
+    int expected;
+    int seen[4];
+    int waited;
+    bit found;
+    reg_write(REG_STATUS_SELECT, 32'(STATUS_LINK));
+    status_select_now = STATUS_LINK;
+    seen = '{0, 0, 0, 0};
+    for (int sample = 0; sample < 12; sample++) begin
+      port = sample % PORTS;
+      replay_read_edge.delete();
+      replay_read_data.delete();
+      replay_reads_done = 0;
+      nack_release = -1;
+      fork
+        replay_state_reads(port, sample % 6);
+      join_none
+      start_seq = int'(partners[port].expected);
+      nack_sample(port, latency, sample / 6);
+      waited = 0;
+      while (!replay_reads_done && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!replay_reads_done) begin
+        link_report::error($sformatf("replay state: reads of port %0d not done", port));
+        return;
+      end
+      wait_cycles(40);
+      if (latency < 0 || nack_word6 < 0 || nack_replay_pin != nack_word6 + 7) begin
+        link_report::note($sformatf("replay state: port %0d sample %0d left out, the transmitter was not idle", port,
+                                    sample));
+        continue;
+      end
+      // every frame from the nacked one to the last sent is replayed back to back
+      replayed = int'(12'(partners[port].expected - 12'(start_seq)));
+      last_pin = nack_replay_pin + SLOT_WORDS * (replayed - 1);
+      found = 0;
+      foreach (tx_slot_start[port][i]) begin
+        if (tx_slot_start[port][i] == last_pin) begin
+          found = 1;
+        end
+      end
+      if (replayed < 1 || !found) begin
+        link_report::error($sformatf("replay state: port %0d replayed %0d frames, no slot at %0d", port, replayed,
+                                     last_pin));
+        continue;
+      end
+      // T and S in the bench's count of clk_core edges
+      first = nack_word6 + 4;
+      last = last_pin - 2;
+      foreach (replay_read_edge[i]) begin
+        sampled = replay_read_edge[i] - 2;
+        expected = (sampled >= first + 2 && sampled <= last + 5) ? 1 : 0;
+        link_report::note($sformatf("replay state: port %0d T %0d S %0d, read at %0d samples T%0s%0d: %h", port, first,
+                                    last, replay_read_edge[i], sampled >= first ? "+" : "-",
+                                    sampled >= first ? sampled - first : first - sampled, replay_read_data[i]));
+        if (replay_read_edge[i] < 0) begin
+          link_report::error($sformatf("replay state: port %0d read not timed", port));
+        end else if (replay_read_data[i][3] !== expected[0] || replay_read_data[i][2:0] !== 3'b011 || replay_read_data[i][31:4] !== '0) begin
+          link_report::error($sformatf("replay state: port %0d counter 7 reads %h in cycle %0d, T %0d and S %0d, expected bit 3 %0d",
+                                       port, replay_read_data[i], sampled, first, last, expected));
+        end
+        if (sampled == first + 1) seen[0]++;
+        if (sampled == first + 2) seen[1]++;
+        if (sampled == last + 5) seen[2]++;
+        if (sampled == last + 6) seen[3]++;
+      end
+    end
+    if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0 || seen[3] == 0) begin
+      link_report::error($sformatf("replay state: cycles T+1, T+2, S+5 and S+6 sampled %0d, %0d, %0d and %0d times, each needed",
+                                   seen[0], seen[1], seen[2], seen[3]));
+    end
   endtask
 
   // nack to replay latency, replay contents, ack loss
@@ -334,6 +449,7 @@
     if (worst > 11) begin
       link_report::error($sformatf("nack to replay latency %0d cycles, above 11", worst));
     end
+    replay_state_samples();
 
     // a replay long after the first copy carries fresh ack and credit fields
     reg_write(REG_REPLAY_TIMEOUT, 32'd480);
@@ -1735,6 +1851,7 @@
   // route table, pool limit, invalid routes, registers
   task automatic test_routes();
     logic [31:0] data;
+    int full_reads;
     int used;
     int worst_used;
     power_on();
@@ -1746,6 +1863,10 @@
     reg_expect(REG_DEST_LIMIT, 32'h10, "DEST_LIMIT reset value");
     reg_expect(REG_DOWN_LIMIT, 32'h8, "DOWN_LIMIT reset value");
     reg_expect(REG_POOL_USED, 32'h0, "POOL_USED reset value");
+    reg_write(REG_POOL_SIZE, 32'h0);
+    reg_expect(REG_POOL_USED, 32'h0001_0000, "POOL_USED with POOL_SIZE 0, FULL");
+    reg_write(REG_POOL_SIZE, 32'h100);
+    reg_expect(REG_POOL_USED, 32'h0, "POOL_USED with POOL_SIZE restored");
     reg_expect(REG_ROUTE_DROPS, 32'h0, "ROUTE_DROPS reset value");
     reg_expect(REG_STATUS_SELECT, 32'h0, "STATUS_SELECT reset value");
     reg_write(REG_ID, 32'h0);
@@ -1870,11 +1991,19 @@
     requester.load_percent = 70;
     requester.enable = 1;
     worst_used = 0;
+    full_reads = 0;
     for (int sample = 0; sample < 30; sample++) begin
       reg_read(REG_POOL_USED, data);
-      if (int'(data) > worst_used) begin
-        worst_used = int'(data);
+      if (int'(data[9:0]) > worst_used) begin
+        worst_used = int'(data[9:0]);
       end
+      if (data[16] !== (data[9:0] >= 10'd3) || data[31:17] !== '0 || data[15:10] !== '0) begin
+        link_report::error($sformatf("POOL_USED reads %h with POOL_SIZE 3", data));
+      end
+      full_reads += data[16];
+    end
+    if (full_reads == 0) begin
+      link_report::error("POOL_USED: the pool at 3 was never read full");
     end
     if (worst_used > 3) begin
       link_report::error($sformatf("POOL_USED read %0d with POOL_SIZE 3", worst_used));
@@ -1914,6 +2043,10 @@
     wait_cycles(200);
     worst_used = board.admitted;
     reg_write(REG_POOL_SIZE, 32'd2);
+    reg_read(REG_POOL_USED, data);
+    if (data[16] !== 1'b1 || data[9:0] < 10'd2) begin
+      link_report::error($sformatf("POOL_USED reads %h after POOL_SIZE was written to 2 below it", data));
+    end
     wait_cycles(400);
     stop_traffic();
     drain(3000, "pool size lowered");

@@ -187,3 +187,9 @@ reason = "header bit 47 is reserved and driven 0 (Interface, Fabric header)"
 what = "unread_input"
 names = ["tx_header[47]"]
 reason = "header bit 47 is reserved and ignored (Interface, Fabric header)"
+
+# Release 1.3.1 changes the function in metal alone, on release 1.3's base layers
+# rebuilt in the same run (flow/metal/metal.mk).
+[frozen]
+start = "build/base/src/build/link_port/final.def"
+keep = ["base_layers", "placement", "pins", "outline"]

@@ -74,6 +74,50 @@ The record check compares 29 figures on each level. ``make handoff`` on the same
 The kit's extra DRC rules at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The run of record is ``lt-xdrc-7``, on an otherwise idle machine. A copy of
+the top's configuration setting ``extra_rules = true`` ran ``signoff run
+signoff/link_top.xdrc.toml -j 6 --only drc --out
+build/signoff/link_top.xdrc`` in the release build of ``rel-5`` (commit
+bd4c4dc), where the partition's passing sign-off on the same GDS makes each
+partition a black box. It was the session's first run: started at 03:34
+with ``-j 4`` and started again at 03:41 with ``-j 6``, so that more decks
+could run at once. Beside it ran only simulations and their builds,
+synthesis, equivalence checks of a few minutes, single sessions of the layout
+tool and of OpenROAD (the static drop at shift power, at most 2 threads),
+partial sign-off runs of the partition (``-j 1`` and ``-j 2``, up to 8
+minutes each) and the partition's own flow twice (about one minute each at 6
+threads); no layout or sign-off run of the top. The sign-off command split
+the extra rules into six parts and ran at most four decks at a time, each on
+one core:
+
+============================ =========================== =============== =======
+deck                         rules                       ended           markers
+============================ =========================== =============== =======
+front-end                    41                          04:11           0
+back-end                     540                         04:12           0
+wells                        9                           04:05           0
+extra, part 1                LU.a                        04:07           0
+extra, part 2                LU.d                        03:57           0
+extra, part 3                LU.d1                       04:24           0
+extra, part 5                88, from M1.c on            04:18           0
+extra, part 0                179, from NW.a on           08:25           0
+extra, part 4                LU.c, LU.c1                 stopped at      \-
+                                                         08:41
+============================ =========================== =============== =======
+
+Part 4, the latch-up rules on the extension of NWell and substrate ties
+beyond their contacts, had not ended after 5 hours and was stopped, as
+planned. It runs flat on one core over the 9 mm2 die with its fill cells, and
+its memory rose from 3.6 to 6.9 GB in its last hour, so it was still working
+through the die. Every other rule of the kit's deck ended with 0 markers on
+the top with the partitions as black boxes, and the partition's own sign-off
+runs the extra rules inside it and passes (``so-13``). The two latch-up rules
+at the top have no verdict; the item is closed as run, with that limit
+listed.
+
+Earlier runs
+^^^^^^^^^^^^
+
 A copy of the top's configuration setting ``extra_rules = true`` ran with
 ``--only drc`` and its own output folder in the release build of ``rel-5``,
 where the partition's passing sign-off on the same GDS makes each partition a

@@ -22,9 +22,11 @@ The project's own checks passed in the same run (`oc-11`), flat timing with
 its north-edge share verdict and 0.5 ns margin among them, and the power
 reports were written (`pw-2`, `mp-4`). `signoff/pending` is empty.
 `runs/release.rst` records the run, the release bars, the hand-off views and
-the kit's extra DRC rules at the top. The commits after bd4c4dc add the run's
-recorded figures, pictures and documents; none of them changes the RTL, the
-constraints or the layout scripts.
+the kit's extra DRC rules at the top. The commits from bd4c4dc to 5638598
+add the run's recorded figures, pictures and documents and change no RTL,
+constraint or layout script. The commits after 5638598 hold the work toward
+releases 1.3 and 1.3.1 (below), which changes the RTL, the layout flow and
+the testbench and has not been signed off.
 
 Release 1.2 is the block's first power recovery. Registers are clock-gated by
 the enables that their logic already has: the deskew is a register file
@@ -45,9 +47,13 @@ Release 1.1 is commit 049fd0e (run `rel-3`) and release 1.0 is commit
 Release 1.3 puts spare cells and a metal-programmable revision into the base
 layers of both levels, with function and figures as at release 1.2. Release
 1.3.1 then changes the function in metal alone on release 1.3's routed
-databases. Neither is released yet: the commits after 5638598 hold their
-design, flow and testbench, checked in parts as listed below, and no
-`make signoff` has run on them.
+databases. Neither is released yet, and no `make signoff` has run on either.
+Commit c17affc is the candidate for release 1.3: its RTL, flow and testbench
+are release 1.3's. The commits from 01681ae on add release 1.3.1's RTL
+change, its testbench cases and its metal patches, so the RTL at the head
+is release 1.3.1's. Release 1.3.1 still needs release 1.3's
+commit and layout checksums in `flow/metal/base.mk`, which only release 1.3's
+run can give. The parts were checked as follows.
 
 - Spare cells: clusters of two inverters, NAND2, NOR2, AOI21, OAI21, MUX2,
   XOR2, two buffers and two of the design's scan flip-flops, every input tied
@@ -73,8 +79,15 @@ design, flow and testbench, checked in parts as listed below, and no
   patch has been proved only on its synthesized netlist (`lt-meco-0`).
 - The testbench: a `REVISION` case, cases that catch five of release 1.2's
   seven surviving mutants and the status read copy (two survivors argued
-  equivalent in `tb/README.rst`), and on the 1.3.1 branch a case for each
-  1.3.1 change, each failing on release 1.3's RTL (`tb-13-1`, `tb-131-1`).
+  equivalent in `tb/README.rst`), and a case for each 1.3.1 change, each
+  failing on release 1.3's RTL and passing on 1.3.1's (`tb-13-1`,
+  `tb-131-1`).
+- The kit's extra DRC rules on release 1.2's top, run first with no heavy run
+  beside it (`lt-xdrc-7`): every deck and five of the six extra parts ended
+  with 0 markers; the two latch-up rules LU.c and LU.c1 had not ended after
+  5 hours and were stopped, so they have no verdict (`runs/release.rst`).
+- The integration notes now describe release 1.2 alone, every measured
+  figure in tables that `make integration-tables` writes from one build.
 - The static drop at scan shift power, computed with the shift activity on
   release 1.2's layouts: partition 0.031%, top 0.070% (`mp-5`,
   `runs/mode_power.rst`), run by `make power-reports`.
@@ -105,7 +118,7 @@ another. The runs are listed in `runs/runs.csv`.
 | outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | bd4c4dc, so-13, lt-so-12 |
 | hold buffers | under 8% of cell area | partition 4.71%, top 4.78% | bd4c4dc, oc-11 |
 | static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.023%, top 0.35% | bd4c4dc, so-13, lt-so-12 |
-| DRC, LVS, antennas | clean | clean at both levels, 151 antenna diodes at the top; the kit's extra DRC rules at the top: `runs/release.rst` | bd4c4dc, so-13, lt-so-12 |
+| DRC, LVS, antennas | clean | clean at both levels, 151 antenna diodes at the top; the kit's extra DRC rules at the top: 0 markers in every deck that ended, the latch-up rules LU.c and LU.c1 stopped after 5 hours without a verdict (`runs/release.rst`) | bd4c4dc, so-13, lt-so-12, lt-xdrc-7 |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | bd4c4dc, oc-11 |
 | size | partition 17,000 cells, top 15,000 | partition 16,865, top 22,228 (synthesis) | bd4c4dc, so-13, lt-so-12 |
 | coverage | 90% of lines and branches | top 99.8% / 98.6%, partition 99.8% / 98.1% | bd4c4dc, so-13, lt-so-12 |
@@ -116,9 +129,8 @@ another. The runs are listed in `runs/runs.csv`.
 Known limits and weaknesses, none of them a missed target:
 
 - Scan shift power exceeds the workload's at both levels in release 1.2,
-  since the gates stand open in test mode. Its static drop was not computed
-  with the shift activity; `doc/integration.rst` gives an estimate scaled by
-  power.
+  since the gates stand open in test mode. Its static drop, computed with the
+  shift activity, is 0.031% in the partition and 0.070% at the top (`mp-5`).
 - The `clk_axi` registers reach 5.038 ns of insertion against the limit of
   5.1 ns.
 - The lane budgets of the partition (4.25 ns each way) assume that the top's
@@ -133,11 +145,11 @@ Known limits and weaknesses, none of them a missed target:
   channel blocks at its head and the slowest port sends a frame every 10.84
   cycles (bench `random_order`, bounded at 11.75). `doc/interface.rst` states
   the fabric order for the full rate.
-- The top's control mutants fell from 19 to 17 of 20 (bar 14); the
-  partition's two survivors are status counters that no run fills. The
-  testbench is locked for release 1.2, so the status read case that an RTL
-  copy loading `read_hold` at every core edge passes stays listed
-  (design review F5).
+- The top's control mutants fell from 19 to 17 of 20 (bar 14) in release
+  1.2. Cases added since catch five of the seven survivors and the RTL copy
+  that loads `read_hold` at every core edge (`tb-13-1`); the top's survivors
+  3 and 97 are argued equivalent in function (`tb/README.rst`). The mutant
+  runs of sign-off have not been repeated with the new cases.
 - The deskew's register file was compared with release 1.1's at depths 4, 12
   and 16 only outside the repository.
 - The partition-to-fabric figure is taken on the RTL with aligned lanes; no
@@ -165,6 +177,8 @@ Make `build` a link to a folder outside the checkout, then:
 | `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures (45 minutes on 15 cores in runs rel-3 and rel-5), then the power reports (`make power-reports`); `SIGNOFF_RECORD=--record` writes the figures of a release run |
 | `make handoff` | the hand-off views of both levels from the build of `make signoff`, in `build/handoff` |
 | `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check, TM2.bR, each with its bad case |
+| `make integration-tables INTEGRATION_BUILD=DIR INTEGRATION_RUNS=...` | the measured tables of `doc/integration.rst` from one release build |
+| `make -f flow/flow.mk LEVEL=... spares-check` | the spare cell clusters of a level's final layout: mix, ties, open outputs and reach (run by `make signoff` with its bad case) |
 | `make -f flow/flow.mk LEVEL=link_port` targets | one level's stages (see `flow/flow.mk`) |
 
 `.ci/run` installs what the steps use and runs `make ci`.

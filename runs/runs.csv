@@ -120,7 +120,7 @@ lp-spare-1,32802f4,link_port,final,0.380,0.000,0.082,,,624703,"partition flow wi
 lp-so-t1,32802f4,link_port,signoff-partial,0.445,,0.058,,,,"signoff --only slack,electrical,clocks on lp-spare-1's layout: all pass; equiv, rtl, crossings and size pass on the same layout (--only, lp13.logic)"
 lp-meco-1,00701ec,link_port,metal-eco,0.456,,0.100,,0,,"trial of the 1.3.1 partition patch on lp-spare-1's predecessor layout (05357a6): 4 spare gates of one cluster, 11 nets routed again, 0 router and antenna violations, every instance unmoved; eqcheck proves the patched netlist equal to the 1.3.1 RTL, and the unpatched one is not; flow's routed timing unchanged"
 tb-13-1,44500e0,both,bench,,,,,,,"bench of release 1.3 on the 1.3 RTL: 12 runs pass in 10.3 s; new cases for the survivors of rel-5 each fail on their hand-made mutant copy (partition 8, 90; top 21, 90, 91) and the status sample case on the read_hold copy; top 3 and 97 argued equivalent (tb/README.rst)"
-tb-131-1,10bac9d,both,bench,,,,,,,"bench of release 1.3.1: 12 runs pass on the 1.3.1 RTL in 11.3 s; the replay-in-progress, FULL and METAL cases fail on the 1.3 RTL"
-lt-meco-0,adeb94e,link_top,metal-eco-logic,,,,,,,"the 1.3.1 top patch applied by hand to the synthesized 1.3 netlist (AOI21 and inverter before read_hold[16], bit 0 of the metal revision moved to its high tie cell): eqcheck EQUIVALENT to the 1.3.1 RTL (control_rule off, registers unset by a reset chosen after it, both needed for the top's several clocks), the unpatched netlist NOT-EQUIVALENT; no layout yet"
+tb-131-1,4947ead,both,bench,,,,,,,"bench of release 1.3.1: 12 runs pass on the 1.3.1 RTL in 11.3 s; the replay-in-progress, FULL and METAL cases fail on the 1.3 RTL"
+lt-meco-0,c91390b,link_top,metal-eco-logic,,,,,,,"the 1.3.1 top patch applied by hand to the synthesized 1.3 netlist (AOI21 and inverter before read_hold[16], bit 0 of the metal revision moved to its high tie cell): eqcheck EQUIVALENT to the 1.3.1 RTL (control_rule off, registers unset by a reset chosen after it, both needed for the top's several clocks), the unpatched netlist NOT-EQUIVALENT; no layout yet"
 lt-xdrc-7,bd4c4dc,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, -j 6, in rel-5's release build (partitions black boxes), on an otherwise idle machine from 03:41: front-end, back-end, wells and extra parts 0, 1, 2, 3 and 5 ended with 0 markers (part 0, 179 rules, at 08:25); part 4 (LU.c, LU.c1) not ended after 5 hours and stopped at 08:41; runs/release.rst"
-lt-place-13,5e84c6e,link_top,place,,,,,,,"top through global placement at the head (release 1.3.1's RTL) with spares: 56 clusters, 952 cells, 15,241 um2; the metal revision's 4 tie pairs kept and side by side only after two fixes found here (the flow's tie repair replaced the tie cells, and its netlist reading dropped the open ones), run in the working tree with those fixes, committed as 8098229; no later stage run"
+lt-place-13,c91390b,link_top,place,,,,,,,"top through global placement at the head (release 1.3.1's RTL) with spares: 56 clusters, 952 cells, 15,241 um2; the metal revision's 4 tie pairs kept and side by side only after two fixes found here (the flow's tie repair replaced the tie cells, and its netlist reading dropped the open ones), run in the working tree with those fixes before they were committed as 8098229, its placement inputs those of c91390b; no later stage run"

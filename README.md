@@ -48,8 +48,8 @@ Release 1.3 puts spare cells and a metal-programmable revision into the base
 layers of both levels, with function and figures as at release 1.2. Release
 1.3.1 then changes the function in metal alone on release 1.3's routed
 databases. Neither is released yet, and no `make signoff` has run on either.
-Commit 8098229 is the candidate for release 1.3: its RTL, flow and testbench
-are release 1.3's. The commits from 802690c on add release 1.3.1's RTL
+Commit ad66476 is the candidate for release 1.3: its RTL, flow and testbench
+are release 1.3's. The commits from 2a767bd on add release 1.3.1's RTL
 change, its testbench cases and its metal patches, so the RTL at the head
 is release 1.3.1's. Release 1.3.1 still needs release 1.3's
 commit and layout checksums in `flow/metal/base.mk`, which only release 1.3's

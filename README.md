@@ -63,10 +63,14 @@ run can give. The parts were checked as follows.
   clusters, 2.01% of its cell area, and its farthest cell lies 141.1 um from
   a cluster against 150 um (`lp-spare-1`); its sign-off's structure, logic,
   timing, electrical and clock checks pass with them (`lp-so-t1`: setup
-  +0.445 ns, hold +0.058 ns). The top's grid (48 clusters over the north
-  strip, 8 in the lane row) has been placed only in a trial on release 1.2's
-  placement: 149 um in the strip, and 317 um in the lane row against the
-  250 um asked, since the lane row's pin bands leave no room for a cluster.
+  +0.445 ns, hold +0.058 ns). The top's grid has been run through global
+  placement in its own flow (`lt-place-13`): 56 clusters, 2.28% of the
+  placed cell area, farthest cell 160.1 um from a cluster in the north strip
+  and 314.7 um in the lane row, against the 250 um asked there, since the
+  lane row's pin bands leave no room for a cluster (`doc/floorplan.rst`).
+  That trial also found that the flow's tie repair replaced the metal
+  revision's tie cells and dropped the open ones; both are fixed in
+  8098229. No later stage of the top has run with spares.
 - `REVISION` at 0x030: base-layer revision 0x13, metal revision from one kept
   tie-cell pair a bit, reading 0 at release 1.3 (`doc/interface.rst`).
 - The metal release flow (`flow/metal`): the base release rebuilt from its

@@ -152,8 +152,10 @@ Known limits and weaknesses, none of them a missed target:
 - The top's control mutants fell from 19 to 17 of 20 (bar 14) in release
   1.2. Cases added since catch five of the seven survivors and the RTL copy
   that loads `read_hold` at every core edge (`tb-13-1`); the top's survivors
-  3 and 97 are argued equivalent in function (`tb/README.rst`). The mutant
-  runs of sign-off have not been repeated with the new cases.
+  3 and 97 are argued equivalent in function (`tb/README.rst`). Sign-off's
+  mutant check in the CI trial at the head (`ci-6`, release 1.3.1's RTL)
+  catches 30 of 30 and 20 of 20 in the partition and 29 of 30 and 19 of 20
+  at the top, the survivors being 3 and 97.
 - The deskew's register file was compared with release 1.1's at depths 4, 12
   and 16 only outside the repository.
 - The partition-to-fabric figure is taken on the RTL with aligned lanes; no

@@ -1329,6 +1329,13 @@ that takes it. Both levels' RTL changed for release 1.2, at commits aec18e5
 Clock gating, after the review G1 to G3. No port and no cycle at a port
 changed.
 
+The top's RTL changed for release 1.3 at commit 6b35033, which adds the
+``REVISION`` register, and the RTL of both levels for release 1.3.1 at commit
+2a767bd, which adds the replay in progress bit of status counter 7,
+``POOL_USED``'s ``FULL`` bit and metal revision 1, as a field request would
+bring them. Release 1.3.1 is to be made in metal alone on release 1.3's base
+layers (Spare cells and metal revision). Neither release has been signed off.
+
 The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
 utilization at the floorplan, 55.3% routed, cells, taps and macros over the
 core), and a die of 3,689.28 by 2,459.52 um with the four partitions in a row

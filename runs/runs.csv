@@ -125,3 +125,4 @@ lt-meco-0,c91390b,link_top,metal-eco-logic,,,,,,,"the 1.3.1 top patch applied by
 lt-xdrc-7,bd4c4dc,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, -j 6, in rel-5's release build (partitions black boxes), on an otherwise idle machine from 03:41: front-end, back-end, wells and extra parts 0, 1, 2, 3 and 5 ended with 0 markers (part 0, 179 rules, at 08:25); part 4 (LU.c, LU.c1) not ended after 5 hours and stopped at 08:41; runs/release.rst"
 lt-place-13,c91390b,link_top,place,,,,,,,"top through global placement at the head (release 1.3.1's RTL) with spares: 56 clusters, 952 cells, 15,241 um2, 2.28% of the placed cell area, spares-check farthest cell 160.1 um (north strip, limit 250) and 314.7 um (lane row, limit 330); the metal revision's 4 tie pairs kept and side by side only after two fixes found here (the flow's tie repair replaced the tie cells, and its netlist reading dropped the open ones), run in the working tree with those fixes before they were committed as 8098229, its placement inputs those of c91390b; no later stage run"
 ci-6,5e84c6e,both,ci,,,,,,,"CI trial in a clean clone with an empty home at the head before the placement check's fix (release 1.3.1's RTL, history since reordered; same RTL and bench as ecb9fb1): 12 steps pass, place_check_link_port fails on the spare flip-flops' tied clock pins (fixed in ad66476); mutants partition 30/30 and 20/20, top 29/30 and 19/20 (survivors 3 and 97); 15.5 minutes"
+ci-7,ecb9fb1,both,ci,,,,,,,"CI trial in a clean clone with an empty home at ecb9fb1 (release 1.3.1's RTL and bench, spares, placement check fix): 13 steps pass in 17.5 minutes"

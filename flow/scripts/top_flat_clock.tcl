@@ -19,9 +19,11 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
 # is clocked early on purpose and stands apart.
 set groups {}
 foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  # the spare flip-flops of both levels have no clock
+  if {[string match "spare_*" $name] || [string match "u_port?/spare_*" $name]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} continue
-  set name [get_full_name $pin]
   if {[string match u_clock_divider.phase* $name]} {
     puts [format "clock %s divider register %.3f ns" $corner $arrival]
     continue

@@ -46,8 +46,17 @@ if {$::env(PARASITICS) eq "extracted" && [info exists ::env(VIEW_SPEF_DIR)] && $
 set_clock_latency -source 0 [all_clocks]
 
 # mean clock arrival at the registers and SRAMs from the clock pin, which the top's
-# flow needs to time the north edge against the budgets
-set arrivals [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+# flow needs to time the north edge against the budgets. The spare flip-flops have no
+# clock and stand apart; any other register without a clock arrival stops the flow.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match "spare_*" [get_full_name [get_property $pin instance]]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    utl::error FLW 832 "no clock arrival at [get_full_name $pin]: $arrival"
+  }
+  lappend arrivals $arrival
+}
 set channel [open $views/${design}_$::env(CORNER).clock w]
 puts $channel [format "mean_clock_arrival_ns %.4f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $channel

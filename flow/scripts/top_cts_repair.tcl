@@ -103,6 +103,28 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
   top_partition_aim $partition $target placement
 }
 
+# The lane wires, from the die pins through their buffers to the partition pins, are
+# held out of this repair: their hold margins are split between inputs and outputs
+# after global routing, where the flow's repair pads what is then left. Padded here,
+# the lane outputs filled the lane row with delay cells, whose wires ran along the
+# die's south edge.
+set lane_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match lane_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  lappend lane_nets $net
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+        lappend lane_nets [$other getNet]
+      }
+    }
+  }
+}
+set lane_nets [lsort -unique $lane_nets]
+foreach net $lane_nets { $net setDoNotTouch 1 }
+utl::report "lane nets held out of the repair after the tree: [llength $lane_nets]"
+
 source [file join [file dirname [info script]] top_budgets.tcl]
 repair_timing_helper
 
@@ -111,6 +133,7 @@ repair_timing_helper
 set_case_analysis 1 [get_ports test_mode]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports test_mode]
+foreach net $lane_nets { $net setDoNotTouch 0 }
 
 detailed_placement
 global_connect

@@ -22,7 +22,9 @@ import random
 import re
 import sys
 
-WIDTH = 2048
+# 65,536 words, so that a decode of ten address bits is hit about 64 times: at
+# 2,048 words a term of a read mux that held such a decode matched it
+WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 
 

@@ -284,7 +284,14 @@ of its slow view, come 0.25 ns before the top's. After global routing the pins
 are moved again, one buffer at a time on the fast corner's margins, until the
 hold margins of the lane inputs and outputs are within 0.06 ns of each other,
 and only then are setup and hold repaired, so that the lane inputs are not
-padded for a margin that the split gives back.
+padded for a margin that the split gives back. From release 1.3 the repair
+after the clock tree leaves the lane wires alone for the same reason (their
+nets are do-not-touch while it runs): until then it put a delay cell on most of
+``u_port1``'s lane outputs, and with the spare clusters in the lane row those
+cells, placed hundreds of microns from their buffers, overfilled the south
+edge's tracks (global routing overflow of 1,498 in a trial at ad66476, 19 with
+the lane wires left alone, where the lanes kept 0.23 to 0.26 ns of hold after
+the split and needed no delay cell).
 
 Each partition's tree is built once from its clock pin, in clusters of eight
 sinks within 120 um and with a skew limit of 200 ps, and has 1,488 clock

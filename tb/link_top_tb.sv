@@ -1106,10 +1106,20 @@ module link_top_tb;
   // both resets at their minimum length from whatever state the design starts in
   // The resets fall just after time 0, so that their asynchronous clear acts before the first
   // clock edge on whatever state the design starts in.
+  // In a two-state simulation a register that starts at 0 sees no falling edge of its
+  // reset. The reset synchronizers' outputs start anywhere, so the partitions and the top's
+  // registers may never see their reset fall, and a register whose clock stands gated in
+  // reset then keeps its start value (sign-off's gate-level run of the synthesized top at
+  // random start seed 2 read a partition's discard counter so). test_mode passes the reset
+  // pins past the synchronizers: it stands high while both resets fall and drops while they
+  // stay low, when the synchronizers already hold 0, so no cycle of the start moves.
   task automatic power_on();
+    test_mode = 1'b1;
     #0.5;
     rst_core_n = 1'b0;
     rst_axi_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
     models_running = 1;
     axi_hold = 1;
     repeat (reset_core_cycles) @(negedge clk_core);

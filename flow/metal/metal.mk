@@ -29,7 +29,7 @@ base:
 	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src
 	git -C $(METAL_ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
 	mkdir -p $(BASE_BUILD)
-	$(MAKE) --no-print-directory -C $(BASE_DIR)/src top-final > $(BASE_DIR)/build.log 2>&1 \
+	$(MAKE) --no-print-directory -C $(BASE_DIR)/src top-final BASE_COMMIT= BASE_SUMS= > $(BASE_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BASE_DIR)/build.log; exit 1; }
 	cd $(BASE_BUILD) && python3 $(METAL_ROOT)/scripts/layout_sums.py link_port/final.def link_port/final.gds \
 	  link_top/eco/eco/final.def link_top/eco/eco/final.gds > $(BASE_DIR)/base.sums

@@ -104,18 +104,19 @@ if {[string match *.func.sdc $::env(MODE_SDC)]} {
 } else {
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 }
-# Hold at the fabric outputs is repaired to 0.15 ns more than the constraints ask, and
-# the constraint is put back after. These pins leave from the top's registers, and flat
-# timing, whose mean clock arrival takes in the partitions' registers, read their hold
-# 0.11 to 0.13 ns worse than this session does, since the partitions' registers came
-# 0.3 ns after the top's once the lane balance had placed their clock pins (release
-# 1.3's trial: flat -0.022 ns at the fast corner, where this session read +0.10 ns).
+# Hold at the fabric outputs is repaired to 0.20 ns more than the constraints ask (a
+# minimum output delay of -0.20 ns in place of 0), and the constraint is put back
+# after. These pins leave from the top's registers, and flat timing, whose mean clock
+# arrival takes in the partitions' registers, reads their hold 0.155 ns worse than this
+# session does at the fast corner, since the partitions' registers come 0.3 ns after
+# the top's at the slow corner once the lane balance has placed their clock pins
+# (release 1.3's trial: fab_out_req_data[38] +0.105 ns here, -0.049 ns flat).
 set fabric_outputs [get_ports {fab_out_*_valid fab_out_*_header* fab_out_*_data* fab_in_*_ready}]
 if {[info commands ::at_mean_arrival] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 set reference [at_mean_arrival [expr {[string match *.shift.sdc $::env(MODE_SDC)] ? "clk_scan" : "clk_core"}]]
-set_output_delay {*}$reference -min 0.15 $fabric_outputs
+set_output_delay {*}$reference -min -0.20 $fabric_outputs
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0

@@ -256,7 +256,13 @@ divider (Top clock tree).
 
 The top's tree is built in two passes. The gated nets come first, of
 buffers only, so that no clock net exceeds the fanout limit of 8, and the tree
-of the register tap follows and counts the delay behind the gates. ``clk_axi``
+of the register tap follows and counts the delay behind the gates, with
+buffers of drive 4 and up at most 300 um apart. At 200 um, over release 1.3's
+placement with the spare clusters, that tree was 16 to 22 cells deep, the
+builder joined its far cells in chains, and one register came 1.0 ns after the
+rest (1,165 ps of skew at the tree stage and a core skew of 1.381 ns flat in
+``rel-7``); at 300 um it is 13 to 18 deep with 515 ps at the tree stage.
+``clk_axi``
 leaves the divider's clock mux into a tree built by the clock hook itself,
 clusters of at most eight sinks by place, each behind an sg13g2_buf_16, and
 those buffers clustered again up to the mux: 13 buffers in two levels for its
@@ -280,7 +286,19 @@ data loads stand behind a buffer of their own, so that the net from its output
 to the mux carries the clock alone.
 
 Each partition pin is delayed until the partition's registers, at the latency
-of its slow view, come 0.25 ns before the top's. After global routing the pins
+of its slow view, come 0.15 ns before the top's as the tree stage estimates
+them. The estimate runs about 0.47 ns above the routed tree (4.567 against
+4.102 ns in ``rel-5``), so once routed the partitions' registers come after the
+top's; the lane split below then sets where they stand. Aiming them 0.40 ns
+before the estimate was tried on release 1.3: the lane split moved the pins
+back to within 0.02 ns of where they stood, and flat setup fell to -0.256 ns
+at the top's clock gates, so the aim stayed at 0.15 ns. Flat timing counts the
+port constraints from the mean arrival over both levels, which lay 0.23 ns
+after the top's own registers' mean at the slow corner in release 1.3's trial
+(3.823 against 3.592 ns), and read the fabric outputs' hold 0.155 ns worse
+than the top's own session at the fast corner, so the top's post-route repair
+holds the fabric outputs' hold to 0.20 ns more than the constraints ask, and
+their setup, like every endpoint's, to 0.3 ns. After global routing the pins
 are moved again, one buffer at a time on the fast corner's margins, until the
 hold margins of the lane inputs and outputs are within 0.06 ns of each other,
 and only then are setup and hold repaired, so that the lane inputs are not

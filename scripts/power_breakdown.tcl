@@ -27,7 +27,7 @@ set logic_cells {sg13g2_a21o_* sg13g2_a21oi_* sg13g2_a221oi_* sg13g2_a22oi_* sg1
   sg13g2_nor3_* sg13g2_nor4_* sg13g2_o21ai_* sg13g2_or2_* sg13g2_or3_* sg13g2_or4_* sg13g2_xnor2_* sg13g2_xor2_*
   sg13g2_tiehi sg13g2_tielo sg13g2_sighold}
 set classes {load hold gated tree gates logic sram spare physical partition}
-set headings {load hold gated "clock tree" "clock gates" combinational SRAM "fill tap antenna" partitions}
+set headings {load hold gated "clock tree" "clock gates" combinational SRAM spare "fill tap antenna" partitions}
 
 proc value_or {values key default} {
   if {[dict exists $values $key]} {

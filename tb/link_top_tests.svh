@@ -1915,13 +1915,14 @@
     reg_write(REG_REVISION + 12'h003, 32'h0000_0000);
     reg_expect(REG_REVISION, {16'h0, REVISION_BASE, 4'h0, REVISION_METAL}, "REVISION after writes");
 
-    // every route entry written, half read back
+    // every route entry written and read back (the odd ones only until release 1.3's
+    // sign-off left a mutant in the write logic of the route table's group 8)
     for (int node = 0; node < 256; node++) begin
       logic [5:0] entry;
       entry = {node % 9 != 4, 2'((node * 5) >> 3), 3'(node * 3)};
       reg_write(REG_ROUTE0 + 12'(4 * node), {26'd0, entry});
     end
-    for (int node = 1; node < 256; node += 2) begin
+    for (int node = 0; node < 256; node++) begin
       reg_expect(REG_ROUTE0 + 12'(4 * node), {26'd0, board.route[node]}, $sformatf("route entry %0d", node));
     end
     for (int port = 0; port < PORTS; port++) begin

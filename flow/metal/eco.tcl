@@ -56,6 +56,18 @@ proc eco_find {pattern} {
 # the point near which the next gates are taken
 proc eco_anchor {pattern} {
   set ::eco_point [eco_centre [eco_find $pattern]]
+  unset -nocomplain ::eco_cluster
+}
+
+# the driver of a signal's net as that point, so that a gate taken next, such as a
+# buffer that carries the signal away, lies beside the driver
+proc eco_anchor_driver {signal} {
+  set point [eco_driver_point [eco_net $signal]]
+  if {$point eq ""} {
+    error "eco: no driver for $signal"
+  }
+  set ::eco_point $point
+  unset -nocomplain ::eco_cluster
 }
 
 # A signal is a gate of the patch, a net, or a signal of NETS, whose candidate

@@ -123,8 +123,9 @@ own-checks-final: signoff-link_port top-final
 	  PORT_SPEF_slow=$(call FINAL_SPEF,link_port,,slow_1p08V_125C) PORT_SPEF_fast=$(call FINAL_SPEF,link_port,,fast_1p32V_m40C) \
 	  TOP_SPEF_slow=$(call FINAL_SPEF,link_top,.final,slow_1p08V_125C) TOP_SPEF_fast=$(call FINAL_SPEF,link_top,.final,fast_1p32V_m40C)
 	$(MAKE) --no-print-directory top-outline top-outline-case top-regions-case
-	$(FLOW) LEVEL=link_port spares-check spares-check-case
-	$(FLOW) LEVEL=link_top SPARES_DATABASE=$(CURDIR)/$(TOP_FINAL) spares-check spares-check-case
+	$(FLOW) LEVEL=link_port spares-check spares-check-case $(if $(BASE_COMMIT),SPARES_USED_LOG=$(CURDIR)/build/link_port/metal/eco.log)
+	$(FLOW) LEVEL=link_top SPARES_DATABASE=$(CURDIR)/$(TOP_FINAL) spares-check spares-check-case \
+	  $(if $(BASE_COMMIT),SPARES_USED_LOG=$(CURDIR)/$(dir $(TOP_FINAL))eco.log)
 
 # layout pictures of both levels from their final layouts, copied to doc/images by hand
 images: top-final
@@ -149,8 +150,9 @@ top-outline-case:
 	  then echo "top-outline-case: PASS (the check failed on top_outline_bad.tcl, as it must)"; \
 	  else echo "top-outline-case: FAIL (the check did not fail on its bad input)"; exit 1; fi
 
-# the region script on the top's floorplan with one stage register taken out, which must stop it
-TOP_MACRO_FLOORPLAN ?= build/link_top/orfs/results/ihp-sg13g2/link_top/base/2_2_floorplan_macro.odb
+# the region script on the top's floorplan with one stage register taken out, which must stop it;
+# a metal release takes the floorplan of its rebuilt base
+TOP_MACRO_FLOORPLAN ?= $(if $(BASE_COMMIT),build/base/src/build,build)/link_top/orfs/results/ihp-sg13g2/link_top/base/2_2_floorplan_macro.odb
 top-regions-case:
 	@DATABASE=$(TOP_MACRO_FLOORPLAN) PROJECT_ROOT=$(CURDIR) $(call pnr_script,tests/cases/regions_bad.tcl) > build/top_regions_case.log 2>&1; \
 	  if [ $$? -ne 0 ] && grep -q 'FLW-0814.*differ in size' build/top_regions_case.log; \

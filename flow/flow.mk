@@ -302,13 +302,13 @@ SPARES_CASE ?= $(PROJECT_DIR)/tests/cases/spares_bad.tcl
 .PHONY: spares-check spares-check-case
 spares-check:
 	@mkdir -p $(BUILD_DIR)/reports
-	@DATABASE=$(SPARES_DATABASE) $(call pnr_script,$(PROJECT_DIR)/scripts/check_spares.tcl) > $(BUILD_DIR)/reports/spares.rpt 2>&1; \
+	@DATABASE=$(SPARES_DATABASE) SPARES_USED_LOG=$(SPARES_USED_LOG) $(call pnr_script,$(PROJECT_DIR)/scripts/check_spares.tcl) > $(BUILD_DIR)/reports/spares.rpt 2>&1; \
 	  status=$$?; grep -e '^spare' -e '^FAIL' -e '^check_spares' $(BUILD_DIR)/reports/spares.rpt; \
 	  test $$status -eq 0 && grep -q '^check_spares: PASS' $(BUILD_DIR)/reports/spares.rpt
 
 spares-check-case:
 	@mkdir -p $(BUILD_DIR)/reports
-	@DATABASE=$(SPARES_DATABASE) CASE=$(SPARES_CASE) $(call pnr_script,$(PROJECT_DIR)/scripts/check_spares.tcl) \
+	@DATABASE=$(SPARES_DATABASE) CASE=$(SPARES_CASE) SPARES_USED_LOG=$(SPARES_USED_LOG) $(call pnr_script,$(PROJECT_DIR)/scripts/check_spares.tcl) \
 	  > $(BUILD_DIR)/reports/spares_case.rpt 2>&1; status=$$?; grep -e '^FAIL' $(BUILD_DIR)/reports/spares_case.rpt | head -3; \
 	  if [ $$status -eq 1 ] && grep -q '^check_spares: FAIL' $(BUILD_DIR)/reports/spares_case.rpt; \
 	  then echo "the spare check failed on $(notdir $(SPARES_CASE)), as it must"; \

@@ -2,7 +2,10 @@
 # distance from each standard cell of the reach areas to the nearest cluster.
 # Environment: DATABASE, SPARE_CELLS, SPARE_TIES, SPARE_REACH {x0 y0 x1 y1
 # limit} areas in um, optionally CASE, a script that alters the design before
-# the check.
+# the check, and SPARES_USED_LOG, the log of a metal patch, whose lines
+# "gate NAME spare INSTANCE ..." name the spare gates that it used: those must
+# have every input and their output on nets of the design, the others stay tied
+# and open.
 read_db $::env(DATABASE)
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
@@ -10,6 +13,30 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures {}
+
+set used {}
+if {[info exists ::env(SPARES_USED_LOG)] && $::env(SPARES_USED_LOG) ne ""} {
+  if {![file readable $::env(SPARES_USED_LOG)]} {
+    puts "FAIL the patch log $::env(SPARES_USED_LOG) is missing"
+    puts "check_spares: FAIL"
+    exit 1
+  }
+  set channel [open $::env(SPARES_USED_LOG)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^gate\s+\S+\s+spare\s+(\S+)} $line -> name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend failures "the patch's spare $name is not in the design"
+      }
+      dict set used $name 1
+    }
+  }
+  close $channel
+  if {![dict size $used]} {
+    puts "FAIL the patch log $::env(SPARES_USED_LOG) names no spare gate"
+    puts "check_spares: FAIL"
+    exit 1
+  }
+}
 
 # clusters by name, with their centres
 array set members {}
@@ -43,6 +70,29 @@ foreach cluster [lsort -dictionary [array names members]] {
     set box [$inst getBBox]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+    # a gate used by a metal patch: every input and its output on a net, none on
+    # a spare tie cell
+    if {[dict exists $used [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend failures "$cluster: [$inst getName]/[$mterm getName], used by the patch, is open"
+        } elseif {[$mterm getIoType] eq "INPUT"} {
+          foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [string match "spare_*" [[$term getInst] getName]] &&
+                [[[$term getInst] getMaster] getName] eq [lindex $::env(SPARE_TIES) 0]} {
+              lappend failures "$cluster: [$inst getName]/[$mterm getName], used by the patch, is still tied low"
+            }
+          }
+        }
+      }
+      continue
+    }
 
     # inputs tied, outputs open
     foreach iterm [$inst getITerms] {
@@ -112,6 +162,18 @@ foreach area $::env(SPARE_REACH) {
 }
 
 set clusters [llength $centres]
+if {[dict size $used]} {
+  set gates 0
+  foreach cluster [array names members] {
+    foreach inst $members($cluster) {
+      if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+        incr gates
+      }
+    }
+  }
+  puts [format "spare gates and flip-flops %d, used by the patch %d (%s), left %d" $gates [dict size $used] \
+    [join [lsort [dict keys $used]] ", "] [expr {$gates - [dict size $used]}]]
+}
 puts [format "spare clusters %d, spare cells %d, spare area %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   $clusters [llength [concat {*}[lmap cluster [array names members] {set members($cluster)}]]] $spare_area [expr {100.0 * $spare_area / max(1.0, $cell_area - $spare_area)}] \
   [expr {$cell_area - $spare_area}]]

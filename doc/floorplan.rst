@@ -211,6 +211,15 @@ layout was split by legalization into cells up to 1,950 um apart.
 Each bit of the top's metal revision has its open tie cell placed beside the
 one in use.
 
+Measured on release 1.3's final layouts by ``make spares-check`` (run
+``rel-11``, ``oc-12``): in the partition 45 clusters, 765 cells and
+12,247 um2, 2.01% of the standard-cell area, the farthest of 26,424 cells
+141.1 um from a cluster; at the top 56 clusters, 952 cells and 15,241 um2,
+1.96% of the standard-cell area, the farthest of 35,362 cells in the north
+strip 159.6 um from one and the farthest of 515 in the lane row 314.7 um.
+Release 1.3.1's patches used four gates of partition cluster 41 and three
+gates of top clusters 19 and 33 (``runs/release.rst``).
+
 Routed layouts
 --------------
 

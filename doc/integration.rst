@@ -9,17 +9,17 @@ formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
 supply and respect.
 
-These notes describe release 1.2, the build of run ``rel-5`` at commit
-bd4c4dc. Every measured figure stands in a table generated from that build's
-reports by ``make -f scripts/checks.mk integration-tables``, which names the
-build folder (``INTEGRATION_BUILD``) and its runs (``INTEGRATION_RUNS``) and
-fails on a missing report or figure or a line it cannot parse. The static
-drop at shift power (``mp-5``) was computed later on the same build and is
-read from its own folder (``INTEGRATION_SHIFT_IR``). The release run of
-release 1.3.1 regenerates every table with the same target on its own build.
-The hand-off README of ``rel-5`` records the commit as bd4c4dc-dirty, since
-sign-off's release run had written its figures into the run list of that
-clone.
+These notes describe release 1.3.1, the build of run ``rel-13`` at commit
+8b3dfe4: release 1.3's base layers (commit 0d1cacb) rebuilt from that
+commit's files and held to the checksums recorded at release 1.3, with the
+metal patches of both levels. Every measured figure stands in a table
+generated from that build's reports by ``make -f scripts/checks.mk
+integration-tables``, which names the build folder (``INTEGRATION_BUILD``)
+and its runs (``INTEGRATION_RUNS``) and fails on a missing report or figure
+or a line it cannot parse. The static drop at shift power is read from the
+same build (``make shift-ir``, run by ``make signoff``). The tables name the
+build's commit as 8b3dfe4-dirty, since sign-off's release run wrote its
+figures into the run list of that clone.
 
 .. include:: integration/runs.rst
 
@@ -322,7 +322,11 @@ The lane row between the die pin and the partition pin is measured at the
 slow corner against the 1.25 ns that the lane budgets leave above the die
 pins' 3.0 ns. Where the row takes more, the die pin's budget is met only
 because the partition leaves slack of its own, which the port slack table
-shows at the lane outputs.
+shows at the lane outputs. On release 1.2 ``u_port1``'s lane outputs took
+1.343 ns, through delay cells of the top's hold repair; from release 1.3 the
+lane wires are left out of the repair after the tree, and no lane output has
+a delay cell. The table reports the row; no check judges it against the
+1.25 ns.
 
 .. include:: integration/lane_row.rst
 
@@ -346,3 +350,20 @@ their supply on TopMetal1. Chip routing over the block is not provided for
 below TopMetal2: its abstract obstructs Metal1 to TopMetal1 over the whole
 outline. On TopMetal2 the chip may route between the block's straps, keeping
 the kit's spacing to them.
+
+Spare cells and the revision register
+-------------------------------------
+
+From release 1.3 the block carries spare cells for changes in metal alone:
+clusters of two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, two
+buffers and two scan flip-flops with reset, every input tied low, outputs
+open, 45 clusters in each partition and 56 at the top (:doc:`floorplan`,
+Spare cells). They are in the hand-off netlists and draw leakage alone. The
+spare flip-flops are held in reset with no clock and are on no scan chain.
+
+``REVISION`` (0x030, :doc:`interface`) reads the base-layer revision 0x13
+and the metal revision, which is set by tie cells that a metal change can
+rewire. Release 1.3.1 reads metal revision 1; its function was changed in
+metal alone on release 1.3's base layers, which the sign-off's frozen check
+shows unchanged (``runs/release.rst``). A chip that takes release 1.3's
+masks takes release 1.3.1 with new metal masks only.

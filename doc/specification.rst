@@ -1333,8 +1333,13 @@ The top's RTL changed for release 1.3 at commit 6b35033, which adds the
 ``REVISION`` register, and the RTL of both levels for release 1.3.1 at commit
 2a767bd, which adds the replay in progress bit of status counter 7,
 ``POOL_USED``'s ``FULL`` bit and metal revision 1, as a field request would
-bring them. Release 1.3.1 is to be made in metal alone on release 1.3's base
-layers (Spare cells and metal revision). Neither release has been signed off.
+bring them. Release 1.3.1 is made in metal alone on release 1.3's base
+layers (Spare cells and metal revision). Release 1.3 is signed off at commit
+0d1cacb (run ``rel-11``) and release 1.3.1 at commit 8b3dfe4 (run
+``rel-13``), whose ``make signoff`` rebuilt release 1.3's base layers, held
+them to their recorded checksums and applied the metal patches; the figures
+are in the README and ``runs/release.rst``. The section below gives release
+1.2's sign-off, which these releases keep as their reference.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
 utilization at the floorplan, 55.3% routed, cells, taps and macros over the

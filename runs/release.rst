@@ -1,6 +1,161 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the function in metal alone on release 1.3's base
+layers: status counter 7 bit 3 reads a replay in progress, ``POOL_USED`` bit
+16 reads the pool full, and the metal revision reads 1 (interface, Registers).
+It was built and signed off by one ``make signoff SIGNOFF_RECORD=--record`` at
+commit 8b3dfe4, in a clean clone with an empty build folder (run ``rel-13``),
+in 65 minutes on 15 cores. ``flow/metal/base.mk`` names release 1.3's
+commit 0d1cacb and the checksums ``runs/base_1.3.sums``; the run::
+
+  base of 0d1cacb: layouts equal to those recorded in runs/base_1.3.sums
+  gate active_low       spare spare_41_nor2_1_3             119.4 um from its anchor
+  gate select_low       spare spare_41_nand2_1_2            122.2 um from its anchor
+  gate data_low         spare spare_41_inv_2_1              120.9 um from its anchor
+  gate data_next        spare spare_41_o21ai_1_5            127.3 um from its anchor
+  spare gates used: 4, nets routed again: 11, antenna violations: 0
+  gate full_far         spare spare_19_buf_4_8               66.9 um from its anchor
+  gate data_low         spare spare_33_inv_2_1              101.6 um from its anchor
+  gate full_read        spare spare_33_o21ai_1_5             96.6 um from its anchor
+  spare gates used: 3, nets routed again: 11, antenna violations: 0
+  SIGNOFF PASS link_port: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 31 passed; not applicable: rebuilt, faults, record
+
+The base is the release's own files taken from its commit with ``git
+archive`` and built by its own ``make top-final`` in ``build/base``; no base
+netlist is kept in the repository. Sign-off's ``frozen`` check compares each
+level's patched DEF with the rebuilt base's, and its equivalence check proves
+each patched netlist equal to the netlist synthesized from the 1.3.1 RTL:
+
+============================================= ======================= =======================
+figure                                        link_port (so-16)       link_top (lt-so-15)
+============================================= ======================= =======================
+frozen: base layers, placement, pins, outline 0 changes each          0 changes each
+cells added, removed, resized, moved          0, 0, 0, 0              1, 0, 0, 0
+nets routed again (sign-off's count)          13                      11
+equivalence with the 1.3.1 RTL                6,575 registers, 405    7,703 registers, 910
+                                              outputs, 770 macro      outputs, 1,644 macro
+                                              inputs                  inputs
+spare gates and flip-flops used, left         4, 536 of 540           3, 669 of 672
+power, workload                               19.10 mW                103.05 mW
+setup slack, func, slow                       +0.445 ns               +0.238 ns
+hold slack, fast                              +0.058 ns               +0.102 ns
+static drop, VDD                              0.025%                  0.23%
+mutants, all and control                      30/30, 20/20            29/30, 18/20
+============================================= ======================= =======================
+
+The top's frozen check counts one cell as added, although the DEFs and
+netlists of base and patch hold the same 498,549 instances; its report does
+not name the cell. The own checks of the same build (``oc-13``) passed with
+release 1.3's figures: flat timing setup +0.124 ns (func, slow) and hold
++0.058 ns (fast), core skew 0.682 ns, insertion 3.945 ns, ``clk_axi``
+4.415 ns, hold buffers 4.30% and 6.02%, and the spare check counting the used
+gates (partition 540, 4 used, 536 left; top 672, 3 used, 669 left). The drop
+at shift power (``mp-7``): partition 0.0275% (VDD) and 0.0293% (VSS) at
+21.22 mW, top 0.0690% and 0.0747% at 116.33 mW. ``make handoff`` wrote every
+view of both levels from that build (``ho-8``), and ``make
+integration-tables`` the tables of the integration notes.
+
+Attempts before it (``runs/runs.csv``): ``rel-10`` at 3dc75df signed off the
+partition but failed flat setup by 0.200 ns at the top, since the top's
+patch wired the pool comparator's net straight to the register file's
+cluster (0.31 pF); a spare buffer beside the comparator now carries it
+(9ce81ea). ``rel-12`` at 9ce81ea ended SIGNOFF PASS on both levels and
+failed two own checks that did not yet know a metal release: the region
+script's bad case looked for the top's floorplan in the build rather than in
+the rebuilt base, and the spare check failed the seven gates that the
+patches used (8b3dfe4).
+
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells and a metal-programmable revision into the base
+layers of both levels, with the function of release 1.2 (specification, Spare
+cells and metal revision; floorplan, Spare cells). It was built and signed off
+by one ``make signoff SIGNOFF_RECORD=--record`` at commit 0d1cacb, in a clean
+clone with an empty build folder (run ``rel-11``). It took 54 minutes on 15
+cores, with release 1.3.1's run (``rel-12``) beside it from the start, the
+power reports included::
+
+  SIGNOFF PASS link_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  flat timing slow func            setup_wns_ns 0.124, setup_tns_ns 0.000, hold_wns_ns 0.269, hold_tns_ns 0.000  PASS
+  flat timing fast func            setup_wns_ns 2.134, setup_tns_ns 0.000, hold_wns_ns 0.058, hold_tns_ns 0.000  PASS
+  own-checks: PASS
+  check_spares: PASS
+  shift-ir: PASS
+  make signoff exit 0
+
+Five attempts came before it, each from an empty build folder, and each fault
+was fixed before the next (``runs/runs.csv``):
+
+* ``rel-6`` (ad66476): the partition's clock view averaged the spare
+  flip-flops, which have no clock, into a mean arrival of -inf, and the top's
+  clock tree stage stopped (9e443e2). Resumed in the same folder, the top's
+  global routing overflowed at the south edge: the repair after the tree had
+  put delay cells on most of ``u_port1``'s lane outputs, placed in the lane row
+  beside the spare clusters with long wires along the edge (429ae0d).
+* ``rel-7`` (429ae0d): both levels routed; the top's gate-level run failed
+  from one random start, since no reset edge reached a gated counter in the
+  two-state simulation (the bench's power-on, f0f14f3), and the top's tree over
+  the new placement had one register 1.0 ns late (core skew 1.381 ns) and
+  flat setup -0.152 ns (buffers up to 300 um apart, 3bbf0f3). Flat timing
+  then read the fabric outputs' hold 0.155 ns worse than the top's session
+  (post-route hold margin at those pins, 87bfbbe and 5555e34).
+* ``rel-8`` (87bfbbe): stopped by hand when a trial showed that margin with
+  the wrong sign.
+* ``rel-9`` (5555e34): SIGNOFF PASS on both levels and every own check, then
+  the power breakdown stopped on the new spare class, which had no heading
+  (0d1cacb).
+
+The layouts of ``rel-9`` and ``rel-11`` are the same files by checksum, and
+``runs/base_1.3.sums`` holds them.
+
+==================================== ================== ==================
+figure                               link_port (so-15)  link_top (lt-so-14)
+==================================== ================== ==================
+power, workload                      19.10 mW           103.05 mW
+power, workload, release 1.2         19.18 mW           103.68 mW
+setup slack, func, slow              +0.445 ns          +0.238 ns
+setup slack, shift, slow             +3.063 ns          +2.447 ns
+hold slack, fast                     +0.058 ns          +0.102 ns
+static drop, VDD                     0.025%             0.23%
+cells at synthesis                   16,865             22,288
+cell area                            620,452 um2        794,428 um2
+spare clusters, share of cell area   45, 2.01%          56, 1.96%
+farthest cell from a cluster         141.1 um (150)     159.6 um in the north strip (250), 314.7 um in the lane row
+mutants, all and control             30/30, 20/20       29/30, 19/20
+DRC, LVS, antennas                   clean              clean
+==================================== ================== ==================
+
+The own checks of the same build (``oc-12``): flat timing met in func, shift
+and capture at the slow and fast corners (func setup +0.124 ns slow, hold
++0.058 ns fast; shift and capture setup +2.436 ns slow, hold +0.058 ns fast);
+every north-edge share at least 0.5 ns inside its group's budget, the closest
+``tx_credit_*`` at ``u_port0`` (0.964 of 1.75 ns); clock report insertion
+3.945 ns and skew 0.682 ns over the core domain at the slow corner, the
+``clk_axi`` registers up to 4.415 ns (5.038 ns at release 1.2); hold buffers
+4.30% and 6.02% of cell area; scan shift through the eight chains of 4,246 to
+4,251 registers; the four-state check; TM2.bR; the top's outline; the spare
+check at both levels; and every bad case failing as it must. Mode power
+(``mp-6``): partition idle 7.44 mW and shift 21.22 mW, top idle 34.30 mW and
+shift 116.31 mW; static drop at shift power 0.0275% (VDD) and 0.0293% (VSS) in
+the partition, 0.0690% and 0.0747% at the top.
+
+The top's mutant survivors are 97 (equivalent in function, ``tb/README.rst``)
+and 20, in the route table's write logic, which routes now catches (commit
+b68eb7c, after release 1.3, in release 1.3.1's bench).
+
+``signoff run --release`` ran on the same build with the figures that the run
+recorded (``so-17``, ``lt-so-16``)::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.2
 -----------
 

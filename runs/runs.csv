@@ -126,3 +126,37 @@ lt-xdrc-7,bd4c4dc,link_top,drc-extra,,,,,,,"extra_rules = true, --only drc, -j 6
 lt-place-13,c91390b,link_top,place,,,,,,,"top through global placement at the head (release 1.3.1's RTL) with spares: 56 clusters, 952 cells, 15,241 um2, 2.28% of the placed cell area, spares-check farthest cell 160.1 um (north strip, limit 250) and 314.7 um (lane row, limit 330); the metal revision's 4 tie pairs kept and side by side only after two fixes found here (the flow's tie repair replaced the tie cells, and its netlist reading dropped the open ones), run in the working tree with those fixes before they were committed as 8098229, its placement inputs those of c91390b; no later stage run"
 ci-6,5e84c6e,both,ci,,,,,,,"CI trial in a clean clone with an empty home at the head before the placement check's fix (release 1.3.1's RTL, history since reordered; same RTL and bench as ecb9fb1): 12 steps pass, place_check_link_port fails on the spare flip-flops' tied clock pins (fixed in ad66476); mutants partition 30/30 and 20/20, top 29/30 and 19/20 (survivors 3 and 97); 15.5 minutes"
 ci-7,ecb9fb1,both,ci,,,,,,,"CI trial in a clean clone with an empty home at ecb9fb1 (release 1.3.1's RTL and bench, spares, placement check fix): 13 steps pass in 17.5 minutes"
+rel-6,ad66476,both,release,,,,1498,,,"release attempt for 1.3 at ad66476 from an empty build folder: the partition signed off (SIGNOFF PASS, 29 checks, setup +0.445 ns, hold +0.058 ns); the top stopped in its clock tree stage, since the partition's clock view gave a mean clock arrival of -inf over the spare flip-flops, which have no clock (fixed in 9e443e2); resumed in the same folder at 9e443e2, the top's global routing ended with an overflow of 1,498 at the south edge (lane row at u_port1 and u_port2, spare clusters 50 to 53 beside 213 delay cells that the repair after the tree put on lane outputs) and stopped"
+lt-grt-14,429ae0d,link_top,route,,,,19,0,,"the top at 9e443e2 with the lane nets held out of the repair after the tree (429ae0d's files) in rel-6's folder: global routing overflow 19, lanes 0.22 to 0.26 ns of hold in and out after the split with no delay cell, routed with 0 antenna violations; its final DEF and GDS equal rel-7's by checksum"
+rel-7,429ae0d,both,release,-0.152,-0.252,-0.023,,,,"release attempt for 1.3 at 429ae0d from an empty build folder, 43 minutes: link_port SIGNOFF PASS (29 checks, setup +0.445, hold +0.058); link_top SIGNOFF FAIL on gatesim alone (22 of 24: workload and random_order on the synthesized netlist from random start 2, a partition's discard counter read 96737733, since no reset edge reached a gated counter in the two-state run); own checks failed flat timing (setup -0.152 ns at two clock gates from fab_out_rsp_ready through a 0.641 ns hold cell, hold -0.007 func and -0.023 shift at the fast corner) and the clock report (core skew 1.381 ns: u_stage1.config_load at 4.977 ns behind a chain of seven buffers of the top's tree, 1,165 ps of skew at the tree stage, 16 to 22 cells deep)"
+base-1,429ae0d,both,base,,,,,,,"make base BASE_COMMIT=429ae0d in the main build folder: release 429ae0d's files rebuilt from git archive through the top's repairs; DEF and GDS checksums of both levels equal those of rel-7"
+lp-meco-2,8f44dac,link_port,metal-eco,,,,,0,,"1.3.1 partition patch on rel-7's partition (the 1.3 layout of 429ae0d): 4 spare gates of cluster 41, 11 nets routed again, 0 router and antenna violations; sign-off equiv PASS against the 1.3.1 RTL, frozen PASS (base_layers, placement, pins, outline 0 changes; cells added, removed, resized, moved 0, nets rerouted 13)"
+lt-meco-1,8f44dac,link_top,metal-eco,,,,,0,,"1.3.1 top patch on rel-7's top: first as an AOI21 and inverter over pool_full, which the routed netlist holds only in the low sense, so the net search failed; then an inverter and OAI21 over the low-sense signals, where a read mux term matched the POOL_USED decode on 2,048 random words and sign-off's equiv failed read_hold[16]; with 65,536 words the decode's own net was found: 2 spare gates of cluster 33, 9 nets routed again, 0 violations, equiv PASS against the 1.3.1 RTL and frozen PASS"
+lt-gs-1,f0f14f3,link_top,gatesim,,,,,,,"rel-7's synthesized and final top with the bench's power-on through test_mode: sign-off bench 15/15 and gatesim 24/24 pass (both failing runs of rel-7 among them)"
+lt-cts-15,3bbf0f3,link_top,cts,,,,,,,"the top's tree stage on rel-7's placement with three settings of the register tap's tree: clusters of 12 at 200 um: 15 to 22 deep, 1,581 ps of skew; clusters of 8 at 300 um: 13 to 18 deep, 515 ps, top registers at 4.066 ns, clk_axi 5.019 ns; at 400 um: 10 to 16 deep, 465 ps, but the divider register at 4.305 ns against an aim of 3.532 ns, which stops the flow"
+lt-trial-16,3bbf0f3,link_top,own-checks,0.124,0.000,-0.038,11,,,"top with the tree at 300 um through its post-route repairs, on rel-7's partition: top sign-off slack, electrical and clocks pass (setup +0.237, hold +0.102); flat setup +0.124 ns, hold -0.022 ns func and -0.038 ns shift at the fast corner on fab_out data outputs; clock report passes: core skew 0.682 ns, insertion 3.945 ns, clk_axi 4.415 ns; partitions' registers 0.30 ns after the top's mean"
+lt-trial-17,3bbf0f3,link_top,own-checks,-0.256,-0.682,-0.043,,,,"as lt-trial-16 with the partitions aimed 0.40 ns before the tree stage's estimate of the top's mean: the lane split at global routing put the clock pins back within 0.02 ns of lt-trial-16's and flat setup fell to -0.256 ns at the top's clock gates; not kept"
+lt-trial-18,87bfbbe,link_top,own-checks,0.124,0.000,-0.060,,,,"as lt-trial-16 with the post-route repair's fabric output hold margin, whose sign was wrong (minimum output delay +0.15 ns eases hold): the repair found nothing and flat hold fell to -0.046 ns func, -0.060 ns shift"
+lt-trial-19,5555e34,link_top,own-checks,0.124,0.000,0.058,,,,"as lt-trial-16 with the fabric outputs' hold repaired to 0.20 ns more than asked: flat timing passes in every mode and corner (setup +0.124 ns slow func, hold +0.058 ns fast), clock report passes (skew 0.682 ns, insertion 3.945 ns, clk_axi 4.415 ns), hold buffers 6.02% of the top's cell area; its final DEF and GDS equal rel-9's by checksum"
+rel-8,87bfbbe,both,release,,,,,,,"release attempt for 1.3 at 87bfbbe, stopped by hand after 20 minutes when lt-trial-18 showed the fabric outputs' hold margin with the wrong sign"
+rel-9,5555e34,both,release,0.124,0.000,0.058,,0,,"release attempt for 1.3 at 5555e34 from an empty build folder: SIGNOFF PASS link_port (29 checks) and link_top (30 checks), own checks PASS (flat setup +0.124 ns, hold +0.058 ns, core skew 0.682 ns), then the power reports stopped in the power breakdown ('not enough arguments for all format specifiers': the spare class had no heading); its final DEF and GDS checksums are runs/base_1.3.sums"
+rel-10,3dc75df,both,release,-0.200,-0.216,0.058,,0,,"release attempt for 1.3.1 at 3dc75df (base 5555e34): the base rebuilt equal to its record, both patches applied; link_port SIGNOFF PASS (30 checks, frozen: base layers, placement, pins and outline 0 changes, 13 nets rerouted; equiv against the 1.3.1 RTL); the top's lock, design, size, structure, equiv, bench, crossings, coverage, antenna, placement and frozen passed before it was stopped, since flat timing failed setup by 0.200 ns at u_credit_pool.used[9]: the patch had wired the pool comparator's net to the register file's cluster (0.31 pF, 1.97 ns slew)"
+lt-meco-2,9ce81ea,link_top,metal-eco,0.238,,0.102,,0,,"the top patch with a spare buffer beside the pool comparator (spare_19_buf_4_8, 67 um from it) on rel-10's base: 3 spare gates, 11 nets routed again, 0 violations; flat timing as release 1.3 (setup +0.124 ns, hold +0.058 ns), clock report passes; sign-off equiv, frozen (cells added 1, removed, resized and moved 0, nets rerouted 11, every item 0 changes) and slack (+0.238, +0.102 ns) pass"
+rel-11,0d1cacb,both,release,0.124,0.000,0.058,,0,,"release 1.3: make signoff SIGNOFF_RECORD=--record from an empty build folder, 54 minutes on 15 cores with another release run beside it from the start; SIGNOFF PASS link_port (so-15, 29 checks) and link_top (lt-so-14, 30 checks); own checks PASS (oc-12); power reports written (pw-3, mp-6); the final DEF and GDS of both levels equal runs/base_1.3.sums"
+so-15,0d1cacb,link_port,signoff,0.445,,0.058,,0,620452,"release 1.3 in rel-11: SIGNOFF PASS, 29 checks; power 19.10 mW; IR 0.033%; mutants 30/30 and 20/20; coverage 99.8/98.1%; 16,865 cells at synthesis; 45 spare clusters, 2.01% of cell area, farthest cell 141.1 um"
+lt-so-14,0d1cacb,link_top,signoff,0.238,,0.102,,0,794428,"release 1.3 in rel-11: SIGNOFF PASS, 30 checks; power 103.05 mW, 26.64 mW of it in the top's cells; IR 0.23%; mutants 29/30 (survivor 20, route table group 8) and 19/20 (survivor 97); coverage 99.8/98.6%; 22,288 cells at synthesis"
+oc-12,0d1cacb,both,own-checks,0.124,0.000,0.058,,,,"own checks of rel-11: flat timing in every mode and corner (func setup +0.124 slow, hold +0.058 fast; shift and capture +2.436 slow, +0.058 fast); every north-edge share 0.5 ns inside its budget, the closest tx_credit_* at u_port0 (0.964 of 1.75 ns); core skew 0.682 ns, insertion 3.945 ns, clk_axi 4.415 ns; hold buffers 4.30% and 6.02%; scan chains of 4,246 to 4,251 registers; spares at both levels (partition 141.1 um of 150; top 159.6 um of 250 in the strip, 314.7 um in the lane row)"
+pw-3,0d1cacb,both,power-breakdown,,,,,,,"power breakdown in rel-11: top 103.045 mW with its partitions, 26.641 mW of it in the top's own cells, spare cells 0.000 mW"
+mp-6,0d1cacb,both,mode-power,,,,,,,"make mode-power and make shift-ir in rel-11: link_port idle 7.436 mW, shift 21.216 mW; link_top idle 34.303 mW, shift 116.312 mW; static drop at shift power: link_port VDD 0.330 mV (0.0275%), VSS 0.352 mV (0.0293%); link_top VDD 0.828 mV (0.0690%), VSS 0.896 mV (0.0747%); bad cases fail"
+rel-12,9ce81ea,both,release,0.124,0.000,0.058,,0,,"release attempt for 1.3.1 at 9ce81ea from an empty build folder, beside rel-11: the base of 0d1cacb rebuilt equal to runs/base_1.3.sums, both patches applied; SIGNOFF PASS link_port (30 checks) and link_top (31 checks, frozen and equiv among them); own checks PASS but the region script's bad case (no top floorplan in a metal release's build) and the spare check (the seven spare gates used by the patches failed as not tied), so make signoff ended non-zero before its power reports; the power reports, make handoff (70 s) and make integration-tables ran on its build afterwards as trials"
+spares-case-1,8b3dfe4,link_port,spares-check,,,,,,,"the spare check with a patch's log on rel-12's builds: passes on the patched layouts (540 gates and flip-flops, 4 used, 536 left; top 672, 3 used, 669 left); fails on the base layout with the same log (used gates still tied low, outputs open) and on a missing log, as it must"
+so-17,0d1cacb,link_port,release-bars,0.445,,0.058,,0,,"signoff run --release on rel-11's build (release 1.3) with the figures that rel-11 recorded: SIGNOFF PASS, 30 checks, the record compared"
+lt-so-16,0d1cacb,link_top,release-bars,0.238,,0.102,,0,,"signoff run --release on rel-11's build (release 1.3): SIGNOFF PASS, 31 checks, the record compared"
+rel-13,8b3dfe4,both,release,0.124,0.000,0.058,,0,,"release 1.3.1: make signoff SIGNOFF_RECORD=--record from an empty build folder, 65 minutes on 15 cores: release 1.3's base rebuilt from 0d1cacb equal to runs/base_1.3.sums, both metal patches (partition 4 spare gates of cluster 41, top 3 of clusters 19 and 33); SIGNOFF PASS link_port (so-16, 30 checks) and link_top (lt-so-15, 31 checks), frozen and equiv among them; own checks PASS (oc-13); power reports (pw-4, mp-7); make signoff exit 0"
+so-16,8b3dfe4,link_port,signoff,0.445,,0.058,,0,620452,"release 1.3.1 in rel-13: SIGNOFF PASS, 30 checks; frozen: base layers, placement, pins, outline 0 changes, cells added/removed/resized/moved 0/0/0/0, nets rerouted 13; equiv against the 1.3.1 RTL; power 19.10 mW; IR 0.033%; mutants 30/30 and 20/20; coverage 99.8/98.1%; 16,809 cells at synthesis"
+lt-so-15,8b3dfe4,link_top,signoff,0.238,,0.102,,0,794428,"release 1.3.1 in rel-13: SIGNOFF PASS, 31 checks; frozen: 0 changes in every item, cells added 1 (the DEFs and netlists hold the same instances), nets rerouted 11; equiv against the 1.3.1 RTL; power 103.05 mW; IR 0.23%; mutants 29/30 and 18/20 (survivors 3, 97, 100, argued equivalent in function); coverage 99.8/98.6%; 22,254 cells at synthesis"
+oc-13,8b3dfe4,both,own-checks,0.124,0.000,0.058,,,,"own checks of rel-13: flat timing as oc-12 (func setup +0.124 slow, hold +0.058 fast; shift and capture +2.436, +0.058); north-edge shares as oc-12; core skew 0.682 ns, insertion 3.945 ns, clk_axi 4.415 ns; hold buffers 4.30% and 6.02%; scan chains; spare check with the patches' logs: partition 540 gates and flip-flops, 4 used, 536 left, farthest cell 141.1 um; top 672, 3 used, 669 left, 159.6 um in the strip, 314.7 um in the lane row; the region script's case on the rebuilt base's floorplan"
+pw-4,8b3dfe4,both,power-breakdown,,,,,,,"power breakdown in rel-13: partition 19.103 mW, 5,951 of 6,583 registers gated, 77.7% of edges held; top 103.053 mW with its partitions, 26.642 mW in its own cells, 7,527 of 7,711 gated, 64.6% held"
+mp-7,8b3dfe4,both,mode-power,,,,,,,"make mode-power and make shift-ir in rel-13: link_port idle 7.436 mW, shift 21.221 mW; link_top idle 34.307 mW, shift 116.333 mW; static drop at shift power: link_port VDD 0.330 mV (0.0275%), VSS 0.352 mV (0.0293%); link_top VDD 0.828 mV (0.0690%), VSS 0.896 mV (0.0747%); bad cases fail"
+ho-8,8b3dfe4,both,handoff,,,,,,,"make handoff on rel-13's build: every view of both levels written, exit 0, 90 s"
+it-1,8b3dfe4,both,integration-tables,,,,,,,"make integration-tables on rel-13's build with runs rel-13, oc-13, so-16, lt-so-15, ho-8, mp-7, pw-4: 12 tables written into doc/integration; integration-tables-case fails on a cut flat timing report and on a missing abstract, as it must"

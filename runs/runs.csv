@@ -161,3 +161,4 @@ mp-7,8b3dfe4,both,mode-power,,,,,,,"make mode-power and make shift-ir in rel-13:
 ho-8,8b3dfe4,both,handoff,,,,,,,"make handoff on rel-13's build: every view of both levels written, exit 0, 90 s"
 it-1,8b3dfe4,both,integration-tables,,,,,,,"make integration-tables on rel-13's build with runs rel-13, oc-13, so-16, lt-so-15, ho-8, mp-7, pw-4: 12 tables written into doc/integration; integration-tables-case fails on a cut flat timing report and on a missing abstract, as it must"
 ci-8,6b22cc1,both,ci,,,,,,,"CI trial in a clean clone with an empty home at 6b22cc1: 11 of 13 steps pass; synth_link_top and early_link_top fail, since with base.mk naming release 1.3 the top's synthesis asked the metal flow for the partition's layout (fixed in 570edea)"
+ci-9,570edea,both,ci,,,,,,,"CI trial in a clean clone with an empty home at 570edea: 13 steps pass in 17.2 minutes"

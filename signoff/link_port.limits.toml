@@ -16,6 +16,13 @@ modes = ["func"]
 period_ns = 7.5
 uncertainty_ns = [0.05, 0.225]
 
+# 150 MHz speed grade, same uncertainty
+[[timing.clock]]
+name = "clk_core"
+modes = ["func150"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.225]
+
 [[timing.clock]]
 name = "clk_scan*"                  # scan clock and any forwarded copy
 modes = ["shift"]

@@ -23,6 +23,19 @@ modes = ["func"]
 period_ns = 15.0
 uncertainty_ns = [0.05, 0.225]
 
+# 150 MHz speed grade: the AXI4-Lite clock is its half, 13.334 ns
+[[timing.clock]]
+name = "clk_core"
+modes = ["func150"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "clk_axi*"
+modes = ["func150"]
+period_ns = 13.334
+uncertainty_ns = [0.05, 0.225]
+
 [[timing.clock]]
 name = "clk_scan*"                  # scan clock and any forwarded copy
 modes = ["shift"]
@@ -59,6 +72,39 @@ name = "*"                          # resets, test and scan pins, clock driver
 modes = ["func"]
 input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# 150 MHz speed grade port budgets, the same shares of the period as at 133 MHz
+[[timing.port]]
+name = "lane_*"                     # 40% of 6.667 ns
+modes = ["func150"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fab_*"                      # 50% of 6.667 ns
+modes = ["func150"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "axi_*"                      # 45% of the 13.334 ns AXI4-Lite period
+modes = ["func150"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func150"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -320,15 +320,15 @@ address  name             acc  reset        fields
 0x01C    STATUS_SELECT    RW   0            [2:0] ``status_select`` of every port
 0x020    STATUS_PORT0     RO   \-           ``status_data`` of port 0 (0x024, 0x028, 0x02C
                                             for ports 1 to 3)
-0x030    REVISION         RO   0x00001301   [15:8] ``BASE``, revision of the base layers,
-                                            0x13; [3:0] ``METAL``, metal revision, 1
+0x030    REVISION         RO   0x00001400   [15:8] ``BASE``, revision of the base layers,
+                                            0x14; [3:0] ``METAL``, metal revision, 0
 0x400    ROUTE[0]         RW   0            [5:0] route entry 0; entry ``n`` at 0x400 + 4n,
                                             up to 0x7FC
 ======== ================ ==== ============ =================================================
 
 ``REVISION`` tells the silicon apart. ``BASE`` names the base layers
-(0x13: those of release 1.3, the first with spare cells) and changes only with
-a new set of base-layer masks. ``METAL`` counts the revisions made in the
+(0x14: those of release 1.4, the 150 MHz grade; 0x13 was release 1.3, the
+first with spare cells) and changes only with a new set of base-layer masks. ``METAL`` counts the revisions made in the
 metal layers alone on those base layers, from 0. Each ``METAL`` bit is read
 from a tie cell that stands beside a tie cell of the other value, so that a
 metal change sets it (specification, Spare cells and metal revision). Bits

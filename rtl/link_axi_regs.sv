@@ -62,8 +62,8 @@ module link_axi_regs (
   // Revision: the base layers' revision is fixed here; the metal revision comes
   // from one metal-programmable tie cell pair a bit, so that a change in metal
   // alone can set it.
-  localparam logic [7:0] BASE_REVISION = 8'h13;
-  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [7:0] BASE_REVISION = 8'h14;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
 
   logic [3:0] metal_revision;
 

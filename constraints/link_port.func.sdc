@@ -23,10 +23,15 @@ set_load 0.010 [all_outputs]
 
 set outside [at_mean_arrival clk_core]
 
+# Port budgets are one set in nanoseconds for both functional modes, func and
+# func150, so that the partition's side of every group is 0.833 ns longer at
+# 133 MHz. Each is split from the 6.442 ns of the 150 MHz cycle that setup
+# uncertainty leaves (specification, Port budgets of the partition).
+
 # lanes, beside the phy
-# The die pins' 3.0 ns plus the top's lane row, whose buffer, wire and hold padding
-# took up to 1.07 ns in and 1.03 ns out at the slow corner, rounded up to 0.25 ns.
-set_input_delay {*}$outside -max 4.25 [get_ports lane_rx_data*]
+# The die pins' 3.0 ns at 133 MHz, the top's lane row (0.28 ns in, up to 0.77 ns
+# out) and the offset between the two levels' mean clock arrivals.
+set_input_delay {*}$outside -max 4.00 [get_ports lane_rx_data*]
 # The lane inputs hold 0.3 ns more than the die pins ask, padded inside the
 # partition, since the top's lane row has room for a buffer a lane and little else.
 set_input_delay {*}$outside -min -0.3 [get_ports lane_rx_data*]
@@ -34,28 +39,24 @@ set_output_delay {*}$outside -max 4.25 [get_ports lane_tx_data*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_tx_data*]
 
 # north edge: receive and transmit buses, configuration, status and reset
-# Each group leaves the top the share that flat timing measured at the worst of the
-# four instances at the slow corner, on the sign-off's parasitics, plus 0.75 ns and
-# rounded up to 0.25 ns, so that one set holds for all four instances. The share
-# moved by up to 0.75 ns between two routes of the top. The minimum
-# is 0 because the top owns the wire and pads it for hold.
-set_output_delay {*}$outside -max 4.50 [get_ports {rx_data*}]
+# The minimum is 0 because the top owns the wire and pads it for hold.
+set_output_delay {*}$outside -max 4.00 [get_ports {rx_data*}]
 set_output_delay {*}$outside -max 4.25 [get_ports {rx_header*}]
-set_output_delay {*}$outside -max 5.50 [get_ports {rx_valid}]
-set_output_delay {*}$outside -max 5.50 [get_ports {rx_pending_*}]
+set_output_delay {*}$outside -max 5.00 [get_ports {rx_valid}]
+set_output_delay {*}$outside -max 5.15 [get_ports {rx_pending_*}]
 set_output_delay {*}$outside -max 1.75 [get_ports {tx_credit_*}]
-set_output_delay {*}$outside -max 6.00 [get_ports {status_data*}]
+set_output_delay {*}$outside -max 5.00 [get_ports {status_data*}]
 set_input_delay {*}$outside -max 3.00 [get_ports {tx_data*}]
-set_input_delay {*}$outside -max 3.25 [get_ports {tx_header*}]
-set_input_delay {*}$outside -max 3.00 [get_ports {tx_valid}]
-set_input_delay {*}$outside -max 5.00 [get_ports {rx_grant_*}]
-set_input_delay {*}$outside -max 3.50 [get_ports {cfg_*}]
-set_input_delay {*}$outside -max 2.25 [get_ports {status_select*}]
-set_input_delay {*}$outside -max 3.50 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 2.50 [get_ports {tx_header*}]
+set_input_delay {*}$outside -max 2.75 [get_ports {tx_valid}]
+set_input_delay {*}$outside -max 3.00 [get_ports {rx_grant_*}]
+set_input_delay {*}$outside -max 2.75 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 1.50 [get_ports {status_select*}]
+set_input_delay {*}$outside -max 2.50 [get_ports {rst_n}]
 
-# scan and test pins, constant in this mode, keep half the period each way
-set_input_delay {*}$outside -max 3.75 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$outside -max 3.75 [get_ports {scan_out*}]
+# scan and test pins, constant in both functional modes
+set_input_delay {*}$outside -max 3.25 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max 3.25 [get_ports {scan_out*}]
 
 set north_inputs [get_ports {rst_n test_mode scan_en scan_in* rx_grant_* tx_valid tx_header* tx_data* cfg_* status_select*}]
 set north_outputs [get_ports {scan_out* rx_valid rx_header* rx_data* rx_pending_* tx_credit_* status_data*}]

@@ -17,6 +17,11 @@ max = 22.0
 name = "func"
 sdc = ["constraints/link_port.func.sdc"]
 
+# the 150 MHz grade
+[[mode]]
+name = "func150"
+sdc = ["constraints/link_port.func150.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/link_port.shift.sdc"]
@@ -33,120 +38,121 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
 # partition budgets, one set for all four instances
-# the die pins' 3.0 ns plus the top's lane row, rounded up (Port budgets of the partition)
+# the die pins' 3.0 ns at 133 MHz, the top's lane row and the offset between the
+# levels' mean clock arrivals (Port budgets of the partition)
 [[timing.port]]
 name = "lane_rx_data*"
-modes = ["func"]
-input_ns = [0.0, 4.25]
+modes = ["func", "func150"]
+input_ns = [0.0, 4.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "lane_tx_data*"
-modes = ["func"]
+modes = ["func", "func150"]
 output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# north edge, the top's share of each group at the worst instance plus 0.75 ns,
-# rounded up (Port budgets of the partition)
+# north edge, one set for both functional modes: the top's measured share, a
+# margin and the partition's side of 6.442 ns (Port budgets of the partition)
 [[timing.port]]
 name = "rx_data*"
-modes = ["func"]
-output_ns = [0.0, 4.50]
+modes = ["func", "func150"]
+output_ns = [0.0, 4.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rx_header*"
-modes = ["func"]
+modes = ["func", "func150"]
 output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rx_valid"
-modes = ["func"]
-output_ns = [0.0, 5.50]
+modes = ["func", "func150"]
+output_ns = [0.0, 5.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rx_pending_*"
-modes = ["func"]
-output_ns = [0.0, 5.50]
+modes = ["func", "func150"]
+output_ns = [0.0, 5.15]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "tx_credit_*"
-modes = ["func"]
+modes = ["func", "func150"]
 output_ns = [0.0, 1.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "status_data*"
-modes = ["func"]
-output_ns = [0.0, 6.00]
+modes = ["func", "func150"]
+output_ns = [0.0, 5.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "tx_data*"
-modes = ["func"]
+modes = ["func", "func150"]
 input_ns = [0.0, 3.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "tx_header*"
-modes = ["func"]
-input_ns = [0.0, 3.25]
+modes = ["func", "func150"]
+input_ns = [0.0, 2.50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "tx_valid"
-modes = ["func"]
-input_ns = [0.0, 3.00]
+modes = ["func", "func150"]
+input_ns = [0.0, 2.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rx_grant_*"
-modes = ["func"]
-input_ns = [0.0, 5.00]
+modes = ["func", "func150"]
+input_ns = [0.0, 3.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 3.50]
+modes = ["func", "func150"]
+input_ns = [0.0, 2.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "status_select*"
-modes = ["func"]
-input_ns = [0.0, 2.25]
+modes = ["func", "func150"]
+input_ns = [0.0, 1.50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 3.50]
+modes = ["func", "func150"]
+input_ns = [0.0, 2.50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# scan and test pins, constant in func
+# scan and test pins, constant in both functional modes
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
+modes = ["func", "func150"]
+input_ns = [0.0, 3.25]
+output_ns = [0.0, 3.25]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -187,9 +193,3 @@ reason = "header bit 47 is reserved and driven 0 (Interface, Fabric header)"
 what = "unread_input"
 names = ["tx_header[47]"]
 reason = "header bit 47 is reserved and ignored (Interface, Fabric header)"
-
-# Release 1.3.1 changes the function in metal alone, on release 1.3's base layers
-# rebuilt in the same run (flow/metal/metal.mk).
-[frozen]
-start = "build/base/src/build/link_port/final.def"
-keep = ["base_layers", "placement", "pins", "outline"]

@@ -28,6 +28,11 @@ max = 120.0
 name = "func"
 sdc = ["constraints/link_top.func.sdc"]
 
+# the 150 MHz grade
+[[mode]]
+name = "func150"
+sdc = ["constraints/link_top.func150.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/link_top.shift.sdc"]
@@ -103,9 +108,3 @@ reason = "bit 47 of the fabric header is reserved and ignored"
 scheme = "static"
 from = ["u_port*.rx_header[47]"]
 reason = "header bit 47 is reserved and the partition drives it 0, so its view has no arc from the clock"
-
-# Release 1.3.1 changes the function in metal alone, on release 1.3's base layers
-# rebuilt in the same run (flow/metal/metal.mk).
-[frozen]
-start = "build/base/src/build/link_top/eco/eco/final.def"
-keep = ["base_layers", "placement", "pins", "outline"]

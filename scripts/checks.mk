@@ -85,7 +85,7 @@ PARASITICS = $(CHECKS_BUILD)/parasitics/link_port.spef $(CHECKS_BUILD)/parasitic
 # both levels have their tree, and ideal before.
 FLAT = $(CHECKS_BUILD)/flat
 FLAT_CORNERS = slow fast
-FLAT_MODES = func shift capture
+FLAT_MODES = func func150 shift capture
 FLAT_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(corner).$(mode).rpt))
 FLAT_CLOCKS = $(if $(filter placed,$(PORT_STAGE) $(TOP_STAGE)),ideal,propagated)
 

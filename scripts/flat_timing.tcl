@@ -160,7 +160,7 @@ proc port_shares {} {
   set outputs {rx_data rx_header rx_valid rx_pending_ tx_credit_ status_data}
   set inputs {tx_data tx_header tx_valid rx_grant_ cfg_ status_select rst_n}
   set judged [string match slow* $corner]
-  set budgets [port_budgets $::env(PORT_CONFIG)]
+  set budgets [port_budgets $::env(PORT_CONFIG) $::mode]
   note ""
   note "north-edge buses, corner $corner: the top's share of the period against the partition's budget for the group (its outside share in [file tail $::env(PORT_CONFIG)]), worst bit of each group[expr {$judged ? ", judged against a margin of $::env(SHARE_MARGIN_NS) ns" : ", not judged at this corner"}]"
   note "input p: arrival at p less the instance's mean clock arrival; output p: [format %.3f [expr {$period - $uncertainty}]] ns (period less setup uncertainty) less (arrival at p less the mean) less the flat slack of the worst path through p"
@@ -445,7 +445,7 @@ set status [catch {
   if {[catch port_slacks message]} {
     note "port slacks not measured, the step stopped: $message"
   }
-  if {$mode eq "func"} {
+  if {$mode in {func func150}} {
     if {[catch port_shares message]} {
       note "port shares not measured, the step stopped: $message"
       if {[string match slow* $corner]} {

@@ -1,5 +1,5 @@
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
-export PARTITION_SDC = $(PROJECT_DIR)/constraints/link_port.func.sdc
+export PARTITION_SDC = $(PROJECT_DIR)/constraints/link_port.func150.sdc
 
 # clock tree
 # The kit's fanout limit of 8 holds on the tree's leaves too. SRAM clock pins

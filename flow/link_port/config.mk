@@ -10,7 +10,7 @@ export PLATFORM = ihp-sg13g2
 # synthesis
 export VERILOG_FILES ?= $(shell tclsh $(PROJECT_DIR)/flow/scripts/design_files.tcl \
   $(PROJECT_DIR)/designs/link_port.json $(PROJECT_DIR))
-export SDC_FILE = $(PROJECT_DIR)/constraints/link_port.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/link_port.func150.sdc
 export SYNTH_PARAMETERS ?=
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*

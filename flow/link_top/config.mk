@@ -18,7 +18,7 @@ export CORNERS = slow fast
 # synthesis
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/link_pkg.sv \
   $(filter-out %/link_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/link_top.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/link_top.func150.sdc
 export SYNTH_BLACKBOXES = link_port
 export SYNTH_PARAMETERS ?=
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
@@ -71,6 +71,12 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock.tcl
 export TOP_CLOCK_TREE_TCL = $(PROJECT_DIR)/tools/top_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+# Partition clock pins aimed at the routed tree. On release 1.3's layout the top's
+# mean clock arrival read 4.062 ns on placement parasitics after the tree and
+# 3.587 ns on the global routes, and the partitions' lag behind the top's
+# registers +0.37 ns on the global routes against +0.27 ns on sign-off's extraction.
+export TOP_TREE_ESTIMATE_ERROR = 0.47
+export PARTITION_ROUTE_BIAS = 0.10
 export TOP_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
 # north-edge budgets held in repair (flow/scripts/top_budgets.tcl): the judged 0.5 ns

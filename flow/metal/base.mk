@@ -1,8 +1,5 @@
 # The release whose base layers a metal release keeps: empty for a release that
-# builds its own base layers. Release 1.3.1 keeps release 1.3's (commit 0d1cacb,
-# run rel-11); runs/base_1.3.sums holds the checksums of the final DEF and GDS of
-# both levels, written by scripts/layout_sums.py on the build of run rel-9 at
-# 5555e34, whose layout files are those of 0d1cacb (0d1cacb changes only the power
-# breakdown's report).
-BASE_COMMIT = 0d1cacb
+# builds its own base layers, as release 1.4 does. Release 1.3.1 (commit 8b3dfe4)
+# kept release 1.3's (commit 0d1cacb), held to runs/base_1.3.sums.
+BASE_COMMIT =
 BASE_SUMS = runs/base_1.3.sums

@@ -9,7 +9,9 @@
 # on extracted parasitics.
 source [file join [file dirname [info script]] top_port_budgets.tcl]
 
-set budgets [port_budgets $::env(PORT_CONFIG)]
+# the budgets of the mode whose constraints are loaded: the repair's own, or the hook's
+set budget_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : $::env(TOP_SDC)}]
+set budgets [port_budgets $::env(PORT_CONFIG) [sdc_mode $budget_sdc]]
 set channel [open $::env(PORT_CLOCK)]
 regexp {mean_clock_arrival_ns\s+([0-9.]+)} [read $channel] -> partition_mean
 close $channel

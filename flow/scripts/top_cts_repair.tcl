@@ -11,10 +11,11 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_partition_clock.tcl]
 
-# The divider register is a core sink: it is clocked 0.35 ns before the mean of the
-# top's core registers, the early side of the 0.7 ns window, so that the crossings
-# from clk_axi into clk_core, which lose clk_axi's offset from their 7.5 ns, keep as
-# much as the window allows. Its tap moves from the centre onto the register tree's
+# The divider register is a core sink: it is clocked 0.25 ns before the mean of the
+# top's core registers, on the early side of the skew window, so that the crossings
+# from clk_axi into clk_core, which lose clk_axi's offset from their period, keep
+# some of it. At 0.35 ns it was the earliest core sink, and with the partitions
+# level with the top's registers the core skew would come to about 0.59 ns. Its tap moves from the centre onto the register tree's
 # net that arrives closest below that and lies nearest, so that it shares the tree,
 # and buffers then make up the rest.
 set block [ord::get_db_block]
@@ -28,7 +29,7 @@ foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
 if {![llength $divider_pin]} {
   utl::error FLW 807 "no divider register at the clock mux"
 }
-set target [expr {[top_clock_mean clk_core] - 0.35}]
+set target [expr {[top_clock_mean clk_core] - 0.25}]
 set tap [$block findInst clock_tap_divider]
 set tap_input [$tap findITerm A]
 set tap_delay [expr {[get_property $divider_pin arrival_max_rise] - [get_property [get_pins clock_tap_divider/A] arrival_max_rise]}]
@@ -92,13 +93,16 @@ if {[get_property $divider_pin arrival_max_rise] > $target + 0.15} {
 }
 
 # Each partition pin is delayed by buffers until its registers, at the latency that
-# the view gives, come 0.15 ns before the mean of the top's registers, the earliest
-# that the core skew allows them. After global routing the pins are moved again to
-# split the hold margin of the lane ports, whose registers lie at the far end of the
-# partition's tree.
+# the view gives, come level with the top's registers. The top's mean arrival here,
+# on placement parasitics, lies TOP_TREE_ESTIMATE_ERROR above that of the routed
+# tree, so the pins are aimed that much earlier. After global routing the pins are
+# aimed again on the global routes, and moved within a window to split the hold
+# margin of the lane ports.
 set partition_latency [top_partition_latency $::env(PORT_CLOCK)]
-set target [expr {[top_clock_mean clk_core] - $partition_latency - 0.15}]
-utl::report [format "partition pins aimed at %.3f ns, %.3f ns before the top's registers" $target $partition_latency]
+set top_mean [top_clock_mean clk_core]
+set target [expr {$top_mean - $::env(TOP_TREE_ESTIMATE_ERROR) - $partition_latency}]
+utl::report [format "partition pins aimed at %.3f ns: the top's registers at %.3f ns less %.2f ns, less the partition's %.3f ns" \
+    $target $top_mean $::env(TOP_TREE_ESTIMATE_ERROR) $partition_latency]
 foreach partition {u_port0 u_port1 u_port2 u_port3} {
   top_partition_aim $partition $target placement
 }

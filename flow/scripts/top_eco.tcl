@@ -15,9 +15,10 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
+source [file join [file dirname [info script]] top_port_budgets.tcl]
 # the partition's budgets are functional-mode figures; on extracted parasitics the
 # views' shares came within 0.05 ns of flat timing, so the margin here is smaller
-if {[string match *.func.sdc $::env(MODE_SDC)]} {
+if {[sdc_mode $::env(MODE_SDC)] in {func func150}} {
   set ::env(NORTH_BUDGET_MARGIN) $::env(NORTH_BUDGET_MARGIN_ROUTED)
   source [file join [file dirname [info script]] top_budgets.tcl]
 }
@@ -99,29 +100,15 @@ if {[string match *.shift.sdc $::env(MODE_SDC)]} {
 # margin made repair string inverters from scan_out pins across the die, so it
 # stays at 0.1 ns there.
 repair_design -cap_margin 5 -slew_margin 10
-if {[string match *.func.sdc $::env(MODE_SDC)]} {
+if {[sdc_mode $::env(MODE_SDC)] in {func func150}} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
 } else {
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 }
-# Hold at the fabric outputs is repaired to 0.20 ns more than the constraints ask (a
-# minimum output delay of -0.20 ns in place of 0), and the constraint is put back
-# after. These pins leave from the top's registers, and flat timing, whose mean clock
-# arrival takes in the partitions' registers, reads their hold 0.155 ns worse than this
-# session does at the fast corner, since the partitions' registers come 0.3 ns after
-# the top's at the slow corner once the lane balance has placed their clock pins
-# (release 1.3's trial: fab_out_req_data[38] +0.105 ns here, -0.049 ns flat).
-set fabric_outputs [get_ports {fab_out_*_valid fab_out_*_header* fab_out_*_data* fab_in_*_ready}]
-if {[info commands ::at_mean_arrival] eq ""} {
-  source /opt/signoff/sdc.tcl
-}
-set reference [at_mean_arrival [expr {[string match *.shift.sdc $::env(MODE_SDC)] ? "clk_scan" : "clk_core"}]]
-set_output_delay {*}$reference -min -0.20 $fabric_outputs
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_case_analysis 0 [get_ports test_mode]
-set_output_delay {*}$reference -min 0.0 $fabric_outputs
 
 # legalise the new and resized cells alone
 set moved {}

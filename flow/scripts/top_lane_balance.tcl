@@ -22,26 +22,34 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_design_helper
     estimate_parasitics -global_routing
   }
+  # The pins are aimed at the top's registers on the global routes, with the
+  # global routes' bias against the sign-off's extraction (PARTITION_ROUTE_BIAS).
+  # The lane split then moves each pin by whole buffers, within 0.08 ns of that
+  # aim, so that the two levels' mean arrivals stay within 0.1 ns of each other.
   # The margins are those of the fast corner, where a buffer moves the pin by half
-  # what it does at the slow one: steps of one buffer until they are within a step.
-  # A partition's registers come no earlier than 0.15 ns before the top's at the slow
-  # corner, since each step earlier widens the core skew, which has 0.7 ns in all.
-  set earliest [expr {[top_clock_mean clk_core] - $partition_latency - 0.15}]
+  # what it does at the slow one.
+  set aim [expr {[top_clock_mean clk_core] + $::env(PARTITION_ROUTE_BIAS) - $partition_latency}]
+  set window 0.08
   foreach partition {u_port0 u_port1 u_port2 u_port3} {
+    if {$round == 1} {
+      top_partition_aim $partition $aim global_routing
+    }
     for {set step 0} {$step < 8} {incr step} {
+      set pin_arrival [get_property [get_pins $partition/clk_core] arrival_max_rise]
       lassign [top_lane_slacks $partition] inputs outputs
       if {$inputs < $outputs - 0.06} {
-        if {[get_property [get_pins $partition/clk_core] arrival_max_rise] - 0.09 < $earliest} break
+        if {$pin_arrival - 0.09 < $aim - $window} break
         if {![top_partition_remove_delay $partition]} break
       } elseif {$outputs < $inputs - 0.06} {
+        if {$pin_arrival + 0.09 > $aim + $window} break
         top_partition_add_delay $partition
       } else {
         break
       }
       estimate_parasitics -global_routing
     }
-    utl::report [format "%s lanes: hold slack %.3f ns in, %.3f ns out, clock pin at %.3f ns" $partition \
-        {*}[top_lane_slacks $partition] [get_property [get_pins $partition/clk_core] arrival_max_rise]]
+    utl::report [format "%s lanes: hold slack %.3f ns in, %.3f ns out, clock pin at %.3f ns, aimed at %.3f ns" $partition \
+        {*}[top_lane_slacks $partition] [get_property [get_pins $partition/clk_core] arrival_max_rise] $aim]
   }
 
   # setup and hold, and hold again in test mode, where clk_axi passes the clock mux

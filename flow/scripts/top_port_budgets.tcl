@@ -1,7 +1,7 @@
-# The outside share of each port group in func, from the partition's sign-off
+# The outside share of each port group in a mode, from the partition's sign-off
 # configuration: the first [[timing.port]] entry that names the group's pins
-# and func binds, as in the sign-off. Returns a list of {pattern direction ns}.
-proc port_budgets {file} {
+# and the mode binds, as in the sign-off. Returns a list of {pattern direction ns}.
+proc port_budgets {file mode} {
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -11,7 +11,7 @@ proc port_budgets {file} {
     if {![regexp -line {^name = "([^"]+)"} $block -> pattern]} {
       error "a \[\[timing.port\]\] entry of [file tail $file] has no name"
     }
-    if {[regexp -line {^modes = \[([^\]]*)\]} $block -> modes] && ![string match {*"func"*} $modes]} {
+    if {[regexp -line {^modes = \[([^\]]*)\]} $block -> modes] && [string first "\"$mode\"" $modes] < 0} {
       continue
     }
     foreach direction {input output} {
@@ -23,7 +23,7 @@ proc port_budgets {file} {
     }
   }
   if {![llength $entries]} {
-    error "no port budget found in [file tail $file]"
+    error "no port budget for mode $mode found in [file tail $file]"
   }
   return $entries
 }
@@ -36,4 +36,9 @@ proc budget_of {budgets pin direction} {
     }
   }
   return ""
+}
+
+# the mode of a constraints file named LEVEL.MODE.sdc
+proc sdc_mode {path} {
+  lindex [split [file tail $path] .] end-1
 }

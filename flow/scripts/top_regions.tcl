@@ -71,3 +71,12 @@ foreach {name outer inner} {west 0 1 east 3 2} {
   top_region pair_$name [list [expr {$middle - $half}] $pair_bottom [expr {$middle + $half}] \
     [expr {$pair_bottom + $pair_band}]] [list "u_merge.u_pair_$name.*"]
 }
+
+# The register read's hold register, between the middle partitions above the pair
+# merges, so that no port's status bus crosses more than half the die to reach it.
+# Its read multiplexer follows it. At the west end, beside the AXI4-Lite pins, the
+# path from u_port3 took 5.2 ns of the period.
+set middle [expr {([lindex $ports 1 2] + [lindex $ports 2 0]) / 2}]
+set read_bottom [expr {$pair_bottom + $pair_band}]
+top_region read_hold [list [expr {$middle - 100}] $read_bottom [expr {$middle + 100}] \
+  [expr {min($read_bottom + 150, $core_top)}]] [list "u_axi_regs.read_hold*"]

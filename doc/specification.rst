@@ -148,22 +148,24 @@ so that one dead link never holds up the other three ports.
 Clocks
 ------
 
-=============== ======================================= ======== ============== ============
-clock           source                                  period   mode           uncertainty
-=============== ======================================= ======== ============== ============
-``clk_core``    port ``clk_core``                       7.5 ns   func           setup 225 ps,
-                                                                                hold 50 ps
-``clk_axi``     ``clk_core`` divided by two in          15.0 ns  func           as above
-                ``link_clock_divider``
-``clk_axi_out`` ``clk_axi`` forwarded on port           15.0 ns  func           as above
-                ``axi_aclk``
-``clk_scan``    port ``clk_core``                       40.0 ns  shift, capture as above
-=============== ======================================= ======== ============== ============
+=============== ======================================= ========= ============== =============
+clock           source                                  period    mode           uncertainty
+=============== ======================================= ========= ============== =============
+``clk_core``    port ``clk_core``                       7.5 ns    func           setup 225 ps,
+                                                                                 hold 50 ps
+\                                                       6.667 ns  func150        as above
+``clk_axi``     ``clk_core`` divided by two in          15.0 ns   func           as above
+                ``link_clock_divider``                  13.334 ns func150        as above
+``clk_axi_out`` ``clk_axi`` forwarded on port           15.0 ns   func           as above
+                ``axi_aclk``                            13.334 ns func150        as above
+``clk_scan``    port ``clk_core``                       40.0 ns   shift, capture as above
+=============== ======================================= ========= ============== =============
 
 No clock is asynchronous to another. Every rising edge of ``clk_axi`` falls on
 a rising edge of ``clk_core``, and the PHY's elastic buffers hand the lanes
 over on ``clk_core``. Paths between ``clk_axi`` and ``clk_core`` are therefore
-timed as single-cycle paths of 7.5 ns, and no synchronizer carries data. The
+timed as single-cycle paths of one ``clk_core`` period, and no synchronizer
+carries data. The
 AXI4-Lite master runs on ``axi_aclk``, and the AXI4-Lite budgets count from
 that pin.
 
@@ -183,6 +185,8 @@ Modes
 mode      ``test_mode`` ``scan_en`` analysis
 ========= ============= =========== ===================================================
 func      0             0           setup and hold at 133 MHz, all port budgets
+func150   0             0           setup and hold at 150 MHz, all port budgets; the
+                                    layout is closed against it
 shift     1             1           scan shift at 25 MHz, setup and hold
 capture   1             0           scan capture at 25 MHz, analysed and repaired for
                                     hold
@@ -992,48 +996,76 @@ The partition's budgets are derived from the top's, so that one set holds for
 all four instances. Each counts from the mean clock arrival at the registers
 and gives the share of the period that the top takes outside the partition:
 the input delay of a partition input, or the output delay of a partition
-output. The partition has the rest, the 7.5 ns period less the budget and the
-setup uncertainty of 0.225 ns. The partition's constraints and its sign-off
+output. The partition has the rest, the period less the budget and the setup
+uncertainty of 0.225 ns. The partition's constraints and its sign-off
 configuration carry the same maximum for every group, and the partition is
 signed off against them.
 
-=================== ===== ======= ========================================
-partition ports     dir   budget  derivation
-=================== ===== ======= ========================================
-``lane_rx_data``    in    4.25 ns the die pins' 3.0 ns plus the top's lane
-                                  row, up to 1.07 ns at the slow corner,
-                                  rounded up
-``lane_tx_data``    out   4.25 ns the die pins' 3.0 ns plus the top's lane
-                                  row, up to 1.03 ns, rounded up
-``rx_data``         out   4.50 ns north edge: the top's share at the worst
-``rx_header``       out   4.25 ns of the four instances, in either of two
-``rx_valid``        out   5.50 ns routes of the top, plus 0.75 ns, rounded
-``rx_pending_*``    out   5.50 ns up to 0.25 ns
-``tx_credit_*``     out   1.75 ns
-``status_data``     out   6.00 ns
-``tx_data``         in    3.00 ns
-``tx_header``       in    3.25 ns
-``tx_valid``        in    3.00 ns
-``rx_grant_*``      in    5.00 ns
-``cfg_*``           in    3.50 ns
-``status_select``   in    2.25 ns
-``rst_n``           in    3.50 ns
-scan and test pins  both  3.75 ns half the period, constant in func
-every port, shift   both  40%     the top's scan budget, 16 ns of 40
-every port, capture both  16 ns   as in shift
-=================== ===== ======= ========================================
+One set of budgets, in nanoseconds, serves both functional modes, ``func`` at
+7.5 ns and ``func150`` at 6.667 ns. The partition's side of every group is
+therefore exactly 0.833 ns longer in ``func``, and a partition that closes
+``func150`` also closes ``func``. The top's share of a north-edge group is
+mostly wire and logic that does not shrink with the period, so each budget is
+an explicit split of the 6.442 ns that the 150 MHz cycle leaves after setup
+uncertainty: the top's share, a margin, and the partition's side. The top's
+share is the worst of the four instances measured by flat timing on release
+1.3.1 (run ``rel-13``, own checks ``oc-13``), and the partition's own delay is
+the worst path through the group in its sign-off at 7.5 ns (``so-16``), both
+at the slow corner. ``status_data``'s share is the expected one once the read
+hold register stands in the middle of the north strip (:doc:`floorplan`, Top
+placement regions). At the west end, where ``rel-13`` had it, the path from
+``u_port3`` took 5.20 ns. Each margin is at least the 0.5 ns that flat timing
+judges, with room for the top's next route.
 
-A partition that meets its own budgets must meet the top's, so a lane budget
-at the partition pin is the die pin's 3.0 ns plus the delay of the top's lane
-row between the die pin and the partition pin: a buffer, its wire and the
-hold padding that the top's repair puts there. That delay was measured at the
-slow corner with sign-off's extracted parasitics, as the worst bit of each
-instance: up to 1.068 ns in (u_port3) on the layout of ``lt-eco-2``, and up to
-1.029 ns out (u_port2) on that of ``lt-eco-3``. Each is rounded up to the next
-0.25 ns, since the hold padding moves with each route of the top. The lane
-inputs also hold 0.3 ns beyond the die pins' minimum of 0 ns, padded inside
-the partition, because the top's lane row has room for little more than one
-buffer a lane.
+=================== ===== ===== ====== ========= ======= =========
+partition ports     dir   top   margin partition budget  partition
+                          share        side              delay
+=================== ===== ===== ====== ========= ======= =========
+``rx_data``         out   2.94  1.06   2.442     4.00    1.10
+``rx_header``       out   3.32  0.93   2.192     4.25    1.17
+``rx_valid``        out   4.28  0.72   1.442     5.00    0.69
+``rx_pending_*``    out   4.57  0.58   1.292     5.15    0.97
+``tx_credit_*``     out   0.96  0.79   4.692     1.75    1.38
+``status_data``     out   4.30  0.70   1.442     5.00    0.83
+``tx_data``         in    1.09  1.91   3.442     3.00    1.94
+``tx_header``       in    1.69  0.81   3.942     2.50    3.23
+``tx_valid``        in    1.47  1.28   3.692     2.75    \-
+``rx_grant_*``      in    2.18  0.82   3.442     3.00    1.67
+``cfg_*``           in    1.94  0.81   3.692     2.75    3.13
+``status_select``   in    0.70  0.80   4.942     1.50    3.83
+``rst_n``           in    1.57  0.93   3.942     2.50    3.23
+=================== ===== ===== ====== ========= ======= =========
+
+All figures are in ns. ``tx_valid`` has no path of its own among the
+partition's reported worst paths. Scan and test pins are constant in both
+functional modes and keep 3.25 ns each way, inside half of either period. In
+``shift`` and ``capture`` every port has the top's scan budget, 40% of the
+40 ns test period.
+
+The lane budgets are 4.00 ns in (``lane_rx_data``) and 4.25 ns out
+(``lane_tx_data``). A partition that meets its own budgets must meet the
+top's, so each lane budget holds the die pins' share of the mode (3.0 ns in
+``func``, 40% of 6.667 ns in ``func150``), the top's lane row between the die
+pin and the partition pin (a buffer, its wire and the hold padding that the
+top's repair puts there), and the offset between the two levels' mean clock
+arrivals. With the budgets counted from each level's own mean, an input
+passes when its row takes at most the budget less the die share plus the
+offset (the instance's mean less that of the top's registers), and an output
+when its row takes at most the budget less the die share less the offset.
+``func`` binds, with the larger die share. On ``rel-13`` the rows took
+0.28 ns in and up to 0.77 ns out (``u_port1``), and the offset was +0.30 ns.
+The clock plan now holds the offset within 0.1 ns, which leaves the rows
+0.90 ns in and 1.15 ns out in ``func``. Flat timing judges every instance's
+rows in both functional modes. The lane inputs also hold 0.3 ns beyond the
+die pins' minimum of 0 ns, padded inside the partition, because the top's lane
+row has room for little more than one buffer a lane.
+
+Release 1.3.1 and earlier used one rule for the north edge at 133 MHz: the
+top's worst share in two routes of the top plus 0.75 ns, rounded up to
+0.25 ns. Reused at 150 MHz, it would leave ``status_data`` 0.44 ns on the
+partition's side, less than a scan flip-flop's clock-to-output, and budgets set
+per mode would let a ``func150`` pass hide a ``func`` miss
+(:doc:`design_review`, K1 and K2).
 
 On the north edge the top's side of a path is a register of the top, its wire
 and its buffers, and for the receive groups the pair merge's multiplexer or
@@ -1047,12 +1079,9 @@ The top's share of a group is measured by flat timing at the slow corner in
 func on the sign-off's parasitics of both levels, at the worst bit of each
 group and instance: for a partition input, the arrival at the pin after the
 instance's mean clock arrival, and for an output, the period less the setup
-uncertainty, the partition's side and the flat slack. The budgets were set
-from the worst share over the four instances in two routes of the top with
-this floorplan (``oc-8`` and ``oc-9``), where a group's worst share moved by up
-to 0.75 ns between the two, plus that 0.75 ns. Flat timing fails where a
-share comes closer than 0.5 ns to its group's budget (:doc:`design_review`,
-B3 and F2).
+uncertainty, the partition's side and the flat slack. Flat timing fails
+where a share comes closer than 0.5 ns to its group's budget, in ``func`` and
+``func150`` (:doc:`design_review`, B3, F2 and K3).
 
 On the release 1.1 layout ``rx_header`` at ``u_port0`` took 4.14 ns of its
 4.25 ns. Its worst path ran from the partition's output buffer (drive 1) over
@@ -1069,12 +1098,13 @@ delay through it to the top's registers, and each input a maximum delay to
 it, both computed from the partition's mean clock arrival, which the
 partition's views write for each corner. The margin is 0.8 ns after the clock
 tree, where the top's share is estimated, and 0.55 ns in the post-route
-repair on extracted parasitics. The budgets themselves are unchanged, so the
-partition is signed off against the same figures.
+repair on extracted parasitics, both in the mode that drives the flow
+(``func150``).
 
 The table gives the shares on the signed-off layout of release 1.2 (run
-``rel-5``, own checks ``oc-11``), in ns, with each group's margin and the worst
-share of release 1.1 (``oc-10``) for comparison. Every group keeps at least
+``rel-5``, own checks ``oc-11``) against that release's budgets, in ns, with
+each group's margin and the worst share of release 1.1 (``oc-10``) for
+comparison. Every group keeps at least
 0.5 ns; the closest is ``tx_credit_*`` at ``u_port2``.
 
 =================== ===== ======= ======= ======= ======= ======= ====== =======
@@ -1340,6 +1370,11 @@ layers (Spare cells and metal revision). Release 1.3 is signed off at commit
 them to their recorded checksums and applied the metal patches; the figures
 are in the README and ``runs/release.rst``. The section below gives release
 1.2's sign-off, which these releases keep as their reference.
+
+Release 1.4 is the 150 MHz grade on new base layers, with the function, the
+register map and every cycle at a port as at release 1.3.1. Its only RTL
+change so far is ``REVISION``'s base revision 0x14 and metal revision 0, at
+commit 5bf136d.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
 utilization at the floorplan, 55.3% routed, cells, taps and macros over the

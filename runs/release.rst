@@ -70,6 +70,102 @@ script's bad case looked for the top's floorplan in the build rather than in
 the rebuilt base, and the spare check failed the seven gates that the
 patches used (8b3dfe4).
 
+Frozen check at the top: the added cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell that the top's frozen check counts as added is
+``u_axi_regs.g_metal_revision[0].u_bit.u_tie_high``, the tie-high cell of bit
+0 of the metal revision (sg13g2_tiehi at 861.12, 2158.38 um, orientation N).
+In release 1.3's base layers it is the open tie placed 17 um from the tie-low
+that drives the bit, and none of its pins is on a net. The top's patch sets the
+metal revision to 1 by moving the bit's gate input (``_25010_``, a
+sg13g2_nand2b_1, pin A_N) from the tie-low's net ``_10488_`` to a new net
+driven by this cell. It is the same cell, of the same master, in the same
+place, in both layouts.
+
+The check (``lt-so-15``) took the start that its [frozen] table names, the
+rebuilt base's ``build/base/src/build/link_top/eco/eco/final.def``, and
+sign-off's database of ``build/link_top/eco/eco/final.def``. It wrote each of
+them back out as a DEF, a netlist and a list of instances (name, master,
+place, orientation) and pins, and the two lists are equal line for line. Its
+items and figures::
+
+  base_layers  pass  0 changes
+  placement    pass  0 changes
+  pins         pass  0 changes
+  outline      pass  0 changes
+  cells_added 1, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 11
+
+``scripts/compare_layouts.py`` compares two layouts name by name: instances
+with their master, placement status, place and orientation, names written
+with other escapes, signal and special nets, the pins that each instance has
+on a signal net, and each netlist against its own DEF. It ran on the base's
+and the patch's DEF and netlist, once as the flow wrote them and once as the
+check wrote them back, with the same result::
+
+  components: start 498549, final 498549
+    only in start: 0
+    only in final: 0
+    master changed: 0
+    placement status or source changed: 0
+    moved or turned: 0
+    written with other escapes: 0
+  signal nets: start 38721, final 38725
+    only in start: 0
+    only in final: 4
+    connections changed: 7
+    wiring or properties changed: 7
+  instances on a signal net: start 36778, final 36779
+    on no signal net in start, on one in final: 1
+      u_axi_regs.g_metal_revision[0].u_bit.u_tie_high  sg13g2_tiehi L_HI at (861120 2158380) N
+    on a signal net in start, on none in final: 0
+    on no signal net in start, by master: sg13g2_fill_1 10299, sg13g2_fill_2 451412, sg13g2_tiehi 60
+  start netlist: 498549 instances, 498549 in its DEF
+  final netlist: 498549 instances, 498549 in its DEF
+  netlists, start against final
+    only in start: 0
+    only in final: 0
+    no connection in start, connected in final: 1
+
+No instance is in one file and not the other, in either layout's DEF or
+netlist, and no master, status, place, orientation or escape differs, so no
+rename could count as one cell removed and one added. The one change without
+a counterpart is the tie-high joining the signal netlist. The
+tie-low keeps its net ``_10488_``, now with no load and no wire, so no
+instance leaves the netlist. The 60 tie-high cells on no net in the base are
+the four open ties of the metal revision and the unused tie of each of the 56
+spare clusters. The partition's patch connects only spare gates whose inputs
+were already tied, so no instance joins a net there. The same comparison also
+gives the check's count of rerouted nets at both levels:
+
+=================================================== ========= ========
+figure                                              link_port link_top
+=================================================== ========= ========
+cells added, frozen check (``so-16``, ``lt-so-15``) 0         1
+instances joining a signal net, comparison          0         1
+instances leaving every signal net, comparison      0         0
+nets rerouted, frozen check                         13        11
+new nets, nets with changed wiring, comparison      4, 9      4, 7
+=================================================== ========= ========
+
+The figure cells_added therefore counts as added a cell that is on no signal
+net in the start and on one in the final layout, although the base layers
+hold it. This is a fault of the check's figure, since a metal change adds no
+cell and the check's own base_layers and placement items find no change. The
+items and the verdict are right, and the check passes with the figure. By the
+same count, a metal change that sets a bit of the metal revision to 1, or uses
+the open tie-high of a spare cluster, will show one cell added for each such
+tie, and a patch that removed the tie-low's net would show that cell as
+removed.
+
+The cause is inferred from the check's outputs on these two levels. The
+check's code was not read, and the check was not run on a made-up case. The
+comparison read the files named above, and ``build/signoff/LEVEL/frozen`` and
+``report.json`` at both levels, in release 1.3.1's build of ``rel-13``. It
+stops with exit 1 on a DEF cut inside its nets (``the file ends inside
+NETS``) and on one without the tie-high's component line (``COMPONENTS 498549
+in its header, 498548 read``).
+
 Release 1.3
 -----------
 

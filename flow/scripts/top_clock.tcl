@@ -106,11 +106,33 @@ set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
 if {$clock_mux eq "NULL"} {
   utl::error FLW 805 "no clock mux in u_clock_divider"
 }
-set phase {}
-foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set phase [$iterm getInst]
+# Timing-driven placement may have buffered the divider register's output. Those
+# buffers would sit in clk_axi's path, so they are taken out first.
+while 1 {
+  set phase {}
+  foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set phase [$iterm getInst]
+    }
   }
+  if {$phase eq "" || [$phase findITerm CLK] ne "NULL"} break
+  if {![string match sg13g2_buf_* [[$phase getMaster] getName]]} {
+    utl::error FLW 816 "the clock mux's input A0 is driven by [$phase getName], neither the divider register nor a buffer"
+  }
+  set input [[$phase findITerm A] getNet]
+  set output [[$phase findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $phase} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  utl::report "buffer [$phase getName] taken out of the divider register's output"
+  odb::dbInst_destroy $phase
+  odb::dbNet_destroy $output
+}
+if {$phase eq ""} {
+  utl::error FLW 817 "no driver on the clock mux's input A0"
 }
 lassign [$phase getLocation] divider_x divider_y
 set divider [top_clock_buffer clock_tap_divider $divider_x $divider_y $centre]

@@ -228,12 +228,18 @@ else \
   tail -3 $(3); echo "$(1): FAIL (the check did not fail as it must on $(2))"; exit 1; fi
 endef
 
+# The share verdicts run in both functional modes, so their bad cases run in
+# func150 as well, the grade that the layout is closed against.
 flat-timing-case: $(PARASITICS)
 	@mkdir -p $(CASES)
 	@$(call flat_run,slow,func,$(CASES)/flat_timing,$(CHECK_CASES)/bad_flat_timing.tcl) || true
 	@$(call expect_failure,flat-timing-case,bad_flat_timing.tcl,$(CASES)/flat_timing.rpt,^FAIL setup_wns_ns)
-	@$(call flat_run,slow,func,$(CASES)/north_share,$(CHECK_CASES)/bad_north_share.tcl) || true
-	@$(call expect_failure,flat-timing-case,bad_north_share.tcl,$(CASES)/north_share.rpt,^FAIL north-edge share u_port3 tx_valid)
+	@$(foreach mode,func func150,$(call flat_run,slow,$(mode),$(CASES)/north_share.$(mode),$(CHECK_CASES)/bad_north_share.tcl) || true;)
+	@$(call expect_failure,flat-timing-case,bad_north_share.tcl in func,$(CASES)/north_share.func.rpt,^FAIL north-edge share u_port3 tx_valid)
+	@$(call expect_failure,flat-timing-case,bad_north_share.tcl in func150,$(CASES)/north_share.func150.rpt,^FAIL north-edge share u_port3 tx_valid)
+	@$(call flat_run,slow,func150,$(CASES)/lane_row,$(CHECK_CASES)/bad_lane_row.tcl) || true
+	@$(call expect_failure,flat-timing-case,bad_lane_row.tcl in func150,$(CASES)/lane_row.rpt,^FAIL lane row share u_port2 tx .* at lane_tx_data_2\[0\])
+	@$(call expect_failure,flat-timing-case,bad_lane_row.tcl in func150,$(CASES)/lane_row.rpt,^FAIL lane row share u_port3 rx)
 
 # Three bad inputs, one for each way the clock report fails: the skew and the
 # insertion of a late partition, the insertion of the clk_axi registers alone,

@@ -101,8 +101,122 @@ proc worst_bit {rows} {
   lindex [lsort -real -index 1 $measured] end
 }
 
+# The maximum delay of the core clock at every lane port, as the session holds
+# it once the constraints are read, so that the die budget of the mode is the
+# constraints' own figure. write_sdc gives each port's delays one per line.
+proc die_lane_delays {} {
+  set path [file rootname $::env(REPORT)].constraints.sdc
+  write_sdc -no_timestamp $path
+  set channel [open $path]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set delays {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay\s} $line]} {
+      continue
+    }
+    set head {^set_(?:input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks\s+\{?([^\]\}]+)\}?\]\s+(.*)}
+    set braced [string cat $head {\[get_ports\s+\{([^\}]+)\}\]\s*$}]
+    set bare [string cat $head {\[get_ports\s+([^\s\{]+)\]\s*$}]
+    if {!([regexp $braced $line -> value clock options ports] || [regexp $bare $line -> value clock options ports])
+        || ![number $value]} {
+      if {[string match *lane_* $line]} {
+        error "unparsed line of the written constraints: $line"
+      }
+      continue
+    }
+    if {$clock ne "clk_core" || [regexp {(^|\s)-min(\s|$)} $options]} {
+      continue
+    }
+    foreach port $ports {
+      if {[string match lane_* $port] && (![dict exists $delays $port] || $value > [dict get $delays $port])} {
+        dict set delays $port $value
+      }
+    }
+  }
+  return $delays
+}
+
+# Lane-row share against both levels' lane budgets. Each budget counts from its
+# own level's mean clock arrival: the top's die budget T from the top's
+# registers, the partition's B from the instance's. With offset = instance mean
+# less top mean, an input launched at top + T reaches the partition pin at
+# top + T + row and must do so by instance + B, so row <= B - T + offset. An
+# output leaves the partition pin by instance + period - B and must reach the
+# die port by top + period - T, so row <= B - T - offset.
+proc lane_row_shares {lane_rows budgets judged} {
+  global corner mode
+  set delays [die_lane_delays]
+  set top [instance_mean top]
+  note ""
+  note "lane row share, corner $corner, mode $mode: the worst lane-row delay of each instance against its allowance, the partition's lane budget of the mode (its outside share in [file tail $::env(PORT_CONFIG)]) less the die port's (maximum delay in [file tail $::env(SDC)]), plus the clock offset for rx and less it for tx[expr {$judged ? ", judged" : ", not judged at this corner"}]"
+  if {$top eq ""} {
+    note "clock mean top: none"
+  } else {
+    note [format "clock mean top: %.3f ns (the top's own registers, as the clock report's top group)" $top]
+  }
+  set offsets {}
+  foreach instance $::env(INSTANCES) {
+    set mean [instance_mean $instance]
+    if {$mean eq "" || $top eq ""} {
+      note "clock offset $instance: none (no mean clock arrival)"
+      continue
+    }
+    dict set offsets $instance [expr {$mean - $top}]
+    note [format "clock offset %s: %+.3f ns (instance mean less the top's registers' mean)" $instance [dict get $offsets $instance]]
+  }
+  note [format "%-8s %-3s %5s %8s %8s %9s %12s %8s %-22s %s" instance dir bits row_ns die_ns budget_ns allowance_ns left_ns "worst bit" unmeasured]
+  set least ""
+  foreach instance $::env(INSTANCES) {
+    foreach direction {rx tx} {
+      set rows [dict get $lane_rows $instance $direction]
+      set worst {}
+      set unmeasured 0
+      foreach row $rows {
+        lassign $row port delay from to name
+        set die [expr {[dict exists $delays $port] ? [dict get $delays $port] : ""}]
+        set budget [budget_of $budgets [string range $name [string length $instance/] end] [expr {$direction eq "rx" ? "in" : "out"}]]
+        if {$delay eq "" || $die eq "" || $budget eq "" || ![dict exists $offsets $instance]} {
+          incr unmeasured
+          continue
+        }
+        set offset [dict get $offsets $instance]
+        set allowance [expr {$direction eq "rx" ? $budget - $die + $offset : $budget - $die - $offset}]
+        set left [expr {$allowance - $delay}]
+        if {![llength $worst] || $left < [lindex $worst 5]} {
+          set worst [list $delay $die $budget $allowance $port $left]
+        }
+      }
+      if {![llength $worst]} {
+        note [format "%-8s %-3s %5d %8s %8s %9s %12s %8s %-22s %d" $instance $direction [llength $rows] none none none none none "not measured" $unmeasured]
+        if {$judged} {
+          fail "lane row share $instance $direction not measured: no bit has its row delay, die port delay, budget and clock offset"
+        }
+        continue
+      }
+      lassign $worst delay die budget allowance port left
+      if {$least eq "" || $left < $least} {
+        set least $left
+      }
+      note [format "%-8s %-3s %5d %8.3f %8.3f %9.2f %12.3f %8.3f %-22s %d" $instance $direction [llength $rows] \
+        $delay $die $budget $allowance $left $port $unmeasured]
+      if {$judged && $left < 0} {
+        fail [format "lane row share %s %s %.3f ns at %s is over its allowance of %.3f ns by %.3f ns (budget %.2f ns, die port %.3f ns, clock offset %+.3f ns)" \
+          $instance $direction $delay $port $allowance [expr {-$left}] $budget $die [dict get $offsets $instance]]
+      }
+      if {$judged && $unmeasured} {
+        fail "lane row share $instance $direction: $unmeasured bits not measured"
+      }
+    }
+  }
+  if {$judged && $least ne ""} {
+    note ""
+    note [format "lane_row_left_ns %.3f" $least]
+  }
+}
+
 proc port_shares {} {
-  global corner
+  global corner mode
   set period [get_property [get_clocks clk_core] period]
   set uncertainty ""
   set channel [open $::env(SDC)]
@@ -115,29 +229,34 @@ proc port_shares {} {
   if {$uncertainty eq ""} {
     error "no setup uncertainty found in [file tail $::env(SDC)]"
   }
+  # The verdicts hold at the slow corner, where the shares are longest.
+  set judged [string match slow* $corner]
 
   # lane row
   note ""
   note "lane row, corner $corner: latest delay from the die port to the partition pin (rx) and from the partition pin to the die port (tx), edge by edge with derates, worst bit and mean over the bits"
   note "the rx figure starts at the die port's input delay, so it holds the board driver's delay into the row; the partition pin is read at its loads inside the partition (rx) or its driver (tx)"
   note [format "%-8s %-3s %5s %8s %8s %-22s %s" instance dir bits worst_ns mean_ns "worst bit" "inverting cells"]
+  set lane_rows {}
   foreach instance $::env(INSTANCES) {
     set index [string index $instance end]
     foreach direction {rx tx} {
       set rows {}
       foreach pin [get_pins -quiet $instance/lane_${direction}_data*] {
-        regexp {\[([0-9]+)\]$} [get_full_name $pin] -> bit
+        set name [get_full_name $pin]
+        regexp {\[([0-9]+)\]$} $name -> bit
         set port [get_ports -quiet lane_${direction}_data_${index}\[$bit\]]
         if {![llength $port]} {
-          lappend rows [list [get_full_name $pin] "" {}]
+          lappend rows [list $name "" {} {} $name]
           continue
         }
         if {$direction eq "rx"} {
-          lappend rows [list [get_full_name $port] [row_delay $port [inner_loads $pin]] $port $pin]
+          lappend rows [list [get_full_name $port] [row_delay $port [inner_loads $pin]] $port $pin $name]
         } else {
-          lappend rows [list [get_full_name $port] [row_delay $pin $port] $pin $port]
+          lappend rows [list [get_full_name $port] [row_delay $pin $port] $pin $port $name]
         }
       }
+      dict set lane_rows $instance $direction $rows
       set worst [worst_bit $rows]
       set measured [lmap row $rows {expr {[lindex $row 1] ne "" ? [lindex $row 1] : [continue]}}]
       set unmeasured [expr {[llength $rows] - [llength $measured]}]
@@ -155,14 +274,14 @@ proc port_shares {} {
     }
   }
 
+  set budgets [port_budgets $::env(PORT_CONFIG) $mode]
+  lane_row_shares $lane_rows $budgets $judged
+
   # north-edge buses
-  # The verdict holds at the slow corner, where the shares are longest.
   set outputs {rx_data rx_header rx_valid rx_pending_ tx_credit_ status_data}
   set inputs {tx_data tx_header tx_valid rx_grant_ cfg_ status_select rst_n}
-  set judged [string match slow* $corner]
-  set budgets [port_budgets $::env(PORT_CONFIG) $::mode]
   note ""
-  note "north-edge buses, corner $corner: the top's share of the period against the partition's budget for the group (its outside share in [file tail $::env(PORT_CONFIG)]), worst bit of each group[expr {$judged ? ", judged against a margin of $::env(SHARE_MARGIN_NS) ns" : ", not judged at this corner"}]"
+  note "north-edge buses, corner $corner: the top's share of the period against the partition's budget for the group (its outside share of mode $mode in [file tail $::env(PORT_CONFIG)]), worst bit of each group[expr {$judged ? ", judged against a margin of $::env(SHARE_MARGIN_NS) ns" : ", not judged at this corner"}]"
   note "input p: arrival at p less the instance's mean clock arrival; output p: [format %.3f [expr {$period - $uncertainty}]] ns (period less setup uncertainty) less (arrival at p less the mean) less the flat slack of the worst path through p"
   note [format "%-8s %-15s %-3s %5s %8s %8s %8s %8s %-30s %s %s" instance group dir bits share_ns budget_ns margin_ns slack_ns "worst bit" unmeasured "tied or unread"]
   foreach instance $::env(INSTANCES) {
@@ -242,7 +361,11 @@ proc port_shares {} {
       }
       set worst [lindex [lsort -real -index 4 $measured] 0]
       lassign $worst name share slack budget margin
-      set slack [expr {$direction eq "out" ? [format %.3f $slack] : "-"}]
+      if {$direction eq "out"} {
+        set slack [format %.3f $slack]
+      } else {
+        set slack -
+      }
       note [format "%-8s %-15s %-3s %5d %8.3f %8.2f %8.3f %8s %-30s %d %d" $instance $label $direction [llength $rows] \
         $share $budget $margin $slack [string range $name [string length $instance/] end] $unmeasured $idle]
       if {$judged && $margin < $::env(SHARE_MARGIN_NS)} {
@@ -449,7 +572,7 @@ set status [catch {
     if {[catch port_shares message]} {
       note "port shares not measured, the step stopped: $message"
       if {[string match slow* $corner]} {
-        fail "north-edge shares not judged: $message"
+        fail "lane-row and north-edge shares not judged: $message"
       }
     }
   }

@@ -9,6 +9,8 @@ LEVELS = ("link_port", "link_top")
 INSTANCES = ("u_port0", "u_port1", "u_port2", "u_port3")
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift", "capture")
+FLAT_MODES = ("func", "func150", "shift", "capture")
+SHARE_MODES = ("func", "func150")
 RUN_KEYS = ("release", "checks", "link_port", "link_top", "handoff", "mode_power", "shift_ir", "breakdown")
 
 # port classes of the partition budgets, as in port_slack_table.tcl
@@ -19,11 +21,9 @@ PORT_CLASSES = (
     ("north-in", ("tx_data", "tx_header", "tx_valid", "rx_grant_*", "cfg_*", "status_select", "rst_n")),
     ("scan", ("scan_out", "scan_in", "scan_en", "test_mode")),
 )
-SLACK_COLUMNS = (("func", "slow", "setup"), ("func", "fast", "hold"), ("shift", "slow", "setup"),
-                 ("shift", "fast", "hold"), ("capture", "slow", "setup"), ("capture", "fast", "hold"))
-
-# the lane budgets leave the lane row this much above the die pins' 3.0 ns
-LANE_ROW_ALLOWANCE_NS = 1.25
+SLACK_COLUMNS = (("func", "slow", "setup"), ("func", "fast", "hold"), ("func150", "slow", "setup"),
+                 ("func150", "fast", "hold"), ("shift", "slow", "setup"), ("shift", "fast", "hold"),
+                 ("capture", "slow", "setup"), ("capture", "fast", "hold"))
 
 NUMBER = r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 
@@ -126,7 +126,8 @@ def signoff_drops(path, report):
 def flat_report(build, corner, mode):
     path = os.path.join(build, "checks", "flat", f"{corner}.{mode}.rpt")
     lines = read_lines(path)
-    sections = {"port slack": [], "lane row": [], "north-edge": []}
+    sections = {"port slack": [], "lane row": [], "lane row share": [], "north-edge": []}
+    offsets = {}
     found = set()
     verdict = None
     section = None
@@ -136,6 +137,15 @@ def flat_report(build, corner, mode):
             verdict = line.rsplit(" ", 1)[1]
             section = None
             continue
+        if line.startswith("FAIL "):
+            section = None
+            continue
+        match = re.fullmatch(rf"clock offset (\S+): ({NUMBER}) ns \(instance mean less the top's registers' mean\)", line)
+        if match and match.group(1) in INSTANCES:
+            offsets[match.group(1)] = float(match.group(2))
+            continue
+        if line.startswith("clock offset "):
+            raise Failure(path, f"line {index} is not parsed: {line!r}")
         for name in sections:
             if re.match(rf"{name}( buses)?, corner {corner}", line):
                 section = name
@@ -162,6 +172,11 @@ def flat_report(build, corner, mode):
                     raise Failure(path, f"line {index} is not parsed: {line!r}")
                 sections[section].append((fields[0], fields[1], number(path, index, fields[3]),
                                           number(path, index, fields[4]), fields[5]))
+            elif section == "lane row share":
+                if len(fields) != 10 or fields[0] not in INSTANCES or fields[1] not in ("rx", "tx"):
+                    raise Failure(path, f"line {index} is not parsed: {line!r}")
+                row, die, budget, allowance, left = (number(path, index, text) for text in fields[3:8])
+                sections[section].append((fields[0], fields[1], row, allowance, left, fields[8]))
             else:
                 if len(fields) != 11 or fields[0] not in INSTANCES or fields[2] not in ("in", "out"):
                     raise Failure(path, f"line {index} is not parsed: {line!r}")
@@ -171,6 +186,7 @@ def flat_report(build, corner, mode):
         raise Failure(path, "no port slack table")
     if verdict is None:
         raise Failure(path, f"no verdict line 'flat timing {corner} {mode}'")
+    sections["clock offset"] = offsets
     return path, sections, verdict
 
 
@@ -430,7 +446,7 @@ def generate(arguments):
     signoff_drop = {level: signoff_drops(*signoff[level]) for level in LEVELS}
 
     # own checks
-    flat = {(corner, mode): flat_report(build, corner, mode) for corner in ("slow", "fast") for mode in MODES}
+    flat = {(corner, mode): flat_report(build, corner, mode) for corner in ("slow", "fast") for mode in FLAT_MODES}
     clock_path, clocks = clock_sections(build)
     scan_path, chains, scan_verdict = scan_report(build)
 
@@ -448,7 +464,7 @@ def generate(arguments):
     flat_verdicts = sorted({flat[key][2] for key in flat})
     clock_verdicts = []
     for corner in ("slow", "fast"):
-        for mode in MODES:
+        for mode in FLAT_MODES:
             section = clocks.get((corner, mode))
             if section is None or "verdict" not in section:
                 raise Failure(clock_path, f"no section or verdict for {corner} {mode}")
@@ -586,31 +602,41 @@ def generate(arguments):
         rows.append((f"{mode} {corner} {kind}", instance, group, fixed(value)))
     fragments["port_slack_worst"] = ([runs["checks"]], table([("column", "instance", "port group", "slack (ns)")], rows))
 
-    # lane row and north-edge shares, slow corner
-    path, sections, _ = flat[("slow", "func")]
-    if not sections["lane row"]:
-        raise Failure(path, "no lane row table")
-    if not sections["north-edge"]:
-        raise Failure(path, "no north-edge table")
+    # lane row and north-edge shares, slow corner, in both functional modes
     rows = []
-    lanes = {(instance, direction): (value, bit) for instance, direction, value, _, bit in sections["lane row"]}
-    for instance in INSTANCES:
-        cells = [instance]
-        for direction in ("rx", "tx"):
-            if (instance, direction) not in lanes:
-                raise Failure(path, f"no lane row figure for {instance} {direction}")
-            value, bit = lanes[(instance, direction)]
-            cells += [fixed(value), f"{LANE_ROW_ALLOWANCE_NS - value:+.3f}"]
-        rows.append(tuple(cells))
-    fragments["lane_row"] = ([runs["checks"]], table([("instance", "in (ns)", "left of 1.25 ns", "out (ns)", "left of 1.25 ns")], rows))
-    groups = {}
-    for instance, group, direction, share, budget, margin in sections["north-edge"]:
-        if group not in groups or margin < groups[group][4]:
-            groups[group] = (direction, instance, share, budget, margin)
-    rows = [(group, direction, fixed(budget, 2), instance, fixed(share), fixed(margin))
-            for group, (direction, instance, share, budget, margin) in groups.items()]
-    fragments["north_share"] = ([runs["checks"]], table([("group", "dir", "budget (ns)", "closest instance", "share (ns)",
-                                                            "margin (ns)")], rows))
+    for mode in SHARE_MODES:
+        path, sections, _ = flat[("slow", mode)]
+        if not sections["lane row share"]:
+            raise Failure(path, "no lane row share table")
+        lanes = {(instance, direction): (row, allowance, left)
+                 for instance, direction, row, allowance, left, _ in sections["lane row share"]}
+        for instance in INSTANCES:
+            if instance not in sections["clock offset"]:
+                raise Failure(path, f"no clock offset of {instance}")
+            cells = [mode, instance, f"{sections['clock offset'][instance]:+.3f}"]
+            for direction in ("rx", "tx"):
+                if (instance, direction) not in lanes:
+                    raise Failure(path, f"no lane row share of {instance} {direction}")
+                row, allowance, left = lanes[(instance, direction)]
+                cells += [fixed(row), fixed(allowance), f"{left:+.3f}"]
+            rows.append(tuple(cells))
+    fragments["lane_row"] = ([runs["checks"]], table([("mode", "instance", "clock offset", "in", "allowance", "left",
+                                                         "out", "allowance", "left"),
+                                                        ("", "", "(ns)", "(ns)", "(ns)", "(ns)", "(ns)", "(ns)", "(ns)")],
+                                                       rows))
+    rows = []
+    for mode in SHARE_MODES:
+        path, sections, _ = flat[("slow", mode)]
+        if not sections["north-edge"]:
+            raise Failure(path, "no north-edge table")
+        groups = {}
+        for instance, group, direction, share, budget, margin in sections["north-edge"]:
+            if group not in groups or margin < groups[group][4]:
+                groups[group] = (direction, instance, share, budget, margin)
+        rows += [(mode, group, direction, fixed(budget, 2), instance, fixed(share), fixed(margin))
+                 for group, (direction, instance, share, budget, margin) in groups.items()]
+    fragments["north_share"] = ([runs["checks"]], table([("mode", "group", "dir", "budget (ns)", "closest instance",
+                                                            "share (ns)", "margin (ns)")], rows))
 
     os.makedirs(arguments.out, exist_ok=True)
     written = [write_fragment(arguments.out, name, commit, names, body) for name, (names, body) in fragments.items()]

@@ -13,7 +13,7 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/link_top
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_CLOCK_REPORT ?= build/checks/clock_report.txt
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift capture
+HANDOFF_MODES = func func150 shift capture
 
 HANDOFF_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -119,7 +119,7 @@ handoff:
 	  echo "                        from make views, link_top's from the func constraints of the corner on"; \
 	  echo "                        the sign-off parasitics"; \
 	  echo "LEVEL.CORNER.spef       parasitics that the sign-off run extracted for that corner"; \
-	  echo "LEVEL.MODE.CORNER.sdc   constraints of the mode (func, shift, capture) with the budgets as"; \
+	  echo "LEVEL.MODE.CORNER.sdc   constraints of the mode (func, func150, shift, capture) with the budgets as"; \
 	  echo "                        plain delays against the mean clock arrival at that corner, written by"; \
 	  echo "                        scripts/handoff_sdc.tcl from constraints/LEVEL.MODE.sdc; each stands alone"; \
 	  echo "clock_report.txt        insertion and skew per instance, top and SRAM clock pin, from the flat"; \

@@ -8,7 +8,7 @@ set classes {
   north-in {tx_data tx_header tx_valid rx_grant_* cfg_* status_select rst_n}
   scan {scan_out scan_in scan_en test_mode}
 }
-set columns {{func slow setup} {func fast hold} {shift slow setup} {shift fast hold} {capture slow setup} {capture fast hold}}
+set columns {{func slow setup} {func fast hold} {func150 slow setup} {func150 fast hold} {shift slow setup} {shift fast hold} {capture slow setup} {capture fast hold}}
 set worst [dict create]
 foreach column $columns {
   lassign $column mode corner kind

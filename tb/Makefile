@@ -1,9 +1,11 @@
 # partner model self test and the top bench in the simulators, outside the sign-off
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/tools/tools.mk
 BUILD ?= $(ROOT)/build/tb
 SEEDS ?= 1 2 3 4 5 6 7 8
 MUTATIONS ?= 1 2 3
 PERIOD ?= 7.5
+RUNS ?= tb/runs.txt
 RTL ?= $(ROOT)/rtl
 RTL_FILES = $(RTL)/link_pkg.sv $(filter-out $(RTL)/link_pkg.sv,$(sort $(wildcard $(RTL)/*.sv)))
 PORT_RTL_FILES = $(addprefix $(RTL)/,link_pkg.sv link_port.sv link_lane_rx.sv link_deskew.sv link_rx_framer.sv \
@@ -16,7 +18,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 KIT_CELLS = tb/kit_cells.sv
 VERILATOR_FLAGS = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
 
-.PHONY: partner bench forwarding port-latency fabric-latency
+.PHONY: partner bench sim forwarding port-latency fabric-latency
 
 partner:
 	mkdir -p $(BUILD)/partner
@@ -36,11 +38,26 @@ bench:
 	mkdir -p $(BUILD)/bench && rm -f $(BUILD)/bench/*.log
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module link_top_tb -Mdir $(BUILD)/bench/obj \
 	  $(RTL_FILES) $(KIT_CELLS) $(SRAM_MODELS) -f tb/files.f > $(BUILD)/bench/build.log
-	cd $(ROOT) && while read -r plusargs; do \
+	cd $(ROOT) && failed=0; while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',='); \
 	  ( time $(BUILD)/bench/obj/Vlink_top_tb $$plusargs +period_ns=$(PERIOD) ) > $(BUILD)/bench/$$name.log 2>&1; \
 	  echo "$$name: $$(grep -E '^BENCH' $(BUILD)/bench/$$name.log | tail -1) $$(grep real $(BUILD)/bench/$$name.log)"; \
-	done < tb/runs.txt
+	  grep "^BENCH" $(BUILD)/bench/$$name.log | tail -1 | grep -qx "BENCH PASS" || failed=$$((failed + 1)); \
+	done < $(RUNS); \
+	[ $$failed -eq 0 ] || { echo "bench: $$failed of the runs failed"; exit 1; }
+
+# the same runs in the team's simulator, whose command line stands in tools/tools.mk
+sim:
+	mkdir -p $(BUILD)/sim && rm -f $(BUILD)/sim/*.log
+	printf '%s\n' $(RTL_FILES) $(KIT_CELLS) $(SRAM_MODELS) > $(BUILD)/sim/files.f
+	cd $(ROOT) && failed=0; while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',='); \
+	  $(call sim_run,$(BUILD)/sim/files.f,link_top_tb,-f tb/files.f --timescale 1ns/1ps \
+	    $$plusargs +period_ns=$(PERIOD)) > $(BUILD)/sim/$$name.log 2>&1; \
+	  echo "$$name: $$(grep -E '^BENCH' $(BUILD)/sim/$$name.log | tail -1)"; \
+	  grep "^BENCH" $(BUILD)/sim/$$name.log | tail -1 | grep -qx "BENCH PASS" || failed=$$((failed + 1)); \
+	done < $(RUNS); \
+	[ $$failed -eq 0 ] || { echo "sim: $$failed of the runs failed"; exit 1; }
 
 # the count_write forwarding of the ledger is unreachable with lookups 7 or more cycles apart, and reachable at 6
 forwarding:

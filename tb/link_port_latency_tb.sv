@@ -63,12 +63,17 @@ module link_port_latency_tb;
   int rounds = 8;
   int grant_wait = 0;
 
+  // clock
   initial begin
+    real high_ns;
     lane_rx_data = IDLE_WORD;
     void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      #(period_ns - high_ns);
+      clk_core = 1'b1;
+      #(high_ns);
+      clk_core = 1'b0;
     end
   end
 
@@ -298,12 +303,10 @@ module link_port_latency_tb;
   // reset as the top's synchronizer gives it: asserted at once, released just after a rising
   // edge two edges after the core reset pin
   task automatic reset_port();
-    int reset_cycles;
-    reset_cycles = int'($ceil(RESET_CORE_MIN_NS / period_ns));
     #0.5;
     rst_n = 1'b0;
     running = 1;
-    repeat (reset_cycles) @(negedge clk_core);
+    repeat (RESET_CORE_MIN_CYCLES) @(negedge clk_core);
     repeat (2) @(posedge clk_core);
     #0.1;
     rst_n = 1'b1;

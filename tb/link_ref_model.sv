@@ -17,9 +17,12 @@ package link_ref_model;
   localparam int LINK_TAGS = 128;
   localparam int DESTS = 8;
 
-  // shortest reset pulses
-  localparam real RESET_CORE_MIN_NS = 30.0;
-  localparam real RESET_AXI_MIN_NS = 30.0;
+  // shortest reset pulses, in clk_core periods
+  // The core minimum is four periods, set by the divider's stop, and the AXI minimum two clk_axi
+  // periods. Both are counted in cycles: at 6.667 ns a 30 ns pulse would last a fifth edge that
+  // the 7.5 ns grade does not see.
+  localparam int RESET_CORE_MIN_CYCLES = 4;
+  localparam int RESET_AXI_MIN_CYCLES = 4;
 
   localparam logic [63:0] IDLE_WORD = 64'h0707_0707_0707_0707;
   localparam logic [63:0] PREAMBLE_WORD = 64'hD555_5555_5555_5555;

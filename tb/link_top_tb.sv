@@ -136,8 +136,8 @@ module link_top_tb;
   fabric_sink response_sink;
 
   string test_name = "workload";
-  int reset_core_cycles = 4;
-  int reset_axi_cycles = 4;
+  int reset_core_cycles = RESET_CORE_MIN_CYCLES;
+  int reset_axi_cycles = RESET_AXI_MIN_CYCLES;
   int cycle = 0;
   int watchdog_cycles = 60000;
   bit models_running = 0;
@@ -170,11 +170,17 @@ module link_top_tb;
   int probe_lane_cycle[PORTS][4];
 
   // clock
+  // The high phase is half the period cut to whole picoseconds and the low phase takes the rest,
+  // so that a period of 6.667 ns is not rounded up to two phases of 3.334 ns.
   initial begin
+    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      #(period_ns - high_ns);
+      clk_core = 1'b1;
+      #(high_ns);
+      clk_core = 1'b0;
     end
   end
 
@@ -1309,8 +1315,6 @@ module link_top_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
-    reset_core_cycles = int'($ceil(RESET_CORE_MIN_NS / period_ns));
-    reset_axi_cycles = int'($ceil(RESET_AXI_MIN_NS / period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     if ($test$plusargs("verbose")) begin
       link_report::verbose = 1;

@@ -1507,7 +1507,7 @@
       #(phase * period_ns / 2.0 + 0.3);
       rst_core_n = 1'b0;
       judge = 0;
-      #(RESET_CORE_MIN_NS);
+      #(RESET_CORE_MIN_CYCLES * period_ns);
       @(negedge clk_core);
       #0.1;
       rst_core_n = 1'b1;

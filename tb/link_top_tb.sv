@@ -15,8 +15,8 @@ module link_top_tb;
   localparam logic [11:0] REG_REVISION = 12'h030;
   localparam logic [11:0] REG_ROUTE0 = 12'h400;
   localparam logic [31:0] ID_VALUE = 32'h514C_4E4B;
-  localparam logic [7:0] REVISION_BASE = 8'h13;
-  localparam logic [3:0] REVISION_METAL = 4'h1;
+  localparam logic [7:0] REVISION_BASE = 8'h14;
+  localparam logic [3:0] REVISION_METAL = 4'h0;
 
   localparam int STATUS_RX_GOOD = 0;
   localparam int STATUS_TX_NEW = 1;

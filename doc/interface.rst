@@ -250,7 +250,7 @@ Top ports
 =================================== ====== ===============================================
 port                                dir    function
 =================================== ====== ===============================================
-clk_core                            in     core clock, 133 MHz
+clk_core                            in     core clock, 133 MHz (150 MHz grade)
 rst_core_n                          in     core reset, asserted low, asynchronous assert
 rst_axi_n                           in     AXI4-Lite channel reset, asserted low
 test_mode                           in     scan test mode
@@ -267,7 +267,7 @@ fab_out_req_valid, _header, _data   out    requests to the local fabric
 fab_out_req_ready                   in
 fab_out_rsp_valid, _header, _data   out    responses to the local fabric
 fab_out_rsp_ready                   in
-axi_aclk                            out    ``clk_axi`` forwarded, 66.5 MHz
+axi_aclk                            out    ``clk_axi`` forwarded, 66.5 MHz (75 MHz)
 axi_awvalid, axi_awaddr[11:0]       in     write address
 axi_awready                         out
 axi_wvalid, axi_wdata[31:0],        in     write data

@@ -586,7 +586,8 @@ reset          action
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_core_n`` must be held low for at least 30 ns, four ``clk_core`` periods.
+``rst_core_n`` must be held low for at least four ``clk_core`` periods (30 ns
+at 133 MHz, 26.7 ns at 150 MHz).
 The core registers and the synchronizer clear as soon as the pin falls, so the
 minimum is set by the divider. Its stop request passes the core synchronizer's
 asynchronous clear and then two stages of its own, so the run flag falls by
@@ -594,7 +595,8 @@ the third rising edge of ``clk_core`` after the pin falls, and ``clk_axi`` is
 low by the fourth. A pulse of four periods holds the pin low until then, so
 the divider has parked before the release begins.
 
-``rst_axi_n`` must be held low for at least 30 ns, two ``clk_axi`` periods,
+``rst_axi_n`` must be held low for at least two ``clk_axi`` periods (30 ns at
+133 MHz, 26.7 ns at 150 MHz),
 and every pulse must contain a rising edge of ``clk_axi`` that falls clear of
 the assertion. The register file has then seen the write enable low at an
 edge before the release starts, and an AXI4-Lite master clocked by

@@ -35,6 +35,12 @@ define sim_run
 $(SIM_EXE) sim -f $(1) $(3) --top $(2) -nospecify --seed 1
 endef
 
+# simulation as sim_run for sources that give delays in tenths of a nanosecond
+# without a timescale of their own: file list $(1), top $(2), more arguments $(3)
+define sim_bench_run
+$(call sim_run,$(1),$(2),--timescale 1ns/1ps $(3))
+endef
+
 # simulation as sim_run that records switching activity: file list $(1), top $(2),
 # more arguments $(3), activity file $(4) of the scope $(5) from the tick $(6),
 # threads $(7); registers start from a random state, as at power-up

@@ -52,7 +52,7 @@ sim:
 	printf '%s\n' $(RTL_FILES) $(KIT_CELLS) $(SRAM_MODELS) > $(BUILD)/sim/files.f
 	cd $(ROOT) && failed=0; while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',='); \
-	  $(call sim_run,$(BUILD)/sim/files.f,link_top_tb,-f tb/files.f --timescale 1ns/1ps \
+	  $(call sim_bench_run,$(BUILD)/sim/files.f,link_top_tb,-f tb/files.f \
 	    $$plusargs +period_ns=$(PERIOD)) > $(BUILD)/sim/$$name.log 2>&1; \
 	  echo "$$name: $$(grep -E '^BENCH' $(BUILD)/sim/$$name.log | tail -1)"; \
 	  grep "^BENCH" $(BUILD)/sim/$$name.log | tail -1 | grep -qx "BENCH PASS" || failed=$$((failed + 1)); \

@@ -1,8 +1,27 @@
 # Metal-only change on a routed level: spare cells and tie cells of the base
 # layers are connected by the level's patch, and only the nets that it touches
 # are routed again. No instance is added, removed, moved or resized.
-# Environment: DATABASE, PATCH, NETS (the patch's signals, resolved), OUT_DIR,
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, the level's FASTROUTE_TCL.
+# It runs in two steps (ECO_STEP), so that the patch is timed between them:
+# patch, which connects the cells, routes the touched nets globally and writes
+# eco_grt.odb with the touched nets and their estimated parasitics, and route,
+# which routes them in detail.
+# Environment: ECO_STEP, DATABASE, PATCH, NETS (the patch's signals, resolved),
+# OUT_DIR, PLATFORM_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, the level's
+# FASTROUTE_TCL.
+if {$::env(ECO_STEP) eq "route"} {
+  read_db $::env(OUT_DIR)/eco_grt.odb
+  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -verbose 1
+  utl::report "antenna violations: [check_antennas]"
+  write_db $::env(OUT_DIR)/eco.odb
+  write_def $::env(OUT_DIR)/eco.def
+  write_verilog $::env(OUT_DIR)/eco.v
+  exit
+}
+if {$::env(ECO_STEP) ne "patch"} {
+  utl::error FLW 832 "ECO_STEP is $::env(ECO_STEP), not patch or route"
+}
+
 read_db $::env(DATABASE)
 source $::env(NETS)
 set block [ord::get_db_block]
@@ -255,8 +274,6 @@ dict for {name net} $::eco_touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -verbose 1
 
 # spares and ties that stay unused keep their hold
 foreach inst [$block getInsts] {
@@ -283,8 +300,59 @@ if {$changed || [dict size $before] != [llength [$block getInsts]]} {
 foreach gate $::eco_used {
   utl::report [format "gate %-16s spare %-28s %6s um from its anchor" {*}$gate]
 }
-utl::report "spare gates used: [llength $::eco_used], nets routed again: [dict size $::eco_touched], antenna violations: [check_antennas]"
+utl::report "spare gates used: [llength $::eco_used], nets routed again: [dict size $::eco_touched]"
 
-write_db $::env(OUT_DIR)/eco.odb
-write_def $::env(OUT_DIR)/eco.def
-write_verilog $::env(OUT_DIR)/eco.v
+write_db $::env(OUT_DIR)/eco_grt.odb
+write_verilog $::env(OUT_DIR)/eco_grt.v
+
+# touched nets and their parasitics from the global routes, for the timing gate
+set channel [open $::env(OUT_DIR)/touched.nets w]
+puts -nonewline $channel [join [lmap name [lsort [dict keys $::eco_touched]] {string cat $name \n}] ""]
+close $channel
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -global_routing -spef_file $::env(OUT_DIR)/estimate.spef
+
+# The estimate holds every net of the level, and only the touched ones are kept:
+# the timing gate takes the base's extracted parasitics for all others.
+set wanted {}
+foreach name [dict keys $::eco_touched] {
+  dict set wanted [string map {\\ ""} $name] 0
+}
+set input [open $::env(OUT_DIR)/estimate.spef]
+set output [open $::env(OUT_DIR)/touched.spef w]
+set names {}
+set keep 1
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*D_NET\s+\*?(\S+)} $line -> id]} {
+    set name [string map {\\ ""} [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]]
+    set keep [dict exists $wanted $name]
+    if {$keep} {
+      dict set wanted $name 1
+    }
+  } elseif {[regexp {^\*([0-9]+)\s+(\S+)$} $line -> id name]} {
+    dict set names $id $name
+  }
+  if {$keep} {
+    puts $output $line
+  }
+  if {[string match {\*END*} $line]} {
+    set keep 0
+  }
+}
+close $input
+close $output
+file delete $::env(OUT_DIR)/estimate.spef
+
+# a touched net that drives a load must have its estimate
+set missing {}
+dict for {name found} $wanted {
+  set net [$block findNet $name]
+  if {!$found && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  utl::error FLW 833 "no estimated parasitics for the touched nets [join $missing {, }]"
+}
+utl::report "touched nets estimated: [llength [lsearch -all [dict values $wanted] 1]] of [dict size $wanted]"

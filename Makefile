@@ -126,6 +126,7 @@ own-checks-final: signoff-link_port top-final
 	$(FLOW) LEVEL=link_port spares-check spares-check-case $(if $(BASE_COMMIT),SPARES_USED_LOG=$(CURDIR)/build/link_port/metal/eco.log)
 	$(FLOW) LEVEL=link_top SPARES_DATABASE=$(CURDIR)/$(TOP_FINAL) spares-check spares-check-case \
 	  $(if $(BASE_COMMIT),SPARES_USED_LOG=$(CURDIR)/$(dir $(TOP_FINAL))eco.log)
+	$(if $(BASE_COMMIT),$(MAKE) --no-print-directory metal-timing-case)
 
 # layout pictures of both levels from their final layouts, copied to doc/images by hand
 images: top-final
@@ -170,4 +171,4 @@ ci:
 	bash scripts/ci_steps.sh
 
 clean:
-	rm -rf build/link_port build/link_top build/signoff
+	rm -rf build/link_port build/link_top build/signoff build/metal build/metal_timing

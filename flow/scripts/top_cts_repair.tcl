@@ -11,13 +11,15 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_partition_clock.tcl]
 
-# The divider register is a core sink: it is clocked 0.25 ns before the mean of the
-# top's core registers, on the early side of the skew window, so that the crossings
-# from clk_axi into clk_core, which lose clk_axi's offset from their period, keep
-# some of it. At 0.35 ns it was the earliest core sink, and with the partitions
-# level with the top's registers the core skew would come to about 0.59 ns. Its tap moves from the centre onto the register tree's
-# net that arrives closest below that and lies nearest, so that it shares the tree,
-# and buffers then make up the rest.
+# The divider register is a core sink: it is clocked 0.15 ns before the mean of the
+# top's core registers here, which the routed tree stretches to about 0.19 ns, so
+# that the crossings from clk_axi into clk_core, which lose clk_axi's offset from
+# their period, keep some of it while the register stays inside the partitions'
+# spread. At 0.25 ns it came 0.32 ns early on the routed tree, the earliest core
+# sink by 0.09 ns, and set the core skew to 0.603 ns (trial t150-1).
+# Its tap moves from the centre onto the register tree's net that arrives closest
+# below that and lies nearest, so that it shares the tree, and buffers then make
+# up the rest.
 set block [ord::get_db_block]
 set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
 set divider_pin {}
@@ -29,7 +31,7 @@ foreach iterm [[[$clock_mux findITerm A0] getNet] getITerms] {
 if {![llength $divider_pin]} {
   utl::error FLW 807 "no divider register at the clock mux"
 }
-set target [expr {[top_clock_mean clk_core] - 0.25}]
+set target [expr {[top_clock_mean clk_core] - 0.15}]
 set tap [$block findInst clock_tap_divider]
 set tap_input [$tap findITerm A]
 set tap_delay [expr {[get_property $divider_pin arrival_max_rise] - [get_property [get_pins clock_tap_divider/A] arrival_max_rise]}]

@@ -410,6 +410,43 @@ proc idle_pin {name direction} {
 }
 
 # worst setup and hold slack of the flat paths through each instance's ports, by group
+# The die ports by group, as figures to set beside the top's own session, which
+# counts the port budgets from the top's registers' mean clock arrival alone.
+proc die_port_slacks {} {
+  global corner mode
+  set groups {
+    fabric-out {fab_out_*_valid fab_out_*_header* fab_out_*_data* fab_in_*_ready}
+    fabric-in {fab_in_*_valid fab_in_*_header* fab_in_*_data* fab_out_*_ready}
+    lanes-out {lane_tx_data_*}
+    lanes-in {lane_rx_data_*}
+    axi-out {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}
+    axi-in {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}
+  }
+  note ""
+  note "die ports, corner $corner, mode $mode: worst setup and hold slack of the flat paths through the top's ports, by group"
+  note [format "%-10s %5s %9s %9s" group bits setup_ns hold_ns]
+  foreach {group patterns} $groups {
+    set setup ""
+    set hold ""
+    set ports [get_ports -quiet $patterns]
+    foreach port $ports {
+      set value [get_property $port slack_max]
+      if {[number $value] && ($setup eq "" || $value < $setup)} {
+        set setup $value
+      }
+      set value [get_property $port slack_min]
+      if {[number $value] && ($hold eq "" || $value < $hold)} {
+        set hold $value
+      }
+    }
+    set figures {}
+    foreach value [list $setup $hold] {
+      lappend figures [expr {$value eq "" ? "none" : [format %.3f $value]}]
+    }
+    note [format "%-10s %5d %9s %9s" $group [llength $ports] {*}$figures]
+  }
+}
+
 proc port_slacks {} {
   global corner mode
   set groups {lane_rx_data in lane_tx_data out rx_data out rx_header out rx_valid out rx_pending_ out
@@ -567,6 +604,9 @@ set status [catch {
   # one that cannot be measured is printed as such. The shares are judged.
   if {[catch port_slacks message]} {
     note "port slacks not measured, the step stopped: $message"
+  }
+  if {$mode in {func func150} && [catch die_port_slacks message]} {
+    note "die port slacks not measured, the step stopped: $message"
   }
   if {$mode in {func func150}} {
     if {[catch port_shares message]} {

@@ -147,11 +147,19 @@ region              instances                           area
 ``pair_west``,      ``u_merge.u_pair_west``,            200 um tall, above the stage bands, over
 ``pair_east``       ``u_merge.u_pair_east``             the inner halves of the pair's two
                                                         partitions (ports 0 and 1, ports 3 and 2)
+``read_hold``       ``u_axi_regs.read_hold``, the       200 by 150 um above the pair bands, centred
+                    register read's hold register       on the channel between ports 1 and 2
 =================== =================================== ==========================================
 
 Everything else in the top has no region and is placed freely, pulled by the
 placer toward the pins it connects to: the fabric pins at the centre of the
-north edge and the AXI4-Lite pins at its west end. The region script stops the
+north edge and the AXI4-Lite pins at its west end. The read hold register has a
+region from release 1.4 on, because the ``status_data`` bus of every port
+meets it through the register read multiplexer. Beside the AXI4-Lite pins,
+where the placer had put it, the path from ``u_port3`` took 5.20 ns of the
+7.5 ns cycle (``rel-13``), more than the 150 MHz split of ``status_data``
+allows (:doc:`specification`, Port budgets of the partition). The multiplexer
+has no region and follows the register. The region script stops the
 flow where a region finds no instance, where the bands do not fit in the north
 strip, and where the four stages differ in instance count. The synthesis
 script keeps registers that are equal to others, and four unequal stages would
@@ -219,6 +227,16 @@ Measured on release 1.3's final layouts by ``make spares-check`` (run
 strip 159.6 um from one and the farthest of 515 in the lane row 314.7 um.
 Release 1.3.1's patches used four gates of partition cluster 41 and three
 gates of top clusters 19 and 33 (``runs/release.rst``).
+
+The lane row misses the 250 um that the plan asks. Under each partition the
+row is a single row whose lane buffers leave gaps of 1.92 to 4.32 um, where no
+spare flip-flop or multiplexer fits, and the row's Metal1 supply strap fills
+the space between the row and the partition. A whole cluster outside a pin
+band stands at least about 36 um beyond its end, so about 312 um is the best
+that the floorplan allows. Three placements were tried: clusters at the band
+ends (the release's), clusters in the channels between the partitions, and
+fields on or inside the band ends, which lower the check's figure only by
+spreading the small gates among the lane buffers (``runs/spares_lane_row.rst``).
 
 Routed layouts
 --------------

@@ -54,7 +54,7 @@ level_spef = $(or $($(1)_SPEF_$(2)),$(CHECKS_BUILD)/parasitics/$(call level_name
 level_netlist = $(if $($(1)_SPEF_$(2)),$($(1)_NETLIST),$(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).v)
 level_kind = $(if $($(1)_SPEF_$(2)),read from $(notdir $($(1)_SPEF_$(2))),$$(cat $(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).spef.kind))
 
-.PHONY: checks-force own-checks flat-timing clock-report hold-buffers scan-shift xcheck \
+.PHONY: checks-force own-checks flat-timing path-classes clock-report hold-buffers scan-shift xcheck \
   flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case
 checks-force:
 
@@ -114,6 +114,18 @@ flat-timing: $(FLAT_REPORTS)
 	@echo "flat timing: link_port $(PORT_STAGE), link_top $(TOP_STAGE), clocks $(FLAT_CLOCKS)"
 	@tclsh $(CHECK_SCRIPTS)/check_summary.tcl flat-timing $(FLAT_REPORTS) | tee $(CHECKS_BUILD)/flat_timing.txt; \
 	  tail -1 $(CHECKS_BUILD)/flat_timing.txt | grep -q ': PASS$$'
+
+# the worst setup paths of one mode at the slow corner, one for each endpoint,
+# as a table for sorting into classes (PATHS_MODE, PATHS_COUNT)
+PATHS_MODE ?= func150
+PATHS_COUNT ?= 400
+path-classes: $(PARASITICS)
+	@mkdir -p $(CHECKS_BUILD)/paths
+	@PATHS_REPORT=$(CHECKS_BUILD)/paths/slow.$(PATHS_MODE).paths.tsv PATHS_COUNT=$(PATHS_COUNT) \
+	  $(call flat_run,slow,$(PATHS_MODE),$(CHECKS_BUILD)/paths/slow.$(PATHS_MODE),) || true
+	@test -s $(CHECKS_BUILD)/paths/slow.$(PATHS_MODE).paths.tsv && grep -q '^flat timing' $(CHECKS_BUILD)/paths/slow.$(PATHS_MODE).rpt \
+	  && echo "path-classes: $$(($$(wc -l < $(CHECKS_BUILD)/paths/slow.$(PATHS_MODE).paths.tsv) - 1)) paths in $(CHECKS_BUILD)/paths/slow.$(PATHS_MODE).paths.tsv" \
+	  || { echo "path-classes: FAIL (no paths written)"; exit 1; }
 
 # clock report from every session, a hand-off view
 CLOCK_TEXTS = $(FLAT_REPORTS:.rpt=.clock.txt)

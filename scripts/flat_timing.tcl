@@ -410,6 +410,54 @@ proc idle_pin {name direction} {
 }
 
 # worst setup and hold slack of the flat paths through each instance's ports, by group
+# The worst setup paths, one for each endpoint, with the level and unit of
+# each end, the arrival at the startpoint (clock, clock-to-output or an SRAM's
+# access), the cell arcs after it and their cell and wire delay, written where
+# PATHS_REPORT names a file (make path-classes).
+proc path_unit {pin} {
+  set name [get_full_name $pin]
+  set level top
+  if {[regexp {^(u_port[0-9]+)/(.*)$} $name -> level name]} {}
+  set unit port
+  if {[string first / $name] >= 0} {
+    regexp {^([A-Za-z0-9_]+)} $name -> unit
+  }
+  list $level $unit
+}
+
+proc worst_paths {file count} {
+  set channel [open $file w]
+  puts $channel [join {slack_ns start_level start_unit end_level end_unit launch_ns cells cell_ns wire_ns start end} \t]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set points [get_property $path points]
+    set cells 0
+    set cell_delay 0.0
+    set wire_delay 0.0
+    set previous ""
+    set launch [get_property [lindex $points 0] arrival]
+    foreach point $points {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        lassign $previous previous_pin previous_arrival
+        set delay [expr {$arrival - $previous_arrival}]
+        if {[get_full_name [get_property $pin instance]] eq [get_full_name [get_property $previous_pin instance]]} {
+          set cell_delay [expr {$cell_delay + $delay}]
+          incr cells
+        } else {
+          set wire_delay [expr {$wire_delay + $delay}]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $channel [join [list [format %.3f [get_property $path slack]] {*}[path_unit $start] {*}[path_unit $end] \
+      [format %.3f $launch] $cells [format %.3f $cell_delay] [format %.3f $wire_delay] [get_full_name $start] [get_full_name $end]] \t]
+  }
+  close $channel
+}
+
 # The die ports by group, as figures to set beside the top's own session, which
 # counts the port budgets from the top's registers' mean clock arrival alone.
 proc die_port_slacks {} {
@@ -604,6 +652,11 @@ set status [catch {
   # one that cannot be measured is printed as such. The shares are judged.
   if {[catch port_slacks message]} {
     note "port slacks not measured, the step stopped: $message"
+  }
+  if {[info exists ::env(PATHS_REPORT)] && $::env(PATHS_REPORT) ne ""} {
+    if {[catch {worst_paths $::env(PATHS_REPORT) $::env(PATHS_COUNT)} message]} {
+      fail "worst paths not written: $message"
+    }
   }
   if {$mode in {func func150} && [catch die_port_slacks message]} {
     note "die port slacks not measured, the step stopped: $message"

@@ -24,12 +24,12 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   # The pins are aimed at the top's registers on the global routes, with the
   # global routes' bias against the sign-off's extraction (PARTITION_ROUTE_BIAS).
-  # The lane split then moves each pin by whole buffers, within 0.08 ns of that
+  # The lane split then moves each pin by whole buffers, within 0.06 ns of that
   # aim, so that the two levels' mean arrivals stay within 0.1 ns of each other.
   # The margins are those of the fast corner, where a buffer moves the pin by half
   # what it does at the slow one.
   set aim [expr {[top_clock_mean clk_core] + $::env(PARTITION_ROUTE_BIAS) - $partition_latency}]
-  set window 0.08
+  set window 0.06
   foreach partition {u_port0 u_port1 u_port2 u_port3} {
     if {$round == 1} {
       top_partition_aim $partition $aim global_routing
@@ -47,6 +47,11 @@ for {set round 1} {$round <= 2} {incr round} {
         break
       }
       estimate_parasitics -global_routing
+    }
+    # A buffer moves the pin by about 0.1 ns at the slow corner, more than the
+    # window leaves: a pin that the split took outside it is aimed again.
+    if {abs([get_property [get_pins $partition/clk_core] arrival_max_rise] - $aim) > $window} {
+      top_partition_aim $partition $aim global_routing
     }
     utl::report [format "%s lanes: hold slack %.3f ns in, %.3f ns out, clock pin at %.3f ns, aimed at %.3f ns" $partition \
         {*}[top_lane_slacks $partition] [get_property [get_pins $partition/clk_core] arrival_max_rise] $aim]

@@ -68,7 +68,11 @@ proc top_partition_aim {partition target parasitics} {
     estimate_parasitics -$parasitics
   }
 
-  # finer steps: the size of the buffer next to the pin
+  # Finer steps: the size of the buffer next to the pin. Drives 1 and 2 are left
+  # out, since their delay follows the pin's wire, which the global routes read
+  # low: on trial t150-3 a drive-2 buffer put u_port3's registers 0.12 ns later
+  # on the routed layout than aimed, where drive 8 at the other pins kept them
+  # within 0.01 ns.
   set driver ""
   set net [[[[ord::get_db_block] findInst $partition] findITerm clk_core] getNet]
   foreach term [$net getITerms] {
@@ -79,7 +83,7 @@ proc top_partition_aim {partition target parasitics} {
   if {$driver ne "" && [string match clock_delay_* [$driver getName]]} {
     $driver setDoNotTouch 0
     set best {}
-    foreach size {1 2 4 8 16} {
+    foreach size {4 8 16} {
       $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
       estimate_parasitics -$parasitics
       set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]

@@ -319,14 +319,17 @@ The lane inputs keep the hold padding inside the partition. The scan ports of
 constant in func.
 
 The lane row between the die pin and the partition pin is measured at the
-slow corner against the 1.25 ns that the lane budgets leave above the die
-pins' 3.0 ns. Where the row takes more, the die pin's budget is met only
-because the partition leaves slack of its own, which the port slack table
-shows at the lane outputs. On release 1.2 ``u_port1``'s lane outputs took
-1.343 ns, through delay cells of the top's hold repair; from release 1.3 the
-lane wires are left out of the repair after the tree, and no lane output has
-a delay cell. The table reports the row; no check judges it against the
-1.25 ns.
+slow corner, and from release 1.4 on flat timing judges it in ``func`` and
+``func150``. Each lane bit's row must stay within its allowance: the
+partition's lane budget less the die pin's share of the mode, plus the
+offset between the instance's mean clock arrival and that of the top's
+registers for inputs, and less it for outputs (:doc:`specification`, Port
+budgets of the partition). ``func`` binds, with the larger die share. On
+release 1.2 ``u_port1``'s lane outputs took 1.343 ns, through delay cells of
+the top's hold repair; from release 1.3 the lane wires are left out of the
+repair after the tree, and no lane output has a delay cell. The table below
+is release 1.3.1's, from before the verdict, against the 1.25 ns that its
+lane budgets left above the die pins' 3.0 ns.
 
 .. include:: integration/lane_row.rst
 

@@ -1286,6 +1286,34 @@ The design as built has these limits, each stated where it applies.
 * An AXI reset pulse must contain a rising edge of ``clk_axi`` (Minimum
   lengths).
 
+150 MHz grade
+-------------
+
+Release 1.4 runs at 150 MHz at the slow corner, with the function, the
+register map and every cycle at a port as at release 1.3.1, on new base
+layers (``REVISION`` base 0x14, metal 0) of the same outline, with the spare
+clusters and the metal revision's tie pairs. The layout of both levels is
+closed against ``func150``, whose die-port shares are those of ``func`` at the
+shorter periods, and ``func``, ``shift`` and ``capture`` are signed off on the
+same layout. Hold does not depend on the period. The power goals hold at
+133 MHz, and power at 150 MHz is reported for integration. A path that needs
+an extra cycle at a port or at a register that the testbench reads is a
+change of function and is not part of the grade.
+
+Area for the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline is frozen at 469 rows, and its utilization at the
+floorplan must stay within 52.0 +/- 0.5% of the core's 1,542,779 um2, so cells
+and macros may grow to about 810,000 um2 there, 7,700 um2 above release
+1.3.1's 802,673 um2. Synthesis at 6.667 ns took 1,760 um2 of it on the routed
+trial, which leaves 5,556 um2 for the RTL changes of the grade. Cells that
+they add are paid by area recovered in the same layout: hold buffers (4.42%
+of the partition's cell area on the trial) and downsizing off the critical
+paths. The utilization is stated with every layout, with and without the
+spare clusters (0.79% of the partition's core). The top has no window; its
+cells and the partitions, counted as macros, fill 78.5% of its core. The trial's figures are in ``runs/speed_grade_trial.rst``.
+
 Verification
 ------------
 

@@ -924,3 +924,184 @@ F1 to F5 are its findings and what release 1.2 (run ``rel-5``) did with them.
      - None in release 1.2: the testbench is locked for it. The case stays
        listed.
      - not covered
+
+Findings on releases 1.3 and 1.3.1
+-----------------------------------
+
+Releases 1.3 (commit 0d1cacb, run ``rel-11``) and 1.3.1 (commit 8b3dfe4, run
+``rel-13``) were read with their records and layout pictures. The rows J1 to
+J5 are its findings and what the groundwork of release 1.4 did with them. The
+covering runs are the 150 MHz routed trials of ``runs/speed_grade_trial.rst``
+(``t150-1`` to ``t150-4``), release 1.3.1's build and the records named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Core skew was 0.682 ns of 0.7 ns, with the top's registers 0.30 ns
+       before the partitions' at the slow corner. The partitions' clock pins
+       were aimed after the tree at the tree stage's estimate of the top's
+       mean arrival, which read 4.062 ns against 3.587 ns on the global
+       routes of the same layout, and the lane split then moved them later.
+     - serious
+     - The pins are aimed level with the top's registers, on the tree
+       stage's estimate less its measured error (0.47 ns), and aimed again
+       after global routing on the global routes with their measured bias
+       against sign-off's extraction (0.10 ns); the lane split stays within
+       0.06 ns of that aim, the buffer at the pin is of drive 4 or more, and
+       the divider register is aimed 0.15 ns early instead of 0.35 ns
+       (:doc:`floorplan`, Clock tree).
+     - ``t150-4`` at 615749a, flat clock report at the slow corner: every
+       partition's registers within 0.018 ns of the top's (3.580 ns), core
+       skew 0.487 ns, insertion 3.840 ns to the core domain and 4.924 ns to
+       the ``clk_axi`` registers (release 1.3.1: +0.30 ns and 0.682 ns);
+       ``t150-1`` to ``t150-3`` found the divider's aim, the lane split's
+       step and the drive-2 buffer (``runs/speed_grade_trial.rst``)
+   * - J2
+     - The top's post-route repair held the fabric outputs' hold 0.20 ns
+       above what the constraints ask, since flat timing read them 0.155 ns
+       worse than the top's own session: the two count the port budgets from
+       different mean arrivals, 0.30 ns apart.
+     - serious
+     - With J1 the means agree, and the extra margin is gone from the repair
+       (``flow/scripts/top_eco.tcl``). Flat timing prints the die ports'
+       slack by group, so that the two can be set side by side. The top's
+       session and flat timing agree on the fabric outputs' hold within
+       0.05 ns.
+     - ``t150-4``: the worst fabric output's hold at the fast corner in
+       ``func150`` is 0.177 ns in the top's sign-off and 0.139 ns in flat
+       timing; hold buffers 4.42% of the partition's cell area and 4.19% of
+       the top's (4.30% and 6.02% at release 1.3.1)
+   * - J3
+     - Sign-off's frozen check at the top counted one cell added in release
+       1.3.1, although both layouts hold the same 498,549 instances.
+     - minor
+     - The cell is the open tie-high of the metal revision's bit 0
+       (``u_axi_regs.g_metal_revision[0].u_bit.u_tie_high``), which stood in
+       the base layers on no net and was connected by the patch. The figure
+       counts a base-layer cell that gains its first connection as added;
+       the check's items and verdict are right. ``scripts/compare_layouts.py``
+       compares the layouts name by name and gives the check's figures at
+       both levels.
+     - ``runs/release.rst`` (Frozen check at the top: the added cell), on
+       ``rel-13``'s build
+   * - J4
+     - The metal patch stage repaired no timing: the top's patch loaded the
+       credit pool comparator's net and missed flat setup by 0.20 ns, found
+       only by a release attempt (``rel-10``).
+     - minor
+     - The patch stage stops before detailed routing where a path through a
+       touched net misses setup or hold by less than 0.1 ns, or a touched
+       pin comes within 15% of its slew or capacitance limit, at both
+       corners in every functional mode, flat over both levels, with the
+       touched nets estimated from their global routes and the others
+       extracted (``flow/scripts/metal_timing.tcl``).
+     - ``runs/metal_timing.rst``: release 1.3.1's patches pass (top setup
+       +0.478 ns, partition +0.903 ns); rel-10's patch stops at -0.112 ns
+       (``make metal-timing-case``), which is -0.200 ns once routed and
+       extracted
+   * - J5
+     - The top's lane row had its farthest cell 314.7 um from a spare
+       cluster, against the plan's 250 um, after two placements.
+     - minor
+     - A third placement, on release 1.3.1's layout, with clusters in the
+       channels between the partitions and with fields on and inside the
+       pin bands' ends. No legal position takes a whole cluster within
+       250 um, since the row's gaps hold no spare flip-flop and its supply
+       strap fills the space above it; the release's clusters stay.
+     - ``runs/spares_lane_row.rst`` (``lt-spare-1`` to ``lt-spare-7``): best
+       whole-cluster reach about 312 um, 314.7 um kept; listed in the README
+
+Review of the 150 MHz speed-grade plan
+--------------------------------------
+
+The plan's section on the 150 MHz grade was worked through by reading, with
+the requirements and the locked limits of mode ``func150``. The rows K1 to K6
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The 133 MHz budget rule (the top's worst share plus 0.75 ns, rounded
+       up) at 150 MHz leaves ``status_data`` at ``u_port3`` 6.00 ns of budget
+       and the partition 0.442 ns, less than a scan flip-flop's
+       clock-to-output with the port buffer, and ``rx_pending_*`` 0.942 ns.
+     - serious
+     - Each north-edge group's budget is a split of 6.442 ns into the top's
+       measured share, a margin and the partition's side, listed in
+       :doc:`specification` (Port budgets of the partition). The read hold
+       register has a placement region in the middle of the north strip
+       (:doc:`floorplan`, Top placement regions), which takes
+       ``status_data``'s share at ``u_port3`` from 5.20 ns to 3.69 ns.
+     - the partition's sign-off on ``t150-4`` in ``func150`` (setup
+       +0.410 ns, output setup +0.452 ns at ``rx_pending_req``) and flat
+       timing's share verdict in ``func`` and ``func150`` (every group at
+       least 0.625 ns inside its budget, ``status_data`` at most 3.917 ns of
+       5.00 ns)
+   * - K2
+     - With budgets set per mode, closing ``func150`` does not close
+       ``func``: ``rx_grant_*`` would fall from 5.00 to 3.00 ns, so a 3.0 ns
+       path passes ``func150`` by 0.44 ns and fails ``func`` by 0.725 ns.
+     - serious
+     - One set of partition budgets in nanoseconds for both functional
+       modes, in both constraint files and in the sign-off configuration
+       (``modes = ["func", "func150"]``); the partition's side is 0.833 ns
+       longer in ``func`` in every group.
+     - the partition's sign-off on ``t150-4``, one layout: setup +1.243 ns
+       in ``func`` and +0.410 ns in ``func150``
+   * - K3
+     - The script that read the partition's budgets kept the entries whose
+       modes held ``func``, so at ``func150`` the top's repair and the share
+       verdict would have used ``func``'s figures.
+     - minor
+     - Every reader takes the mode: the budget script's ``port_budgets``,
+       the top's repair (the mode of its constraints), flat timing and the
+       integration tables. The share verdict runs in ``func`` and
+       ``func150``.
+     - ``make flat-timing-case``: the share case fails in ``func`` and in
+       ``func150``. Since the two modes share one set of budgets, the case
+       cannot show which mode's entries were read; that rests on the code
+       and on the mode that the report names
+   * - K4
+     - 45% of 13.334 ns is 6.0003 ns and 50% of 6.667 ns is 3.3335 ns; an
+       SDC that types 6.0 or 3.333 falls below the locked share.
+     - minor
+     - The top's ``func150`` constraints compute every port delay from the
+       period.
+     - sign-off's ``sdc`` check with ``func150`` at both levels, 38 of 38
+       items, in CI's early sign-off (``ci-10``) and in the trial's
+       sign-off
+   * - K5
+     - The lane rule ignored the offset between the levels' mean clock
+       arrivals (0.30 ns), and no check judged the lane row's share.
+     - minor
+     - The lane budgets hold the die share, the row and the offset
+       (:doc:`specification`, Port budgets of the partition). Flat timing
+       judges every lane bit against its allowance, the partition's lane
+       budget less the die port's delay of the mode, plus the offset for
+       inputs and less it for outputs, in ``func`` and ``func150``.
+     - flat timing's lane-row verdict on ``t150-4``: 0.363 ns left in
+       ``func`` and 0.696 ns in ``func150``, offsets +0.000 to +0.018 ns;
+       its bad case fails in ``func150`` (``make flat-timing-case``)
+   * - K6
+     - The frozen partition outline and the 52.0 +/- 0.5% window leave about
+       8,000 um2 for cells that synthesis at 6.667 ns and duplication add.
+     - minor
+     - An area budget (:doc:`specification`, Area for the 150 MHz grade):
+       added cells are paid by area recovered in the same layout, and the
+       utilization is stated with every layout.
+     - ``runs/speed_grade_trial.rst`` (Area): 52.14% at the floorplan on
+       ``t150-4``, 5,556 um2 left in the window; 56.34% routed

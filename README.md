@@ -13,7 +13,8 @@ table, the shared credit pool and the AXI4-Lite registers.
 ![The assembled top (run rel-13, release 1.3.1): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow); the spare clusters are the small isolated groups of cells in the strip](doc/images/link_top.png)
 
 The design is **signed off** at release 1.3.1, commit 8b3dfe4, and at
-release 1.3, commit 0d1cacb.
+release 1.3, commit 0d1cacb. The head prepares release 1.4, a 150 MHz grade
+of the same block, and is not signed off (below, and `signoff/pending`).
 
 - **Release 1.3.1** (run `rel-13`, 65 minutes on 15 cores): one
   `make signoff SIGNOFF_RECORD=--record` from an empty build folder rebuilt
@@ -33,13 +34,66 @@ release 1.3, commit 0d1cacb.
   `link_top` (30 checks, `lt-so-14`), with the own checks (`oc-12`) and the
   power reports (`pw-3`, `mp-6`).
 
-`signoff/pending` is empty. `runs/release.rst` records both runs, the
+`runs/release.rst` records both runs, the
 attempts before them and what each fixed; the attempt `rel-12` at 9ce81ea
 signed off both levels of release 1.3.1 and failed two own checks that did
 not yet know a metal release, fixed in 8b3dfe4. The commits after 8b3dfe4 add the
-recorded figures, pictures and documents and change no RTL, constraint or
-layout script. Releases 1.2 (bd4c4dc, run `rel-5`), 1.1 (049fd0e, `rel-3`)
-and 1.0 (8acd430, `rel-1` at 83d5601) stay buildable from their commits.
+recorded figures, pictures and documents, and from 7ed26b5 on the head
+prepares release 1.4. Releases 1.3.1, 1.3, 1.2 (bd4c4dc, run `rel-5`), 1.1
+(049fd0e, `rel-3`) and 1.0 (8acd430, `rel-1` at 83d5601) stay buildable from
+their commits.
+
+## The head: release 1.4 in preparation
+
+Release 1.4 will be a 150 MHz grade on new base layers, with the function,
+the register map and every cycle at a port as at release 1.3.1. The head
+holds what the grade needs before its RTL changes for speed:
+
+- Mode `func150` (`clk_core` 6.667 ns, `clk_axi` 13.334 ns) in the locked
+  limits, in the constraints of both levels and in both sign-off
+  configurations. The top's port delays are computed from the period. The
+  partition keeps one set of port budgets in nanoseconds for `func` and
+  `func150`, each north-edge group split from the 6.442 ns of the 150 MHz
+  cycle into the top's measured share, a margin and the partition's side
+  (`doc/specification.rst`, Port budgets of the partition). The layout flow
+  of both levels is driven by `func150`.
+- `REVISION` reads base 0x14 and metal 0; the testbench expects them and
+  fails on release 1.3.1's RTL, and runs the same cycles at 7.5 and 6.667 ns
+  (`tb/README.rst`, Release 1.4 cases).
+- The clock plan aims the partitions' registers level with the top's on the
+  routed tree, and the top's repair no longer pads the fabric outputs' hold
+  (`doc/floorplan.rst`, Clock tree). The read hold register has a placement
+  region in the middle of the north strip.
+- Flat timing judges the north-edge shares and the lane row's share in
+  `func` and `func150`; every budget reader takes the mode. The metal patch
+  stage times every path through a touched net before routing and stops on
+  a miss (`runs/metal_timing.rst`).
+
+The routed trial `t150-4` at commit 615749a took both levels through
+detailed routing and the top's repairs at 6.667 ns (`runs/speed_grade_trial.rst`):
+
+| target | limit | trial `t150-4` |
+|---|---|---|
+| flat setup, `func150`, slow | met | +0.023 ns (worst: the dispatch's credit return into the port stages) |
+| setup by level, `func150`, slow | met | partition +0.410 ns, top +0.022 ns (each level's sign-off) |
+| flat setup, `func`, slow | met | +0.674 ns |
+| flat hold, fast, every mode | met | +0.100 ns |
+| core skew, slow | 0.7 ns (0.6 ns for the grade's clock plan) | 0.487 ns |
+| levels' mean arrivals | within 0.1 ns | every partition within 0.018 ns of the top's registers (3.580 ns) |
+| insertion, slow | 5.1 ns | 3.840 ns core, 4.924 ns `clk_axi` |
+| fabric outputs' hold, top session against flat | within 0.05 ns | 0.177 against 0.139 ns |
+| hold buffers | under 8% | partition 4.42%, top 4.19% |
+| north-edge shares, 0.5 ns inside | met in `func` and `func150` | closest `status_select` at `u_port3`, 0.875 of 1.50 ns; `status_data` 3.917 of 5.00 ns (5.20 ns at 1.3.1) |
+| lane row | within its allowance | 0.363 ns left in `func`, 0.696 ns in `func150` |
+| partition utilization | 52.0 +/- 0.5% at the floorplan | 52.14% (5,556 um2 left), 56.34% routed |
+
+What is open at the head: the record of both levels (`signoff/pending`),
+whose figures release 1.4's run records again; the top's electrical check,
+which failed on `t150-4` at two AXI4-Lite port buffers (328 and 316 fF
+against 300 fF) and which a placement region for the channel's output
+registers addresses at 079ffbb, not yet routed; the RTL changes for margin at
+150 MHz, planned by path class in `runs/speed_grade_trial.rst`; power at
+150 MHz; and the lane row's spare reach (below).
 
 ## Releases 1.3 and 1.3.1
 
@@ -87,8 +141,9 @@ are routed again.
 
 Each cluster holds 12 gates and flip-flops, four low tie cells and one open
 high tie cell. The frozen check at the top counts one cell as added although
-the base and patched DEFs and netlists hold the same 498,549 instances; its
-report does not name the cell. The drop at shift power comes from the
+the base and patched DEFs and netlists hold the same 498,549 instances: the
+metal revision's open tie-high, which the patch connected (`runs/release.rst`).
+The drop at shift power comes from the
 project's own script with the shift activity on the final layouts
 (`make shift-ir`, run `mp-7` in `runs/runs.csv`).
 
@@ -134,29 +189,39 @@ Known limits and weaknesses, and one requirement missed:
 
 - Missed: the top's lane row asks for a spare cluster within about 250 um of
   every cell; its farthest lane buffer lies 314.7 um from one (`oc-12`,
-  `oc-13`). Under each partition the lane row holds a lane buffer every
-  4.3 um with gaps under 3 um, so the clusters stand at the ends of the pin
-  bands; a cluster placed in a band on release 1.2's layout was split by
-  legalization into cells up to 1,950 um apart (`doc/floorplan.rst`, Spare
-  cells). Two placements were tried, not three, so the miss is listed here
-  and not in `signoff/pending`, which holds sign-off items.
-- The frozen check at the top counts one cell as added although the base and
-  patched DEFs and netlists hold the same 498,549 instances; its report does
-  not name the cell, and the count was not explained.
+  `oc-13`). Under each partition the lane row is a single row whose lane
+  buffers leave gaps of 2 to 4 um, where no spare flip-flop or multiplexer
+  fits, and the row's supply strap fills the space above it, so a whole
+  cluster can stand no nearer than about 312 um. Three placements were tried
+  (`runs/spares_lane_row.rst`); the miss stays listed with its best figure.
+  The spare check measures to a cluster's centre, so a cluster spread among
+  the lane buffers would pass it while its flip-flops stay far away.
+- The frozen check at the top counts one cell as added in release 1.3.1
+  although both layouts hold the same 498,549 instances: the cell is the
+  metal revision's open tie-high, which the patch connected. The figure
+  counts a base-layer cell that gains its first connection as added; the
+  check's items and verdict are right (`runs/release.rst`).
 - Scan shift power exceeds the workload's at both levels, since the gates
   stand open in test mode. Its static drop, computed with the shift activity,
   is 0.0293% in the partition and 0.0747% at the top (`mp-7`).
-- Core skew is 0.682 ns against 0.7 ns. The top's registers come 0.30 ns
-  before the partitions' at the slow corner: the tree stage's estimate of the
-  top's tree runs about 0.47 ns above the routed one, and the lane split after
-  global routing sets the partitions' clock pins; aiming them earlier was
-  tried and undone (`doc/floorplan.rst`, Clock tree). The fabric outputs'
-  hold is therefore repaired with 0.20 ns more than the constraints ask, and
-  hold buffers take 6.02% of the top's cell area (4.78% at release 1.2).
-- The lane budgets of the partition (4.25 ns each way) assume that the top's
-  lane row takes at most 1.25 ns. It takes at most 0.766 ns now (`u_port1`'s
-  outputs, `doc/integration.rst`, Lane row; 1.343 ns at release 1.2, when the
-  top's hold repair put delay cells on them). No check judges the row's share.
+- Release 1.3.1's core skew is 0.682 ns against 0.7 ns, with the top's
+  registers 0.30 ns before the partitions', and its top repairs the fabric
+  outputs' hold to 0.20 ns more than the constraints ask (hold buffers 6.02%
+  of the top's cell area). The head's clock plan fixes both (trial `t150-4`:
+  skew 0.487 ns, the levels within 0.018 ns, hold buffers 4.19%).
+- At the head, flat setup at 150 MHz keeps only 0.023 ns (`t150-4`) and moved
+  between +0.001 and +0.190 ns over the four trials; the path classes and the
+  changes planned for margin are in `runs/speed_grade_trial.rst`. The
+  `clk_axi` registers come 1.34 ns after the core domain's mean, with 4.924 ns
+  of insertion against 5.1 ns. Power at 150 MHz is not reported yet.
+- The metal patch stage stops on a timing miss before routing but repairs
+  nothing itself; its estimate takes the touched nets' capacitance 10% higher
+  and its margins rest on two patches and one bad case (`runs/metal_timing.rst`).
+- The share verdict's bad case fails in `func` and `func150`, but since the
+  two modes share one set of partition budgets it cannot show which mode's
+  entries were read. The lane-row verdict counts the board driver's delay
+  into the row, which the partition's own constraints count too, so it is
+  slightly pessimistic.
 - With request beats offered in random port order, the single `fab_in_req`
   channel blocks at its head and the slowest port sends a frame every 10.84
   cycles (bench `random_order`, bounded at 11.75). `doc/interface.rst` states
@@ -166,9 +231,11 @@ Known limits and weaknesses, and one requirement missed:
   counter's clock gate). Release 1.3's run left 97 and 20
   (route table write logic); routes now catches 20, but the case came after
   release 1.3 (b68eb7c), so release 1.3's figure is 29 of 30 without it.
-- The metal patch stage repairs no timing with spare buffers beyond what a
-  patch script places by hand; the top's patch needed one (a buffer beside
-  the pool comparator), found by flat timing on a release attempt (`rel-10`).
+- The testbench's run in sign-off took 40 to 46 s against its time limit of
+  about 40 s on a loaded machine (`tb/README.rst`).
+- The integration notes' tables are release 1.3.1's (`it-1`), written by the
+  generator of that time; the generator now reads both functional modes and
+  regenerates them at release 1.4's run.
 - The deskew's register file was compared with release 1.1's at depths 4, 12
   and 16 only outside the repository.
 - The partition-to-fabric figure is taken on the RTL with aligned lanes; no
@@ -196,6 +263,7 @@ Make `build` a link to a folder outside the checkout, then:
 | `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures, then the power reports (`make power-reports`); `SIGNOFF_RECORD=--record` writes the figures of a release run. With `flow/metal/base.mk` naming a base release, as at release 1.3.1, it first rebuilds that release's layouts from its commit, holds them to their checksums and runs each level's metal patch instead of the layout flow (54 minutes for release 1.3 in rel-11, 65 for release 1.3.1 in rel-13, on 15 cores) |
 | `make handoff` | the hand-off views of both levels from the build of `make signoff`, in `build/handoff` |
 | `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check, TM2.bR, each with its bad case |
+| `make path-classes PATHS_MODE=func150` | the worst setup path to each endpoint at the slow corner from a flat session, with each end's level and unit and the path's cell and wire delay, for sorting into classes |
 | `make integration-tables INTEGRATION_BUILD=DIR INTEGRATION_RUNS=...` | the measured tables of `doc/integration.rst` from one release build |
 | `make -f flow/flow.mk LEVEL=... spares-check` | the spare cell clusters of a level's final layout: mix, ties, open outputs and reach (run by `make signoff` with its bad case) |
 | `make -f flow/flow.mk LEVEL=link_port` targets | one level's stages (see `flow/flow.mk`) |
@@ -215,5 +283,6 @@ Make `build` a link to a folder outside the checkout, then:
 | `doc/protocol_model.rst` | the protocol models, what they check and found |
 | `tb/README.rst` | the testbench, its runs, figures and known misses |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `signoff/pending` | every sign-off item not met yet, with its figure (empty at releases 1.3 and 1.3.1) |
+| `signoff/pending` | every sign-off item not met yet, with its figure (empty at releases 1.3 and 1.3.1; the record of both levels at the head) |
 | `runs/release.rst` | the release runs, the release bars and the kit's extra DRC rules at the top |
+| `runs/speed_grade_trial.rst` | the 150 MHz routed trials, their clock figures, path classes and area |

@@ -265,6 +265,7 @@ Make `build` a link to a folder outside the checkout, then:
 | `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check, TM2.bR, each with its bad case |
 | `make path-classes PATHS_MODE=func150` | the worst setup path to each endpoint at the slow corner from a flat session, with each end's level and unit and the path's cell and wire delay, for sorting into classes |
 | `make integration-tables INTEGRATION_BUILD=DIR INTEGRATION_RUNS=...` | the measured tables of `doc/integration.rst` from one release build |
+| `make metal-timing BASE_BUILD=DIR`, `make metal-timing-case` | the metal patch stage's timing gate on a base build, and on a patch that must stop it (`runs/metal_timing.rst`) |
 | `make -f flow/flow.mk LEVEL=... spares-check` | the spare cell clusters of a level's final layout: mix, ties, open outputs and reach (run by `make signoff` with its bad case) |
 | `make -f flow/flow.mk LEVEL=link_port` targets | one level's stages (see `flow/flow.mk`) |
 

@@ -305,10 +305,9 @@ net six levels, about 0.7 ns at the slow corner.
 
 The divider register ``u_clock_divider.phase`` is a core-domain sink and lies
 inside the skew window like every other. After the tree is built, its tap is
-moved from the centre onto a net of the register tree that arrives before
-0.15 ns ahead of the mean of the top's core registers, as the tree stage
-estimates them: the one that leaves the least to make up once the tap's wire
-is counted at 0.5 ns a millimetre, and buffers make up the rest. The routed
+moved from the centre onto the net of the register tree that arrives closest
+below 0.15 ns before the mean of the top's core registers, as the tree stage
+estimates them, and lies nearest, and buffers make up the rest. The routed
 tree stretches that to about 0.2 ns. ``clk_axi``'s registers follow it by the
 register's clock to output, the mux and their tree, and are reported as a
 group of their own with that offset. The early side keeps part of the period

@@ -17,9 +17,9 @@ source [file join [file dirname [info script]] top_partition_clock.tcl]
 # their period, keep some of it while the register stays inside the partitions'
 # spread. At 0.25 ns it came 0.32 ns early on the routed tree, the earliest core
 # sink by 0.09 ns, and set the core skew to 0.603 ns (trial t150-1).
-# Its tap moves from the centre onto a net of the register tree that arrives
-# below that, the one that leaves the least to make up once its wire to the tap
-# is counted, so that it shares the tree, and buffers then make up the rest.
+# Its tap moves from the centre onto the register tree's net that arrives closest
+# below that and lies nearest, so that it shares the tree, and buffers then make
+# up the rest.
 set block [ord::get_db_block]
 set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]
 set divider_pin {}
@@ -59,8 +59,7 @@ proc top_tree_inverted {inst} {
   return $inverted
 }
 # A leaf buffer is too weak for the tap's wire: on a layout with clock gates among
-# its loads one drove it with a slew of 1.8 ns and made clk_axi 2 ns late. Of the
-# others, the net that leaves the least to make up with buffers is taken.
+# its loads one drove it with a slew of 1.8 ns and made clk_axi 2 ns late.
 set source {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*_clock_tap_top_out [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
@@ -70,14 +69,10 @@ foreach inst [$block getInsts] {
   set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
   if {$arrival eq "" || $arrival + $tap_delay > $target - 0.05} continue
   lassign [$inst getLocation] x y
-  set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
-  # The delay still to make up, with the tap's wire counted at 0.5 ns a
-  # millimetre: a far net also loads its own branch with that wire. On trial
-  # t150-5, with the divider register beside the AXI4-Lite pins, the latest net
-  # lay across the strip and put the register 0.50 ns after its aim.
-  set cost [expr {$target - 0.05 - $tap_delay - $arrival + 0.0005 * $distance}]
-  if {$source eq "" || $cost < [lindex $source 1]} {
-    set source [list [$output getNet] $cost]
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set entry [list [$output getNet] $arrival $distance]
+  if {$source eq "" || $arrival > [lindex $source 1] + 0.2 || ($arrival > [lindex $source 1] - 0.2 && $distance < [lindex $source 2])} {
+    set source $entry
   }
 }
 if {$source ne ""} {

@@ -80,23 +80,3 @@ set middle [expr {([lindex $ports 1 2] + [lindex $ports 2 0]) / 2}]
 set read_bottom [expr {$pair_bottom + $pair_band}]
 top_region read_hold [list [expr {$middle - 100}] $read_bottom [expr {$middle + 100}] \
   [expr {min($read_bottom + 150, $core_top)}]] [list "u_axi_regs.read_hold*"]
-
-# The AXI4-Lite channel's output registers beside their pins at the west end of
-# the north edge, since each drives its pin through a port buffer alone. Without
-# a region the placer drew them toward the read hold register, and two port
-# buffers of drive 1 drove 316 and 328 fF over about 1,100 um of wire, against
-# 300 fF (trial t150-4).
-set axi_west 1e9
-set axi_east 0
-foreach bterm [$block getBTerms] {
-  if {![string match axi_* [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  set axi_west [expr {min($axi_west, [ord::dbu_to_microns [$box xMin]])}]
-  set axi_east [expr {max($axi_east, [ord::dbu_to_microns [$box xMax]])}]
-}
-if {$axi_east == 0} {
-  utl::error FLW 818 "no AXI4-Lite pin to place the channel's output registers beside"
-}
-set core_west [ord::dbu_to_microns [$core xMin]]
-top_region axi_outputs [list [expr {max($axi_west, $core_west)}] [expr {$core_top - 100}] $axi_east $core_top] \
-  {u_axi_regs.rdata* u_axi_regs.rvalid* u_axi_regs.arready* u_axi_regs.awready* u_axi_regs.wready* u_axi_regs.bvalid*}

@@ -297,39 +297,54 @@ those buffers clustered again up to the mux: 13 buffers in two levels for its
 net six levels, about 0.7 ns at the slow corner.
 
 The divider register ``u_clock_divider.phase`` is a core-domain sink and lies
-inside the 0.7 ns window like every other. After the tree is built, its tap is
+inside the skew window like every other. After the tree is built, its tap is
 moved from the centre onto the net of the register tree that arrives closest
-below 0.35 ns before the mean of the top's core registers and lies nearest,
-and buffers make up the rest. It therefore sits at the early side of the
-window. ``clk_axi``'s registers follow it by the register's clock to output,
-the mux and their tree, and are reported as a group of their own with that
-offset. The early side keeps most of the 7.5 ns for the paths from
-``clk_axi`` into ``clk_core`` (the held read address into ``read_hold``),
-which lose the offset, while the paths from ``clk_core`` into ``clk_axi``
-(``read_hold`` into ``rdata``) gain it and are padded for hold. In test mode
-the mux passes the divider's tap without the register, and the ``clk_axi``
-registers come about 0.3 ns earlier than in functional mode. The register's
-data loads stand behind a buffer of their own, so that the net from its output
-to the mux carries the clock alone.
+below 0.15 ns before the mean of the top's core registers, as the tree stage
+estimates them, and lies nearest, and buffers make up the rest. The routed
+tree stretches that to about 0.2 ns. ``clk_axi``'s registers follow it by the
+register's clock to output, the mux and their tree, and are reported as a
+group of their own with that offset. The early side keeps part of the period
+for the paths from ``clk_axi`` into ``clk_core`` (the held read address into
+``read_hold``), which lose the offset, while the paths from ``clk_core`` into
+``clk_axi`` (``read_hold`` into ``rdata``) gain it and are padded for hold.
+Until release 1.3.1 the register was aimed 0.35 ns early. On the 150 MHz
+trial ``t150-1`` it then came 0.32 ns before the top's mean on the routed
+tree, the earliest core sink, and set the core skew at 0.603 ns, so the aim
+is now 0.15 ns. In test mode the mux passes the divider's tap without the
+register, and the ``clk_axi`` registers come about 0.3 ns earlier than in
+functional mode. The register's data loads stand behind a buffer of their
+own, so that the net from its output to the mux carries the clock alone. A
+buffer that timing-driven placement puts on the register's output is taken
+out before the tap is built.
 
-Each partition pin is delayed until the partition's registers, at the latency
-of its slow view, come 0.15 ns before the top's as the tree stage estimates
-them. The estimate runs about 0.47 ns above the routed tree (4.567 against
-4.102 ns in ``rel-5``), so once routed the partitions' registers come after the
-top's; the lane split below then sets where they stand. Aiming them 0.40 ns
-before the estimate was tried on release 1.3: the lane split moved the pins
-back to within 0.02 ns of where they stood, and flat setup fell to -0.256 ns
-at the top's clock gates, so the aim stayed at 0.15 ns. Flat timing counts the
-port constraints from the mean arrival over both levels, which lay 0.23 ns
-after the top's own registers' mean at the slow corner in release 1.3's trial
-(3.823 against 3.592 ns), and read the fabric outputs' hold 0.155 ns worse
-than the top's own session at the fast corner, so the top's post-route repair
-holds the fabric outputs' hold to 0.20 ns more than the constraints ask, and
-their setup, like every endpoint's, to 0.3 ns. After global routing the pins
-are moved again, one buffer at a time on the fast corner's margins, until the
-hold margins of the lane inputs and outputs are within 0.06 ns of each other,
-and only then are setup and hold repaired, so that the lane inputs are not
-padded for a margin that the split gives back. From release 1.3 the repair
+The partitions' registers are aimed level with the top's registers, in two
+steps (:doc:`design_review`, J1). After the tree, each partition pin is
+delayed by buffers until its registers, at the latency of the partition's
+slow view, come level with the top's registers as the tree stage estimates
+them, less 0.47 ns (``TOP_TREE_ESTIMATE_ERROR``). That is how far the
+estimate, on placement parasitics, lay above the global routes' figure on the
+same layout of release 1.3 (4.062 against 3.587 ns, ``scripts/clock_estimates.tcl``).
+After global routing the pins are aimed again on the global routes, with the
+partitions 0.10 ns after the top's registers (``PARTITION_ROUTE_BIAS``), the
+amount by which the global routes read the partitions' lag above sign-off's
+extraction on that layout (+0.37 against +0.27 ns). The lane split then moves
+each pin by whole buffers, one at a time on the fast corner's margins, until
+the hold margins of the lane inputs and outputs are within 0.06 ns of each
+other, but never more than 0.06 ns from the aim, and only then are setup and
+hold repaired, so that the lane inputs are not padded for a margin that the
+split gives back. The buffer next to each pin is sized among drives 4, 8 and
+16 for the finer steps: a drive-2 buffer read 0.12 ns faster on the global
+routes than routed (``t150-3``). The outer partitions' pins take no delay
+buffer at all once aimed, since the spine's own depth brings them there.
+Until release 1.3.1 the pins were aimed 0.15 ns before the top's registers
+on the tree stage's estimate alone, and once routed the partitions came
+0.30 ns after the top's registers, with a core skew of 0.682 ns. Flat timing
+counts the die ports' constraints from the mean arrival over both levels, and
+then read the fabric outputs' hold 0.155 ns worse than the top's own session,
+so the top's post-route repair held them to 0.20 ns more than the constraints
+ask. With the levels aligned the two agree within 0.05 ns, and the repair
+holds them to the constraints (:doc:`design_review`, J2). It still repairs
+every endpoint's setup to 0.3 ns in the functional modes. From release 1.3 the repair
 after the clock tree leaves the lane wires alone for the same reason (their
 nets are do-not-touch while it runs): until then it put a delay cell on most of
 ``u_port1``'s lane outputs, and with the spare clusters in the lane row those

@@ -40,6 +40,30 @@ remove_fillers
 source [file join [file dirname [info script]] top_fastroute.tcl]
 global_route -start_incremental
 
+# Output port buffers of drive 1 or 2 that stand more than 1,000 um from their
+# pin, about 250 fF of wire, are sized to drive 4 before the repair. On trial
+# t150-4 the AXI4-Lite read data buffers sat 1,050 to 1,240 um from their pins,
+# beside their registers, and two drove 316 and 328 fF against 300 fF once
+# routed, after the repair's own estimate had put one under the limit and not
+# seen the other.
+set sized {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set pin_box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2} || [$inst isDoNotTouch]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+    if {[ord::dbu_to_microns $distance] > 1000} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      lappend sized [$bterm getName]
+    }
+  }
+}
+utl::report "[llength $sized] output port buffers sized to drive 4: [lrange $sized 0 7]"
+
 # In shift, the inverters that earlier repairs strung between each scan_out AND gate
 # and its pin go: placed across the die, they took 2.5 ns on a wire of 10 um. An
 # odd chain keeps its last inverter for the polarity.

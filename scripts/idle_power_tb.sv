@@ -143,7 +143,7 @@ module idle_power_tb;
     rst_core_n = 1'b0;
     rst_axi_n = 1'b0;
     models_running = 1;
-    repeat (int'($ceil(RESET_CORE_MIN_NS / 7.5))) @(negedge clk_core);
+    repeat (RESET_CORE_MIN_CYCLES) @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
 

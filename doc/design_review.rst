@@ -932,7 +932,7 @@ Releases 1.3 (commit 0d1cacb, run ``rel-11``) and 1.3.1 (commit 8b3dfe4, run
 ``rel-13``) were read with their records and layout pictures. The rows J1 to
 J5 are its findings and what the groundwork of release 1.4 did with them. The
 covering runs are the 150 MHz routed trials of ``runs/speed_grade_trial.rst``
-(``t150-1`` to ``t150-4``), release 1.3.1's build and the records named.
+(``t150-1`` to ``t150-7``), release 1.3.1's build and the records named.
 
 .. list-table::
    :header-rows: 1
@@ -957,9 +957,9 @@ covering runs are the 150 MHz routed trials of ``runs/speed_grade_trial.rst``
        0.06 ns of that aim, the buffer at the pin is of drive 4 or more, and
        the divider register is aimed 0.15 ns early instead of 0.35 ns
        (:doc:`floorplan`, Clock tree).
-     - ``t150-4`` at 615749a, flat clock report at the slow corner: every
+     - ``t150-7`` at 44313c4, flat clock report at the slow corner: every
        partition's registers within 0.018 ns of the top's (3.580 ns), core
-       skew 0.487 ns, insertion 3.840 ns to the core domain and 4.924 ns to
+       skew 0.487 ns, insertion 3.840 ns to the core domain and 4.937 ns to
        the ``clk_axi`` registers (release 1.3.1: +0.30 ns and 0.682 ns);
        ``t150-1`` to ``t150-3`` found the divider's aim, the lane split's
        step and the drive-2 buffer (``runs/speed_grade_trial.rst``)
@@ -974,7 +974,7 @@ covering runs are the 150 MHz routed trials of ``runs/speed_grade_trial.rst``
        slack by group, so that the two can be set side by side. The top's
        session and flat timing agree on the fabric outputs' hold within
        0.05 ns.
-     - ``t150-4``: the worst fabric output's hold at the fast corner in
+     - ``t150-7``: the worst fabric output's hold at the fast corner in
        ``func150`` is 0.177 ns in the top's sign-off and 0.139 ns in flat
        timing; hold buffers 4.42% of the partition's cell area and 4.19% of
        the top's (4.30% and 6.02% at release 1.3.1)
@@ -1046,7 +1046,7 @@ are its findings.
        register has a placement region in the middle of the north strip
        (:doc:`floorplan`, Top placement regions), which takes
        ``status_data``'s share at ``u_port3`` from 5.20 ns to 3.69 ns.
-     - the partition's sign-off on ``t150-4`` in ``func150`` (setup
+     - the partition's sign-off on ``t150-7`` in ``func150`` (setup
        +0.410 ns, output setup +0.452 ns at ``rx_pending_req``) and flat
        timing's share verdict in ``func`` and ``func150`` (every group at
        least 0.625 ns inside its budget, ``status_data`` at most 3.917 ns of
@@ -1060,7 +1060,7 @@ are its findings.
        modes, in both constraint files and in the sign-off configuration
        (``modes = ["func", "func150"]``); the partition's side is 0.833 ns
        longer in ``func`` in every group.
-     - the partition's sign-off on ``t150-4``, one layout: setup +1.243 ns
+     - the partition's sign-off on ``t150-7``, one layout: setup +1.243 ns
        in ``func`` and +0.410 ns in ``func150``
    * - K3
      - The script that read the partition's budgets kept the entries whose
@@ -1093,7 +1093,7 @@ are its findings.
        judges every lane bit against its allowance, the partition's lane
        budget less the die port's delay of the mode, plus the offset for
        inputs and less it for outputs, in ``func`` and ``func150``.
-     - flat timing's lane-row verdict on ``t150-4``: 0.363 ns left in
+     - flat timing's lane-row verdict on ``t150-7``: 0.363 ns left in
        ``func`` and 0.696 ns in ``func150``, offsets +0.000 to +0.018 ns;
        its bad case fails in ``func150`` (``make flat-timing-case``)
    * - K6
@@ -1104,4 +1104,4 @@ are its findings.
        added cells are paid by area recovered in the same layout, and the
        utilization is stated with every layout.
      - ``runs/speed_grade_trial.rst`` (Area): 52.14% at the floorplan on
-       ``t150-4``, 5,556 um2 left in the window; 56.34% routed
+       ``t150-7``, 5,556 um2 left in the window; 56.34% routed

@@ -1039,7 +1039,7 @@ partition ports     dir   top   margin partition budget  partition
 =================== ===== ===== ====== ========= ======= =========
 
 All figures are in ns. ``tx_valid`` has no path of its own among the
-partition's reported worst paths. On the 150 MHz trial ``t150-4``, with the
+partition's reported worst paths. On the 150 MHz trial ``t150-7``, with the
 read hold register in its region, ``status_data`` took at most 3.92 ns
 (``u_port0``; 3.69 ns at ``u_port3``), and every group kept at least 0.625 ns
 of its budget, the closest being ``status_select`` at ``u_port3``

@@ -69,29 +69,28 @@ holds what the grade needs before its RTL changes for speed:
   stage times every path through a touched net before routing and stops on
   a miss (`runs/metal_timing.rst`).
 
-The routed trial `t150-4` at commit 615749a took both levels through
-detailed routing and the top's repairs at 6.667 ns (`runs/speed_grade_trial.rst`):
+The routed trial `t150-7` at commit 44313c4 took both levels through
+detailed routing and the top's repairs at 6.667 ns, `make signoff` ending
+SIGNOFF OPEN at both levels with only the record open (`runs/speed_grade_trial.rst`):
 
-| target | limit | trial `t150-4` |
+| target | limit | trial `t150-7` |
 |---|---|---|
-| flat setup, `func150`, slow | met | +0.023 ns (worst: the dispatch's credit return into the port stages) |
-| setup by level, `func150`, slow | met | partition +0.410 ns, top +0.022 ns (each level's sign-off) |
-| flat setup, `func`, slow | met | +0.674 ns |
+| flat setup, `func150`, slow | met | +0.172 ns (worst: the dispatch's credit return into the port stages) |
+| setup by level, `func150`, slow | met | partition +0.410 ns (`so-19`), top +0.171 ns (`lt-so-18`) |
+| flat setup, `func`, slow | met | +0.663 ns |
 | flat hold, fast, every mode | met | +0.100 ns |
 | core skew, slow | 0.7 ns (0.6 ns for the grade's clock plan) | 0.487 ns |
 | levels' mean arrivals | within 0.1 ns | every partition within 0.018 ns of the top's registers (3.580 ns) |
-| insertion, slow | 5.1 ns | 3.840 ns core, 4.924 ns `clk_axi` |
+| insertion, slow | 5.1 ns | 3.840 ns core, 4.937 ns `clk_axi` |
 | fabric outputs' hold, top session against flat | within 0.05 ns | 0.177 against 0.139 ns |
 | hold buffers | under 8% | partition 4.42%, top 4.19% |
 | north-edge shares, 0.5 ns inside | met in `func` and `func150` | closest `status_select` at `u_port3`, 0.875 of 1.50 ns; `status_data` 3.917 of 5.00 ns (5.20 ns at 1.3.1) |
 | lane row | within its allowance | 0.363 ns left in `func`, 0.696 ns in `func150` |
 | partition utilization | 52.0 +/- 0.5% at the floorplan | 52.14% (5,556 um2 left), 56.34% routed |
+| power, workload at 133 MHz | 22.0 mW and 120.0 mW | partition 19.52 mW, top 104.37 mW |
 
 What is open at the head: the record of both levels (`signoff/pending`),
-whose figures release 1.4's run records again; the top's electrical check,
-which failed on `t150-4` at two AXI4-Lite port buffers (328 and 316 fF
-against 300 fF) and which a placement region for the channel's output
-registers addresses at 079ffbb, not yet routed; the RTL changes for margin at
+whose figures release 1.4's run records again; the RTL changes for margin at
 150 MHz, planned by path class in `runs/speed_grade_trial.rst`; power at
 150 MHz; and the lane row's spare reach (below).
 
@@ -207,13 +206,18 @@ Known limits and weaknesses, and one requirement missed:
 - Release 1.3.1's core skew is 0.682 ns against 0.7 ns, with the top's
   registers 0.30 ns before the partitions', and its top repairs the fabric
   outputs' hold to 0.20 ns more than the constraints ask (hold buffers 6.02%
-  of the top's cell area). The head's clock plan fixes both (trial `t150-4`:
+  of the top's cell area). The head's clock plan fixes both (trial `t150-7`:
   skew 0.487 ns, the levels within 0.018 ns, hold buffers 4.19%).
-- At the head, flat setup at 150 MHz keeps only 0.023 ns (`t150-4`) and moved
-  between +0.001 and +0.190 ns over the four trials; the path classes and the
-  changes planned for margin are in `runs/speed_grade_trial.rst`. The
-  `clk_axi` registers come 1.34 ns after the core domain's mean, with 4.924 ns
-  of insertion against 5.1 ns. Power at 150 MHz is not reported yet.
+- At the head, flat setup at 150 MHz keeps 0.172 ns (`t150-7`) and moved
+  between -0.658 and +0.190 ns over the trials as placement changed; the
+  path classes and the changes planned for margin are in
+  `runs/speed_grade_trial.rst`. The `clk_axi` registers come 1.35 ns after
+  the core domain's mean, with 4.937 ns of insertion against 5.1 ns. Power
+  at 150 MHz is not reported yet.
+- The AXI4-Lite read data's port buffers stand 1,050 to 1,240 um from their
+  pins, beside their registers; the top's repair sizes them to drive 4
+  rather than placing the registers by the pins, which moved the clock
+  divider and cost 0.8 ns of setup (`t150-6`).
 - The metal patch stage stops on a timing miss before routing but repairs
   nothing itself; its estimate takes the touched nets' capacitance 10% higher
   and its margins rest on two patches and one bad case (`runs/metal_timing.rst`).

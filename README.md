@@ -212,7 +212,9 @@ Known limits and weaknesses, and one requirement missed:
   between -0.658 and +0.190 ns over the trials as placement changed; the
   path classes and the changes planned for margin are in
   `runs/speed_grade_trial.rst`. The `clk_axi` registers come 1.35 ns after
-  the core domain's mean, with 4.937 ns of insertion against 5.1 ns. Power
+  the core domain's mean, with 4.937 ns of insertion against 5.1 ns (the
+  mean of early and late arrival, as the clock report counts it; the latest
+  late arrival with the 5% derate is 5.273 ns). Power
   at 150 MHz is not reported yet.
 - The AXI4-Lite read data's port buffers stand 1,050 to 1,240 um from their
   pins, beside their registers; the top's repair sizes them to drive 4

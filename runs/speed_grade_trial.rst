@@ -302,6 +302,9 @@ Not run or not checked
   count. With that fixed (416cba5) the power reports ran by hand on the same
   build (``mp-8``, ``pw-5``): idle 7.77 and 35.18 mW, shift 21.73 and
   118.38 mW, the static drop at shift power 0.0275% and 0.0965% of the worst
-  rail at the partition and the top.
+  rail at the partition and the top. ``make signoff`` at a09b096 (``t150-8``)
+  then rebuilt the same layouts (the top's final DEF equal to ``t150-7``'s)
+  and ended with exit 0 in 49 minutes: SIGNOFF OPEN at both levels with only
+  the record open, own checks passing and the power reports written.
 - Power at 150 MHz was not reported; the sign-off's power figure is the
   workload at 133 MHz (19.52 and 104.37 mW).

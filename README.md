@@ -71,7 +71,9 @@ holds what the grade needs before its RTL changes for speed:
 
 The routed trial `t150-7` at commit 44313c4 took both levels through
 detailed routing and the top's repairs at 6.667 ns, `make signoff` ending
-SIGNOFF OPEN at both levels with only the record open (`runs/speed_grade_trial.rst`):
+SIGNOFF OPEN at both levels with only the record open (`runs/speed_grade_trial.rst`).
+`make signoff` at a09b096 (`t150-8`, 49 minutes on 15 cores) rebuilt the
+same layouts and ended with exit 0, the own checks and power reports included:
 
 | target | limit | trial `t150-7` |
 |---|---|---|

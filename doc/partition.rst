@@ -239,7 +239,8 @@ exactly ``LEDGER_LATENCY`` (3) cycles after it is asked.
 
 After a core reset the ledger writes words 0 to 135, one per cycle, before
 the port returns its first transmit credit. On a restart from up it waits for
-its pipeline to empty, reads words 0 to 127 in turn, answers each valid entry
+its pipeline to empty, so that a lookup already asked still hits and retires
+its entry, reads words 0 to 127 in turn, answers each valid entry
 with an error response to the fabric (through the response buffer, ahead of
 loads refused from the transmit queue) and clears it, and then clears words
 128 to 135.

@@ -154,7 +154,8 @@ open, and it allocates in the next cycle. A response lookup comes at most once
 per 8 cycles, for any tag. A lookup for an outstanding load comes only after its
 allocate write, since the round trip is far longer. A flush comes with a link
 restart, after which no load is chosen and no lookup comes until the sweep has
-finished. The SRAM holds any value after power-up.
+finished. A lookup may be in flight when the flush comes, and it must hit its
+entry in the drain state. The SRAM holds any value after power-up.
 
 The model has 2 link tags, 2 destinations and a destination limit of 2. Its
 checks are taken at clean states, as in "Formally Verifying Data and Control
@@ -215,12 +216,13 @@ run                                     settings                                
 ``link_fabric_keeps_loads``             fabric answers after core reset          stale response        32,746    0.5
 ``link_credit_on_delivery``             credit counted on delivery               credits not conserved 147       0.0
 ``link_control_only_on_change``         no periodic control frame                deadlock              8,242     0.1
-``ledger_pipeline``                     responses 8 cycles apart                 pass                  3,799     0.1
-``ledger_responses_6_apart``            responses 6 cycles apart                 pass                  4,098     0.1
-``ledger_responses_5_apart``            responses 5 cycles apart                 retire overtaken      3,630     0.0
-``ledger_no_forward``                   no forwarding                            counts not conserved  1,789     0.0
-``ledger_forward_waiting_only``         no forward of the write just issued      counts not conserved  1,456     0.0
-``ledger_6_apart_forward_written_only`` 6 apart, no forward of the waiting write counts not conserved  1,974     0.0
+``ledger_pipeline``                     responses 8 cycles apart                 pass                  3,739     0.1
+``ledger_responses_6_apart``            responses 6 cycles apart                 pass                  4,054     0.1
+``ledger_responses_5_apart``            responses 5 cycles apart                 retire overtaken      3,501     0.0
+``ledger_no_forward``                   no forwarding                            counts not conserved  2,776     0.0
+``ledger_forward_waiting_only``         no forward of the write just issued      counts not conserved  1,505     0.0
+``ledger_6_apart_forward_written_only`` 6 apart, no forward of the waiting write counts not conserved  2,893     0.0
+``ledger_lookup_run_only``              lookups refused in the drain state       response misses entry 885       0.0
 ``replay_pipeline``                     as designed                              pass                  888       0.2
 ``replay_sample_after_start``           slot sampled after the edge              unwritten word read   41        0.0
 ``replay_read_one_cycle_early``         data used a cycle early                  wrong word            34        0.0
@@ -317,6 +319,13 @@ Response spacing at the ledger (``ledger_responses_5_apart``)
   The ledger needs response lookups at least 6 cycles apart. At 5, a lookup
   hits while the previous retire still waits for the port, and the assertion
   that no retire overtakes another fails. One frame per slot gives 8.
+
+Lookup in flight at a restart (``ledger_lookup_run_only``)
+  A lookup asked in the cycle of the flush reaches its data stage after the
+  ledger has entered the drain state. Refused there, the response of an
+  outstanding load misses its entry, and the flush answers the load with an
+  error. The rule: a lookup hits in the drain state as in the run state, and
+  the drain state waits for it (specification case S1).
 
 Replay read path (``replay_sample_after_start``, ``replay_read_one_cycle_early``, ``replay_stop_read_early``)
   Sampling the replay slot after the replay-start edge (from the advanced send

@@ -8,6 +8,7 @@ const
   BUG_NO_FORWARD : false;
   BUG_FORWARD_WAITING_ONLY : false;
   BUG_FORWARD_WRITTEN_ONLY : false;
+  BUG_LOOKUP_RUN_ONLY : false;
 
 type
   tag_t : 0..TAGS-1;
@@ -228,8 +229,8 @@ ruleset flush_in : boolean; lookup_in : 0..TAGS; choose_in : 0..DESTS; ready_in 
     endif;
 
     lookup_hit := false;
-    if lookup_data_valid & state = RUN then
-      lookup_hit := read_data.valid & tag_used[lookup_data_tag];
+    if lookup_data_valid & (state = RUN | state = DRAIN) then
+      lookup_hit := (state = RUN | !BUG_LOOKUP_RUN_ONLY) & read_data.valid & tag_used[lookup_data_tag];
       if lookup_data_owned & !lookup_hit then
         error "the response of an outstanding load misses its ledger entry";
       endif;

@@ -100,6 +100,11 @@ SOURCE_ledger_6_apart_forward_written_only = $(LEDGER)
 EXPECT_ledger_6_apart_forward_written_only = invariant "destination counts conserved at clean states" failed
 SET_ledger_6_apart_forward_written_only = LOOKUP_CYCLES=6 BUG_FORWARD_WRITTEN_ONLY=true
 
+MODEL_RUNS += ledger_lookup_run_only
+SOURCE_ledger_lookup_run_only = $(LEDGER)
+EXPECT_ledger_lookup_run_only = the response of an outstanding load misses its ledger entry
+SET_ledger_lookup_run_only = BUG_LOOKUP_RUN_ONLY=true
+
 # replay pipeline model
 REPLAY = model/replay_pipeline.m
 MODEL_RUNS += replay_pipeline

@@ -345,8 +345,10 @@ module link_ledger
 
   assign unused_word_bits = {sram_read_data[30:23], sram_read_data[7:5]};
 
-  // the bitmap refuses a second response for a tag whose retire write is still queued
-  assign lookup_hit = lookup_data_valid && state == RUN && sram_read_data[31] && tag_used[lookup_data_tag];
+  // The bitmap refuses a second response for a tag whose retire write is still queued.
+  // A lookup in flight when a restart begins finishes in DRAIN, which waits for it.
+  assign lookup_hit = lookup_data_valid && (state == RUN || state == DRAIN) && sram_read_data[31]
+                      && tag_used[lookup_data_tag];
 
   // The lookup stages load only while a lookup is in flight. Their tags still
   // equal an ungated stage's, and lookup_node and lookup_tag are read only

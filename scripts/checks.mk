@@ -54,7 +54,7 @@ level_spef = $(or $($(1)_SPEF_$(2)),$(CHECKS_BUILD)/parasitics/$(call level_name
 level_netlist = $(if $($(1)_SPEF_$(2)),$($(1)_NETLIST),$(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).v)
 level_kind = $(if $($(1)_SPEF_$(2)),read from $(notdir $($(1)_SPEF_$(2))),$$(cat $(CHECKS_BUILD)/parasitics/$(call level_name,$(1)).spef.kind))
 
-.PHONY: checks-force own-checks flat-timing path-classes clock-report hold-buffers scan-shift xcheck \
+.PHONY: checks-force own-checks flat-timing path-classes clock-report hold-buffers scan-shift scan-chains-case xcheck \
   flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case
 checks-force:
 
@@ -166,6 +166,7 @@ SIM_MODELS = $(foreach macro,$(CHECK_SRAMS),$(KIT_SRAMS)/verilog/$(macro).v) \
 define scan_trace
 DATABASE=$(1) CHAINS=$(2)/$(basename $(notdir $(1))).chains NETLIST=$(2)/$(basename $(notdir $(1))).v \
   SCAN_CHAINS=8 SCAN_LOCKUP=sg13g2_dllrq_1 PASS_CELLS="$(SCAN_PASS_CELLS)" CASE=$(3) \
+  FLOP_LIBERTY=$(firstword $(CHECK_LIBS_slow)) \
   timeout $(CHECK_TIMEOUT) $(call pnr_script,$(CHECK_SCRIPTS)/scan_chains.tcl) > $(2)/$(basename $(notdir $(1))).log 2>&1
 endef
 
@@ -277,6 +278,17 @@ scan-shift-case: $(SNAPSHOTS)
 	@$(call scan_run,$(CASES)/scan) || true
 	@$(call expect_failure,scan-shift-case,bad_scan_shift.tcl,$(CASES)/scan/scan_shift.rpt,[1-9][0-9]* mismatches)
 
+# One register of the top is taken off its chain, which is closed round it, and
+# swapped to its plain twin: the chains still trace whole, so only the count of
+# edge-triggered registers sees it.
+scan-chains-case: $(SNAPSHOTS)
+	@rm -rf $(CASES)/chains && mkdir -p $(CASES)/chains
+	@$(call scan_trace,$(CHECKS_BUILD)/snapshot/link_top.odb,$(CASES)/chains,$(CHECK_CASES)/bad_scan_plain.tcl) || true
+	@{ grep -h -e '^registers' -e '^FAIL' $(CASES)/chains/link_top.chains; \
+	  if grep -q '^FAIL' $(CASES)/chains/link_top.chains; then echo "scan chains: FAIL"; else echo "scan chains: PASS"; fi; } \
+	  > $(CASES)/chains/chains.rpt 2>&1 || true
+	@$(call expect_failure,scan-chains-case,bad_scan_plain.tcl,$(CASES)/chains/chains.rpt,1 registers are on no chain)
+
 xcheck-case:
 	@rm -rf $(CASES)/xcheck && mkdir -p $(CASES)/xcheck
 	@tclsh $(CHECK_CASES)/bad_xcheck.tcl $(CHECKS_ROOT)/rtl/link_input_stage.sv $(CASES)/xcheck/link_input_stage.sv
@@ -285,7 +297,7 @@ xcheck-case:
 
 # every check and every case, each run to its end
 OWN_CHECKS = flat-timing clock-report hold-buffers scan-shift xcheck tm2-spacing \
-  flat-timing-case clock-report-case hold-buffers-case scan-shift-case xcheck-case tm2-spacing-case
+  flat-timing-case clock-report-case hold-buffers-case scan-shift-case scan-chains-case xcheck-case tm2-spacing-case
 $(OWN_CHECKS) $(SNAPSHOTS) $(PARASITICS) $(FLAT_REPORTS): TOOL_THREADS = $(CHECK_THREADS)
 own-checks:
 	@failed=""; \

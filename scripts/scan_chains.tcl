@@ -1,4 +1,21 @@
 set chains $::env(SCAN_CHAINS)
+
+# edge-triggered cells of the kit: every cell with an ff group in its Liberty
+set flop_masters {}
+set channel [open $::env(FLOP_LIBERTY)]
+set cell ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+    set cell $name
+  } elseif {[regexp {^\s*ff\s*\(} $line] && $cell ne "" && $cell ni $flop_masters} {
+    lappend flop_masters $cell
+  }
+}
+close $channel
+if {![llength $flop_masters]} {
+  puts "FAIL no edge-triggered cell found in $::env(FLOP_LIBERTY)"
+  exit 1
+}
 set passing $::env(PASS_CELLS)
 set lockup $::env(SCAN_LOCKUP)
 set failures {}
@@ -124,6 +141,7 @@ proc output_net {inst pin} {
 }
 
 set chain_totals {}
+set chained [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set start [$block findBTerm "scan_in\[$chain\]"]
   if {$start eq "NULL" || [$start getNet] eq "NULL"} {
@@ -147,6 +165,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     switch [lindex $stop 0] {
       register {
         incr registers
+        dict set chained [[lindex $stop 1] getName] $chain
         set net [output_net [lindex $stop 1] Q]
       }
       latch {
@@ -177,18 +196,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "$design chain $chain: segments $segments, inverted $inverted, ends at $end"
 }
 
-# every register with a scan input on a chain, the spare flip-flops aside
-set scan_registers 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![string match "spare_*" [$inst getName]]} {
-    incr scan_registers
+# Every edge-triggered register on a chain, the spare flip-flops aside, scan
+# register or not: a plain flip-flop left by a repair has no scan pins at all.
+set registers_total 0
+set off_chain {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ni $flop_masters || [string match "spare_*" $name]} {
+    continue
+  }
+  incr registers_total
+  if {![dict exists $chained $name]} {
+    lappend off_chain "$name ([[$inst getMaster] getName])"
   }
 }
-set chained [tcl::mathop::+ {*}$chain_totals]
-puts $output "registers $scan_registers on chains $chained"
-puts "$design: $scan_registers registers with a scan input, $chained on the chains"
-if {$chained != $scan_registers} {
-  lappend failures "[expr {$scan_registers - $chained}] registers with a scan input are on no chain"
+set on_chains [tcl::mathop::+ {*}$chain_totals]
+puts $output "registers $registers_total on chains $on_chains"
+puts "$design: $registers_total edge-triggered registers besides the spares, $on_chains on the chains"
+if {[llength $off_chain]} {
+  lappend failures "[llength $off_chain] registers are on no chain: [join $off_chain {, }]"
+}
+if {[dict size $chained] != $on_chains} {
+  lappend failures "[expr {$on_chains - [dict size $chained]}] registers stand on the chains twice"
 }
 
 foreach failure $failures {

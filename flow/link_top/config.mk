@@ -41,7 +41,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_fastroute.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SCAN_CHAINS = 8
-export SCAN_SWAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+export SCAN_SWAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 
 # placement

@@ -35,6 +35,18 @@ foreach inst [$block getInsts] {
     lappend registers [list $inst {*}[centre $inst]]
   }
 }
+# A flip-flop without a scan twin in SCAN_SWAP would stay off every chain.
+set plain_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+    lappend plain_registers "[$inst getName] ([$master getName])"
+  }
+}
+if {[llength $plain_registers]} {
+  utl::error FLW 827 "[llength $plain_registers] registers have no scan twin: [join [lrange $plain_registers 0 9] {, }]"
+}
+
 set registers [lsort -integer -index 1 $registers]
 set count [llength $registers]
 utl::report "Scan stitch: $count registers in $chains chains"

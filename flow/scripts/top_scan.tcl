@@ -70,6 +70,18 @@ foreach name [lmap inst [$block getInsts] {$inst getName}] {
     lappend registers [list $inst {*}[top_scan_centre $inst]]
   }
 }
+# A flip-flop without a scan twin in SCAN_SWAP would stay off every chain.
+set plain_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+    lappend plain_registers "[$inst getName] ([$master getName])"
+  }
+}
+if {[llength $plain_registers]} {
+  utl::error FLW 826 "[llength $plain_registers] registers have no scan twin: [join [lrange $plain_registers 0 9] {, }]"
+}
+
 # Nets of the divided clock: the clock mux's output and every gated net below it.
 # Its registers end each band, so that each chain crosses from clk_core to clk_axi once.
 set clock_mux [$block findInst u_clock_divider.u_clock_mux.u_cell]

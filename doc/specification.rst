@@ -932,10 +932,13 @@ Output stage depth
 The arbiter reserves an output-stage entry when it grants and releases it when
 the beat leaves on the pins. A beat granted at edge 1 is on the partition's
 output at edge 3, in the pair register at edge 4 and in the head at edge 5,
-and leaves at edge 6, from which its entry can be granted again. Each entry
-is therefore held 5 cycles. Four ports at one frame per 8 cycles, all of one
-class, need 0.5 beats per cycle. Two entries would pass 0.4, and the four
-built (the head register and three entries behind it) pass 0.8.
+and leaves at edge 6. Its entry can be granted again from edge 7, so each
+entry is held 6 cycles. Four ports at one frame per 8 cycles, all of one
+class, need 0.5 beats per cycle. Two entries would pass 0.33, and the four
+built (the head register and three entries behind it) pass 0.67. After a long
+stall of ``fab_out_req`` with every port's request buffer full and no
+response waiting, the beats leave at edges R to R+3, R+6 to R+9, R+12 to R+15
+and so on, where R is the first edge that samples ``fab_out_req_ready`` high.
 
 Deskew depth and lane lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -253,9 +253,10 @@ The chip's own drop up to the straps is not part of these shares and belongs
 to the chip's budget.
 
 Chip straps on TopMetal2 next to the block's must keep the kit's rule
-TM2.bR: two TopMetal2 lines wider than 5 um that run side by side for over
-50 um stand at least 5 um apart. The block's own straps keep 20 um between
-them.
+TM2.bR: two TopMetal2 lines that run side by side for over 50 um stand at
+least 5 um apart where one of them is wider than 5 um. The block's straps are
+10 um wide, so the rule applies to every chip line that runs beside one of
+them, narrow ones included. The block's own straps keep 20 um between them.
 
 Power
 -----

@@ -179,7 +179,7 @@ where the row does not name it. The runs are listed in `runs/runs.csv`.
 | hold buffers | under 8% of cell area | partition 4.30%, top 6.02% | 8b3dfe4, oc-13 |
 | static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.033%, top 0.23% | 8b3dfe4, so-16, lt-so-15 |
 | DRC, LVS, antennas | clean | clean at both levels; the kit's extra DRC rules at the top (release 1.2): 0 markers in every deck that ended, the latch-up rules LU.c and LU.c1 stopped after 5 hours without a verdict (`runs/release.rst`) | 8b3dfe4, so-16, lt-so-15; bd4c4dc, lt-xdrc-7 |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | 82 wide lines, none closer | 8b3dfe4, oc-13 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines side by side over 50 um where one is wider than 5 um | 82 wide lines, none closer | 8b3dfe4, oc-13 |
 | size | partition 17,000 cells, top 15,000 | partition 16,809, top 22,254 (synthesis of the 1.3.1 RTL; release 1.3: 16,865 and 22,288) | 8b3dfe4, so-16, lt-so-15 |
 | coverage | 90% of lines and branches | top 99.8% / 98.6%, partition 99.8% / 98.1% | 8b3dfe4, so-16, lt-so-15 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 / 20, top 29 / 18 (release 1.3: 30 / 20 and 29 / 19, rel-11; the attempt rel-12, with the same RTL and bench, caught 29 / 19) | 8b3dfe4, so-16, lt-so-15 |

@@ -52,11 +52,12 @@ which a case was first seen covered.
        checked (passes)
    * - R2
      - Four ports each deliver a store every 8 cycles, 0.5 beats per cycle.
-       A two-entry output stage holds each entry about 5 cycles from grant to
-       exit and passes only 0.4, so the response buffers overflow and replay.
+       A two-entry output stage holds each entry 6 cycles from grant to
+       release and passes only 0.33, so the response buffers overflow and
+       replay.
      - serious
      - Four-entry output stages, with the arbiter counting granted beats in
-       flight (0.8 beats per cycle).
+       flight (0.67 beats per cycle).
      - ``+test=stores``: ``store_interval_cycles`` 8.00;
        ``+test=workload``: ``frame_interval_cycles`` 8.00;
        ``+test=responses``: ``response_interval_cycles`` 8.00 (all pass)

@@ -366,7 +366,9 @@ before that edge. The register changes at the ``clk_core`` edge that is this
 at the first rising edge ``E`` of ``clk_axi`` after the edge that accepted its
 address, provided that ``axi_rvalid`` was low before ``E``. ``axi_rvalid``
 rises at ``E`` with the value that the register held in the ``clk_core`` cycle
-that ends one ``clk_core`` period before ``E``. A write that takes effect at
+that ends one ``clk_core`` period before ``E``, except for a read caught by
+the stop of ``clk_axi`` in a core reset (:doc:`specification`, Reset of one
+domain alone). A write that takes effect at
 ``E`` is therefore not seen by that read, and one that took effect at the
 previous ``clk_axi`` edge is.
 

@@ -643,11 +643,17 @@ its duration without clearing it. A write whose address and data were both
 held when the configuration registers entered reset takes effect at the first
 ``clk_axi`` edge after the restart, on top of the reset values, and is
 answered OKAY. A write that took effect at the last ``clk_axi`` edge before
-the stop is cleared by the reset and is still answered OKAY. Reads of
-core-domain registers (``POOL_USED``, ``ROUTE_DROPS``, ``STATUS_PORTn``)
-completing after the restart return values sampled after the reset asserted,
-so reset values or later. On the links, each port drives idle words and sends
-nothing until it has left quiesce and started the init exchange. Its far end
+the stop is cleared by the reset and is still answered OKAY. A read that
+would have completed at the first ``clk_axi`` edge lost to the stop completes
+at the first ``clk_axi`` edge after the restart, with the value that its
+register held in the ``clk_core`` cycle after the last ``clk_axi`` edge before
+the stop. A configuration register or route entry then returns its value from
+before the reset (or that of a write that took effect at that edge), or its
+reset value where the configuration registers had already entered reset in
+that cycle. A core-domain register (``POOL_USED``, ``ROUTE_DROPS``,
+``STATUS_PORTn``) returns a value sampled after the reset asserted. On the
+links, each port drives idle words and sends nothing until it has left
+quiesce and started the init exchange. Its far end
 loses lane lock after 256 cycles without a slot start, or receives an init
 with the ack flag clear, and restarts too. Loads that the local fabric issued
 before the reset are never answered, and responses to loads that the block

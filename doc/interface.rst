@@ -461,7 +461,11 @@ ledger, link tag       two responses with one link tag               the first r
                                                                      the second finds no outstanding load and is
                                                                      discarded and counted (status counter 6)
 route table entry      an AXI write and a dispatch lookup of the     the lookup sees the old entry; lookups in
-                       same entry in one cycle                       later cycles see the new one
+                       same entry in one cycle                       later cycles see the new one. A beat reads
+                                                                     its entry as it moves from the head of the
+                                                                     ``fab_in_req`` input stage into the lookup
+                                                                     stage, so a beat that waits at the head
+                                                                     uses an entry written while it waited
 shared credit pool     a load taking a credit and a response         both take effect and ``POOL_USED`` is
                        returning one in one cycle                    unchanged; the take is judged against the
                                                                      count before the return

@@ -67,8 +67,12 @@ replay runs and no ack makes progress. It restarts from 0 on ack progress, on
 each replay trigger, while a replay runs and while the window is empty. The
 timeout triggers a replay in the cycle after the timer reaches
 ``cfg_replay_timeout``, and a nack triggers one in the cycle in which its
-frame passes the CRC compare. The
-trigger that follows ``cfg_down_limit`` consecutive replays without ack
+frame passes the CRC compare. A frame sent into an empty window is counted
+from the cycle in which its preamble is on the lane output, so without an ack
+the timeout replay's preamble follows that preamble by
+``cfg_replay_timeout`` + 4 cycles, or later where a slot is then in progress.
+
+The trigger that follows ``cfg_down_limit`` consecutive replays without ack
 progress starts no replay and takes the link down instead. With
 ``cfg_down_limit`` at 0 the first trigger takes it down.
 

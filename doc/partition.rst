@@ -73,8 +73,11 @@ the timeout replay's preamble follows that preamble by
 ``cfg_replay_timeout`` + 4 cycles, or later where a slot is then in progress.
 
 The trigger that follows ``cfg_down_limit`` consecutive replays without ack
-progress starts no replay and takes the link down instead. With
-``cfg_down_limit`` at 0 the first trigger takes it down.
+progress starts no replay and takes the link down instead. A trigger in a
+cycle in which an ack makes progress starts a replay, and that replay counts
+as the first without progress, also where the ack leaves it nothing to send.
+With ``cfg_down_limit`` at 0 every trigger without ack progress takes the
+link down.
 
 The cycle counts of the receive and transmit pipelines, from the lane input to
 the receive bus and from a replay start to the lane output, are fixed in

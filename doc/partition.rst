@@ -95,6 +95,9 @@ state      action
 quiesce    entered after the core reset, and from up on losing lane lock, on
            an init frame with its ack flag clear, and on the replay trigger
            that follows ``cfg_down_limit`` replays without ack progress.
+           After that trigger the port leaves up at the second edge after
+           the trigger's cycle, so a frame that the transmitter chooses in
+           the trigger's cycle or the next is still sent.
            A slot in progress is finished, and then only idle words are sent.
            Every frame from the link is ignored, init frames included, so the
            init ack flag reflects only inits received after quiesce ended.

@@ -250,10 +250,12 @@ exactly ``LEDGER_LATENCY`` (3) cycles after it is asked.
 After a core reset the ledger writes words 0 to 135, one per cycle, before
 the port returns its first transmit credit. On a restart from up it waits for
 its pipeline to empty, so that a lookup already asked still hits and retires
-its entry, reads words 0 to 127 in turn, answers each valid entry
-with an error response to the fabric (through the response buffer, ahead of
-loads refused from the transmit queue) and clears it, and then clears words
-128 to 135.
+its entry. It then reads words 0 to 127 in turn, answers each valid entry
+with an error response to the fabric through the response buffer and clears
+it, and then clears words 128 to 135. Loads refused from the transmit queue
+are answered through the same buffer. In a cycle in which both kinds of error
+response wait, the flush's goes first. Otherwise the two kinds interleave,
+and their order is free.
 
 Frame choice in the transmitter, highest first: a replay in progress, an init
 frame (in init, once the idle gap has passed), a response, a request with a link credit and, for a load, a

@@ -175,7 +175,10 @@ The block relies on the fabric for these rules.
   one frame every 8 cycles on every port (:doc:`interface`, Top ports). In
   random port order the slowest port sends new frames at a lower rate, which
   the testbench run ``+test=random_order`` measures in sign-off's bench step
-  and bounds at 11.75 cycles per frame (table below).
+  and bounds at 11.75 cycles per frame (table below). The bound holds only
+  under that run's answer times, lane latency and skew, traffic mix and
+  window, which the interface gives. Under other conditions the rate in
+  random port order depends on them and is not bounded.
 * Accept every response on ``fab_out_rsp``. Its ready must not wait on any
   request channel, because the shared pool has already covered each response.
 * Answer every load received on ``fab_out_req`` with exactly one load or error

@@ -288,17 +288,22 @@ beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating) and
 takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered
 (:doc:`specification`, Sustained rate).
 
-In random port order the slowest port sends a new frame every 10.84 cycles
-(``random_order_frame_interval_cycles`` of the testbench run
-``+test=random_order`` in the sign-off of both levels at commit bd4c4dc, runs
-``so-13`` and ``lt-so-12``, with loads and stores alternating on every port as
-in the sustained workload; the same figure as at commits c844d93 and
-049fd0e). ``fab_in_req`` has a single input
-stage for all four ports, and the top holds two transmit credits per port and
-class. A beat for a port whose two credits are taken waits at the head of the
-channel and holds up the beats behind it for the other ports, so their
-transmitters idle. Over seeds 1 to 1000 the figure lies between 9.58 and 11.58
-cycles. Each port still delivers a new frame from its link every 8 cycles.
+In random port order the ports send at a lower rate. ``fab_in_req`` has a
+single input stage for all four ports, and the top holds two transmit credits
+per port and class. A beat for a port whose two credits are taken waits at the
+head of the channel and holds up the beats behind it for the other ports, so
+their transmitters idle. The testbench run ``+test=random_order`` offers each
+beat to a port drawn at random, with loads and stores alternating on every
+port in both directions, the far ends answering each load 6 cycles after they
+take it, the local fabric answering each load 4 cycles after it takes it and
+taking every beat when offered, and the PHY latency (4 cycles each way) and
+the skew of the receive lanes (up to 6 words) at their limits. Over a window
+of 2,000 cycles taken after 400 cycles of traffic, the slowest port sends a
+new frame every 9.58 to 11.58 cycles over seeds 1 to 1000
+(``random_order_frame_interval_cycles``, mean 10.42, run ``doc-14-2``), and
+the testbench bounds the figure at 11.75. Under other conditions the rate in
+random port order depends on them and is not bounded. Each port still delivers
+a new frame from its link every 8 cycles.
 
 Registers
 ---------

@@ -116,16 +116,26 @@ when the local fabric offers its beats on ``fab_in_req`` to the ports in turn
 (two beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating)
 and takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered. The
 testbench measures this workload as ``frame_interval_cycles``, 8.00 in its
-``workload`` run at commit 20622e2.
+``workload`` run over seeds 1 to 1000 (run ``doc-14-3``).
 
-The rate does not hold for every order of beats. ``fab_in_req`` has one input
-stage for all four ports, and a beat for a port that holds no transmit credit
-waits at its head and holds up the beats behind it for the other ports. With
-loads and stores sent to ports drawn at random, the slowest port sends a new
-frame every 9.3 to 10.0 cycles over the testbench's runs
-(``mixed_frame_interval_cycles``, reported and not bounded, 9.53 in the
-``workload`` run at commit 20622e2). Each port still receives a new frame
-every 8 cycles. This is a known limit of the design.
+The rate does not hold for every order or mix of beats. ``fab_in_req`` has one
+input stage for all four ports, and a beat for a port that holds no transmit
+credit waits at its head and holds up the beats behind it for the other
+ports. The testbench measures two such workloads:
+
+* Ports in turn, kinds drawn at random. The beats are offered to the ports in
+  turn as above, and the kind of every frame (load or store) in both
+  directions and every answer time are drawn at random, the far ends' from 2
+  to 12 cycles and the local fabric's from 1 to 8. Over a window of 2,000
+  cycles, the slowest port sends a new frame every 9.01 to 10.60 cycles over
+  seeds 1 to 1000 (``mixed_frame_interval_cycles`` of the ``workload`` run's
+  second phase, run ``doc-14-3``). The figure is reported and not bounded.
+* Ports drawn at random, kinds alternating. Its figure, its conditions and the
+  testbench's bound are given in :doc:`interface` (Top ports).
+
+With both the ports and the kinds drawn at random the testbench measures no
+rate. In every workload above each port still receives a new frame every 8
+cycles. This is a known limit of the design.
 
 Link start and recovery
 -----------------------

@@ -380,14 +380,15 @@ which a case was first seen covered.
      - every testbench run that returns a load response, checked against the
        route's node and the fabric's tag (passes)
    * - L1
-     - Loads and stores to ports drawn at random: a beat for a port without
-       a transmit credit holds up the single ``fab_in_req`` input stage, and
-       the slowest port sends a new frame every 9.3 to 10.0 cycles.
+     - Beats offered to the ports in turn, loads and stores drawn at random:
+       a beat for a port without a transmit credit holds up the single
+       ``fab_in_req`` input stage, and the slowest port falls below one frame
+       per 8 cycles.
      - limit
      - None. The rate is stated for beats offered to the ports in turn, and
        the random mix is a known limit.
-     - ``+test=workload``: ``mixed_frame_interval_cycles`` 9.53, reported
-       and not bounded
+     - ``+test=workload``: ``mixed_frame_interval_cycles`` 9.01 to 10.60
+       over seeds 1 to 1000 (``doc-14-3``), reported and not bounded
    * - L2
      - Init frames 16 idle words apart give a unique lane alignment only up
        to a ``DESKEW_DEPTH`` of 13, and the request buffer keeps the rate at

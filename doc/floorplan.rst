@@ -419,9 +419,9 @@ TopMetal2 straps 10 um wide at a 60 um pitch, which cross and join the
 partitions' TopMetal1 pins. Every gap between the TopMetal2 straps is 20 um,
 well over the 5 um that the kit's rule TM2.bR asks between TopMetal2 lines
 that run side by side for over 50 um where one of them is wider than 5 um. A
-check after the grid step stops the top's flow where two wide TopMetal2 lines
-break that rule. It does not measure a wide line against a narrow one, which
-the top never draws, because its signals stop at TopMetal1.
+check after the grid step measures every TopMetal2 shape (special wires,
+signal wires and pins) against every one wider than 5 um, and stops the top's
+flow where a pair breaks that rule.
 
 The lane buffer row below the partitions is fed by its Metal1 rails. Each
 partition obstructs Metal1 to TopMetal1 from 3.78 um above the row, so the

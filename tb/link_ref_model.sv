@@ -467,6 +467,7 @@ package link_ref_model;
     int control_period = CONTROL_PERIOD;
     int nack_holdoff = 48;
     bit hold_tx = 0;
+    int tx_hold_until = 0;
     bit ignore_credits = 0;
     bit check_credits = 1;
     bit check_acks = 1;
@@ -794,7 +795,8 @@ package link_ref_model;
     function bit choose_frame(output link_frame_t frame);
       frame = '0;
       slot_new = 0;
-      if (hold_tx || state == STATE_QUIESCE) begin
+      // a hold to a cycle lets a bench start the next slot in exactly that cycle
+      if (hold_tx || cycle < tx_hold_until || state == STATE_QUIESCE) begin
         return 0;
       end
       if (state == STATE_INIT) begin

@@ -50,6 +50,7 @@ package link_top_model;
     int max_admitted = 0;
     int worst_load_cycles = 0;
     int answer_cycle[int];
+    logic [3:0] answer_opcode[int];
     int cycle = 0;
 
     function new();
@@ -285,6 +286,7 @@ package link_top_model;
         link_report::error($sformatf("fab_out_rsp carries opcode %0d", header.opcode));
       end
       answer_cycle[key] = cycle;
+      answer_opcode[key] = header.opcode;
       if (cycle - load.issued > worst_load_cycles) begin
         worst_load_cycles = cycle - load.issued;
       end

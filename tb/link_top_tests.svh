@@ -1113,9 +1113,377 @@
     end
     drain(3000, "stray init");
 
+    restart_lookups();
+
     traffic(600, 50, 50);
     drain(3000, "after restarts");
     check_pool_idle("restart");
+  endtask
+
+  // lookups at a link restart
+  // With DOWN_LIMIT at 0 the first replay trigger takes the link down, and the ledger starts to
+  // drain while a response taken in that cycle or the next is still looked up. Such a response
+  // must leave on fab_out_rsp with its data, and its load must get no error response. A response
+  // compared once the port is in quiesce is ignored, and the flush answers its load with an
+  // error. Neither is counted in status counters 2, 5 or 6, and the trigger starts no replay.
+  localparam int LOOKUP_TIMEOUT = 100;
+  localparam int CRC_WORD = 6;
+  localparam int COMPARE_AFTER_WORD6 = 4;
+  localparam int PREAMBLE_AFTER_TRIGGER = 3;
+  localparam int LOOKUP_COUNTERS[4] = '{STATUS_RX_CRC, STATUS_REPLAYS, STATUS_DROPS, STATUS_DISCARDS};
+
+  task automatic lookup_counters(int port, output int values[4]);
+    for (int i = 0; i < 4; i++) begin
+      read_status(LOOKUP_COUNTERS[i]);
+      values[i] = status_value[port];
+    end
+  endtask
+
+  // a load through one port, held by the far fabric until released; the far end has acknowledged
+  // it, so the port's window is empty
+  task automatic held_load(int port, logic [6:0] fabric_tag, output int key, output logic [6:0] link_tag,
+                           input string step);
+    link_endpoint far;
+    int waited;
+    far = partners[port];
+    key = -1;
+    link_tag = '0;
+    far.rsp_hold_until = cycle + 100000;
+    requester.force_beat(OP_LOAD, node_for(port, int'(fabric_tag) % DESTS), fabric_tag);
+    waited = 0;
+    while (far.far_pending.size() == 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) begin
+        link_report::error($sformatf("%s: the load never reached far end %0d", step, port));
+        return;
+      end
+    end
+    link_tag = far.far_pending[0].frame.header.tag;
+    foreach (board.loads[other]) begin
+      if (board.loads[other].routed && board.loads[other].port == port) begin
+        key = other;
+      end
+    end
+    // the far end's last frame carries its ack and has passed the port's compare
+    waited = 0;
+    while (far.last_ack_out != far.expected[5:0] || far.since_frame < 4 * SLOT_WORDS) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) begin
+        link_report::error($sformatf("%s: far end %0d did not acknowledge the load", step, port));
+        return;
+      end
+    end
+  endtask
+
+  // the cycle in which word 6 of one far-end frame is on the port's latest lane input
+  task automatic frame_word6(int port, int serial, output int word6);
+    int waited;
+    probe_serial[port] = serial;
+    for (int lane = 0; lane < 4; lane++) begin
+      probe_lane_cycle[port][lane] = -1;
+    end
+    word6 = -1;
+    for (waited = 0; waited < 4 * SLOT_WORDS; waited++) begin
+      @(posedge clk_core);
+    end
+    probe_serial[port] = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (probe_lane_cycle[port][lane] < 0) begin
+        word6 = -1;
+        return;
+      end
+      if (probe_lane_cycle[port][lane] > word6) begin
+        word6 = probe_lane_cycle[port][lane];
+      end
+    end
+  endtask
+
+  // the cycle in which the port's frame with number seq first leaves on its lane output after
+  // the call, as the far end receives it
+  task automatic frame_leaves(int port, logic [11:0] seq, int limit, output int pin);
+    link_endpoint far;
+    int waited;
+    far = partners[port];
+    pin = -1;
+    far.watch_seq = seq;
+    far.watch_from = cycle;
+    far.watch_cycle = -1;
+    waited = 0;
+    while (far.watch_cycle < 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    far.watch_from = -1;
+    if (far.watch_cycle >= 0) begin
+      pin = far.watch_cycle - from_dut[port].latency;
+    end
+  endtask
+
+  // the answer to the held load and the counters, once the link is up again
+  task automatic lookup_outcome(int port, int key, bit taken, int counters_before[4], int restarts_before,
+                                string step);
+    int waited;
+    int counters_after[4];
+    // the far end is still up until it sees the port's init or loses its lock
+    waited = 0;
+    while (partners[port].stat_restarts == restarts_before && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (partners[port].stat_restarts == restarts_before) begin
+      link_report::error($sformatf("%s: far end %0d saw no restart of the link", step, port));
+    end
+    wait_links(4'(1 << port), 3000, step);
+    waited = 0;
+    while (!board.answer_opcode.exists(key) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!board.answer_opcode.exists(key)) begin
+      link_report::error($sformatf("%s: the load through port %0d was never answered", step, port));
+    end else if (taken && board.answer_opcode[key] != OP_LOAD_RSP) begin
+      link_report::error($sformatf("%s: the load through port %0d was answered with %s, expected its load response",
+                                   step, port, opcode_name(board.answer_opcode[key])));
+    end else if (!taken && board.answer_opcode[key] != OP_ERROR_RSP) begin
+      link_report::error($sformatf("%s: the load through port %0d was answered with %s, expected the flush's error response",
+                                   step, port, opcode_name(board.answer_opcode[key])));
+    end
+    lookup_counters(port, counters_after);
+    for (int i = 0; i < 4; i++) begin
+      if (counters_after[i] != counters_before[i]) begin
+        link_report::error($sformatf("%s: port %0d status counter %0d moved by %0d, expected no change", step, port,
+                                     LOOKUP_COUNTERS[i], counters_after[i] - counters_before[i]));
+      end
+    end
+  endtask
+
+  task automatic expect_link_down(int port, string step);
+    read_status(STATUS_LINK);
+    if (status_value[port][2:1] != 2'b10) begin
+      link_report::error($sformatf("%s: port %0d link state %b after the trigger, expected down and not up", step,
+                                   port, status_value[port][2:0]));
+    end
+  endtask
+
+  // The far end loses the first of two stores and puts its nack on the load response, the next
+  // frame in sequence. The nack lies in the window and makes no progress, so it is the trigger in
+  // the response's compare cycle. The replay timeout, at 1024 cycles, cannot come first.
+  task automatic nack_on_response(int port);
+    link_endpoint far;
+    string step;
+    int key;
+    logic [6:0] link_tag;
+    int counters_before[4];
+    int rx_new_before;
+    int restarts_before;
+    logic [11:0] lost_seq;
+    logic [11:0] response_seq;
+    int serial;
+    int word6;
+    int waited;
+    far = partners[port];
+    step = "nack on a response";
+    lookup_counters(port, counters_before);
+    held_load(port, 7'd101, key, link_tag, step);
+
+    far.hold_tx = 1;
+    far.plan_fault(1, FAULT_DROP, 1 << OP_STORE, 0, 0, 0);
+    lost_seq = far.expected;
+    requester.force_beat(OP_STORE, node_for(port, 1), 7'd0);
+    while (requester.valid) begin
+      @(posedge clk_core);
+    end
+    requester.force_beat(OP_STORE, node_for(port, 2), 7'd0);
+    waited = 0;
+    while (!far.send_nack && waited < 300) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!far.send_nack) begin
+      link_report::error($sformatf("%s: far end %0d saw no store after the lost one", step, port));
+      far.hold_tx = 0;
+      return;
+    end
+    far.rsp_hold_until = 0;
+    while (far.rsp_q.size() == 0) begin
+      @(posedge clk_core);
+    end
+
+    rx_new_before = far.stat_rx_new;
+    restarts_before = far.stat_restarts;
+    far.hold_tx = 0;
+    @(posedge clk_core);
+    @(posedge clk_core);
+    response_seq = far.next_seq - 12'd1;
+    if (far.slot_opcode != OP_LOAD_RSP || !far.last_nack_out || far.last_ack_out != lost_seq[5:0]) begin
+      link_report::error($sformatf("%s: far end %0d sent %s ack %0d nack %0d, expected the load response with nack %0d",
+                                   step, port, opcode_name(far.slot_opcode), far.last_ack_out, far.last_nack_out,
+                                   lost_seq[5:0]));
+    end
+    serial = far.slot_serial;
+    frame_word6(port, serial, word6);
+    if (word6 < 0) begin
+      link_report::error($sformatf("%s: word 6 of the response never reached every lane of port %0d", step, port));
+    end
+    expect_link_down(port, step);
+    // a replay would resend the lost store, which the far end would take as new
+    if (far.stat_rx_new != rx_new_before || far.expected != lost_seq) begin
+      link_report::error($sformatf("%s: port %0d resent the nacked store instead of taking the link down", step,
+                                   port));
+    end
+    link_report::note($sformatf("%s: port %0d link tag %0d response %0d compared in cycle %0d, far end's window from %0d",
+                                step, port, link_tag, response_seq, word6 + COMPARE_AFTER_WORD6, far.oldest));
+    lookup_outcome(port, key, 1, counters_before, restarts_before, step);
+  endtask
+
+  // The replay timeout of a lone frame, from its preamble at the lane output to the trigger, seen
+  // through the replay that it starts with the transmitter idle. The replay's preamble is on the
+  // lane output 3 cycles after its trigger (Nack to replay), and the delay is taken as it runs.
+  task automatic timeout_delay(int port, output int delay);
+    link_endpoint far;
+    string step;
+    logic [11:0] seq;
+    int sent_pin;
+    int replay_pin;
+    int waited;
+    far = partners[port];
+    step = "timeout delay";
+    delay = -1;
+    far.ack_hold = 1;
+    far.held_ack = far.expected[5:0];
+    seq = far.expected;
+    requester.force_beat(OP_STORE, node_for(port, 3), 7'd0);
+    frame_leaves(port, seq, 200, sent_pin);
+    frame_leaves(port, seq, LOOKUP_TIMEOUT + 200, replay_pin);
+    far.ack_hold = 0;
+    far.ack_request = 1;
+    if (sent_pin < 0 || replay_pin < 0) begin
+      link_report::error($sformatf("%s: port %0d store sent at %0d, replayed at %0d", step, port, sent_pin,
+                                   replay_pin));
+      return;
+    end
+    foreach (tx_slot_start[port][i]) begin
+      if (tx_slot_start[port][i] < replay_pin && tx_slot_start[port][i] >= replay_pin - SLOT_WORDS - 4) begin
+        link_report::error($sformatf("%s: port %0d sent a frame at %0d, just before the replay at %0d", step, port,
+                                     tx_slot_start[port][i], replay_pin));
+        return;
+      end
+    end
+    delay = replay_pin - PREAMBLE_AFTER_TRIGGER - sent_pin;
+    link_report::note($sformatf("%s: port %0d store at the lane output in cycle %0d, replayed from %0d, trigger %0d cycles after the store with REPLAY_TIMEOUT %0d",
+                                step, port, sent_pin, replay_pin, delay, LOOKUP_TIMEOUT));
+    waited = 0;
+    while (far.last_ack_out != far.expected[5:0] || far.since_frame < 4 * SLOT_WORDS) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) begin
+        link_report::error($sformatf("%s: far end %0d did not acknowledge the store", step, port));
+        return;
+      end
+    end
+  endtask
+
+  // The far end holds its ack, so a lone store times out, and the load response is compared shift
+  // cycles after the trigger, with the nack bit clear. The port leaves up at the end of the cycle
+  // after the trigger, so it takes the response at shifts 0 and 1 and ignores it at 2.
+  task automatic timeout_on_response(int port, int delay, int shift);
+    link_endpoint far;
+    string step;
+    int key;
+    logic [6:0] link_tag;
+    int counters_before[4];
+    int restarts_before;
+    logic [11:0] seq;
+    int sent_pin;
+    int trigger;
+    int lane_delay;
+    int slot_start;
+    int word6;
+    far = partners[port];
+    step = $sformatf("timeout, response %0d cycles after the trigger", shift);
+    lookup_counters(port, counters_before);
+    held_load(port, 7'(104 + shift), key, link_tag, step);
+    // an ignored response leaves the load to the flush's error response
+    if (shift >= 2 && key >= 0) begin
+      board.loads[key].at_risk = 1;
+    end
+
+    restarts_before = far.stat_restarts;
+    far.ack_hold = 1;
+    far.held_ack = far.expected[5:0];
+    seq = far.expected;
+    requester.force_beat(OP_STORE, node_for(port, 4), 7'd0);
+    frame_leaves(port, seq, 200, sent_pin);
+    if (sent_pin < 0) begin
+      link_report::error($sformatf("%s: port %0d sent no store", step, port));
+      far.ack_hold = 0;
+      return;
+    end
+
+    // slot start for a compare in the trigger's cycle plus shift
+    trigger = sent_pin + delay;
+    lane_delay = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (to_dut[port].delay_of(lane) > lane_delay) begin
+        lane_delay = to_dut[port].delay_of(lane);
+      end
+    end
+    slot_start = trigger + shift - COMPARE_AFTER_WORD6 - CRC_WORD - lane_delay;
+    if (slot_start - cycle < 2 * SLOT_WORDS) begin
+      link_report::error($sformatf("%s: port %0d trigger at %0d leaves no time for the response", step, port,
+                                   trigger));
+      far.ack_hold = 0;
+      return;
+    end
+    far.tx_hold_until = slot_start;
+    far.rsp_hold_until = 0;
+    while (cycle < slot_start + 2) begin
+      @(posedge clk_core);
+    end
+    far.ack_hold = 0;
+    if (far.slot_opcode != OP_LOAD_RSP) begin
+      link_report::error($sformatf("%s: far end %0d sent %s, expected the load response", step, port,
+                                   opcode_name(far.slot_opcode)));
+    end
+    frame_word6(port, far.slot_serial, word6);
+    if (word6 < 0 || word6 + COMPARE_AFTER_WORD6 != trigger + shift) begin
+      link_report::error($sformatf("%s: port %0d compared the response in cycle %0d, expected %0d with the trigger in %0d",
+                                   step, port, word6 + COMPARE_AFTER_WORD6, trigger + shift, trigger));
+    end
+    expect_link_down(port, step);
+    link_report::note($sformatf("%s: port %0d link tag %0d, store at the lane output in %0d, trigger %0d, response compared in %0d, far end's window from %0d",
+                                step, port, link_tag, sent_pin, trigger, word6 + COMPARE_AFTER_WORD6, far.oldest));
+    lookup_outcome(port, key, shift <= 1, counters_before, restarts_before, step);
+  endtask
+
+  task automatic restart_lookups();
+    int delay;
+    requester.enable = 0;
+    reg_write(REG_DOWN_LIMIT, 32'd0);
+    nack_on_response(1);
+    reg_write(REG_REPLAY_TIMEOUT, 32'(LOOKUP_TIMEOUT));
+    reg_write(REG_DOWN_LIMIT, 32'd8);
+    timeout_delay(2, delay);
+    if (delay >= 0) begin
+      reg_write(REG_DOWN_LIMIT, 32'd0);
+      for (int shift = 0; shift <= 2; shift++) begin
+        timeout_on_response(2, delay, shift);
+      end
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+    reg_write(REG_DOWN_LIMIT, 32'd8);
+    requester.port_mask = 4'hF;
+    requester.paired = 1;
+    requester.remaining = -1;
+    drain(3000, "lookups at a restart");
+  endtask
+
+  task automatic test_restart_lookup();
+    start();
+    restart_lookups();
+    check_pool_idle("lookups at a restart");
   endtask
 
   // a dead link leaves the others at full rate; link down after replays without progress
@@ -2088,6 +2456,7 @@
       "routes": test_routes();
       "random_order": test_random_order();
       "fabric_latency": test_fabric_latency();
+      "restart_lookup": test_restart_lookup();
       default: begin
         failure_reason = $sformatf("unknown test %s", name);
       end

@@ -212,8 +212,9 @@ status_select   counter (32 bits, wraps, cleared by the core reset)
                 CRC and a reserved opcode
 3               headers sent with the nack bit set, repeats and replayed
                 frames included
-4               replays started; the trigger that takes the link down
-                starts none and is not counted
+4               replays started, one with nothing left to send included;
+                the trigger that takes the link down starts none and is not
+                counted
 5               numbered frames received in order and dropped because their
                 receive buffer was full
 6               stores and responses discarded: those from the top while the

@@ -285,7 +285,9 @@ scan-chains-case: $(SNAPSHOTS)
 	@rm -rf $(CASES)/chains && mkdir -p $(CASES)/chains
 	@$(call scan_trace,$(CHECKS_BUILD)/snapshot/link_top.odb,$(CASES)/chains,$(CHECK_CASES)/bad_scan_plain.tcl) || true
 	@{ grep -h -e '^registers' -e '^FAIL' $(CASES)/chains/link_top.chains; \
-	  if grep -q '^FAIL' $(CASES)/chains/link_top.chains; then echo "scan chains: FAIL"; else echo "scan chains: PASS"; fi; } \
+	  if grep -q '^FAIL' $(CASES)/chains/link_top.chains; then echo "scan chains: FAIL"; \
+	  elif grep -q '^registers' $(CASES)/chains/link_top.chains; then echo "scan chains: PASS"; \
+	  else echo "scan chains: the trace did not finish"; fi; } \
 	  > $(CASES)/chains/chains.rpt 2>&1 || true
 	@$(call expect_failure,scan-chains-case,bad_scan_plain.tcl,$(CASES)/chains/chains.rpt,1 registers are on no chain)
 

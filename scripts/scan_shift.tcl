@@ -7,15 +7,21 @@ proc read_chains {file} {
   set lines [split [string trim [read $channel]] \n]
   close $channel
   set chains [dict create]
+  set counted 0
   foreach line $lines {
     if {[string match "FAIL *" $line]} {
       error "[file tail $file]: $line"
     }
     if {[regexp {^chain (\d+) segments (.*) inverted (\d) end (\S+)$} $line -> chain segments inverted end]} {
       dict set chains $chain [list $segments $inverted]
-    } elseif {![string match "registers *" $line]} {
+    } elseif {[string match "registers *" $line]} {
+      set counted 1
+    } else {
       error "[file tail $file]: unparsed line: $line"
     }
+  }
+  if {!$counted} {
+    error "[file tail $file]: no count of the registers on the chains, so the trace did not finish"
   }
   return $chains
 }

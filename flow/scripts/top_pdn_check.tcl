@@ -21,11 +21,12 @@ foreach net [$block getNets] {
 
 # signal wires
 set item [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   $item begin $wire
-  while {[$item next shape]} {
+  while {[$item next $shape]} {
     if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
       tm2_add signal [$net getName] [$shape getBox]
     }

@@ -14,18 +14,18 @@ link_port,bench_random_order_frame_interval_cycles,10.84
 link_port,bench_recovered_request_interval_cycles,8
 link_port,bench_response_interval_cycles,8
 link_port,bench_store_interval_cycles,8
-link_port,cell_area_um2,620452
+link_port,cell_area_um2,623949
 link_port,core_area_um2,1.54278e+06
 link_port,die_area_um2,1.57339e+06
 link_port,excepted_endpoints,0
-link_port,exceptions,6
-link_port,hold_slack_ns,0.057917
+link_port,exceptions,8
+link_port,hold_slack_ns,0.072572
 link_port,period_ns,7.5
-link_port,power_mw,19.103
-link_port,setup_slack_ns,0.445393
-link_port,synth_cells,16809
-link_port,timed_endpoints,45757
-link_port,wire_length_um,1.85876e+06
+link_port,power_mw,19.453
+link_port,setup_slack_ns,0.373391
+link_port,synth_cells,16793
+link_port,timed_endpoints,61004
+link_port,wire_length_um,1.87658e+06
 link_top,bench_duplicate_ack_cycles,32
 link_top,bench_first_refusal_cycles,152
 link_top,bench_frame_interval_cycles,8
@@ -41,15 +41,15 @@ link_top,bench_random_order_frame_interval_cycles,10.84
 link_top,bench_recovered_request_interval_cycles,8
 link_top,bench_response_interval_cycles,8
 link_top,bench_store_interval_cycles,8
-link_top,cell_area_um2,794428
+link_top,cell_area_um2,782262
 link_top,core_area_um2,9.01316e+06
 link_top,die_area_um2,9.07386e+06
 link_top,excepted_endpoints,0
-link_top,exceptions,6
-link_top,hold_slack_ns,0.101638
+link_top,exceptions,8
+link_top,hold_slack_ns,0.098914
 link_top,period_ns,7.5
-link_top,power_mw,103.053
-link_top,setup_slack_ns,0.237936
-link_top,synth_cells,22254
-link_top,timed_endpoints,59563
-link_top,wire_length_um,5.10539e+06
+link_top,power_mw,103.855
+link_top,setup_slack_ns,0.218218
+link_top,synth_cells,22271
+link_top,timed_endpoints,79420
+link_top,wire_length_um,5.09246e+06

@@ -65,7 +65,7 @@ proc write_plain {} {
       continue
     }
 
-    if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\S+)\s+(\S.*)$} $command \
+    if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\[[^][]*\]|\S+)\s+(\S.*)$} $command \
         -> name variable side value objects]} {
       if {![info exists arrival($variable)]} {
         error "\$$variable is not from at_mean_arrival: $command"

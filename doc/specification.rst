@@ -1424,10 +1424,12 @@ them to their recorded checksums and applied the metal patches; the figures
 are in the README and ``runs/release.rst``. The section below gives release
 1.2's sign-off, which these releases keep as their reference.
 
-Release 1.4 is the 150 MHz grade on new base layers, with the function, the
-register map and every cycle at a port as at release 1.3.1. Its only RTL
-change so far is ``REVISION``'s base revision 0x14 and metal revision 0, at
-commit 5bf136d.
+Release 1.4 is the 150 MHz grade on new base layers, with the register map
+and every cycle at a port as at release 1.3.1. Its RTL changes are
+``REVISION``'s base revision 0x14 and metal revision 0, at commit 5bf136d,
+and the ledger's lookups in flight at a restart, which now finish (case S1),
+at commit 11eb5ad. Release 1.4 is signed off at commit 34e004b (run
+``rel-14``); the figures are in the README and ``runs/release.rst``.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
 utilization at the floorplan, 55.3% routed, cells, taps and macros over the

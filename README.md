@@ -10,91 +10,76 @@ port 0 westmost) along the south edge of the top, `link_top`. The top merges
 the ports onto the fabric's request and response channels and holds the route
 table, the shared credit pool and the AXI4-Lite registers.
 
-![The assembled top (run rel-13, release 1.3.1): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow); the spare clusters are the small isolated groups of cells in the strip](doc/images/link_top.png)
+![The assembled top (run rel-14, release 1.4): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow); the spare clusters are the small isolated groups of cells in the strip](doc/images/link_top.png)
 
-The design is **signed off** at release 1.3.1, commit 8b3dfe4, and at
-release 1.3, commit 0d1cacb. The head prepares release 1.4, a 150 MHz grade
-of the same block, and is not signed off (below, and `signoff/pending`).
+The design is **signed off** at release 1.4, commit 34e004b, the 150 MHz
+grade. Releases 1.3.1 (commit 8b3dfe4) and 1.3 (commit 0d1cacb) stay signed
+off at their commits.
 
-- **Release 1.3.1** (run `rel-13`, 65 minutes on 15 cores): one
-  `make signoff SIGNOFF_RECORD=--record` from an empty build folder rebuilt
-  release 1.3's base layers from commit 0d1cacb (`flow/metal/base.mk`),
-  found their DEF and GDS equal to the checksums recorded at release 1.3
-  (`runs/base_1.3.sums`), made the metal patch of each level with spare
-  cells alone, and ended SIGNOFF PASS on `link_port` (30 checks, `so-16`)
-  and on `link_top` (31 checks, `lt-so-15`),
-  sign-off's `frozen` check with base layers, placement, pins and outline
-  among them, and its equivalence check proving both patched netlists equal
-  to the 1.3.1 RTL. The own checks passed (`oc-13`) and the power reports
-  were written (`pw-4`, `mp-7`). `make handoff` wrote every view from that
-  build (`ho-8`).
-- **Release 1.3** (run `rel-11`, 54 minutes on 15 cores, with a release
-  1.3.1 attempt beside it): one `make signoff SIGNOFF_RECORD=--record` from an empty build
-  folder ended SIGNOFF PASS on `link_port` (29 checks, `so-15`) and
-  `link_top` (30 checks, `lt-so-14`), with the own checks (`oc-12`) and the
-  power reports (`pw-3`, `mp-6`).
+- **Release 1.4** (run `rel-14`, 49 minutes on 15 cores): one
+  `make signoff SIGNOFF_RECORD=--record` in a clean clone with an empty
+  build folder laid out both levels from the RTL and ended SIGNOFF PASS on
+  `link_port` (28 checks, `so-20`) and on `link_top` (29 checks,
+  `lt-so-19`). That clone had no copy of the locked limits beside it, so
+  sign-off's lock check was not applicable there. `signoff run --release`
+  on the same build, from a clone of commit 4410079 beside the locked
+  limits, compared the lock and the recorded figures and ended SIGNOFF PASS
+  on `link_port` (30 checks, `so-21`) and on `link_top` (31 checks,
+  `lt-so-20`). The
+  own checks passed (`oc-16`). The top's spare check failed on the lane row
+  (336.2 um against its 330 um limit, below), which ended `make signoff`
+  with exit 2 before its power reports; `make power-reports` then wrote
+  them from the same build (`pw-6`, `mp-9`).
+- **Release 1.3.1** (run `rel-13`, 65 minutes): release 1.3's base layers
+  rebuilt from commit 0d1cacb and held to their checksums, and the function
+  changed in metal alone; SIGNOFF PASS on `link_port` (30 checks, `so-16`)
+  and `link_top` (31 checks, `lt-so-15`).
+- **Release 1.3** (run `rel-11`, 54 minutes): SIGNOFF PASS on `link_port`
+  (29 checks, `so-15`) and `link_top` (30 checks, `lt-so-14`).
 
-`runs/release.rst` records both runs, the
-attempts before them and what each fixed; the attempt `rel-12` at 9ce81ea
-signed off both levels of release 1.3.1 and failed two own checks that did
-not yet know a metal release, fixed in 8b3dfe4. The commits after 8b3dfe4 add the
-recorded figures, pictures and documents, and from 7ed26b5 on the head
-prepares release 1.4. Releases 1.3.1, 1.3, 1.2 (bd4c4dc, run `rel-5`), 1.1
+`runs/release.rst` records the release runs, the attempts before them and
+what each fixed. Releases 1.4, 1.3.1, 1.3, 1.2 (bd4c4dc, run `rel-5`), 1.1
 (049fd0e, `rel-3`) and 1.0 (8acd430, `rel-1` at 83d5601) stay buildable from
-their commits.
+their commits. The commits after 34e004b add the recorded figures, the
+hand-off views' fix, pictures and documents.
 
-## The head: release 1.4 in preparation
+## Release 1.4
 
-Release 1.4 will be a 150 MHz grade on new base layers, with the function,
-the register map and every cycle at a port as at release 1.3.1. The head
-holds what the grade needs before its RTL changes for speed:
+Release 1.4 is a 150 MHz grade of the block on new base layers of both
+levels: mode `func150` (`clk_core` 6.667 ns, `clk_axi` 13.334 ns) in the
+locked limits, the constraints of both levels and both sign-off
+configurations, with the layout flow of both levels driven by it. The top's
+port delays are computed from the period; the partition keeps one set of
+port budgets in nanoseconds for `func` and `func150`
+(`doc/specification.rst`, Port budgets of the partition). The register map
+and every cycle at a port are as at release 1.3.1, apart from the first
+item below.
 
-- Mode `func150` (`clk_core` 6.667 ns, `clk_axi` 13.334 ns) in the locked
-  limits, in the constraints of both levels and in both sign-off
-  configurations. The top's port delays are computed from the period. The
-  partition keeps one set of port budgets in nanoseconds for `func` and
-  `func150`, each north-edge group split from the 6.442 ns of the 150 MHz
-  cycle into the top's measured share, a margin and the partition's side
-  (`doc/specification.rst`, Port budgets of the partition). The layout flow
-  of both levels is driven by `func150`.
-- `REVISION` reads base 0x14 and metal 0; the testbench expects them and
-  fails on release 1.3.1's RTL, and runs the same cycles at 7.5 and 6.667 ns
-  (`tb/README.rst`, Release 1.4 cases).
+- A load response that a port takes in order as its link goes down now
+  leaves on `fab_out_rsp` with its data. The ledger lets a lookup already
+  asked finish when a restart begins; before, the lookup was refused, the
+  response discarded and counted in status counter 6, and the load answered
+  with an error by the flush. The bench's restart run puts a load response
+  on the trigger's cycle and the two after it, and fails on the old ledger
+  (`tb/README.rst`, Lookups at a link restart); the ledger model checks the
+  same (`doc/protocol_model.rst`).
+- Every register of both levels is on a scan chain, the spare flip-flops
+  aside. The top's swap to scan flip-flops had left its drive-2 flip-flops
+  plain: two registers at release 1.3.1 and eight in the flow before the
+  fix (`runs/scan_registers.rst`). The chain check now counts every
+  edge-triggered register and names any that is on no chain.
+- The TopMetal2 spacing check measures every TopMetal2 shape (special
+  wires, signal wires and pins) against every one wider than 5 um.
+- `REVISION` reads base 0x14 and metal 0.
 - The clock plan aims the partitions' registers level with the top's on the
   routed tree, and the top's repair no longer pads the fabric outputs' hold
-  (`doc/floorplan.rst`, Clock tree). The read hold register has a placement
-  region in the middle of the north strip.
-- Flat timing judges the north-edge shares and the lane row's share in
-  `func` and `func150`; every budget reader takes the mode. The metal patch
-  stage times every path through a touched net before routing and stops on
-  a miss (`runs/metal_timing.rst`).
+  (`doc/floorplan.rst`, Clock tree).
 
-The routed trial `t150-7` at commit 44313c4 took both levels through
-detailed routing and the top's repairs at 6.667 ns, `make signoff` ending
-SIGNOFF OPEN at both levels with only the record open (`runs/speed_grade_trial.rst`).
-`make signoff` at a09b096 (`t150-8`, 49 minutes on 15 cores) rebuilt the
-same layouts and ended with exit 0, the own checks and power reports included:
-
-| target | limit | trial `t150-7` |
-|---|---|---|
-| flat setup, `func150`, slow | met | +0.172 ns (worst: the dispatch's credit return into the port stages) |
-| setup by level, `func150`, slow | met | partition +0.410 ns (`so-19`), top +0.171 ns (`lt-so-18`) |
-| flat setup, `func`, slow | met | +0.663 ns |
-| flat hold, fast, every mode | met | +0.100 ns |
-| core skew, slow | 0.7 ns (0.6 ns for the grade's clock plan) | 0.487 ns |
-| levels' mean arrivals | within 0.1 ns | every partition within 0.018 ns of the top's registers (3.580 ns) |
-| insertion, slow | 5.1 ns | 3.840 ns core, 4.937 ns `clk_axi` |
-| fabric outputs' hold, top session against flat | within 0.05 ns | 0.177 against 0.139 ns |
-| hold buffers | under 8% | partition 4.42%, top 4.19% |
-| north-edge shares, 0.5 ns inside | met in `func` and `func150` | closest `status_select` at `u_port3`, 0.875 of 1.50 ns; `status_data` 3.917 of 5.00 ns (5.20 ns at 1.3.1) |
-| lane row | within its allowance | 0.363 ns left in `func`, 0.696 ns in `func150` |
-| partition utilization | 52.0 +/- 0.5% at the floorplan | 52.14% (5,556 um2 left), 56.34% routed |
-| power, workload at 133 MHz | 22.0 mW and 120.0 mW | partition 19.52 mW, top 104.37 mW |
-
-What is open at the head: the record of both levels (`signoff/pending`),
-whose figures release 1.4's run records again; the RTL changes for margin at
-150 MHz, planned by path class in `runs/speed_grade_trial.rst`; power at
-150 MHz; and the lane row's spare reach (below).
+The metal release flow (`flow/metal`, `flow/link_port/metal_eco.*`,
+`flow/link_top/metal_eco.*`, `scripts/eco_nets.py`, `runs/base_1.3.sums`)
+stays in the tree, outside the build and CI: `flow/metal/base.mk` names no
+base at release 1.4. Its patches are release 1.3.1's and run at commit
+8b3dfe4, where `base.mk` names release 1.3.
 
 ## Releases 1.3 and 1.3.1
 
@@ -150,74 +135,78 @@ project's own script with the shift activity on the final layouts
 
 ## Targets and results
 
-Every figure comes from run `rel-13` (release 1.3.1, commit 8b3dfe4) unless
-the row names another; release 1.3's run `rel-11` gave the same figures
-where the row does not name it. The runs are listed in `runs/runs.csv`.
+Every figure comes from run `rel-14` (release 1.4, commit 34e004b) and its
+sign-off and own-check runs unless the row names another. The runs are
+listed in `runs/runs.csv`; short excerpts of the reports are in
+`runs/release.rst`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| power, partition | at most 22.0 mW on the workload (project goal of release 1.2) | 19.10 mW (release 1.2: 19.18 mW, bd4c4dc, so-13) | 8b3dfe4, so-16 |
-| power, top with four partitions | at most 120.0 mW (project goal of release 1.2) | 103.05 mW, of it 26.64 mW in the top's own cells (release 1.2: 103.68 and 26.97 mW, lt-so-12) | 8b3dfe4, lt-so-15, pw-4 |
-| clock gating coverage | registers behind a gate, clock edges at which a register holds | partition 5,951 of 6,583 (90.4%), 77.7% of edges held; top 7,527 of 7,711 (97.6%), 64.6% held | 8b3dfe4, pw-4 |
-| idle and shift power | stated for integration | partition idle 7.44 mW, shift 21.22 mW; top idle 34.31 mW, shift 116.33 mW (release 1.2: 7.46, 21.33, 34.51, 117.04 mW, mp-4) | 8b3dfe4, mp-7 |
-| static drop at shift power | within the rail shares (2.0% partition, 1.0% top) | partition 0.0275% (VDD), 0.0293% (VSS); top 0.0690%, 0.0747%; own script with the shift activity on the final layouts | 8b3dfe4, mp-7 |
-| clock, partition | 7.5 ns at the slow corner, all modes | setup +0.445 ns (func, slow), +3.056 ns (shift, slow), hold +0.058 ns (fast) | 8b3dfe4, so-16 |
-| clock, top, all modes | 7.5 ns func, 40 ns shift and capture | setup +0.238 ns (func, slow), +2.447 ns (shift and capture, slow), hold +0.102 ns (fast) | 8b3dfe4, lt-so-15 |
-| flat timing across both levels | setup and hold met, all modes, slow and fast | setup +0.124 ns (func, slow), +2.436 ns (shift and capture, slow); hold +0.058 ns (func, shift and capture, fast) | 8b3dfe4, oc-13 |
-| partition budgets | one set for all four instances, every share 0.5 ns inside | closest `tx_credit_*` at `u_port0`, 0.964 of 1.75 ns; the verdict fails on its bad case | 8b3dfe4, oc-13 |
-| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.945 ns to the core domain, 4.415 ns to the `clk_axi` registers (slow, flat; release 1.2: 4.352 and 5.038 ns) | 8b3dfe4, oc-13 |
-| clock skew | at most 0.7 ns over the four instances and the top | 0.682 ns (slow), 0.363 ns (fast), every gated sink, the divider register and the 20 SRAM clock pins included | 8b3dfe4, oc-13 |
-| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn | 8b3dfe4, so-16 and lt-so-15 bench `workload` |
-| nack to replay | at most 11 cycles | 8 cycles | 8b3dfe4, bench `nack_latency` |
-| partition output to fabric port | at most 4 cycles | 2 cycles: the top's lane-to-fabric latency (10 and 14 cycles, in both levels' sign-off runs) less the partition's lane-to-`rx_valid` latency (8 and 12) | 8b3dfe4, so-16, lt-so-15 |
-| spare cells | about 2% of each level's cells; a cluster within about 150 um of every partition cell and 250 um of every cell of the top's north strip and lane row | partition 2.01%, farthest cell 141.1 um; top 1.96%, farthest 159.6 um in the north strip, 314.7 um in the lane row (missed, below) | 8b3dfe4, oc-13 |
-| metal release | 1.3.1 in metal alone on 1.3's base layers | base rebuilt equal to its checksums; frozen: base layers, placement, pins and outline unchanged at both levels; both patched netlists proved equal to the 1.3.1 RTL | 8b3dfe4, so-16, lt-so-15 |
-| utilization | 52% in each partition | 52.0% at the floorplan in the frozen 469 rows, 55.9% routed | 8b3dfe4, so-16 |
-| channels between partitions | at most 40 um | 39.68 um | 8b3dfe4, `make top-outline` in rel-13 |
-| north strip | at least 400 um | 660.24 um | 8b3dfe4, `make top-outline` in rel-13 |
-| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 8b3dfe4, so-16, lt-so-15 |
-| hold buffers | under 8% of cell area | partition 4.30%, top 6.02% | 8b3dfe4, oc-13 |
-| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.033%, top 0.23% | 8b3dfe4, so-16, lt-so-15 |
-| DRC, LVS, antennas | clean | clean at both levels; the kit's extra DRC rules at the top (release 1.2): 0 markers in every deck that ended, the latch-up rules LU.c and LU.c1 stopped after 5 hours without a verdict (`runs/release.rst`) | 8b3dfe4, so-16, lt-so-15; bd4c4dc, lt-xdrc-7 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines side by side over 50 um where one is wider than 5 um | 82 wide lines, none closer | 8b3dfe4, oc-13 |
-| size | partition 17,000 cells, top 15,000 | partition 16,809, top 22,254 (synthesis of the 1.3.1 RTL; release 1.3: 16,865 and 22,288) | 8b3dfe4, so-16, lt-so-15 |
-| coverage | 90% of lines and branches | top 99.8% / 98.6%, partition 99.8% / 98.1% | 8b3dfe4, so-16, lt-so-15 |
-| mutants | 26 of 30 and 14 of 20 | partition 30 / 20, top 29 / 18 (release 1.3: 30 / 20 and 29 / 19, rel-11; the attempt rel-12, with the same RTL and bench, caught 29 / 19) | 8b3dfe4, so-16, lt-so-15 |
-| scan shift | every chain | 8 chains of 4,246 to 4,251 registers, no mismatch | 8b3dfe4, oc-13 |
-| time of `make signoff` | - | release 1.3: 54 minutes (rel-11); release 1.3.1: 65 minutes with the rebuild of 1.3's base (rel-13); release 1.2: 45 minutes (rel-5) | rel-11, rel-13 |
+| power, partition | at most 22.0 mW on the workload (project goal of release 1.2) | 19.45 mW (release 1.3.1: 19.10 mW) | 34e004b, so-20 |
+| power, top with four partitions | at most 120.0 mW (project goal of release 1.2) | 103.86 mW, of it 26.04 mW in the top's own cells (release 1.3.1: 103.05 and 26.64 mW) | 34e004b, lt-so-19, pw-6 |
+| clock gating coverage | registers behind a gate, clock edges at which a register holds | partition 5,950 of 6,583 (90.4%), 77.7% of edges held; top 7,527 of 7,711 (97.6%), 64.6% held | 34e004b, pw-6 |
+| idle and shift power | stated for integration | partition idle 7.71 mW, shift 21.42 mW; top idle 34.82 mW, shift 116.95 mW | 34e004b, mp-9 |
+| static drop at shift power | within the rail shares (2.0% partition, 1.0% top) | partition 0.0197% (VDD), 0.0196% (VSS); top 0.0846%, 0.0807%; own script with the shift activity on the final layouts | 34e004b, mp-9 |
+| clock, partition | 6.667 ns (`func150`) and 7.5 ns (`func`) at the slow corner, 40 ns shift and capture | setup +0.373 ns (`func150`), +1.206 ns (`func`), +19.09 ns (shift and capture), all slow; hold +0.073 ns (fast) | 34e004b, so-20 |
+| clock, top | as the partition | setup +0.218 ns (`func150`), +0.784 ns (`func`), +16.51 ns (shift and capture), all slow; hold +0.099 ns (fast) | 34e004b, lt-so-19 |
+| flat timing across both levels | setup and hold met, all modes, slow and fast | setup +0.191 ns (`func150`), +0.607 ns (`func`), +1.852 ns (shift and capture), all slow; hold +0.044 ns (`func`, `func150`) and +0.040 ns (shift and capture), fast | 34e004b, oc-16 |
+| partition budgets | one set for all four instances, every north-edge share 0.5 ns inside, in `func` and `func150` | closest `status_select` at `u_port1`, 0.912 of 1.50 ns; the verdict fails on its bad cases | 34e004b, oc-16 |
+| lane row | within its allowance | 0.448 ns left in `func150`, 0.115 ns in `func` | 34e004b, oc-16 |
+| levels' mean clock arrivals | within 0.1 ns of the top's registers (the clock plan) | `u_port0` +0.096 ns, `u_port1` -0.019 ns, `u_port2` -0.005 ns, `u_port3` +0.121 ns (missed, below) | 34e004b, oc-16 |
+| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.712 ns to the core domain, 4.974 ns to the `clk_axi` registers (slow, flat, the mean of early and late arrival) | 34e004b, oc-16 |
+| clock skew | at most 0.7 ns over the four instances and the top | 0.460 ns (slow), 0.236 ns (fast), every gated sink, the divider register and the 20 SRAM clock pins included | 34e004b, oc-16 |
+| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn | 34e004b, so-20 and lt-so-19 bench `workload` |
+| nack to replay | at most 11 cycles | 8 cycles | 34e004b, bench `nack_latency` |
+| partition output to fabric port | at most 4 cycles | 2 cycles: the top's lane-to-fabric latency (10 and 14 cycles, in both levels' sign-off runs) less the partition's lane-to-`rx_valid` latency (8 and 12) | 34e004b, so-20, lt-so-19 |
+| spare cells | about 2% of each level's cells; a cluster within about 150 um of every partition cell and 250 um of every cell of the top's north strip and lane row | partition 2.00%, farthest cell 145.3 um; top 1.99%, farthest 160.1 um in the north strip and 336.2 um in the lane row (missed, below) | 34e004b, rel-14 |
+| utilization | 52% in each partition | 52.03% at the floorplan in the frozen 469 rows (802,680 of 1,542,779 um2), 56.1% routed | 34e004b, rel-14 |
+| channels between partitions | at most 40 um | 39.68 um | 34e004b, `make top-outline` in rel-14 |
+| north strip | at least 400 um | 660.24 um | 34e004b, `make top-outline` in rel-14 |
+| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 34e004b, so-20, lt-so-19 |
+| hold buffers | under 8% of cell area | partition 4.47%, top 3.70% | 34e004b, oc-16 |
+| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.022% (VDD), 0.023% (VSS); top 0.27%, 0.18% | 34e004b, so-20, lt-so-19 |
+| DRC, LVS, antennas | clean | clean at both levels; the kit's extra DRC rules at the top (release 1.2): 0 markers in every deck that ended, the latch-up rules LU.c and LU.c1 stopped after 5 hours without a verdict (`runs/release.rst`) | 34e004b, so-20, lt-so-19; bd4c4dc, lt-xdrc-7 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines side by side over 50 um where one is wider than 5 um | 164 TopMetal2 shapes (the 82 straps and their pin shapes, all wider than 5 um), none closer; every shape measured | 34e004b, oc-16 |
+| scan | every register on a chain, every chain shifts | 8 chains of 4,246 to 4,251 registers, no mismatch; 7,703 of 7,703 top registers and 6,575 of 6,575 partition registers on the chains | 34e004b, oc-16 |
+| size | partition 17,000 cells, top 15,000 | partition 16,793, top 22,271 (synthesis) | 34e004b, so-20, lt-so-19 |
+| coverage | 90% of lines and branches | top 99.8% / 98.8%, partition 99.8% / 98.4% | 34e004b, so-20, lt-so-19 |
+| mutants | 26 of 30 and 14 of 20 | partition 30 / 20, top 30 / 18 (2 of the draw set aside) | 34e004b, so-20, lt-so-19 |
+| time of `make signoff` | - | release 1.4: 49 minutes (rel-14); release 1.3.1: 65 minutes with the rebuild of 1.3's base (rel-13); release 1.3: 54 minutes (rel-11) | rel-14, rel-13, rel-11 |
 
-Known limits and weaknesses, and one requirement missed:
+Known limits and weaknesses, and the requirements missed:
 
 - Missed: the top's lane row asks for a spare cluster within about 250 um of
-  every cell; its farthest lane buffer lies 314.7 um from one (`oc-12`,
-  `oc-13`). Under each partition the lane row is a single row whose lane
-  buffers leave gaps of 2 to 4 um, where no spare flip-flop or multiplexer
-  fits, and the row's supply strap fills the space above it, so a whole
-  cluster can stand no nearer than about 312 um. Three placements were tried
-  (`runs/spares_lane_row.rst`); the miss stays listed with its best figure.
-  The spare check measures to a cluster's centre, so a cluster spread among
-  the lane buffers would pass it while its flip-flops stay far away.
-- The frozen check at the top counts one cell as added in release 1.3.1
-  although both layouts hold the same 498,549 instances: the cell is the
-  metal revision's open tie-high, which the patch connected. The figure
-  counts a base-layer cell that gains its first connection as added; the
-  check's items and verdict are right (`runs/release.rst`).
+  every cell. At release 1.4 its farthest cell, a hold buffer that the
+  top's repair put on `lane_tx_data_3[27]`, lies 336.2 um from a cluster's
+  centre, over the spare check's 330 um, so the check fails (`rel-14`;
+  release 1.3.1: 314.7 um at a lane buffer). Under each partition the lane
+  row is a single row whose lane buffers leave gaps of 2 to 4 um, and its
+  supply strap fills the space above it, so no whole cluster stands nearer
+  the middle of a pin band. Legalization spreads the lane-row clusters:
+  the cells of clusters 49 to 55 spread over 190 to 575 um of the row, two buffers of
+  cluster 49 went to the north strip, and cluster 48 stands in the column
+  west of `u_port0`, 45 to 130 um above the row (`rel-14`). Three
+  placements were tried (`runs/spares_lane_row.rst`). The check measures to
+  a cluster's centre, so a spread cluster can pass it while its flip-flops
+  stay far away.
+- Missed: the clock plan aims every partition's registers within 0.1 ns of
+  the top's. `u_port3` arrives 0.121 ns after them and `u_port0` 0.096 ns
+  (`oc-16`; trial `t150-7`: within 0.018 ns). Core skew stays 0.460 ns
+  against 0.7 ns.
+- Flat setup at 150 MHz keeps 0.191 ns, and flat hold at the fast corner
+  0.040 ns. Release 1.4 made no RTL change for margin; the path classes and
+  the changes planned are in `runs/speed_grade_trial.rst`. The `clk_axi`
+  registers come 1.33 ns after the core domain's mean, with 4.974 ns of
+  insertion against 5.1 ns as the clock report counts it; their latest late
+  arrival with the 5% derate is 5.222 ns. Power at 150 MHz is not reported:
+  sign-off's power check runs the workload at 7.5 ns.
+- The frozen check at the top counted one cell as added in release 1.3.1
+  although both layouts hold the same 498,549 instances: the metal
+  revision's open tie-high, which the patch connected (`runs/release.rst`).
 - Scan shift power exceeds the workload's at both levels, since the gates
-  stand open in test mode. Its static drop, computed with the shift activity,
-  is 0.0293% in the partition and 0.0747% at the top (`mp-7`).
-- Release 1.3.1's core skew is 0.682 ns against 0.7 ns, with the top's
-  registers 0.30 ns before the partitions', and its top repairs the fabric
-  outputs' hold to 0.20 ns more than the constraints ask (hold buffers 6.02%
-  of the top's cell area). The head's clock plan fixes both (trial `t150-7`:
-  skew 0.487 ns, the levels within 0.018 ns, hold buffers 4.19%).
-- At the head, flat setup at 150 MHz keeps 0.172 ns (`t150-7`) and moved
-  between -0.658 and +0.190 ns over the trials as placement changed; the
-  path classes and the changes planned for margin are in
-  `runs/speed_grade_trial.rst`. The `clk_axi` registers come 1.35 ns after
-  the core domain's mean, with 4.937 ns of insertion against 5.1 ns (the
-  mean of early and late arrival, as the clock report counts it; the latest
-  late arrival with the 5% derate is 5.273 ns). Power
-  at 150 MHz is not reported yet.
+  stand open in test mode. The partition's static drop at shift power
+  (0.0197%) is below its drop at the workload (0.022%), although shift draws
+  more; the SRAMs, idle in shift, were not checked as the cause.
 - The AXI4-Lite read data's port buffers stand 1,050 to 1,240 um from their
   pins, beside their registers; the top's repair sizes them to drive 4
   rather than placing the registers by the pins, which moved the clock
@@ -232,23 +221,23 @@ Known limits and weaknesses, and one requirement missed:
   slightly pessimistic.
 - With request beats offered in random port order, the single `fab_in_req`
   channel blocks at its head and the slowest port sends a frame every 10.84
-  cycles (bench `random_order`, bounded at 11.75). `doc/interface.rst` states
-  the fabric order for the full rate.
-- Mutant survivors: release 1.3.1's top leaves 3, 97 and 100, all argued
-  equivalent in function (`tb/README.rst`; 100 is 3's fault at another
-  counter's clock gate). Release 1.3's run left 97 and 20
-  (route table write logic); routes now catches 20, but the case came after
-  release 1.3 (b68eb7c), so release 1.3's figure is 29 of 30 without it.
-- The testbench's run in sign-off took 40 to 46 s against its time limit of
-  about 40 s on a loaded machine (`tb/README.rst`).
-- The integration notes' tables are release 1.3.1's (`it-1`), written by the
-  generator of that time; the generator now reads both functional modes and
-  regenerates them at release 1.4's run.
+  cycles (bench `random_order` in sign-off, bounded at 11.75; 9.58 to 11.58
+  over seeds 1 to 1000, `doc-14-2`). `doc/interface.rst` states the fabric
+  order for the full rate and the conditions of that figure.
+- Mutant survivors: the top leaves 97 and 100, argued equivalent in function
+  (`tb/README.rst`); mutants 0 and 3 of the draw were set aside by sign-off.
+- The bench's twelve runs took 11.3 s (`tb-14-1`); earlier sign-off runs
+  took 40 to 46 s on a loaded machine against a limit of about 40 s
+  (`tb/README.rst`). The bench's make target prints no run time, since its
+  shell's `time` writes no "real" line.
+- `make handoff` stopped on the top's `func150` constraints at the release
+  commit; the hand-off views of `rel-14` were written after the fix
+  (d889826).
 - The deskew's register file was compared with release 1.1's at depths 4, 12
   and 16 only outside the repository.
 - The partition-to-fabric figure is taken on the RTL with aligned lanes; no
   gate-level run checks it.
-- The top is 22,254 cells against the plan's 15,000, inside its ceiling of
+- The top is 22,271 cells against the plan's 15,000, inside its ceiling of
   45,000. Metal fill and the kit's density rules were not run.
 
 ## Building
@@ -268,9 +257,9 @@ Make `build` a link to a folder outside the checkout, then:
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi protocol models (outside CI, about 10 minutes) |
 | `make place` | both levels through global placement |
-| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures, then the power reports (`make power-reports`); `SIGNOFF_RECORD=--record` writes the figures of a release run. With `flow/metal/base.mk` naming a base release, as at release 1.3.1, it first rebuilds that release's layouts from its commit, holds them to their checksums and runs each level's metal patch instead of the layout flow (54 minutes for release 1.3 in rel-11, 65 for release 1.3.1 in rel-13, on 15 cores) |
+| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures, then the power reports (`make power-reports`); `SIGNOFF_RECORD=--record` writes the figures of a release run. With `flow/metal/base.mk` naming a base release, as at release 1.3.1, it first rebuilds that release's layouts from its commit, holds them to their checksums and runs each level's metal patch instead of the layout flow (49 minutes for release 1.4 in rel-14, 54 for release 1.3 in rel-11, 65 for release 1.3.1 in rel-13, on 15 cores) |
 | `make handoff` | the hand-off views of both levels from the build of `make signoff`, in `build/handoff` |
-| `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation, the four-state check, TM2.bR, each with its bad case |
+| `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation with the count of registers on the chains, the four-state check, TM2.bR, each with its bad case |
 | `make path-classes PATHS_MODE=func150` | the worst setup path to each endpoint at the slow corner from a flat session, with each end's level and unit and the path's cell and wire delay, for sorting into classes |
 | `make integration-tables INTEGRATION_BUILD=DIR INTEGRATION_RUNS=...` | the measured tables of `doc/integration.rst` from one release build |
 | `make metal-timing BASE_BUILD=DIR`, `make metal-timing-case` | the metal patch stage's timing gate on a base build, and on a patch that must stop it (`runs/metal_timing.rst`) |
@@ -292,6 +281,7 @@ Make `build` a link to a folder outside the checkout, then:
 | `doc/protocol_model.rst` | the protocol models, what they check and found |
 | `tb/README.rst` | the testbench, its runs, figures and known misses |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `signoff/pending` | every sign-off item not met yet, with its figure (empty at releases 1.3 and 1.3.1; the record of both levels at the head) |
+| `signoff/pending` | every sign-off item not met yet, with its figure (empty at releases 1.3, 1.3.1 and 1.4) |
 | `runs/release.rst` | the release runs, the release bars and the kit's extra DRC rules at the top |
 | `runs/speed_grade_trial.rst` | the 150 MHz routed trials, their clock figures, path classes and area |
+| `runs/scan_registers.rst` | the registers that releases 1.2 to 1.3.1 left off the top's scan chains, and the fix |

@@ -9,17 +9,16 @@ formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
 supply and respect.
 
-These notes describe release 1.3.1, the build of run ``rel-13`` at commit
-8b3dfe4: release 1.3's base layers (commit 0d1cacb) rebuilt from that
-commit's files and held to the checksums recorded at release 1.3, with the
-metal patches of both levels. Every measured figure stands in a table
-generated from that build's reports by ``make -f scripts/checks.mk
+These notes describe release 1.4, the build of run ``rel-14`` at commit
+34e004b: both levels laid out from the RTL on new base layers and closed in
+``func150`` (``clk_core`` at 6.667 ns). Every measured figure stands in a
+table generated from that build's reports by ``make -f scripts/checks.mk
 integration-tables``, which names the build folder (``INTEGRATION_BUILD``)
 and its runs (``INTEGRATION_RUNS``) and fails on a missing report or figure
 or a line it cannot parse. The static drop at shift power is read from the
-same build (``make shift-ir``, run by ``make signoff``). The tables name the
-build's commit as 8b3dfe4-dirty, since sign-off's release run wrote its
-figures into the run list of that clone.
+same build (``make shift-ir``, run by ``make power-reports``). The hand-off
+views of that build were written at commit ac20159, after a fix to the
+hand-off constraints, and the tables name that commit.
 
 .. include:: integration/runs.rst
 
@@ -42,7 +41,7 @@ file                        contents
 ``LEVEL.CORNER.lib``        timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                             (1.32 V, -40 C) corner, with the scan arcs
 ``LEVEL.CORNER.spef``       parasitics that sign-off extracted at that corner
-``LEVEL.MODE.CORNER.sdc``   constraints of each mode (func, shift, capture) and corner, every budget a
+``LEVEL.MODE.CORNER.sdc``   constraints of each mode (func, func150, shift, capture) and corner, every budget a
                             plain delay against the mean clock arrival of that corner; each file stands
                             alone
 ``clock_report.txt``        insertion and skew per instance, top and SRAM clock pin, from the flat timing
@@ -295,12 +294,14 @@ arrival, one for each north-edge group:
 ======================== ============= ============== ======================
 partition ports          input, max    output, max    shift and capture
 ======================== ============= ============== ======================
-``lane_rx_data``         4.25 ns                      40% of the period
+``lane_rx_data``         4.00 ns                      40% of the period
 ``lane_tx_data``                       4.25 ns        40% of the period
-north-edge groups        2.25 to 5.00  1.75 to 6.00   40% of the period
+north-edge groups        1.50 to 3.00  1.75 to 5.15   40% of the period
                          ns            ns
-scan and test pins       3.75 ns       3.75 ns        40% of the period
+scan and test pins       3.25 ns       3.25 ns        40% of the period
 ======================== ============= ============== ======================
+
+The same budgets in nanoseconds hold in ``func`` and ``func150``.
 
 The budget of each north-edge group and its derivation are given in
 :doc:`specification` (Port budgets of the partition). Every minimum is 0 ns
@@ -331,9 +332,7 @@ registers for inputs, and less it for outputs (:doc:`specification`, Port
 budgets of the partition). ``func`` binds, with the larger die share. On
 release 1.2 ``u_port1``'s lane outputs took 1.343 ns, through delay cells of
 the top's hold repair; from release 1.3 the lane wires are left out of the
-repair after the tree, and no lane output has a delay cell. The table below
-is release 1.3.1's, from before the verdict, against the 1.25 ns that its
-lane budgets left above the die pins' 3.0 ns.
+repair after the tree, and no lane output has a delay cell.
 
 .. include:: integration/lane_row.rst
 
@@ -368,9 +367,8 @@ open, 45 clusters in each partition and 56 at the top (:doc:`floorplan`,
 Spare cells). They are in the hand-off netlists and draw leakage alone. The
 spare flip-flops are held in reset with no clock and are on no scan chain.
 
-``REVISION`` (0x030, :doc:`interface`) reads the base-layer revision 0x13
-and the metal revision, which is set by tie cells that a metal change can
-rewire. Release 1.3.1 reads metal revision 1; its function was changed in
-metal alone on release 1.3's base layers, which the sign-off's frozen check
-shows unchanged (``runs/release.rst``). A chip that takes release 1.3's
-masks takes release 1.3.1 with new metal masks only.
+``REVISION`` (0x030, :doc:`interface`) reads the base-layer revision and
+the metal revision, which is set by tie cells that a metal change can
+rewire. Release 1.4 reads base revision 0x14 and metal revision 0. Its base
+layers are new, so a chip that took release 1.3 or 1.3.1 takes every mask
+of release 1.4.

@@ -964,7 +964,10 @@ covering runs are the 150 MHz routed trials of ``runs/speed_grade_trial.rst``
        skew 0.487 ns, insertion 3.840 ns to the core domain and 4.937 ns to
        the ``clk_axi`` registers (release 1.3.1: +0.30 ns and 0.682 ns);
        ``t150-1`` to ``t150-3`` found the divider's aim, the lane split's
-       step and the drive-2 buffer (``runs/speed_grade_trial.rst``)
+       step and the drive-2 buffer (``runs/speed_grade_trial.rst``). On
+       release 1.4's layout (``rel-14``, ``oc-16``) ``u_port3`` comes
+       0.121 ns and ``u_port0`` 0.096 ns after the top's registers, so the
+       0.1 ns aimed at is missed at ``u_port3``; core skew is 0.460 ns
    * - J2
      - The top's post-route repair held the fabric outputs' hold 0.20 ns
        above what the constraints ask, since flat timing read them 0.155 ns
@@ -979,7 +982,8 @@ covering runs are the 150 MHz routed trials of ``runs/speed_grade_trial.rst``
      - ``t150-7``: the worst fabric output's hold at the fast corner in
        ``func150`` is 0.177 ns in the top's sign-off and 0.139 ns in flat
        timing; hold buffers 4.42% of the partition's cell area and 4.19% of
-       the top's (4.30% and 6.02% at release 1.3.1)
+       the top's (4.30% and 6.02% at release 1.3.1; 4.47% and 3.70% at
+       release 1.4, ``oc-16``)
    * - J3
      - Sign-off's frozen check at the top counted one cell added in release
        1.3.1, although both layouts hold the same 498,549 instances.

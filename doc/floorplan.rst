@@ -219,14 +219,15 @@ layout was split by legalization into cells up to 1,950 um apart.
 Each bit of the top's metal revision has its open tie cell placed beside the
 one in use.
 
-Measured on release 1.3's final layouts by ``make spares-check`` (run
-``rel-11``, ``oc-12``): in the partition 45 clusters, 765 cells and
-12,247 um2, 2.01% of the standard-cell area, the farthest of 26,424 cells
-141.1 um from a cluster; at the top 56 clusters, 952 cells and 15,241 um2,
-1.96% of the standard-cell area, the farthest of 35,362 cells in the north
-strip 159.6 um from one and the farthest of 515 in the lane row 314.7 um.
-Release 1.3.1's patches used four gates of partition cluster 41 and three
-gates of top clusters 19 and 33 (``runs/release.rst``).
+Measured on release 1.4's final layouts by ``make spares-check`` (run
+``rel-14``): in the partition 45 clusters, 765 cells and 12,247 um2, 2.00% of
+the standard-cell area, the farthest of 26,639 cells 145.3 um from a
+cluster; at the top 56 clusters, 952 cells and 15,241 um2, 1.99% of the
+standard-cell area, the farthest of 33,049 cells in the north strip
+160.1 um from one and the farthest of 873 in the lane row 336.2 um, a hold
+buffer on a lane output, so the check fails there. The lane row holds the
+hold buffers of the lane outputs too, and legalization spreads its clusters'
+cells over up to 575 um, moving a few out of the row.
 
 The lane row misses the 250 um that the plan asks. Under each partition the
 row is a single row whose lane buffers leave gaps of 1.92 to 4.32 um, where no
@@ -457,7 +458,7 @@ Scan and clock gating
 
 Scan is full scan. The partition's registers are swapped for scan flops after
 the floorplan, and after global placement they are stitched by location into
-eight chains of equal length (820 or 821 flops in ``rel-3``). Each chain ends in a sg13g2_dllrq_1
+eight chains of equal length (821 or 822 flops in ``rel-14``). Each chain ends in a sg13g2_dllrq_1
 lockup latch, open while the last register's clock is low, so that the next
 segment may be clocked later. The latch reaches ``scan_out`` through an AND
 gate with ``test_mode`` and an sg13g2_buf_4 placed under the port, so
@@ -470,9 +471,12 @@ chains.
 Each top chain runs from ``scan_in`` through ports 0, 1, 2 and 3, as the RTL
 connects them, and then through the top's own segment to ``scan_out``, so
 that every partition pin keeps its RTL connection and only the ``scan_out``
-ports are rewired. The top's registers (7,699 in ``rel-3``) are swapped for
-scan flops at the floorplan and stitched by location after global placement
-into eight segments after port 3 (962 or 963 flops in ``rel-3``). Each segment takes a horizontal band of the
+ports are rewired. Every flip-flop of the top, whatever its drive, is swapped
+for its scan twin at the floorplan and again before stitching, since a repair
+in between may size a register to a plain flip-flop; the stitch stops on any
+flip-flop that has no twin. The registers (7,703 in ``rel-14``) are stitched
+by location after global placement into eight segments after port 3 (962 or
+963 flops in ``rel-14``). Each segment takes a horizontal band of the
 north strip and runs from east to west, from the scan output of ``u_port3``,
 whose lockup latch ends the partition's chain, toward the scan pins on the west
 edge. A band's ``clk_axi`` registers (80 in all), which come later than the

@@ -1062,7 +1062,10 @@ partition's reported worst paths. On the 150 MHz trial ``t150-7``, with the
 read hold register in its region, ``status_data`` took at most 3.92 ns
 (``u_port0``; 3.69 ns at ``u_port3``), and every group kept at least 0.625 ns
 of its budget, the closest being ``status_select`` at ``u_port3``
-(``runs/speed_grade_trial.rst``). Scan and test pins are constant in both
+(``runs/speed_grade_trial.rst``). On release 1.4's layout (``rel-14``,
+``oc-16``) ``status_data`` takes at most 3.97 ns (``u_port0``) and every group
+keeps at least 0.588 ns, the closest being ``status_select`` at ``u_port1``.
+Scan and test pins are constant in both
 functional modes and keep 3.25 ns each way, inside half of either period. In
 ``shift`` and ``capture`` every port has the top's scan budget, 40% of the
 40 ns test period.

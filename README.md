@@ -41,7 +41,8 @@ off at their commits.
 what each fixed. Releases 1.4, 1.3.1, 1.3, 1.2 (bd4c4dc, run `rel-5`), 1.1
 (049fd0e, `rel-3`) and 1.0 (8acd430, `rel-1` at 83d5601) stay buildable from
 their commits. The commits after 34e004b add the recorded figures, the
-hand-off views' fix, pictures and documents.
+hand-off constraints' fix, a fix to the floorplan check's bad case, pictures
+and documents.
 
 ## Release 1.4
 

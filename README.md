@@ -25,8 +25,8 @@ off at their commits.
   on the same build, from a clone of commit 4410079 beside the locked
   limits, compared the lock and the recorded figures and ended SIGNOFF PASS
   on `link_port` (30 checks, `so-21`) and on `link_top` (31 checks,
-  `lt-so-20`). The
-  own checks passed (`oc-16`). The top's spare check failed on the lane row
+  `lt-so-20`). The own checks passed (`oc-16`). The top's spare check
+  failed on the lane row
   (336.2 um against its 330 um limit, below), which ended `make signoff`
   with exit 2 before its power reports; `make power-reports` then wrote
   them from the same build (`pw-6`, `mp-9`).

@@ -227,7 +227,7 @@ Known limits and weaknesses, and the requirements missed:
   order for the full rate and the conditions of that figure.
 - Mutant survivors: the top leaves 97 and 100, argued equivalent in function
   (`tb/README.rst`); mutants 0 and 3 of the draw were set aside by sign-off.
-- The bench's twelve runs took 11.3 s (`tb-14-1`); earlier sign-off runs
+- The bench's twelve runs took 11.3 s (`tb-14-2`); earlier sign-off runs
   took 40 to 46 s on a loaded machine against a limit of about 40 s
   (`tb/README.rst`). The bench's make target prints no run time, since its
   shell's `time` writes no "real" line.

@@ -72,7 +72,8 @@ module link_dispatch
   logic [2:0] b_route_dest;
   logic b_leave;
   logic b_drop;
-  logic req_send;
+  logic b_sent;
+  logic b_enter;
 
   assign a_advance = a_valid & (~b_valid | b_leave) & (~a_load | pool_available);
   assign pool_take = a_advance & a_load;
@@ -111,7 +112,7 @@ module link_dispatch
   assign b_drop = b_valid & ~b_route_valid & ~b_load;
   assign error_valid = b_valid & ~b_route_valid & b_load;
   assign error_header = {1'b0, 28'd0, b_tag, b_node, OP_ERROR_RSP};
-  assign b_leave = req_send | b_drop | error_taken;
+  assign b_leave = b_sent | b_enter | b_drop | error_taken;
 
   logic drops_clk;
 
@@ -163,11 +164,115 @@ module link_dispatch
 
   // Responses go first, so no request can hold one back.
   assign rsp_send = r_valid & (credit_rsp[r_port] != 2'd0);
-  assign req_send = b_valid & b_route_valid & (credit_req[b_route_port] != 2'd0) & ~rsp_send;
+
+  // port queues
+  // A request whose port holds no transmit credit moves on into its port's queue,
+  // so that the lookup stage takes the next beat whatever its port. Only a beat for
+  // a port whose queue is full holds up the beats behind it.
+  typedef struct packed {
+    logic load;
+    logic [6:0] tag;
+    logic [27:0] addr;
+    logic [2:0] dest;
+    logic [255:0] data;
+  } queued_request_t;
+
+  queued_request_t b_request;
+  queued_request_t port_head [4];
+  logic [3:0] port_ready;
+  logic [3:0] grant;
+  logic [3:0] queue_push;
+  logic [3:0] queue_pop;
+  logic [3:0][1:0] queue_count;
+  assign b_request = '{load: b_load, tag: b_tag, addr: b_addr, dest: b_route_dest, data: b_data};
+
+  // two entries per port, the head always in entry 0
+  for (genvar port = 0; port < 4; port++) begin : g_queue
+    queued_request_t head;
+    queued_request_t tail;
+    logic head_from_tail;
+    logic head_load;
+    logic tail_load;
+    logic head_clk;
+    logic tail_clk;
+
+    assign head_from_tail = queue_pop[port] && queue_count[port] == 2'd2;
+    assign head_load = head_from_tail
+                       || (queue_push[port] && (queue_count[port] == 2'd0 || (queue_count[port] == 2'd1 && queue_pop[port])));
+    assign tail_load = queue_push[port]
+                       && ((queue_count[port] == 2'd1 && !queue_pop[port]) || (queue_count[port] == 2'd2 && queue_pop[port]));
+
+    link_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    link_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(tail_load),
+      .test_enable(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_from_tail ? tail : b_request;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail <= b_request;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_count[port] <= 2'd0;
+      end else begin
+        queue_count[port] <= queue_count[port] + {1'b0, queue_push[port]} - {1'b0, queue_pop[port]};
+      end
+    end
+
+    // an empty queue lets the lookup stage's beat go straight to its port
+    assign port_head[port] = (queue_count[port] != 2'd0) ? head : b_request;
+    assign port_ready[port] = (queue_count[port] != 2'd0 || (b_valid && b_route_valid && b_route_port == port[1:0]))
+                              && credit_req[port] != 2'd0;
+    assign queue_pop[port] = grant[port] && queue_count[port] != 2'd0;
+    assign queue_push[port] = b_enter && b_route_port == port[1:0];
+  end
+
+  // request grant, round robin over the ports
+  logic [1:0] turn;
+
+  always_comb begin
+    grant = '0;
+    if (!rsp_send) begin
+      for (int step = 3; step >= 0; step--) begin
+        if (port_ready[2'(turn + step)]) begin
+          grant = '0;
+          grant[2'(turn + step)] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 2'd0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (grant[port]) begin
+          turn <= 2'(port + 1);
+        end
+      end
+    end
+  end
+
+  assign b_sent = b_valid & b_route_valid & grant[b_route_port] & (queue_count[b_route_port] == 2'd0);
+  assign b_enter = b_valid & b_route_valid & ~b_sent & ((queue_count[b_route_port] != 2'd2) | queue_pop[b_route_port]);
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      send_req[port] = req_send & (b_route_port == port[1:0]);
+      send_req[port] = grant[port];
       send_rsp[port] = rsp_send & (r_port == port[1:0]);
     end
   end
@@ -188,10 +293,23 @@ module link_dispatch
   // Each port's stage holds its own transmit register and loads this beat when
   // its send strobe is high. The opcode is rebuilt from the channel, so that a
   // port always files a beat under the class whose credit the top spent.
+  queued_request_t granted;
+  logic [1:0] granted_port;
   logic [3:0] opcode_req;
   logic [3:0] opcode_rsp;
 
-  assign opcode_req = b_load ? OP_LOAD : OP_STORE;
+  always_comb begin
+    granted = '0;
+    granted_port = 2'd0;
+    for (int port = 0; port < 4; port++) begin
+      if (grant[port]) begin
+        granted = granted | port_head[port];
+        granted_port = granted_port | port[1:0];
+      end
+    end
+  end
+
+  assign opcode_req = granted.load ? OP_LOAD : OP_STORE;
   assign opcode_rsp = (r_header.opcode == OP_LOAD_RSP) ? OP_LOAD_RSP : OP_ERROR_RSP;
   assign tx_send = send_req | send_rsp;
 
@@ -200,8 +318,8 @@ module link_dispatch
       tx_beat_header = {1'b0, r_header.addr, r_header.tag, r_header.node, opcode_rsp};
       tx_beat_data = r_beat[255:0];
     end else begin
-      tx_beat_header = {1'b0, b_addr, b_tag, 3'b000, b_route_port, b_route_dest, opcode_req};
-      tx_beat_data = b_data;
+      tx_beat_header = {1'b0, granted.addr, granted.tag, 3'b000, granted_port, granted.dest, opcode_req};
+      tx_beat_data = granted.data;
     end
   end
 
@@ -212,6 +330,8 @@ module link_dispatch
   for (genvar port = 0; port < 4; port++) begin : g_credit_bound
     credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
         credit_req[port] != 2'd3 && credit_rsp[port] != 2'd3);
+    queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+        queue_count[port] != 2'd3);
   end
 
 endmodule

@@ -56,15 +56,17 @@ export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_lane_buffers.tcl
 
 # Spare cell clusters: a 16 by 3 grid over the north strip, and the lane row's
 # free stretches beside each partition's pin band, which holds a lane buffer
-# every 4 to 6 um at its port and leaves no room for a cluster.
+# every 4 to 6 um at its port and leaves no room for a cluster. The lane row is
+# a single row, so each of its clusters stands in one line of about 72 um, and
+# is held there: left free, legalization spread them over several hundred um.
 export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
   sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
 export SPARE_TIES = sg13g2_tielo sg13g2_tiehi
 export SPARE_TIE_FANOUT = 8
 export SPARE_GRID = {4.8 1799.28 3684.48 2453.22 16 3} \
-  {115.24 3.78 191.24 11.34 1 1} {749.24 3.78 825.24 11.34 1 1} {1034.92 3.78 1110.92 11.34 1 1} \
-  {1668.92 3.78 1744.92 11.34 1 1} {1954.60 3.78 2030.60 11.34 1 1} {2588.60 3.78 2664.60 11.34 1 1} \
-  {2874.28 3.78 2950.28 11.34 1 1} {3508.28 3.78 3584.28 11.34 1 1}
+  {115.24 3.78 191.24 7.56 1 1 firm} {749.24 3.78 825.24 7.56 1 1 firm} {1034.92 3.78 1110.92 7.56 1 1 firm} \
+  {1668.92 3.78 1744.92 7.56 1 1 firm} {1954.60 3.78 2030.60 7.56 1 1 firm} {2588.60 3.78 2664.60 7.56 1 1 firm} \
+  {2874.28 3.78 2950.28 7.56 1 1 firm} {3508.28 3.78 3584.28 7.56 1 1 firm}
 export SPARE_REACH = {4.8 1799.28 3684.48 2453.22 250} {4.8 3.78 3684.48 11.34 330}
 
 # clock tree: own trunk and spine, then the tree of the top's registers

@@ -3,8 +3,10 @@
 # tie cells: every input is tied low, through a low tie cell for at most
 # SPARE_TIE_FANOUT pins, and every output stays open. The high tie cell of a
 # cluster is open too; a metal change may use it as a constant 1.
-# SPARE_GRID holds areas {x0 y0 x1 y1 columns rows} in um, one cluster at the
-# centre of each grid field, moved clear of macros and hardened blocks.
+# SPARE_GRID holds areas {x0 y0 x1 y1 columns rows ?firm?} in um, one cluster at
+# the centre of each grid field, moved clear of macros and hardened blocks. The
+# clusters of an area marked firm are held where they stand, so that detailed
+# placement moves other cells round them rather than scattering them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,7 +81,8 @@ set clusters 0
 set cells 0
 set area 0.0
 foreach field $::env(SPARE_GRID) {
-  lassign $field x0 y0 x1 y1 columns rows
+  lassign $field x0 y0 x1 y1 columns rows hold
+  set status [expr {$hold eq "firm" ? "FIRM" : "PLACED"}]
   set x0 [expr {round($x0 * $dbu)}]
   set y0 [expr {round($y0 * $dbu)}]
   set x1 [expr {round($x1 * $dbu)}]
@@ -117,7 +120,7 @@ foreach field $::env(SPARE_GRID) {
         }
         $inst setLocation $cursor [expr {$bottom + $line * $row_height}]
         $inst setOrient [expr {$line % 2 ? "MX" : "R0"}]
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus $status
         set cursor [expr {$cursor + [$master getWidth]}]
         lappend insts $inst
         incr cells

@@ -290,21 +290,23 @@ takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered
 (:doc:`specification`, Sustained rate).
 
 In random port order the ports send at a lower rate. ``fab_in_req`` has a
-single input stage for all four ports, and the top holds two transmit credits
-per port and class. A beat for a port whose two credits are taken waits at the
-head of the channel and holds up the beats behind it for the other ports, so
-their transmitters idle. The testbench run ``+test=random_order`` offers each
-beat to a port drawn at random, with loads and stores alternating on every
-port in both directions, the far ends answering each load 6 cycles after they
-take it, the local fabric answering each load 4 cycles after it takes it and
-taking every beat when offered, and the PHY latency (4 cycles each way) and
-the skew of the receive lanes (up to 6 words) at their limits. Over a window
-of 2,000 cycles taken after 400 cycles of traffic, the slowest port sends a
-new frame every 9.58 to 11.58 cycles over seeds 1 to 1000
-(``random_order_frame_interval_cycles``, mean 10.42, run ``doc-14-2``), and
-the testbench bounds the figure at 11.75. Under other conditions the rate in
-random port order depends on them and is not bounded. Each port still delivers
-a new frame from its link every 8 cycles.
+single input stage and lookup stage for all four ports. Behind the lookup stage
+the top holds a request queue of two entries for each port, and two transmit
+credits per port and class, so up to four requests for one port are held beyond
+the lookup stage, two on its credits and two in its queue. A beat for a port
+whose queue is full waits in the lookup stage and holds up the beats behind it
+for the other ports, so their transmitters can idle. The testbench run
+``+test=random_order`` offers each beat to a port drawn at random, with loads
+and stores alternating on every port in both directions, the far ends answering
+each load 6 cycles after they take it, the local fabric answering each load 4
+cycles after it takes it and taking every beat when offered, and the PHY
+latency (4 cycles each way) and the skew of the receive lanes (up to 6 words)
+at their limits. Over a window of 2,000 cycles taken after 400 cycles of
+traffic, the slowest port sends a new frame every 8.81 to 10.27 cycles over
+seeds 1 to 1000 (``random_order_frame_interval_cycles``, mean 9.43, run
+``doc-15-2``), and the testbench bounds the figure at 10.50. Under other
+conditions the rate in random port order depends on them and is not bounded.
+Each port still delivers a new frame from its link every 8 cycles.
 
 Registers
 ---------
@@ -471,7 +473,9 @@ route table entry      an AXI write and a dispatch lookup of the     the lookup 
                                                                      its entry as it moves from the head of the
                                                                      ``fab_in_req`` input stage into the lookup
                                                                      stage, so a beat that waits at the head
-                                                                     uses an entry written while it waited
+                                                                     uses an entry written while it waited. A
+                                                                     beat in the lookup stage or in its port's
+                                                                     request queue keeps the entry that it read
 shared credit pool     a load taking a credit and a response         both take effect and ``POOL_USED`` is
                        returning one in one cycle                    unchanged; the take is judged against the
                                                                      count before the return
@@ -489,13 +493,29 @@ fabric output stages   beats of several ports                        one beat en
                                                                      free
 transmit registers     a response and a request for one port, or     one beat per cycle, loaded into the transmit
                        for different ports, in one cycle             register of its port; a response waiting
-                                                                     with a credit for its port goes first
+                                                                     with a credit for its port goes first, and
+                                                                     requests are granted round robin over the
+                                                                     ports that hold a credit for requests and
+                                                                     have a request waiting. Requests for one
+                                                                     port leave in the order in which
+                                                                     ``fab_in_req`` accepted them, and order
+                                                                     across ports follows the grant
 fabric input           a load with the pool full                     the load waits at the head of the request
                                                                      input stage, and the requests behind it wait
                                                                      too; responses are not held
-fabric input           a beat for a port that holds no transmit      the beat waits at the head of its input
-                       credit of its class                           stage, and every beat behind it waits too,
-                                                                     whatever its port
+fabric input           a request for a port that holds no transmit   the request moves from the lookup stage
+                       credit for requests                           into its port's request queue with the
+                                                                     entry that it has read, and the beats
+                                                                     behind it go on
+fabric input           a request for a port whose request queue is   the beat waits in the lookup stage with the
+                       full                                          entry that it has read, and the beats
+                                                                     behind it wait too, whatever their port,
+                                                                     the next one at the head of the request
+                                                                     input stage
+fabric input           a response for a port that holds no transmit  the response waits at the head of the
+                       credit for responses                          response input stage, and the responses
+                                                                     behind it wait too, whatever their port;
+                                                                     requests are not held
 AXI4-Lite register     a write taking effect and a read sampling     the read returns the old value
                        the same register at the same edge
 AXI4-Lite port         a write and a read of different registers     both take effect; their order is free

@@ -29,11 +29,11 @@ level          contents
                framer, replay buffer and window, link control, status counters
 ``link_top``   receive merge with the grant arbiter and the fabric output stages
                (``link_merge``), fabric input stages, pool check, route lookup,
-               transmit credits and send decision (``link_dispatch``), a stage
-               for each port with its transmit register, credit return register
-               and configuration copy (``link_port_stage``), route table, shared
-               credit pool, AXI4-Lite registers, clock divider and reset
-               synchronizers
+               transmit credits, request queues and send decision
+               (``link_dispatch``), a stage for each port with its transmit
+               register, credit return register and configuration copy
+               (``link_port_stage``), route table, shared credit pool, AXI4-Lite
+               registers, clock divider and reset synchronizers
 ============== ===================================================================
 
 Each port has a stage of its own in the top (``u_stage0`` to ``u_stage3``),
@@ -43,13 +43,14 @@ when the dispatch's send strobe for that port is high, the first register of
 the port's credit returns, and the port's copy of the configuration
 (``cfg_replay_timeout``, ``cfg_dest_limit``, ``cfg_down_limit``) and of
 ``status_select``. Every north-edge input of a partition therefore comes from
-a register near it. The dispatch keeps the transmit credit counters, the send
-decision and the multiplexer that forms the beat. A beat passes one register
-between the send decision and the partition, and a credit pulse one register
-between the partition and the credit counters, so the stages add no cycle to
-the transmit latency, the credit loop or the sustained rate. The configuration
-copies are reset with the register file, to the same values, and follow it one
-``clk_core`` cycle later (:doc:`interface`, AXI4-Lite port).
+a register near it. The dispatch keeps the transmit credit counters, a request
+queue for each port, the send decision and the multiplexer that forms the beat.
+A beat passes one register between the send decision and the partition, and a
+credit pulse one register between the partition and the credit counters, so the
+stages add no cycle to the transmit latency, the credit loop or the sustained
+rate. The configuration copies are reset with the register file, to the same
+values, and follow it one ``clk_core`` cycle later (:doc:`interface`, AXI4-Lite
+port).
 
 The units of the partition and the signals between them are described in
 :doc:`partition`. Everything seen at the ports and registers, including the
@@ -103,9 +104,27 @@ accepts frames. A lost or repeated frame therefore neither loses nor adds a
 credit. The depth of the request buffer is derived under Sizes and margins.
 
 The top sends a beat to a port only when it holds a transmit credit for that
-port and class, two of each, returned by the port as its transmit queue
-drains. The dispatch sends at most one beat per cycle, into the transmit
-register of its port, and a response goes before a request.
+port and class, two of each, returned by the port as its transmit queue drains.
+The dispatch sends at most one beat per cycle, into the transmit register of
+its port. A response whose port holds a credit for responses goes first.
+Otherwise the dispatch grants a request, round robin over the ports that hold a
+credit for requests and have a request waiting, and sends that port's oldest
+request.
+
+Behind the lookup stage each port has a request queue of two entries in the
+dispatch, so up to four requests for one port are held beyond the lookup stage,
+two in the port's transmit queue and two in the dispatch. A request reads its
+route entry as it moves into the lookup stage. From there it goes straight to
+its port's transmit register when its port's queue is empty and the grant picks
+its port, and otherwise it moves into its port's queue, which it can do
+whenever the queue has room. A request for a port whose queue is full waits in
+the lookup stage, and the beats behind it wait too, whatever their port.
+Requests for one port are sent in the order in which they were accepted. A load
+takes its pool credit as it enters the lookup stage, so a load held for a pool
+credit waits at the head of the input stage before it reads its entry.
+Responses have an input stage of their own, which serves all four ports, and a
+response for a port whose credits for responses are taken holds up the
+responses behind it.
 
 Sustained rate
 --------------
@@ -115,21 +134,30 @@ all four ports at once, with the PHY latency and lane skew at their limits,
 when the local fabric offers its beats on ``fab_in_req`` to the ports in turn
 (two beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating)
 and takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered. The
-testbench measures this workload as ``frame_interval_cycles``, 8.00 in its
-``workload`` run over seeds 1 to 1000 (run ``doc-14-3``).
+testbench measures this workload as ``frame_interval_cycles``, 8.00 for every
+seed from 1 to 1000 of its ``workload`` run (run ``doc-15-3``). Its run
+``+test=workload_starts`` checks the same rate over many link starts, in which
+the ports' slots and the far ends' loads fall in varied phases.
+
+A port sends its responses before its requests, so a port whose far end's
+loads arrive together with its own requests falls a few slots behind and keeps
+both of its credits for requests taken. Its requests then wait in its queue in
+the dispatch, and the lookup stage goes on taking beats for the other ports,
+so their transmit queues do not run dry.
 
 The rate does not hold for every order or mix of beats. ``fab_in_req`` has one
-input stage for all four ports, and a beat for a port that holds no transmit
-credit waits at its head and holds up the beats behind it for the other
-ports. The testbench measures two such workloads:
+input stage and one lookup stage for all four ports, and a beat for a port
+whose request queue is full waits in the lookup stage and holds up the beats
+behind it for the other ports. The testbench measures two such workloads:
 
 * Ports in turn, kinds drawn at random. The beats are offered to the ports in
   turn as above, and the kind of every frame (load or store) in both
   directions and every answer time are drawn at random, the far ends' from 2
   to 12 cycles and the local fabric's from 1 to 8. Over a window of 2,000
-  cycles, the slowest port sends a new frame every 9.01 to 10.60 cycles over
+  cycles, the slowest port sends a new frame every 8.37 to 9.86 cycles over
   seeds 1 to 1000 (``mixed_frame_interval_cycles`` of the ``workload`` run's
-  second phase, run ``doc-14-3``). The figure is reported and not bounded.
+  second phase, mean 8.87, run ``doc-15-3``). The figure is reported and not
+  bounded.
 * Ports drawn at random, kinds alternating. Its figure, its conditions and the
   testbench's bound are given in :doc:`interface` (Top ports).
 
@@ -153,7 +181,7 @@ them are listed under Cases settled in the plan.
 
 While a port is not up, it answers loads from the top with error responses,
 drops stores and responses from the top, and keeps returning transmit credits,
-so that one dead link never holds up the other three ports.
+so that a link that is down holds up none of the other three ports (case S3).
 
 Clocks
 ------
@@ -492,6 +520,17 @@ of release 1.2 (``lt-so-12``, power breakdown ``pw-2``) 7,527 of the top's
      - a beat advances into the lookup stage (``a_advance``)
      - the lookup stage's beat and route entry
      - 306
+   * - ``u_dispatch.g_queue[N].u_head_gate``, N from 0 to 3
+     - 1.4
+     - the head entry of port N's request queue loads from the lookup stage
+       or from the tail (``head_load``)
+     - head entry (load, tag, address, destination, data)
+     - 295 each, 1,180
+   * - ``u_dispatch.g_queue[N].u_tail_gate``, N from 0 to 3
+     - 1.4
+     - a second request is written behind the head (``tail_load``)
+     - tail entry (load, tag, address, destination, data)
+     - 295 each, 1,180
    * - ``u_merge.u_stage_req.u_head_gate``,
        ``u_merge.u_stage_rsp.u_head_gate``
      - 1.1
@@ -515,8 +554,9 @@ of release 1.2 (``lt-so-12``, power breakdown ``pw-2``) 7,527 of the top's
 configuration reset. The register file changes only at an edge at which
 ``config_write`` is high, so the copies load at the next edge, as in
 release 1.1, and hold at every other. The 39 gates of release 1.2 serve 1,750
-flops. The narrowed gates' enables take ``out_ready`` (through ``bypass``) and
-``head_valid``, and keep ``scan_en`` as their test enable.
+flops, and the eight gates of the request queues, added in release 1.4, serve
+2,360 more. The narrowed gates' enables take ``out_ready`` (through
+``bypass``) and ``head_valid``, and keep ``scan_en`` as their test enable.
 
 Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -552,9 +592,10 @@ the credit pool (10)               ``fab_out_rsp_ready`` too late for a gate, an
                                    are true in most cycles
 the arbiter, the output and input  change at most edges or must clear each cycle
 stages' pointers, counts and
-flags, the port stages'
-``tx_valid``, credit return
-pulses and ``config_load``
+flags, the request queues' counts
+and the grant's turn, the port
+stages' ``tx_valid``, credit
+return pulses and ``config_load``
 ================================== =================================================
 
 In all, 630 of the partition's 6,575 registers (synthesis of commit aec18e5)
@@ -567,6 +608,8 @@ by the full sign-off of both levels (``so-13``, ``lt-so-12``: equivalence,
 gate-level runs, clock and clock-gating checks in every mode and corner,
 power) and the own checks (``oc-11``: flat timing and the clock report with
 every gated sink, scan shift through all eight chains, four-state check).
+The gates of the request queues have been run only in the testbench
+(``doc-15-1``).
 
 Resets
 ------
@@ -1200,12 +1243,14 @@ S2, credits never returned on a one-way link
   alive on an idle link.
 
 S3, one dead link blocking all four ports
-  The top serves all four ports from one dispatch, with one input stage for
-  the requests of the local fabric. A port whose link is dead stops returning
-  transmit credits, a beat for it waits at the head of that stage, and the
-  three other ports starve behind it. A dead link is therefore detected: lane
-  lock is lost after 256 cycles without a slot start or after four consecutive
-  CRC failures, and the port leaves up after ``cfg_down_limit`` replays without
+  The top serves all four ports from one dispatch, with one input stage and
+  one lookup stage for the requests of the local fabric. A port whose link is
+  dead stops returning transmit credits, and its request queue in the
+  dispatch fills. The next beat for it then waits in the lookup stage, and the
+  beats for the three other ports wait behind it until the port leaves up and
+  returns credits again. A dead link is therefore detected: lane lock is lost
+  after 256 cycles without a slot start or after four consecutive CRC
+  failures, and the port leaves up after ``cfg_down_limit`` replays without
   ack progress. While not up, the port answers loads with error responses,
   drops stores and responses (counted in status counter 6), and keeps
   returning transmit credits.
@@ -1316,9 +1361,10 @@ The design as built has these limits, each stated where it applies.
 -------------
 
 Release 1.4 runs at 150 MHz at the slow corner, with the function, the
-register map and every cycle at a port as at release 1.3.1, on new base
-layers (``REVISION`` base 0x14, metal 0) of the same outline, with the spare
-clusters and the metal revision's tie pairs. The layout of both levels is
+register map and every cycle at a port as at release 1.3.1, apart from the
+dispatch's request queues (Flow control), on new base layers (``REVISION``
+base 0x14, metal 0) of the same outline, with the spare clusters and the metal
+revision's tie pairs. The layout of both levels is
 closed against ``func150``, whose die-port shares are those of ``func`` at the
 shorter periods, and ``func``, ``shift`` and ``capture`` are signed off on the
 same layout. Hold does not depend on the period. The power goals hold at
@@ -1427,12 +1473,15 @@ them to their recorded checksums and applied the metal patches; the figures
 are in the README and ``runs/release.rst``. The section below gives release
 1.2's sign-off, which these releases keep as their reference.
 
-Release 1.4 is the 150 MHz grade on new base layers, with the register map
-and every cycle at a port as at release 1.3.1. Its RTL changes are
-``REVISION``'s base revision 0x14 and metal revision 0, at commit 5bf136d,
-and the ledger's lookups in flight at a restart, which now finish (case S1),
-at commit 11eb5ad. Release 1.4 is signed off at commit 34e004b (run
-``rel-14``); the figures are in the README and ``runs/release.rst``.
+Release 1.4 is the 150 MHz grade on new base layers, with the register map as
+at release 1.3.1. Its RTL changes are ``REVISION``'s base revision 0x14 and
+metal revision 0, at commit 5bf136d, the ledger's lookups in flight at a
+restart, which now finish (case S1), at commit 11eb5ad, and the dispatch's
+request queues (Flow control), at commit 08d2070. Release 1.4 was signed off
+at commit 34e004b (run ``rel-14``), before the request queues, and its figures
+are in the README and ``runs/release.rst``. The RTL with the request queues
+has been run in the testbench (``doc-15-1`` to ``doc-15-3``), and no layout
+or sign-off of it is recorded.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
 utilization at the floorplan, 55.3% routed, cells, taps and macros over the

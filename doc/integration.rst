@@ -18,7 +18,9 @@ and its runs (``INTEGRATION_RUNS``) and fails on a missing report or figure
 or a line it cannot parse. The static drop at shift power is read from the
 same build (``make shift-ir``, run by ``make power-reports``). The hand-off
 views of that build were written at commit ac20159, after a fix to the
-hand-off constraints, and the tables name that commit.
+hand-off constraints, and the tables name that commit. The dispatch's request
+queues (commit 08d2070), which Fabric duties describes, came after that build,
+so its views and tables do not contain them.
 
 .. include:: integration/runs.rst
 
@@ -171,13 +173,19 @@ Fabric duties
 The block relies on the fabric for these rules.
 
 * Offer the beats on ``fab_in_req`` to the ports in turn for the full rate of
-  one frame every 8 cycles on every port (:doc:`interface`, Top ports). In
-  random port order the slowest port sends new frames at a lower rate, which
-  the testbench run ``+test=random_order`` measures in sign-off's bench step
-  and bounds at 11.75 cycles per frame (table below). The bound holds only
-  under that run's answer times, lane latency and skew, traffic mix and
-  window, which the interface gives. Under other conditions the rate in
-  random port order depends on them and is not bounded.
+  one frame every 8 cycles on every port (:doc:`interface`, Top ports). The
+  block holds up to four requests for each port beyond its lookup stage, two in
+  the port's transmit queue and two in a request queue in the top. A beat for a
+  port whose request queue is full waits in the lookup stage and holds up the
+  beats for the other ports. In random port order the slowest port therefore
+  sends new frames at a lower rate, which the testbench run
+  ``+test=random_order`` measures in sign-off's bench step and bounds at 10.50
+  cycles per frame (table below). The bound holds only under that run's answer
+  times, lane latency and skew, traffic mix and window, which the interface
+  gives. Under other conditions the rate in random port order depends on them
+  and is not bounded. Beats for a port whose link is dead hold up the other
+  ports in the same way until that port leaves up (:doc:`specification`, case
+  S3).
 * Accept every response on ``fab_out_rsp``. Its ready must not wait on any
   request channel, because the shared pool has already covered each response.
 * Answer every load received on ``fab_out_req`` with exactly one load or error

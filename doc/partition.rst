@@ -150,7 +150,8 @@ and the two would alternate between quiesce and init for ever.
 
 Lane lock is dropped after four consecutive CRC failures and after 256 cycles
 without a slot start. While the link is not up, the port keeps returning
-transmit credits to the top, so that a dead link never blocks the other ports.
+transmit credits to the top, so that a link that is down holds up no other
+port.
 The link down bit of the status (counter 7, bit 2) is set when the port leaves
 up for any reason and cleared when it is up again. It is 0 after a core reset
 until the link has been up once.

@@ -264,15 +264,18 @@ which a case was first seen covered.
        (passes); message model, ``link_control_only_on_change`` (fails as
        required)
    * - S3
-     - One link is dead. Its port stops returning transmit credits, the beat
-       for it waits at the head of the dispatch, and all four ports stop.
+     - One link is dead. Its port stops returning transmit credits, its
+       request queue in the dispatch fills, the next beat for it waits in the
+       lookup stage, and all four ports stop.
      - serious
      - Lock lost after 256 cycles without a slot start or four CRC failures,
        link left after ``cfg_down_limit`` replays without progress. While not
        up the port answers loads with errors, drops stores and responses and
-       keeps returning credits.
+       keeps returning credits. The request queue only delays the stall by
+       two beats.
      - ``+test=dead_link``: ``live_port_interval_cycles`` 8.00 beside a dead
-       link, link down after replays without progress (passes)
+       link, link down after replays without progress (passes; passes on
+       the RTL with the request queues in ``doc-15-1``)
    * - S4
      - A link restart gives the far transmitter 7 credits while the near
        request buffer still holds frames, so new requests meet a full buffer.
@@ -381,14 +384,17 @@ which a case was first seen covered.
        route's node and the fabric's tag (passes)
    * - L1
      - Beats offered to the ports in turn, loads and stores drawn at random:
-       a beat for a port without a transmit credit holds up the single
-       ``fab_in_req`` input stage, and the slowest port falls below one frame
+       a beat for a port whose request queue in the dispatch is full holds up
+       the single lookup stage, and the slowest port falls below one frame
        per 8 cycles.
      - limit
-     - None. The rate is stated for beats offered to the ports in turn, and
-       the random mix is a known limit.
-     - ``+test=workload``: ``mixed_frame_interval_cycles`` 9.01 to 10.60
-       over seeds 1 to 1000 (``doc-14-3``), reported and not bounded
+     - A request queue of two entries per port behind the lookup stage
+       (commit 08d2070), so that a beat for a port without a transmit credit
+       no longer holds up the others. The rate is stated for beats offered
+       to the ports in turn, and the random mix stays a known limit.
+     - ``+test=workload``: ``mixed_frame_interval_cycles`` 8.37 to
+       9.86 over seeds 1 to 1000, mean 8.87 (``doc-15-3``), reported
+       and not bounded
    * - L2
      - Init frames 16 idle words apart give a unique lane alignment only up
        to a ``DESKEW_DEPTH`` of 13, and the request buffer keeps the rate at
@@ -468,13 +474,17 @@ from building the fixes and from releases 1.0 and 1.1 (B1 to B8).
        timing prints the lane row's delay on every layout (at most 1.055 ns
        in and 1.019 ns out in ``oc-7``)
    * - D4
-     - With request beats offered in random port order, the single
-       ``fab_in_req`` channel blocks at its head and the slowest port falls
-       below one frame per 8 cycles.
+     - With request beats offered in random port order, one port can be
+       offered requests faster than it sends them. Once its request queue in
+       the dispatch is full, the next beat for it waits in the lookup stage,
+       and the slowest port falls below one frame per 8 cycles.
      - minor
-     - None in the design. :doc:`interface` states the fabric order for the
-       full rate, and the random-order figure is a listed limit.
-     - ``+test=random_order``: 10.84 cycles per frame, bounded at 11.75
+     - The request queues of L1. :doc:`interface` states the fabric order
+       for the full rate, and the random-order figure is a listed limit.
+     - ``+test=random_order``: 8.81 to 10.27 cycles per frame over
+       seeds 1 to 1000, mean 9.43 (``doc-15-2``), bounded at 10.50.
+       The release run's bench (``so-20``, ``lt-so-19``), before the request
+       queues, printed 10.84
    * - C1
      - Moving the divider register by about 1.2 ns moves the launch of
        every ``clk_axi`` path into ``clk_core`` by as much: the held read
@@ -702,7 +712,10 @@ ceiling of 45,000.
        +0.38 ns and ``u_stage0.tx_data[65]`` at +0.48 ns; top sign-off's
        ``slack`` check (``lt-so-10``, passes, worst setup in func
        +0.314 ns at the slow corner). The path is the worst of
-       the top, so its margin is the level's.
+       the top, so its margin is the level's. These figures precede the
+       request queues of commit 08d2070, which add the four queue heads and
+       the round-robin grant to the sources of this path, and no layout of
+       that RTL is recorded.
    * - N3
      - The plan keeps the four equal configuration copies by the synthesis
        register policy that pairs registers with the RTL. That policy removes

@@ -1124,3 +1124,38 @@ are its findings.
        utilization is stated with every layout.
      - ``runs/speed_grade_trial.rst`` (Area): 52.14% at the floorplan on
        ``t150-7``, 5,556 um2 left in the window; 56.34% routed
+
+Findings on release 1.4
+-----------------------
+
+The sustained workload was run with the far ends' link starts spread over
+many cycles and with two ports linked to each other. Row Q1 is its finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Beats offered to the ports in turn, with the links up at varied
+       cycles. A port whose far end's loads arrive with its own requests
+       sends its responses first and falls a few slots behind, with both of
+       its credits for requests taken. Its next request waits in the lookup
+       stage and holds up the single dispatch path, so another port's
+       transmit queue runs dry and that port sends a control frame in a slot
+       for which it holds link credits. On some starts the slowest port falls
+       below one frame per 8 cycles.
+     - serious
+     - A request queue of two entries per port behind the lookup stage
+       (commit 08d2070). A request for a port without a transmit credit
+       moves into its queue, the grant takes the ports round robin, and only
+       a beat for a port whose queue is full holds up the others
+       (:doc:`specification`, Flow control).
+     - ``+test=workload``: ``frame_interval_cycles`` 8.00 in every run of
+       seeds 1 to 1000 (``doc-15-3``); the default run list passes
+       (``doc-15-1``). ``+test=workload_starts``, the workload over many link
+       starts, has no result recorded.

@@ -129,9 +129,11 @@ if {[sdc_mode $::env(MODE_SDC)] in {func func150}} {
 } else {
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 }
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+# Hold buffers keep 0.05 ns of setup, since their new wires are estimated: with
+# none kept, one on fab_out_rsp_ready left setup 0.007 ns short at sign-off.
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 set_case_analysis 0 [get_ports test_mode]
 
 # legalise the new and resized cells alone

@@ -1,7 +1,10 @@
 # The partitions' reset pins leave the top's reset tree for a net of their own,
 # behind one buffer at its driver, so that the top's side of rst_n is the
-# synchronizer, its wire and its buffers rather than a leaf of a tree of 7,700
-# registers. The repair after placement buffers that net along its length.
+# synchronizer, its wire and its buffers rather than a leaf of a tree of 10,000
+# registers. The repair after placement buffers that net along its length. The
+# port stages' registers stand over their partitions and join that net: as leaves
+# of the main tree their reset wandered through 6 ns of buffers across the strip
+# and missed recovery in func150.
 set block [ord::get_db_block]
 set pins {}
 foreach index {0 1 2 3} {
@@ -34,6 +37,27 @@ if {[llength $roots] != 1} {
   utl::error FLW 822 "the partitions' rst_n pins trace back to [llength $roots] nets"
 }
 lassign [top_reset_root [lindex $pins 0]] net driver
+
+# the stages' asynchronous resets on the same root
+set stage_pins 0
+foreach inst [$block getInsts] {
+  if {![string match u_stage* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {RESET_B SET_B} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[lindex [top_reset_root $iterm] 0] ne $net} {
+      utl::error FLW 828 "[$inst getName] resets from another net than the partitions"
+    }
+    lappend pins $iterm
+    incr stage_pins
+  }
+}
+if {$stage_pins == 0} {
+  utl::error FLW 829 "no port stage register found on the reset"
+}
 set location [[$driver getInst] getLocation]
 
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] partition_reset_buffer]
@@ -68,4 +92,4 @@ while {$dangling} {
 }
 
 puts "partition reset: $removed buffers of the old tree removed"
-puts "partition reset: [llength $pins] rst_n pins moved from [$net getName] to [$branch getName], driven by [$driver getName]"
+puts "partition reset: [expr {[llength $pins] - $stage_pins}] rst_n pins and $stage_pins stage register resets moved from [$net getName] to [$branch getName], driven by [$driver getName]"

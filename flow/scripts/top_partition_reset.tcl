@@ -2,10 +2,56 @@
 # behind one buffer at its driver, so that the top's side of rst_n is the
 # synchronizer, its wire and its buffers rather than a leaf of a tree of 10,000
 # registers. The repair after placement buffers that net along its length. The
-# port stages' registers stand over their partitions and join that net: as leaves
-# of the main tree their reset wandered through 6 ns of buffers across the strip
-# and missed recovery in func150.
+# port stages' registers stand over their partitions and get a net of their own
+# in the same way: as leaves of the main tree their reset wandered through 6 ns
+# of buffers across the strip and missed recovery in func150.
 set block [ord::get_db_block]
+
+# Synthesis and the placer's repair may already have buffered the reset: each pin
+# is traced back through buffers and inverters to the net that the reset's own
+# logic drives, counting the inversions.
+proc top_reset_root {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 823 "[$net getName] has no driver in the top"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return [list $net $driver [expr {$inversions % 2}]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# one net for the pins, driven beside the root's driver by a buffer, or by an
+# inverter where the pins saw the root inverted
+proc top_reset_branch {pins name} {
+  set block [ord::get_db_block]
+  set roots [lsort -unique [lmap iterm $pins {lreplace [top_reset_root $iterm] 1 1}]]
+  if {[llength $roots] != 1} {
+    utl::error FLW 822 "the pins of $name trace back to [llength $roots] nets or polarities"
+  }
+  lassign [top_reset_root [lindex $pins 0]] net driver inversion
+  set master [expr {$inversion ? "sg13g2_inv_8" : "sg13g2_buf_8"}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  $cell setLocation {*}[[$driver getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $name]
+  [$cell findITerm A] connect $net
+  [$cell findITerm [expr {$inversion ? "Y" : "X"}]] connect $branch
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "$name: [llength $pins] pins moved from [$net getName] to $name, driven by a $master beside [[$driver getInst] getName]"
+}
+
 set pins {}
 foreach index {0 1 2 3} {
   set iterm [$block findITerm u_port$index/rst_n]
@@ -14,32 +60,12 @@ foreach index {0 1 2 3} {
   }
   lappend pins $iterm
 }
+top_reset_branch $pins partition_reset
 
-# The placer's repair may already have buffered the reset: each pin is traced
-# back through buffers to the net that the reset's own logic drives.
-proc top_reset_root {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::error FLW 823 "[$net getName] has no driver in the top"
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [list $net $driver]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-set roots [lsort -unique [lmap iterm $pins {lindex [top_reset_root $iterm] 0}]]
-if {[llength $roots] != 1} {
-  utl::error FLW 822 "the partitions' rst_n pins trace back to [llength $roots] nets"
-}
-lassign [top_reset_root [lindex $pins 0]] net driver
-
-# the stages' asynchronous resets on the same root
-set stage_pins 0
+# the stages' asynchronous resets, apart from those tied off, one net for each
+# reset: the configuration copies follow the register file's reset, the transmit
+# and credit registers the core's
+set groups {}
 foreach inst [$block getInsts] {
   if {![string match u_stage* [$inst getName]]} {
     continue
@@ -48,38 +74,35 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni {RESET_B SET_B} || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {[lindex [top_reset_root $iterm] 0] ne $net} {
-      utl::error FLW 828 "[$inst getName] resets from another net than the partitions"
+    lassign [top_reset_root $iterm] net driver inversion
+    if {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend groups "$net $inversion" $iterm
     }
-    lappend pins $iterm
-    incr stage_pins
   }
 }
-if {$stage_pins == 0} {
-  utl::error FLW 829 "no port stage register found on the reset"
+if {[dict size $groups] == 0} {
+  utl::error FLW 829 "no port stage register found on a reset"
 }
-set location [[$driver getInst] getLocation]
+set index 0
+dict for {root pins} $groups {
+  top_reset_branch $pins stage_reset_$index
+  incr index
+}
 
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] partition_reset_buffer]
-$buffer setLocation {*}$location
-$buffer setPlacementStatus PLACED
-set branch [odb::dbNet_create $block partition_reset]
-[$buffer findITerm A] connect $net
-[$buffer findITerm X] connect $branch
-foreach iterm $pins {
-  $iterm disconnect
-  $iterm connect $branch
-}
-# buffers of the old tree that now drive nothing
+# buffers and inverters of the old trees that now drive nothing
 set removed 0
 set dangling 1
 while {$dangling} {
   set dangling 0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set out [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set out [[$inst findITerm Y] getNet]
+    } else {
       continue
     }
-    set out [[$inst findITerm X] getNet]
     if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
       if {$out ne "NULL"} {
         odb::dbNet_destroy $out
@@ -90,6 +113,4 @@ while {$dangling} {
     }
   }
 }
-
-puts "partition reset: $removed buffers of the old tree removed"
-puts "partition reset: [expr {[llength $pins] - $stage_pins}] rst_n pins and $stage_pins stage register resets moved from [$net getName] to [$branch getName], driven by [$driver getName]"
+puts "reset branches: $removed buffers and inverters of the old trees removed"

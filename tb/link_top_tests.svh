@@ -103,6 +103,168 @@
         link_report::error($sformatf("random order: port %0d carried no loads or no responses", port));
       end
     end
+
+    // the sustained workload over many starts rides on this run, since the sign-off takes twelve runs at most
+    if ($test$plusargs("starts")) begin
+      test_starts();
+    end
+  endtask
+
+  // sustained workload over many link starts
+  // Each far end holds its transmitter for a random number of cycles before its first init, so
+  // that the links come up at different cycles. Traffic begins only once all four are up, so the
+  // phase of the loads is drawn as well: the first operation of every far end and local port, the
+  // port served first on fab_in_req, and 0 to 7 more cycles before the first beat.
+  localparam int START_HOLD_MAX = 255;
+  localparam int START_DELAY_MAX = 7;
+  localparam int START_WINDOW = 2000;
+  localparam int START_CYCLES_MAX = 8000;
+
+  real start_worst = 0.0;
+  int start_slow = 0;
+  int link_up_cycle[PORTS];
+
+  // the cycle after the reset's release at which each far end sees its link up
+  task automatic watch_link_ups();
+    int released;
+    bit all_up;
+    for (int port = 0; port < PORTS; port++) begin
+      link_up_cycle[port] = -1;
+    end
+    wait (!rst_core_n);
+    wait (rst_core_n);
+    released = cycle;
+    for (int waited = 0; waited < 4000; waited++) begin
+      all_up = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (link_up_cycle[port] < 0 && port_ready(port)) begin
+          link_up_cycle[port] = cycle - released;
+        end
+        all_up &= (link_up_cycle[port] >= 0);
+      end
+      if (all_up) begin
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic workload_start(int index);
+    string step;
+    string direction_name[2] = '{"sends", "receives"};
+    int hold[PORTS];
+    int first_port;
+    int delay;
+    int requests_before[PORTS];
+    int responses_before[PORTS];
+    real interval[2];
+    int frames[2];
+    int span[2];
+    real worst;
+    step = $sformatf("start %0d", index);
+    stop_traffic();
+
+    // after the first start, power-on moves test_mode while clk_core and axi_aclk are both low
+    if (reset_acted) begin
+      while (axi_aclk !== 1'b0) begin
+        @(negedge clk_core);
+      end
+      #0.1;
+      judge = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      to_dut[port] = new();
+      from_dut[port] = new();
+      partners[port].reset();
+      hold[port] = $urandom_range(START_HOLD_MAX);
+      partners[port].tx_hold_until = cycle + hold[port];
+    end
+    lanes_at_limits();
+    fork
+      watch_link_ups();
+    join_none
+    start();
+    counter_base();
+
+    requester.paired = 1;
+    requester.alternate = 1;
+    first_port = $urandom_range(PORTS - 1);
+    requester.pair_index = 2 * first_port;
+    responder.delay_min = 4;
+    responder.delay_max = 4;
+    for (int port = 0; port < PORTS; port++) begin
+      requester.last_load[port] = 1'($urandom_range(1));
+      partners[port].gen_alternate = 1;
+      partners[port].gen_last_load = 1'($urandom_range(1));
+      partners[port].rsp_delay_min = 6;
+      partners[port].rsp_delay_max = 6;
+      requests_before[port] = partners[port].stat_requests_done;
+      responses_before[port] = partners[port].stat_responses_done;
+    end
+    delay = $urandom_range(START_DELAY_MAX);
+    wait_cycles(delay);
+    traffic(0, 50, 50);
+    for (int port = 0; port < PORTS; port++) begin
+      partners[port].measure(cycle + 400, cycle + 400 + START_WINDOW);
+    end
+    wait_cycles(400 + START_WINDOW + 16);
+
+    // each port's own frames are counted at its far end's receiver, and the far end's at its transmitter
+    worst = 0.0;
+    for (int port = 0; port < PORTS; port++) begin
+      interval[0] = partners[port].rx_interval();
+      frames[0] = partners[port].meas_rx_count;
+      span[0] = partners[port].meas_rx_last - partners[port].meas_rx_first;
+      interval[1] = partners[port].tx_interval();
+      frames[1] = partners[port].meas_tx_count;
+      span[1] = partners[port].meas_tx_last - partners[port].meas_tx_first;
+      for (int direction = 0; direction < 2; direction++) begin
+        if (interval[direction] > worst) begin
+          worst = interval[direction];
+        end
+        if (frames[direction] < START_WINDOW / 16) begin
+          link_report::error($sformatf("%s: port %0d %s only %0d new frames in %0d cycles", step, port,
+                                       direction_name[direction], frames[direction], START_WINDOW));
+        end else if (interval[direction] > 8.0) begin
+          link_report::error($sformatf("%s: port %0d %s a new frame every %0.3f cycles (%0d frames in %0d cycles%s), above 8",
+                                       step, port, direction_name[direction], interval[direction], frames[direction],
+                                       span[direction],
+                                       direction == 0 ? $sformatf(", control frames %0d", partners[port].meas_rx_control) : ""));
+        end
+      end
+    end
+    link_report::note($sformatf("%s: far ends held %0d %0d %0d %0d, links up %0d %0d %0d %0d cycles after the release, port %0d first after %0d cycles, slowest %0.3f cycles per frame",
+                                step, hold[0], hold[1], hold[2], hold[3], link_up_cycle[0], link_up_cycle[1],
+                                link_up_cycle[2], link_up_cycle[3], first_port, delay, worst));
+    if (worst > start_worst) begin
+      start_worst = worst;
+    end
+    if (worst > 8.0) begin
+      start_slow++;
+    end
+
+    drain(3000, step);
+    counter_check(4'hF, step, 1);
+    check_pool_idle(step);
+    for (int port = 0; port < PORTS; port++) begin
+      if (partners[port].stat_requests_done == requests_before[port] ||
+          partners[port].stat_responses_done == responses_before[port]) begin
+        link_report::error($sformatf("%s: port %0d carried no loads or no responses", step, port));
+      end
+    end
+  endtask
+
+  task automatic test_starts();
+    int starts = 80;
+    void'($value$plusargs("start_count=%d", starts));
+    watchdog_cycles = cycle + starts * START_CYCLES_MAX;
+    start_worst = 0.0;
+    start_slow = 0;
+    for (int index = 0; index < starts; index++) begin
+      workload_start(index);
+    end
+    link_report::note($sformatf("starts: %0d of %0d below one frame per 8 cycles on some port", start_slow, starts));
+    $display("FIGURE start_frame_interval_cycles %0.3f", start_worst);
   endtask
 
   // isolated frames timed from the lane inputs to the fabric outputs
@@ -2455,6 +2617,7 @@
       "axi_reset": test_axi_reset();
       "routes": test_routes();
       "random_order": test_random_order();
+      "starts": test_starts();
       "fabric_latency": test_fabric_latency();
       "restart_lookup": test_restart_lookup();
       default: begin

@@ -78,7 +78,7 @@
       "+test=core_reset",
       "+test=axi_reset +fabric_latency",
       "+test=routes",
-      "+test=random_order"
+      "+test=random_order +starts"
     ]
   },
   "spec": "doc/specification.rst",

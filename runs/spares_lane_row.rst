@@ -123,3 +123,37 @@ nearer one.
 
 Not done: the trial layouts were not routed or timed, and the pin access of
 cells under the channels' via stacks was not checked.
+
+Held clusters
+-------------
+
+At release 1.4 (``rel-14``) the farthest lane-row cell lay 336.2 um from a
+cluster's centre, a hold buffer on ``lane_tx_data_3[27]``, and the check
+failed against its 330 um. The lane-row fields spanned two rows, so
+``spares.tcl`` drew each of their clusters in two lines, the second at
+y = 7.56 um, where under a partition no row exists. Before detailed placement
+(``3_4_place_resized``) the cells of cluster 49 stood overlapped in the lane
+row at x = 769.44 to 812.64 um, the only other cells near them being the fixed
+lane buffers up to x = 746.88 um. Detailed placement then moved them, as
+placed cells, to x = 171.84 to 746.88 um and two buffers into the north strip,
+while the 76 um field stayed empty but for fillers. Cluster 48 went into the
+column west of ``u_port0``.
+
+The lane-row fields now span the lane row alone (y = 3.78 to 7.56 um), so each
+cluster is drawn in one line of 71.5 um inside its 76 um field, and they are
+marked ``firm``: ``spares.tcl`` places their cells FIRM, and legalization
+moves other cells round them (commit 9fc7197). The row holds no tap cells, and
+global placement keeps out of it, so nothing else stands there when the
+clusters are placed. The north strip's clusters stay placed as before.
+
+======== ======= ======================== =========================
+run      commit  farthest lane-row cell   farthest north-strip cell
+======== ======= ======================== =========================
+rel-14   34e004b 336.2 um (hold19842)     160.1 um
+tq-1     9fc7197 316.3 um (output10845)   160.1 um
+tq-3     a8ddc20 316.3 um (output10845)   160.4 um
+======== ======= ======================== =========================
+
+The figure returns to the geometry of the band ends above (314.7 um at
+release 1.3.1): the middle of a band stays about 316 um from the nearest whole
+cluster, so the requirement of about 250 um is still missed.

@@ -482,9 +482,10 @@ from building the fixes and from releases 1.0 and 1.1 (B1 to B8).
      - The request queues of L1. :doc:`interface` states the fabric order
        for the full rate, and the random-order figure is a listed limit.
      - ``+test=random_order``: 8.81 to 10.27 cycles per frame over
-       seeds 1 to 1000, mean 9.43 (``doc-15-2``), bounded at 10.50.
-       The release run's bench (``so-20``, ``lt-so-19``), before the request
-       queues, printed 10.84
+       seeds 1 to 1000, mean 9.43 (``doc-15-2``). The bench still bounds
+       the figure at 11.75, not at the 10.50 that :doc:`interface` gives
+       (Q3). The release run's bench (``so-20``, ``lt-so-19``), before the
+       request queues, printed 10.84
    * - C1
      - Moving the divider register by about 1.2 ns moves the launch of
        every ``clk_axi`` path into ``clk_core`` by as much: the held read
@@ -1128,8 +1129,39 @@ are its findings.
 Findings on release 1.4
 -----------------------
 
-The sustained workload was run with the far ends' link starts spread over
-many cycles and with two ports linked to each other. Row Q1 is its finding.
+This section is the review of the request queues that commit 08d2070 added to
+the dispatch after release 1.4. It was worked from the requirements and from
+the plan as :doc:`specification` (Structure, Flow control, Sustained rate,
+Gates of the top, case S3) and :doc:`interface` (Top ports, Requests that
+meet) give it at commit a7e5c08, and from the RTL of the dispatch, the port
+stages, the credit pool and the partition's transmit queue. Row Q1 is the
+finding that led to the change, found with the sustained workload over varied
+link starts. Rows Q2 to Q6 are the review's findings.
+
+The review ran the bench of commit a7e5c08 in Verilator on that RTL and on the
+RTL of release 1.4 (34e004b, unchanged up to 08d2070), from copies of the
+bench outside the repository that add the cases of the rows and a probe of the
+queues and that enable the RTL's assertions. It reproduced the ranges and
+means of ``doc-15-2`` and ``doc-15-3`` over seeds 1 to 1000, and sign-off's
+design, bench, coverage and mutant checks pass on the RTL of a7e5c08. None of
+these runs is in the run list. No layout, gate-level run, equivalence check,
+scan shift or power run of the change was made.
+
+No fault was found in the order of requests for one port (a copy of the RTL in
+which the lookup stage's beat overtakes a queued one fails 11 of the 12 runs
+of the list on the far ends' order check), the bounds of the transmit credits
+and queue counts (assertions on in 1,072 runs), a core reset, a link leaving
+up, error responses and dropped stores for invalid routes and route writes,
+each met with beats queued in the runs ``core_reset``, ``restart``,
+``dead_link``, ``routes`` and ``axi_reset``, starvation at the grant (each
+port's two credits bound what it can take), case S3 as now stated, the
+response input stage (no response waited for its credit in 2,500 runs of the
+sustained workload over varied far-end starts, lane latency and skew and
+answer times, nor in 360 with ports linked to each other), the stock of four
+requests per port beyond the lookup stage, the 2,360 flops of the eight new
+gates, and the top's power, estimated at about 2 mW more from the queues' 0.11
+loads per cycle and port in the ``workload`` run and the port stages' 0.6 mW
+for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1141,21 +1173,103 @@ many cycles and with two ports linked to each other. Row Q1 is its finding.
      - fix
      - covered by
    * - Q1
-     - Beats offered to the ports in turn, with the links up at varied
-       cycles. A port whose far end's loads arrive with its own requests
-       sends its responses first and falls a few slots behind, with both of
-       its credits for requests taken. Its next request waits in the lookup
-       stage and holds up the single dispatch path, so another port's
-       transmit queue runs dry and that port sends a control frame in a slot
-       for which it holds link credits. On some starts the slowest port falls
-       below one frame per 8 cycles.
+     - The sustained workload over varied link starts: beats offered to the
+       ports in turn, with the links up at varied cycles. A port whose far
+       end's loads arrive with its own requests sends its responses first and
+       falls a few slots behind, with both of its credits for requests taken.
+       Its next request waits in the lookup stage and holds up the single
+       dispatch path, so another port's transmit queue runs dry and that port
+       sends a control frame in a slot for which it holds link credits. On
+       some starts the slowest port falls below one frame per 8 cycles.
      - serious
      - A request queue of two entries per port behind the lookup stage
        (commit 08d2070). A request for a port without a transmit credit
        moves into its queue, the grant takes the ports round robin, and only
        a beat for a port whose queue is full holds up the others
        (:doc:`specification`, Flow control).
-     - ``+test=workload``: ``frame_interval_cycles`` 8.00 in every run of
-       seeds 1 to 1000 (``doc-15-3``); the default run list passes
-       (``doc-15-1``). ``+test=workload_starts``, the workload over many link
-       starts, has no result recorded.
+     - none in the repository. ``+test=workload`` gives 8.00 on every seed
+       from 1 to 1000 both before the change (``doc-14-3``) and after it
+       (``doc-15-3``), so it does not show the fault, and the run
+       ``+test=workload_starts`` does not exist (Q2)
+   * - Q2
+     - :doc:`specification` (Sustained rate) names ``+test=workload_starts``
+       as the run that checks the rate over many link starts. The bench has
+       no such run and ends it with "unknown test workload_starts" and BENCH
+       FAIL. No run of the default list fails without the queues either: the
+       RTL of release 1.4, the same as that of 08d2070's parent, passes all
+       twelve (``doc-14-1`` and the bench of ``lt-so-19``), so a change that
+       took the queues out again would pass CI and sign-off. Two cases show
+       the fault that the run must catch. With each far end's first slot held
+       back by 0 to 300 cycles at random, the slowest port sends a new frame
+       every 8.20 to 8.33 cycles on 9 of seeds 1 to 300 (10, 18, 88, 118,
+       139, 168, 230, 264 and 269) on the release RTL and every 8.00 cycles
+       on all 300 at a7e5c08, over 2,000 cycles after 400. With ports 0 and 1
+       and ports 2 and 3 linked to each other and the lanes at their limits,
+       every port of the release RTL sends a new frame every 8.40 cycles over
+       4,000 cycles after 1,500, and every port of a7e5c08 every 8.00.
+     - serious
+     - Not made in this review. The bench needs the run that the
+       specification names in its default list, judged on every port and
+       failing on the release RTL, and the specification needs its figure.
+     - none
+   * - Q3
+     - :doc:`interface` (Top ports), :doc:`integration` (Fabric duties) and
+       row D4 give the bench's bound on the random-order figure as 10.50, but
+       ``+test=random_order`` still bounds it at 11.75. The release RTL,
+       without the queues, reaches 11.58 over seeds 1 to 1000 (``doc-14-2``)
+       and 11.19 at seed 148, and passes, so the bench would pass the RTL
+       with the queues taken out again.
+     - minor
+     - Not made in this review. The bench's bound must be 10.50, which every
+       seed from 1 to 1000 meets at a7e5c08 (at most 10.27, ``doc-15-2``).
+     - none
+   * - Q4
+     - The far ends draw the kind of each frame at random, half of them
+       loads, answer each load in 6 cycles and start at varied cycles, and
+       the local fabric works as :doc:`specification` (Sustained rate) gives
+       it, with the lanes at their limits. A port whose far end sends more
+       loads sends more responses and falls more than two requests behind,
+       its queue fills, and the lookup stage holds up the other ports again.
+       Over 2,000 cycles after 400 the slowest port sends a new frame every
+       8.33 to 9.40 cycles over seeds 1 to 100 (8.93 to 10.28 on the release
+       RTL). Sustained rate puts no condition on the far ends' traffic, and
+       its known limits cover kinds drawn at random in both directions only.
+     - minor
+     - Not made in this review. Sustained rate must state that the rate
+       holds with the far ends also sending loads and stores alternating on
+       every link, as the bench's far ends do, and list the far ends' random
+       mix among the known limits with its figure.
+     - none
+   * - Q5
+     - Not shown to fail, since no layout of the change exists. Synthesis of
+       the top at 6.667 ns at the slow corner, with the clock uncertainty and
+       derate of ``func150`` and the synthesis estimate of wires and clock
+       tree, before and after the change: 22,307 cells and 7,703 registers
+       become 28,457 and 10,073, and the cell area grows from 507,625 to
+       657,297 um2 (29.5%), inside the ceiling of 45,000 cells. The worst
+       path into the credit pool's count now starts at a queue count and
+       passes the lookup stage's advance, with +0.04 ns against +1.18 ns
+       before. The queue entries' inputs have +0.58 ns, the lookup stage's
+       gate enable +1.22 ns (+3.02 ns before) and the port stages' transmit
+       registers +0.89 ns (+0.94 ns before). On ``t150-7`` the pool's count
+       was already within 0.7 ns (+0.247 ns from ``fab_out_rsp_ready``), and
+       the transmit registers were the top's worst endpoints (+0.172 ns).
+     - open
+     - None until both levels are laid out with the queues. That layout must
+       report the paths from the queue counts to the pool's count and to the
+       lookup stage's gate, in ``func150`` at the slow corner.
+     - none
+   * - Q6
+     - :doc:`interface` (Requests that meet, transmit registers) states that
+       requests are granted round robin over the ports, but no run checks it.
+       A copy of the RTL whose grant always starts its search at port 0
+       passes all twelve runs of the default list, with a random-order figure
+       of 9.53 against 9.62. Every port is still served, since its two
+       credits bound what it can take, so the copy differs from the design
+       only in which port goes first.
+     - minor
+     - Not made in this review. The bench needs a case in which two ports
+       hold credits and queued requests at once and the order of their beats
+       into the port stages is checked, or :doc:`interface` must state the
+       order across ports as free.
+     - none

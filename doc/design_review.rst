@@ -1187,10 +1187,9 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        moves into its queue, the grant takes the ports round robin, and only
        a beat for a port whose queue is full holds up the others
        (:doc:`specification`, Flow control).
-     - none in the repository. ``+test=workload`` gives 8.00 on every seed
-       from 1 to 1000 both before the change (``doc-14-3``) and after it
-       (``doc-15-3``), so it does not show the fault, and the run
-       ``+test=workload_starts`` does not exist (Q2)
+     - the starts case (``+test=random_order +starts``): fails on the RTL
+       of 845b34a in 21 of 21 seeded runs (``tb-15-1``) and passes on the
+       RTL with the queues (``tb-15-2``)
    * - Q2
      - :doc:`specification` (Sustained rate) names ``+test=workload_starts``
        as the run that checks the rate over many link starts. The bench has
@@ -1208,10 +1207,14 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        every port of the release RTL sends a new frame every 8.40 cycles over
        4,000 cycles after 1,500, and every port of a7e5c08 every 8.00.
      - serious
-     - Not made in this review. The bench needs the run that the
-       specification names in its default list, judged on every port and
-       failing on the release RTL, and the specification needs its figure.
-     - none
+     - The starts case (commit d18b404) runs 80 starts from power-on with
+       the far ends' first init held 0 to 255 cycles and the first kinds and
+       the port served first drawn at random, and judges every port in both
+       directions. It runs after ``+test=random_order`` in the default run
+       list, since sign-off takes at most 12 runs, and :doc:`specification`
+       names it. The linked-port case was not added.
+     - ``tb-15-1`` (fails on 845b34a, 2 to 12 of 80 starts slow),
+       ``tb-15-2`` (passes on the RTL with the queues)
    * - Q3
      - :doc:`interface` (Top ports), :doc:`integration` (Fabric duties) and
        row D4 give the bench's bound on the random-order figure as 10.50, but
@@ -1220,9 +1223,9 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        and 11.19 at seed 148, and passes, so the bench would pass the RTL
        with the queues taken out again.
      - minor
-     - Not made in this review. The bench's bound must be 10.50, which every
-       seed from 1 to 1000 meets at a7e5c08 (at most 10.27, ``doc-15-2``).
-     - none
+     - The bench's bound is 10.50, the worst of seeds 1 to 1000
+       (10.27, ``doc-15-2``) rounded up to a quarter cycle.
+     - ``+test=random_order`` in the default run list (``tb-15-2``)
    * - Q4
      - The far ends draw the kind of each frame at random, half of them
        loads, answer each load in 6 cycles and start at varied cycles, and
@@ -1235,11 +1238,14 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        RTL). Sustained rate puts no condition on the far ends' traffic, and
        its known limits cover kinds drawn at random in both directions only.
      - minor
-     - Not made in this review. Sustained rate must state that the rate
-       holds with the far ends also sending loads and stores alternating on
-       every link, as the bench's far ends do, and list the far ends' random
-       mix among the known limits with its figure.
-     - none
+     - None in the design: the local fabric's order fixes each port's share
+       of the requests, so no finite queue absorbs a far end that keeps
+       sending more loads. :doc:`specification` (Sustained rate) states that
+       the far ends alternate loads and stores too, and lists kinds drawn at
+       random among the known limits with the bench's figure.
+     - ``+test=workload``, second phase (kinds drawn at random in both
+       directions): 8.37 to 9.86 cycles over seeds 1 to 1000 (``doc-15-3``),
+       reported and not bounded
    * - Q5
      - Not shown to fail, since no layout of the change exists. Synthesis of
        the top at 6.667 ns at the slow corner, with the clock uncertainty and
@@ -1268,8 +1274,7 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        credits bound what it can take, so the copy differs from the design
        only in which port goes first.
      - minor
-     - Not made in this review. The bench needs a case in which two ports
-       hold credits and queued requests at once and the order of their beats
-       into the port stages is checked, or :doc:`interface` must state the
-       order across ports as free.
+     - :doc:`interface` states the order of requests across ports as free.
+       The round robin stays in :doc:`specification` as a description of the
+       dispatch; no run checks it.
      - none

@@ -286,8 +286,14 @@ axi_rready                          in
 Each port sends and delivers one frame every 8 cycles, all four at once, when
 the local fabric offers its beats on ``fab_in_req`` to the ports in turn (two
 beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating) and
-takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered
-(:doc:`specification`, Sustained rate).
+takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered, with
+each far end sending loads and stores alternating too (:doc:`specification`,
+Sustained rate). The testbench's starts case (``+test=starts``, run after
+``+test=random_order`` in the default run list) checks this rate on every port
+in both directions over 80 starts from power-on, in which the far ends begin
+their init exchange up to 255 cycles apart and the first kinds and the port
+served first are drawn at random, and reports the slowest port over all
+starts as ``start_frame_interval_cycles``.
 
 In random port order the ports send at a lower rate. ``fab_in_req`` has a
 single input stage and lookup stage for all four ports. Behind the lookup stage
@@ -493,13 +499,10 @@ fabric output stages   beats of several ports                        one beat en
                                                                      free
 transmit registers     a response and a request for one port, or     one beat per cycle, loaded into the transmit
                        for different ports, in one cycle             register of its port; a response waiting
-                                                                     with a credit for its port goes first, and
-                                                                     requests are granted round robin over the
-                                                                     ports that hold a credit for requests and
-                                                                     have a request waiting. Requests for one
-                                                                     port leave in the order in which
-                                                                     ``fab_in_req`` accepted them, and order
-                                                                     across ports follows the grant
+                                                                     with a credit for its port goes first.
+                                                                     Requests for one port leave in the order in
+                                                                     which ``fab_in_req`` accepted them, and
+                                                                     order across ports is free
 fabric input           a load with the pool full                     the load waits at the head of the request
                                                                      input stage, and the requests behind it wait
                                                                      too; responses are not held

@@ -133,11 +133,16 @@ Each port sends a new frame every 8 cycles and delivers one every 8 cycles,
 all four ports at once, with the PHY latency and lane skew at their limits,
 when the local fabric offers its beats on ``fab_in_req`` to the ports in turn
 (two beats per port, 0, 0, 1, 1, 2, 2, 3, 3, loads and stores alternating)
-and takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered. The
-testbench measures this workload as ``frame_interval_cycles``, 8.00 for every
-seed from 1 to 1000 of its ``workload`` run (run ``doc-15-3``). Its run
-``+test=workload_starts`` checks the same rate over many link starts, in which
-the ports' slots and the far ends' loads fall in varied phases.
+and takes every beat on ``fab_out_req`` and ``fab_out_rsp`` when offered, and
+each far end also sends loads and stores alternating, as a port of this design
+under the same workload does. The testbench measures this workload as
+``frame_interval_cycles``, 8.00 for every seed from 1 to 1000 of its
+``workload`` run (run ``doc-15-3``). Its starts case (``+test=starts``, run
+after ``+test=random_order`` in the default run list) checks the same rate
+over 80 link starts from power-on, in which the far ends begin their init
+exchange up to 255 cycles apart and the ports' slots and the far ends' loads
+fall in varied phases (``start_frame_interval_cycles``, :doc:`interface`, Top
+ports).
 
 A port sends its responses before its requests, so a port whose far end's
 loads arrive together with its own requests falls a few slots behind and keeps
@@ -152,11 +157,13 @@ behind it for the other ports. The testbench measures two such workloads:
 
 * Ports in turn, kinds drawn at random. The beats are offered to the ports in
   turn as above, and the kind of every frame (load or store) in both
-  directions and every answer time are drawn at random, the far ends' from 2
-  to 12 cycles and the local fabric's from 1 to 8. Over a window of 2,000
-  cycles, the slowest port sends a new frame every 8.37 to 9.86 cycles over
-  seeds 1 to 1000 (``mixed_frame_interval_cycles`` of the ``workload`` run's
-  second phase, mean 8.87, run ``doc-15-3``). The figure is reported and not
+  directions and every answer time are drawn at random, from 2 to 12 cycles
+  at the far ends and from 1 to 8 at the local fabric. A port whose far end
+  happens to send more loads sends more responses, falls more than two
+  requests behind and fills its queue. Over a window of 2,000 cycles, the
+  slowest port sends a new frame every 8.37 to 9.86 cycles over seeds 1 to
+  1000 (``mixed_frame_interval_cycles`` of the ``workload`` run's second
+  phase, mean 8.87, run ``doc-15-3``). The figure is reported and not
   bounded.
 * Ports drawn at random, kinds alternating. Its figure, its conditions and the
   testbench's bound are given in :doc:`interface` (Top ports).

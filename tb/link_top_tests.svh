@@ -90,8 +90,8 @@
     measure_rates(4'hF, 400, 2000, 1, 1, worst, "random order");
     $display("FIGURE random_order_frame_interval_cycles %0.2f", worst);
 
-    // the worst figure of seeds 1 to 1000 (11.58) rounded up to a quarter cycle, since gate-level runs reseed
-    bound = 11.75;
+    // worst of +verilator+seed+1 to 3000 (10.89) rounded up to a quarter cycle
+    bound = 11.00;
     void'($value$plusargs("random_order_bound=%f", bound));
     expect_rate(worst, bound, "random port order");
 

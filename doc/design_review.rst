@@ -482,10 +482,10 @@ from building the fixes and from releases 1.0 and 1.1 (B1 to B8).
      - The request queues of L1. :doc:`interface` states the fabric order
        for the full rate, and the random-order figure is a listed limit.
      - ``+test=random_order``: 8.81 to 10.27 cycles per frame over
-       seeds 1 to 1000, mean 9.43 (``doc-15-2``). The bench still bounds
-       the figure at 11.75, not at the 10.50 that :doc:`interface` gives
-       (Q3). The release run's bench (``so-20``, ``lt-so-19``), before the
-       request queues, printed 10.84
+       seeds 1 to 1000, mean 9.43 (``doc-15-2``), at most 10.89 over the
+       gate-level runs' reseeding of 1 to 3000 (``tb-15-3``), bounded at
+       11.00. The release 1.4 run's bench (``so-20``, ``lt-so-19``), before
+       the request queues, printed 10.84
    * - C1
      - Moving the divider register by about 1.2 ns moves the launch of
        every ``clk_axi`` path into ``clk_core`` by as much: the held read
@@ -1223,8 +1223,13 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        and 11.19 at seed 148, and passes, so the bench would pass the RTL
        with the queues taken out again.
      - minor
-     - The bench's bound is 10.50, the worst of seeds 1 to 1000
-       (10.27, ``doc-15-2``) rounded up to a quarter cycle.
+     - The bench's bound is 11.00, the worst figure of the gate-level
+       runs' reseeding of 1 to 3000 (10.89, ``tb-15-3``) rounded up to a
+       quarter cycle. A bound of 10.50 from seeds 1 to 1000 would fail six
+       seeds of 6,000 on the RTL with the queues. The bound alone does not
+       catch the queues taken out again at sign-off's seeds (release 1.4's
+       RTL gave 10.84, 10.28 and 10.54 at seeds 1 to 3); the starts case
+       does.
      - ``+test=random_order`` in the default run list (``tb-15-2``)
    * - Q4
      - The far ends draw the kind of each frame at random, half of them

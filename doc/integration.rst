@@ -179,7 +179,7 @@ The block relies on the fabric for these rules.
   port whose request queue is full waits in the lookup stage and holds up the
   beats for the other ports. In random port order the slowest port therefore
   sends new frames at a lower rate, which the testbench run
-  ``+test=random_order`` measures in sign-off's bench step and bounds at 10.50
+  ``+test=random_order`` measures in sign-off's bench step and bounds at 11.00
   cycles per frame (table below). The bound holds only under that run's answer
   times, lane latency and skew, traffic mix and window, which the interface
   gives. Under other conditions the rate in random port order depends on them

@@ -310,7 +310,8 @@ latency (4 cycles each way) and the skew of the receive lanes (up to 6 words)
 at their limits. Over a window of 2,000 cycles taken after 400 cycles of
 traffic, the slowest port sends a new frame every 8.81 to 10.27 cycles over
 seeds 1 to 1000 (``random_order_frame_interval_cycles``, mean 9.43, run
-``doc-15-2``), and the testbench bounds the figure at 10.50. Under other
+``doc-15-2``) and at most 10.89 over the gate-level runs' reseeding of 1 to
+3000 (run ``tb-15-3``), and the testbench bounds the figure at 11.00. Under other
 conditions the rate in random port order depends on them and is not bounded.
 Each port still delivers a new frame from its link every 8 cycles.
 

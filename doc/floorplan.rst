@@ -172,16 +172,25 @@ global placement does so. Detailed placement does not: in ``rel-3`` it moved
 (:doc:`design_review`, B7). The bands therefore hold the stages' own cells and
 little else.
 
-Partition reset net
--------------------
+Partition and stage reset nets
+------------------------------
 
 The partitions' ``rst_n`` pins are taken off the reset tree of the top's
 registers after global placement and given a net of their own. An
 sg13g2_buf_8 placed at the driver of the synchronized core reset drives that
 net, and the repair after placement buffers it along its length. The top's
 side of ``rst_n`` is then the synchronizer, its wire and those buffers. The
-step stops the flow where a pin is unconnected or the four pins do not trace
-back through buffers to one reset net.
+port stages' registers, which stand over their partitions, get nets of their
+own in the same way, one for each reset that they use: the configuration
+copies follow the register file's reset and the transmit and credit registers
+the core's. Each net is driven by an sg13g2_buf_8, or an sg13g2_inv_8 where
+the pins saw their reset inverted, beside that reset's driver. As leaves of
+the tree of 10,000 registers, the configuration copies' reset had run through
+about 55 buffers over 6,000 um of the strip and missed recovery in ``func150``
+by 0.258 ns (trial ``tq-1``). The step traces every pin back through buffers
+and inverters, leaves tied-off resets alone, and stops the flow where a
+partition's pin is unconnected, the four partitions do not trace back to one
+reset net, or no stage register is found.
 
 Spare cells
 -----------
@@ -205,15 +214,18 @@ partition 5 columns by 9 rows over the core, fields of     45       765     150 
 top       16 columns by 3 rows over the north strip,       48       816     250 um
           fields of 230 by 218 um
 top       lane row: one cluster at each end of each        8        136     330 um
-          partition's lane pin band
+          partition's lane pin band, held in place
 ========= ================================================ ======== ======= =============
 
 The lane row is one row of sites below the partitions. Under each
 partition's 554 um pin band it holds a lane buffer at each port, one every
 4.3 um, with gaps under 3 um, so no cluster fits in the band. The lane row's
-clusters stand in the free stretches at the band's ends, and a buffer at the
-middle of a band lies about 317 um from the nearest one, more than the
-250 um asked for the top. A cluster placed in the band on release 1.2's
+clusters stand in the free stretches at the band's ends, each in one line of
+71.5 um within a field of 76 um, and a buffer at the middle of a band lies
+about 317 um from the nearest one, more than the 250 um asked for the top. The
+lane row's clusters are placed FIRM, so that legalization moves other cells
+round them: left free, their cells were scattered over several hundred microns
+(``runs/spares_lane_row.rst``). A cluster placed in the band on release 1.2's
 layout was split by legalization into cells up to 1,950 um apart.
 
 Each bit of the top's metal revision has its open tie cell placed beside the

@@ -630,7 +630,7 @@ reset          action
 ``rst_core_n`` Resets every core register of the four partitions and of the top at
                once. The synchronized reset reaches the partitions' ``rst_n`` pins
                on a buffered net of its own, apart from the top's registers
-               (:doc:`floorplan`, Partition reset net). The divider samples the
+               (:doc:`floorplan`, Partition and stage reset nets). The divider samples the
                synchronized reset through two more stages, ends a high phase of
                ``clk_axi`` already begun and then holds ``clk_axi`` and ``axi_aclk``
                low. The configuration registers, their copies in the port stages

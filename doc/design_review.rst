@@ -1265,11 +1265,15 @@ for 304 flops loaded every 8 cycles in ``pw-2``, within the goal of 120 mW.
        registers +0.89 ns (+0.94 ns before). On ``t150-7`` the pool's count
        was already within 0.7 ns (+0.247 ns from ``fab_out_rsp_ready``), and
        the transmit registers were the top's worst endpoints (+0.172 ns).
-     - open
-     - None until both levels are laid out with the queues. That layout must
-       report the paths from the queue counts to the pool's count and to the
-       lookup stage's gate, in ``func150`` at the slow corner.
-     - none
+     - minor
+     - None in the design. The layout with the queues meets ``func150``:
+       flat setup +0.136 ns at the slow corner, the design's worst path,
+       from ``u_dispatch.queue_count[4]`` through the grant and the beat
+       multiplexer to ``u_stage0.tx_header[12]`` (27 cells). The pool's
+       count keeps +0.328 ns, its worst path from ``fab_out_rsp_ready``, and
+       the lookup stage's gate +0.723 ns from a queue count.
+     - flat timing of ``rel-15`` (``oc-17``); path classes of the same
+       layout in ``tq-4``
    * - Q6
      - :doc:`interface` (Requests that meet, transmit registers) states that
        requests are granted round robin over the ports, but no run checks it.

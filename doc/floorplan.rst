@@ -232,14 +232,15 @@ Each bit of the top's metal revision has its open tie cell placed beside the
 one in use.
 
 Measured on release 1.4's final layouts by ``make spares-check`` (run
-``rel-14``): in the partition 45 clusters, 765 cells and 12,247 um2, 2.00% of
+``rel-15``): in the partition 45 clusters, 765 cells and 12,247 um2, 2.00% of
 the standard-cell area, the farthest of 26,639 cells 145.3 um from a
-cluster; at the top 56 clusters, 952 cells and 15,241 um2, 1.99% of the
-standard-cell area, the farthest of 33,049 cells in the north strip
-160.1 um from one and the farthest of 873 in the lane row 336.2 um, a hold
-buffer on a lane output, so the check fails there. The lane row holds the
-hold buffers of the lane outputs too, and legalization spreads its clusters'
-cells over up to 575 um, moving a few out of the row.
+cluster; at the top 56 clusters, 952 cells and 15,241 um2, 1.52% of the
+standard-cell area, the farthest of 43,346 cells in the north strip
+160.4 um from one and the farthest of 985 in the lane row 316.3 um, a lane
+buffer (``output10845``), inside the check's 330 um. The top's share fell
+from 1.99% at the first layout of release 1.4 (``rel-14``), because the
+request queues added 28% to its cell area while the grid stayed at 48
+clusters over the north strip.
 
 The lane row misses the 250 um that the plan asks. Under each partition the
 row is a single row whose lane buffers leave gaps of 1.92 to 4.32 um, where no
@@ -470,7 +471,7 @@ Scan and clock gating
 
 Scan is full scan. The partition's registers are swapped for scan flops after
 the floorplan, and after global placement they are stitched by location into
-eight chains of equal length (821 or 822 flops in ``rel-14``). Each chain ends in a sg13g2_dllrq_1
+eight chains of equal length (821 or 822 flops in ``rel-15``). Each chain ends in a sg13g2_dllrq_1
 lockup latch, open while the last register's clock is low, so that the next
 segment may be clocked later. The latch reaches ``scan_out`` through an AND
 gate with ``test_mode`` and an sg13g2_buf_4 placed under the port, so
@@ -486,9 +487,9 @@ that every partition pin keeps its RTL connection and only the ``scan_out``
 ports are rewired. Every flip-flop of the top, whatever its drive, is swapped
 for its scan twin at the floorplan and again before stitching, since a repair
 in between may size a register to a plain flip-flop; the stitch stops on any
-flip-flop that has no twin. The registers (7,703 in ``rel-14``) are stitched
-by location after global placement into eight segments after port 3 (962 or
-963 flops in ``rel-14``). Each segment takes a horizontal band of the
+flip-flop that has no twin. The registers (10,073 in ``rel-15``) are stitched
+by location after global placement into eight segments after port 3 (1,259 or
+1,260 flops in ``rel-15``). Each segment takes a horizontal band of the
 north strip and runs from east to west, from the scan output of ``u_port3``,
 whose lockup latch ends the partition's chain, toward the scan pins on the west
 edge. A band's ``clk_axi`` registers (80 in all), which come later than the

@@ -9,18 +9,17 @@ formats and registers are given in :doc:`interface`, and its clocks, modes,
 resets and budgets in :doc:`specification`. This page gives what the chip must
 supply and respect.
 
-These notes describe release 1.4, the build of run ``rel-14`` at commit
-34e004b: both levels laid out from the RTL on new base layers and closed in
+These notes describe release 1.4, the build of run ``rel-15`` at commit
+227ddba: both levels laid out from the RTL on new base layers and closed in
 ``func150`` (``clk_core`` at 6.667 ns). Every measured figure stands in a
 table generated from that build's reports by ``make -f scripts/checks.mk
 integration-tables``, which names the build folder (``INTEGRATION_BUILD``)
 and its runs (``INTEGRATION_RUNS``) and fails on a missing report or figure
 or a line it cannot parse. The static drop at shift power is read from the
 same build (``make shift-ir``, run by ``make power-reports``). The hand-off
-views of that build were written at commit ac20159, after a fix to the
-hand-off constraints, and the tables name that commit. The dispatch's request
-queues (commit 08d2070), which Fabric duties describes, came after that build,
-so its views and tables do not contain them.
+views of that build were written from a clone of commit 12acd5b, which adds
+the release run's recorded figures to 227ddba, and the tables name that
+commit.
 
 .. include:: integration/runs.rst
 

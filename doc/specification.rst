@@ -1112,9 +1112,9 @@ partition's reported worst paths. On the 150 MHz trial ``t150-7``, with the
 read hold register in its region, ``status_data`` took at most 3.92 ns
 (``u_port0``; 3.69 ns at ``u_port3``), and every group kept at least 0.625 ns
 of its budget, the closest being ``status_select`` at ``u_port3``
-(``runs/speed_grade_trial.rst``). On release 1.4's layout (``rel-14``,
-``oc-16``) ``status_data`` takes at most 3.97 ns (``u_port0``) and every group
-keeps at least 0.588 ns, the closest being ``status_select`` at ``u_port1``.
+(``runs/speed_grade_trial.rst``). On release 1.4's layout (``rel-15``,
+``oc-17``) ``status_data`` takes at most 3.84 ns (``u_port3``) and every group
+keeps at least 0.597 ns, the closest being ``status_select`` at ``u_port1``.
 Scan and test pins are constant in both
 functional modes and keep 3.25 ns each way, inside half of either period. In
 ``shift`` and ``capture`` every port has the top's scan budget, 40% of the
@@ -1484,11 +1484,10 @@ Release 1.4 is the 150 MHz grade on new base layers, with the register map as
 at release 1.3.1. Its RTL changes are ``REVISION``'s base revision 0x14 and
 metal revision 0, at commit 5bf136d, the ledger's lookups in flight at a
 restart, which now finish (case S1), at commit 11eb5ad, and the dispatch's
-request queues (Flow control), at commit 08d2070. Release 1.4 was signed off
-at commit 34e004b (run ``rel-14``), before the request queues, and its figures
-are in the README and ``runs/release.rst``. The RTL with the request queues
-has been run in the testbench (``doc-15-1`` to ``doc-15-3``), and no layout
-or sign-off of it is recorded.
+request queues (Flow control), at commit 08d2070. Release 1.4 is signed off
+at commit 227ddba (run ``rel-15``), with the request queues, and its figures
+are in the README and ``runs/release.rst``. Its first sign-off, at commit
+34e004b (run ``rel-14``), came before the request queues.
 
 The frozen outline is a partition of 880.00 by 1,787.94 um (469 rows; 52.0%
 utilization at the floorplan, 55.3% routed, cells, taps and macros over the

@@ -4,6 +4,64 @@ Releases
 Release 1.4
 -----------
 
+Release 1.4 with the dispatch's request queues was built and signed off by
+one ``make signoff SIGNOFF_RECORD=--record`` at commit 227ddba, in a clean
+clone with an empty build folder (run ``rel-15``), in 61 minutes on 15
+cores, exit 0::
+
+  SIGNOFF PASS link_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+  own-checks: PASS
+  spare reach (4.80 3.78) to (3684.48 11.34) um: 985 cells, farthest 316.3 um from a cluster (output10845), limit 330 um
+  check_spares: PASS
+
+The clone stood away from the locked limits, so sign-off's lock check had
+nothing to compare. ``signoff run --release`` then ran on the same build from
+a clone of commit 12acd5b beside the locked limits, with the figures that the
+run recorded (``so-23``, ``lt-so-22``)::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+======================================= ======================= =======================
+figure                                  link_port (so-22)       link_top (lt-so-21)
+======================================= ======================= =======================
+setup slack, func150, slow              +0.373 ns               +0.136 ns
+setup slack, func, slow                 +1.206 ns               +0.690 ns
+hold slack, fast                        +0.073 ns               +0.102 ns
+power, workload at 7.5 ns               19.90 mW                111.87 mW
+timed endpoints, exceptions             61,004, 8               98,452, 8
+static drop, VDD and VSS                0.022%, 0.023%          0.35%, 0.21%
+coverage, lines and branches            99.8%, 98.4%            99.8%, 98.8%
+mutants, all and control                30/30, 20/20            30/30, 19/20
+registers on the scan chains            6,575 of 6,575          10,073 of 10,073
+synthesis cells                         16,793                  28,598
+======================================= ======================= =======================
+
+The own checks of the same build (``oc-17``) read flat setup +0.136 ns in
+``func150`` and +0.673 ns in ``func`` at the slow corner, hold +0.073 ns at
+the fast one, core skew 0.415 ns, insertion up to 3.873 ns in the core domain
+and 4.890 ns to ``clk_axi``, the partitions' mean clock arrivals +0.006 to
++0.042 ns from the top's registers, hold buffers 4.47% and 3.16%, 164
+TopMetal2 shapes with none too close, and every bad case failing as it must.
+The power reports (``pw-7``, ``mp-10``): partition idle 7.71 mW and shift
+21.42 mW, top idle 35.36 mW and shift 126.56 mW; static drop at shift power
+0.0198% (VDD) and 0.0197% (VSS) in the partition, 0.0718% and 0.0783% at the
+top. The top's mutant 97 survives, as at release 1.3.1 (``tb/README.rst``);
+sign-off proved mutant 100 equivalent. The partition's layout matches that of
+``rel-14`` in every recorded timing, area and wire figure; its power moved
+from 19.45 to 19.90 mW with the workload's activity.
+
+Before it, trial ``tq-1`` at commit 9fc7197 found the top's recovery in
+``func150`` 0.258 ns short at the port stages' configuration registers and
+one setup path 0.007 ns short through a hold buffer (fixed in 0f32c60 and
+a8ddc20, trials ``tq-2`` and ``tq-3``), and trial ``tq-4`` at fa1865f ran
+the whole ``make signoff`` and stopped only on the record, which the release
+run writes.
+
+The first sign-off of release 1.4, described below, was made at commit
+34e004b, before the request queues.
+
 Release 1.4 is the 150 MHz grade on new base layers of both levels, with the
 ledger's lookups in flight at a restart finishing, every register of both
 levels on a scan chain, and the TopMetal2 check measuring every shape. It was

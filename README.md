@@ -10,26 +10,30 @@ port 0 westmost) along the south edge of the top, `link_top`. The top merges
 the ports onto the fabric's request and response channels and holds the route
 table, the shared credit pool and the AXI4-Lite registers.
 
-![The assembled top (run rel-14, release 1.4): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow); the spare clusters are the small isolated groups of cells in the strip](doc/images/link_top.png)
+![The assembled top (run rel-15, release 1.4): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow); the spare clusters are the small isolated groups of cells in the strip](doc/images/link_top.png)
 
-The design is **signed off** at release 1.4, commit 34e004b, the 150 MHz
-grade. Releases 1.3.1 (commit 8b3dfe4) and 1.3 (commit 0d1cacb) stay signed
-off at their commits.
+The design is **signed off** at release 1.4, commit 227ddba, the 150 MHz
+grade with the dispatch's request queues. Releases 1.3.1 (commit 8b3dfe4) and
+1.3 (commit 0d1cacb) stay signed off at their commits. Release 1.4's first
+sign-off, at commit 34e004b (run `rel-14`), is replaced: its dispatch lost
+slots of the sustained workload on some link starts (below).
 
-- **Release 1.4** (run `rel-14`, 49 minutes on 15 cores): one
+- **Release 1.4** (run `rel-15`, 61 minutes on 15 cores): one
   `make signoff SIGNOFF_RECORD=--record` in a clean clone with an empty
   build folder laid out both levels from the RTL and ended SIGNOFF PASS on
-  `link_port` (28 checks, `so-20`) and on `link_top` (29 checks,
-  `lt-so-19`). That clone had no copy of the locked limits beside it, so
+  `link_port` (28 checks, `so-22`) and on `link_top` (29 checks,
+  `lt-so-21`), with the own checks and both levels' spare checks passing
+  (`oc-17`) and the power reports written (`pw-7`, `mp-10`); make ended with
+  exit 0. That clone had no copy of the locked limits beside it, so
   sign-off's lock check was not applicable there. `signoff run --release`
-  on the same build, from a clone of commit 4410079 beside the locked
+  on the same build, from a clone of commit 12acd5b beside the locked
   limits, compared the lock and the recorded figures and ended SIGNOFF PASS
-  on `link_port` (30 checks, `so-21`) and on `link_top` (31 checks,
-  `lt-so-20`). The own checks passed (`oc-16`). The top's spare check
-  failed on the lane row
-  (336.2 um against its 330 um limit, below), which ended `make signoff`
-  with exit 2 before its power reports; `make power-reports` then wrote
-  them from the same build (`pw-6`, `mp-9`).
+  on `link_port` (30 checks, `so-23`) and on `link_top` (31 checks,
+  `lt-so-22`).
+- **Release 1.4 at 34e004b** (run `rel-14`, 49 minutes): SIGNOFF PASS on
+  both levels (`so-20`, `lt-so-19`; `so-21`, `lt-so-20` with the lock),
+  with the top's lane-row spare check failing. Its RTL has no request
+  queues in the dispatch.
 - **Release 1.3.1** (run `rel-13`, 65 minutes): release 1.3's base layers
   rebuilt from commit 0d1cacb and held to their checksums, and the function
   changed in metal alone; SIGNOFF PASS on `link_port` (30 checks, `so-16`)
@@ -40,9 +44,8 @@ off at their commits.
 `runs/release.rst` records the release runs, the attempts before them and
 what each fixed. Releases 1.4, 1.3.1, 1.3, 1.2 (bd4c4dc, run `rel-5`), 1.1
 (049fd0e, `rel-3`) and 1.0 (8acd430, `rel-1` at 83d5601) stay buildable from
-their commits. The commits after 34e004b add the recorded figures, the
-hand-off constraints' fix, a fix to the floorplan check's bad case, pictures
-and documents.
+their commits. The commits after 227ddba add the recorded figures, pictures,
+run records and documents.
 
 ## Release 1.4
 
@@ -53,9 +56,23 @@ configurations, with the layout flow of both levels driven by it. The top's
 port delays are computed from the period; the partition keeps one set of
 port budgets in nanoseconds for `func` and `func150`
 (`doc/specification.rst`, Port budgets of the partition). The register map
-and every cycle at a port are as at release 1.3.1, apart from the first
-item below.
+and every cycle at a port are as at release 1.3.1, apart from the first two
+items below.
 
+- Each port has a request queue of two entries in the top's dispatch,
+  behind the lookup stage. A request for a port whose two transmit credits
+  are taken moves into its queue, and the lookup stage takes the next beat,
+  whatever its port; only a beat for a port whose queue is full holds up the
+  beats behind it (`doc/specification.rst`, Flow control). Before, such a
+  request held the lookup stage, and on some link starts one port that fell
+  behind on its responses held it long enough for another port's transmit
+  queue to run dry. The bench's starts case runs the sustained workload over
+  80 starts from power-on with the far ends' init held 0 to 255 cycles and
+  judges every port: it fails on the RTL before the queues in 21 of 21
+  seeded runs (`tb-15-1`) and passes on the release RTL (`tb-15-2`, and
+  `start_frame_interval_cycles` 8 in both levels' sign-off bench,
+  `rel-15`). The top grows from 22,271 to 28,598 cells and from 7,703 to
+  10,073 registers.
 - A load response that a port takes in order as its link goes down now
   leaves on `fab_out_rsp` with its data. The ledger lets a lookup already
   asked finish when a restart begins; before, the lookup was refused, the
@@ -71,6 +88,15 @@ item below.
   edge-triggered register and names any that is on no chain.
 - The TopMetal2 spacing check measures every TopMetal2 shape (special
   wires, signal wires and pins) against every one wider than 5 um.
+- The lane row's spare clusters are drawn in one line each and held in
+  place, where legalization had scattered them; the farthest lane-row cell
+  is 316.3 um from a cluster, inside the check's 330 um (rel-14: 336.2 um,
+  `runs/spares_lane_row.rst`).
+- The port stages' registers take their resets on nets of their own, as the
+  partitions' `rst_n` does: as leaves of the top's reset tree their reset
+  missed recovery in `func150` by 0.258 ns (trial `tq-1`,
+  `doc/floorplan.rst`, Partition and stage reset nets). The top's routed
+  repair keeps 0.05 ns of setup when it adds hold buffers.
 - `REVISION` reads base 0x14 and metal 0.
 - The clock plan aims the partitions' registers level with the top's on the
   routed tree, and the top's repair no longer pads the fabric outputs' hold
@@ -136,77 +162,93 @@ project's own script with the shift activity on the final layouts
 
 ## Targets and results
 
-Every figure comes from run `rel-14` (release 1.4, commit 34e004b) and its
+Every figure comes from run `rel-15` (release 1.4, commit 227ddba) and its
 sign-off and own-check runs unless the row names another. The runs are
 listed in `runs/runs.csv`; short excerpts of the reports are in
 `runs/release.rst`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| power, partition | at most 22.0 mW on the workload (project goal of release 1.2) | 19.45 mW (release 1.3.1: 19.10 mW) | 34e004b, so-20 |
-| power, top with four partitions | at most 120.0 mW (project goal of release 1.2) | 103.86 mW, of it 26.04 mW in the top's own cells (release 1.3.1: 103.05 and 26.64 mW) | 34e004b, lt-so-19, pw-6 |
-| clock gating coverage | registers behind a gate, clock edges at which a register holds | partition 5,950 of 6,583 (90.4%), 77.7% of edges held; top 7,527 of 7,711 (97.6%), 64.6% held | 34e004b, pw-6 |
-| idle and shift power | stated for integration | partition idle 7.71 mW, shift 21.42 mW; top idle 34.82 mW, shift 116.95 mW | 34e004b, mp-9 |
-| static drop at shift power | within the rail shares (2.0% partition, 1.0% top) | partition 0.0197% (VDD), 0.0196% (VSS); top 0.0846%, 0.0807%; own script with the shift activity on the final layouts | 34e004b, mp-9 |
-| clock, partition | 6.667 ns (`func150`) and 7.5 ns (`func`) at the slow corner, 40 ns shift and capture | setup +0.373 ns (`func150`), +1.206 ns (`func`), +19.09 ns (shift and capture), all slow; hold +0.073 ns (fast) | 34e004b, so-20 |
-| clock, top | as the partition | setup +0.218 ns (`func150`), +0.784 ns (`func`), +16.51 ns (shift and capture), all slow; hold +0.099 ns (fast) | 34e004b, lt-so-19 |
-| flat timing across both levels | setup and hold met, all modes, slow and fast | setup +0.191 ns (`func150`), +0.607 ns (`func`), +1.852 ns (shift and capture), all slow; hold +0.044 ns (`func`, `func150`) and +0.040 ns (shift and capture), fast | 34e004b, oc-16 |
-| partition budgets | one set for all four instances, every north-edge share 0.5 ns inside, in `func` and `func150` | closest `status_select` at `u_port1`, 0.912 of 1.50 ns; the verdict fails on its bad cases | 34e004b, oc-16 |
-| lane row | within its allowance | 0.448 ns left in `func150`, 0.115 ns in `func` | 34e004b, oc-16 |
-| levels' mean clock arrivals | within 0.1 ns of the top's registers (the clock plan) | `u_port0` +0.096 ns, `u_port1` -0.019 ns, `u_port2` -0.005 ns, `u_port3` +0.121 ns (missed, below) | 34e004b, oc-16 |
-| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | 3.712 ns to the core domain, 4.974 ns to the `clk_axi` registers (slow, flat, the mean of early and late arrival) | 34e004b, oc-16 |
-| clock skew | at most 0.7 ns over the four instances and the top | 0.460 ns (slow), 0.236 ns (fast), every gated sink, the divider register and the 20 SRAM clock pins included | 34e004b, oc-16 |
-| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn | 34e004b, so-20 and lt-so-19 bench `workload` |
-| nack to replay | at most 11 cycles | 8 cycles | 34e004b, bench `nack_latency` |
-| partition output to fabric port | at most 4 cycles | 2 cycles: the top's lane-to-fabric latency (10 and 14 cycles, in both levels' sign-off runs) less the partition's lane-to-`rx_valid` latency (8 and 12) | 34e004b, so-20, lt-so-19 |
-| spare cells | about 2% of each level's cells; a cluster within about 150 um of every partition cell and 250 um of every cell of the top's north strip and lane row | partition 2.00%, farthest cell 145.3 um; top 1.99%, farthest 160.1 um in the north strip and 336.2 um in the lane row (missed, below) | 34e004b, rel-14 |
-| utilization | 52% in each partition | 52.03% at the floorplan in the frozen 469 rows (802,680 of 1,542,779 um2), 56.1% routed | 34e004b, rel-14 |
-| channels between partitions | at most 40 um | 39.68 um | 34e004b, `make top-outline` in rel-14 |
-| north strip | at least 400 um | 660.24 um | 34e004b, `make top-outline` in rel-14 |
-| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 34e004b, so-20, lt-so-19 |
-| hold buffers | under 8% of cell area | partition 4.47%, top 3.70% | 34e004b, oc-16 |
-| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.022% (VDD), 0.023% (VSS); top 0.27%, 0.18% | 34e004b, so-20, lt-so-19 |
-| DRC, LVS, antennas | clean | clean at both levels; the kit's extra DRC rules at the top (release 1.2): 0 markers in every deck that ended, the latch-up rules LU.c and LU.c1 stopped after 5 hours without a verdict (`runs/release.rst`) | 34e004b, so-20, lt-so-19; bd4c4dc, lt-xdrc-7 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines side by side over 50 um where one is wider than 5 um | 164 TopMetal2 shapes (the 82 straps and their pin shapes, all wider than 5 um), none closer; every shape measured | 34e004b, oc-16 |
-| scan | every register on a chain, every chain shifts | 8 chains of 4,246 to 4,251 registers, no mismatch; 7,703 of 7,703 top registers and 6,575 of 6,575 partition registers on the chains | 34e004b, oc-16 |
-| size | partition 17,000 cells, top 15,000 | partition 16,793, top 22,271 (synthesis) | 34e004b, so-20, lt-so-19 |
-| coverage | 90% of lines and branches | top 99.8% / 98.8%, partition 99.8% / 98.4% | 34e004b, so-20, lt-so-19 |
-| mutants | 26 of 30 and 14 of 20 | partition 30 / 20, top 30 / 18 (2 of the draw set aside) | 34e004b, so-20, lt-so-19 |
-| time of `make signoff` | - | release 1.4: 49 minutes (rel-14); release 1.3.1: 65 minutes with the rebuild of 1.3's base (rel-13); release 1.3: 54 minutes (rel-11) | rel-14, rel-13, rel-11 |
+| power, partition | at most 22.0 mW on the workload (project goal of release 1.2) | 19.90 mW (rel-14: 19.45 mW) | 227ddba, so-22 |
+| power, top with four partitions | at most 120.0 mW (project goal of release 1.2) | 111.87 mW, of it 32.26 mW in the top's own cells and 5.87 mW in the dispatch (rel-14: 103.86 and 26.04 mW) | 227ddba, lt-so-21, pw-7 |
+| clock gating coverage | registers behind a gate, clock edges at which a register holds | partition 5,950 of 6,583 (90.4%), 77.5% of edges held; top 9,887 of 10,081 (98.1%), 63.7% held | 227ddba, pw-7 |
+| idle and shift power | stated for integration | partition idle 7.71 mW, shift 21.42 mW; top idle 35.36 mW, shift 126.56 mW | 227ddba, mp-10 |
+| static drop at shift power | within the rail shares (2.0% partition, 1.0% top) | partition 0.0198% (VDD), 0.0197% (VSS); top 0.0718%, 0.0783%; own script with the shift activity on the final layouts | 227ddba, mp-10 |
+| clock, partition | 6.667 ns (`func150`) and 7.5 ns (`func`) at the slow corner, 40 ns shift and capture | setup +0.373 ns (`func150`), +1.206 ns (`func`), +19.09 ns (shift and capture), all slow; hold +0.073 ns (fast) | 227ddba, so-22 |
+| clock, top | as the partition | setup +0.136 ns (`func150`, from a queue count through the grant to `u_stage0`'s transmit register), +0.690 ns (`func`), +17.32 ns (shift and capture), all slow; hold +0.102 ns (fast) | 227ddba, lt-so-21 |
+| flat timing across both levels | setup and hold met, all modes, slow and fast | setup +0.136 ns (`func150`), +0.673 ns (`func`), +2.000 ns (shift and capture), all slow; hold +0.073 ns, fast | 227ddba, oc-17 |
+| partition budgets | one set for all four instances, every north-edge share 0.5 ns inside, in `func` and `func150` | closest `status_select` at `u_port1`, 0.903 of 1.50 ns; the verdict fails on its bad cases | 227ddba, oc-17 |
+| lane row | within its allowance | 0.486 ns left in `func150`, 0.152 ns in `func` | 227ddba, oc-17 |
+| levels' mean clock arrivals | within 0.1 ns of the top's registers (the clock plan) | `u_port0` +0.012 ns, `u_port1` +0.006 ns, `u_port2` +0.027 ns, `u_port3` +0.042 ns | 227ddba, oc-17 |
+| clock insertion | at most 5.1 ns to every flop and SRAM clock pin | up to 3.873 ns in the core domain (mean 3.727 ns), 4.723 to 4.890 ns to the `clk_axi` registers (slow, flat) | 227ddba, oc-17 |
+| clock skew | at most 0.7 ns over the four instances and the top | 0.415 ns (slow), 0.188 ns (fast), every gated sink, the divider register and the 20 SRAM clock pins included | 227ddba, oc-17 |
+| sustained rate | one frame per 8 cycles per port, all four | 8.00 cycles with beats offered to the ports in turn; 8 over the 80 link starts of the starts case | 227ddba, so-22 and lt-so-21 bench `workload` and `random_order +starts` |
+| nack to replay | at most 11 cycles | 8 cycles | 227ddba, bench `nack_latency` |
+| partition output to fabric port | at most 4 cycles | 2 cycles: the top's lane-to-fabric latency (10 and 14 cycles, in both levels' sign-off runs) less the partition's lane-to-`rx_valid` latency (8 and 12) | 227ddba, so-22, lt-so-21 |
+| spare cells | about 2% of each level's cells; a cluster within about 150 um of every partition cell and 250 um of every cell of the top's north strip and lane row | partition 2.00%, farthest cell 145.3 um; top 1.52% (missed, below), farthest 160.4 um in the north strip and 316.3 um in the lane row (missed, below; the check's lane-row limit of 330 um passes) | 227ddba, oc-17 |
+| utilization | 52% in each partition | 52.03% at the floorplan in the frozen 469 rows (802,680 of 1,542,779 um2), 56.1% routed (partition layout as at rel-14) | 227ddba, rel-15 |
+| channels between partitions | at most 40 um | 39.68 um | 227ddba, `make top-outline` in rel-15 |
+| north strip | at least 400 um | 660.24 um | 227ddba, `make top-outline` in rel-15 |
+| outline | 880.00 x 1787.94 um and 3689.28 x 2459.52 um | as frozen (die-area goals pass) | 227ddba, so-22, lt-so-21 |
+| hold buffers | under 8% of cell area | partition 4.47%, top 3.16% | 227ddba, oc-17 |
+| static IR drop | 2.0% partition, 1.0% top, of the 3% per rail | partition 0.022% (VDD), 0.023% (VSS); top 0.35%, 0.21% | 227ddba, so-22, lt-so-21 |
+| DRC, LVS, antennas | clean | clean at both levels; the kit's extra DRC rules at the top (release 1.2): 0 markers in every deck that ended, the latch-up rules LU.c and LU.c1 stopped after 5 hours without a verdict (`runs/release.rst`) | 227ddba, so-22, lt-so-21; bd4c4dc, lt-xdrc-7 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines side by side over 50 um where one is wider than 5 um | 164 TopMetal2 shapes (the 82 straps and their pin shapes, all wider than 5 um), none closer; every shape measured | 227ddba, oc-17 |
+| scan | every register on a chain, every chain shifts | 8 chains of 4,543 to 4,548 registers, no mismatch; 10,073 of 10,073 top registers and 6,575 of 6,575 partition registers on the chains | 227ddba, oc-17 |
+| size | partition 17,000 cells, top 15,000 | partition 16,793, top 28,598 (synthesis) | 227ddba, so-22, lt-so-21 |
+| coverage | 90% of lines and branches | top 99.8% / 98.8%, partition 99.8% / 98.4% | 227ddba, so-22, lt-so-21 |
+| mutants | 26 of 30 and 14 of 20 | partition 30 / 20; top 30 / 19 of 20 (97 survives, 100 proved equivalent; 0 and 4 of the draw set aside) | 227ddba, so-22, lt-so-21 |
+| time of `make signoff` | - | release 1.4: 61 minutes (rel-15; 49 at 34e004b, rel-14); release 1.3.1: 65 minutes with the rebuild of 1.3's base (rel-13); release 1.3: 54 minutes (rel-11) | rel-15, rel-13, rel-11 |
 
 Known limits and weaknesses, and the requirements missed:
 
 - Missed: the top's lane row asks for a spare cluster within about 250 um of
-  every cell. At release 1.4 its farthest cell, a hold buffer that the
-  top's repair put on `lane_tx_data_3[27]`, lies 336.2 um from a cluster's
-  centre, over the spare check's 330 um, so the check fails (`rel-14`;
-  release 1.3.1: 314.7 um at a lane buffer). Under each partition the lane
-  row is a single row whose lane buffers leave gaps of 2 to 4 um, and its
-  supply strap fills the space above it, so no whole cluster stands nearer
-  the middle of a pin band. Legalization spreads the lane-row clusters:
-  the cells of clusters 49 to 55 spread over 190 to 575 um of the row, two buffers of
-  cluster 49 went to the north strip, and cluster 48 stands in the column
-  west of `u_port0`, 45 to 130 um above the row (`rel-14`). Three
-  placements were tried (`runs/spares_lane_row.rst`). The check measures to
-  a cluster's centre, so a spread cluster can pass it while its flip-flops
-  stay far away.
-- Missed: the clock plan aims every partition's registers within 0.1 ns of
-  the top's. `u_port3` arrives 0.121 ns after them and `u_port0` 0.096 ns
-  (`oc-16`; trial `t150-7`: within 0.018 ns). Core skew stays 0.460 ns
-  against 0.7 ns.
-- Flat setup at 150 MHz keeps 0.191 ns, and flat hold at the fast corner
-  0.040 ns. Release 1.4 made no RTL change for margin; the path classes and
-  the changes planned are in `runs/speed_grade_trial.rst`. The `clk_axi`
-  registers come 1.33 ns after the core domain's mean, with 4.974 ns of
-  insertion against 5.1 ns as the clock report counts it; their latest late
-  arrival with the 5% derate is 5.222 ns. Power at 150 MHz is not reported:
-  sign-off's power check runs the workload at 7.5 ns.
+  every cell. Its farthest cell, the lane buffer `output10845`, lies
+  316.3 um from a cluster's centre, inside the spare check's 330 um
+  (`rel-15`; rel-14: 336.2 um with the clusters scattered; release 1.3.1:
+  314.7 um). Under each partition the lane row is a single row whose lane
+  buffers leave gaps of 2 to 4 um, and its supply strap fills the space
+  above it, so no whole cluster stands nearer the middle of a pin band
+  (`runs/spares_lane_row.rst`).
+- Missed: the top's spare cells are 1.52% of its standard-cell area against
+  about 2% (`rel-15`; rel-14: 1.99%). The request queues added 28% to the
+  top's cell area, and the grid of 48 clusters over the north strip, sized
+  at release 1.3, was not enlarged for this layout.
+- Flat setup at 150 MHz keeps 0.136 ns, on the path from a queue count of
+  the dispatch through the grant and the beat multiplexer to `u_stage0`'s
+  transmit register (27 cells), and flat hold at the fast corner 0.073 ns.
+  The queues took 0.055 ns of the flat func150 margin (rel-14: +0.191 ns);
+  no RTL change was made for margin (`runs/speed_grade_trial.rst` has the
+  path classes of the earlier layouts). The `clk_axi` registers come
+  1.095 ns after the core domain's mean, with up to 4.890 ns of insertion
+  against 5.1 ns as the clock report counts it and 5.135 ns late with the
+  5% derate. Power at 150 MHz is not reported: sign-off's power check runs
+  the workload at 7.5 ns.
+- The response input stage still serves all four ports: a response for a
+  port whose two response credits are taken holds up the responses behind
+  it. No run of the bench measures how often that happens.
+- The sustained rate holds when the far ends, too, alternate loads and
+  stores. With the kinds drawn at random in both directions a port whose far
+  end sends more loads fills its queue, and the slowest port sends a new
+  frame every 8.37 to 9.86 cycles (`doc-15-3`). With request beats offered
+  in random port order it sends one every 8.81 to 10.27 cycles over seeds 1
+  to 1000 (`doc-15-2`) and at most 10.89 over the gate-level reseeding of 1
+  to 3000 (`tb-15-3`); the bench bounds it at 11.00 (9.02 in sign-off's
+  bench, `rel-15`). `doc/interface.rst` states the fabric order for the full
+  rate.
+- The bench checks the order of requests for one port, not the round robin
+  across ports; a copy of the dispatch with a fixed priority passed every
+  run (`doc/design_review.rst`, Q6). Two ports of the design linked to each
+  other are not a case of the repository's bench; the starts case runs the
+  bench's far-end model.
+- `REVISION` reads base 0x14 on both release 1.4 layouts, those of 34e004b
+  and of 227ddba, so software cannot tell the two apart.
 - The frozen check at the top counted one cell as added in release 1.3.1
   although both layouts hold the same 498,549 instances: the metal
   revision's open tie-high, which the patch connected (`runs/release.rst`).
 - Scan shift power exceeds the workload's at both levels, since the gates
   stand open in test mode. The partition's static drop at shift power
-  (0.0197%) is below its drop at the workload (0.022%), although shift draws
+  (0.0198%) is below its drop at the workload (0.022%), although shift draws
   more; the SRAMs, idle in shift, were not checked as the cause.
 - The AXI4-Lite read data's port buffers stand 1,050 to 1,240 um from their
   pins, beside their registers; the top's repair sizes them to drive 4
@@ -220,25 +262,18 @@ Known limits and weaknesses, and the requirements missed:
   entries were read. The lane-row verdict counts the board driver's delay
   into the row, which the partition's own constraints count too, so it is
   slightly pessimistic.
-- With request beats offered in random port order, the single `fab_in_req`
-  channel blocks at its head and the slowest port sends a frame every 10.84
-  cycles (bench `random_order` in sign-off, bounded at 11.75; 9.58 to 11.58
-  over seeds 1 to 1000, `doc-14-2`). `doc/interface.rst` states the fabric
-  order for the full rate and the conditions of that figure.
-- Mutant survivors: the top leaves 97 and 100, argued equivalent in function
-  (`tb/README.rst`); mutants 0 and 3 of the draw were set aside by sign-off.
-- The bench's twelve runs took 11.3 s (`tb-14-2`); earlier sign-off runs
-  took 40 to 46 s on a loaded machine against a limit of about 40 s
-  (`tb/README.rst`). The bench's make target prints no run time, since its
-  shell's `time` writes no "real" line.
-- `make handoff` stopped on the top's `func150` constraints at the release
-  commit; the hand-off views of `rel-14` were written after the fix
-  (d889826).
+- Mutant survivor: the top leaves 97, argued equivalent in function
+  (`tb/README.rst`); sign-off proved 100 equivalent and set aside 0 and 4 of
+  the draw.
+- The bench's twelve runs take about 20 s with the starts case, of which
+  7.4 s for `random_order +starts` (`tb-15-2`), against sign-off's limit of
+  40 s a run. The bench's make target prints no run time, since its shell's
+  `time` writes no "real" line.
 - The deskew's register file was compared with release 1.1's at depths 4, 12
   and 16 only outside the repository.
 - The partition-to-fabric figure is taken on the RTL with aligned lanes; no
   gate-level run checks it.
-- The top is 22,271 cells against the plan's 15,000, inside its ceiling of
+- The top is 28,598 cells against the plan's 15,000, inside its ceiling of
   45,000. Metal fill and the kit's density rules were not run.
 
 ## Building
@@ -258,7 +293,7 @@ Make `build` a link to a folder outside the checkout, then:
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi protocol models (outside CI, about 10 minutes) |
 | `make place` | both levels through global placement |
-| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures, then the power reports (`make power-reports`); `SIGNOFF_RECORD=--record` writes the figures of a release run. With `flow/metal/base.mk` naming a base release, as at release 1.3.1, it first rebuilds that release's layouts from its commit, holds them to their checksums and runs each level's metal patch instead of the layout flow (49 minutes for release 1.4 in rel-14, 54 for release 1.3 in rel-11, 65 for release 1.3.1 in rel-13, on 15 cores) |
+| `make signoff` | both levels from a clean checkout to GDS, the top's two post-route repairs, the sign-off of each level, the project's own checks and the layout pictures, then the power reports (`make power-reports`); `SIGNOFF_RECORD=--record` writes the figures of a release run. With `flow/metal/base.mk` naming a base release, as at release 1.3.1, it first rebuilds that release's layouts from its commit, holds them to their checksums and runs each level's metal patch instead of the layout flow (61 minutes for release 1.4 in rel-15, 54 for release 1.3 in rel-11, 65 for release 1.3.1 in rel-13, on 15 cores) |
 | `make handoff` | the hand-off views of both levels from the build of `make signoff`, in `build/handoff` |
 | `make own-checks` | flat timing, clock report, hold buffers, scan shift simulation with the count of registers on the chains, the four-state check, TM2.bR, each with its bad case |
 | `make path-classes PATHS_MODE=func150` | the worst setup path to each endpoint at the slow corner from a flat session, with each end's level and unit and the path's cell and wire delay, for sorting into classes |

@@ -2168,7 +2168,147 @@
     wait_links(4'hF, 3000, "after test_mode");
     traffic(400, 50, 50);
     drain(3000, "after test_mode");
+    stages_across_reset();
     check_pool_idle("core reset");
+  endtask
+
+  // fabric output stages across a core reset
+  // Each round holds both fabric outputs while a known number of beats reaches each, so that
+  // every beat after the first is stored behind the head. The stages enter the second reset
+  // with 4 beats stored since the first (1 modulo their three entries) and the third with 2, so
+  // that a pointer left behind by a reset meets both offsets. The first round fills all three
+  // entries, so that such a pointer reads a beat from before the reset.
+  task automatic stages_across_reset();
+    stage_reset("output stages, first reset");
+    stage_round(0, 1, 4, "output stages, 3 stored");
+    stage_round(0, 1, 2, "output stages, 1 stored");
+    stage_reset("output stages, reset after 4 stored");
+    stage_round(2, 3, 3, "output stages after a reset with 4 stored");
+    stage_reset("output stages, reset after 2 stored");
+    stage_round(3, 2, 3, "output stages after a reset with 2 stored");
+  endtask
+
+  task automatic test_stage_reset();
+    start();
+    stages_across_reset();
+    check_pool_idle("stages across a reset");
+  endtask
+
+  task automatic stage_reset(string step);
+    stop_traffic();
+    core_reset_pulse(reset_core_cycles, 0);
+    configure();
+    wait_links(4'hF, 3000, step);
+  endtask
+
+  function automatic string cycle_list(int cycles[$]);
+    string text;
+    if (cycles.size() == 0) begin
+      return "none";
+    end
+    text = "";
+    foreach (cycles[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", cycles[i])};
+    end
+    return text;
+  endfunction
+
+  // Stores from the far end of request_port reach fab_out_req, and the answers to as many loads
+  // through response_port reach fab_out_rsp. Once released, each output must pass its beats in
+  // consecutive cycles, which shows that all of them were in the stage. With a fixed answer
+  // delay at the far end, the responses' link order is the order of the loads.
+  task automatic stage_round(int request_port, int response_port, int beats, string step);
+    int request_base;
+    int response_base;
+    int loads_base;
+    int key[$];
+    int taken_request[$];
+    int taken_response[$];
+    int waited;
+    logic [2:0] dest;
+    logic [6:0] tag;
+
+    // hold both outputs
+    stop_traffic();
+    request_sink.hold_until = cycle + 100000;
+    response_sink.hold_until = cycle + 100000;
+    wait_cycles(2);
+    request_base = board.fabric_requests;
+    response_base = board.responses_data + board.responses_error;
+
+    // beats toward both stages
+    partners[request_port].gen_alternate = 0;
+    partners[request_port].gen_load_percent = 0;
+    partners[request_port].gen_remaining = beats;
+    partners[request_port].gen_enable = 1;
+    partners[response_port].rsp_delay_min = 6;
+    partners[response_port].rsp_delay_max = 6;
+    loads_base = partners[response_port].stat_requests_done;
+    for (int index = 0; index < beats; index++) begin
+      dest = 3'(index);
+      tag = 7'(7'h40 + index);
+      key.push_back(board.load_key(far_node(response_port, dest), tag));
+      board.answer_cycle.delete(key[index]);
+      requester.force_beat(OP_LOAD, node_for(response_port, int'(dest)), tag);
+      while (requester.valid) begin
+        @(negedge clk_core);
+      end
+    end
+
+    // every beat sent and acknowledged on its link, then time to cross the top
+    waited = 0;
+    while (partners[request_port].gen_remaining != 0 || !partners[request_port].idle() ||
+           partners[response_port].stat_requests_done < loads_base + beats || !partners[response_port].idle()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 1000) begin
+        link_report::error($sformatf("%s: the beats were not sent and acknowledged within %0d cycles", step, waited));
+        break;
+      end
+    end
+    wait_cycles(48);
+    if (fab_out_req_valid !== 1'b1 || fab_out_rsp_valid !== 1'b1) begin
+      link_report::error($sformatf("%s: fab_out_req_valid %b and fab_out_rsp_valid %b with %0d beats held for each",
+                                   step, fab_out_req_valid, fab_out_rsp_valid, beats));
+    end
+    if (board.fabric_requests != request_base || board.responses_data + board.responses_error != response_base) begin
+      link_report::error($sformatf("%s: a beat was taken while ready was low", step));
+    end
+
+    // release, and note the cycle of every beat taken
+    request_sink.hold_until = 0;
+    response_sink.hold_until = 0;
+    for (int count = 1; count <= 4 * beats + 16; count++) begin
+      @(posedge clk_core);
+      if (board.fabric_requests - request_base > taken_request.size()) begin
+        taken_request.push_back(count);
+      end
+      if (board.responses_data + board.responses_error - response_base > taken_response.size()) begin
+        taken_response.push_back(count);
+      end
+    end
+    if (taken_request.size() != beats || taken_request[beats - 1] - taken_request[0] != beats - 1) begin
+      link_report::error($sformatf("%s: fab_out_req passed %0d beats, in cycles %s after the release, expected %0d in consecutive cycles",
+                                   step, taken_request.size(), cycle_list(taken_request), beats));
+    end
+    if (taken_response.size() != beats || taken_response[beats - 1] - taken_response[0] != beats - 1) begin
+      link_report::error($sformatf("%s: fab_out_rsp passed %0d beats, in cycles %s after the release, expected %0d in consecutive cycles",
+                                   step, taken_response.size(), cycle_list(taken_response), beats));
+    end
+    for (int index = 1; index < beats; index++) begin
+      if (board.answer_cycle.exists(key[index - 1]) && board.answer_cycle.exists(key[index]) &&
+          board.answer_cycle[key[index]] <= board.answer_cycle[key[index - 1]]) begin
+        link_report::error($sformatf("%s: the response to load tag %0d left in cycle %0d, not after that to tag %0d in cycle %0d",
+                                     step, 7'h40 + index, board.answer_cycle[key[index]], 7'h40 + index - 1,
+                                     board.answer_cycle[key[index - 1]]));
+      end
+    end
+    link_report::note($sformatf("%s: %0d beats held on each output, fab_out_req passed them in cycles %s and fab_out_rsp in %s after the release",
+                                step, beats, cycle_list(taken_request), cycle_list(taken_response)));
+    partners[request_port].gen_remaining = -1;
+    partners[response_port].rsp_delay_min = 2;
+    partners[response_port].rsp_delay_max = 12;
+    drain(2000, step);
   endtask
 
   // axi reset alone: configuration and traffic untouched
@@ -2620,6 +2760,7 @@
       "starts": test_starts();
       "fabric_latency": test_fabric_latency();
       "restart_lookup": test_restart_lookup();
+      "stage_reset": test_stage_reset();
       default: begin
         failure_reason = $sformatf("unknown test %s", name);
       end

@@ -636,7 +636,9 @@ reset          action
                low. The configuration registers, their copies in the port stages
                and the route table are held in reset while the divider is stopped.
                After the release, each port clears its ledger before it returns its
-               first transmit credit.
+               first transmit credit. Beats held in the fabric output stages are
+               dropped, so ``fab_out_req_valid`` and ``fab_out_rsp_valid`` fall with
+               the pin, and no beat formed before the reset leaves after it.
 ``rst_axi_n``  Resets the AXI4-Lite channel state only: the ready and valid flags,
                and any write or read that has been accepted but has not yet taken
                effect. The configuration registers and their copies, the route
@@ -1005,6 +1007,8 @@ built (the head register and three entries behind it) pass 0.67. After a long
 stall of ``fab_out_req`` with every port's request buffer full and no
 response waiting, the beats leave at edges R to R+3, R+6 to R+9, R+12 to R+15
 and so on, where R is the first edge that samples ``fab_out_req_ready`` high.
+Beats held in an output stage leave one per edge from the first edge that
+samples its ready high, for as long as ready stays high.
 
 Deskew depth and lane lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

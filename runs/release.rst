@@ -4,6 +4,45 @@ Releases
 Release 1.4
 -----------
 
+Release 1.4 was signed off again at commit 3c04ac0 (run ``rel-16``), with
+the RTL and layout scripts of 227ddba, the output stage case in the bench's
+core_reset run and the specification's statement of what it checks. One
+``make signoff SIGNOFF_RECORD=--record`` in a clean clone with an empty build
+folder took 77 minutes on 15 cores, beside CI run ``ci-17``, and ended with
+exit 0::
+
+  SIGNOFF PASS link_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS link_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+  own-checks: PASS
+  spare reach (4.80 3.78) to (3684.48 11.34) um: 985 cells, farthest 316.3 um from a cluster (output10845), limit 330 um
+  check_spares: PASS
+
+The record it wrote is rel-15's, unchanged, and the own checks (``oc-18``)
+and power reports (``pw-8``, ``mp-11``) gave every figure of rel-15 below.
+The bench, gate-level, coverage and mutant checks of both levels ran the new
+case and passed. Coverage is 99.8% of lines and 98.4% of branches in the
+partition and 99.8% and 98.8% at the top, as before. The top's mutant check
+caught 29 of 30 and 19 of 20: mutant 4, a clock gate's enable stuck at 1,
+which rel-15 set aside, survived because the sign-off's proofs of it stopped
+without a verdict (``tb/README.rst``, Survivors of release 1.4).
+
+The build of rel-16 was lost with its machine before ``signoff run
+--release`` had ended on it. The same ``make signoff
+SIGNOFF_RECORD=--record`` ran again at 3c04ac0 in a clean clone with an
+empty build folder (run ``rel-17``), in 63 minutes on 15 cores with nothing
+beside it, and ended with exit 0 and the same lines; its record is again
+rel-15's, and its sign-off (``so-25``, ``lt-so-24``), own checks
+(``oc-19``) and power reports (``pw-9``, ``mp-12``) gave every figure and
+mutant verdict of rel-16. ``signoff run --release`` on that build, from a
+clone of 3c04ac0 beside the locked limits, compared the lock and the
+recorded figures::
+
+  SIGNOFF PASS link_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS link_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Those are runs ``so-26`` and ``lt-so-25``; their mutant checks left top 4
+and 97 survivors again.
+
 Release 1.4 with the dispatch's request queues was built and signed off by
 one ``make signoff SIGNOFF_RECORD=--record`` at commit 227ddba, in a clean
 clone with an empty build folder (run ``rel-15``), in 61 minutes on 15

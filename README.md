@@ -13,7 +13,8 @@ table, the shared credit pool and the AXI4-Lite registers.
 ![The assembled top (run rel-15, release 1.4): the four partitions (green) along the south edge with the lane buffer row below them, the top's logic in the north strip (grey) with each port's stage in a band over its partition and the pair merges above them (placement regions, dark grey), its clock tree (magenta) and the clock trunk and spine (yellow); the spare clusters are the small isolated groups of cells in the strip](doc/images/link_top.png)
 
 The design is **signed off** at release 1.4, commit 227ddba, the 150 MHz
-grade with the dispatch's request queues. Releases 1.3.1 (commit 8b3dfe4) and
+grade with the dispatch's request queues, and again at commit 3c04ac0, whose
+bench adds a case for the fabric output stages across a core reset. Releases 1.3.1 (commit 8b3dfe4) and
 1.3 (commit 0d1cacb) stay signed off at their commits. Release 1.4's first
 sign-off, at commit 34e004b (run `rel-14`), is replaced: its dispatch lost
 slots of the sustained workload on some link starts (below).
@@ -30,6 +31,23 @@ slots of the sustained workload on some link starts (below).
   limits, compared the lock and the recorded figures and ended SIGNOFF PASS
   on `link_port` (30 checks, `so-23`) and on `link_top` (31 checks,
   `lt-so-22`).
+- **Release 1.4 at 3c04ac0** (run `rel-16`, 77 minutes on 15 cores beside
+  a CI run): the same `make signoff SIGNOFF_RECORD=--record` in a clean
+  clone with an empty build folder, on the RTL and layout scripts of 227ddba
+  with the output stage case in the bench's core_reset run
+  (`tb/README.rst`, Output stages across a core reset). SIGNOFF PASS on
+  `link_port` (28 checks, `so-24`) and `link_top` (29 checks, `lt-so-23`),
+  own checks and spare checks PASS (`oc-18`), power reports written
+  (`pw-8`, `mp-11`), exit 0. The recorded figures came out the same as
+  rel-15's, and so did every layout, timing, power and own-check figure of
+  the table below. Its build was lost with its machine before `signoff run
+  --release` had ended on it, so the same command ran again at 3c04ac0
+  (run `rel-17`, 63 minutes on 15 cores, exit 0; SIGNOFF PASS `so-25`,
+  `lt-so-24`, own checks `oc-19`, power `pw-9`, `mp-12`) and gave every
+  figure and mutant verdict of rel-16. `signoff run --release` on that
+  build, from a clone of 3c04ac0 beside the locked limits, compared the
+  lock and the recorded figures and ended SIGNOFF PASS on `link_port` (30
+  checks, `so-26`) and `link_top` (31 checks, `lt-so-25`).
 - **Release 1.4 at 34e004b** (run `rel-14`, 49 minutes): SIGNOFF PASS on
   both levels (`so-20`, `lt-so-19`; `so-21`, `lt-so-20` with the lock),
   with the top's lane-row spare check failing. Its RTL has no request
@@ -45,7 +63,8 @@ slots of the sustained workload on some link starts (below).
 what each fixed. Releases 1.4, 1.3.1, 1.3, 1.2 (bd4c4dc, run `rel-5`), 1.1
 (049fd0e, `rel-3`) and 1.0 (8acd430, `rel-1` at 83d5601) stay buildable from
 their commits. The commits after 227ddba add the recorded figures, pictures,
-run records and documents.
+run records and documents, and the output stage case of the bench (83f7e59)
+with the specification's statement of what it checks (3c04ac0).
 
 ## Release 1.4
 
@@ -163,7 +182,9 @@ project's own script with the shift activity on the final layouts
 ## Targets and results
 
 Every figure comes from run `rel-15` (release 1.4, commit 227ddba) and its
-sign-off and own-check runs unless the row names another. The runs are
+sign-off and own-check runs unless the row names another. Runs `rel-16`
+and `rel-17` at commit 3c04ac0, with the output stage case in the bench,
+gave each figure again, the top's mutant count aside. The runs are
 listed in `runs/runs.csv`; short excerpts of the reports are in
 `runs/release.rst`.
 
@@ -197,8 +218,8 @@ listed in `runs/runs.csv`; short excerpts of the reports are in
 | scan | every register on a chain, every chain shifts | 8 chains of 4,543 to 4,548 registers, no mismatch; 10,073 of 10,073 top registers and 6,575 of 6,575 partition registers on the chains | 227ddba, oc-17 |
 | size | partition 17,000 cells, top 15,000 | partition 16,793, top 28,598 (synthesis) | 227ddba, so-22, lt-so-21 |
 | coverage | 90% of lines and branches | top 99.8% / 98.8%, partition 99.8% / 98.4% | 227ddba, so-22, lt-so-21 |
-| mutants | 26 of 30 and 14 of 20 | partition 30 / 20; top 30 / 19 of 20 (97 survives, 100 proved equivalent; 0 and 4 of the draw set aside) | 227ddba, so-22, lt-so-21 |
-| time of `make signoff` | - | release 1.4: 61 minutes (rel-15; 49 at 34e004b, rel-14); release 1.3.1: 65 minutes with the rebuild of 1.3's base (rel-13); release 1.3: 54 minutes (rel-11) | rel-15, rel-13, rel-11 |
+| mutants | 26 of 30 and 14 of 20 | partition 30 / 20; top 30 / 19 of 20 (97 survives, 100 proved equivalent; 0 and 4 of the draw set aside); at rel-16 and rel-17 top 29 / 19 of 20 (4 and 97 survive, 100 proved equivalent, 0 set aside) | 227ddba, so-22, lt-so-21; 3c04ac0, so-24, lt-so-23, so-25, lt-so-24, so-26, lt-so-25 |
+| time of `make signoff` | - | release 1.4: 61 minutes (rel-15; 77 at 3c04ac0 beside a CI run, rel-16, and 63 there alone, rel-17; 49 at 34e004b, rel-14); release 1.3.1: 65 minutes with the rebuild of 1.3's base (rel-13); release 1.3: 54 minutes (rel-11) | rel-15, rel-16, rel-17, rel-14, rel-13, rel-11 |
 
 Known limits and weaknesses, and the requirements missed:
 
@@ -262,9 +283,14 @@ Known limits and weaknesses, and the requirements missed:
   entries were read. The lane-row verdict counts the board driver's delay
   into the row, which the partition's own constraints count too, so it is
   slightly pessimistic.
-- Mutant survivor: the top leaves 97, argued equivalent in function
-  (`tb/README.rst`); sign-off proved 100 equivalent and set aside 0 and 4 of
-  the draw.
+- Mutant survivors: the top leaves 97 at rel-15, and 4 and 97 at rel-16
+  and rel-17, both argued equivalent in function (`tb/README.rst`).
+  Sign-off proved 100 equivalent in each run; it set aside 4 at rel-15,
+  while at rel-16, rel-17 and in CI (`ci-17`) its proofs of 4 stopped
+  without a verdict.
+- The link order of one port's responses on `fab_out_rsp` is checked only
+  in the output stage case, and that case feeds each output from one port
+  per round (`tb/README.rst`, Not covered).
 - The bench's twelve runs take about 20 s with the starts case, of which
   7.4 s for `random_order +starts` (`tb-15-2`), against sign-off's limit of
   40 s a run. The bench's make target prints no run time, since its shell's
